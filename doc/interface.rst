@@ -1,0 +1,118 @@
+gse_dedup interface
+===================
+
+This is what is seen at the ports and in the configuration registers of
+gse_dedup. Behaviour behind the ports is in "gse_dedup specification".
+
+Ports
+-----
+
+============================  ====  =====  ====  ============================================
+port                          dir   width  edge  meaning
+============================  ====  =====  ====  ============================================
+rx_a_clk, rx_b_clk            in    1      west  path clock, 100 MHz +-100 ppm
+rx_a_rst_n, rx_b_rst_n        in    1      west  path reset, asserted low, asynchronous
+rx_a_data, rx_b_data          in    32     west  stream word, first byte in bits 31:24
+rx_a_valid, rx_b_valid        in    1      west  word valid (no backpressure)
+rx_a_sop, rx_b_sop            in    1      west  first word of a frame (the tag)
+rx_a_eop, rx_b_eop            in    1      west  last word of a frame
+rx_a_empty, rx_b_empty        in    2      west  unused bytes of the eop word, low end
+eg_data                       out   64     east  egress word, first byte in bits 63:56
+eg_valid                      out   1      east  word valid
+eg_ready                      in    1      east  word taken when valid and ready are high
+eg_sop                        out   1      east  first word of a PDU
+eg_eop                        out   1      east  last word of a PDU
+eg_empty                      out   3      east  unused bytes of the eop word, low end
+eg_error                      out   1      east  on the eop word: CRC fail or PDU ended early
+core_clk                      in    1      south core clock, 117.5 MHz
+rst_n                         in    1      south block reset, asserted low, asynchronous
+scan_clk                      in    1      south scan shift clock, 25 MHz
+scan_mode                     in    1      south test mode: every flop on scan_clk
+scan_en                       in    1      south shift enable
+scan_in                       in    16     south chain inputs
+scan_out                      out   16     south chain outputs
+============================  ====  =====  ====  ============================================
+
+In functional use scan_mode and scan_en are 0 and scan_clk may be still.
+
+Timing at the ports
+-------------------
+
+====================  ==================================================
+port group            budget
+====================  ==================================================
+rx_a_*, rx_b_*        valid 4.5 ns after the rising edge of its rx clock
+                      at the pin, held 0.6 ns
+eg_* outputs          valid 4.3 ns before the next core_clk edge, held
+                      0.3 ns, from flops near the east edge
+eg_ready              arrives 4.7 ns after core_clk; it drives only the
+                      two-entry skid buffer
+====================  ==================================================
+
+Egress handshake
+----------------
+
+A word is transferred in each cycle with eg_valid and eg_ready both high.
+While eg_valid is high and eg_ready is low, eg_data and the flags hold.
+eg_valid does not depend combinationally on eg_ready. A PDU is a run of
+words from one with eg_sop to one with eg_eop (both set on a PDU of one
+word). eg_empty and eg_error are 0 on every word but the eop word. Words of
+two PDUs never interleave.
+
+Configuration registers
+-----------------------
+
+Written by configuration frames on path A (tag bit 26 set), one word a
+register: ``{address[7:0], data[23:0]}``. They cannot be read.
+
+=======  ============  =========  =============================================
+address  name          reset      fields
+=======  ============  =========  =============================================
+0x01     GAP_TIMEOUT   0x100      data[11:0]: timeout in ticks of 16 core cycles
+                                  (0 acts as 1)
+0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
+0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
+0x04     RESYNC        none       data[4:0]: the carrier's head is taken from
+                                  its next fragment
+=======  ============  =========  =============================================
+
+A write takes effect once the mover has read that word of the frame, which
+is after the frame's last rx word has crossed. Writes of one frame take
+effect in order. A write of ENABLE_* or RESYNC that touches the carrier of
+the PDU open on eg_ is held until that PDU ends.
+
+Where requests meet
+-------------------
+
+====================================================  ===================================================
+case                                                  outcome
+====================================================  ===================================================
+A and B copies of one fragment tested in one cycle    A's copy is kept, B's is dropped
+A and B copies in different cycles                    the first tested is kept, the other dropped
+a copy tested while its slot is stale                 retried until the stale slot is freed
+a test in the cycle the carrier's head moves          retried in the next cycle (no outcome changes)
+a present mark on a slot that a skip, resync or       the slot is freed, the fragment is lost
+disable has passed (stale)
+two movers' writes to one bank in one cycle           one waits a cycle; they alternate
+release read and mover write on one bank              the read goes first, unless the mover's path has
+                                                      24 or more units queued
+a gap timeout on a carrier with a PDU open            that PDU ends at once with eg_error, after the
+                                                      words already read
+a releasable PDU on a carrier whose timer has run     never skipped; it is sent, and the timer restarts
+out                                                   when the head moves
+resync or disable of the carrier open on eg_          held until the PDU ends, then applied
+configuration frame against traffic on path A         applied in frame order; other paths' frames
+                                                      tested after the write see the new value
+rst_n in mid-traffic                                  everything is cleared, eg_valid falls at once
+rx_a_rst_n (or b) in mid-traffic                      the partial frame on that path is dropped; the
+                                                      path's queued and reserved fragments may be lost;
+                                                      the other path and eg_ are unaffected
+first rx word after a path reset ends                 accepted if it is a sop
+first core cycle after rst_n ends                     eg_valid may rise only after a frame has crossed
+====================================================  ===================================================
+
+Which copy is kept, and whether a fragment counts as received on A or on
+B, is not visible at eg_: both copies carry the same bytes, so the order
+between paths is free. PDUs of different carriers leave in the order the
+release picks them (round robin among releasable carriers); the bench must
+accept any carrier order and check the order within each carrier.

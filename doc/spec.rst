@@ -1,0 +1,482 @@
+gse_dedup specification
+=======================
+
+gse_dedup is the return-link deduplicator and resequencer of the smart-gateway
+hub. Two gateway paths, A and B, deliver tagged GSE fragments on their own
+clocks. The block keeps the first copy of each fragment, drops the second,
+fills gaps from either path, rebuilds each PDU in counter order, checks its
+CRC-32 and sends it east on a 64-bit valid/ready stream. The hub has four
+instances, one for every 32 return carriers.
+
+The block is one flat level in IHP SG13G2, clocked at 117.5 MHz in its core.
+The ports and registers are given in "gse_dedup interface", from which a
+testbench can be written. This document gives the behaviour, the sizes and
+the implementation plan.
+
+Sizing
+------
+
+``CARRIERS`` is 16 or 32 and ``WINDOW = 512 / CARRIERS``. We build 32
+carriers with a 16-slot window. The figures below are for 32 carriers.
+
+================================  ==========================================
+item                              value
+================================  ==========================================
+carriers tracked                  32 (carrier field 5 bits)
+window per carrier                16 slots (counter modulo 16)
+slot                              one fragment, up to 64 bytes (8 words of 64 bits)
+ingress buffer per path           32 units of 16 words of 32 bits (one 2P 512x32 macro)
+slot banks                        8 single-port 512x64 macros
+gap timer tick                    16 core cycles
+================================  ==========================================
+
+Stream format
+-------------
+
+Each path carries frames on a 32-bit stream (``data``, ``valid``, ``sop``,
+``eop``, ``empty``) with no backpressure. The first byte of a word is in bits
+31:24, and ``empty`` gives the unused bytes of the eop word (it is 0 on other
+words). A frame is one tag word followed by one GSE packet, or by
+configuration words.
+
+Tag word:
+
+==========  =========  ===================================================
+bits        field      meaning
+==========  =========  ===================================================
+31:27       carrier    return carrier, 0 to 31
+26          config     1 for a configuration frame (path A only)
+25:16       reserved   sent as 0, ignored
+15:0        counter    per-carrier frame counter, modulo 2^16
+==========  =========  ===================================================
+
+The GSE packet follows the Generic Stream Encapsulation protocol
+specification (ETSI TS 102 606-1, clause 4.2, "GSE packet format"). Its
+fixed header is two bytes: S (bit 15), E (bit 14), label type (13:12) and
+GSE length (11:0), the count of bytes that follow the length field. A
+fragment of a fragmented PDU (S and E not both 1) then has a one-byte
+fragment ID. Everything after these fields is the fragment's data field:
+for a first fragment it starts with the total length, protocol type and
+label, and the last fragment ends with the PDU's CRC-32.
+
+* data field length = GSE length, less 1 when S and E are not both set
+* a whole frame is 4 + 2 + GSE length bytes, so a 64-byte GSE packet gives
+  a data field of 62 bytes (S and E set) or 61 bytes (fragmented)
+
+The ingress drops a frame, whole, when any of these holds:
+
+* no free ingress unit at its sop (buffer full)
+* sop missing, or a second sop before eop (the partial frame is dropped)
+* the frame's byte count disagrees with 6 + GSE length
+* GSE length above 62, or below 1 after the fragment ID
+* S, E and label type all zero (padding)
+* carrier field at or above ``CARRIERS``
+* config set on path B
+
+A configuration frame is a tag with config set, followed by 1 to 16 words,
+each a register write ``{address[7:0], data[23:0]}`` (the frame length must
+be a whole number of words, else it is dropped). Carrier and counter fields
+are ignored on a configuration frame.
+
+Copies and window
+-----------------
+
+A frame is identified by (carrier, counter) alone; the fragment ID is not
+used for pairing. The two paths are paired only by this tag, never by
+arrival time, so a copy can arrive on either path first and at any
+distance, within the window.
+
+For each carrier the scoreboard holds a 16-bit head counter, a head-valid
+flag and ``WINDOW`` slots. Slot ``n mod WINDOW`` stands for counter n while n
+is in the window. A slot is empty, reserved (a mover is writing it), present
+(written, with its data-field length and its S and E flags) or stale (a
+reservation that the head has passed, still being written).
+
+For a fragment of carrier c with counter n, let ``d = (n - head) mod 2^16``.
+
+============================================  ===========================================
+condition                                     outcome of the test
+============================================  ===========================================
+carrier disabled                              dropped (disabled)
+head not valid                                head := n, slot reserved (accepted)
+d < WINDOW, slot empty                        slot reserved (accepted)
+d < WINDOW, slot reserved or present          dropped (duplicate)
+d < WINDOW, slot stale                        retry
+WINDOW <= d < 2*WINDOW, carrier full          retry (held, see below)
+WINDOW <= d < 32768, otherwise                dropped (ahead); newest ahead counter kept
+d >= 32768                                    dropped (late)
+============================================  ===========================================
+
+A carrier is *full* when its head PDU is releasable (below).
+A fragment held by retry stays in its ingress unit, its mover tries again
+each cycle, and the release serves the full carrier ahead of the round
+robin. This covers a carrier whose window fills while the release serves
+other carriers. Held fragments stall their own path, so the gap timeout
+bounds the hold: a held fragment that is still ahead when its carrier's
+timer fires is dropped.
+
+When both movers test one slot in the same cycle and it is empty, path A's
+copy is kept and path B's is a duplicate. Head changes in a cycle take
+effect before that cycle's tests, so a test of a carrier whose head moves
+in that cycle (advance, skip, orphan free, resync or disable) returns retry
+and is made again in the next cycle. When both movers test a carrier with
+no head in the same cycle, A's counter sets the head and B's test is
+judged against it (a duplicate if equal, else retry).
+
+A mover marks its slot present after the last bank write. A present mark on
+a reserved slot makes it present; on a stale slot it makes the slot empty
+and the fragment is lost (counted as dropped).
+
+The head is taken from the carrier's first fragment after reset, after the
+carrier is enabled and after a resync. A fragment whose counter is ahead of
+the window records the newest such counter (``ahead``, with a flag), which
+the gap skip uses.
+
+Release
+-------
+
+A carrier's head PDU is *releasable* when its head slot is present with S
+set and the run of present slots from the head holds a slot with E, or a
+later slot with S, or ``WINDOW/2`` slots. The release picks releasable
+carriers round robin (a full carrier with a held fragment first), reads the
+PDU's slots in counter order, advances the head past each slot once its
+last bank read is granted, and sends the joined data fields on eg_.
+
+* A PDU ends at the slot with E. If the slot after the one just read has S
+  and no E was seen, the open PDU ends there with eg_error set.
+* A PDU started on a WINDOW/2 run is streamed. The release waits for each
+  following slot to become present. The wait is bounded by the gap timeout.
+* Exactly the data-field bytes are sent, first byte in eg_data[63:56]. The
+  eop word has ``eg_empty`` unused bytes (0 to 7) at its low end.
+* eg_error is set on the eop word when the PDU was fragmented (its first
+  fragment had S without E) and its CRC-32 fails, or when the PDU was ended
+  early (timeout, unexpected S, disable or resync). Unfragmented packets
+  carry no CRC and are sent with eg_error low.
+* The CRC is the GSE CRC-32 (polynomial 04C11DB7, initial value all ones,
+  not reflected, no final inversion), computed over the joined data fields,
+  so a good PDU leaves a remainder of zero after its last four bytes.
+* No two PDUs are interleaved on eg_. A PDU of up to WINDOW/2 fragments is
+  sent only when complete and never stalls eg_ for lack of data.
+* While a carrier has no PDU open on eg_, a present head slot without S
+  (an orphan tail, such as the rest of a PDU whose head was skipped) is
+  freed at once, one slot a cycle, and counts as dropped.
+
+The release sustains one egress word per core cycle while eg_ready is high
+and fragments are waiting. It reads up to two slot words a cycle: the last
+word of one slot and the first word of the next slot of the same PDU, which
+lie in banks of opposite parity. A single-word slot is read alone, so at
+most one slot is finished, and one head advanced, each cycle.
+
+A head-of-window PDU's first word is on eg_ within 8 core cycles of the
+cycle in which the mark that makes it releasable is made, when the release
+is idle and the banks are free.
+
+Gap timer
+---------
+
+Each carrier has a 12-bit gap timer counting ticks of 16 core cycles. It
+runs while either holds:
+
+* a filled (reserved, present or stale) slot lies beyond the first missing
+  (empty) slot of the window, or an ahead counter is recorded
+* the carrier has a PDU open on eg_ and its next slot is not present
+
+It restarts from zero whenever the head moves or the first missing slot
+changes, and is zero while neither condition holds. So a PDU whose
+fragments are all still on their way is never skipped; only a gap is.
+
+When the timer reaches the programmed timeout:
+
+1. An open PDU of that carrier is ended with eg_error.
+2. Present slots from the head up to the first missing slot are freed
+   (the incomplete head PDU is dropped).
+3. The head moves to the first filled slot after the gap. With no filled
+   slot and an ahead counter recorded, it moves to ``ahead - WINDOW + 1``,
+   so that the newest counter falls at the top of the window. Reserved
+   slots that the head passes become stale.
+4. The ahead flag clears once the ahead counter is inside the window.
+
+One carrier is skipped per cycle, lowest number first. Orphan tails left at
+the new head are then freed as described under Release.
+
+Configuration
+-------------
+
+Configuration frames arrive on path A, pass through the ingress and the
+mover like data, and write these registers. Writes to other addresses are
+ignored.
+
+=======  =============  =========  ==============================================
+address  name           reset      meaning
+=======  =============  =========  ==============================================
+0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 reads as 1)
+0x02     ENABLE_LO      0xFFFF     bit k enables carrier k (carriers 0 to 15)
+0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k
+0x04     RESYNC         none       data[4:0] names a carrier whose head is taken afresh
+=======  =============  =========  ==============================================
+
+Disabling a carrier, and a resync, free its present slots, turn reserved
+slots stale and clear its head-valid and ahead flags. If that carrier has a
+PDU open on eg_ at the time, the change is held until the PDU has ended
+(normally or by timeout), and is then applied. Enabling a disabled carrier
+starts it with no head.
+
+Crossings
+---------
+
+Each path has one unit write pointer (rx to core) and one unit read pointer
+(core to rx), six-bit Gray counts over the 32 units, each passing a two-flop
+synchronizer. Each steps by one unit at a time, so at most one bit changes
+per source clock. The descriptor of a unit is written before the write
+pointer moves past it, and is read in the core only behind the synchronized
+write pointer. The ingress buffer macro is written on the rx clock (port A)
+and read on core_clk (port B) only inside units that the pointers give to
+that side. Nothing else crosses, except the path reset request, which is a
+level on its own synchronizer.
+
+Reset
+-----
+
+================  ===========================================================
+reset             effect
+================  ===========================================================
+rst_n             resets every domain, asynchronously, released synchronously
+                  in each domain. All state returns to its reset value,
+                  configuration included. eg_valid is low while the core is
+                  in reset.
+rx_a_rst_n        resets path A's frame parser. A partial frame is dropped.
+                  The unit write pointer and the descriptors hold, so the
+                  core never reads a half-cleared descriptor. The core sees
+                  the synchronized reset as an abort: mover A stops at a
+                  cycle boundary, releases its reservations and empties
+                  every queued unit of path A. It then waits until the
+                  path leaves reset.
+rx_b_rst_n        the same for path B
+================  ===========================================================
+
+During a path abort the mover releases its reservations: a reserved slot
+whose data was not completely written becomes empty if the head has not
+passed it, and stays stale if it has. So a path reset loses the fragments
+that the path had reserved and queued, including those whose copy on the
+other path was already dropped as a duplicate. It never corrupts another
+fragment. A path reset shorter than three core cycles may be missed by the
+core; the queued fragments are then delivered normally.
+
+The ingress accepts no frame while its path or the block is in reset. A sop
+in the first rx cycle after the reset synchronizer releases is accepted.
+The core accepts no descriptor while in reset, and eg_valid is low.
+
+In scan mode (scan_mode = 1) rx_a_rst_n and rx_b_rst_n are blocked ahead of
+their synchronizers, and rst_n drives every flop's reset directly.
+
+Throughput and the no-loss condition
+------------------------------------
+
+No fragment delivered on at least one path is lost while all of these hold:
+
+* eg_ready is high, or is low only for as long as the ingress buffers
+  absorb (32 units a path)
+* each PDU has at most WINDOW/2 fragments
+* copies of a fragment arrive within WINDOW counters of the carrier's head
+* the gap timeout is longer than the largest skew between the paths and
+  the largest spacing between a carrier's fragments
+* no carrier is disabled or resynchronized, and no reset occurs
+
+At full rate on both paths (64-byte frames, 17 rx words, one every 17 rx
+cycles = 20 core cycles on each path) the movers, banks and release keep
+up. One case is left open by the bank map: counters offset by exactly -c
+across carriers (each carrier's next counter is R - c) send every next slot
+to bank R mod 8. A mover whose path has 24 or more units queued therefore
+takes its bank ahead of the release, so the release reads from another
+carrier or waits, and the ingress buffers do not overflow in that case.
+
+Implementation
+--------------
+
+Clocking
+~~~~~~~~
+
+============  =========  ================================  ===============
+clock         period     uncertainty (setup / hold)        mode
+============  =========  ================================  ===============
+core_clk      8.51 ns    0.256 / 0.05 ns                   func
+rx_a_clk      9.999 ns   0.300 / 0.05 ns                   func
+rx_b_clk      9.999 ns   0.300 / 0.05 ns                   func
+scan_clk      40 ns      1.2 / 0.05 ns                     shift
+============  =========  ================================  ===============
+
+The rx period is the fast end of 100 MHz +-100 ppm; setup uncertainty is 3%
+of each period. Each domain's clock passes a clock mux behind a wrapper
+(scan_mode selects scan_clk). The three muxes sit together at the south
+edge. Clock gates are the kit's sg13g2_slgcp_1 behind a wrapper, with
+scan_en on the test enable; each bank's clock is gated by its access.
+
+Units
+~~~~~
+
+================  ========  ====================================================
+unit              domain    job
+================  ========  ====================================================
+ingress (x2)      rx        parse tag and header, write the data field
+                            word-aligned into a unit, store the descriptor,
+                            step the unit write pointer
+crossing (x2)     both      Gray unit pointers and their synchronizers
+mover (x2)        core      test-and-set, read the unit (port B), pack 64-bit
+                            words, write the slot's bank, mark present, free
+                            the unit; mover A also writes configuration
+scoreboard        core      slot states, heads, ahead counters, gap timers,
+                            releasable and full flags, configuration registers
+bank array        core      8 banks, arbitration, read registers, two read buses
+release           core      scheduler, slot reader, byte aligner, CRC-32,
+                            egress skid buffer
+================  ========  ====================================================
+
+Bank map
+~~~~~~~~
+
+Slot (carrier c, counter n) lies in bank ``(n + c) mod 8`` at row
+``{c, (n div 8) mod (WINDOW/8), word}`` (5 + 1 + 3 bits at 32 carriers), so
+consecutive counters of one carrier are in consecutive banks. Each bank
+takes one access a cycle. The release reads first, the movers take turns,
+and a mover whose path has 24 or more units queued goes ahead of the
+release on that bank.
+
+Pipeline
+~~~~~~~~
+
+Every macro output is registered in the flop row beside the macro, with no
+logic between, because the macros' clock-to-output (6.48 ns for the 1P and
+6.62 ns for the 2P at the slow corner) leaves only about 1.7 ns of the
+8.51 ns period. Bank inputs are registered in the channel beside each bank
+pair. Each bank read register loads only on its bank's read and is ANDed
+with a registered read flag before the four registers of a bus are ORed,
+because a macro's outputs hold the last read through idle and write cycles.
+
+Floorplan
+~~~~~~~~~
+
+The block is a 3.5:1 strip, about 1.14 mm wide and 4.0 mm tall, at a
+starting utilization of 52%, which fixes the outline at RTL freeze from the
+synthesized area with scan: core area = (standard-cell area + 1.50 mm2)
+/ 0.52. The ingress neighbour lies west and the packet processor east.
+
+* North zone: the eight banks in four facing pairs, centred in the width.
+  The lower bank of a pair is mirrored, so both pin edges face one channel
+  of two halos and 30 to 50 um of rows, which holds that pair's registers.
+* South zone: clock muxes, reset synchronizers and the core_clk, rst_n and
+  scan pins at the south edge; ingress A and B with their buffers on the
+  west side beside the rx pins; the scoreboard in the middle; the release
+  and egress flops on the east side beside the eg_ pins. Placement
+  density stays at or below 60%.
+* Signals use Metal1 to Metal5; the grid uses Metal5 (horizontal) and
+  TopMetal1 (vertical), with the block's supply pins on TopMetal1.
+  TopMetal2 belongs to the chip.
+
+Scan
+~~~~
+
+Full scan: every flop is swapped for a scan flop after the floorplan and
+stitched by location after the first global placement, in chains that stay
+inside one clock tree and never end on a synchronizer's first stage. The
+block has 16 chains (scan_in and scan_out, 16 bits each). In shift mode
+every flop runs on scan_clk.
+
+Gap timer conditions in detail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Filled means reserved or present. A stale slot belongs to a counter behind
+the head: it is neither filled nor missing, the release treats it as not
+present, and a test on it returns retry. The timer of carrier c runs while
+
+* c has a PDU open on eg_ and its head slot is not present, or
+* c has no PDU open, its head PDU is not releasable, and a filled slot lies
+  beyond the first missing slot of the window or the ahead flag is set.
+
+So a releasable PDU is never skipped, even under long backpressure, and an
+open PDU is never skipped while its next slot is present.
+
+Unit interfaces
+---------------
+
+Modules and their boundaries. All core-side signals are on core_clk. A
+"registered" output comes straight from a flop. Same-cycle answers are
+combinational from the answering unit's flops.
+
+======================  ==================================================
+module                  contents
+======================  ==================================================
+gse_dedup               top: clock muxes, reset synchronizers, units
+gd_clock_mux            scan_mode selects scan_clk (kit mux cell)
+gd_clock_gate           sg13g2_slgcp_1 wrapper (GATE, SCE = scan_en)
+gd_sync2                two-flop synchronizer
+gd_reset_sync           asynchronous assert, synchronous release, bypassed
+                        by rst_n in scan mode
+gd_sram_2p              RM_IHPSG13_2P_512x32_c2_bm_bist wrapper
+gd_sram_1p              RM_IHPSG13_1P_512x64_c2_bm_bist wrapper
+gd_ingress              rx-side parser and unit writer
+gd_unit_fifo            descriptor store, Gray unit pointers, synchronizers
+gd_mover                core-side mover (one per path)
+gd_scoreboard           slot states, heads, timers, configuration
+gd_bank_array           eight banks, arbitration, read registers, buses
+gd_release              scheduler, slot reader, aligner, CRC, skid buffer
+gd_crc32                64-bit parallel CRC-32 step (1 to 8 bytes)
+======================  ==================================================
+
+Descriptor (31 bits): ``{config, carrier[4:0], counter[15:0], s, e,
+length[6:0]}``, where length is the data-field byte count (configuration:
+the payload bytes, 4 to 64). The unit index is the FIFO slot index, and
+the unit's words are at buffer address ``{unit[4:0], word[3:0]}``, data
+field byte 0 in bits 31:24 of word 0.
+
+gd_unit_fifo (one per path)
+
+* rx side: ``push``, ``push_data[30:0]`` (the descriptor of the unit at the
+  write pointer), ``full``, ``wr_unit[4:0]`` (the unit to fill next).
+* core side: ``empty``, ``head_data[30:0]``, ``head_unit[4:0]``, ``pop``,
+  ``queued[5:0]`` (units between the synchronized write pointer and the
+  read pointer).
+* The write pointer and the descriptor flops are reset by the block reset
+  only, never by the path reset.
+
+gd_mover to gd_scoreboard (per path, same-cycle answer)
+
+* test: ``tst_valid``, ``tst_carrier``, ``tst_counter[15:0]`` → ``tst_result``
+  (accept, duplicate, late, ahead, disabled, retry). The slot state changes
+  at the end of that cycle.
+* mark: ``mrk_valid``, ``mrk_carrier``, ``mrk_slot``, ``mrk_length[6:0]``,
+  ``mrk_s``, ``mrk_e``, ``mrk_drop``. Without drop: reserved → present,
+  stale → empty. With drop (path abort): reserved or stale → empty.
+* mover A only: ``cfg_valid``, ``cfg_addr[7:0]``, ``cfg_data[23:0]``.
+
+gd_mover to gd_bank_array (per path, same-cycle grant)
+
+* ``wr_valid``, ``wr_bank[2:0]``, ``wr_row[8:0]``, ``wr_data[63:0]`` →
+  ``wr_grant``. ``urgent`` (registered) is high while 24 or more units of
+  the path are queued.
+* The mover marks the slot present in the cycle after the grant of its last
+  write.
+
+gd_release to gd_bank_array (same-cycle grant, fixed latency)
+
+* two read requests, one a bus: ``rd_valid_even``, ``rd_bank_even``,
+  ``rd_row_even`` and the same for odd → ``rd_grant_even``, ``rd_grant_odd``.
+* read data: ``rdata_even[63:0]``, ``rvalid_even`` (and odd), three cycles
+  after the granted request: request in cycle t, bank input flops at the
+  end of t, macro edge at the end of t+1, read register at the end of t+2,
+  gated OR bus during t+3.
+
+gd_release to gd_scoreboard
+
+* ``ready_vec`` (releasable carriers, registered) and ``held_vec``
+  (carriers with a held fragment, registered), ``CARRIERS`` bits each.
+* query, same cycle: ``q_carrier`` → ``q_releasable``, ``q_head[15:0]``,
+  and for the head slot and the one after it ``state``, ``length``, ``s``,
+  ``e``.
+* ``adv_valid``, ``adv_carrier``: free the present head slot and step the
+  head. Given in the cycle the slot's last read is granted.
+* ``open_valid``, ``open_carrier`` (level): the release has a PDU of that
+  carrier open on eg_. The scoreboard accepts an open only for a carrier
+  that is releasable in that cycle; the release checks ``q_releasable``.
+* ``abort_valid``, ``abort_carrier`` (pulse from the scoreboard): the open
+  carrier's timer fired; the release ends the PDU with eg_error after the
+  data already read. The scoreboard skips the gap in the same cycle.
