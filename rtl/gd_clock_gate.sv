@@ -1,0 +1,16 @@
+// Kit clock gate with the scan enable on its test input.
+module gd_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic clk_gated
+);
+
+  sg13g2_slgcp_1 gate_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(scan_en),
+    .GCLK(clk_gated)
+  );
+
+endmodule

@@ -1,0 +1,16 @@
+// Kit multiplexer that hands the scan clock to a domain in test mode.
+module gd_clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 mux_cell (
+    .A0(clk_func),
+    .A1(clk_scan),
+    .S(scan_mode),
+    .X(clk_out)
+  );
+
+endmodule

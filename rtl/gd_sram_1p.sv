@@ -1,0 +1,37 @@
+// Slot bank macro, one access a cycle.
+module gd_sram_1p (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rd_data
+);
+
+  logic write_enable;
+  logic read_enable;
+
+  assign write_enable = enable & write;
+  assign read_enable = enable & ~write;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write_enable),
+    .A_REN(read_enable),
+    .A_ADDR(addr),
+    .A_DIN(wr_data),
+    .A_DLY(1'b1),
+    .A_DOUT(rd_data),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+endmodule

@@ -1,0 +1,115 @@
+// Queue of ingress units from the rx clock to the core clock.
+module gd_unit_fifo (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        push,
+  input  logic [30:0] push_data,
+  output logic        full,
+  output logic [4:0]  wr_unit,
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  input  logic        pop,
+  output logic        empty,
+  output logic [30:0] head_data,
+  output logic [4:0]  head_unit,
+  output logic [5:0]  queued
+);
+
+  function automatic logic [5:0] gray_of(input logic [5:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [5:0] binary_of(input logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int bit_index = 4; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
+  // WRITE SIDE
+  logic [5:0]  wr_binary;
+  logic [5:0]  wr_binary_next;
+  logic [5:0]  wr_gray;
+  logic [5:0]  rd_gray_synced;
+  logic [5:0]  rd_binary_synced;
+  logic [30:0] descriptors [32];
+
+  assign wr_binary_next = wr_binary + {5'd0, push};
+  assign rd_binary_synced = binary_of(rd_gray_synced);
+  assign wr_unit = wr_binary[4:0];
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_binary <= 6'd0;
+      wr_gray <= 6'd0;
+      full <= 1'b0;
+    end else begin
+      assert (!(push & full));
+      assert ($countones(wr_gray ^ gray_of(wr_binary_next)) <= 1);
+      wr_binary <= wr_binary_next;
+      wr_gray <= gray_of(wr_binary_next);
+      full <= wr_binary_next == {~rd_binary_synced[5], rd_binary_synced[4:0]};
+    end
+  end
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      for (int unit = 0; unit < 32; unit++) begin
+        descriptors[unit] <= 31'd0;
+      end
+    end else if (push) begin
+      descriptors[wr_binary[4:0]] <= push_data;
+    end
+  end
+
+  // POINTER CROSSINGS
+  logic [5:0] rd_gray;
+  logic [5:0] wr_gray_synced;
+
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_sync
+    gd_sync2 rd_pointer_sync (
+      .clk(wr_clk),
+      .rst_n(wr_rst_n),
+      .d(rd_gray[bit_index]),
+      .q(rd_gray_synced[bit_index])
+    );
+
+    gd_sync2 wr_pointer_sync (
+      .clk(rd_clk),
+      .rst_n(rd_rst_n),
+      .d(wr_gray[bit_index]),
+      .q(wr_gray_synced[bit_index])
+    );
+  end
+
+  // READ SIDE
+  logic [5:0] rd_binary;
+  logic [5:0] rd_binary_next;
+  logic [5:0] wr_binary_synced;
+
+  assign wr_binary_synced = binary_of(wr_gray_synced);
+  assign rd_binary_next = rd_binary + {5'd0, pop & ~empty};
+  assign head_unit = rd_binary[4:0];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_binary <= 6'd0;
+      rd_gray <= 6'd0;
+      empty <= 1'b1;
+      queued <= 6'd0;
+    end else begin
+      assert (!(pop & empty));
+      assert ($countones(rd_gray ^ gray_of(rd_binary_next)) <= 1);
+      rd_binary <= rd_binary_next;
+      rd_gray <= gray_of(rd_binary_next);
+      empty <= rd_binary_next == wr_binary_synced;
+      queued <= wr_binary_synced - rd_binary_next;
+    end
+  end
+
+  // Descriptors are wr_clk flops, read only at units behind the synchronized write pointer.
+  assign head_data = descriptors[rd_binary[4:0]];
+
+endmodule
