@@ -1,0 +1,413 @@
+// Moves each fragment of one path from its ingress unit into its slot bank.
+module gd_mover #(
+  parameter int CARRIERS = 32,
+  parameter bit CONFIG_PATH = 1'b1,
+  localparam int SLOT_BITS = $clog2(512 / CARRIERS)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  /* verilator lint_off SYMRSVDWORD */
+  input  logic                 abort,
+  /* verilator lint_on SYMRSVDWORD */
+  input  logic                 unit_empty,
+  input  logic [30:0]          unit_descriptor,
+  input  logic [4:0]           unit_head,
+  input  logic [5:0]           unit_queued,
+  output logic                 unit_pop,
+  output logic                 buf_rd_enable,
+  output logic [8:0]           buf_rd_addr,
+  input  logic [31:0]          buf_rd_data,
+  output logic                 tst_valid,
+  output logic [4:0]           tst_carrier,
+  output logic [15:0]          tst_counter,
+  input  logic [2:0]           tst_result,
+  output logic                 mrk_valid,
+  output logic [4:0]           mrk_carrier,
+  output logic [SLOT_BITS-1:0] mrk_slot,
+  output logic [6:0]           mrk_length,
+  output logic                 mrk_s,
+  output logic                 mrk_e,
+  output logic                 mrk_drop,
+  output logic                 cfg_valid,
+  output logic [7:0]           cfg_addr,
+  output logic [23:0]          cfg_data,
+  output logic                 wr_valid,
+  output logic [2:0]           wr_bank,
+  output logic [8:0]           wr_row,
+  output logic [63:0]          wr_data,
+  input  logic                 wr_grant,
+  output logic                 urgent
+);
+
+  localparam int CARRIER_BITS = $clog2(CARRIERS);
+  localparam int BASE_BITS = CARRIER_BITS + SLOT_BITS - 3;
+  localparam int DEPTH = 4;  // write queue entries and held reservations
+  localparam logic [2:0] ACCEPT = 3'd0;
+  localparam logic [2:0] RETRY = 3'd5;
+
+  // ABORT AND FLUSH
+  logic flush;
+  logic stop;
+  logic reserve_any;
+
+  assign stop = abort | flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+      urgent <= 1'b0;
+    end else begin
+      flush <= abort | (flush & reserve_any);
+      urgent <= unit_queued >= 6'd24;
+    end
+  end
+
+  // DESCRIPTOR STAGE
+  logic                 descriptor_held;     // head copied, not yet resolved
+  logic                 descriptor_waiting;  // head unit owned until its pop
+  logic [4:0]           descriptor_unit;
+  logic                 descriptor_config;
+  logic [4:0]           descriptor_carrier;
+  logic [15:0]          descriptor_counter;
+  logic                 descriptor_s;
+  logic                 descriptor_e;
+  logic [6:0]           descriptor_length;
+  logic [3:0]           descriptor_last;
+  logic [2:0]           descriptor_bank;
+  logic [BASE_BITS-1:0] descriptor_base;
+  logic                 descriptor_load;
+  logic                 reserve_space;
+  logic                 accept_now;
+  logic                 drop_now;
+  logic                 start_config;
+  logic                 start_now;
+  logic                 pop_pending;
+
+  assign descriptor_load = !descriptor_held && !descriptor_waiting && !unit_empty && !stop;
+
+  always_ff @(posedge clk) begin
+    if (descriptor_load) begin
+      descriptor_unit <= unit_head;
+      descriptor_config <= CONFIG_PATH & unit_descriptor[30];
+      descriptor_carrier <= unit_descriptor[29:25];
+      descriptor_counter <= unit_descriptor[24:9];
+      descriptor_s <= unit_descriptor[8];
+      descriptor_e <= unit_descriptor[7];
+      descriptor_length <= unit_descriptor[6:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_held <= 1'b0;
+      descriptor_waiting <= 1'b0;
+    end else if (stop) begin
+      descriptor_held <= 1'b0;
+      descriptor_waiting <= 1'b0;
+    end else begin
+      descriptor_held <= descriptor_load | (descriptor_held & !start_now & !drop_now);
+      descriptor_waiting <= start_now | drop_now | (descriptor_waiting & !pop_pending);
+    end
+  end
+
+  assign descriptor_last = 4'((descriptor_length - 7'd1) >> 2);
+  assign descriptor_bank = descriptor_carrier[2:0] + descriptor_counter[2:0];
+  assign descriptor_base = {descriptor_carrier[CARRIER_BITS-1:0], descriptor_counter[SLOT_BITS-1:3]};
+
+  // SCOREBOARD TEST
+  assign tst_valid = descriptor_held && !descriptor_config && reserve_space && !stop;
+  assign tst_carrier = descriptor_carrier;
+  assign tst_counter = descriptor_counter;
+
+  assign accept_now = tst_valid && tst_result == ACCEPT;
+  assign drop_now = tst_valid && tst_result != ACCEPT && tst_result != RETRY;
+  assign start_config = CONFIG_PATH && descriptor_held && descriptor_config && !stop;
+  assign start_now = accept_now | start_config;
+
+  // Every pop comes from a flop because the test result arrives late in the cycle.
+  assign unit_pop = pop_pending | (abort & !unit_empty);
+
+  // READ ENGINE
+  logic                 read_active;
+  logic [4:0]           job_unit;
+  logic [3:0]           job_index;
+  logic [3:0]           job_last;
+  logic                 job_config;
+  logic [2:0]           job_bank;
+  logic [BASE_BITS-1:0] job_base;
+  logic [4:0]           word_unit;
+  logic [3:0]           word_index;
+  logic [3:0]           word_last;
+  logic                 word_config;
+  logic [2:0]           word_bank;
+  logic [BASE_BITS-1:0] word_base;
+  logic                 word_needs_entry;
+  logic                 word_final;
+  logic                 entry_free;
+  logic                 issue_continue;
+  logic                 issue_first;
+  logic                 issue;
+  logic                 first_final;
+
+  // A job's first word is read in its accept cycle, straight from the descriptor.
+  assign word_unit = read_active ? job_unit : descriptor_unit;
+  assign word_index = read_active ? job_index : 4'd0;
+  assign word_last = read_active ? job_last : descriptor_last;
+  assign word_config = read_active ? job_config : descriptor_config;
+  assign word_bank = read_active ? job_bank : descriptor_bank;
+  assign word_base = read_active ? job_base : descriptor_base;
+
+  assign word_needs_entry = !word_config && !word_index[0];
+  assign word_final = word_index == word_last;
+  assign issue_continue = read_active && (!word_needs_entry || entry_free) && !stop;
+  assign issue_first = start_now && (descriptor_config || entry_free);
+  assign issue = issue_continue | issue_first;
+  assign first_final = descriptor_last == 4'd0;
+
+  // The test result is late, so it only selects among values prepared from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      pop_pending <= 1'b0;
+      buf_rd_enable <= 1'b0;
+    end else if (read_active) begin
+      read_active <= !(issue_continue && word_final) && !stop;
+      pop_pending <= issue_continue && word_final;
+      buf_rd_enable <= issue_continue;
+    end else begin
+      read_active <= start_now && !(issue_first && first_final);
+      pop_pending <= (issue_first && first_final) || drop_now;
+      buf_rd_enable <= issue_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_active) begin
+      job_unit <= descriptor_unit;
+      job_last <= descriptor_last;
+      job_config <= descriptor_config;
+      job_bank <= descriptor_bank;
+      job_base <= descriptor_base;
+      job_index <= {3'd0, issue_first};
+    end else if (issue_continue) begin
+      job_index <= job_index + 4'd1;
+    end
+    buf_rd_addr <= {word_unit, word_index};
+  end
+
+  // READ PIPELINE TAGS
+  logic        request_valid;
+  logic        request_config;
+  logic        request_odd;
+  logic        request_final;
+  logic [2:0]  request_bank;
+  logic [8:0]  request_row;
+  logic        macro_valid;
+  logic        macro_config;
+  logic        macro_odd;
+  logic        macro_final;
+  logic [2:0]  macro_bank;
+  logic [8:0]  macro_row;
+  logic        arrival_valid;
+  logic        arrival_config;
+  logic        arrival_odd;
+  logic        arrival_final;
+  logic [2:0]  arrival_bank;
+  logic [8:0]  arrival_row;
+  logic [31:0] buffer_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      macro_valid <= 1'b0;
+      arrival_valid <= 1'b0;
+    end else begin
+      request_valid <= issue;
+      macro_valid <= request_valid && !stop;
+      arrival_valid <= macro_valid && !stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_config <= word_config;
+    request_odd <= word_index[0];
+    request_final <= word_final;
+    request_bank <= word_bank;
+    request_row <= {word_base, word_index[3:1]};
+    macro_config <= request_config;
+    macro_odd <= request_odd;
+    macro_final <= request_final;
+    macro_bank <= request_bank;
+    macro_row <= request_row;
+    arrival_config <= macro_config;
+    arrival_odd <= macro_odd;
+    arrival_final <= macro_final;
+    arrival_bank <= macro_bank;
+    arrival_row <= macro_row;
+  end
+
+  // Buffer read data is taken straight off the macro, every cycle, with no enable.
+  always_ff @(posedge clk) begin
+    buffer_word <= buf_rd_data;
+  end
+
+  // CONFIGURATION WRITES
+  if (CONFIG_PATH) begin : config_writes
+    assign cfg_valid = arrival_valid && arrival_config && !stop;
+    assign cfg_addr = buffer_word[31:24];
+    assign cfg_data = buffer_word[23:0];
+  end else begin : config_tied
+    assign cfg_valid = 1'b0;
+    assign cfg_addr = 8'd0;
+    assign cfg_data = 24'd0;
+  end
+
+  // WRITE QUEUE
+  logic [63:0] queue_data [DEPTH];
+  logic [2:0]  queue_bank [DEPTH];
+  logic [8:0]  queue_row [DEPTH];
+  logic        queue_final [DEPTH];
+  logic [2:0]  queue_write_pointer;
+  logic [2:0]  queue_read_pointer;
+  logic        queue_partial;  // high half written, low half due
+  logic        queue_write;
+  logic        queue_push;
+
+  assign queue_write = arrival_valid && !arrival_config && !stop;
+  assign queue_push = queue_write && (arrival_odd || arrival_final);
+
+  always_ff @(posedge clk) begin
+    if (queue_write) begin
+      queue_bank[queue_write_pointer[1:0]] <= arrival_bank;
+      queue_row[queue_write_pointer[1:0]] <= arrival_row;
+      queue_final[queue_write_pointer[1:0]] <= arrival_final;
+      if (arrival_odd) begin
+        queue_data[queue_write_pointer[1:0]][31:0] <= buffer_word;
+      end else begin
+        queue_data[queue_write_pointer[1:0]] <= {buffer_word, 32'd0};
+      end
+    end
+  end
+
+  // BANK WRITE PORT
+  logic       head_valid;
+  logic       take;
+  logic [2:0] queue_count;
+  logic [2:0] count_after_push;
+  logic [1:0] head_index;
+  logic [1:0] next_index;
+  logic [2:0] head_bank;
+  logic [2:0] next_bank;
+  logic [2:0] entries_used;
+  logic       mark_now;
+
+  assign queue_count = queue_write_pointer - queue_read_pointer;
+  assign count_after_push = queue_count + 3'(queue_push);
+
+  // Valid and bank of the queue head are kept in flops of their own, because the
+  // bank grant returns in the same cycle and must not wait for the read pointer.
+  // A write granted in the first abort cycle still completes, and its mark is a drop.
+  assign wr_valid = head_valid;
+  assign take = wr_valid && wr_grant;
+  assign mark_now = take && queue_final[queue_read_pointer[1:0]];
+
+  assign head_index = queue_read_pointer[1:0];
+  assign next_index = head_index + 2'd1;
+  assign head_bank = queue_write && queue_write_pointer[1:0] == head_index ? arrival_bank : queue_bank[head_index];
+  assign next_bank = queue_write && queue_write_pointer[1:0] == next_index ? arrival_bank : queue_bank[next_index];
+
+  assign wr_row = queue_row[head_index];
+  assign wr_data = queue_data[head_index];
+
+  always_ff @(posedge clk) begin
+    wr_bank <= take ? next_bank : head_bank;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_pointer <= 3'd0;
+      queue_read_pointer <= 3'd0;
+      queue_partial <= 1'b0;
+      head_valid <= 1'b0;
+    end else if (stop) begin
+      queue_write_pointer <= 3'd0;
+      queue_read_pointer <= 3'd0;
+      queue_partial <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      queue_write_pointer <= queue_write_pointer + 3'(queue_push);
+      queue_read_pointer <= queue_read_pointer + 3'(take);
+      queue_partial <= queue_write ? !queue_push : queue_partial;
+      head_valid <= take ? count_after_push > 3'd1 : count_after_push != 3'd0;
+    end
+  end
+
+  // Entries are counted from flops alone, so a grant frees its entry a cycle late.
+  assign entries_used = queue_count + 3'(queue_partial)
+                      + 3'(request_valid && !request_config && !request_odd)
+                      + 3'(macro_valid && !macro_config && !macro_odd)
+                      + 3'(arrival_valid && !arrival_config && !arrival_odd);
+  assign entry_free = entries_used < 3'(DEPTH);
+
+  // RESERVATIONS
+  logic [4:0]           reserve_carrier [DEPTH];
+  logic [SLOT_BITS-1:0] reserve_slot [DEPTH];
+  logic [6:0]           reserve_length [DEPTH];
+  logic                 reserve_s [DEPTH];
+  logic                 reserve_e [DEPTH];
+  logic [2:0]           reserve_write_pointer;
+  logic [2:0]           reserve_read_pointer;
+  logic                 release_now;
+  logic                 reserve_pop;
+
+  assign reserve_any = reserve_write_pointer != reserve_read_pointer;
+  assign reserve_space = reserve_write_pointer - reserve_read_pointer != 3'(DEPTH);
+  assign release_now = stop && reserve_any;
+  assign reserve_pop = mark_now | release_now;
+
+  // The entry under the write pointer is rewritten on every test and kept only on accept.
+  always_ff @(posedge clk) begin
+    if (tst_valid) begin
+      reserve_carrier[reserve_write_pointer[1:0]] <= descriptor_carrier;
+      reserve_slot[reserve_write_pointer[1:0]] <= descriptor_counter[SLOT_BITS-1:0];
+      reserve_length[reserve_write_pointer[1:0]] <= descriptor_length;
+      reserve_s[reserve_write_pointer[1:0]] <= descriptor_s;
+      reserve_e[reserve_write_pointer[1:0]] <= descriptor_e;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_write_pointer <= 3'd0;
+      reserve_read_pointer <= 3'd0;
+    end else begin
+      reserve_write_pointer <= reserve_write_pointer + 3'(accept_now);
+      reserve_read_pointer <= reserve_read_pointer + 3'(reserve_pop);
+    end
+  end
+
+  // SLOT MARKS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mrk_valid <= 1'b0;
+      mrk_drop <= 1'b0;
+    end else begin
+      mrk_valid <= reserve_pop;
+      mrk_drop <= release_now;
+    end
+  end
+
+  // Fields follow the oldest reservation every cycle and matter only after a pop.
+  always_ff @(posedge clk) begin
+    mrk_carrier <= reserve_carrier[reserve_read_pointer[1:0]];
+    mrk_slot <= reserve_slot[reserve_read_pointer[1:0]];
+    mrk_length <= reserve_length[reserve_read_pointer[1:0]];
+    mrk_s <= reserve_s[reserve_read_pointer[1:0]];
+    mrk_e <= reserve_e[reserve_read_pointer[1:0]];
+  end
+
+  // CHECKS
+  pop_has_unit : assert property (@(posedge clk) unit_pop |-> !unit_empty);
+  held_when_idle : assert property (@(posedge clk) descriptor_held |-> !read_active);
+
+endmodule
