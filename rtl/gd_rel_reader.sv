@@ -1,0 +1,351 @@
+// Slot reader that opens a PDU and requests the words of its slots from the head on.
+module gd_rel_reader #(
+  parameter int CARRIERS = 32,
+  parameter int DEPTH = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  // scoreboard query
+  input  logic [4:0]  carrier,
+  input  logic        q_releasable,
+  input  logic [$clog2(512 / CARRIERS)-1:0] q_head,
+  input  logic [1:0]  q_head_state,
+  input  logic [6:0]  q_head_length,
+  input  logic        q_head_s,
+  input  logic        q_head_e,
+  input  logic [1:0]  q_next_state,
+  input  logic [6:0]  q_next_length,
+  input  logic        q_next_s,
+  input  logic        q_next_e,
+  output logic        adv_valid,
+  output logic        open_valid,
+  input  logic        abort_valid,
+  input  logic [4:0]  abort_carrier,
+  // bank reads
+  output logic        rd_valid_even,
+  output logic [2:0]  rd_bank_even,
+  output logic [8:0]  rd_row_even,
+  input  logic        rd_grant_even,
+  output logic        rd_valid_odd,
+  output logic [2:0]  rd_bank_odd,
+  output logic [8:0]  rd_row_odd,
+  input  logic        rd_grant_odd,
+  // scheduler
+  output logic        retarget,
+  output logic        opened,
+  // aligner
+  input  logic [1:0]  consumed,
+  output logic        arrive_valid,
+  output logic        arrive_pair,
+  output logic        arrive_odd,
+  output logic [3:0]  arrive_bytes,
+  output logic        arrive_eop,
+  output logic        arrive_more,
+  output logic        arrive_error,
+  output logic        arrive_crc
+);
+
+  localparam int CARRIER_BITS = $clog2(CARRIERS);
+  localparam int WINDOW = 512 / CARRIERS;
+  localparam int SLOT_BITS = $clog2(WINDOW);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [1:0] PRESENT = 2'd2;
+  localparam int STAGES = 3;               // bank read latency
+
+  // PDU STATE
+  logic                 open_pdu;          // PDU open, slots being read
+  logic                 waiting;           // streamed PDU, next slot not present yet
+  logic                 want;              // a word of the head slot is still to be read
+  logic                 deferred;          // head slot read in the opening cycle, advance now
+  logic                 deferred_end;
+  logic                 deferred_continue;
+  logic                 terminate;         // end marker still to be queued
+  logic [SLOT_BITS-1:0] head;
+  logic [2:0]           word;
+  logic [2:0]           last_word;
+  logic [2:0]           tail;              // bytes in the last word, less one
+  logic                 slot_end;          // head slot has E
+  logic                 checked;           // fragmented PDU, CRC applies
+  logic [COUNT_BITS-1:0] committed;        // words granted and not yet taken by the aligner
+  logic                 room_one;
+  logic                 room_two;
+
+  // QUERY DECODE
+  logic head_present;
+  logic next_present;
+  logic next_wide;
+  logic opening;
+  logic open_request;
+  logic open_last;
+  logic reading;
+  logic abort_hit;
+  logic wait_end;
+  logic wait_resume;
+
+  assign head_present = (q_head_state == PRESENT);
+  assign next_present = (q_next_state == PRESENT);
+  assign next_wide = (q_next_length > 7'd8);
+  assign opening = ~open_pdu & ~terminate & q_releasable;
+  assign reading = open_pdu & ~waiting;
+  assign abort_hit = open_pdu & abort_valid & (abort_carrier == carrier);
+  assign wait_end = open_pdu & waiting & head_present & q_head_s;
+  assign wait_resume = open_pdu & waiting & head_present & ~q_head_s;
+
+  // The first word of the head slot is requested in the opening cycle itself,
+  // straight from the query. When that word is the whole slot, its advance is
+  // given in the next cycle from a flop, because adv_valid must not wait on a
+  // grant of a request built from the query.
+  assign open_request = opening & room_one;
+  assign open_last = open_request & (q_head_length <= 7'd8);
+
+  // REQUESTS
+  // Requests of an open PDU come from flops, except that the pair word also
+  // needs the next slot's answer. The opening request comes from the query.
+  logic [SLOT_BITS-1:0] next_slot;
+  logic                 read_valid;
+  logic                 read_last;
+  logic [2:0]           read_bank;
+  logic [8:0]           read_row;
+  logic                 read_odd;
+  logic                 pair_candidate;
+  logic                 pair_valid;
+  logic [2:0]           pair_bank;
+  logic [8:0]           pair_row;
+  logic [2:0]           open_bank;
+  logic [8:0]           open_row;
+  logic                 open_odd;
+  logic                 primary_last;
+  logic                 primary_odd;
+  logic                 current_end;
+  logic [2:0]           current_tail;
+
+  always_comb begin
+    next_slot = head + 1'b1;
+    read_valid = reading & want & room_one;
+    read_last = (word == last_word);
+    read_bank = head[2:0] + carrier[2:0];
+    read_row = {carrier[CARRIER_BITS-1:0], head[SLOT_BITS-1:3], word};
+    read_odd = read_bank[0];
+    pair_candidate = reading & want & room_two & read_last & ~slot_end;
+    pair_valid = pair_candidate & next_present & ~q_next_s & next_wide;
+    pair_bank = read_bank + 3'd1;
+    pair_row = {carrier[CARRIER_BITS-1:0], next_slot[SLOT_BITS-1:3], 3'd0};
+    open_bank = q_head[2:0] + carrier[2:0];
+    open_row = {carrier[CARRIER_BITS-1:0], q_head[SLOT_BITS-1:3], 3'd0};
+    open_odd = open_bank[0];
+    primary_last = (reading & read_last) | open_last;
+    primary_odd = reading ? read_odd : open_odd;
+    current_end = reading ? slot_end : q_head_e;
+    current_tail = reading ? tail : 3'(q_head_length - 7'd1);
+  end
+
+  always_comb begin
+    rd_valid_even = (read_valid & ~read_odd) | (pair_valid & read_odd) | (open_request & ~open_odd);
+    rd_valid_odd = (read_valid & read_odd) | (pair_valid & ~read_odd) | (open_request & open_odd);
+    if (!reading) begin
+      rd_bank_even = open_bank;
+      rd_row_even = open_row;
+      rd_bank_odd = open_bank;
+      rd_row_odd = open_row;
+    end else if (read_odd) begin
+      rd_bank_even = pair_bank;
+      rd_row_even = pair_row;
+      rd_bank_odd = read_bank;
+      rd_row_odd = read_row;
+    end else begin
+      rd_bank_even = read_bank;
+      rd_row_even = read_row;
+      rd_bank_odd = pair_bank;
+      rd_row_odd = pair_row;
+    end
+  end
+
+  // GRANTS
+  // The pair word counts only with the primary word, which keeps the words in
+  // order. adv_valid depends on flops and the grant alone.
+  logic read_grant;
+  logic open_grant;
+  logic primary_grant;
+  logic pair_grant;
+  logic slot_done;
+  logic early_end;
+  logic continues;
+  logic advancing;
+  logic advance_end;
+  logic advance_continue;
+  logic closing;
+  logic term_push;
+
+  always_comb begin
+    read_grant = read_valid & (read_odd ? rd_grant_odd : rd_grant_even);
+    open_grant = open_request & (open_odd ? rd_grant_odd : rd_grant_even);
+    primary_grant = read_grant | open_grant;
+    pair_grant = pair_valid & read_grant & (read_odd ? rd_grant_even : rd_grant_odd);
+    slot_done = read_grant & read_last;
+    early_end = ~current_end & next_present & q_next_s;
+    continues = ~current_end & next_present & ~q_next_s;
+    advancing = slot_done | deferred;
+    advance_end = deferred ? deferred_end : (slot_end | early_end);
+    advance_continue = deferred ? deferred_continue : continues;
+    closing = (advancing & advance_end) | abort_hit | wait_end;
+    term_push = terminate & room_one;
+  end
+
+  assign adv_valid = advancing;
+  assign open_valid = open_pdu | opening;
+  assign opened = opening;
+  assign retarget = ~opening & (~open_pdu | closing);
+
+  // SLOT WALK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_pdu <= 1'b0;
+      waiting <= 1'b0;
+      want <= 1'b0;
+      deferred <= 1'b0;
+      deferred_end <= 1'b0;
+      deferred_continue <= 1'b0;
+      terminate <= 1'b0;
+      head <= '0;
+      word <= '0;
+      last_word <= '0;
+      tail <= '0;
+      slot_end <= 1'b0;
+      checked <= 1'b0;
+    end else begin
+      deferred <= 1'b0;
+      if (term_push) begin
+        terminate <= 1'b0;
+      end
+      if (opening) begin
+        open_pdu <= 1'b1;
+        waiting <= 1'b0;
+        want <= ~(open_last & open_grant);
+        deferred <= open_last & open_grant;
+        deferred_end <= q_head_e | early_end;
+        deferred_continue <= continues;
+        head <= q_head;
+        word <= {2'd0, open_grant};
+        last_word <= 3'((q_head_length - 7'd1) >> 3);
+        tail <= 3'(q_head_length - 7'd1);
+        slot_end <= q_head_e;
+        checked <= q_head_s & ~q_head_e;
+      end else if (abort_hit || wait_end) begin
+        open_pdu <= 1'b0;
+        waiting <= 1'b0;
+        want <= 1'b0;
+        terminate <= 1'b1;
+      end else if (wait_resume) begin
+        waiting <= 1'b0;
+        want <= 1'b1;
+        word <= '0;
+        last_word <= 3'((q_head_length - 7'd1) >> 3);
+        tail <= 3'(q_head_length - 7'd1);
+        slot_end <= q_head_e;
+      end else if (advancing) begin
+        if (advance_end) begin
+          open_pdu <= 1'b0;
+          want <= 1'b0;
+        end else if (advance_continue) begin
+          head <= next_slot;
+          want <= 1'b1;
+          word <= {2'd0, pair_grant};
+          last_word <= 3'((q_next_length - 7'd1) >> 3);
+          tail <= 3'(q_next_length - 7'd1);
+          slot_end <= q_next_e;
+        end else begin
+          head <= next_slot;
+          waiting <= 1'b1;
+          want <= 1'b0;
+        end
+      end else if (read_grant) begin
+        word <= word + 3'd1;
+      end
+    end
+  end
+
+  // CREDITS
+  // Every word granted holds a queue entry in the aligner until it is taken, and
+  // so does an end marker. Counting them here keeps the queue from overflowing.
+  logic [COUNT_BITS-1:0] committed_next;
+
+  always_comb begin
+    committed_next = committed + COUNT_BITS'(primary_grant) + COUNT_BITS'(pair_grant)
+                     + COUNT_BITS'(term_push) - COUNT_BITS'(consumed);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed <= '0;
+      room_one <= 1'b1;
+      room_two <= 1'b1;
+    end else begin
+      committed <= committed_next;
+      room_one <= (committed_next <= COUNT_BITS'(DEPTH - 1));
+      room_two <= (committed_next <= COUNT_BITS'(DEPTH - 2));
+    end
+  end
+
+  // READ TAGS
+  // Tags travel beside the bank pipeline and meet the data three cycles later.
+  logic [STAGES-1:0] tag_valid;
+  logic [STAGES-1:0] tag_pair;
+  logic [STAGES-1:0] tag_odd;
+  logic [3:0]        tag_bytes [STAGES];
+  logic [STAGES-1:0] tag_eop;
+  logic [STAGES-1:0] tag_more;
+  logic [STAGES-1:0] tag_error;
+  logic [STAGES-1:0] tag_crc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_pair <= '0;
+      tag_odd <= '0;
+      tag_eop <= '0;
+      tag_more <= '0;
+      tag_error <= '0;
+      tag_crc <= '0;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        tag_bytes[stage] <= '0;
+      end
+    end else begin
+      tag_valid[0] <= primary_grant | term_push;
+      tag_pair[0] <= pair_grant;
+      tag_odd[0] <= primary_odd;
+      tag_bytes[0] <= term_push ? 4'd0 : primary_last ? {1'b0, current_tail} + 4'd1 : 4'd8;
+      tag_eop[0] <= term_push | (primary_last & (current_end | early_end));
+      tag_error[0] <= term_push | (primary_last & early_end);
+      tag_more[0] <= ~term_push & (~primary_last | continues);
+      tag_crc[0] <= open_request ? (q_head_s & ~q_head_e) : checked;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        tag_valid[stage] <= tag_valid[stage-1];
+        tag_pair[stage] <= tag_pair[stage-1];
+        tag_odd[stage] <= tag_odd[stage-1];
+        tag_bytes[stage] <= tag_bytes[stage-1];
+        tag_eop[stage] <= tag_eop[stage-1];
+        tag_more[stage] <= tag_more[stage-1];
+        tag_error[stage] <= tag_error[stage-1];
+        tag_crc[stage] <= tag_crc[stage-1];
+      end
+    end
+  end
+
+  assign arrive_valid = tag_valid[STAGES-1];
+  assign arrive_pair = tag_pair[STAGES-1];
+  assign arrive_odd = tag_odd[STAGES-1];
+  assign arrive_bytes = tag_bytes[STAGES-1];
+  assign arrive_eop = tag_eop[STAGES-1];
+  assign arrive_more = tag_more[STAGES-1];
+  assign arrive_error = tag_error[STAGES-1];
+  assign arrive_crc = tag_crc[STAGES-1];
+
+  // CHECKS
+  // The scoreboard fires the timer of an open PDU only while its head slot is
+  // missing, so an abort can only meet a reader that waits.
+  abort_while_waiting : assert property (@(posedge clk)
+    abort_hit |-> waiting);
+  credit_bound : assert property (@(posedge clk)
+    (primary_grant | term_push) |-> committed_next <= COUNT_BITS'(DEPTH));
+
+endmodule
