@@ -1,0 +1,503 @@
+// Unit testbench of the scoreboard: tests, marks, release, skips and configuration.
+module gd_scoreboard_tb;
+
+  localparam int CARRIERS = 32;
+  localparam int WINDOW = 512 / CARRIERS;
+  localparam logic [2:0] ACCEPT = 3'd0;
+  localparam logic [2:0] DUPLICATE = 3'd1;
+  localparam logic [2:0] LATE = 3'd2;
+  localparam logic [2:0] AHEAD = 3'd3;
+  localparam logic [2:0] DISABLED = 3'd4;
+  localparam logic [2:0] RETRY = 3'd5;
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] RESERVED = 2'd1;
+  localparam logic [1:0] PRESENT = 2'd2;
+
+  logic                clk;
+  logic                rst_n;
+  logic                a_tst_valid;
+  logic [4:0]          a_tst_carrier;
+  logic [15:0]         a_tst_counter;
+  logic [2:0]          a_tst_result;
+  logic                a_mrk_valid;
+  logic [4:0]          a_mrk_carrier;
+  logic [3:0]          a_mrk_slot;
+  logic [6:0]          a_mrk_length;
+  logic                a_mrk_s;
+  logic                a_mrk_e;
+  logic                a_mrk_drop;
+  logic                b_tst_valid;
+  logic [4:0]          b_tst_carrier;
+  logic [15:0]         b_tst_counter;
+  logic [2:0]          b_tst_result;
+  logic                b_mrk_valid;
+  logic [4:0]          b_mrk_carrier;
+  logic [3:0]          b_mrk_slot;
+  logic [6:0]          b_mrk_length;
+  logic                b_mrk_s;
+  logic                b_mrk_e;
+  logic                b_mrk_drop;
+  logic                cfg_valid;
+  logic [7:0]          cfg_addr;
+  logic [23:0]         cfg_data;
+  logic [CARRIERS-1:0] ready_vec;
+  logic [CARRIERS-1:0] held_vec;
+  logic [4:0]          q_carrier;
+  logic                q_releasable;
+  logic                q_head_valid;
+  logic [15:0]         q_head;
+  logic [1:0]          q_head_state;
+  logic [6:0]          q_head_length;
+  logic                q_head_s;
+  logic                q_head_e;
+  logic [1:0]          q_next_state;
+  logic [6:0]          q_next_length;
+  logic                q_next_s;
+  logic                q_next_e;
+  logic                adv_valid;
+  logic [4:0]          adv_carrier;
+  logic                open_valid;
+  logic [4:0]          open_carrier;
+  logic                abort_valid;
+  logic [4:0]          abort_carrier;
+
+  int errors = 0;
+  int checks = 0;
+
+  always #5 clk = ~clk;
+
+  gd_scoreboard #(
+    .CARRIERS      (CARRIERS)
+  ) u_dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .a_tst_valid   (a_tst_valid),
+    .a_tst_carrier (a_tst_carrier),
+    .a_tst_counter (a_tst_counter),
+    .a_tst_result  (a_tst_result),
+    .a_mrk_valid   (a_mrk_valid),
+    .a_mrk_carrier (a_mrk_carrier),
+    .a_mrk_slot    (a_mrk_slot),
+    .a_mrk_length  (a_mrk_length),
+    .a_mrk_s       (a_mrk_s),
+    .a_mrk_e       (a_mrk_e),
+    .a_mrk_drop    (a_mrk_drop),
+    .b_tst_valid   (b_tst_valid),
+    .b_tst_carrier (b_tst_carrier),
+    .b_tst_counter (b_tst_counter),
+    .b_tst_result  (b_tst_result),
+    .b_mrk_valid   (b_mrk_valid),
+    .b_mrk_carrier (b_mrk_carrier),
+    .b_mrk_slot    (b_mrk_slot),
+    .b_mrk_length  (b_mrk_length),
+    .b_mrk_s       (b_mrk_s),
+    .b_mrk_e       (b_mrk_e),
+    .b_mrk_drop    (b_mrk_drop),
+    .cfg_valid     (cfg_valid),
+    .cfg_addr      (cfg_addr),
+    .cfg_data      (cfg_data),
+    .ready_vec     (ready_vec),
+    .held_vec      (held_vec),
+    .q_carrier     (q_carrier),
+    .q_releasable  (q_releasable),
+    .q_head_valid  (q_head_valid),
+    .q_head        (q_head),
+    .q_head_state  (q_head_state),
+    .q_head_length (q_head_length),
+    .q_head_s      (q_head_s),
+    .q_head_e      (q_head_e),
+    .q_next_state  (q_next_state),
+    .q_next_length (q_next_length),
+    .q_next_s      (q_next_s),
+    .q_next_e      (q_next_e),
+    .adv_valid     (adv_valid),
+    .adv_carrier   (adv_carrier),
+    .open_valid    (open_valid),
+    .open_carrier  (open_carrier),
+    .abort_valid   (abort_valid),
+    .abort_carrier (abort_carrier)
+  );
+
+  // DRIVERS
+  task automatic quiet();
+    a_tst_valid = 1'b0;
+    a_tst_carrier = '0;
+    a_tst_counter = '0;
+    a_mrk_valid = 1'b0;
+    a_mrk_carrier = '0;
+    a_mrk_slot = '0;
+    a_mrk_length = '0;
+    a_mrk_s = 1'b0;
+    a_mrk_e = 1'b0;
+    a_mrk_drop = 1'b0;
+    b_tst_valid = 1'b0;
+    b_tst_carrier = '0;
+    b_tst_counter = '0;
+    b_mrk_valid = 1'b0;
+    b_mrk_carrier = '0;
+    b_mrk_slot = '0;
+    b_mrk_length = '0;
+    b_mrk_s = 1'b0;
+    b_mrk_e = 1'b0;
+    b_mrk_drop = 1'b0;
+    cfg_valid = 1'b0;
+    cfg_addr = '0;
+    cfg_data = '0;
+    adv_valid = 1'b0;
+    adv_carrier = '0;
+  endtask
+
+  task automatic step();
+    @(posedge clk);
+    #1;
+    quiet();
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) begin
+      step();
+    end
+  endtask
+
+  task automatic check(input string what, input int got, input int want);
+    checks++;
+    if (got != want) begin
+      errors++;
+      $display("FAIL %s: got %0d, want %0d (time %0t)", what, got, want, $time);
+    end
+  endtask
+
+  // Test on path A alone, result checked before the clock edge.
+  task automatic test_a(input int carrier, input int counter, input logic [2:0] want);
+    a_tst_valid = 1'b1;
+    a_tst_carrier = 5'(carrier);
+    a_tst_counter = 16'(counter);
+    #1;
+    check($sformatf("A test %0d/%0d", carrier, counter), int'(a_tst_result), int'(want));
+    step();
+  endtask
+
+  task automatic test_b(input int carrier, input int counter, input logic [2:0] want);
+    b_tst_valid = 1'b1;
+    b_tst_carrier = 5'(carrier);
+    b_tst_counter = 16'(counter);
+    #1;
+    check($sformatf("B test %0d/%0d", carrier, counter), int'(b_tst_result), int'(want));
+    step();
+  endtask
+
+  task automatic test_both(input int a_carrier, input int a_counter, input logic [2:0] a_want,
+                           input int b_carrier, input int b_counter, input logic [2:0] b_want);
+    a_tst_valid = 1'b1;
+    a_tst_carrier = 5'(a_carrier);
+    a_tst_counter = 16'(a_counter);
+    b_tst_valid = 1'b1;
+    b_tst_carrier = 5'(b_carrier);
+    b_tst_counter = 16'(b_counter);
+    #1;
+    check($sformatf("A test %0d/%0d beside B", a_carrier, a_counter), int'(a_tst_result), int'(a_want));
+    check($sformatf("B test %0d/%0d beside A", b_carrier, b_counter), int'(b_tst_result), int'(b_want));
+    step();
+  endtask
+
+  task automatic mark_a(input int carrier, input int counter, input int length, input bit s, input bit e,
+                        input bit drop);
+    a_mrk_valid = 1'b1;
+    a_mrk_carrier = 5'(carrier);
+    a_mrk_slot = 4'(counter);
+    a_mrk_length = 7'(length);
+    a_mrk_s = s;
+    a_mrk_e = e;
+    a_mrk_drop = drop;
+    step();
+  endtask
+
+  task automatic mark_b(input int carrier, input int counter, input int length, input bit s, input bit e,
+                        input bit drop);
+    b_mrk_valid = 1'b1;
+    b_mrk_carrier = 5'(carrier);
+    b_mrk_slot = 4'(counter);
+    b_mrk_length = 7'(length);
+    b_mrk_s = s;
+    b_mrk_e = e;
+    b_mrk_drop = drop;
+    step();
+  endtask
+
+  // Reserve and fill one slot through path A.
+  task automatic fill(input int carrier, input int counter, input int length, input bit s, input bit e);
+    test_a(carrier, counter, ACCEPT);
+    mark_a(carrier, counter, length, s, e, 1'b0);
+  endtask
+
+  task automatic configure(input int address, input int data);
+    cfg_valid = 1'b1;
+    cfg_addr = 8'(address);
+    cfg_data = 24'(data);
+    step();
+  endtask
+
+  task automatic advance(input int carrier);
+    adv_valid = 1'b1;
+    adv_carrier = 5'(carrier);
+    step();
+  endtask
+
+  task automatic query(input int carrier);
+    q_carrier = 5'(carrier);
+    #1;
+  endtask
+
+  task automatic check_head(input int carrier, input bit valid, input int head, input logic [1:0] state);
+    query(carrier);
+    check($sformatf("carrier %0d head valid", carrier), int'(q_head_valid), int'(valid));
+    if (valid) begin
+      check($sformatf("carrier %0d head", carrier), int'(q_head), int'(head));
+      check($sformatf("carrier %0d head state", carrier), int'(q_head_state), int'(state));
+    end
+  endtask
+
+  task automatic wait_head(input int carrier, input int head, input int cycles);
+    int waited;
+    waited = 0;
+    query(carrier);
+    while ((!q_head_valid || q_head != 16'(head)) && waited < cycles) begin
+      step();
+      query(carrier);
+      waited++;
+    end
+    check($sformatf("carrier %0d head reached", carrier), int'(q_head), int'(head));
+  endtask
+
+  // CASES
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    quiet();
+    q_carrier = '0;
+    open_valid = 1'b0;
+    open_carrier = '0;
+    #20;
+    rst_n = 1'b1;
+    idle(2);
+
+    // First fragment takes the head, copies on either path are duplicates
+    check_head(3, 0, 0, EMPTY);
+    test_a(3, 100, ACCEPT);
+    check_head(3, 1, 100, RESERVED);
+    test_b(3, 100, DUPLICATE);
+    test_b(3, 101, ACCEPT);
+    test_both(3, 102, ACCEPT, 3, 102, DUPLICATE);
+    test_both(3, 103, ACCEPT, 3, 104, ACCEPT);
+
+    // Both paths on a carrier without head
+    test_both(5, 200, ACCEPT, 5, 200, DUPLICATE);
+    test_both(6, 300, ACCEPT, 6, 301, RETRY);
+    check_head(6, 1, 300, RESERVED);
+    test_b(6, 301, ACCEPT);
+
+    // Window edges
+    test_a(3, 100 + WINDOW - 1, ACCEPT);
+    test_a(3, 100 + WINDOW, AHEAD);
+    test_a(3, 99, LATE);
+    test_a(3, 100 + 32767, AHEAD);
+    test_a(3, 100 + 32768, LATE);
+    test_a(3, 100 - 1 + 65536, LATE);
+
+    // Marks fill slots, query shows head and next slot
+    mark_a(3, 100, 10, 1'b1, 1'b0, 1'b0);
+    query(3);
+    check("head present", int'(q_head_state), int'(PRESENT));
+    check("head length", int'(q_head_length), int'(10));
+    check("head S", int'(q_head_s), int'(1));
+    check("head E", int'(q_head_e), int'(0));
+    check("next reserved", int'(q_next_state), int'(RESERVED));
+    check("not releasable", int'(q_releasable), int'(0));
+    mark_b(3, 101, 20, 1'b0, 1'b1, 1'b0);
+    query(3);
+    check("next present", int'(q_next_state), int'(PRESENT));
+    check("next length", int'(q_next_length), int'(20));
+    check("next S", int'(q_next_s), int'(0));
+    check("next E", int'(q_next_e), int'(1));
+    check("releasable", int'(q_releasable), int'(1));
+    step();
+    check("ready flags", int'(ready_vec), int'(32'h8));
+
+    // A full carrier holds a fragment one window ahead
+    test_a(3, 100 + WINDOW, RETRY);
+    check("held flags", int'(held_vec), int'(32'h8));
+    test_a(3, 100 + 2 * WINDOW, AHEAD);
+
+    // Release of the PDU: a test in the cycle of the advance is retried
+    open_valid = 1'b1;
+    open_carrier = 5'd3;
+    a_tst_valid = 1'b1;
+    a_tst_carrier = 5'd3;
+    a_tst_counter = 16'd105;
+    adv_valid = 1'b1;
+    adv_carrier = 5'd3;
+    #1;
+    check("retry while head moves", int'(a_tst_result), int'(RETRY));
+    step();
+    check("held flags cleared", int'(held_vec), int'(0));
+    check_head(3, 1, 101, PRESENT);
+    test_a(3, 101 + WINDOW, RETRY);
+    check("held by the open PDU", int'(held_vec), int'(32'h8));
+    advance(3);
+    open_valid = 1'b0;
+    check_head(3, 1, 102, RESERVED);
+    test_a(3, 101, LATE);
+    test_a(3, 105, ACCEPT);
+    test_b(3, 102, DUPLICATE);
+
+    // A stale slot after a resync is retried until its mark frees it
+    configure('h04, 3);
+    idle(2);
+    check_head(3, 0, 0, EMPTY);
+    test_a(3, 102, RETRY);
+    mark_a(3, 102, 30, 1'b1, 1'b1, 1'b0);
+    test_a(3, 102, ACCEPT);
+    test_a(3, 103, RETRY);
+    mark_b(3, 103, 30, 1'b1, 1'b1, 1'b1);
+    test_a(3, 103, ACCEPT);
+    check_head(3, 1, 102, RESERVED);
+
+    // A dropped mark empties its slot
+    test_a(8, 700, ACCEPT);
+    mark_a(8, 700, 1, 1'b1, 1'b1, 1'b1);
+    test_b(8, 700, ACCEPT);
+    check_head(8, 1, 700, RESERVED);
+
+    // Orphan tails at the head are freed one a cycle
+    test_a(7, 500, ACCEPT);
+    test_a(7, 501, ACCEPT);
+    test_a(7, 502, ACCEPT);
+    mark_a(7, 502, 42, 1'b1, 1'b1, 1'b0);
+    mark_a(7, 501, 41, 1'b0, 1'b1, 1'b0);
+    mark_b(7, 500, 40, 1'b0, 1'b1, 1'b0);
+    wait_head(7, 502, 6);
+    check_head(7, 1, 502, PRESENT);
+    check("whole PDU releasable", int'(q_releasable), int'(1));
+    idle(1);
+    test_a(7, 500, LATE);
+
+    // Gap skip: the incomplete head PDU is dropped, the orphan after the gap freed
+    configure('h01, 0);
+    fill(9, 1000, 50, 1'b1, 1'b0);
+    test_a(9, 1002, ACCEPT);
+    mark_a(9, 1002, 51, 1'b0, 1'b1, 1'b0);
+    test_a(9, 1004, ACCEPT);
+    mark_a(9, 1004, 52, 1'b1, 1'b1, 1'b0);
+    check_head(9, 1, 1000, PRESENT);
+    wait_head(9, 1004, 80);
+    check_head(9, 1, 1004, PRESENT);
+    check("skipped carrier releasable", int'(q_releasable), int'(1));
+    test_a(9, 1001, LATE);
+
+    // A skip frees the present run, and a reservation it passes is lost at its mark
+    fill(14, 7000, 90, 1'b1, 1'b0);
+    test_a(14, 7001, ACCEPT);
+    test_a(14, 7003, ACCEPT);
+    mark_b(14, 7003, 93, 1'b1, 1'b1, 1'b0);
+    wait_head(14, 7003, 80);
+    check("skip left a releasable head", int'(q_releasable), int'(1));
+    mark_a(14, 7001, 91, 1'b0, 1'b0, 1'b0);
+    test_b(14, 7001, LATE);
+    test_b(14, 7001 + WINDOW, ACCEPT);
+    test_b(14, 7000 + WINDOW, ACCEPT);
+
+    // Skip to the newest ahead counter; a passed reservation turns stale
+    test_a(10, 2000, ACCEPT);
+    test_a(10, 2100, AHEAD);
+    test_b(10, 2090, AHEAD);
+    wait_head(10, 2100, 80);
+    test_a(10, 2096, LATE);
+    test_a(10, 2112, RETRY);
+    mark_a(10, 2000, 60, 1'b1, 1'b1, 1'b0);
+    test_a(10, 2112, ACCEPT);
+    test_b(10, 2100, ACCEPT);
+    test_a(10, 2116, AHEAD);
+
+    // A PDU open with its next slot missing is aborted
+    for (int offset = 0; offset < WINDOW / 2; offset++) begin
+      fill(11, 3000 + offset, 61, offset == 0, 1'b0);
+    end
+    query(11);
+    check("half window releasable", int'(q_releasable), int'(1));
+    open_valid = 1'b1;
+    open_carrier = 5'd11;
+    for (int offset = 0; offset < WINDOW / 2; offset++) begin
+      advance(11);
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (!abort_valid && waited < 40) begin
+        step();
+        waited++;
+      end
+      check("abort seen", int'(abort_valid), int'(1));
+      check("abort carrier", int'(abort_carrier), int'(11));
+    end
+    step();
+    open_valid = 1'b0;
+    check_head(11, 1, 3008, EMPTY);
+
+    // Disable and enable: tests retry, then drop, then a fresh head
+    configure('h01, 'h100);
+    fill(12, 4000, 70, 1'b1, 1'b1);
+    configure('h02, 'hEFFF);
+    test_a(12, 4001, RETRY);
+    test_a(12, 4001, DISABLED);
+    check_head(12, 0, 0, EMPTY);
+    configure('h02, 'hFFFF);
+    idle(1);
+    test_a(12, 4100, ACCEPT);
+    check_head(12, 1, 4100, RESERVED);
+
+    // A disable of the open carrier waits for the PDU to end
+    fill(13, 5000, 80, 1'b1, 1'b0);
+    fill(13, 5001, 81, 1'b0, 1'b1);
+    open_valid = 1'b1;
+    open_carrier = 5'd13;
+    configure('h02, 'hDFFF);
+    idle(3);
+    test_a(13, 5002, ACCEPT);
+    advance(13);
+    check_head(13, 1, 5001, PRESENT);
+    advance(13);
+    open_valid = 1'b0;
+    idle(1);
+    test_a(13, 5003, RETRY);
+    test_a(13, 5003, DISABLED);
+    configure('h02, 'hFFFF);
+    idle(1);
+    test_a(13, 5002, RETRY);
+    mark_a(13, 5002, 82, 1'b1, 1'b1, 1'b0);
+    test_a(13, 5002, ACCEPT);
+
+    // Upper carriers are enabled by their own register
+    configure('h03, 'h7FFF);
+    idle(1);
+    test_a(31, 6000, DISABLED);
+    test_a(16, 6000, ACCEPT);
+    configure('h03, 'hFFFF);
+    idle(1);
+    test_a(31, 6000, ACCEPT);
+
+    idle(4);
+    if (errors == 0) begin
+      $display("PASS gd_scoreboard_tb: %0d checks", checks);
+    end else begin
+      $display("FAIL gd_scoreboard_tb: %0d of %0d checks failed", errors, checks);
+      $fatal(1, "gd_scoreboard_tb failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $fatal(1, "gd_scoreboard_tb timed out");
+  end
+
+endmodule
