@@ -169,7 +169,7 @@ module gd_bank_array (
   assign rvalid_odd = read_valid[1] | read_valid[3] | read_valid[5] | read_valid[7];
 
   // CHECKS
-  even_bus_bank : assert property (@(posedge clk) rd_valid_even |-> !rd_bank_even[0]);
-  odd_bus_bank : assert property (@(posedge clk) rd_valid_odd |-> rd_bank_odd[0]);
+  even_bus_bank : assert property (@(posedge clk) disable iff (!rst_n) rd_valid_even |-> !rd_bank_even[0]);
+  odd_bus_bank : assert property (@(posedge clk) disable iff (!rst_n) rd_valid_odd |-> rd_bank_odd[0]);
 
 endmodule

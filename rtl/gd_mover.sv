@@ -407,7 +407,7 @@ module gd_mover #(
   end
 
   // CHECKS
-  pop_has_unit : assert property (@(posedge clk) unit_pop |-> !unit_empty);
-  held_when_idle : assert property (@(posedge clk) descriptor_held |-> !read_active);
+  pop_has_unit : assert property (@(posedge clk) disable iff (!rst_n) unit_pop |-> !unit_empty);
+  held_when_idle : assert property (@(posedge clk) disable iff (!rst_n) descriptor_held |-> !read_active);
 
 endmodule

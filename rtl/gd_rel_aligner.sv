@@ -304,7 +304,7 @@ module gd_rel_aligner #(
   assign out_error = stage_eop & (stage_error | (stage_crc & (crc_next != 32'd0)));
 
   // CHECKS
-  queue_bound : assert property (@(posedge clk)
+  queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
     (write_first | write_second) |-> 32'(available) - 32'(consumed) <= DEPTH);
 
 endmodule

@@ -343,9 +343,9 @@ module gd_rel_reader #(
   // CHECKS
   // The scoreboard fires the timer of an open PDU only while its head slot is
   // missing, so an abort can only meet a reader that waits.
-  abort_while_waiting : assert property (@(posedge clk)
+  abort_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)
     abort_hit |-> waiting);
-  credit_bound : assert property (@(posedge clk)
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
     (primary_grant | term_push) |-> committed_next <= COUNT_BITS'(DEPTH));
 
 endmodule

@@ -183,9 +183,9 @@ module gd_release #(
   // CHECKS
   // Every word the tags expect must come back. A pair word whose primary word
   // was refused also comes back, and is dropped.
-  read_data_even : assert property (@(posedge clk)
+  read_data_even : assert property (@(posedge clk) disable iff (!rst_n)
     ((arrive_valid & (arrive_bytes != 0) & ~arrive_odd) | (arrive_pair & arrive_odd)) |-> rvalid_even);
-  read_data_odd : assert property (@(posedge clk)
+  read_data_odd : assert property (@(posedge clk) disable iff (!rst_n)
     ((arrive_valid & (arrive_bytes != 0) & arrive_odd) | (arrive_pair & ~arrive_odd)) |-> rvalid_odd);
 
 endmodule

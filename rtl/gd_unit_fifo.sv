@@ -46,8 +46,6 @@ module gd_unit_fifo (
       wr_gray <= 6'd0;
       full <= 1'b0;
     end else begin
-      assert (!(push & full));
-      assert ($countones(wr_gray ^ gray_of(wr_binary_next)) <= 1);
       wr_binary <= wr_binary_next;
       wr_gray <= gray_of(wr_binary_next);
       full <= wr_binary_next == {~rd_binary_synced[5], rd_binary_synced[4:0]};
@@ -100,14 +98,18 @@ module gd_unit_fifo (
       empty <= 1'b1;
       queued <= 6'd0;
     end else begin
-      assert (!(pop & empty));
-      assert ($countones(rd_gray ^ gray_of(rd_binary_next)) <= 1);
       rd_binary <= rd_binary_next;
       rd_gray <= gray_of(rd_binary_next);
       empty <= rd_binary_next == wr_binary_synced;
       queued <= wr_binary_synced - rd_binary_next;
     end
   end
+
+  // CROSSING CHECKS
+  push_not_full : assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(push & full));
+  write_gray_step : assert property (@(posedge wr_clk) disable iff (!wr_rst_n) $countones(wr_gray ^ gray_of(wr_binary_next)) <= 1);
+  pop_not_empty : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(pop & empty));
+  read_gray_step : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) $countones(rd_gray ^ gray_of(rd_binary_next)) <= 1);
 
   // Descriptors are wr_clk flops, read only at units behind the synchronized write pointer.
   assign head_data = descriptors[rd_binary[4:0]];
