@@ -1,0 +1,1127 @@
+// Self-checking top-level testbench of gse_dedup.
+`timescale 1ns/1ps
+
+module gse_dedup_tb;
+  import gd_ref_pkg::*;
+
+  // CLOCKS AND PORTS
+  real core_period = 8.51;
+  logic core_clk = 1'b0;
+  logic rx_a_clk = 1'b0;
+  logic rx_b_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic rx_a_rst_n = 1'b0;
+  logic rx_b_rst_n = 1'b0;
+  logic [31:0] rx_a_data = '0;
+  logic [31:0] rx_b_data = '0;
+  logic rx_a_valid = 1'b0;
+  logic rx_b_valid = 1'b0;
+  logic rx_a_sop = 1'b0;
+  logic rx_b_sop = 1'b0;
+  logic rx_a_eop = 1'b0;
+  logic rx_b_eop = 1'b0;
+  logic [1:0] rx_a_empty = '0;
+  logic [1:0] rx_b_empty = '0;
+  logic [63:0] eg_data;
+  logic eg_valid;
+  logic eg_ready = 1'b0;
+  logic eg_sop;
+  logic eg_eop;
+  logic [2:0] eg_empty;
+  logic eg_error;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  gse_dedup dut (
+    .rx_a_clk(rx_a_clk), .rx_a_rst_n(rx_a_rst_n), .rx_a_data(rx_a_data), .rx_a_valid(rx_a_valid),
+    .rx_a_sop(rx_a_sop), .rx_a_eop(rx_a_eop), .rx_a_empty(rx_a_empty),
+    .rx_b_clk(rx_b_clk), .rx_b_rst_n(rx_b_rst_n), .rx_b_data(rx_b_data), .rx_b_valid(rx_b_valid),
+    .rx_b_sop(rx_b_sop), .rx_b_eop(rx_b_eop), .rx_b_empty(rx_b_empty),
+    .eg_data(eg_data), .eg_valid(eg_valid), .eg_ready(eg_ready),
+    .eg_sop(eg_sop), .eg_eop(eg_eop), .eg_empty(eg_empty), .eg_error(eg_error),
+    .core_clk(core_clk), .rst_n(rst_n),
+    .scan_clk(scan_clk), .scan_mode(scan_mode), .scan_en(scan_en),
+    .scan_in(scan_in), .scan_out(scan_out));
+
+  gd_ref_model model;
+  gd_random ready_random;
+  gd_random idle_random;
+  string test_name = "workload";
+  int seed = 1;
+  int ready_mode = 0;
+  int ready_percent = 100;
+  int burst_left = 0;
+  int frames_since_reset = 0;
+  int reset_samples = 0;
+  bit judging = 1'b0;
+  bit held = 1'b0;
+  logic [63:0] held_data = '0;
+  logic [5:0] held_flags = '0;
+  real watchdog_ns = 400000.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.5;
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  // rx clocks at 9.999 ns and 10.001 ns with unrelated phases
+  initial begin
+    #1.37;
+    forever begin
+      rx_a_clk = 1'b1;
+      #5.000;
+      rx_a_clk = 1'b0;
+      #4.999;
+    end
+  end
+
+  initial begin
+    #3.71;
+    forever begin
+      rx_b_clk = 1'b1;
+      #5.001;
+      rx_b_clk = 1'b0;
+      #5.000;
+    end
+  end
+
+  initial forever begin
+    #20.0;
+    scan_clk = ~scan_clk;
+  end
+
+  // RX DRIVERS
+  task automatic drive(int path);
+    rx_word_t word;
+    if (model.path_q[path].size() > 0) begin
+      word = model.path_q[path].pop_front();
+    end else begin
+      word.data = idle_random.next();
+      word.valid = 1'b0;
+      word.sop = 1'b0;
+      word.eop = 1'b0;
+      word.empty = 2'd0;
+      word.reset_n = 1'b1;
+      word.fragment = -1;
+    end
+    if (path == 0) begin
+      rx_a_data = word.data;
+      rx_a_valid = word.valid;
+      rx_a_sop = word.sop;
+      rx_a_eop = word.eop;
+      rx_a_empty = word.empty;
+      rx_a_rst_n = word.reset_n;
+    end else begin
+      rx_b_data = word.data;
+      rx_b_valid = word.valid;
+      rx_b_sop = word.sop;
+      rx_b_eop = word.eop;
+      rx_b_empty = word.empty;
+      rx_b_rst_n = word.reset_n;
+    end
+    if (word.valid && word.eop && rst_n) frames_since_reset++;
+    model.sent(path, word.fragment);
+  endtask
+
+  always @(posedge rx_a_clk) begin
+    #2.0;
+    drive(0);
+  end
+
+  always @(posedge rx_b_clk) begin
+    #2.0;
+    drive(1);
+  end
+
+  // EGRESS READY
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1'b1;
+      1: return 1'b0;
+      2: return ready_random.chance(ready_percent);
+      default: begin
+        if (burst_left == 0) begin
+          burst_left = ready_random.range(20, 200);
+          ready_percent = ready_random.range(15, 100);
+        end
+        burst_left--;
+        return ready_random.chance(ready_percent);
+      end
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic valid_before;
+    logic reset_before;
+    #1.0;
+    valid_before = eg_valid;
+    reset_before = rst_n;
+    eg_ready = next_ready();
+    #0.1;
+    if (judging && rst_n && reset_before && eg_valid !== valid_before)
+      model.fail("eg_valid changed with eg_ready inside a cycle");
+  end
+
+  // EGRESS MONITOR
+  always @(negedge core_clk) begin
+    model.cycle++;
+    if (rst_n !== 1'b1) begin
+      reset_samples++;
+      if (reset_samples >= 2) judging = 1'b1;
+      if (judging && eg_valid !== 1'b0) model.fail($sformatf("eg_valid is %b while rst_n is low", eg_valid));
+      if (model.open) $display("%0t egress PDU cut by rst_n after %0d bytes", $realtime, model.open_bytes.size());
+      model.egress_reset();
+      held = 1'b0;
+    end else if (judging) begin
+      if ($isunknown(eg_valid)) model.fail("eg_valid unknown after reset");
+      if (eg_valid === 1'b1 && $isunknown({eg_data, eg_sop, eg_eop, eg_empty, eg_error}))
+        model.fail("unknown bits on a valid egress word");
+      if (held && !(eg_valid === 1'b1 && eg_data === held_data && {eg_sop, eg_eop, eg_empty, eg_error} === held_flags))
+        model.fail("egress word changed while eg_valid was high and eg_ready low");
+      if (eg_valid === 1'b1 && frames_since_reset == 0) model.fail("eg_valid high before any frame was sent");
+      if (eg_valid === 1'b1 && eg_ready) model.egress_word(eg_data, eg_sop, eg_eop, eg_empty, eg_error);
+      held = eg_valid === 1'b1 && !eg_ready;
+      held_data = eg_data;
+      held_flags = {eg_sop, eg_eop, eg_empty, eg_error};
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(watchdog_ns);
+    model.fail("watchdog: the run did not finish");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // HELPERS
+  task automatic wait_sent();
+    while (model.path_q[0].size() > 0 || model.path_q[1].size() > 0) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fragment(gd_fragment fragment);
+    while ((fragment.planned[0] && !fragment.sent[0]) || (fragment.planned[1] && !fragment.sent[1])) @(posedge core_clk);
+  endtask
+
+  task automatic wait_pdu_sent(gd_pdu pdu);
+    foreach (pdu.fragments[i]) wait_fragment(pdu.fragments[i]);
+  endtask
+
+  task automatic pace(int words);
+    while (model.path_q[0].size() > words || model.path_q[1].size() > words) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(real ns);
+    #(ns);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic settle(real limit_ns);
+    real start;
+    start = $realtime;
+    wait_sent();
+    while ((model.outstanding() > 0 || model.open) && $realtime - start < limit_ns) #200.0;
+    #3000.0;
+  endtask
+
+  task automatic wait_delivered(gd_pdu pdu, real limit_ns);
+    real start;
+    start = $realtime;
+    while (!pdu.delivered && $realtime - start < limit_ns) #100.0;
+  endtask
+
+  task automatic wait_egress_valid(real limit_ns);
+    real start;
+    start = $realtime;
+    while (eg_valid !== 1'b1 && $realtime - start < limit_ns) @(negedge core_clk);
+    if (eg_valid !== 1'b1) model.fail("no egress word appeared while eg_ready was low");
+  endtask
+
+  function automatic void make_traffic(ref gd_pdu list[$], input int first, int last, int fragments_each,
+                                       int max_count = 8, bit full_size = 0, int crc_bad_percent = 0);
+    for (int c = first; c <= last; c++) begin
+      int left;
+      left = fragments_each;
+      while (left > 0) begin
+        int count;
+        count = model.random.range(1, max_count);
+        if (count > left) count = left;
+        list.push_back(model.new_pdu(c, count, full_size, model.random.chance(crc_bad_percent)));
+        left -= count;
+      end
+    end
+  endfunction
+
+  task automatic send_pdus(gd_pdu list[$], int mask = 3, int lag = 0, int skew = 0, int loss = 0, int idle = 0,
+                           bit random_order = 0);
+    gd_fragment fragments[$];
+    model.interleave(list, fragments, random_order);
+    model.dispatch(fragments, mask, lag, skew, loss, idle);
+  endtask
+
+  task automatic send_pdu(gd_pdu pdu, int mask = 3, int lag = 0);
+    gd_pdu list[$];
+    list.push_back(pdu);
+    send_pdus(list, mask, lag);
+  endtask
+
+  function automatic int configure(bit [31:0] writes[$]);
+    return model.push_config(0, writes);
+  endfunction
+
+  task automatic set_timeout(int ticks);
+    void'(configure('{{8'h01, 24'(ticks)}}));
+    wait_sent();
+    wait_ns(1000.0);
+  endtask
+
+  // Q must leave one gap timeout after the fragment beyond the gap arrived
+  task automatic check_skip_time(gd_pdu later, gd_fragment trigger, int ticks, string what);
+    real lower;
+    real upper;
+    real start;
+    int effective;
+    effective = ticks == 0 ? 1 : ticks;
+    start = trigger.first_sent();
+    if (later.last_sent() > start) start = later.last_sent();
+    lower = trigger.first_sent() + real'((effective - 1) * 16) * core_period;
+    upper = start + real'(effective * 16 + 120) * core_period;
+    if (!later.delivered)
+      model.fail($sformatf("%s: %s not delivered after the gap timeout", what, later.name()));
+    else if (later.delivered_time < lower || later.delivered_time > upper)
+      model.fail($sformatf("%s: %s delivered at %0.1f ns, expected between %0.1f and %0.1f ns (timeout %0d ticks)",
+                           what, later.name(), later.delivered_time, lower, upper, ticks));
+    else
+      $display("%s: delivered %0.0f cycles after the fragment beyond the gap (timeout %0d ticks)", what,
+               (later.delivered_time - trigger.first_sent()) / core_period, ticks);
+  endtask
+
+  // The late copy must leave within one gap timeout of its arrival, which rules out a second skip.
+  task automatic check_prompt(gd_pdu pdu, int path, int ticks, string what);
+    real sent;
+    real limit;
+    sent = pdu.fragments[pdu.fragments.size() - 1].sent_time[path];
+    limit = sent + real'((ticks == 0 ? 1 : ticks) * 16) * core_period;
+    while (!pdu.delivered && $realtime < limit) #100.0;
+    if (!pdu.delivered || pdu.delivered_time > limit)
+      model.fail($sformatf("%s: %s not delivered within %0d ticks of its copy on path %s at %0.1f ns", what, pdu.name(),
+                           ticks, path ? "B" : "A", sent));
+    else
+      $display("%s: delivered %0.0f cycles after the copy", what, (pdu.delivered_time - sent) / core_period);
+  endtask
+
+  // RESET
+  task automatic block_reset(real low_ns);
+    rst_n = 1'b0;
+    wait_ns(low_ns);
+    rst_n = 1'b1;
+    frames_since_reset = 0;
+    wait_ns(500.0);
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic run_workload();
+    gd_pdu list[$];
+    int base;
+    int backlog;
+    real drain_ns;
+    longint cycles;
+    int figure;
+    base = model.random.range(0, 65535);
+    $display("workload counters start at %0d", base);
+    for (int c = 0; c < CARRIERS; c++) model.next_seq[c] = base;
+    make_traffic(list, 0, CARRIERS - 1, 10, 8, 1);
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
+    send_pdus(list, 3, 20);
+    wait_ns(8000.0);
+    ready_mode = 1;
+    wait_ns(22000.0);
+
+    // drain of the backlog
+    backlog = model.backlog_words($realtime - 2000.0);
+    model.word_cycles.delete();
+    model.log_words = 1;
+    ready_mode = 0;
+    drain_ns = $realtime;
+    while (model.word_cycles.size() < backlog && $realtime - drain_ns < 40000.0) @(posedge core_clk);
+    model.log_words = 0;
+    if (backlog < 400) model.fail($sformatf("workload backlog only %0d words", backlog));
+    if (model.word_cycles.size() < backlog) begin
+      model.fail($sformatf("drain gave %0d of %0d backlog words", model.word_cycles.size(), backlog));
+      figure = 0;
+    end else begin
+      cycles = model.word_cycles[backlog - 1] - model.word_cycles[0] + 1;
+      figure = int'((longint'(backlog) * 1000) / cycles);
+      $display("drain of %0d words took %0d cycles", backlog, cycles);
+    end
+    $display("FIGURE egress_words_per_kcycle %0d", figure);
+    if (figure < 1000) model.fail($sformatf("egress rate %0d words per 1000 cycles, below 1000", figure));
+    settle(40000.0);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    $display("FIGURE lost_fragments %0d", model.lost_fragments());
+  endtask
+
+  // TEST: DUPLICATES AND BAD FRAMES
+  task automatic run_duplicates();
+    gd_pdu list[$];
+    bad_kind_t kinds[$];
+    ready_mode = 2;
+    ready_percent = 90;
+
+    // copies with wandering skew, single-path losses
+    make_traffic(list, 0, CARRIERS - 1, 6, 8, 0, 20);
+    send_pdus(list, 3, 0, 60, 15, 4, 1);
+    wait_sent();
+
+    // malformed frames ahead of the good copies
+    kinds = '{BAD_PADDING, BAD_LONG, BAD_SHORT, BAD_OVERSIZE, BAD_NO_DATA, BAD_NO_SOP, BAD_DOUBLE_SOP, BAD_CONFIG_B,
+              BAD_CONFIG_LENGTH};
+    foreach (kinds[k]) begin
+      gd_pdu pdu;
+      int path;
+      pdu = model.new_pdu(2 + k, 3);
+      path = (kinds[k] == BAD_CONFIG_B || (k % 2 == 1 && kinds[k] != BAD_CONFIG_LENGTH)) ? 1 : 0;
+      model.push_idle(path, 3);
+      model.push_bad(path, kinds[k], pdu.fragments[1]);
+      if (kinds[k] == BAD_DOUBLE_SOP) begin
+        model.push_fragment(path, pdu.fragments[1]);
+        model.push_idle(path, 150);
+        model.push_fragment(path, pdu.fragments[0]);
+        model.push_fragment(path, pdu.fragments[2]);
+      end else begin
+        model.push_idle(path, 150);
+        send_pdu(pdu, 3);
+      end
+      wait_sent();
+    end
+
+    // large skew on a few carriers
+    list.delete();
+    make_traffic(list, 20, 22, 24, 5, 0, 10);
+    send_pdus(list, 3, 0, 200, 20, 3, 1);
+    wait_sent();
+
+    // full rate, no lag, so that both movers often test one slot in the same cycle
+    list.delete();
+    make_traffic(list, 8, 15, 8, 8, 1, 0);
+    send_pdus(list, 3, 0);
+    wait_sent();
+  endtask
+
+  // TEST: GAPS
+  task automatic run_gaps();
+    int ticks;
+    real timeout_ns;
+    ticks = 8;
+    timeout_ns = real'(ticks * 16) * core_period;
+    set_timeout(ticks);
+    fork
+      // lost middle fragment
+      begin
+        gd_pdu first, pdu, later1, later2;
+        first = model.new_pdu(1, 2);
+        send_pdu(first);
+        wait_ns(500.0);
+        pdu = model.new_pdu(1, 4);
+        model.lose(pdu.fragments[2]);
+        later1 = model.new_pdu(1, 2);
+        later2 = model.new_pdu(1, 1);
+        send_pdus('{pdu, later1, later2});
+      end
+      // orphan tail: 100 S, 101 lost, 102 E, 103 S and E
+      begin
+        gd_pdu first, pdu, later;
+        model.next_seq[2] = 96;
+        first = model.new_pdu(2, 4);
+        send_pdu(first);
+        wait_ns(800.0);
+        pdu = model.new_pdu(2, 3);
+        model.lose(pdu.fragments[1]);
+        later = model.new_pdu(2, 1);
+        send_pdus('{pdu, later});
+        wait_pdu_sent(later);
+        wait_ns(3.0 * timeout_ns + 2000.0);
+        check_skip_time(later, pdu.fragments[2], ticks, "orphan tail");
+      end
+      // loss run longer than the window, then a copy late on path B
+      begin
+        gd_pdu first, late, after[$], lost[$];
+        first = model.new_pdu(3, 6);
+        send_pdu(first);
+        wait_pdu_sent(first);
+        wait_ns(1500.0);
+        for (int i = 0; i < 5; i++) begin
+          gd_pdu pdu;
+          pdu = model.new_pdu(3, 4);
+          foreach (pdu.fragments[f]) model.lose(pdu.fragments[f]);
+        end
+        late = model.new_pdu(3, 1);
+        model.push_fragment(0, late.fragments[0]);
+        wait_fragment(late.fragments[0]);
+        wait_ns(2.5 * timeout_ns + 1000.0);
+        model.push_fragment(1, late.fragments[0]);
+        wait_fragment(late.fragments[0]);
+        check_prompt(late, 1, ticks, "loss run copy on B");
+        wait_ns(1.5 * timeout_ns + 1000.0);
+        make_traffic(after, 3, 3, 8, 4);
+        send_pdus(after);
+      end
+      // restart far from the old head
+      begin
+        gd_pdu first, late, after[$];
+        first = model.new_pdu(4, 3);
+        send_pdu(first);
+        wait_pdu_sent(first);
+        wait_ns(1500.0);
+        model.next_seq[4] += 20000;
+        late = model.new_pdu(4, 1);
+        model.push_fragment(0, late.fragments[0]);
+        wait_fragment(late.fragments[0]);
+        wait_ns(2.5 * timeout_ns + 1000.0);
+        model.push_fragment(1, late.fragments[0]);
+        wait_fragment(late.fragments[0]);
+        check_prompt(late, 1, ticks, "far restart copy on B");
+        wait_ns(1.5 * timeout_ns + 1000.0);
+        make_traffic(after, 4, 4, 6, 3);
+        send_pdus(after);
+      end
+      // slow carrier without a gap
+      begin
+        gd_pdu first, slow, later;
+        first = model.new_pdu(5, 1);
+        send_pdu(first);
+        wait_ns(500.0);
+        slow = model.new_pdu(5, 4);
+        later = model.new_pdu(5, 2);
+        foreach (slow.fragments[f]) begin
+          model.dispatch('{slow.fragments[f]}, 3, 5);
+          wait_fragment(slow.fragments[f]);
+          wait_ns(2.5 * timeout_ns);
+        end
+        send_pdu(later);
+      end
+      // S without E followed by the next S: the open PDU ends with eg_error
+      begin
+        gd_pdu first, cut, later;
+        first = model.new_pdu(6, 1);
+        send_pdu(first);
+        wait_ns(500.0);
+        cut = model.new_pdu(6, 2, 0, 0, 1);
+        later = model.new_pdu(6, 1);
+        send_pdus('{cut, later});
+      end
+      // lost first fragment leaves an orphan tail
+      begin
+        gd_pdu first, pdu, later;
+        first = model.new_pdu(7, 1);
+        send_pdu(first);
+        wait_ns(500.0);
+        pdu = model.new_pdu(7, 3);
+        model.lose(pdu.fragments[0]);
+        later = model.new_pdu(7, 2);
+        send_pdus('{pdu, later});
+      end
+      // lost last fragment, next PDU much later
+      begin
+        gd_pdu first, pdu, later;
+        first = model.new_pdu(8, 2);
+        send_pdu(first);
+        wait_ns(500.0);
+        pdu = model.new_pdu(8, 3);
+        model.lose(pdu.fragments[2]);
+        send_pdu(pdu);
+        wait_pdu_sent(pdu);
+        wait_ns(3.0 * timeout_ns);
+        later = model.new_pdu(8, 3);
+        send_pdu(later);
+      end
+      // gap with the window filled behind it
+      begin
+        gd_pdu first, pdu, after[$];
+        first = model.new_pdu(9, 1);
+        send_pdu(first);
+        wait_ns(500.0);
+        pdu = model.new_pdu(9, 3);
+        model.lose(pdu.fragments[1]);
+        make_traffic(after, 9, 9, 13, 4);
+        after.push_front(pdu);
+        send_pdus(after);
+      end
+    join
+    wait_sent();
+  endtask
+
+  // TEST: LONG PDUS
+  task automatic run_long_pdu();
+    gd_pdu list[$];
+    gd_pdu cut, later, slow, stalled;
+    int ticks;
+    ticks = 64;
+    set_timeout(ticks);
+    for (int c = 10; c <= 16; c++) list.push_back(model.new_pdu(c, 1));
+    send_pdus(list);
+    wait_sent();
+    wait_ns(1000.0);
+
+    // streamed, good and bad CRC, under random eg_ready
+    ready_mode = 2;
+    ready_percent = 70;
+    list.delete();
+    list.push_back(model.new_pdu(10, 25, 1));
+    list.push_back(model.new_pdu(11, 25, 0, 1));
+    send_pdus(list, 3, 30, 60, 10, 2, 1);
+    wait_sent();
+
+    // a lost fragment inside a streamed PDU ends it with eg_error
+    ready_mode = 0;
+    cut = model.new_pdu(12, 25, 1);
+    model.lose(cut.fragments[15]);
+    cut.policy = MUST_TRUNC;
+    cut.trunc_count = 15;
+    later = model.new_pdu(12, 2);
+    send_pdus('{cut, later}, 3, 10);
+    wait_sent();
+
+    // slow stream with other carriers waiting behind it
+    slow = model.new_pdu(13, 25, 1);
+    list.delete();
+    make_traffic(list, 14, 14, 10, 4);
+    fork
+      foreach (slow.fragments[f]) begin
+        model.dispatch('{slow.fragments[f]}, 3, 8);
+        wait_fragment(slow.fragments[f]);
+        wait_ns(800.0);
+      end
+      begin
+        wait_ns(3000.0);
+        send_pdus(list, 3, 0, 0, 0, 10);
+      end
+    join
+
+    // PDUs around WINDOW/2 fragments
+    list.delete();
+    list.push_back(model.new_pdu(15, 8));
+    list.push_back(model.new_pdu(15, 9));
+    list.push_back(model.new_pdu(16, 16, 0, 1));
+    list.push_back(model.new_pdu(15, 7, 1));
+    send_pdus(list, 3, 0, 40, 10, 2, 1);
+    wait_sent();
+
+    // A streamed PDU stalled on eg_ fills its window. Its carrier counts as full while the PDU is open,
+    // and the fragments beyond the window must be held on both paths rather than dropped as ahead.
+    settle(20000.0);
+    ready_mode = 1;
+    stalled = model.new_pdu(17, 25, 1);
+    send_pdu(stalled);
+    wait_pdu_sent(stalled);
+    wait_ns(3000.0);
+    ready_mode = 0;
+    wait_delivered(stalled, 20000.0);
+  endtask
+
+  // TEST: COUNTER WRAP AND WINDOW EDGES
+  task automatic run_wrap();
+    int ticks;
+    real timeout_ns;
+    ticks = 128;
+    timeout_ns = real'(ticks * 16) * core_period;
+    set_timeout(ticks);
+    fork
+      // through 65535
+      begin
+        gd_pdu list[$];
+        model.next_seq[14] = 65530;
+        make_traffic(list, 14, 14, 20, 5);
+        send_pdus(list, 3, 0, 60, 10, 3);
+      end
+      // head held at H by a late fragment, window filled to H + 15, H + 16 ahead
+      begin
+        gd_pdu head, list[$], ahead, after[$];
+        gd_fragment early[$];
+        model.next_seq[15] = 65525;
+        head = model.new_pdu(15, 3);
+        make_traffic(list, 15, 15, 13, 4);
+        ahead = model.new_pdu(15, 1);
+        ahead.policy = NEVER;
+        early.push_back(head.fragments[0]);
+        early.push_back(head.fragments[2]);
+        model.dispatch(early, 3, 10);
+        send_pdus(list, 3, 10);
+        send_pdu(ahead, 3, 10);
+        wait_pdu_sent(ahead);
+        wait_ns(1500.0);
+        model.dispatch('{head.fragments[1]}, 3, 0);
+        wait_ns(3000.0);
+        make_traffic(after, 15, 15, 6, 3);
+        send_pdus(after);
+      end
+      // late copies and a counter exactly half the range away
+      begin
+        gd_pdu list[$], never, after[$];
+        int saved;
+        make_traffic(list, 16, 16, 10, 4);
+        send_pdus(list, 3, 0, 40, 0, 2);
+        wait_pdu_sent(list[list.size() - 1]);
+        wait_ns(3000.0);
+        model.push_fragment(0, list[0].fragments[0]);
+        model.push_fragment(1, list[list.size() - 1].fragments[list[list.size() - 1].fragments.size() - 1]);
+        saved = model.next_seq[16];
+        model.next_seq[16] = saved + 32768;
+        never = model.new_pdu(16, 1);
+        never.policy = NEVER;
+        model.next_seq[16] = saved;
+        send_pdu(never);
+        wait_ns(1500.0);
+        make_traffic(after, 16, 16, 6, 3);
+        send_pdus(after);
+      end
+      // skip to an ahead counter 32767 away, then its copy on path B
+      begin
+        gd_pdu list[$], far, late, after[$];
+        int head;
+        make_traffic(list, 17, 17, 5, 3);
+        send_pdus(list);
+        wait_pdu_sent(list[list.size() - 1]);
+        wait_ns(3000.0);
+        head = model.next_seq[17];
+        model.next_seq[17] = head + 32767;
+        far = model.new_pdu(17, 1);
+        model.push_fragment(0, far.fragments[0]);
+        wait_fragment(far.fragments[0]);
+        wait_ns(timeout_ns + 3000.0);
+
+        // one counter behind it is late, and WINDOW - 1 after it are kept
+        model.next_seq[17] = head + 32766;
+        late = model.new_pdu(17, 1);
+        late.policy = NEVER;
+        model.next_seq[17] = head + 32768;
+        make_traffic(after, 17, 17, WINDOW - 1, 3);
+        model.dispatch('{far.fragments[0], late.fragments[0]}, 2);
+        send_pdus(after);
+        wait_fragment(far.fragments[0]);
+        check_prompt(far, 1, ticks, "copy on B after the skip to the ahead counter");
+      end
+    join
+    wait_sent();
+  endtask
+
+  // TEST: PATH RESET
+  // The other path keeps single-path carriers of its own, which must see no loss. The reset path first
+  // stalls behind a held fragment so that units are queued when the reset comes.
+  task automatic run_path_reset(int path);
+    gd_pdu list[$], burst[$], queued[$], others[$], access, poisoned, early;
+    gd_fragment held_fragment;
+    int other;
+    int own_first;
+    int other_first;
+    real reset_start;
+    real reset_end;
+    other = 1 - path;
+    own_first = path == 0 ? 24 : 16;
+    other_first = path == 0 ? 16 : 24;
+    set_timeout(16);
+
+    // mixed traffic
+    make_traffic(list, 0, 15, 3, 3);
+    send_pdus(list, 3, 0, 30, 0, 1, 1);
+    list.delete();
+    make_traffic(list, own_first, own_first + 7, 4, 4);
+    send_pdus(list, path + 1);
+    list.delete();
+    make_traffic(list, other_first, other_first + 7, 4, 4);
+    send_pdus(list, other + 1);
+    wait_sent();
+    wait_ns(2000.0);
+
+    // a PDU opens and stalls on eg_, then one carrier fills its window and holds its path
+    ready_mode = 1;
+    list.delete();
+    list.push_back(model.new_pdu(0, 2));
+    send_pdus(list);
+    wait_egress_valid(5000.0);
+    for (int i = 0; i < 5; i++) burst.push_back(model.new_pdu(own_first, 4, 1));
+    held_fragment = burst[4].fragments[0];
+    send_pdus(burst, path + 1);
+    for (int c = own_first + 1; c <= own_first + 5; c++) queued.push_back(model.new_pdu(c, 2));
+    send_pdus(queued, path + 1);
+    make_traffic(others, other_first, other_first + 7, 2, 2);
+    send_pdus(others, other + 1);
+    while (!held_fragment.sent[path]) @(posedge core_clk);
+    wait_ns(1500.0);
+
+    // reset in mid-frame with a frame under way, frames during the reset, a sop on the third rx edge after
+    model.discard(path);
+    poisoned = model.new_pdu(own_first + 6, 1);
+    access = model.new_pdu(own_first + 7, 1);
+    reset_start = $realtime;
+    model.push_idle(path, 6, 0);
+    model.push_poison(path, poisoned.fragments[0]);
+    for (int i = 0; i < model.path_q[path].size(); i++) model.path_q[path][i].reset_n = 1'b0;
+    model.push_idle(path, 12, 0);
+    model.push_idle(path, 2, 1);
+    model.push_fragment(path, access.fragments[0]);
+    model.push_idle(path, 40);
+    model.push_fragment(path, poisoned.fragments[0]);
+    wait_sent();
+    reset_end = $realtime;
+    model.may_window(path + 1, held_fragment.sent_time[path] - 200.0, reset_start + 200.0);
+    wait_ns(1000.0);
+    ready_mode = 0;
+
+    // traffic after the reset, once the held carrier is back inside its window
+    settle(20000.0);
+    list.delete();
+    make_traffic(list, 0, 31, 3, 3);
+    send_pdus(list, 3, 0, 30, 0, 1, 1);
+    wait_sent();
+    $display("path %s reset from %0.1f to %0.1f ns", path == 0 ? "A" : "B", reset_start, reset_end);
+
+    // a second reset on an idle path, with a sop on the second rx edge after the release, which is ignored
+    settle(20000.0);
+    early = model.new_pdu(own_first + 7, 1);
+    model.push_idle(path, 8, 0);
+    model.push_idle(path, 1, 1);
+    model.push_poison(path, early.fragments[0]);
+    model.push_idle(path, 40);
+    model.push_fragment(path, early.fragments[0]);
+    wait_sent();
+  endtask
+
+  // TEST: BLOCK RESET
+  task automatic run_reset_core();
+    gd_pdu list[$], disabled[$], access_a, access_b, early_b, poisoned, pdu, later;
+    real reset_start;
+    set_timeout(16);
+    void'(configure('{{8'h02, 24'h00FFF7}}));
+    wait_sent();
+    wait_ns(1500.0);
+    ready_mode = 2;
+    ready_percent = 80;
+    make_traffic(list, 0, 31, 4, 4);
+    foreach (list[i]) if (list[i].carrier == 3) list[i].policy = NEVER;
+    send_pdus(list, 3, 0, 40, 0, 2, 1);
+    wait_ns(6000.0);
+    while (!model.open) @(posedge core_clk);
+    wait_ns(real'(model.random.range(1, 40)) + 0.137);
+
+    // reset mid-PDU, frames on both paths during the reset
+    rst_n = 1'b0;
+    reset_start = $realtime;
+    model.discard(0);
+    model.discard(1);
+    model.may_pending();
+    poisoned = model.new_pdu(20, 1);
+    poisoned.policy = NEVER;
+    model.push_poison(0, poisoned.fragments[0]);
+    model.push_poison(1, poisoned.fragments[0]);
+    wait_ns(350.0);
+    for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
+    @(posedge rx_a_clk);
+    #1.0;
+    model.discard(0);
+    model.discard(1);
+    rst_n = 1'b1;
+    frames_since_reset = 0;
+
+    // A's sop on the third rx edge after the release is accepted, B's frame on the first or second is ignored
+    access_a = model.new_pdu(5, 1);
+    access_b = model.new_pdu(6, 1);
+    model.push_idle(0, 2);
+    model.push_fragment(0, access_a.fragments[0]);
+    early_b = model.new_pdu(7, 1);
+    model.push_poison(1, early_b.fragments[0]);
+    model.push_idle(1, 3);
+    model.push_fragment(1, access_b.fragments[0]);
+    model.push_idle(1, 20);
+    model.push_fragment(1, early_b.fragments[0]);
+    wait_sent();
+    wait_ns(1000.0);
+
+    // configuration is back at reset values: carrier 3 enabled, timeout 0x100 ticks
+    list.delete();
+    make_traffic(list, 0, 31, 3, 3);
+    send_pdus(list, 3, 0, 40, 0, 2, 1);
+    pdu = model.new_pdu(9, 3);
+    model.lose(pdu.fragments[1]);
+    later = model.new_pdu(9, 1);
+    send_pdus('{pdu, later});
+    wait_sent();
+    wait_ns(real'(256 * 16 + 300) * core_period);
+    check_skip_time(later, pdu.fragments[2], 256, "timeout after rst_n");
+    $display("rst_n low from %0.1f ns", reset_start);
+  endtask
+
+  // TEST: CONFIGURATION
+  task automatic run_config();
+    int timeouts[$];
+    gd_pdu list[$];
+    timeouts = '{4, 40, 0};
+
+    // gap timeout values
+    foreach (timeouts[i]) begin
+      gd_pdu first, pdu, later;
+      set_timeout(timeouts[i]);
+      first = model.new_pdu(1 + i, 1);
+      pdu = model.new_pdu(1 + i, 3);
+      model.lose(pdu.fragments[1]);
+      later = model.new_pdu(1 + i, 1);
+      send_pdus('{first, pdu, later});
+      wait_sent();
+      wait_ns(real'((timeouts[i] + 1) * 16 + 300) * core_period);
+      check_skip_time(later, pdu.fragments[2], timeouts[i], $sformatf("timeout %0d", timeouts[i]));
+    end
+    set_timeout(64);
+
+    // disable and enable, low and high halves, with other carriers running
+    fork
+      begin
+        gd_pdu background[$];
+        make_traffic(background, 6, 9, 12, 4);
+        foreach (background[i]) begin
+          pace(40);
+          send_pdus('{background[i]}, 3, 0, 20, 10, 4);
+          wait_ns(300.0);
+        end
+      end
+      begin
+        gd_pdu first[$], open_pdus[$], dropped[$], fresh_pdus[$];
+        int carriers[$];
+        int marker;
+        carriers = '{5, 21};
+        foreach (carriers[i]) first.push_back(model.new_pdu(carriers[i], 1));
+        send_pdus(first);
+        wait_pdu_sent(first[1]);
+        wait_ns(1000.0);
+        foreach (carriers[i]) open_pdus.push_back(model.new_pdu(carriers[i], 3));
+        foreach (open_pdus[i]) begin
+          open_pdus[i].policy = NEVER;
+          model.dispatch('{open_pdus[i].fragments[0], open_pdus[i].fragments[1]}, 3);
+        end
+        wait_fragment(open_pdus[1].fragments[1]);
+        wait_ns(1500.0);
+        marker = configure('{{8'h02, 24'h00FFDF}, {8'h03, 24'h00FFDF}});
+        wait_sent_marker(marker);
+        wait_ns(2000.0);
+        foreach (open_pdus[i]) model.dispatch('{open_pdus[i].fragments[2]}, 3);
+        foreach (carriers[i]) dropped.push_back(model.new_pdu(carriers[i], 2));
+        foreach (dropped[i]) dropped[i].policy = NEVER;
+        send_pdus(dropped);
+        wait_pdu_sent(dropped[1]);
+        wait_ns(1000.0);
+        marker = configure('{{8'h02, 24'h00FFFF}, {8'h03, 24'h00FFFF}});
+        wait_sent_marker(marker);
+        wait_ns(2000.0);
+        foreach (carriers[i]) model.fresh[carriers[i]] = 1;
+        foreach (carriers[i]) fresh_pdus.push_back(model.new_pdu(carriers[i], 2));
+        send_pdus(fresh_pdus);
+      end
+    join
+    wait_sent();
+    settle(20000.0);
+
+    // writes of one frame in order, unknown addresses ignored
+    void'(configure('{{8'h02, 24'h000000}, {8'h03, 24'h000000}, {8'h02, 24'h00FFFF}, {8'h03, 24'h00FFFF},
+                      {8'h00, 24'h000000}, {8'h05, 24'h000000}, {8'h06, 24'h000000}, {8'h07, 24'h000000},
+                      {8'h82, 24'h000000}, {8'h83, 24'h000000}, {8'h42, 24'h000000}, {8'h43, 24'h000000},
+                      {8'h12, 24'h000000}, {8'h22, 24'h000000}, {8'hFF, 24'h000000}, {8'h01, 24'h000040}}));
+    wait_sent();
+    wait_ns(2000.0);
+    for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
+    make_traffic(list, 0, 31, 2, 2);
+    send_pdus(list, 3, 0, 20, 0, 0, 1);
+    wait_sent();
+
+    // resync of a carrier whose fragments are being moved on path B
+    begin
+      gd_pdu stream[$], after[$];
+      real resync_times[$];
+      for (int i = 0; i < 48; i++) stream.push_back(model.new_pdu(7, 1, model.random.chance(50)));
+      send_pdus(stream, 2);
+      for (int i = 0; i < 6; i++) begin
+        int marker;
+        wait_ns(real'(model.random.range(700, 1100)) + real'(model.random.range(0, 999)) / 100.0);
+        marker = configure('{{8'h04, 24'd7}});
+        wait_sent_marker(marker);
+        resync_times.push_back(model.marker_time[marker]);
+        $display("resync of carrier 7 sent at %0.1f ns", model.marker_time[marker]);
+      end
+      wait_sent();
+      foreach (resync_times[i]) model.may_window(2, resync_times[i] - 1500.0, resync_times[i] + 2000.0, 7);
+      wait_ns(2000.0);
+      make_traffic(after, 7, 7, 20, 1);
+      send_pdus(after, 3, 0, 30, 10, 1);
+      wait_sent();
+    end
+
+    // resync of the carrier whose PDU is open on eg_ while eg_ready is low
+    begin
+      gd_pdu open_pdu, next_pdu, ignored, fresh_pdu;
+      settle(20000.0);
+      ready_mode = 1;
+      open_pdu = model.new_pdu(8, 8, 1);
+      next_pdu = model.new_pdu(8, 2);
+      next_pdu.policy = MAY;
+      send_pdus('{open_pdu, next_pdu});
+      wait_egress_valid(8000.0);
+      void'(configure('{{8'h04, 24'd8}}));
+      wait_sent();
+      wait_ns(1500.0);
+      model.next_seq[8] += 300;
+      ignored = model.new_pdu(8, 1);
+      ignored.policy = MAY;
+      send_pdu(ignored);
+      wait_sent();
+      wait_ns(1000.0);
+      ready_mode = 0;
+      wait_delivered(open_pdu, 5000.0);
+      wait_ns(1500.0);
+      model.fresh[8] = 1;
+      model.next_seq[8] += 500;
+      fresh_pdu = model.new_pdu(8, 3);
+      send_pdu(fresh_pdu);
+      wait_sent();
+    end
+
+    // disable of the carrier whose PDU is open on eg_ while eg_ready is low
+    begin
+      gd_pdu open_pdu, dropped, fresh_pdu;
+      int marker;
+      settle(20000.0);
+      ready_mode = 1;
+      open_pdu = model.new_pdu(24, 8, 1);
+      send_pdu(open_pdu);
+      wait_egress_valid(8000.0);
+      marker = configure('{{8'h03, 24'h00FEFF}});
+      wait_sent_marker(marker);
+      wait_ns(1500.0);
+      ready_mode = 0;
+      wait_delivered(open_pdu, 5000.0);
+      wait_ns(1500.0);
+      dropped = model.new_pdu(24, 2);
+      dropped.policy = NEVER;
+      send_pdu(dropped);
+      wait_sent();
+      wait_ns(1000.0);
+      marker = configure('{{8'h03, 24'h00FFFF}});
+      wait_sent_marker(marker);
+      wait_ns(2000.0);
+      model.fresh[24] = 1;
+      model.next_seq[24] += 500;
+      fresh_pdu = model.new_pdu(24, 3);
+      send_pdu(fresh_pdu);
+      wait_sent();
+    end
+  endtask
+
+  task automatic wait_sent_marker(int marker);
+    while (!model.marker_time.exists(marker)) @(posedge core_clk);
+  endtask
+
+  // TEST: BANKS
+  task automatic run_banks();
+    gd_pdu list[$], burst[$];
+    int base;
+    int served_before;
+    int position;
+
+    // staggered counters: every next slot in one bank, both paths full
+    base = model.random.range(1000, 60000);
+    for (int c = 0; c < CARRIERS; c++) model.next_seq[c] = base - c;
+    make_traffic(list, 0, CARRIERS - 1, 5, 8, 1);
+    send_pdus(list, 3, 0);
+    wait_sent();
+    settle(20000.0);
+
+    // one carrier fills its window while 31 carriers wait with 8-fragment PDUs
+    ready_mode = 1;
+    list.delete();
+    for (int c = 0; c < 31; c++) list.push_back(model.new_pdu(c, 8, 1));
+    begin
+      gd_pdu on_a[$], on_b[$];
+      foreach (list[i]) if (list[i].carrier < 16) on_a.push_back(list[i]);
+      else on_b.push_back(list[i]);
+      send_pdus(on_a, 1);
+      send_pdus(on_b, 2);
+    end
+    wait_sent();
+    wait_egress_valid(5000.0);
+    wait_ns(1000.0);
+    for (int i = 0; i < 5; i++) burst.push_back(model.new_pdu(31, 4, 1));
+    send_pdus(burst, 3, 0);
+    wait_sent();
+    wait_ns(1500.0);
+    served_before = model.pdus_total;
+    ready_mode = 0;
+    wait_delivered(burst[0], 20000.0);
+    position = burst[0].delivered_order - served_before;
+    if (burst[0].delivered && position > 3)
+      model.fail($sformatf("full carrier 31 served as PDU %0d after eg_ready rose, expected within 3", position));
+    $display("full carrier served as PDU %0d after eg_ready rose", position);
+  endtask
+
+  // TEST: BACKPRESSURE
+  task automatic run_backpressure();
+    gd_pdu list[$];
+    ready_mode = 3;
+    make_traffic(list, 0, CARRIERS - 1, 7, 8, 0, 10);
+    send_pdus(list, 3, 0, 40, 5, 2, 1);
+    wait_sent();
+    list.delete();
+    make_traffic(list, 0, CARRIERS - 1, 3, 8, 1, 0);
+    send_pdus(list, 3, 10);
+    wait_sent();
+  endtask
+
+  // MAIN
+  initial begin
+    int hash;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    hash = 0;
+    for (int i = 0; i < test_name.len(); i++) hash = hash * 31 + test_name[i];
+    model = new(seed * 7919 + (hash & 32'h7FFF));
+    ready_random = new(seed + 17);
+    idle_random = new(seed + 29);
+    void'($value$plusargs("verbose=%d", model.verbose));
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+
+    block_reset(200.0);
+    case (test_name)
+      "workload": run_workload();
+      "duplicates": run_duplicates();
+      "gaps": run_gaps();
+      "long_pdu": run_long_pdu();
+      "wrap": run_wrap();
+      "reset_a": run_path_reset(0);
+      "reset_b": run_path_reset(1);
+      "reset_core": run_reset_core();
+      "config": run_config();
+      "banks": run_banks();
+      "backpressure": run_backpressure();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    ready_mode = 0;
+    settle(60000.0);
+    model.check_end();
+    $display("egress: %0d PDUs, %0d words, %0d with eg_error", model.pdus_total, model.words_total, model.errors_total);
+    $display("FIGURE cycles %0d", model.cycle);
+    if (model.failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", model.failures);
+    $finish;
+  end
+
+endmodule
