@@ -72,6 +72,7 @@ address  name          reset      fields
                                   (0 acts as 1)
 0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
 0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
+                                  (no effect at 16 carriers)
 0x04     RESYNC        none       data[4:0]: the carrier's head is taken from
                                   its next fragment
 =======  ============  =========  =============================================
@@ -107,7 +108,8 @@ rst_n in mid-traffic                                  everything is cleared, eg_
 rx_a_rst_n (or b) in mid-traffic                      the partial frame on that path is dropped; the
                                                       path's queued and reserved fragments may be lost;
                                                       the other path and eg_ are unaffected
-first rx word after a path reset ends                 accepted if it is a sop
+first rx word after a path reset ends                 a sop on the third rx edge after the reset rises
+                                                      is accepted; earlier words are ignored
 first core cycle after rst_n ends                     eg_valid may rise only after a frame has crossed
 ====================================================  ===================================================
 

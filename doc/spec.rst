@@ -5,8 +5,8 @@ gse_dedup is the return-link deduplicator and resequencer of the smart-gateway
 hub. Two gateway paths, A and B, deliver tagged GSE fragments on their own
 clocks. The block keeps the first copy of each fragment, drops the second,
 fills gaps from either path, rebuilds each PDU in counter order, checks its
-CRC-32 and sends it east on a 64-bit valid/ready stream. The hub has four
-instances, one for every 32 return carriers.
+CRC-32 and sends it east on a 64-bit valid/ready stream. Each instance
+tracks ``CARRIERS`` return carriers.
 
 The block is one flat level in IHP SG13G2, clocked at 117.5 MHz in its core.
 The ports and registers are given in "gse_dedup interface", from which a
@@ -16,14 +16,19 @@ the implementation plan.
 Sizing
 ------
 
-``CARRIERS`` is 16 or 32 and ``WINDOW = 512 / CARRIERS``. We build 32
-carriers with a 16-slot window. The figures below are for 32 carriers.
+``CARRIERS`` is 16 or 32 and ``WINDOW = 512 / CARRIERS``, so the block
+always holds 512 slots and its throughput does not change with it. We
+build 16 carriers with a 32-slot window, the setting whose cell count comes
+nearer the estimate of 32,000 cells (see the README for both counts). A hub
+of 128 return carriers then takes eight instances. The figures below are
+for 16 carriers.
 
 ================================  ==========================================
 item                              value
 ================================  ==========================================
-carriers tracked                  32 (carrier field 5 bits)
-window per carrier                16 slots (counter modulo 16)
+carriers tracked                  16 (carrier field 5 bits, values 16 to 31 dropped)
+window per carrier                32 slots (counter modulo 32)
+PDU never stalled on eg_          up to 16 fragments (WINDOW/2)
 slot                              one fragment, up to 64 bytes (8 words of 64 bits)
 ingress buffer per path           32 units of 16 words of 32 bits (one 2P 512x32 macro)
 slot banks                        8 single-port 512x64 macros
@@ -107,7 +112,8 @@ WINDOW <= d < 32768, otherwise                dropped (ahead); newest ahead coun
 d >= 32768                                    dropped (late)
 ============================================  ===========================================
 
-A carrier is *full* when its head PDU is releasable (below).
+A carrier is *full* when its head PDU is releasable (below), or when the
+release had a PDU of that carrier open on eg_ in the previous cycle.
 A fragment held by retry stays in its ingress unit, its mover tries again
 each cycle, and the release serves the full carrier ahead of the round
 robin. This covers a carrier whose window fills while the release serves
@@ -150,7 +156,7 @@ last bank read is granted, and sends the joined data fields on eg_.
   eop word has ``eg_empty`` unused bytes (0 to 7) at its low end.
 * eg_error is set on the eop word when the PDU was fragmented (its first
   fragment had S without E) and its CRC-32 fails, or when the PDU was ended
-  early (timeout, unexpected S, disable or resync). Unfragmented packets
+  early (timeout or unexpected S). Unfragmented packets
   carry no CRC and are sent with eg_error low.
 * The CRC is the GSE CRC-32 (polynomial 04C11DB7, initial value all ones,
   not reflected, no final inversion), computed over the joined data fields,
@@ -191,9 +197,10 @@ When the timer reaches the programmed timeout:
 2. Present slots from the head up to the first missing slot are freed
    (the incomplete head PDU is dropped).
 3. The head moves to the first filled slot after the gap. With no filled
-   slot and an ahead counter recorded, it moves to ``ahead - WINDOW + 1``,
-   so that the newest counter falls at the top of the window. Reserved
-   slots that the head passes become stale.
+   slot and an ahead counter recorded, it moves to the ahead counter
+   itself, so that the other path's copy of that fragment is still
+   accepted and the fragments that follow it fall inside the window.
+   Reserved slots that the head passes become stale.
 4. The ahead flag clears once the ahead counter is inside the window.
 
 One carrier is skipped per cycle, lowest number first. Orphan tails left at
@@ -211,7 +218,7 @@ address  name           reset      meaning
 =======  =============  =========  ==============================================
 0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 reads as 1)
 0x02     ENABLE_LO      0xFFFF     bit k enables carrier k (carriers 0 to 15)
-0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k
+0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k (32 carriers only)
 0x04     RESYNC         none       data[4:0] names a carrier whose head is taken afresh
 =======  =============  =========  ==============================================
 
@@ -262,8 +269,10 @@ other path was already dropped as a duplicate. It never corrupts another
 fragment. A path reset shorter than three core cycles may be missed by the
 core; the queued fragments are then delivered normally.
 
-The ingress accepts no frame while its path or the block is in reset. A sop
-in the first rx cycle after the reset synchronizer releases is accepted.
+The ingress accepts no frame while its path or the block is in reset. Each
+reset synchronizer has two stages, so a sop on the third rising rx edge
+after the path reset (or rst_n) rises is accepted, and earlier words are
+ignored.
 The core accepts no descriptor while in reset, and eg_valid is low.
 
 In scan mode (scan_mode = 1) rx_a_rst_n and rx_b_rst_n are blocked ahead of
@@ -335,7 +344,7 @@ Bank map
 ~~~~~~~~
 
 Slot (carrier c, counter n) lies in bank ``(n + c) mod 8`` at row
-``{c, (n div 8) mod (WINDOW/8), word}`` (5 + 1 + 3 bits at 32 carriers), so
+``{c, (n div 8) mod (WINDOW/8), word}`` (4 + 2 + 3 bits at 16 carriers), so
 consecutive counters of one carrier are in consecutive banks. Each bank
 takes one access a cycle. The release reads first, the movers take turns,
 and a mover whose path has 24 or more units queued goes ahead of the
