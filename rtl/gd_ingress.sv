@@ -1,6 +1,6 @@
 // Rx frame parser that writes each fragment's data field into an ingress unit.
 module gd_ingress #(
-  parameter int CARRIERS = 32,
+  parameter int CARRIERS = 16,
   parameter bit CONFIG_PATH = 1'b1
 ) (
   input  logic        clk,

@@ -1,6 +1,6 @@
 // Moves each fragment of one path from its ingress unit into its slot bank.
 module gd_mover #(
-  parameter int CARRIERS = 32,
+  parameter int CARRIERS = 16,
   parameter bit CONFIG_PATH = 1'b1,
   localparam int SLOT_BITS = $clog2(512 / CARRIERS)
 ) (

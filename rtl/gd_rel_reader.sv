@@ -1,6 +1,6 @@
 // Slot reader that opens a PDU and requests the words of its slots from the head on.
 module gd_rel_reader #(
-  parameter int CARRIERS = 32,
+  parameter int CARRIERS = 16,
   parameter int DEPTH = 6
 ) (
   input  logic        clk,

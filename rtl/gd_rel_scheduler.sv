@@ -1,6 +1,6 @@
 // Round-robin choice of the next releasable carrier, held carriers first.
 module gd_rel_scheduler #(
-  parameter int CARRIERS = 32
+  parameter int CARRIERS = 16
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,6 +1,6 @@
 // Release of joined PDUs from the slot banks to the egress port.
 module gd_release #(
-  parameter int CARRIERS = 32
+  parameter int CARRIERS = 16
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,6 +1,6 @@
 // One test port of the scoreboard: judges a counter against its carrier's window.
 module gd_sb_test #(
-  parameter  int CARRIERS = 32,
+  parameter  int CARRIERS = 16,
   localparam int CARRIER_BITS = $clog2(CARRIERS),
   localparam int WINDOW = 512 / CARRIERS,
   localparam int SLOT_BITS = $clog2(WINDOW)

@@ -1,6 +1,6 @@
 // Scoreboard of gse_dedup: slot states, heads, gap timers and configuration.
 module gd_scoreboard #(
-  parameter  int CARRIERS = 32,
+  parameter  int CARRIERS = 16,
   localparam int WINDOW = 512 / CARRIERS,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (

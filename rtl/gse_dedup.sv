@@ -1,6 +1,6 @@
 // Return-link GSE deduplicator and resequencer for two gateway paths.
 module gse_dedup #(
-  parameter int CARRIERS = 32
+  parameter int CARRIERS = 16
 ) (
   input  logic        rx_a_clk,
   input  logic        rx_a_rst_n,

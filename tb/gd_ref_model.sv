@@ -3,8 +3,9 @@
 
 package gd_ref_pkg;
 
-  localparam int CARRIERS = 32;
-  localparam int WINDOW = 16;
+  localparam int CARRIERS = 16;
+  localparam int WINDOW = 512 / CARRIERS;
+  localparam int TAG_CARRIERS = 32;  // values of the tag's carrier field
 
   typedef bit [7:0] byte_queue_t[$];
 
@@ -164,10 +165,10 @@ package gd_ref_pkg;
   class gd_ref_model;
     gd_random random;
     gd_pdu pdus[int];
-    gd_pdu by_carrier[CARRIERS][$];
+    gd_pdu by_carrier[TAG_CARRIERS][$];
     gd_fragment fragments[int];
-    int next_seq[CARRIERS];
-    bit fresh[CARRIERS];
+    int next_seq[TAG_CARRIERS];
+    bit fresh[TAG_CARRIERS];
     int next_key;
     int next_fragment;
     rx_word_t path_q[2][$];
@@ -183,8 +184,8 @@ package gd_ref_pkg;
     int errors_total;
     bit log_words;
     longint word_cycles[$];
-    bit has_last[CARRIERS];
-    int last_seq[CARRIERS];
+    bit has_last[TAG_CARRIERS];
+    int last_seq[TAG_CARRIERS];
     gd_pdu delivered_list[$];
     int failures;
     int verbose;
@@ -202,7 +203,7 @@ package gd_ref_pkg;
       log_words = 0;
       failures = 0;
       verbose = 0;
-      for (int c = 0; c < CARRIERS; c++) begin
+      for (int c = 0; c < TAG_CARRIERS; c++) begin
         next_seq[c] = random.range(0, 65535);
         fresh[c] = 1;
         has_last[c] = 0;
@@ -442,22 +443,25 @@ package gd_ref_pkg;
     // TRAFFIC ORDER
     // fragments of several PDUs, each carrier in counter order, carriers taken in turn or at random
     function void interleave(gd_pdu list[$], ref gd_fragment out[$], input bit random_order = 0);
-      gd_fragment per_carrier[CARRIERS][$];
+      gd_fragment per_carrier[TAG_CARRIERS][$];
       int remaining;
+      int span;
       remaining = 0;
+      span = CARRIERS;
       foreach (list[i]) foreach (list[i].fragments[f]) begin
         per_carrier[list[i].carrier].push_back(list[i].fragments[f]);
         remaining++;
+        if (list[i].carrier >= CARRIERS) span = TAG_CARRIERS;
       end
       while (remaining > 0) begin
         if (random_order) begin
           int c;
-          c = random.range(0, CARRIERS - 1);
-          while (per_carrier[c].size() == 0) c = (c + 1) % CARRIERS;
+          c = random.range(0, span - 1);
+          while (per_carrier[c].size() == 0) c = (c + 1) % span;
           out.push_back(per_carrier[c].pop_front());
           remaining--;
         end else begin
-          for (int c = 0; c < CARRIERS; c++) if (per_carrier[c].size() > 0) begin
+          for (int c = 0; c < TAG_CARRIERS; c++) if (per_carrier[c].size() > 0) begin
             out.push_back(per_carrier[c].pop_front());
             remaining--;
           end

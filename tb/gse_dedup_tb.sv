@@ -343,7 +343,7 @@ module gse_dedup_tb;
     base = model.random.range(0, 65535);
     $display("workload counters start at %0d", base);
     for (int c = 0; c < CARRIERS; c++) model.next_seq[c] = base;
-    make_traffic(list, 0, CARRIERS - 1, 10, 8, 1);
+    make_traffic(list, 0, CARRIERS - 1, 20, 8, 1);
     $display("FIGURE workload_start_ns %0d", int'($realtime));
     send_pdus(list, 3, 20);
     wait_ns(8000.0);
@@ -382,7 +382,7 @@ module gse_dedup_tb;
     ready_percent = 90;
 
     // copies with wandering skew, single-path losses
-    make_traffic(list, 0, CARRIERS - 1, 6, 8, 0, 20);
+    make_traffic(list, 0, CARRIERS - 1, 12, 8, 0, 20);
     send_pdus(list, 3, 0, 60, 15, 4, 1);
     wait_sent();
 
@@ -408,10 +408,30 @@ module gse_dedup_tb;
       wait_sent();
     end
 
+    // carriers at or above CARRIERS are dropped, even with the counters that carrier c - CARRIERS expects
+    begin
+      gd_pdu high[$], low[$];
+      int carriers[$];
+      carriers = '{CARRIERS, 20, TAG_CARRIERS - 1};
+      foreach (carriers[i]) begin
+        gd_pdu pdu;
+        model.next_seq[carriers[i]] = model.next_seq[carriers[i] - CARRIERS];
+        pdu = model.new_pdu(carriers[i], 2);
+        pdu.policy = NEVER;
+        high.push_back(pdu);
+        low.push_back(model.new_pdu(carriers[i] - CARRIERS, 2));
+      end
+      send_pdus(high);
+      wait_sent();
+      wait_ns(1500.0);
+      send_pdus(low);
+      wait_sent();
+    end
+
     // large skew on a few carriers
     list.delete();
-    make_traffic(list, 20, 22, 24, 5, 0, 10);
-    send_pdus(list, 3, 0, 200, 20, 3, 1);
+    make_traffic(list, 12, 14, 24, 5, 0, 10);
+    send_pdus(list, 3, 0, 400, 20, 3, 1);
     wait_sent();
 
     // full rate, no lag, so that both movers often test one slot in the same cycle
@@ -463,7 +483,7 @@ module gse_dedup_tb;
         send_pdu(first);
         wait_pdu_sent(first);
         wait_ns(1500.0);
-        for (int i = 0; i < 5; i++) begin
+        for (int i = 0; i < 10; i++) begin
           gd_pdu pdu;
           pdu = model.new_pdu(3, 4);
           foreach (pdu.fragments[f]) model.lose(pdu.fragments[f]);
@@ -556,7 +576,7 @@ module gse_dedup_tb;
         wait_ns(500.0);
         pdu = model.new_pdu(9, 3);
         model.lose(pdu.fragments[1]);
-        make_traffic(after, 9, 9, 13, 4);
+        make_traffic(after, 9, 9, WINDOW - 3, 4);
         after.push_front(pdu);
         send_pdus(after);
       end
@@ -571,7 +591,7 @@ module gse_dedup_tb;
     int ticks;
     ticks = 64;
     set_timeout(ticks);
-    for (int c = 10; c <= 16; c++) list.push_back(model.new_pdu(c, 1));
+    for (int c = 8; c <= 14; c++) list.push_back(model.new_pdu(c, 1));
     send_pdus(list);
     wait_sent();
     wait_ns(1000.0);
@@ -580,25 +600,26 @@ module gse_dedup_tb;
     ready_mode = 2;
     ready_percent = 70;
     list.delete();
-    list.push_back(model.new_pdu(10, 25, 1));
-    list.push_back(model.new_pdu(11, 25, 0, 1));
+    list.push_back(model.new_pdu(8, 40, 1));
+    list.push_back(model.new_pdu(9, 40, 0, 1));
     send_pdus(list, 3, 30, 60, 10, 2, 1);
     wait_sent();
 
-    // a lost fragment inside a streamed PDU ends it with eg_error
+    // A lost fragment inside a streamed PDU ends it with eg_error. The loss lies beyond the first
+    // WINDOW/2 fragments, because a shorter run before it would not make the PDU releasable.
     ready_mode = 0;
-    cut = model.new_pdu(12, 25, 1);
-    model.lose(cut.fragments[15]);
+    cut = model.new_pdu(10, 40, 1);
+    model.lose(cut.fragments[24]);
     cut.policy = MUST_TRUNC;
-    cut.trunc_count = 15;
-    later = model.new_pdu(12, 2);
+    cut.trunc_count = 24;
+    later = model.new_pdu(10, 2);
     send_pdus('{cut, later}, 3, 10);
     wait_sent();
 
     // slow stream with other carriers waiting behind it
-    slow = model.new_pdu(13, 25, 1);
+    slow = model.new_pdu(11, 40, 1);
     list.delete();
-    make_traffic(list, 14, 14, 10, 4);
+    make_traffic(list, 12, 12, 10, 4);
     fork
       foreach (slow.fragments[f]) begin
         model.dispatch('{slow.fragments[f]}, 3, 8);
@@ -611,12 +632,12 @@ module gse_dedup_tb;
       end
     join
 
-    // PDUs around WINDOW/2 fragments
+    // PDUs around WINDOW/2 fragments, and one of WINDOW
     list.delete();
-    list.push_back(model.new_pdu(15, 8));
-    list.push_back(model.new_pdu(15, 9));
-    list.push_back(model.new_pdu(16, 16, 0, 1));
-    list.push_back(model.new_pdu(15, 7, 1));
+    list.push_back(model.new_pdu(13, WINDOW / 2));
+    list.push_back(model.new_pdu(13, WINDOW / 2 + 1));
+    list.push_back(model.new_pdu(14, WINDOW, 0, 1));
+    list.push_back(model.new_pdu(13, WINDOW / 2 - 1, 1));
     send_pdus(list, 3, 0, 40, 10, 2, 1);
     wait_sent();
 
@@ -624,7 +645,7 @@ module gse_dedup_tb;
     // and the fragments beyond the window must be held on both paths rather than dropped as ahead.
     settle(20000.0);
     ready_mode = 1;
-    stalled = model.new_pdu(17, 25, 1);
+    stalled = model.new_pdu(15, 40, 1);
     send_pdu(stalled);
     wait_pdu_sent(stalled);
     wait_ns(3000.0);
@@ -643,18 +664,18 @@ module gse_dedup_tb;
       // through 65535
       begin
         gd_pdu list[$];
-        model.next_seq[14] = 65530;
-        make_traffic(list, 14, 14, 20, 5);
+        model.next_seq[12] = 65530;
+        make_traffic(list, 12, 12, 20, 5);
         send_pdus(list, 3, 0, 60, 10, 3);
       end
-      // head held at H by a late fragment, window filled to H + 15, H + 16 ahead
+      // head held at H by a late fragment, window filled to H + WINDOW - 1, H + WINDOW ahead
       begin
         gd_pdu head, list[$], ahead, after[$];
         gd_fragment early[$];
-        model.next_seq[15] = 65525;
-        head = model.new_pdu(15, 3);
-        make_traffic(list, 15, 15, 13, 4);
-        ahead = model.new_pdu(15, 1);
+        model.next_seq[13] = 65525;
+        head = model.new_pdu(13, 3);
+        make_traffic(list, 13, 13, WINDOW - 3, 4);
+        ahead = model.new_pdu(13, 1);
         ahead.policy = NEVER;
         early.push_back(head.fragments[0]);
         early.push_back(head.fragments[2]);
@@ -665,50 +686,50 @@ module gse_dedup_tb;
         wait_ns(1500.0);
         model.dispatch('{head.fragments[1]}, 3, 0);
         wait_ns(3000.0);
-        make_traffic(after, 15, 15, 6, 3);
+        make_traffic(after, 13, 13, 6, 3);
         send_pdus(after);
       end
       // late copies and a counter exactly half the range away
       begin
         gd_pdu list[$], never, after[$];
         int saved;
-        make_traffic(list, 16, 16, 10, 4);
+        make_traffic(list, 14, 14, 10, 4);
         send_pdus(list, 3, 0, 40, 0, 2);
         wait_pdu_sent(list[list.size() - 1]);
         wait_ns(3000.0);
         model.push_fragment(0, list[0].fragments[0]);
         model.push_fragment(1, list[list.size() - 1].fragments[list[list.size() - 1].fragments.size() - 1]);
-        saved = model.next_seq[16];
-        model.next_seq[16] = saved + 32768;
-        never = model.new_pdu(16, 1);
+        saved = model.next_seq[14];
+        model.next_seq[14] = saved + 32768;
+        never = model.new_pdu(14, 1);
         never.policy = NEVER;
-        model.next_seq[16] = saved;
+        model.next_seq[14] = saved;
         send_pdu(never);
         wait_ns(1500.0);
-        make_traffic(after, 16, 16, 6, 3);
+        make_traffic(after, 14, 14, 6, 3);
         send_pdus(after);
       end
       // skip to an ahead counter 32767 away, then its copy on path B
       begin
         gd_pdu list[$], far, late, after[$];
         int head;
-        make_traffic(list, 17, 17, 5, 3);
+        make_traffic(list, 15, 15, 5, 3);
         send_pdus(list);
         wait_pdu_sent(list[list.size() - 1]);
         wait_ns(3000.0);
-        head = model.next_seq[17];
-        model.next_seq[17] = head + 32767;
-        far = model.new_pdu(17, 1);
+        head = model.next_seq[15];
+        model.next_seq[15] = head + 32767;
+        far = model.new_pdu(15, 1);
         model.push_fragment(0, far.fragments[0]);
         wait_fragment(far.fragments[0]);
         wait_ns(timeout_ns + 3000.0);
 
         // one counter behind it is late, and WINDOW - 1 after it are kept
-        model.next_seq[17] = head + 32766;
-        late = model.new_pdu(17, 1);
+        model.next_seq[15] = head + 32766;
+        late = model.new_pdu(15, 1);
         late.policy = NEVER;
-        model.next_seq[17] = head + 32768;
-        make_traffic(after, 17, 17, WINDOW - 1, 3);
+        model.next_seq[15] = head + 32768;
+        make_traffic(after, 15, 15, WINDOW - 1, 3);
         model.dispatch('{far.fragments[0], late.fragments[0]}, 2);
         send_pdus(after);
         wait_fragment(far.fragments[0]);
@@ -716,6 +737,45 @@ module gse_dedup_tb;
       end
     join
     wait_sent();
+
+    // A carrier whose complete head PDU waits behind a PDU stalled on eg_ is full. Counters H + WINDOW to
+    // H + 2 * WINDOW - 1 are held until the head moves, and H + 2 * WINDOW is dropped as ahead.
+    settle(20000.0);
+    begin
+      gd_pdu first, stalled, window_pdus[$], held_pdus[$], ahead;
+      gd_fragment on_a[$], on_b[$], rest[$];
+      first = model.new_pdu(11, 1);
+      send_pdu(first);
+      wait_delivered(first, 5000.0);
+      ready_mode = 1;
+      stalled = model.new_pdu(10, 8, 1);
+      send_pdu(stalled);
+      wait_egress_valid(8000.0);
+      for (int i = 0; i < WINDOW / 4; i++) window_pdus.push_back(model.new_pdu(11, 4, 1));
+      send_pdus(window_pdus);
+      wait_sent();
+      wait_ns(1000.0);
+      for (int i = 0; i < WINDOW / 4; i++) held_pdus.push_back(model.new_pdu(11, 4, 1));
+      ahead = model.new_pdu(11, 1);
+      ahead.policy = NEVER;
+      on_b.push_back(ahead.fragments[0]);
+      on_b.push_back(held_pdus[WINDOW / 4 - 1].fragments[3]);
+      for (int i = 0; i < WINDOW / 2; i++) on_a.push_back(held_pdus[i / 4].fragments[i % 4]);
+      model.dispatch(on_b, 2);
+      model.dispatch(on_a, 1);
+      wait_sent();
+      wait_ns(1500.0);
+      ready_mode = 0;
+      for (int i = WINDOW / 2; i < WINDOW - 1; i++) rest.push_back(held_pdus[i / 4].fragments[i % 4]);
+      model.dispatch(rest, 3);
+      wait_delivered(held_pdus[WINDOW / 4 - 1], 20000.0);
+      wait_ns(2000.0);
+
+      // the dropped counter is inside the window now, so a fresh copy is kept
+      ahead.policy = MUST_FULL;
+      send_pdu(ahead);
+      wait_sent();
+    end
   endtask
 
   // TEST: PATH RESET
@@ -730,18 +790,18 @@ module gse_dedup_tb;
     real reset_start;
     real reset_end;
     other = 1 - path;
-    own_first = path == 0 ? 24 : 16;
-    other_first = path == 0 ? 16 : 24;
+    own_first = path == 0 ? 10 : 4;
+    other_first = path == 0 ? 4 : 10;
     set_timeout(16);
 
     // mixed traffic
-    make_traffic(list, 0, 15, 3, 3);
+    make_traffic(list, 0, 3, 6, 3);
     send_pdus(list, 3, 0, 30, 0, 1, 1);
     list.delete();
-    make_traffic(list, own_first, own_first + 7, 4, 4);
+    make_traffic(list, own_first, own_first + 5, 4, 4);
     send_pdus(list, path + 1);
     list.delete();
-    make_traffic(list, other_first, other_first + 7, 4, 4);
+    make_traffic(list, other_first, other_first + 5, 4, 4);
     send_pdus(list, other + 1);
     wait_sent();
     wait_ns(2000.0);
@@ -752,20 +812,20 @@ module gse_dedup_tb;
     list.push_back(model.new_pdu(0, 2));
     send_pdus(list);
     wait_egress_valid(5000.0);
-    for (int i = 0; i < 5; i++) burst.push_back(model.new_pdu(own_first, 4, 1));
-    held_fragment = burst[4].fragments[0];
+    for (int i = 0; i < WINDOW / 4 + 2; i++) burst.push_back(model.new_pdu(own_first, 4, 1));
+    held_fragment = burst[WINDOW / 4].fragments[0];
     send_pdus(burst, path + 1);
-    for (int c = own_first + 1; c <= own_first + 5; c++) queued.push_back(model.new_pdu(c, 2));
+    for (int c = own_first + 1; c <= own_first + 3; c++) queued.push_back(model.new_pdu(c, 2));
     send_pdus(queued, path + 1);
-    make_traffic(others, other_first, other_first + 7, 2, 2);
+    make_traffic(others, other_first, other_first + 5, 2, 2);
     send_pdus(others, other + 1);
     while (!held_fragment.sent[path]) @(posedge core_clk);
     wait_ns(1500.0);
 
     // reset in mid-frame with a frame under way, frames during the reset, a sop on the third rx edge after
     model.discard(path);
-    poisoned = model.new_pdu(own_first + 6, 1);
-    access = model.new_pdu(own_first + 7, 1);
+    poisoned = model.new_pdu(own_first + 4, 1);
+    access = model.new_pdu(own_first + 5, 1);
     reset_start = $realtime;
     model.push_idle(path, 6, 0);
     model.push_poison(path, poisoned.fragments[0]);
@@ -784,14 +844,14 @@ module gse_dedup_tb;
     // traffic after the reset, once the held carrier is back inside its window
     settle(20000.0);
     list.delete();
-    make_traffic(list, 0, 31, 3, 3);
+    make_traffic(list, 0, CARRIERS - 1, 3, 3);
     send_pdus(list, 3, 0, 30, 0, 1, 1);
     wait_sent();
     $display("path %s reset from %0.1f to %0.1f ns", path == 0 ? "A" : "B", reset_start, reset_end);
 
     // a second reset on an idle path, with a sop on the second rx edge after the release, which is ignored
     settle(20000.0);
-    early = model.new_pdu(own_first + 7, 1);
+    early = model.new_pdu(own_first + 5, 1);
     model.push_idle(path, 8, 0);
     model.push_idle(path, 1, 1);
     model.push_poison(path, early.fragments[0]);
@@ -810,7 +870,7 @@ module gse_dedup_tb;
     wait_ns(1500.0);
     ready_mode = 2;
     ready_percent = 80;
-    make_traffic(list, 0, 31, 4, 4);
+    make_traffic(list, 0, CARRIERS - 1, 4, 4);
     foreach (list[i]) if (list[i].carrier == 3) list[i].policy = NEVER;
     send_pdus(list, 3, 0, 40, 0, 2, 1);
     wait_ns(6000.0);
@@ -823,7 +883,7 @@ module gse_dedup_tb;
     model.discard(0);
     model.discard(1);
     model.may_pending();
-    poisoned = model.new_pdu(20, 1);
+    poisoned = model.new_pdu(12, 1);
     poisoned.policy = NEVER;
     model.push_poison(0, poisoned.fragments[0]);
     model.push_poison(1, poisoned.fragments[0]);
@@ -852,7 +912,7 @@ module gse_dedup_tb;
 
     // configuration is back at reset values: carrier 3 enabled, timeout 0x100 ticks
     list.delete();
-    make_traffic(list, 0, 31, 3, 3);
+    make_traffic(list, 0, CARRIERS - 1, 3, 3);
     send_pdus(list, 3, 0, 40, 0, 2, 1);
     pdu = model.new_pdu(9, 3);
     model.lose(pdu.fragments[1]);
@@ -885,7 +945,7 @@ module gse_dedup_tb;
     end
     set_timeout(64);
 
-    // disable and enable, low and high halves, with other carriers running
+    // disable and enable two carriers with others running, ENABLE_HI cleared without effect
     fork
       begin
         gd_pdu background[$];
@@ -900,7 +960,7 @@ module gse_dedup_tb;
         gd_pdu first[$], open_pdus[$], dropped[$], fresh_pdus[$];
         int carriers[$];
         int marker;
-        carriers = '{5, 21};
+        carriers = '{5, 13};
         foreach (carriers[i]) first.push_back(model.new_pdu(carriers[i], 1));
         send_pdus(first);
         wait_pdu_sent(first[1]);
@@ -912,7 +972,7 @@ module gse_dedup_tb;
         end
         wait_fragment(open_pdus[1].fragments[1]);
         wait_ns(1500.0);
-        marker = configure('{{8'h02, 24'h00FFDF}, {8'h03, 24'h00FFDF}});
+        marker = configure('{{8'h02, 24'h00DFDF}, {8'h03, 24'h000000}});
         wait_sent_marker(marker);
         wait_ns(2000.0);
         foreach (open_pdus[i]) model.dispatch('{open_pdus[i].fragments[2]}, 3);
@@ -921,7 +981,7 @@ module gse_dedup_tb;
         send_pdus(dropped);
         wait_pdu_sent(dropped[1]);
         wait_ns(1000.0);
-        marker = configure('{{8'h02, 24'h00FFFF}, {8'h03, 24'h00FFFF}});
+        marker = configure('{{8'h02, 24'h00FFFF}});
         wait_sent_marker(marker);
         wait_ns(2000.0);
         foreach (carriers[i]) model.fresh[carriers[i]] = 1;
@@ -933,14 +993,14 @@ module gse_dedup_tb;
     settle(20000.0);
 
     // writes of one frame in order, unknown addresses ignored
-    void'(configure('{{8'h02, 24'h000000}, {8'h03, 24'h000000}, {8'h02, 24'h00FFFF}, {8'h03, 24'h00FFFF},
+    void'(configure('{{8'h02, 24'h000000}, {8'h03, 24'h00FFFF}, {8'h02, 24'h00FFFF}, {8'h03, 24'h000000},
                       {8'h00, 24'h000000}, {8'h05, 24'h000000}, {8'h06, 24'h000000}, {8'h07, 24'h000000},
                       {8'h82, 24'h000000}, {8'h83, 24'h000000}, {8'h42, 24'h000000}, {8'h43, 24'h000000},
                       {8'h12, 24'h000000}, {8'h22, 24'h000000}, {8'hFF, 24'h000000}, {8'h01, 24'h000040}}));
     wait_sent();
     wait_ns(2000.0);
     for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
-    make_traffic(list, 0, 31, 2, 2);
+    make_traffic(list, 0, CARRIERS - 1, 2, 2);
     send_pdus(list, 3, 0, 20, 0, 0, 1);
     wait_sent();
 
@@ -1001,26 +1061,26 @@ module gse_dedup_tb;
       int marker;
       settle(20000.0);
       ready_mode = 1;
-      open_pdu = model.new_pdu(24, 8, 1);
+      open_pdu = model.new_pdu(14, 8, 1);
       send_pdu(open_pdu);
       wait_egress_valid(8000.0);
-      marker = configure('{{8'h03, 24'h00FEFF}});
+      marker = configure('{{8'h02, 24'h00BFFF}});
       wait_sent_marker(marker);
       wait_ns(1500.0);
       ready_mode = 0;
       wait_delivered(open_pdu, 5000.0);
       wait_ns(1500.0);
-      dropped = model.new_pdu(24, 2);
+      dropped = model.new_pdu(14, 2);
       dropped.policy = NEVER;
       send_pdu(dropped);
       wait_sent();
       wait_ns(1000.0);
-      marker = configure('{{8'h03, 24'h00FFFF}});
+      marker = configure('{{8'h02, 24'h00FFFF}});
       wait_sent_marker(marker);
       wait_ns(2000.0);
-      model.fresh[24] = 1;
-      model.next_seq[24] += 500;
-      fresh_pdu = model.new_pdu(24, 3);
+      model.fresh[14] = 1;
+      model.next_seq[14] += 500;
+      fresh_pdu = model.new_pdu(14, 3);
       send_pdu(fresh_pdu);
       wait_sent();
     end
@@ -1040,18 +1100,18 @@ module gse_dedup_tb;
     // staggered counters: every next slot in one bank, both paths full
     base = model.random.range(1000, 60000);
     for (int c = 0; c < CARRIERS; c++) model.next_seq[c] = base - c;
-    make_traffic(list, 0, CARRIERS - 1, 5, 8, 1);
+    make_traffic(list, 0, CARRIERS - 1, 10, 8, 1);
     send_pdus(list, 3, 0);
     wait_sent();
     settle(20000.0);
 
-    // one carrier fills its window while 31 carriers wait with 8-fragment PDUs
+    // one carrier fills its window while the other carriers wait with PDUs of WINDOW/2 fragments
     ready_mode = 1;
     list.delete();
-    for (int c = 0; c < 31; c++) list.push_back(model.new_pdu(c, 8, 1));
+    for (int c = 0; c < CARRIERS - 1; c++) list.push_back(model.new_pdu(c, WINDOW / 2, 1));
     begin
       gd_pdu on_a[$], on_b[$];
-      foreach (list[i]) if (list[i].carrier < 16) on_a.push_back(list[i]);
+      foreach (list[i]) if (list[i].carrier < CARRIERS / 2) on_a.push_back(list[i]);
       else on_b.push_back(list[i]);
       send_pdus(on_a, 1);
       send_pdus(on_b, 2);
@@ -1059,7 +1119,7 @@ module gse_dedup_tb;
     wait_sent();
     wait_egress_valid(5000.0);
     wait_ns(1000.0);
-    for (int i = 0; i < 5; i++) burst.push_back(model.new_pdu(31, 4, 1));
+    for (int i = 0; i < WINDOW / 4 + 2; i++) burst.push_back(model.new_pdu(CARRIERS - 1, 4, 1));
     send_pdus(burst, 3, 0);
     wait_sent();
     wait_ns(1500.0);
@@ -1068,7 +1128,8 @@ module gse_dedup_tb;
     wait_delivered(burst[0], 20000.0);
     position = burst[0].delivered_order - served_before;
     if (burst[0].delivered && position > 3)
-      model.fail($sformatf("full carrier 31 served as PDU %0d after eg_ready rose, expected within 3", position));
+      model.fail($sformatf("full carrier %0d served as PDU %0d after eg_ready rose, expected within 3", CARRIERS - 1,
+                           position));
     $display("full carrier served as PDU %0d after eg_ready rose", position);
   endtask
 
@@ -1076,11 +1137,11 @@ module gse_dedup_tb;
   task automatic run_backpressure();
     gd_pdu list[$];
     ready_mode = 3;
-    make_traffic(list, 0, CARRIERS - 1, 7, 8, 0, 10);
+    make_traffic(list, 0, CARRIERS - 1, 14, 8, 0, 10);
     send_pdus(list, 3, 0, 40, 5, 2, 1);
     wait_sent();
     list.delete();
-    make_traffic(list, 0, CARRIERS - 1, 3, 8, 1, 0);
+    make_traffic(list, 0, CARRIERS - 1, 6, 8, 1, 0);
     send_pdus(list, 3, 10);
     wait_sent();
   endtask
