@@ -1,0 +1,196 @@
+source flow/setup.tcl
+
+read_verilog $build/synth.v
+link_design $design
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set db_units [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The core is sized for the netlist after the flops take their scan twins, so
+# each flop counts with the area of its twin.
+set cell_area 0.0
+set macro_area 0.0
+set scan_allowance 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    set scan_allowance [expr {$scan_allowance + [$twin getWidth] * [$twin getHeight] / double($db_units * $db_units) - $area}]
+  }
+}
+if {[info exists ::env(CELL_AREA_UM2)]} {
+  set scan_cell_area $::env(CELL_AREA_UM2)
+} else {
+  set scan_cell_area [expr {$cell_area + $scan_allowance}]
+}
+set core_area [expr {($scan_cell_area + $macro_area) / $start_utilization}]
+
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin_x}]
+set die_uy [expr {$core_uy + $core_margin_y}]
+
+puts [format "Cells %.0f um2, scan allowance %.0f um2, with scan %.0f um2" $cell_area $scan_allowance $scan_cell_area]
+puts [format "Macros %.0f um2, core %.0f um2 at %.0f%%" $macro_area $core_area [expr {100 * $start_utilization}]]
+puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_ux $die_uy]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+set_routing_layers -signal $signal_layers
+
+# MACROS
+proc masters_of {block master_name} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts]
+}
+
+proc snap {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+set banks [masters_of $block $bank_master]
+set buffers [masters_of $block $buffer_master]
+if {[llength $banks] != 8 || [llength $buffers] != 2} {
+  error "expected 8 banks and 2 ingress buffers, found [llength $banks] and [llength $buffers]"
+}
+
+set bank_master_db [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master_db getWidth] / double($db_units)}]
+set bank_height [expr {[$bank_master_db getHeight] / double($db_units)}]
+set buffer_master_db [[lindex $buffers 0] getMaster]
+set buffer_width [expr {[$buffer_master_db getWidth] / double($db_units)}]
+set buffer_height [expr {[$buffer_master_db getHeight] / double($db_units)}]
+
+# Banks in facing pairs, from the north edge down. A pair holds an even and an
+# odd bank so that each channel serves both read buses. The lower bank is
+# mirrored, so its pin edge faces up into the channel.
+set pin_channel [expr {ceil((2 * $macro_halo + $channel_rows) / $row_height) * $row_height}]
+set pair_gap [expr {ceil(2 * $macro_halo / $row_height) * $row_height}]
+set bank_x [snap [expr {($core_lx + $core_ux - $bank_width) / 2}] $core_lx $site_width]
+set top [snap $core_uy $core_ly $row_height]
+for {set pair 3} {$pair >= 0} {incr pair -1} {
+  set upper [lindex $banks [expr {2 * $pair + 1}]]
+  set lower [lindex $banks [expr {2 * $pair}]]
+  set upper_y [snap [expr {$top - $bank_height}] $core_ly $row_height]
+  set lower_y [expr {$upper_y - $pin_channel - $bank_height}]
+  place_macro -macro_name [$upper getName] -location [list $bank_x $upper_y] -orientation R0 -exact
+  place_macro -macro_name [$lower getName] -location [list $bank_x $lower_y] -orientation MX -exact
+  set top [expr {$lower_y - $pair_gap}]
+}
+set north_zone_y [expr {$top + $pair_gap - $macro_halo}]
+
+# Ingress buffers against the west edge, path A below path B, pins down. Rows
+# under each buffer hold its ingress, crossing and read registers.
+set ingress_rows 80.0
+set buffer_a_y [snap [expr {$core_ly + $ingress_rows + $macro_halo + $row_height}] $core_ly $row_height]
+set buffer_b_y [snap [expr {$buffer_a_y + $buffer_height + 2 * $macro_halo + $ingress_rows + $row_height}] $core_ly $row_height]
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list $core_lx $buffer_a_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $buffers 1] getName] -location [list $core_lx $buffer_b_y] -orientation R0 -exact
+
+foreach inst [concat $banks $buffers] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%-40s %-4s %8.2f %8.2f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($db_units)}] [expr {[$box yMin] / double($db_units)}]]
+}
+
+# KEEP-OUTS
+# Rows are cut a halo away from every macro, so no later step can place a cell
+# there. The gaps between bank pairs then hold no rows at all.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+puts [format "North zone from y = %.2f um, south zone %.2f um tall" $north_zone_y [expr {$north_zone_y - $core_ly}]]
+
+# PINS
+proc port_names {block pattern} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+set rx_a_low [expr {$core_ly + 4}]
+set rx_a_high [expr {$buffer_a_y - $macro_halo}]
+set rx_b_low [expr {$buffer_a_y + $buffer_height + $macro_halo}]
+set rx_b_high [expr {$buffer_b_y - $macro_halo}]
+set_io_pin_constraint -pin_names [port_names $block rx_a_*] -region left:$rx_a_low-$rx_a_high
+set_io_pin_constraint -pin_names [port_names $block rx_b_*] -region left:$rx_b_low-$rx_b_high
+
+set egress_low [expr {$core_ly + 100}]
+set egress_high [expr {$core_ly + 700}]
+set_io_pin_constraint -pin_names [port_names $block eg_*] -region right:$egress_low-$egress_high
+
+set south_pins [concat [port_names $block core_clk] [port_names $block rst_n] [port_names $block scan_*]]
+set south_middle [expr {($core_lx + $core_ux) / 2}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$south_middle - 150}]-[expr {$south_middle + 150}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+# Every flop is rebuilt as its scan twin under the same name, because the scan
+# commands fail on this kit once the grid is built. Scan data stays open for
+# stitching.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_twins $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $master_name]] $name]
+  foreach {pin net} $connections {
+    [$twin findITerm $pin] connect $net
+  }
+  [$twin findITerm SCE] connect $scan_enable
+  incr swapped
+}
+puts "Scan flops: $swapped swapped"
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+  }
+}
+puts [format "Cells with scan %.0f um2, utilization %.1f%%" $cell_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+write_db $build/2_floorplan.odb
