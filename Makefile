@@ -12,7 +12,8 @@ FUNC_SDC := sdc/$(DESIGN)_func.sdc
 FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route final bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
+  scan-shift reset-x reset-x-synth head-latency own
 
 all: place
 
@@ -132,6 +133,23 @@ $(BUILD)/equiv_rtl/report.json: $(BUILD)/equiv_rtl.sha256
 	$(call EQUIV_RUN,$(BUILD)/equiv_rtl) || { tail -8 $(BUILD)/equiv_rtl/run.log; rm -f $@; exit 1; }
 	@$(call EQUIV_VERDICT,$(BUILD)/equiv_rtl)
 
+# OWN SIMULATIONS
+# Chains flushed on the placed netlist, egress controls known after reset, and
+# the head-of-window latency.
+scan-shift: $(BUILD)/4_place.v
+	$(SCAN_SHIFT_RUN)
+
+reset-x:
+	$(RESET_X_RUN)
+
+reset-x-synth: $(BUILD)/synth.v
+	$(RESET_X_SYNTH_RUN)
+
+head-latency:
+	$(HEAD_LATENCY_RUN)
+
+own: scan-shift reset-x reset-x-synth head-latency
+
 # FUNCTION
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
@@ -147,7 +165,7 @@ ci-signoff:
 
 ci:
 	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff place equiv early check; do \
+	for step in ci-signoff place equiv early check own; do \
 	  if [ $$placed = 0 ]; then \
 	    echo "CI step $$step not run: no placed design"; failed=$$((failed + 1)); continue; \
 	  fi; \
@@ -163,7 +181,7 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-signoff: final equiv-rtl
+signoff: final equiv-rtl own
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 clean:

@@ -1,0 +1,209 @@
+// Directed measure of the head-of-window latency from the releasing mark to eg_sop.
+`timescale 1ns/1ps
+
+module head_latency_tb;
+
+  // CLOCKS
+  logic core_clk = 1'b0;
+  logic rx_a_clk = 1'b0;
+  logic rx_b_clk = 1'b0;
+
+  always #4.255 core_clk = ~core_clk;
+
+  initial begin
+    #3.1;
+    forever #4.9995 rx_a_clk = ~rx_a_clk;
+  end
+
+  initial begin
+    #6.7;
+    forever #4.9995 rx_b_clk = ~rx_b_clk;
+  end
+
+  // DESIGN
+  logic        rst_n = 1'b1;
+  logic [31:0] rx_a_data;
+  logic        rx_a_valid;
+  logic        rx_a_sop;
+  logic        rx_a_eop;
+  logic [1:0]  rx_a_empty;
+  logic [31:0] rx_b_data;
+  logic        rx_b_valid;
+  logic        rx_b_sop;
+  logic        rx_b_eop;
+  logic [1:0]  rx_b_empty;
+  logic [63:0] eg_data;
+  logic        eg_valid;
+  logic        eg_sop;
+  logic        eg_eop;
+  logic [2:0]  eg_empty;
+  logic        eg_error;
+  logic [15:0] scan_out;
+
+  gse_rx_driver path_a (
+    .clk(rx_a_clk),
+    .data(rx_a_data),
+    .valid(rx_a_valid),
+    .sop(rx_a_sop),
+    .eop(rx_a_eop),
+    .empty(rx_a_empty)
+  );
+
+  gse_rx_driver path_b (
+    .clk(rx_b_clk),
+    .data(rx_b_data),
+    .valid(rx_b_valid),
+    .sop(rx_b_sop),
+    .eop(rx_b_eop),
+    .empty(rx_b_empty)
+  );
+
+  gse_dedup dut (
+    .rx_a_clk(rx_a_clk),
+    .rx_a_rst_n(1'b1),
+    .rx_a_data(rx_a_data),
+    .rx_a_valid(rx_a_valid),
+    .rx_a_sop(rx_a_sop),
+    .rx_a_eop(rx_a_eop),
+    .rx_a_empty(rx_a_empty),
+    .rx_b_clk(rx_b_clk),
+    .rx_b_rst_n(1'b1),
+    .rx_b_data(rx_b_data),
+    .rx_b_valid(rx_b_valid),
+    .rx_b_sop(rx_b_sop),
+    .rx_b_eop(rx_b_eop),
+    .rx_b_empty(rx_b_empty),
+    .eg_data(eg_data),
+    .eg_valid(eg_valid),
+    .eg_ready(1'b1),
+    .eg_sop(eg_sop),
+    .eg_eop(eg_eop),
+    .eg_empty(eg_empty),
+    .eg_error(eg_error),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out)
+  );
+
+  // PROBES
+  // A case waits for marks on the slots of its PDU. The cycle in which the last of
+  // them is marked present is the one that makes the head PDU releasable.
+  localparam int WINDOW = 32;
+  localparam int TIMEOUT_CYCLES = 3000;
+
+  int cycle = 0;
+  int errors = 0;
+  int limit = 8;
+  int worst = -1;
+  int case_carrier = -1;
+  bit pending [WINDOW];
+  int pending_count = 0;
+  int mark_cycle = -1;
+  int sop_cycle = -1;
+  int eop_cycle = -1;
+  int case_errors = 0;
+
+  task automatic mark(input logic valid, input logic drop, input logic [4:0] carrier, input logic [4:0] slot);
+    if (valid && !drop && carrier == case_carrier && pending[slot]) begin
+      pending[slot] = 1'b0;
+      pending_count--;
+      if (pending_count == 0) begin
+        mark_cycle = cycle;
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge core_clk) begin
+    mark(dut.a_mrk_valid, dut.a_mrk_drop, dut.a_mrk_carrier, dut.a_mrk_slot);
+    mark(dut.b_mrk_valid, dut.b_mrk_drop, dut.b_mrk_carrier, dut.b_mrk_slot);
+    if (eg_valid === 1'b1) begin
+      if (eg_sop && sop_cycle < 0) begin
+        sop_cycle = cycle;
+      end
+      if (eg_eop && eop_cycle < 0) begin
+        eop_cycle = cycle;
+        case_errors += eg_error;
+      end
+    end
+  end
+
+  // ONE CASE
+  // The release is idle and the banks are free when a case starts.
+  task automatic measure(input string name, input int carrier, input int counter, input int lengths[$],
+                         input int mask_a, input int mask_b);
+    int latency;
+    int start;
+
+    case_carrier = carrier;
+    foreach (pending[slot]) begin
+      pending[slot] = 1'b0;
+    end
+    foreach (lengths[fragment]) begin
+      pending[(counter + fragment) % WINDOW] = 1'b1;
+    end
+    pending_count = lengths.size();
+    mark_cycle = -1;
+    sop_cycle = -1;
+    eop_cycle = -1;
+    case_errors = 0;
+    start = cycle;
+
+    fork
+      if (mask_a != 0) path_a.send_pdu(carrier, counter, lengths, mask_a, 8'(counter));
+      if (mask_b != 0) path_b.send_pdu(carrier, counter, lengths, mask_b, 8'(counter));
+    join
+    wait (eop_cycle >= 0 || cycle > start + TIMEOUT_CYCLES);
+
+    if (eop_cycle < 0 || mark_cycle < 0 || sop_cycle < mark_cycle) begin
+      errors++;
+      $display("ERROR %s: last mark at cycle %0d, eg_sop at cycle %0d, eg_eop at cycle %0d", name,
+               mark_cycle, sop_cycle, eop_cycle);
+    end else begin
+      latency = sop_cycle - mark_cycle;
+      worst = latency > worst ? latency : worst;
+      $display("case %s, carrier %0d: last mark at cycle %0d, eg_sop at cycle %0d, %0d cycles", name, carrier,
+               mark_cycle, sop_cycle, latency);
+      if (case_errors != 0) begin
+        errors++;
+        $display("ERROR %s: eg_error set on the eop word", name);
+      end
+    end
+
+    case_carrier = -1;
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("limit=%d", limit));
+    #0.5 rst_n = 1'b0;
+    #(16 * 8.51 + 2.9) rst_n = 1'b1;
+    repeat (20) @(posedge core_clk);
+
+    measure("one fragment, path A", 3, 40, '{52}, 'b1, 0);
+    measure("one fragment, path B", 9, 1000, '{61}, 0, 'b1);
+    measure("four fragments, path A", 5, 200, '{61, 40, 33, 20}, 'b1111, 0);
+    measure("four fragments, both paths", 12, 65534, '{24, 61, 8, 30}, 'b0101, 'b1010);
+    measure("four fragments, two copies", 14, 77, '{30, 30, 30, 30}, 'b1111, 'b1111);
+
+    $display("FIGURE head_latency_cycles %0d", worst);
+    if (worst > limit) begin
+      errors++;
+      $display("ERROR head-of-window latency %0d core cycles is over the limit of %0d", worst, limit);
+    end
+    if (errors != 0) begin
+      $fatal(1, "LATENCY FAIL %0d errors", errors);
+    end
+    $display("LATENCY PASS limit %0d", limit);
+    $finish;
+  end
+
+endmodule
