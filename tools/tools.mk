@@ -42,3 +42,58 @@ EQUIV_JOB = tclsh $(EQUIV_SCRIPT) $(1) $(DESIGN) $(EQUIV_THREADS) $(EQUIV_BUDGET
 EQUIV_RUN = cd $$(readlink -f $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1
 # $(call EQUIV_VERDICT,DIR) prints the verdict line of a finished job.
 EQUIV_VERDICT = grep -h 'Verdict' $(1)/run.log
+
+# OWN SIMULATIONS
+# Testbenches of tests/ in four states, on the kit's cell and SRAM models. Each run
+# must end on its pass line, so a run that stops early fails too.
+SIM_THREADS ?= 4
+SIM_DIR ?= $(BUILD)/sim
+SIM_RTL ?= $(RTL)
+SIM_NETLIST ?= $(BUILD)/synth.v
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog
+SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+  $(KIT_LIBS)/sg13g2_sram/verilog/$(model).v)
+
+# $(call SIM_RUN,BENCH,DESIGN FILES,LOG,PLUSARGS) runs tests/BENCH.sv.
+SIM_RUN = $(SIM) sim --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+  --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
+  $(SRAM_MODELS) $(2) tests/gse_rx_driver.sv tests/$(1).sv $(4) > $(3) 2>&1
+# $(call SIM_CHECK,BENCH,DESIGN FILES,LOG,PASS LINE,PLUSARGS) runs a bench and prints its result.
+SIM_CHECK = mkdir -p $(SIM_DIR) && { $(call SIM_RUN,$(1),$(2),$(3),$(5)) || { tail -15 $(3); exit 1; }; } && \
+  grep -hE '^(case|checked|FIGURE|ERROR|[A-Z]+ PASS)' $(3); grep -q '^$(4)' $(3) || { echo "$(3): no pass line"; exit 1; }
+
+# Egress control outputs known after rst_n, on the RTL and on the synthesized netlist.
+RESET_X_RUN = @$(call SIM_CHECK,reset_x_tb,$(SIM_RTL),$(SIM_DIR)/reset_x_rtl.log,RESET PASS)
+RESET_X_SYNTH_RUN = @test -s $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }; \
+  $(call SIM_CHECK,reset_x_tb,$(SIM_NETLIST),$(SIM_DIR)/reset_x_synth.log,RESET PASS)
+
+# Head-of-window latency on the RTL, held to 8 core cycles.
+LATENCY_LIMIT ?= 8
+HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
+
+# SCAN SHIFT
+# The placed netlist runs in Verilator, where the kit's cell models do not build, on
+# models that Yosys writes from the typical Liberty. tests/scan_clock_gate.sv stands
+# in for the clock gate, which those models leave out.
+SCAN_NETLIST ?= $(BUILD)/4_place.v
+SCAN_PLACE_LOG ?= $(BUILD)/logs/place.log
+SCAN_DIR = $(SIM_DIR)/scan_shift
+TYPICAL_CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_BINARY = $(SCAN_DIR)/obj/scan_shift +verilator+rand+reset+2
+
+define SCAN_SHIFT_RUN
+@test -s $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }
+@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+python3 scripts/scan_chains.py $(SCAN_PLACE_LOG) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
+yosys -q -p 'read_liberty -ignore_miss_func $(TYPICAL_CELL_LIB); write_verilog -noattr $(SCAN_DIR)/cells.v' \
+  > $(SCAN_DIR)/cells.log 2>&1 || { cat $(SCAN_DIR)/cells.log; exit 1; }
+verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  +define+FUNCTIONAL --x-initial unique --x-assign unique --top-module scan_shift_tb -I$(SCAN_DIR) \
+  -Mdir $(SCAN_DIR)/obj -o scan_shift $(SCAN_DIR)/cells.v tests/scan_clock_gate.sv $(SRAM_MODELS) \
+  $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(SCAN_DIR)/build.log; exit 1; }
+$(SCAN_BINARY) +verilator+seed+1 > $(SCAN_DIR)/path_resets_high.log 2>&1; \
+  grep -hE '^(scan|FAIL|SCAN)' $(SCAN_DIR)/path_resets_high.log; grep -q '^SCAN PASS' $(SCAN_DIR)/path_resets_high.log
+$(SCAN_BINARY) +verilator+seed+2 +path_resets_low > $(SCAN_DIR)/path_resets_low.log 2>&1; \
+  grep -hE '^(scan|FAIL|SCAN)' $(SCAN_DIR)/path_resets_low.log; grep -q '^SCAN PASS' $(SCAN_DIR)/path_resets_low.log
+endef
