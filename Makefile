@@ -12,7 +12,7 @@ FUNC_SDC := sdc/$(DESIGN)_func.sdc
 FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
+.PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency own
 
 all: place
@@ -95,6 +95,12 @@ $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 
 $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256
 	$(call layout_stage,final)
+
+# Picture of the placed design.
+picture: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/4_place.def flow/picture.tcl
+	$(call PICTURE_RUN,$(BUILD)/4_place.def,$@,$(BUILD)/logs/picture.log) || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
 # CHECKS
 # The floorplan and scan targets, held against the placed design.

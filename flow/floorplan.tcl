@@ -60,16 +60,6 @@ make_tracks TopMetal1
 set_routing_layers -signal $signal_layers
 
 # MACROS
-proc masters_of {block master_name} {
-  set insts {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend insts $inst
-    }
-  }
-  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts]
-}
-
 proc snap {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
@@ -90,8 +80,8 @@ set buffer_height [expr {[$buffer_master_db getHeight] / double($db_units)}]
 # Banks in facing pairs, from the north edge down. A pair holds an even and an
 # odd bank so that each channel serves both read buses. The lower bank is
 # mirrored, so its pin edge faces up into the channel.
-set pin_channel [expr {ceil((2 * $macro_halo + $channel_rows) / $row_height) * $row_height}]
-set pair_gap [expr {ceil(2 * $macro_halo / $row_height) * $row_height}]
+set pin_channel [expr {ceil((2 * $pin_halo + $channel_rows) / $row_height) * $row_height}]
+set pair_gap [expr {ceil(2 * $side_halo / $row_height) * $row_height}]
 set bank_x [snap [expr {($core_lx + $core_ux - $bank_width) / 2}] $core_lx $site_width]
 set top [snap $core_uy $core_ly $row_height]
 for {set pair 3} {$pair >= 0} {incr pair -1} {
@@ -103,14 +93,16 @@ for {set pair 3} {$pair >= 0} {incr pair -1} {
   place_macro -macro_name [$lower getName] -location [list $bank_x $lower_y] -orientation MX -exact
   set top [expr {$lower_y - $pair_gap}]
 }
-set north_zone_y [expr {$top + $pair_gap - $macro_halo}]
+set north_zone_y [expr {$top + $pair_gap - $side_halo}]
 
-# Ingress buffers against the west edge, path A below path B, pins down. Rows
-# under each buffer hold its ingress, crossing and read registers.
-set ingress_rows 80.0
-set buffer_a_y [snap [expr {$core_ly + $ingress_rows + $macro_halo + $row_height}] $core_ly $row_height]
-set buffer_b_y [snap [expr {$buffer_a_y + $buffer_height + 2 * $macro_halo + $ingress_rows + $row_height}] $core_ly $row_height]
-place_macro -macro_name [[lindex $buffers 0] getName] -location [list $core_lx $buffer_a_y] -orientation R0 -exact
+# Ingress buffers in the south-west corner as a facing pair, path A mirrored
+# below path B, so that all their pins face one channel beside the rx pins.
+# The channel holds both ingress writers and both movers' read registers, and
+# opens east towards the scoreboard.
+set buffer_channel [expr {ceil((2 * $pin_halo + $buffer_channel_rows) / $row_height) * $row_height}]
+set buffer_a_y $core_ly
+set buffer_b_y [expr {$buffer_a_y + $buffer_height + $buffer_channel}]
+place_macro -macro_name [[lindex $buffers 0] getName] -location [list $core_lx $buffer_a_y] -orientation MX -exact
 place_macro -macro_name [[lindex $buffers 1] getName] -location [list $core_lx $buffer_b_y] -orientation R0 -exact
 
 foreach inst [concat $banks $buffers] {
@@ -121,9 +113,54 @@ foreach inst [concat $banks $buffers] {
 }
 
 # KEEP-OUTS
-# Rows are cut a halo away from every macro, so no later step can place a cell
-# there. The gaps between bank pairs then hold no rows at all.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+# Rows are cut around the keep-out of every macro, so no later step can place a
+# cell there. The pin halo leaves room for the wires that fan out from the
+# pins, and the gaps between bank pairs hold no rows at all. Rows are cut here
+# rather than by the floorplan command, whose halo is the same on every side.
+set keepouts [lmap inst [concat $banks $buffers] {keepout_box $inst}]
+set shortest_row [expr {round(14.0 * $db_units)}]
+foreach row [$block getRows] {
+  set span [$row getBBox]
+  set cuts {}
+  foreach keepout $keepouts {
+    lassign $keepout x_low y_low x_high y_high
+    if {$y_low < [$span yMax] && $y_high > [$span yMin] && $x_low < [$span xMax] && $x_high > [$span xMin]} {
+      lappend cuts [list $x_low $x_high]
+    }
+  }
+  if {![llength $cuts]} {
+    continue
+  }
+  set pieces {}
+  set x [$span xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x_low x_high
+    if {$x_low > $x} {
+      lappend pieces [list $x $x_low]
+    }
+    set x [expr {max($x, $x_high)}]
+  }
+  if {$x < [$span xMax]} {
+    lappend pieces [list $x [$span xMax]]
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set step [$site getWidth]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] origin_x origin_y
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece x_low x_high
+    set x_low [expr {$origin_x + int(ceil(double($x_low - $origin_x) / $step)) * $step}]
+    set sites [expr {($x_high - $x_low) / $step}]
+    if {$sites * $step >= $shortest_row} {
+      odb::dbRow_create $block ${name}_$index $site $x_low $origin_y $orient HORIZONTAL $sites $step
+      incr index
+    }
+  }
+}
+puts "Rows after the keep-outs: [llength [$block getRows]]"
 puts [format "North zone from y = %.2f um, south zone %.2f um tall" $north_zone_y [expr {$north_zone_y - $core_ly}]]
 
 # PINS
@@ -137,19 +174,21 @@ proc port_names {block pattern} {
   return $names
 }
 
-set rx_a_low [expr {$core_ly + 4}]
-set rx_a_high [expr {$buffer_a_y - $macro_halo}]
-set rx_b_low [expr {$buffer_a_y + $buffer_height + $macro_halo}]
-set rx_b_high [expr {$buffer_b_y - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names $block rx_a_*] -region left:$rx_a_low-$rx_a_high
-set_io_pin_constraint -pin_names [port_names $block rx_b_*] -region left:$rx_b_low-$rx_b_high
+# The rx pins share the west end of the buffer channel, path A below path B.
+set channel_low [expr {$buffer_a_y + $buffer_height}]
+set channel_middle [expr {$channel_low + $buffer_channel / 2}]
+set_io_pin_constraint -pin_names [port_names $block rx_a_*] -region left:[expr {$channel_low + 4}]-$channel_middle
+set_io_pin_constraint -pin_names [port_names $block rx_b_*] -region left:$channel_middle-[expr {$buffer_b_y - 4}]
 
-set egress_low [expr {$core_ly + 100}]
-set egress_high [expr {$core_ly + 700}]
-set_io_pin_constraint -pin_names [port_names $block eg_*] -region right:$egress_low-$egress_high
+# The egress pins stand on the upper part of the south zone's east edge, where
+# the release meets the read buses coming down the east column.
+set egress_high [expr {$north_zone_y - 100}]
+set_io_pin_constraint -pin_names [port_names $block eg_*] -region right:[expr {$egress_high - 600}]-$egress_high
 
+# Clock, reset and scan pins in the middle of the south edge east of the
+# buffers.
 set south_pins [concat [port_names $block core_clk] [port_names $block rst_n] [port_names $block scan_*]]
-set south_middle [expr {($core_lx + $core_ux) / 2}]
+set south_middle [expr {($core_lx + $buffer_width + $side_halo + $core_ux) / 2}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$south_middle - 150}]-[expr {$south_middle + 150}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

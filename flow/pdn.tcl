@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # for the macros.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.40 -spacing 2.40 -pitch 60.48 -offset 14.0
+# Strap centres fall on the TopMetal1 tracks (2.28 um apart), so the pitch is
+# 27 tracks and the pair of straps stands two tracks apart.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.40 -spacing 2.16 -pitch 61.56 -offset 12.80
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # MACRO GRID

@@ -12,12 +12,193 @@ file mkdir $build/reports
 set south_top [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
-    set south_top [expr {min($south_top, [[$inst getBBox] yMin] - round($macro_halo * $db_units))}]
+    set south_top [expr {min($south_top, [[$inst getBBox] yMin] - round($side_halo * $db_units))}]
   }
 }
 
+# MACRO REGISTERS
+# A macro's clock-to-output leaves about 1.7 ns of the period, so each output
+# is caught by a register in the rows beside its pin. The bank input
+# registers and the bank clock gate follow in the same channel. All are placed
+# and fixed before global placement, which then draws their logic to them.
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_penalty [expr {2 * $row_dbu}]
+set register_depth [expr {8 * $row_dbu}]
+set halo_dbu [expr {round($pin_halo * $db_units)}]
+
+# Rows on the pin side of a macro, nearest first: above a mirrored macro,
+# below the others.
+proc facing_rows {block macro} {
+  global halo_dbu register_depth
+  set box [$macro getBBox]
+  set rows {}
+  foreach row [$block getRows] {
+    set span [$row getBBox]
+    if {[$span xMax] <= [$box xMin] || [$span xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$macro getOrient] eq "MX"} {
+      set distance [expr {[$span yMin] - [$box yMax] - $halo_dbu}]
+    } else {
+      set distance [expr {[$box yMin] - $halo_dbu - [$span yMax]}]
+    }
+    if {$distance >= 0 && $distance < $register_depth} {
+      lappend rows [list $distance $row]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}
+}
+
+# Nearest free site position to target in [low, high) of a row.
+proc free_spot {taken low high width target origin step} {
+  set candidates [list [expr {$origin + round(double($target - $origin) / $step) * $step}] \
+    [expr {$origin + int(ceil(double($low - $origin) / $step)) * $step}] \
+    [expr {$origin + int(floor(double($high - $width - $origin) / $step)) * $step}]]
+  foreach interval $taken {
+    lassign $interval start end
+    lappend candidates [expr {$origin + int(ceil(double($end - $origin) / $step)) * $step}]
+    lappend candidates [expr {$origin + int(floor(double($start - $width - $origin) / $step)) * $step}]
+  }
+  set best ""
+  foreach x $candidates {
+    if {$x < $low || $x + $width > $high} {
+      continue
+    }
+    set free 1
+    foreach interval $taken {
+      lassign $interval start end
+      if {$x < $end && $x + $width > $start} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($x - $target) < abs($best - $target))} {
+      set best $x
+    }
+  }
+  return $best
+}
+
+proc place_beside {inst pin_x rows low high} {
+  global occupied row_penalty
+  set width [[$inst getMaster] getWidth]
+  set target [expr {$pin_x - $width / 2}]
+  set best {}
+  set rank 0
+  foreach row $rows {
+    set span [$row getBBox]
+    lassign [$row getOrigin] origin_x origin_y
+    set taken [expr {[info exists occupied($row)] ? $occupied($row) : {}}]
+    set x [free_spot $taken [expr {max([$span xMin], $low)}] [expr {min([$span xMax], $high)}] \
+      $width $target $origin_x [[$row getSite] getWidth]]
+    if {$x ne ""} {
+      set cost [expr {abs($x - $target) + $rank * $row_penalty}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $row]
+      }
+    }
+    incr rank
+  }
+  if {$best eq ""} {
+    error "no room for [$inst getName] beside its macro"
+  }
+  lassign $best cost x row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  lappend occupied($row) [list $x [expr {$x + $width}]]
+}
+
+# Registers that feed a net, through at most two levels of gates.
+proc source_registers {net depth} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_scan_flop $inst]} {
+    return [list $inst]
+  }
+  if {$depth == 0 || [[$inst getMaster] isBlock]} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[source_registers [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+set pinned 0
+foreach macro [concat [masters_of $block $bank_master] [masters_of $block $buffer_master]] {
+  set is_bank [expr {[[$macro getMaster] getName] eq $bank_master}]
+  set outputs {}
+  set inputs {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set pin_x [[$iterm getBBox] xCenter]
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [is_scan_flop [$load getInst]]} {
+          lappend outputs [list [$load getInst] $pin_x]
+        }
+      }
+    } elseif {$is_bank && [regexp {^A_(DIN|ADDR|MEN|WEN|REN)} $pin]} {
+      foreach register [source_registers $net 2] {
+        lappend inputs [list $register $pin_x]
+      }
+    } elseif {$is_bank && $pin eq "A_CLK"} {
+      set driver [net_driver $net]
+      if {$driver ne "NULL"} {
+        lappend inputs [list [$driver getInst] $pin_x]
+      }
+    }
+  }
+
+  set rows [facing_rows $block $macro]
+  set box [$macro getBBox]
+  foreach group [list $outputs $inputs] {
+    foreach entry [lsort -integer -index 1 $group] {
+      lassign $entry inst pin_x
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        place_beside $inst $pin_x $rows [$box xMin] [$box xMax]
+        incr pinned
+      }
+    }
+  }
+  puts [format "%-44s %3d output and %3d input registers in %d rows" [$macro getName] \
+    [llength $outputs] [llength [lsort -unique [lmap entry $inputs {lindex $entry 0}]]] [llength $rows]]
+}
+puts "Macro registers fixed: $pinned"
+
+# NORTH ZONE DENSITY
+# The columns beside the bank stack carry the write and read buses between the
+# south zone and the channels, and every wire of logic placed in them passes
+# the column mouths beside the lowest pair. Partial blockages keep the columns
+# sparse and leave the channels to the bank registers during global
+# placement, so that the south zone holds the rest.
+set core [$block getCoreArea]
+set bank_box [[lindex [masters_of $block $bank_master] 0] getBBox]
+set column_west [expr {([$bank_box xMin] - round($side_halo * $db_units)) / double($db_units)}]
+set column_east [expr {([$bank_box xMax] + round($side_halo * $db_units)) / double($db_units)}]
+set zone_low [expr {$south_top / double($db_units)}]
+set zone_high [expr {[$core yMax] / double($db_units)}]
+set north_blockages [list \
+  [create_blockage -region [list [expr {[$core xMin] / double($db_units)}] $zone_low $column_west $zone_high] -max_density $column_density] \
+  [create_blockage -region [list $column_east $zone_low [expr {[$core xMax] / double($db_units)}] $zone_high] -max_density $column_density] \
+  [create_blockage -region [list $column_west $zone_low $column_east $zone_high] -max_density $channel_density]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach blockage $north_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # SCAN CHAINS
 # Chains are shared out among the domains by flop count. Within a domain the

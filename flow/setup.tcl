@@ -2,7 +2,7 @@
 set design gse_dedup
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "sdc/${design}_func.sdc"}]
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -11,22 +11,30 @@ file mkdir $build
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LIBRARIES
+# Views are the platform's, as sign-off reads them. The kit alone has the
+# two-port macro.
+proc view_path {master folder suffix} {
+  global platform_dir sram_dir
+  set path $platform_dir/$folder/$master$suffix
+  expr {[file exists $path] ? $path : "$sram_dir/$folder/$master$suffix"}
+}
+
 define_corners slow fast
-read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master [list $bank_master $buffer_master] {
-  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  read_liberty -corner slow [view_path $master lib _slow_1p08V_125C.lib]
+  read_liberty -corner fast [view_path $master lib _fast_1p32V_m55C.lib]
 }
 
 # A stage that goes on from an earlier one names its database in resume.
 if {[info exists resume]} {
   read_db $build/$resume.odb
 } else {
-  read_lef $cell_dir/lef/sg13g2_tech.lef
-  read_lef $cell_dir/lef/sg13g2_stdcell.lef
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
   foreach master [list $bank_master $buffer_master] {
-    read_lef $sram_dir/lef/$master.lef
+    read_lef [view_path $master lef .lef]
   }
 }
 
@@ -57,13 +65,17 @@ set core_margin_x 4.80
 set core_margin_y 3.78
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set macro_halo 40.0
-set channel_rows 40.0
+set pin_halo 40.0                ;# keep-out on a macro's pin edge
+set side_halo 10.0               ;# keep-out on its other edges
+set channel_rows 48.0             ;# rows between the halos of a bank pair
+set buffer_channel_rows 60.0      ;# rows between the halos of the buffer pair
 
 # PLACEMENT AND ROUTING SETTINGS
 set signal_layers Metal2-Metal5
 set south_density_limit 0.60
-set place_density 0.55
+set place_density 0.58
+set column_density 25            ;# percent, north columns during global placement
+set channel_density 60           ;# percent, bank channels, half of it the fixed registers
 set scan_chain_count 16
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
@@ -74,4 +86,28 @@ set scan_twins {
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 if {[info exists resume]} {
   set_routing_layers -signal $signal_layers
+}
+
+# Instances of a master, by name.
+proc masters_of {block master_name} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts]
+}
+
+# Keep-out of a macro in database units: the pin halo on its pin edge (the
+# bottom, or the top when mirrored) and the side halo elsewhere.
+proc keepout_box {inst} {
+  global pin_halo side_halo
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin [expr {round($pin_halo * $units)}]
+  set side [expr {round($side_halo * $units)}]
+  set box [$inst getBBox]
+  set below [expr {[$inst getOrient] eq "MX" ? $side : $pin}]
+  set above [expr {[$inst getOrient] eq "MX" ? $pin : $side}]
+  list [expr {[$box xMin] - $side}] [expr {[$box yMin] - $below}] [expr {[$box xMax] + $side}] [expr {[$box yMax] + $above}]
 }

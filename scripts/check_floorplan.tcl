@@ -70,10 +70,10 @@ check [expr {[llength $loose] == 0}] "macros fixed inside the core, apart ([llen
 
 set banks [lsort -real -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $banks]
 set bank_x [[[lindex $banks 0] getBBox] xMin]
-set south_top [expr {[[[lindex $banks 0] getBBox] yMin] - round($macro_halo * $db_units)}]
+set south_top [expr {[[[lindex $banks 0] getBBox] yMin] - round($side_halo * $db_units)}]
 foreach {lower upper} $banks {
   set channel [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-  set rows [expr {$channel - 2 * $macro_halo}]
+  set rows [expr {$channel - 2 * $pin_halo}]
   check [expr {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"}] \
     "pair [$lower getName] (MX) below [$upper getName] (R0), found [$lower getOrient] and [$upper getOrient]"
   check [expr {$rows >= 30.0 && $rows <= 50.0}] [format "channel of the pair holds %.1f um of rows beside two halos" $rows]
@@ -83,21 +83,26 @@ set centre_offset [um [expr {abs(([$core xMin] + [$core xMax]) / 2 - ($bank_x + 
 check [expr {$centre_offset < 1.0}] [format "bank stack centred within 1 um (%.2f)" $centre_offset]
 foreach inst $buffers {
   set box [$inst getBBox]
-  check [expr {[$box xMin] - [$core xMin] < round(1.0 * $db_units) && [$box yMax] <= $south_top}] "[$inst getName] on the west side of the south zone"
+  check [expr {[$box xMin] - [$core xMin] <= round(($side_halo + 1.0) * $db_units) && [$box yMax] <= $south_top}] \
+    "[$inst getName] on the west side of the south zone"
 }
 
 # KEEP-OUTS
-set halo [expr {round($macro_halo * $db_units) - 1}]
+# The pin halo holds on the pin edge of each macro, the side halo elsewhere.
+set keepouts {}
+foreach macro $macros {
+  lassign [keepout_box $macro] x_low y_low x_high y_high
+  lappend keepouts [list $macro [expr {$x_low + 1}] [expr {$y_low + 1}] [expr {$x_high - 1}] [expr {$y_high - 1}]]
+}
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  foreach macro $macros {
-    set keepout [$macro getBBox]
-    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo &&
-        [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+  foreach keepout $keepouts {
+    lassign $keepout macro x_low y_low x_high y_high
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
       incr intruders
       if {$intruders <= 5} {
         puts "      [$inst getName] inside the keep-out of [$macro getName]"
@@ -105,7 +110,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-check [expr {$intruders == 0}] "no cell within $macro_halo um of a macro ($intruders found)"
+check [expr {$intruders == 0}] "no cell within $pin_halo um of a macro's pin edge or $side_halo um of its other edges ($intruders found)"
 # SOUTH ZONE DENSITY
 set row_area 0.0
 foreach row [$block getRows] {
