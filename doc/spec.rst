@@ -364,21 +364,32 @@ because a macro's outputs hold the last read through idle and write cycles.
 Floorplan
 ~~~~~~~~~
 
-The block is a 3.5:1 strip, about 1.14 mm wide and 4.0 mm tall, at a
-starting utilization of 52%, which fixes the outline at RTL freeze from the
-synthesized area with scan: core area = (standard-cell area + 1.50 mm2)
-/ 0.52. The ingress neighbour lies west and the packet processor east.
+The block is a 3.5:1 strip. Its outline follows from the synthesized area
+with scan at a starting utilization of 52%:
 
-* North zone: the eight banks in four facing pairs, centred in the width.
-  The lower bank of a pair is mirrored, so both pin edges face one channel
-  of two halos and 30 to 50 um of rows, which holds that pair's registers.
-* South zone: clock muxes, reset synchronizers and the core_clk, rst_n and
-  scan pins at the south edge; ingress A and B with their buffers on the
-  west side beside the rx pins; the scoreboard in the middle; the release
-  and egress flops on the east side beside the eg_ pins. Placement
-  density stays at or below 60%.
-* Signals use Metal1 to Metal5; the grid uses Metal5 (horizontal) and
-  TopMetal1 (vertical), with the block's supply pins on TopMetal1.
+* core area = (standard-cell area with scan + 1.50 mm2 of macros) / 0.52
+* at 16 carriers: 1.57 mm2 of cells with scan and 1.50 mm2 of macros give
+  a core of 1299.84 um x 4551.12 um (5.92 mm2) and a die of 1309.44 um x
+  4558.68 um
+
+The outline is fixed at RTL freeze. The ingress neighbour lies west and the
+packet processor east.
+
+* North zone (from y = 2422 um): the eight banks in four facing pairs,
+  centred in the width. The lower bank of a pair is mirrored, so both pin
+  edges face one channel of 48.5 um of rows between two 40 um keep-outs.
+  The channel holds that pair's input registers, read registers and clock
+  gates, which are placed beside the pins before global placement. The
+  other macro edges have 10 um keep-outs, and the columns on either side
+  carry the write and read buses.
+* South zone (2418 um tall): the two ingress buffers face one channel at
+  the south-west corner, with the rx pins in that channel on the west edge.
+  The scoreboard fills the middle, the release and the egress flops lie on
+  the east side beside the eg_ pins (y = 1722 to 2322 um), and core_clk,
+  rst_n and the scan pins are at the south edge east of the buffers.
+  Placement density stays at or below 60% (54% after placement).
+* Signals use Metal1 to Metal5; the grid uses Metal1 rails, Metal5 over the
+  macros and TopMetal1 straps, with the block's supply pins on TopMetal1.
   TopMetal2 belongs to the chip.
 
 Scan
@@ -387,8 +398,10 @@ Scan
 Full scan: every flop is swapped for a scan flop after the floorplan and
 stitched by location after the first global placement, in chains that stay
 inside one clock tree and never end on a synchronizer's first stage. The
-block has 16 chains (scan_in and scan_out, 16 bits each). In shift mode
-every flop runs on scan_clk.
+block has 16 chains (scan_in and scan_out, 16 bits each), balanced by flop
+count within each tree: 12 in the core domain (827 or 828 flops), 2 in rx_a
+(608) and 2 in rx_b (591 or 592). In shift mode every flop runs on
+scan_clk.
 
 Gap timer conditions in detail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
