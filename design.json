@@ -82,7 +82,8 @@
       "+test=reset_core",
       "+test=config",
       "+test=banks",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

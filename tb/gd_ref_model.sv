@@ -9,11 +9,11 @@ package gd_ref_pkg;
 
   typedef bit [7:0] byte_queue_t[$];
 
-  typedef enum int {MUST_FULL, MUST_TRUNC, MAY, MAY_TRUNC, NEVER} policy_t;
+  typedef enum int {MUST_FULL, MUST_TRUNC, MAY, NEVER} policy_t;
 
   typedef enum int {
     BAD_PADDING, BAD_LONG, BAD_SHORT, BAD_OVERSIZE, BAD_NO_DATA, BAD_NO_SOP, BAD_DOUBLE_SOP,
-    BAD_CONFIG_B, BAD_CONFIG_LENGTH
+    BAD_CONFIG_B, BAD_CONFIG_LENGTH, BAD_UNIT
   } bad_kind_t;
 
   // one rx cycle of a path
@@ -217,7 +217,7 @@ package gd_ref_pkg;
     endfunction
 
     // PDU BUILDER
-    function gd_pdu new_pdu(int carrier, int count, bit full_size = 0, bit crc_bad = 0, bit no_end = 0);
+    function gd_pdu new_pdu(int carrier, int count, bit full_size = 0, bit crc_bad = 0, bit no_end = 0, int length = 0);
       gd_pdu pdu;
       int lengths[$];
       byte_queue_t bytes;
@@ -239,7 +239,8 @@ package gd_ref_pkg;
 
       // fragment sizes
       for (int i = 0; i < count; i++) begin
-        if (!pdu.fragmented) lengths.push_back(full_size ? 62 : random.range(8, 62));
+        if (length > 0) lengths.push_back(length);
+        else if (!pdu.fragmented) lengths.push_back(full_size ? 62 : random.range(8, 62));
         else if (full_size) lengths.push_back(61);
         else if (i == 0) lengths.push_back(random.range(10, 61));
         else if (i == count - 1) lengths.push_back(random.range(4, 61));
@@ -429,6 +430,10 @@ package gd_ref_pkg;
           while (bytes.size() > 7) void'(bytes.pop_back());
           push_bytes(path, bytes, -1);
         end
+        BAD_UNIT: begin
+          while (bytes.size() < 4 * 20 - 2) bytes.push_back(8'hEE);
+          push_bytes(path, bytes, -1);
+        end
         BAD_NO_SOP: push_bytes(path, bytes, -1, 0, 1);
         BAD_DOUBLE_SOP: begin
           while (bytes.size() > 24) void'(bytes.pop_back());
@@ -547,12 +552,9 @@ package gd_ref_pkg;
       end
     endfunction
 
-    // every PDU not yet delivered may be lost
-    function void may_pending();
-      foreach (pdus[key]) if (!pdus[key].delivered && pdus[key].policy != NEVER) begin
-        if (pdus[key].policy == MUST_TRUNC) pdus[key].policy = MAY_TRUNC;
-        else if (pdus[key].policy == MUST_FULL) pdus[key].policy = MAY;
-      end
+    // rst_n clears every fragment that the block holds
+    function void never_pending();
+      foreach (pdus[key]) if (!pdus[key].delivered) pdus[key].policy = NEVER;
     endfunction
 
     function void may_carrier(int carrier);
@@ -669,10 +671,8 @@ package gd_ref_pkg;
       end
 
       // error flag and outcome
-      if (matched == pdu.fragments.size() && pdu.policy != MUST_TRUNC && pdu.policy != MAY_TRUNC)
+      if (matched == pdu.fragments.size() && pdu.policy != MUST_TRUNC)
         expected_error = pdu.crc_bad;
-      else if (matched == pdu.fragments.size() && pdu.policy == MAY_TRUNC)
-        expected_error = pdu.crc_bad || pdu.trunc_count == pdu.fragments.size();
       else
         expected_error = 1;
       if (error != expected_error)

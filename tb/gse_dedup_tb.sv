@@ -62,10 +62,22 @@ module gse_dedup_tb;
   logic [5:0] held_flags = '0;
   real watchdog_ns = 400000.0;
 
+  // In the scan run every domain runs on scan_clk and the functional clocks stay low.
+  bit scan_run = 1'b0;
+  real scan_period = 40.0;
+  wire core_tick = scan_run ? scan_clk : core_clk;
+  wire rx_a_tick = scan_run ? scan_clk : rx_a_clk;
+  wire rx_b_tick = scan_run ? scan_clk : rx_b_clk;
+
   initial begin
+    scan_run = $test$plusargs("test=scan");
     void'($value$plusargs("period_ns=%f", core_period));
+    if (scan_run) begin
+      scan_mode = 1'b1;
+      core_period = scan_period;
+    end
     #0.5;
-    forever begin
+    if (!scan_run) forever begin
       core_clk = 1'b1;
       #(core_period / 2.0);
       core_clk = 1'b0;
@@ -76,7 +88,7 @@ module gse_dedup_tb;
   // rx clocks at 9.999 ns and 10.001 ns with unrelated phases
   initial begin
     #1.37;
-    forever begin
+    if (!scan_run) forever begin
       rx_a_clk = 1'b1;
       #5.000;
       rx_a_clk = 1'b0;
@@ -86,7 +98,7 @@ module gse_dedup_tb;
 
   initial begin
     #3.71;
-    forever begin
+    if (!scan_run) forever begin
       rx_b_clk = 1'b1;
       #5.001;
       rx_b_clk = 1'b0;
@@ -95,7 +107,7 @@ module gse_dedup_tb;
   end
 
   initial forever begin
-    #20.0;
+    #(scan_period / 2.0);
     scan_clk = ~scan_clk;
   end
 
@@ -132,12 +144,12 @@ module gse_dedup_tb;
     model.sent(path, word.fragment);
   endtask
 
-  always @(posedge rx_a_clk) begin
+  always @(posedge rx_a_tick) begin
     #2.0;
     drive(0);
   end
 
-  always @(posedge rx_b_clk) begin
+  always @(posedge rx_b_tick) begin
     #2.0;
     drive(1);
   end
@@ -159,7 +171,7 @@ module gse_dedup_tb;
     endcase
   endfunction
 
-  always @(posedge core_clk) begin
+  always @(posedge core_tick) begin
     logic valid_before;
     logic reset_before;
     #1.0;
@@ -172,7 +184,7 @@ module gse_dedup_tb;
   end
 
   // EGRESS MONITOR
-  always @(negedge core_clk) begin
+  always @(negedge core_tick) begin
     model.cycle++;
     if (rst_n !== 1'b1) begin
       reset_samples++;
@@ -206,11 +218,11 @@ module gse_dedup_tb;
 
   // HELPERS
   task automatic wait_sent();
-    while (model.path_q[0].size() > 0 || model.path_q[1].size() > 0) @(posedge core_clk);
+    while (model.path_q[0].size() > 0 || model.path_q[1].size() > 0) @(posedge core_tick);
   endtask
 
   task automatic wait_fragment(gd_fragment fragment);
-    while ((fragment.planned[0] && !fragment.sent[0]) || (fragment.planned[1] && !fragment.sent[1])) @(posedge core_clk);
+    while ((fragment.planned[0] && !fragment.sent[0]) || (fragment.planned[1] && !fragment.sent[1])) @(posedge core_tick);
   endtask
 
   task automatic wait_pdu_sent(gd_pdu pdu);
@@ -218,7 +230,7 @@ module gse_dedup_tb;
   endtask
 
   task automatic pace(int words);
-    while (model.path_q[0].size() > words || model.path_q[1].size() > words) @(posedge core_clk);
+    while (model.path_q[0].size() > words || model.path_q[1].size() > words) @(posedge core_tick);
   endtask
 
   task automatic wait_ns(real ns);
@@ -226,7 +238,7 @@ module gse_dedup_tb;
   endtask
 
   task automatic wait_cycles(int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge core_tick);
   endtask
 
   task automatic settle(real limit_ns);
@@ -246,7 +258,7 @@ module gse_dedup_tb;
   task automatic wait_egress_valid(real limit_ns);
     real start;
     start = $realtime;
-    while (eg_valid !== 1'b1 && $realtime - start < limit_ns) @(negedge core_clk);
+    while (eg_valid !== 1'b1 && $realtime - start < limit_ns) @(negedge core_tick);
     if (eg_valid !== 1'b1) model.fail("no egress word appeared while eg_ready was low");
   endtask
 
@@ -356,7 +368,7 @@ module gse_dedup_tb;
     model.log_words = 1;
     ready_mode = 0;
     drain_ns = $realtime;
-    while (model.word_cycles.size() < backlog && $realtime - drain_ns < 40000.0) @(posedge core_clk);
+    while (model.word_cycles.size() < backlog && $realtime - drain_ns < 40000.0) @(posedge core_tick);
     model.log_words = 0;
     if (backlog < 400) model.fail($sformatf("workload backlog only %0d words", backlog));
     if (model.word_cycles.size() < backlog) begin
@@ -388,7 +400,7 @@ module gse_dedup_tb;
 
     // malformed frames ahead of the good copies
     kinds = '{BAD_PADDING, BAD_LONG, BAD_SHORT, BAD_OVERSIZE, BAD_NO_DATA, BAD_NO_SOP, BAD_DOUBLE_SOP, BAD_CONFIG_B,
-              BAD_CONFIG_LENGTH};
+              BAD_CONFIG_LENGTH, BAD_UNIT, BAD_UNIT};
     foreach (kinds[k]) begin
       gd_pdu pdu;
       int path;
@@ -580,7 +592,106 @@ module gse_dedup_tb;
         after.push_front(pdu);
         send_pdus(after);
       end
+      // loss run longer than the window, its end on path B first and on path A after the skip
+      begin
+        gd_pdu first, late, after[$];
+        first = model.new_pdu(10, 2);
+        send_pdu(first);
+        wait_pdu_sent(first);
+        wait_ns(1500.0);
+        for (int i = 0; i < 9; i++) begin
+          gd_pdu pdu;
+          pdu = model.new_pdu(10, 5);
+          foreach (pdu.fragments[f]) model.lose(pdu.fragments[f]);
+        end
+        late = model.new_pdu(10, 1);
+        model.push_fragment(1, late.fragments[0]);
+        wait_fragment(late.fragments[0]);
+        wait_ns(2.5 * timeout_ns + 1000.0);
+        model.push_fragment(0, late.fragments[0]);
+        wait_fragment(late.fragments[0]);
+        check_prompt(late, 0, ticks, "loss run copy on A");
+        wait_ns(1.5 * timeout_ns + 1000.0);
+        make_traffic(after, 10, 10, 8, 4);
+        send_pdus(after);
+      end
+      // A gap of L counters, one PDU, a second gap of M counters and a PDU of two fragments. Each
+      // skip must stop at the first filled slot after its gap.
+      begin
+        gd_pdu first;
+        int gaps[$][2];
+        gaps = '{'{12, 2}, '{7, 5}, '{3, 10}, '{20, 6}, '{1, 0}};
+        first = model.new_pdu(11, 1);
+        send_pdu(first);
+        wait_delivered(first, 5000.0);
+        foreach (gaps[g]) begin
+          gd_pdu lost, next1, next2;
+          for (int i = 0; i < gaps[g][0]; i++) begin
+            lost = model.new_pdu(11, 1);
+            model.lose(lost.fragments[0]);
+          end
+          next1 = model.new_pdu(11, 1);
+          for (int i = 0; i < gaps[g][1]; i++) begin
+            lost = model.new_pdu(11, 1);
+            model.lose(lost.fragments[0]);
+          end
+          next2 = model.new_pdu(11, 2);
+          send_pdus('{next1, next2});
+          wait_pdu_sent(next2);
+          wait_delivered(next2, 4.0 * timeout_ns + 2000.0);
+          check_skip_time(next1, next1.fragments[0], ticks, $sformatf("skip over %0d then %0d lost counters", gaps[g][0],
+                                                                       gaps[g][1]));
+        end
+      end
     join
+    wait_sent();
+
+    // Ahead counters come in together, one on each path, while the other carriers idle with a head.
+    // Only the carriers with an ahead counter skip, and the others go on from their own counters.
+    settle(20000.0);
+    begin
+      gd_pdu base[$];
+      for (int c = 0; c < CARRIERS; c++) base.push_back(model.new_pdu(c, 1));
+      send_pdus(base);
+      wait_sent();
+      wait_ns(1500.0);
+      ahead_round('{1}, '{6}, timeout_ns, ticks);
+      for (int round = 0; round < 4; round++) begin
+        int on_a[$], on_b[$];
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (c % 4 == round) on_a.push_back(c);
+          if ((c + 2) % 4 == round) on_b.push_back(c);
+        end
+        ahead_round(on_a, on_b, timeout_ns, ticks);
+      end
+    end
+  endtask
+
+  // Each listed carrier loses a run longer than the window and then sees the fragment after it on one
+  // path, and after two and a half timeouts on the other path. Every carrier then sends one more PDU.
+  task automatic ahead_round(int on_a[$], int on_b[$], real timeout_ns, int ticks);
+    gd_pdu late[2][$], after[$];
+    int carriers[2][$];
+    carriers[0] = on_a;
+    carriers[1] = on_b;
+    for (int path = 0; path < 2; path++) foreach (carriers[path][k]) begin
+      for (int i = 0; i < 10; i++) begin
+        gd_pdu pdu;
+        pdu = model.new_pdu(carriers[path][k], 4);
+        foreach (pdu.fragments[f]) model.lose(pdu.fragments[f]);
+      end
+      late[path].push_back(model.new_pdu(carriers[path][k], 1, 1));
+    end
+    for (int path = 0; path < 2; path++) foreach (late[path][k]) model.push_fragment(path, late[path][k].fragments[0]);
+    wait_sent();
+    wait_ns(2.5 * timeout_ns + 1000.0);
+    for (int path = 0; path < 2; path++) foreach (late[path][k]) model.push_fragment(1 - path, late[path][k].fragments[0]);
+    wait_sent();
+    for (int path = 0; path < 2; path++) foreach (late[path][k])
+      check_prompt(late[path][k], 1 - path, ticks, $sformatf("carrier %0d copy on %s after its skip", carriers[path][k],
+                                                              path == 0 ? "B" : "A"));
+    make_traffic(after, 0, CARRIERS - 1, 1, 1);
+    send_pdus(after);
     wait_sent();
   endtask
 
@@ -744,6 +855,9 @@ module gse_dedup_tb;
     begin
       gd_pdu first, stalled, window_pdus[$], held_pdus[$], ahead;
       gd_fragment on_a[$], on_b[$], rest[$];
+
+      // H mod WINDOW is 24 and path A starts with H + 40, whose slot lies below the head's slot
+      model.next_seq[11] += (WINDOW + 23 - model.next_seq[11] % WINDOW) % WINDOW;
       first = model.new_pdu(11, 1);
       send_pdu(first);
       wait_delivered(first, 5000.0);
@@ -760,7 +874,11 @@ module gse_dedup_tb;
       ahead.policy = NEVER;
       on_b.push_back(ahead.fragments[0]);
       on_b.push_back(held_pdus[WINDOW / 4 - 1].fragments[3]);
-      for (int i = 0; i < WINDOW / 2; i++) on_a.push_back(held_pdus[i / 4].fragments[i % 4]);
+      for (int i = 0; i < WINDOW / 2; i++) begin
+        int k;
+        k = (i + WINDOW / 4) % (WINDOW / 2);
+        on_a.push_back(held_pdus[k / 4].fragments[k % 4]);
+      end
       model.dispatch(on_b, 2);
       model.dispatch(on_a, 1);
       wait_sent();
@@ -784,6 +902,7 @@ module gse_dedup_tb;
   task automatic run_path_reset(int path);
     gd_pdu list[$], burst[$], queued[$], others[$], access, poisoned, early;
     gd_fragment held_fragment;
+    int moves[6][2];
     int other;
     int own_first;
     int other_first;
@@ -819,7 +938,7 @@ module gse_dedup_tb;
     send_pdus(queued, path + 1);
     make_traffic(others, other_first, other_first + 5, 2, 2);
     send_pdus(others, other + 1);
-    while (!held_fragment.sent[path]) @(posedge core_clk);
+    while (!held_fragment.sent[path]) @(posedge core_tick);
     wait_ns(1500.0);
 
     // reset in mid-frame with a frame under way, frames during the reset, a sop on the third rx edge after
@@ -858,6 +977,33 @@ module gse_dedup_tb;
     model.push_idle(path, 40);
     model.push_fragment(path, early.fragments[0]);
     wait_sent();
+
+    // Resets in mid-move, each on a carrier and slot of its own. A resynchronized carrier takes its head
+    // from a full-size fragment on this path alone, and the path reset comes 6 to 8 rx cycles after its
+    // eop, while the mover holds the reservation. The fragment may be lost but never sent with other
+    // bytes, and the PDU after it follows the skip.
+    moves = '{'{8, 6}, '{10, 21}, '{4, 29}, '{3, 15}, '{0, 0}, '{15, 31}};
+    foreach (moves[e]) begin
+      gd_pdu target, after;
+      int carrier;
+      int marker;
+      carrier = moves[e][0];
+      settle(20000.0);
+      marker = configure('{{8'h04, 24'(carrier)}});
+      wait_sent_marker(marker);
+      wait_ns(1000.0);
+      model.fresh[carrier] = 1;
+      model.next_seq[carrier] += (WINDOW + moves[e][1] - model.next_seq[carrier] % WINDOW) % WINDOW + WINDOW;
+      target = model.new_pdu(carrier, 1, 1);
+      target.policy = MAY;
+      model.push_fragment(path, target.fragments[0]);
+      model.push_idle(path, 6 + e % 3, 1);
+      model.push_idle(path, 8, 0);
+      model.push_idle(path, 3, 1);
+      after = model.new_pdu(carrier, 2);
+      send_pdu(after, path + 1);
+      wait_sent();
+    end
   endtask
 
   // TEST: BLOCK RESET
@@ -874,7 +1020,7 @@ module gse_dedup_tb;
     foreach (list[i]) if (list[i].carrier == 3) list[i].policy = NEVER;
     send_pdus(list, 3, 0, 40, 0, 2, 1);
     wait_ns(6000.0);
-    while (!model.open) @(posedge core_clk);
+    while (!model.open) @(posedge core_tick);
     wait_ns(real'(model.random.range(1, 40)) + 0.137);
 
     // reset mid-PDU, frames on both paths during the reset
@@ -882,14 +1028,14 @@ module gse_dedup_tb;
     reset_start = $realtime;
     model.discard(0);
     model.discard(1);
-    model.may_pending();
+    model.never_pending();
     poisoned = model.new_pdu(12, 1);
     poisoned.policy = NEVER;
     model.push_poison(0, poisoned.fragments[0]);
     model.push_poison(1, poisoned.fragments[0]);
     wait_ns(350.0);
     for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
-    @(posedge rx_a_clk);
+    @(posedge rx_a_tick);
     #1.0;
     model.discard(0);
     model.discard(1);
@@ -922,6 +1068,39 @@ module gse_dedup_tb;
     wait_ns(real'(256 * 16 + 300) * core_period);
     check_skip_time(later, pdu.fragments[2], 256, "timeout after rst_n");
     $display("rst_n low from %0.1f ns", reset_start);
+
+    // A second reset comes while each mover holds the next fragment of a full carrier, so that
+    // neither fragment may leave after it.
+    settle(20000.0);
+    begin
+      gd_pdu stalled, window_pdus[2][$], held_pdus[2][$];
+      ready_mode = 1;
+      stalled = model.new_pdu(0, 2);
+      send_pdu(stalled);
+      wait_egress_valid(5000.0);
+      for (int path = 0; path < 2; path++) begin
+        for (int i = 0; i < WINDOW / 4; i++) window_pdus[path].push_back(model.new_pdu(1 + path, 4, 1));
+        for (int i = 0; i < 2; i++) held_pdus[path].push_back(model.new_pdu(1 + path, 1));
+        send_pdus(window_pdus[path], path + 1);
+        send_pdus(held_pdus[path], path + 1);
+      end
+      wait_sent();
+      wait_ns(1500.0);
+      rst_n = 1'b0;
+      model.never_pending();
+      wait_ns(350.0);
+      @(posedge rx_a_tick);
+      #1.0;
+      rst_n = 1'b1;
+      frames_since_reset = 0;
+      for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
+      ready_mode = 0;
+      wait_ns(500.0);
+      list.delete();
+      make_traffic(list, 0, CARRIERS - 1, 3, 3);
+      send_pdus(list, 3, 0, 40, 0, 2, 1);
+      wait_sent();
+    end
   endtask
 
   // TEST: CONFIGURATION
@@ -1000,9 +1179,27 @@ module gse_dedup_tb;
     wait_sent();
     wait_ns(2000.0);
     for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
-    make_traffic(list, 0, CARRIERS - 1, 2, 2);
-    send_pdus(list, 3, 0, 20, 0, 0, 1);
-    wait_sent();
+
+    // After the clear every slot of every carrier is taken again, each carrier on one path alone
+    for (int phase = 0; phase < 2; phase++) begin
+      gd_pdu on_path[2][$];
+      for (int c = 0; c < CARRIERS; c++) begin
+        int path;
+        int left;
+        path = ((c < CARRIERS / 2) != (phase == 1)) ? 0 : 1;
+        left = WINDOW + 1;
+        while (left > 0) begin
+          int count;
+          count = model.random.range(1, 4);
+          if (count > left) count = left;
+          on_path[path].push_back(model.new_pdu(c, count, 0, 0, 0, 12));
+          left -= count;
+        end
+      end
+      send_pdus(on_path[0], 1);
+      send_pdus(on_path[1], 2);
+      wait_sent();
+    end
 
     // resync of a carrier whose fragments are being moved on path B
     begin
@@ -1087,7 +1284,7 @@ module gse_dedup_tb;
   endtask
 
   task automatic wait_sent_marker(int marker);
-    while (!model.marker_time.exists(marker)) @(posedge core_clk);
+    while (!model.marker_time.exists(marker)) @(posedge core_tick);
   endtask
 
   // TEST: BANKS
@@ -1131,6 +1328,30 @@ module gse_dedup_tb;
       model.fail($sformatf("full carrier %0d served as PDU %0d after eg_ready rose, expected within 3", CARRIERS - 1,
                            position));
     $display("full carrier served as PDU %0d after eg_ready rose", position);
+
+    // Path B's writes wait while the release reads one bank for many PDUs in a row. Short fragments
+    // on B fill the mover's write queue, and more of them arrive meanwhile.
+    settle(20000.0);
+    begin
+      gd_pdu fillers[$], stack[$], on_b[$];
+      int bank;
+      bank = model.random.range(0, 7);
+      for (int c = 0; c < CARRIERS; c++) while ((model.next_seq[c] + c) % 8 != bank) fillers.push_back(model.new_pdu(c, 1));
+      send_pdus(fillers);
+      wait_sent();
+      settle(20000.0);
+      ready_mode = 1;
+      for (int c = 0; c < CARRIERS - 1; c++) stack.push_back(model.new_pdu(c, 1, 1));
+      send_pdus(stack);
+      wait_sent();
+      wait_ns(1000.0);
+      on_b.push_back(model.new_pdu(CARRIERS - 1, 1, 0, 0, 0, 28));
+      for (int i = 0; i < 6; i++) on_b.push_back(model.new_pdu(CARRIERS - 1, 1, 0, 0, 0, 12 + 8 * (i % 3)));
+      ready_mode = 0;
+      wait_ns(60.0);
+      send_pdus(on_b, 2);
+      wait_sent();
+    end
   endtask
 
   // TEST: BACKPRESSURE
@@ -1143,6 +1364,90 @@ module gse_dedup_tb;
     list.delete();
     make_traffic(list, 0, CARRIERS - 1, 6, 8, 1, 0);
     send_pdus(list, 3, 10);
+    wait_sent();
+
+    // Round robin: with PDUs of several carriers waiting and no fragment held, a carrier is
+    // never served twice in a row while another carrier still has a PDU waiting.
+    settle(20000.0);
+    begin
+      int first;
+      int order[$];
+      ready_mode = 1;
+      list.delete();
+      for (int round = 0; round < 3; round++) for (int c = 2; c < 8; c++) list.push_back(model.new_pdu(c, 1 + round % 2));
+      send_pdus(list);
+      wait_sent();
+      wait_ns(1500.0);
+      first = model.delivered_list.size();
+      ready_mode = 0;
+      foreach (list[i]) wait_delivered(list[i], 5000.0);
+      for (int i = first; i < model.delivered_list.size(); i++) order.push_back(model.delivered_list[i].carrier);
+      for (int i = 0; i + 1 < order.size(); i++) begin
+        bit others;
+        others = 0;
+        for (int j = i + 2; j < order.size(); j++) if (order[j] != order[i]) others = 1;
+        if (order[i] == order[i + 1] && others)
+          model.fail($sformatf("carrier %0d served twice in a row while other carriers waited (order %p)", order[i], order));
+      end
+    end
+  endtask
+
+  // TEST: SCAN MODE
+  // scan_mode high and scan_en low, so the path resets are blocked and rst_n acts on every flop directly
+  task automatic run_scan();
+    gd_pdu list[$];
+    int half;
+    set_timeout(6);
+    ready_mode = 2;
+    ready_percent = 80;
+    make_traffic(list, 0, CARRIERS - 1, 6, 4, 0, 10);
+    send_pdus(list, 3, 0, 30, 10, 2, 1);
+
+    // path resets low on A and then on B, without effect
+    half = model.path_q[0].size() / 2;
+    for (int i = 0; i < half; i++) model.path_q[0][i].reset_n = 1'b0;
+    for (int i = half; i < model.path_q[1].size(); i++) model.path_q[1][i].reset_n = 1'b0;
+    wait_sent();
+    settle(40000.0);
+
+    // A short rst_n pulse between two scan_clk edges, while eg_ready is low and each mover holds the
+    // next fragment of a full carrier. Nothing that came before the pulse may leave after it.
+    begin
+      gd_pdu stalled, window_pdus[2][$], held_pdus[2][$];
+      ready_mode = 1;
+      stalled = model.new_pdu(0, 2);
+      send_pdu(stalled);
+      wait_egress_valid(10000.0);
+      for (int path = 0; path < 2; path++) begin
+        for (int i = 0; i < WINDOW / 4; i++) window_pdus[path].push_back(model.new_pdu(1 + path, 4));
+        for (int i = 0; i < 2; i++) held_pdus[path].push_back(model.new_pdu(1 + path, 1));
+        send_pdus(window_pdus[path], path + 1);
+        send_pdus(held_pdus[path], path + 1);
+      end
+      wait_sent();
+      wait_ns(3000.0);
+      @(negedge scan_clk);
+      #5.0;
+      rst_n = 1'b0;
+      model.never_pending();
+      model.egress_reset();
+      held = 1'b0;
+      #1.0;
+      if (eg_valid !== 1'b0) model.fail($sformatf("eg_valid is %b during the rst_n pulse", eg_valid));
+      #9.0;
+      rst_n = 1'b1;
+      $display("rst_n pulse of 10 ns at %0.1f ns", $realtime - 10.0);
+      frames_since_reset = 0;
+      for (int c = 0; c < CARRIERS; c++) model.fresh[c] = 1;
+      ready_mode = 2;
+      wait_ns(200.0);
+    end
+
+    // traffic after the reset, with the timeout set again
+    set_timeout(6);
+    list.delete();
+    make_traffic(list, 0, CARRIERS - 1, 4, 4, 0, 10);
+    send_pdus(list, 3, 0, 30, 10, 2, 1);
     wait_sent();
   endtask
 
@@ -1172,6 +1477,7 @@ module gse_dedup_tb;
       "config": run_config();
       "banks": run_banks();
       "backpressure": run_backpressure();
+      "scan": run_scan();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
 
