@@ -25,9 +25,10 @@ PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) \
 # $(call PNR_SCRIPT,SCRIPT,LOG) runs a check or export script in the same way.
 PNR_SCRIPT = BUILD=$(BUILD) THREADS=$(THREADS) \
   $(PNR) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
-# $(call PICTURE_RUN,DEF,PNG,LOG) draws a layout; the router has no drawing.
+# $(call PICTURE_RUN,DEF,PNG,LOG) draws a layout offscreen; the router has no drawing,
+# and display controls such as heat maps need the viewer started with its window.
 PICTURE_RUN = BUILD=$(BUILD) PLACED_DEF=$(1) PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
-  openroad -no_init -exit flow/picture.tcl > $(3) 2>&1
+  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(3) 2>&1
 
 # EQUIVALENCE
 # The checker refuses links in its paths and inputs in its own folder, so it
