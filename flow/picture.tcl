@@ -9,9 +9,14 @@ read_lef $platform_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram_dir/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $placed
 
+# Supply straps hide the cells, so only cells, macros and signal wires are drawn.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
 # The view has no size offscreen, so the die is named as the area.
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($units)}}]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/layout.png"}]
-save_image -area $area -resolution [expr {[lindex $area 3] / 900.0}] [file normalize $picture]
+save_image -area $area -resolution [expr {[lindex $area 3] / 600.0}] [file normalize $picture]
