@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run of the flow that decided something. WNS and TNS are
+core_clk setup at the slow corner; hold is the worst hold slack over the
+corners timed; overflow is global-route overflow in tracks; area is the
+standard-cell area.
+
+======  =============  ===========  ========  ========  ======  ========  =====  ============
+record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC    area (um2)
+======  =============  ===========  ========  ========  ======  ========  =====  ============
+001     synthesis 32   60818c2      -1.16     -725.0    -       -         -      1,431,100
+001     synthesis 16   60818c2      -1.33     -1453.1   -       -         -      1,331,899
+002     placement 1    7c80285      -0.674    -36.8     -       6,712     -      -
+002     placement 6    ca8fdc7      +0.504    0.0       -       434       -      1,721,000
+======  =============  ===========  ========  ========  ======  ========  =====  ============
+
+Synthesis slacks are with fan-out wires and before repair, and synthesis
+areas leave out buffers and ties. Placement areas
+include scan flops and repair buffers. Hold and DRC are not measured before
+the clock tree and routing.
