@@ -65,3 +65,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "gd_crc32"
+text = ["count = (bytes > 4'd8)"]
+reason = "the aligner hands the CRC step at most eight bytes a word, so the clamp for byte counts 9 to 15 is never taken"
+
+[[coverage.exclude]]
+module = "gd_sb_carrier"
+text = ["end else if (state_next[slot] == RESERVED) begin"]
+reason = "a mark comes only from the mover that reserved the slot, and that slot stays reserved or stale until its one mark, so a mark never meets an empty or present slot"

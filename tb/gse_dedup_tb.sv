@@ -1352,6 +1352,50 @@ module gse_dedup_tb;
       send_pdus(on_b, 2);
       wait_sent();
     end
+
+    // Path B holds two reservations behind a write that waits while the release reads one bank for every
+    // word. Carrier 14 times out over its reserved head slot, so that fragment is lost. Carrier 15 is
+    // resynchronized and takes a new head on path A, and its fragment one window after B's, in the slot that
+    // B still holds, is retried until B frees the stale slot.
+    settle(20000.0);
+    set_timeout(1);
+    begin
+      gd_pdu fillers[$], stack[$], passed, gap, beyond, cleared, restart, retried;
+      int bank;
+      bank = model.random.range(0, 7);
+      for (int c = 0; c < CARRIERS; c++) while ((model.next_seq[c] + c) % 8 != bank) fillers.push_back(model.new_pdu(c, 1));
+      send_pdus(fillers);
+      wait_sent();
+      settle(20000.0);
+      ready_mode = 1;
+      for (int c = 0; c < CARRIERS - 2; c++) stack.push_back(model.new_pdu(c, 1, 1));
+      send_pdus(stack);
+      wait_sent();
+      wait_ns(1000.0);
+      passed = model.new_pdu(CARRIERS - 2, 1, 0, 0, 0, 28);
+      passed.policy = NEVER;
+      gap = model.new_pdu(CARRIERS - 2, 1);
+      model.lose(gap.fragments[0]);
+      beyond = model.new_pdu(CARRIERS - 2, 1, 0, 0, 0, 12);
+      cleared = model.new_pdu(CARRIERS - 1, 1, 0, 0, 0, 12);
+      cleared.policy = NEVER;
+      model.next_seq[CARRIERS - 1] += WINDOW / 2 + 3;
+      model.fresh[CARRIERS - 1] = 1;
+      restart = model.new_pdu(CARRIERS - 1, 1, 0, 0, 0, 16);
+      model.next_seq[CARRIERS - 1] += WINDOW / 2 - 5;
+      retried = model.new_pdu(CARRIERS - 1, 1, 0, 0, 0, 20);
+      ready_mode = 0;
+      wait_ns(60.0);
+      model.push_fragment(1, passed.fragments[0]);
+      model.push_fragment(1, cleared.fragments[0]);
+      model.push_idle(0, 4);
+      model.push_fragment(0, beyond.fragments[0]);
+      model.push_idle(0, 16);
+      void'(configure('{{8'h04, 24'(CARRIERS - 1)}}));
+      model.push_fragment(0, restart.fragments[0]);
+      model.push_fragment(0, retried.fragments[0]);
+      wait_sent();
+    end
   endtask
 
   // TEST: BACKPRESSURE
