@@ -7,31 +7,31 @@ gse_dedup. Behaviour behind the ports is in "gse_dedup specification".
 Ports
 -----
 
-============================  ====  =====  ====  ============================================
-port                          dir   width  edge  meaning
-============================  ====  =====  ====  ============================================
-rx_a_clk, rx_b_clk            in    1      west  path clock, 100 MHz +-100 ppm
-rx_a_rst_n, rx_b_rst_n        in    1      west  path reset, asserted low, asynchronous
-rx_a_data, rx_b_data          in    32     west  stream word, first byte in bits 31:24
-rx_a_valid, rx_b_valid        in    1      west  word valid (no backpressure)
-rx_a_sop, rx_b_sop            in    1      west  first word of a frame (the tag)
-rx_a_eop, rx_b_eop            in    1      west  last word of a frame
-rx_a_empty, rx_b_empty        in    2      west  unused bytes of the eop word, low end
-eg_data                       out   64     east  egress word, first byte in bits 63:56
-eg_valid                      out   1      east  word valid
-eg_ready                      in    1      east  word taken when valid and ready are high
-eg_sop                        out   1      east  first word of a PDU
-eg_eop                        out   1      east  last word of a PDU
-eg_empty                      out   3      east  unused bytes of the eop word, low end
-eg_error                      out   1      east  on the eop word: CRC fail or PDU ended early
-core_clk                      in    1      south core clock, 117.5 MHz
-rst_n                         in    1      south block reset, asserted low, asynchronous
-scan_clk                      in    1      south scan shift clock, 25 MHz
-scan_mode                     in    1      south test mode: every flop on scan_clk
-scan_en                       in    1      south shift enable
-scan_in                       in    16     south chain inputs
-scan_out                      out   16     south chain outputs
-============================  ====  =====  ====  ============================================
+============================  ====  =====  =====  ============================================
+port                          dir   width  edge   meaning
+============================  ====  =====  =====  ============================================
+rx_a_clk, rx_b_clk            in    1      west   path clock, 100 MHz +-100 ppm
+rx_a_rst_n, rx_b_rst_n        in    1      west   path reset, asserted low, asynchronous
+rx_a_data, rx_b_data          in    32     west   stream word, first byte in bits 31:24
+rx_a_valid, rx_b_valid        in    1      west   word valid (no backpressure)
+rx_a_sop, rx_b_sop            in    1      west   first word of a frame (the tag)
+rx_a_eop, rx_b_eop            in    1      west   last word of a frame
+rx_a_empty, rx_b_empty        in    2      west   unused bytes of the eop word, low end
+eg_data                       out   64     east   egress word, first byte in bits 63:56
+eg_valid                      out   1      east   word valid
+eg_ready                      in    1      east   word taken when valid and ready are high
+eg_sop                        out   1      east   first word of a PDU
+eg_eop                        out   1      east   last word of a PDU
+eg_empty                      out   3      east   unused bytes of the eop word, low end
+eg_error                      out   1      east   on the eop word: CRC fail or PDU ended early
+core_clk                      in    1      south  core clock, 117.5 MHz
+rst_n                         in    1      south  block reset, asserted low, asynchronous
+scan_clk                      in    1      south  scan shift clock, 25 MHz
+scan_mode                     in    1      south  test mode: every flop on scan_clk
+scan_en                       in    1      south  shift enable
+scan_in                       in    16     south  chain inputs
+scan_out                      out   16     south  chain outputs
+============================  ====  =====  =====  ============================================
 
 In functional use scan_mode and scan_en are 0 and scan_clk may be still.
 
@@ -80,7 +80,7 @@ address  name          reset      fields
 A write takes effect once the mover has read that word of the frame, which
 is after the frame's last rx word has crossed. Writes of one frame take
 effect in order. A write of ENABLE_* or RESYNC that touches the carrier of
-the PDU open on eg_ is held until that PDU ends.
+the PDU open on ``eg_`` is held until that PDU ends.
 
 Where requests meet
 -------------------
@@ -93,7 +93,8 @@ A and B copies in different cycles                    the first tested is kept, 
 a copy tested while its slot is stale                 retried until the stale slot is freed
 a test in the cycle the carrier's head moves          retried in the next cycle (no outcome changes)
 a present mark on a slot that a skip, resync or       the slot is freed, the fragment is lost
-disable has passed (stale)
+disable has passed (stale), or passes in the same
+cycle
 two movers' writes to one bank in one cycle           one waits a cycle; they alternate
 release read and mover write on one bank              the read goes first, unless the mover's path has
                                                       24 or more units queued
@@ -101,20 +102,23 @@ a gap timeout on a carrier with a PDU open            that PDU ends at once with
                                                       words already read
 a releasable PDU on a carrier whose timer has run     never skipped; it is sent, and the timer restarts
 out                                                   when the head moves
-resync or disable of the carrier open on eg_          held until the PDU ends, then applied
+resync or disable of the carrier open on ``eg_``          held until the PDU ends, then applied
 configuration frame against traffic on path A         applied in frame order; other paths' frames
                                                       tested after the write see the new value
+resync, or enable after disable, while copies are     a copy may become the new head behind counters
+in flight                                             already sent, which are then sent again; order
+                                                      holds from the new head
 rst_n in mid-traffic                                  everything is cleared, eg_valid falls at once
 rx_a_rst_n (or b) in mid-traffic                      the partial frame on that path is dropped; the
                                                       path's queued and reserved fragments may be lost;
-                                                      the other path and eg_ are unaffected
+                                                      the other path and ``eg_`` are unaffected
 first rx word after a path reset ends                 a sop on the third rx edge after the reset rises
                                                       is accepted; earlier words are ignored
 first core cycle after rst_n ends                     eg_valid may rise only after a frame has crossed
 ====================================================  ===================================================
 
 Which copy is kept, and whether a fragment counts as received on A or on
-B, is not visible at eg_: both copies carry the same bytes, so the order
+B, is not visible at ``eg_``: both copies carry the same bytes, so the order
 between paths is free. PDUs of different carriers leave in the order the
 release picks them (round robin among releasable carriers); the bench must
 accept any carrier order and check the order within each carrier.

@@ -28,7 +28,7 @@ item                              value
 ================================  ==========================================
 carriers tracked                  16 (carrier field 5 bits, values 16 to 31 dropped)
 window per carrier                32 slots (counter modulo 32)
-PDU never stalled on eg_          up to 16 fragments (WINDOW/2)
+PDU never stalled on ``eg_``          up to 16 fragments (WINDOW/2)
 slot                              one fragment, up to 64 bytes (8 words of 64 bits)
 ingress buffer per path           32 units of 16 words of 32 bits (one 2P 512x32 macro)
 slot banks                        8 single-port 512x64 macros
@@ -103,7 +103,7 @@ For a fragment of carrier c with counter n, let ``d = (n - head) mod 2^16``.
 condition                                     outcome of the test
 ============================================  ===========================================
 carrier disabled                              dropped (disabled)
-head not valid                                head := n, slot reserved (accepted)
+head not valid                                head := n, then judged below with d = 0
 d < WINDOW, slot empty                        slot reserved (accepted)
 d < WINDOW, slot reserved or present          dropped (duplicate)
 d < WINDOW, slot stale                        retry
@@ -113,21 +113,30 @@ d >= 32768                                    dropped (late)
 ============================================  ===========================================
 
 A carrier is *full* when its head PDU is releasable (below), or when the
-release had a PDU of that carrier open on eg_ in the previous cycle.
+release had a PDU of that carrier open on ``eg_`` in the previous cycle.
 A fragment held by retry stays in its ingress unit, its mover tries again
 each cycle, and the release serves the full carrier ahead of the round
 robin. This covers a carrier whose window fills while the release serves
-other carriers. Held fragments stall their own path, so the gap timeout
-bounds the hold: a held fragment that is still ahead when its carrier's
-timer fires is dropped.
+other carriers. Held fragments stall their own path. The hold ends when
+the release, which serves held carriers first, moves the carrier's head,
+and the fragment is then tested like any other. The gap timer of a full
+carrier with no PDU open does not run, so under egress backpressure the
+hold lasts as long as eg_ready is low, and the path's ingress buffer
+absorbs the frames behind it.
 
 When both movers test one slot in the same cycle and it is empty, path A's
 copy is kept and path B's is a duplicate. Head changes in a cycle take
-effect before that cycle's tests, so a test of a carrier whose head moves
-in that cycle (advance, skip, orphan free, resync or disable) returns retry
-and is made again in the next cycle. When both movers test a carrier with
-no head in the same cycle, A's counter sets the head and B's test is
-judged against it (a duplicate if equal, else retry).
+effect before that cycle's tests and present marks. A test of a carrier
+whose head moves in that cycle (advance, skip, orphan free, resync or
+disable) returns retry and is made again in the next cycle. A present mark
+on a reserved slot that the head passes in that cycle frees the slot, and
+the fragment is lost. At most one head change is made per carrier and
+cycle: a configuration change first, then a gap skip, then an orphan free;
+the others wait. When both movers test a carrier with no head in the same
+cycle, A's counter sets the head and B's test is judged against it (a
+duplicate if equal, else retry). A test on a carrier without a head whose
+slot is still stale from before a resync or disable returns retry, and the
+head is not taken.
 
 A mover marks its slot present after the last bank write. A present mark on
 a reserved slot makes it present; on a stale slot it makes the slot empty
@@ -136,7 +145,8 @@ and the fragment is lost (counted as dropped).
 The head is taken from the carrier's first fragment after reset, after the
 carrier is enabled and after a resync. A fragment whose counter is ahead of
 the window records the newest such counter (``ahead``, with a flag), which
-the gap skip uses.
+the gap skip uses. The recorded counter is replaced when (n - ahead) mod
+2^16 lies in 1 to 32767.
 
 Release
 -------
@@ -146,7 +156,7 @@ set and the run of present slots from the head holds a slot with E, or a
 later slot with S, or ``WINDOW/2`` slots. The release picks releasable
 carriers round robin (a full carrier with a held fragment first), reads the
 PDU's slots in counter order, advances the head past each slot once its
-last bank read is granted, and sends the joined data fields on eg_.
+last bank read is granted, and sends the joined data fields on ``eg_``.
 
 * A PDU ends at the slot with E. If the slot after the one just read has S
   and no E was seen, the open PDU ends there with eg_error set.
@@ -161,11 +171,12 @@ last bank read is granted, and sends the joined data fields on eg_.
 * The CRC is the GSE CRC-32 (polynomial 04C11DB7, initial value all ones,
   not reflected, no final inversion), computed over the joined data fields,
   so a good PDU leaves a remainder of zero after its last four bytes.
-* No two PDUs are interleaved on eg_. A PDU of up to WINDOW/2 fragments is
-  sent only when complete and never stalls eg_ for lack of data.
-* While a carrier has no PDU open on eg_, a present head slot without S
+* No two PDUs are interleaved on ``eg_``. A PDU of up to WINDOW/2 fragments is
+  sent only when complete and never stalls ``eg_`` for lack of data.
+* While a carrier has no PDU open on ``eg_``, a present head slot without S
   (an orphan tail, such as the rest of a PDU whose head was skipped) is
-  freed at once, one slot a cycle, and counts as dropped.
+  freed at once, one slot a cycle for the block (lowest carrier first),
+  and counts as dropped.
 
 The release sustains one egress word per core cycle while eg_ready is high
 and fragments are waiting. It reads up to two slot words a cycle: the last
@@ -173,7 +184,7 @@ word of one slot and the first word of the next slot of the same PDU, which
 lie in banks of opposite parity. A single-word slot is read alone, so at
 most one slot is finished, and one head advanced, each cycle.
 
-A head-of-window PDU's first word is on eg_ within 8 core cycles of the
+A head-of-window PDU's first word is on ``eg_`` within 8 core cycles of the
 cycle in which the mark that makes it releasable is made, when the release
 is idle and the banks are free.
 
@@ -185,7 +196,7 @@ runs while either holds:
 
 * a filled (reserved, present or stale) slot lies beyond the first missing
   (empty) slot of the window, or an ahead counter is recorded
-* the carrier has a PDU open on eg_ and its next slot is not present
+* the carrier has a PDU open on ``eg_`` and its next slot is not present
 
 It restarts from zero whenever the head moves or the first missing slot
 changes, and is zero while neither condition holds. So a PDU whose
@@ -200,7 +211,8 @@ When the timer reaches the programmed timeout:
    slot and an ahead counter recorded, it moves to the ahead counter
    itself, so that the other path's copy of that fragment is still
    accepted and the fragments that follow it fall inside the window.
-   Reserved slots that the head passes become stale.
+   With neither, which is possible only with a PDU open, it moves to the
+   first missing slot. Reserved slots that the head passes become stale.
 4. The ahead flag clears once the ahead counter is inside the window.
 
 One carrier is skipped per cycle, lowest number first. Orphan tails left at
@@ -224,9 +236,15 @@ address  name           reset      meaning
 
 Disabling a carrier, and a resync, free its present slots, turn reserved
 slots stale and clear its head-valid and ahead flags. If that carrier has a
-PDU open on eg_ at the time, the change is held until the PDU has ended
-(normally or by timeout), and is then applied. Enabling a disabled carrier
-starts it with no head.
+PDU open on ``eg_`` at the time, the change is held until the PDU has ended
+(normally or by timeout), and is then applied in the first cycle in which
+the carrier has no PDU open. A carrier with a held change is not
+releasable. Enabling a disabled carrier starts it with no head.
+
+A resync, or an enable after a disable, forgets which counters were sent.
+A copy still on its way on the slower path can then become the new head
+behind counters already sent, and those fragments are sent again. Order
+per carrier holds from the new head.
 
 Crossings
 ---------
@@ -261,9 +279,10 @@ rx_a_rst_n        resets path A's frame parser. A partial frame is dropped.
 rx_b_rst_n        the same for path B
 ================  ===========================================================
 
-During a path abort the mover releases its reservations: a reserved slot
-whose data was not completely written becomes empty if the head has not
-passed it, and stays stale if it has. So a path reset loses the fragments
+During a path abort the mover releases its reservations, one a cycle. A
+reservation whose last bank write was granted is marked present as usual.
+Any other is marked with drop, which empties the slot whether it is still
+reserved or already stale. So a path reset loses the fragments
 that the path had reserved and queued, including those whose copy on the
 other path was already dropped as a duplicate. It never corrupts another
 fragment. A path reset shorter than three core cycles may be missed by the
@@ -385,7 +404,7 @@ packet processor east.
 * South zone (2418 um tall): the two ingress buffers face one channel at
   the south-west corner, with the rx pins in that channel on the west edge.
   The scoreboard fills the middle, the release and the egress flops lie on
-  the east side beside the eg_ pins (y = 1722 to 2322 um), and core_clk,
+  the east side beside the ``eg_`` pins (y = 1722 to 2322 um), and core_clk,
   rst_n and the scan pins are at the south edge east of the buffers.
   Placement density stays at or below 60% (54% after placement).
 * Signals use Metal1 to Metal5; the grid uses Metal1 rails, Metal5 over the
@@ -410,7 +429,7 @@ Filled means reserved or present. A stale slot belongs to a counter behind
 the head: it is neither filled nor missing, the release treats it as not
 present, and a test on it returns retry. The timer of carrier c runs while
 
-* c has a PDU open on eg_ and its head slot is not present, or
+* c has a PDU open on ``eg_`` and its head slot is not present, or
 * c has no PDU open, its head PDU is not releasable, and a filled slot lies
   beyond the first missing slot of the window or the ahead flag is set.
 
@@ -497,7 +516,7 @@ gd_release to gd_scoreboard
 * ``adv_valid``, ``adv_carrier``: free the present head slot and step the
   head. Given in the cycle the slot's last read is granted.
 * ``open_valid``, ``open_carrier`` (level): the release has a PDU of that
-  carrier open on eg_. The scoreboard accepts an open only for a carrier
+  carrier open on ``eg_``. The scoreboard accepts an open only for a carrier
   that is releasable in that cycle; the release checks ``q_releasable``.
 * ``abort_valid``, ``abort_carrier`` (pulse from the scoreboard): the open
   carrier's timer fired; the release ends the PDU with eg_error after the

@@ -1,0 +1,306 @@
+gse_dedup design review
+=======================
+
+The plan of gse_dedup was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults they could show.
+We fixed the plan for each one. The plan as changed then had a second
+review of the same kind, and the protocol models were run against the
+result. Each fault below is listed with its failing case, its severity, what
+we did and the test or run that covers it. Bench runs are named by their
+``+test=`` value.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Head 100 holds S, 101 is lost on both paths and 102 holds E. A timer
+       that watches only an empty head never starts, the window fills and
+       every later copy is dropped. A long loss run, or traffic after reset
+       far from the old head, locks the carrier the same way.
+     - serious
+     - The gap timer runs while a filled slot lies beyond the first missing
+       one or an ahead counter is recorded. A timeout ends the head PDU and
+       moves the head past the gap, or to the newest ahead counter. Heads come from each carrier's first fragment,
+       and counters are classified modulo 2^16.
+     - ``gaps``, ``wrap``, messages model (deadlock check)
+   * - 2
+     - A 1500-byte PDU needs about 25 fragments but the window holds 16, so
+       fragment 17 is dropped and the E never arrives.
+     - serious
+     - A PDU starts when its present run holds its E or WINDOW/2 slots and
+       is streamed slot by slot, with the wait bounded by the gap timeout.
+       No loss is promised only for PDUs of up to WINDOW/2 fragments.
+     - ``long_pdu``, messages model (PDU longer than the window)
+   * - 3
+     - Freeing a 16-word fragment moved the word read pointer from 32 to 48,
+       so two Gray bits changed at once and the rx side could read 63.
+     - serious
+     - The buffer is allocated in 16-word units, one fragment a unit, and
+       both pointers step one unit at a time.
+     - crossing assertion in gd_unit_fifo, ``duplicates``
+   * - 4
+     - Mover B reserves (7, 210), then a resync or a skip in the same cycle
+       gives slot 2 to counter 5010. B's present mark fills it, and frame
+       210's bytes leave as 5010.
+     - serious
+     - A head change that passes a reserved slot makes it stale, and the
+       present mark frees a stale slot. A test sees the head as changed in
+       its own cycle.
+     - cycle model, ``config``, ``gaps``
+   * - 5
+     - A bank holds its last read data through idle and write cycles, so
+       after reads of banks 0 and 1 the OR bus carries D0 | D1.
+     - serious
+     - Each read register loads only on its bank's read and is gated by a
+       registered read flag before the OR.
+     - ``banks``, ``workload`` (data checks)
+   * - 6
+     - rx_a_rst_n asserts just before a core_clk edge and clears mover A's
+       flops beside the bank clock, leaving a reserved slot with no owner.
+     - serious
+     - A path reset reaches the core only as a synchronized abort, and the
+       mover releases its reservations at a cycle boundary. The
+       specification states which fragments a path reset can lose.
+     - ``reset_a``, ``reset_b``, cycle model (path reset)
+   * - 7
+     - In scan mode the neighbour's link reset clears path A's flops and
+       corrupts the chains through them.
+     - serious
+     - Both path resets are blocked ahead of their synchronizers in scan
+       mode, and rst_n alone drives the flops.
+     - shift simulation with both path resets held low
+   * - 8
+     - With bank n mod 8, aligned counters on 32 carriers put 512 accesses
+       in 320 cycles on one bank and about 30% of fragments are lost.
+     - serious
+     - Bank (n + c) mod 8. The case left (counters offset by exactly -c) is
+       stated in the specification.
+     - ``workload`` with aligned counters, ``banks``
+   * - 9
+     - A 1.37 mm south zone leaves about 1.13 mm2 for 0.8 mm2 of cells,
+       71% before the tree and repair.
+     - serious
+     - The north zone ends at the bank stack and the south zone takes the
+       rest, with its density held at or below 60%.
+     - floorplan check
+   * - 10
+     - The plan counted 80 west pins, there are 78.
+     - minor
+     - Corrected.
+     - floorplan check (pin sides)
+   * - 11
+     - (0.85 + 1.50) / 0.52 is 4.52 mm2, not 4.7.
+     - minor
+     - Corrected. The outline at RTL freeze is (standard-cell area + macro
+       area) / 0.52 at 3.5:1.
+     - floorplan check (utilization)
+   * - 12
+     - At 24 carriers the window is 21.3 slots, which breaks the row field
+       and the counter wrap.
+     - minor
+     - CARRIERS is 16 or 32.
+     - every bench run (CARRIERS = 16)
+   * - 13
+     - A 61 or 62-byte data field takes 8 slot words but fills 7.75 egress
+       words, so one slot word a cycle drains at about 0.97 word a cycle.
+     - serious
+     - The reader fetches the tail of one slot and the head of the next in
+       one cycle, from banks of opposite parity, over two read buses.
+     - ``workload``, figure egress_words_per_kcycle
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The round robin serves other carriers while a busy carrier's window
+       fills, so its next fragment is dropped as ahead.
+     - serious
+     - A fragment up to 2 x WINDOW ahead of a full carrier (head PDU
+       releasable) is held and retried, and the release serves carriers
+       with a held fragment first.
+     - ``banks``, messages model (held fragment)
+   * - 2
+     - After a gap skip the rest of a skipped PDU sits at the new head
+       without S, so the carrier blocks or the timer costs good PDUs.
+     - serious
+     - While a carrier has no PDU open, a present head slot without S is
+       freed at once, one slot a cycle.
+     - ``gaps``, both models
+   * - 3
+     - A path reset clears descriptors while the core reads them.
+     - serious
+     - The descriptors and the unit write pointer are reset by the block
+       reset only. A path reset touches only the parser.
+     - ``reset_a``, ``reset_b``
+   * - 4
+     - Counters staggered by exactly -c send every next slot to one bank,
+       and the ingress buffers overflow.
+     - serious
+     - A mover whose path has 24 or more units queued goes ahead of the
+       release on its bank.
+     - ``banks``
+   * - 5
+     - A slow carrier's PDU is still on its way when its timer runs out,
+       and an intact PDU is dropped.
+     - serious
+     - The timer runs only while a filled slot lies beyond the first
+       missing one or an ahead counter is recorded, and restarts when the
+       first missing slot changes.
+     - ``gaps``
+   * - 6
+     - A resync or disable during a release frees the slots being read.
+     - serious
+     - The change is held until the open PDU ends.
+     - ``config``, cycle model
+
+Protocol models
+---------------
+
+We model-checked the scoreboard protocol in Murphi. Both models are in
+model/ and run by ``make -C model`` with rumur on four threads, in about six
+minutes with compilation. The messages model treats each test, mark, release step, gap
+timeout, orphan free, configuration write and path abort as one message
+between the movers, the scoreboard and the release, and any message that
+the receiving state does not expect is an error. The cycle model runs the
+scoreboard one core cycle at a time, with both tests, both marks, the
+release's open or read, one skip, one orphan free, configuration and path
+aborts in the same cycle, and only the stalls and bypasses that the
+specification gives.
+
+=============================  ==========================================  ============  ========
+run                            size                                        states        time
+=============================  ==========================================  ============  ========
+messages, one carrier          WINDOW 4, counters mod 16, 5 frames         3,152,738     20 s
+messages, two carriers         WINDOW 2, counters mod 8, 3 frames each     23,871,112    236 s
+cycle, one carrier             WINDOW 2, counters mod 8, 3 frames          1,760,004     62 s
+=============================  ==========================================  ============  ========
+
+Each run takes every pattern of E flags, with or without a restart (an S
+with no E before it), loses any copy on either path and allows one path
+reset and up to two configuration writes (one at two carriers). Movers in
+the cycle model hold up to two reservations. The checks are:
+
+* ownership: every reserved or stale slot belongs to exactly one mover
+  reservation, and every reservation has its slot
+* data: a present slot holds the data of the counter it stands for, and the
+  release sends each slot as the head's counter
+* order: per carrier, sent counters increase and no PDU skips a fragment,
+  counted from the last time the head was taken
+* deadlock: in the messages model, a state in which no rule can fire must be
+  quiescent (traffic over, nothing reserved or held, and at most an
+  incomplete PDU at the head); in the cycle model a quiescent state must be
+  reachable from every state
+
+``make -C model mutants`` breaks one rule at a time (twelve mutants) and
+fails if any of them passes. Every mutant was caught, so each check above
+has been seen to fail.
+
+What the models leave out:
+
+* Other carriers in the cycle model. They stand in as nondeterminism: the
+  release may idle, the orphan free may go to another carrier and units
+  arrive at any time.
+* Bank timing, two-word reads, CRC, egress backpressure, ingress drops and
+  the crossings. A slot read is one event that may wait any number of
+  cycles.
+* Timer values. A timeout may fire whenever its condition holds, so the
+  models check safety and deadlock but not loss. Loss is measured by the
+  workload's lost_fragments figure.
+
+Model findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Mover B reserves slot 1 for (c, 13), the first fragment of c. A
+       resync of c makes slot 1 stale. A's first fragment after it is
+       counter 17, which also maps to slot 1, and the row for a carrier
+       without a head reserves the slot again. Two movers own it and B's
+       mark fills it with frame 13's data.
+     - serious
+     - A test on a carrier without a head sets the head and is then judged
+       at d = 0, so a stale slot returns retry.
+     - both models, ``config``
+   * - M2
+     - Mover A's present mark for (c, 7) lands in the cycle in which its own
+       resync of c takes effect. Head changes were ordered before tests
+       only. If the mark wins, the slot turns present after the resync and
+       frame 7's data stands for whatever counter the new head gives it. A
+       gap skip passing the slot fails the same way.
+     - serious
+     - Head changes take effect before the cycle's marks as well. A mark on
+       a slot that the head passes in the same cycle frees it, and the
+       fragment is lost.
+     - cycle model, ``config``, ``gaps``
+   * - M3
+     - A resync makes B's reservation stale, then rx_b_rst_n aborts B. Read
+       as "stays stale", the slot keeps no owner, no mark ever frees it and
+       every later copy of its counters retries, which stalls the path.
+     - serious
+     - A drop mark empties a reserved or a stale slot, as the unit
+       interface says. The reset text is changed to match.
+     - messages model, ``reset_b``
+   * - M4
+     - Both copies of counter 0 are in flight. A's copy is sent, the resync
+       held behind its PDU is applied, and B's copy becomes the new head and
+       is sent again.
+     - minor
+     - None, because a resync or enable forgets what was sent. The
+       specification says so, and order is checked from the new head.
+     - both models, ``config``
+   * - M5
+     - A held fragment was said to be bounded by the gap timeout, but the
+       timer of a full carrier with no PDU open does not run, so under
+       backpressure the hold lasts as long as eg_ready is low.
+     - minor
+     - The text now says that the hold ends when the release, which serves
+       held carriers first, moves the head, and that the ingress buffer
+       absorbs the path meanwhile.
+     - ``backpressure``, ``banks``, messages model
+
+The specification left some choices open. The models take these, and the
+specification now states them:
+
+* one head change per carrier per cycle: a configuration change goes
+  first, then a gap skip, then an orphan free, and a test of that carrier
+  retries
+* a carrier with a held change is not releasable
+* a held change is applied in the first cycle in which its carrier has no
+  PDU open
+* a skip with no filled slot after the gap and no ahead counter (only
+  possible with a PDU open) moves the head to the first missing slot
+* a new ahead counter replaces the recorded one when (n - ahead) mod 2^16
+  lies in 1 to 32767
+* orphan tails are freed one slot a cycle for the whole block, lowest
+  carrier first
+* on a path abort, a reservation whose last bank write was granted is
+  marked present and the others are dropped, oldest first, one a cycle
+* an enable is not a head change, and a test in its cycle still sees the
+  carrier disabled
