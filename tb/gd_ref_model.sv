@@ -105,6 +105,7 @@ package gd_ref_pkg;
     longint delivered_cycle;
     real delivered_time;
     int delivered_order;
+    int repeats;  // deliveries allowed beyond the first, after a resync
 
     function int total_bytes();
       int total;
@@ -186,6 +187,8 @@ package gd_ref_pkg;
     longint word_cycles[$];
     bit has_last[TAG_CARRIERS];
     int last_seq[TAG_CARRIERS];
+    bit reorder[TAG_CARRIERS];
+    real reorder_until[TAG_CARRIERS];
     gd_pdu delivered_list[$];
     int failures;
     int verbose;
@@ -208,6 +211,8 @@ package gd_ref_pkg;
         fresh[c] = 1;
         has_last[c] = 0;
         last_seq[c] = 0;
+        reorder[c] = 0;
+        reorder_until[c] = 0.0;
       end
     endfunction
 
@@ -235,6 +240,7 @@ package gd_ref_pkg;
       pdu.trunc_count = count;
       pdu.delivered = 0;
       pdu.delivered_fragments = 0;
+      pdu.repeats = 0;
       next_seq[carrier] += count;
 
       // fragment sizes
@@ -557,6 +563,24 @@ package gd_ref_pkg;
       foreach (pdus[key]) if (!pdus[key].delivered) pdus[key].policy = NEVER;
     endfunction
 
+    // A resync forgets which counters were sent. Every PDU with a copy sent before it may leave once
+    // more, and one step back in order is taken as the new head until a PDU sent settle_ns after the
+    // resync has left.
+    function void resync(int carrier, real settle_ns);
+      foreach (by_carrier[carrier][i]) begin
+        gd_pdu pdu;
+        bit earlier;
+        pdu = by_carrier[carrier][i];
+        earlier = 0;
+        foreach (pdu.fragments[f]) if (pdu.fragments[f].any_sent()) earlier = 1;
+        if (!earlier) continue;
+        pdu.repeats = 1;
+        if (!pdu.delivered && pdu.policy == MUST_FULL) pdu.policy = MAY;
+      end
+      reorder[carrier] = 1;
+      reorder_until[carrier] = $realtime + settle_ns;
+    endfunction
+
     function void may_carrier(int carrier);
       for (int i = 0; i < by_carrier[carrier].size(); i++) if (!by_carrier[carrier][i].delivered && by_carrier[carrier][i].policy == MUST_FULL)
         by_carrier[carrier][i].policy = MAY;
@@ -689,10 +713,18 @@ package gd_ref_pkg;
       endcase
 
       // order within the carrier, no PDU twice
-      if (pdu.delivered) fail($sformatf("%s delivered twice", pdu.name()));
-      if (has_last[pdu.carrier] && pdu.first_seq <= last_seq[pdu.carrier])
-        fail($sformatf("%s out of order: carrier already delivered up to counter %0d", pdu.name(),
-                       last_seq[pdu.carrier] % 65536));
+      if (pdu.delivered && pdu.repeats > 0) pdu.repeats--;
+      else if (pdu.delivered) fail($sformatf("%s delivered twice", pdu.name()));
+      if (has_last[pdu.carrier] && pdu.first_seq <= last_seq[pdu.carrier]) begin
+        if (reorder[pdu.carrier]) begin
+          if (verbose > 0) $display("%0t carrier %0d restarts at counter %0d after a resync", $realtime, pdu.carrier,
+                                    pdu.first_seq % 65536);
+          reorder[pdu.carrier] = 0;
+        end else
+          fail($sformatf("%s out of order: carrier already delivered up to counter %0d", pdu.name(),
+                         last_seq[pdu.carrier] % 65536));
+      end else if (reorder[pdu.carrier] && pdu.first_sent() > reorder_until[pdu.carrier])
+        reorder[pdu.carrier] = 0;
       if (verbose > 0)
         $display("%0t egress %s %0d bytes error %0d", $realtime, pdu.name(), bytes.size(), error);
       pdu.delivered = 1;

@@ -665,6 +665,37 @@ module gse_dedup_tb;
         ahead_round(on_a, on_b, timeout_ns, ticks);
       end
     end
+
+    // SKIP OVER A LATE COPY
+    // With the head at n and a timeout of one tick, path A loses n and n + 1 and sends n + 2, and path
+    // B's copy of n starts 0 to 40 rx cycles later. The skip may pass B's move of n. Once n + 2 has
+    // left, n + WINDOW, in the same slot, comes on both paths.
+    settle(20000.0);
+    set_timeout(1);
+    for (int delay = 0; delay <= 40; delay++) begin
+      gd_pdu previous, passed, lost, beyond, same_slot;
+      int carrier;
+      carrier = (3 * delay) % CARRIERS;
+      previous = model.new_pdu(carrier, 1);
+      send_pdu(previous);
+      wait_delivered(previous, 5000.0);
+      passed = model.new_pdu(carrier, 1, delay % 2 == 0);
+      passed.policy = MAY;
+      lost = model.new_pdu(carrier, 1);
+      model.lose(lost.fragments[0]);
+      beyond = model.new_pdu(carrier, 1);
+      model.next_seq[carrier] += WINDOW - 3;
+      same_slot = model.new_pdu(carrier, 1);
+      model.push_fragment(0, beyond.fragments[0]);
+      model.push_idle(1, delay);
+      model.push_fragment(1, passed.fragments[0]);
+      wait_sent();
+      wait_delivered(beyond, 5000.0);
+      wait_ns(200.0);
+      send_pdu(same_slot);
+      wait_sent();
+      wait_delivered(same_slot, 5000.0);
+    end
   endtask
 
   // Each listed carrier loses a run longer than the window and then sees the fragment after it on one
@@ -1004,6 +1035,67 @@ module gse_dedup_tb;
       send_pdu(after, path + 1);
       wait_sent();
     end
+
+    // A move passed by a skip or a resync, then the path reset before its mark. The resync comes on
+    // path A, so it passes a move only on path B.
+    settle(20000.0);
+    set_timeout(1);
+    for (int i = 0; i < 4; i++) reset_over_passed_move(path, path == 1 && i % 2 == 0, 4 * (i / 2) + 2 * path,
+                                                       (9 + 3 * i) % CARRIERS, (2 + 5 * i) % CARRIERS);
+    set_timeout(16);
+  endtask
+
+  // The release reads one bank for a PDU of every other carrier while this path's copy of counter n
+  // waits for that bank. A skip or a resync passes the move, and the path reset comes well before its
+  // last write. Counters n + WINDOW and later must then leave on both paths, and the path must go on
+  // with traffic of its own.
+  task automatic reset_over_passed_move(int path, bit by_resync, int delay, int target, int own_carrier);
+    gd_pdu fillers[$], stack[$], moving, lost, beyond, same_slot[$], own[$];
+    int other;
+    int bank;
+    other = 1 - path;
+    bank = model.random.range(0, 7);
+    for (int c = 0; c < CARRIERS; c++) while ((model.next_seq[c] + c) % 8 != bank) fillers.push_back(model.new_pdu(c, 1));
+    send_pdus(fillers);
+    wait_sent();
+    settle(20000.0);
+    ready_mode = 1;
+    for (int c = 0; c < CARRIERS; c++) if (c != target) stack.push_back(model.new_pdu(c, 1, 1));
+    send_pdus(stack);
+    wait_sent();
+    wait_ns(1000.0);
+    moving = model.new_pdu(target, 1, 1);
+    moving.policy = NEVER;
+    ready_mode = 0;
+    wait_ns(60.0);
+    model.push_fragment(path, moving.fragments[0]);
+    if (by_resync) begin
+      model.push_idle(other, 17 + delay);
+      void'(configure('{{8'h04, 24'(target)}}));
+    end else begin
+      lost = model.new_pdu(target, 1);
+      model.lose(lost.fragments[0]);
+      beyond = model.new_pdu(target, 1, 0, 0, 0, 12);
+      model.push_idle(other, 14);
+      model.push_fragment(other, beyond.fragments[0]);
+    end
+    model.push_idle(path, (by_resync ? 12 : 50) + delay, 1);
+    model.push_idle(path, 8, 0);
+    model.push_idle(path, 3, 1);
+    wait_sent();
+    $display("path %s reset over the move of carrier %0d counter %0d passed by a %0s, ends at %0.1f ns", path == 0 ? "A" : "B",
+             target, moving.first_seq % 65536, by_resync ? "resync" : "skip", $realtime);
+    wait_ns(300.0);
+
+    model.next_seq[target] = moving.first_seq + WINDOW;
+    model.fresh[target] = 1;
+    for (int i = 0; i < 6; i++) same_slot.push_back(model.new_pdu(target, 1));
+    for (int i = 0; i < 4; i++) own.push_back(model.new_pdu(own_carrier, 1 + i % 2));
+    send_pdus(same_slot);
+    send_pdus(own, path + 1);
+    wait_sent();
+    wait_delivered(same_slot[5], 5000.0);
+    wait_delivered(own[3], 5000.0);
   endtask
 
   // TEST: BLOCK RESET
@@ -1280,6 +1372,90 @@ module gse_dedup_tb;
       fresh_pdu = model.new_pdu(14, 3);
       send_pdu(fresh_pdu);
       wait_sent();
+    end
+
+    // RESYNC AGAINST COPIES IN FLIGHT
+    settle(20000.0);
+    set_timeout(8);
+    resync_behind_b();
+    resync_behind_a();
+    resync_with_lag();
+  endtask
+
+  // Path B carries counter n while a resync and then n + WINDOW, in the same slot, come on path A. The
+  // configuration frame starts 0 to 24 rx cycles after B's sop. A's copy of n + WINDOW may be dropped
+  // as ahead when n takes the new head, so a second copy follows on B and the PDU is due in every order.
+  task automatic resync_behind_b();
+    for (int offset = 0; offset <= 24; offset++) begin
+      gd_pdu passed, same_slot;
+      int carrier;
+      carrier = (7 * offset + 3) % CARRIERS;
+      passed = model.new_pdu(carrier, 1, offset % 3 != 1);
+      passed.policy = MAY;
+      model.next_seq[carrier] += WINDOW - 1;
+      same_slot = model.new_pdu(carrier, 1, offset % 2 == 1);
+      model.push_fragment(1, passed.fragments[0]);
+      model.push_idle(0, offset);
+      void'(configure('{{8'h04, 24'(carrier)}}));
+      model.push_fragment(0, same_slot.fragments[0]);
+      wait_sent();
+      wait_ns(1000.0);
+      model.push_fragment(1, same_slot.fragments[0]);
+      wait_sent();
+      wait_delivered(same_slot, 6000.0);
+    end
+  endtask
+
+  // Path A carries counter n and, 0 to 8 rx cycles behind it, a resync of its carrier. Counters n + 1 to
+  // n + WINDOW follow on both paths. B's copies of the first two may be tested before the resync and
+  // be passed by it, so only those two may be lost.
+  task automatic resync_behind_a();
+    for (int round = 0; round < 18; round++) begin
+      gd_pdu passed, after[$];
+      int carrier;
+      carrier = (5 * round + 1) % CARRIERS;
+      passed = model.new_pdu(carrier, 1, round % 2 == 0);
+      passed.policy = MAY;
+      model.push_fragment(0, passed.fragments[0]);
+      model.push_idle(0, round % 9);
+      void'(configure('{{8'h04, 24'(carrier)}}));
+      model.fresh[carrier] = 1;
+      for (int i = 0; i < WINDOW; i++) after.push_back(model.new_pdu(carrier, 1, 0, 0, 0, model.random.range(20, 62)));
+      after[0].policy = MAY;
+      after[1].policy = MAY;
+      send_pdus(after);
+      wait_sent();
+      wait_delivered(after[WINDOW - 1], 6000.0);
+    end
+  endtask
+
+  // Path B runs three to five frames behind path A when a resync of the carrier comes on A. B's copies
+  // of counters already sent may take the new head, so those may leave a second time, in order.
+  task automatic resync_with_lag();
+    for (int round = 0; round < 4; round++) begin
+      gd_pdu stream[$];
+      int carrier;
+      int length;
+      int lag;
+      int cut;
+      int marker;
+      carrier = 2 + 4 * round;
+      length = model.random.range(24, 40);
+      lag = model.random.range(3, 5);
+      cut = model.random.range(6, 14);
+      for (int i = 0; i < 24; i++) stream.push_back(model.new_pdu(carrier, 1, 0, 0, 0, length));
+      model.push_idle(1, lag * model.frame_words(stream[0].fragments[0]));
+      foreach (stream[i]) begin
+        if (i == cut) marker = configure('{{8'h04, 24'(carrier)}});
+        model.push_fragment(0, stream[i].fragments[0]);
+        model.push_fragment(1, stream[i].fragments[0]);
+      end
+      wait_sent_marker(marker);
+      model.resync(carrier, 400.0);
+      $display("resync of carrier %0d after counter %0d, path B %0d frames behind", carrier,
+               stream[cut - 1].first_seq % 65536, lag);
+      wait_sent();
+      wait_delivered(stream[23], 6000.0);
     end
   endtask
 
