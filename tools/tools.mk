@@ -30,6 +30,19 @@ PNR_SCRIPT = BUILD=$(BUILD) THREADS=$(THREADS) \
 PICTURE_RUN = BUILD=$(BUILD) PLACED_DEF=$(1) PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(3) 2>&1
 
+# $(call GDS_RUN,DEF,GDS,LOG) streams a routed DEF with the kit's cell and SRAM
+# layouts; the router writes no GDS that sign-off reads.
+FLOW_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(KIT_LIBS)/sg13g2_sram
+GDS_RUN = $(or $(PYTHON_EXE),python3) scripts/def_to_gds.py --def $(1) --output $(2) \
+  --tech $(FLOW_PLATFORM)/sg13g2.lyt --map $(FLOW_PLATFORM)/sg13g2.map \
+  --lef $(FLOW_PLATFORM)/lef/sg13g2_tech.lef --lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+  --lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  --gds $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds --gds $(FLOW_PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  --gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+  --allow-empty 'RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+  > $(3) 2>&1
+
 # EQUIVALENCE
 # The checker refuses links in its paths and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Scan outputs are
@@ -77,27 +90,41 @@ LATENCY_LIMIT ?= 8
 HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
 
 # SCAN SHIFT
-# The placed netlist runs in Verilator, where the kit's cell models do not build, on
-# models that Yosys writes from the typical Liberty. tests/scan_clock_gate.sv stands
-# in for the clock gate, which those models leave out.
+# The placed netlist runs in the simulator on the kit's cell and SRAM models,
+# with the expected chain lengths from the placement log.
 SCAN_NETLIST ?= $(BUILD)/4_place.v
 SCAN_PLACE_LOG ?= $(BUILD)/logs/place.log
 SCAN_DIR = $(SIM_DIR)/scan_shift
-TYPICAL_CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SCAN_BINARY = $(SCAN_DIR)/obj/scan_shift +verilator+rand+reset+2
+
+# $(call SCAN_SIM,LOG,PLUSARGS) flushes every chain once.
+SCAN_SIM = $(SIM) sim --top scan_shift_tb --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SCAN_DIR)/cache \
+  --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -I$(SCAN_DIR) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
+  $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv $(2) > $(1) 2>&1; \
+  grep -hE '^(scan|FAIL|SCAN)' $(1); grep -q '^SCAN PASS' $(1)
 
 define SCAN_SHIFT_RUN
 @test -s $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST)"; exit 1; }
 @rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 python3 scripts/scan_chains.py $(SCAN_PLACE_LOG) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh
-yosys -q -p 'read_liberty -ignore_miss_func $(TYPICAL_CELL_LIB); write_verilog -noattr $(SCAN_DIR)/cells.v' \
-  > $(SCAN_DIR)/cells.log 2>&1 || { cat $(SCAN_DIR)/cells.log; exit 1; }
-verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  +define+FUNCTIONAL --x-initial unique --x-assign unique --top-module scan_shift_tb -I$(SCAN_DIR) \
-  -Mdir $(SCAN_DIR)/obj -o scan_shift $(SCAN_DIR)/cells.v tests/scan_clock_gate.sv $(SRAM_MODELS) \
-  $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 || { grep -m 10 '%Error' $(SCAN_DIR)/build.log; exit 1; }
-$(SCAN_BINARY) +verilator+seed+1 > $(SCAN_DIR)/path_resets_high.log 2>&1; \
-  grep -hE '^(scan|FAIL|SCAN)' $(SCAN_DIR)/path_resets_high.log; grep -q '^SCAN PASS' $(SCAN_DIR)/path_resets_high.log
-$(SCAN_BINARY) +verilator+seed+2 +path_resets_low > $(SCAN_DIR)/path_resets_low.log 2>&1; \
-  grep -hE '^(scan|FAIL|SCAN)' $(SCAN_DIR)/path_resets_low.log; grep -q '^SCAN PASS' $(SCAN_DIR)/path_resets_low.log
+@$(call SCAN_SIM,$(SCAN_DIR)/path_resets_high.log,)
+@$(call SCAN_SIM,$(SCAN_DIR)/path_resets_low.log,+path_resets_low)
 endef
+
+# ROUTED BLOCK CHECKS
+# Hold at the typical corner, the hold-buffer share and the clock trees, each
+# in a session of its own on the routed database. A run prints its result
+# lines, and the end of its log when it stops early. Limits can be tightened
+# from the environment (HOLD_SLACK_LIMIT, HOLD_SHARE_LIMIT, CLOCK_SKEW_LIMIT,
+# CORE_INSERTION_LIMIT, RX_INSERTION_LIMIT).
+STA_THREADS ?= 4
+STA_LOGS ?= $(BUILD)/logs
+HOLD_REPORT ?= $(BUILD)/reports/hold_buffers.rpt
+# $(call ROUTED_CHECK,NAME,SETTINGS) runs scripts/NAME.tcl.
+ROUTED_CHECK = @mkdir -p $(STA_LOGS); $(2) BUILD=$(BUILD) THREADS=$(STA_THREADS) \
+  $(PNR) -no_init -threads $(STA_THREADS) -exit scripts/$(1).tcl > $(STA_LOGS)/$(1).log 2>&1; \
+  status=$$?; grep -hE '^(ok|FAIL|info) ' $(STA_LOGS)/$(1).log; \
+  if [ $$status -ne 0 ]; then tail -1 $(STA_LOGS)/$(1).log; fi; exit $$status
+
+HOLD_TYPICAL_RUN = $(call ROUTED_CHECK,hold_typical)
+HOLD_BUFFERS_RUN = $(call ROUTED_CHECK,hold_buffers,HOLD_REPORT=$(HOLD_REPORT))
+CLOCK_TREE_RUN = $(call ROUTED_CHECK,clock_tree)
