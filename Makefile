@@ -9,17 +9,19 @@ include tools/tools.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := sdc/$(DESIGN)_func.sdc
+SHIFT_SDC := sdc/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
-  scan-shift reset-x reset-x-synth head-latency own
+  scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks
 
 all: place
 
 # CONTENT STAMPS
 # A stage runs again only when the digest of its inputs changes. Checkouts and
 # copies give every file a new date, so dates alone would redo every stage.
+# A stage's command line is part of its digest, not the whole tool include.
 define stamp
 @mkdir -p $(@D) $(BUILD)/logs
 @{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -30,7 +32,7 @@ endef
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.sha256: FORCE
-	$(call stamp,design.json $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) tools/tools.mk,CARRIERS=$(CARRIERS))
+	$(call stamp,design.json $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC),CARRIERS=$(CARRIERS) $(SYNTH_RUN))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha256
 	$(SYNTH_RUN) || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
@@ -79,22 +81,23 @@ $(BUILD)/4_place.checked: $(BUILD)/4_place.odb scripts/check_placed.tcl
 	@touch $@
 
 $(BUILD)/5_cts.sha256: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/4_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 	$(call layout_stage,cts)
 
 $(BUILD)/6_route.sha256: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
 $(BUILD)/6_route.odb: $(BUILD)/6_route.sha256
 	$(call layout_stage,route)
 
 $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/6_route.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
-$(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256
+$(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def_to_gds.py
 	$(call layout_stage,final)
+	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # Picture of the placed design.
 picture: $(BUILD)/layout.png
@@ -117,7 +120,7 @@ early: $(BUILD)/4_place.def
 equiv: $(BUILD)/equiv/report.json
 
 $(BUILD)/equiv.sha256: $(BUILD)/4_place.v FORCE
-	$(call stamp,$(BUILD)/4_place.v $(BUILD)/synth_words.v $(EQUIV_SCRIPT) tools/tools.mk,CARRIERS=$(CARRIERS))
+	$(call stamp,$(BUILD)/4_place.v $(BUILD)/synth_words.v $(EQUIV_SCRIPT),CARRIERS=$(CARRIERS) $(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_BUDGET))
 
 $(BUILD)/equiv/report.json: $(BUILD)/equiv.sha256
 	@rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
@@ -130,7 +133,7 @@ $(BUILD)/equiv/report.json: $(BUILD)/equiv.sha256
 equiv-rtl: $(BUILD)/equiv_rtl/report.json
 
 $(BUILD)/equiv_rtl.sha256: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v $(RTL) $(EQUIV_SCRIPT) tools/tools.mk,CARRIERS=$(CARRIERS))
+	$(call stamp,$(BUILD)/synth.v $(RTL) $(EQUIV_SCRIPT),CARRIERS=$(CARRIERS) $(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_BUDGET))
 
 $(BUILD)/equiv_rtl/report.json: $(BUILD)/equiv_rtl.sha256
 	@rm -rf $(BUILD)/equiv_rtl && mkdir -p $(BUILD)/equiv_rtl/in
@@ -156,6 +159,20 @@ head-latency:
 
 own: scan-shift reset-x reset-x-synth head-latency
 
+# ROUTED BLOCK CHECKS
+# Hold at the typical corner in both modes, the hold-buffer share, and skew and
+# insertion delay of each clock tree.
+hold-typical: $(BUILD)/6_route.odb
+	$(HOLD_TYPICAL_RUN)
+
+hold-buffers: $(BUILD)/6_route.odb
+	$(HOLD_BUFFERS_RUN)
+
+clock-tree: $(BUILD)/6_route.odb
+	$(CLOCK_TREE_RUN)
+
+routed-checks: hold-typical hold-buffers clock-tree
+
 # FUNCTION
 bench:
 	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
@@ -167,7 +184,7 @@ model:
 # Each step is counted. The steps after placement need its database, so they
 # count as failed without running when placement fails.
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
 ci:
 	@passed=0; failed=0; placed=1; \
@@ -187,7 +204,7 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-signoff: final equiv-rtl own
+signoff: final equiv-rtl own routed-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 clean:

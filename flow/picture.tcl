@@ -12,7 +12,12 @@ read_def $placed
 # Supply straps hide the cells, so only cells, macros and signal wires are drawn.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# A placed design shows its cell density, a routed one its signal wires.
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # The view has no size offscreen, so the die is named as the area.
 set die [[ord::get_db_block] getDieArea]

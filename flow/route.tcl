@@ -1,0 +1,174 @@
+set resume 5_cts
+source flow/setup.tcl
+source flow/reports.tcl
+
+# MODES
+set ::clock_tree_built 1
+set_mode func
+read_sdc $sdc_file
+set_mode shift
+define_scene shift_slow -mode shift -liberty [lmap library [get_libs *slow*] {get_name $library}]
+define_scene shift_fast -mode shift -liberty [lmap library [get_libs *fast*] {get_name $library}]
+read_sdc -mode shift sdc/${design}_shift.sdc
+set_mode func
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+# Metal2 and Metal3 keep most of their tracks free for the detailed router,
+# which then spends far less time on crowded pins.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/6_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set summary [list "global route" {*}[timing_summary]]
+puts [join $summary \n]
+
+# REPAIR ON GLOBAL ROUTES
+# Setup reads worse on global routes than on the placement, so a round of
+# repair runs only where an end now fails.
+set missed 0
+foreach scene {slow fast shift_slow shift_fast} {
+  if {[sta::worst_slack -max -scene $scene] < 0 || [sta::worst_slack -min -scene $scene] < 0} {
+    set missed 1
+  }
+}
+if {$missed} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  lappend summary "after repair" {*}[timing_summary]
+  puts [join [lrange $summary end-4 end] \n]
+}
+
+# ANTENNAS
+# Diodes go in on the global routes, with a margin below the allowed ratios
+# for what the detailed router adds.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement
+
+# CORNER PARASITICS
+# Sign-off extracts with the same nominal rules and takes the capacitance
+# 12 % up at the slow corner and 12 % down at the fast one. The flow times
+# its own extraction the same way, so that its repairs see sign-off's slack.
+proc scale_spef {source targets} {
+  set in [open $source]
+  fconfigure $in -buffersize 1048576
+  set outs {}
+  foreach {target factor} $targets {
+    set out [open $target w]
+    fconfigure $out -buffersize 1048576
+    lappend outs $out $factor
+  }
+  set in_cap 0
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set keyword [lindex [split $line] 0]
+      set in_cap [expr {$keyword eq "*CAP"}]
+      if {$keyword eq "*D_NET"} {
+        lassign [split $line] keyword name total
+        foreach {out factor} $outs {
+          puts $out "*D_NET $name [expr {$total * $factor}]"
+        }
+        continue
+      }
+    } elseif {$in_cap && $line ne ""} {
+      set cut [string last " " $line]
+      set head [string range $line 0 $cut]
+      set value [string range $line $cut+1 end]
+      foreach {out factor} $outs {
+        puts $out "$head[expr {$value * $factor}]"
+      }
+      continue
+    }
+    foreach {out factor} $outs {
+      puts $out $line
+    }
+  }
+  close $in
+  foreach {out factor} $outs {
+    close $out
+  }
+}
+
+# DETAILED ROUTE
+# The database is written before extraction, which drops the router's patches.
+proc route_and_extract {label} {
+  global build platform_dir block summary
+  set drc_report $build/reports/6_route_drc.rpt
+  detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+      if {[string match "*violation type:*" $line]} {
+        incr violations
+      }
+    }
+    close $file
+  }
+  write_db $build/6_route.odb
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/6_route.spef
+  scale_spef $build/6_route.spef [list $build/6_route_max.spef 1.12 $build/6_route_min.spef 0.88]
+  foreach {scene spef} {slow max shift_slow max fast min shift_fast min} {
+    read_spef -corner $scene $build/6_route_$spef.spef
+  }
+  lappend summary "$label: router violations $violations, extracted" {*}[timing_summary] [hold_share $block]
+  puts [join [lrange $summary end-5 end] \n]
+}
+
+route_and_extract "detailed route"
+
+# ECO ROUND
+# Extracted wires take back part of the margins that the placement kept.
+# Paths under 0.1 ns of setup slack and ends under half the hold margin are
+# repaired on the routed design, and only the nets that changed are routed
+# again.
+set setup_short 0
+set hold_short 0
+foreach scene {slow fast shift_slow shift_fast} {
+  if {[sta::worst_slack -max -scene $scene] < 0.1} {
+    set setup_short 1
+  }
+  if {[sta::worst_slack -min -scene $scene] < 0.05} {
+    set hold_short 1
+  }
+}
+if {$setup_short || $hold_short} {
+  global_route -start_incremental
+  if {$setup_short} {
+    repair_timing -setup -setup_margin 0.1 -few_cells
+  }
+  if {$hold_short} {
+    repair_timing -hold -hold_margin 0.1
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  route_and_extract "ECO round"
+}
+with_output_to_variable area { report_design_area }
+lappend summary $area
+
+set report [open $build/reports/6_route.rpt w]
+puts $report [join $summary \n]
+close $report
+puts [join $summary \n]
+
+check_antennas -report_file $build/reports/6_route_antennas.rpt
+set clock_report $build/reports/6_route_clocks.rpt
+report_clock_latency -scenes slow -digits 3 > $clock_report
+report_clock_latency -scenes fast -digits 3 >> $clock_report
+report_clock_skew -scenes slow -digits 3 >> $clock_report
+report_clock_skew -scenes fast -digits 3 >> $clock_report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $build/reports/6_route_timing.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $build/reports/6_route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/6_route_timing.rpt
