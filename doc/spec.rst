@@ -391,8 +391,10 @@ with scan at a starting utilization of 52%:
   a core of 1299.84 um x 4551.12 um (5.92 mm2) and a die of 1309.44 um x
   4558.68 um
 
-The outline is fixed at RTL freeze. The ingress neighbour lies west and the
-packet processor east.
+The RTL is frozen as of commit 60818c2, and this outline is frozen with it:
+the floorplan uses it whatever a later netlist gives. After the freeze an
+RTL change needs a reason from a report, a review or a failing test. The
+ingress neighbour lies west and the packet processor east.
 
 * North zone (from y = 2422 um): the eight banks in four facing pairs,
   centred in the width. The lower bank of a pair is mirrored, so both pin

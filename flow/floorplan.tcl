@@ -37,6 +37,16 @@ set site_width 0.48
 set row_height 3.78
 set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from the 16-carrier netlist with scan,
+# so later netlists keep it. The computed one is printed beside it.
+set frozen_core_width 1299.84
+set frozen_core_height 4551.12
+puts [format "Computed core %.2f x %.2f um, frozen core %.2f x %.2f um" \
+  $core_width $core_height $frozen_core_width $frozen_core_height]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
