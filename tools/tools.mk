@@ -128,3 +128,9 @@ ROUTED_CHECK = @mkdir -p $(STA_LOGS); $(2) BUILD=$(BUILD) THREADS=$(STA_THREADS)
 HOLD_TYPICAL_RUN = $(call ROUTED_CHECK,hold_typical)
 HOLD_BUFFERS_RUN = $(call ROUTED_CHECK,hold_buffers,HOLD_REPORT=$(HOLD_REPORT))
 CLOCK_TREE_RUN = $(call ROUTED_CHECK,clock_tree)
+
+# HAND-OFF VIEWS
+# $(call VIEWS_RUN,CORNER) writes one corner's timing view, in a session of its own.
+VIEWS_RUN = BUILD=$(BUILD) VIEW_CORNER=$(1) THREADS=$(THREADS) \
+  $(PNR) -no_init -threads $(THREADS) -exit flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
+  || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
