@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
-  scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks
+  scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks views
 
 all: place
 
@@ -159,6 +159,18 @@ head-latency:
 
 own: scan-shift reset-x reset-x-synth head-latency
 
+# HAND-OFF VIEWS
+# GDS, LEF, slow and fast Liberty, netlist, SPEF, the constraints of both
+# modes and the hold-buffer report, gathered in one folder.
+views: $(BUILD)/6_final.def $(BUILD)/6_final.gds hold-buffers
+	$(call VIEWS_RUN,slow)
+	$(call VIEWS_RUN,fast)
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds
+	cp $(BUILD)/6_route_max.spef $(BUILD)/views/$(DESIGN)_slow.spef
+	cp $(BUILD)/6_route_min.spef $(BUILD)/views/$(DESIGN)_fast.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/reports/hold_buffers.rpt $(BUILD)/views/
+	@ls $(BUILD)/views
+
 # ROUTED BLOCK CHECKS
 # Hold at the typical corner in both modes, the hold-buffer share, and skew and
 # insertion delay of each clock tree.
@@ -204,8 +216,12 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-signoff: final equiv-rtl own routed-checks
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# The sign-off command first, then every own check, so that one miss does not
+# hide the others.
+signoff: final views
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) --no-print-directory -k own routed-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

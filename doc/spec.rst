@@ -335,9 +335,20 @@ scan_clk      40 ns      1.2 / 0.05 ns                     shift
 
 The rx period is the fast end of 100 MHz +-100 ppm; setup uncertainty is 3%
 of each period. Each domain's clock passes a clock mux behind a wrapper
-(scan_mode selects scan_clk). The three muxes sit together at the south
-edge. Clock gates are the kit's sg13g2_slgcp_1 behind a wrapper, with
-scan_en on the test enable; each bank's clock is gated by its access.
+(scan_mode selects scan_clk). The three muxes sit together near the
+south-west corner, at the height of the rx clock pins (y = 280 um), so that
+scan_clk branches only below them and reaches the three trees along paths
+of similar length. Clock gates are the kit's sg13g2_slgcp_1 behind a
+wrapper, with scan_en on the test enable; each bank's clock is gated by its
+access.
+
+Each tree is built with a skew bound of 0.2 ns. The rx trees are delayed at
+their roots to about 0.45 ns before the core tree's mean arrival, because
+in shift mode scan_en makes every flop a port register, and sign-off holds
+port registers within 1.2 ns (3% of the scan period) of their mean.
+The ingress buffers' clock pins hang on the nearest leaf nets of the
+tree, and the banks' clock gates are tapped early, so the SRAM clocks
+arrive up to 0.3 ns before the registers, within the skew target.
 
 Units
 ~~~~~

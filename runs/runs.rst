@@ -13,7 +13,16 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 001     synthesis 16   60818c2      -1.33     -1453.1   -       -         -      1,331,899
 002     placement 1    7c80285      -0.674    -36.8     -       6,712     -      -
 002     placement 6    ca8fdc7      +0.504    0.0       -       434       -      1,721,000
+003     route, run 1   10dd7a2~     +0.164    -         -0.033  -         0      -
+003     route, run 2   10dd7a2~     +0.062    -         +0.100  -         0      -
+003     route, run 5   10dd7a2      +0.117    0.0       +0.101  0         0      1,800,892
+003     sign-off       10dd7a2~     +0.125    0.0       +0.100  -         0      1,798,274
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
+
+Route rows give sign-off's worst setup and hold (the flow's own figures
+for run 5), DRC from the router's checker; the sign-off row is the whole
+run on an intermediate layout of the flow before 10dd7a2. Overflow after
+detailed routing is 0 in every routed run.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas

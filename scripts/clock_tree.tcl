@@ -17,9 +17,10 @@ define_scene shift_fast -mode shift -liberty [lmap library [get_libs *fast*] {ge
 read_sdc -mode shift sdc/${design}_shift.sdc
 set_mode func
 
-# The routed extraction is nominal, so the slow corner here has less wire
-# capacitance than a maximum-RC extraction would give.
-read_routed_parasitics $build/6_route.spef
+# Slow scenes take the maximum-RC extraction and fast ones the minimum, as
+# sign-off does.
+read_routed_parasitics $build/6_route_max.spef {slow shift_slow}
+read_routed_parasitics $build/6_route_min.spef {fast shift_fast}
 
 # SINKS
 # Register clock pins include the macros' clock pins. Clock gates are not

@@ -1,11 +1,17 @@
-# Reads the routed SPEF and stops when a net with loads has no parasitics in
-# it. Drivers without loads, such as the unused read port of an ingress
+# Reads the routed SPEF, into the given scenes or all of them, and stops when
+# a net with loads has no parasitics in it. Drivers without loads, such as the unused read port of an ingress
 # buffer, are written without parasitics, so only loaded nets count.
-proc read_routed_parasitics {spef} {
+proc read_routed_parasitics {spef {scenes {}}} {
   if {![file readable $spef]} {
     error "no routed parasitics at $spef"
   }
-  read_spef $spef
+  if {[llength $scenes]} {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
 
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set bare {}

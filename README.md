@@ -1,0 +1,102 @@
+# gse_dedup
+
+gse_dedup is the return-link GSE deduplicator and resequencer of the
+smart-gateway hub. Two gateway paths deliver tagged GSE fragments on their
+own clocks; the block keeps the first copy of each fragment, drops the
+second, fills gaps from either path, rebuilds each PDU in counter order,
+checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
+one flat block in IHP SG13G2 with a 117.5 MHz core clock, two asynchronous
+100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and full scan.
+
+![routed layout of gse_dedup](doc/layout_routed.png)
+
+The picture shows the routed block (signal wires in red, the eight banks in
+facing pairs to the north, the ingress buffers at the south-west corner),
+drawn by `make picture` from the final DEF; `doc/layout_placed.png` shows
+the placement density.
+
+## Targets
+
+The layout figures come from the flow at commit `10dd7a2` with the outline
+frozen at `9ec1ef7` (the same layout, byte for byte), run on 8 threads; the
+whole sign-off run (29 of 30 checks passing, record failing) was made on
+an intermediate layout of the same flow. Runs are recorded in `runs/`.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| setup, all modes and corners | >= 0 ns | +0.125 ns (func, slow) | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.100 ns (fast) | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.167 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 2.01% (2,915 cells) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.287, rx_a 0.057, rx_b 0.061 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.630 ns (miss) | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 3.038 ns (miss), rx 2.637 ns | `make clock-tree` |
+| static IR drop | < 2% per rail | 0.09% (fed over all block pins) | sign-off ir |
+| DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | sign-off |
+| head-of-window latency | <= 8 core cycles | 8 cycles | `make head-latency` |
+| egress rate | >= 1000 words per 1000 cycles | 1000 | bench workload |
+| lost fragments | 0 | 0 | bench workload |
+| cells | about 32,000 (estimate) | 93,806 without buffers and ties | runs/001 |
+| starting utilization | 52% | 52.0% (outline), 55.8% routed | runs/002 |
+| south-zone density | <= 60% | 54.0% placed | runs/002 |
+| power | (none) | 93.4 mW, typical, workload | sign-off power |
+
+## Status
+
+The RTL is frozen (last changed at `60818c2`), with the outline of
+1309.44 um by 4558.68 um. The block is routed to GDS, and the whole
+sign-off run passed every check but `record`: function (bench, coverage,
+mutants, gate-level runs), logic (size, equivalence, RTL match,
+structure, crossings), timing in both modes at all three corners,
+layout (placement, macros, grid, routing, antennas, power, IR drop) and
+the decks (DRC with the extra rules, LVS). It is not signed off:
+
+* `record` fails until a whole run is recorded with `--record`. The run on
+  the exact layout that the committed scripts build passed its first 17
+  checks and was then stopped by lack of memory.
+* Two own targets are missed by a few tens of picoseconds: core_clk
+  insertion (3.038 ns against 3.0 ns) and scan_clk skew over the three
+  trees (0.630 ns against 0.6 ns), both at the slow corner with
+  maximum-RC parasitics.
+* The IR drop was measured with the block fed over all its supply pins,
+  not at the hub's TopMetal2 crossings.
+* The cell count is about three times the estimate (runs/001).
+
+Each of these stands in `signoff/pending`. `make equiv-rtl` (the
+synthesized netlist against the RTL as written) did not finish in 40
+minutes and is not part of `make signoff`; sign-off's own equivalence
+and RTL checks pass.
+
+## Use
+
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off
+command on lock, design, bench, mutants and coverage; the flow through
+placement; equivalence of the placed netlist; the early sign-off; the
+floorplan check; and the project's own simulations (scan shift through
+every chain, four-state reset, head-of-window latency). `make signoff`
+rebuilds everything to GDS, writes the hand-off views (`make views`: GDS,
+LEF, slow and fast Liberty, netlist, SPEF, SDC and the hold-buffer
+report), and runs the whole sign-off and the own checks, including
+`make routed-checks`. `make model` runs the
+protocol models (outside CI; it needs the Debian package rumur).
+
+Required tools: the sign-off command `signoff`, and the synthesis, layout,
+simulation and equivalence programs named with their versions in
+`tools/README.rst`. The IHP SG13G2 kit is expected in `$PDK_ROOT` and the
+open flow's platform files in `$FLOW_HOME`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking testbench and its reference model |
+| `tests/` | the own checks (scan shift, reset, latency) and unit benches |
+| `model/` | Murphi models of the protocol |
+| `sdc/` | constraints by mode |
+| `flow/` | one script per layout stage |
+| `scripts/` | checks of the placed and routed design, GDS streaming |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the run table and a record of each run that decided something |
+| `tools/` | tool command lines, synthesis script, versions |
