@@ -15,7 +15,7 @@ was kept, with a skew bound of 0.2 ns (tree skew 359 to 180 ps).
 
 Shift-mode hold showed false misses of -2.7 ns (rst_n removal, eg_ready)
 until the shift scenes were defined before the shift constraints were read,
-since the mean-arrival helper found no arrivals and dropped its reference
+since the mean-arrival procedure found no arrivals and dropped its reference
 pin. Both modes are now timed in one session as four scenes, so hold repair
 covers shift mode too.
 
