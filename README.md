@@ -67,6 +67,21 @@ synthesized netlist against the RTL as written) did not finish in 40
 minutes and is not part of `make signoff`; sign-off's own equivalence
 and RTL checks pass.
 
+## Known weaknesses
+
+* Five mutants survive the bench with reasons: a flush after a frame longer
+  than a unit (the unit is rewritten before it is read), two open-PDU
+  guards on gap expiry (only the skip's timing changes), the reload rate of
+  a retried descriptor, and the tie between the movers on one bank.
+* The gaps run's case of a gap with the window filled behind it skips the
+  gap before the window fills; the wrap run covers a filled window.
+* A mover takes 3 core cycles per dropped copy and per kept one-word
+  fragment, so a stream of the smallest frames (2 rx words) at full rate
+  on both paths is not shown to be loss-free; the workload uses 64-byte
+  frames.
+* The rx insertion (2.64 ns) has little room under its 2.7 ns target,
+  because the rx roots are delayed to meet the shift-mode port skew.
+
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
