@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 188000
 
 [limits]
 ir_drop_pct = 2.0
@@ -60,3 +60,7 @@ min = 1000
 [[goal]]
 figure = "bench_lost_fragments"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5969318
