@@ -4,6 +4,7 @@ CONFIG := signoff/$(DESIGN).toml
 THREADS ?= 8
 CARRIERS ?=
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 
@@ -217,9 +218,9 @@ ci:
 
 # SIGN-OFF
 # The sign-off command first, then every own check, so that one miss does not
-# hide the others.
+# hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k own routed-checks || status=1; \
 	exit $$status
 
