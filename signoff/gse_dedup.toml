@@ -27,6 +27,12 @@ name = ["eg_data", "eg_valid", "eg_sop", "eg_eop", "eg_empty", "eg_error", "scan
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# POWER
+# The workload run goes on past power_end_ns with the smallest-frame phases, which the power figure leaves out.
+[power]
+from_ns = 0
+to_ns = "power_end_ns"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

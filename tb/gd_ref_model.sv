@@ -166,6 +166,7 @@ package gd_ref_pkg;
   class gd_ref_model;
     gd_random random;
     gd_pdu pdus[int];
+    gd_pdu short_pdus[int];  // by their first two bytes
     gd_pdu by_carrier[TAG_CARRIERS][$];
     gd_fragment fragments[int];
     int next_seq[TAG_CARRIERS];
@@ -190,6 +191,7 @@ package gd_ref_pkg;
     bit reorder[TAG_CARRIERS];
     real reorder_until[TAG_CARRIERS];
     gd_pdu delivered_list[$];
+    int order_errors;
     int failures;
     int verbose;
 
@@ -204,6 +206,7 @@ package gd_ref_pkg;
       pdus_total = 0;
       errors_total = 0;
       log_words = 0;
+      order_errors = 0;
       failures = 0;
       verbose = 0;
       for (int c = 0; c < TAG_CARRIERS; c++) begin
@@ -257,7 +260,14 @@ package gd_ref_pkg;
       foreach (lengths[i]) total += lengths[i];
 
       // data field bytes
-      if (pdu.fragmented) begin
+      // A packet of under 8 bytes has no room for the key, so its first two bytes hold the carrier and the
+      // low 11 bits of the counter instead.
+      if (!pdu.fragmented && total < 8) begin
+        bytes.push_back({5'(carrier), 3'(pdu.first_seq >> 8)});
+        bytes.push_back(8'(pdu.first_seq));
+        while (bytes.size() < total) bytes.push_back(8'(random.next()));
+        short_pdus[{bytes[0], bytes[1]}] = pdu;
+      end else if (pdu.fragmented) begin
         bytes.push_back(8'((total - 2) >> 8));
         bytes.push_back(8'(total - 2));
         bytes.push_back(8'h08);
@@ -266,13 +276,15 @@ package gd_ref_pkg;
         bytes.push_back(8'h86);
         bytes.push_back(8'hDD);
       end
-      bytes.push_back(8'(carrier));
-      bytes.push_back(8'h5A);
-      bytes.push_back(8'(pdu.key >> 24));
-      bytes.push_back(8'(pdu.key >> 16));
-      bytes.push_back(8'(pdu.key >> 8));
-      bytes.push_back(8'(pdu.key));
-      while (bytes.size() < total - (pdu.fragmented ? 4 : 0)) bytes.push_back(8'(random.next()));
+      if (pdu.fragmented || total >= 8) begin
+        bytes.push_back(8'(carrier));
+        bytes.push_back(8'h5A);
+        bytes.push_back(8'(pdu.key >> 24));
+        bytes.push_back(8'(pdu.key >> 16));
+        bytes.push_back(8'(pdu.key >> 8));
+        bytes.push_back(8'(pdu.key));
+        while (bytes.size() < total - (pdu.fragmented ? 4 : 0)) bytes.push_back(8'(random.next()));
+      end
       if (pdu.fragmented) begin
         crc = crc32(bytes, bytes.size());
         bytes.push_back(crc[31:24]);
@@ -601,6 +613,13 @@ package gd_ref_pkg;
       return count;
     endfunction
 
+    function int lost_in(gd_pdu list[$]);
+      int count;
+      count = 0;
+      foreach (list[i]) if (!list[i].delivered && list[i].policy == MUST_FULL) count += list[i].fragments.size();
+      return count;
+    endfunction
+
     // words of complete PDUs carried before t and not yet delivered
     function int backlog_words(real t);
       int count;
@@ -643,6 +662,10 @@ package gd_ref_pkg;
       pdus_total++;
       if (error) errors_total++;
       pdu = null;
+      if (bytes.size() >= 2 && bytes.size() < 8) begin
+        key = {bytes[0], bytes[1]};
+        if (short_pdus.exists(key) && short_pdus[key].carrier == bytes[0][7:3]) pdu = short_pdus[key];
+      end
       if (bytes.size() >= 8 && bytes[3] == 8'h5A) begin
         key = {bytes[4], bytes[5], bytes[6], bytes[7]};
         if (pdus.exists(key) && !pdus[key].fragmented && pdus[key].carrier == bytes[2]) pdu = pdus[key];
@@ -714,15 +737,20 @@ package gd_ref_pkg;
 
       // order within the carrier, no PDU twice
       if (pdu.delivered && pdu.repeats > 0) pdu.repeats--;
-      else if (pdu.delivered) fail($sformatf("%s delivered twice", pdu.name()));
+      else if (pdu.delivered) begin
+        order_errors++;
+        fail($sformatf("%s delivered twice", pdu.name()));
+      end
       if (has_last[pdu.carrier] && pdu.first_seq <= last_seq[pdu.carrier]) begin
         if (reorder[pdu.carrier]) begin
           if (verbose > 0) $display("%0t carrier %0d restarts at counter %0d after a resync", $realtime, pdu.carrier,
                                     pdu.first_seq % 65536);
           reorder[pdu.carrier] = 0;
-        end else
+        end else begin
+          order_errors++;
           fail($sformatf("%s out of order: carrier already delivered up to counter %0d", pdu.name(),
                          last_seq[pdu.carrier] % 65536));
+        end
       end else if (reorder[pdu.carrier] && pdu.first_sent() > reorder_until[pdu.carrier])
         reorder[pdu.carrier] = 0;
       if (verbose > 0)

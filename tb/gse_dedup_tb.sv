@@ -85,7 +85,10 @@ module gse_dedup_tb;
     end
   end
 
-  // rx clocks at 9.999 ns and 10.001 ns with unrelated phases
+  // rx clocks at 9.999 ns and 10.001 ns with unrelated phases; the smallest-frame phases run both at 9.999 ns
+  real rx_b_high = 5.001;
+  real rx_b_low = 5.000;
+
   initial begin
     #1.37;
     if (!scan_run) forever begin
@@ -100,9 +103,9 @@ module gse_dedup_tb;
     #3.71;
     if (!scan_run) forever begin
       rx_b_clk = 1'b1;
-      #5.001;
+      #(rx_b_high);
       rx_b_clk = 1'b0;
-      #5.000;
+      #(rx_b_low);
     end
   end
 
@@ -352,6 +355,7 @@ module gse_dedup_tb;
     real drain_ns;
     longint cycles;
     int figure;
+    int lost;
     base = model.random.range(0, 65535);
     $display("workload counters start at %0d", base);
     for (int c = 0; c < CARRIERS; c++) model.next_seq[c] = base;
@@ -383,7 +387,146 @@ module gse_dedup_tb;
     if (figure < 1000) model.fail($sformatf("egress rate %0d words per 1000 cycles, below 1000", figure));
     settle(40000.0);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    $display("FIGURE lost_fragments %0d", model.lost_fragments());
+    lost = model.lost_fragments();
+    $display("phase workload lost %0d", lost);
+
+    // The power window ends with the quiet tail that closed this run before the phases below were added.
+    wait_ns(3000.0);
+    $display("FIGURE power_end_ns %0d", int'($realtime));
+    run_smallest_frames(lost);
+    $display("FIGURE lost_fragments %0d", lost);
+  endtask
+
+  // SMALLEST FRAMES AT FULL RATE
+  // Both paths carry frames back to back, with eg_ready high. A one-word GSE packet with S and E is a
+  // frame of two rx words, so each path delivers a fragment every two rx cycles.
+  int phase_frames[2];
+  int phase_orders;
+  gd_pdu phase_list[$];
+
+  // a PDU of one fragment whose GSE packet takes the given number of words
+  function automatic gd_pdu whole_pdu(int carrier, int words);
+    int length;
+    if (words == 1) length = 2;
+    else length = model.random.range(4 * words - 5, 4 * words - 2);
+    return model.new_pdu(carrier, 1, 0, 0, 0, length);
+  endfunction
+
+  function automatic void phase_push(int mask, gd_fragment fragment);
+    for (int path = 0; path < 2; path++) if (mask[path]) begin
+      model.push_fragment(path, fragment);
+      phase_frames[path]++;
+    end
+  endfunction
+
+  function automatic void phase_start();
+    phase_frames = '{0, 0};
+    phase_orders = model.order_errors;
+    phase_list.delete();
+  endfunction
+
+  // Drain until the phase is delivered, or until the egress stays quiet for longer than a gap skip takes.
+  task automatic phase_end(string name, int timeout_ticks, ref int total);
+    real quiet_ns;
+    real last_word;
+    int words;
+    int lost;
+    int orders;
+    int fragments;
+    quiet_ns = real'(timeout_ticks * 16 + 400) * core_period;
+    wait_sent();
+    words = model.words_total;
+    last_word = $realtime;
+    while (model.lost_in(phase_list) > 0 && $realtime - last_word < quiet_ns) begin
+      #200.0;
+      if (model.words_total != words || model.open) begin
+        words = model.words_total;
+        last_word = $realtime;
+      end
+    end
+    wait_ns(2000.0);
+    lost = model.lost_in(phase_list);
+    orders = model.order_errors - phase_orders;
+    fragments = 0;
+    foreach (phase_list[i]) fragments += phase_list[i].fragments.size();
+    $display("phase %s lost %0d (frames A %0d, B %0d, fragments %0d, order %s)", name, lost, phase_frames[0],
+             phase_frames[1], fragments, orders == 0 ? "held" : $sformatf("broken %0d times", orders));
+    if (lost > 0) model.fail($sformatf("phase %s lost %0d fragments", name, lost));
+    total += lost;
+  endtask
+
+  // Copies on both paths, one path 1 to 4 frames behind the other. The path behind starts each stretch
+  // with frames of its own and the other path ends it with as many, so neither path has an idle cycle.
+  function automatic void min_copies(int per_lag);
+    int lags[$];
+    int carrier;
+    lags = '{1, 2, 3, 4, -1, -2, -3, -4};
+    carrier = 0;
+    foreach (lags[i]) begin
+      int behind;
+      int count;
+      behind = lags[i] > 0 ? 1 : 0;
+      count = lags[i] > 0 ? lags[i] : -lags[i];
+      for (int n = 0; n < count + per_lag + count; n++) begin
+        gd_pdu pdu;
+        pdu = whole_pdu(carrier, 1);
+        carrier = (carrier + 1) % CARRIERS;
+        phase_list.push_back(pdu);
+        if (n < count) phase_push(1 << behind, pdu.fragments[0]);
+        else if (n < count + per_lag) phase_push(3, pdu.fragments[0]);
+        else phase_push(1 << (1 - behind), pdu.fragments[0]);
+      end
+    end
+  endfunction
+
+  // path A on the lower half of the carriers, path B on the upper half
+  function automatic void min_distinct(int frames);
+    for (int n = 0; n < frames; n++) for (int path = 0; path < 2; path++) begin
+      gd_pdu pdu;
+      pdu = whole_pdu(path * CARRIERS / 2 + model.random.range(0, CARRIERS / 2 - 1), 1);
+      phase_list.push_back(pdu);
+      phase_push(1 << path, pdu.fragments[0]);
+    end
+  endfunction
+
+  // Packets of 1 to 16 words, some PDUs in several fragments. Half the fragments are copies; the others
+  // go to the path with less queued, which keeps the paths within a frame of each other.
+  function automatic void mixed_sizes(int frames);
+    while (phase_frames[0] < frames || phase_frames[1] < frames) begin
+      gd_pdu pdu;
+      int carrier;
+      carrier = model.random.range(0, CARRIERS - 1);
+      if (model.random.chance(25)) pdu = model.new_pdu(carrier, model.random.range(2, 4));
+      else pdu = whole_pdu(carrier, model.random.range(1, 16));
+      phase_list.push_back(pdu);
+      foreach (pdu.fragments[f]) begin
+        if (model.random.chance(50)) phase_push(3, pdu.fragments[f]);
+        else phase_push(model.path_q[0].size() <= model.path_q[1].size() ? 1 : 2, pdu.fragments[f]);
+      end
+    end
+  endfunction
+
+  // A gap timeout of 64 ticks keeps the drain after a loss short. It is still several times the largest
+  // skew that full ingress buffers can put between the paths.
+  task automatic run_smallest_frames(ref int total);
+    int ticks;
+    ticks = 64;
+    set_timeout(ticks);
+    rx_b_high = 5.000;
+    rx_b_low = 4.999;
+    wait_ns(200.0);
+
+    phase_start();
+    min_copies(96);
+    phase_end("min_copies", ticks, total);
+
+    phase_start();
+    min_distinct(768);
+    phase_end("min_distinct", ticks, total);
+
+    phase_start();
+    mixed_sizes(400);
+    phase_end("mixed_sizes", ticks, total);
   endtask
 
   // TEST: DUPLICATES AND BAD FRAMES
