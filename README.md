@@ -76,9 +76,11 @@ and RTL checks pass.
 * The gaps run's case of a gap with the window filled behind it skips the
   gap before the window fills; the wrap run covers a filled window.
 * A mover takes 3 core cycles per dropped copy and per kept one-word
-  fragment, so a stream of the smallest frames (2 rx words) at full rate
-  on both paths is not shown to be loss-free; the workload uses 64-byte
-  frames.
+  fragment, which is slower than a stream of the smallest frames (2 rx
+  words) at full rate on both paths. After its 64-byte frames the workload
+  run sends such streams back to back (copies one to four frames apart,
+  distinct carriers on each path, and packets of 1 to 16 words), and it
+  fails on the fragments that this RTL loses there.
 * The rx insertion (2.64 ns) has little room under its 2.7 ns target,
   because the rx roots are delayed to meet the shift-mode port skew.
 
