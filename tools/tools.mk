@@ -130,7 +130,26 @@ HOLD_BUFFERS_RUN = $(call ROUTED_CHECK,hold_buffers,HOLD_REPORT=$(HOLD_REPORT))
 CLOCK_TREE_RUN = $(call ROUTED_CHECK,clock_tree)
 
 # HAND-OFF VIEWS
-# $(call VIEWS_RUN,CORNER) writes one corner's timing view, in a session of its own.
-VIEWS_RUN = BUILD=$(BUILD) VIEW_CORNER=$(1) THREADS=$(THREADS) \
-  $(PNR) -no_init -threads $(THREADS) -exit flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
+# Each run is a session of its own on the final database with one corner
+# loaded.
+# $(call VIEWS_RUN,CORNER) writes the corner's timing view, and at the slow
+# corner the abstract and the netlist.
+VIEWS_RUN = BUILD=$(BUILD) VIEWS=$(VIEWS) VIEW_CORNER=$(1) THREADS=$(STA_THREADS) \
+  $(PNR) -no_init -threads $(STA_THREADS) -exit flow/views.tcl > $(BUILD)/logs/views_$(1).log 2>&1 \
   || { tail -20 $(BUILD)/logs/views_$(1).log; exit 1; }
+# $(call VIEW_ARRIVALS_RUN,MODE,CORNER) measures the clock arrivals that the
+# mode's port budgets count from.
+VIEW_ARRIVALS_RUN = BUILD=$(BUILD) VIEW_MODE=$(1) VIEW_CORNER=$(2) THREADS=$(STA_THREADS) \
+  $(PNR) -no_init -threads $(STA_THREADS) -exit flow/view_arrivals.tcl > $(BUILD)/logs/view_arrivals_$(1)_$(2).log 2>&1 \
+  && grep -h '^[a-z_]*_clk $(2):' $(BUILD)/logs/view_arrivals_$(1)_$(2).log \
+  || { tail -20 $(BUILD)/logs/view_arrivals_$(1)_$(2).log; exit 1; }
+# $(call PORT_SLACKS_RUN,CORNER,SDC,REPORT,VIEW) writes each port's worst
+# slacks, of the routed block or, given a timing view, of the view alone.
+# It returns false when the session fails, so that later checks still run.
+PORT_SLACKS_RUN = { BUILD=$(BUILD) VIEWS=$(VIEWS) VIEW_CORNER=$(1) SLACK_SDC=$(2) SLACK_REPORT=$(3) SLACK_MODEL=$(4) \
+  THREADS=$(STA_THREADS) $(PNR) -no_init -threads $(STA_THREADS) -exit scripts/port_slacks.tcl > $(3).log 2>&1 \
+  || { tail -5 $(3).log; false; }; }
+# $(call LEF_CHECK_RUN,LEF,LOG) holds an abstract to the final DEF.
+LEF_CHECK_RUN = { BUILD=$(BUILD) VIEW_LEF=$(1) THREADS=$(STA_THREADS) \
+  $(PNR) -no_init -threads $(STA_THREADS) -exit scripts/check_lef.tcl > $(2) 2>&1; \
+  status=$$?; grep -hE '^(ok|FAIL|info) ' $(2); if [ $$status -ne 0 ]; then tail -1 $(2); fi; test $$status -eq 0; }
