@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
-  scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks views
+  scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks views views-list views-check
 
 all: place
 
@@ -161,15 +161,75 @@ own: scan-shift reset-x reset-x-synth head-latency
 
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty, netlist, SPEF, the constraints of both
-# modes and the hold-buffer report, gathered in one folder.
-views: $(BUILD)/6_final.def $(BUILD)/6_final.gds hold-buffers
+# modes and the hold-buffer report, gathered in one folder. The folder is
+# emptied first, so that a view left from an earlier run can't pass the list.
+VIEWS := $(BUILD)/views
+VIEW_FIGURES := $(BUILD)/view_figures
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
+  $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc hold_buffers.rpt
+
+views: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef hold-buffers
+	rm -rf $(VIEWS) $(VIEW_FIGURES)
 	$(call VIEWS_RUN,slow)
 	$(call VIEWS_RUN,fast)
-	cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).gds
-	cp $(BUILD)/6_route_max.spef $(BUILD)/views/$(DESIGN)_slow.spef
-	cp $(BUILD)/6_route_min.spef $(BUILD)/views/$(DESIGN)_fast.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/reports/hold_buffers.rpt $(BUILD)/views/
-	@ls $(BUILD)/views
+	$(call VIEW_ARRIVALS_RUN,func,slow)
+	$(call VIEW_ARRIVALS_RUN,func,fast)
+	$(call VIEW_ARRIVALS_RUN,shift,slow)
+	$(call VIEW_ARRIVALS_RUN,shift,fast)
+	tclsh scripts/standalone_sdc.tcl $(FUNC_SDC) $(VIEW_FIGURES)/arrival_func_slow.txt \
+	  $(VIEW_FIGURES)/arrival_func_fast.txt $(VIEWS)/$(DESIGN)_func.sdc
+	tclsh scripts/standalone_sdc.tcl $(SHIFT_SDC) $(VIEW_FIGURES)/arrival_shift_slow.txt \
+	  $(VIEW_FIGURES)/arrival_shift_fast.txt $(VIEWS)/$(DESIGN)_shift.sdc
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/6_route_max.spef $(VIEWS)/$(DESIGN)_slow.spef
+	cp $(BUILD)/6_route_min.spef $(VIEWS)/$(DESIGN)_fast.spef
+	cp $(BUILD)/reports/hold_buffers.rpt $(VIEWS)/
+	@$(MAKE) --no-print-directory views-list
+
+# The route stage writes the corner extractions beside the nominal one. A
+# build that kept only the nominal one gets them again, scaled as there.
+$(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.spef scripts/corner_spef.tcl
+	tclsh scripts/corner_spef.tcl $< $(BUILD)/6_route_max.spef 1.12 $(BUILD)/6_route_min.spef 0.88
+
+# Sizes of the views; fails when one is missing or empty.
+views-list:
+	@missing=0; for view in $(VIEW_FILES); do \
+	  if [ -s $(VIEWS)/$$view ]; then \
+	    printf '%14s  %s\n' "$$(stat -L -c %s $(VIEWS)/$$view)" $$view; \
+	  else \
+	    echo "missing or empty: $(VIEWS)/$$view"; missing=$$((missing + 1)); \
+	  fi; \
+	done; \
+	test $$missing -eq 0
+
+# The abstract against the final DEF; the hand-off SDC against the project
+# SDC on the routed block, in both modes at both corners; each timing view,
+# in a wrapper, against the routed block with the hand-off SDC. Every check
+# runs, and any failure fails the target.
+SDC_SLACK_TOLERANCE := 0.001
+LIBERTY_SLACK_TOLERANCE := 0.020
+
+views-check: views-list
+	@mkdir -p $(VIEW_FIGURES)
+	@status=0; \
+	$(call LEF_CHECK_RUN,$(VIEWS)/$(DESIGN).lef,$(BUILD)/logs/check_lef.log) || status=1; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(call PORT_SLACKS_RUN,$$corner,sdc/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_project_$${mode}_$$corner.txt,) && \
+	  $(call PORT_SLACKS_RUN,$$corner,$(VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_handoff_$${mode}_$$corner.txt,) && \
+	  python3 scripts/compare_slacks.py $(VIEW_FIGURES)/slacks_project_$${mode}_$$corner.txt \
+	    $(VIEW_FIGURES)/slacks_handoff_$${mode}_$$corner.txt --label "sdc $$mode $$corner" \
+	    --above $(SDC_SLACK_TOLERANCE) --below $(SDC_SLACK_TOLERANCE) \
+	    --below-from $(VIEW_FIGURES)/arrival_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	for corner in slow fast; do \
+	  $(call PORT_SLACKS_RUN,$$corner,$(VIEWS)/$(DESIGN)_func.sdc,$(VIEW_FIGURES)/slacks_view_func_$$corner.txt,$(VIEWS)/$(DESIGN)_$$corner.lib) && \
+	  grep -h '^view arcs' $(VIEW_FIGURES)/slacks_view_func_$$corner.txt.log && \
+	  python3 scripts/compare_slacks.py $(VIEW_FIGURES)/slacks_handoff_func_$$corner.txt \
+	    $(VIEW_FIGURES)/slacks_view_func_$$corner.txt --label "liberty $$corner" --skip-bounded \
+	    --above $(LIBERTY_SLACK_TOLERANCE) --below $(LIBERTY_SLACK_TOLERANCE) || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; else echo "views-check: all views match the routed block"; fi; \
+	exit $$status
 
 # ROUTED BLOCK CHECKS
 # Hold at the typical corner in both modes, the hold-buffer share, and skew and
@@ -220,7 +280,7 @@ ci:
 # hide the others.
 signoff: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	$(MAKE) --no-print-directory -k own routed-checks || status=1; \
+	$(MAKE) --no-print-directory -k own routed-checks views-check || status=1; \
 	exit $$status
 
 clean:

@@ -92,7 +92,8 @@ every chain, four-state reset, head-of-window latency). `make signoff`
 rebuilds everything to GDS, writes the hand-off views (`make views`: GDS,
 LEF, slow and fast Liberty, netlist, SPEF, SDC and the hold-buffer
 report), and runs the whole sign-off and the own checks, including
-`make routed-checks`. `make model` runs the
+`make routed-checks` and `make views-check` (the views held to the routed
+block). `make model` runs the
 protocol models (outside CI; it needs the Debian package rumur).
 
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
