@@ -129,7 +129,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
   lappend body $line
 }
 
-# Nothing of the installed helpers, and no tree switch, may be left.
+# No call of the installed procedures, and no tree switch, may be left.
 foreach line $body {
   if {[regexp {at_mean_arrival|mean_clock_arrival|clock_tree_built|\{\*\}|^\s*source\s} $line]} {
     fail "unresolved line left: $line"
@@ -140,7 +140,7 @@ if {![dict size $edges]} {
 }
 set marker [lsearch -exact $body "<ARRIVALS>"]
 if {$marker < 0} {
-  fail "$project_sdc sources no arrival helpers"
+  fail "$project_sdc sources no arrival procedures"
 }
 
 set block [list \
