@@ -111,23 +111,25 @@ python3 scripts/scan_chains.py $(SCAN_PLACE_LOG) $(SCAN_NETLIST) $(SCAN_DIR)/sca
 endef
 
 # ROUTED BLOCK CHECKS
-# Hold at the typical corner, the hold-buffer share and the clock trees, each
-# in a session of its own on the routed database. A run prints its result
-# lines, and the end of its log when it stops early. Limits can be tightened
-# from the environment (HOLD_SLACK_LIMIT, HOLD_SHARE_LIMIT, CLOCK_SKEW_LIMIT,
-# CORE_INSERTION_LIMIT, RX_INSERTION_LIMIT).
+# Hold at the typical corner, the hold-buffer share, the clock trees and the
+# static IR drop, each in a session of its own on the routed database. A run
+# prints its result lines, and the end of its log when it stops early. Limits
+# can be tightened from the environment (HOLD_SLACK_LIMIT, HOLD_SHARE_LIMIT,
+# CLOCK_SKEW_LIMIT, CORE_INSERTION_LIMIT, RX_INSERTION_LIMIT, IR_LIMIT_PCT).
 STA_THREADS ?= 4
 STA_LOGS ?= $(BUILD)/logs
 HOLD_REPORT ?= $(BUILD)/reports/hold_buffers.rpt
 # $(call ROUTED_CHECK,NAME,SETTINGS) runs scripts/NAME.tcl.
 ROUTED_CHECK = @mkdir -p $(STA_LOGS); $(2) BUILD=$(BUILD) THREADS=$(STA_THREADS) \
   $(PNR) -no_init -threads $(STA_THREADS) -exit scripts/$(1).tcl > $(STA_LOGS)/$(1).log 2>&1; \
-  status=$$?; grep -hE '^(ok|FAIL|info) ' $(STA_LOGS)/$(1).log; \
+  status=$$?; grep -hE '^(ok|FAIL|info|[A-Z]+ (PASS|FAIL)) ' $(STA_LOGS)/$(1).log; \
   if [ $$status -ne 0 ]; then tail -1 $(STA_LOGS)/$(1).log; fi; exit $$status
 
 HOLD_TYPICAL_RUN = $(call ROUTED_CHECK,hold_typical)
 HOLD_BUFFERS_RUN = $(call ROUTED_CHECK,hold_buffers,HOLD_REPORT=$(HOLD_REPORT))
 CLOCK_TREE_RUN = $(call ROUTED_CHECK,clock_tree)
+IR_CROSSINGS_RUN = $(call ROUTED_CHECK,ir_crossings,HUB_STRAP_PITCH=$(HUB_STRAP_PITCH) \
+  HUB_STRAP_WIDTH=$(HUB_STRAP_WIDTH) HUB_STRAP_OFFSET=$(HUB_STRAP_OFFSET) IR_POWER_MW=$(IR_POWER_MW))
 
 # HAND-OFF VIEWS
 # $(call VIEWS_RUN,CORNER) writes one corner's timing view, in a session of its own.
