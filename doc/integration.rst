@@ -69,11 +69,14 @@ Power
 The block has one supply pair, VDD and VSS, at 1.2 V. Its supply pins are
 upright TopMetal1 straps, 2.40 um wide at a pitch of 61.56 um, VDD and VSS
 alternating. The chip connects them from TopMetal2 straps running east to
-west over the block. We assume TopMetal2 straps at a pitch of 100 um for
-each net, and the block's static IR drop of at most 2% per rail is measured
-from the crossings of those straps with the block's TopMetal1 straps. The
-chip's own drop down to TopMetal2 adds to this, so the chip's IR budget
-must allow for both.
+west over the block. We assume one VDD and one VSS strap in every 100 um,
+each 10 um wide. The VDD straps are centred 25 um above the block's south
+edge and every 100 um from there, and the VSS straps lie halfway between
+them. The block's static IR drop of at most 2% per rail is measured with
+the block fed only where those straps cross its TopMetal1 straps of the
+same net (``make ir-crossings``, and sign-off's IR check with these
+crossings as its feed points). The chip's own drop down to TopMetal2 adds
+to this, so the chip's IR budget must allow for both.
 
 Reset and test
 --------------
