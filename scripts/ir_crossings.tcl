@@ -45,6 +45,40 @@ read_db $build/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# SHEET AND VIA RESISTANCE
+# The flow's set_layer_rc leaves its timing correlation values in the
+# database, a tenth of the kit's via resistance and ten times its Metal1 sheet
+# resistance. The grid is solved with the technology LEF's own values.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+if {![file readable $tech_lef]} {
+  error "no $tech_lef"
+}
+set file [open $tech_lef]
+set layer ""
+set resistances {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^END\M} $line]} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?(\S+)\s*;} $line -> ohms]} {
+    dict set resistances $layer $ohms
+  }
+}
+close $file
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Via1 Via2 Via3 Via4 TopVia1} {
+  if {![dict exists $resistances $name]} {
+    error "$tech_lef gives no resistance for $name"
+  }
+}
+dict for {name ohms} $resistances {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer ne "NULL"} {
+    $layer setResistance $ohms
+  }
+}
+puts "info  resistances from the technology LEF: $resistances"
+
 set ::clock_tree_built 1
 read_sdc sdc/${design}_func.sdc
 source scripts/routed_parasitics.tcl
