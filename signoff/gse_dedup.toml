@@ -1,4 +1,4 @@
-include = "signoff/gse_dedup.limits.toml"
+include = ["signoff/gse_dedup.limits.toml", "signoff/gse_dedup.sources.toml"]
 design = "design.json"
 
 [files]
