@@ -31,7 +31,7 @@ an intermediate layout of the same flow. Runs are recorded in `runs/`.
 | skew per clock tree | < 0.6 ns | core 0.287, rx_a 0.057, rx_b 0.061 ns | `make clock-tree` |
 | scan_clk skew over the three trees | < 0.6 ns | 0.630 ns (miss) | `make clock-tree` |
 | insertion delay | core < 3.0 ns, rx < 2.7 ns | core 3.038 ns (miss), rx 2.637 ns | `make clock-tree` |
-| static IR drop | < 2% per rail | 0.09% (fed over all block pins) | sign-off ir |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.097% (sign-off), 0.114% (own) | sign-off ir, `make ir-crossings` |
 | DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | sign-off |
 | head-of-window latency | <= 8 core cycles | 8 cycles | `make head-latency` |
 | egress rate | >= 1000 words per 1000 cycles | 1000 | bench workload |
@@ -58,8 +58,6 @@ the decks (DRC with the extra rules, LVS). It is not signed off:
   insertion (3.038 ns against 3.0 ns) and scan_clk skew over the three
   trees (0.630 ns against 0.6 ns), both at the slow corner with
   maximum-RC parasitics.
-* The IR drop was measured with the block fed over all its supply pins,
-  not at the hub's TopMetal2 crossings.
 * The cell count is about three times the estimate (runs/001).
 
 Each of these stands in `signoff/pending`. `make equiv-rtl` (the
