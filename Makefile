@@ -91,7 +91,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 $(BUILD)/6_route.sha256: $(BUILD)/5_cts.odb FORCE
 	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
-$(BUILD)/6_route.odb: $(BUILD)/6_route.sha256
+$(BUILD)/6_route.odb $(BUILD)/6_route.spef $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.sha256
 	$(call layout_stage,route)
 
 $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
@@ -187,11 +187,6 @@ views: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_route_max.spef $(BUI
 	cp $(BUILD)/6_route_min.spef $(VIEWS)/$(DESIGN)_fast.spef
 	cp $(BUILD)/reports/hold_buffers.rpt $(VIEWS)/
 	@$(MAKE) --no-print-directory views-list
-
-# The route stage writes the corner extractions beside the nominal one. A
-# build that kept only the nominal one gets them again, scaled as there.
-$(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.spef scripts/corner_spef.tcl
-	tclsh scripts/corner_spef.tcl $< $(BUILD)/6_route_max.spef 1.12 $(BUILD)/6_route_min.spef 0.88
 
 # Sizes of the views; fails when one is missing or empty.
 views-list:
