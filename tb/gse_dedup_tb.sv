@@ -580,18 +580,6 @@ module gse_dedup_tb;
         later = model.new_pdu(8, 3);
         send_pdu(later);
       end
-      // gap with the window filled behind it
-      begin
-        gd_pdu first, pdu, after[$];
-        first = model.new_pdu(9, 1);
-        send_pdu(first);
-        wait_ns(500.0);
-        pdu = model.new_pdu(9, 3);
-        model.lose(pdu.fragments[1]);
-        make_traffic(after, 9, 9, WINDOW - 3, 4);
-        after.push_front(pdu);
-        send_pdus(after);
-      end
       // loss run longer than the window, its end on path B first and on path A after the skip
       begin
         gd_pdu first, late, after[$];
@@ -645,6 +633,8 @@ module gse_dedup_tb;
       end
     join
     wait_sent();
+    gap_window_filled(32);
+    set_timeout(ticks);
 
     // Ahead counters come in together, one on each path, while the other carriers idle with a head.
     // Only the carriers with an ahead counter skip, and the others go on from their own counters.
@@ -696,6 +686,49 @@ module gse_dedup_tb;
       wait_sent();
       wait_delivered(same_slot, 5000.0);
     end
+  endtask
+
+  // Counter H + 1 is lost, and H and H + 2 to H + WINDOW - 1 arrive on both paths, so every slot behind
+  // the gap is filled well before the timeout. The skip frees H, drops H + 2 as an orphan tail and releases
+  // the rest in order.
+  task automatic gap_window_filled(int ticks);
+    gd_pdu first, pdu, after[$];
+    gd_fragment trigger;
+    real deadline;
+    real last;
+    int left;
+    settle(20000.0);
+    set_timeout(ticks);
+    first = model.new_pdu(9, 1);
+    send_pdu(first);
+    wait_delivered(first, 5000.0);
+    pdu = model.new_pdu(9, 3, 0, 0, 0, 16);
+    model.lose(pdu.fragments[1]);
+    left = WINDOW - 3;
+    while (left > 0) begin
+      int count;
+      count = model.random.range(1, 4);
+      if (count > left) count = left;
+      after.push_back(model.new_pdu(9, count, 0, 0, 0, model.random.range(8, 16)));
+      left -= count;
+    end
+    after.push_front(pdu);
+    send_pdus(after);
+    wait_sent();
+    after.pop_front();
+
+    // the last slot must be filled before the timer, started by H + 2, can expire
+    trigger = pdu.fragments[2];
+    deadline = trigger.first_sent() + real'((ticks - 1) * 16 - 40) * core_period;
+    last = after[after.size() - 1].last_sent();
+    if (last > deadline)
+      model.fail($sformatf("window filled at %0.1f ns, after the earliest skip at %0.1f ns", last, deadline));
+    else
+      $display("window filled %0.0f cycles after the first slot beyond the gap", (last - trigger.first_sent()) / core_period);
+    if (after[0].first_seq != pdu.first_seq + 3 || after[after.size() - 1].last_seq != pdu.first_seq + WINDOW - 1)
+      model.fail($sformatf("window fill covers counters %0d to %0d", after[0].first_seq, after[after.size() - 1].last_seq));
+    wait_delivered(after[after.size() - 1], real'((ticks + 2) * 16) * core_period + 5000.0);
+    check_skip_time(after[0], trigger, ticks, "gap with the window filled behind it");
   endtask
 
   // Each listed carrier loses a run longer than the window and then sees the fragment after it on one
@@ -1527,6 +1560,50 @@ module gse_dedup_tb;
       wait_ns(60.0);
       send_pdus(on_b, 2);
       wait_sent();
+    end
+
+    // Both movers wait on one bank, each with two fragments of two words queued, while the release reads
+    // that bank for a stack of PDUs. Their writes then alternate, so the first fragment of each path is
+    // written before the second of either, and the four PDUs leave alternating between the paths although
+    // the round robin, if it saw them together, would take path A's two first. Each bank in turn.
+    for (int bank = 0; bank < 8; bank++) begin
+      gd_pdu fillers[$], stack[$], on_a[$], on_b[$];
+      int carriers[$];
+      int first;
+      string order;
+      settle(20000.0);
+      for (int c = 0; c < CARRIERS; c++) while ((model.next_seq[c] + c) % 8 != bank) fillers.push_back(model.new_pdu(c, 1));
+      send_pdus(fillers);
+      wait_sent();
+      settle(20000.0);
+      ready_mode = 1;
+      for (int c = 0; c < CARRIERS - 4; c++) stack.push_back(model.new_pdu(c, 1, 1));
+      send_pdus(stack);
+      wait_sent();
+      wait_ns(1000.0);
+      for (int i = 0; i < 2; i++) begin
+        on_a.push_back(model.new_pdu(CARRIERS - 4 + i, 1, 0, 0, 0, 16));
+        on_b.push_back(model.new_pdu(CARRIERS - 2 + i, 1, 0, 0, 0, 16));
+      end
+      first = model.delivered_list.size();
+      ready_mode = 0;
+      wait_ns(60.0);
+      send_pdus(on_a, 1);
+      send_pdus(on_b, 2);
+      wait_sent();
+      foreach (on_a[i]) wait_delivered(on_a[i], 5000.0);
+      foreach (on_b[i]) wait_delivered(on_b[i], 5000.0);
+      order = "";
+      for (int i = first; i < model.delivered_list.size(); i++)
+        if (model.delivered_list[i].carrier >= CARRIERS - 4) begin
+          carriers.push_back(model.delivered_list[i].carrier);
+          order = {order, $sformatf(" %0d", model.delivered_list[i].carrier)};
+        end
+      if (carriers.size() != 4 || (carriers[0] < CARRIERS - 2) == (carriers[1] < CARRIERS - 2)
+          || (carriers[2] < CARRIERS - 2) == (carriers[3] < CARRIERS - 2))
+        model.fail($sformatf("writes of the two movers to bank %0d did not alternate: carriers left in order%s", bank, order));
+      else
+        $display("movers alternated on bank %0d: carriers left in order%s", bank, order);
     end
 
     // Path B holds two reservations behind a write that waits while the release reads one bank for every
