@@ -69,12 +69,25 @@ and RTL checks pass.
 
 ## Known weaknesses
 
-* Five mutants survive the bench with reasons: a flush after a frame longer
-  than a unit (the unit is rewritten before it is read), two open-PDU
-  guards on gap expiry (only the skip's timing changes), the reload rate of
-  a retried descriptor, and the tie between the movers on one bank.
-* The gaps run's case of a gap with the window filled behind it skips the
-  gap before the window fills; the wrap run covers a filled window.
+* Four mutants survive the bench. Each changes only what the interface
+  leaves free at the ports:
+  * The ingress flush after a frame longer than a unit writes one word into
+    the unit that the refused frame would have filled. The next accepted
+    frame rewrites every word that its descriptor covers before the unit is
+    queued, so no mover reads the stray word.
+  * Two guards hold a gap skip for a few cycles when a PDU opens or closes
+    on `eg_` just before it. Without them the skip comes up to three cycles
+    earlier. We found no case in which the skipped carrier's own PDU opens
+    or closes without also moving its head or marking a slot, which holds
+    the skip on its own, so only the skip's timing changes. The gap timeout
+    is given only in ticks of 16 cycles.
+  * A mover that tests a retried or waiting descriptor every other cycle
+    instead of every cycle accepts it one cycle later, or as much later as
+    the carrier's head keeps moving every other cycle. This shows only as
+    latency from the rx ports to `eg_`, which the interface does not bound.
+
+  They have no `[[mutants.keep]]` entry, because such an entry takes the
+  whole module (ingress, scoreboard or mover) out of the draw.
 * A mover takes 3 core cycles per dropped copy and per kept one-word
   fragment, so a stream of the smallest frames (2 rx words) at full rate
   on both paths is not shown to be loss-free; the workload uses 64-byte
