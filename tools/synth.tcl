@@ -64,12 +64,25 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# UNITS KEPT FOR THE PROOF
+# KEEP_UNITS names modules that keep the ports of the text, for a netlist
+# that only the unit-by-unit equivalence proof reads. The layout always
+# takes the flat netlist.
+set units [setting KEEP_UNITS ""]
+if {$units ne ""} {
+  set_keep_hierarchy -ports $units
+}
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
-file delete -force $build/synth_stages
-synthesize -stages $build/synth_stages -words $build/synth_words.v
+if {$units eq ""} {
+  file delete -force $build/synth_stages
+  synthesize -stages $build/synth_stages -words $build/synth_words.v
+} else {
+  synthesize
+}
 
 write_netlist $build/synth.v
 

@@ -7,6 +7,7 @@ EQUIV := eqcheck
 SYNTH_THREADS ?= 6
 EQUIV_THREADS ?= 6
 EQUIV_BUDGET ?= 1500
+EQUIV_UNIT_BUDGET ?= 300
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -17,6 +18,10 @@ MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = BUILD=$(BUILD) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) \
   $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1
+# $(call SYNTH_UNITS_RUN,DIR,UNITS) writes DIR/synth.v with the modules UNITS
+# kept apart, for the unit-by-unit equivalence proof.
+SYNTH_UNITS_RUN = BUILD=$(1) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) KEEP_UNITS="$(2)" \
+  $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # LAYOUT
 # $(call PNR_RUN,STAGE) runs flow/STAGE.tcl on the stage before it.
@@ -47,16 +52,21 @@ GDS_RUN = $(or $(PYTHON_EXE),python3) scripts/def_to_gds.py --def $(1) --output 
 # The checker refuses links in its paths and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down. Scan outputs are
 # taken off both sides, and scan_en and scan_mode are held low.
-# $(call EQUIV_REF,DIR) writes the RTL as a reference into DIR/in.
+# $(call EQUIV_REF,DIR[,BOXES]) writes the RTL as a reference into DIR/in, with
+# the modules BOXES as black boxes.
 EQUIV_REF = $(SYNTH) ref --top $(DESIGN) --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
   $(if $(CARRIERS),-G CARRIERS=$(CARRIERS)) --ignore-assertions --remove-port scan_out \
-  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
+  $(addprefix --blackbox ,$(2)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
 # $(call EQUIV_JOB,DIR,KIND,GOLDEN,CANDIDATE,STAGES) writes DIR/job.yaml.
 EQUIV_SCRIPT := tools/eqcheck_job.tcl
 EQUIV_JOB = tclsh $(EQUIV_SCRIPT) $(1) $(DESIGN) $(EQUIV_THREADS) $(EQUIV_BUDGET) $(2) $(3) $(4) $(5) \
   $(CELL_LIB) $(MACRO_LIBS)
+# $(call EQUIV_UNIT_NETLIST,NETLIST,DIR,UNIT) writes DIR/unit.v, the netlist with
+# every kept module but UNIT as the black box of DIR/in/ref.v.
+EQUIV_UNIT_SCRIPT := tools/eqcheck_unit.tcl
+EQUIV_UNIT_NETLIST = tclsh $(EQUIV_UNIT_SCRIPT) $(1) $(2)/in/ref.v $(2)/unit.v $(DESIGN) $(3)
 # $(call EQUIV_RUN,DIR) runs the job; only exit code 0 passes.
-EQUIV_RUN = cd $$(readlink -f $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1
+EQUIV_RUN = (cd $$(readlink -f $(1)) && $(EQUIV) --config job.yaml > run.log 2>&1)
 # $(call EQUIV_VERDICT,DIR) prints the verdict line of a finished job.
 EQUIV_VERDICT = grep -h 'Verdict' $(1)/run.log
 
