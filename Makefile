@@ -13,7 +13,7 @@ SHIFT_SDC := sdc/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
+.PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks views
 
 all: place
@@ -129,7 +129,8 @@ $(BUILD)/equiv/report.json: $(BUILD)/equiv.sha256
 	@$(call EQUIV_VERDICT,$(BUILD)/equiv)
 
 # The synthesized netlist against the RTL as written, guided by the stages of
-# synthesis. It takes too long for every landing.
+# synthesis. Its search stalls on the release aligner's queue, whose read can
+# pass the end, so CI runs equiv-chain in its place.
 equiv-rtl: $(BUILD)/equiv_rtl/report.json
 
 $(BUILD)/equiv_rtl.sha256: $(BUILD)/synth.v FORCE
@@ -141,6 +142,40 @@ $(BUILD)/equiv_rtl/report.json: $(BUILD)/equiv_rtl.sha256
 	$(call EQUIV_JOB,$(BUILD)/equiv_rtl,reference,-,$(BUILD)/synth.v,$(BUILD)/synth_stages)
 	$(call EQUIV_RUN,$(BUILD)/equiv_rtl) || { tail -8 $(BUILD)/equiv_rtl/run.log; rm -f $@; exit 1; }
 	@$(call EQUIV_VERDICT,$(BUILD)/equiv_rtl)
+
+# RTL TO PLACED NETLIST, UNIT BY UNIT
+# The flat proof of the RTL runs out of time, so a second synthesis keeps the
+# units of the top apart for the proof alone. Each unit is proven against the
+# RTL with the other units as black boxes on both sides, and the placed
+# netlist against that synthesis register by register.
+EQUIV_UNITS := gd_ingress gd_unit_fifo gd_mover gd_scoreboard gd_bank_array gd_release
+CHAIN := $(BUILD)/equiv_chain
+CHAIN_REPORTS := $(foreach unit,$(EQUIV_UNITS),$(CHAIN)/$(unit)/report.json) $(CHAIN)/placed/report.json
+
+equiv-chain: $(CHAIN_REPORTS)
+
+$(CHAIN).sha256: FORCE
+	$(call stamp,design.json $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) $(EQUIV_SCRIPT) $(EQUIV_UNIT_SCRIPT),$(EQUIV_UNITS) CARRIERS=$(CARRIERS) $(call SYNTH_UNITS_RUN,DIR) $(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_UNIT_BUDGET))
+
+$(CHAIN)/synth.v: $(CHAIN).sha256
+	@rm -rf $(CHAIN) && mkdir -p $(CHAIN)
+	$(call SYNTH_UNITS_RUN,$(CHAIN),$(EQUIV_UNITS)) || { tail -20 $(CHAIN)/synth.log; exit 1; }
+
+$(CHAIN_REPORTS): EQUIV_BUDGET = $(EQUIV_UNIT_BUDGET)
+
+$(CHAIN)/%/report.json: $(CHAIN)/synth.v
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call EQUIV_REF,$(@D),$(filter-out $*,$(EQUIV_UNITS)))
+	$(call EQUIV_UNIT_NETLIST,$(CHAIN)/synth.v,$(@D),$*)
+	$(call EQUIV_JOB,$(@D),reference,-,$(@D)/unit.v,-)
+	$(call EQUIV_RUN,$(@D)) || { tail -8 $(@D)/run.log; rm -f $@; exit 1; }
+	@$(call EQUIV_VERDICT,$(@D))
+
+$(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(BUILD)/4_place.v
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call EQUIV_JOB,$(@D),netlist,$(CHAIN)/synth.v,$(BUILD)/4_place.v,-)
+	$(call EQUIV_RUN,$(@D)) || { tail -8 $(@D)/run.log; rm -f $@; exit 1; }
+	@$(call EQUIV_VERDICT,$(@D))
 
 # OWN SIMULATIONS
 # Chains flushed on the placed netlist, egress controls known after reset, and
@@ -200,7 +235,7 @@ ci-signoff:
 
 ci:
 	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff place equiv early check own; do \
+	for step in ci-signoff place equiv equiv-chain early check own; do \
 	  if [ $$placed = 0 ]; then \
 	    echo "CI step $$step not run: no placed design"; failed=$$((failed + 1)); continue; \
 	  fi; \

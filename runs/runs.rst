@@ -17,12 +17,16 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 003     route, run 2   10dd7a2~     +0.062    -         +0.100  -         0      -
 003     route, run 5   10dd7a2      +0.117    0.0       +0.101  0         0      1,800,892
 003     sign-off       10dd7a2~     +0.125    0.0       +0.100  -         0      1,798,274
+004     equivalence    64efbed      -         -         -       -         -      -
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
 for run 5), DRC from the router's checker; the sign-off row is the whole
 run on an intermediate layout of the flow before 10dd7a2. Overflow after
 detailed routing is 0 in every routed run.
+
+The equivalence row is a proof of the placed netlist against the RTL and
+has no layout figures.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas

@@ -62,10 +62,12 @@ the decks (DRC with the extra rules, LVS). It is not signed off:
   not at the hub's TopMetal2 crossings.
 * The cell count is about three times the estimate (runs/001).
 
-Each of these stands in `signoff/pending`. `make equiv-rtl` (the
-synthesized netlist against the RTL as written) did not finish in 40
-minutes and is not part of `make signoff`; sign-off's own equivalence
-and RTL checks pass.
+Each of these stands in `signoff/pending`. Sign-off's own equivalence
+and RTL checks pass. CI also proves the placed netlist against the RTL
+as written, unit by unit (`make equiv-chain`, runs/004). The flat proof
+of the synthesized netlist against the RTL (`make equiv-rtl`) does not
+finish, because the search stalls on the release aligner's queue, and it
+is not part of `make signoff`.
 
 ## Known weaknesses
 
@@ -86,9 +88,10 @@ and RTL checks pass.
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command on lock, design, bench, mutants and coverage; the flow through
-placement; equivalence of the placed netlist; the early sign-off; the
-floorplan check; and the project's own simulations (scan shift through
-every chain, four-state reset, head-of-window latency). `make signoff`
+placement; equivalence of the placed netlist, against the RTL as
+synthesis read it and unit by unit against the RTL as written; the early
+sign-off; the floorplan check; and the project's own simulations (scan
+shift through every chain, four-state reset, head-of-window latency). `make signoff`
 rebuilds everything to GDS, writes the hand-off views (`make views`: GDS,
 LEF, slow and fast Liberty, netlist, SPEF, SDC and the hold-buffer
 report), and runs the whole sign-off and the own checks, including
