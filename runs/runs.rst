@@ -18,6 +18,7 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 003     route, run 5   10dd7a2      +0.117    0.0       +0.101  0         0      1,800,892
 003     sign-off       10dd7a2~     +0.125    0.0       +0.100  -         0      1,798,274
 005     IR, crossings  10dd7a2      -         -         -       -         -      -
+006     equivalence    64efbed      -         -         -       -         -      -
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -28,6 +29,9 @@ detailed routing is 0 in every routed run.
 The IR row checks the routed layout of run 5 fed only at the hub's strap
 crossings: 0.114% worst (VSS) by ``make ir-crossings`` and 0.097% (VDD)
 by sign-off's IR check, against 2% per rail.
+
+The equivalence row is a proof of the placed netlist against the RTL and
+has no layout figures.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas
