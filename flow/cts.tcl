@@ -70,11 +70,235 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins held off the tree: [llength $held_pins]"
 
+# CORE CLOCK TRUNK
+# core_clk climbs the east column beside the banks on a chain of strong
+# buffers, since the macros close Metal1 to Metal4 over the middle of the
+# strip. Each bank pair takes two taps from the trunk: one for the registers
+# around its channel and one, kept early, for the pair's clock gates. The
+# south zone takes one tap from the second trunk buffer, so that its tree,
+# which is the deepest, starts two stages before the top pair. Pitch and
+# budgets are derived in the specification.
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_16
+set gate_tap_cell sg13g2_buf_8
+set trunk_pitch 1300.0           ;# um, longest trunk segment
+set trunk_offset 20.0            ;# um, trunk east of the bank keep-outs
+
+set core_mux [$block findInst core_clock_mux.mux_cell]
+set core_root [[$core_mux findITerm X] getNet]
+
+# Banks from the bottom up, in facing pairs with the lower bank mirrored.
+set bank_boxes {}
+foreach bank [masters_of $block $bank_master] {
+  set box [$bank getBBox]
+  lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bank getOrient]]
+}
+set bank_boxes [lsort -integer -index 1 $bank_boxes]
+set channel_ys {}
+foreach {lower upper} $bank_boxes {
+  if {[lindex $lower 4] ne "MX" || [lindex $upper 4] ne "R0"} {
+    error "banks are not in facing pairs: $lower, $upper"
+  }
+  lappend channel_ys [expr {([lindex $lower 3] + [lindex $upper 1]) / 2}]
+}
+set north_y [expr {[lindex $bank_boxes 0 1] - round($side_halo * $db_units)}]
+set trunk_x [expr {[lindex $bank_boxes 0 2] + round(($side_halo + $trunk_offset) * $db_units)}]
+
+# Sinks by region: south, the registers of each pair, the gates of each pair.
+set regions [dict create]
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {$y < $north_y} {
+    set region south
+  } else {
+    set pair 0
+    for {set index 1} {$index < [llength $channel_ys]} {incr index} {
+      if {abs($y - [lindex $channel_ys $index]) < abs($y - [lindex $channel_ys $pair])} {
+        set pair $index
+      }
+    }
+    set region [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "gates_$pair" : "pair_$pair"}]
+  }
+  dict lappend regions $region $iterm
+}
+
+# Places in database units, moved to the nearest legal site later.
+proc place_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {name cell input x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  place_cell $inst $x $y
+  return $inst
+}
+
+# Trunk buffers: one beside the mux, one at each channel whose next channel
+# lies over a pitch away, and evenly spaced ones where a gap is still longer.
+lassign [$core_mux getLocation] mux_x mux_y
+set pitch [expr {round($trunk_pitch * $db_units)}]
+set trunk_ys {}
+set last_y $mux_y
+foreach channel_y $channel_ys next_y [lrange $channel_ys 1 end] {
+  set steps [expr {int(ceil(double($channel_y - $last_y) / $pitch))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    lappend trunk_ys [expr {$last_y + $step * ($channel_y - $last_y) / $steps}]
+  }
+  if {$next_y ne "" && $next_y - $last_y > $pitch} {
+    lappend trunk_ys $channel_y
+    set last_y $channel_y
+  }
+}
+
+set sinks {}
+foreach iterm [$core_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+}
+set trunk [list [add_buffer clkbuf_trunk_0 $trunk_cell $core_root $mux_x [expr {$mux_y + round(3 * 3.78 * $db_units)}]]]
+foreach y $trunk_ys {
+  set input [[[lindex $trunk end] findITerm X] getNet]
+  lappend trunk [add_buffer clkbuf_trunk_[llength $trunk] $trunk_cell $input $trunk_x $y]
+}
+set trunk_nets [lmap inst $trunk {[$inst findITerm X] getNet}]
+set trunk_heights [concat $mux_y $trunk_ys]
+
+# Trunk net that passes a height: the output of the highest buffer at or
+# below it.
+proc trunk_net_at {y} {
+  global trunk trunk_heights
+  foreach inst $trunk height $trunk_heights {
+    if {$height <= $y} {
+      set net [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# Each tap stands at the centre of its sinks.
+set taps [dict create]
+set measured [dict create]
+dict for {region iterms} $regions {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  if {$region eq "south"} {
+    set input [lindex $trunk_nets 1]
+    set cell $tap_cell
+  } else {
+    set input [trunk_net_at [lindex $channel_ys [lindex [split $region _] 1]]]
+    set cell [expr {[string match gates_* $region] ? $gate_tap_cell : $tap_cell}]
+  }
+  set tap [add_buffer clkbuf_tap_$region $cell $input $x $y]
+  set output [[$tap findITerm X] getNet]
+  set registers {}
+  foreach iterm $iterms {
+    $iterm connect $output
+    if {[string match gates_* $region]} {
+      foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [is_scan_flop [$load getInst]]} {
+          lappend registers [[$load getInst] getName]/CLK
+        }
+      }
+    } elseif {[is_scan_flop [$iterm getInst]]} {
+      lappend registers [[$iterm getInst] getName]/CLK
+    }
+  }
+  dict set taps $region $tap
+  dict set measured $region $registers
+  puts [format "tap %-8s %4d sinks at %.0f %.0f um, on %s" $region [llength $iterms] \
+    [expr {$x / double($db_units)}] [expr {$y / double($db_units)}] [$input getName]]
+}
+detailed_placement
+foreach inst [concat $trunk [dict values $taps]] {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "%-24s %-14s %7.1f %7.1f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($db_units)}] [expr {$y / double($db_units)}]]
+}
+
+# READ CLOCKS
+# The 64 read registers of a bank lie in one row across the bank's width. They
+# are clocked over two levels, a strong buffer beside the read gate and a leaf
+# buffer for every eight registers along the row, where the tree builder
+# spends four levels on them, which would put the read registers 0.6 ns after
+# the bank clock.
+set read_trees 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  foreach load $loads {
+    [lindex $load 2] disconnect
+  }
+  lassign [$inst getLocation] x y
+  set root [add_buffer clkbuf_read_$read_trees $tap_cell $gated $x [expr {$y + round(3.78 * $db_units)}]]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+    set y [lindex $group 0 1]
+    set leaf [add_buffer clkbuf_read_${read_trees}_[expr {$first / 8}] sg13g2_buf_8 [[$root findITerm X] getNet] $x $y]
+    foreach load $group {
+      [lindex $load 2] connect [[$leaf findITerm X] getNet]
+    }
+  }
+  incr read_trees
+}
+detailed_placement
+puts "read clock trees: $read_trees"
+
+# The trunk is routed wide and spaced on the two upper signal layers.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 # CLOCK TREES
-# Cells drive eight sinks at most, the fanout limit of the kit. Long
-# repeater spacing keeps the core_clk trunk to the far banks short.
+# The tree builder builds only below the register taps and on the rx roots,
+# so it keeps the trunk, the gate taps and the read clocks. Cells drive eight sinks at
+# most, the fanout limit of the kit.
+set tree_roots {}
+dict for {region tap} $taps {
+  if {![string match gates_* $region]} {
+    lappend tree_roots [[[$tap findITerm X] getNet] getName]
+  }
+}
+foreach mux {rx_a_clock_mux.mux_cell rx_b_clock_mux.mux_cell} {
+  lappend tree_roots [[[[$block findInst $mux] findITerm X] getNet] getName]
+}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
+clock_tree_synthesis -clk_nets $tree_roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Nets of a tree, from its root down through the tree's buffers.
@@ -138,16 +362,73 @@ foreach entry $held_pins {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# DELAY CELLS
+# The largest cell that fits a gap, by its delay at the slow corner (roughly).
+set delay_steps {sg13g2_dlygate4sd3_1 0.63 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.10}
+proc delay_cell {gap} {
+  global delay_steps
+  foreach {master step} $delay_steps {
+    if {$step <= $gap + 0.02} {
+      return $master
+    }
+  }
+  return ""
+}
+
+# Latest arrival of a list of pins at the slow corner, derates included.
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    foreach {line clock rise fall} [regexp -all -inline -line {^\((\S+) \^\) r (\S+) f (\S+)$} $text] {
+      set arrival [lindex [split [expr {[string match -* $rise] ? $fall : $rise}] :] 1]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# TAP BALANCE
+# The tree builder balances each tap's tree alone. Delay cells ahead of the
+# earlier taps bring the latest register of every region to that of the
+# latest region, so the spread of core_clk is that of one region. The bank
+# clocks move with their region and stay ahead of its registers.
+estimate_parasitics -placement
+set delay_cells {}
+set latest [dict create]
+dict for {region pins} $measured {
+  dict set latest $region [latest_arrival $pins]
+}
+set target [tcl::mathfunc::max {*}[dict values $latest]]
+dict for {region pins} $measured {
+  set tap [dict get $taps $region]
+  lassign [$tap getLocation] x y
+  set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+  set count 0
+  while {$count < 8} {
+    set cell [delay_cell [expr {$target - [dict get $latest $region]}]]
+    if {$cell eq ""} {
+      break
+    }
+    lappend delay_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
+      -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]
+    estimate_parasitics -placement
+    dict set latest $region [latest_arrival $pins]
+    incr count
+  }
+  puts [format "tap %-8s %d delay cells, latest register %.3f ns against %.3f ns (slow)" \
+    $region $count [dict get $latest $region] $target]
+}
+
 # RX TREE DELAY
 # In shift mode scan_clk drives all three trees as one clock, whose skew must
 # stay under 0.6 ns like that of each functional clock. The rx trees are some
-# 1.7 ns shorter than the core tree, so delay cells between each rx mux and its
-# tree bring their mean to 0.45 ns before the core mean at the slow corner,
-# which keeps them under their own 2.7 ns limit. Each step is the largest cell
-# that fits the gap left (delays at the slow corner, roughly).
-estimate_parasitics -placement
+# 0.5 ns shorter than the core tree, so delay cells between each rx mux and its
+# tree bring their mean to 0.1 ns before the core mean at the slow corner.
+set rx_offset 0.1
 set core_mean [mean_clock_arrival core_clk slow]
-set delay_steps {sg13g2_dlygate4sd3_1 0.63 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.10}
 foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mux_cell} {
   set mux_inst [$block findInst $mux]
   set root [[[$mux_inst findITerm X] getNet] getName]
@@ -155,18 +436,12 @@ foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mu
   set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
   set count 0
   while {$count < 8} {
-    set gap [expr {$core_mean - 0.45 - [mean_clock_arrival $clock slow]}]
-    set cell ""
-    foreach {master step} $delay_steps {
-      if {$step <= $gap + 0.05} {
-        set cell $master
-        break
-      }
-    }
+    set cell [delay_cell [expr {$core_mean - $rx_offset - [mean_clock_arrival $clock slow]}]]
     if {$cell eq ""} {
       break
     }
-    insert_buffer -net $root -buffer_cell $cell -buffer_name ${clock}_delay -net_name ${clock}_delayed -location $location
+    lappend delay_cells [insert_buffer -net $root -buffer_cell $cell -buffer_name ${clock}_delay \
+      -net_name ${clock}_delayed -location $location]
     estimate_parasitics -placement
     incr count
   }
@@ -174,6 +449,18 @@ foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mu
     $clock $count [mean_clock_arrival $clock slow] $core_mean]
 }
 detailed_placement
+
+# The trunk, taps, read clocks and delay cells are kept from sizing and hold
+# repair.
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_tap_* [$inst getName]] \
+    || [string match clkbuf_read_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach cell $delay_cells {
+  set_dont_touch $cell
+}
 
 # The shift scenes come before their constraints, because the port delays
 # count from the mean arrival at each scene.

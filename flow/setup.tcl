@@ -72,6 +72,7 @@ set buffer_channel_rows 60.0      ;# rows between the halos of the buffer pair
 
 # PLACEMENT AND ROUTING SETTINGS
 set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5   ;# clock nets above the registers
 set south_density_limit 0.60
 set place_density 0.58
 set column_density 25            ;# percent, north columns during global placement
@@ -85,7 +86,7 @@ set scan_twins {
 }
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 if {[info exists resume]} {
-  set_routing_layers -signal $signal_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 # Instances of a master, by name.
