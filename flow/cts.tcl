@@ -275,6 +275,26 @@ foreach inst [$block getInsts] {
   }
   incr read_trees
 }
+
+# A buffer ahead of each bank gate holds the bank clock about 0.3 ns before
+# the bank's read registers, as the read path needs, and no earlier, since
+# the bank clock counts in the skew of core_clk.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set macro_pins 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      incr macro_pins
+    }
+  }
+  if {$macro_pins} {
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell sg13g2_buf_2 -buffer_name clkbuf_bank \
+      -net_name clknet_bank -location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+  }
+}
 detailed_placement
 puts "read clock trees: $read_trees"
 
@@ -424,10 +444,12 @@ dict for {region pins} $measured {
 
 # RX TREE DELAY
 # In shift mode scan_clk drives all three trees as one clock, whose skew must
-# stay under 0.6 ns like that of each functional clock. The rx trees are some
-# 0.5 ns shorter than the core tree, so delay cells between each rx mux and its
-# tree bring their mean to 0.1 ns before the core mean at the slow corner.
-set rx_offset 0.1
+# stay under 0.6 ns like that of each functional clock. Delay cells between
+# each rx mux and its tree set the rx mean 0.2 ns after the core mean of this
+# estimate, where the routed trees have them meet in shift mode: scan_clk
+# reaches the core mux 0.13 ns after the rx muxes, and the routed rx trees
+# come about 0.1 ns earlier against the core tree than estimated here.
+set rx_offset -0.2
 set core_mean [mean_clock_arrival core_clk slow]
 foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mux_cell} {
   set mux_inst [$block findInst $mux]
@@ -454,7 +476,7 @@ detailed_placement
 # repair.
 foreach inst [$block getInsts] {
   if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_tap_* [$inst getName]] \
-    || [string match clkbuf_read_* [$inst getName]]} {
+    || [string match clkbuf_read_* [$inst getName]] || [string match clkbuf_bank* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
