@@ -129,16 +129,17 @@ route_and_extract "detailed route"
 
 # ECO ROUND
 # Extracted wires take back part of the margins that the placement kept.
-# Paths under 0.1 ns of setup slack and ends under half the hold margin are
+# Paths under 0.1 ns of setup slack and ends under the hold margin are
 # repaired on the routed design, and only the nets that changed are routed
-# again.
+# again. Sign-off read shift-mode hold at a scan_in port 0.07 ns worse than
+# the flow at the fast corner, so the whole margin is kept.
 set setup_short 0
 set hold_short 0
 foreach scene {slow fast shift_slow shift_fast} {
   if {[sta::worst_slack -max -scene $scene] < 0.1} {
     set setup_short 1
   }
-  if {[sta::worst_slack -min -scene $scene] < 0.05} {
+  if {[sta::worst_slack -min -scene $scene] < 0.1} {
     set hold_short 1
   }
 }
