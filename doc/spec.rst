@@ -342,13 +342,78 @@ of similar length. Clock gates are the kit's sg13g2_slgcp_1 behind a
 wrapper, with scan_en on the test enable; each bank's clock is gated by its
 access.
 
-Each tree is built with a skew bound of 0.2 ns. The rx trees are delayed at
-their roots to about 0.45 ns before the core tree's mean arrival, because
-in shift mode scan_en makes every flop a port register, and sign-off holds
-port registers within 1.2 ns (3% of the scan period) of their mean.
-The ingress buffers' clock pins hang on the nearest leaf nets of the
-tree, and the banks' clock gates are tapped early, so the SRAM clocks
-arrive up to 0.3 ns before the registers, within the skew target.
+Targets at the slow corner with maximum-RC parasitics: skew under 0.6 ns
+in each tree and for scan_clk over all three trees in shift mode, insertion
+under 3.0 ns for core_clk and 2.7 ns for each rx clock. We aim at about
+2.4 ns of insertion and 0.45 ns of skew.
+
+core_clk runs 4.3 mm from its mux to the top bank pair, and the macros close
+Metal1 to Metal4 over the middle of the strip. Its distribution is therefore
+built by the flow rather than left to the tree builder:
+
+* A trunk of sg13g2_buf_16 climbs the east column, 20 um east of the bank
+  keep-outs, on Metal4 and Metal5 under a rule of double width and spacing
+  (0.4 um wide, 0.42 um apart). The first buffer stands beside the mux.
+* Each bank pair takes two taps off the trunk at its channel: a register tap
+  (sg13g2_buf_16) at the centre of the pair's registers, and a gate tap
+  (sg13g2_buf_8) for the pair's four clock gates. The south zone takes one
+  tap at the centre of its registers, off the second trunk buffer.
+* The tree builder builds only below the register taps (and the rx trees),
+  with at most 8 sinks on a cell, the kit's fanout limit.
+* Each read gate drives its bank's 64 read registers, which lie in one row
+  across the bank's width, over two levels: an sg13g2_buf_16 beside the gate
+  and one sg13g2_buf_8 for every 8 registers. Each bank gate has an
+  sg13g2_buf_2 ahead of its clock pin, so the bank clock arrives about
+  0.3 ns before its read registers. The read path (6.81 ns clock-to-output
+  at the slow corner) gains that advance and keeps 1.1 ns of setup slack.
+* Delay cells ahead of the earlier taps bring the latest register of every
+  region to that of the latest region.
+
+Clock nets above the registers are routed on Metal4 and Metal5.
+
+Trunk pitch. A buffer of the trunk drives its wire and the next buffer. At
+the slow corner an sg13g2_buf_16 has an intrinsic delay t0 of about 0.13 ns
+(input slew 0.1 ns), a load slope k of 0.31 ns/pF and an output slew of
+0.37 ns/pF. Metal4 at the rule's double width has r = 0.32 ohm/um, and we
+take c = 0.2 fF/um. A segment of length L with a load CL of 0.03 pF (next
+buffer and taps) takes
+
+  t(L) = t0 + k (c L + CL) + r L (0.38 c L + 0.69 CL)
+
+which per millimetre is least at L = sqrt((t0 + k CL) / (0.38 r c)) = 2.4 mm
+(0.18 ns/mm). There the segment carries 0.5 pF, and its slew of about
+0.3 ns adds 0.08 ns to the next buffer, so the curve is flat and the slew
+decides: at most 0.3 pF a segment keeps the slew near 0.15 ns, which gives
+the pitch of 1.3 mm (t = 0.27 ns, 0.21 ns/mm). With the channels 537 um
+apart, buffers stand beside the mux, halfway to the lowest channel and at
+the channels of the first and third pairs.
+
+Insertion budget of the latest register, against the routed figures of
+run 5 in the run record "Clock trunk for core_clk" (slow corner, maximum
+RC, late arrival):
+
+=================================  ===========  =====================
+segment                            budget (ns)  routed (ns)
+=================================  ===========  =====================
+port and clock mux                 0.30         0.27
+trunk, 3 buffers to a channel      0.81         0.77
+delay cell at the tap              0 to 0.4     0.47
+tap buffer                         0.20         0.19
+tree below the tap, 4 levels       0.70         0.64
+total                              2.4          2.33
+=================================  ===========  =====================
+
+The south zone's tree (8,016 registers, 5 levels below its tap) is the
+deepest, so its tap hangs on the second trunk buffer. Between the mux and a
+register there are 7 to 10 cells on core_clk, 6 on rx_a_clk and 8 on
+rx_b_clk.
+
+In shift mode scan_en makes every flop a port register, and sign-off holds
+port registers within 1.2 ns (3% of the scan period) of their mean, so
+scan_clk must reach all three trees together. Delay cells at each rx root
+set the rx trees at the core tree's mean. scan_clk reaches the core mux
+0.13 ns after the rx muxes, which the rx target allows for. The ingress
+buffers' clock pins hang on the nearest leaf nets of their trees.
 
 Units
 ~~~~~
