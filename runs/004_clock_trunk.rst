@@ -128,5 +128,10 @@ Open points
 * The tap balance and the rx target read the placement estimate, which was
   0.1 to 0.15 ns early for core_clk against the routed tree; the rx offset
   is set from the routed runs, not derived.
-* Sign-off's slack and electrical checks were run on run 5 (below); DRC,
-  LVS and the whole sign-off run were not.
+* Sign-off was run with ``--only slack,electrical`` on runs 5 and 6. Its
+  clocks check (port-register spread in shift mode, clock-pin slew), DRC,
+  LVS and the whole run were not run. On run 6::
+
+    PASS  electrical   19 of 19 items passed, 494 s
+    PASS  slack        42 of 42 items passed, 496 s
+    figures: period_ns=8.51 setup_slack_ns=0.10126 hold_slack_ns=0.10005

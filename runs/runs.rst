@@ -20,12 +20,13 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 004     route, run 3   121c7b2      +0.257    0.0       +0.056  0         0      1,792,771
 004     route, run 5   c3eeb21      +0.114    0.0       +0.060  0         0      1,778,390
 004     route, run 6   9ece863      +0.114    0.0       +0.117  0         0      1,785,070
+004     slack, run 6   9ece863      +0.101    0.0       +0.100  -         -      -
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
 for run 5 of record 003 and the runs of record 004), DRC from the router's
 checker; the sign-off row is the whole run on an intermediate layout of the
-flow before 10dd7a2. Overflow after
+flow before 10dd7a2, and the slack row sign-off's slack check alone. Overflow after
 detailed routing is 0 in every routed run.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
