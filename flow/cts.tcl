@@ -306,8 +306,8 @@ foreach net $trunk_nets {
 
 # CLOCK TREES
 # The tree builder builds only below the register taps and on the rx roots,
-# so it keeps the trunk, the gate taps and the read clocks. Cells drive eight sinks at
-# most, the fanout limit of the kit.
+# so it keeps the trunk, the gate taps and the read clocks. Cells drive eight
+# sinks at most, the fanout limit of the kit.
 set tree_roots {}
 dict for {region tap} $taps {
   if {![string match gates_* $region]} {
