@@ -617,6 +617,10 @@ module gd_release_tb #(
     int latency_single;
     int latency_fragmented;
     int latency_short;
+    int spread_words;
+    int spread_cycles;
+    int single_words;
+    int single_cycles;
 
     if ($test$plusargs("corrupt")) begin
       corrupt_bank = 1'b1;
@@ -740,6 +744,28 @@ module gd_release_tb #(
     rate_words = words_moved - words_before;
     rate_cycles = last_word_cycle - first_word_cycle + 1;
 
+    // one-word PDUs back to back, spread over every carrier and then on one carrier
+    words_before = words_moved;
+    first_word_cycle = -1;
+    for (int round = 0; round < 8; round++) begin
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        sizes = '{$urandom_range(1, 8)};
+        queue_pdu(carrier, sizes);
+      end
+    end
+    wait_done("one-word spread", 5000);
+    spread_words = words_moved - words_before;
+    spread_cycles = last_word_cycle - first_word_cycle + 1;
+    words_before = words_moved;
+    first_word_cycle = -1;
+    for (int round = 0; round < 96; round++) begin
+      sizes = '{$urandom_range(1, 8)};
+      queue_pdu(6, sizes);
+    end
+    wait_done("one-word single carrier", 5000);
+    single_words = words_moved - words_before;
+    single_cycles = last_word_cycle - first_word_cycle + 1;
+
     // latency of a fragmented PDU, made releasable by its last mark, and of a one-word PDU
     sizes = '{25, 30};
     queue_pdu(12, sizes);
@@ -757,6 +783,9 @@ module gd_release_tb #(
 
     $display("FIGURE egress_words_per_cycle %0d/%0d = %0.4f", rate_words, rate_cycles,
              real'(rate_words) / real'(rate_cycles));
+    $display("FIGURE one_word_pdus_per_cycle spread %0d/%0d = %0.4f single_carrier %0d/%0d = %0.4f",
+             spread_words, spread_cycles, real'(spread_words) / real'(spread_cycles),
+             single_words, single_cycles, real'(single_words) / real'(single_cycles));
     $display("FIGURE first_word_latency_from_mark single %0d fragmented %0d one_word %0d cycles",
              latency_single, latency_fragmented, latency_short);
     if (rate_words != rate_cycles) begin

@@ -120,9 +120,13 @@ module mover_banks_tb;
     return carrier * 65536 + counter;
   endfunction
 
+  // Counters from 4096 on carry fragments of one buffer word.
   function automatic logic [6:0] length_of(input int key);
     logic [31:0] roll;
     roll = mix(key + 32'h1000_0000);
+    if (key % 65536 >= 4096) begin
+      return 7'(roll[9:8] + 1);
+    end
     if (roll[0]) begin
       return roll[1] ? 7'd62 : 7'd61;
     end
@@ -308,8 +312,10 @@ module mover_banks_tb;
   int present_keys [$];
   int present_by_bank [8][$];
 
+  bit clear_slots = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear_slots) begin
       for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         for (int slot = 0; slot < WINDOW; slot++) begin
           slot_state[carrier][slot] <= EMPTY;
@@ -582,6 +588,40 @@ module mover_banks_tb;
     end
   end
 
+  // STREAM RATES
+  // Cycles from the first to the last judged test of a phase, over the tests.
+  bit  rate_armed = 1'b0;
+  int  rate_first [2];
+  int  rate_last [2];
+  int  rate_tests [2];
+
+  always @(posedge clk) begin
+    if (rst_n && rate_armed) begin
+      for (int path = 0; path < 2; path++) begin
+        if (tst_valid[path] && tst_result[path] != RETRY) begin
+          if (rate_tests[path] == 0) begin
+            rate_first[path] = cycle;
+          end
+          rate_last[path] = cycle;
+          rate_tests[path]++;
+        end
+      end
+    end
+  end
+
+  task automatic rate_start();
+    for (int path = 0; path < 2; path++) begin
+      rate_tests[path] = 0;
+      rate_first[path] = 0;
+      rate_last[path] = 0;
+    end
+    rate_armed = 1'b1;
+  endtask
+
+  function automatic real rate_of(input int path);
+    return rate_tests[path] > 1 ? real'(rate_last[path] - rate_first[path]) / real'(rate_tests[path] - 1) : 0.0;
+  endfunction
+
   // ABORT CHECKS
   logic abort_before [2];
 
@@ -626,6 +666,9 @@ module mover_banks_tb;
   int lost [$];
   int released_before;
   int most_released = 0;
+  real kept_rate;
+  real dropped_rate;
+  real both_rate;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -743,6 +786,48 @@ module mover_banks_tb;
     end
     wait_idle();
     repeat (5) @(posedge clk);
+
+    // Streams of one-word fragments: kept on path A, then their copies on path B
+    clear_slots = 1'b1;
+    @(posedge clk);
+    clear_slots = 1'b0;
+    read_percent = 0;
+    retry_percent = 0;
+    @(posedge clk);
+    rate_start();
+    for (int index = 0; index < 96; index++) begin
+      push_fragment(0, key_of(index % CARRIERS, 4096 + index / CARRIERS));
+    end
+    wait_idle();
+    rate_armed = 1'b0;
+    kept_rate = rate_of(0);
+    check(rate_tests[0] == 96, $sformatf("%0d of 96 one-word fragments tested", rate_tests[0]));
+    rate_start();
+    for (int index = 0; index < 96; index++) begin
+      push_fragment(1, key_of(index % CARRIERS, 4096 + index / CARRIERS));
+    end
+    wait_idle();
+    rate_armed = 1'b0;
+    dropped_rate = rate_of(1);
+    check(rate_tests[1] == 96, $sformatf("%0d of 96 copies tested", rate_tests[1]));
+
+    // Both paths at once, each with its own fresh one-word fragments
+    clear_slots = 1'b1;
+    @(posedge clk);
+    clear_slots = 1'b0;
+    @(posedge clk);
+    rate_start();
+    for (int index = 0; index < 96; index++) begin
+      push_fragment(0, key_of(index % 16, 4096 + index / 16));
+      push_fragment(1, key_of(16 + index % 16, 4096 + index / 16));
+    end
+    wait_idle();
+    rate_armed = 1'b0;
+    both_rate = (rate_of(0) + rate_of(1)) / 2.0;
+    read_percent = 40;
+    retry_percent = 10;
+    $display("FIGURE cycles per kept one-word fragment %0.2f, per dropped copy %0.2f, both paths kept %0.2f",
+             kept_rate, dropped_rate, both_rate);
 
     check(pushes[0] == pops[0] && pushes[1] == pops[1], "units pushed and popped differ");
     check(ties != 0, "no bank shared by both movers");
