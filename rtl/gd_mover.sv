@@ -10,10 +10,13 @@ module gd_mover #(
   input  logic                 abort,
   /* verilator lint_on SYMRSVDWORD */
   input  logic                 unit_empty,
-  input  logic [30:0]          unit_descriptor,
-  input  logic [4:0]           unit_head,
   input  logic [5:0]           unit_queued,
   output logic                 unit_pop,
+  input  logic                 look_empty,
+  input  logic [30:0]          look_descriptor,
+  input  logic [4:0]           look_unit,
+  output logic                 look_next,
+  output logic                 look_rewind,
   output logic                 buf_rd_enable,
   output logic [8:0]           buf_rd_addr,
   input  logic [31:0]          buf_rd_data,
@@ -63,8 +66,10 @@ module gd_mover #(
   end
 
   // DESCRIPTOR STAGE
-  logic                 descriptor_held;     // head copied, not yet resolved
-  logic                 descriptor_waiting;  // head unit owned until its pop
+  // One descriptor is held and tested here while the read engine works on the
+  // one before, so a dropped copy leaves in the cycle of its test.
+  logic                 descriptor_valid;
+  logic                 descriptor_accepted;  // slot reserved, read engine busy
   logic [4:0]           descriptor_unit;
   logic                 descriptor_config;
   logic [4:0]           descriptor_carrier;
@@ -76,37 +81,42 @@ module gd_mover #(
   logic [2:0]           descriptor_bank;
   logic [BASE_BITS-1:0] descriptor_base;
   logic                 descriptor_load;
+  logic                 descriptor_done;
   logic                 reserve_space;
+  logic                 config_busy;
   logic                 accept_now;
   logic                 drop_now;
-  logic                 start_config;
-  logic                 start_now;
-  logic                 pop_pending;
+  logic                 job_ready;
+  logic                 take_job;
+  logic                 read_free;
 
-  assign descriptor_load = !descriptor_held && !descriptor_waiting && !unit_empty && !stop;
+  // The test result is late, so it only steers these loads and a few flags.
+  assign descriptor_load = !look_empty && !stop && (!descriptor_valid || descriptor_done);
+  assign look_next = descriptor_load;
+  assign look_rewind = stop;
 
   always_ff @(posedge clk) begin
     if (descriptor_load) begin
-      descriptor_unit <= unit_head;
-      descriptor_config <= CONFIG_PATH & unit_descriptor[30];
-      descriptor_carrier <= unit_descriptor[29:25];
-      descriptor_counter <= unit_descriptor[24:9];
-      descriptor_s <= unit_descriptor[8];
-      descriptor_e <= unit_descriptor[7];
-      descriptor_length <= unit_descriptor[6:0];
+      descriptor_unit <= look_unit;
+      descriptor_config <= CONFIG_PATH & look_descriptor[30];
+      descriptor_carrier <= look_descriptor[29:25];
+      descriptor_counter <= look_descriptor[24:9];
+      descriptor_s <= look_descriptor[8];
+      descriptor_e <= look_descriptor[7];
+      descriptor_length <= look_descriptor[6:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      descriptor_held <= 1'b0;
-      descriptor_waiting <= 1'b0;
+      descriptor_valid <= 1'b0;
+      descriptor_accepted <= 1'b0;
     end else if (stop) begin
-      descriptor_held <= 1'b0;
-      descriptor_waiting <= 1'b0;
+      descriptor_valid <= 1'b0;
+      descriptor_accepted <= 1'b0;
     end else begin
-      descriptor_held <= descriptor_load | (descriptor_held & !start_now & !drop_now);
-      descriptor_waiting <= start_now | drop_now | (descriptor_waiting & !pop_pending);
+      descriptor_valid <= descriptor_load | (descriptor_valid & !descriptor_done);
+      descriptor_accepted <= descriptor_valid & !descriptor_done & (descriptor_accepted | accept_now);
     end
   end
 
@@ -115,17 +125,18 @@ module gd_mover #(
   assign descriptor_base = {descriptor_carrier[CARRIER_BITS-1:0], descriptor_counter[SLOT_BITS-1:3]};
 
   // SCOREBOARD TEST
-  assign tst_valid = descriptor_held && !descriptor_config && reserve_space && !stop;
+  // Nothing is tested while configuration words are on their way, so a frame
+  // behind a configuration frame sees its writes.
+  assign tst_valid = descriptor_valid && !descriptor_accepted && !descriptor_config && reserve_space
+                  && !config_busy && !stop;
   assign tst_carrier = descriptor_carrier;
   assign tst_counter = descriptor_counter;
 
   assign accept_now = tst_valid && tst_result == ACCEPT;
   assign drop_now = tst_valid && tst_result != ACCEPT && tst_result != RETRY;
-  assign start_config = CONFIG_PATH && descriptor_held && descriptor_config && !stop;
-  assign start_now = accept_now | start_config;
-
-  // Every pop comes from a flop because the test result arrives late in the cycle.
-  assign unit_pop = pop_pending | (abort & !unit_empty);
+  assign job_ready = descriptor_valid && (descriptor_accepted || descriptor_config) && !stop;
+  assign take_job = read_free && (job_ready || accept_now);
+  assign descriptor_done = drop_now | take_job;
 
   // READ ENGINE
   logic                 read_active;
@@ -135,64 +146,71 @@ module gd_mover #(
   logic                 job_config;
   logic [2:0]           job_bank;
   logic [BASE_BITS-1:0] job_base;
-  logic [4:0]           word_unit;
-  logic [3:0]           word_index;
-  logic [3:0]           word_last;
-  logic                 word_config;
-  logic [2:0]           word_bank;
-  logic [BASE_BITS-1:0] word_base;
   logic                 word_needs_entry;
   logic                 word_final;
   logic                 entry_free;
-  logic                 issue_continue;
-  logic                 issue_first;
   logic                 issue;
-  logic                 first_final;
+  logic                 read_finish;
+  logic                 read_holds;
 
-  // A job's first word is read in its accept cycle, straight from the descriptor.
-  assign word_unit = read_active ? job_unit : descriptor_unit;
-  assign word_index = read_active ? job_index : 4'd0;
-  assign word_last = read_active ? job_last : descriptor_last;
-  assign word_config = read_active ? job_config : descriptor_config;
-  assign word_bank = read_active ? job_bank : descriptor_bank;
-  assign word_base = read_active ? job_base : descriptor_base;
+  assign word_needs_entry = !job_config && !job_index[0];
+  assign word_final = job_index == job_last;
+  assign issue = read_active && (!word_needs_entry || entry_free) && !stop;
+  assign read_finish = issue && word_final;
+  assign read_free = !read_active || read_finish;
+  assign read_holds = read_active && !read_finish;
 
-  assign word_needs_entry = !word_config && !word_index[0];
-  assign word_final = word_index == word_last;
-  assign issue_continue = read_active && (!word_needs_entry || entry_free) && !stop;
-  assign issue_first = start_now && (descriptor_config || entry_free);
-  assign issue = issue_continue | issue_first;
-  assign first_final = descriptor_last == 4'd0;
-
-  // The test result is late, so it only selects among values prepared from flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      pop_pending <= 1'b0;
       buf_rd_enable <= 1'b0;
-    end else if (read_active) begin
-      read_active <= !(issue_continue && word_final) && !stop;
-      pop_pending <= issue_continue && word_final;
-      buf_rd_enable <= issue_continue;
     end else begin
-      read_active <= start_now && !(issue_first && first_final);
-      pop_pending <= (issue_first && first_final) || drop_now;
-      buf_rd_enable <= issue_first;
+      read_active <= !stop && (take_job || read_holds);
+      buf_rd_enable <= issue;
     end
   end
 
+  // Job fields follow the descriptor whenever the engine is free; only
+  // read_active waits for the test.
   always_ff @(posedge clk) begin
-    if (!read_active) begin
+    if (read_free) begin
       job_unit <= descriptor_unit;
       job_last <= descriptor_last;
       job_config <= descriptor_config;
       job_bank <= descriptor_bank;
       job_base <= descriptor_base;
-      job_index <= {3'd0, issue_first};
-    end else if (issue_continue) begin
+      job_index <= 4'd0;
+    end else if (issue) begin
       job_index <= job_index + 4'd1;
     end
-    buf_rd_addr <= {word_unit, word_index};
+    buf_rd_addr <= {job_unit, job_index};
+  end
+
+  // UNIT FREE
+  // Units are freed in queue order, one a cycle, from a flop. A unit dropped
+  // while the engine still reads an older one waits in units_behind until that
+  // read is issued, because a pop frees the oldest unit.
+  logic [5:0] units_owed;
+  logic [5:0] units_behind;
+  logic       pop_owed;
+
+  assign pop_owed = units_owed != 6'd0;
+  assign unit_pop = pop_owed | (abort & !unit_empty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      units_owed <= 6'd0;
+      units_behind <= 6'd0;
+    end else if (stop) begin
+      units_owed <= 6'd0;
+      units_behind <= 6'd0;
+    end else if (read_holds) begin
+      units_owed <= units_owed - 6'(pop_owed);
+      units_behind <= units_behind + 6'(drop_now);
+    end else begin
+      units_owed <= units_owed + 6'(read_finish) + units_behind + 6'(drop_now) - 6'(pop_owed);
+      units_behind <= 6'd0;
+    end
   end
 
   // READ PIPELINE TAGS
@@ -229,11 +247,11 @@ module gd_mover #(
   end
 
   always_ff @(posedge clk) begin
-    request_config <= word_config;
-    request_odd <= word_index[0];
+    request_config <= job_config;
+    request_odd <= job_index[0];
     request_final <= word_final;
-    request_bank <= word_bank;
-    request_row <= {word_base, word_index[3:1]};
+    request_bank <= job_bank;
+    request_row <= {job_base, job_index[3:1]};
     macro_config <= request_config;
     macro_odd <= request_odd;
     macro_final <= request_final;
@@ -245,6 +263,9 @@ module gd_mover #(
     arrival_bank <= macro_bank;
     arrival_row <= macro_row;
   end
+
+  assign config_busy = (read_active && job_config) || (request_valid && request_config)
+                    || (macro_valid && macro_config) || (arrival_valid && arrival_config);
 
   // Buffer read data is taken straight off the macro, every cycle, with no enable.
   always_ff @(posedge clk) begin
@@ -408,6 +429,7 @@ module gd_mover #(
 
   // CHECKS
   pop_has_unit : assert property (@(posedge clk) disable iff (!rst_n) unit_pop |-> !unit_empty);
-  held_when_idle : assert property (@(posedge clk) disable iff (!rst_n) descriptor_held |-> !read_active);
+  accepted_when_held : assert property (@(posedge clk) disable iff (!rst_n) descriptor_accepted |-> descriptor_valid);
+  no_test_while_reading_config : assert property (@(posedge clk) disable iff (!rst_n) tst_valid |-> !(read_active && job_config));
 
 endmodule

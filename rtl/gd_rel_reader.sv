@@ -17,8 +17,11 @@ module gd_rel_reader #(
   input  logic [6:0]  q_next_length,
   input  logic        q_next_s,
   input  logic        q_next_e,
+  input  logic        q_next_releasable,
   output logic        adv_valid,
+  output logic [4:0]  adv_carrier,
   output logic        open_valid,
+  output logic [4:0]  open_carrier,
   input  logic        abort_valid,
   input  logic [4:0]  abort_carrier,
   // bank reads
@@ -54,9 +57,11 @@ module gd_rel_reader #(
 
   // PDU STATE
   logic                 open_pdu;          // PDU open, slots being read
+  logic [4:0]           pdu_carrier;
   logic                 waiting;           // streamed PDU, next slot not present yet
   logic                 want;              // a word of the head slot is still to be read
   logic                 deferred;          // head slot read in the opening cycle, advance now
+  logic [4:0]           deferred_carrier;
   logic                 deferred_end;
   logic                 deferred_continue;
   logic                 terminate;         // end marker still to be queued
@@ -71,32 +76,48 @@ module gd_rel_reader #(
   logic                 room_two;
 
   // QUERY DECODE
-  logic head_present;
-  logic next_present;
-  logic next_wide;
-  logic opening;
-  logic open_request;
-  logic open_last;
-  logic reading;
-  logic abort_hit;
-  logic wait_end;
-  logic wait_resume;
+  // While the head slot of the queried carrier is advanced from a flop, the
+  // query still shows that slot. A PDU is then opened at the slot after it,
+  // and only when that slot holds a whole PDU (S and E).
+  logic                 bypass;
+  logic                 head_present;
+  logic                 next_present;
+  logic                 next_wide;
+  logic                 opening;
+  logic                 open_request;
+  logic                 open_last;
+  logic                 open_single;
+  logic                 reading;
+  logic                 abort_hit;
+  logic                 wait_end;
+  logic                 wait_resume;
+  logic [SLOT_BITS-1:0] open_slot;
+  logic [6:0]           open_length;
+  logic                 open_s;
+  logic                 open_e;
 
+  assign bypass = deferred & (deferred_carrier == carrier);
   assign head_present = (q_head_state == PRESENT);
   assign next_present = (q_next_state == PRESENT);
   assign next_wide = (q_next_length > 7'd8);
-  assign opening = ~open_pdu & ~terminate & q_releasable;
+  assign opening = ~open_pdu & ~terminate & (bypass ? q_next_releasable : q_releasable);
   assign reading = open_pdu & ~waiting;
-  assign abort_hit = open_pdu & abort_valid & (abort_carrier == carrier);
+  assign abort_hit = open_pdu & abort_valid & (abort_carrier == pdu_carrier);
   assign wait_end = open_pdu & waiting & head_present & q_head_s;
   assign wait_resume = open_pdu & waiting & head_present & ~q_head_s;
+
+  assign open_slot = q_head + SLOT_BITS'(bypass);
+  assign open_length = bypass ? q_next_length : q_head_length;
+  assign open_s = bypass ? q_next_s : q_head_s;
+  assign open_e = bypass ? q_next_e : q_head_e;
 
   // The first word of the head slot is requested in the opening cycle itself,
   // straight from the query. When that word is the whole slot, its advance is
   // given in the next cycle from a flop, because adv_valid must not wait on a
   // grant of a request built from the query.
   assign open_request = opening & room_one;
-  assign open_last = open_request & (q_head_length <= 7'd8);
+  assign open_last = open_request & (open_length <= 7'd8);
+  assign open_single = opening & open_e;
 
   // REQUESTS
   // Requests of an open PDU come from flops, except that the pair word also
@@ -123,20 +144,20 @@ module gd_rel_reader #(
     next_slot = head + 1'b1;
     read_valid = reading & want & room_one;
     read_last = (word == last_word);
-    read_bank = head[2:0] + carrier[2:0];
-    read_row = {carrier[CARRIER_BITS-1:0], head[SLOT_BITS-1:3], word};
+    read_bank = head[2:0] + pdu_carrier[2:0];
+    read_row = {pdu_carrier[CARRIER_BITS-1:0], head[SLOT_BITS-1:3], word};
     read_odd = read_bank[0];
     pair_candidate = reading & want & room_two & read_last & ~slot_end;
     pair_valid = pair_candidate & next_present & ~q_next_s & next_wide;
     pair_bank = read_bank + 3'd1;
-    pair_row = {carrier[CARRIER_BITS-1:0], next_slot[SLOT_BITS-1:3], 3'd0};
-    open_bank = q_head[2:0] + carrier[2:0];
-    open_row = {carrier[CARRIER_BITS-1:0], q_head[SLOT_BITS-1:3], 3'd0};
+    pair_row = {pdu_carrier[CARRIER_BITS-1:0], next_slot[SLOT_BITS-1:3], 3'd0};
+    open_bank = q_head[2:0] + carrier[2:0] + 3'(bypass);
+    open_row = {carrier[CARRIER_BITS-1:0], open_slot[SLOT_BITS-1:3], 3'd0};
     open_odd = open_bank[0];
     primary_last = (reading & read_last) | open_last;
     primary_odd = reading ? read_odd : open_odd;
-    current_end = reading ? slot_end : q_head_e;
-    current_tail = reading ? tail : 3'(q_head_length - 7'd1);
+    current_end = reading ? slot_end : open_e;
+    current_tail = reading ? tail : 3'(open_length - 7'd1);
   end
 
   always_comb begin
@@ -174,6 +195,7 @@ module gd_rel_reader #(
   logic advance_end;
   logic advance_continue;
   logic closing;
+  logic query_free;
   logic term_push;
 
   always_comb begin
@@ -191,18 +213,25 @@ module gd_rel_reader #(
     term_push = terminate & room_one;
   end
 
+  // The query may move once the open PDU is in a slot with E, because its
+  // remaining reads and its advance then come from flops alone.
+  assign query_free = open_pdu & ~waiting & slot_end;
   assign adv_valid = advancing;
+  assign adv_carrier = deferred ? deferred_carrier : pdu_carrier;
   assign open_valid = open_pdu | opening;
+  assign open_carrier = open_pdu ? pdu_carrier : carrier;
   assign opened = opening;
-  assign retarget = ~opening & (~open_pdu | closing);
+  assign retarget = open_single | (~opening & (~open_pdu | closing | query_free));
 
   // SLOT WALK
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pdu <= 1'b0;
+      pdu_carrier <= '0;
       waiting <= 1'b0;
       want <= 1'b0;
       deferred <= 1'b0;
+      deferred_carrier <= '0;
       deferred_end <= 1'b0;
       deferred_continue <= 1'b0;
       terminate <= 1'b0;
@@ -218,18 +247,22 @@ module gd_rel_reader #(
         terminate <= 1'b0;
       end
       if (opening) begin
-        open_pdu <= 1'b1;
+        // A PDU read whole in its opening cycle is closed at once; only its
+        // advance follows, in the next cycle.
+        open_pdu <= ~(open_last & open_grant & (open_e | early_end));
+        pdu_carrier <= carrier;
         waiting <= 1'b0;
         want <= ~(open_last & open_grant);
         deferred <= open_last & open_grant;
-        deferred_end <= q_head_e | early_end;
+        deferred_carrier <= carrier;
+        deferred_end <= open_e | early_end;
         deferred_continue <= continues;
-        head <= q_head;
+        head <= open_slot;
         word <= {2'd0, open_grant};
-        last_word <= 3'((q_head_length - 7'd1) >> 3);
-        tail <= 3'(q_head_length - 7'd1);
-        slot_end <= q_head_e;
-        checked <= q_head_s & ~q_head_e;
+        last_word <= 3'((open_length - 7'd1) >> 3);
+        tail <= 3'(open_length - 7'd1);
+        slot_end <= open_e;
+        checked <= open_s & ~open_e;
       end else if (abort_hit || wait_end) begin
         open_pdu <= 1'b0;
         waiting <= 1'b0;
@@ -317,7 +350,7 @@ module gd_rel_reader #(
       tag_eop[0] <= term_push | (primary_last & (current_end | early_end));
       tag_error[0] <= term_push | (primary_last & early_end);
       tag_more[0] <= ~term_push & (~primary_last | continues);
-      tag_crc[0] <= open_request ? (q_head_s & ~q_head_e) : checked;
+      tag_crc[0] <= open_request ? (open_s & ~open_e) : checked;
       for (int stage = 1; stage < STAGES; stage++) begin
         tag_valid[stage] <= tag_valid[stage-1];
         tag_pair[stage] <= tag_pair[stage-1];
@@ -343,6 +376,8 @@ module gd_rel_reader #(
   // CHECKS
   // The scoreboard fires the timer of an open PDU only while its head slot is
   // missing, so an abort can only meet a reader that waits.
+  one_advance : assert property (@(posedge clk) disable iff (!rst_n)
+    !(deferred & slot_done));
   abort_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)
     abort_hit |-> waiting);
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n)

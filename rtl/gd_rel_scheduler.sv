@@ -16,8 +16,8 @@ module gd_rel_scheduler #(
   logic [CARRIER_BITS-1:0] pointer;
   logic [CARRIERS-1:0]     urgent;
   logic [CARRIERS-1:0]     group;
-  logic [CARRIERS-1:0]     upper;
-  logic [CARRIERS-1:0]     upper_group;
+  logic [CARRIER_BITS-1:0] pick_after_pointer;
+  logic [CARRIER_BITS-1:0] pick_after_query;
   logic [CARRIER_BITS-1:0] pick;
   logic                    pick_valid;
 
@@ -30,14 +30,23 @@ module gd_rel_scheduler #(
     end
   endfunction
 
+  function automatic logic [CARRIER_BITS-1:0] next_after(input logic [CARRIERS-1:0] request,
+                                                         input logic [CARRIER_BITS-1:0] last);
+    logic [CARRIERS-1:0] upper;
+    upper = request & ({CARRIERS{1'b1}} << (last + 1));
+    return (|upper) ? lowest(upper) : lowest(request);
+  endfunction
+
   // PICK
-  // Carriers above the last one opened come first, so the last one opened comes last.
+  // Carriers above the last one opened come first, so the last one opened comes
+  // last. In a cycle that opens the queried carrier, that carrier counts as the
+  // last one opened; both picks come from flops and the open selects.
   always_comb begin
     urgent = ready_vec & held_vec;
     group = (|urgent) ? urgent : ready_vec;
-    upper = {CARRIERS{1'b1}} << (pointer + 1);
-    upper_group = group & upper;
-    pick = (|upper_group) ? lowest(upper_group) : lowest(group);
+    pick_after_pointer = next_after(group, pointer);
+    pick_after_query = next_after(group, q_carrier[CARRIER_BITS-1:0]);
+    pick = opened ? pick_after_query : pick_after_pointer;
     pick_valid = |group;
   end
 

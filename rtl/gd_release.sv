@@ -19,6 +19,7 @@ module gd_release #(
   input  logic [6:0]          q_next_length,
   input  logic                q_next_s,
   input  logic                q_next_e,
+  input  logic                q_next_releasable,
   output logic                adv_valid,
   output logic [4:0]          adv_carrier,
   output logic                open_valid,
@@ -75,9 +76,6 @@ module gd_release #(
   logic unused_query;
   assign unused_query = ^{q_head_valid, q_head[15:SLOT_BITS]};
 
-  assign adv_carrier = q_carrier;
-  assign open_carrier = q_carrier;
-
   // SCHEDULER
   gd_rel_scheduler #(
     .CARRIERS (CARRIERS)
@@ -109,8 +107,11 @@ module gd_release #(
     .q_next_length (q_next_length),
     .q_next_s      (q_next_s),
     .q_next_e      (q_next_e),
+    .q_next_releasable (q_next_releasable),
     .adv_valid     (adv_valid),
+    .adv_carrier   (adv_carrier),
     .open_valid    (open_valid),
+    .open_carrier  (open_carrier),
     .abort_valid   (abort_valid),
     .abort_carrier (abort_carrier),
     .rd_valid_even (rd_valid_even),

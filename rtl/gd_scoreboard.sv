@@ -49,6 +49,7 @@ module gd_scoreboard #(
   output logic [6:0]            q_next_length,
   output logic                  q_next_s,
   output logic                  q_next_e,
+  output logic                  q_next_releasable,
   input  logic                  adv_valid,
   input  logic [4:0]            adv_carrier,
   input  logic                  open_valid,
@@ -600,6 +601,8 @@ module gd_scoreboard #(
   assign q_next_length = query_length[query_slot + SLOT_BITS'(1)];
   assign q_next_s = next_start[query_index];
   assign q_next_e = next_end[query_index];
+  assign q_next_releasable = (next_state[query_index] == PRESENT) & next_start[query_index] & next_end[query_index]
+                           & ~clear_pending_q[query_index];
 
   logic unused_bits;
 

@@ -10,8 +10,11 @@ module gd_unit_fifo (
   input  logic        rd_rst_n,
   input  logic        pop,
   output logic        empty,
-  output logic [30:0] head_data,
-  output logic [4:0]  head_unit,
+  input  logic        look_next,
+  input  logic        look_rewind,
+  output logic        look_empty,
+  output logic [30:0] look_data,
+  output logic [4:0]  look_unit,
   output logic [5:0]  queued
 );
 
@@ -89,7 +92,6 @@ module gd_unit_fifo (
 
   assign wr_binary_synced = binary_of(wr_gray_synced);
   assign rd_binary_next = rd_binary + {5'd0, pop & ~empty};
-  assign head_unit = rd_binary[4:0];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -105,13 +107,34 @@ module gd_unit_fifo (
     end
   end
 
+  // LOOK POINTER
+  // Descriptors are taken at the look pointer, which runs ahead of the free
+  // pointer while the units behind it are still being read.
+  logic [5:0] look_binary;
+  logic [5:0] look_binary_next;
+
+  assign look_binary_next = look_rewind ? rd_binary_next : look_binary + {5'd0, look_next & ~look_empty};
+  assign look_unit = look_binary[4:0];
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      look_binary <= 6'd0;
+      look_empty <= 1'b1;
+    end else begin
+      look_binary <= look_binary_next;
+      look_empty <= look_binary_next == wr_binary_synced;
+    end
+  end
+
   // CROSSING CHECKS
   push_not_full : assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(push & full));
   write_gray_step : assert property (@(posedge wr_clk) disable iff (!wr_rst_n) $countones(wr_gray ^ gray_of(wr_binary_next)) <= 1);
   pop_not_empty : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(pop & empty));
   read_gray_step : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) $countones(rd_gray ^ gray_of(rd_binary_next)) <= 1);
+  look_not_empty : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) !(look_next & look_empty & !look_rewind));
+  free_behind_look : assert property (@(posedge rd_clk) disable iff (!rd_rst_n) look_binary - rd_binary <= wr_binary_synced - rd_binary);
 
   // Descriptors are wr_clk flops, read only at units behind the synchronized write pointer.
-  assign head_data = descriptors[rd_binary[4:0]];
+  assign look_data = descriptors[look_binary[4:0]];
 
 endmodule

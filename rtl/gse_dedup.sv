@@ -190,13 +190,19 @@ module gse_dedup #(
 
   // UNIT QUEUES
   logic        a_unit_empty;
-  logic [30:0] a_head_descriptor;
-  logic [4:0]  a_unit_head;
+  logic        a_look_empty;
+  logic [30:0] a_look_descriptor;
+  logic [4:0]  a_look_unit;
+  logic        a_look_next;
+  logic        a_look_rewind;
   logic [5:0]  a_unit_queued;
   logic        a_unit_pop;
   logic        b_unit_empty;
-  logic [30:0] b_head_descriptor;
-  logic [4:0]  b_unit_head;
+  logic        b_look_empty;
+  logic [30:0] b_look_descriptor;
+  logic [4:0]  b_look_unit;
+  logic        b_look_next;
+  logic        b_look_rewind;
   logic [5:0]  b_unit_queued;
   logic        b_unit_pop;
 
@@ -211,8 +217,11 @@ module gse_dedup #(
     .rd_rst_n(core_rst_n),
     .pop(a_unit_pop),
     .empty(a_unit_empty),
-    .head_data(a_head_descriptor),
-    .head_unit(a_unit_head),
+    .look_next(a_look_next),
+    .look_rewind(a_look_rewind),
+    .look_empty(a_look_empty),
+    .look_data(a_look_descriptor),
+    .look_unit(a_look_unit),
     .queued(a_unit_queued)
   );
 
@@ -227,8 +236,11 @@ module gse_dedup #(
     .rd_rst_n(core_rst_n),
     .pop(b_unit_pop),
     .empty(b_unit_empty),
-    .head_data(b_head_descriptor),
-    .head_unit(b_unit_head),
+    .look_next(b_look_next),
+    .look_rewind(b_look_rewind),
+    .look_empty(b_look_empty),
+    .look_data(b_look_descriptor),
+    .look_unit(b_look_unit),
     .queued(b_unit_queued)
   );
 
@@ -292,10 +304,13 @@ module gse_dedup #(
     .rst_n(core_rst_n),
     .abort(abort_a),
     .unit_empty(a_unit_empty),
-    .unit_descriptor(a_head_descriptor),
-    .unit_head(a_unit_head),
     .unit_queued(a_unit_queued),
     .unit_pop(a_unit_pop),
+    .look_empty(a_look_empty),
+    .look_descriptor(a_look_descriptor),
+    .look_unit(a_look_unit),
+    .look_next(a_look_next),
+    .look_rewind(a_look_rewind),
     .buf_rd_enable(a_buf_rd_enable),
     .buf_rd_addr(a_buf_rd_addr),
     .buf_rd_data(a_buf_rd_data),
@@ -350,10 +365,13 @@ module gse_dedup #(
     .rst_n(core_rst_n),
     .abort(abort_b),
     .unit_empty(b_unit_empty),
-    .unit_descriptor(b_head_descriptor),
-    .unit_head(b_unit_head),
     .unit_queued(b_unit_queued),
     .unit_pop(b_unit_pop),
+    .look_empty(b_look_empty),
+    .look_descriptor(b_look_descriptor),
+    .look_unit(b_look_unit),
+    .look_next(b_look_next),
+    .look_rewind(b_look_rewind),
     .buf_rd_enable(b_buf_rd_enable),
     .buf_rd_addr(b_buf_rd_addr),
     .buf_rd_data(b_buf_rd_data),
@@ -394,6 +412,7 @@ module gse_dedup #(
   logic [6:0]          q_next_length;
   logic                q_next_s;
   logic                q_next_e;
+  logic                q_next_releasable;
   logic                adv_valid;
   logic [4:0]          adv_carrier;
   logic                open_valid;
@@ -445,6 +464,7 @@ module gse_dedup #(
     .q_next_length(q_next_length),
     .q_next_s(q_next_s),
     .q_next_e(q_next_e),
+    .q_next_releasable(q_next_releasable),
     .adv_valid(adv_valid),
     .adv_carrier(adv_carrier),
     .open_valid(open_valid),
@@ -517,6 +537,7 @@ module gse_dedup #(
     .q_next_length(q_next_length),
     .q_next_s(q_next_s),
     .q_next_e(q_next_e),
+    .q_next_releasable(q_next_releasable),
     .adv_valid(adv_valid),
     .adv_carrier(adv_carrier),
     .open_valid(open_valid),

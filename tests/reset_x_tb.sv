@@ -134,15 +134,16 @@ module reset_x_tb;
       if (eg_valid === 1'b1 && path_a.frames_sent + path_b.frames_sent == 0) begin
         report("eg_valid rose before any frame was sent");
       end
+
+      // A word counts with the ready that the next rising edge takes.
+      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      eg_ready = cycle >= READY_LOW_CYCLES && lfsr[1:0] != 2'b00;
       if (eg_valid === 1'b1 && eg_ready) begin
         words++;
         starts += eg_sop;
         ends += eg_eop;
         flagged += eg_eop & eg_error;
       end
-
-      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-      eg_ready = cycle >= READY_LOW_CYCLES && lfsr[1:0] != 2'b00;
     end
   end
 

@@ -64,6 +64,7 @@ module gd_ingress_tb #(
   logic [31:0] buf_wr_data;
   logic        pop = 1'b0;
   logic        unit_empty;
+  logic        look_empty;
   logic [30:0] head_data;
   logic [4:0]  head_unit;
   logic [5:0]  queued;
@@ -102,8 +103,11 @@ module gd_ingress_tb #(
     .rd_rst_n(core_rst_n),
     .pop(pop),
     .empty(unit_empty),
-    .head_data(head_data),
-    .head_unit(head_unit),
+    .look_next(pop),
+    .look_rewind(1'b0),
+    .look_empty(look_empty),
+    .look_data(head_data),
+    .look_unit(head_unit),
     .queued(queued)
   );
 

@@ -35,6 +35,7 @@ module gd_release_tb #(
   logic [6:0]  q_next_length;
   logic        q_next_s;
   logic        q_next_e;
+  logic        q_next_releasable;
   logic        adv_valid;
   logic [4:0]  adv_carrier;
   logic        open_valid;
@@ -64,6 +65,8 @@ module gd_release_tb #(
   gd_release #(.CARRIERS(CARRIERS)) dut (.*);
 
   // STUB STATE
+  logic         open_before = 1'b0;
+  logic [4:0]   carrier_before = '0;
   typedef struct packed {
     logic [15:0]  counter;
     logic [6:0]   length;
@@ -333,6 +336,9 @@ module gd_release_tb #(
         open_log.push_back(int'(q_carrier));
       end
 
+      open_before <= open_valid;
+      carrier_before <= open_carrier;
+
       // coverage
       seen_pairs += int'(rd_valid_even && rd_grant_even && rd_valid_odd && rd_grant_odd);
       seen_refusals += int'((rd_valid_even && !rd_grant_even) || (rd_valid_odd && !rd_grant_odd));
@@ -358,11 +364,12 @@ module gd_release_tb #(
         read_data_odd[0] <= bank[rd_bank_odd][rd_row_odd];
       end
 
-      // advances
+      // advances, of the open carrier or of the one open in the cycle before
       if (adv_valid) begin
         int slot;
         slot = int'(head_counter[adv_carrier][SLOT_BITS-1:0]);
-        if (!open_valid || adv_carrier != open_carrier || slot_state[adv_carrier][slot] != PRESENT) begin
+        if (!((open_valid && adv_carrier == open_carrier) || (open_before && adv_carrier == carrier_before))
+            || slot_state[adv_carrier][slot] != PRESENT) begin
           $error("advance of carrier %0d without an open present head", adv_carrier);
           errors++;
         end
@@ -474,6 +481,8 @@ module gd_release_tb #(
     q_next_length = slot_length[carrier][next_slot];
     q_next_s = slot_s[carrier][next_slot];
     q_next_e = slot_e[carrier][next_slot];
+    q_next_releasable = rst_n && slot_state[carrier][next_slot] == PRESENT && slot_s[carrier][next_slot]
+                        && slot_e[carrier][next_slot];
     rd_grant_even = ($urandom_range(1, 100) <= grant_percent);
     rd_grant_odd = ($urandom_range(1, 100) <= grant_percent);
     if (stall_left > 0) begin
@@ -765,6 +774,19 @@ module gd_release_tb #(
     wait_done("one-word single carrier", 5000);
     single_words = words_moved - words_before;
     single_cycles = last_word_cycle - first_word_cycle + 1;
+
+    // the same with refused reads and a slow egress, on two carriers and on all
+    grant_percent = 70;
+    ready_percent = 70;
+    for (int round = 0; round < 48; round++) begin
+      sizes = '{$urandom_range(1, 12)};
+      queue_pdu(round % 2 == 0 ? 6 : 7, sizes);
+      sizes = '{$urandom_range(1, 8)};
+      queue_pdu(round % CARRIERS, sizes);
+    end
+    wait_done("one-word refused", 5000);
+    grant_percent = 100;
+    ready_percent = 100;
 
     // latency of a fragmented PDU, made releasable by its last mark, and of a one-word PDU
     sizes = '{25, 30};

@@ -54,6 +54,7 @@ module gd_scoreboard_tb;
   logic [6:0]          q_next_length;
   logic                q_next_s;
   logic                q_next_e;
+  logic                q_next_releasable;
   logic                adv_valid;
   logic [4:0]          adv_carrier;
   logic                open_valid;
@@ -110,6 +111,7 @@ module gd_scoreboard_tb;
     .q_next_length (q_next_length),
     .q_next_s      (q_next_s),
     .q_next_e      (q_next_e),
+    .q_next_releasable (q_next_releasable),
     .adv_valid     (adv_valid),
     .adv_carrier   (adv_carrier),
     .open_valid    (open_valid),
@@ -319,6 +321,7 @@ module gd_scoreboard_tb;
     check("next length", int'(q_next_length), int'(20));
     check("next S", int'(q_next_s), int'(0));
     check("next E", int'(q_next_e), int'(1));
+    check("next not a whole PDU", int'(q_next_releasable), int'(0));
     check("releasable", int'(q_releasable), int'(1));
     step();
     check("ready flags", int'(ready_vec), int'(32'h8));

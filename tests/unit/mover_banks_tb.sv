@@ -36,10 +36,13 @@ module mover_banks_tb;
   // PATH SIGNALS (0 is path A, 1 is path B)
   logic        abort [2];
   logic        unit_empty [2];
-  logic [30:0] unit_descriptor [2];
-  logic [4:0]  unit_head [2];
   logic [5:0]  unit_queued [2];
   logic        unit_pop [2];
+  logic        look_empty [2];
+  logic [30:0] look_descriptor [2];
+  logic [4:0]  look_unit [2];
+  logic        look_next [2];
+  logic        look_rewind [2];
   logic        buf_rd_enable [2];
   logic [8:0]  buf_rd_addr [2];
   logic [31:0] buf_rd_data [2];
@@ -74,8 +77,9 @@ module mover_banks_tb;
   // DESIGN
   gd_mover #(.CARRIERS(CARRIERS), .CONFIG_PATH(1'b1)) mover_a (
     .clk(clk), .rst_n(rst_n), .abort(abort[0]),
-    .unit_empty(unit_empty[0]), .unit_descriptor(unit_descriptor[0]), .unit_head(unit_head[0]),
-    .unit_queued(unit_queued[0]), .unit_pop(unit_pop[0]),
+    .unit_empty(unit_empty[0]), .unit_queued(unit_queued[0]), .unit_pop(unit_pop[0]),
+    .look_empty(look_empty[0]), .look_descriptor(look_descriptor[0]), .look_unit(look_unit[0]),
+    .look_next(look_next[0]), .look_rewind(look_rewind[0]),
     .buf_rd_enable(buf_rd_enable[0]), .buf_rd_addr(buf_rd_addr[0]), .buf_rd_data(buf_rd_data[0]),
     .tst_valid(tst_valid[0]), .tst_carrier(tst_carrier[0]), .tst_counter(tst_counter[0]), .tst_result(tst_result[0]),
     .mrk_valid(mrk_valid[0]), .mrk_carrier(mrk_carrier[0]), .mrk_slot(mrk_slot[0]), .mrk_length(mrk_length[0]),
@@ -86,8 +90,9 @@ module mover_banks_tb;
 
   gd_mover #(.CARRIERS(CARRIERS), .CONFIG_PATH(1'b0)) mover_b (
     .clk(clk), .rst_n(rst_n), .abort(abort[1]),
-    .unit_empty(unit_empty[1]), .unit_descriptor(unit_descriptor[1]), .unit_head(unit_head[1]),
-    .unit_queued(unit_queued[1]), .unit_pop(unit_pop[1]),
+    .unit_empty(unit_empty[1]), .unit_queued(unit_queued[1]), .unit_pop(unit_pop[1]),
+    .look_empty(look_empty[1]), .look_descriptor(look_descriptor[1]), .look_unit(look_unit[1]),
+    .look_next(look_next[1]), .look_rewind(look_rewind[1]),
     .buf_rd_enable(buf_rd_enable[1]), .buf_rd_addr(buf_rd_addr[1]), .buf_rd_data(buf_rd_data[1]),
     .tst_valid(tst_valid[1]), .tst_carrier(tst_carrier[1]), .tst_counter(tst_counter[1]), .tst_result(tst_result[1]),
     .mrk_valid(mrk_valid[1]), .mrk_carrier(mrk_carrier[1]), .mrk_slot(mrk_slot[1]), .mrk_length(mrk_length[1]),
@@ -179,6 +184,7 @@ module mover_banks_tb;
   logic [30:0] unit_store [2][32];
   logic [31:0] buffer_store [2][512];
   int          units_written [2];
+  int          look_count [2];  // units taken by the mover and not yet freed
   int          pushes [2];
   int          pops [2];
   logic [31:0] config_expected [$];
@@ -210,8 +216,10 @@ module mover_banks_tb;
       if (!rst_n) begin
         unit_empty[path] <= 1'b1;
         unit_queued[path] <= 6'd0;
-        unit_descriptor[path] <= '0;
-        unit_head[path] <= '0;
+        look_empty[path] <= 1'b1;
+        look_descriptor[path] <= '0;
+        look_unit[path] <= '0;
+        look_count[path] = 0;
       end else begin
         int unit;
         item_t item;
@@ -229,12 +237,23 @@ module mover_banks_tb;
           buf_rd_data[path] <= buffer_store[path][buf_rd_addr[path]];
         end
 
+        if (look_next[path] && !look_rewind[path]) begin
+          check(look_count[path] < fifo_units[path].size(), $sformatf("path %0d takes a unit past the queue", path));
+          look_count[path]++;
+        end
         if (unit_pop[path]) begin
           check(fifo_units[path].size() != 0, $sformatf("path %0d pops an empty queue", path));
+          check(look_count[path] != 0 || abort[path], $sformatf("path %0d frees a unit it has not taken", path));
           if (fifo_units[path].size() != 0) begin
             void'(fifo_units[path].pop_front());
             pops[path]++;
           end
+          if (look_count[path] != 0) begin
+            look_count[path]--;
+          end
+        end
+        if (look_rewind[path]) begin
+          look_count[path] = 0;
         end
 
         // One push a cycle while a unit is free
@@ -267,9 +286,10 @@ module mover_banks_tb;
 
         unit_empty[path] <= fifo_units[path].size() == 0;
         unit_queued[path] <= 6'(fifo_units[path].size());
-        if (fifo_units[path].size() != 0) begin
-          unit_descriptor[path] <= unit_store[path][fifo_units[path][0]];
-          unit_head[path] <= 5'(fifo_units[path][0]);
+        look_empty[path] <= fifo_units[path].size() <= look_count[path];
+        if (fifo_units[path].size() > look_count[path]) begin
+          look_descriptor[path] <= unit_store[path][fifo_units[path][look_count[path]]];
+          look_unit[path] <= 5'(fifo_units[path][look_count[path]]);
         end
       end
     end
@@ -560,29 +580,34 @@ module mover_banks_tb;
   end
 
   // TIMING FIGURES
+  // A full-size fragment holds the read engine for its 16 reads, so the next
+  // unit's first read comes no sooner; a dropped copy holds only the test.
+  // Reads are sampled on the falling edge, before a freed unit is refilled.
   int full_fragment_best = 1000;
   int drop_best = 1000;
-  int last_test_kind [2];   // 0 none, 1 full-size accept, 2 drop
-  int last_test_cycle [2];
+  int last_start_full [2];
+  int last_start_cycle [2];
+  int last_drop_cycle [2];
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       for (int path = 0; path < 2; path++) begin
-        if (tst_valid[path]) begin
-          if (last_test_kind[path] == 1) begin
-            full_fragment_best = cycle - last_test_cycle[path] < full_fragment_best
-                               ? cycle - last_test_cycle[path] : full_fragment_best;
-          end else if (last_test_kind[path] == 2) begin
-            drop_best = cycle - last_test_cycle[path] < drop_best ? cycle - last_test_cycle[path] : drop_best;
+        if (abort[path]) begin
+          last_start_full[path] = 0;
+        end
+        if (buf_rd_enable[path] && buf_rd_addr[path][3:0] == 4'd0) begin
+          if (last_start_full[path] != 0) begin
+            full_fragment_best = cycle - last_start_cycle[path] < full_fragment_best
+                               ? cycle - last_start_cycle[path] : full_fragment_best;
           end
-          last_test_cycle[path] = cycle;
-          if (tst_result[path] == ACCEPT) begin
-            last_test_kind[path] = words_of(length_of(key_of(tst_carrier[path], tst_counter[path]))) == 16 ? 1 : 0;
-          end else if (tst_result[path] == RETRY) begin
-            last_test_kind[path] = 0;
-          end else begin
-            last_test_kind[path] = 2;
+          last_start_cycle[path] = cycle;
+          last_start_full[path] = words_of(int'(unit_store[path][buf_rd_addr[path][8:4]][6:0])) == 16;
+        end
+        if (tst_valid[path] && tst_result[path] != ACCEPT && tst_result[path] != RETRY) begin
+          if (last_drop_cycle[path] != 0) begin
+            drop_best = cycle - last_drop_cycle[path] < drop_best ? cycle - last_drop_cycle[path] : drop_best;
           end
+          last_drop_cycle[path] = cycle;
         end
       end
     end
@@ -667,6 +692,7 @@ module mover_banks_tb;
   int released_before;
   int most_released = 0;
   real kept_rate;
+  int  short_abort_lost = 0;
   real dropped_rate;
   real both_rate;
 
@@ -726,6 +752,26 @@ module mover_banks_tb;
       order[path].shuffle();
       for (int index = 0; index < order[path].size(); index++) begin
         push_fragment(path, order[path][index]);
+      end
+    end
+
+    // Aborts of one and two cycles while units are taken ahead of the freed
+    // ones; the units behind the freed one are taken again
+    repeat (150) @(posedge clk);
+    abort[0] <= 1'b1;
+    @(posedge clk);
+    abort[0] <= 1'b0;
+    repeat (120) @(posedge clk);
+    abort[1] <= 1'b1;
+    repeat (2) @(posedge clk);
+    abort[1] <= 1'b0;
+    wait_idle();
+    for (int carrier = 0; carrier < 28; carrier++) begin
+      for (int counter = 0; counter < WINDOW; counter++) begin
+        if (slot_state[carrier][counter] == EMPTY) begin
+          push_fragment(1, key_of(carrier, counter));
+          short_abort_lost++;
+        end
       end
     end
     wait_idle();
@@ -833,12 +879,15 @@ module mover_banks_tb;
     check(ties != 0, "no bank shared by both movers");
     check(reads_first != 0, "no read taken ahead of a write");
     check(urgent_first != 0, "no urgent write taken ahead of a read");
+    $display("short aborts lost %0d fragments", short_abort_lost);
+    check(short_abort_lost <= 3, "a short abort lost more than the units it freed");
     $display("units %0d/%0d, accepted %0d/%0d, dropped %0d/%0d, marked %0d/%0d, released %0d, lost by abort %0d",
              pushes[0], pushes[1], accepted[0], accepted[1], dropped[0], dropped[1], marked[0], marked[1],
              released[0], lost.size());
     $display("ties %0d (%0d of them beside a read), reads first %0d, urgent first %0d, reads checked %0d",
              ties, urgent_ties, reads_first, urgent_first, reads_checked);
-    $display("test to test: full-size fragment %0d cycles, dropped copy %0d cycles", full_fragment_best, drop_best);
+    $display("read start after a full-size fragment %0d cycles, drop to drop %0d cycles", full_fragment_best, drop_best);
+    check(full_fragment_best >= 16, "a unit was read before the full-size fragment ahead of it");
     if (errors == 0) begin
       $display("PASS");
       $finish;
