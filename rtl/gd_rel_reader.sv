@@ -7,6 +7,7 @@ module gd_rel_reader #(
   input  logic        rst_n,
   // scoreboard query
   input  logic [4:0]  carrier,
+  output logic        q_after_head,
   input  logic        q_releasable,
   input  logic [$clog2(512 / CARRIERS)-1:0] q_head,
   input  logic [1:0]  q_head_state,
@@ -17,7 +18,6 @@ module gd_rel_reader #(
   input  logic [6:0]  q_next_length,
   input  logic        q_next_s,
   input  logic        q_next_e,
-  input  logic        q_next_releasable,
   output logic        adv_valid,
   output logic [4:0]  adv_carrier,
   output logic        open_valid,
@@ -78,7 +78,8 @@ module gd_rel_reader #(
   // QUERY DECODE
   // While the head slot of the queried carrier is advanced from a flop, the
   // query still shows that slot. A PDU is then opened at the slot after it,
-  // and only when that slot holds a whole PDU (S and E).
+  // and only when that slot holds a whole PDU (S and E), which q_releasable
+  // answers in that cycle.
   logic                 bypass;
   logic                 head_present;
   logic                 next_present;
@@ -100,7 +101,8 @@ module gd_rel_reader #(
   assign head_present = (q_head_state == PRESENT);
   assign next_present = (q_next_state == PRESENT);
   assign next_wide = (q_next_length > 7'd8);
-  assign opening = ~open_pdu & ~terminate & (bypass ? q_next_releasable : q_releasable);
+  assign q_after_head = bypass;
+  assign opening = ~open_pdu & ~terminate & q_releasable;
   assign reading = open_pdu & ~waiting;
   assign abort_hit = open_pdu & abort_valid & (abort_carrier == pdu_carrier);
   assign wait_end = open_pdu & waiting & head_present & q_head_s;

@@ -38,6 +38,7 @@ module gd_scoreboard #(
   output logic [CARRIERS-1:0]   ready_vec,
   output logic [CARRIERS-1:0]   held_vec,
   input  logic [4:0]            q_carrier,
+  input  logic                  q_after_head,
   output logic                  q_releasable,
   output logic                  q_head_valid,
   output logic [15:0]           q_head,
@@ -49,7 +50,6 @@ module gd_scoreboard #(
   output logic [6:0]            q_next_length,
   output logic                  q_next_s,
   output logic                  q_next_e,
-  output logic                  q_next_releasable,
   input  logic                  adv_valid,
   input  logic [4:0]            adv_carrier,
   input  logic                  open_valid,
@@ -590,7 +590,21 @@ module gd_scoreboard #(
   assign query_index = q_carrier[CARRIER_BITS-1:0];
   assign query_length = slot_length[query_index];
   assign query_slot = carrier_head[query_index][SLOT_BITS-1:0];
-  assign q_releasable = releasable[query_index] & ~clear_pending_q[query_index];
+  // While the release advances the queried head from a flop, it asks whether
+  // the slot after the head holds a whole PDU. The select is early, so it is
+  // folded into the carrier choice ahead of the deep releasable flags.
+  logic [CARRIERS-1:0] query_hot;
+  logic [CARRIERS-1:0] next_whole;
+
+  always_comb begin
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      query_hot[carrier] = (query_index == CARRIER_BITS'(carrier)) & ~clear_pending_q[carrier];
+      next_whole[carrier] = (next_state[carrier] == PRESENT) & next_start[carrier] & next_end[carrier];
+    end
+  end
+
+  assign q_releasable = |(query_hot & {CARRIERS{~q_after_head}} & releasable)
+                      | |(query_hot & {CARRIERS{q_after_head}} & next_whole);
   assign q_head_valid = head_valid[query_index];
   assign q_head = carrier_head[query_index];
   assign q_head_state = head_state[query_index];
@@ -601,8 +615,6 @@ module gd_scoreboard #(
   assign q_next_length = query_length[query_slot + SLOT_BITS'(1)];
   assign q_next_s = next_start[query_index];
   assign q_next_e = next_end[query_index];
-  assign q_next_releasable = (next_state[query_index] == PRESENT) & next_start[query_index] & next_end[query_index]
-                           & ~clear_pending_q[query_index];
 
   logic unused_bits;
 

@@ -401,6 +401,7 @@ module gse_dedup #(
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
   logic [4:0]          q_carrier;
+  logic                q_after_head;
   logic                q_releasable;
   logic                q_head_valid;
   logic [15:0]         q_head;
@@ -412,7 +413,6 @@ module gse_dedup #(
   logic [6:0]          q_next_length;
   logic                q_next_s;
   logic                q_next_e;
-  logic                q_next_releasable;
   logic                adv_valid;
   logic [4:0]          adv_carrier;
   logic                open_valid;
@@ -453,6 +453,7 @@ module gse_dedup #(
     .ready_vec(ready_vec),
     .held_vec(held_vec),
     .q_carrier(q_carrier),
+    .q_after_head(q_after_head),
     .q_releasable(q_releasable),
     .q_head_valid(q_head_valid),
     .q_head(q_head),
@@ -464,7 +465,6 @@ module gse_dedup #(
     .q_next_length(q_next_length),
     .q_next_s(q_next_s),
     .q_next_e(q_next_e),
-    .q_next_releasable(q_next_releasable),
     .adv_valid(adv_valid),
     .adv_carrier(adv_carrier),
     .open_valid(open_valid),
@@ -526,6 +526,7 @@ module gse_dedup #(
     .ready_vec(ready_vec),
     .held_vec(held_vec),
     .q_carrier(q_carrier),
+    .q_after_head(q_after_head),
     .q_releasable(q_releasable),
     .q_head_valid(q_head_valid),
     .q_head(q_head),
@@ -537,7 +538,6 @@ module gse_dedup #(
     .q_next_length(q_next_length),
     .q_next_s(q_next_s),
     .q_next_e(q_next_e),
-    .q_next_releasable(q_next_releasable),
     .adv_valid(adv_valid),
     .adv_carrier(adv_carrier),
     .open_valid(open_valid),

@@ -24,6 +24,7 @@ module gd_release_tb #(
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
   logic [4:0]  q_carrier;
+  logic        q_after_head;
   logic        q_releasable;
   logic        q_head_valid;
   logic [15:0] q_head;
@@ -35,7 +36,6 @@ module gd_release_tb #(
   logic [6:0]  q_next_length;
   logic        q_next_s;
   logic        q_next_e;
-  logic        q_next_releasable;
   logic        adv_valid;
   logic [4:0]  adv_carrier;
   logic        open_valid;
@@ -470,7 +470,9 @@ module gd_release_tb #(
     carrier = int'(q_carrier);
     head_slot = int'(head_counter[carrier][SLOT_BITS-1:0]);
     next_slot = (head_slot + 1) % WINDOW;
-    q_releasable = rst_n && releasable(carrier);
+    q_releasable = rst_n && (q_after_head ? slot_state[carrier][next_slot] == PRESENT && slot_s[carrier][next_slot]
+                                            && slot_e[carrier][next_slot]
+                                          : releasable(carrier));
     q_head_valid = 1'b1;
     q_head = head_counter[carrier];
     q_head_state = slot_state[carrier][head_slot];
@@ -481,8 +483,6 @@ module gd_release_tb #(
     q_next_length = slot_length[carrier][next_slot];
     q_next_s = slot_s[carrier][next_slot];
     q_next_e = slot_e[carrier][next_slot];
-    q_next_releasable = rst_n && slot_state[carrier][next_slot] == PRESENT && slot_s[carrier][next_slot]
-                        && slot_e[carrier][next_slot];
     rd_grant_even = ($urandom_range(1, 100) <= grant_percent);
     rd_grant_odd = ($urandom_range(1, 100) <= grant_percent);
     if (stall_left > 0) begin

@@ -43,6 +43,7 @@ module gd_scoreboard_tb;
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
   logic [4:0]          q_carrier;
+  logic                q_after_head = 1'b0;
   logic                q_releasable;
   logic                q_head_valid;
   logic [15:0]         q_head;
@@ -54,7 +55,6 @@ module gd_scoreboard_tb;
   logic [6:0]          q_next_length;
   logic                q_next_s;
   logic                q_next_e;
-  logic                q_next_releasable;
   logic                adv_valid;
   logic [4:0]          adv_carrier;
   logic                open_valid;
@@ -100,6 +100,7 @@ module gd_scoreboard_tb;
     .ready_vec     (ready_vec),
     .held_vec      (held_vec),
     .q_carrier     (q_carrier),
+    .q_after_head  (q_after_head),
     .q_releasable  (q_releasable),
     .q_head_valid  (q_head_valid),
     .q_head        (q_head),
@@ -111,7 +112,6 @@ module gd_scoreboard_tb;
     .q_next_length (q_next_length),
     .q_next_s      (q_next_s),
     .q_next_e      (q_next_e),
-    .q_next_releasable (q_next_releasable),
     .adv_valid     (adv_valid),
     .adv_carrier   (adv_carrier),
     .open_valid    (open_valid),
@@ -321,7 +321,6 @@ module gd_scoreboard_tb;
     check("next length", int'(q_next_length), int'(20));
     check("next S", int'(q_next_s), int'(0));
     check("next E", int'(q_next_e), int'(1));
-    check("next not a whole PDU", int'(q_next_releasable), int'(0));
     check("releasable", int'(q_releasable), int'(1));
     step();
     check("ready flags", int'(ready_vec), int'(32'h8));
@@ -381,6 +380,19 @@ module gd_scoreboard_tb;
     wait_head(7, 502, 6);
     check_head(7, 1, 502, PRESENT);
     check("whole PDU releasable", int'(q_releasable), int'(1));
+
+    // Asked past the head, the query answers for the slot after it
+    q_after_head = 1'b1;
+    query(7);
+    check("empty slot after the head", int'(q_releasable), int'(0));
+    q_after_head = 1'b0;
+    idle(2);
+    test_a(7, 503, ACCEPT);
+    mark_a(7, 503, 5, 1'b1, 1'b1, 1'b0);
+    q_after_head = 1'b1;
+    query(7);
+    check("whole PDU after the head", int'(q_releasable), int'(1));
+    q_after_head = 1'b0;
     idle(1);
     test_a(7, 500, LATE);
 
