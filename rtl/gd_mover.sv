@@ -89,6 +89,7 @@ module gd_mover #(
   logic                 job_ready;
   logic                 take_job;
   logic                 read_free;
+  logic                 units_clear;
 
   // The test result is late, so it only steers these loads and a few flags.
   assign descriptor_load = !look_empty && !stop && (!descriptor_valid || descriptor_done);
@@ -134,7 +135,10 @@ module gd_mover #(
 
   assign accept_now = tst_valid && tst_result == ACCEPT;
   assign drop_now = tst_valid && tst_result != ACCEPT && tst_result != RETRY;
-  assign job_ready = descriptor_valid && (descriptor_accepted || descriptor_config) && !stop;
+  // A configuration frame starts only as the oldest unit not yet freed, so that
+  // an abort frees it before its first write can land and it is never read twice.
+  assign job_ready = descriptor_valid && !stop
+                  && (descriptor_accepted || (descriptor_config && !read_active && units_clear));
   assign take_job = read_free && (job_ready || accept_now);
   assign descriptor_done = drop_now | take_job;
 
@@ -195,6 +199,7 @@ module gd_mover #(
   logic       pop_owed;
 
   assign pop_owed = units_owed != 6'd0;
+  assign units_clear = units_owed == 6'd0 && units_behind == 6'd0;
   assign unit_pop = pop_owed | (abort & !unit_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin

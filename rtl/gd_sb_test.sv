@@ -53,6 +53,7 @@ module gd_sb_test #(
   logic [CARRIERS-1:0][1:0] slot_of_carrier;
   logic [1:0]               slot;
   logic                     advancing;
+  logic                     head_slot_hit;
 
   always_comb begin
     for (int number = 0; number < CARRIERS; number++) begin
@@ -64,6 +65,7 @@ module gd_sb_test #(
   assign head_selected = head[index];
   assign slot = slot_of_carrier[index];
   assign advancing = adv_valid & (adv_carrier == carrier);
+  assign head_slot_hit = counter[SLOT_BITS-1:0] == head_selected[SLOT_BITS-1:0];
   assign headless = ~head_valid[index];
 
   // DISTANCE FROM THE HEAD
@@ -132,8 +134,15 @@ module gd_sb_test #(
     end
   end
 
-  assign result = advancing ? RETRY : outcome;
+  // An advance steps the head by one slot. Every class boundary of the distance
+  // (0, WINDOW, 2*WINDOW, 32768) falls on the head slot, so only a counter in
+  // that slot can be judged differently against the new head, and only it
+  // retries.
+  logic stepping;
+
+  assign stepping = advancing & head_slot_hit;
+  assign result = stepping ? RETRY : outcome;
   assign first = ~advancing & ~moving[index] & enable[index] & headless & (slot != STALE);
-  assign held = ~advancing & ~moving[index] & enable[index] & ~headless & ~in_window & held_back;
+  assign held = ~stepping & ~moving[index] & enable[index] & ~headless & ~in_window & held_back;
 
 endmodule

@@ -179,7 +179,9 @@ module gd_scoreboard #(
   logic                a_first;
   logic                b_first;
 
-  assign moving = clear_now | skip_select_q | orphan_select_q;
+  // A carrier whose gap timer has run out takes no fragment until its skip,
+  // because tests at full rate would otherwise keep it from ever falling quiet.
+  assign moving = clear_now | skip_select_q | orphan_select_q | expired;
   assign full = ready_q | open_before;
 
   gd_sb_test #(
@@ -297,8 +299,8 @@ module gd_scoreboard #(
   logic [CARRIERS-1:0] touched;
   logic [CARRIERS-1:0] touched_q;
   logic [CARRIERS-1:0] expired_q;
-  logic                open_moved;
-  logic                open_moved_q;
+  logic [CARRIERS-1:0] open_moved;
+  logic [CARRIERS-1:0] open_moved_q;
 
   always_comb begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
@@ -311,8 +313,9 @@ module gd_scoreboard #(
   // before it is made. So it needs the carrier's slots and head, and the open
   // PDU, left alone over those cycles. A carrier that expires cannot be opened
   // meanwhile, because it is not releasable.
-  assign open_moved = (open_valid != open_valid_q) | (open_valid & (open_carrier != open_carrier_q));
-  assign skip_now = skip_select_q & ~touched_q & ~clear_now & {CARRIERS{~open_moved_q}};
+  // Only the carriers that the open PDU leaves or enters count as moved.
+  assign open_moved = open_hold ^ open_before;
+  assign skip_now = skip_select_q & ~touched_q & ~clear_now & ~open_moved_q;
 
   // An orphan head slot has no S, so its carrier cannot be opened meanwhile.
   assign orphan_now = orphan_select_q & orphan & ~clear_now & ~skip_now & ~open_before;
@@ -371,7 +374,7 @@ module gd_scoreboard #(
       orphan_select_q <= '0;
       touched_q <= '0;
       expired_q <= '0;
-      open_moved_q <= 1'b0;
+      open_moved_q <= '0;
     end else begin
       skip_select_q <= skip_next;
       skip_index_q <= skip_index_next;
@@ -379,7 +382,7 @@ module gd_scoreboard #(
       skip_missing_q <= skip_missing_next;
       orphan_select_q <= orphan_next;
       touched_q <= touched;
-      expired_q <= expired & ~touched_q & ~touched & {CARRIERS{~open_moved}};
+      expired_q <= expired & ~touched_q & ~touched & ~open_moved;
       open_moved_q <= open_moved;
     end
   end

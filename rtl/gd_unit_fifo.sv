@@ -110,10 +110,22 @@ module gd_unit_fifo (
   // LOOK POINTER
   // Descriptors are taken at the look pointer, which runs ahead of the free
   // pointer while the units behind it are still being read.
+  // The step arrives late in the cycle, so both outcomes of the empty compare
+  // are prepared and the step selects.
   logic [5:0] look_binary;
+  logic [5:0] look_binary_step;
   logic [5:0] look_binary_next;
+  logic       look_step;
+  logic       look_empty_held;
+  logic       look_empty_stepped;
+  logic       look_empty_rewound;
 
-  assign look_binary_next = look_rewind ? rd_binary_next : look_binary + {5'd0, look_next & ~look_empty};
+  assign look_step = look_next & ~look_empty;
+  assign look_binary_step = look_binary + 6'd1;
+  assign look_binary_next = look_rewind ? rd_binary_next : look_step ? look_binary_step : look_binary;
+  assign look_empty_held = look_binary == wr_binary_synced;
+  assign look_empty_stepped = look_binary_step == wr_binary_synced;
+  assign look_empty_rewound = rd_binary_next == wr_binary_synced;
   assign look_unit = look_binary[4:0];
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -122,7 +134,7 @@ module gd_unit_fifo (
       look_empty <= 1'b1;
     end else begin
       look_binary <= look_binary_next;
-      look_empty <= look_binary_next == wr_binary_synced;
+      look_empty <= look_rewind ? look_empty_rewound : look_step ? look_empty_stepped : look_empty_held;
     end
   end
 

@@ -330,16 +330,21 @@ module gd_scoreboard_tb;
     check("held flags", int'(held_vec), int'(32'h8));
     test_a(3, 100 + 2 * WINDOW, AHEAD);
 
-    // Release of the PDU: a test in the cycle of the advance is retried
+    // Release of the PDU: in the cycle of the advance a counter in the head slot
+    // is retried, and any other is judged as against the new head
     open_valid = 1'b1;
     open_carrier = 5'd3;
     a_tst_valid = 1'b1;
     a_tst_carrier = 5'd3;
-    a_tst_counter = 16'd105;
+    a_tst_counter = 16'(100 + WINDOW);
+    b_tst_valid = 1'b1;
+    b_tst_carrier = 5'd3;
+    b_tst_counter = 16'd105;
     adv_valid = 1'b1;
     adv_carrier = 5'd3;
     #1;
-    check("retry while head moves", int'(a_tst_result), int'(RETRY));
+    check("retry in the head slot while head moves", int'(a_tst_result), int'(RETRY));
+    check("accept beside the head while head moves", int'(b_tst_result), int'(ACCEPT));
     step();
     check("held flags cleared", int'(held_vec), int'(0));
     check_head(3, 1, 101, PRESENT);
@@ -349,7 +354,7 @@ module gd_scoreboard_tb;
     open_valid = 1'b0;
     check_head(3, 1, 102, RESERVED);
     test_a(3, 101, LATE);
-    test_a(3, 105, ACCEPT);
+    test_a(3, 105, DUPLICATE);
     test_b(3, 102, DUPLICATE);
 
     // A stale slot after a resync is retried until its mark frees it

@@ -692,6 +692,7 @@ module mover_banks_tb;
   int released_before;
   int most_released = 0;
   real kept_rate;
+  int  config_written_once = 0;
   int  short_abort_lost = 0;
   real dropped_rate;
   real both_rate;
@@ -832,6 +833,39 @@ module mover_banks_tb;
     end
     wait_idle();
     repeat (5) @(posedge clk);
+
+    // A configuration frame behind a long fragment and its dropped copies, cut by
+    // short aborts once its first word is written: no word may be written twice
+    for (int length = 2; length <= 10; length += 4) begin
+      int key_full;
+      clear_slots = 1'b1;
+      @(posedge clk);
+      clear_slots = 1'b0;
+      key_full = -1;
+      for (int counter = 0; counter < WINDOW; counter++) begin
+        if (key_full < 0 && words_of(length_of(key_of(3, counter))) == 16) begin
+          key_full = key_of(3, counter);
+        end
+      end
+      retry_percent = 0;
+      read_percent = 0;
+      for (int copy = 0; copy < 6; copy++) begin
+        push_fragment(0, key_full);
+      end
+      push_config(8);
+      push_fragment(0, key_of(4, 0));
+      wait (cfg_valid[0]);
+      @(posedge clk);
+      abort[0] <= 1'b1;
+      repeat (length) @(posedge clk);
+      abort[0] <= 1'b0;
+      wait_idle();
+      config_written_once++;
+      config_expected.delete();
+    end
+    check(config_written_once == 3, "configuration cases not run");
+    retry_percent = 10;
+    read_percent = 40;
 
     // Streams of one-word fragments: kept on path A, then their copies on path B
     clear_slots = 1'b1;
