@@ -193,28 +193,36 @@ module gd_mover #(
   // UNIT FREE
   // Units are freed in queue order, one a cycle, from a flop. A unit dropped
   // while the engine still reads an older one waits in units_behind until that
-  // read is issued, because a pop frees the oldest unit.
+  // read is issued, because a pop frees the oldest unit. A drop is counted a
+  // cycle late, from a flop, to keep the test result off the counters; the
+  // engine cannot take a job in a drop cycle, so it holds the same unit then.
   logic [5:0] units_owed;
   logic [5:0] units_behind;
+  logic       dropped;
   logic       pop_owed;
 
   assign pop_owed = units_owed != 6'd0;
-  assign units_clear = units_owed == 6'd0 && units_behind == 6'd0;
+  assign units_clear = units_owed == 6'd0 && units_behind == 6'd0 && !dropped;
   assign unit_pop = pop_owed | (abort & !unit_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       units_owed <= 6'd0;
       units_behind <= 6'd0;
+      dropped <= 1'b0;
     end else if (stop) begin
       units_owed <= 6'd0;
       units_behind <= 6'd0;
-    end else if (read_holds) begin
-      units_owed <= units_owed - 6'(pop_owed);
-      units_behind <= units_behind + 6'(drop_now);
+      dropped <= 1'b0;
     end else begin
-      units_owed <= units_owed + 6'(read_finish) + units_behind + 6'(drop_now) - 6'(pop_owed);
-      units_behind <= 6'd0;
+      dropped <= drop_now;
+      if (read_holds) begin
+        units_owed <= units_owed - 6'(pop_owed);
+        units_behind <= units_behind + 6'(dropped);
+      end else begin
+        units_owed <= units_owed + 6'(read_finish) + units_behind + 6'(dropped) - 6'(pop_owed);
+        units_behind <= 6'd0;
+      end
     end
   end
 

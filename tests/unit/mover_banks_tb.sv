@@ -592,9 +592,6 @@ module mover_banks_tb;
   always @(negedge clk) begin
     if (rst_n) begin
       for (int path = 0; path < 2; path++) begin
-        if (abort[path]) begin
-          last_start_full[path] = 0;
-        end
         if (buf_rd_enable[path] && buf_rd_addr[path][3:0] == 4'd0) begin
           if (last_start_full[path] != 0) begin
             full_fragment_best = cycle - last_start_cycle[path] < full_fragment_best
@@ -602,6 +599,9 @@ module mover_banks_tb;
           end
           last_start_cycle[path] = cycle;
           last_start_full[path] = words_of(int'(unit_store[path][buf_rd_addr[path][8:4]][6:0])) == 16;
+        end
+        if (abort[path]) begin
+          last_start_full[path] = 0;
         end
         if (tst_valid[path] && tst_result[path] != ACCEPT && tst_result[path] != RETRY) begin
           if (last_drop_cycle[path] != 0) begin
