@@ -29,10 +29,12 @@ module gd_rel_reader #(
   output logic [2:0]  rd_bank_even,
   output logic [8:0]  rd_row_even,
   input  logic        rd_grant_even,
+  input  logic        rd_free_even,
   output logic        rd_valid_odd,
   output logic [2:0]  rd_bank_odd,
   output logic [8:0]  rd_row_odd,
   input  logic        rd_grant_odd,
+  input  logic        rd_free_odd,
   // scheduler
   output logic        retarget,
   output logic        opened,
@@ -201,10 +203,10 @@ module gd_rel_reader #(
   logic term_push;
 
   always_comb begin
-    read_grant = read_valid & (read_odd ? rd_grant_odd : rd_grant_even);
+    read_grant = read_valid & (read_odd ? rd_free_odd : rd_free_even);
     open_grant = open_request & (open_odd ? rd_grant_odd : rd_grant_even);
     primary_grant = read_grant | open_grant;
-    pair_grant = pair_valid & read_grant & (read_odd ? rd_grant_even : rd_grant_odd);
+    pair_grant = pair_valid & read_grant & (read_odd ? rd_free_even : rd_free_odd);
     slot_done = read_grant & read_last;
     early_end = ~current_end & next_present & q_next_s;
     continues = ~current_end & next_present & ~q_next_s;

@@ -46,10 +46,12 @@ module gd_release_tb #(
   logic [2:0]  rd_bank_even;
   logic [8:0]  rd_row_even;
   logic        rd_grant_even;
+  logic        rd_free_even;
   logic        rd_valid_odd;
   logic [2:0]  rd_bank_odd;
   logic [8:0]  rd_row_odd;
   logic        rd_grant_odd;
+  logic        rd_free_odd;
   logic [63:0] rdata_even;
   logic        rvalid_even;
   logic [63:0] rdata_odd;
@@ -485,6 +487,8 @@ module gd_release_tb #(
     q_next_e = slot_e[carrier][next_slot];
     rd_grant_even = ($urandom_range(1, 100) <= grant_percent);
     rd_grant_odd = ($urandom_range(1, 100) <= grant_percent);
+    rd_free_even = rd_grant_even;
+    rd_free_odd = rd_grant_odd;
     if (stall_left > 0) begin
       stall_left--;
       eg_ready = 1'b0;
