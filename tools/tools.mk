@@ -85,6 +85,15 @@ RESET_X_RUN = @$(call SIM_CHECK,reset_x_tb,$(SIM_RTL),$(SIM_DIR)/reset_x_rtl.log
 RESET_X_SYNTH_RUN = @test -s $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }; \
   $(call SIM_CHECK,reset_x_tb,$(SIM_NETLIST),$(SIM_DIR)/reset_x_synth.log,RESET PASS)
 
+# Smallest frames back to back on both paths, on the RTL: no loss over 16
+# carriers and on one carrier, copies on one carrier, and gap skips on time
+# after a frame lost on both paths.
+FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread.log,RATE PASS,+case=spread) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_one_carrier.log,RATE PASS,+case=one_carrier +spread=1) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_copies.log,RATE PASS,+case=one_carrier_copies +spread=1 +copies) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip.log,RATE PASS,+case=gap_skip +spread=1 +lose=100 +frames=3000) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000)
+
 # Head-of-window latency on the RTL, held to 8 core cycles.
 LATENCY_LIMIT ?= 8
 HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
