@@ -14,7 +14,7 @@ FLOW_COMMON := flow/setup.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl check model ci ci-signoff signoff clean FORCE \
-  scan-shift reset-x reset-x-synth head-latency own hold-typical hold-buffers clock-tree routed-checks views
+  scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree routed-checks views
 
 all: place
 
@@ -143,8 +143,8 @@ $(BUILD)/equiv_rtl/report.json: $(BUILD)/equiv_rtl.sha256
 	@$(call EQUIV_VERDICT,$(BUILD)/equiv_rtl)
 
 # OWN SIMULATIONS
-# Chains flushed on the placed netlist, egress controls known after reset, and
-# the head-of-window latency.
+# Chains flushed on the placed netlist, egress controls known after reset, the
+# head-of-window latency, and the smallest frames at full rate.
 scan-shift: $(BUILD)/4_place.v
 	$(SCAN_SHIFT_RUN)
 
@@ -157,7 +157,10 @@ reset-x-synth: $(BUILD)/synth.v
 head-latency:
 	$(HEAD_LATENCY_RUN)
 
-own: scan-shift reset-x reset-x-synth head-latency
+full-rate:
+	$(FULL_RATE_RUN)
+
+own: scan-shift reset-x reset-x-synth head-latency full-rate
 
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty, netlist, SPEF, the constraints of both

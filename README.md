@@ -88,7 +88,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command on lock, design, bench, mutants and coverage; the flow through
 placement; equivalence of the placed netlist; the early sign-off; the
 floorplan check; and the project's own simulations (scan shift through
-every chain, four-state reset, head-of-window latency). `make signoff`
+every chain, four-state reset, head-of-window latency, smallest frames at
+full rate). `make signoff`
 rebuilds everything to GDS, writes the hand-off views (`make views`: GDS,
 LEF, slow and fast Liberty, netlist, SPEF, SDC and the hold-buffer
 report), and runs the whole sign-off and the own checks, including
