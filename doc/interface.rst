@@ -91,7 +91,12 @@ case                                                  outcome
 A and B copies of one fragment tested in one cycle    A's copy is kept, B's is dropped
 A and B copies in different cycles                    the first tested is kept, the other dropped
 a copy tested while its slot is stale                 retried until the stale slot is freed
-a test in the cycle the carrier's head moves          retried in the next cycle (no outcome changes)
+a test in the cycle a skip, resync, disable or        retried in the next cycle (no outcome changes)
+orphan free moves the carrier's head
+a test in the cycle the release advances the          retried in the next cycle if the counter is in
+carrier's head                                        the head slot; any other is judged at once, with
+                                                      the outcome it has against either head
+a test of a carrier whose gap timer has run out       retried until the gap skip is made
 a present mark on a slot that a skip, resync or       the slot is freed, the fragment is lost
 disable has passed (stale), or passes in the same
 cycle

@@ -127,8 +127,14 @@ absorbs the frames behind it.
 When both movers test one slot in the same cycle and it is empty, path A's
 copy is kept and path B's is a duplicate. Head changes in a cycle take
 effect before that cycle's tests and present marks. A test of a carrier
-whose head moves in that cycle (advance, skip, orphan free, resync or
-disable) returns retry and is made again in the next cycle. A present mark
+whose head is moved in that cycle by a skip, an orphan free, a resync or a
+disable returns retry and is made again in the next cycle. When the release
+advances the head by one slot, only a test of a counter in the head slot
+(n = head mod ``WINDOW``) returns retry. Every boundary of the table above
+(d = 0, ``WINDOW``, 2 ``WINDOW`` and 32768) is a multiple of ``WINDOW``, so
+any other counter has the same outcome against the old head and the new one,
+and it is judged in that cycle. A test of a carrier whose gap timer has
+reached the timeout returns retry until its skip is made (see Gap timer). A present mark
 on a reserved slot that the head passes in that cycle frees the slot, and
 the fragment is lost. At most one head change is made per carrier and
 cycle: a configuration change first, then a gap skip, then an orphan free;
@@ -179,7 +185,9 @@ last bank read is granted, and sends the joined data fields on ``eg_``.
   and counts as dropped.
 
 The release sustains one egress word per core cycle while eg_ready is high
-and fragments are waiting. It reads up to two slot words a cycle: the last
+and fragments are waiting, and it can open a new PDU in every cycle, so PDUs
+of one egress word (one slot with S and E) leave back to back, on one carrier
+or on several. It reads up to two slot words a cycle: the last
 word of one slot and the first word of the next slot of the same PDU, which
 lie in banks of opposite parity. A single-word slot is read alone, so at
 most one slot is finished, and one head advanced, each cycle.
@@ -215,7 +223,10 @@ When the timer reaches the programmed timeout:
    first missing slot. Reserved slots that the head passes become stale.
 4. The ahead flag clears once the ahead counter is inside the window.
 
-One carrier is skipped per cycle, lowest number first. Orphan tails left at
+One carrier is skipped per cycle, lowest number first. From the cycle in
+which its timer reaches the timeout until its skip, a carrier takes no
+fragment (its tests return retry), so that traffic on it at full rate cannot
+put the skip off. Orphan tails left at
 the new head are then freed as described under Release.
 
 Configuration
@@ -279,14 +290,19 @@ rx_a_rst_n        resets path A's frame parser. A partial frame is dropped.
 rx_b_rst_n        the same for path B
 ================  ===========================================================
 
-During a path abort the mover releases its reservations, one a cycle. A
-reservation whose last bank write was granted is marked present as usual.
-Any other is marked with drop, which empties the slot whether it is still
-reserved or already stale. So a path reset loses the fragments
+During a path abort the mover releases its reservations, one a cycle. A reservation whose last bank write was granted before the abort is marked
+present as usual. Any other, including one whose last write is granted in
+the first abort cycle, is marked with drop, which empties the slot whether
+it is still reserved or already stale. A configuration frame is read only
+while it is the oldest unit of its path not yet freed, so an abort frees it
+before its first write can take effect, and it is never carried out twice. So a path reset loses the fragments
 that the path had reserved and queued, including those whose copy on the
 other path was already dropped as a duplicate. It never corrupts another
 fragment. A path reset shorter than three core cycles may be missed by the
-core; the queued fragments are then delivered normally.
+core; the queued fragments are then delivered normally. An abort that lasts
+fewer cycles than there are queued units frees only that many units, oldest
+first. The mover then takes the remaining units again from the oldest one,
+and a unit that was already dropped or marked is judged a duplicate or late.
 
 The ingress accepts no frame while its path or the block is in reset. Each
 reset synchronizer has two stages, so a sop on the third rising rx edge
@@ -310,9 +326,29 @@ No fragment delivered on at least one path is lost while all of these hold:
   the largest spacing between a carrier's fragments
 * no carrier is disabled or resynchronized, and no reset occurs
 
-At full rate on both paths (64-byte frames, 17 rx words, one every 17 rx
-cycles = 20 core cycles on each path) the movers, banks and release keep
-up. One case is left open by the bank map: counters offset by exactly -c
+At full rate on both paths the movers, banks and release keep up for every
+frame size. The smallest frame is a tag word and one payload word (a GSE
+packet with a data field of 1 or 2 bytes), which arrives every 2 rx cycles,
+or 2.35 core cycles, on each path. The budgets that this sets, and what the
+mover and release unit benches measured, are:
+
+===================================  ==================  =========================
+step                                 budget (cycles)     measured
+===================================  ==================  =========================
+mover, dropped copy                  1                   1.00
+mover, kept fragment of L bytes      ceil(L/4) + 1       1.48 (L <= 4), 16 (L = 62)
+release, new one-slot PDU            1                   1.00
+egress, both paths distinct, 1-4 B   0.85 word a cycle   1.00 word a cycle
+===================================  ==================  =========================
+
+A kept one-word fragment takes one cycle of the mover's test and one of its
+read, but its reservation is held for 6 cycles (test, read, three pipeline
+stages, bank write), so the 4 reservations of a mover allow 4 in 6 cycles,
+1.5 cycles each. The top-level bench runs both paths at full rate with the
+smallest frames, with copies on both paths, with distinct fragments on each
+path and with mixed sizes, and loses no fragment. One carrier carrying
+distinct fragments on both paths at full rate is also delivered whole, at
+0.85 PDUs a cycle. One case is left open by the bank map: counters offset by exactly -c
 across carriers (each carrier's next counter is R - c) send every next slot
 to bank R mod 8. A mover whose path has 24 or more units queued therefore
 takes its bank ahead of the release, so the release reads from another
@@ -390,6 +426,42 @@ logic between, because the macros' clock-to-output (6.48 ns for the 1P and
 pair. Each bank read register loads only on its bank's read and is ANDed
 with a registered read flag before the four registers of a bus are ORed,
 because a macro's outputs hold the last read through idle and write cycles.
+
+Each mover is a pipeline of three parts, so that it takes a new descriptor
+in every cycle:
+
+* The unit queue keeps a look pointer ahead of its read pointer. The mover
+  copies the descriptor at the look pointer into its descriptor flops and
+  steps the look pointer. The read pointer, the one that crosses to the rx
+  side, steps only when a unit is freed.
+* The descriptor flops feed the scoreboard test. A drop lets the next
+  descriptor in at the end of the same cycle, and a retry holds it. An
+  accepted descriptor passes to the read engine when the engine is free in
+  the next cycle, and otherwise waits in the descriptor flops, untested
+  descriptors behind it. Nothing is tested while configuration words are in
+  the read engine or its pipeline, so a frame behind a configuration frame
+  sees its writes.
+* The read engine reads one buffer word a cycle from its own job flops, from
+  the cycle after the accept, and packs words for the bank write queue as
+  before.
+
+The test result reaches only the load of the descriptor flops, the look
+pointer and a few control flops. Units are freed in queue order, one a
+cycle, from a flop. A unit dropped while the engine still reads an older one
+is counted apart and freed after it, because a pop frees the oldest unit, and
+a unit is freed no earlier than the cycle in which its last read address is
+at the buffer, as before.
+
+The release opens a PDU in the cycle its query finds it releasable and
+requests its first word in that cycle. The PDU keeps its carrier in its own
+flop, so the query moves on to the next carrier (round robin after the one
+just opened) once the open slot has E, and the remaining reads and the
+advance come from flops. A slot read whole in its opening cycle is advanced
+in the next cycle. In that cycle the query, when it stays on the same
+carrier, asks the scoreboard about the slot after the head, and a slot with S
+and E there is opened at once. Reads of an open PDU are granted by the bank
+array's per-bus answer of whether an urgent write takes the bank, which does
+not depend on the release's query.
 
 Floorplan
 ~~~~~~~~~
@@ -486,9 +558,12 @@ gd_unit_fifo (one per path)
 
 * rx side: ``push``, ``push_data[30:0]`` (the descriptor of the unit at the
   write pointer), ``full``, ``wr_unit[4:0]`` (the unit to fill next).
-* core side: ``empty``, ``head_data[30:0]``, ``head_unit[4:0]``, ``pop``,
+* core side: ``empty``, ``pop`` (frees the unit at the read pointer),
   ``queued[5:0]`` (units between the synchronized write pointer and the
-  read pointer).
+  read pointer), and the look pointer: ``look_empty``,
+  ``look_data[30:0]``, ``look_unit[4:0]`` (the descriptor at the look
+  pointer), ``look_next`` (step it) and ``look_rewind`` (set it to the read
+  pointer, held by the mover while it stops).
 * The write pointer and the descriptor flops are reset by the block reset
   only, never by the path reset.
 
@@ -514,6 +589,9 @@ gd_release to gd_bank_array (same-cycle grant, fixed latency)
 
 * two read requests, one a bus: ``rd_valid_even``, ``rd_bank_even``,
   ``rd_row_even`` and the same for odd → ``rd_grant_even``, ``rd_grant_odd``.
+  ``rd_free_even`` and ``rd_free_odd`` tell whether a read at the bank on
+  the bus would be granted (no urgent write there), whatever ``rd_valid``;
+  the release uses them for the reads of an open PDU.
 * read data: ``rdata_even[63:0]``, ``rvalid_even`` (and odd), three cycles
   after the granted request: request in cycle t, bank input flops at the
   end of t, macro edge at the end of t+1, read register at the end of t+2,
@@ -523,11 +601,15 @@ gd_release to gd_scoreboard
 
 * ``ready_vec`` (releasable carriers, registered) and ``held_vec``
   (carriers with a held fragment, registered), ``CARRIERS`` bits each.
-* query, same cycle: ``q_carrier`` → ``q_releasable``, ``q_head[15:0]``,
-  and for the head slot and the one after it ``state``, ``length``, ``s``,
-  ``e``.
+* query, same cycle: ``q_carrier``, ``q_after_head`` → ``q_releasable``,
+  ``q_head[15:0]``, and for the head slot and the one after it ``state``,
+  ``length``, ``s``, ``e``. With ``q_after_head`` high (the queried head is
+  being advanced in this cycle), ``q_releasable`` tells whether the slot
+  after the head is present with S and E.
 * ``adv_valid``, ``adv_carrier``: free the present head slot and step the
-  head. Given in the cycle the slot's last read is granted.
+  head. Given in the cycle the slot's last read is granted, or in the cycle
+  after for a slot read whole in its opening cycle. The carrier may then be
+  the one open in the cycle before, not the one open now.
 * ``open_valid``, ``open_carrier`` (level): the release has a PDU of that
   carrier open on ``eg_``. The scoreboard accepts an open only for a carrier
   that is releasable in that cycle; the release checks ``q_releasable``.
