@@ -344,12 +344,15 @@ egress, both paths distinct, 1-4 B   0.85 word a cycle   1.00 word a cycle
 A kept one-word fragment takes one cycle of the mover's test and one of its
 read, but its reservation is held for 6 cycles (test, read, three pipeline
 stages, bank write), so the 4 reservations of a mover allow 4 in 6 cycles,
-1.5 cycles each. The top-level bench runs both paths at full rate with the
-smallest frames, with copies on both paths, with distinct fragments on each
-path and with mixed sizes, and loses no fragment. One carrier carrying
-distinct fragments on both paths at full rate is also delivered whole, at
-0.85 PDUs a cycle. One case is left open by the bank map: counters offset by exactly -c
-across carriers (each carrier's next counter is R - c) send every next slot
+1.5 cycles each. The workload run of the top-level bench sends the smallest
+frames back to back on both paths, as copies, as distinct fragments on each
+path and mixed with larger packets, and loses none. The full-rate check
+(``make full-rate``) delivers all of them on 16 carriers and on one carrier
+with distinct fragments on each path (0.84 and 0.85 PDUs a cycle), and makes
+a gap skip within the timeout under that traffic.
+
+One case is left open by the bank map: counters offset by exactly -c across
+carriers (each carrier's next counter is R - c) send every next slot
 to bank R mod 8. A mover whose path has 24 or more units queued therefore
 takes its bank ahead of the release, so the release reads from another
 carrier or waits, and the ingress buffers do not overflow in that case.
