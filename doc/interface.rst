@@ -96,7 +96,8 @@ orphan free moves the carrier's head
 a test in the cycle the release advances the          retried in the next cycle if the counter is in
 carrier's head                                        the head slot; any other is judged at once, with
                                                       the outcome it has against either head
-a test of a carrier whose gap timer has run out       retried until the gap skip is made
+a test of a carrier whose gap timer has run out       retried until the gap skip is made, or until the
+                                                      gap fills
 a present mark on a slot that a skip, resync or       the slot is freed, the fragment is lost
 disable has passed (stale), or passes in the same
 cycle

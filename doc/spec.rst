@@ -223,10 +223,9 @@ When the timer reaches the programmed timeout:
    first missing slot. Reserved slots that the head passes become stale.
 4. The ahead flag clears once the ahead counter is inside the window.
 
-One carrier is skipped per cycle, lowest number first. From the cycle in
-which its timer reaches the timeout until its skip, a carrier takes no
-fragment (its tests return retry), so that traffic on it at full rate cannot
-put the skip off. Orphan tails left at
+One carrier is skipped per cycle, lowest number first. From the cycle in which its timer reaches the timeout until its skip (or
+until a mark fills its gap first), a carrier takes no fragment (its tests
+return retry), so that traffic on it at full rate cannot put the skip off. Orphan tails left at
 the new head are then freed as described under Release.
 
 Configuration
