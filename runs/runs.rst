@@ -17,6 +17,8 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 003     route, run 2   10dd7a2~     +0.062    -         +0.100  -         0      -
 003     route, run 5   10dd7a2      +0.117    0.0       +0.101  0         0      1,800,892
 003     sign-off       10dd7a2~     +0.125    0.0       +0.100  -         0      1,798,274
+004     synthesis 16   2fa19e7      -1.57     -907.7    -       -         -      1,356,113
+004     synthesis 16   8f6ff1c      -1.24     -277.3    -       -         -      1,340,390
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
