@@ -8,6 +8,7 @@ module gd_release #(
   input  logic [CARRIERS-1:0] ready_vec,
   input  logic [CARRIERS-1:0] held_vec,
   output logic [4:0]          q_carrier,
+  output logic                q_after_head,
   input  logic                q_releasable,
   input  logic                q_head_valid,
   input  logic [15:0]         q_head,
@@ -30,10 +31,12 @@ module gd_release #(
   output logic [2:0]          rd_bank_even,
   output logic [8:0]          rd_row_even,
   input  logic                rd_grant_even,
+  input  logic                rd_free_even,
   output logic                rd_valid_odd,
   output logic [2:0]          rd_bank_odd,
   output logic [8:0]          rd_row_odd,
   input  logic                rd_grant_odd,
+  input  logic                rd_free_odd,
   input  logic [63:0]         rdata_even,
   input  logic                rvalid_even,
   input  logic [63:0]         rdata_odd,
@@ -75,9 +78,6 @@ module gd_release #(
   logic unused_query;
   assign unused_query = ^{q_head_valid, q_head[15:SLOT_BITS]};
 
-  assign adv_carrier = q_carrier;
-  assign open_carrier = q_carrier;
-
   // SCHEDULER
   gd_rel_scheduler #(
     .CARRIERS (CARRIERS)
@@ -99,6 +99,7 @@ module gd_release #(
     .clk           (clk),
     .rst_n         (rst_n),
     .carrier       (q_carrier),
+    .q_after_head  (q_after_head),
     .q_releasable  (q_releasable),
     .q_head        (q_head[SLOT_BITS-1:0]),
     .q_head_state  (q_head_state),
@@ -110,17 +111,21 @@ module gd_release #(
     .q_next_s      (q_next_s),
     .q_next_e      (q_next_e),
     .adv_valid     (adv_valid),
+    .adv_carrier   (adv_carrier),
     .open_valid    (open_valid),
+    .open_carrier  (open_carrier),
     .abort_valid   (abort_valid),
     .abort_carrier (abort_carrier),
     .rd_valid_even (rd_valid_even),
     .rd_bank_even  (rd_bank_even),
     .rd_row_even   (rd_row_even),
     .rd_grant_even (rd_grant_even),
+    .rd_free_even  (rd_free_even),
     .rd_valid_odd  (rd_valid_odd),
     .rd_bank_odd   (rd_bank_odd),
     .rd_row_odd    (rd_row_odd),
     .rd_grant_odd  (rd_grant_odd),
+    .rd_free_odd   (rd_free_odd),
     .retarget      (retarget),
     .opened        (opened),
     .consumed      (consumed),

@@ -38,6 +38,7 @@ module gd_scoreboard #(
   output logic [CARRIERS-1:0]   ready_vec,
   output logic [CARRIERS-1:0]   held_vec,
   input  logic [4:0]            q_carrier,
+  input  logic                  q_after_head,
   output logic                  q_releasable,
   output logic                  q_head_valid,
   output logic [15:0]           q_head,
@@ -178,7 +179,9 @@ module gd_scoreboard #(
   logic                a_first;
   logic                b_first;
 
-  assign moving = clear_now | skip_select_q | orphan_select_q;
+  // A carrier whose gap timer has run out takes no fragment until its skip,
+  // because tests at full rate would otherwise keep it from ever falling quiet.
+  assign moving = clear_now | skip_select_q | orphan_select_q | expired;
   assign full = ready_q | open_before;
 
   gd_sb_test #(
@@ -296,8 +299,8 @@ module gd_scoreboard #(
   logic [CARRIERS-1:0] touched;
   logic [CARRIERS-1:0] touched_q;
   logic [CARRIERS-1:0] expired_q;
-  logic                open_moved;
-  logic                open_moved_q;
+  logic [CARRIERS-1:0] open_moved;
+  logic [CARRIERS-1:0] open_moved_q;
 
   always_comb begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
@@ -310,8 +313,9 @@ module gd_scoreboard #(
   // before it is made. So it needs the carrier's slots and head, and the open
   // PDU, left alone over those cycles. A carrier that expires cannot be opened
   // meanwhile, because it is not releasable.
-  assign open_moved = (open_valid != open_valid_q) | (open_valid & (open_carrier != open_carrier_q));
-  assign skip_now = skip_select_q & ~touched_q & ~clear_now & {CARRIERS{~open_moved_q}};
+  // Only the carriers that the open PDU leaves or enters count as moved.
+  assign open_moved = open_hold ^ open_before;
+  assign skip_now = skip_select_q & ~touched_q & ~clear_now & ~open_moved_q;
 
   // An orphan head slot has no S, so its carrier cannot be opened meanwhile.
   assign orphan_now = orphan_select_q & orphan & ~clear_now & ~skip_now & ~open_before;
@@ -370,7 +374,7 @@ module gd_scoreboard #(
       orphan_select_q <= '0;
       touched_q <= '0;
       expired_q <= '0;
-      open_moved_q <= 1'b0;
+      open_moved_q <= '0;
     end else begin
       skip_select_q <= skip_next;
       skip_index_q <= skip_index_next;
@@ -378,7 +382,7 @@ module gd_scoreboard #(
       skip_missing_q <= skip_missing_next;
       orphan_select_q <= orphan_next;
       touched_q <= touched;
-      expired_q <= expired & ~touched_q & ~touched & {CARRIERS{~open_moved}};
+      expired_q <= expired & ~touched_q & ~touched & ~open_moved;
       open_moved_q <= open_moved;
     end
   end
@@ -589,7 +593,21 @@ module gd_scoreboard #(
   assign query_index = q_carrier[CARRIER_BITS-1:0];
   assign query_length = slot_length[query_index];
   assign query_slot = carrier_head[query_index][SLOT_BITS-1:0];
-  assign q_releasable = releasable[query_index] & ~clear_pending_q[query_index];
+  // While the release advances the queried head from a flop, it asks whether
+  // the slot after the head holds a whole PDU. The select is early, so it is
+  // folded into the carrier choice ahead of the deep releasable flags.
+  logic [CARRIERS-1:0] query_hot;
+  logic [CARRIERS-1:0] next_whole;
+
+  always_comb begin
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      query_hot[carrier] = (query_index == CARRIER_BITS'(carrier)) & ~clear_pending_q[carrier];
+      next_whole[carrier] = (next_state[carrier] == PRESENT) & next_start[carrier] & next_end[carrier];
+    end
+  end
+
+  assign q_releasable = |(query_hot & {CARRIERS{~q_after_head}} & releasable)
+                      | |(query_hot & {CARRIERS{q_after_head}} & next_whole);
   assign q_head_valid = head_valid[query_index];
   assign q_head = carrier_head[query_index];
   assign q_head_state = head_state[query_index];

@@ -190,13 +190,19 @@ module gse_dedup #(
 
   // UNIT QUEUES
   logic        a_unit_empty;
-  logic [30:0] a_head_descriptor;
-  logic [4:0]  a_unit_head;
+  logic        a_look_empty;
+  logic [30:0] a_look_descriptor;
+  logic [4:0]  a_look_unit;
+  logic        a_look_next;
+  logic        a_look_rewind;
   logic [5:0]  a_unit_queued;
   logic        a_unit_pop;
   logic        b_unit_empty;
-  logic [30:0] b_head_descriptor;
-  logic [4:0]  b_unit_head;
+  logic        b_look_empty;
+  logic [30:0] b_look_descriptor;
+  logic [4:0]  b_look_unit;
+  logic        b_look_next;
+  logic        b_look_rewind;
   logic [5:0]  b_unit_queued;
   logic        b_unit_pop;
 
@@ -211,8 +217,11 @@ module gse_dedup #(
     .rd_rst_n(core_rst_n),
     .pop(a_unit_pop),
     .empty(a_unit_empty),
-    .head_data(a_head_descriptor),
-    .head_unit(a_unit_head),
+    .look_next(a_look_next),
+    .look_rewind(a_look_rewind),
+    .look_empty(a_look_empty),
+    .look_data(a_look_descriptor),
+    .look_unit(a_look_unit),
     .queued(a_unit_queued)
   );
 
@@ -227,8 +236,11 @@ module gse_dedup #(
     .rd_rst_n(core_rst_n),
     .pop(b_unit_pop),
     .empty(b_unit_empty),
-    .head_data(b_head_descriptor),
-    .head_unit(b_unit_head),
+    .look_next(b_look_next),
+    .look_rewind(b_look_rewind),
+    .look_empty(b_look_empty),
+    .look_data(b_look_descriptor),
+    .look_unit(b_look_unit),
     .queued(b_unit_queued)
   );
 
@@ -292,10 +304,13 @@ module gse_dedup #(
     .rst_n(core_rst_n),
     .abort(abort_a),
     .unit_empty(a_unit_empty),
-    .unit_descriptor(a_head_descriptor),
-    .unit_head(a_unit_head),
     .unit_queued(a_unit_queued),
     .unit_pop(a_unit_pop),
+    .look_empty(a_look_empty),
+    .look_descriptor(a_look_descriptor),
+    .look_unit(a_look_unit),
+    .look_next(a_look_next),
+    .look_rewind(a_look_rewind),
     .buf_rd_enable(a_buf_rd_enable),
     .buf_rd_addr(a_buf_rd_addr),
     .buf_rd_data(a_buf_rd_data),
@@ -350,10 +365,13 @@ module gse_dedup #(
     .rst_n(core_rst_n),
     .abort(abort_b),
     .unit_empty(b_unit_empty),
-    .unit_descriptor(b_head_descriptor),
-    .unit_head(b_unit_head),
     .unit_queued(b_unit_queued),
     .unit_pop(b_unit_pop),
+    .look_empty(b_look_empty),
+    .look_descriptor(b_look_descriptor),
+    .look_unit(b_look_unit),
+    .look_next(b_look_next),
+    .look_rewind(b_look_rewind),
     .buf_rd_enable(b_buf_rd_enable),
     .buf_rd_addr(b_buf_rd_addr),
     .buf_rd_data(b_buf_rd_data),
@@ -383,6 +401,7 @@ module gse_dedup #(
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
   logic [4:0]          q_carrier;
+  logic                q_after_head;
   logic                q_releasable;
   logic                q_head_valid;
   logic [15:0]         q_head;
@@ -434,6 +453,7 @@ module gse_dedup #(
     .ready_vec(ready_vec),
     .held_vec(held_vec),
     .q_carrier(q_carrier),
+    .q_after_head(q_after_head),
     .q_releasable(q_releasable),
     .q_head_valid(q_head_valid),
     .q_head(q_head),
@@ -458,10 +478,12 @@ module gse_dedup #(
   logic [2:0]  rd_bank_even;
   logic [8:0]  rd_row_even;
   logic        rd_grant_even;
+  logic        rd_free_even;
   logic        rd_valid_odd;
   logic [2:0]  rd_bank_odd;
   logic [8:0]  rd_row_odd;
   logic        rd_grant_odd;
+  logic        rd_free_odd;
   logic [63:0] rdata_even;
   logic        rvalid_even;
   logic [63:0] rdata_odd;
@@ -487,10 +509,12 @@ module gse_dedup #(
     .rd_bank_even(rd_bank_even),
     .rd_row_even(rd_row_even),
     .rd_grant_even(rd_grant_even),
+    .rd_free_even(rd_free_even),
     .rd_valid_odd(rd_valid_odd),
     .rd_bank_odd(rd_bank_odd),
     .rd_row_odd(rd_row_odd),
     .rd_grant_odd(rd_grant_odd),
+    .rd_free_odd(rd_free_odd),
     .rdata_even(rdata_even),
     .rvalid_even(rvalid_even),
     .rdata_odd(rdata_odd),
@@ -506,6 +530,7 @@ module gse_dedup #(
     .ready_vec(ready_vec),
     .held_vec(held_vec),
     .q_carrier(q_carrier),
+    .q_after_head(q_after_head),
     .q_releasable(q_releasable),
     .q_head_valid(q_head_valid),
     .q_head(q_head),
@@ -527,10 +552,12 @@ module gse_dedup #(
     .rd_bank_even(rd_bank_even),
     .rd_row_even(rd_row_even),
     .rd_grant_even(rd_grant_even),
+    .rd_free_even(rd_free_even),
     .rd_valid_odd(rd_valid_odd),
     .rd_bank_odd(rd_bank_odd),
     .rd_row_odd(rd_row_odd),
     .rd_grant_odd(rd_grant_odd),
+    .rd_free_odd(rd_free_odd),
     .rdata_even(rdata_even),
     .rvalid_even(rvalid_even),
     .rdata_odd(rdata_odd),

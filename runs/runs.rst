@@ -23,6 +23,8 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 004     slack, run 6   9ece863      +0.101    0.0       +0.100  -         -      -
 005     IR, crossings  10dd7a2      -         -         -       -         -      -
 006     equivalence    64efbed      -         -         -       -         -      -
+007     synthesis 16   2fa19e7      -1.57     -907.7    -       -         -      1,356,113
+007     synthesis 16   8f6ff1c      -1.24     -277.3    -       -         -      1,340,390
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures

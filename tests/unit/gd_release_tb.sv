@@ -24,6 +24,7 @@ module gd_release_tb #(
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
   logic [4:0]  q_carrier;
+  logic        q_after_head;
   logic        q_releasable;
   logic        q_head_valid;
   logic [15:0] q_head;
@@ -45,10 +46,12 @@ module gd_release_tb #(
   logic [2:0]  rd_bank_even;
   logic [8:0]  rd_row_even;
   logic        rd_grant_even;
+  logic        rd_free_even;
   logic        rd_valid_odd;
   logic [2:0]  rd_bank_odd;
   logic [8:0]  rd_row_odd;
   logic        rd_grant_odd;
+  logic        rd_free_odd;
   logic [63:0] rdata_even;
   logic        rvalid_even;
   logic [63:0] rdata_odd;
@@ -64,6 +67,8 @@ module gd_release_tb #(
   gd_release #(.CARRIERS(CARRIERS)) dut (.*);
 
   // STUB STATE
+  logic         open_before = 1'b0;
+  logic [4:0]   carrier_before = '0;
   typedef struct packed {
     logic [15:0]  counter;
     logic [6:0]   length;
@@ -333,6 +338,9 @@ module gd_release_tb #(
         open_log.push_back(int'(q_carrier));
       end
 
+      open_before <= open_valid;
+      carrier_before <= open_carrier;
+
       // coverage
       seen_pairs += int'(rd_valid_even && rd_grant_even && rd_valid_odd && rd_grant_odd);
       seen_refusals += int'((rd_valid_even && !rd_grant_even) || (rd_valid_odd && !rd_grant_odd));
@@ -358,11 +366,12 @@ module gd_release_tb #(
         read_data_odd[0] <= bank[rd_bank_odd][rd_row_odd];
       end
 
-      // advances
+      // advances, of the open carrier or of the one open in the cycle before
       if (adv_valid) begin
         int slot;
         slot = int'(head_counter[adv_carrier][SLOT_BITS-1:0]);
-        if (!open_valid || adv_carrier != open_carrier || slot_state[adv_carrier][slot] != PRESENT) begin
+        if (!((open_valid && adv_carrier == open_carrier) || (open_before && adv_carrier == carrier_before))
+            || slot_state[adv_carrier][slot] != PRESENT) begin
           $error("advance of carrier %0d without an open present head", adv_carrier);
           errors++;
         end
@@ -463,7 +472,9 @@ module gd_release_tb #(
     carrier = int'(q_carrier);
     head_slot = int'(head_counter[carrier][SLOT_BITS-1:0]);
     next_slot = (head_slot + 1) % WINDOW;
-    q_releasable = rst_n && releasable(carrier);
+    q_releasable = rst_n && (q_after_head ? slot_state[carrier][next_slot] == PRESENT && slot_s[carrier][next_slot]
+                                            && slot_e[carrier][next_slot]
+                                          : releasable(carrier));
     q_head_valid = 1'b1;
     q_head = head_counter[carrier];
     q_head_state = slot_state[carrier][head_slot];
@@ -476,6 +487,8 @@ module gd_release_tb #(
     q_next_e = slot_e[carrier][next_slot];
     rd_grant_even = ($urandom_range(1, 100) <= grant_percent);
     rd_grant_odd = ($urandom_range(1, 100) <= grant_percent);
+    rd_free_even = rd_grant_even;
+    rd_free_odd = rd_grant_odd;
     if (stall_left > 0) begin
       stall_left--;
       eg_ready = 1'b0;
@@ -617,6 +630,10 @@ module gd_release_tb #(
     int latency_single;
     int latency_fragmented;
     int latency_short;
+    int spread_words;
+    int spread_cycles;
+    int single_words;
+    int single_cycles;
 
     if ($test$plusargs("corrupt")) begin
       corrupt_bank = 1'b1;
@@ -740,6 +757,41 @@ module gd_release_tb #(
     rate_words = words_moved - words_before;
     rate_cycles = last_word_cycle - first_word_cycle + 1;
 
+    // one-word PDUs back to back, spread over every carrier and then on one carrier
+    words_before = words_moved;
+    first_word_cycle = -1;
+    for (int round = 0; round < 8; round++) begin
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        sizes = '{$urandom_range(1, 8)};
+        queue_pdu(carrier, sizes);
+      end
+    end
+    wait_done("one-word spread", 5000);
+    spread_words = words_moved - words_before;
+    spread_cycles = last_word_cycle - first_word_cycle + 1;
+    words_before = words_moved;
+    first_word_cycle = -1;
+    for (int round = 0; round < 96; round++) begin
+      sizes = '{$urandom_range(1, 8)};
+      queue_pdu(6, sizes);
+    end
+    wait_done("one-word single carrier", 5000);
+    single_words = words_moved - words_before;
+    single_cycles = last_word_cycle - first_word_cycle + 1;
+
+    // the same with refused reads and a slow egress, on two carriers and on all
+    grant_percent = 70;
+    ready_percent = 70;
+    for (int round = 0; round < 48; round++) begin
+      sizes = '{$urandom_range(1, 12)};
+      queue_pdu(round % 2 == 0 ? 6 : 7, sizes);
+      sizes = '{$urandom_range(1, 8)};
+      queue_pdu(round % CARRIERS, sizes);
+    end
+    wait_done("one-word refused", 5000);
+    grant_percent = 100;
+    ready_percent = 100;
+
     // latency of a fragmented PDU, made releasable by its last mark, and of a one-word PDU
     sizes = '{25, 30};
     queue_pdu(12, sizes);
@@ -757,6 +809,9 @@ module gd_release_tb #(
 
     $display("FIGURE egress_words_per_cycle %0d/%0d = %0.4f", rate_words, rate_cycles,
              real'(rate_words) / real'(rate_cycles));
+    $display("FIGURE one_word_pdus_per_cycle spread %0d/%0d = %0.4f single_carrier %0d/%0d = %0.4f",
+             spread_words, spread_cycles, real'(spread_words) / real'(spread_cycles),
+             single_words, single_cycles, real'(single_words) / real'(single_cycles));
     $display("FIGURE first_word_latency_from_mark single %0d fragmented %0d one_word %0d cycles",
              latency_single, latency_fragmented, latency_short);
     if (rate_words != rate_cycles) begin

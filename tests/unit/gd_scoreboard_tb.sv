@@ -43,6 +43,7 @@ module gd_scoreboard_tb;
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
   logic [4:0]          q_carrier;
+  logic                q_after_head = 1'b0;
   logic                q_releasable;
   logic                q_head_valid;
   logic [15:0]         q_head;
@@ -99,6 +100,7 @@ module gd_scoreboard_tb;
     .ready_vec     (ready_vec),
     .held_vec      (held_vec),
     .q_carrier     (q_carrier),
+    .q_after_head  (q_after_head),
     .q_releasable  (q_releasable),
     .q_head_valid  (q_head_valid),
     .q_head        (q_head),
@@ -328,16 +330,21 @@ module gd_scoreboard_tb;
     check("held flags", int'(held_vec), int'(32'h8));
     test_a(3, 100 + 2 * WINDOW, AHEAD);
 
-    // Release of the PDU: a test in the cycle of the advance is retried
+    // Release of the PDU: in the cycle of the advance a counter in the head slot
+    // is retried, and any other is judged as against the new head
     open_valid = 1'b1;
     open_carrier = 5'd3;
     a_tst_valid = 1'b1;
     a_tst_carrier = 5'd3;
-    a_tst_counter = 16'd105;
+    a_tst_counter = 16'(100 + WINDOW);
+    b_tst_valid = 1'b1;
+    b_tst_carrier = 5'd3;
+    b_tst_counter = 16'd105;
     adv_valid = 1'b1;
     adv_carrier = 5'd3;
     #1;
-    check("retry while head moves", int'(a_tst_result), int'(RETRY));
+    check("retry in the head slot while head moves", int'(a_tst_result), int'(RETRY));
+    check("accept beside the head while head moves", int'(b_tst_result), int'(ACCEPT));
     step();
     check("held flags cleared", int'(held_vec), int'(0));
     check_head(3, 1, 101, PRESENT);
@@ -347,7 +354,7 @@ module gd_scoreboard_tb;
     open_valid = 1'b0;
     check_head(3, 1, 102, RESERVED);
     test_a(3, 101, LATE);
-    test_a(3, 105, ACCEPT);
+    test_a(3, 105, DUPLICATE);
     test_b(3, 102, DUPLICATE);
 
     // A stale slot after a resync is retried until its mark frees it
@@ -378,6 +385,19 @@ module gd_scoreboard_tb;
     wait_head(7, 502, 6);
     check_head(7, 1, 502, PRESENT);
     check("whole PDU releasable", int'(q_releasable), int'(1));
+
+    // Asked past the head, the query answers for the slot after it
+    q_after_head = 1'b1;
+    query(7);
+    check("empty slot after the head", int'(q_releasable), int'(0));
+    q_after_head = 1'b0;
+    idle(2);
+    test_a(7, 503, ACCEPT);
+    mark_a(7, 503, 5, 1'b1, 1'b1, 1'b0);
+    q_after_head = 1'b1;
+    query(7);
+    check("whole PDU after the head", int'(q_releasable), int'(1));
+    q_after_head = 1'b0;
     idle(1);
     test_a(7, 500, LATE);
 

@@ -36,10 +36,13 @@ module mover_banks_tb;
   // PATH SIGNALS (0 is path A, 1 is path B)
   logic        abort [2];
   logic        unit_empty [2];
-  logic [30:0] unit_descriptor [2];
-  logic [4:0]  unit_head [2];
   logic [5:0]  unit_queued [2];
   logic        unit_pop [2];
+  logic        look_empty [2];
+  logic [30:0] look_descriptor [2];
+  logic [4:0]  look_unit [2];
+  logic        look_next [2];
+  logic        look_rewind [2];
   logic        buf_rd_enable [2];
   logic [8:0]  buf_rd_addr [2];
   logic [31:0] buf_rd_data [2];
@@ -68,14 +71,16 @@ module mover_banks_tb;
   logic [2:0]  rd_bank [2];
   logic [8:0]  rd_row [2];
   logic        rd_grant [2];
+  logic        rd_free [2];
   logic [63:0] rdata [2];
   logic        rvalid [2];
 
   // DESIGN
   gd_mover #(.CARRIERS(CARRIERS), .CONFIG_PATH(1'b1)) mover_a (
     .clk(clk), .rst_n(rst_n), .abort(abort[0]),
-    .unit_empty(unit_empty[0]), .unit_descriptor(unit_descriptor[0]), .unit_head(unit_head[0]),
-    .unit_queued(unit_queued[0]), .unit_pop(unit_pop[0]),
+    .unit_empty(unit_empty[0]), .unit_queued(unit_queued[0]), .unit_pop(unit_pop[0]),
+    .look_empty(look_empty[0]), .look_descriptor(look_descriptor[0]), .look_unit(look_unit[0]),
+    .look_next(look_next[0]), .look_rewind(look_rewind[0]),
     .buf_rd_enable(buf_rd_enable[0]), .buf_rd_addr(buf_rd_addr[0]), .buf_rd_data(buf_rd_data[0]),
     .tst_valid(tst_valid[0]), .tst_carrier(tst_carrier[0]), .tst_counter(tst_counter[0]), .tst_result(tst_result[0]),
     .mrk_valid(mrk_valid[0]), .mrk_carrier(mrk_carrier[0]), .mrk_slot(mrk_slot[0]), .mrk_length(mrk_length[0]),
@@ -86,8 +91,9 @@ module mover_banks_tb;
 
   gd_mover #(.CARRIERS(CARRIERS), .CONFIG_PATH(1'b0)) mover_b (
     .clk(clk), .rst_n(rst_n), .abort(abort[1]),
-    .unit_empty(unit_empty[1]), .unit_descriptor(unit_descriptor[1]), .unit_head(unit_head[1]),
-    .unit_queued(unit_queued[1]), .unit_pop(unit_pop[1]),
+    .unit_empty(unit_empty[1]), .unit_queued(unit_queued[1]), .unit_pop(unit_pop[1]),
+    .look_empty(look_empty[1]), .look_descriptor(look_descriptor[1]), .look_unit(look_unit[1]),
+    .look_next(look_next[1]), .look_rewind(look_rewind[1]),
     .buf_rd_enable(buf_rd_enable[1]), .buf_rd_addr(buf_rd_addr[1]), .buf_rd_data(buf_rd_data[1]),
     .tst_valid(tst_valid[1]), .tst_carrier(tst_carrier[1]), .tst_counter(tst_counter[1]), .tst_result(tst_result[1]),
     .mrk_valid(mrk_valid[1]), .mrk_carrier(mrk_carrier[1]), .mrk_slot(mrk_slot[1]), .mrk_length(mrk_length[1]),
@@ -102,8 +108,8 @@ module mover_banks_tb;
     .a_wr_grant(wr_grant[0]), .a_urgent(urgent[0]),
     .b_wr_valid(wr_valid[1]), .b_wr_bank(wr_bank[1]), .b_wr_row(wr_row[1]), .b_wr_data(wr_data[1]),
     .b_wr_grant(wr_grant[1]), .b_urgent(urgent[1]),
-    .rd_valid_even(rd_valid[0]), .rd_bank_even(rd_bank[0]), .rd_row_even(rd_row[0]), .rd_grant_even(rd_grant[0]),
-    .rd_valid_odd(rd_valid[1]), .rd_bank_odd(rd_bank[1]), .rd_row_odd(rd_row[1]), .rd_grant_odd(rd_grant[1]),
+    .rd_valid_even(rd_valid[0]), .rd_bank_even(rd_bank[0]), .rd_row_even(rd_row[0]), .rd_grant_even(rd_grant[0]), .rd_free_even(rd_free[0]),
+    .rd_valid_odd(rd_valid[1]), .rd_bank_odd(rd_bank[1]), .rd_row_odd(rd_row[1]), .rd_grant_odd(rd_grant[1]), .rd_free_odd(rd_free[1]),
     .rdata_even(rdata[0]), .rvalid_even(rvalid[0]), .rdata_odd(rdata[1]), .rvalid_odd(rvalid[1]));
 
   // FRAGMENT CONTENTS
@@ -120,9 +126,13 @@ module mover_banks_tb;
     return carrier * 65536 + counter;
   endfunction
 
+  // Counters from 4096 on carry fragments of one buffer word.
   function automatic logic [6:0] length_of(input int key);
     logic [31:0] roll;
     roll = mix(key + 32'h1000_0000);
+    if (key % 65536 >= 4096) begin
+      return 7'(roll[9:8] + 1);
+    end
     if (roll[0]) begin
       return roll[1] ? 7'd62 : 7'd61;
     end
@@ -175,6 +185,7 @@ module mover_banks_tb;
   logic [30:0] unit_store [2][32];
   logic [31:0] buffer_store [2][512];
   int          units_written [2];
+  int          look_count [2];  // units taken by the mover and not yet freed
   int          pushes [2];
   int          pops [2];
   logic [31:0] config_expected [$];
@@ -206,8 +217,10 @@ module mover_banks_tb;
       if (!rst_n) begin
         unit_empty[path] <= 1'b1;
         unit_queued[path] <= 6'd0;
-        unit_descriptor[path] <= '0;
-        unit_head[path] <= '0;
+        look_empty[path] <= 1'b1;
+        look_descriptor[path] <= '0;
+        look_unit[path] <= '0;
+        look_count[path] = 0;
       end else begin
         int unit;
         item_t item;
@@ -225,12 +238,23 @@ module mover_banks_tb;
           buf_rd_data[path] <= buffer_store[path][buf_rd_addr[path]];
         end
 
+        if (look_next[path] && !look_rewind[path]) begin
+          check(look_count[path] < fifo_units[path].size(), $sformatf("path %0d takes a unit past the queue", path));
+          look_count[path]++;
+        end
         if (unit_pop[path]) begin
           check(fifo_units[path].size() != 0, $sformatf("path %0d pops an empty queue", path));
+          check(look_count[path] != 0 || abort[path], $sformatf("path %0d frees a unit it has not taken", path));
           if (fifo_units[path].size() != 0) begin
             void'(fifo_units[path].pop_front());
             pops[path]++;
           end
+          if (look_count[path] != 0) begin
+            look_count[path]--;
+          end
+        end
+        if (look_rewind[path]) begin
+          look_count[path] = 0;
         end
 
         // One push a cycle while a unit is free
@@ -263,9 +287,10 @@ module mover_banks_tb;
 
         unit_empty[path] <= fifo_units[path].size() == 0;
         unit_queued[path] <= 6'(fifo_units[path].size());
-        if (fifo_units[path].size() != 0) begin
-          unit_descriptor[path] <= unit_store[path][fifo_units[path][0]];
-          unit_head[path] <= 5'(fifo_units[path][0]);
+        look_empty[path] <= fifo_units[path].size() <= look_count[path];
+        if (fifo_units[path].size() > look_count[path]) begin
+          look_descriptor[path] <= unit_store[path][fifo_units[path][look_count[path]]];
+          look_unit[path] <= 5'(fifo_units[path][look_count[path]]);
         end
       end
     end
@@ -308,8 +333,10 @@ module mover_banks_tb;
   int present_keys [$];
   int present_by_bank [8][$];
 
+  bit clear_slots = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear_slots) begin
       for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         for (int slot = 0; slot < WINDOW; slot++) begin
           slot_state[carrier][slot] <= EMPTY;
@@ -447,6 +474,9 @@ module mover_banks_tb;
                           && !(expected[0] && wr_bank[0] == rd_bank[bus])
                           && !(expected[1] && wr_bank[1] == rd_bank[bus]);
         check(rd_grant[bus] == expected_read[bus], $sformatf("read grant on bus %0d is %b", bus, rd_grant[bus]));
+        check($isunknown(rd_bank[bus]) || rd_free[bus] == !((wr_valid[0] && urgent[0] && wr_bank[0] == {rd_bank[bus][2:1], 1'(bus)})
+                                || (wr_valid[1] && urgent[1] && wr_bank[1] == {rd_bank[bus][2:1], 1'(bus)})),
+              $sformatf("free read on bus %0d is %b", bus, rd_free[bus]));
       end
       check(wr_grant[0] == expected[0] && wr_grant[1] == expected[1],
             $sformatf("write grants %b%b, expected %b%b", wr_grant[0], wr_grant[1], expected[0], expected[1]));
@@ -554,33 +584,72 @@ module mover_banks_tb;
   end
 
   // TIMING FIGURES
+  // A full-size fragment holds the read engine for its 16 reads, so the next
+  // unit's first read comes no sooner; a dropped copy holds only the test.
+  // Reads are sampled on the falling edge, before a freed unit is refilled.
   int full_fragment_best = 1000;
   int drop_best = 1000;
-  int last_test_kind [2];   // 0 none, 1 full-size accept, 2 drop
-  int last_test_cycle [2];
+  int last_start_full [2];
+  int last_start_cycle [2];
+  int last_drop_cycle [2];
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       for (int path = 0; path < 2; path++) begin
-        if (tst_valid[path]) begin
-          if (last_test_kind[path] == 1) begin
-            full_fragment_best = cycle - last_test_cycle[path] < full_fragment_best
-                               ? cycle - last_test_cycle[path] : full_fragment_best;
-          end else if (last_test_kind[path] == 2) begin
-            drop_best = cycle - last_test_cycle[path] < drop_best ? cycle - last_test_cycle[path] : drop_best;
+        if (buf_rd_enable[path] && buf_rd_addr[path][3:0] == 4'd0) begin
+          if (last_start_full[path] != 0) begin
+            full_fragment_best = cycle - last_start_cycle[path] < full_fragment_best
+                               ? cycle - last_start_cycle[path] : full_fragment_best;
           end
-          last_test_cycle[path] = cycle;
-          if (tst_result[path] == ACCEPT) begin
-            last_test_kind[path] = words_of(length_of(key_of(tst_carrier[path], tst_counter[path]))) == 16 ? 1 : 0;
-          end else if (tst_result[path] == RETRY) begin
-            last_test_kind[path] = 0;
-          end else begin
-            last_test_kind[path] = 2;
+          last_start_cycle[path] = cycle;
+          last_start_full[path] = words_of(int'(unit_store[path][buf_rd_addr[path][8:4]][6:0])) == 16;
+        end
+        if (abort[path]) begin
+          last_start_full[path] = 0;
+        end
+        if (tst_valid[path] && tst_result[path] != ACCEPT && tst_result[path] != RETRY) begin
+          if (last_drop_cycle[path] != 0) begin
+            drop_best = cycle - last_drop_cycle[path] < drop_best ? cycle - last_drop_cycle[path] : drop_best;
           end
+          last_drop_cycle[path] = cycle;
         end
       end
     end
   end
+
+  // STREAM RATES
+  // Cycles from the first to the last judged test of a phase, over the tests.
+  bit  rate_armed = 1'b0;
+  int  rate_first [2];
+  int  rate_last [2];
+  int  rate_tests [2];
+
+  always @(posedge clk) begin
+    if (rst_n && rate_armed) begin
+      for (int path = 0; path < 2; path++) begin
+        if (tst_valid[path] && tst_result[path] != RETRY) begin
+          if (rate_tests[path] == 0) begin
+            rate_first[path] = cycle;
+          end
+          rate_last[path] = cycle;
+          rate_tests[path]++;
+        end
+      end
+    end
+  end
+
+  task automatic rate_start();
+    for (int path = 0; path < 2; path++) begin
+      rate_tests[path] = 0;
+      rate_first[path] = 0;
+      rate_last[path] = 0;
+    end
+    rate_armed = 1'b1;
+  endtask
+
+  function automatic real rate_of(input int path);
+    return rate_tests[path] > 1 ? real'(rate_last[path] - rate_first[path]) / real'(rate_tests[path] - 1) : 0.0;
+  endfunction
 
   // ABORT CHECKS
   logic abort_before [2];
@@ -626,6 +695,11 @@ module mover_banks_tb;
   int lost [$];
   int released_before;
   int most_released = 0;
+  real kept_rate;
+  int  config_written_once = 0;
+  int  short_abort_lost = 0;
+  real dropped_rate;
+  real both_rate;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -683,6 +757,26 @@ module mover_banks_tb;
       order[path].shuffle();
       for (int index = 0; index < order[path].size(); index++) begin
         push_fragment(path, order[path][index]);
+      end
+    end
+
+    // Aborts of one and two cycles while units are taken ahead of the freed
+    // ones; the units behind the freed one are taken again
+    repeat (150) @(posedge clk);
+    abort[0] <= 1'b1;
+    @(posedge clk);
+    abort[0] <= 1'b0;
+    repeat (120) @(posedge clk);
+    abort[1] <= 1'b1;
+    repeat (2) @(posedge clk);
+    abort[1] <= 1'b0;
+    wait_idle();
+    for (int carrier = 0; carrier < 28; carrier++) begin
+      for (int counter = 0; counter < WINDOW; counter++) begin
+        if (slot_state[carrier][counter] == EMPTY) begin
+          push_fragment(1, key_of(carrier, counter));
+          short_abort_lost++;
+        end
       end
     end
     wait_idle();
@@ -744,16 +838,94 @@ module mover_banks_tb;
     wait_idle();
     repeat (5) @(posedge clk);
 
+    // A configuration frame behind a long fragment and its dropped copies, cut by
+    // short aborts once its first word is written: no word may be written twice
+    for (int length = 2; length <= 10; length += 4) begin
+      int key_full;
+      clear_slots = 1'b1;
+      @(posedge clk);
+      clear_slots = 1'b0;
+      key_full = -1;
+      for (int counter = 0; counter < WINDOW; counter++) begin
+        if (key_full < 0 && words_of(length_of(key_of(3, counter))) == 16) begin
+          key_full = key_of(3, counter);
+        end
+      end
+      retry_percent = 0;
+      read_percent = 0;
+      for (int copy = 0; copy < 6; copy++) begin
+        push_fragment(0, key_full);
+      end
+      push_config(8);
+      push_fragment(0, key_of(4, 0));
+      wait (cfg_valid[0]);
+      @(posedge clk);
+      abort[0] <= 1'b1;
+      repeat (length) @(posedge clk);
+      abort[0] <= 1'b0;
+      wait_idle();
+      config_written_once++;
+      config_expected.delete();
+    end
+    check(config_written_once == 3, "configuration cases not run");
+    retry_percent = 10;
+    read_percent = 40;
+
+    // Streams of one-word fragments: kept on path A, then their copies on path B
+    clear_slots = 1'b1;
+    @(posedge clk);
+    clear_slots = 1'b0;
+    read_percent = 0;
+    retry_percent = 0;
+    @(posedge clk);
+    rate_start();
+    for (int index = 0; index < 96; index++) begin
+      push_fragment(0, key_of(index % CARRIERS, 4096 + index / CARRIERS));
+    end
+    wait_idle();
+    rate_armed = 1'b0;
+    kept_rate = rate_of(0);
+    check(rate_tests[0] == 96, $sformatf("%0d of 96 one-word fragments tested", rate_tests[0]));
+    rate_start();
+    for (int index = 0; index < 96; index++) begin
+      push_fragment(1, key_of(index % CARRIERS, 4096 + index / CARRIERS));
+    end
+    wait_idle();
+    rate_armed = 1'b0;
+    dropped_rate = rate_of(1);
+    check(rate_tests[1] == 96, $sformatf("%0d of 96 copies tested", rate_tests[1]));
+
+    // Both paths at once, each with its own fresh one-word fragments
+    clear_slots = 1'b1;
+    @(posedge clk);
+    clear_slots = 1'b0;
+    @(posedge clk);
+    rate_start();
+    for (int index = 0; index < 96; index++) begin
+      push_fragment(0, key_of(index % 16, 4096 + index / 16));
+      push_fragment(1, key_of(16 + index % 16, 4096 + index / 16));
+    end
+    wait_idle();
+    rate_armed = 1'b0;
+    both_rate = (rate_of(0) + rate_of(1)) / 2.0;
+    read_percent = 40;
+    retry_percent = 10;
+    $display("FIGURE cycles per kept one-word fragment %0.2f, per dropped copy %0.2f, both paths kept %0.2f",
+             kept_rate, dropped_rate, both_rate);
+
     check(pushes[0] == pops[0] && pushes[1] == pops[1], "units pushed and popped differ");
     check(ties != 0, "no bank shared by both movers");
     check(reads_first != 0, "no read taken ahead of a write");
     check(urgent_first != 0, "no urgent write taken ahead of a read");
+    $display("short aborts lost %0d fragments", short_abort_lost);
+    check(short_abort_lost <= 3, "a short abort lost more than the units it freed");
     $display("units %0d/%0d, accepted %0d/%0d, dropped %0d/%0d, marked %0d/%0d, released %0d, lost by abort %0d",
              pushes[0], pushes[1], accepted[0], accepted[1], dropped[0], dropped[1], marked[0], marked[1],
              released[0], lost.size());
     $display("ties %0d (%0d of them beside a read), reads first %0d, urgent first %0d, reads checked %0d",
              ties, urgent_ties, reads_first, urgent_first, reads_checked);
-    $display("test to test: full-size fragment %0d cycles, dropped copy %0d cycles", full_fragment_best, drop_best);
+    $display("read start after a full-size fragment %0d cycles, drop to drop %0d cycles", full_fragment_best, drop_best);
+    check(full_fragment_best >= 16, "a unit was read before the full-size fragment ahead of it");
     if (errors == 0) begin
       $display("PASS");
       $finish;
