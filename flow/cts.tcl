@@ -344,11 +344,13 @@ proc tree_nets {root} {
 }
 
 # Each held pin joins the nearest leaf net of its own tree that has room under
-# the fanout limit.
+# the fanout limit. Where every leaf is full, it joins the nearest net one
+# level up, which clocks the macro a buffer early, within the skew target.
 foreach entry $held_pins {
   lassign $entry iterm root_name
   set pin_box [$iterm getBBox]
   set best ""
+  set upper ""
   foreach net [tree_nets [$block findNet $root_name]] {
     set loads 0
     set registers 0
@@ -360,14 +362,21 @@ foreach entry $held_pins {
         }
       }
     }
-    if {$registers == 0 || $loads >= 8} {
+    if {$loads >= 8} {
       continue
     }
     lassign [[[net_driver $net] getInst] getLocation] x y
     set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
+    if {$registers == 0} {
+      if {$upper eq "" || $distance < [lindex $upper 0]} {
+        set upper [list $distance $net]
+      }
+    } elseif {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $net]
     }
+  }
+  if {$best eq ""} {
+    set best $upper
   }
   if {$best eq ""} {
     error "no leaf net of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
