@@ -304,3 +304,83 @@ specification now states them:
   marked present and the others are dropped, oldest first, one a cycle
 * an enable is not a head change, and a test in its cycle still sees the
   carrier disabled
+
+Full-rate change review
+-----------------------
+
+The mover and release were changed after RTL freeze so that streams of
+the smallest frames on both paths lose nothing. The proposed change had a
+review of the same kind before it was laid out: the reviewer had the
+requirements, the specification and the proposal, worked concrete cases
+through the new pipeline and reported the faults below. Back-to-back
+copies from both paths, stale slots, bank ties at the new rate, the
+release's early retarget and same-carrier bypass, configuration frames,
+block reset and the head-of-window latency were worked with no fault
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Distinct one-word fragments of one carrier on both paths. Every
+       cycle in which the release advances that carrier made both tests
+       retry, so the carrier settled at 2/3 of a fragment a cycle against
+       the 0.85 that both paths bring, and the ingress buffers overflowed
+       after about 350 cycles.
+     - serious
+     - Under a release advance only a counter in the head slot retries.
+       Every class boundary of the distance (0, WINDOW, 2*WINDOW, 32768)
+       is a multiple of WINDOW, so any other counter has the same outcome
+       against the old and the new head.
+     - ``make full-rate`` (one carrier, 0.851 fragments a cycle, 0 lost),
+       scoreboard unit bench
+   * - F2
+     - A gap skip needed three untouched cycles of its carrier and two
+       cycles without any change of the open carrier. At full rate on one
+       carrier, or with one-word PDUs of other carriers opening every
+       cycle, the skip never came while traffic lasted, and every later
+       fragment was dropped as ahead.
+     - serious
+     - Tests of a carrier whose timer has run out retry until the skip,
+       and the open-carrier change is tracked per carrier.
+     - ``make full-rate`` (gap skip on one carrier and spread), ``gaps``
+   * - F3
+     - The proposal gave 1.25 cycles per kept one-word fragment. Four
+       reservations are freed six cycles after their accept, so the rate
+       is 1.5.
+     - minor
+     - The specification states 1.5 cycles, within the budget of 2.35.
+     - mover unit bench (1.48 measured)
+   * - F4
+     - A configuration unit waits behind a long read and five dropped
+       copies, so its pop lags its register writes. A path-A abort of two
+       cycles then rewinds the look pointer behind it, and the resync is
+       carried out a second time, freeing fragments of path B.
+     - serious
+     - A configuration descriptor enters the read engine only when no
+       unit waits to be freed, so it is the oldest unit and the first
+       abort pop frees it.
+     - mover unit bench (abort of 2, 6 and 10 cycles), ``reset_a``
+   * - F5
+     - The test result reached the descriptor, look-pointer and free-count
+       flops through four to six more levels, and a structural path ran
+       from the release query through the bank grant into the test.
+     - risk
+     - The free count takes the test result a cycle later from a flop,
+       the empty flag selects between two prepared compares, and reads of
+       an open PDU use a grant that does not depend on the query.
+     - synthesis record 007 (+0.242 ns estimated), routed sign-off slack
+   * - F6
+     - A last bank write granted in the first cycle of a path abort is
+       marked with drop, while the specification said it is marked
+       present.
+     - minor
+     - None in the RTL, which drops it on purpose. The specification's
+       reset section now states the first-cycle case.
+     - mover unit bench (no present mark during an abort)
