@@ -90,6 +90,17 @@ SIM_RUN = $(SIM) sim --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREA
 SIM_CHECK = mkdir -p $(SIM_DIR) && { $(call SIM_RUN,$(1),$(2),$(3),$(5)) || { tail -15 $(3); exit 1; }; } && \
   grep -hE '^(case|checked|FIGURE|ERROR|[A-Z]+ PASS)' $(3); grep -q '^$(4)' $(3) || { echo "$(3): no pass line"; exit 1; }
 
+# $(call UNIT_RUN,BENCH,FILE LIST,LOG,PARAMETERS) runs a unit bench of tests/unit
+# from its file list, with each NAME=VALUE of PARAMETERS set on its top.
+UNIT_RUN = $(SIM) sim --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/unit_cache \
+  --timescale 1ns/1ps $(addprefix -G ,$(4)) -f $(2) > $(3) 2>&1
+# $(call UNIT_CHECK,BENCH,FILE LIST,LOG,PASS LINE,PARAMETERS) passes on exit 0
+# with the pass line last in the log and no error line before it.
+UNIT_CHECK = mkdir -p $(SIM_DIR) && { $(call UNIT_RUN,$(1),$(2),$(3),$(5)) || { tail -15 $(3); exit 1; }; } && \
+  grep -hE '^(FIGURE|FAIL|ERROR|FATAL|$(4))' $(3); \
+  if grep -qE '^(FAIL|ERROR|FATAL)' $(3); then echo "$(3): error lines"; exit 1; fi; \
+  tail -1 $(3) | grep -qE '^$(4)' || { echo "$(3): no pass line at the end"; exit 1; }
+
 # Egress control outputs known after rst_n, on the RTL and on the synthesized netlist.
 RESET_X_RUN = @$(call SIM_CHECK,reset_x_tb,$(SIM_RTL),$(SIM_DIR)/reset_x_rtl.log,RESET PASS)
 RESET_X_SYNTH_RUN = @test -s $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)"; exit 1; }; \
