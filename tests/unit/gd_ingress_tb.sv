@@ -499,6 +499,8 @@ module gd_ingress_tb #(
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed < 300) begin
       $error("gd_ingress_tb failed");
+    end else begin
+      $display("UNIT PASS gd_ingress_tb");
     end
     $finish;
   end
