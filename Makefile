@@ -16,7 +16,7 @@ FLOW_COMMON := flow/setup.tcl
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
-  routed-checks views views-list views-check
+  routed-checks views views-list views-check unit
 
 all: place
 
@@ -199,6 +199,21 @@ full-rate:
 
 own: scan-shift reset-x reset-x-synth head-latency full-rate
 
+# UNIT BENCHES
+# The ingress and release benches run at the top's carrier count. The
+# scoreboard and mover benches fix 32 carriers and the field widths that go
+# with them, so they run as written.
+UNIT_CARRIERS := $(or $(CARRIERS),16)
+UNIT_DIR := $(SIM_DIR)/unit
+
+unit:
+	@mkdir -p $(UNIT_DIR); status=0; \
+	($(call UNIT_CHECK,gd_ingress_tb,tests/unit/gd_ingress_tb.f,$(UNIT_DIR)/gd_ingress.log,UNIT PASS gd_ingress_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1; \
+	($(call UNIT_CHECK,gd_scoreboard_tb,tests/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard.log,PASS gd_scoreboard_tb,)) || status=1; \
+	($(call UNIT_CHECK,mover_banks_tb,tests/unit/mover_banks.f,$(UNIT_DIR)/mover_banks.log,PASS$$,)) || status=1; \
+	($(call UNIT_CHECK,gd_release_tb,tests/unit/gd_release_tb.f,$(UNIT_DIR)/gd_release.log,PASS: [0-9],CARRIERS=$(UNIT_CARRIERS))) || status=1; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # GDS, LEF, slow and fast Liberty, netlist, SPEF, the constraints of both
 # modes and the hold-buffer report, gathered in one folder. The folder is
@@ -314,7 +329,7 @@ ci-signoff:
 
 ci:
 	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff place equiv equiv-chain early check own; do \
+	for step in ci-signoff unit place equiv equiv-chain early check own; do \
 	  if [ $$placed = 0 ]; then \
 	    echo "CI step $$step not run: no placed design"; failed=$$((failed + 1)); continue; \
 	  fi; \
@@ -334,7 +349,7 @@ ci:
 # hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k own routed-checks views-check || status=1; \
+	$(MAKE) --no-print-directory -k own unit routed-checks views-check || status=1; \
 	exit $$status
 
 clean:
