@@ -105,7 +105,11 @@ placement; equivalence of the placed netlist, against the RTL as
 synthesis read it and unit by unit against the RTL as written; the early
 sign-off; the floorplan check; and the project's own simulations (scan
 shift through every chain, four-state reset, head-of-window latency,
-smallest frames at full rate). `make signoff`
+smallest frames at full rate). After the sign-off command, CI runs
+`make unit`, the unit testbenches of the ingress, scoreboard, movers and
+release, each of which must end on its pass line (the scoreboard and mover
+benches at the 32 carriers they are written for, the others at the block's
+16). `make signoff`
 rebuilds everything to GDS, writes the hand-off views (`make views`: GDS,
 LEF, slow and fast Liberty, netlist, SPEF, SDC and the hold-buffer
 report), and runs the whole sign-off and the own checks, including
