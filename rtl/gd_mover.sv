@@ -89,6 +89,7 @@ module gd_mover #(
   logic                 job_ready;
   logic                 take_job;
   logic                 read_free;
+  logic                 read_active;
   logic                 units_clear;
 
   // The test result is late, so it only steers these loads and a few flags.
@@ -143,7 +144,6 @@ module gd_mover #(
   assign descriptor_done = drop_now | take_job;
 
   // READ ENGINE
-  logic                 read_active;
   logic [4:0]           job_unit;
   logic [3:0]           job_index;
   logic [3:0]           job_last;
