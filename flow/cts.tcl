@@ -188,6 +188,16 @@ proc trunk_net_at {y} {
   return $net
 }
 
+# A channel buffer at the east end of each channel drives the pair's two
+# taps, so that a trunk segment carries its wire and buffer inputs only. With
+# the branches of about 450 um on the trunk, one segment fed four taps and
+# carried 0.52 pF with a slew of 0.22 ns.
+set channel_buffers {}
+foreach channel_y $channel_ys {
+  lappend channel_buffers [add_buffer clkbuf_channel_[llength $channel_buffers] $trunk_cell [trunk_net_at $channel_y] \
+    [expr {$trunk_x - round($trunk_offset * $db_units)}] $channel_y]
+}
+
 # Each tap stands at the centre of its sinks.
 set taps [dict create]
 set measured [dict create]
@@ -205,7 +215,7 @@ dict for {region iterms} $regions {
     set input [lindex $trunk_nets 1]
     set cell $tap_cell
   } else {
-    set input [trunk_net_at [lindex $channel_ys [lindex [split $region _] 1]]]
+    set input [[[lindex $channel_buffers [lindex [split $region _] 1]] findITerm X] getNet]
     set cell [expr {[string match gates_* $region] ? $gate_tap_cell : $tap_cell}]
   }
   set tap [add_buffer clkbuf_tap_$region $cell $input $x $y]
@@ -229,7 +239,7 @@ dict for {region iterms} $regions {
     [expr {$x / double($db_units)}] [expr {$y / double($db_units)}] [$input getName]]
 }
 detailed_placement
-foreach inst [concat $trunk [dict values $taps]] {
+foreach inst [concat $trunk $channel_buffers [dict values $taps]] {
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
   puts [format "%-24s %-14s %7.1f %7.1f" [$inst getName] [[$inst getMaster] getName] \
@@ -445,11 +455,12 @@ dict for {region pins} $measured {
 # RX TREE DELAY
 # In shift mode scan_clk drives all three trees as one clock, whose skew must
 # stay under 0.6 ns like that of each functional clock. Delay cells between
-# each rx mux and its tree set the rx mean 0.2 ns after the core mean of this
-# estimate, where the routed trees have them meet in shift mode: scan_clk
-# reaches the core mux 0.13 ns after the rx muxes, and the routed rx trees
-# come about 0.1 ns earlier against the core tree than estimated here.
-set rx_offset -0.2
+# each rx mux and its tree set the rx mean after the core mean of this
+# estimate by two terms measured on the routed trees: scan_clk reaches the
+# core tree 0.17 ns later against the rx trees than the functional clocks
+# do, and the routed core tree comes about 0.18 ns later against the rx
+# trees than estimated here.
+set rx_offset [expr {-(0.17 + 0.18)}]
 set core_mean [mean_clock_arrival core_clk slow]
 foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mux_cell} {
   set mux_inst [$block findInst $mux]
@@ -475,7 +486,8 @@ detailed_placement
 # The trunk, taps, read clocks and delay cells are kept from sizing and hold
 # repair.
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_tap_* [$inst getName]] \
+  if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_channel_* [$inst getName]] \
+    || [string match clkbuf_tap_* [$inst getName]] \
     || [string match clkbuf_read_* [$inst getName]] || [string match clkbuf_bank* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
