@@ -436,20 +436,32 @@ dict for {region pins} $measured {
   set tap [dict get $taps $region]
   lassign [$tap getLocation] x y
   set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+  set start [dict get $latest $region]
   set count 0
   while {$count < 8} {
     set cell [delay_cell [expr {$target - [dict get $latest $region]}]]
     if {$cell eq ""} {
       break
     }
-    lappend delay_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
-      -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]
+    set inst [get_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
+      -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]]
+    lappend delay_cells $inst
     estimate_parasitics -placement
     dict set latest $region [latest_arrival $pins]
     incr count
+
+    # A cell that overshoots is swapped for the next smaller one, since the
+    # steps are coarse and the overshoot adds to the skew of core_clk.
+    set index [lsearch -exact $delay_steps $cell]
+    while {[dict get $latest $region] > $target + 0.03 && $index + 2 < [llength $delay_steps]} {
+      incr index 2
+      replace_cell [get_full_name $inst] [lindex $delay_steps $index]
+      estimate_parasitics -placement
+      dict set latest $region [latest_arrival $pins]
+    }
   }
-  puts [format "tap %-8s %d delay cells, latest register %.3f ns against %.3f ns (slow)" \
-    $region $count [dict get $latest $region] $target]
+  puts [format "tap %-8s %d delay cells adding %.3f ns, latest register %.3f ns against %.3f ns (slow)" \
+    $region $count [expr {[dict get $latest $region] - $start}] [dict get $latest $region] $target]
 }
 
 # RX TREE DELAY
