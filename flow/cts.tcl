@@ -73,11 +73,11 @@ puts "SRAM clock pins held off the tree: [llength $held_pins]"
 # CORE CLOCK TRUNK
 # core_clk climbs the east column beside the banks on a chain of strong
 # buffers, since the macros close Metal1 to Metal4 over the middle of the
-# strip. Each bank pair takes two taps from the trunk: one for the registers
-# around its channel and one, kept early, for the pair's clock gates. The
-# south zone takes one tap from the second trunk buffer, so that its tree,
-# which is the deepest, starts two stages before the top pair. Pitch and
-# budgets are derived in the specification.
+# strip. Each bank pair takes two taps from a buffer at its channel's end:
+# one for the registers around its channel and one, kept early, for the
+# pair's clock gates. The south zone takes one tap from the second trunk
+# buffer, so that its tree, which is the deepest, starts three stages before
+# the top pair. Pitch and budgets are derived in the specification.
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
 set gate_tap_cell sg13g2_buf_8
