@@ -354,10 +354,11 @@ built by the flow rather than left to the tree builder:
 * A trunk of sg13g2_buf_16 climbs the east column, 20 um east of the bank
   keep-outs, on Metal4 and Metal5 under a rule of double width and spacing
   (0.4 um wide, 0.42 um apart). The first buffer stands beside the mux.
-* Each bank pair takes two taps off the trunk at its channel: a register tap
+* A channel buffer (sg13g2_buf_16) stands on the trunk at the east end of
+  each bank pair's channel and drives the pair's two taps: a register tap
   (sg13g2_buf_16) at the centre of the pair's registers, and a gate tap
   (sg13g2_buf_8) for the pair's four clock gates. The south zone takes one
-  tap at the centre of its registers, off the second trunk buffer.
+  tap at the centre of its registers, straight off the second trunk buffer.
 * The tree builder builds only below the register taps (and the rx trees),
   with at most 8 sinks on a cell, the kit's fanout limit.
 * Each read gate drives its bank's 64 read registers, which lie in one row
@@ -367,7 +368,8 @@ built by the flow rather than left to the tree builder:
   0.3 ns before its read registers. The read path (6.81 ns clock-to-output
   at the slow corner) gains that advance and keeps 1.1 ns of setup slack.
 * Delay cells ahead of the earlier taps bring the latest register of every
-  region to that of the latest region.
+  region to within 0.03 ns of that of the latest region. A cell that
+  overshoots by more is swapped for the next smaller one.
 
 Clock nets above the registers are routed on Metal4 and Metal5.
 
@@ -386,33 +388,65 @@ which per millimetre is least at L = sqrt((t0 + k CL) / (0.38 r c)) = 2.4 mm
 decides: at most 0.3 pF a segment keeps the slew near 0.15 ns, which gives
 the pitch of 1.3 mm (t = 0.27 ns, 0.21 ns/mm). With the channels 537 um
 apart, buffers stand beside the mux, halfway to the lowest channel and at
-the channels of the first and third pairs.
+the channels of the first and third pairs. A tap's branch of about 450 um
+adds some 0.08 pF, so taps hung on the trunk itself would double a
+segment's load. Only the south tap (a branch of 340 um) hangs on the
+trunk, and every other segment carries its wire and at most three buffer
+inputs.
+
+Routed, the four segments carry 0.25, 0.26, 0.24 and 0.12 pF, and no
+trunk or channel buffer sees an input slew above 0.15 ns. A channel buffer
+drives 0.08 to 0.12 pF of branches and tap inputs, which takes
+0.13 + 0.31 x 0.12 plus about 0.01 ns of wire, or 0.18 ns.
 
 Insertion budget of the latest register, against the routed figures of
-run 5 in the run record "Clock trunk for core_clk" (slow corner, maximum
-RC, late arrival):
+the channel buffer runs in the run record "Clock trunk for core_clk"
+(slow corner, maximum RC, late arrival):
 
 =================================  ===========  =====================
 segment                            budget (ns)  routed (ns)
 =================================  ===========  =====================
-port and clock mux                 0.30         0.27
-trunk, 3 buffers to a channel      0.81         0.77
-delay cell at the tap              0 to 0.4     0.47
-tap buffer                         0.20         0.19
+port and clock mux                 0.30         0.28
+trunk, 3 buffers to a channel      0.81         0.72
+channel buffer                     0.18         0.17
+delay cells at the tap             0 to 0.3     0.29
+tap buffer                         0.20         0.16
 tree below the tap, 4 levels       0.70         0.64
-total                              2.4          2.33
+total                              2.49         2.25
 =================================  ===========  =====================
+
+The latest register routed lies in bank pair 1, whose tap carries two
+sg13g2_buf_2 because the estimate put another region (the clock gates of
+pair 2) latest. Every tap's delay cells take 0.29 ns or less routed,
+branch wire included, and a region that takes more delay than the latest
+one arrives earlier by as much.
 
 The south zone's tree (8,016 registers, 5 levels below its tap) is the
 deepest, so its tap hangs on the second trunk buffer. Between the mux and a
-register there are 7 to 10 cells on core_clk, 6 on rx_a_clk and 8 on
-rx_b_clk.
+register there are 7 to 11 cells on core_clk, 9 on rx_a_clk and 8 on
+rx_b_clk, delay cells included.
 
 In shift mode scan_en makes every flop a port register, and sign-off holds
 port registers within 1.2 ns (3% of the scan period) of their mean, so
 scan_clk must reach all three trees together. Delay cells at each rx root
-set the rx trees at the core tree's mean. scan_clk reaches the core mux
-0.13 ns after the rx muxes, which the rx target allows for. The ingress
+set the rx trees at the core tree's mean in shift mode. The tree stage
+times the functional clocks on the placement estimate, so it sets each rx
+mean 0.35 ns after the estimated core_clk mean, the sum of two terms
+measured on routed trees (slow corner, maximum RC):
+
+=====================================================  ==========  ====================
+term                                                   run 6 (ns)  channel buffers (ns)
+=====================================================  ==========  ====================
+scan_clk's extra lag at the core tree in shift mode    0.17        0.15 to 0.16
+routed core mean's rise over its estimate, rx's less   0.19        0.15 to 0.17
+=====================================================  ==========  ====================
+
+The first term is the core tree's shift-mode mean less its functional
+mean, less the same for the rx trees. The second is the core mean's rise
+from the tree stage to the routed database (0.13 to 0.17 ns) less that of
+the rx means (-0.05 to +0.03 ns). Neither term was traced to its cause.
+The routed rx means in shift mode lie within 0.08 ns
+of the core mean, well inside the core tree's own spread. The ingress
 buffers' clock pins hang on the nearest leaf nets of their trees.
 
 Units

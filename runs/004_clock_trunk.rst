@@ -135,3 +135,82 @@ Open points
     PASS  electrical   19 of 19 items passed, 494 s
     PASS  slack        42 of 42 items passed, 496 s
     figures: period_ns=8.51 setup_slack_ns=0.10126 hold_slack_ns=0.10005
+
+Channel buffers and the derived rx offset
+-----------------------------------------
+
+The open points above had one cause: the taps of pairs 0 and 1 hung on the
+third trunk segment through branches of about 450 um, so the segment
+carried 0.52 pF and its slew of 0.22 ns slowed the fourth trunk buffer and
+the delay cells at the far ends of the branches. Read on the routed
+database of run 6::
+
+  clknet_trunk_2  Total capacitance: 0.5238-0.5244   slew at clkbuf_trunk_3/A 0.229 ns
+  clknet_trunk_3  Total capacitance: 0.3286-0.3295
+  pair_1 delay cell  input slew 0.267 ns, 0.38 ns in the cell, 0.47 ns from the trunk buffer
+
+The flow now places a channel buffer (sg13g2_buf_16) on the trunk at the
+east end of each channel, found from the bank pairs, and hangs the pair's
+register and gate taps on it. The tap balance swaps a delay cell that
+overshoots its target by more than 0.03 ns for the next smaller one; in
+run 7 the coarse steps had left pair 1 0.06 ns late in the estimate, and it
+became the latest region routed. The rx offset is now the sum of two terms
+measured on the routed trees (the specification's clocking section gives
+them), 0.35 ns in place of 0.2 ns.
+
+Both runs went through the tree stage, routing and the final stage on the
+placed database of run 6.
+
+7. Channel buffers and the derived rx offset. Routed: core_clk 1.842 /
+   2.180 / 2.319 ns with 0.477 ns of skew, between the bank 3 clock and a
+   write register of bank 3 (pair 1, 2.238 ns estimated against a target
+   of 2.174 ns). rx_a_clk reached 2.461 ns.
+8. The delay cell swap. All clock targets met, with the trunk segments at
+   0.25, 0.26, 0.24 and 0.12 pF and no trunk or channel buffer input
+   slower than 0.15 ns. The delay cells of every tap take 0.29 ns or less.
+
+In shift mode the rx means lay 0.18 ns before the core mean in run 6, and
+0.07 ns after (rx_a_clk) to 0.02 ns before (rx_b_clk) in run 8.
+
+Run 8, ``make clock-tree``::
+
+  ok    slow       core_clk  9941 sinks (10 macro pins), insertion 1.838 / 2.150 / 2.249 ns (min / mean / max), skew 0.411 ns, ...
+  ok    slow       rx_a_clk  1217 sinks ( 1 macro pins), insertion 2.303 / 2.355 / 2.393 ns (min / mean / max), skew 0.090 ns, ...
+  ok    slow       rx_b_clk  1184 sinks ( 1 macro pins), insertion 2.275 / 2.297 / 2.371 ns (min / mean / max), skew 0.095 ns, ...
+  ok    shift_slow scan_clk 12342 sinks (12 macro pins), insertion 2.025 / 2.342 / 2.448 ns (min / mean / max), skew 0.423 ns, ...
+  info  fast       core_clk  9941 sinks (10 macro pins), insertion 0.755 / 0.870 / 0.935 ns (min / mean / max), skew 0.179 ns
+
+==========================  ================  ================  ================
+slow corner, maximum RC     run 6             run 7             run 8
+==========================  ================  ================  ================
+trunk_2 / trunk_3 load      0.52 / 0.33 pF    0.23 / 0.12 pF    0.24 / 0.12 pF
+core_clk insertion (max)    2.339 ns          2.319 ns          2.249 ns
+core_clk insertion (mean)   2.183 ns          2.180 ns          2.150 ns
+core_clk skew               0.426 ns          0.477 ns          0.411 ns
+rx_a_clk / rx_b_clk max     2.208 / 2.253 ns  2.461 / 2.344 ns  2.393 / 2.371 ns
+scan_clk over three trees   0.426 ns          0.477 ns          0.423 ns
+cells, mux to register      7-10 / 6 / 8      -                 7-11 / 9 / 8
+flow setup WNS (slow)       +0.114 ns         +0.108 ns         +0.118 ns
+flow hold WNS (fast)        +0.117 ns         +0.119 ns         +0.112 ns
+hold cells (share)          2,663 (1.63%)     2,435 (1.55%)     2,447 (1.55%)
+typical hold WNS            +0.210 ns         +0.197 ns         +0.185 ns
+==========================  ================  ================  ================
+
+Routing was clean in both runs (0 router violations, 0 antenna
+violations). The rx trees now take 0.1 to 0.2 ns more insertion than in
+run 6, since they follow the core tree's shift-mode mean; rx_a_clk has
+four delay cells at its root where it had one.
+
+Sign-off was run on run 8 with ``--only slack,electrical,clocks``, the
+clocks check covering the port registers' spread in shift mode::
+
+  PASS  electrical   19 of 19 items passed, 500 s
+  PASS  slack        42 of 42 items passed, 501 s
+  PASS  clocks       16 of 16 items passed, 863 s
+  figures: period_ns=8.51 setup_slack_ns=0.17291 hold_slack_ns=0.10227
+  pass  port_skew/shift/slow_1p08V_125C/scan_clk: 0.14532 ns (at most 1.2), ...; 0 of 12330 port registers over
+
+This closes the first two open points above. The rx offset still rests on
+the estimate's error for the core tree, which ranged from 0.13 to 0.17 ns
+over runs 6 to 8 and was not traced to its wires. DRC, LVS and the whole
+sign-off run were not run.

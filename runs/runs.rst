@@ -21,6 +21,9 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 004     route, run 5   c3eeb21      +0.114    0.0       +0.060  0         0      1,778,390
 004     route, run 6   9ece863      +0.114    0.0       +0.117  0         0      1,785,070
 004     slack, run 6   9ece863      +0.101    0.0       +0.100  -         -      -
+004     route, run 7   e8f693b      +0.108    0.0       +0.119  0         0      1,784,277
+004     route, run 8   4e989d2      +0.118    0.0       +0.112  0         0      1,798,967
+004     slack, run 8   4e989d2      +0.173    0.0       +0.102  -         -      -
 005     IR, crossings  10dd7a2      -         -         -       -         -      -
 006     equivalence    64efbed      -         -         -       -         -      -
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
