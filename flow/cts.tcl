@@ -73,11 +73,11 @@ puts "SRAM clock pins held off the tree: [llength $held_pins]"
 # CORE CLOCK TRUNK
 # core_clk climbs the east column beside the banks on a chain of strong
 # buffers, since the macros close Metal1 to Metal4 over the middle of the
-# strip. Each bank pair takes two taps from the trunk: one for the registers
-# around its channel and one, kept early, for the pair's clock gates. The
-# south zone takes one tap from the second trunk buffer, so that its tree,
-# which is the deepest, starts two stages before the top pair. Pitch and
-# budgets are derived in the specification.
+# strip. Each bank pair takes two taps from a buffer at its channel's end:
+# one for the registers around its channel and one, kept early, for the
+# pair's clock gates. The south zone takes one tap from the second trunk
+# buffer, so that its tree, which is the deepest, starts three stages before
+# the top pair. Pitch and budgets are derived in the specification.
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
 set gate_tap_cell sg13g2_buf_8
@@ -188,6 +188,16 @@ proc trunk_net_at {y} {
   return $net
 }
 
+# A channel buffer at the east end of each channel drives the pair's two
+# taps, so that a trunk segment carries its wire and buffer inputs only. With
+# the branches of about 450 um on the trunk, one segment fed four taps and
+# carried 0.52 pF with a slew of 0.22 ns.
+set channel_buffers {}
+foreach channel_y $channel_ys {
+  lappend channel_buffers [add_buffer clkbuf_channel_[llength $channel_buffers] $trunk_cell [trunk_net_at $channel_y] \
+    [expr {$trunk_x - round($trunk_offset * $db_units)}] $channel_y]
+}
+
 # Each tap stands at the centre of its sinks.
 set taps [dict create]
 set measured [dict create]
@@ -205,7 +215,7 @@ dict for {region iterms} $regions {
     set input [lindex $trunk_nets 1]
     set cell $tap_cell
   } else {
-    set input [trunk_net_at [lindex $channel_ys [lindex [split $region _] 1]]]
+    set input [[[lindex $channel_buffers [lindex [split $region _] 1]] findITerm X] getNet]
     set cell [expr {[string match gates_* $region] ? $gate_tap_cell : $tap_cell}]
   }
   set tap [add_buffer clkbuf_tap_$region $cell $input $x $y]
@@ -229,7 +239,7 @@ dict for {region iterms} $regions {
     [expr {$x / double($db_units)}] [expr {$y / double($db_units)}] [$input getName]]
 }
 detailed_placement
-foreach inst [concat $trunk [dict values $taps]] {
+foreach inst [concat $trunk $channel_buffers [dict values $taps]] {
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x y
   puts [format "%-24s %-14s %7.1f %7.1f" [$inst getName] [[$inst getMaster] getName] \
@@ -435,30 +445,43 @@ dict for {region pins} $measured {
   set tap [dict get $taps $region]
   lassign [$tap getLocation] x y
   set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+  set start [dict get $latest $region]
   set count 0
   while {$count < 8} {
     set cell [delay_cell [expr {$target - [dict get $latest $region]}]]
     if {$cell eq ""} {
       break
     }
-    lappend delay_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
-      -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]
+    set inst [get_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
+      -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]]
+    lappend delay_cells $inst
     estimate_parasitics -placement
     dict set latest $region [latest_arrival $pins]
     incr count
+
+    # A cell that overshoots is swapped for the next smaller one, since the
+    # steps are coarse and the overshoot adds to the skew of core_clk.
+    set index [lsearch -exact $delay_steps $cell]
+    while {[dict get $latest $region] > $target + 0.03 && $index + 2 < [llength $delay_steps]} {
+      incr index 2
+      replace_cell [get_full_name $inst] [lindex $delay_steps $index]
+      estimate_parasitics -placement
+      dict set latest $region [latest_arrival $pins]
+    }
   }
-  puts [format "tap %-8s %d delay cells, latest register %.3f ns against %.3f ns (slow)" \
-    $region $count [dict get $latest $region] $target]
+  puts [format "tap %-8s %d delay cells adding %.3f ns, latest register %.3f ns against %.3f ns (slow)" \
+    $region $count [expr {[dict get $latest $region] - $start}] [dict get $latest $region] $target]
 }
 
 # RX TREE DELAY
 # In shift mode scan_clk drives all three trees as one clock, whose skew must
 # stay under 0.6 ns like that of each functional clock. Delay cells between
-# each rx mux and its tree set the rx mean 0.2 ns after the core mean of this
-# estimate, where the routed trees have them meet in shift mode: scan_clk
-# reaches the core mux 0.13 ns after the rx muxes, and the routed rx trees
-# come about 0.1 ns earlier against the core tree than estimated here.
-set rx_offset -0.2
+# each rx mux and its tree set the rx mean after the core mean of this
+# estimate by two terms measured on the routed trees: scan_clk reaches the
+# core tree 0.17 ns later against the rx trees than the functional clocks
+# do, and the routed core tree comes about 0.18 ns later against the rx
+# trees than estimated here.
+set rx_offset [expr {-(0.17 + 0.18)}]
 set core_mean [mean_clock_arrival core_clk slow]
 foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mux_cell} {
   set mux_inst [$block findInst $mux]
@@ -484,7 +507,8 @@ detailed_placement
 # The trunk, taps, read clocks and delay cells are kept from sizing and hold
 # repair.
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_tap_* [$inst getName]] \
+  if {[string match clkbuf_trunk_* [$inst getName]] || [string match clkbuf_channel_* [$inst getName]] \
+    || [string match clkbuf_tap_* [$inst getName]] \
     || [string match clkbuf_read_* [$inst getName]] || [string match clkbuf_bank* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
