@@ -1806,15 +1806,18 @@ module gse_dedup_tb;
     send_pdus(list, 3, 10);
     wait_sent();
 
-    // Round robin: with PDUs of several carriers waiting and no fragment held, a carrier is
-    // never served twice in a row while another carrier still has a PDU waiting.
+    // Round robin: with PDUs of several carriers waiting and no fragment held, a carrier is not
+    // served again before every other carrier that still has a PDU waiting has been served once.
+    // PDUs of one egress word are opened one a cycle, so the pick made in an opening cycle counts too.
     settle(20000.0);
     begin
       int first;
       int order[$];
+      int failures_before;
       ready_mode = 1;
       list.delete();
-      for (int round = 0; round < 3; round++) for (int c = 2; c < 8; c++) list.push_back(model.new_pdu(c, 1 + round % 2));
+      for (int round = 0; round < 4; round++) for (int c = 1; c < 13; c++)
+        list.push_back(round % 2 == 0 ? whole_pdu(c, 1) : model.new_pdu(c, 2));
       send_pdus(list);
       wait_sent();
       wait_ns(1500.0);
@@ -1822,13 +1825,23 @@ module gse_dedup_tb;
       ready_mode = 0;
       foreach (list[i]) wait_delivered(list[i], 5000.0);
       for (int i = first; i < model.delivered_list.size(); i++) order.push_back(model.delivered_list[i].carrier);
-      for (int i = 0; i + 1 < order.size(); i++) begin
-        bit others;
-        others = 0;
-        for (int j = i + 2; j < order.size(); j++) if (order[j] != order[i]) others = 1;
-        if (order[i] == order[i + 1] && others)
-          model.fail($sformatf("carrier %0d served twice in a row while other carriers waited (order %p)", order[i], order));
+      failures_before = model.failures;
+      for (int i = 0; i < order.size() && model.failures == failures_before; i++) begin
+        int again;
+        again = -1;
+        for (int j = i + 1; j < order.size() && again < 0; j++) if (order[j] == order[i]) again = j;
+        if (again > 0) for (int k = again + 1; k < order.size(); k++) begin
+          bit served;
+          served = order[k] == order[i];
+          for (int j = i + 1; j < again; j++) if (order[j] == order[k]) served = 1;
+          if (!served) begin
+            model.fail($sformatf("carrier %0d served again before carrier %0d, which waited (order %p)", order[i],
+                                 order[k], order));
+            break;
+          end
+        end
       end
+      $display("round robin order %p", order);
     end
   endtask
 
