@@ -69,25 +69,30 @@ is not part of `make signoff`.
 
 ## Known weaknesses
 
-* Four mutants survive the bench. Each changes only what the interface
-  leaves free at the ports:
-  * The ingress flush after a frame longer than a unit writes one word into
-    the unit that the refused frame would have filled. The next accepted
-    frame rewrites every word that its descriptor covers before the unit is
-    queued, so no mover reads the stray word.
-  * Two guards hold a gap skip for a few cycles when a PDU opens or closes
-    on `eg_` just before it. Without them the skip comes up to three cycles
-    earlier. We found no case in which the skipped carrier's own PDU opens
-    or closes without also moving its head or marking a slot, which holds
-    the skip on its own, so only the skip's timing changes. The gap timeout
-    is given only in ticks of 16 cycles.
-  * A mover that tests a retried or waiting descriptor every other cycle
-    instead of every cycle accepts it one cycle later, or as much later as
-    the carrier's head keeps moving every other cycle. This shows only as
-    latency from the rx ports to `eg_`, which the interface does not bound.
+* Three mutants of the sign-off draw survive the bench. None changes what
+  the interface fixes at the ports:
+  * In the ingress, the flush after a frame's eop is also made after a
+    frame longer than a unit (`~too_long` stuck at 1). It writes one word
+    into the unit at the write pointer, which the refused frame would have
+    filled. That unit stays on the rx side until a frame is pushed into it,
+    and that frame writes every unit word from the first to its last frame
+    word, which covers every word that its descriptor makes the mover read.
+    No mover reads the stray word.
+  * In the scoreboard, the guard that holds a gap skip when the carrier's
+    PDU opens or closes on `eg_` is lost for one carrier, once where the
+    skip is made (`open_moved_q` of carrier 12 stuck at 0) and once where
+    the expiry is taken up (`open_moved` of carrier 15 stuck at 0). Neither
+    guard ever acts. A carrier whose timer ran in the cycle before can be
+    opened only after a mark or a head move of that carrier, and an open
+    PDU closes only by an advance, by its own skip, or when a mark ends its
+    wait. Each of these already holds the skip over the same cycles. With
+    either mutant every bench run gives the same `eg_` words in the same
+    cycles, and a probe outside the bench saw neither guard act over the
+    188 skips of the twelve runs. The mutant analysis does not prove the
+    two equivalent within its time, because that needs the release's state.
 
   They have no `[[mutants.keep]]` entry, because such an entry takes the
-  whole module (ingress, scoreboard or mover) out of the draw.
+  whole module (ingress or scoreboard) out of the draw.
 * A mover takes 3 core cycles per dropped copy and per kept one-word
   fragment, which is slower than a stream of the smallest frames (2 rx
   words) at full rate on both paths. After its 64-byte frames the workload
