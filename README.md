@@ -93,12 +93,6 @@ is not part of `make signoff`.
 
   They have no `[[mutants.keep]]` entry, because such an entry takes the
   whole module (ingress or scoreboard) out of the draw.
-* A mover takes 3 core cycles per dropped copy and per kept one-word
-  fragment, which is slower than a stream of the smallest frames (2 rx
-  words) at full rate on both paths. After its 64-byte frames the workload
-  run sends such streams back to back (copies one to four frames apart,
-  distinct carriers on each path, and packets of 1 to 16 words), and it
-  fails on the fragments that this RTL loses there.
 * The rx insertion (2.64 ns) has little room under its 2.7 ns target,
   because the rx roots are delayed to meet the shift-mode port skew.
 
