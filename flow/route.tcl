@@ -143,8 +143,20 @@ foreach scene {slow fast shift_slow shift_fast} {
     set hold_short 1
   }
 }
-if {$setup_short || $hold_short} {
+# Sign-off also takes pin capacitance from the maximum-RC extraction. A long
+# net from an ingress parser to its buffer's input came out 1% over its
+# driver's limit there, which the placement estimate had not shown, so the
+# round also repairs pins within 5% of their slew and capacitance limits.
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+set design_short 0
+foreach line [split $electrical \n] {
+  if {[string match "*VIOLATED*" $line] && ![string match "*.macro/*" $line]} {
+    set design_short 1
+  }
+}
+if {$setup_short || $hold_short || $design_short} {
   global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
   if {$setup_short} {
     repair_timing -setup -setup_margin 0.1 -few_cells
   }
