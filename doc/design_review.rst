@@ -176,55 +176,102 @@ Protocol models
 ---------------
 
 We model-checked the scoreboard protocol in Murphi. Both models are in
-model/ and run by ``make -C model`` with rumur on four threads, in about six
-minutes with compilation. The messages model treats each test, mark, release step, gap
-timeout, orphan free, configuration write and path abort as one message
-between the movers, the scoreboard and the release, and any message that
-the receiving state does not expect is an error. The cycle model runs the
-scoreboard one core cycle at a time, with both tests, both marks, the
-release's open or read, one skip, one orphan free, configuration and path
-aborts in the same cycle, and only the stalls and bypasses that the
-specification gives.
+model/ and run by ``make -C model`` with rumur on four threads, in about
+four and a half minutes with compilation. The messages model treats each test, mark, release
+step, gap timeout, orphan free, configuration write and path abort as one
+message between the movers, the scoreboard and the release, and any message
+that the receiving state does not expect is an error.
+
+The cycle model runs the scoreboard and its neighbours one core cycle at a
+time, with the stalls and bypasses of the pipelined mover and release and no
+others:
+
+* mover: the unit queue of each path with its free and look pointers, the
+  descriptor stage that tests every cycle and keeps an accepted descriptor
+  while the read engine is busy, the read engine (its last buffer read may
+  fall in any cycle), the reservation queue, the owed and behind counts that
+  free units in queue order, and a path abort that frees one unit a cycle,
+  releases the reservations with drop, holds the stop until they are gone
+  and rewinds the look pointer to the free pointer
+* scoreboard: both tests, both marks, one skip, one orphan free and held
+  configuration changes in the same cycle, guarded by the carrier's open
+  in the cycle before. Under an advance only a test of the counter in the
+  head slot retries, and under any other head change every test of the
+  carrier retries
+* release: opens with or without the first slot read whole in the opening
+  cycle, the advance of such a slot deferred to the next cycle, reads of
+  an open PDU, and the same-carrier bypass that opens the slot after a head
+  being advanced when it holds a whole PDU
 
 =============================  ==========================================  ============  ========
 run                            size                                        states        time
 =============================  ==========================================  ============  ========
-messages, one carrier          WINDOW 4, counters mod 16, 5 frames         3,152,738     20 s
-messages, two carriers         WINDOW 2, counters mod 8, 3 frames each     23,871,112    236 s
-cycle, one carrier             WINDOW 2, counters mod 8, 3 frames          1,760,004     62 s
+messages, one carrier          WINDOW 4, counters mod 16, 5 frames         3,152,738     22 s
+messages, two carriers         WINDOW 2, counters mod 8, 3 frames each,    9,334,128     94 s
+                               no path reset
+cycle, one carrier             WINDOW 2, counters mod 8, 2 frames,         1,068,766     124 s
+                               queues of 2 units (A) and 1 unit (B)
 =============================  ==========================================  ============  ========
 
 Each run takes every pattern of E flags, with or without a restart (an S
-with no E before it), loses any copy on either path and allows one path
-reset and up to two configuration writes (one at two carriers). Movers in
-the cycle model hold up to two reservations. The checks are:
+with no E before it), and loses any copy on either path. The one-carrier
+runs allow one path reset, the messages model up to two configuration
+writes and the others one. Movers in the cycle model hold up to two
+reservations. The checks are:
 
 * ownership: every reserved or stale slot belongs to exactly one mover
-  reservation, and every reservation has its slot
+  reservation, every reservation has its slot, and a reservation marks the
+  slot of its own counter
 * data: a present slot holds the data of the counter it stands for, and the
-  release sends each slot as the head's counter
+  release sends each slot as the counter at its place from the head
 * order: per carrier, sent counters increase and no PDU skips a fragment,
   counted from the last time the head was taken
+* head changes: at most one per carrier and cycle, at most one advance per
+  cycle, and a deferred advance frees a head slot that is still present
+* opens: no open of a carrier with a held change, and a bypass opens only a
+  present slot with S and E
+* units: the look pointer lies between the free and write pointers, the
+  owed units are exactly those done before the read engine's unit, the free
+  pointer never passes a unit that is read or still tested, and a
+  configuration frame is applied once
 * deadlock: in the messages model, a state in which no rule can fire must be
   quiescent (traffic over, nothing reserved or held, and at most an
   incomplete PDU at the head); in the cycle model a quiescent state must be
   reachable from every state
 
-``make -C model mutants`` breaks one rule at a time (twelve mutants) and
-fails if any of them passes. Every mutant was caught, so each check above
+Covers in the cycle model show that an accepted descriptor waits for the
+read engine, a dropped copy is counted behind a unit still read, a stop
+finds done units that will be tested again, a deferred advance meets a
+whole PDU in the next slot, and a PDU stays open across its deferred
+advance.
+
+``make -C model mutants`` breaks one rule at a time (24 mutants, 18 of
+them in the cycle model) and fails if any of them passes. Every mutant was caught, so each check above
 has been seen to fail.
 
 What the models leave out:
 
 * Other carriers in the cycle model. They stand in as nondeterminism: the
-  release may idle, the orphan free may go to another carrier and units
-  arrive at any time.
+  release may idle or serve another carrier, the orphan free may go to
+  another carrier and units arrive at any time. So the early retarget
+  shows only as the release leaving the carrier after an open.
+* In the cycle model, a third frame and so a fragment held while its
+  carrier is full (the messages model covers it), a second configuration
+  write, and queues longer than two units. Path reset at two carriers.
+* The read pipeline between the read engine and the bank write. A
+  configuration write takes effect in the cycle of its last buffer read,
+  which is earlier than in the design and so finds a replay sooner.
+* Marks are applied in the cycle of their pop from the reservation queue,
+  one cycle before the design applies them. The stop is held one cycle
+  after the last release, so a test still follows the last drop mark.
 * Bank timing, two-word reads, CRC, egress backpressure, ingress drops and
   the crossings. A slot read is one event that may wait any number of
   cycles.
 * Timer values. A timeout may fire whenever its condition holds, so the
   models check safety and deadlock but not loss. Loss is measured by the
-  workload's lost_fragments figure.
+  workload's lost_fragments figure. So the retry of the tests of a carrier
+  whose timer has run out is not modelled, nor is the count of a dropped
+  unit one cycle after its test.
 
 Model findings
 --------------
@@ -284,6 +331,20 @@ Model findings
        held carriers first, moves the head, and that the ingress buffer
        absorbs the path meanwhile.
      - ``backpressure``, ``banks``, messages model
+   * - M6
+     - Path A holds a kept fragment in its read engine, a copy dropped
+       behind it and then a resync of its carrier. The read engine finishes
+       the fragment and takes the resync while two units before it are still
+       owed. The resync is written, and a path A abort of one cycle frees
+       only the older unit and rewinds the look pointer to the resync, which
+       is then written again. Fragments after it that were already sent are
+       taken as a new head and sent again.
+     - serious
+     - The read engine takes a configuration unit only while it is idle and
+       no unit is owed, so the unit is freed in the cycle after its last
+       read, before its first write takes effect.
+     - cycle model (configuration frame applied twice), mutant
+       config_replayed_after_rewind
 
 The specification left some choices open. The models take these, and the
 specification now states them:
@@ -304,3 +365,10 @@ specification now states them:
   marked present and the others are dropped, oldest first, one a cycle
 * an enable is not a head change, and a test in its cycle still sees the
   carrier disabled
+* with the pipelined release, a resync or disable is held at least to the
+  cycle after its write and is applied only in a cycle whose previous cycle
+  had no PDU of that carrier open, so it never meets the deferred advance
+  of a one-slot PDU
+* the same-carrier bypass opens the slot after the advancing head only
+  when that slot is present with S and E and no change is held, and the
+  head slot itself is not opened in that cycle
