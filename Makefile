@@ -349,7 +349,7 @@ ci:
 # hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k own unit routed-checks views-check || status=1; \
+	$(MAKE) --no-print-directory -k check own unit routed-checks views-check || status=1; \
 	exit $$status
 
 clean:
