@@ -57,7 +57,9 @@ early one, and an output's the other way round. It also gives each output
 back the pessimism of the clock path that the launching register shares
 with the reference register. A number can't follow the launching register,
 so the SDC keep the least of that credit over all output checks of the
-clock. The figures, from the run named under checks:
+clock. The figures below are those of the run named under checks, on an
+earlier layout. ``make views`` has not yet been run on the layout of the
+sign-off run, whose clock arrivals are given under Clocks.
 
 ========  ======  ================================================  ======  ======  ======  ======  ======
 clock     corner  reference register                                early   late    mean    credit  spread
@@ -89,8 +91,7 @@ What the views leave out
   the SDC set with ``set_max_delay -ignore_clock_latency``. The views count
   every arc from the clock pin, the block's insertion delay included, so
   under those bounds their slacks differ from the block's by about that
-  delay (2.1 to 2.9 ns slow, 0.9 to 1.2 ns fast). These bounds must be
-  checked on the block itself.
+  delay (see Clocks). These bounds must be checked on the block itself.
 * Exceptions that name ``-to``, which the model writer does not carry over.
   Of the port paths only scan_out has them, and it is covered by the bound
   above.
@@ -164,61 +165,142 @@ Outline and pins
 ----------------
 
 The die is 1309.44 um by 4558.68 um (a 3.5:1 strip), placed with its long
-edges west and east. Pins are on Metal2 (west and east edges) and Metal3
-(south edge).
+edges west and east. Pins on the west and east edges are on Metal3
+(0.72 um by 0.20 um), and pins on the south edge on Metal2 (0.20 um by
+0.72 um). The positions below are those of the final DEF of the sign-off
+run's layout.
 
 ===============  =====================================================
 edge             pins
 ===============  =====================================================
-west             rx_a_* and rx_b_* with their clocks and path resets,
-                 y = 228 to 363 um (path A below path B), in the
+west             rx_a_* at y = 263 to 295 um and rx_b_* at y = 296 to
+                 363 um, with their clocks and path resets, in the
                  channel between the ingress buffers
-east             eg_*, y = 1722 to 2322 um, facing the packet processor
-south            core_clk, rst_n, scan_clk, scan_mode, scan_en,
-                 scan_in and scan_out, x = 852 to 1152 um
+east             eg_* at y = 2262 to 2322 um, facing the packet processor
+south            core_clk, rst_n, scan_clk, scan_en, scan_mode and
+                 scan_out at x = 852 to 876 um, scan_in at x = 1136 to
+                 1152 um
 north            none
 ===============  =====================================================
 
-Signals use Metal1 to Metal5 inside the block. TopMetal1 carries the
-block's supply straps, and TopMetal2 is free for the chip.
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block uses Metal1 to Metal5 for its signals, rails and SRAM supplies,
+and TopMetal1 for its supply straps. The abstract obstructs exactly these
+layers, and the chip must route nothing on Metal1 to TopMetal1 over the
+block. TopMetal2 is left to the chip for its supply straps (below) and its
+own signals. Chip signals on TopMetal2 over the block are allowed, since
+they lie above the block's TopMetal1 straps. Their coupling into the
+block's wires below has not been analysed.
 
 Clocks
 ------
 
 Each of core_clk, rx_a_clk and rx_b_clk enters through its own clock mux
 near the south edge and has its own tree. scan_clk replaces all three in
-test mode (scan_mode = 1). The domains are asynchronous; every crossing is
+test mode (scan_mode = 1). The domains are asynchronous. Every crossing is
 a Gray-coded unit pointer or a level through a two-flop synchronizer, and
 the constraints bound each with a maximum delay and no hold check.
 
-The rx ports are timed against the rx clock at the pin (the neighbour
-forwards it with the data), so the rx insertion delay inside the block adds
-to the input hold requirement. The egress ports are timed against the mean
-core_clk arrival at the block's registers, so the chip's core_clk tree
-should arrive at the block's core_clk pin balanced with the packet
-processor's registers, less the block's own insertion delay.
+The arrival of each clock at the block's sinks, from its pin, is given
+below for the layout of the sign-off run (``make clock-tree``). Slow is the
+slow corner with maximum-RC extraction and fast the fast corner with
+minimum-RC extraction. Every sink is taken at its late arrival with the
+5% derate of the constraints, and the SRAM clock pins count as sinks.
+scan_clk is measured in shift mode over all three trees.
+
+========  =======  ======  ======  ======  ======
+clock     corner   min     mean    max     skew
+========  =======  ======  ======  ======  ======
+core_clk  slow     1.820   2.168   2.282   0.462
+core_clk  fast     0.746   0.875   0.948   0.202
+rx_a_clk  slow     2.189   2.336   2.383   0.194
+rx_a_clk  fast     0.879   0.939   0.957   0.077
+rx_b_clk  slow     2.341   2.356   2.408   0.067
+rx_b_clk  fast     0.944   0.956   0.985   0.041
+scan_clk  slow     2.017   2.363   2.480   0.462
+scan_clk  fast     0.822   0.952   1.024   0.202
+========  =======  ======  ======  ======  ======
+
+All figures are in ns. The earliest core_clk sinks are bank clock pins,
+which the block holds about 0.3 ns ahead of their read registers.
+
+The chip's clock trees must treat these pins as follows:
+
+* core_clk is balanced by the chip. The egress budgets count from the mean
+  arrival at the block's registers, so the chip's core_clk tree must reach
+  the block's pin earlier than the packet processor's registers by that
+  mean (2.168 ns slow, 0.875 ns fast). The hand-off SDC write this
+  reference as a number for each corner (see Hand-off constraints).
+* rx_a_clk and rx_b_clk are forwarded by the ingress neighbour with their
+  data and must reach the pins with it, within the budgets of "gse_dedup
+  interface" (valid 4.5 ns after the clock edge at the pin, held 0.6 ns).
+  The block's rx insertion is timed inside the block against these
+  budgets, so the chip only keeps each clock matched to its data up to the
+  pins. The rx clocks need no balance against core_clk or each other.
+* scan_clk needs no balance. The shift-mode tester budgets of 10 ns count
+  from its mean arrival at the block's registers.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 1.2 V. Its supply pins are
-upright TopMetal1 straps, 2.40 um wide at a pitch of 61.56 um, VDD and VSS
-alternating. The chip connects them from TopMetal2 straps running east to
-west over the block. We assume one VDD and one VSS strap in every 100 um,
-each 10 um wide. The VDD straps are centred 25 um above the block's south
-edge and every 100 um from there, and the VSS straps lie halfway between
-them. The block's static IR drop of at most 2% per rail is measured with
-the block fed only where those straps cross its TopMetal1 straps of the
-same net (``make ir-crossings``, and sign-off's IR check with these
-crossings as its feed points). The chip's own drop down to TopMetal2 adds
-to this, so the chip's IR budget must allow for both.
+upright TopMetal1 straps over the full height, 2.40 um wide, 21 for each
+net at a pitch of 61.56 um, each VSS strap 4.56 um west of its VDD strap.
+The VDD straps lie at x = 22.16 um and every 61.56 um to 1253.36 um.
+
+The chip must feed them from TopMetal2 straps running east to west over
+the block, at least one VDD and one VSS strap in every 100 um, each 10 um
+wide. The VDD straps are centred 25 um above the block's south edge and
+every 100 um from there, and the VSS straps lie halfway between them.
+
+The block's static IR drop is held under 2% per rail with the block fed
+only where those straps cross its TopMetal1 straps of the same net
+(``make ir-crossings``, and sign-off's IR check with these crossings as its
+feed points). On the layout of the sign-off run ``make ir-crossings`` gives
+0.061% on VDD (966 crossings) and 0.065% on VSS (945 crossings), at a
+total of 93.4 mW. That total is sign-off's power figure on an earlier
+layout, since the power of this layout has not yet been measured. The
+chip's own drop down to TopMetal2 adds to this, so the chip's IR budget
+must allow for both. Other strap positions change the crossings and must be
+checked again with the Makefile's hub strap settings.
 
 Reset and test
 --------------
 
-rst_n resets every domain; rx_a_rst_n and rx_b_rst_n reset one path's
-parser only. All three assert asynchronously and are released through
-synchronizers. In test mode (scan_mode = 1) the path resets are blocked and
-rst_n drives every flop directly. The block has 16 scan chains, 12 in the
-core tree and 2 in each rx tree, shifted on scan_clk at up to 25 MHz with
-scan_en high.
+rst_n resets every domain. rx_a_rst_n and rx_b_rst_n reset one path's
+parser, and the core then empties that path's queue, so the path's queued
+and reserved fragments may be lost. All three are asserted asynchronously
+and released through synchronizers in each domain, so their release needs
+no timing relation to any clock. The constraints bound each from its pin
+to its synchronizers within one core period. A path reset must last at
+least three core cycles to reach the core. A shorter one may be missed
+there, and the path's queued fragments are then delivered normally. A
+path's first frame is accepted with a sop on the third rx edge after its
+reset is released.
+
+In functional use scan_mode and scan_en are held at 0, and scan_clk may be
+still. In test mode scan_mode is held at 1 for the whole test. Then the
+path resets are blocked and rst_n drives every flop's reset directly, so
+rst_n must be held high while the chains shift.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 16 chains. Chain k runs from scan_in[k] to scan_out[k] and
+stays inside one clock tree. The lengths are those of the placement log of
+the sign-off run's layout.
+
+========  ========  ===========================
+chains    tree      flops a chain
+========  ========  ===========================
+0 to 11   core_clk  833, chains 0 and 6 832
+12, 13    rx_a_clk  608
+14        rx_b_clk  591
+15        rx_b_clk  592
+========  ========  ===========================
+
+The chains hold 12,393 flops. They shift on scan_clk at up to 25 MHz with
+scan_en high, so a full load of the longest chain takes 833 cycles
+(33.3 us).

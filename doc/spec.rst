@@ -373,17 +373,33 @@ scan_clk      40 ns      1.2 / 0.05 ns                     shift
 
 The rx period is the fast end of 100 MHz +-100 ppm; setup uncertainty is 3%
 of each period. Each domain's clock passes a clock mux behind a wrapper
-(scan_mode selects scan_clk). The three muxes sit together near the
-south-west corner, at the height of the rx clock pins (y = 280 um), so that
-scan_clk branches only below them and reaches the three trees along paths
-of similar length. Clock gates are the kit's sg13g2_slgcp_1 behind a
-wrapper, with scan_en on the test enable; each bank's clock is gated by its
-access.
+(scan_mode selects scan_clk). The three muxes sit together above the
+core_clk pin (x = 832 to 873 um), at the height of the rx clock pins
+(y = 280 um), so that scan_clk branches only at them and reaches the three
+trees along paths of similar length. Clock gates are the kit's
+sg13g2_slgcp_1 behind a wrapper, with scan_en on the test enable; each
+bank's clock is gated by its access.
 
 Targets at the slow corner with maximum-RC parasitics: skew under 0.6 ns
 in each tree and for scan_clk over all three trees in shift mode, insertion
 under 3.0 ns for core_clk and 2.7 ns for each rx clock. We aim at about
-2.4 ns of insertion and 0.45 ns of skew.
+2.4 ns of insertion and 0.45 ns of skew. On the layout of the sign-off run
+``make clock-tree`` gives, with the 5% late derate on every sink:
+
+================  ======  ===========================  =========
+clock             sinks   insertion min / mean / max   skew
+================  ======  ===========================  =========
+core_clk          10,004  1.820 / 2.168 / 2.282 ns     0.462 ns
+rx_a_clk          1,217   2.189 / 2.336 / 2.383 ns     0.194 ns
+rx_b_clk          1,184   2.341 / 2.356 / 2.408 ns     0.067 ns
+scan_clk (shift)  12,405  2.017 / 2.363 / 2.480 ns     0.462 ns
+================  ======  ===========================  =========
+
+Every target is met, with 0.72 ns of insertion margin on core_clk, 0.29 ns
+on rx_b_clk and 0.14 ns of skew margin. The earliest core_clk sink is the
+clock pin of bank 3, which is held ahead of its read registers (below), and
+the latest a write register of bank 5. The fast-corner figures are given
+in "gse_dedup integration notes", section Clocks.
 
 core_clk runs 4.3 mm from its mux to the top bank pair, and the macros close
 Metal1 to Metal4 over the middle of the strip. Its distribution is therefore
@@ -432,8 +448,9 @@ segment's load. Only the south tap (a branch of 340 um) hangs on the
 trunk, and every other segment carries its wire and at most three buffer
 inputs.
 
-Routed, the four segments carry 0.25, 0.26, 0.24 and 0.12 pF, and no
-trunk or channel buffer sees an input slew above 0.15 ns. A channel buffer
+Routed in run 8 of the run record "Clock trunk for core_clk", the four
+segments carry 0.25, 0.26, 0.24 and 0.12 pF, and no trunk or channel
+buffer sees an input slew above 0.15 ns. A channel buffer
 drives 0.08 to 0.12 pF of branches and tap inputs, which takes
 0.13 + 0.31 x 0.12 plus about 0.01 ns of wire, or 0.18 ns.
 
@@ -453,16 +470,17 @@ tree below the tap, 4 levels       0.70         0.64
 total                              2.49         2.25
 =================================  ===========  =====================
 
-The latest register routed lies in bank pair 1, whose tap carries two
-sg13g2_buf_2 because the estimate put another region (the clock gates of
-pair 2) latest. Every tap's delay cells take 0.29 ns or less routed,
-branch wire included, and a region that takes more delay than the latest
-one arrives earlier by as much.
+On the layout of the sign-off run the latest register (2.282 ns) lies in
+bank pair 2. Its tap carries one sg13g2_buf_2, the smallest delay step,
+which the tree stage estimated 0.05 ns over the target of 2.189 ns, so the
+swap could not trim it. Six other taps carry one or two delay cells,
+which the same estimate put at 0.12 to 0.31 ns, and the gate taps of pairs
+2 and 3 carry none.
 
-The south zone's tree (8,016 registers, 5 levels below its tap) is the
-deepest, so its tap hangs on the second trunk buffer. Between the mux and a
-register there are 7 to 11 cells on core_clk, 9 on rx_a_clk and 8 on
-rx_b_clk, delay cells included.
+The south zone's tree (8,054 sinks, 5 levels below its tap) is the
+deepest, so its tap hangs on the second trunk buffer. In run 8 of the run
+record there were 7 to 11 cells between the mux and a register on
+core_clk, 9 on rx_a_clk and 8 on rx_b_clk, delay cells included.
 
 In shift mode scan_en makes every flop a port register, and sign-off holds
 port registers within 1.2 ns (3% of the scan period) of their mean, so
@@ -483,8 +501,9 @@ The first term is the core tree's shift-mode mean less its functional
 mean, less the same for the rx trees. The second is the core mean's rise
 from the tree stage to the routed database (0.13 to 0.17 ns) less that of
 the rx means (-0.05 to +0.03 ns). Neither term was traced to its cause.
-The routed rx means in shift mode lie within 0.08 ns
-of the core mean, well inside the core tree's own spread. The ingress
+On the layout of the sign-off run the rx means in shift mode (2.352 and
+2.350 ns) lie within 0.02 ns of the core tree's (2.366 ns), well inside
+the core tree's own spread. The ingress
 buffers' clock pins hang on the nearest leaf nets of their trees.
 
 Units
@@ -574,6 +593,8 @@ with scan at a starting utilization of 52%:
 * at 16 carriers: 1.57 mm2 of cells with scan and 1.50 mm2 of macros give
   a core of 1299.84 um x 4551.12 um (5.92 mm2) and a die of 1309.44 um x
   4558.68 um
+* the core sits 4.80 um inside the die on the west and east edges and
+  3.78 um (one row) on the south and north edges
 
 The RTL is frozen as of commit 60818c2, and this outline is frozen with it:
 the floorplan uses it whatever a later netlist gives. After the freeze an
@@ -590,12 +611,88 @@ ingress neighbour lies west and the packet processor east.
 * South zone (2418 um tall): the two ingress buffers face one channel at
   the south-west corner, with the rx pins in that channel on the west edge.
   The scoreboard fills the middle, the release and the egress flops lie on
-  the east side beside the ``eg_`` pins (y = 1722 to 2322 um), and core_clk,
+  the east side beside the ``eg_`` pins (y = 2262 to 2322 um), and core_clk,
   rst_n and the scan pins are at the south edge east of the buffers.
-  Placement density stays at or below 60% (54% after placement).
+  Placement density stays at or below 60%.
 * Signals use Metal1 to Metal5; the grid uses Metal1 rails, Metal5 over the
   macros and TopMetal1 straps, with the block's supply pins on TopMetal1.
   TopMetal2 belongs to the chip.
+
+The macros are placed by the floorplan script at fixed positions (lower
+left corner of the placed outline, in um):
+
+========================  ======  =======  =======================
+macro                     orient  x        y
+========================  ======  =======  =======================
+bank 0, 2, 4, 6 (lower)   MX      262.08   2431.98, 2968.74,
+                                           3505.50, 4042.26
+bank 1, 3, 5, 7 (upper)   R0      262.08   2751.84, 3288.60,
+                                           3825.36, 4362.12
+ingress buffer A          MX      4.80     3.78
+ingress buffer B          R0      4.80     367.19
+========================  ======  =======  =======================
+
+A bank is 784.48 um by 191.34 um and an ingress buffer 685.49 um by
+219.77 um. The sizes and margins that follow from these positions are:
+
+* bank channel: 128.52 um between the facing pin edges, two 40 um
+  keep-outs and 48.52 um of rows (48 um asked, rounded up to whole rows)
+* gap between bank pairs: 25.56 um, the two 10 um keep-outs and 5.56 um
+  without rows, so a pair repeats every 536.76 um
+* columns beside the banks: 247.3 um of rows on the west side and
+  248.1 um on the east side, outside the 10 um keep-outs
+* top bank: 1.44 um below the core's north edge
+* buffer channel: 143.64 um between the buffers, two 40 um keep-outs and
+  63.64 um of rows (60 um asked). The rx pins lie in it.
+* south zone east of the buffer keep-outs: x = 700.3 to 1304.6 um over the
+  buffers' height, and the whole core width above y = 597 um
+
+Utilization is the cell and macro area over the core area (5.92 mm2). On
+the layout of the sign-off run:
+
+===========================  ============  ===========  ========
+stage                        area (um2)    utilization  limit
+===========================  ============  ===========  ========
+floorplan, cells with scan   3,083,048     52.1%        52% aim
+placed                       3,229,541     54.6%
+routed and repaired          3,304,964     55.9%
+south zone, placed           -             54.0%        60%
+===========================  ============  ===========  ========
+
+The netlist of that run gives 1.58 mm2 of cells with scan, so the outline
+it would compute (1301.76 um by 4554.90 um) is 0.2% larger in area than
+the frozen one. The routed block holds 126,533 standard cells (1.80 mm2, fill and
+taps left out), of which 2,402 are hold buffers and delay cells of hold
+repair, 27,528 um2 or 1.53% of the standard-cell area (limit 10%,
+``make hold-buffers``).
+
+Power grid
+~~~~~~~~~~
+
+The block has one supply pair, VDD and VSS, at 1.2 V. Its grid is built on
+three layers:
+
+* Metal1 rails, 0.44 um wide, along every row
+* TopMetal1 straps, 2.40 um wide and upright over the full core height, 21
+  for each net at a pitch of 61.56 um (27 TopMetal1 tracks). Each VSS strap
+  stands 4.56 um west of its VDD strap (a gap of 2.16 um), the VDD straps
+  at x = 22.16 to 1253.36 um. The rails join them by full via stacks.
+* Metal5 straps over the macros only, 2.00 um wide at a pitch of 16 um,
+  joined to the SRAMs' Metal4 supply bars and to TopMetal1. Metal5 is
+  kept off the rows, because its straps would block the rails' via stacks
+  for some 10 um on either side.
+
+The TopMetal1 straps are the block's supply pins. The chip feeds them from
+its own TopMetal2 straps, as "gse_dedup integration notes", section Power,
+gives them. On the layout of the sign-off run ``make ir-crossings``, fed
+only at the 966 VDD and 945 VSS crossings of those straps, gives a static
+drop of 0.73 mV (0.061%) on VDD and 0.78 mV (0.065%) on VSS against the 2%
+limit. The worst point is a clock buffer of bank pair 0's tree in the west
+column. The drop
+is computed at a total of 93.4 mW, sign-off's power figure (typical corner,
+workload activity) on an earlier layout of the same flow, since the power of
+the layout of the sign-off run has not yet been measured. Sign-off's own IR
+check was not run on this layout.
 
 Scan
 ~~~~
@@ -604,9 +701,10 @@ Full scan: every flop is swapped for a scan flop after the floorplan and
 stitched by location after the first global placement, in chains that stay
 inside one clock tree and never end on a synchronizer's first stage. The
 block has 16 chains (scan_in and scan_out, 16 bits each), balanced by flop
-count within each tree: 12 in the core domain (827 or 828 flops), 2 in rx_a
-(608) and 2 in rx_b (591 or 592). In shift mode every flop runs on
-scan_clk.
+count within each tree. On the layout of the sign-off run the placement
+log gives 12 chains in the core domain (832 or 833 flops), 2 in rx_a (608)
+and 2 in rx_b (591 and 592), 12,393 flops in all. In shift mode every flop
+runs on scan_clk.
 
 Gap timer conditions in detail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
