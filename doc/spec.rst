@@ -619,7 +619,7 @@ ingress neighbour lies west and the packet processor east.
   TopMetal2 belongs to the chip.
 
 The macros are placed by the floorplan script at fixed positions (lower
-left corner of the placed outline, in um):
+left corner of each macro's outline, in um):
 
 ========================  ======  =======  =======================
 macro                     orient  x        y
@@ -661,9 +661,9 @@ south zone, placed           -             54.0%        60%
 
 The netlist of that run gives 1.58 mm2 of cells with scan, so the outline
 it would compute (1301.76 um by 4554.90 um) is 0.2% larger in area than
-the frozen one. The routed block holds 126,533 standard cells (1.80 mm2, fill and
-taps left out), of which 2,402 are hold buffers and delay cells of hold
-repair, 27,528 um2 or 1.53% of the standard-cell area (limit 10%,
+the frozen one. The routed block holds 126,533 standard cells (1.80 mm2,
+fill and taps left out). Of these, 2,402 buffers and delay cells are hold
+buffers, 27,528 um2 or 1.53% of the standard-cell area (limit 10%,
 ``make hold-buffers``).
 
 Power grid
@@ -688,11 +688,10 @@ gives them. On the layout of the sign-off run ``make ir-crossings``, fed
 only at the 966 VDD and 945 VSS crossings of those straps, gives a static
 drop of 0.73 mV (0.061%) on VDD and 0.78 mV (0.065%) on VSS against the 2%
 limit. The worst point is a clock buffer of bank pair 0's tree in the west
-column. The drop
-is computed at a total of 93.4 mW, sign-off's power figure (typical corner,
-workload activity) on an earlier layout of the same flow, since the power of
-the layout of the sign-off run has not yet been measured. Sign-off's own IR
-check was not run on this layout.
+column. The drop is computed at a total of 93.4 mW, sign-off's power figure
+(typical corner, workload activity) on an earlier layout of the same flow,
+since the power of the layout of the sign-off run has not yet been
+measured. Sign-off's own IR check was not run on this layout.
 
 Scan
 ~~~~
