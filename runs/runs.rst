@@ -28,10 +28,14 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 006     equivalence    64efbed      -         -         -       -         -      -
 007     synthesis 16   2fa19e7      -1.57     -907.7    -       -         -      1,356,113
 007     synthesis 16   8f6ff1c      -1.24     -277.3    -       -         -      1,340,390
+008     route, run 1   39db988      +0.074    0.0       +0.073  0         0      1,797,640
+008     route, run 2   565cf10      +0.184    0.0       +0.060  0         0      1,802,781
+008     route, run 2E  6f4f03d      +0.246    0.0       +0.085  0         0      1,802,844
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
-for run 5 of record 003 and the runs of record 004), DRC from the router's
+for run 5 of record 003, the runs of record 004 and run 2 of record 008),
+DRC from the router's
 checker; the sign-off row is the whole run on an intermediate layout of the
 flow before 10dd7a2, and the slack row sign-off's slack check alone. Overflow after
 detailed routing is 0 in every routed run.
