@@ -452,3 +452,60 @@ found.
      - None in the RTL, which drops it on purpose. The specification's
        reset section now states the first-cycle case.
      - mover unit bench (no present mark during an abort)
+
+Closure findings
+----------------
+
+Faults found in the flow and its checks while the block was closed. Each
+was fixed at its cause and is covered by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The tree builder balanced the whole core_clk tree to the far banks
+       with repeaters up to 1 mm apart, so core_clk insertion reached
+       3.038 ns and scan_clk skew over the three trees 0.630 ns.
+     - serious
+     - A trunk of strong buffers up the east column on Metal4 and Metal5,
+       taps at each bank channel and the south zone, and the tree builder
+       only below the taps. The rx roots are delayed to the new core mean.
+     - ``make clock-tree``, record 004
+   * - C2
+     - Sign-off read shift-mode hold at a scan_in port 0.07 ns worse than
+       the flow, which therefore did not start its routed hold round, and
+       one end failed by 0.006 ns.
+     - serious
+     - The routed hold round starts whenever an end is under the whole
+       hold margin of 0.1 ns.
+     - sign-off slack, record 004 run 6
+   * - C3
+     - On the full-rate netlist every leaf of the rx_a_clk tree was full,
+       so the tree stage found no net for the ingress buffer's clock pin
+       and stopped.
+     - minor
+     - Such a pin joins the nearest tree net one level up.
+     - record 008 run 1
+   * - C4
+     - One ingress parser output drove 303.2 fF against its 300 fF limit
+       in sign-off's maximum-RC extraction, which no stage after
+       placement repaired.
+     - serious
+     - The routed ECO round repairs slew and capacitance from the
+       extraction with a 5% margin.
+     - sign-off electrical, record 008 run 2
+   * - C5
+     - The flow leaves its timing resistances in the database (ten times
+       the kit's Metal1 sheet resistance, a tenth of its via resistance),
+       so a static IR analysis read from it gave the same drop at any
+       feed pitch.
+     - serious
+     - The IR analysis sets every layer's resistance from the technology
+       LEF before it solves.
+     - ``make ir-crossings``, record 005
