@@ -101,11 +101,14 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def
 	$(call layout_stage,final)
 	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
-# Picture of the placed design.
-picture: $(BUILD)/layout.png
+# Pictures of the placed design (cell density) and the routed one (signal wires).
+picture: $(BUILD)/layout.png $(BUILD)/layout_routed.png
 
 $(BUILD)/layout.png: $(BUILD)/4_place.def flow/picture.tcl
 	$(call PICTURE_RUN,$(BUILD)/4_place.def,$@,$(BUILD)/logs/picture.log) || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+$(BUILD)/layout_routed.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_ROUTED=1 $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_routed.log) || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
 
 # CHECKS
 # The floorplan and scan targets, held against the placed design.

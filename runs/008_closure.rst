@@ -61,3 +61,36 @@ scan_clk skew over the three trees  0.462 ns          0.462 ns
 With the ECO round, sign-off's electrical (19 of 19) and slack (42 of 42)
 checks passed, ``make hold-typical`` gave +0.155 ns in both modes, and
 ``make ir-crossings`` 0.061% (VDD) and 0.065% (VSS).
+
+Recorded run
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+commit 920ea59 with an empty build folder on 8 threads. The flow rebuilt
+the layout of run 2 with the ECO round byte for byte (the same final DEF),
+and the whole sign-off run ended::
+
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row gse_dedup:record: remove the row
+  SIGNOFF FAIL gse_dedup (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed, DRC with the extra rules among them (0
+violations) and LVS. The run wrote its 19 figures to runs/signoff.csv;
+the only failure was the stale pending row, which is now removed. Main
+figures: setup +0.246 ns (func, slow), hold +0.085 ns (fast), power
+94.8 mW, IR drop 0.077% at the hub crossings, 101,439 synthesized cells,
+die 5,969,318 um2.
+
+Every own check of the same ``make signoff`` passed::
+
+  ok    south zone density 54.0 % (at most 60 %)
+  SCAN PASS 16 chains
+  RESET PASS
+  LATENCY PASS limit 8
+  RATE PASS
+  ok    func  typical hold WNS 0.155 ns (limit 0.000), 0 ends under the limit
+  ok    hold buffers 2402 cells, 27528 um2 of 1802844 um2 standard cells, 1.53 % (limit 10.0 %)
+  ok    slow       core_clk 10004 sinks (10 macro pins), insertion 1.820 / 2.168 / 2.282 ns (min / mean / max), skew 0.462 ns
+  ok    shift_slow scan_clk 12405 sinks (12 macro pins), insertion 2.017 / 2.363 / 2.480 ns (min / mean / max), skew 0.462 ns
+  IR PASS  both rails within 2.0% with hub straps at a 100.0 um pitch
+  views-check: all views match the routed block

@@ -31,13 +31,16 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 008     route, run 1   39db988      +0.074    0.0       +0.073  0         0      1,797,640
 008     route, run 2   565cf10      +0.184    0.0       +0.060  0         0      1,802,781
 008     route, run 2E  6f4f03d      +0.246    0.0       +0.085  0         0      1,802,844
+008     sign-off       920ea59      +0.246    0.0       +0.085  -         0      1,802,844
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
 for run 5 of record 003, the runs of record 004 and run 2 of record 008),
 DRC from the router's
 checker; the sign-off row is the whole run on an intermediate layout of the
-flow before 10dd7a2, and the slack row sign-off's slack check alone. Overflow after
+flow before 10dd7a2, and the slack row sign-off's slack check alone. The
+sign-off row of record 008 is the recorded whole run, with DRC from the
+kit's deck. Overflow after
 detailed routing is 0 in every routed run.
 
 The IR row checks the routed layout of run 5 fed only at the hub's strap

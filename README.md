@@ -12,60 +12,70 @@ one flat block in IHP SG13G2 with a 117.5 MHz core clock, two asynchronous
 
 The picture shows the routed block (signal wires in red, the eight banks in
 facing pairs to the north, the ingress buffers at the south-west corner),
-drawn by `make picture` from the final DEF; `doc/layout_placed.png` shows
-the placement density.
+drawn by `make picture` from the final DEF of the recorded run;
+`doc/layout_placed.png`, from its placed DEF, shows the cell density.
 
 ## Targets
 
-The layout figures come from the flow at commit `10dd7a2` with the outline
-frozen at `9ec1ef7` (the same layout, byte for byte), run on 8 threads; the
-whole sign-off run (29 of 30 checks passing, record failing) was made on
-an intermediate layout of the same flow. Runs are recorded in `runs/`.
+The figures come from the whole sign-off run recorded in
+`runs/signoff.csv` and the own checks of the same `make signoff`, run from
+a clean checkout of commit `920ea59` with an empty build folder on 8
+threads (record 008). The outline was frozen at `9ec1ef7`; the RTL was
+last changed at `623f2d9` for the full-rate mover and release.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, all modes and corners | >= 0 ns | +0.125 ns (func, slow) | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.100 ns (fast) | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.167 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 2.01% (2,915 cells) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.287, rx_a 0.057, rx_b 0.061 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.630 ns (miss) | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 3.038 ns (miss), rx 2.637 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.097% (sign-off), 0.114% (own) | sign-off ir, `make ir-crossings` |
-| DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | sign-off |
+| setup, both modes, all corners | >= 0 ns | +0.246 ns (func, slow) | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.085 ns (fast, both modes) | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.155 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 1.53% (2,402 cells) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.462, rx_a 0.194, rx_b 0.067 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.462 ns | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.282 ns, rx_a 2.383, rx_b 2.408 ns | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.077% (sign-off), 0.065% (own) | sign-off ir, `make ir-crossings` |
+| DRC, LVS, antennas, routing | clean | 0 (extra rules on), clean, 0, 0 | sign-off |
 | head-of-window latency | <= 8 core cycles | 8 cycles | `make head-latency` |
 | egress rate | >= 1000 words per 1000 cycles | 1000 | bench workload |
-| lost fragments | 0 | 0 | bench workload |
-| cells | about 32,000 (estimate) | 93,806 without buffers and ties | runs/001 |
-| starting utilization | 52% | 52.0% (outline), 55.8% routed | runs/002 |
-| south-zone density | <= 60% | 54.0% placed | runs/002 |
-| power | (none) | 93.4 mW, typical, workload | sign-off power |
+| lost fragments, workload and smallest frames at full rate | 0 | 0 | bench workload |
+| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 101,439 (94,891 without buffers and ties) | sign-off size |
+| die area | <= 5,969,318 um2 | 5,969,318 um2 (outline as frozen) | sign-off goals |
+| starting utilization | 52% | 52.1% (outline), 55.9% routed | record 008 |
+| south-zone density | <= 60% | 54.0% placed | `make check` |
+| power | (none) | 94.8 mW, typical, workload | sign-off power |
+
+Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
+-40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
+The SRAM macros have slow, typical and fast Liberty views of their own
+(the fast one at -55 C), so no timing figure rests on a typical-only
+model.
+
+The cell estimate of the requirements was about 32,000. The first
+synthesis counted about three times that at either carrier setting,
+because the 512 slot states with their update logic do not shrink with the
+carrier count (record 001), so the planned size was corrected to 94,000
+cells. Nothing was cut or padded.
 
 ## Status
 
-The RTL is frozen (last changed at `60818c2`), with the outline of
-1309.44 um by 4558.68 um. The block is routed to GDS, and the whole
-sign-off run passed every check but `record`: function (bench, coverage,
-mutants, gate-level runs), logic (size, equivalence, RTL match,
-structure, crossings), timing in both modes at all three corners,
-layout (placement, macros, grid, routing, antennas, power, IR drop) and
-the decks (DRC with the extra rules, LVS). It is not signed off:
+The whole sign-off run of the clean `make signoff` at `920ea59`,
+recorded with `--record`, passed 29 checks, with frozen, rebuilt, levels
+and faults not applicable. Its one failure was `record` itself, because
+the pending row for the record was still listed while nothing failed
+under it; the row is removed, and `runs/signoff.csv` holds the recorded
+figures. Every own check of that run passed: the floorplan check, scan
+shift through all 16 chains (with the path resets high and low),
+four-state reset on the RTL and the synthesized netlist, head-of-window
+latency, the full-rate cases, the unit benches, typical-corner hold in
+both modes, the hold-buffer share, the clock trees, IR at the hub's
+crossings and the hand-off views against the routed block.
 
-* `record` fails until a whole run is recorded with `--record`. The run on
-  the exact layout that the committed scripts build passed its first 17
-  checks and was then stopped by lack of memory.
-* Two own targets are missed by a few tens of picoseconds: core_clk
-  insertion (3.038 ns against 3.0 ns) and scan_clk skew over the three
-  trees (0.630 ns against 0.6 ns), both at the slow corner with
-  maximum-RC parasitics.
-* The cell count is about three times the estimate (runs/001).
+@RELEASE@
 
-Each of these stands in `signoff/pending`. Sign-off's own equivalence
-and RTL checks pass. CI also proves the placed netlist against the RTL
-as written, unit by unit (`make equiv-chain`, runs/006). The flat proof
-of the synthesized netlist against the RTL (`make equiv-rtl`) does not
-finish, because the search stalls on the release aligner's queue, and it
-is not part of `make signoff`.
+The direct flat proof of the synthesized netlist against the RTL
+(`make equiv-rtl`) does not finish, because the search stalls on the
+release aligner's queue. CI instead proves the placed netlist against the
+RTL as written unit by unit (`make equiv-chain`, record 006), and
+sign-off's own equivalence and RTL checks pass.
 
 ## Known weaknesses
 
@@ -93,8 +103,25 @@ is not part of `make signoff`.
 
   They have no `[[mutants.keep]]` entry, because such an entry takes the
   whole module (ingress or scoreboard) out of the draw.
-* The rx insertion (2.64 ns) has little room under its 2.7 ns target,
-  because the rx roots are delayed to meet the shift-mode port skew.
+* With distinct fragments on one carrier and a fragment lost on both
+  paths, the gap skip lands on a counter whose fragment was itself dropped
+  as ahead, so that carrier delivers at most 31 fragments per timeout while
+  the traffic lasts (`make full-rate`, case gap_skip: 230 of 6,000). A loss
+  on both paths is outside the no-loss condition of the specification.
+* The own IR analysis scales the activity to 93.4 mW, sign-off's power on
+  the layout before the full-rate change; on this layout sign-off reads
+  94.8 mW, so the own drop (0.065%) is about 1.5% low. Sign-off's own IR
+  check, fed at the same crossings, reads 0.077%.
+* The scoreboard and mover unit benches are written for 32 carriers and
+  run there, not at the block's 16; the top bench runs at 16.
+* The cycle model was cut to two frames, one configuration write and
+  short queues to stay under five minutes (4.5 minutes), and leaves out
+  timer values, the per-carrier open tracking and the drop counted a cycle
+  after its test (see the design review, protocol models).
+* The Liberty views have no shift mode, and the handed-over shift-mode SDC
+  is up to 0.09 ns tighter on scan outputs than the project's, because a
+  fixed arrival cannot follow the timer's common-path credit. Coupling from
+  the hub's TopMetal2 signals over the block has not been analysed.
 
 ## Use
 
