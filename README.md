@@ -69,7 +69,10 @@ latency, the full-rate cases, the unit benches, typical-corner hold in
 both modes, the hold-buffer share, the clock trees, IR at the hub's
 crossings and the hand-off views against the routed block.
 
-@RELEASE@
+Release 1.0 is this design at the figures of commit 920ea59. The
+release run of the sign-off command (`signoff run
+signoff/gse_dedup.toml --release`) is made on the same build at the
+commit that adds the record, and its verdict is kept in record 008.
 
 The direct flat proof of the synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
