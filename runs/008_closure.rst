@@ -94,3 +94,18 @@ Every own check of the same ``make signoff`` passed::
   ok    shift_slow scan_clk 12405 sinks (12 macro pins), insertion 2.017 / 2.363 / 2.480 ns (min / mean / max), skew 0.462 ns
   IR PASS  both rails within 2.0% with hub straps at a 100.0 um pitch
   views-check: all views match the routed block
+
+Release run
+-----------
+
+With the record committed and the pending list empty, ``signoff run
+signoff/gse_dedup.toml --release -j 8`` ran at commit b334219 on the build
+of the recorded run (the same final DEF). Every check passed, the record
+within its 2% among them::
+
+  PASS  drc          3 of 3 items passed, 1550 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The test command (``bash .ci/run``) passed on a fresh clone of b334219
+with an empty home folder: 8 CI steps passed, 0 failed.

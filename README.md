@@ -69,10 +69,12 @@ latency, the full-rate cases, the unit benches, typical-corner hold in
 both modes, the hold-buffer share, the clock trees, IR at the hub's
 crossings and the hand-off views against the routed block.
 
-Release 1.0 is this design at the figures of commit 920ea59. The
-release run of the sign-off command (`signoff run
-signoff/gse_dedup.toml --release`) is made on the same build at the
-commit that adds the record, and its verdict is kept in record 008.
+Release 1.0 is this design at the figures of commit 920ea59. The release
+run of the sign-off command (`signoff run signoff/gse_dedup.toml
+--release`), made at commit b334219 on the build of the recorded run,
+ended `SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen,
+rebuilt, levels, faults` (record 008). The block is signed off, and
+`signoff/pending` is empty.
 
 The direct flat proof of the synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
