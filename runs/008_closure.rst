@@ -109,3 +109,13 @@ within its 2% among them::
 
 The test command (``bash .ci/run``) passed on a fresh clone of b334219
 with an empty home folder: 8 CI steps passed, 0 failed.
+
+Clean rebuild at the release commit
+-----------------------------------
+
+``make signoff`` ran again from a clean checkout of b334219 with an empty
+build folder. It built the same final DEF and ended::
+
+  SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and every own check passed again, with the figures of the recorded run.

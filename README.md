@@ -73,8 +73,10 @@ Release 1.0 is this design at the figures of commit 920ea59. The release
 run of the sign-off command (`signoff run signoff/gse_dedup.toml
 --release`), made at commit b334219 on the build of the recorded run,
 ended `SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen,
-rebuilt, levels, faults` (record 008). The block is signed off, and
-`signoff/pending` is empty.
+rebuilt, levels, faults` (record 008). A second clean `make signoff`,
+at b334219, built the same layout and gave the same verdict with every
+own check passing. The block is signed off, and `signoff/pending` is
+empty.
 
 The direct flat proof of the synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
