@@ -16,12 +16,16 @@ MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x
 # SYNTHESIS
 # tools/synth.tcl takes its settings from the environment.
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = BUILD=$(BUILD) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_RUN = $(if $(ECO),DESIGN_JSON=$(DESIGN_JSON) )BUILD=$(BUILD) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) \
   $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1
 # $(call SYNTH_UNITS_RUN,DIR,UNITS) writes DIR/synth.v with the modules UNITS
 # kept apart, for the unit-by-unit equivalence proof.
-SYNTH_UNITS_RUN = BUILD=$(1) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) KEEP_UNITS="$(2)" \
+SYNTH_UNITS_RUN = $(if $(ECO),DESIGN_JSON=$(DESIGN_JSON) )BUILD=$(1) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) KEEP_UNITS="$(2)" \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+# The patch module of an ECO, alone, against its own budgets.
+PATCH_SYNTH_RUN = $(SYNTH) --top $(ECO_PATCH_TOP) --lib $(CELL_LIB) --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  --sdc $(ECO_PATCH_SDC) --same-polarity --dont-use 'sg13g2_sdf*' --dont-use 'sg13g2_dlygate*' \
+  -o $(BUILD)/patch.v $(ECO_PATCH_RTL) > $(BUILD)/logs/patch_synth.log 2>&1
 
 # LAYOUT
 # $(call PNR_RUN,STAGE) runs flow/STAGE.tcl on the stage before it.
@@ -85,7 +89,7 @@ SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512
 # $(call SIM_RUN,BENCH,DESIGN FILES,LOG,PLUSARGS) runs tests/BENCH.sv.
 SIM_RUN = $(SIM) sim --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
   --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
-  $(SRAM_MODELS) $(2) tests/gse_rx_driver.sv tests/$(1).sv $(4) > $(3) 2>&1
+  $(SRAM_MODELS) $(2) $(TESTS)/gse_rx_driver.sv $(TESTS)/$(1).sv $(4) > $(3) 2>&1
 # $(call SIM_CHECK,BENCH,DESIGN FILES,LOG,PASS LINE,PLUSARGS) runs a bench and prints its result.
 SIM_CHECK = mkdir -p $(SIM_DIR) && { $(call SIM_RUN,$(1),$(2),$(3),$(5)) || { tail -15 $(3); exit 1; }; } && \
   grep -hE '^(case|checked|FIGURE|ERROR|[A-Z]+ PASS)' $(3); grep -q '^$(4)' $(3) || { echo "$(3): no pass line"; exit 1; }
@@ -109,6 +113,8 @@ RESET_X_SYNTH_RUN = @test -s $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)
 # Smallest frames back to back on both paths, on the RTL: no loss over 16
 # carriers and on one carrier, copies on one carrier, and gap skips on time
 # after a frame lost on both paths.
+FULL_RATE_SKIP_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip.log,RATE PASS,+case=gap_skip +spread=1 +lose=100 +frames=3000)
+FULL_RATE_SKIP_SPREAD_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000)
 FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread.log,RATE PASS,+case=spread) && \
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_one_carrier.log,RATE PASS,+case=one_carrier +spread=1) && \
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_copies.log,RATE PASS,+case=one_carrier_copies +spread=1 +copies) && \
@@ -129,7 +135,7 @@ SCAN_DIR = $(SIM_DIR)/scan_shift
 # $(call SCAN_SIM,LOG,PLUSARGS) flushes every chain once.
 SCAN_SIM = $(SIM) sim --top scan_shift_tb --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SCAN_DIR)/cache \
   --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -I$(SCAN_DIR) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
-  $(SRAM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv $(2) > $(1) 2>&1; \
+  $(SRAM_MODELS) $(SCAN_NETLIST) $(TESTS)/scan_shift_tb.sv $(2) > $(1) 2>&1; \
   grep -hE '^(scan|FAIL|SCAN)' $(1); grep -q '^SCAN PASS' $(1)
 
 define SCAN_SHIFT_RUN
