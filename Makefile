@@ -1,14 +1,30 @@
 DESIGN := gse_dedup
-BUILD := build/$(DESIGN)
-CONFIG := signoff/$(DESIGN).toml
+# ECO=NAME builds and checks the functional ECO of eco/NAME on the frozen
+# layout; without it every target is release 1.0's.
+ECO ?=
+BASE_BUILD := build/$(DESIGN)
+BUILD := $(BASE_BUILD)$(if $(ECO),_$(ECO))
+CONFIG := signoff/$(DESIGN)$(if $(ECO),_$(ECO)).toml
 THREADS ?= 8
 CARRIERS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_VARS ?=
 
 include tools/tools.mk
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# An ECO reads its patched copy of the sources, which make ecoNAME-TARGET
+# writes before it runs TARGET at the ECO's level.
+ECO_SOURCES := $(BUILD)/src
+DESIGN_JSON := $(if $(ECO),$(ECO_SOURCES)/design.json,design.json)
+TESTS := $(if $(ECO),$(ECO_SOURCES)/tests,tests)
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# An ECO adds no register, so its chains are those of the frozen placement.
+ifneq ($(ECO),)
+SCAN_NETLIST := $(BUILD)/6_route.v
+SCAN_PLACE_LOG := $(BASE_BUILD)/logs/place.log
+endif
 FUNC_SDC := sdc/$(DESIGN)_func.sdc
 SHIFT_SDC := sdc/$(DESIGN)_shift.sdc
 FLOW_COMMON := flow/setup.tcl
@@ -16,7 +32,8 @@ FLOW_COMMON := flow/setup.tcl
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
-  routed-checks views views-list views-check unit
+  routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
+  eco1-tests-on-frozen-rtl
 
 all: place
 
@@ -34,7 +51,7 @@ endef
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.sha256: FORCE
-	$(call stamp,design.json $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC),CARRIERS=$(CARRIERS) $(SYNTH_RUN))
+	$(call stamp,$(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC),CARRIERS=$(CARRIERS) $(SYNTH_RUN))
 
 $(BUILD)/synth.v: $(BUILD)/synth.sha256
 	$(SYNTH_RUN) || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
@@ -42,13 +59,6 @@ $(BUILD)/synth.v: $(BUILD)/synth.sha256
 
 # LAYOUT
 # Each stage reads the database of the one before and writes its own.
-floorplan: $(BUILD)/2_floorplan.odb
-pdn: $(BUILD)/3_pdn.odb
-place: $(BUILD)/4_place.odb $(BUILD)/4_place.checked
-cts: $(BUILD)/5_cts.odb
-route: $(BUILD)/6_route.odb
-final: $(BUILD)/6_final.def
-
 # Warnings that the constraints name something the design lacks.
 UNMATCHED := \[WARNING STA-0(363|366|471)\]|\[WARNING STA-[0-9]+\] [a-z]+ '.*' not found
 
@@ -58,6 +68,14 @@ define layout_stage
 $(call PNR_RUN,$(1)) || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
 @if grep -E "$(UNMATCHED)" $(BUILD)/logs/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
+
+ifeq ($(ECO),)
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb $(BUILD)/4_place.checked
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.def
 
 $(BUILD)/2_floorplan.sha256: $(BUILD)/synth.v FORCE
 	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
@@ -94,6 +112,47 @@ $(BUILD)/6_route.sha256: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.sha256
 	$(call layout_stage,route)
 
+else
+include eco/$(ECO)/eco.mk
+
+# The resynthesized netlist of the patched RTL is what sign-off proves the
+# layout against.
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.def $(BUILD)/synth.v
+
+# ECO ON THE FROZEN LAYOUT
+# The patch is synthesized alone and bound to the registers of the frozen
+# netlist, the slot masks of 1.0 are found in its final netlist, and
+# flow/eco.tcl places, routes and repairs the patch on a copy of its final
+# database. The final stage is the same as the frozen design's.
+$(BUILD)/patch.sha256: FORCE
+	$(call stamp,$(ECO_PATCH_RTL) $(ECO_PATCH_SDC),$(PATCH_SYNTH_RUN))
+
+$(BUILD)/patch.v: $(BUILD)/patch.sha256
+	$(PATCH_SYNTH_RUN) || { tail -20 $(BUILD)/logs/patch_synth.log; exit 1; }
+
+$(BUILD)/eco_patch.tcl: $(BUILD)/patch.v $(ECO_BIND) $(BASE_BUILD)/synth.v scripts/eco_bind.py
+	python3 scripts/eco_bind.py $(BUILD)/patch.v $(ECO_BIND) $(BASE_BUILD)/synth.v $@.new && mv $@.new $@
+
+# Cell functions from the slow library, pin directions from the layout views.
+ECO_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+$(BUILD)/eco_points.tsv: $(BASE_BUILD)/6_final.v $(ECO_POINTS) scripts/eco_points.py scripts/eco_cones.py
+	python3 scripts/eco_points.py $(BASE_BUILD)/6_final.v $(ECO_POINTS) $(CELL_LIB) $(ECO_LEFS) --output $@.new && mv $@.new $@
+
+$(BUILD)/start.odb $(BUILD)/start.def &: $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.def
+	cp $(BASE_BUILD)/6_final.odb $(BUILD)/start.odb
+	cp $(BASE_BUILD)/6_final.def $(BUILD)/start.def
+
+$(BUILD)/6_route.sha256: $(BUILD)/start.odb $(BUILD)/eco_patch.tcl $(BUILD)/eco_points.tsv FORCE
+	$(call stamp,$(BUILD)/start.odb $(BUILD)/eco_patch.tcl $(BUILD)/eco_points.tsv flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
+
+$(BUILD)/6_route.odb $(BUILD)/6_route.v $(BUILD)/6_route.spef $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.sha256
+	$(call layout_stage,eco)
+	@cat $(BUILD)/reports/eco.rpt
+endif
+
 $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(BUILD)/6_route.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
@@ -111,9 +170,12 @@ $(BUILD)/layout_routed.png: $(BUILD)/6_final.def flow/picture.tcl
 	PICTURE_ROUTED=1 $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_routed.log) || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
 
 # CHECKS
-# The floorplan and scan targets, held against the placed design.
-check: $(BUILD)/4_place.def
-	$(call PNR_SCRIPT,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
+# The floorplan and scan targets, held against the placed design, or at an
+# ECO against its final layout.
+CHECK_DEF := $(if $(ECO),$(BUILD)/6_final.def,$(BUILD)/4_place.def)
+
+check: $(CHECK_DEF)
+	PLACED_DEF=$(CHECK_DEF) $(call PNR_SCRIPT,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log) || { cat $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep -E '^(ok|FAIL) ' $(BUILD)/logs/check_floorplan.log
 
 # Constraints and taps on the placed design, in both modes.
@@ -154,13 +216,15 @@ $(BUILD)/equiv_rtl/report.json: $(BUILD)/equiv_rtl.sha256
 # RTL with the other units as black boxes on both sides, and the placed
 # netlist against that synthesis register by register.
 EQUIV_UNITS := gd_ingress gd_unit_fifo gd_mover gd_scoreboard gd_bank_array gd_release
+# An ECO's netlist is the one that its routing stage writes.
+CHAIN_NETLIST := $(if $(ECO),$(BUILD)/6_route.v,$(BUILD)/4_place.v)
 CHAIN := $(BUILD)/equiv_chain
 CHAIN_REPORTS := $(foreach unit,$(EQUIV_UNITS),$(CHAIN)/$(unit)/report.json) $(CHAIN)/placed/report.json
 
 equiv-chain: $(CHAIN_REPORTS)
 
 $(CHAIN).sha256: FORCE
-	$(call stamp,design.json $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) $(EQUIV_SCRIPT) $(EQUIV_UNIT_SCRIPT),$(EQUIV_UNITS) CARRIERS=$(CARRIERS) $(call SYNTH_UNITS_RUN,DIR) $(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_UNIT_BUDGET))
+	$(call stamp,$(DESIGN_JSON) $(RTL) $(SYNTH_SCRIPT) $(FUNC_SDC) $(EQUIV_SCRIPT) $(EQUIV_UNIT_SCRIPT),$(EQUIV_UNITS) CARRIERS=$(CARRIERS) $(call SYNTH_UNITS_RUN,DIR) $(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_UNIT_BUDGET))
 
 $(CHAIN)/synth.v: $(CHAIN).sha256
 	@rm -rf $(CHAIN) && mkdir -p $(CHAIN)
@@ -176,16 +240,16 @@ $(CHAIN)/%/report.json: $(CHAIN)/synth.v
 	$(call EQUIV_RUN,$(@D)) || { tail -8 $(@D)/run.log; rm -f $@; exit 1; }
 	@$(call EQUIV_VERDICT,$(@D))
 
-$(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(BUILD)/4_place.v
+$(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(CHAIN_NETLIST)
 	@rm -rf $(@D) && mkdir -p $(@D)/in
-	$(call EQUIV_JOB,$(@D),netlist,$(CHAIN)/synth.v,$(BUILD)/4_place.v,-)
+	$(call EQUIV_JOB,$(@D),netlist,$(CHAIN)/synth.v,$(CHAIN_NETLIST),-)
 	$(call EQUIV_RUN,$(@D)) || { tail -8 $(@D)/run.log; rm -f $@; exit 1; }
 	@$(call EQUIV_VERDICT,$(@D))
 
 # OWN SIMULATIONS
 # Chains flushed on the placed netlist, egress controls known after reset, the
 # head-of-window latency, and the smallest frames at full rate.
-scan-shift: $(BUILD)/4_place.v
+scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT_RUN)
 
 reset-x:
@@ -200,21 +264,29 @@ head-latency:
 full-rate:
 	$(FULL_RATE_RUN)
 
+full-rate-skip:
+	$(FULL_RATE_SKIP_RUN)
+
+full-rate-skip-spread:
+	$(FULL_RATE_SKIP_SPREAD_RUN)
+
 own: scan-shift reset-x reset-x-synth head-latency full-rate
 
 # UNIT BENCHES
 # The ingress and release benches run at the top's carrier count. The
-# scoreboard and mover benches fix 32 carriers and the field widths that go
-# with them, so they run as written.
+# scoreboard and mover benches of 1.0 fix 32 carriers and the field widths
+# that go with them, so they run as written. An ECO's scoreboard bench runs
+# at 32 carriers and at the top's.
 UNIT_CARRIERS := $(or $(CARRIERS),16)
 UNIT_DIR := $(SIM_DIR)/unit
 
 unit:
 	@mkdir -p $(UNIT_DIR); status=0; \
-	($(call UNIT_CHECK,gd_ingress_tb,tests/unit/gd_ingress_tb.f,$(UNIT_DIR)/gd_ingress.log,UNIT PASS gd_ingress_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1; \
-	($(call UNIT_CHECK,gd_scoreboard_tb,tests/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard.log,PASS gd_scoreboard_tb,)) || status=1; \
-	($(call UNIT_CHECK,mover_banks_tb,tests/unit/mover_banks.f,$(UNIT_DIR)/mover_banks.log,PASS$$,)) || status=1; \
-	($(call UNIT_CHECK,gd_release_tb,tests/unit/gd_release_tb.f,$(UNIT_DIR)/gd_release.log,PASS: [0-9],CARRIERS=$(UNIT_CARRIERS))) || status=1; \
+	($(call UNIT_CHECK,gd_ingress_tb,$(TESTS)/unit/gd_ingress_tb.f,$(UNIT_DIR)/gd_ingress.log,UNIT PASS gd_ingress_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1; \
+	($(call UNIT_CHECK,gd_scoreboard_tb,$(TESTS)/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard.log,PASS gd_scoreboard_tb,)) || status=1; \
+	$(if $(ECO),($(call UNIT_CHECK,gd_scoreboard_tb,$(TESTS)/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard_$(UNIT_CARRIERS).log,PASS gd_scoreboard_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1;) \
+	($(call UNIT_CHECK,mover_banks_tb,$(TESTS)/unit/mover_banks.f,$(UNIT_DIR)/mover_banks.log,PASS$$,)) || status=1; \
+	($(call UNIT_CHECK,gd_release_tb,$(TESTS)/unit/gd_release_tb.f,$(UNIT_DIR)/gd_release.log,PASS: [0-9],CARRIERS=$(UNIT_CARRIERS))) || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -319,7 +391,7 @@ routed-checks: hold-typical hold-buffers clock-tree ir-crossings
 
 # FUNCTION
 bench:
-	signoff run $(CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
 model:
 	$(MAKE) -C model
@@ -330,30 +402,72 @@ model:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
+# The ECO's bench runs on its patched sources, and its netlist, routed on
+# the final layout of 1.0, is proven against its RTL unit by unit.
 ci:
-	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff unit place equiv equiv-chain early check own; do \
-	  if [ $$placed = 0 ]; then \
-	    echo "CI step $$step not run: no placed design"; failed=$$((failed + 1)); continue; \
+	@passed=0; failed=0; placed=1; finished=1; \
+	for step in ci-signoff unit place equiv equiv-chain early check own eco1-bench final eco1-route eco1-equiv-chain; do \
+	  if [ $$placed = 0 ] || { [ $$finished = 0 ] && [ $${step#eco1-} != bench ]; }; then \
+	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "CI step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "CI step $$step failed"; failed=$$((failed + 1)); \
-	    if [ $$step = place ]; then placed=0; fi; \
+	    case $$step in place) placed=0 ;; final|eco1-route) finished=0 ;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # SIGN-OFF
-# The sign-off command first, then every own check, so that one miss does not
-# hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: final views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check own unit routed-checks views-check || status=1; \
+# Release 1.0 first, then the ECO on its layout, one whole run at a time. At
+# each level the sign-off command comes first, then every own check, so that
+# one miss does not hide the others. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff-level || status=1; \
 	exit $$status
+
+signoff-level: final views
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory -k check own unit routed-checks views-check $(if $(ECO),views-compare) || status=1; \
+	exit $$status
+
+# ECO LEVELS
+# make eco1-TARGET writes the patched sources of eco/eco1 and runs TARGET at
+# the ECO's level. make eco builds the layout of 1.0 and then the ECO's.
+eco1-%: FORCE
+	@python3 scripts/eco_sources.py eco/eco1 $(BASE_BUILD)_eco1/src > /dev/null
+	@$(MAKE) --no-print-directory ECO=eco1 $*
+
+eco:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco1-final
+
+# The test patches of eco/eco1 without its RTL patch, on the RTL of 1.0: the
+# runs that the ECO answers. Each must fail there, so the target fails when
+# one passes.
+FROZEN_RTL_TESTS := $(BASE_BUILD)_eco1_frozen_rtl
+
+eco1-tests-on-frozen-rtl:
+	python3 scripts/eco_sources.py eco/eco1 $(FROZEN_RTL_TESTS)/src --skip rtl.patch
+	@passed=0; for step in full-rate-skip full-rate-skip-spread unit bench; do \
+	  if $(MAKE) --no-print-directory ECO=eco1 BUILD=$(FROZEN_RTL_TESTS) SIGNOFF_VARS="-D sources=$(FROZEN_RTL_TESTS)/src" $$step; then \
+	    echo "passes on the RTL of 1.0: $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "fails on the RTL of 1.0, as it must: $$step"; \
+	  fi; \
+	done; \
+	test $$passed -eq 0
+
+# The ECO's abstract and hand-off constraints against those of 1.0: pins,
+# outline and port budgets must be the same.
+views-compare: views-list
+	python3 scripts/compare_views.py $(BASE_BUILD)/views $(VIEWS) $(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

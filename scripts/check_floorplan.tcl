@@ -33,8 +33,12 @@ set macro_area 0.0
 set banks {}
 set buffers {}
 set macros {}
+# Fill cells of a final layout take no part.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -122,7 +126,7 @@ foreach row [$block getRows] {
 set south_cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [[$inst getBBox] yMax] <= $south_top} {
+  if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && [[$inst getBBox] yMax] <= $south_top} {
     set south_cell_area [expr {$south_cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }

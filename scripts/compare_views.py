@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Holds an ECO's hand-off views to those of the frozen block.
+
+Usage: compare_views.py FROZEN_VIEWS ECO_VIEWS DESIGN [--tolerance NS]
+
+The tolerance, 0.020 ns unless given, is the one within which each timing
+view must match its own routed block in make views-check.
+
+The abstracts must have the same outline and the same pins, each with its
+direction, use and shapes. The timing views must have the same pins and
+arcs, with every table value of a port arc within the tolerance and every
+pin capacitance within 1 %. A clock's minimum period follows the paths inside
+the block, which the ECO changes, so it is printed and left to sign-off's
+slack check. The hand-off constraints of each mode must have the same lines;
+their numbers are the clock arrivals at the register nearest the mean
+arrival, which can change when another register becomes the nearest, so
+their differences are printed and not judged. Any other difference fails
+the run.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+NUMBER = re.compile(r"-?\d+\.\d+|-?\d+")
+
+
+def lef_abstract(path):
+    """Outline and pins of a LEF macro, obstructions left out."""
+    size = None
+    pins = {}
+    pin = None
+    in_obstruction = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = " ".join(words[1:])
+        elif words[0] == "OBS":
+            in_obstruction = True
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = []
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "END" and in_obstruction and len(words) == 1:
+            in_obstruction = False
+        elif pin and not in_obstruction:
+            pins[pin].append(" ".join(words))
+    if size is None or not pins:
+        sys.exit(f"{path}: no outline or no pins")
+    return size, pins
+
+
+def liberty_arcs(path):
+    """Pin capacitances and timing tables of a timing view, by pin and arc."""
+    values = {}
+    pin = None
+    arc = None
+    table = None
+    text = Path(path).read_text()
+    for line in text.replace("\\\n", " ").splitlines():
+        line = line.strip()
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            arc = None
+            continue
+        match = re.match(r'related_pin\s*:\s*"?([^";]+)"?', line)
+        if match and pin:
+            arc = [match.group(1)]
+            continue
+        match = re.match(r'timing_type\s*:\s*(\w+)', line)
+        if match and arc is not None:
+            arc.append(match.group(1))
+            continue
+        match = re.match(r'(\w+)\s*\(\s*\w*\s*\)\s*\{', line)
+        if match and arc is not None:
+            table = match.group(1)
+            continue
+        match = re.match(r'values\s*\((.*)\)\s*;', line)
+        if match and pin and arc is not None and table:
+            numbers = [float(x) for x in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", match.group(1))]
+            key = (pin, tuple(arc), table)
+            while key in values:
+                key = key + ("again",)
+            values[key] = numbers
+            continue
+        match = re.match(r'capacitance\s*:\s*([-\d.]+)', line)
+        if match and pin:
+            values[(pin, "capacitance")] = [float(match.group(1))]
+    if not values:
+        sys.exit(f"{path}: no pins or arcs")
+    return values
+
+
+def sdc_lines(path):
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            lines.append(line)
+    if not lines:
+        sys.exit(f"{path}: empty")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("frozen")
+    parser.add_argument("eco")
+    parser.add_argument("design")
+    parser.add_argument("--tolerance", type=float, default=0.020)
+    args = parser.parse_args()
+    failures = 0
+
+    # ABSTRACT
+    frozen_size, frozen_pins = lef_abstract(Path(args.frozen) / f"{args.design}.lef")
+    eco_size, eco_pins = lef_abstract(Path(args.eco) / f"{args.design}.lef")
+    if frozen_size != eco_size:
+        print(f"FAIL  outline {eco_size}, frozen {frozen_size}")
+        failures += 1
+    else:
+        print(f"ok    outline {eco_size}")
+    changed = sorted(name for name in set(frozen_pins) | set(eco_pins) if frozen_pins.get(name) != eco_pins.get(name))
+    for name in changed[:20]:
+        print(f"FAIL  pin {name} differs")
+    failures += len(changed)
+    if not changed:
+        print(f"ok    {len(eco_pins)} pins with the same direction, use and shapes")
+
+    # TIMING VIEWS
+    for corner in ("slow", "fast"):
+        frozen = liberty_arcs(Path(args.frozen) / f"{args.design}_{corner}.lib")
+        eco = liberty_arcs(Path(args.eco) / f"{args.design}_{corner}.lib")
+        if set(frozen) != set(eco):
+            missing = sorted(set(frozen) ^ set(eco))[:5]
+            print(f"FAIL  {corner} timing view: arcs differ, such as {missing}")
+            failures += 1
+            continue
+        largest = (0.0, ())
+        capacitance = (0.0, "")
+        for key in frozen:
+            if len(frozen[key]) != len(eco[key]):
+                print(f"FAIL  {corner} timing view: table {key} changed size")
+                failures += 1
+                continue
+            if key[1] != "capacitance" and key[1][-1] == "minimum_period":
+                print(f"info  {corner} timing view: minimum period of {key[0]} {frozen[key][0]} -> {eco[key][0]} ns")
+                continue
+            for old, new in zip(frozen[key], eco[key]):
+                if key[1] == "capacitance":
+                    share = abs(new - old) / max(abs(old), 1e-9)
+                    capacitance = max(capacitance, (share, key[0]))
+                else:
+                    largest = max(largest, (abs(new - old), key))
+        tables = sum(1 for key in frozen if key[1] != "capacitance" and key[1][-1] != "minimum_period")
+        verdict = "ok  " if largest[0] <= args.tolerance and capacitance[0] <= 0.01 else "FAIL"
+        if verdict == "FAIL":
+            failures += 1
+        print(f"{verdict}  {corner} timing view: {tables} tables alike within {largest[0]:.4f} ns (allowed "
+              f"{args.tolerance}, largest at {largest[1]}), pin capacitance within {100 * capacitance[0]:.2f} %")
+
+    # CONSTRAINTS
+    for mode in ("func", "shift"):
+        frozen = sdc_lines(Path(args.frozen) / f"{args.design}_{mode}.sdc")
+        eco = sdc_lines(Path(args.eco) / f"{args.design}_{mode}.sdc")
+        if len(frozen) != len(eco):
+            print(f"FAIL  {mode} constraints: {len(eco)} lines, frozen {len(frozen)}")
+            failures += 1
+            continue
+        largest = 0.0
+        differing = 0
+        for old, new in zip(frozen, eco):
+            if NUMBER.sub("#", old) != NUMBER.sub("#", new):
+                print(f"FAIL  {mode} constraints: '{new}' for '{old}'")
+                failures += 1
+                continue
+            for old_value, new_value in zip(NUMBER.findall(old), NUMBER.findall(new)):
+                step = abs(float(old_value) - float(new_value))
+                if step > 0:
+                    differing += 1
+                    print(f"info  {mode} constraints: {new.split()[1] if new.startswith('set ') else new} "
+                          f"{old_value} -> {new_value}")
+                largest = max(largest, step)
+        print(f"ok    {mode} constraints: {len(eco)} lines alike; {differing} clock arrival figures differ, "
+              f"by at most {largest:.4f} ns (not judged)")
+
+    print("views-compare: " + ("FAIL" if failures else "pins, outline and budgets as frozen"))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
