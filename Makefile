@@ -160,8 +160,16 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def
 	$(call layout_stage,final)
 	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
-# Pictures of the placed design (cell density) and the routed one (signal wires).
+# Pictures of the placed design (cell density) and the routed one (signal
+# wires), and at an ECO the routed one with the patch cells marked.
+ifeq ($(ECO),)
 picture: $(BUILD)/layout.png $(BUILD)/layout_routed.png
+else
+picture: $(BUILD)/layout_routed.png $(BUILD)/layout_patch.png
+
+$(BUILD)/layout_patch.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_HIGHLIGHT='eco1_*' $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_patch.log) || { tail -20 $(BUILD)/logs/picture_patch.log; exit 1; }
+endif
 
 $(BUILD)/layout.png: $(BUILD)/4_place.def flow/picture.tcl
 	$(call PICTURE_RUN,$(BUILD)/4_place.def,$@,$(BUILD)/logs/picture.log) || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
@@ -375,8 +383,10 @@ clock-tree: $(BUILD)/6_route.odb
 HUB_STRAP_PITCH ?= 100.0
 HUB_STRAP_WIDTH ?= 10.0
 HUB_STRAP_OFFSET ?= 25.0
-# Total power that the drop is computed at: sign-off's, typical corner, workload.
-IR_POWER_MW ?= 93.4
+# Total power that the drop is computed at: sign-off's, typical corner,
+# workload, of the recorded run of the level (1.0: record 008; an ECO sets
+# its own in eco/NAME/eco.mk).
+IR_POWER_MW ?= 94.8
 
 ir-crossings: $(BUILD)/6_final.def
 	$(IR_CROSSINGS_RUN)
@@ -393,8 +403,9 @@ routed-checks: hold-typical hold-buffers clock-tree ir-crossings
 bench:
 	signoff run $(CONFIG) $(SIGNOFF_VARS) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
+# An ECO's models run from its patched copy.
 model:
-	$(MAKE) -C model
+	$(MAKE) -C $(if $(ECO),$(ECO_SOURCES)/model BUILD=$(abspath $(BUILD))/model,model)
 
 # CONTINUOUS INTEGRATION
 # Each step is counted. The steps after placement need its database, so they

@@ -13,7 +13,13 @@ read_def $placed
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 # A placed design shows its cell density, a routed one its signal wires.
-if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+# An ECO's picture marks its new cells over the layout without wires.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+} elseif {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
   gui::set_display_controls "Instances/Physical/*" visible false
 } else {
   gui::set_display_controls "Heat Maps/Placement Density" visible true

@@ -5,3 +5,6 @@ ECO_PATCH_RTL := eco/eco1/gd_skip_patch.sv
 ECO_PATCH_SDC := eco/eco1/gd_skip_patch.sdc
 ECO_BIND := eco/eco1/bind.tsv
 ECO_POINTS := eco/eco1/points.py
+
+# Sign-off's power of the ECO's layout, typical corner, workload (record 010).
+IR_POWER_MW := 94.9
