@@ -453,6 +453,130 @@ found.
        reset section now states the first-cycle case.
      - mover unit bench (no present mark during an abort)
 
+Gap-skip change review
+----------------------
+
+Release 1.1 changes the gap skip of a carrier with an ahead counter (the
+specification, section Gap timer, step 2). The rule had a review of the
+same kind before its RTL patch was written: the reviewer had the
+requirements, the specification and the proposed rule, read the draft RTL,
+ran short simulations of a scratch copy and reported the faults below.
+With no fault found, the reviewer worked a double loss on one carrier at
+full rate (copies skewed 0 to 4 frames either way) and on the 16-carrier
+spread, a skip in the cycle in which a copy of the ahead counter arrives
+(traced cycle by cycle), a skip with a PDU open and with eg_ready low, a
+resync or disable in the skip cycle and between expiry and skip, a stale
+slot at the new head, the counter wrap (ahead counter 0xFFFF, heads near
+the wrap), a release advance or orphan free next to the skip, a mark of a
+passed slot in the skip cycle and the gap timer after the skip. Multi-
+fragment PDUs across a skip, path resets near a skip and the 32-carrier
+build were not worked through by the reviewer. The bench run
+``skip_recovery`` covers the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - GAP_TIMEOUT of 2600 ticks, one carrier with distinct fragments on
+       the two paths at full rate, a counter lost on both. During one
+       timeout the carrier's counter moves about 35,400, so its fragments
+       pass the late boundary (d >= 32768), the ahead counter stops at
+       head + 32767, and the skip lands behind the traffic. Nothing after
+       the lost counter was delivered over 140,000 counters. 1.0 loses a
+       whole counter cycle in the same case.
+     - serious, above 2404 ticks only
+     - The specification and the interface state the limit: the counter
+       must advance by less than 32768 - WINDOW in one timeout, so at most
+       2404 ticks with distinct fragments on both paths at full rate. With
+       copies on both paths the limit lies above the 12-bit range. The
+       register is not clamped.
+     - no run in the repository; the review's run at 2600 ticks
+   * - R2
+     - Counter 100 lost on both paths, 101 to 132 sent, then the traffic
+       stops. 132 is dropped as ahead, and the skip frees 101 to 131,
+       which 1.0 delivered.
+     - minor
+     - Kept: the specification states the cost, at most WINDOW - 1
+       fragments a skip. Delivering the window first and then jumping
+       needs state for each carrier and a review of its own.
+     - ``skip_recovery`` and ``gaps`` (the model predicts the freed
+       fragments), ``make full-rate`` (counts them)
+   * - R3
+     - The draft's checks did not cover the rule. The scoreboard unit
+       bench expected 1.0's target, both Murphi models used a third one
+       (ahead - WINDOW + 1), and the full-rate gap-skip cases passed on
+       1.0 and on 1.1 alike.
+     - minor
+     - The unit bench checks the new target and a skip met by a copy of
+       the ahead counter, the models take the new rule, and the full-rate
+       cases fail when a fragment sent after the skip is lost.
+     - scoreboard unit bench at 16 and 32 carriers, ``make model``,
+       ``make full-rate``, ``make eco1-tests-on-frozen-rtl``
+
+Models of the 1.1 gap skip
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-model`` runs the models of 1.1 from the patched copy of model/.
+Both models take the new skip: with an ahead counter recorded, the head
+moves to the ahead counter + 1, present slots are freed, reserved slots turn
+stale and the ahead flag clears. Two properties state the recovery in the
+messages model: after such a skip the newest counter tested since the head
+was taken lies behind the new head, and until the next skip or a fresh
+head, the first copy of a counter newer than every counter tested, at most
+WINDOW past the ahead counter, is never dropped as ahead or late. The
+cycle model checks that the ahead counter lies behind the head after the
+skip. The sizes of 1.0 record no ahead counter in the cycle model and have
+no frame newer than the ahead counter in the messages model, so two sizes
+were added for the skip.
+
+=============================  ==========================================  ============  ========
+run                            size                                        states        time
+=============================  ==========================================  ============  ========
+messages, one carrier          as in 1.0                                   3,848,034     22 s
+messages, two carriers         as in 1.0                                   10,834,777    88 s
+messages, recovery             WINDOW 2, 6 frames, no configuration        1,518,172     8 s
+                               write or path reset
+cycle, one carrier             as in 1.0                                   1,068,766     114 s
+cycle, ahead                   frames two counters apart, no               81,436        8 s
+                               configuration write
+=============================  ==========================================  ============  ========
+
+The run took 4 minutes 29 seconds with compilation on four threads, and no
+property failed. Both recovery properties and the cycle model's check fail
+when the models take the target of 1.0, and the 33 mutants (24 of 1.0 and
+9 of the new skip: target at the ahead counter, present slots or
+reservations kept, ahead flag kept, the new branch only without a filled
+slot after the gap, a mark winning over the skip) are all caught by
+``make -C model mutants`` in the patched copy. What the models leave out
+stays as listed for 1.0, and in addition: loss more than WINDOW past the
+ahead counter after the skip; in the cycle model's ahead size, PDUs of more
+than one slot and configuration writes; in the recovery size,
+configuration writes and path resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M7
+     - With an ahead counter recorded and no filled slot after the gap, the
+       models of 1.0 moved the head to the ahead counter - WINDOW + 1,
+       while the RTL and the specification moved it to the ahead counter
+       itself. The 1.0 model runs so never covered the RTL's ahead branch.
+     - minor
+     - The models of 1.1 take the rule of the RTL of 1.1.
+     - ``make eco1-model``
+
 Closure findings
 ----------------
 

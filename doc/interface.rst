@@ -69,7 +69,8 @@ register: ``{address[7:0], data[23:0]}``. They cannot be read.
 address  name          reset      fields
 =======  ============  =========  =============================================
 0x01     GAP_TIMEOUT   0x100      data[11:0]: timeout in ticks of 16 core cycles
-                                  (0 acts as 1)
+                                  (0 acts as 1); at most 2404 for a carrier with
+                                  distinct fragments on the two paths at full rate
 0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
 0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
                                   (no effect at 16 carriers)
@@ -106,6 +107,17 @@ release read and mover write on one bank              the read goes first, unles
                                                       24 or more units queued
 a gap timeout on a carrier with a PDU open            that PDU ends at once with eg_error, after the
                                                       words already read
+a gap skip of a carrier with an ahead counter         every slot is passed: present fragments are
+recorded                                              dropped, reserved slots turn stale; the head
+                                                      becomes the ahead counter + 1 (release 1.0: the
+                                                      first filled slot after the gap)
+a gap skip of a carrier with no ahead counter         the fragments before the gap are dropped; the
+                                                      head becomes the first filled slot after it
+a copy of the ahead counter, or of an earlier         late, dropped
+counter, tested after that skip
+a gap skip and a release advance of one carrier       never in one cycle: a carrier with a PDU open is
+                                                      skipped only while its next slot is not present,
+                                                      so the release is not reading it
 a releasable PDU on a carrier whose timer has run     never skipped; it is sent, and the timer restarts
 out                                                   when the head moves
 resync or disable of the carrier open on ``eg_``          held until the PDU ends, then applied

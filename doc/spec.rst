@@ -208,20 +208,45 @@ runs while either holds:
 
 It restarts from zero whenever the head moves or the first missing slot
 changes, and is zero while neither condition holds. So a PDU whose
-fragments are all still on their way is never skipped; only a gap is.
+fragments are all still on their way is never skipped. Only a gap is, with
+the window behind it when the traffic has run past the window.
 
 When the timer reaches the programmed timeout:
 
 1. An open PDU of that carrier is ended with eg_error.
-2. Present slots from the head up to the first missing slot are freed
-   (the incomplete head PDU is dropped).
-3. The head moves to the first filled slot after the gap. With no filled
-   slot and an ahead counter recorded, it moves to the ahead counter
-   itself, so that the other path's copy of that fragment is still
-   accepted and the fragments that follow it fall inside the window.
-   With neither, which is possible only with a PDU open, it moves to the
-   first missing slot. Reserved slots that the head passes become stale.
-4. The ahead flag clears once the ahead counter is inside the window.
+2. With an ahead counter recorded, every slot of the window is passed.
+   Present slots are freed and count as dropped, reserved slots become
+   stale, and the head moves to the counter after the ahead counter,
+   (ahead + 1) mod 2^16. Every counter from the end of the window up to the
+   ahead counter has been dropped as ahead, and the ahead counter is the
+   newest counter seen, so the carrier takes the fragments that follow it
+   at once. The other path's copy of the ahead counter, or of any earlier
+   counter, is late if it arrives after the skip.
+3. With no ahead counter recorded, present slots from the head up to the
+   first missing slot are freed (the incomplete head PDU is dropped), and
+   the head moves to the first filled slot after the gap. With none, which
+   is possible only with a PDU open, it moves to the first missing slot.
+   Reserved slots that the head passes become stale.
+4. The ahead flag clears.
+
+Release 1.0 took step 3 even with an ahead counter recorded, and moved the
+head to the ahead counter itself when no filled slot followed the gap. When
+one fragment was lost on both paths while the carrier's traffic went on, the
+head then stood on a counter that had itself been dropped as ahead, and the
+carrier waited a whole timeout again while newer fragments were dropped as
+ahead. It delivered at most 2 WINDOW - 1 fragments per timeout for as long
+as the traffic lasted. Step 2 brings the carrier back to full delivery after
+one skip. Its cost is the fragments present in the window at the skip, at
+most WINDOW - 1, which 1.0 delivered when the traffic stopped soon after the
+gap.
+
+The ahead counter must stay ahead of the traffic, so a carrier's counter must
+advance by less than 32768 - WINDOW during one timeout. Otherwise its
+fragments reach the late range (d >= 32768), are no longer recorded, and the
+skip lands behind the traffic. A carrier with distinct fragments on the two
+paths at full rate advances about 0.85 counters a core cycle, so GAP_TIMEOUT
+must then be at most 2404 ticks (0.33 ms). With copies on both paths the
+limit lies above the 12-bit range.
 
 One carrier is skipped per cycle, lowest number first. From the cycle in which its timer reaches the timeout until its skip (or
 until a mark fills its gap first), a carrier takes no fragment (its tests
