@@ -161,7 +161,32 @@ and the slow view standing in for the fast one. Each of the four failed
 fast slacks off by up to 3 ns). ``make views-list`` failed on a folder with
 an empty LEF and no fast view.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is an ECO of 1.0 on its routed database, and ``make
+eco1-views`` builds its views into ``build/gse_dedup_eco1/views`` in the
+same way. No pin, supply connection, clock tree cell or scan flop changed:
+the chains, pin order and outline below hold for both releases. ``make
+eco1-views-compare`` holds the views of 1.1 to those of 1.0. In the run of
+record 010 the abstracts had the same outline and the same 189 pins with
+the same shapes, and the timing views the same 1,055 port arcs within
+0.009 ns (largest at scan_in[5], setup to core_clk, slow). The minimum
+period of core_clk in the slow view rose from 8.326 to 8.404 ns, because
+the ECO's paths inside the block are longer. In the hand-off SDC the
+register nearest the mean core_clk arrival at the slow corner is now
+``scoreboard.g_carrier[12].u_carrier.start_q[0]`` (early 1.9622 ns, late
+2.1688 ns), whose clock path shares more with the egress registers, so
+the output credit rose from 0.1035 to 0.1468 ns. The egress output delay
+at slow becomes 4.3 - 1.9622 - 0.1468 = 2.1910 ns against 2.2349 ns for
+1.0, the same budget counted from another register.
+
+A chip that writes GAP_TIMEOUT must keep it at or below 2404 ticks when a
+carrier carries distinct fragments on both paths at full rate ("gse_dedup
+specification", section Gap timer).
+
 Outline and pins
+----------------Outline and pins
 ----------------
 
 The die is 1309.44 um by 4558.68 um (a 3.5:1 strip), placed with its long

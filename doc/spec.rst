@@ -202,7 +202,7 @@ Gap timer
 Each carrier has a 12-bit gap timer counting ticks of 16 core cycles. It
 runs while either holds:
 
-* a filled (reserved, present or stale) slot lies beyond the first missing
+* a filled (reserved or present) slot lies beyond the first missing
   (empty) slot of the window, or an ahead counter is recorded
 * the carrier has a PDU open on ``eg_`` and its next slot is not present
 
@@ -372,8 +372,9 @@ stages, bank write), so the 4 reservations of a mover allow 4 in 6 cycles,
 frames back to back on both paths, as copies, as distinct fragments on each
 path and mixed with larger packets, and loses none. The full-rate check
 (``make full-rate``) delivers all of them on 16 carriers and on one carrier
-with distinct fragments on each path (0.84 and 0.85 PDUs a cycle), and makes
-a gap skip within the timeout under that traffic.
+with distinct fragments on each path (0.84 and 0.85 PDUs a cycle). After a
+fragment lost on both paths under that traffic it makes the gap skip within
+the timeout, and from release 1.1 it loses no fragment sent after the skip.
 
 One case is left open by the bank map: counters offset by exactly -c across
 carriers (each carrier's next counter is R - c) send every next slot

@@ -32,6 +32,14 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 008     route, run 2   565cf10      +0.184    0.0       +0.060  0         0      1,802,781
 008     route, run 2E  6f4f03d      +0.246    0.0       +0.085  0         0      1,802,844
 008     sign-off       920ea59      +0.246    0.0       +0.085  -         0      1,802,844
+009     1.0 RTL tests  a85a5a0      -         -         -       -         -      -
+010     ECO, run 1     a85a5a0~     -11.948   -         +0.103  0         0      -
+010     ECO, run 2     a85a5a0~     -         -         -       0         40430  -
+010     ECO, run 3     a85a5a0~     -2.985    -         +0.103  0         0      -
+010     ECO, run 4     a85a5a0~     -0.678    -         +0.103  0         0      1,813,246
+010     ECO, run 5     a85a5a0~     +0.106    0.0       +0.103  0         0      1,822,505
+010     ECO, run 6     a85a5a0      +0.106    0.0       +0.103  0         0      1,820,986
+010     sign-off       a85a5a0      +0.118    0.0       +0.098  -         0      1,820,986
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -49,6 +57,14 @@ by sign-off's IR check, against 2% per rail.
 
 The equivalence row is a proof of the placed netlist against the RTL and
 has no layout figures.
+
+Record 009 runs the tests of release 1.1 on the RTL of 1.0, with no
+layout. The ECO rows of record 010 give the flow's own timing of the
+routed ECO (slow corner, maximum RC; hold at fast) and DRC from the
+router's checker; runs 1 to 5 were made from uncommitted states of the
+ECO stage before a85a5a0. Its sign-off row is the whole run of
+``signoff/gse_dedup_eco1.toml`` on the layout of run 6, before any run was
+recorded, with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas
