@@ -122,3 +122,28 @@ The added cells are the 999 patch cells and 990 repair buffers, 75 of them
 for hold. The router moved wires of nets next to the changed ones, so 5,073
 nets were rerouted; no start cell and no clock net changed. The fill is
 removed at the start and placed again, which the check does not count.
+
+Recorded run
+------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` from a fresh checkout of
+a59cc0c with an empty build folder built and signed off both levels, one
+after the other, in 1 hour 44 minutes on 8 threads. It rebuilt the final
+DEF of 1.0 byte for byte (sha256 dc532bfc6a4e...) and that of the ECO
+byte for byte as in run 6 (173b0edc7229...). Both whole runs passed::
+
+  SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS gse_dedup_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check of both levels passed, among them at the ECO's level::
+
+  FIGURE gap_skip_lost_after_skip 0
+  FIGURE gap_skip_spread_lost_after_skip 0
+  ok    hold buffers 2477 cells, 28076 um2 of 1820986 um2 standard cells, 1.54 % (limit 10.0 %)
+  IR PASS  both rails within 2.0% with hub straps at a 100.0 um pitch
+  views-compare: pins, outline and budgets as frozen
+
+The three mutants that survive the bench are those of 1.0 (ingress flush,
+two open guards of the scoreboard). Sign-off's figures of the ECO: setup
++0.118 ns, hold +0.098 ns, power 94.9 mW, IR 0.077% (VDD), 101,357 cells
+(94,815 without buffers and ties), bench_skip_recovery_lost 0.

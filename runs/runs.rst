@@ -40,6 +40,7 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 010     ECO, run 5     a85a5a0~     +0.106    0.0       +0.103  0         0      1,822,505
 010     ECO, run 6     a85a5a0      +0.106    0.0       +0.103  0         0      1,820,986
 010     sign-off       a85a5a0      +0.118    0.0       +0.098  -         0      1,820,986
+010     sign-off       a59cc0c      +0.118    0.0       +0.098  -         0      1,820,986
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -62,9 +63,10 @@ Record 009 runs the tests of release 1.1 on the RTL of 1.0, with no
 layout. The ECO rows of record 010 give the flow's own timing of the
 routed ECO (slow corner, maximum RC; hold at fast) and DRC from the
 router's checker; runs 1 to 5 were made from uncommitted states of the
-ECO stage before a85a5a0. Its sign-off row is the whole run of
+ECO stage before a85a5a0. Its first sign-off row is the whole run of
 ``signoff/gse_dedup_eco1.toml`` on the layout of run 6, before any run was
-recorded, with DRC from the kit's deck.
+recorded, and the second the recorded run of the clean ``make signoff``,
+on the same layout, both with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas

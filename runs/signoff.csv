@@ -18,3 +18,23 @@ gse_dedup,setup_slack_ns,0.245544
 gse_dedup,synth_cells,101439
 gse_dedup,timed_endpoints,83580
 gse_dedup,wire_length_um,1.00578e+07
+gse_dedup_eco1,bench_cycles,16903
+gse_dedup_eco1,bench_egress_words_per_kcycle,1000
+gse_dedup_eco1,bench_lost_fragments,0
+gse_dedup_eco1,bench_power_end_ns,62307
+gse_dedup_eco1,bench_skip_recovery_lost,0
+gse_dedup_eco1,bench_workload_end_ns,59307
+gse_dedup_eco1,bench_workload_start_ns,700
+gse_dedup_eco1,cell_area_um2,1.82099e+06
+gse_dedup_eco1,core_area_um2,5.91573e+06
+gse_dedup_eco1,die_area_um2,5.96932e+06
+gse_dedup_eco1,excepted_endpoints,268
+gse_dedup_eco1,exceptions,17
+gse_dedup_eco1,hold_slack_ns,0.097985
+gse_dedup_eco1,max_delays_ns,8.51
+gse_dedup_eco1,period_ns,8.51
+gse_dedup_eco1,power_mw,94.8582
+gse_dedup_eco1,setup_slack_ns,0.117677
+gse_dedup_eco1,synth_cells,101357
+gse_dedup_eco1,timed_endpoints,83580
+gse_dedup_eco1,wire_length_um,1.02113e+07

@@ -8,40 +8,47 @@ checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
 one flat block in IHP SG13G2 with a 117.5 MHz core clock, two asynchronous
 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and full scan.
 
-![routed layout of gse_dedup](doc/layout_routed.png)
+Release 1.1 is a functional ECO of release 1.0 on its routed database: a
+carrier that loses one fragment on both paths while its traffic goes on
+now comes back to full delivery after one gap skip.
 
-The picture shows the routed block (signal wires in red, the eight banks in
-facing pairs to the north, the ingress buffers at the south-west corner),
-drawn by `make picture` from the final DEF of the recorded run;
-`doc/layout_placed.png`, from its placed DEF, shows the cell density.
+![routed layout of gse_dedup 1.1](doc/layout_routed.png)
+
+The picture shows the routed block of 1.1 (signal wires in red, the eight
+banks in facing pairs to the north, the ingress buffers at the south-west
+corner), drawn by `make eco1-picture` from the final DEF of the recorded
+run. `doc/layout_patch.png` marks the ECO's patch cells, which lie over the
+scoreboard in the south zone, and `doc/layout_placed.png` shows the cell
+density of the placement of 1.0, which the ECO keeps.
 
 ## Targets
 
-The figures come from the whole sign-off run recorded in
-`runs/signoff.csv` and the own checks of the same `make signoff`, run from
-a clean checkout of commit `920ea59` with an empty build folder on 8
-threads (record 008). The outline was frozen at `9ec1ef7`; the RTL was
-last changed at `623f2d9` for the full-rate mover and release.
+The figures of 1.1 come from the whole sign-off run of
+`signoff/gse_dedup_eco1.toml` recorded in `runs/signoff.csv` and the own
+checks of the same `make signoff`, run from a clean checkout of commit
+`a59cc0c` with an empty build folder on 8 threads (record 010). Those of
+1.0 come from its recorded run at `920ea59` (record 008); the same clean
+run rebuilt the 1.0 database byte for byte and signed it off again.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| setup, both modes, all corners | >= 0 ns | +0.246 ns (func, slow) | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.085 ns (fast, both modes) | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.155 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 1.53% (2,402 cells) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.462, rx_a 0.194, rx_b 0.067 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.462 ns | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.282 ns, rx_a 2.383, rx_b 2.408 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.077% (sign-off), 0.065% (own) | sign-off ir, `make ir-crossings` |
-| DRC, LVS, antennas, routing | clean | 0 (extra rules on), clean, 0, 0 | sign-off |
-| head-of-window latency | <= 8 core cycles | 8 cycles | `make head-latency` |
-| egress rate | >= 1000 words per 1000 cycles | 1000 | bench workload |
-| lost fragments, workload and smallest frames at full rate | 0 | 0 | bench workload |
-| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 101,439 (94,891 without buffers and ties) | sign-off size |
-| die area | <= 5,969,318 um2 | 5,969,318 um2 (outline as frozen) | sign-off goals |
-| starting utilization | 52% | 52.1% (outline), 55.9% routed | record 008 |
-| south-zone density | <= 60% | 54.0% placed | `make check` |
-| power | (none) | 94.8 mW, typical, workload | sign-off power |
+| target | specification | 1.1 | 1.0 | source |
+|---|---|---|---|---|
+| setup, both modes, all corners | >= 0 ns | +0.118 ns (func, slow) | +0.246 ns | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.098 ns (fast) | +0.085 ns | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.155 ns | +0.155 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 1.54% (2,477 cells) | 1.53% (2,402) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.462, rx_a 0.194, rx_b 0.067 ns | the same | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.462 ns | 0.462 ns | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.282, rx_a 2.383, rx_b 2.408 ns | the same | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.077% (sign-off), 0.065% (own) | 0.077%, 0.065% | sign-off ir, `make ir-crossings` |
+| DRC, LVS, antennas, routing | clean | 0 (extra rules on), clean, 0, 0 | the same | sign-off |
+| head-of-window latency | <= 8 core cycles | 8 cycles | 8 cycles | `make head-latency` |
+| egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | bench workload |
+| lost fragments, workload and smallest frames at full rate | 0 | 0 | 0 | bench workload, `make full-rate` |
+| fragments lost after a skip that follows a loss on both paths | 0 | 0 | 84 (record 009) | bench `skip_recovery` |
+| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 101,357 (94,815 without buffers and ties), and the ECO's 1,989 | 101,439 (94,891) | sign-off size |
+| die area | <= 5,969,318 um2 | 5,969,318 um2 (outline as frozen) | the same | sign-off goals |
+| south-zone density (fill aside) | <= 60% | 56.4% routed | 54.0% placed | `make check` |
+| power | (none) | 94.9 mW, typical, workload | 94.8 mW | sign-off power |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
@@ -55,39 +62,85 @@ because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
 
+## Releases
+
+**1.1** is release 1.0 with the gap skip of the specification's section
+Gap timer, step 2: with an ahead counter recorded, the skip passes every
+slot of the window and moves the head to the ahead counter + 1. Its figures
+are those of commit `a59cc0c`. The change is an ECO on the routed 1.0
+database (record 010):
+
+* the RTL, model and test changes are patches in `eco/eco1/`, which make
+  applies to a copy of the sources in the build folder;
+* a patch module of 932 cells takes over the head and ahead-flag registers
+  at their data pins, and 67 gates take over the skip's slot masks, whose
+  nets the ECO finds in 1.0's final netlist by simulation;
+* `flow/eco.tcl` places them with every start cell locked, routes the
+  changed nets and repairs on extracted wires with start cells held;
+* sign-off's frozen check against 1.0's final DEF keeps ports, pins, pin
+  order, outline, placement and the clock tree: 1,989 cells added, 0
+  removed, 0 resized, 0 moved, 5,073 nets rerouted;
+* the ECO's routed netlist is proven equal to the synthesis of the patched
+  RTL register by register, and unit by unit to the patched RTL.
+
+The hand-off views of 1.1 (`make eco1-views`) have the same pins, outline
+and port arcs as those of 1.0 (`make eco1-views-compare`: timing views
+within 0.009 ns). The clock arrivals written into the hand-off SDC moved
+by up to 0.043 ns, because another register is now the one nearest the
+mean arrival, which the port budgets count from; the project's SDC and
+its budgets are unchanged.
+
+**1.0** stays buildable from the same checkout: `make final` builds its
+database, which `make signoff` rebuilds byte for byte and signs off before
+the ECO, and `make signoff-level` signs off 1.0 alone. Its figures are
+those of commit 920ea59 (record 008), and its release run at b334219 ended
+`SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`. Its weakness, which 1.1 removes: after a fragment of one
+carrier is lost on both paths while the carrier's traffic goes on, the
+skip lands on a counter that was itself dropped as ahead, and the carrier
+delivers at most 31 fragments per timeout while the traffic lasts. On the
+RTL of 1.0 the new tests lose 2,299 of 2,299 fragments sent after the skip
+(full-rate case gap_skip), 143 of 143 (gap_skip_spread) and 84 in the bench
+run `skip_recovery` (record 009, `make eco1-tests-on-frozen-rtl`).
+
 ## Status
 
-The whole sign-off run of the clean `make signoff` at `920ea59`,
-recorded with `--record`, passed 29 checks, with frozen, rebuilt, levels
-and faults not applicable. Its one failure was `record` itself, because
-the pending row for the record was still listed while nothing failed
-under it; the row is removed, and `runs/signoff.csv` holds the recorded
-figures. Every own check of that run passed: the floorplan check, scan
-shift through all 16 chains (with the path resets high and low),
-four-state reset on the RTL and the synthesized netlist, head-of-window
-latency, the full-rate cases, the unit benches, typical-corner hold in
-both modes, the hold-buffer share, the clock trees, IR at the hub's
-crossings and the hand-off views against the routed block.
+A clean `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of
+a59cc0c with an empty build folder rebuilt the database of 1.0 byte for
+byte (the same final DEF as the recorded run of 1.0), signed it off and
+then built and signed off the ECO, each whole run recorded in
+`runs/signoff.csv`:
 
-Release 1.0 is this design at the figures of commit 920ea59. The release
-run of the sign-off command (`signoff run signoff/gse_dedup.toml
---release`), made at commit b334219 on the build of the recorded run,
-ended `SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen,
-rebuilt, levels, faults` (record 008). A second clean `make signoff`,
-at b334219, built the same layout and gave the same verdict with every
-own check passing. The block is signed off, and `signoff/pending` is
-empty.
+* 1.0: `SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`
+* 1.1: `SIGNOFF PASS gse_dedup_eco1: 30 passed; not applicable: rebuilt,
+  levels, faults, record`
 
-The direct flat proof of the synthesized netlist against the RTL
+Every own check of both levels passed: the floorplan check, scan shift
+through all 16 chains (with the path resets high and low), four-state
+reset on the RTL and the synthesized netlist, head-of-window latency, the
+full-rate cases, the unit benches (the scoreboard of 1.1 at 32 and 16
+carriers), typical-corner hold in both modes, the hold-buffer share, the
+clock trees, IR at the hub's crossings, the hand-off views against the
+routed block and, for 1.1, against the views of 1.0.
+
+Release 1.1 is this design at the figures of commit a59cc0c. Its release
+run of the sign-off command (`signoff run signoff/gse_dedup_eco1.toml
+--release`) is made on the build of the recorded run, at the commit that
+records it.
+
+The direct flat proof of a synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
-release aligner's queue. CI instead proves the placed netlist against the
-RTL as written unit by unit (`make equiv-chain`, record 006), and
-sign-off's own equivalence and RTL checks pass.
+release aligner's queue. CI instead proves the placed netlist of 1.0 and
+the routed netlist of 1.1 against their RTL unit by unit (`make
+equiv-chain`, `make eco1-equiv-chain`, record 006), and sign-off's own
+equivalence and RTL checks pass at both levels. `signoff/pending` is
+empty.
 
 ## Known weaknesses
 
-* Three mutants of the sign-off draw survive the bench. None changes what
-  the interface fixes at the ports:
+* Three mutants of the sign-off draw survive the bench, the same in 1.0
+  and 1.1. None changes what the interface fixes at the ports:
   * In the ingress, the flush after a frame's eop is also made after a
     frame longer than a unit (`~too_long` stuck at 1). It writes one word
     into the unit at the write pointer, which the refused frame would have
@@ -105,50 +158,57 @@ sign-off's own equivalence and RTL checks pass.
     wait. Each of these already holds the skip over the same cycles. With
     either mutant every bench run gives the same `eg_` words in the same
     cycles, and a probe outside the bench saw neither guard act over the
-    188 skips of the twelve runs. The mutant analysis does not prove the
-    two equivalent within its time, because that needs the release's state.
+    188 skips of the twelve runs of 1.0. The mutant analysis does not prove
+    the two equivalent within its time, because that needs the release's
+    state.
 
   They have no `[[mutants.keep]]` entry, because such an entry takes the
   whole module (ingress or scoreboard) out of the draw.
-* With distinct fragments on one carrier and a fragment lost on both
-  paths, the gap skip lands on a counter whose fragment was itself dropped
-  as ahead, so that carrier delivers at most 31 fragments per timeout while
-  the traffic lasts (`make full-rate`, case gap_skip: 230 of 6,000). A loss
-  on both paths is outside the no-loss condition of the specification.
-* The own IR analysis scales the activity to 93.4 mW, sign-off's power on
-  the layout before the full-rate change; on this layout sign-off reads
-  94.8 mW, so the own drop (0.065%) is about 1.5% low. Sign-off's own IR
-  check, fed at the same crossings, reads 0.077%.
-* The scoreboard and mover unit benches are written for 32 carriers and
-  run there, not at the block's 16; the top bench runs at 16.
+* A skip past an ahead counter frees the fragments present in the window,
+  at most 31, which 1.0 delivered when the traffic stopped soon after the
+  gap (design review R2). The specification states the cost.
+* GAP_TIMEOUT must stay at or below 2404 ticks for a carrier with distinct
+  fragments on both paths at full rate, or its counter outruns the late
+  boundary during one timeout and the skip lands behind the traffic (design
+  review R1, also true of 1.0). The specification and the interface state
+  the limit; the register does not clamp it, and no bench run covers it.
+* The mover unit bench is written for 32 carriers and runs there; the
+  scoreboard bench of 1.1 runs at 32 and at the block's 16.
 * The cycle model was cut to two frames, one configuration write and
   short queues to stay under five minutes (4.5 minutes), and leaves out
   timer values, the per-carrier open tracking and the drop counted a cycle
-  after its test (see the design review, protocol models).
+  after its test; the sizes added for the 1.1 skip leave out further items
+  (see the design review, protocol models).
 * The Liberty views have no shift mode, and the handed-over shift-mode SDC
-  is up to 0.09 ns tighter on scan outputs than the project's, because a
-  fixed arrival cannot follow the timer's common-path credit. Coupling from
+  is tighter on outputs than the project's, up to 0.14 ns in 1.1 (eg_data,
+  slow) and 0.09 ns in 1.0 (scan_out), because a fixed arrival cannot follow
+  the timer's common-path credit. Coupling from
   the hub's TopMetal2 signals over the block has not been analysed.
 
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-command on lock, design, bench, mutants and coverage; the flow through
+command on lock, design, bench, mutants and coverage; the unit benches
+(`make unit`, each of which must end on its pass line); the flow through
 placement; equivalence of the placed netlist, against the RTL as
 synthesis read it and unit by unit against the RTL as written; the early
-sign-off; the floorplan check; and the project's own simulations (scan
-shift through every chain, four-state reset, head-of-window latency,
-smallest frames at full rate). After the sign-off command, CI runs
-`make unit`, the unit testbenches of the ingress, scoreboard, movers and
-release, each of which must end on its pass line (the scoreboard and mover
-benches at the 32 carriers they are written for, the others at the block's
-16). `make signoff`
-rebuilds everything to GDS, writes the hand-off views (`make views`: GDS,
-LEF, slow and fast Liberty, netlist, SPEF, SDC and the hold-buffer
-report), and runs the whole sign-off and the own checks, including
-`make routed-checks` and `make views-check` (the views held to the routed
-block). `make model` runs the
-protocol models (outside CI; it needs the Debian package rumur).
+sign-off; the floorplan check; the project's own simulations (scan shift
+through every chain, four-state reset, head-of-window latency, smallest
+frames at full rate); and for release 1.1 the bench on the patched sources
+(`make eco1-bench`), the layout of 1.0 to its final database, the ECO on
+it (`make eco1-route`) and the proof of the ECO's routed netlist against
+the patched RTL unit by unit (`make eco1-equiv-chain`).
+
+`make signoff` rebuilds release 1.0 to GDS, writes its hand-off views
+(`make views`: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the
+hold-buffer report) and runs the whole sign-off and the own checks,
+including `make routed-checks` and `make views-check`; it then does the
+same for the ECO, adds `make views-compare` (the ECO's views against
+1.0's), and fails if either level fails. `make eco1-TARGET` runs any
+target at the ECO's level, on the patched copy of the sources, and
+`make eco` builds both layouts. `make model` and `make eco1-model` run the
+protocol models of each release (outside CI; they need the Debian package
+rumur).
 
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence programs named with their versions in
@@ -164,9 +224,10 @@ open flow's platform files in `$FLOW_HOME`.
 | `tests/` | the own checks (scan shift, reset, latency) and unit benches |
 | `model/` | Murphi models of the protocol |
 | `sdc/` | constraints by mode |
-| `flow/` | one script per layout stage |
+| `flow/` | one script per layout stage, and the ECO stage |
 | `scripts/` | checks of the placed and routed design, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
+| `eco/` | the ECO of release 1.1: RTL, model and test patches, patch module, bindings |
 | `tools/` | tool command lines, synthesis script, versions |
