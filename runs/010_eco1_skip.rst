@@ -43,7 +43,7 @@ the smallest change that keeps every start cell in place:
   roots, the same with other seeds and 4,096 states.
 
 The routed netlist is then proven equal to the synthesis of the patched RTL
-register by register (eqcheck, strict mode, about 2 seconds), and unit by
+register by register (the equivalence checker, strict mode, about 2 seconds), and unit by
 unit against the patched RTL (``make eco1-equiv-chain``).
 
 Runs
@@ -147,3 +147,9 @@ The three mutants that survive the bench are those of 1.0 (ingress flush,
 two open guards of the scoreboard). Sign-off's figures of the ECO: setup
 +0.118 ns, hold +0.098 ns, power 94.9 mW, IR 0.077% (VDD), 101,357 cells
 (94,815 without buffers and ties), bench_skip_recovery_lost 0.
+
+The release run of the ECO's configuration, at commit 34bf7ce (which adds
+the recorded rows to ``runs/signoff.csv``) on the build of the recorded
+run, ended::
+
+  SIGNOFF PASS gse_dedup_eco1: 31 passed; not applicable: rebuilt, levels, faults

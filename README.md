@@ -45,7 +45,7 @@ run rebuilt the 1.0 database byte for byte and signed it off again.
 | egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | bench workload |
 | lost fragments, workload and smallest frames at full rate | 0 | 0 | 0 | bench workload, `make full-rate` |
 | fragments lost after a skip that follows a loss on both paths | 0 | 0 | 84 (record 009) | bench `skip_recovery` |
-| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 101,357 (94,815 without buffers and ties), and the ECO's 1,989 | 101,439 (94,891) | sign-off size |
+| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 101,357 in the resynthesized netlist (94,815 without buffers and ties); the layout holds the cells of 1.0 and 1,989 of the ECO | 101,439 (94,891) | sign-off size |
 | die area | <= 5,969,318 um2 | 5,969,318 um2 (outline as frozen) | the same | sign-off goals |
 | south-zone density (fill aside) | <= 60% | 56.4% routed | 54.0% placed | `make check` |
 | power | (none) | 94.9 mW, typical, workload | 94.8 mW | sign-off power |
@@ -124,10 +124,11 @@ carriers), typical-corner hold in both modes, the hold-buffer share, the
 clock trees, IR at the hub's crossings, the hand-off views against the
 routed block and, for 1.1, against the views of 1.0.
 
-Release 1.1 is this design at the figures of commit a59cc0c. Its release
+Release 1.1 is this design at the figures of commit a59cc0c. The release
 run of the sign-off command (`signoff run signoff/gse_dedup_eco1.toml
---release`) is made on the build of the recorded run, at the commit that
-records it.
+--release`), made at commit 34bf7ce on the build of the recorded run,
+ended `SIGNOFF PASS gse_dedup_eco1: 31 passed; not applicable: rebuilt,
+levels, faults` (record 010). The block is signed off at both levels.
 
 The direct flat proof of a synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
