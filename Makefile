@@ -33,6 +33,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
   eco1-tests-on-frozen-rtl
 
 all: place
@@ -256,7 +257,8 @@ $(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(CHAIN_NETLIST)
 
 # OWN SIMULATIONS
 # Chains flushed on the placed netlist, egress controls known after reset, the
-# head-of-window latency, and the smallest frames at full rate.
+# head-of-window latency, and the smallest frames at full rate; at an ECO's
+# level also the gap timeout at its limit and above it.
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT_RUN)
 
@@ -278,7 +280,22 @@ full-rate-skip:
 full-rate-skip-spread:
 	$(FULL_RATE_SKIP_SPREAD_RUN)
 
-own: scan-shift reset-x reset-x-synth head-latency full-rate
+full-rate-skip-limit:
+	$(FULL_RATE_SKIP_LIMIT_RUN)
+
+full-rate-skip-over-limit:
+	$(FULL_RATE_SKIP_OVER_RUN)
+
+# The gap-skip runs of an ECO's patched tests: one carrier and the spread at
+# the reset timeout, one carrier at the timeout's limit and above it.
+full-rate-gap-skip:
+	@status=0; \
+	for step in full-rate-skip full-rate-skip-spread full-rate-skip-limit full-rate-skip-over-limit; do \
+	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+own: scan-shift reset-x reset-x-synth head-latency full-rate $(if $(ECO),full-rate-skip-limit full-rate-skip-over-limit)
 
 # UNIT BENCHES
 # The ingress and release benches run at the top's carrier count. The
@@ -413,12 +430,14 @@ model:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
-# The ECO's bench runs on its patched sources, and its netlist, routed on
-# the final layout of 1.0, is proven against its RTL unit by unit.
+# The ECO's bench and its gap-skip runs take its patched sources, and its
+# netlist, routed on the final layout of 1.0, is proven against its RTL unit
+# by unit. The bench and the gap-skip runs need no layout.
 ci:
 	@passed=0; failed=0; placed=1; finished=1; \
-	for step in ci-signoff unit place equiv equiv-chain early check own eco1-bench final eco1-route eco1-equiv-chain; do \
-	  if [ $$placed = 0 ] || { [ $$finished = 0 ] && [ $${step#eco1-} != bench ]; }; then \
+	for step in ci-signoff unit place equiv equiv-chain early check own eco1-bench eco1-full-rate-gap-skip final eco1-route \
+	  eco1-equiv-chain; do \
+	  if [ $$placed = 0 ] || { [ $$finished = 0 ] && case $$step in eco1-bench|eco1-full-rate-gap-skip) false ;; *) true ;; esac; }; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "CI step $$step"; \
@@ -466,7 +485,7 @@ FROZEN_RTL_TESTS := $(BASE_BUILD)_eco1_frozen_rtl
 
 eco1-tests-on-frozen-rtl:
 	python3 scripts/eco_sources.py eco/eco1 $(FROZEN_RTL_TESTS)/src --skip rtl.patch
-	@passed=0; for step in full-rate-skip full-rate-skip-spread unit bench; do \
+	@passed=0; for step in full-rate-skip full-rate-skip-spread full-rate-skip-limit unit bench; do \
 	  if $(MAKE) --no-print-directory ECO=eco1 BUILD=$(FROZEN_RTL_TESTS) SIGNOFF_VARS="-D sources=$(FROZEN_RTL_TESTS)/src" $$step; then \
 	    echo "passes on the RTL of 1.0: $$step"; passed=$$((passed + 1)); \
 	  else \

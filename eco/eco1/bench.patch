@@ -567,15 +567,30 @@ diff --git a/tests/full_rate_tb.sv b/tests/full_rate_tb.sv
 index 33af93a..157c97b 100644
 --- a/tests/full_rate_tb.sv
 +++ b/tests/full_rate_tb.sv
-@@ -62,6 +62,7 @@ module full_rate_tb;
+@@ -60,14 +60,20 @@
+   // CASE
+   // spread: carriers used, round robin; copies: both paths carry the same
    // frames, else path A the even and path B the odd counters; lose: frame
-   // index sent on neither path.
-   localparam int TIMEOUT_CYCLES = 256 * 16;
+-  // index sent on neither path.
+-  localparam int TIMEOUT_CYCLES = 256 * 16;
++  // index sent on neither path; timeout: GAP_TIMEOUT in ticks, written by a
++  // configuration frame on path A ahead of the traffic (reset value 256 when
++  // not given).
++  localparam int TICK_CYCLES = 16;
 +  localparam int WINDOW = 32;  // window at 16 carriers
++  localparam int MAX_FRAMES = 32768;  // frame numbers fill 16 bits
  
    string case_name = "spread";
    int    frames = 2000;
-@@ -86,24 +87,44 @@ module full_rate_tb;
+   int    spread = 16;
+   bit    copies = 1'b0;
+   int    lose = -1;
++  int    timeout_ticks = 256;
++  bit    write_timeout = 1'b0;
+   int    errors = 0;
+ 
+   task automatic report(input string message);
+@@ -86,24 +92,60 @@
    endfunction
  
    // FRAMES
@@ -601,8 +616,24 @@ index 33af93a..157c97b 100644
 +  function automatic int path_of(input int number);
 +    return copies ? 0 : number % 2;
 +  endfunction
++
++  // A configuration frame: the tag with config set, then one register write.
++  task automatic drive_timeout();
++    @(negedge rx_a_clk);
++    rx_data[0] = 32'h0400_0000;
++    rx_valid[0] = 1'b1;
++    rx_sop[0] = 1'b1;
++    rx_eop[0] = 1'b0;
++    @(negedge rx_a_clk);
++    rx_data[0] = {8'h01, 24'(timeout_ticks)};
++    rx_sop[0] = 1'b0;
++    rx_eop[0] = 1'b1;
++  endtask
  
    task automatic drive(input int path);
++    if (path == 0 && write_timeout) begin
++      drive_timeout();
++    end
      for (int index = 0; index < frames; index++) begin
        logic [15:0] counter;
        logic [4:0]  carrier;
@@ -624,7 +655,7 @@ index 33af93a..157c97b 100644
        rx_sop[path] = 1'b0;
        rx_eop[path] = 1'b1;
      end
-@@ -113,29 +134,54 @@ module full_rate_tb;
+@@ -113,29 +155,54 @@
    endtask
  
    // EGRESS
@@ -678,16 +709,16 @@ index 33af93a..157c97b 100644
 +        delivered[number] = 1'b1;
 +        if (lose < 0 && counter != carrier_next[carrier]) begin
 +          report($sformatf("carrier %0d counter %0d where %0d was due", carrier, counter, carrier_next[carrier]));
-+        end
-+        if (lose >= 0 && counter < carrier_next[carrier]) begin
-+          report($sformatf("carrier %0d counter %0d after %0d", carrier, counter, carrier_next[carrier] - 1));
          end
 -        next_counter = (int'(eg_data[55:48]) + 1) % 256;
++        if (lose >= 0 && counter < carrier_next[carrier]) begin
++          report($sformatf("carrier %0d counter %0d after %0d", carrier, counter, carrier_next[carrier] - 1));
++        end
 +        carrier_next[carrier] = counter + 1;
        end
        if (carrier_last[carrier] > 0 && core_cycle - carrier_last[carrier] > carrier_pause[carrier]) begin
          carrier_pause[carrier] = core_cycle - carrier_last[carrier];
-@@ -149,6 +195,64 @@ module full_rate_tb;
+@@ -149,6 +216,64 @@
      end
    end
  
@@ -752,10 +783,14 @@ index 33af93a..157c97b 100644
    // RUN
    initial begin
      real rate;
-@@ -159,6 +263,11 @@ module full_rate_tb;
+@@ -159,6 +284,15 @@
      void'($value$plusargs("spread=%d", spread));
      void'($value$plusargs("lose=%d", lose));
      copies = $test$plusargs("copies");
++    write_timeout = $value$plusargs("timeout=%d", timeout_ticks);
++    if (frames > MAX_FRAMES || timeout_ticks < 1 || timeout_ticks > 4095) begin
++      $fatal(1, "RATE FAIL frames %0d (at most %0d) or timeout %0d (1 to 4095)", frames, MAX_FRAMES, timeout_ticks);
++    end
 +    sent_cycle = new[2 * frames];
 +    delivered = new[2 * frames];
 +    foreach (sent_cycle[number]) begin
@@ -764,8 +799,14 @@ index 33af93a..157c97b 100644
      for (int path = 0; path < 2; path++) begin
        rx_data[path] = '0;
        rx_valid[path] = 1'b0;
-@@ -191,6 +300,7 @@ module full_rate_tb;
-       if (carrier_pause[carrier_of(lose)] > TIMEOUT_CYCLES + 400) begin
+@@ -187,10 +321,11 @@
+     end
+     if (lose >= 0) begin
+       $display("case %s: carrier %0d paused %0d cycles over its lost frame, timeout %0d cycles", case_name,
+-               carrier_of(lose), carrier_pause[carrier_of(lose)], TIMEOUT_CYCLES);
+-      if (carrier_pause[carrier_of(lose)] > TIMEOUT_CYCLES + 400) begin
++               carrier_of(lose), carrier_pause[carrier_of(lose)], TICK_CYCLES * timeout_ticks);
++      if (carrier_pause[carrier_of(lose)] > TICK_CYCLES * timeout_ticks + 400) begin
          report("gap skip later than the timeout");
        end
 +      count_skip_losses();
