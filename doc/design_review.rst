@@ -496,7 +496,10 @@ build were not worked through by the reviewer. The bench run
        2404 ticks with distinct fragments on both paths at full rate. With
        copies on both paths the limit lies above the 12-bit range. The
        register is not clamped.
-     - no run in the repository; the review's run at 2600 ticks
+     - ``make eco1-full-rate-skip-limit`` (2404 ticks: 0 of 31,055 lost
+       after the skip) and ``make eco1-full-rate-skip-over-limit`` (the
+       review's 2600 ticks: the loss must show, 28,388 of 28,388), record
+       011
    * - R2
      - Counter 100 lost on both paths, 101 to 132 sent, then the traffic
        stops. 132 is dropped as ahead, and the skip frees 101 to 131,

@@ -183,7 +183,9 @@ at slow becomes 4.3 - 1.9622 - 0.1468 = 2.1910 ns against 2.2349 ns for
 
 A chip that writes GAP_TIMEOUT must keep it at or below 2404 ticks when a
 carrier carries distinct fragments on both paths at full rate ("gse_dedup
-specification", section Gap timer).
+specification", section Gap timer). Above it the carrier loses all its
+traffic after a skip that follows a loss on both paths (record 011: 28,388
+of 28,388 fragments at 2600 ticks; none at 2404).
 
 Outline and pins
 ----------------Outline and pins

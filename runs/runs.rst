@@ -41,6 +41,7 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 010     ECO, run 6     a85a5a0      +0.106    0.0       +0.103  0         0      1,820,986
 010     sign-off       a85a5a0      +0.118    0.0       +0.098  -         0      1,820,986
 010     sign-off       a59cc0c      +0.118    0.0       +0.098  -         0      1,820,986
+011     1.1 RTL tests  d751325      -         -         -       -         -      -
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -60,7 +61,8 @@ The equivalence row is a proof of the placed netlist against the RTL and
 has no layout figures.
 
 Record 009 runs the tests of release 1.1 on the RTL of 1.0, with no
-layout. The ECO rows of record 010 give the flow's own timing of the
+layout; record 011 runs the gap timeout at its limit and above it on the
+RTL of 1.1 (and of 1.0), with no layout. The ECO rows of record 010 give the flow's own timing of the
 routed ECO (slow corner, maximum RC; hold at fast) and DRC from the
 router's checker; runs 1 to 5 were made from uncommitted states of the
 ECO stage before a85a5a0. Its first sign-off row is the whole run of

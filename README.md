@@ -172,7 +172,13 @@ empty.
   fragments on both paths at full rate, or its counter outruns the late
   boundary during one timeout and the skip lands behind the traffic (design
   review R1, also true of 1.0). The specification and the interface state
-  the limit; the register does not clamp it, and no bench run covers it.
+  the limit, and the register does not clamp it. Since commit d751325,
+  `make eco1-full-rate-skip-limit` runs one such carrier at 2404 ticks
+  (0 of 31,055 fragments sent after the skip lost) and
+  `make eco1-full-rate-skip-over-limit` at the review's 2600 ticks, where
+  the loss must show (28,388 of 28,388); in that bench the limit lies
+  between 2406 and 2407 ticks (record 011). Those runs came after the
+  recorded run of 1.1 and are not in its own checks.
 * The mover unit bench is written for 32 carriers and runs there; the
   scoreboard bench of 1.1 runs at 32 and at the block's 16.
 * The cycle model was cut to two frames, one configuration write and
@@ -196,7 +202,9 @@ synthesis read it and unit by unit against the RTL as written; the early
 sign-off; the floorplan check; the project's own simulations (scan shift
 through every chain, four-state reset, head-of-window latency, smallest
 frames at full rate); and for release 1.1 the bench on the patched sources
-(`make eco1-bench`), the layout of 1.0 to its final database, the ECO on
+(`make eco1-bench`), the full-rate gap-skip runs on them (`make
+eco1-full-rate-gap-skip`: one carrier and the 16-carrier spread at the
+reset timeout, one carrier at the timeout's limit and above it), the layout of 1.0 to its final database, the ECO on
 it (`make eco1-route`) and the proof of the ECO's routed netlist against
 the patched RTL unit by unit (`make eco1-equiv-chain`).
 
