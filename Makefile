@@ -1,6 +1,6 @@
 DESIGN := gse_dedup
-# ECO=NAME builds and checks the functional ECO of eco/NAME on the frozen
-# layout; without it every target is release 1.0's.
+# ECO=NAME builds and checks a functional ECO of eco/NAME on the frozen
+# layout of the current release; without it every target is the release's.
 ECO ?=
 BASE_BUILD := build/$(DESIGN)
 BUILD := $(BASE_BUILD)$(if $(ECO),_$(ECO))
@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco1-tests-on-frozen-rtl
+  eco-tests-on-frozen-rtl release-1.0 release-1.1
 
 all: place
 
@@ -133,7 +133,7 @@ $(BUILD)/patch.v: $(BUILD)/patch.sha256
 	$(PATCH_SYNTH_RUN) || { tail -20 $(BUILD)/logs/patch_synth.log; exit 1; }
 
 $(BUILD)/eco_patch.tcl: $(BUILD)/patch.v $(ECO_BIND) $(BASE_BUILD)/synth.v scripts/eco_bind.py
-	python3 scripts/eco_bind.py $(BUILD)/patch.v $(ECO_BIND) $(BASE_BUILD)/synth.v $@.new && mv $@.new $@
+	python3 scripts/eco_bind.py $(BUILD)/patch.v $(ECO_BIND) $(BASE_BUILD)/synth.v $@.new --prefix $(ECO)_ && mv $@.new $@
 
 # Cell functions from the slow library, pin directions from the layout views.
 ECO_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -150,7 +150,7 @@ $(BUILD)/6_route.sha256: $(BUILD)/start.odb $(BUILD)/eco_patch.tcl $(BUILD)/eco_
 	$(call stamp,$(BUILD)/start.odb $(BUILD)/eco_patch.tcl $(BUILD)/eco_points.tsv flow/eco.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
 $(BUILD)/6_route.odb $(BUILD)/6_route.v $(BUILD)/6_route.spef $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.sha256
-	$(call layout_stage,eco)
+	ECO_PREFIX=$(ECO)_ $(call layout_stage,eco)
 	@cat $(BUILD)/reports/eco.rpt
 endif
 
@@ -169,7 +169,7 @@ else
 picture: $(BUILD)/layout_routed.png $(BUILD)/layout_patch.png
 
 $(BUILD)/layout_patch.png: $(BUILD)/6_final.def flow/picture.tcl
-	PICTURE_HIGHLIGHT='eco1_*' $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_patch.log) || { tail -20 $(BUILD)/logs/picture_patch.log; exit 1; }
+	PICTURE_HIGHLIGHT='$(ECO)_*' $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_patch.log) || { tail -20 $(BUILD)/logs/picture_patch.log; exit 1; }
 endif
 
 $(BUILD)/layout.png: $(BUILD)/4_place.def flow/picture.tcl
@@ -257,8 +257,8 @@ $(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(CHAIN_NETLIST)
 
 # OWN SIMULATIONS
 # Chains flushed on the placed netlist, egress controls known after reset, the
-# head-of-window latency, and the smallest frames at full rate; at an ECO's
-# level also the gap timeout at its limit and above it.
+# head-of-window latency, the smallest frames at full rate, and the gap
+# timeout at its limit and above it.
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT_RUN)
 
@@ -295,13 +295,12 @@ full-rate-gap-skip:
 	done; \
 	exit $$status
 
-own: scan-shift reset-x reset-x-synth head-latency full-rate $(if $(ECO),full-rate-skip-limit full-rate-skip-over-limit)
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit
 
 # UNIT BENCHES
 # The ingress and release benches run at the top's carrier count. The
-# scoreboard and mover benches of 1.0 fix 32 carriers and the field widths
-# that go with them, so they run as written. An ECO's scoreboard bench runs
-# at 32 carriers and at the top's.
+# mover bench fixes 32 carriers and the field widths that go with them, so it
+# runs as written. The scoreboard bench runs at 32 carriers and at the top's.
 UNIT_CARRIERS := $(or $(CARRIERS),16)
 UNIT_DIR := $(SIM_DIR)/unit
 
@@ -309,7 +308,7 @@ unit:
 	@mkdir -p $(UNIT_DIR); status=0; \
 	($(call UNIT_CHECK,gd_ingress_tb,$(TESTS)/unit/gd_ingress_tb.f,$(UNIT_DIR)/gd_ingress.log,UNIT PASS gd_ingress_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1; \
 	($(call UNIT_CHECK,gd_scoreboard_tb,$(TESTS)/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard.log,PASS gd_scoreboard_tb,)) || status=1; \
-	$(if $(ECO),($(call UNIT_CHECK,gd_scoreboard_tb,$(TESTS)/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard_$(UNIT_CARRIERS).log,PASS gd_scoreboard_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1;) \
+	($(call UNIT_CHECK,gd_scoreboard_tb,$(TESTS)/unit/gd_scoreboard_tb.f,$(UNIT_DIR)/gd_scoreboard_$(UNIT_CARRIERS).log,PASS gd_scoreboard_tb,CARRIERS=$(UNIT_CARRIERS))) || status=1; \
 	($(call UNIT_CHECK,mover_banks_tb,$(TESTS)/unit/mover_banks.f,$(UNIT_DIR)/mover_banks.log,PASS$$,)) || status=1; \
 	($(call UNIT_CHECK,gd_release_tb,$(TESTS)/unit/gd_release_tb.f,$(UNIT_DIR)/gd_release.log,PASS: [0-9],CARRIERS=$(UNIT_CARRIERS))) || status=1; \
 	exit $$status
@@ -430,14 +429,10 @@ model:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
-# The ECO's bench and its gap-skip runs take its patched sources, and its
-# netlist, routed on the final layout of 1.0, is proven against its RTL unit
-# by unit. The bench and the gap-skip runs need no layout.
 ci:
-	@passed=0; failed=0; placed=1; finished=1; \
-	for step in ci-signoff unit place equiv equiv-chain early check own eco1-bench eco1-full-rate-gap-skip final eco1-route \
-	  eco1-equiv-chain; do \
-	  if [ $$placed = 0 ] || { [ $$finished = 0 ] && case $$step in eco1-bench|eco1-full-rate-gap-skip) false ;; *) true ;; esac; }; then \
+	@passed=0; failed=0; placed=1; \
+	for step in ci-signoff unit place equiv equiv-chain early check own final; do \
+	  if [ $$placed = 0 ] && [ $$step != own ]; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "CI step $$step"; \
@@ -445,59 +440,83 @@ ci:
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "CI step $$step failed"; failed=$$((failed + 1)); \
-	    case $$step in place) placed=0 ;; final|eco1-route) finished=0 ;; esac; \
+	    case $$step in place) placed=0 ;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Release 1.0 first, then the ECO on its layout, one whole run at a time. At
-# each level the sign-off command comes first, then every own check, so that
-# one miss does not hide the others. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-level || status=1; \
-	exit $$status
+# The sign-off command comes first, then every own check, so that one miss
+# does not hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: signoff-level
 
 signoff-level: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check own unit routed-checks views-check $(if $(ECO),views-compare) || status=1; \
+	$(MAKE) --no-print-directory -k check own unit routed-checks views-check views-compare || status=1; \
 	exit $$status
 
 # ECO LEVELS
-# make eco1-TARGET writes the patched sources of eco/eco1 and runs TARGET at
-# the ECO's level. make eco builds the layout of 1.0 and then the ECO's.
-eco1-%: FORCE
-	@python3 scripts/eco_sources.py eco/eco1 $(BASE_BUILD)_eco1/src > /dev/null
-	@$(MAKE) --no-print-directory ECO=eco1 $*
+# make eco-TARGET ECO=NAME writes the patched sources of eco/NAME and runs
+# TARGET at the ECO's level. make eco builds the release's layout and then
+# the ECO's.
+eco-%: FORCE
+	@test -n "$(ECO)" || { echo "eco-$*: set ECO=NAME"; exit 1; }
+	@python3 scripts/eco_sources.py eco/$(ECO) $(BUILD)/src > /dev/null
+	@$(MAKE) --no-print-directory ECO=$(ECO) $*
 
 eco:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco1-final
+	$(MAKE) --no-print-directory ECO= final
+	$(MAKE) --no-print-directory eco-final
 
-# The test patches of eco/eco1 without its RTL patch, on the RTL of 1.0: the
-# runs that the ECO answers. Each must fail there, so the target fails when
-# one passes.
-FROZEN_RTL_TESTS := $(BASE_BUILD)_eco1_frozen_rtl
+# An ECO's test patches without its RTL patch, on the release's RTL: the runs
+# that the ECO answers, which eco/NAME/eco.mk lists as ECO_ANSWERED. Each must
+# fail there, so the target fails when one passes.
+FROZEN_RTL_TESTS := $(BUILD)_frozen_rtl
 
-eco1-tests-on-frozen-rtl:
-	python3 scripts/eco_sources.py eco/eco1 $(FROZEN_RTL_TESTS)/src --skip rtl.patch
-	@passed=0; for step in full-rate-skip full-rate-skip-spread full-rate-skip-limit unit bench; do \
-	  if $(MAKE) --no-print-directory ECO=eco1 BUILD=$(FROZEN_RTL_TESTS) SIGNOFF_VARS="-D sources=$(FROZEN_RTL_TESTS)/src" $$step; then \
-	    echo "passes on the RTL of 1.0: $$step"; passed=$$((passed + 1)); \
+eco-tests-on-frozen-rtl:
+	@test -n "$(ECO)" || { echo "$@: set ECO=NAME"; exit 1; }
+	python3 scripts/eco_sources.py eco/$(ECO) $(FROZEN_RTL_TESTS)/src --skip rtl.patch
+	@passed=0; for step in $(ECO_ANSWERED); do \
+	  if $(MAKE) --no-print-directory ECO=$(ECO) BUILD=$(FROZEN_RTL_TESTS) SIGNOFF_VARS="-D sources=$(FROZEN_RTL_TESTS)/src" $$step; then \
+	    echo "passes on the release's RTL: $$step"; passed=$$((passed + 1)); \
 	  else \
-	    echo "fails on the RTL of 1.0, as it must: $$step"; \
+	    echo "fails on the release's RTL, as it must: $$step"; \
 	  fi; \
 	done; \
 	test $$passed -eq 0
 
-# The ECO's abstract and hand-off constraints against those of 1.0: pins,
-# outline and port budgets must be the same.
+# EARLIER RELEASES
+# Each is rebuilt from its own commit in a folder of the build, by the make of
+# that commit: 1.0 to its final layout and views, 1.1 (the ECO on 1.0's
+# layout) to its final layout and views. The final DEF of 1.1 must be the one
+# of its recorded run, byte for byte.
+RELEASE_1.0 := 31485f9
+RELEASE_1.1 := ce9d777
+RELEASE_1.1_DEF_SHA256 := 173b0edc7229
+RELEASES := build/releases
+
+$(RELEASES)/%/src/Makefile:
+	@rm -rf $(RELEASES)/$* && mkdir -p $(RELEASES)/$*/src
+	git archive $(RELEASE_$*) | tar -x -C $(RELEASES)/$*/src
+
+release-1.0: $(RELEASES)/1.0/src/Makefile
+	$(MAKE) -C $(RELEASES)/1.0/src THREADS=8 final views
+
+release-1.1: $(RELEASES)/1.1/src/Makefile
+	$(MAKE) -C $(RELEASES)/1.1/src THREADS=8 eco eco1-views
+	@sha256sum $(RELEASES)/1.1/src/build/gse_dedup_eco1/6_final.def | grep -q '^$(RELEASE_1.1_DEF_SHA256)' \
+	  || { echo "release-1.1: final DEF is not that of the recorded run"; exit 1; }
+	@echo "release-1.1: final DEF sha256 $$(sha256sum $(RELEASES)/1.1/src/build/gse_dedup_eco1/6_final.def | cut -c1-12)..., as recorded"
+
+# The abstract and hand-off constraints against those of the release before:
+# pins, outline and port budgets must be the same. At an ECO's level the
+# release before is the frozen design.
+REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.1/src/build/gse_dedup_eco1/views)
+
 views-compare: views-list
-	python3 scripts/compare_views.py $(BASE_BUILD)/views $(VIEWS) $(DESIGN)
+	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS) (make release-1.1)"; exit 1; }
+	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN)
 
 clean:
 	rm -rf $(BUILD)

@@ -75,10 +75,10 @@
       "+test=workload",
       "+test=duplicates",
       "+test=gaps",
+      "+test=skip_recovery",
       "+test=long_pdu",
       "+test=wrap",
-      "+test=reset_a",
-      "+test=reset_b",
+      "+test=reset_a+reset_b",
       "+test=reset_core",
       "+test=config",
       "+test=banks",

@@ -2,6 +2,7 @@ set resume start
 source flow/setup.tcl
 source flow/reports.tcl
 source $build/eco_patch.tcl
+set eco_prefix $::env(ECO_PREFIX)
 
 # MODES
 set ::clock_tree_built 1
@@ -123,7 +124,7 @@ foreach row $point_rows {
   if {$root_net eq "NULL"} {
     error "no root net $root for $point"
   }
-  set name eco1_point_$point_index
+  set name ${eco_prefix}point_$point_index
   set gate_net [odb::dbNet_create $block ${name}_out]
   set loads {}
   foreach iterm [$root_net getITerms] {
@@ -176,7 +177,7 @@ foreach inst $new_cells {
       continue
     }
     foreach other [$net getITerms] {
-      if {[string match eco1_* [[$other getInst] getName]]} {
+      if {[string match ${eco_prefix}* [[$other getInst] getName]]} {
         continue
       }
       lassign [pin_center $other] x y

@@ -70,6 +70,11 @@ type
     last : frame_t;        -- newest frame sent since the head was last taken
   end;
 
+  recovery_r : record
+    active : boolean;      -- last skip passed an ahead counter
+    from : frame_t;        -- frame of that ahead counter
+  end;
+
 -- STATE
 
 var
@@ -79,6 +84,8 @@ var
   board : array [carrier_t] of carrier_r;
   release : release_r;
   sent : array [carrier_t] of egress_r;
+  tested : array [carrier_t] of egress_r;
+  recovery : array [carrier_t] of recovery_r;
   config_left : 0..CONFIG_WRITES;
   abort_left : 0..PATH_ABORTS;
 
@@ -228,6 +235,17 @@ begin
   end;
 end;
 
+-- A first copy newer than every counter tested, at most a window past the
+-- ahead counter of the last skip.
+function follows_recovery(p : path_t) : boolean;
+var
+  c : carrier_t;
+begin
+  c := mover[p].carrier;
+  return recovery[c].active & tested[c].any & mover[p].frame > tested[c].last
+         & mover[p].frame <= recovery[c].from + WINDOW;
+end;
+
 -- SCOREBOARD ACTIONS
 
 procedure clear_slot(c : carrier_t; s : slot_t);
@@ -254,11 +272,20 @@ begin
   move_head(c, (board[c].head + 1) % MODULUS);
 end;
 
+procedure end_recovery(c : carrier_t);
+begin
+  recovery[c].active := false;
+  undefine recovery[c].from;
+end;
+
 -- A fresh head may lie behind frames already sent, so order is checked per head.
 procedure forget_sent(c : carrier_t);
 begin
   sent[c].any := false;
   undefine sent[c].last;
+  tested[c].any := false;
+  undefine tested[c].last;
+  end_recovery(c);
 end;
 
 procedure apply_change(c : carrier_t; change : change_t);
@@ -301,33 +328,60 @@ var
   j : offset_t;
   target : counter_t;
   passed : offset_t;
+  with_ahead : boolean;
 begin
-  k := first_missing(c);
-  for i : slot_t do
-    if i < k & state_at(c, i) = PRESENT then
-      clear_slot(c, slot_at(c, i));
-    end;
-  end;
+  with_ahead := board[c].ahead_valid;
+  end_recovery(c);
 
-  j := 0;
-  if k < WINDOW then
-    j := filled_after(c, k);
-  end;
-  if j != 0 then
-    target := (board[c].head + j) % MODULUS;
-  elsif board[c].ahead_valid then
-    target := (board[c].ahead - WINDOW + 1 + MODULUS) % MODULUS;
+  -- Every counter up to the ahead counter was dropped or is still on its way,
+  -- so the head passes all of them and the whole window.
+  if with_ahead then
+    target := (board[c].ahead + 1) % MODULUS;
+    for s : slot_t do
+      switch board[c].slot[s].state
+      case PRESENT:
+        clear_slot(c, s);
+      case RESERVED:
+        board[c].slot[s].state := STALE;
+      else
+      end;
+    end;
+    board[c].head := target;
+    board[c].ahead_valid := false;
+    undefine board[c].ahead;
   else
-    target := (board[c].head + k) % MODULUS;
+    k := first_missing(c);
+    for i : slot_t do
+      if i < k & state_at(c, i) = PRESENT then
+        clear_slot(c, slot_at(c, i));
+      end;
+    end;
+
+    j := 0;
+    if k < WINDOW then
+      j := filled_after(c, k);
+    end;
+    if j != 0 then
+      target := (board[c].head + j) % MODULUS;
+    else
+      target := (board[c].head + k) % MODULUS;
+    end;
+
+    passed := distance(c, target);
+    for i : slot_t do
+      if i < passed & state_at(c, i) = RESERVED then
+        board[c].slot[slot_at(c, i)].state := STALE;
+      end;
+    end;
+    move_head(c, target);
   end;
 
-  passed := distance(c, target);
-  for i : slot_t do
-    if i < passed & state_at(c, i) = RESERVED then
-      board[c].slot[slot_at(c, i)].state := STALE;
-    end;
+  if with_ahead then
+    assert tested[c].any & distance(c, counter_of(tested[c].last)) >= MODULUS / 2
+           "skip past the ahead counter leaves a tested counter at or after the head";
+    recovery[c].active := true;
+    recovery[c].from := tested[c].last;
   end;
-  move_head(c, target);
 
   if is_open(c) then
     end_pdu();
@@ -353,9 +407,11 @@ var
   c : carrier_t;
   n : counter_t;
   d : offset_t;
+  f : frame_t;
 begin
   c := mover[p].carrier;
-  n := counter_of(mover[p].frame);
+  f := mover[p].frame;
+  n := counter_of(f);
   if !board[c].enabled then
     drop_unit(p);
     return;
@@ -368,6 +424,12 @@ begin
   end;
 
   d := distance(c, n);
+  assert !(follows_recovery(p) & d >= WINDOW)
+         "new counter after a skip past the ahead counter dropped as ahead or late";
+  if !tested[c].any | f > tested[c].last then
+    tested[c].any := true;
+    tested[c].last := f;
+  end;
   if d < WINDOW then
     switch board[c].slot[slot_of(n)].state
     case EMPTY:
@@ -444,6 +506,9 @@ begin
     end;
     sent[c].any := false;
     undefine sent[c].last;
+    tested[c].any := false;
+    undefine tested[c].last;
+    end_recovery(c);
   end;
   for p : path_t do
     for c : carrier_t do
@@ -639,6 +704,9 @@ cover "PDU longer than the window sent past it"
 
 cover "fragment held while its carrier is full"
   exists c : carrier_t do held(c) end;
+
+cover "skip past an ahead counter"
+  exists c : carrier_t do recovery[c].active end;
 
 -- QUIESCENCE
 

@@ -7,6 +7,7 @@ const
   FRAMES : 2;              -- frames each carrier sends
   PATTERNS : 4;            -- 2^FRAMES choices of E flags
   FIRST_COUNTER : 7;       -- counters wrap after the first frame
+  STRIDE : 1;              -- counters from one frame to the next
   RESTART_FRAME : 1;       -- frame that may carry S without an E before it
   RESERVATIONS : 2;        -- reservations a mover may hold
   QUEUE : 2;               -- ingress units of path A
@@ -126,7 +127,7 @@ var
 
 function counter_of(f : frame_t) : counter_t;
 begin
-  return (FIRST_COUNTER + f) % MODULUS;
+  return (FIRST_COUNTER + f * STRIDE) % MODULUS;
 end;
 
 function slot_of(n : counter_t) : slot_t;
@@ -375,34 +376,59 @@ var
   j : offset_t;
   target : counter_t;
   span : offset_t;
+  with_ahead : boolean;
 begin
-  k := first_missing(c);
-  for i : slot_t do
-    if i < k & state_at(c, i) = PRESENT then
-      clear_slot(nb, c, slot_at(c, i));
-    end;
-  end;
+  with_ahead := board[c].ahead_valid;
 
-  j := 0;
-  if k < WINDOW then
-    j := filled_after(c, k);
-  end;
-  if j != 0 then
-    target := (board[c].head + j) % MODULUS;
-  elsif board[c].ahead_valid then
-    target := (board[c].ahead - WINDOW + 1 + MODULUS) % MODULUS;
+  -- Every counter up to the ahead counter was dropped or is still on its way,
+  -- so the head passes all of them and the whole window.
+  if with_ahead then
+    target := (board[c].ahead + 1) % MODULUS;
+    for s : slot_t do
+      switch board[c].slot[s].state
+      case PRESENT:
+        clear_slot(nb, c, s);
+      case RESERVED:
+        nb[c].slot[s].state := STALE;
+        passed[c][s] := true;
+      else
+      end;
+    end;
+    nb[c].head := target;
+    nb[c].ahead_valid := false;
+    undefine nb[c].ahead;
   else
-    target := (board[c].head + k) % MODULUS;
+    k := first_missing(c);
+    for i : slot_t do
+      if i < k & state_at(c, i) = PRESENT then
+        clear_slot(nb, c, slot_at(c, i));
+      end;
+    end;
+
+    j := 0;
+    if k < WINDOW then
+      j := filled_after(c, k);
+    end;
+    if j != 0 then
+      target := (board[c].head + j) % MODULUS;
+    else
+      target := (board[c].head + k) % MODULUS;
+    end;
+
+    span := distance(c, target);
+    for i : slot_t do
+      if i < span & state_at(c, i) = RESERVED then
+        nb[c].slot[slot_at(c, i)].state := STALE;
+        passed[c][slot_at(c, i)] := true;
+      end;
+    end;
+    move_head(nb, c, target);
   end;
 
-  span := distance(c, target);
-  for i : slot_t do
-    if i < span & state_at(c, i) = RESERVED then
-      nb[c].slot[slot_at(c, i)].state := STALE;
-      passed[c][slot_at(c, i)] := true;
-    end;
+  if with_ahead then
+    assert (board[c].ahead - nb[c].head + MODULUS) % MODULUS >= MODULUS / 2
+           "skip past the ahead counter leaves it at or after the head";
   end;
-  move_head(nb, c, target);
 end;
 
 -- Slot k after the head goes out on egress; its advance may come later.

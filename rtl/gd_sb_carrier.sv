@@ -35,7 +35,6 @@ module gd_sb_carrier #(
   input  logic [WINDOW-1:0]           skip_free,
   input  logic [WINDOW-1:0]           skip_passed,
   input  logic [15:0]                 skip_head,
-  input  logic                        skip_ahead_keep,
   // ahead counter
   input  logic                        ahead_load,
   input  logic [15:0]                 ahead_value,
@@ -260,7 +259,7 @@ module gd_sb_carrier #(
       if (clear) begin
         ahead_valid_q <= 1'b0;
       end else if (skip) begin
-        ahead_valid_q <= ahead_valid_q & skip_ahead_keep;
+        ahead_valid_q <= 1'b0;
       end else if (ahead_load) begin
         ahead_q <= ahead_value;
         ahead_valid_q <= 1'b1;

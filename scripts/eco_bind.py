@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Binds a synthesized netlist patch to the registers of the layout.
 
-Usage: eco_bind.py PATCH.v BIND.tsv REGISTERS.v OUT.tcl [--prefix eco1_]
+Usage: eco_bind.py PATCH.v BIND.tsv REGISTERS.v OUT.tcl --prefix NAME_
 
 PATCH.v is the patch module as synthesis wrote it, BIND.tsv names for each
 of its ports the register that the port stands for and its role, and
@@ -66,7 +66,7 @@ def main():
     parser.add_argument("bind")
     parser.add_argument("registers")
     parser.add_argument("output")
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", required=True)
     args = parser.parse_args()
 
     ports, cells = read_patch(args.patch)

@@ -27,6 +27,18 @@ name = ["eg_data", "eg_valid", "eg_sop", "eg_eop", "eg_empty", "eg_error", "scan
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# TARGETS
+# Fragments lost after a gap skip that follows a loss on both paths (bench
+# run skip_recovery).
+[[goal]]
+figure = "bench_skip_recovery_lost"
+max = 0
+
+# Release 1.2: 20% below the 94.9 mW of release 1.1, at the same workload.
+[[goal]]
+figure = "power_mw"
+max = 76.0
+
 # POWER
 # The workload run goes on past power_end_ns with the smallest-frame phases, which the power figure leaves out.
 [power]

@@ -339,6 +339,49 @@ package gd_ref_pkg;
       if (fragment.pdu.policy == MUST_FULL || fragment.pdu.policy == MAY) fragment.pdu.policy = NEVER;
     endfunction
 
+    // GAP SKIP
+    // The skip of a carrier whose head stands at counter head, judged on the fragments whose first copy
+    // left before cut. A counter seen WINDOW to 32767 beyond the head was dropped as ahead, and the newest
+    // of them is the ahead counter. With one, the head moves to the counter after it and every slot is
+    // passed. Without one, the present run at the head is freed and the head moves to the first counter
+    // seen after the gap, or to the gap when there is none. Every PDU with a fragment that the head passes
+    // is lost, its later fragments too, which arrive as orphan tails. Returns the new head.
+    function int gap_skip(int carrier, int head, real cut);
+      bit seen[int];
+      int ahead;
+      int missing;
+      int step;
+      ahead = -1;
+      foreach (by_carrier[carrier][i]) foreach (by_carrier[carrier][i].fragments[f]) begin
+        gd_fragment fragment;
+        int distance;
+        fragment = by_carrier[carrier][i].fragments[f];
+        if (!fragment.any_sent() || fragment.first_sent() >= cut) continue;
+        distance = (fragment.seq - head) & 32'hFFFF;
+        if (distance < WINDOW) seen[distance] = 1;
+        else if (distance < 32768 && distance > ahead) ahead = distance;
+      end
+      if (ahead >= 0) begin
+        step = ahead + 1;
+      end else begin
+        missing = 0;
+        while (seen.exists(missing)) missing++;
+        step = missing;
+        for (int distance = WINDOW - 1; distance > missing; distance--) if (seen.exists(distance)) step = distance;
+      end
+      foreach (by_carrier[carrier][i]) begin
+        gd_pdu pdu;
+        pdu = by_carrier[carrier][i];
+        foreach (pdu.fragments[f])
+          if (((pdu.fragments[f].seq - head) & 32'hFFFF) < step && (pdu.policy == MUST_FULL || pdu.policy == MAY))
+            pdu.policy = NEVER;
+      end
+      if (verbose > 0)
+        $display("%0t carrier %0d skips from counter %0d to %0d (%s)", $realtime, carrier, head % 65536,
+                 (head + step) % 65536, ahead >= 0 ? "past the ahead counter" : "first filled slot");
+      return head + step;
+    endfunction
+
     // FRAME WORDS
     function void push_bytes(int path, byte_queue_t bytes, int fragment_id, bit with_sop = 1, bit with_eop = 1);
       int words;

@@ -61,6 +61,7 @@ module gse_dedup_tb;
   logic [63:0] held_data = '0;
   logic [5:0] held_flags = '0;
   real watchdog_ns = 400000.0;
+  real watchdog_end = 400000.0;
 
   // In the scan run every domain runs on scan_clk and the functional clocks stay low.
   bit scan_run = 1'b0;
@@ -211,9 +212,10 @@ module gse_dedup_tb;
   end
 
   // WATCHDOG
+  // Each test of a run has its own time limit.
   initial begin
     #1;
-    #(watchdog_ns);
+    while ($realtime < watchdog_end) #1000.0;
     model.fail("watchdog: the run did not finish");
     $display("BENCH FAIL watchdog");
     $finish;
@@ -631,13 +633,16 @@ module gse_dedup_tb;
         wait_ns(3.0 * timeout_ns + 2000.0);
         check_skip_time(later, pdu.fragments[2], ticks, "orphan tail");
       end
-      // loss run longer than the window, then a copy late on path B
+      // Loss run longer than the window, then a fragment on path A and its copy late on path B. The skip
+      // passes that ahead counter, so the copy is late and the next fragment is taken at once.
       begin
-        gd_pdu first, late, after[$], lost[$];
+        gd_pdu first, late, next, after[$];
+        int head;
         first = model.new_pdu(3, 6);
         send_pdu(first);
         wait_pdu_sent(first);
         wait_ns(1500.0);
+        head = model.next_seq[3];
         for (int i = 0; i < 10; i++) begin
           gd_pdu pdu;
           pdu = model.new_pdu(3, 4);
@@ -646,29 +651,39 @@ module gse_dedup_tb;
         late = model.new_pdu(3, 1);
         model.push_fragment(0, late.fragments[0]);
         wait_fragment(late.fragments[0]);
+        void'(model.gap_skip(3, head, $realtime + 1.0));
         wait_ns(2.5 * timeout_ns + 1000.0);
         model.push_fragment(1, late.fragments[0]);
         wait_fragment(late.fragments[0]);
-        check_prompt(late, 1, ticks, "loss run copy on B");
+        next = model.new_pdu(3, 1);
+        send_pdu(next);
+        wait_pdu_sent(next);
+        check_prompt(next, 1, ticks, "loss run, next fragment after the skip");
         wait_ns(1.5 * timeout_ns + 1000.0);
         make_traffic(after, 3, 3, 8, 4);
         send_pdus(after);
       end
       // restart far from the old head
       begin
-        gd_pdu first, late, after[$];
+        gd_pdu first, late, next, after[$];
+        int head;
         first = model.new_pdu(4, 3);
         send_pdu(first);
         wait_pdu_sent(first);
         wait_ns(1500.0);
+        head = model.next_seq[4];
         model.next_seq[4] += 20000;
         late = model.new_pdu(4, 1);
         model.push_fragment(0, late.fragments[0]);
         wait_fragment(late.fragments[0]);
+        void'(model.gap_skip(4, head, $realtime + 1.0));
         wait_ns(2.5 * timeout_ns + 1000.0);
         model.push_fragment(1, late.fragments[0]);
         wait_fragment(late.fragments[0]);
-        check_prompt(late, 1, ticks, "far restart copy on B");
+        next = model.new_pdu(4, 1);
+        send_pdu(next);
+        wait_pdu_sent(next);
+        check_prompt(next, 1, ticks, "far restart, next fragment after the skip");
         wait_ns(1.5 * timeout_ns + 1000.0);
         make_traffic(after, 4, 4, 6, 3);
         send_pdus(after);
@@ -725,11 +740,13 @@ module gse_dedup_tb;
       end
       // loss run longer than the window, its end on path B first and on path A after the skip
       begin
-        gd_pdu first, late, after[$];
+        gd_pdu first, late, next, after[$];
+        int head;
         first = model.new_pdu(10, 2);
         send_pdu(first);
         wait_pdu_sent(first);
         wait_ns(1500.0);
+        head = model.next_seq[10];
         for (int i = 0; i < 9; i++) begin
           gd_pdu pdu;
           pdu = model.new_pdu(10, 5);
@@ -738,10 +755,14 @@ module gse_dedup_tb;
         late = model.new_pdu(10, 1);
         model.push_fragment(1, late.fragments[0]);
         wait_fragment(late.fragments[0]);
+        void'(model.gap_skip(10, head, $realtime + 1.0));
         wait_ns(2.5 * timeout_ns + 1000.0);
         model.push_fragment(0, late.fragments[0]);
         wait_fragment(late.fragments[0]);
-        check_prompt(late, 0, ticks, "loss run copy on A");
+        next = model.new_pdu(10, 1);
+        send_pdu(next);
+        wait_pdu_sent(next);
+        check_prompt(next, 0, ticks, "loss run, next fragment after the skip");
         wait_ns(1.5 * timeout_ns + 1000.0);
         make_traffic(after, 10, 10, 8, 4);
         send_pdus(after);
@@ -875,13 +896,16 @@ module gse_dedup_tb;
   endtask
 
   // Each listed carrier loses a run longer than the window and then sees the fragment after it on one
-  // path, and after two and a half timeouts on the other path. Every carrier then sends one more PDU.
+  // path, and after two and a half timeouts on the other path, which is then late. Every carrier then
+  // sends one more PDU, which the skipped carriers must take at once.
   task automatic ahead_round(int on_a[$], int on_b[$], real timeout_ns, int ticks);
     gd_pdu late[2][$], after[$];
     int carriers[2][$];
+    int heads[2][$];
     carriers[0] = on_a;
     carriers[1] = on_b;
     for (int path = 0; path < 2; path++) foreach (carriers[path][k]) begin
+      heads[path].push_back(model.next_seq[carriers[path][k]]);
       for (int i = 0; i < 10; i++) begin
         gd_pdu pdu;
         pdu = model.new_pdu(carriers[path][k], 4);
@@ -891,15 +915,221 @@ module gse_dedup_tb;
     end
     for (int path = 0; path < 2; path++) foreach (late[path][k]) model.push_fragment(path, late[path][k].fragments[0]);
     wait_sent();
+    for (int path = 0; path < 2; path++) foreach (carriers[path][k])
+      void'(model.gap_skip(carriers[path][k], heads[path][k], $realtime + 1.0));
     wait_ns(2.5 * timeout_ns + 1000.0);
     for (int path = 0; path < 2; path++) foreach (late[path][k]) model.push_fragment(1 - path, late[path][k].fragments[0]);
     wait_sent();
-    for (int path = 0; path < 2; path++) foreach (late[path][k])
-      check_prompt(late[path][k], 1 - path, ticks, $sformatf("carrier %0d copy on %s after its skip", carriers[path][k],
-                                                              path == 0 ? "B" : "A"));
     make_traffic(after, 0, CARRIERS - 1, 1, 1);
     send_pdus(after);
     wait_sent();
+    for (int path = 0; path < 2; path++) foreach (carriers[path][k])
+      check_prompt(after[carriers[path][k]], 1 - path, ticks, $sformatf("carrier %0d next fragment after its skip",
+                                                                         carriers[path][k]));
+  endtask
+
+  // TEST: SKIP RECOVERY
+  // Carriers 0 to 5 carry PDUs of one to four fragments, copied on both paths with path B behind, and a
+  // tenth of the fragments on one path only. Carrier 3 takes every other frame. It loses the middle
+  // fragment of a three-fragment PDU on both paths and goes on until shortly before its gap timer can run
+  // out, stopping after the first fragment of a PDU. It stays quiet over the span in which the skip can
+  // fall, while the other carriers keep both paths busy, and then goes on for three windows. The model's
+  // gap skip, judged on the fragments sent before the pause, gives every loss, and the egress is held to
+  // it. A fragment counts as sent after the skip when its first copy leaves after the pause begins.
+  localparam int RECOVERY_CARRIER = 3;
+  localparam int RECOVERY_LAG = 24;
+  int recovery_others[$] = '{0, 1, 2, 4, 5};
+  int recovery_turn = 0;
+  gd_fragment recovery_lossy[$];
+  gd_fragment recovery_other[$];
+  gd_pdu recovery_pdus[$];
+
+  function automatic void recovery_push(gd_fragment fragment, bit both = 0);
+    int path;
+    if (both || model.random.chance(90)) begin
+      model.push_fragment(0, fragment);
+      model.push_fragment(1, fragment);
+    end else begin
+      path = model.random.range(0, 1);
+      model.push_fragment(path, fragment);
+      model.push_idle(1 - path, model.frame_words(fragment));
+    end
+  endfunction
+
+  function automatic gd_pdu recovery_pdu(int carrier);
+    return model.new_pdu(carrier, model.random.chance(40) ? 1 : model.random.range(2, 4));
+  endfunction
+
+  function automatic void push_other();
+    gd_pdu pdu;
+    if (recovery_other.size() == 0) begin
+      pdu = recovery_pdu(recovery_others[recovery_turn % recovery_others.size()]);
+      recovery_turn++;
+      foreach (pdu.fragments[f]) recovery_other.push_back(pdu.fragments[f]);
+    end
+    recovery_push(recovery_other.pop_front());
+  endfunction
+
+  function automatic gd_fragment next_lossy();
+    gd_pdu pdu;
+    if (recovery_lossy.size() == 0) begin
+      pdu = recovery_pdu(RECOVERY_CARRIER);
+      recovery_pdus.push_back(pdu);
+      foreach (pdu.fragments[f]) recovery_lossy.push_back(pdu.fragments[f]);
+    end
+    return recovery_lossy.pop_front();
+  endfunction
+
+  // times at which the words queued now have left both paths, and the earliest a frame queued now leaves
+  function automatic real queue_end();
+    int words;
+    words = model.path_q[0].size() > model.path_q[1].size() ? model.path_q[0].size() : model.path_q[1].size();
+    return $realtime + real'(words) * 10.001;
+  endfunction
+
+  function automatic real queue_start();
+    int words;
+    words = model.path_q[0].size() < model.path_q[1].size() ? model.path_q[0].size() : model.path_q[1].size();
+    return $realtime + real'(words) * 9.999;
+  endfunction
+
+  task automatic run_skip_recovery();
+    gd_pdu list[$], gap_pdu;
+    gd_fragment fragment;
+    int ticks;
+    int head;
+    int skip_head;
+    bit skipped;
+    int lossy_sent;
+    int resumed;
+    real expiry;
+    real pause_start;
+    real pause_end;
+    int lost_after;
+    int head_pdu_lost;
+    int window_lost;
+    int ahead_lost;
+    int orphan_lost;
+    int delivered_after;
+    ticks = 128;
+    set_timeout(ticks);
+
+    // heads
+    for (int c = 0; c < 6; c++) list.push_back(model.new_pdu(c, 1));
+    send_pdus(list);
+    wait_sent();
+    wait_ns(2000.0);
+    model.push_idle(1, RECOVERY_LAG);
+
+    // traffic up to the loss
+    for (int i = 0; i < 12; i++) begin
+      recovery_push(next_lossy());
+      push_other();
+      pace(48);
+    end
+    while (recovery_lossy.size() > 0) begin
+      recovery_push(next_lossy());
+      push_other();
+    end
+    gap_pdu = model.new_pdu(RECOVERY_CARRIER, 3);
+    recovery_pdus.push_back(gap_pdu);
+    model.lose(gap_pdu.fragments[1]);
+    head = gap_pdu.first_seq;
+    recovery_push(gap_pdu.fragments[0], 1);
+    push_other();
+    recovery_push(gap_pdu.fragments[2], 1);
+    push_other();
+
+    // The timer starts once the fragment after the gap is reserved, so it expires no earlier than
+    // ticks - 1 ticks after that fragment left and no later than ticks ticks after its test. The carrier
+    // stops 150 to 450 cycles before the earliest expiry, so that its last frames are tested before it,
+    // and the pause lasts 200 cycles past the latest, to cover test latency and timer restarts.
+    lossy_sent = 0;
+    expiry = 0.0;
+    pause_start = 0.0;
+    while (pause_start == 0.0) begin
+      if (gap_pdu.fragments[2].any_sent() && expiry == 0.0) begin
+        expiry = gap_pdu.fragments[2].first_sent() + real'((ticks - 1) * 16) * core_period;
+        pause_end = gap_pdu.fragments[2].first_sent() + real'(ticks * 16 + 200) * core_period;
+      end
+      fragment = next_lossy();
+      recovery_push(fragment);
+      lossy_sent++;
+      push_other();
+      pace(48);
+      if (expiry > 0.0 && queue_end() > expiry - real'(150) * core_period) begin
+        model.fail("skip recovery: no room to stop before the gap timer can run out");
+        pause_start = queue_end();
+      end else if (expiry > 0.0 && queue_end() > expiry - real'(450) * core_period && fragment.s && !fragment.e) begin
+        pause_start = queue_end();
+      end
+    end
+    $display("skip recovery: carrier %0d lost counter %0d, %0d fragments after it, pause %0.1f to %0.1f ns",
+             RECOVERY_CARRIER, gap_pdu.fragments[1].seq % 65536, lossy_sent + 1, pause_start, pause_end);
+
+    // the pause, with the model's skip once every fragment before it has left
+    skipped = 0;
+    while (queue_start() < pause_end) begin
+      push_other();
+      pace(48);
+      if (!skipped && $realtime > pause_start) begin
+        skip_head = model.gap_skip(RECOVERY_CARRIER, head, $realtime);
+        skipped = 1;
+      end
+    end
+    if (!skipped || skip_head - head < WINDOW)
+      model.fail($sformatf("skip recovery: no skip past an ahead counter (head moves by %0d)", skip_head - head));
+
+    // three windows after the skip, the PDU cut by the pause first
+    resumed = 0;
+    while (recovery_lossy.size() > 0 || resumed < 3 * WINDOW) begin
+      recovery_push(next_lossy());
+      resumed++;
+      push_other();
+      pace(48);
+    end
+    while (recovery_other.size() > 0) push_other();
+    wait_sent();
+    settle(40000.0);
+
+    // losses around the skip
+    // A PDU whose first fragment was sent before the skip and whose tail is freed as an orphan counts
+    // among the losses while the carrier waited.
+    lost_after = 0;
+    delivered_after = 0;
+    head_pdu_lost = 0;
+    window_lost = 0;
+    ahead_lost = 0;
+    orphan_lost = 0;
+    foreach (recovery_pdus[i]) begin
+      gd_pdu pdu;
+      pdu = recovery_pdus[i];
+      foreach (pdu.fragments[f]) if (pdu.fragments[f].any_sent()) begin
+        real sent;
+        sent = pdu.fragments[f].first_sent();
+        if (sent > pause_start && sent < pause_end) model.fail($sformatf("skip recovery: %s sent inside the pause", pdu.name()));
+      end
+      if (pdu.fragments[0].first_sent() > pause_start) begin
+        if (pdu.delivered) delivered_after += pdu.fragments.size();
+        else lost_after += pdu.fragments.size();
+      end else if (!pdu.delivered) begin
+        foreach (pdu.fragments[f]) if (pdu.fragments[f].any_sent()) begin
+          int distance;
+          distance = pdu.fragments[f].seq - head;
+          if (pdu == gap_pdu) head_pdu_lost++;
+          else if (distance < WINDOW) window_lost++;
+          else if (pdu.fragments[f].seq < skip_head) ahead_lost++;
+          else orphan_lost++;
+        end
+      end
+    end
+    $display("skip recovery: the skip moves the head from %0d to %0d, %0d fragments sent after it, %0d delivered",
+             head % 65536, skip_head % 65536, delivered_after + lost_after, delivered_after);
+    $display("skip recovery: lost while waiting %0d (head PDU %0d, freed by the skip %0d, dropped as ahead %0d, orphan tails %0d)",
+             head_pdu_lost + window_lost + ahead_lost + orphan_lost, head_pdu_lost, window_lost, ahead_lost, orphan_lost);
+    $display("FIGURE skip_recovery_lost %0d", lost_after);
+    if (lost_after > 0) model.fail($sformatf("skip recovery: %0d fragments sent after the skip lost", lost_after));
+    if (orphan_lost == 0) model.fail("skip recovery: no PDU was cut by the pause");
   endtask
 
   // TEST: LONG PDUS
@@ -1027,7 +1257,7 @@ module gse_dedup_tb;
         make_traffic(after, 14, 14, 6, 3);
         send_pdus(after);
       end
-      // skip to an ahead counter 32767 away, then its copy on path B
+      // skip past an ahead counter 32767 away, then its copy on path B
       begin
         gd_pdu list[$], far, late, after[$];
         int head;
@@ -1040,18 +1270,19 @@ module gse_dedup_tb;
         far = model.new_pdu(15, 1);
         model.push_fragment(0, far.fragments[0]);
         wait_fragment(far.fragments[0]);
+        void'(model.gap_skip(15, head, $realtime + 1.0));
         wait_ns(timeout_ns + 3000.0);
 
-        // one counter behind it is late, and WINDOW - 1 after it are kept
+        // the ahead counter and the one behind it are late, and WINDOW after it are kept
         model.next_seq[15] = head + 32766;
         late = model.new_pdu(15, 1);
         late.policy = NEVER;
         model.next_seq[15] = head + 32768;
-        make_traffic(after, 15, 15, WINDOW - 1, 3);
+        make_traffic(after, 15, 15, WINDOW, 3);
         model.dispatch('{far.fragments[0], late.fragments[0]}, 2);
         send_pdus(after);
-        wait_fragment(far.fragments[0]);
-        check_prompt(far, 1, ticks, "copy on B after the skip to the ahead counter");
+        wait_pdu_sent(after[after.size() - 1]);
+        check_prompt(after[after.size() - 1], 1, ticks, "window after the skip past the ahead counter");
       end
     join
     wait_sent();
@@ -1905,42 +2136,68 @@ module gse_dedup_tb;
   endtask
 
   // MAIN
-  initial begin
+  // A run may name several tests joined by '+'. Each starts with a block reset and a model of its own,
+  // seeded as when it runs alone.
+  function automatic gd_ref_model test_model(string name);
     int hash;
+    gd_ref_model fresh;
+    hash = 0;
+    for (int i = 0; i < name.len(); i++) hash = hash * 31 + name[i];
+    fresh = new(seed * 7919 + (hash & 32'h7FFF));
+    return fresh;
+  endfunction
+
+  initial begin
+    string tests[$];
+    int start;
+    int failures;
+    longint cycles;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    hash = 0;
-    for (int i = 0; i < test_name.len(); i++) hash = hash * 31 + test_name[i];
-    model = new(seed * 7919 + (hash & 32'h7FFF));
-    ready_random = new(seed + 17);
-    idle_random = new(seed + 29);
-    void'($value$plusargs("verbose=%d", model.verbose));
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) if (i == test_name.len() || test_name[i] == "+") begin
+      tests.push_back(test_name.substr(start, i - 1));
+      start = i + 1;
+    end
+    failures = 0;
+    cycles = 0;
 
-    block_reset(200.0);
-    case (test_name)
-      "workload": run_workload();
-      "duplicates": run_duplicates();
-      "gaps": run_gaps();
-      "long_pdu": run_long_pdu();
-      "wrap": run_wrap();
-      "reset_a": run_path_reset(0);
-      "reset_b": run_path_reset(1);
-      "reset_core": run_reset_core();
-      "config": run_config();
-      "banks": run_banks();
-      "backpressure": run_backpressure();
-      "scan": run_scan();
-      default: model.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[t]) begin
+      model = test_model(tests[t]);
+      ready_random = new(seed + 17);
+      idle_random = new(seed + 29);
+      void'($value$plusargs("verbose=%d", model.verbose));
+      $display("test %s seed %0d core period %0.3f ns", tests[t], seed, core_period);
+      watchdog_end = $realtime + watchdog_ns;
+      ready_mode = 0;
+      block_reset(200.0);
+      case (tests[t])
+        "workload": run_workload();
+        "duplicates": run_duplicates();
+        "gaps": run_gaps();
+        "skip_recovery": run_skip_recovery();
+        "long_pdu": run_long_pdu();
+        "wrap": run_wrap();
+        "reset_a": run_path_reset(0);
+        "reset_b": run_path_reset(1);
+        "reset_core": run_reset_core();
+        "config": run_config();
+        "banks": run_banks();
+        "backpressure": run_backpressure();
+        "scan": run_scan();
+        default: model.fail($sformatf("unknown test %s", tests[t]));
+      endcase
 
-    ready_mode = 0;
-    settle(60000.0);
-    model.check_end();
-    $display("egress: %0d PDUs, %0d words, %0d with eg_error", model.pdus_total, model.words_total, model.errors_total);
-    $display("FIGURE cycles %0d", model.cycle);
-    if (model.failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d checks failed", model.failures);
+      ready_mode = 0;
+      settle(60000.0);
+      model.check_end();
+      $display("egress: %0d PDUs, %0d words, %0d with eg_error", model.pdus_total, model.words_total, model.errors_total);
+      failures += model.failures;
+      cycles += model.cycle;
+    end
+    $display("FIGURE cycles %0d", cycles);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", failures);
     $finish;
   end
 

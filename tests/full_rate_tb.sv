@@ -60,14 +60,20 @@ module full_rate_tb;
   // CASE
   // spread: carriers used, round robin; copies: both paths carry the same
   // frames, else path A the even and path B the odd counters; lose: frame
-  // index sent on neither path.
-  localparam int TIMEOUT_CYCLES = 256 * 16;
+  // index sent on neither path; timeout: GAP_TIMEOUT in ticks, written by a
+  // configuration frame on path A ahead of the traffic (reset value 256 when
+  // not given).
+  localparam int TICK_CYCLES = 16;
+  localparam int WINDOW = 32;  // window at 16 carriers
+  localparam int MAX_FRAMES = 32768;  // frame numbers fill 16 bits
 
   string case_name = "spread";
   int    frames = 2000;
   int    spread = 16;
   bit    copies = 1'b0;
   int    lose = -1;
+  int    timeout_ticks = 256;
+  bit    write_timeout = 1'b0;
   int    errors = 0;
 
   task automatic report(input string message);
@@ -86,24 +92,60 @@ module full_rate_tb;
   endfunction
 
   // FRAMES
-  // A tag word and a one-word GSE packet with S and E, whose two data bytes
-  // are the carrier and the low counter byte, so each frame is 2 rx words with
-  // no gap between frames.
+  // A tag word and a one-word GSE packet with S and E, so each frame is 2 rx
+  // words with no gap between frames. The two data bytes number the frame
+  // (index, or 2 * index + path for distinct fragments), from which egress
+  // finds its carrier, counter and send cycle.
   int core_cycle = 0;
+  int sent_cycle [];
+  bit delivered [];
+
+  function automatic int number_of(input int index, input int path);
+    return copies ? index : 2 * index + path;
+  endfunction
+
+  function automatic int index_of(input int number);
+    return copies ? number : number / 2;
+  endfunction
+
+  function automatic int path_of(input int number);
+    return copies ? 0 : number % 2;
+  endfunction
+
+  // A configuration frame: the tag with config set, then one register write.
+  task automatic drive_timeout();
+    @(negedge rx_a_clk);
+    rx_data[0] = 32'h0400_0000;
+    rx_valid[0] = 1'b1;
+    rx_sop[0] = 1'b1;
+    rx_eop[0] = 1'b0;
+    @(negedge rx_a_clk);
+    rx_data[0] = {8'h01, 24'(timeout_ticks)};
+    rx_sop[0] = 1'b0;
+    rx_eop[0] = 1'b1;
+  endtask
 
   task automatic drive(input int path);
+    if (path == 0 && write_timeout) begin
+      drive_timeout();
+    end
     for (int index = 0; index < frames; index++) begin
       logic [15:0] counter;
       logic [4:0]  carrier;
+      int          number;
       counter = 16'(counter_of(index, path));
       carrier = index == lose ? 5'd31 : 5'(carrier_of(index));
+      number = number_of(index, path);
       @(negedge (path == 0 ? rx_a_clk : rx_b_clk));
       rx_data[path] = {carrier, 1'b0, 10'd0, counter};
       rx_valid[path] = 1'b1;
       rx_sop[path] = 1'b1;
       rx_eop[path] = 1'b0;
+      if (index != lose && (sent_cycle[number] < 0 || core_cycle < sent_cycle[number])) begin
+        sent_cycle[number] = core_cycle;
+      end
       @(negedge (path == 0 ? rx_a_clk : rx_b_clk));
-      rx_data[path] = {4'b1100, 4'd0, 8'd2, 3'd0, carrier, counter[7:0]};
+      rx_data[path] = {4'b1100, 4'd0, 8'd2, 16'(number)};
       rx_sop[path] = 1'b0;
       rx_eop[path] = 1'b1;
     end
@@ -113,29 +155,54 @@ module full_rate_tb;
   endtask
 
   // EGRESS
-  // Every PDU is one word. On one carrier without a loss the counters must
-  // rise by one. The longest pause of the carrier that loses a frame bounds
+  // Every PDU is one word. Each carrier's counters must rise, by one when no
+  // frame is lost. The longest pause of the carrier that loses a frame bounds
   // its gap skip.
   int pdus = 0;
   int first_cycle = -1;
   int last_cycle = -1;
-  int next_counter = -1;
+  int carrier_next [32];
   int carrier_last [32];
   int carrier_pause [32];
 
+  // GAP SKIP
+  // The first skip of the carrier that loses a frame is seen on the
+  // scoreboard, at the clock edge that moves its head. A fragment counts as
+  // sent after the skip when its first copy's tag word is put on its path in
+  // a later core cycle than that edge.
+  int skip_cycle = -1;
+  int skip_head = 0;
+
   always @(posedge core_clk) begin
     core_cycle++;
+    if (rst_n && lose >= 0 && skip_cycle < 0 && dut.scoreboard.skip_now[carrier_of(lose)] === 1'b1) begin
+      skip_cycle = core_cycle;
+      skip_head = int'(dut.scoreboard.carrier_head[carrier_of(lose)]);
+    end
     if (rst_n && eg_valid) begin
+      int number;
       int carrier;
-      carrier = int'(eg_data[60:56]);
+      int counter;
+      number = int'(eg_data[63:48]);
+      carrier = carrier_of(index_of(number));
+      counter = counter_of(index_of(number), path_of(number));
       if (!eg_sop || !eg_eop || eg_error || eg_empty != 3'd6) begin
         report($sformatf("word %h with sop %b eop %b error %b empty %0d", eg_data, eg_sop, eg_eop, eg_error, eg_empty));
       end
-      if (spread == 1 && lose < 0) begin
-        if (next_counter >= 0 && int'(eg_data[55:48]) != next_counter) begin
-          report($sformatf("counter byte %0d where %0d was due", eg_data[55:48], next_counter));
+      if (index_of(number) >= frames || index_of(number) == lose || sent_cycle[number] < 0) begin
+        report($sformatf("frame %0d delivered but never sent", number));
+      end else begin
+        if (delivered[number]) begin
+          report($sformatf("carrier %0d counter %0d delivered twice", carrier, counter));
         end
-        next_counter = (int'(eg_data[55:48]) + 1) % 256;
+        delivered[number] = 1'b1;
+        if (lose < 0 && counter != carrier_next[carrier]) begin
+          report($sformatf("carrier %0d counter %0d where %0d was due", carrier, counter, carrier_next[carrier]));
+        end
+        if (lose >= 0 && counter < carrier_next[carrier]) begin
+          report($sformatf("carrier %0d counter %0d after %0d", carrier, counter, carrier_next[carrier] - 1));
+        end
+        carrier_next[carrier] = counter + 1;
       end
       if (carrier_last[carrier] > 0 && core_cycle - carrier_last[carrier] > carrier_pause[carrier]) begin
         carrier_pause[carrier] = core_cycle - carrier_last[carrier];
@@ -149,6 +216,64 @@ module full_rate_tb;
     end
   end
 
+  // LOSSES AROUND THE SKIP
+  // Fragments of the carrier sent after the skip must all leave. Those sent
+  // before it and lost are split by their distance from the head at the skip:
+  // inside the window they were freed by the skip, beyond it dropped as ahead.
+  // Every PDU is one fragment, so none is lost with an incomplete head PDU.
+  task automatic count_skip_losses();
+    int carrier;
+    int after_sent;
+    int after_lost;
+    int window_lost;
+    int ahead_lost;
+    int behind_lost;
+    carrier = carrier_of(lose);
+    after_sent = 0;
+    after_lost = 0;
+    window_lost = 0;
+    ahead_lost = 0;
+    behind_lost = 0;
+    if (skip_cycle < 0) begin
+      report($sformatf("carrier %0d made no gap skip", carrier));
+      return;
+    end
+    for (int number = 0; number < sent_cycle.size(); number++) begin
+      int distance;
+      if (sent_cycle[number] < 0 || carrier_of(index_of(number)) != carrier) begin
+        continue;
+      end
+      if (sent_cycle[number] > skip_cycle) begin
+        after_sent++;
+        if (!delivered[number]) begin
+          after_lost++;
+          if (after_lost <= 3) begin
+            report($sformatf("carrier %0d counter %0d sent in cycle %0d, after the skip, never delivered", carrier,
+                             counter_of(index_of(number), path_of(number)), sent_cycle[number]));
+          end
+        end
+      end else if (!delivered[number]) begin
+        distance = (counter_of(index_of(number), path_of(number)) - skip_head) & 16'hFFFF;
+        if (distance >= 32768) begin
+          behind_lost++;
+        end else if (distance < WINDOW) begin
+          window_lost++;
+        end else begin
+          ahead_lost++;
+        end
+      end
+    end
+    $display("case %s: carrier %0d skipped in cycle %0d from head %0d; %0d fragments sent after the skip, %0d lost",
+             case_name, carrier, skip_cycle, skip_head, after_sent, after_lost);
+    $display("case %s: lost while waiting %0d (%0d dropped as ahead, %0d freed by the skip, %0d behind the head)",
+             case_name, window_lost + ahead_lost + behind_lost, ahead_lost, window_lost, behind_lost);
+    $display("FIGURE %s_lost_after_skip %0d", case_name, after_lost);
+    $display("FIGURE %s_lost_waiting %0d", case_name, window_lost + ahead_lost + behind_lost);
+    if (after_lost > 0) begin
+      report($sformatf("%0d fragments sent after the skip lost", after_lost));
+    end
+  endtask
+
   // RUN
   initial begin
     real rate;
@@ -159,6 +284,15 @@ module full_rate_tb;
     void'($value$plusargs("spread=%d", spread));
     void'($value$plusargs("lose=%d", lose));
     copies = $test$plusargs("copies");
+    write_timeout = $value$plusargs("timeout=%d", timeout_ticks);
+    if (frames > MAX_FRAMES || timeout_ticks < 1 || timeout_ticks > 4095) begin
+      $fatal(1, "RATE FAIL frames %0d (at most %0d) or timeout %0d (1 to 4095)", frames, MAX_FRAMES, timeout_ticks);
+    end
+    sent_cycle = new[2 * frames];
+    delivered = new[2 * frames];
+    foreach (sent_cycle[number]) begin
+      sent_cycle[number] = -1;
+    end
     for (int path = 0; path < 2; path++) begin
       rx_data[path] = '0;
       rx_valid[path] = 1'b0;
@@ -187,10 +321,11 @@ module full_rate_tb;
     end
     if (lose >= 0) begin
       $display("case %s: carrier %0d paused %0d cycles over its lost frame, timeout %0d cycles", case_name,
-               carrier_of(lose), carrier_pause[carrier_of(lose)], TIMEOUT_CYCLES);
-      if (carrier_pause[carrier_of(lose)] > TIMEOUT_CYCLES + 400) begin
+               carrier_of(lose), carrier_pause[carrier_of(lose)], TICK_CYCLES * timeout_ticks);
+      if (carrier_pause[carrier_of(lose)] > TICK_CYCLES * timeout_ticks + 400) begin
         report("gap skip later than the timeout");
       end
+      count_skip_losses();
     end
     if (errors != 0) begin
       $fatal(1, "RATE FAIL %0d errors", errors);

@@ -1,8 +1,10 @@
 // Unit testbench of the scoreboard: tests, marks, release, skips and configuration.
-module gd_scoreboard_tb;
+module gd_scoreboard_tb #(
+  parameter int CARRIERS = 32
+);
 
-  localparam int CARRIERS = 32;
   localparam int WINDOW = 512 / CARRIERS;
+  localparam int SLOT_BITS = $clog2(WINDOW);
   localparam logic [2:0] ACCEPT = 3'd0;
   localparam logic [2:0] DUPLICATE = 3'd1;
   localparam logic [2:0] LATE = 3'd2;
@@ -12,6 +14,7 @@ module gd_scoreboard_tb;
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] RESERVED = 2'd1;
   localparam logic [1:0] PRESENT = 2'd2;
+  localparam logic [1:0] STALE = 2'd3;
 
   logic                clk;
   logic                rst_n;
@@ -21,7 +24,7 @@ module gd_scoreboard_tb;
   logic [2:0]          a_tst_result;
   logic                a_mrk_valid;
   logic [4:0]          a_mrk_carrier;
-  logic [3:0]          a_mrk_slot;
+  logic [SLOT_BITS-1:0] a_mrk_slot;
   logic [6:0]          a_mrk_length;
   logic                a_mrk_s;
   logic                a_mrk_e;
@@ -32,7 +35,7 @@ module gd_scoreboard_tb;
   logic [2:0]          b_tst_result;
   logic                b_mrk_valid;
   logic [4:0]          b_mrk_carrier;
-  logic [3:0]          b_mrk_slot;
+  logic [SLOT_BITS-1:0] b_mrk_slot;
   logic [6:0]          b_mrk_length;
   logic                b_mrk_s;
   logic                b_mrk_e;
@@ -206,7 +209,7 @@ module gd_scoreboard_tb;
                         input bit drop);
     a_mrk_valid = 1'b1;
     a_mrk_carrier = 5'(carrier);
-    a_mrk_slot = 4'(counter);
+    a_mrk_slot = SLOT_BITS'(counter);
     a_mrk_length = 7'(length);
     a_mrk_s = s;
     a_mrk_e = e;
@@ -218,7 +221,7 @@ module gd_scoreboard_tb;
                         input bit drop);
     b_mrk_valid = 1'b1;
     b_mrk_carrier = 5'(carrier);
-    b_mrk_slot = 4'(counter);
+    b_mrk_slot = SLOT_BITS'(counter);
     b_mrk_length = 7'(length);
     b_mrk_s = s;
     b_mrk_e = e;
@@ -323,11 +326,11 @@ module gd_scoreboard_tb;
     check("next E", int'(q_next_e), int'(1));
     check("releasable", int'(q_releasable), int'(1));
     step();
-    check("ready flags", int'(ready_vec), int'(32'h8));
+    check("ready flags", int'(ready_vec), 'h8);
 
     // A full carrier holds a fragment one window ahead
     test_a(3, 100 + WINDOW, RETRY);
-    check("held flags", int'(held_vec), int'(32'h8));
+    check("held flags", int'(held_vec), 'h8);
     test_a(3, 100 + 2 * WINDOW, AHEAD);
 
     // Release of the PDU: in the cycle of the advance a counter in the head slot
@@ -349,7 +352,7 @@ module gd_scoreboard_tb;
     check("held flags cleared", int'(held_vec), int'(0));
     check_head(3, 1, 101, PRESENT);
     test_a(3, 101 + WINDOW, RETRY);
-    check("held by the open PDU", int'(held_vec), int'(32'h8));
+    check("held by the open PDU", int'(held_vec), 'h8);
     advance(3);
     open_valid = 1'b0;
     check_head(3, 1, 102, RESERVED);
@@ -426,17 +429,83 @@ module gd_scoreboard_tb;
     test_b(14, 7001 + WINDOW, ACCEPT);
     test_b(14, 7000 + WINDOW, ACCEPT);
 
-    // Skip to the newest ahead counter; a passed reservation turns stale
+    // Skip past the newest ahead counter; a passed reservation turns stale and
+    // the other copy of the ahead counter is late
     test_a(10, 2000, ACCEPT);
     test_a(10, 2100, AHEAD);
     test_b(10, 2090, AHEAD);
-    wait_head(10, 2100, 80);
+    wait_head(10, 2101, 80);
     test_a(10, 2096, LATE);
-    test_a(10, 2112, RETRY);
+    test_a(10, 2000 + WINDOW * ((101 + WINDOW - 1) / WINDOW), RETRY);
     mark_a(10, 2000, 60, 1'b1, 1'b1, 1'b0);
-    test_a(10, 2112, ACCEPT);
-    test_b(10, 2100, ACCEPT);
-    test_a(10, 2116, AHEAD);
+    test_a(10, 2000 + WINDOW * ((101 + WINDOW - 1) / WINDOW), ACCEPT);
+    test_b(10, 2100, LATE);
+    test_b(10, 2101, ACCEPT);
+    test_a(10, 2101 + WINDOW, AHEAD);
+
+    // Skip with a gap and an ahead counter: the head goes to the counter after
+    // the ahead counter and every slot is passed, the filled slot after the gap
+    // included. The ahead flag clears, so a reservation at the new head is not
+    // skipped again.
+    configure('h01, 4);
+    begin
+      int ahead;
+      ahead = 800 + WINDOW + 9;
+      fill(4, 800, 40, 1'b1, 1'b0);
+      fill(4, 803, 43, 1'b1, 1'b1);
+      test_a(4, 805, ACCEPT);
+      test_both(4, 800 + WINDOW + 5, AHEAD, 4, ahead, AHEAD);
+      check_head(4, 1, 800, PRESENT);
+      wait_head(4, ahead + 1, 200);
+      check_head(4, 1, ahead + 1, EMPTY);
+      test_a(4, 803, LATE);
+      test_b(4, ahead, LATE);
+      test_b(4, ahead + 1, ACCEPT);
+      idle(3 * 4 * 16);
+      check_head(4, 1, ahead + 1, RESERVED);
+
+      // freed and stale slots in the new window
+      test_a(4, 800 + WINDOW * ((ahead + 1 - 800 + WINDOW - 1) / WINDOW), ACCEPT);
+      test_a(4, 803 + WINDOW * ((ahead + 1 - 803 + WINDOW - 1) / WINDOW), ACCEPT);
+      test_a(4, 805 + WINDOW * ((ahead + 1 - 805 + WINDOW - 1) / WINDOW), RETRY);
+      mark_a(4, 805, 45, 1'b0, 1'b1, 1'b0);
+      test_a(4, 805 + WINDOW * ((ahead + 1 - 805 + WINDOW - 1) / WINDOW), ACCEPT);
+      configure('h04, 4);
+    end
+
+    // A copy of the ahead counter tested in every cycle meets the skip: it is
+    // retried in the cycle the head moves and late in the next
+    begin
+      int ahead;
+      int start_head;
+      int tests;
+      logic [2:0] result;
+      ahead = 600 + WINDOW + 3;
+      fill(2, 600, 30, 1'b1, 1'b0);
+      test_a(2, ahead, AHEAD);
+      query(2);
+      start_head = int'(q_head);
+      tests = 0;
+      result = RETRY;
+      while (int'(q_head) == start_head && tests < 200) begin
+        b_tst_valid = 1'b1;
+        b_tst_carrier = 5'd2;
+        b_tst_counter = 16'(ahead);
+        #1;
+        result = b_tst_result;
+        if (result != AHEAD && result != RETRY) begin
+          check("copy of the ahead counter before the skip", int'(result), int'(AHEAD));
+        end
+        step();
+        query(2);
+        tests++;
+      end
+      check("head after the skip met by a copy", int'(q_head), ahead + 1);
+      check("copy tested in the cycle of the skip", int'(result), int'(RETRY));
+      test_b(2, ahead, LATE);
+      test_a(2, ahead + 1, ACCEPT);
+    end
+    configure('h01, 0);
 
     // A PDU open with its next slot missing is aborted
     for (int offset = 0; offset < WINDOW / 2; offset++) begin
@@ -461,7 +530,7 @@ module gd_scoreboard_tb;
     end
     step();
     open_valid = 1'b0;
-    check_head(11, 1, 3008, EMPTY);
+    check_head(11, 1, 3000 + WINDOW / 2, EMPTY);
 
     // Disable and enable: tests retry, then drop, then a fresh head
     configure('h01, 'h100);
@@ -496,20 +565,29 @@ module gd_scoreboard_tb;
     mark_a(13, 5002, 82, 1'b1, 1'b1, 1'b0);
     test_a(13, 5002, ACCEPT);
 
-    // Upper carriers are enabled by their own register
-    configure('h03, 'h7FFF);
-    idle(1);
-    test_a(31, 6000, DISABLED);
-    test_a(16, 6000, ACCEPT);
-    configure('h03, 'hFFFF);
-    idle(1);
-    test_a(31, 6000, ACCEPT);
+    // Upper carriers are enabled by their own register, which has no effect
+    // at 16 carriers
+    if (CARRIERS > 16) begin
+      configure('h03, 'h7FFF);
+      idle(1);
+      test_a(31, 6000, DISABLED);
+      test_a(16, 6000, ACCEPT);
+      configure('h03, 'hFFFF);
+      idle(1);
+      test_a(31, 6000, ACCEPT);
+    end else begin
+      configure('h03, 'h0000);
+      idle(1);
+      test_a(15, 6000, ACCEPT);
+      test_a(0, 6000, ACCEPT);
+      configure('h03, 'hFFFF);
+    end
 
     idle(4);
     if (errors == 0) begin
-      $display("PASS gd_scoreboard_tb: %0d checks", checks);
+      $display("PASS gd_scoreboard_tb: %0d checks at %0d carriers", checks, CARRIERS);
     end else begin
-      $display("FAIL gd_scoreboard_tb: %0d of %0d checks failed", errors, checks);
+      $display("FAIL gd_scoreboard_tb: %0d of %0d checks failed at %0d carriers", errors, checks, CARRIERS);
       $fatal(1, "gd_scoreboard_tb failed");
     end
     $finish;

@@ -1,118 +1,0 @@
-include = ["signoff/gse_dedup.limits.toml", "signoff/gse_dedup.sources.toml"]
-design = "$sources/design.json"
-
-# The patched copy of the sources that make writes. Its tests can be run on
-# the RTL of 1.0 with -D sources=... (make eco1-tests-on-frozen-rtl).
-[vars]
-sources = "build/gse_dedup_eco1/src"
-
-[files]
-synth = "build/gse_dedup_eco1/synth.v"
-def = "build/gse_dedup_eco1/6_final.def"
-gds = "build/gse_dedup_eco1/6_final.gds"
-
-# FROZEN LAYOUT
-# The ECO starts from the final layout of release 1.0. Its cells, pins and
-# clock tree stay where they were, apart from the fill, which is taken out so
-# that the patch finds free sites and is then placed again.
-[frozen]
-start = "build/gse_dedup_eco1/start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# ECO TARGETS
-[[goal]]
-figure = "bench_skip_recovery_lost"
-max = 0
-
-# Recorded, with no bound: the change against the start layout.
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "cells_moved"
-
-[[goal]]
-figure = "nets_rerouted"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["sdc/gse_dedup_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["sdc/gse_dedup_shift.sdc"]
-
-# SHIFT-MODE PORTS
-# The tester drives and strobes every port on scan_clk while the chains shift.
-[[timing.port]]
-name = ["rx_a_data", "rx_a_valid", "rx_a_sop", "rx_a_eop", "rx_a_empty", "rx_b_data", "rx_b_valid", "rx_b_sop", "rx_b_eop", "rx_b_empty", "eg_ready", "rst_n", "scan_en", "scan_in"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["eg_data", "eg_valid", "eg_sop", "eg_eop", "eg_empty", "eg_error", "scan_out"]
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-
-# POWER
-# The workload run goes on past power_end_ns with the smallest-frame phases, which the power figure leaves out.
-[power]
-from_ns = 0
-to_ns = "power_end_ns"
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["unit_fifo_a.wr_gray", "unit_fifo_b.wr_gray", "unit_fifo_a.rd_gray", "unit_fifo_b.rd_gray"]
-modes = ["func"]
-reason = "Gray unit pointers, which step by one unit, so at most one bit changes per source clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["unit_fifo_a.descriptors*", "unit_fifo_b.descriptors*"]
-modes = ["func"]
-reason = "a descriptor is written before the write pointer passes its unit and is read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rx_a_rst_n", "rx_b_rst_n"]
-modes = ["func"]
-reason = "block and path resets assert asynchronously and are released through a reset synchronizer in each domain; the path resets reach the core only through the abort synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode rst_n drives every flop's reset through the synchronizer bypass, and the tester holds it steady while the chains shift"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into chains after the first global placement"
-
-# COVERAGE
-[[coverage.exclude]]
-module = "gd_crc32"
-text = ["count = (bytes > 4'd8)"]
-reason = "the aligner hands the CRC step at most eight bytes a word, so the clamp for byte counts 9 to 15 is never taken"
-
-[[coverage.exclude]]
-module = "gd_sb_carrier"
-text = ["end else if (state_next[slot] == RESERVED) begin"]
-reason = "a mark comes only from the mover that reserved the slot, and that slot stays reserved or stale until its one mark, so a mark never meets an empty or present slot"

@@ -8,15 +8,19 @@ checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
 one flat block in IHP SG13G2 with a 117.5 MHz core clock, two asynchronous
 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and full scan.
 
-Release 1.1 is a functional ECO of release 1.0 on its routed database: a
-carrier that loses one fragment on both paths while its traffic goes on
-now comes back to full delivery after one gap skip.
+Release 1.1 is the signed-off release. Its figures are those of commit
+`a59cc0c`, its last commit is `ce9d777`, and `make release-1.1` rebuilds
+it. Main holds the design of 1.1, with the ECO's RTL, testbench, model and
+test patches folded into the sources and re-implemented by the committed
+flow from synthesis on. It is the starting point of release 1.2, which
+clock-gates the rarely loaded registers for power. Main is not signed off,
+and the figures below are those of 1.1 unless a column says otherwise.
 
 ![routed layout of gse_dedup 1.1](doc/layout_routed.png)
 
 The picture shows the routed block of 1.1 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
-corner), drawn by `make eco1-picture` from the final DEF of the recorded
+corner), drawn by `make picture` at commit a59cc0c from the final DEF of the recorded
 run. `doc/layout_patch.png` marks the ECO's patch cells, which lie over the
 scoreboard in the south zone, and `doc/layout_placed.png` shows the cell
 density of the placement of 1.0, which the ECO keeps.
@@ -66,42 +70,32 @@ cells. Nothing was cut or padded.
 
 **1.1** is release 1.0 with the gap skip of the specification's section
 Gap timer, step 2: with an ahead counter recorded, the skip passes every
-slot of the window and moves the head to the ahead counter + 1. Its figures
-are those of commit `a59cc0c`. The change is an ECO on the routed 1.0
-database (record 010):
+slot of the window and moves the head to the ahead counter + 1. It was made
+as a functional ECO on the routed 1.0 database (record 010): a patch module
+of 932 cells took over the head and ahead-flag registers, and 67 gates took
+over the skip's slot masks. Sign-off's frozen check against 1.0's final DEF
+counted 1,989 cells added, 0 removed, 0 resized, 0 moved and 5,073 nets
+rerouted. Its figures are those of commit `a59cc0c`, and its release run at
+`34bf7ce` ended `SIGNOFF PASS gse_dedup_eco1: 31 passed; not applicable:
+rebuilt, levels, faults`.
 
-* the RTL, model and test changes are patches in `eco/eco1/`, which make
-  applies to a copy of the sources in the build folder;
-* a patch module of 932 cells takes over the head and ahead-flag registers
-  at their data pins, and 67 gates take over the skip's slot masks, whose
-  nets the ECO finds in 1.0's final netlist by simulation;
-* `flow/eco.tcl` places them with every start cell locked, routes the
-  changed nets and repairs on extracted wires with start cells held;
-* sign-off's frozen check against 1.0's final DEF keeps ports, pins, pin
-  order, outline, placement and the clock tree: 1,989 cells added, 0
-  removed, 0 resized, 0 moved, 5,073 nets rerouted;
-* the ECO's routed netlist is proven equal to the synthesis of the patched
-  RTL register by register, and unit by unit to the patched RTL.
+**1.0** has the figures of commit `920ea59` (record 008), and its last
+commit is `31485f9`. Its release run at `b334219` ended `SIGNOFF PASS
+gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Its weakness, which 1.1 removes: after a fragment of one carrier is lost on
+both paths while the carrier's traffic goes on, the skip lands on a counter
+that was itself dropped as ahead, and the carrier delivers at most 31
+fragments per timeout while the traffic lasts (record 009).
 
-The hand-off views of 1.1 (`make eco1-views`) have the same pins, outline
-and port arcs as those of 1.0 (`make eco1-views-compare`: timing views
-within 0.009 ns). The clock arrivals written into the hand-off SDC moved
-by up to 0.043 ns, because another register is now the one nearest the
-mean arrival, which the port budgets count from; the project's SDC and
-its budgets are unchanged.
-
-**1.0** stays buildable from the same checkout: `make final` builds its
-database, which `make signoff` rebuilds byte for byte and signs off before
-the ECO, and `make signoff-level` signs off 1.0 alone. Its figures are
-those of commit 920ea59 (record 008), and its release run at b334219 ended
-`SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`. Its weakness, which 1.1 removes: after a fragment of one
-carrier is lost on both paths while the carrier's traffic goes on, the
-skip lands on a counter that was itself dropped as ahead, and the carrier
-delivers at most 31 fragments per timeout while the traffic lasts. On the
-RTL of 1.0 the new tests lose 2,299 of 2,299 fragments sent after the skip
-(full-rate case gap_skip), 143 of 143 (gap_skip_spread) and 84 in the bench
-run `skip_recovery` (record 009, `make eco1-tests-on-frozen-rtl`).
+Both are rebuilt from their own commits in `build/releases/`, by the make
+of that commit: `make release-1.0` builds 1.0 to its final layout and
+views, and `make release-1.1` builds 1.0 and the ECO on it to the final
+layout and views of 1.1 and requires the final DEF of record 010 (sha256
+173b0edc7229...). To sign either off again, run `make signoff` in its
+folder (`build/releases/1.1/src`). The ECO stage (`flow/eco.tcl`) and the
+scripts that bind a patch and find its points in a netlist stay on main
+for later ECOs, which put their patches in `eco/NAME` and run as
+`make eco-TARGET ECO=NAME`.
 
 ## Status
 
@@ -134,7 +128,7 @@ The direct flat proof of a synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
 release aligner's queue. CI instead proves the placed netlist of 1.0 and
 the routed netlist of 1.1 against their RTL unit by unit (`make
-equiv-chain`, `make eco1-equiv-chain`, record 006), and sign-off's own
+equiv-chain`, record 006), and sign-off's own
 equivalence and RTL checks pass at both levels. `signoff/pending` is
 empty.
 
@@ -173,9 +167,9 @@ empty.
   boundary during one timeout and the skip lands behind the traffic (design
   review R1, also true of 1.0). The specification and the interface state
   the limit, and the register does not clamp it. Since commit d751325,
-  `make eco1-full-rate-skip-limit` runs one such carrier at 2404 ticks
+  `make full-rate-skip-limit` runs one such carrier at 2404 ticks
   (0 of 31,055 fragments sent after the skip lost) and
-  `make eco1-full-rate-skip-over-limit` at the review's 2600 ticks, where
+  `make full-rate-skip-over-limit` at the review's 2600 ticks, where
   the loss must show (28,388 of 28,388); in that bench the limit lies
   between 2406 and 2407 ticks (record 011). Those runs came after the
   recorded run of 1.1 and are not in its own checks.
@@ -201,23 +195,16 @@ placement; equivalence of the placed netlist, against the RTL as
 synthesis read it and unit by unit against the RTL as written; the early
 sign-off; the floorplan check; the project's own simulations (scan shift
 through every chain, four-state reset, head-of-window latency, smallest
-frames at full rate); and for release 1.1 the bench on the patched sources
-(`make eco1-bench`), the full-rate gap-skip runs on them (`make
-eco1-full-rate-gap-skip`: one carrier and the 16-carrier spread at the
-reset timeout, one carrier at the timeout's limit and above it), the layout of 1.0 to its final database, the ECO on
-it (`make eco1-route`) and the proof of the ECO's routed netlist against
-the patched RTL unit by unit (`make eco1-equiv-chain`).
+frames at full rate with the gap-skip cases, and the gap timeout at its
+limit and above it); and the layout to its final database.
 
-`make signoff` rebuilds release 1.0 to GDS, writes its hand-off views
+`make signoff` builds the block to GDS, writes its hand-off views
 (`make views`: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the
-hold-buffer report) and runs the whole sign-off and the own checks,
-including `make routed-checks` and `make views-check`; it then does the
-same for the ECO, adds `make views-compare` (the ECO's views against
-1.0's), and fails if either level fails. `make eco1-TARGET` runs any
-target at the ECO's level, on the patched copy of the sources, and
-`make eco` builds both layouts. `make model` and `make eco1-model` run the
-protocol models of each release (outside CI; they need the Debian package
-rumur).
+hold-buffer report), runs the whole sign-off and then the own checks,
+including `make routed-checks`, `make views-check` and `make
+views-compare` (the views against those of 1.1, which `make release-1.1`
+builds). `make model` runs the protocol models (outside CI; it needs the
+Debian package rumur).
 
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence programs named with their versions in
@@ -238,5 +225,4 @@ open flow's platform files in `$FLOW_HOME`.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `eco/` | the ECO of release 1.1: RTL, model and test patches, patch module, bindings |
 | `tools/` | tool command lines, synthesis script, versions |
