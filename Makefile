@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 register-loads
 
 all: place
 
@@ -296,6 +296,21 @@ full-rate-gap-skip:
 	exit $$status
 
 own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit
+
+# REGISTER LOADS
+# How often each register group takes a new value over the power window of
+# the workload run, with the registers and their clocks from the netlist.
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+LOADS_NETLIST ?= $(BUILD)/synth.v
+
+register-loads: $(LOADS_NETLIST)
+	@mkdir -p $(LOADS_DIR)
+	$(REGISTER_LOADS_RUN) || { tail -15 $(LOADS_DIR)/bench.log; exit 1; }
+	@grep -q '^BENCH PASS' $(LOADS_DIR)/bench.log || { echo "$(LOADS_DIR)/bench.log: no pass line"; exit 1; }
+	python3 scripts/register_loads.py --netlist $(LOADS_NETLIST) --vcd $(LOADS_DIR)/registers.vcd \
+	  --log $(LOADS_DIR)/bench.log --from-ns 0 --to-ns power_end_ns > $(LOADS_DIR)/register_loads.rst \
+	  || { tail -5 $(LOADS_DIR)/register_loads.rst; exit 1; }
+	@cat $(LOADS_DIR)/register_loads.rst
 
 # UNIT BENCHES
 # The ingress and release benches run at the top's carrier count. The
