@@ -150,6 +150,16 @@ FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_s
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip.log,RATE PASS,+case=gap_skip +spread=1 +lose=100 +frames=3000) && \
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000)
 
+# REGISTER LOADS
+# The sign-off bench's workload run with tests/register_dump.sv as a second top,
+# which writes the DUT's register scopes to $(LOADS_DIR)/registers.vcd. Arrays
+# are dumped too, for the descriptor and queue entries.
+LOADS_DIR ?= $(BUILD)/loads
+REGISTER_LOADS_RUN = $(SIM) sim --top gse_dedup_tb --top register_dump --seed 1 --threads 1 --build-threads $(SIM_THREADS) \
+  --cache $(LOADS_DIR)/cache --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v \
+  -v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) $(RTL) $(BENCH_FILES) $(TESTS)/register_dump.sv \
+  +vcd_arrays +test=workload +register_vcd=$(LOADS_DIR)/registers.vcd > $(LOADS_DIR)/bench.log 2>&1
+
 # Head-of-window latency on the RTL, held to 8 core cycles.
 LATENCY_LIMIT ?= 8
 HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
