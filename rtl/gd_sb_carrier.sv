@@ -5,7 +5,10 @@ module gd_sb_carrier #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  // reservations
+  input  logic                        scan_en,
+  // tests and reservations
+  input  logic                        a_test,
+  input  logic                        b_test,
   input  logic                        a_reserve,
   input  logic                        b_reserve,
   input  logic [WINDOW-1:0]           a_reserve_slot,
@@ -37,6 +40,7 @@ module gd_sb_carrier #(
   input  logic [15:0]                 skip_head,
   // ahead counter
   input  logic                        ahead_load,
+  input  logic                        ahead_seen,
   input  logic [15:0]                 ahead_value,
   // gap timer
   input  logic                        tick,
@@ -68,6 +72,7 @@ module gd_sb_carrier #(
   localparam logic [1:0] PRESENT = 2'd2;
   localparam logic [1:0] STALE = 2'd3;
   localparam int HALF = WINDOW / 2;
+  localparam int SLICE = 8;
 
   logic [WINDOW-1:0][1:0] state_q;
   logic [WINDOW-1:0][1:0] state_next;
@@ -251,11 +256,32 @@ module gd_sb_carrier #(
     if (!rst_n) begin
       head_q <= '0;
       head_valid_q <= 1'b0;
-      ahead_q <= '0;
-      ahead_valid_q <= 1'b0;
     end else begin
       head_q <= head_next;
       head_valid_q <= head_valid_next;
+    end
+  end
+
+  // The ahead counter changes only on these events. A load needs an ahead
+  // test of this carrier in the cycle before, which is taken straight from its
+  // register rather than through the load's own conditions.
+  logic ahead_enable;
+  logic ahead_clock;
+
+  assign ahead_enable = clear | skip | ahead_seen | advance | orphan_free;
+
+  gd_clock_gate ahead_gate (
+    .clk       (clk),
+    .enable    (ahead_enable),
+    .scan_en   (scan_en),
+    .clk_gated (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_q <= '0;
+      ahead_valid_q <= 1'b0;
+    end else begin
       if (clear) begin
         ahead_valid_q <= 1'b0;
       end else if (skip) begin
@@ -315,24 +341,73 @@ module gd_sb_carrier #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q <= '0;
-      length_q <= '0;
-      start_q <= '0;
-      end_q <= '0;
-    end else begin
-      state_q <= state_next;
-      for (int slot = 0; slot < WINDOW; slot++) begin
-        if (a_mark && a_mark_slot[slot]) begin
-          length_q[slot] <= a_mark_length;
-          start_q[slot] <= a_mark_start;
-          end_q[slot] <= a_mark_end;
-        end else if (b_mark && b_mark_slot[slot]) begin
-          length_q[slot] <= b_mark_length;
-          start_q[slot] <= b_mark_start;
-          end_q[slot] <= b_mark_end;
-        end
+  // SLOT STATE GATES
+  // A test of the slot by either path opens its slice whatever the result, so
+  // the enable does not wait for the test, which reads the slot states.
+  logic [WINDOW-1:0] slot_touched;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      slot_touched[slot] = (a_test & a_reserve_slot[slot]) | (b_test & b_reserve_slot[slot]) | mark_hit[slot]
+        | ((advance | orphan_free) & head_slot[slot]);
+    end
+  end
+
+  for (genvar slice = 0; slice < WINDOW / SLICE; slice++) begin : g_slice
+    logic                  state_enable;
+    logic                  state_clock;
+    logic [SLICE-1:0][1:0] state_slice_q;
+
+    assign state_enable = clear | skip | (|slot_touched[slice*SLICE +: SLICE]);
+    assign state_q[slice*SLICE +: SLICE] = state_slice_q;
+
+    gd_clock_gate state_gate (
+      .clk       (clk),
+      .enable    (state_enable),
+      .scan_en   (scan_en),
+      .clk_gated (state_clock)
+    );
+
+    always_ff @(posedge state_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        state_slice_q <= '0;
+      end else begin
+        state_slice_q <= state_next[slice*SLICE +: SLICE];
+      end
+    end
+  end
+
+  // SLOT PAYLOAD
+  for (genvar slot = 0; slot < WINDOW; slot++) begin : g_slot
+    logic       payload_clock;
+    logic [6:0] length_slot_q;
+    logic       start_slot_q;
+    logic       end_slot_q;
+
+    assign length_q[slot] = length_slot_q;
+    assign start_q[slot] = start_slot_q;
+    assign end_q[slot] = end_slot_q;
+
+    gd_clock_gate payload_gate (
+      .clk       (clk),
+      .enable    (mark_hit[slot]),
+      .scan_en   (scan_en),
+      .clk_gated (payload_clock)
+    );
+
+    always_ff @(posedge payload_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        length_slot_q <= '0;
+        start_slot_q <= 1'b0;
+        end_slot_q <= 1'b0;
+      end else if (a_mark && a_mark_slot[slot]) begin
+        length_slot_q <= a_mark_length;
+        start_slot_q <= a_mark_start;
+        end_slot_q <= a_mark_end;
+      end else begin
+        length_slot_q <= b_mark_length;
+        start_slot_q <= b_mark_start;
+        end_slot_q <= b_mark_end;
       end
     end
   end

@@ -6,6 +6,7 @@ module gd_scoreboard #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   // path A
   input  logic                  a_tst_valid,
   input  logic [4:0]            a_tst_carrier,
@@ -405,6 +406,7 @@ module gd_scoreboard #(
   logic                         b_newer;
   logic [CARRIERS-1:0]          ahead_load;
   logic [CARRIERS-1:0]          ahead_from_b;
+  logic [CARRIERS-1:0]          ahead_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -443,6 +445,8 @@ module gd_scoreboard #(
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
       ahead_from_b[carrier] = ahead_record[1] & (ahead_index_q[1] == CARRIER_BITS'(carrier)) & ~(ahead_both & ~b_newer);
       ahead_load[carrier] = (ahead_record[0] & (ahead_index_q[0] == CARRIER_BITS'(carrier)) & ~(ahead_both & b_newer)) | ahead_from_b[carrier];
+      ahead_seen[carrier] = (ahead_seen_q[0] & (ahead_index_q[0] == CARRIER_BITS'(carrier)))
+        | (ahead_seen_q[1] & (ahead_index_q[1] == CARRIER_BITS'(carrier)));
     end
   end
 
@@ -514,6 +518,9 @@ module gd_scoreboard #(
     ) u_carrier (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .a_test          (a_tst_valid & a_test_hit[carrier]),
+      .b_test          (b_tst_valid & b_test_hit[carrier]),
       .a_reserve       (a_reserve[carrier]),
       .b_reserve       (b_reserve[carrier]),
       .a_reserve_slot  (a_test_slot),
@@ -542,6 +549,7 @@ module gd_scoreboard #(
       .skip_passed     (skip_passed),
       .skip_head       (skip_head),
       .ahead_load      (ahead_load[carrier]),
+      .ahead_seen      (ahead_seen[carrier]),
       .ahead_value     (ahead_from_b[carrier] ? ahead_counter_q[1] : ahead_counter_q[0]),
       .tick            (tick),
       .timeout         (timeout),

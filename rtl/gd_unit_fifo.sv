@@ -2,6 +2,7 @@
 module gd_unit_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [30:0] push_data,
   output logic        full,
@@ -55,13 +56,23 @@ module gd_unit_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int unit = 0; unit < 32; unit++) begin
+  // DESCRIPTOR ENTRIES
+  for (genvar unit = 0; unit < 32; unit++) begin : g_entry
+    logic entry_clock;
+
+    gd_clock_gate entry_gate (
+      .clk       (wr_clk),
+      .enable    (push && wr_binary[4:0] == 5'(unit)),
+      .scan_en   (scan_en),
+      .clk_gated (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
         descriptors[unit] <= 31'd0;
+      end else begin
+        descriptors[unit] <= push_data;
       end
-    end else if (push) begin
-      descriptors[wr_binary[4:0]] <= push_data;
     end
   end
 

@@ -209,6 +209,7 @@ module gse_dedup #(
   gd_unit_fifo unit_fifo_a (
     .wr_clk(rx_a_clock),
     .wr_rst_n(rx_a_block_rst_n),
+    .scan_en(scan_en),
     .push(a_unit_push),
     .push_data(a_push_descriptor),
     .full(a_unit_full),
@@ -228,6 +229,7 @@ module gse_dedup #(
   gd_unit_fifo unit_fifo_b (
     .wr_clk(rx_b_clock),
     .wr_rst_n(rx_b_block_rst_n),
+    .scan_en(scan_en),
     .push(b_unit_push),
     .push_data(b_push_descriptor),
     .full(b_unit_full),
@@ -425,6 +427,7 @@ module gse_dedup #(
   ) scoreboard (
     .clk(core_clock),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .a_tst_valid(a_tst_valid),
     .a_tst_carrier(a_tst_carrier),
     .a_tst_counter(a_tst_counter),
