@@ -95,6 +95,7 @@ module gd_ingress_tb #(
   gd_unit_fifo unit_fifo (
     .wr_clk(rx_clk),
     .wr_rst_n(rx_block_rst_n),
+    .scan_en(1'b0),
     .push(unit_push),
     .push_data(push_descriptor),
     .full(unit_full),

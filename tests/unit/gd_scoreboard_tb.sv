@@ -75,6 +75,7 @@ module gd_scoreboard_tb #(
   ) u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .a_tst_valid   (a_tst_valid),
     .a_tst_carrier (a_tst_carrier),
     .a_tst_counter (a_tst_counter),
