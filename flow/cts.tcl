@@ -104,7 +104,22 @@ foreach {lower upper} $bank_boxes {
 set north_y [expr {[lindex $bank_boxes 0 1] - round($side_halo * $db_units)}]
 set trunk_x [expr {[lindex $bank_boxes 0 2] + round(($side_halo + $trunk_offset) * $db_units)}]
 
-# Sinks by region: south, the registers of each pair, the gates of each pair.
+# Sinks by region: the registers and the register gates of the south zone, the
+# registers of each pair, the bank gates of each pair. A bank gate belongs to
+# the pair of the bank or read registers that it clocks, wherever the placer
+# put it.
+proc load_height {gate} {
+  set sum 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sum [[[$iterm getInst] getBBox] yCenter]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
 set regions [dict create]
 foreach iterm [$core_root getITerms] {
   if {![$iterm isInputSignal]} {
@@ -112,8 +127,13 @@ foreach iterm [$core_root getITerms] {
   }
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![is_register_gate $inst]} {
+    set y [load_height $inst]
+  }
   if {$y < $north_y} {
-    set region south
+    set region [expr {[is_register_gate $inst] ? "south_gates" : "south"}]
+  } elseif {[is_register_gate $inst]} {
+    error "register clock gate [$inst getName] lies north of the south zone"
   } else {
     set pair 0
     for {set index 1} {$index < [llength $channel_ys]} {incr index} {
@@ -211,7 +231,7 @@ dict for {region iterms} $regions {
   }
   set x [expr {$sum_x / [llength $iterms]}]
   set y [expr {$sum_y / [llength $iterms]}]
-  if {$region eq "south"} {
+  if {$region in {south south_gates}} {
     set input [lindex $trunk_nets 1]
     set cell $tap_cell
   } else {
@@ -223,7 +243,7 @@ dict for {region iterms} $regions {
   set registers {}
   foreach iterm $iterms {
     $iterm connect $output
-    if {[string match gates_* $region]} {
+    if {[string match *gates* $region]} {
       foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
         if {[$load isInputSignal] && [is_scan_flop [$load getInst]]} {
           lappend registers [[$load getInst] getName]/CLK
@@ -254,7 +274,7 @@ foreach inst [concat $trunk $channel_buffers [dict values $taps]] {
 # the bank clock.
 set read_trees 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [is_register_gate $inst]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -290,7 +310,7 @@ foreach inst [$block getInsts] {
 # the bank's read registers, as the read path needs, and no earlier, since
 # the bank clock counts in the skew of core_clk.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [is_register_gate $inst]} {
     continue
   }
   set macro_pins 0
@@ -314,22 +334,156 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# CLOCK TREES
-# The tree builder builds only below the register taps and on the rx roots,
-# so it keeps the trunk, the gate taps and the read clocks. Cells drive eight
-# sinks at most, the fanout limit of the kit.
-set tree_roots {}
-dict for {region tap} $taps {
-  if {![string match gates_* $region]} {
-    lappend tree_roots [[[$tap findITerm X] getNet] getName]
+# RX TAPS
+# Behind each rx mux the descriptor gates take a tap apart from the registers,
+# so that the two branches can be balanced like the taps of core_clk. The taps
+# stand beside the mux, which would drive a long wire badly, and the tree
+# builder takes each branch from there.
+set rx_taps [dict create]
+set rx_measured [dict create]
+foreach clock {rx_a_clk rx_b_clk} {
+  set mux_inst [$block findInst [string map {_clk _clock_mux.mux_cell} $clock]]
+  set root [[$mux_inst findITerm X] getNet]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  set row [expr {round(3.78 * $db_units)}]
+  set groups [dict create registers {} gates {}]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend groups [expr {[is_register_gate [$iterm getInst]] ? "gates" : "registers"}] $iterm
+    }
+  }
+  dict set rx_taps $clock {}
+  dict set rx_measured $clock {}
+  dict for {kind iterms} $groups {
+    if {![llength $iterms]} {
+      error "$clock has no [string trimright $kind s] sinks"
+    }
+    set tap [add_buffer clkbuf_tap_${clock}_$kind $tap_cell $root $mux_x \
+      [expr {$mux_y + ($kind eq "registers" ? 2 : 3) * $row}]]
+    set registers {}
+    foreach iterm $iterms {
+      $iterm connect [[$tap findITerm X] getNet]
+      if {$kind eq "gates"} {
+        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+          if {[$load isInputSignal] && [is_scan_flop [$load getInst]]} {
+            lappend registers [[$load getInst] getName]/CLK
+          }
+        }
+      } elseif {[is_scan_flop [$iterm getInst]]} {
+        lappend registers [[$iterm getInst] getName]/CLK
+      }
+    }
+    dict set rx_taps $clock $kind $tap
+    dict set rx_measured $clock $kind $registers
+    puts [format "tap %-18s %4d sinks" ${clock}_$kind [llength $iterms]]
   }
 }
-foreach mux {rx_a_clock_mux.mux_cell rx_b_clock_mux.mux_cell} {
-  lappend tree_roots [[[[$block findInst $mux] findITerm X] getNet] getName]
+detailed_placement
+foreach clock [dict keys $rx_taps] {
+  dict for {kind tap} [dict get $rx_taps $clock] {
+    $tap setPlacementStatus FIRM
+  }
 }
+
+# CLOCK TREES
+# The tree builder builds only below the register taps, the rx taps and the
+# register gates, so it keeps the trunk, the bank gate taps and the read
+# clocks. Cells drive eight sinks at most, the fanout limit of the kit. The
+# trees below the gates come first, so that the trees of the taps, built
+# next, balance each gate by the delay of its own tree.
+set tap_roots {}
+dict for {region tap} $taps {
+  if {![string match gates_* $region]} {
+    lappend tap_roots [[[$tap findITerm X] getNet] getName]
+  }
+}
+foreach clock [dict keys $rx_taps] {
+  dict for {kind tap} [dict get $rx_taps $clock] {
+    lappend tap_roots [[[$tap findITerm X] getNet] getName]
+  }
+}
+set register_gates {}
+set gate_roots {}
+foreach inst [$block getInsts] {
+  if {[is_register_gate $inst]} {
+    lappend register_gates $inst
+    lappend gate_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tree_roots [concat $gate_roots $tap_roots]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+foreach roots [list $gate_roots $tap_roots] {
+  clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+}
+
+proc location_x {iterm} {
+  lindex [[$iterm getInst] getLocation] 0
+}
+
+# Groups of at most eight loads of a net, side by side, each with a buffer of
+# its own at the group's centre.
+proc buffer_groups {loads cell name} {
+  global db_units
+  set loads [lsort -command {apply {{a b} {expr {[location_x $a] - [location_x $b]}}}} $loads]
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / double([llength $group]) / $db_units}] [expr {$sum_y / double([llength $group]) / $db_units}]]
+    set pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name clkbuf_$name -net_name clknet_$name -location $location
+    incr count
+  }
+  return $count
+}
+
+# The tree builder can leave the root of a compact tree driving all its
+# leaves. Such a root gets a buffer for every eight leaves, so that no clock
+# cell drives more than eight.
+set split_buffers 0
+foreach name $tree_roots {
+  set loads {}
+  set registers 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      incr registers [is_scan_flop [$iterm getInst]]
+    }
+  }
+  if {[llength $loads] > 8 && $registers == 0} {
+    incr split_buffers [buffer_groups $loads sg13g2_buf_8 split]
+  }
+}
+puts "buffers added below tree roots with more than eight loads: $split_buffers"
+
+# A gate net that the tree builder left without a buffer gets one for every
+# eight registers, since sign-off wants a built tree on every clock.
+set gate_buffers 0
+foreach inst $register_gates {
+  set loads {}
+  set buffered 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_scan_flop [$iterm getInst]]} {
+      lappend loads $iterm
+    } else {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    incr gate_buffers [buffer_groups $loads sg13g2_buf_4 gate]
+  }
+}
+puts "buffers added below register gates that the tree builder left bare: $gate_buffers"
 
 # Nets of a tree, from its root down through the tree's buffers.
 proc tree_nets {root} {
@@ -354,47 +508,75 @@ proc tree_nets {root} {
 }
 
 # Each held pin joins the nearest leaf net of its own tree that has room under
-# the fanout limit. Where every leaf is full, it joins the nearest net one
-# level up, which clocks the macro a buffer early, within the skew target.
+# the fanout limit. Where every leaf is full, it takes a leaf buffer of its
+# own on the nearest net that drives leaves and has room, so that it is
+# clocked at the depth of the registers.
+proc load_counts {net} {
+  set loads 0
+  set registers 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+      if {[is_scan_flop [$load getInst]]} {
+        incr registers
+      }
+    }
+  }
+  list $loads $registers
+}
+
+set macro_leaves 0
 foreach entry $held_pins {
   lassign $entry iterm root_name
   set pin_box [$iterm getBBox]
   set best ""
-  set upper ""
+  set parent ""
   foreach net [tree_nets [$block findNet $root_name]] {
-    set loads 0
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        incr loads
-        if {[is_scan_flop [$load getInst]]} {
-          incr registers
-        }
-      }
-    }
+    lassign [load_counts $net] loads registers
     if {$loads >= 8} {
       continue
     }
     lassign [[[net_driver $net] getInst] getLocation] x y
     set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
-    if {$registers == 0} {
-      if {$upper eq "" || $distance < [lindex $upper 0]} {
-        set upper [list $distance $net]
+    if {$registers > 0} {
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
       }
-    } elseif {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match clkbuf* [$inst getName]] \
+        && [lindex [load_counts [[$inst findITerm X] getNet]] 1] > 0} {
+        if {$parent eq "" || $distance < [lindex $parent 0]} {
+          set parent [list $distance $net [[$inst getMaster] getName]]
+        }
+        break
+      }
     }
   }
-  if {$best eq ""} {
-    set best $upper
-  }
-  if {$best eq ""} {
+  if {$best ne ""} {
+    $iterm connect [lindex $best 1]
+    set joined [[lindex $best 1] getName]
+  } elseif {$parent ne ""} {
+    $iterm connect [lindex $parent 1]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set location [list [expr {[$pin_box xCenter] / double($db_units)}] [expr {[$pin_box yCenter] / double($db_units)}]]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $parent 2] -buffer_name clkbuf_macro \
+      -net_name clknet_macro -location $location
+    set joined "a leaf buffer of its own on [[lindex $parent 1] getName]"
+    set best $parent
+    incr macro_leaves
+  } else {
+    foreach net [tree_nets [$block findNet $root_name]] {
+      puts "tree net [$net getName]: [load_counts $net] driven by [[net_driver $net] getInst] [[[net_driver $net] getInst] getName]"
+    }
     error "no leaf net of $root_name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect [lindex $best 1]
   puts [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[lindex $best 1] getName] [expr {[lindex $best 0] / double($db_units)}]]
+    $joined [expr {[lindex $best 0] / double($db_units)}]]
 }
+puts "held pins on leaf buffers of their own: $macro_leaves"
 
 # PROPAGATED CLOCKS
 # Port budgets follow the built tree, so both modes are read again.
@@ -433,73 +615,92 @@ proc latest_arrival {pins} {
 # The tree builder balances each tap's tree alone. Delay cells ahead of the
 # earlier taps bring the latest register of every region to that of the
 # latest region, so the spread of core_clk is that of one region. The bank
-# clocks move with their region and stay ahead of its registers.
-estimate_parasitics -placement
-set delay_cells {}
-set latest [dict create]
-dict for {region pins} $measured {
-  dict set latest $region [latest_arrival $pins]
-}
-set target [tcl::mathfunc::max {*}[dict values $latest]]
-dict for {region pins} $measured {
-  set tap [dict get $taps $region]
-  lassign [$tap getLocation] x y
-  set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
-  set start [dict get $latest $region]
-  set count 0
-  while {$count < 8} {
-    set cell [delay_cell [expr {$target - [dict get $latest $region]}]]
-    if {$cell eq ""} {
-      break
-    }
-    set inst [get_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
-      -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]]
-    lappend delay_cells $inst
-    estimate_parasitics -placement
+# clocks move with their region and stay ahead of its registers. The two taps
+# of each rx tree are balanced in the same way.
+proc balance_taps {taps measured} {
+  global delay_cells delay_steps db_units
+  estimate_parasitics -placement
+  set latest [dict create]
+  dict for {region pins} $measured {
     dict set latest $region [latest_arrival $pins]
-    incr count
-
-    # A cell that overshoots is swapped for the next smaller one, since the
-    # steps are coarse and the overshoot adds to the skew of core_clk.
-    set index [lsearch -exact $delay_steps $cell]
-    while {[dict get $latest $region] > $target + 0.03 && $index + 2 < [llength $delay_steps]} {
-      incr index 2
-      replace_cell [get_full_name $inst] [lindex $delay_steps $index]
-      estimate_parasitics -placement
-      dict set latest $region [latest_arrival $pins]
+    if {[dict get $latest $region] eq ""} {
+      error "tap $region: no arrival at its [llength $pins] registers"
     }
   }
-  puts [format "tap %-8s %d delay cells adding %.3f ns, latest register %.3f ns against %.3f ns (slow)" \
-    $region $count [expr {[dict get $latest $region] - $start}] [dict get $latest $region] $target]
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  dict for {region pins} $measured {
+    set tap [dict get $taps $region]
+    lassign [$tap getLocation] x y
+    set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+    set start [dict get $latest $region]
+    set count 0
+    while {$count < 8} {
+      set cell [delay_cell [expr {$target - [dict get $latest $region]}]]
+      if {$cell eq ""} {
+        break
+      }
+      set inst [get_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
+        -buffer_name ${region}_delay -net_name ${region}_delayed -location $location]]
+      lappend delay_cells $inst
+      estimate_parasitics -placement
+      dict set latest $region [latest_arrival $pins]
+      incr count
+
+      # A cell that overshoots is swapped for the next smaller one, since the
+      # steps are coarse and the overshoot adds to the skew.
+      set index [lsearch -exact $delay_steps $cell]
+      while {[dict get $latest $region] > $target + 0.03 && $index + 2 < [llength $delay_steps]} {
+        incr index 2
+        replace_cell [get_full_name $inst] [lindex $delay_steps $index]
+        estimate_parasitics -placement
+        dict set latest $region [latest_arrival $pins]
+      }
+    }
+    puts [format "tap %-18s %d delay cells adding %.3f ns, latest register %.3f ns against %.3f ns (slow)" \
+      $region $count [expr {[dict get $latest $region] - $start}] [dict get $latest $region] $target]
+  }
+}
+
+set delay_cells {}
+balance_taps $taps $measured
+foreach clock [dict keys $rx_taps] {
+  set names [dict create]
+  set pins [dict create]
+  dict for {kind tap} [dict get $rx_taps $clock] {
+    dict set names ${clock}_$kind $tap
+    dict set pins ${clock}_$kind [dict get $rx_measured $clock $kind]
+  }
+  balance_taps $names $pins
 }
 
 # RX TREE DELAY
 # In shift mode scan_clk drives all three trees as one clock, whose skew must
-# stay under 0.6 ns like that of each functional clock. Delay cells between
-# each rx mux and its tree set the rx mean after the core mean of this
-# estimate by two terms measured on the routed trees: scan_clk reaches the
-# core tree 0.17 ns later against the rx trees than the functional clocks
-# do, and the routed core tree comes about 0.18 ns later against the rx
-# trees than estimated here.
-set rx_offset [expr {-(0.17 + 0.18)}]
+# stay under 0.6 ns like that of each functional clock. Delay cells ahead of
+# both taps of each rx tree set its mean arrival after the core mean of this
+# estimate by rx_offset, taken from the routed trees of the gated block:
+# there the core tree comes about 0.24 ns later than estimated here, the rx
+# trees, with their delay cells beside the taps, as estimated, and scan_clk
+# reaches the core tree about 0.2 ns later against the rx trees than the
+# functional clocks do.
+set rx_offset 0.25
 set core_mean [mean_clock_arrival core_clk slow]
-foreach {clock mux} {rx_a_clk rx_a_clock_mux.mux_cell rx_b_clk rx_b_clock_mux.mux_cell} {
-  set mux_inst [$block findInst $mux]
-  set root [[[$mux_inst findITerm X] getNet] getName]
-  lassign [$mux_inst getLocation] x y
-  set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+foreach clock [dict keys $rx_taps] {
   set count 0
   while {$count < 8} {
-    set cell [delay_cell [expr {$core_mean - $rx_offset - [mean_clock_arrival $clock slow]}]]
+    set cell [delay_cell [expr {$core_mean + $rx_offset - [mean_clock_arrival $clock slow]}]]
     if {$cell eq ""} {
       break
     }
-    lappend delay_cells [insert_buffer -net $root -buffer_cell $cell -buffer_name ${clock}_delay \
-      -net_name ${clock}_delayed -location $location]
+    dict for {kind tap} [dict get $rx_taps $clock] {
+      lassign [$tap getLocation] x y
+      set location [list [expr {$x / double($db_units)}] [expr {$y / double($db_units) + 3.78}]]
+      lappend delay_cells [get_cells [insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $cell \
+        -buffer_name ${clock}_delay -net_name ${clock}_delayed -location $location]]
+    }
     estimate_parasitics -placement
     incr count
   }
-  puts [format "%s: %d delay cells, mean arrival %.3f ns against %.3f ns of core_clk (slow)" \
+  puts [format "%s: %d delay cells ahead of each tap, mean arrival %.3f ns against %.3f ns of core_clk (slow)" \
     $clock $count [mean_clock_arrival $clock slow] $core_mean]
 }
 detailed_placement

@@ -200,6 +200,32 @@ foreach blockage $north_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# REGISTER CLOCK GATES
+# Each gate outside the bank array stands at the centre of the registers that
+# it drives, so that the tree below it is short. Legalizing follows with the
+# port buffers.
+set register_gates 0
+foreach inst [$block getInsts] {
+  if {![is_register_gate $inst]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count}]
+  incr register_gates
+}
+puts "register clock gates placed at their registers: $register_gates"
+
 # SCAN CHAINS
 # Chains are shared out among the domains by flop count. Within a domain the
 # flops are cut into bands by height, and each chain runs up the west half of

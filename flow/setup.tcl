@@ -100,6 +100,12 @@ proc masters_of {block master_name} {
   return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts]
 }
 
+# Clock gates of register groups: every gate outside the bank array, whose
+# bank and read clocks are built by hand.
+proc is_register_gate {inst} {
+  expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match bank_array.* [$inst getName]]}
+}
+
 # Keep-out of a macro in database units: the pin halo on its pin edge (the
 # bottom, or the top when mirrored) and the side halo elsewhere.
 proc keepout_box {inst} {
