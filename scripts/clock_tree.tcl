@@ -73,6 +73,35 @@ proc figures {spread} {
   }
 }
 
+# GATE LEVELS
+# The clock pins of the register gates, and the registers that each gate
+# clocks through the buffers of its own tree. Figures at these levels are
+# shown, not judged.
+set gate_pins {}
+set gated_registers [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match bank_array.* [$inst getName]]} {
+    continue
+  }
+  lappend gate_pins [get_pins [$inst getName]/CLK]
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm SCD] ne "NULL"} {
+        dict set gated_registers [string map {\\ {}} [$load getName]]/CLK 1
+      } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm X] getNet]
+      }
+    }
+  }
+}
+
 # INSERTION AND SKEW
 # Each sink's functional domain is kept from the slow scene, so that scan_clk
 # can be shown by the tree that it drives in shift mode.
@@ -119,6 +148,23 @@ foreach {scene clocks judged} {
     }
     puts [format "%s  %-10s %-8s %s%s" $result $scene $clock [figures $spread] $limits]
     puts "      earliest [dict get $spread first_pin], latest [dict get $spread last_pin]"
+
+    if {$clock ne "scan_clk" && [llength $gate_pins]} {
+      set levels [dict create]
+      foreach entry [dict get $arrivals $clock] {
+        set level [expr {[dict exists $gated_registers [get_full_name [lindex $entry 1]]] ? "behind gates" : "free"}]
+        dict lappend levels $level $entry
+      }
+      set gate_arrivals [sink_arrivals $scene $gate_pins]
+      if {[dict exists $gate_arrivals $clock]} {
+        dict set levels "gate clock pins" [dict get $gate_arrivals $clock]
+      }
+      foreach level {"gate clock pins" "behind gates" free} {
+        if {[dict exists $levels $level]} {
+          puts [format "info  %-10s %-8s %-15s %s" $scene $clock $level [figures [spread [dict get $levels $level]]]]
+        }
+      }
+    }
 
     if {$clock eq "scan_clk"} {
       set branches [dict create]
