@@ -496,8 +496,8 @@ build were not worked through by the reviewer. The bench run
        2404 ticks with distinct fragments on both paths at full rate. With
        copies on both paths the limit lies above the 12-bit range. The
        register is not clamped.
-     - ``make eco1-full-rate-skip-limit`` (2404 ticks: 0 of 31,055 lost
-       after the skip) and ``make eco1-full-rate-skip-over-limit`` (the
+     - ``make full-rate-skip-limit`` (2404 ticks: 0 of 31,055 lost
+       after the skip) and ``make full-rate-skip-over-limit`` (the
        review's 2600 ticks: the loss must show, 28,388 of 28,388), record
        011
    * - R2
@@ -520,14 +520,15 @@ build were not worked through by the reviewer. The bench run
        the ahead counter, the models take the new rule, and the full-rate
        cases fail when a fragment sent after the skip is lost.
      - scoreboard unit bench at 16 and 32 carriers, ``make model``,
-       ``make full-rate``, ``make eco1-tests-on-frozen-rtl``
+       ``make full-rate``, ``make eco1-tests-on-frozen-rtl`` at commit ce9d777
 
 Models of the 1.1 gap skip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco1-model`` runs the models of 1.1 from the patched copy of model/.
-Both models take the new skip: with an ahead counter recorded, the head
-moves to the ahead counter + 1, present slots are freed, reserved slots turn
+``make model`` runs the models of 1.1 (at commit ce9d777,
+``make eco1-model`` ran them from the patched copy of model/). Both
+models take the new skip: with an ahead counter recorded, the head moves
+to the ahead counter + 1, present slots are freed, reserved slots turn
 stale and the ahead flag clears. Two properties state the recovery in the
 messages model: after such a skip the newest counter tested since the head
 was taken lies behind the new head, and until the next skip or a fresh
@@ -578,7 +579,7 @@ configuration writes and path resets.
        itself. The 1.0 model runs so never covered the RTL's ahead branch.
      - minor
      - The models of 1.1 take the rule of the RTL of 1.1.
-     - ``make eco1-model``
+     - ``make model``
 
 Closure findings
 ----------------
