@@ -390,7 +390,10 @@ foreach clock [dict keys $rx_taps] {
 # register gates, so it keeps the trunk, the bank gate taps and the read
 # clocks. Cells drive eight sinks at most, the fanout limit of the kit. The
 # trees below the gates come first, so that the trees of the taps, built
-# next, balance each gate by the delay of its own tree.
+# next, balance each gate by the delay of its own tree. Below a gate a few
+# registers lie close together, and the tree builder took sg13g2_buf_16 for
+# 3,411 of the 3,594 cells there when it could, so those trees take small
+# buffers only.
 set tap_roots {}
 dict for {region tap} $taps {
   if {![string match gates_* $region]} {
@@ -412,9 +415,9 @@ foreach inst [$block getInsts] {
 }
 set tree_roots [concat $gate_roots $tap_roots]
 estimate_parasitics -placement
-foreach roots [list $gate_roots $tap_roots] {
+foreach roots [list $gate_roots $tap_roots] cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
   clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -buf_list $cells
 }
 
 proc location_x {iterm} {
