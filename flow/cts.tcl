@@ -390,10 +390,7 @@ foreach clock [dict keys $rx_taps] {
 # register gates, so it keeps the trunk, the bank gate taps and the read
 # clocks. Cells drive eight sinks at most, the fanout limit of the kit. The
 # trees below the gates come first, so that the trees of the taps, built
-# next, balance each gate by the delay of its own tree. Below a gate a few
-# registers lie close together, and the tree builder took sg13g2_buf_16 for
-# 3,411 of the 3,594 cells there when it could, so those trees take small
-# buffers only.
+# next, balance each gate by the delay of its own tree.
 set tap_roots {}
 dict for {region tap} $taps {
   if {![string match gates_* $region]} {
@@ -415,9 +412,9 @@ foreach inst [$block getInsts] {
 }
 set tree_roots [concat $gate_roots $tap_roots]
 estimate_parasitics -placement
-foreach roots [list $gate_roots $tap_roots] cells {{sg13g2_buf_2 sg13g2_buf_4} {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
+foreach roots [list $gate_roots $tap_roots] {
   clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
-    -buf_list $cells
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 }
 
 proc location_x {iterm} {
@@ -720,6 +717,27 @@ foreach inst [$block getInsts] {
 foreach cell $delay_cells {
   set_dont_touch $cell
 }
+
+# So are the trees below the register gates. Timing repair took sg13g2_buf_16
+# for nearly every cell there, about 3,400 of them, where a few registers lie
+# close together.
+set gate_tree_cells [dict create]
+foreach inst $register_gates {
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clk* [$load getName]]} {
+        set_dont_touch [get_cells [$load getName]]
+        lappend queue [[$load findITerm X] getNet]
+        dict incr gate_tree_cells [[$load getMaster] getName]
+      }
+    }
+  }
+}
+puts "cells of the trees below the register gates kept from sizing: $gate_tree_cells"
 
 # The shift scenes come before their constraints, because the port delays
 # count from the mean arrival at each scene.
