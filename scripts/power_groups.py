@@ -9,7 +9,8 @@ from register_loads import FLOP_CELL, classify, register_name, table
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CLASSES = ["register", "clock tree", "clock gate", "combinational", "macro", "filler/tap/antenna", "other"]
-CLOCK_TREE = ["clkbuf_*", "clkload*", "*_delay*", "*_clock_mux.mux_cell"]
+CLOCK_TREE = ["clkbuf_*", "clknet*", "clkload*", "*_delay*", "*_clock_mux.mux_cell"]
+TREE_CELL = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_\d+|mux2_\d+)$")
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|tap)\w*$")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 TOP = "(top level)"
@@ -73,6 +74,8 @@ def main():
     by_class = defaultdict(float)
     counts = defaultdict(int)
     groups = {}
+    gates = {}
+    strays = []
     total = 0.0
     for instance, cell, power in rows:
         kind = cell_class(instance, cell)
@@ -81,6 +84,18 @@ def main():
         by_class[kind] += power[3]
         counts[kind] += 1
         total += power[3]
+        if kind == "clock tree" and not TREE_CELL.match(cell):
+            strays.append(f"{instance} ({cell})")
+        if kind == "clock gate":
+            # The gate's own name, such as payload_gate, names its kind.
+            parts = instance.split(".")
+            name = parts[-2] if len(parts) > 1 and parts[-1] == "gate_cell" else parts[-1]
+            if unit not in gates:
+                gates[unit] = {"cells": 0, "kinds": defaultdict(int), "power": [0.0] * 4}
+            gates[unit]["cells"] += 1
+            gates[unit]["kinds"][re.sub(r"\[\d+\]", "", name)] += 1
+            for index in range(4):
+                gates[unit]["power"][index] += power[index]
         if kind != "register":
             continue
         group_unit, group, _, line_number, _, _ = classify(register_name(instance))
@@ -110,6 +125,26 @@ def main():
     print(table(header, lines, "l" + "r" * (len(CLASSES) + 1)))
     print()
 
+    print("Clock gates by unit")
+    print("-------------------")
+    print()
+    print(f"Gates without a hierarchical name count to the {TOP}.")
+    print()
+    lines = []
+    for unit in sorted(gates, key=lambda name: (-gates[name]["power"][3], name)):
+        record = gates[unit]
+        kinds = ", ".join(f"{kind} {count}" for kind, count in sorted(record["kinds"].items()))
+        internal, switching, leakage, power = record["power"]
+        lines.append([unit, record["cells"], kinds, milliwatts(internal), milliwatts(switching), milliwatts(leakage),
+                      milliwatts(power), f"{power * 1e6 / record['cells']:.2f}"])
+    sums = [sum(record["power"][index] for record in gates.values()) for index in range(4)]
+    cells = sum(record["cells"] for record in gates.values())
+    lines.append(["all", cells, ""] + [milliwatts(value) for value in sums]
+                 + [f"{sums[3] * 1e6 / cells:.2f}" if cells else ""])
+    header = ["unit", "gates", "kinds", "internal", "switching", "leakage", "total", "uW per gate"]
+    print(table(header, lines, "lrlrrrrr"))
+    print()
+
     print("Registers by group")
     print("------------------")
     print()
@@ -126,6 +161,13 @@ def main():
     lines.append(["all", "", bits] + [milliwatts(value) for value in sums] + ["100.0", f"{sums[3] * 1e6 / bits:.2f}"])
     header = ["unit", "group", "bits", "internal", "switching", "leakage", "total", "share %", "uW per bit"]
     print(table(header, lines, "llrrrrrrr"))
+
+    if strays:
+        shown = "\n  ".join(strays[:20])
+        print()
+        print(f"FAIL {len(strays)} cells named as clock tree are no buffer, inverter, delay cell or multiplexer, "
+              f"such as\n  {shown}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -10,20 +10,31 @@ from collections import defaultdict
 # ("bit") divided by the bits of one instance. A condition is a Python
 # expression over the scope's signals that gives a mask of the instances
 # loaded in a cycle, and ALL stands for every instance in every cycle.
+# Registers that sit in a generate block of several instances (group
+# "block") count stride instances per block. The enable of a gated line names
+# the signal on the clock gate's enable, relative to the scope and filled in
+# from the pattern's groups.
 EVERY = ("every cycle", "ALL")
 
 
 class Line:
-    def __init__(self, registers, pattern, when=EVERY, per=1, derived=None):
+    def __init__(self, registers, pattern, when=EVERY, per=1, derived=None, stride=0, enable=None):
         self.registers = registers
         self.pattern = re.compile(pattern)
         self.per = per
         self.when = when
         self.derived = derived
+        self.stride = stride
+        self.enable = enable
 
 
 CARRIER = r"(?P<scope>scoreboard\.g_carrier\[\d+\]\.u_carrier)\."
 MARK = "(a_mark_slot if a_mark else 0) | (b_mark_slot if b_mark else 0)"
+MARK_TEXT = "a_mark & a_mark_slot[s] | b_mark & b_mark_slot[s]"
+STATE_DERIVED = ("clear | skip | (advance | orphan_free) & head_slot[s] | mark_hit[s] | reserve_hit[s]",
+                 "(ALL if clear or skip else 0) | (head_slot if advance or orphan_free else 0)"
+                 " | mark_hit | reserve_hit")
+AHEAD_ENABLE = ("ahead_enable", "ahead_enable")
 INGRESS = r"(?P<scope>ingress_[ab])\."
 FIFO = r"(?P<scope>unit_fifo_[ab])\."
 MOVER = r"(?P<scope>mover_[ab])\."
@@ -36,19 +47,23 @@ INDEX = r"(\[\d+\])?$"
 
 GROUPS = [
     # SCOREBOARD CARRIERS
+    # Release 1.2 moves the slot registers into gated generate blocks, a slot
+    # each for the payload and eight slots each for the states.
     ("carrier", "slot state", [
-        Line("state_q", CARRIER + r"state_q\[(?P<bit>\d+)\]$", per=2,
-             derived=("clear | skip | (advance | orphan_free) & head_slot[s] | mark_hit[s] | reserve_hit[s]",
-                      "(ALL if clear or skip else 0) | (head_slot if advance or orphan_free else 0)"
-                      " | mark_hit | reserve_hit")),
+        Line("state_q", CARRIER + r"state_q\[(?P<bit>\d+)\]$", per=2, derived=STATE_DERIVED),
+        Line("g_slice[k].state_slice_q", CARRIER + r"g_slice\[(?P<block>\d+)\]\.state_slice_q\[(?P<bit>\d+)\]$",
+             per=2, stride=8, derived=STATE_DERIVED,
+             enable=("g_slice[k].state_enable", "g_slice[{block}].state_enable")),
     ]),
     ("carrier", "slot length", [
-        Line("length_q", CARRIER + r"length_q\[(?P<bit>\d+)\]$", per=7,
-             when=("a_mark & a_mark_slot[s] | b_mark & b_mark_slot[s]", MARK)),
+        Line("length_q", CARRIER + r"length_q\[(?P<bit>\d+)\]$", per=7, when=(MARK_TEXT, MARK)),
+        Line("g_slot[s].length_slot_q", CARRIER + r"g_slot\[(?P<entry>\d+)\]\.length_slot_q\[\d+\]$",
+             when=(MARK_TEXT, MARK), enable=("mark_hit[s]", "mark_hit[{entry}]")),
     ]),
     ("carrier", "slot flags", [
-        Line("start_q, end_q", CARRIER + r"(start_q|end_q)\[(?P<entry>\d+)\]$",
-             when=("a_mark & a_mark_slot[s] | b_mark & b_mark_slot[s]", MARK)),
+        Line("start_q, end_q", CARRIER + r"(start_q|end_q)\[(?P<entry>\d+)\]$", when=(MARK_TEXT, MARK)),
+        Line("g_slot[s].start_slot_q, end_slot_q", CARRIER + r"g_slot\[(?P<entry>\d+)\]\.(start_slot_q|end_slot_q)$",
+             when=(MARK_TEXT, MARK), enable=("mark_hit[s]", "mark_hit[{entry}]")),
     ]),
     ("carrier", "head", [
         Line("head_q, head_valid_q", CARRIER + r"(head_q\[\d+\]|head_valid_q)$",
@@ -57,10 +72,11 @@ GROUPS = [
     ]),
     ("carrier", "ahead counter", [
         Line("ahead_q", CARRIER + r"ahead_q\[\d+\]$",
-             when=("~clear & ~skip & ahead_load", "not clear and not skip and ahead_load")),
+             when=("~clear & ~skip & ahead_load", "not clear and not skip and ahead_load"), enable=AHEAD_ENABLE),
         Line("ahead_valid_q", CARRIER + r"ahead_valid_q$",
              when=("clear | skip | ahead_load | (advance | orphan_free) & ahead_at_edge",
-                   "clear or skip or ahead_load or ((advance or orphan_free) and ahead_at_edge)")),
+                   "clear or skip or ahead_load or ((advance or orphan_free) and ahead_at_edge)"),
+             enable=AHEAD_ENABLE),
     ]),
     ("carrier", "gap timer", [
         Line("timer_q", CARRIER + r"timer_q\[\d+\]$",
@@ -117,7 +133,8 @@ GROUPS = [
     # UNIT FIFOS
     ("unit FIFO", "descriptor entries", [
         Line("descriptors[u]", FIFO + r"descriptors\[(?P<entry>\d+)\]\[\d+\]$",
-             when=("push & (wr_binary[4:0] == u)", "(1 << (wr_binary & 31)) if push else 0")),
+             when=("push & (wr_binary[4:0] == u)", "(1 << (wr_binary & 31)) if push else 0"),
+             enable=("g_entry[u].entry_gate.enable", "g_entry[{entry}].entry_gate.enable")),
     ]),
     ("unit FIFO", "write pointer", [
         Line("wr_binary, wr_gray, full", FIFO + r"(wr_binary|wr_gray|full)" + INDEX),
@@ -193,7 +210,7 @@ GROUPS = [
     ]),
     ("bank array", "read data", [
         Line("bank_slice[b].read_data", r"(?P<scope>bank_array\.bank_slice\[\d+\])\.read_data\[\d+\]$",
-             when=("read_flag (gate enable of read_gate)", "read_flag")),
+             when=("read_flag (gate enable of read_gate)", "read_flag"), enable=("read_flag", "read_flag")),
     ]),
     ("bank array", "access flags and turns", [
         Line("access, write, read_flag, read_valid[b]",
@@ -286,6 +303,8 @@ def classify(name):
             index = int(fields["bit"]) // line.per
         else:
             index = 0
+        if fields.get("block") is not None:
+            index += int(fields["block"]) * line.stride
         return (unit, group.format(name=label), line.registers.format(name=label), number, fields["scope"], index)
     unit = name.split(".")[0]
     return (unit, "other", re.sub(r"\[\d+\]$", "", name), None, None, 0)
@@ -307,7 +326,7 @@ def net_name(text):
 
 
 def read_netlist(path):
-    """Register bits of a flat netlist, each with the clock port it is fed from."""
+    """Register bits of a flat netlist, each with the clock port it is fed from and its clock gate."""
     with open(path) as handle:
         text = handle.read()
     ports = set()
@@ -328,15 +347,17 @@ def read_netlist(path):
         sys.exit(f"{path}: no cell instances")
 
     def root_clock(net, register):
-        gated = False
+        gate = None
         for _ in range(100):
             if net.split("[")[0] in ports:
-                return net, gated
+                return net, gate
             if net not in driver:
                 sys.exit(f"{path}: clock net {net} of {register} has no driver and is no port")
             cell, pins = cells[driver[net]]
             if "GCLK" in pins and pins["GCLK"] == net:
-                gated = True
+                if "CLK" not in pins:
+                    sys.exit(f"{path}: clock gate {driver[net]} of {register} has no CLK pin")
+                gate = gate or driver[net]
                 net = pins["CLK"]
             elif "A0" in pins:
                 # The functional input of a clock multiplexer, since scan_mode is low in the run.
@@ -354,8 +375,8 @@ def read_netlist(path):
         clock_pin = pins.get("CLK") or pins.get("GATE") or pins.get("GATE_N")
         if clock_pin is None:
             sys.exit(f"{path}: register {name} ({cell}) has no clock pin")
-        clock, gated = root_clock(clock_pin, name)
-        registers.append((register_name(name), clock, gated))
+        clock, gate = root_clock(clock_pin, name)
+        registers.append((register_name(name), clock, gate))
     if not registers:
         sys.exit(f"{path}: no registers")
     return registers
@@ -504,14 +525,28 @@ class Condition:
         self.mask = 0
 
 
+class Enable:
+    """Enable of a clock gate, sampled at the rising edges of the gate's clock."""
+
+    def __init__(self, code, position, clock):
+        self.code = code
+        self.position = position
+        self.clock = clock
+        self.high = 0
+        self.open = None
+
+
 class Instance:
     """One group instance, or the share of it that one pattern line covers."""
 
-    def __init__(self, key, clock, group=None, registers=None):
+    def __init__(self, key, clock, group=None, registers=None, gate=None):
         self.key = key
         self.clock = clock
         self.group = group
         self.registers = registers
+        self.gate = gate
+        self.enable = None
+        self.closed = 0
         self.loads = 0
         self.last = None
         self.conditions = []
@@ -547,7 +582,8 @@ def count(args):
     watched = defaultdict(list)
     conditions = {}
     missing = []
-    for name, clock, gated in registers:
+    enables = {}
+    for name, clock, gate in registers:
         unit, group, label, line_number, scope, index = classify(name)
         key = (unit, group)
         if key not in groups:
@@ -556,21 +592,35 @@ def count(args):
         record = groups[key]
         record["rank"] = min(record.get("rank", len(LINES)), len(LINES) if line_number is None else line_number)
         record["bits"] += 1
-        record["clocks"].add(clock + (" gated" if gated else ""))
+        record["clocks"].add(clock + (" gated" if gate else ""))
         instance_key = (scope or label, index)
         instance = record["instances"].get(instance_key)
         if instance is None:
-            instance = record["instances"][instance_key] = Instance(instance_key, clock)
+            instance = record["instances"][instance_key] = Instance(instance_key, clock, gate=gate)
         elif instance.clock != clock:
             sys.exit(f"{name}: clock {clock}, while its instance {instance_key} runs on {instance.clock}")
+        elif instance.gate != gate:
+            sys.exit(f"{name}: clock gate {gate or '(none)'}, while its instance {instance_key} "
+                     f"passes {instance.gate or '(none)'}")
 
         share = None
         if line_number is not None:
             line = LINES[line_number][2]
+            # A gate's enable that the dump lacks leaves the instance without one.
+            if gate and line.enable and instance.enable is None:
+                fields = line.pattern.match(name).groupdict()
+                enable_path = line.enable[1].format(**fields).rsplit(".", 1)
+                enable_scope = f"{args.dut}.{scope}" + ("." + enable_path[0] if len(enable_path) == 2 else "")
+                place = dump.locate(enable_scope, enable_path[-1])
+                if place is not None:
+                    if (*place, clock) not in enables:
+                        enables[(*place, clock)] = Enable(*place, clock)
+                    instance.enable = enables[(*place, clock)]
             share_key = (line_number, label, scope, index)
             share = shares.get(share_key)
             if share is None:
-                share = shares[share_key] = Instance(share_key, clock, key, label)
+                share = shares[share_key] = Instance(share_key, clock, key, label, gate)
+                share.enable = instance.enable
                 for text, expression in [line.when] + ([line.derived] if line.derived else []):
                     condition_key = (f"{args.dut}.{scope}", expression, clock)
                     if condition_key not in conditions:
@@ -614,6 +664,10 @@ def count(args):
     by_clock_shares = defaultdict(list)
     for share in shares.values():
         by_clock_shares[share.clock].append(share)
+    by_clock_enables = defaultdict(list)
+    for enable in enables.values():
+        by_clock_enables[enable.clock].append(enable)
+    edges = defaultdict(int)
 
     # VALUE CHANGES
     state = {}
@@ -630,9 +684,16 @@ def count(args):
         risen = [clocks[code] for code in clocks if code in block and state.get(code) == "0" and block[code] == "1"]
         if inside:
             for clock in risen:
+                edges[clock] += 1
                 if clock == args.clock:
                     cycles += 1
                     cycle += 1
+                for enable in by_clock_enables[clock]:
+                    value = state.get(enable.code)
+                    level = value[enable.position] if value else "x"
+                    enable.open = {"1": True, "0": False}.get(level)
+                    if enable.open:
+                        enable.high += 1
                 for condition in by_clock[clock]:
                     condition.mask = eval(condition.code, helpers, namespaces[condition.scope])
                 for share in by_clock_shares[clock]:
@@ -670,6 +731,8 @@ def count(args):
                 if share.edge_last != time:
                     share.edge_last = time
                     share.edges += 1
+                    if share.enable is not None and share.enable.open is False:
+                        share.closed += 1
                     index = share.key[3]
                     for which, condition in enumerate(share.conditions):
                         if not condition.mask >> index & 1:
@@ -680,7 +743,7 @@ def count(args):
         sys.exit(f"{args.vcd}: the dump ends at {last_time * 1e-3:.3f} ns, before the window ends at {end_ns:.3f} ns")
     if cycles == 0:
         sys.exit(f"{args.vcd}: no rising edge of {args.clock} in the window")
-    return start_ns, end_ns, cycles, registers, groups, group_order, shares
+    return start_ns, end_ns, cycles, edges, registers, groups, group_order, shares
 
 
 # REPORT
@@ -700,7 +763,22 @@ def table(header, rows, aligns):
     return "\n".join(lines)
 
 
-def report(args, start_ns, end_ns, cycles, registers, groups, group_order, shares):
+def duties(instances, edges):
+    """Share of its clock's edges at which each instance's gate enable is high, in percent, or None."""
+    if any(instance.enable is None or not edges[instance.clock] for instance in instances):
+        return None
+    return [100.0 * instance.enable.high / edges[instance.clock] for instance in instances]
+
+
+def duty(instances, edges):
+    gated = [instance for instance in instances if instance.gate]
+    if not gated:
+        return ""
+    values = duties(gated, edges)
+    return "-" if values is None else f"{sum(values) / len(values):.2f}"
+
+
+def report(args, start_ns, end_ns, cycles, edges, registers, groups, group_order, shares):
     per = 1000.0 / cycles
     by_clock = defaultdict(int)
     for _, clock, _ in registers:
@@ -721,11 +799,11 @@ def report(args, start_ns, end_ns, cycles, registers, groups, group_order, share
             key[0], key[1], record["bits"], len(loads),
             f"{sum(loads) / len(loads):.2f}", f"{max(loads):.2f}",
             f"{100.0 * record['loads'] / cycles:.2f}", f"{record['changes'] * per:.1f}",
-            ", ".join(sorted(record["clocks"])),
+            duty(record["instances"].values(), edges), ", ".join(sorted(record["clocks"])),
         ])
     header = ["unit", "group", "bits", "instances", "loads mean", "loads max", "group share %",
-              "bit changes", "clock"]
-    print(table(header, rows, "llrrrrrrl"))
+              "bit changes", "enable duty %", "clock"]
+    print(table(header, rows, "llrrrrrrrl"))
     print()
 
     print("Load conditions")
@@ -758,6 +836,38 @@ def report(args, start_ns, end_ns, cycles, registers, groups, group_order, share
             faults.append(f"{first.group[1]} ({first.registers}): {off_edge} bit changes away from an edge of its clock")
     header = ["group", "registers", "load condition", "condition", "loads", "ratio", "loads while false"]
     print(table(header, rows, "lllrrrr"))
+    print()
+
+    print("Clock gates")
+    print("-----------")
+    print()
+    print("Lines of gated registers, with the signal on their gate's enable, sampled at each rising edge of "
+          "the gate's clock. The duty is the share of these edges at which the enable is high, per instance. "
+          "A load while closed is a load at an edge at which the enable was low. A dash marks an enable "
+          "that the dump lacks.")
+    print()
+    rows = []
+    for line_number in sorted(lines):
+        members = [share for share in lines[line_number] if share.gate]
+        if not members:
+            continue
+        first = members[0]
+        text = LINES[line_number[0]][2].enable[0] if LINES[line_number[0]][2].enable else "(none)"
+        values = duties(members, edges)
+        if values is None:
+            mean = highest = closed = "-"
+        else:
+            mean, highest = f"{sum(values) / len(values):.2f}", f"{max(values):.2f}"
+            closed = sum(share.closed for share in members)
+            if closed:
+                faults.append(f"{first.group[1]} ({first.registers}): {closed} loads while the gate's enable "
+                              f"{text} was low")
+        clocks = ", ".join(sorted({share.clock for share in members}))
+        rows.append([first.group[1], first.registers, text, len({share.gate for share in members}), len(members),
+                     mean, highest, closed, clocks])
+    header = ["group", "registers", "enable", "gates", "instances", "duty mean %", "duty max %",
+              "loads while closed", "clock"]
+    print(table(header, rows, "lllrrrrrl"))
     return faults
 
 
