@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1 register-loads
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 register-loads gating-checks equiv-gating
 
 all: place
 
@@ -255,6 +255,58 @@ $(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(CHAIN_NETLIST)
 	$(call EQUIV_RUN,$(@D)) || { tail -8 $(@D)/run.log; rm -f $@; exit 1; }
 	@$(call EQUIV_VERDICT,$(@D))
 
+# CLOCK GATING AGAINST RELEASE 1.1
+# The gated scoreboard at 16 carriers and the gated unit FIFO against the
+# ungated units of release 1.1, whose RTL is taken from its commit into the
+# build folder. Each unit is proven both ways, with scan_en held low: the
+# netlist of the gated RTL against 1.1's RTL (gated/), and the netlist of
+# 1.1's against the gated RTL (ungated/). GATING_RTL is the folder of the
+# gated RTL.
+RELEASE_1.1_RTL := a76fbcd
+GATING_RTL ?= rtl
+EQUIV_GATING := $(BUILD)/equiv_gating
+GATING_RELEASE := $(EQUIV_GATING)/rtl_$(RELEASE_1.1_RTL)
+GATING_UNITS := scoreboard unit_fifo
+GATING_FILES_scoreboard := gd_clock_gate.sv gd_sb_test.sv gd_sb_carrier.sv gd_scoreboard.sv
+GATING_FILES_unit_fifo := gd_clock_gate.sv gd_sync2.sv gd_unit_fifo.sv
+GATING_CLOCKS_scoreboard := clk
+GATING_CLOCKS_unit_fifo := wr_clk rd_clk
+GATING_RESETS_scoreboard := rst_n
+GATING_RESETS_unit_fifo := wr_rst_n rd_rst_n
+GATING_STAMPS := $(GATING_UNITS:%=$(EQUIV_GATING)/%.sha256)
+GATING_GATED := $(GATING_UNITS:%=$(EQUIV_GATING)/%/gated/report.json)
+GATING_UNGATED := $(GATING_UNITS:%=$(EQUIV_GATING)/%/ungated/report.json)
+GATING_RELEASE_FILES := $(addprefix $(GATING_RELEASE)/,$(sort $(foreach unit,$(GATING_UNITS),$(GATING_FILES_$(unit)))))
+
+# $(call gating_sources,UNIT,FOLDER) lists the unit's RTL in FOLDER and its wrapper.
+gating_sources = $(addprefix $(2)/,$(GATING_FILES_$(1))) tests/cases/gating_$(1).sv
+
+# $(call GATING_PROOF,UNIT,REFERENCE FOLDER,NETLIST FOLDER) proves, in $(@D),
+# the netlist of the unit from one folder against its reference from the other.
+define GATING_PROOF
+@rm -rf $(@D) && mkdir -p $(@D)/in
+$(call GATING_REF_RUN,$(@D),gating_$(1),$(call gating_sources,$(1),$(2))) || { tail -20 $(@D)/ref.log; exit 1; }
+$(call GATING_SYNTH_RUN,$(@D),gating_$(1),$(call gating_sources,$(1),$(3))) || { tail -20 $(@D)/synth.log; exit 1; }
+$(call GATING_JOB,$(@D),gating_$(1),$(GATING_CLOCKS_$(1)),$(GATING_RESETS_$(1)))
+$(call EQUIV_RUN,$(@D)) || { tail -8 $(@D)/run.log; rm -f $@; exit 1; }
+endef
+
+equiv-gating: $(GATING_GATED) $(GATING_UNGATED)
+	@$(foreach report,$^,echo "$(patsubst $(EQUIV_GATING)/%/report.json,%,$(report)): $$($(call EQUIV_VERDICT,$(dir $(report))))";)
+
+$(GATING_RELEASE_FILES): $(GATING_RELEASE)/%.sv:
+	@mkdir -p $(@D)
+	git show $(RELEASE_1.1_RTL):rtl/$*.sv > $@
+
+$(GATING_STAMPS): $(EQUIV_GATING)/%.sha256: $(GATING_RELEASE_FILES) FORCE
+	$(call stamp,$(call gating_sources,$*,$(GATING_RTL)) $(call gating_sources,$*,$(GATING_RELEASE)) $(GATING_JOB_SCRIPT),$(RELEASE_1.1_RTL) $(GATING_CLOCKS_$*) $(GATING_RESETS_$*) $(call GATING_REF_RUN,DIR,TOP,) $(call GATING_SYNTH_RUN,DIR,TOP,) $(EQUIV_RUN) $(EQUIV_BUDGET))
+
+$(GATING_GATED): $(EQUIV_GATING)/%/gated/report.json: $(EQUIV_GATING)/%.sha256
+	$(call GATING_PROOF,$*,$(GATING_RELEASE),$(GATING_RTL))
+
+$(GATING_UNGATED): $(EQUIV_GATING)/%/ungated/report.json: $(EQUIV_GATING)/%.sha256
+	$(call GATING_PROOF,$*,$(GATING_RTL),$(GATING_RELEASE))
+
 # OWN SIMULATIONS
 # Chains flushed on the placed netlist, egress controls known after reset, the
 # head-of-window latency, the smallest frames at full rate, and the gap
@@ -295,7 +347,28 @@ full-rate-gap-skip:
 	done; \
 	exit $$status
 
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit
+# CLOCK GATING CHECKS
+# Every run of the sign-off bench, on the RTL with the checks of
+# tests/gating_checks.sv bound into the scoreboard carriers and unit FIFOs,
+# four runs at a time. Sign-off refuses binds in its bench, so they run here.
+BENCH_PLUSARGS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+GATING_TESTS := $(patsubst +test=%,%,$(BENCH_PLUSARGS))
+GATING_JOBS ?= 4
+GATING_SUMMARY_LINES := 6
+
+gating-checks:
+	@test -n "$(GATING_TESTS)" || { echo "gating-checks: no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@test -z "$(filter-out +test=%,$(BENCH_PLUSARGS))" || { echo "gating-checks: runs other than +test=NAME: $(filter-out +test=%,$(BENCH_PLUSARGS))"; exit 1; }
+	@mkdir -p $(GATING_DIR) && rm -f $(GATING_DIR)/*.log $(GATING_DIR)/*.passed
+	@$(MAKE) --no-print-directory -k -j $(GATING_JOBS) -O $(GATING_TESTS:%=$(GATING_DIR)/%.passed); \
+	failed=""; for run in $(GATING_TESTS); do test -f $(GATING_DIR)/$$run.passed || failed="$$failed $$run"; done; \
+	if [ -n "$$failed" ]; then echo "GATING FAIL in$$failed"; exit 1; fi; \
+	echo "GATING PASS $(words $(GATING_TESTS)) bench runs"
+
+$(GATING_DIR)/%.passed:
+	@$(call GATING_CHECK,+test=$*,$(GATING_DIR)/$*.log,BENCH PASS,$(GATING_SUMMARY_LINES)) && touch $@
+
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit gating-checks
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of
@@ -468,7 +541,7 @@ signoff: signoff-level
 
 signoff-level: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check own unit routed-checks views-check views-compare || status=1; \
+	$(MAKE) --no-print-directory -k check own unit equiv-gating routed-checks views-check views-compare || status=1; \
 	exit $$status
 
 # ECO LEVELS
