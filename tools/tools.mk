@@ -74,6 +74,20 @@ EQUIV_RUN = (cd $$(readlink -f $(1)) && $(EQUIV) --config job.yaml > run.log 2>&
 # $(call EQUIV_VERDICT,DIR) prints the verdict line of a finished job.
 EQUIV_VERDICT = grep -h 'Verdict' $(1)/run.log
 
+# CLOCK GATING AGAINST RELEASE 1.1
+# One unit in its wrapper of tests/cases, from the RTL of one release as the
+# reference and from the other synthesized for area, without constraints.
+EQUIV_GATING_THREADS ?= 4
+# $(call GATING_REF_RUN,DIR,TOP,FILES) writes the reference DIR/in/ref.v.
+GATING_REF_RUN = $(SYNTH) ref --top $(2) --lib $(CELL_LIB) --ignore-assertions --findings $(1)/in/ref.findings \
+  -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+# $(call GATING_SYNTH_RUN,DIR,TOP,FILES) writes DIR/in/net.v and the stages that guide the proof.
+GATING_SYNTH_RUN = $(SYNTH) --top $(2) --lib $(CELL_LIB) --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef --same-polarity \
+  --ignore-assertions --threads $(EQUIV_GATING_THREADS) --stages $(1)/in/stages -o $(1)/in/net.v $(3) > $(1)/synth.log 2>&1
+# $(call GATING_JOB,DIR,TOP,CLOCKS,RESETS) writes DIR/job.yaml.
+GATING_JOB_SCRIPT := tools/eqcheck_gating_job.tcl
+GATING_JOB = tclsh $(GATING_JOB_SCRIPT) $(1) $(2) $(EQUIV_GATING_THREADS) $(EQUIV_BUDGET) "$(3)" "$(4)" $(CELL_LIB)
+
 # OWN SIMULATIONS
 # Testbenches of tests/ in four states, on the kit's cell and SRAM models. Each run
 # must end on its pass line, so a run that stops early fails too.
@@ -159,6 +173,30 @@ REGISTER_LOADS_RUN = $(SIM) sim --top gse_dedup_tb --top register_dump --seed 1 
   --cache $(LOADS_DIR)/cache --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v \
   -v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) $(RTL) $(BENCH_FILES) $(TESTS)/register_dump.sv \
   +vcd_arrays +test=workload +register_vcd=$(LOADS_DIR)/registers.vcd > $(LOADS_DIR)/bench.log 2>&1
+
+# GATING CHECKS
+# $(call GATING_CHECKS_RUN,PLUSARGS,LOG) runs the sign-off bench on the RTL with
+# tests/gating_checks.sv bound in. Runs go side by side on one cache, so each
+# builds on one thread. A failing run stops at its tenth error, because a gate
+# that never opens fails on every edge.
+GATING_DIR ?= $(SIM_DIR)/gating
+GATING_CHECKS_RUN = $(SIM) sim --top gse_dedup_tb --seed 1 --threads 1 --build-threads 1 --cache $(GATING_DIR)/cache \
+  --stop-after-errors 10 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v \
+  -v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) $(SIM_RTL) $(BENCH_FILES) $(TESTS)/gating_checks.sv $(1) > $(2) 2>&1
+# $(call GATING_CHECK,PLUSARGS,LOG,PASS LINE,LINES) prints the run's GATING
+# lines. It passes on exit 0, no error line, the pass line last before the
+# summary and exactly LINES GATING lines.
+GATING_ERRORS := ^(ERROR|FATAL|BENCH FAIL)|^poppy: (error|fatal)
+GATING_CHECK = $(call GATING_CHECKS_RUN,$(1),$(2)); status=$$?; \
+  echo "gating $(1)"; grep -h '^GATING ' $(2); \
+  errors=$$(grep -cE '$(GATING_ERRORS)' $(2)); \
+  last=$$(grep -vE '^GATING |^poppy: warning' $(2) | tail -1); \
+  lines=$$(grep -c '^GATING ' $(2)); \
+  if [ $$status -ne 0 ]; then echo "$(2): simulator exit $$status"; fi; \
+  if [ $$errors -ne 0 ]; then echo "$(2): $$errors error lines, the first:"; grep -m 3 -E '$(GATING_ERRORS)' $(2); fi; \
+  if [ "$$last" != "$(3)" ]; then echo "$(2): the bench does not end on its pass line"; fi; \
+  if [ $$lines -ne $(4) ]; then echo "$(2): $$lines GATING lines, not $(4)"; fi; \
+  test $$status -eq 0 && test $$errors -eq 0 && test "$$last" = "$(3)" && test $$lines -eq $(4)
 
 # Head-of-window latency on the RTL, held to 8 core cycles.
 LATENCY_LIMIT ?= 8
