@@ -275,6 +275,14 @@ module gd_scoreboard_tb #(
     check($sformatf("carrier %0d head reached", carrier), int'(q_head), int'(head));
   endtask
 
+  // The ahead counter is read from the carrier's outputs because no port shows it.
+  task automatic check_ahead(input int carrier, input bit valid, input int ahead);
+    check($sformatf("carrier %0d ahead valid", carrier), int'(u_dut.ahead_live[carrier]), int'(valid));
+    if (valid) begin
+      check($sformatf("carrier %0d ahead", carrier), int'(u_dut.carrier_ahead[carrier]), ahead);
+    end
+  endtask
+
   // CASES
   initial begin
     clk = 1'b0;
@@ -582,6 +590,73 @@ module gd_scoreboard_tb #(
       test_a(15, 6000, ACCEPT);
       test_a(0, 6000, ACCEPT);
       configure('h03, 'hFFFF);
+    end
+
+    // Ahead counters under register gating, with a gap timeout of one tick so
+    // that a wrong ahead flag shows as a skip
+    configure('h01, 0);
+
+    // Path A records an ahead counter of carrier 1 while carrier 5 advances,
+    // which opens the ahead gate of carrier 5 for its own reason
+    begin
+      int ahead;
+      int kept;
+      ahead = 1100 + WINDOW + 3;
+      mark_a(5, 200, 20, 1'b1, 1'b1, 1'b0);
+      check_ahead(5, 0, 0);
+      kept = int'(u_dut.carrier_ahead[5]);
+      test_a(1, 1100, ACCEPT);
+      test_a(1, ahead, AHEAD);
+      adv_valid = 1'b1;
+      adv_carrier = 5'd5;
+      #1;
+      check("carrier 1 ahead load beside the advance", int'(u_dut.ahead_load[1]), 1);
+      step();
+      check_ahead(1, 1, ahead);
+      check_ahead(5, 0, 0);
+      check("carrier 5 ahead kept", int'(u_dut.carrier_ahead[5]), kept);
+      check_head(5, 1, 201, EMPTY);
+      wait_head(1, ahead + 1, 200);
+      idle(3 * 4 * 16);
+      check_head(5, 1, 201, EMPTY);
+    end
+
+    // Orphan free of the head with the ahead counter at the window's edge and
+    // nothing else on the ahead gate clears the flag, and no skip follows
+    configure('h04, 5);
+    idle(1);
+    begin
+      int ahead;
+      ahead = 400 + WINDOW;
+      test_a(5, 400, ACCEPT);
+      test_a(5, ahead, AHEAD);
+      mark_a(5, 400, 21, 1'b0, 1'b1, 1'b0);
+      check_ahead(5, 1, ahead);
+      check("orphan at the head", int'(u_dut.orphan[5]), 1);
+      wait_head(5, 401, 6);
+      check_ahead(5, 0, 0);
+      idle(3 * 4 * 16);
+      check_head(5, 1, 401, EMPTY);
+    end
+
+    // Resync of a carrier whose ahead flag is set, with no other event on its
+    // ahead gate. The carrier is releasable, so no skip meets the clear.
+    configure('h04, 5);
+    idle(1);
+    begin
+      int ahead;
+      ahead = 500 + 2 * WINDOW + 5;
+      fill(5, 500, 22, 1'b1, 1'b1);
+      test_a(5, ahead, AHEAD);
+      idle(1);
+      check_ahead(5, 1, ahead);
+      configure('h04, 5);
+      idle(1);
+      check_ahead(5, 0, 0);
+      check_head(5, 0, 0, EMPTY);
+      test_a(5, 600, ACCEPT);
+      idle(3 * 4 * 16);
+      check_head(5, 1, 600, RESERVED);
     end
 
     idle(4);
