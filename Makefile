@@ -488,9 +488,9 @@ HUB_STRAP_PITCH ?= 100.0
 HUB_STRAP_WIDTH ?= 10.0
 HUB_STRAP_OFFSET ?= 25.0
 # Total power that the drop is computed at: sign-off's, typical corner,
-# workload, of the recorded run of the level (1.0: record 008; an ECO sets
-# its own in eco/NAME/eco.mk).
-IR_POWER_MW ?= 94.8
+# workload, on the layout of release 1.2 (record 013; an ECO sets its own in
+# eco/NAME/eco.mk).
+IR_POWER_MW ?= 50.1
 
 ir-crossings: $(BUILD)/6_final.def
 	$(IR_CROSSINGS_RUN)
@@ -602,8 +602,8 @@ release-1.1: $(RELEASES)/1.1/src/Makefile
 # release before is the frozen design.
 REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.1/src/build/gse_dedup_eco1/views)
 
-views-compare: views-list
-	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS) (make release-1.1)"; exit 1; }
+views-compare: views-list $(if $(ECO),,release-1.1)
+	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
 	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN)
 
 clean:
