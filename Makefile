@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1 register-loads gating-checks equiv-gating
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 pin-table register-loads gating-checks equiv-gating
 
 all: place
 
@@ -79,7 +79,7 @@ route: $(BUILD)/6_route.odb
 final: $(BUILD)/6_final.def
 
 $(BUILD)/2_floorplan.sha256: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/synth.v flow/floorplan.tcl flow/pins.tsv $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
 	$(call layout_stage,floorplan)
@@ -597,6 +597,10 @@ release-1.1: $(RELEASES)/1.1/src/Makefile
 	  || { echo "release-1.1: final DEF is not that of the recorded run"; exit 1; }
 	@echo "release-1.1: final DEF sha256 $$(sha256sum $(RELEASES)/1.1/src/build/gse_dedup_eco1/6_final.def | cut -c1-12)..., as recorded"
 
+# The signal pins of release 1.1's abstract, which the floorplan keeps.
+pin-table: release-1.1
+	python3 scripts/pin_table.py $(RELEASES)/1.1/src/build/gse_dedup_eco1/views/$(DESIGN).lef flow/pins.tsv
+
 # The abstract and hand-off constraints against those of the release before:
 # pins, outline and port budgets must be the same. At an ECO's level the
 # release before is the frozen design.
@@ -604,7 +608,7 @@ REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.1/src/build/gse
 
 views-compare: views-list $(if $(ECO),,release-1.1)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
-	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN)
+	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) $(if $(ECO),,--release)
 
 clean:
 	rm -rf $(BUILD)

@@ -174,34 +174,30 @@ puts "Rows after the keep-outs: [llength [$block getRows]]"
 puts [format "North zone from y = %.2f um, south zone %.2f um tall" $north_zone_y [expr {$north_zone_y - $core_ly}]]
 
 # PINS
-proc port_names {block pattern} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-
-# The rx pins share the west end of the buffer channel, path A below path B.
-set channel_low [expr {$buffer_a_y + $buffer_height}]
-set channel_middle [expr {$channel_low + $buffer_channel / 2}]
-set_io_pin_constraint -pin_names [port_names $block rx_a_*] -region left:[expr {$channel_low + 4}]-$channel_middle
-set_io_pin_constraint -pin_names [port_names $block rx_b_*] -region left:$channel_middle-[expr {$buffer_b_y - 4}]
-
-# The egress pins stand on the upper part of the south zone's east edge, where
-# the release meets the read buses coming down the east column.
-set egress_high [expr {$north_zone_y - 100}]
-set_io_pin_constraint -pin_names [port_names $block eg_*] -region right:[expr {$egress_high - 600}]-$egress_high
-
-# Clock, reset and scan pins in the middle of the south edge east of the
+# Every signal pin stands where release 1.1 has it, so that the chip sees the
+# same pins: flow/pins.tsv comes from 1.1's abstract (make pin-table). There
+# the rx pins share the west end of the buffer channel, path A below path B,
+# the egress pins stand on the upper part of the south zone's east edge,
+# where the release meets the read buses coming down the east column, and
+# the clock, reset and scan pins in the middle of the south edge east of the
 # buffers.
-set south_pins [concat [port_names $block core_clk] [port_names $block rst_n] [port_names $block scan_*]]
-set south_middle [expr {($core_lx + $buffer_width + $side_halo + $core_ux) / 2}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$south_middle - 150}]-[expr {$south_middle + 150}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+set pin_table [open flow/pins.tsv]
+set placed_pins {}
+foreach line [split [read $pin_table] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line \t] name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed_pins $name
+}
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [$bterm getName] ni $placed_pins} {
+    error "pin [$bterm getName] is not in flow/pins.tsv"
+  }
+}
+puts "signal pins placed from flow/pins.tsv: [llength $placed_pins]"
 
 # SCAN FLOPS
 # Every flop is rebuilt as its scan twin under the same name, because the scan

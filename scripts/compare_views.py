@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds an ECO's hand-off views to those of the frozen block.
+"""Holds an ECO's hand-off views to those of the frozen block, or a new
+release's views to those of the release before.
 
-Usage: compare_views.py FROZEN_VIEWS ECO_VIEWS DESIGN [--tolerance NS]
+Usage: compare_views.py FROZEN_VIEWS ECO_VIEWS DESIGN [--tolerance NS] [--release]
 
 The tolerance, 0.020 ns unless given, is the one within which each timing
 view must match its own routed block in make views-check.
@@ -16,6 +17,15 @@ their numbers are the clock arrivals at the register nearest the mean
 arrival, which can change when another register becomes the nearest, so
 their differences are printed and not judged. Any other difference fails
 the run.
+
+With --release the block was laid out again, so the wiring behind each pin
+and every path inside differ. The abstracts must still have the same
+outline and pins with the same direction, use and shapes, and their
+antenna figures are printed. The timing views must have the same pins and
+arcs, and their values are printed by port group. The hand-off constraints
+must have the same lines, and each port budget at the pins, computed from
+the clock arrivals at each corner, must lie within the tolerance of the
+release before.
 """
 
 import argparse
@@ -24,6 +34,7 @@ import sys
 from pathlib import Path
 
 NUMBER = re.compile(r"-?\d+\.\d+|-?\d+")
+ANTENNA = re.compile(r"ANTENNA")
 
 
 def lef_abstract(path):
@@ -107,12 +118,43 @@ def sdc_lines(path):
     return lines
 
 
+def port_budgets(path):
+    """Each input and output delay of a hand-off SDC, by corner, with the
+    clock arrivals of that corner put in. The arrivals are set twice, first
+    for the slow corner and then for the fast one."""
+    arrivals = {"slow": {}, "fast": {}}
+    budgets = {}
+    for line in sdc_lines(path):
+        match = re.match(r"set (\w+_clk_\w+) (-?[\d.]+)$", line)
+        if match:
+            corner = "slow" if match.group(1) not in arrivals["slow"] else "fast"
+            arrivals[corner][match.group(1)] = float(match.group(2))
+            continue
+        match = re.match(r"(set_(?:input|output)_delay) -clock (\S+) (-max|-min) \[expr \{(.*)\}\] (.*)$", line)
+        if not match:
+            continue
+        for corner in ("slow", "fast"):
+            text = match.group(4)
+            for name, value in arrivals[corner].items():
+                text = text.replace(f"${name}", repr(value))
+            if not re.fullmatch(r"[-+ .\d()]+", text):
+                sys.exit(f"{path}: can't evaluate '{match.group(4)}' at the {corner} corner")
+            key = (corner, match.group(1), match.group(2), match.group(3), match.group(5))
+            while key in budgets:
+                key = key + ("again",)
+            budgets[key] = eval(text)
+    if not budgets:
+        sys.exit(f"{path}: no port budget with a clock arrival")
+    return budgets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("frozen")
     parser.add_argument("eco")
     parser.add_argument("design")
     parser.add_argument("--tolerance", type=float, default=0.020)
+    parser.add_argument("--release", action="store_true", help="a release laid out again, not an ECO")
     args = parser.parse_args()
     failures = 0
 
@@ -124,6 +166,13 @@ def main():
         failures += 1
     else:
         print(f"ok    outline {eco_size}")
+    if args.release:
+        antenna = sorted(name for name in set(frozen_pins) & set(eco_pins) if frozen_pins[name] != eco_pins[name])
+        for pins in (frozen_pins, eco_pins):
+            for name in pins:
+                pins[name] = [line for line in pins[name] if not ANTENNA.match(line)]
+        antenna = [name for name in antenna if frozen_pins[name] == eco_pins[name]]
+        print(f"info  antenna figures differ at {len(antenna)} pins, which are wired anew")
     changed = sorted(name for name in set(frozen_pins) | set(eco_pins) if frozen_pins.get(name) != eco_pins.get(name))
     for name in changed[:20]:
         print(f"FAIL  pin {name} differs")
@@ -142,11 +191,20 @@ def main():
             continue
         largest = (0.0, ())
         capacitance = (0.0, "")
+        groups = {}
+        resized = 0
         for key in frozen:
             if len(frozen[key]) != len(eco[key]):
+                if args.release:
+                    resized += 1
+                    continue
                 print(f"FAIL  {corner} timing view: table {key} changed size")
                 failures += 1
                 continue
+            if args.release and key[1] != "capacitance" and key[1][-1] != "minimum_period":
+                group = re.sub(r"\[\d+\]$", "", key[0])
+                step = max(abs(new - old) for old, new in zip(frozen[key], eco[key]))
+                groups[group] = max(groups.get(group, 0.0), step)
             if key[1] != "capacitance" and key[1][-1] == "minimum_period":
                 print(f"info  {corner} timing view: minimum period of {key[0]} {frozen[key][0]} -> {eco[key][0]} ns")
                 continue
@@ -157,6 +215,14 @@ def main():
                 else:
                     largest = max(largest, (abs(new - old), key))
         tables = sum(1 for key in frozen if key[1] != "capacitance" and key[1][-1] != "minimum_period")
+        if args.release:
+            print(f"ok    {corner} timing view: the same {tables} tables of the same pins and arcs; "
+                  f"{resized} with other index points")
+            for group, step in sorted(groups.items(), key=lambda item: -item[1]):
+                print(f"info  {corner} timing view: {group} arcs differ by up to {step:.4f} ns")
+            print(f"info  {corner} timing view: pin capacitance differs by up to {100 * capacitance[0]:.0f} % "
+                  f"({capacitance[1]})")
+            continue
         verdict = "ok  " if largest[0] <= args.tolerance and capacitance[0] <= 0.01 else "FAIL"
         if verdict == "FAIL":
             failures += 1
@@ -187,8 +253,24 @@ def main():
                 largest = max(largest, step)
         print(f"ok    {mode} constraints: {len(eco)} lines alike; {differing} clock arrival figures differ, "
               f"by at most {largest:.4f} ns (not judged)")
+        if args.release:
+            frozen_budgets = port_budgets(Path(args.frozen) / f"{args.design}_{mode}.sdc")
+            eco_budgets = port_budgets(Path(args.eco) / f"{args.design}_{mode}.sdc")
+            if set(frozen_budgets) != set(eco_budgets):
+                print(f"FAIL  {mode} port budgets: not the same set")
+                failures += 1
+                continue
+            outside = 0
+            for key in sorted(frozen_budgets):
+                step = eco_budgets[key] - frozen_budgets[key]
+                mark = "FAIL" if abs(step) > args.tolerance else "ok  "
+                outside += mark == "FAIL"
+                print(f"{mark}  {mode} port budget {key[0]} {key[1]} {key[3]} {key[4]}: "
+                      f"{frozen_budgets[key]:.4f} -> {eco_budgets[key]:.4f} ns ({step:+.4f})")
+            failures += outside
 
-    print("views-compare: " + ("FAIL" if failures else "pins, outline and budgets as frozen"))
+    print("views-compare: " + ("FAIL" if failures else "pins, outline and budgets as "
+                               + ("in the release before" if args.release else "frozen")))
     sys.exit(1 if failures else 0)
 
 
