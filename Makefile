@@ -162,9 +162,15 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def
 	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # Pictures of the placed design (cell density) and the routed one (signal
-# wires), and at an ECO the routed one with the patch cells marked.
+# wires, and the register clock gates), and at an ECO the routed one with
+# the patch cells marked.
 ifeq ($(ECO),)
-picture: $(BUILD)/layout.png $(BUILD)/layout_routed.png
+picture: $(BUILD)/layout.png $(BUILD)/layout_routed.png $(BUILD)/layout_gates.png
+
+# The register clock gates marked over the routed layout.
+$(BUILD)/layout_gates.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_HIGHLIGHT='*.g_slot*.payload_gate.gate_cell *.g_slice*.state_gate.gate_cell *.ahead_gate.gate_cell *.g_entry*.entry_gate.gate_cell' \
+	  $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_gates.log) || { tail -20 $(BUILD)/logs/picture_gates.log; exit 1; }
 else
 picture: $(BUILD)/layout_routed.png $(BUILD)/layout_patch.png
 

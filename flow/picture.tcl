@@ -13,12 +13,15 @@ read_def $placed
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 # A placed design shows its cell density, a routed one its signal wires.
-# An ECO's picture marks its new cells over the layout without wires.
+# A picture of marked cells (an ECO's new cells, the register clock gates)
+# shows them over the layout without wires.
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Clock" visible false
-  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
 } elseif {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
   gui::set_display_controls "Instances/Physical/*" visible false
 } else {
