@@ -494,9 +494,11 @@ HUB_STRAP_PITCH ?= 100.0
 HUB_STRAP_WIDTH ?= 10.0
 HUB_STRAP_OFFSET ?= 25.0
 # Total power that the drop is computed at: sign-off's, typical corner,
-# workload, on the layout of release 1.2 (record 013; an ECO sets its own in
-# eco/NAME/eco.mk).
-IR_POWER_MW ?= 50.1
+# workload, on the layout of release 1.2 (50.69 mW, record 013; an ECO sets
+# its own in eco/NAME/eco.mk).
+IR_POWER_MW ?= 50.7
+# Power of each instance, from the level's whole sign-off run.
+IR_INSTANCE_POWER ?= build/signoff/$(notdir $(BUILD))/power/instances.tsv
 
 ir-crossings: $(BUILD)/6_final.def
 	$(IR_CROSSINGS_RUN)

@@ -84,24 +84,43 @@ read_sdc sdc/${design}_func.sdc
 source scripts/routed_parasitics.tcl
 read_routed_parasitics $build/6_route.spef
 
-# ACTIVITY
-# Clocks toggle at their periods. One activity for every other net is chosen
-# so that the block's total power is the sign-off workload's. Power is nearly
-# linear in that activity, so two samples give it.
-proc total_mw {activity} {
-  set_power_activity -global -activity $activity -duty 0.5
-  return [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]
+# POWER
+# Each instance draws its power of the level's sign-off run at the workload
+# (power/instances.tsv of that run), so that a gated register or clock branch
+# draws what its enable lets it. A vectorless estimate clocks every gated
+# branch, which put the gated block at 167 mW with no data activity at all.
+# A few antenna cells have a slightly negative internal power, which counts as
+# none. The instances must add up to the level's sign-off power within 2%.
+set instance_file $::env(IR_INSTANCE_POWER)
+if {![file exists $instance_file]} {
+  error "no instance power $instance_file: run the level's sign-off first"
 }
-set base_mw [total_mw 0.0]
-set sample_mw [total_mw 0.1]
-if {$sample_mw <= $base_mw || $target_mw < $base_mw} {
-  error [format "power %.1f mW at no data activity, %.1f mW at 0.1, can't reach %.1f mW" \
-    $base_mw $sample_mw $target_mw]
+set file [open $instance_file]
+gets $file header
+if {[lrange [split $header \t] 0 1] ne {instance cell} || [lindex [split $header \t] 5] ne "total_w"} {
+  error "$instance_file: unexpected header '$header'"
 }
-set activity [expr {0.1 * ($target_mw - $base_mw) / ($sample_mw - $base_mw)}]
-set power_mw [total_mw $activity]
-puts [format "info  power %.1f mW at data activity %.4f, target %.1f mW (%.1f mW at none, %.1f mW at 0.1)" \
-  $power_mw $activity $target_mw $base_mw $sample_mw]
+set power_mw 0.0
+set instances 0
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name cell internal switching leakage watts
+  if {![string is double -strict $watts]} {
+    error "$instance_file: no power in '$line'"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "$instance_file: no instance $name in the database"
+  }
+  set watts [expr {max(0.0, $watts)}]
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
+  set power_mw [expr {$power_mw + 1e3 * $watts}]
+  incr instances
+}
+close $file
+puts [format "info  power %.1f mW of %d instances from %s, target %.1f mW" $power_mw $instances $instance_file $target_mw]
 if {abs($power_mw - $target_mw) > 0.02 * $target_mw} {
   error [format "power %.1f mW is not within 2%% of %.1f mW" $power_mw $target_mw]
 }
