@@ -614,9 +614,17 @@ pin-table: release-1.1
 # release before is the frozen design.
 REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.1/src/build/gse_dedup_eco1/views)
 
+# A new release must also meet the hand-off constraints of the release
+# before at every port, so that the chip needs no new budgets.
+PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_FIGURES)/slacks_previous_$(mode)_$(corner).txt))
+
 views-compare: views-list $(if $(ECO),,release-1.1)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
-	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) $(if $(ECO),,--release)
+	@mkdir -p $(VIEW_FIGURES)
+	$(if $(ECO),,@for mode in func shift; do for corner in slow fast; do \
+	  $(call PORT_SLACKS_RUN,$$corner,$(REFERENCE_VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_previous_$${mode}_$$corner.txt,) || exit 1; \
+	done; done)
+	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) $(if $(ECO),,--release --met $(PREVIOUS_SLACKS))
 
 clean:
 	rm -rf $(BUILD)

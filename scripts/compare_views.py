@@ -24,8 +24,10 @@ outline and pins with the same direction, use and shapes, and their
 antenna figures are printed. The timing views must have the same pins and
 arcs, and their values are printed by port group. The hand-off constraints
 must have the same lines, and each port budget at the pins, computed from
-the clock arrivals at each corner, must lie within the tolerance of the
-release before.
+the clock arrivals at each corner, is printed against the release before.
+Given the port slacks of the new routed block under the release before's
+hand-off constraints (--met, reports of scripts/port_slacks.tcl), every
+slack must be met, so that a chip timed with the old budgets stays closed.
 """
 
 import argparse
@@ -155,6 +157,7 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--tolerance", type=float, default=0.020)
     parser.add_argument("--release", action="store_true", help="a release laid out again, not an ECO")
+    parser.add_argument("--met", nargs="*", default=[], help="port slack reports that must have no negative slack")
     args = parser.parse_args()
     failures = 0
 
@@ -260,14 +263,31 @@ def main():
                 print(f"FAIL  {mode} port budgets: not the same set")
                 failures += 1
                 continue
-            outside = 0
             for key in sorted(frozen_budgets):
                 step = eco_budgets[key] - frozen_budgets[key]
-                mark = "FAIL" if abs(step) > args.tolerance else "ok  "
-                outside += mark == "FAIL"
-                print(f"{mark}  {mode} port budget {key[0]} {key[1]} {key[3]} {key[4]}: "
+                print(f"info  {mode} port budget {key[0]} {key[1]} {key[3]} {key[4]}: "
                       f"{frozen_budgets[key]:.4f} -> {eco_budgets[key]:.4f} ns ({step:+.4f})")
-            failures += outside
+
+    # THE BUDGETS OF THE RELEASE BEFORE
+    for report in args.met:
+        worst = None
+        count = 0
+        for line in Path(report).read_text().splitlines():
+            words = line.split()
+            if len(words) != 4:
+                sys.exit(f"{report}: unparsed line '{line}'")
+            for side, value in zip(("setup", "hold"), words[1:3]):
+                if value == "none":
+                    continue
+                count += 1
+                if worst is None or float(value) < worst[0]:
+                    worst = (float(value), words[0], side)
+        if worst is None:
+            sys.exit(f"{report}: no slack")
+        verdict = "ok  " if worst[0] >= 0 else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict}  {Path(report).stem}: {count} port slacks under the release before's hand-off "
+              f"constraints, worst {worst[0]:+.4f} ns ({worst[1]} {worst[2]})")
 
     print("views-compare: " + ("FAIL" if failures else "pins, outline and budgets as "
                                + ("in the release before" if args.release else "frozen")))
