@@ -581,6 +581,156 @@ configuration writes and path resets.
      - The models of 1.1 take the rule of the RTL of 1.1.
      - ``make model``
 
+Register clock gating review
+----------------------------
+
+Release 1.2 gates the clocks of the rarely loaded register groups (the
+specification, section Register clock gating). The plan had a review of
+its own before the RTL was written: the reviewer had the plan, the RTL of
+1.1, the tree script and the kit's Liberty of the gate cell, worked the
+cases below against the RTL, and timed the planned enables on the routed
+layout of 1.1 re-implemented (record 012). Findings G1 to G6, G8, G13,
+G14 and G16 were sound, and their cases are covered as listed. The others
+led to changes or stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - case
+     - verdict
+     - outcome
+     - covered by
+   * - G1
+     - Slot payload: every load of length, start and end comes from a
+       mark to the slot, which is the gate's enable, also for the drop
+       marks of a path abort.
+     - sound
+     - Hold multiplexers removed.
+     - ``make equiv-gating``, ``make gating-checks``, the bench
+   * - G2
+     - Slot states: every change (clear, skip passing or freeing every
+       slot, head step, mark, reservation) opens the slice. A reservation
+       needs an accepted test of the same carrier and slot, so the test
+       term covers it, path B after path A on one carrier included.
+     - sound
+     - The enable takes the test of the slot whatever its result, not the
+       reservation.
+     - ``make equiv-gating``, ``make gating-checks``
+   * - G3
+     - Ahead counter: every change comes with clear, skip, an ahead load,
+       or an advance or orphan free at the window's edge.
+     - sound
+     - The enable leaves out the edge compare.
+     - ``make equiv-gating``
+   * - G4
+     - Unit descriptors load only on a push to the entry. A path reset
+       resets only the parser, so no push is lost.
+     - sound
+     - Hold multiplexers removed, register names kept.
+     - ``make equiv-gating``, ``make gating-checks``
+   * - G5
+     - First cycle after each reset: every enable term comes from a
+       register that resets to idle, and the earliest load is cycles
+       later, so no load meets a gate latch left from reset.
+     - sound
+     - none
+     - ``make equiv-gating`` (from reset), ``make reset-x``
+   * - G6
+     - Tests by both paths and a mark on one slot in one cycle: the slice
+       opens and 1.1's next-state logic applies.
+     - sound
+     - none
+     - ``make equiv-gating``, bench ``duplicates``
+   * - G7
+     - Setup of the enables, whose check at the gate comes 0.37 to
+       0.55 ns earlier than at the registers. The reservation, taken from
+       the test result, would have missed by 0.1 to 0.3 ns. The ahead
+       load and the advance were left with about 0 to 0.2 ns.
+     - fault
+     - The state enable takes the test, not the reservation. The ahead
+       enable takes the registered ahead test of the carrier, not the
+       load. The advance stays, and the gates met setup on the layout.
+     - sign-off slack (setup at the gate pins, slow corner)
+   * - G8
+     - Capture with scan_en low after a shift: each gate latches its
+       functional enable, and the chains shift on open gates.
+     - sound
+     - none
+     - ``make scan-shift`` (shift only); capture is not simulated
+   * - G9
+     - Gate hold at the fast corner, and hold at the D pins that lost
+       their multiplexer while their capture moved later.
+     - risk
+     - Hold repair: hold cells rose from 1.54% to 2.42% of cell area.
+     - sign-off slack (hold), ``make hold-buffers``
+   * - G10
+     - A payload gate drives 9 registers, and the tree builder can leave a
+       net of ten registers or fewer without a tree, which breaks the
+       fanout limit of 8.
+     - fault
+     - The tree builder builds below every gate, and a gate net left bare
+       gets a buffer for every 8 registers.
+     - sign-off electrical, the tree stage's log
+   * - G11
+     - The tree script sorted south gates with the registers, had no tap
+       for them, and its read-clock step would have hand-built a tree
+       under every gate with more than 8 registers.
+     - fault
+     - A south tap for the register gates, taps apart for registers and
+       gates behind each rx mux, read clocks on the bank gates only.
+     - ``make clock-tree``
+   * - G12
+     - The added level against insertion (3.0 ns core, 2.7 ns rx) and
+       skew (0.6 ns a tree and for scan_clk over the three trees).
+     - risk
+     - Trees below the gates built first, so that the tap trees balance
+       each gate by its own tree; rx delay cells set again on the gated
+       trees.
+     - ``make clock-tree``
+   * - G13
+     - The descriptors' qualified crossing: gated registers stay on their
+       rx clock, and the source now lags the write pointer by about
+       0.4 ns more, inside the crossing's margin of two core periods.
+     - sound
+     - Names kept for the crossing entry.
+     - sign-off crossings
+   * - G14
+     - Sign-off proves the gates as enables against the RTL, but not 1.2
+       against 1.1.
+     - sound
+     - A proof of its own.
+     - ``make equiv-gating``
+   * - G15
+     - Rare enable terms: the bench never makes the ahead counter's
+       orphan-free term the only one up, and the clear term only once.
+     - risk
+     - Kept: a mutant dropping either term may survive the bench. The
+       proof covers both.
+     - ``make equiv-gating``, sign-off mutants
+   * - G16
+     - X before reset in four-state simulation: enables are known from
+       reset on.
+     - sound
+     - none
+     - ``make reset-x``
+   * - G17
+     - An asynchronous rx path reset clears the ingress's unit push at
+       any time, and the push feeds the descriptor gates and the write
+       pointer, which stay on the block reset. Near an rx edge this can
+       leave a latch or a pointer bit metastable. The hazard is in 1.0
+       and 1.1 too, at the descriptor multiplexer.
+     - risk
+     - Not changed in 1.2. Open in the README.
+     - none
+   * - G18
+     - Savings: the slices open on more cycles than planned, and the
+       ahead group saves about 1.2 mW.
+     - minor
+     - Plan kept. Measured 94.38 to 50.06 mW.
+     - sign-off power, record 013
+
 Closure findings
 ----------------
 

@@ -153,6 +153,14 @@ view, slow   292 slacks, from 2.9 ps looser to 8.3 ps tighter; arcs from core_cl
 view, fast   292 slacks, from 1.5 ps looser to 3.1 ps tighter; arcs as at slow
 ===========  ======================================================================
 
+On the layout of release 1.2 the same checks in the recorded ``make
+signoff`` (record 013) gave: the abstract as above, 189 of 189 pins;
+SDC, func, all within 0.1 ps; SDC, shift, inputs within 0.1 ps and
+outputs up to 0.096 ns (slow, scan_out[10]) and 0.072 ns (fast,
+scan_out[11]) tighter; the slow view from 16 ps looser to 18 ps tighter
+(rx_b_data[10]), the fast view from 12 ps looser to 13 ps tighter, with
+the same arcs from each clock and the same 35 bounded ports left out.
+
 Each check was also run once on bad inputs, a copy of the views with one
 pin moved by 0.48 um in the LEF, core_clk's slow late arrival raised by
 30 ps in the functional SDC, the rx_b_clk arcs of the slow view renamed,
@@ -164,9 +172,10 @@ an empty LEF and no fast view.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is an ECO of 1.0 on its routed database, and ``make
-eco1-views`` builds its views into ``build/gse_dedup_eco1/views`` in the
-same way. No pin, supply connection, clock tree cell or scan flop changed:
+Release 1.1 is an ECO of 1.0 on its routed database, and at its commit
+``ce9d777`` ``make eco1-views`` builds its views into
+``build/gse_dedup_eco1/views`` in the same way (``make release-1.1`` on
+main does so in ``build/releases/1.1``). No pin, supply connection, clock tree cell or scan flop changed:
 the chains, pin order and outline below hold for both releases. ``make
 eco1-views-compare`` holds the views of 1.1 to those of 1.0. In the run of
 record 010 the abstracts had the same outline and the same 189 pins with
@@ -186,6 +195,48 @@ carrier carries distinct fragments on both paths at full rate ("gse_dedup
 specification", section Gap timer). Above it the carrier loses all its
 traffic after a skip that follows a loss on both paths (record 011: 28,388
 of 28,388 fragments at 2600 ticks; none at 2404).
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 has the function, ports, pins, outline, supply pins and scan
+chains of 1.1 (the same 16 chain lengths) and clock-gates the rarely
+loaded register groups ("gse_dedup specification", section Register
+clock gating). Sign-off's power at the workload falls from 94.9 to
+50.1 mW. The block was laid out again, so every path inside it and the
+wiring behind each pin changed. ``make views-compare`` holds the views of
+1.2 to those of 1.1 (``make release-1.1`` rebuilds them from commit
+``ce9d777``). On the layout of record 013:
+
+* The abstracts have the same outline and the same 189 pins with the same
+  direction, use, layer and shapes. The signal pins are placed from 1.1's
+  abstract (``flow/pins.tsv``). The antenna figures of 105 pins differ,
+  since their wires inside the block are new.
+* The timing views have the same pins and arcs. Their values follow the new
+  layout: input setup and hold at the rx ports differ by up to 1.9 ns
+  (slow) between bits, all within the interface budgets that sign-off
+  holds the block to.
+* The hand-off SDC have the same lines. The clock arrivals that the port
+  budgets count from rose with the clock gates' level of the tree, so the
+  budgets at the pins moved by more than the 20 ps tolerance:
+
+  ==========================  ======  ================  ================  ========
+  budget at the pins          corner  1.1 (ns)          1.2 (ns)          change
+  ==========================  ======  ================  ================  ========
+  eg_* output, max            slow    2.1910            1.9822            -0.2088
+  eg_* output, min            slow    -2.3220           -2.7079           -0.3859
+  eg_ready input, max         slow    6.8688            7.1810            +0.3122
+  eg_ready input, min         slow    1.9622            2.2447            +0.2825
+  eg_* output, max            fast    3.4672            3.3549            -0.1123
+  eg_* output, min            fast    -1.1338           -1.2829           -0.1491
+  eg_ready input, max         fast    5.5750            5.7122            +0.1372
+  eg_ready input, min         fast    0.7916            0.9158            +0.1242
+  ==========================  ======  ================  ================  ========
+
+  The budgets counted from the mean arrival are those of the interface and
+  did not change. The chip keeps them by reaching the block's core_clk pin
+  earlier, by the new mean (section Clocks). In shift mode the tester
+  budgets move in the same way, by up to 0.30 ns at slow.
 
 Outline and pins
 ----------------Outline and pins
@@ -231,7 +282,7 @@ a Gray-coded unit pointer or a level through a two-flop synchronizer, and
 the constraints bound each with a maximum delay and no hold check.
 
 The arrival of each clock at the block's sinks, from its pin, is given
-below for the layout of the sign-off run (``make clock-tree``). Slow is the
+below for the layout of release 1.2 (``make clock-tree``). Slow is the
 slow corner with maximum-RC extraction and fast the fast corner with
 minimum-RC extraction. Every sink is taken at its late arrival with the
 5% derate of the constraints, and the SRAM clock pins count as sinks.
@@ -240,14 +291,14 @@ scan_clk is measured in shift mode over all three trees.
 ========  =======  ======  ======  ======  ======
 clock     corner   min     mean    max     skew
 ========  =======  ======  ======  ======  ======
-core_clk  slow     1.820   2.168   2.282   0.462
-core_clk  fast     0.746   0.875   0.948   0.202
-rx_a_clk  slow     2.189   2.336   2.383   0.194
-rx_a_clk  fast     0.879   0.939   0.957   0.077
-rx_b_clk  slow     2.341   2.356   2.408   0.067
-rx_b_clk  fast     0.944   0.956   0.985   0.041
-scan_clk  slow     2.017   2.363   2.480   0.462
-scan_clk  fast     0.822   0.952   1.024   0.202
+core_clk  slow     2.123   2.481   2.607   0.484
+core_clk  fast     0.873   1.012   1.065   0.192
+rx_a_clk  slow     2.359   2.498   2.572   0.213
+rx_a_clk  fast     0.970   1.029   1.058   0.088
+rx_b_clk  slow     2.387   2.499   2.552   0.166
+rx_b_clk  fast     0.979   1.031   1.053   0.075
+scan_clk  slow     2.337   2.666   2.821   0.484
+scan_clk  fast     0.955   1.085   1.147   0.192
 ========  =======  ======  ======  ======  ======
 
 All figures are in ns. The earliest core_clk sinks are bank clock pins,
@@ -258,7 +309,8 @@ The chip's clock trees must treat these pins as follows:
 * core_clk is balanced by the chip. The egress budgets count from the mean
   arrival at the block's registers, so the chip's core_clk tree must reach
   the block's pin earlier than the packet processor's registers by that
-  mean (2.168 ns slow, 0.875 ns fast). The hand-off SDC write this
+  mean (2.481 ns slow, 1.012 ns fast; 2.168 and 0.875 ns in 1.1). The
+  hand-off SDC write this
   reference as a number for each corner (see Hand-off constraints).
 * rx_a_clk and rx_b_clk are forwarded by the ingress neighbour with their
   data and must reach the pins with it, within the budgets of "gse_dedup
@@ -285,12 +337,12 @@ every 100 um from there, and the VSS straps lie halfway between them.
 The block's static IR drop is held under 2% per rail with the block fed
 only where those straps cross its TopMetal1 straps of the same net
 (``make ir-crossings``, and sign-off's IR check with these crossings as its
-feed points). On the layout of the sign-off run ``make ir-crossings`` gives
-0.061% on VDD (966 crossings) and 0.065% on VSS (945 crossings), at a
-total of 93.4 mW. That total is sign-off's power figure on an earlier
-layout, since the power of this layout has not yet been measured. The
-chip's own drop down to TopMetal2 adds to this, so the chip's IR budget
-must allow for both. Other strap positions change the crossings and must be
+feed points). On the layout of release 1.2 ``make ir-crossings`` gives
+0.094% on VDD (966 crossings) and 0.092% on VSS (945 crossings), and
+sign-off's IR check 0.096%, with each instance drawing its power of the
+recorded sign-off run (typical corner, workload, 50.69 mW). The chip's
+own drop down to TopMetal2 adds to this, so the chip's IR budget must
+allow for both. Other strap positions change the crossings and must be
 checked again with the Makefile's hub strap settings.
 
 Reset and test

@@ -289,7 +289,10 @@ Each path has one unit write pointer (rx to core) and one unit read pointer
 synchronizer. Each steps by one unit at a time, so at most one bit changes
 per source clock. The descriptor of a unit is written before the write
 pointer moves past it, and is read in the core only behind the synchronized
-write pointer. The ingress buffer macro is written on the rx clock (port A)
+write pointer. The descriptor entries are clocked through their gates,
+about 0.4 ns after the pointer register at the slow corner, which is small
+against the two core cycles between the pointer's first synchronizer stage
+and the first read of the entry. The ingress buffer macro is written on the rx clock (port A)
 and read on core_clk (port B) only inside units that the pointers give to
 that side. Nothing else crosses, except the path reset request, which is a
 level on its own synchronizer.
@@ -403,28 +406,46 @@ of each period. Each domain's clock passes a clock mux behind a wrapper
 core_clk pin (x = 832 to 873 um), at the height of the rx clock pins
 (y = 280 um), so that scan_clk branches only at them and reaches the three
 trees along paths of similar length. Clock gates are the kit's
-sg13g2_slgcp_1 behind a wrapper, with scan_en on the test enable; each
-bank's clock is gated by its access.
+sg13g2_slgcp_1 behind a wrapper, with scan_en on the test enable. Each
+bank's clock is gated by its access, and the rarely loaded register groups
+are gated as the section Register clock gating gives.
 
 Targets at the slow corner with maximum-RC parasitics: skew under 0.6 ns
 in each tree and for scan_clk over all three trees in shift mode, insertion
 under 3.0 ns for core_clk and 2.7 ns for each rx clock. We aim at about
-2.4 ns of insertion and 0.45 ns of skew. On the layout of the sign-off run
-``make clock-tree`` gives, with the 5% late derate on every sink:
+2.4 ns of insertion and 0.45 ns of skew. On the layout of release 1.2
+(record 013) ``make clock-tree`` gives, with the 5% late derate on every
+sink, each tree as a whole and at its gate levels (the clock pins of the
+register gates, the registers behind them, and the free registers and
+macro pins):
 
-================  ======  ===========================  =========
-clock             sinks   insertion min / mean / max   skew
-================  ======  ===========================  =========
-core_clk          10,004  1.820 / 2.168 / 2.282 ns     0.462 ns
-rx_a_clk          1,217   2.189 / 2.336 / 2.383 ns     0.194 ns
-rx_b_clk          1,184   2.341 / 2.356 / 2.408 ns     0.067 ns
-scan_clk (shift)  12,405  2.017 / 2.363 / 2.480 ns     0.462 ns
-================  ======  ===========================  =========
+==================  =================  ======  ===========================  =========
+clock               level              sinks   insertion min / mean / max   skew
+==================  =================  ======  ===========================  =========
+core_clk            all sinks          10,004  2.123 / 2.481 / 2.607 ns     0.484 ns
+core_clk            gate clock pins    592     1.736 / 1.901 / 2.022 ns     0.285 ns
+core_clk            behind gates       5,904   2.424 / 2.520 / 2.607 ns     0.183 ns
+core_clk            free               4,100   2.123 / 2.425 / 2.532 ns     0.409 ns
+rx_a_clk            all sinks          1,217   2.359 / 2.498 / 2.572 ns     0.213 ns
+rx_a_clk            gate clock pins    32      1.766 / 1.958 / 2.002 ns     0.236 ns
+rx_a_clk            behind gates       992     2.359 / 2.519 / 2.572 ns     0.213 ns
+rx_a_clk            free               225     2.398 / 2.407 / 2.426 ns     0.028 ns
+rx_b_clk            all sinks          1,184   2.387 / 2.499 / 2.552 ns     0.166 ns
+rx_b_clk            gate clock pins    32      1.935 / 1.949 / 1.965 ns     0.030 ns
+rx_b_clk            behind gates       960     2.472 / 2.517 / 2.552 ns     0.080 ns
+rx_b_clk            free               224     2.387 / 2.424 / 2.447 ns     0.061 ns
+scan_clk (shift)    all sinks          12,405  2.337 / 2.666 / 2.821 ns     0.484 ns
+==================  =================  ======  ===========================  =========
 
-Every target is met, with 0.72 ns of insertion margin on core_clk, 0.29 ns
-on rx_b_clk and 0.14 ns of skew margin. The earliest core_clk sink is the
+Every target is met, with 0.39 ns of insertion margin on core_clk, 0.13 ns
+on rx_a_clk and 0.12 ns of skew margin. The earliest core_clk sink is the
 clock pin of bank 3, which is held ahead of its read registers (below), and
-the latest a write register of bank 5. The fast-corner figures are given
+the latest a payload register of the scoreboard. The gate level costs
+insertion: the mean arrival of core_clk is 2.481 ns against 2.168 ns in
+1.1, which moves the port budgets at the pins that count from it
+("gse_dedup integration notes", section Release 1.2). A gated register sees its
+gate about 0.6 ns before its own clock pin: 0.2 to 0.3 ns through the gate
+and the rest through one or two buffers. The fast-corner figures are given
 in "gse_dedup integration notes", section Clocks.
 
 core_clk runs 4.3 mm from its mux to the top bank pair, and the macros close
@@ -437,10 +458,22 @@ built by the flow rather than left to the tree builder:
 * A channel buffer (sg13g2_buf_16) stands on the trunk at the east end of
   each bank pair's channel and drives the pair's two taps: a register tap
   (sg13g2_buf_16) at the centre of the pair's registers, and a gate tap
-  (sg13g2_buf_8) for the pair's four clock gates. The south zone takes one
-  tap at the centre of its registers, straight off the second trunk buffer.
-* The tree builder builds only below the register taps (and the rx trees),
-  with at most 8 sinks on a cell, the kit's fanout limit.
+  (sg13g2_buf_8) for the pair's four clock gates. The south zone takes two
+  taps straight off the second trunk buffer: one at the centre of its free
+  registers and one at the centre of its 592 register gates.
+* Each register gate is placed at the centre of the registers that it
+  drives, after global placement.
+* The tree builder builds only below the register gates, the register
+  taps, the south gate tap and the rx taps, with at most 8 sinks on a
+  cell, the kit's fanout limit. It builds below the gates first (one level
+  of buffers, one for every 8 registers at most) and then below the taps,
+  where it balances each gate by the delay of the tree below it. The cells
+  below the gates are then kept from sizing. A root left driving more than
+  8 leaves gets a buffer for every 8, and a gate left without a tree gets
+  one for every 8 registers (neither happens on the layout of record 013).
+* Behind each rx mux two taps stand beside the mux, one for the free
+  registers and one for the 32 descriptor gates, and the tree builder
+  takes each branch from there.
 * Each read gate drives its bank's 64 read registers, which lie in one row
   across the bank's width, over two levels: an sg13g2_buf_16 beside the gate
   and one sg13g2_buf_8 for every 8 registers. Each bank gate has an
@@ -448,8 +481,10 @@ built by the flow rather than left to the tree builder:
   0.3 ns before its read registers. The read path (6.81 ns clock-to-output
   at the slow corner) gains that advance and keeps 1.1 ns of setup slack.
 * Delay cells ahead of the earlier taps bring the latest register of every
-  region to within 0.03 ns of that of the latest region. A cell that
-  overshoots by more is swapped for the next smaller one.
+  region to within 0.03 ns of that of the latest region, a gated register
+  counting through its gate. A cell that overshoots by more is swapped for
+  the next smaller one. The two taps of each rx tree are balanced in the
+  same way.
 
 Clock nets above the registers are routed on Metal4 and Metal5.
 
@@ -496,41 +531,69 @@ tree below the tap, 4 levels       0.70         0.64
 total                              2.49         2.25
 =================================  ===========  =====================
 
-On the layout of the sign-off run the latest register (2.282 ns) lies in
-bank pair 2. Its tap carries one sg13g2_buf_2, the smallest delay step,
-which the tree stage estimated 0.05 ns over the target of 2.189 ns, so the
-swap could not trim it. Six other taps carry one or two delay cells,
-which the same estimate put at 0.12 to 0.31 ns, and the gate taps of pairs
-2 and 3 carry none.
-
-The south zone's tree (8,054 sinks, 5 levels below its tap) is the
-deepest, so its tap hangs on the second trunk buffer. In run 8 of the run
-record there were 7 to 11 cells between the mux and a register on
-core_clk, 9 on rx_a_clk and 8 on rx_b_clk, delay cells included.
+The budget is that of 1.1, whose distribution 1.2 keeps. On the layout
+of record 013 the latest register (2.607 ns) is a payload register behind
+a slot gate, and the south gate tap sets the target of the tap balance
+(2.458 ns estimated at the tree stage). Its tree reaches the 592 gates in
+four levels and each gate's registers in one more, so it needs no delay
+cell. The south register tap (2,405 sinks) stays within the balance step
+without one, and the pair and bank-gate taps carry one to three delay
+cells (0.25 to 0.53 ns by the tree stage's estimate).
 
 In shift mode scan_en makes every flop a port register, and sign-off holds
 port registers within 1.2 ns (3% of the scan period) of their mean, so
-scan_clk must reach all three trees together. Delay cells at each rx root
-set the rx trees at the core tree's mean in shift mode. The tree stage
-times the functional clocks on the placement estimate, so it sets each rx
-mean 0.35 ns after the estimated core_clk mean, the sum of two terms
-measured on routed trees (slow corner, maximum RC):
+scan_clk must reach all three trees together. Delay cells ahead of both
+taps of each rx tree set the rx trees at the core tree's mean in shift
+mode. The tree stage times the functional clocks on the placement
+estimate, so it sets each rx mean 0.25 ns after the estimated core_clk
+mean. The offset was set again on the gated trees (record 013): the routed
+core mean comes about 0.2 ns above its estimate and the rx means, with
+their delay cells beside the taps, at their estimate, and scan_clk reaches
+the core tree about 0.2 ns later against the rx trees than the functional
+clocks do. With rx delay cells on the mux output instead, as in 1.1, a
+delay cell drove both taps' wires and the routed rx means fell 0.37 ns
+below their estimate. On the layout of record 013 the rx means in shift
+mode (2.553 and 2.532 ns) lie within the core tree's spread (2.337 to
+2.821 ns). The ingress buffers' clock pins hang on the nearest leaf nets
+of their trees. Where every leaf of a tree is full, as on rx_a_clk, the pin
+takes a leaf buffer of its own on the nearest net that drives leaves.
 
-=====================================================  ==========  ====================
-term                                                   run 6 (ns)  channel buffers (ns)
-=====================================================  ==========  ====================
-scan_clk's extra lag at the core tree in shift mode    0.17        0.15 to 0.16
-routed core mean's rise over its estimate, rx's less   0.19        0.15 to 0.17
-=====================================================  ==========  ====================
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
 
-The first term is the core tree's shift-mode mean less its functional
-mean, less the same for the rx trees. The second is the core mean's rise
-from the tree stage to the routed database (0.13 to 0.17 ns) less that of
-the rx means (-0.05 to +0.03 ns). Neither term was traced to its cause.
-On the layout of the sign-off run the rx means in shift mode (2.352 and
-2.350 ns) lie within 0.02 ns of the core tree's (2.366 ns), well inside
-the core tree's own spread. The ingress
-buffers' clock pins hang on the nearest leaf nets of their trees.
+Most registers of the scoreboard and the unit FIFOs load a few times per
+thousand cycles, while a register clocked every cycle takes about 4.5 uW
+at the workload whatever its activity. These groups are clocked through
+gates of their own:
+
+=================  =========================  =====  ===============  ==========================================
+group              instance                   gates  flops per gate   enable
+=================  =========================  =====  ===============  ==========================================
+slot payload       a slot (length, S, E)      512    9                a mark of either path to the slot
+slot states        8 slots of a carrier       64     16               a test of either path or a mark to a slot
+                                                                      of the slice, the head step on it, or a
+                                                                      clear or skip of the carrier
+ahead counter      a carrier                  16     17               clear, skip, advance, orphan free, or an
+                                                                      ahead test of the carrier in the cycle
+                                                                      before
+descriptor entry   an entry of a unit FIFO    64     31 (path B 30)   a push to the entry
+=================  =========================  =====  ===============  ==========================================
+
+The payload and the descriptors load exactly when their gate opens, so
+they have no hold multiplexer. The slot states and the ahead counter open
+on more cycles than they change and keep their next-state logic. A test
+opens its slot's slice whatever its result, because the test reads the
+slot states and would make the enable as deep as the states' own logic.
+For the same reason the ahead counter opens on the registered ahead test
+of its carrier rather than on the load.
+
+Every gate has scan_en on its test enable, so the chains shift on open
+gates, and a capture with scan_en low loads a gated register only when
+its functional enable is high. The gated registers keep their
+asynchronous resets. The heads, gap timers, bank write data and the mover
+and aligner queues are not gated. The reasons and the load of every group
+are in the run record "Power of 1.1 re-implemented, and the gating plan
+of 1.2".
 
 Units
 ~~~~~
@@ -710,14 +773,15 @@ three layers:
 
 The TopMetal1 straps are the block's supply pins. The chip feeds them from
 its own TopMetal2 straps, as "gse_dedup integration notes", section Power,
-gives them. On the layout of the sign-off run ``make ir-crossings``, fed
-only at the 966 VDD and 945 VSS crossings of those straps, gives a static
-drop of 0.73 mV (0.061%) on VDD and 0.78 mV (0.065%) on VSS against the 2%
-limit. The worst point is a clock buffer of bank pair 0's tree in the west
-column. The drop is computed at a total of 93.4 mW, sign-off's power figure
-(typical corner, workload activity) on an earlier layout of the same flow,
-since the power of the layout of the sign-off run has not yet been
-measured. Sign-off's own IR check was not run on this layout.
+gives them. On the layout of release 1.2 (record 013) ``make
+ir-crossings``, fed only at the 966 VDD and 945 VSS crossings of those
+straps, gives a static drop of 1.13 mV (0.094%) on VDD and 1.11 mV
+(0.092%) on VSS against the 2% limit, and sign-off's IR check with the
+same feed points 0.096%. Both take each instance's power from the
+recorded sign-off run (typical corner, workload, 50.69 mW in all), so a
+gated register draws only what its gate lets it. The worst points are
+clock buffers of the rx trees and the trunk's first buffer near the clock
+muxes.
 
 Scan
 ~~~~

@@ -88,7 +88,7 @@ descriptor entry   a unit FIFO entry      64     31 (path B 30)   a push to the 
 Payload and descriptors load exactly when their gate opens, so their hold
 multiplexers go. The slot states and the ahead counter open on a superset
 of their loads and keep 1.1's next-state logic. Expected: about 36 mW of
-register power and most of the leaf clock power of those 7,832 flops
+register power and most of the leaf clock power of those 7,856 flops
 saved, less the gates and the tree to them (2 to 3 mW).
 
 Not gated:
@@ -103,4 +103,4 @@ Not gated:
 
 The plan was reviewed before the RTL was written. The review's findings
 and what covers each are in "gse_dedup design review", section Register
-clock gating.
+clock gating review.

@@ -42,6 +42,16 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 010     sign-off       a85a5a0      +0.118    0.0       +0.098  -         0      1,820,986
 010     sign-off       a59cc0c      +0.118    0.0       +0.098  -         0      1,820,986
 011     1.1 RTL tests  d751325      -         -         -       -         -      -
+012     route, 1.1     6dcb8f0      +0.088    0.0       +0.103  0         0      1,798,577
+013     route, run 2   be51c1d~     +0.100    0.0       +0.106  0         0      1,839,798
+013     route, run 5   be51c1d~     +0.142    0.0       +0.101  0         0      1,845,120
+013     route, run 6   be51c1d      +0.147    0.0       +0.103  0         0      1,863,391
+013     slack, run 6   be51c1d      +0.271    0.0       +0.096  -         -      -
+013     route, run 10  390d0c3~     +0.190    0.0       +0.107  0         0      1,854,934
+013     route, run 11  390d0c3~     +0.105    0.0       +0.104  0         0      1,756,740
+013     route, run 12  2d8ff6f      +0.163    0.0       +0.124  0         0      1,860,134
+013     sign-off       2d8ff6f      +0.069    0.0       +0.114  -         0      1,860,130
+013     sign-off       aae9e8b      +0.069    0.0       +0.114  -         0      1,860,130
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -69,6 +79,14 @@ ECO stage before a85a5a0. Its first sign-off row is the whole run of
 ``signoff/gse_dedup_eco1.toml`` on the layout of run 6, before any run was
 recorded, and the second the recorded run of the clean ``make signoff``,
 on the same layout, both with DRC from the kit's deck.
+
+Record 012 is release 1.1's RTL laid out again by the committed flow, the
+starting point of 1.2, and record 013 the layout runs of the gated RTL of
+1.2; both give the flow's own timing after its routed repair round, and the
+slack row of record 013 sign-off's slack check alone. Runs of record 013
+marked ~ were made from uncommitted states of the tree stage. Its two
+sign-off rows are the recorded clean runs, the second after two own checks
+were fixed, with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas
