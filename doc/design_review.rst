@@ -663,7 +663,7 @@ led to changes or stay open.
      - Gate hold at the fast corner, and hold at the D pins that lost
        their multiplexer while their capture moved later.
      - risk
-     - Hold repair: hold cells rose from 1.54% to 2.42% of cell area.
+     - Hold repair: hold cells rose from 1.54% to 2.52% of cell area.
      - sign-off slack (hold), ``make hold-buffers``
    * - G10
      - A payload gate drives 9 registers, and the tree builder can leave a
@@ -728,7 +728,7 @@ led to changes or stay open.
      - Savings: the slices open on more cycles than planned, and the
        ahead group saves about 1.2 mW.
      - minor
-     - Plan kept. Measured 94.38 to 50.06 mW.
+     - Plan kept. Measured 94.38 to 50.69 mW.
      - sign-off power, record 013
 
 Closure findings
