@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "rx_a_clk",

@@ -3,7 +3,7 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # CLOCKS
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
+create_clock -name core_clk -period 7.50 [get_ports core_clk]
 set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -62,7 +62,7 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports eg_ready]
 # The block and path resets are asynchronous and reach only reset and abort
 # synchronizers. One core period bounds their spread over the strip.
 set reset_inputs [get_ports {rst_n rx_a_rst_n rx_b_rst_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_inputs
+set_max_delay 7.50 -ignore_clock_latency -from $reset_inputs
 # Release is resynchronized in every domain, so no hold relation exists.
 set_false_path -hold -from $reset_inputs
 
@@ -70,29 +70,29 @@ set_false_path -hold -from $reset_inputs
 # Gray unit pointers and the descriptor store cross through two-flop
 # synchronizers. One core period bounds the pointer skew and keeps each
 # descriptor settled before the synchronized pointer lets the core read it.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks rx_a_clk] -to [get_clocks core_clk]
+set_max_delay 7.50 -ignore_clock_latency -from [get_clocks rx_a_clk] -to [get_clocks core_clk]
 # The two clocks have no phase relation, so a hold check means nothing.
 set_false_path -hold -from [get_clocks rx_a_clk] -to [get_clocks core_clk]
 # Read pointer of path A back to its rx side, bounded as the write pointer.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_a_clk]
+set_max_delay 7.50 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_a_clk]
 # No phase relation between core_clk and rx_a_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_a_clk]
 # Path B write pointer and descriptors, bounded as for path A.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks rx_b_clk] -to [get_clocks core_clk]
+set_max_delay 7.50 -ignore_clock_latency -from [get_clocks rx_b_clk] -to [get_clocks core_clk]
 # No phase relation between rx_b_clk and core_clk.
 set_false_path -hold -from [get_clocks rx_b_clk] -to [get_clocks core_clk]
 # Read pointer of path B back to its rx side.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_b_clk]
+set_max_delay 7.50 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_b_clk]
 # No phase relation between core_clk and rx_b_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_b_clk]
 
 # SCAN PORTS
 # Chain ends are only selected while scan_en is high, which this mode never
 # allows. They are bounded like the other untimed inputs and outputs.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 7.50 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # No capture from scan_in happens in this mode, so hold has no meaning.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # The last flop of each chain drives scan_out, which nothing reads in this mode.
-set_max_delay 8.51 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay 7.50 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Nothing strobes scan_out in this mode.
 set_false_path -hold -to [get_ports {scan_out[*]}]

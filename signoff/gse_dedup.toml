@@ -34,6 +34,11 @@ output_ns = [0.0, 10.0]
 figure = "bench_skip_recovery_lost"
 max = 0
 
+# Release 2.0: the faster grade's core_clk period.
+[[goal]]
+figure = "period_ns"
+max = 7.50
+
 # Release 1.2: 20% below the 94.9 mW of release 1.1, at the same workload.
 [[goal]]
 figure = "power_mw"

@@ -9,7 +9,7 @@ module full_rate_tb;
   logic rx_b_clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #4.255 core_clk = ~core_clk;
+  always #3.75 core_clk = ~core_clk;
   always #4.9995 rx_a_clk = ~rx_a_clk;
   always #5.0005 rx_b_clk = ~rx_b_clk;
 

@@ -8,7 +8,7 @@ module head_latency_tb;
   logic rx_a_clk = 1'b0;
   logic rx_b_clk = 1'b0;
 
-  always #4.255 core_clk = ~core_clk;
+  always #3.75 core_clk = ~core_clk;
 
   initial begin
     #3.1;
@@ -185,7 +185,7 @@ module head_latency_tb;
   initial begin
     void'($value$plusargs("limit=%d", limit));
     #0.5 rst_n = 1'b0;
-    #(16 * 8.51 + 2.9) rst_n = 1'b1;
+    #(16 * 7.50 + 2.9) rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
 
     measure("one fragment, path A", 3, 40, '{52}, 'b1, 0);

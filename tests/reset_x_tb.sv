@@ -8,7 +8,7 @@ module reset_x_tb;
   logic rx_a_clk = 1'b0;
   logic rx_b_clk = 1'b0;
 
-  always #4.255 core_clk = ~core_clk;
+  always #3.75 core_clk = ~core_clk;
 
   initial begin
     #3.1;
@@ -153,7 +153,7 @@ module reset_x_tb;
   initial begin
     #0.5 rst_n = 1'b0;
     phase = IN_RESET;
-    #(16 * 8.51 + 2.9) rst_n = 1'b1;
+    #(16 * 7.50 + 2.9) rst_n = 1'b1;
     phase = RUNNING;
     $display("rst_n released at %0.3f ns, checking %0d core cycles", $realtime, CHECK_CYCLES);
 

@@ -23,7 +23,7 @@ module gd_ingress_tb #(
   logic core_rst_n;
 
   always #5.0 rx_clk = ~rx_clk;
-  always #4.255 core_clk = ~core_clk;
+  always #3.75 core_clk = ~core_clk;
 
   gd_reset_sync block_reset_sync (
     .clk(rx_clk),

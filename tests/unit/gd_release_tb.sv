@@ -18,7 +18,7 @@ module gd_release_tb #(
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  always #4.255 clk = ~clk;
+  always #3.75 clk = ~clk;
 
   // DEVICE
   logic [CARRIERS-1:0] ready_vec;
@@ -844,7 +844,7 @@ module gd_release_tb #(
 
   // WATCHDOG
   initial begin
-    #(8.51 * 400000);
+    #(7.50 * 400000);
     $fatal(1, "FAIL: watchdog");
   end
 
