@@ -130,13 +130,13 @@ RESET_X_SYNTH_RUN = @test -s $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)
 FULL_RATE_SKIP_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip.log,RATE PASS,+case=gap_skip +spread=1 +lose=100 +frames=3000)
 FULL_RATE_SKIP_SPREAD_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000)
 # The gap timeout written to the specification's limit for distinct fragments
-# on both paths at full rate (2404 ticks): every fragment sent after the skip
-# of one carrier must leave. Above the limit (2600 ticks, the case of the
-# gap-skip change review) the ahead counter falls behind the traffic, and the
-# run must show that loss: it passes on a loss after the skip with no other
-# error. Both are benches of an ECO's patched tests.
-SKIP_LIMIT_TICKS ?= 2404
-SKIP_OVER_TICKS ?= 2600
+# on both paths at full rate (2725 ticks at 7.50 ns): every fragment sent
+# after the skip of one carrier must leave. Above the limit (2950 ticks, 8%
+# over it, as 2600 was over 1.2's 2404) the ahead counter falls behind the
+# traffic, and the run must show that loss: it passes on a loss after the
+# skip with no other error. Both are benches of an ECO's patched tests.
+SKIP_LIMIT_TICKS ?= 2725
+SKIP_OVER_TICKS ?= 2950
 SKIP_LIMIT_FRAMES := 32000
 SKIP_OVER_LOG = $(SIM_DIR)/full_rate_skip_over.log
 FULL_RATE_SKIP_LIMIT_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_limit.log,RATE PASS,\
