@@ -358,6 +358,111 @@ foreach entry $chains {
   incr index
 }
 
+# CORE RESET DISTRIBUTION
+# The synchronized core reset reaches about 7,800 flops over the whole strip.
+# Left to repair, its far end became a chain of small buffers, 6.5 ns from the
+# synchronizer to the bank channels, which fails recovery at 7.50 ns. A spine
+# of sg13g2_buf_16 climbs the east column, one buffer for each band of the
+# strip's height, and each drives the next one and a tap at the centre of its
+# band's flops. Bands of the north zone are split into the west column, the
+# bank channels and the east column. Repair then builds each tap's tree.
+set reset_driver [[$block findInst core_reset_sync.bypass_cell] findITerm X]
+set reset_net [$reset_driver getNet]
+
+# Timing-driven global placement has already buffered the net: take its
+# buffers out and hang every flop on the net again.
+proc reset_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      error "reset net [$net getName] has an inverter, [$inst getName]"
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      lappend leaves $iterm
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    lappend leaves {*}[reset_leaves $output]
+    $iterm disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return $leaves
+}
+foreach iterm [reset_leaves $reset_net] {
+  if {[$iterm getNet] ne $reset_net} {
+    $iterm disconnect
+    $iterm connect $reset_net
+  }
+}
+set reset_band_height [expr {round(560.0 * $db_units)}]
+set reset_spine_x [expr {([$core xMax] + round($column_east * $db_units)) / 2}]
+set reset_groups [dict create]
+foreach iterm [$reset_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set band [expr {($y - [$core yMin]) / $reset_band_height}]
+  set side middle
+  if {$y >= $south_top && $x < round($column_west * $db_units)} {
+    set side west
+  } elseif {$y >= $south_top && $x > round($column_east * $db_units)} {
+    set side east
+  }
+  dict lappend reset_groups [list $band $side] $iterm
+}
+
+proc reset_buffer {name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+set spine_input $reset_net
+set spine_nets {}
+foreach band [lsort -integer -unique [lmap key [dict keys $reset_groups] {lindex $key 0}]] {
+  set band_y [expr {[$core yMin] + $band * $reset_band_height + $reset_band_height / 2}]
+  set spine [reset_buffer reset_spine_$band $reset_spine_x $band_y]
+  [$spine findITerm A] connect $spine_input
+  set_dont_touch [get_cells [$spine getName]]
+  set spine_input [[$spine findITerm X] getNet]
+  lappend spine_nets [$spine_input getName]
+  foreach side {west middle east} {
+    if {![dict exists $reset_groups [list $band $side]]} {
+      continue
+    }
+    set sinks [dict get $reset_groups [list $band $side]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set tap [reset_buffer reset_tap_${band}_$side [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    [$tap findITerm A] connect $spine_input
+    set tap_net [[$tap findITerm X] getNet]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+  }
+}
+set_dont_touch [get_nets $spine_nets]
+global_connect
+puts "core reset: [llength $spine_nets] spine buffers, [dict size $reset_groups] taps"
+
 # PORTS AND DESIGN RULES
 buffer_ports
 estimate_parasitics -placement
