@@ -34,7 +34,8 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1 pin-table register-loads gating-checks equiv-gating
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 pin-table register-loads gating-checks equiv-gating \
+  reset-domains
 
 all: place
 
@@ -374,7 +375,18 @@ gating-checks:
 $(GATING_DIR)/%.passed:
 	@$(call GATING_CHECK,+test=$*,$(GATING_DIR)/$*.log,BENCH PASS,$(GATING_SUMMARY_LINES)) && touch $@
 
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit gating-checks
+# RESET DOMAINS
+# No flop or clock gate of the netlist may take data from a flop that an
+# asynchronous reset clears while it is not cleared itself. Synchronizer
+# first stages are left out, and scan_mode and scan_en are held low.
+RESET_NETLIST ?= $(BUILD)/synth.v
+RESET_LIB := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+reset-domains: $(RESET_NETLIST)
+	python3 scripts/reset_domains.py $(RESET_NETLIST) --liberty $(RESET_LIB)
+
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit gating-checks \
+  reset-domains
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of
