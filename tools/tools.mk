@@ -198,6 +198,13 @@ GATING_CHECK = $(call GATING_CHECKS_RUN,$(1),$(2)); status=$$?; \
   if [ $$lines -ne $(4) ]; then echo "$(2): $$lines GATING lines, not $(4)"; fi; \
   test $$status -eq 0 && test $$errors -eq 0 && test "$$last" = "$(3)" && test $$lines -eq $(4)
 
+# Rx path resets against traffic on the RTL: resets of either path at phases
+# spread over the rx period, the first rx edge that takes a sop after a reset,
+# and resets while an rx clock is stopped.
+PATH_RESET_CASES := phases_a phases_b first_edge stopped_clock
+# $(call PATH_RESET_RUN,CASE) runs one case.
+PATH_RESET_RUN = $(call SIM_CHECK,path_reset_tb,$(SIM_RTL),$(SIM_DIR)/path_reset_$(1).log,PATH PASS,+case=$(1))
+
 # Head-of-window latency on the RTL, held to 8 core cycles.
 LATENCY_LIMIT ?= 8
 HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
