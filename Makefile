@@ -35,7 +35,7 @@ FLOW_COMMON := flow/setup.tcl
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 pin-table register-loads gating-checks equiv-gating \
-  reset-domains
+  reset-domains path-reset
 
 all: place
 
@@ -316,8 +316,8 @@ $(GATING_UNGATED): $(EQUIV_GATING)/%/ungated/report.json: $(EQUIV_GATING)/%.sha2
 
 # OWN SIMULATIONS
 # Chains flushed on the placed netlist, egress controls known after reset, the
-# head-of-window latency, the smallest frames at full rate, and the gap
-# timeout at its limit and above it.
+# head-of-window latency, rx path resets against traffic, the smallest frames
+# at full rate, and the gap timeout at its limit and above it.
 scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT_RUN)
 
@@ -329,6 +329,14 @@ reset-x-synth: $(BUILD)/synth.v
 
 head-latency:
 	$(HEAD_LATENCY_RUN)
+
+# Every path reset case runs, and any failure fails the target.
+path-reset:
+	@status=0; \
+	for case in $(PATH_RESET_CASES); do \
+	  ($(call PATH_RESET_RUN,$$case)) || { echo "failed: path-reset $$case"; status=1; }; \
+	done; \
+	exit $$status
 
 full-rate:
 	$(FULL_RATE_RUN)
@@ -386,7 +394,7 @@ reset-domains: $(RESET_NETLIST)
 	python3 scripts/reset_domains.py $(RESET_NETLIST) --liberty $(RESET_LIB)
 
 own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit gating-checks \
-  reset-domains
+  reset-domains path-reset
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of
