@@ -604,7 +604,9 @@ def check(design, first_stage):
 
     # SOURCE DOMAINS
     # Each net collects the reset sets of the flops that reach it, with one
-    # example flop for each set. A flop with a reset stops the search.
+    # example flop for each set. A flop with a reset stops the search. A flop
+    # without one is not judged but passes its sources on, because a value it
+    # caught during another reset reaches the flops behind it.
     successors = defaultdict(list)
     found = defaultdict(dict)
     work = []
