@@ -10,7 +10,7 @@ module path_reset_tb;
   logic rx_b_clk = 1'b0;
   bit   rx_running [2] = '{1'b1, 1'b1};
 
-  always #4.255 core_clk = ~core_clk;
+  always #3.75 core_clk = ~core_clk;
 
   initial begin
     forever begin
