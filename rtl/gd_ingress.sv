@@ -5,6 +5,7 @@ module gd_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        path_reset,                // synchronized path reset request
   input  logic [31:0] rx_data,
   input  logic        rx_valid,
   input  logic        rx_sop,
@@ -20,6 +21,8 @@ module gd_ingress #(
 );
 
   // PORT FLOPS
+  // The path reset clears the parser on rx edges only, because the parser's outputs
+  // feed the unit FIFO's entry gates and write pointer, which stay on the block reset.
   logic [31:0] port_data;
   logic        port_valid;
   logic        port_sop;
@@ -28,6 +31,11 @@ module gd_ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_sop <= 1'b0;
+      port_eop <= 1'b0;
+      port_empty <= 2'd0;
+    end else if (path_reset) begin
       port_valid <= 1'b0;
       port_sop <= 1'b0;
       port_eop <= 1'b0;
@@ -80,6 +88,17 @@ module gd_ingress #(
       header_e <= 1'b0;
       label_type <= 2'd0;
       gse_length <= 12'd0;
+    end else if (path_reset) begin
+      in_frame <= 1'b0;
+      word_index <= 5'd0;
+      overrun <= 1'b0;
+      config_frame <= 1'b0;
+      carrier <= 5'd0;
+      counter <= 16'd0;
+      header_s <= 1'b0;
+      header_e <= 1'b0;
+      label_type <= 2'd0;
+      gse_length <= 12'd0;
     end else if (start) begin
       in_frame <= ~port_eop;
       word_index <= 5'd0;
@@ -113,6 +132,9 @@ module gd_ingress #(
     if (!rst_n) begin
       age <= 2'd3;
       accept_held <= 1'b0;
+    end else if (path_reset) begin
+      age <= 2'd3;
+      accept_held <= 1'b0;
     end else begin
       if (start) begin
         age <= 2'd1;
@@ -143,6 +165,8 @@ module gd_ingress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush <= 1'b0;
+    end else if (path_reset) begin
+      flush <= 1'b0;
     end else begin
       flush <= finish & follow & ~too_long;
     end
@@ -165,6 +189,8 @@ module gd_ingress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_wr_enable <= 1'b0;
+    end else if (path_reset) begin
+      buf_wr_enable <= 1'b0;
     end else begin
       buf_wr_enable <= write;
     end
@@ -184,6 +210,9 @@ module gd_ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_end <= 1'b0;
+      end_empty <= 2'd0;
+    end else if (path_reset) begin
       frame_end <= 1'b0;
       end_empty <= 2'd0;
     end else begin
@@ -219,6 +248,9 @@ module gd_ingress #(
   // DESCRIPTOR
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      unit_push <= 1'b0;
+      unit_descriptor <= 31'd0;
+    end else if (path_reset) begin
       unit_push <= 1'b0;
       unit_descriptor <= 31'd0;
     end else begin

@@ -71,8 +71,8 @@ module gse_dedup #(
   logic core_rst_n;
   logic rx_a_block_rst_n;
   logic rx_b_block_rst_n;
-  logic rx_a_path_rst_n;
-  logic rx_b_path_rst_n;
+  logic rx_a_path_reset;
+  logic rx_b_path_reset;
   logic abort_a;
   logic abort_b;
 
@@ -100,20 +100,20 @@ module gse_dedup #(
     .rst_n_out(rx_b_block_rst_n)
   );
 
-  gd_reset_sync rx_a_path_reset_sync (
+  // The parsers are cleared synchronously, so the path reset requests are
+  // taken through their rx clocks first.
+  gd_sync2 rx_a_path_request_sync (
     .clk(rx_a_clock),
-    .arst_n(rst_n & (rx_a_rst_n | scan_mode)),
-    .scan_mode(scan_mode),
-    .scan_rst_n(rst_n),
-    .rst_n_out(rx_a_path_rst_n)
+    .rst_n(rx_a_block_rst_n),
+    .d(~(rx_a_rst_n | scan_mode)),
+    .q(rx_a_path_reset)
   );
 
-  gd_reset_sync rx_b_path_reset_sync (
+  gd_sync2 rx_b_path_request_sync (
     .clk(rx_b_clock),
-    .arst_n(rst_n & (rx_b_rst_n | scan_mode)),
-    .scan_mode(scan_mode),
-    .scan_rst_n(rst_n),
-    .rst_n_out(rx_b_path_rst_n)
+    .rst_n(rx_b_block_rst_n),
+    .d(~(rx_b_rst_n | scan_mode)),
+    .q(rx_b_path_reset)
   );
 
   gd_sync2 abort_a_sync (
@@ -144,7 +144,8 @@ module gse_dedup #(
     .CONFIG_PATH(1'b1)
   ) ingress_a (
     .clk(rx_a_clock),
-    .rst_n(rx_a_path_rst_n),
+    .rst_n(rx_a_block_rst_n),
+    .path_reset(rx_a_path_reset),
     .rx_data(rx_a_data),
     .rx_valid(rx_a_valid),
     .rx_sop(rx_a_sop),
@@ -173,7 +174,8 @@ module gse_dedup #(
     .CONFIG_PATH(1'b0)
   ) ingress_b (
     .clk(rx_b_clock),
-    .rst_n(rx_b_path_rst_n),
+    .rst_n(rx_b_block_rst_n),
+    .path_reset(rx_b_path_reset),
     .rx_data(rx_b_data),
     .rx_valid(rx_b_valid),
     .rx_sop(rx_b_sop),

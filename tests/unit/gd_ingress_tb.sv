@@ -19,10 +19,15 @@ module gd_ingress_tb #(
   logic block_rst_n = 1'b1;
   logic path_rst_n = 1'b1;
   logic rx_block_rst_n;
-  logic rx_path_rst_n;
+  logic path_reset;
   logic core_rst_n;
+  bit   rx_clock_on = 1'b1;
 
-  always #5.0 rx_clk = ~rx_clk;
+  always #5.0 begin
+    if (rx_clock_on) begin
+      rx_clk = ~rx_clk;
+    end
+  end
   always #3.75 core_clk = ~core_clk;
 
   gd_reset_sync block_reset_sync (
@@ -33,12 +38,11 @@ module gd_ingress_tb #(
     .rst_n_out(rx_block_rst_n)
   );
 
-  gd_reset_sync path_reset_sync (
+  gd_sync2 path_request_sync (
     .clk(rx_clk),
-    .arst_n(block_rst_n & path_rst_n),
-    .scan_mode(1'b0),
-    .scan_rst_n(block_rst_n),
-    .rst_n_out(rx_path_rst_n)
+    .rst_n(rx_block_rst_n),
+    .d(~path_rst_n),
+    .q(path_reset)
   );
 
   gd_reset_sync core_reset_sync (
@@ -77,7 +81,8 @@ module gd_ingress_tb #(
     .CONFIG_PATH(CONFIG_PATH)
   ) ingress (
     .clk(rx_clk),
-    .rst_n(rx_path_rst_n),
+    .rst_n(rx_block_rst_n),
+    .path_reset(path_reset),
     .rx_data(rx_data),
     .rx_valid(rx_valid),
     .rx_sop(rx_sop),
@@ -479,10 +484,42 @@ module gd_ingress_tb #(
     idle(4);
     path_rst_n = 1'b1;
     rx_valid = 1'b0;
-    @(posedge rx_path_rst_n);
+    @(negedge path_reset);
     send(good_frame(), 0, 1'b0);
     send(good_frame(), 0, 1'b0);
     drain();
+
+    // path reset in mid-frame with the rx clock stopped: the parser holds until
+    // the clock runs and is cleared on the third rising edge
+    frame = data_frame(6, 15, 1'b1, 1'b1, 0, 50, 0);
+    for (int k = 0; k < 6; k++) begin
+      put({frame[4 * k], frame[4 * k + 1], frame[4 * k + 2], frame[4 * k + 3]}, 1'b1, k == 0, 1'b0, 2'd0);
+    end
+    @(negedge rx_clk);
+    rx_valid = 1'b0;
+    rx_clock_on = 1'b0;
+    pushes_before = pushes;
+    path_rst_n = 1'b0;
+    #100.0;
+    if (!ingress.in_frame || !ingress.port_valid || path_reset) begin
+      fail($sformatf("clock stopped: in_frame %0b port_valid %0b path_reset %0b", ingress.in_frame,
+                     ingress.port_valid, path_reset));
+    end
+    rx_clock_on = 1'b1;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(negedge rx_clk);
+      if (ingress.in_frame != (edge_count < 3)) begin
+        fail($sformatf("path reset: in_frame %0b after rx edge %0d", ingress.in_frame, edge_count));
+      end
+    end
+    idle(4);
+    path_rst_n = 1'b1;
+    @(negedge path_reset);
+    send(good_frame(), 0, 1'b0);
+    drain();
+    if (pushes != pushes_before + 1) begin
+      fail($sformatf("%0d pushes across the stopped-clock reset, want 1", pushes - pushes_before));
+    end
     $display("path reset done: %0d passed, %0d failed", passed, failed);
 
     // random mix
