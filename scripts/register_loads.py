@@ -98,12 +98,12 @@ GROUPS = [
     # INGRESS
     ("ingress", "parser state", [
         Line("in_frame, word_index, overrun", INGRESS + r"(in_frame|word_index\[\d+\]|overrun)$",
-             when=("start | follow", "start or follow")),
+             when=("start | follow | path_reset", "start or follow or path_reset")),
         Line("config_frame, carrier, counter", INGRESS + r"(config_frame|carrier\[\d+\]|counter\[\d+\])$",
-             when=("start", "start")),
+             when=("start | path_reset", "start or path_reset")),
         Line("header_s, header_e, label_type, gse_length",
              INGRESS + r"(header_s|header_e|label_type\[\d+\]|gse_length\[\d+\])$",
-             when=("follow & (word_index == 0)", "follow and word_index == 0")),
+             when=("follow & (word_index == 0) | path_reset", "follow and word_index == 0 or path_reset")),
     ]),
     ("ingress", "port flops", [
         Line("port_data, port_valid, port_sop, port_eop, port_empty",
@@ -118,15 +118,17 @@ GROUPS = [
         Line("buf_wr_enable", INGRESS + r"buf_wr_enable$"),
     ]),
     ("ingress", "unit grant", [
-        Line("age", INGRESS + r"age\[\d+\]$", when=("start | (age != 3)", "start or age != 3")),
-        Line("accept_held", INGRESS + r"accept_held$", when=("age == 2", "age == 2")),
+        Line("age", INGRESS + r"age\[\d+\]$",
+             when=("start | (age != 3) | path_reset", "start or age != 3 or path_reset")),
+        Line("accept_held", INGRESS + r"accept_held$", when=("(age == 2) | path_reset", "age == 2 or path_reset")),
     ]),
     ("ingress", "frame check", [
-        Line("end_empty", INGRESS + r"end_empty\[\d+\]$", when=("finish", "finish")),
+        Line("end_empty", INGRESS + r"end_empty\[\d+\]$", when=("finish | path_reset", "finish or path_reset")),
         Line("frame_end", INGRESS + r"frame_end$"),
     ]),
     ("ingress", "descriptor", [
-        Line("unit_descriptor", INGRESS + r"unit_descriptor\[\d+\]$", when=("good", "good")),
+        Line("unit_descriptor", INGRESS + r"unit_descriptor\[\d+\]$",
+             when=("good | path_reset", "good or path_reset")),
         Line("unit_push", INGRESS + r"unit_push$"),
     ]),
 
@@ -280,6 +282,9 @@ GROUPS = [
     # SYNCHRONIZERS OF THE TOP
     ("top", "reset synchronizers", [
         Line("first, synced", r"(?P<scope>\w+_reset_sync)\.(first|synced)$"),
+    ]),
+    ("top", "path reset request synchronizers", [
+        Line("first, q", r"(?P<scope>rx_[ab]_path_request_sync)\.(first|q)$"),
     ]),
     ("top", "abort synchronizers", [
         Line("first, q", r"(?P<scope>abort_[ab]_sync)\.(first|q)$"),

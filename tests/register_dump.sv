@@ -20,8 +20,8 @@ module register_dump;
     $dumpvars(1, gse_dedup_tb.dut.core_reset_sync);
     $dumpvars(1, gse_dedup_tb.dut.rx_a_block_reset_sync);
     $dumpvars(1, gse_dedup_tb.dut.rx_b_block_reset_sync);
-    $dumpvars(1, gse_dedup_tb.dut.rx_a_path_reset_sync);
-    $dumpvars(1, gse_dedup_tb.dut.rx_b_path_reset_sync);
+    $dumpvars(1, gse_dedup_tb.dut.rx_a_path_request_sync);
+    $dumpvars(1, gse_dedup_tb.dut.rx_b_path_request_sync);
     $dumpvars(1, gse_dedup_tb.dut.abort_a_sync);
     $dumpvars(1, gse_dedup_tb.dut.abort_b_sync);
 
