@@ -59,8 +59,9 @@ set_input_delay {*}$core_edge -max 4.7 [get_ports eg_ready]
 set_input_delay {*}$core_edge -min 0.0 [get_ports eg_ready]
 
 # RESETS
-# The block and path resets are asynchronous and reach only reset and abort
-# synchronizers. One core period bounds their spread over the strip.
+# The block and path resets are asynchronous and reach only synchronizers,
+# the path resets those of their rx clock and core_clk. One core period
+# bounds their spread over the strip.
 set reset_inputs [get_ports {rst_n rx_a_rst_n rx_b_rst_n}]
 set_max_delay 7.50 -ignore_clock_latency -from $reset_inputs
 # Release is resynchronized in every domain, so no hold relation exists.

@@ -74,7 +74,7 @@ reason = "a descriptor is written before the write pointer passes its unit and i
 scheme = "reset"
 from = ["rst_n", "rx_a_rst_n", "rx_b_rst_n"]
 modes = ["func"]
-reason = "block and path resets assert asynchronously and are released through a reset synchronizer in each domain; the path resets reach the core only through the abort synchronizers"
+reason = "the block reset asserts asynchronously and is released through a reset synchronizer in each domain; each path reset is a level that reaches its parser only through a two-flop synchronizer on its rx clock and the core only through its abort synchronizer"
 
 [[crossing]]
 scheme = "other"
