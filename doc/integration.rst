@@ -350,14 +350,18 @@ Reset and test
 
 rst_n resets every domain. rx_a_rst_n and rx_b_rst_n reset one path's
 parser, and the core then empties that path's queue, so the path's queued
-and reserved fragments may be lost. All three are asserted asynchronously
-and released through synchronizers in each domain, so their release needs
-no timing relation to any clock. The constraints bound each from its pin
-to its synchronizers within one core period. A path reset must last at
-least three core cycles to reach the core. A shorter one may be missed
-there, and the path's queued fragments are then delivered normally. A
-path's first frame is accepted with a sop on the third rx edge after its
-reset is released.
+and reserved fragments may be lost. rst_n is asserted asynchronously and
+released through a synchronizer in each domain. A path reset is taken
+through two-flop synchronizers on its rx clock and on core_clk, when it is
+asserted as well as when it is released. So none of the three needs a
+timing relation to any clock. The constraints bound each from its pin to
+its synchronizers within one core period. A path reset must last at least
+one rx cycle to reach the parser. It must last three core cycles to reach
+the core. A shorter one may be missed there, and the path's queued
+fragments are then delivered normally. The parser is cleared on the third
+rx edge after the path reset falls, so the reset takes effect only while
+the rx clock runs. A path's first frame is accepted with a sop on the third
+rx edge after its reset is released.
 
 In functional use scan_mode and scan_en are held at 0, and scan_clk may be
 still. In test mode scan_mode is held at 1 for the whole test. Then the

@@ -294,8 +294,9 @@ about 0.4 ns after the pointer register at the slow corner, which is small
 against the two core cycles between the pointer's first synchronizer stage
 and the first read of the entry. The ingress buffer macro is written on the rx clock (port A)
 and read on core_clk (port B) only inside units that the pointers give to
-that side. Nothing else crosses, except the path reset request, which is a
-level on its own synchronizer.
+that side. Nothing else crosses, except the path reset request. It is a
+level that passes a two-flop synchronizer on its rx clock on the way to the
+parser and another on core_clk on the way to the mover.
 
 Reset
 -----
@@ -307,13 +308,16 @@ rst_n             resets every domain, asynchronously, released synchronously
                   in each domain. All state returns to its reset value,
                   configuration included. eg_valid is low while the core is
                   in reset.
-rx_a_rst_n        resets path A's frame parser. A partial frame is dropped.
-                  The unit write pointer and the descriptors hold, so the
-                  core never reads a half-cleared descriptor. The core sees
-                  the synchronized reset as an abort: mover A stops at a
-                  cycle boundary, releases its reservations and empties
-                  every queued unit of path A. It then waits until the
-                  path leaves reset.
+rx_a_rst_n        resets path A's frame parser. The request passes a
+                  two-flop synchronizer on rx_a_clk and then clears the
+                  parser synchronously, so the parser's outputs change only
+                  on rx edges. A partial frame is dropped. The unit write
+                  pointer and the descriptors hold, so the core never reads
+                  a half-cleared descriptor. The core sees the request
+                  through a synchronizer of its own as an abort: mover A
+                  stops at a cycle boundary, releases its reservations and
+                  empties every queued unit of path A. It then waits until
+                  the path leaves reset.
 rx_b_rst_n        the same for path B
 ================  ===========================================================
 
@@ -331,10 +335,20 @@ fewer cycles than there are queued units frees only that many units, oldest
 first. The mover then takes the remaining units again from the oldest one,
 and a unit that was already dropped or marked is judged a duplicate or late.
 
-The ingress accepts no frame while its path or the block is in reset. Each
-reset synchronizer has two stages, so a sop on the third rising rx edge
-after the path reset (or rst_n) rises is accepted, and earlier words are
-ignored.
+The ingress accepts no frame while its path or the block is in reset. The
+path reset request and the block reset each pass two flops on the rx
+clock, so a sop on the third rising rx edge after rx_a_rst_n (or rst_n)
+rises is accepted, and earlier words are ignored.
+
+The assertion takes the same two flops. The synchronized request is high
+from the second rising rx edge after rx_a_rst_n falls, and the parser holds
+its reset values from the next edge on. Until then it runs as usual, so a
+frame that ended just before the reset can still be pushed. The core
+empties that unit only if its abort still lasts when the push arrives,
+otherwise the unit is delivered normally. A path reset shorter than one rx
+clock period may be missed by the parser. While the rx clock is stopped the
+parser keeps its state, and nothing is pushed or written until the clock
+runs again. rst_n still clears the parser at once, through the block reset.
 The core accepts no descriptor while in reset, and eg_valid is low.
 
 In scan mode (scan_mode = 1) rx_a_rst_n and rx_b_rst_n are blocked ahead of
