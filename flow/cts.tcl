@@ -385,37 +385,228 @@ foreach clock [dict keys $rx_taps] {
   }
 }
 
+# LEVEL BELOW THE REGISTER GATES
+# Each register gate drives at most eight loads. Its registers are cut by
+# location into groups of at most eight, and each group takes one buffer at
+# its centre, the smallest that keeps the registers' clock slew under
+# slew_aim at the typical corner. A gate whose registers make one group
+# drives them itself where its own slew allows. Left to the tree builder,
+# this level took about 3,400 sg13g2_buf_16, whose input load slowed the
+# gates and put 0.31 ns on the mean arrival of core_clk.
+set group_size 8
+set slew_aim 0.12                ;# ns, typical corner, 150 ps limit at the pins
+set gate_slew_aim 0.06           ;# ns, typical corner, on the gate's own net
+
+# Routed, the short nets of this level carry about twice the wire capacitance
+# of set_wire_rc -clock, because of the via stacks up to the clock layers (a
+# state gate's net, 0.013 pF by the estimate, took 0.026 pF). Sizes and
+# reach are set with the routed figure, since a small driver's slew follows
+# it closely.
+set clock_wire_cap 2.9e-04       ;# pF/um
+
+# Output slew at the typical corner in ns per pF of load, and the slew at no
+# load, from the rise transition tables at an input slew of 0.1 ns.
+set slew_slopes {sg13g2_buf_1 3.96 sg13g2_buf_2 1.95 sg13g2_buf_4 0.95 sg13g2_buf_8 0.49}
+set gate_slew_slope 3.84
+set slew_floor 0.015
+
+proc pin_capacitance {iterm} {
+  get_property [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0] capacitance
+}
+
+# Pin load plus wire of a driver at x y. The wire is taken as the half
+# perimeter of the box around the driver and its pins, stretched by half the
+# square root of the pin count for the Steiner branches.
+proc net_load {x y iterms} {
+  global clock_wire_cap db_units
+  set capacitance 0.0
+  set xs [list $x]
+  set ys [list $y]
+  foreach iterm $iterms {
+    set capacitance [expr {$capacitance + [pin_capacitance $iterm]}]
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($db_units)}]
+  set stretch [tcl::mathfunc::max 1.0 [expr {0.5 * sqrt([llength $iterms])}]]
+  expr {$capacitance + $clock_wire_cap * $span * $stretch}
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+proc span {iterms} {
+  set xs [lmap iterm $iterms {[[$iterm getInst] getBBox] xCenter}]
+  set ys [lmap iterm $iterms {[[$iterm getInst] getBBox] yCenter}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Groups of at most group_size pins, as few as the count allows. The pins are
+# cut in two, in order of x or of y, where the two parts together span the
+# least and need no more groups than the whole, until every part fits. A
+# plain cut by count put a slot's start and end registers, which lie apart
+# from its length, into a group with part of the length.
+proc location_groups {iterms} {
+  global group_size
+  set count [expr {([llength $iterms] + $group_size - 1) / $group_size}]
+  if {$count <= 1} {
+    return [list $iterms]
+  }
+  set best ""
+  foreach axis {xCenter yCenter} other {yCenter xCenter} {
+    set keyed [lmap iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      list [$box $axis] [$box $other] [[$iterm getInst] getName] $iterm
+    }]
+    set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $entry 3}]
+    for {set cut 1} {$cut < [llength $sorted]} {incr cut} {
+      set rest [expr {[llength $sorted] - $cut}]
+      if {($cut + $group_size - 1) / $group_size + ($rest + $group_size - 1) / $group_size > $count} {
+        continue
+      }
+      set first [lrange $sorted 0 [expr {$cut - 1}]]
+      set second [lrange $sorted $cut end]
+      set cost [expr {[span $first] + [span $second]}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $first $second]
+      }
+    }
+  }
+  concat [location_groups [lindex $best 1]] [location_groups [lindex $best 2]]
+}
+
+proc smallest_buffer {x y iterms} {
+  global slew_slopes slew_floor slew_aim
+  set load [net_load $x $y $iterms]
+  foreach {cell slope} $slew_slopes {
+    if {$slew_floor + $slope * $load <= $slew_aim} {
+      return $cell
+    }
+  }
+  return $cell
+}
+
+set register_gates {}
+set gate_level_cells [dict create]
+set gate_level_buffers {}
+set buffered_gates 0
+set direct_gates 0
+foreach inst [$block getInsts] {
+  if {[is_register_gate $inst]} {
+    lappend register_gates $inst
+  }
+}
+foreach gate $register_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [location_groups $loads]
+  lassign [centre [list [$gate findITerm GCLK]]] gate_x gate_y
+  if {[llength $groups] == 1 && $slew_floor + $gate_slew_slope * [net_load $gate_x $gate_y $loads] <= $slew_aim} {
+    incr direct_gates
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+
+  # A slot's start and end registers can lie a millimetre from its length
+  # registers, and the gate's net is routed on the clock layers, where it
+  # came out at twice its estimate. Buffers are drawn towards the gate, so
+  # that they and not the weak gate drive the wires and its net keeps within
+  # gate_slew_aim. With buffers at their groups' centres, 50 um from the
+  # gate, the routed gate level grew by up to 0.1 ns over the estimate that
+  # the tap trees were balanced on. The reach is set again once the buffers
+  # are sized.
+  set cells [lrepeat [llength $groups] sg13g2_buf_2]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set input_load 0.0
+    foreach cell $cells {
+      set input_load [expr {$input_load + [get_property [lindex [get_lib_pins */$cell/A] 0] capacitance]}]
+    }
+    set wire_budget [expr {max(0.0, (($gate_slew_aim - $slew_floor) / $gate_slew_slope - $input_load) / $clock_wire_cap)}]
+    set reach [expr {$wire_budget / [llength $groups] * $db_units}]
+    set places {}
+    set sized {}
+    foreach group $groups {
+      lassign [centre $group] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance > $reach} {
+        set x [expr {round($gate_x + ($x - $gate_x) * $reach / $distance)}]
+        set y [expr {round($gate_y + ($y - $gate_y) * $reach / $distance)}]
+      }
+      lappend places [list $x $y]
+      lappend sized [smallest_buffer $x $y $group]
+    }
+    if {$sized eq $cells} {
+      break
+    }
+    set cells $sized
+  }
+
+  set index 0
+  foreach group $groups place $places cell $sized {
+    lassign $place x y
+    set buffer [add_buffer clkbuf_gate_${buffered_gates}_$index $cell $gated $x $y]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm $group {
+      $iterm connect $output
+    }
+    lappend gate_level_buffers $buffer
+    dict incr gate_level_cells $cell
+    incr index
+  }
+  incr buffered_gates
+}
+detailed_placement
+set slow_gates 0
+foreach gate $register_gates {
+  set output [$gate findITerm GCLK]
+  lassign [centre [list $output]] x y
+  set loads [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  if {$slew_floor + $gate_slew_slope * [net_load $x $y $loads] > $gate_slew_aim} {
+    incr slow_gates
+  }
+}
+foreach buffer $gate_level_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+puts "register gates driving their registers: $direct_gates, through buffers: $buffered_gates ($gate_level_cells),\
+  over the gate slew aim by estimate: $slow_gates"
+
 # CLOCK TREES
-# The tree builder builds only below the register taps, the rx taps and the
-# register gates, so it keeps the trunk, the bank gate taps and the read
-# clocks. Cells drive eight sinks at most, the fanout limit of the kit. The
-# trees below the gates come first, so that the trees of the taps, built
-# next, balance each gate by the delay of its own tree.
-set tap_roots {}
+# The tree builder builds only below the register taps and the rx taps, so it
+# keeps the trunk, the bank gate taps, the read clocks and the level below the
+# register gates. It balances each gate by the delay of that level. Cells
+# drive eight sinks at most, the fanout limit of the kit.
+set tree_roots {}
 dict for {region tap} $taps {
   if {![string match gates_* $region]} {
-    lappend tap_roots [[[$tap findITerm X] getNet] getName]
+    lappend tree_roots [[[$tap findITerm X] getNet] getName]
   }
 }
 foreach clock [dict keys $rx_taps] {
   dict for {kind tap} [dict get $rx_taps $clock] {
-    lappend tap_roots [[[$tap findITerm X] getNet] getName]
+    lappend tree_roots [[[$tap findITerm X] getNet] getName]
   }
 }
-set register_gates {}
-set gate_roots {}
-foreach inst [$block getInsts] {
-  if {[is_register_gate $inst]} {
-    lappend register_gates $inst
-    lappend gate_roots [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-set tree_roots [concat $gate_roots $tap_roots]
 estimate_parasitics -placement
-foreach roots [list $gate_roots $tap_roots] {
-  clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-}
+clock_tree_synthesis -clk_nets $tree_roots -sink_clustering_size 8 -distance_between_buffers 1000 -max_skew 0.2 -apply_ndr none \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc location_x {iterm} {
   lindex [[$iterm getInst] getLocation] 0
@@ -463,28 +654,6 @@ foreach name $tree_roots {
 }
 puts "buffers added below tree roots with more than eight loads: $split_buffers"
 
-# A gate net that the tree builder left without a buffer gets one for every
-# eight registers, since sign-off wants a built tree on every clock.
-set gate_buffers 0
-foreach inst $register_gates {
-  set loads {}
-  set buffered 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[is_scan_flop [$iterm getInst]]} {
-      lappend loads $iterm
-    } else {
-      set buffered 1
-    }
-  }
-  if {!$buffered} {
-    incr gate_buffers [buffer_groups $loads sg13g2_buf_4 gate]
-  }
-}
-puts "buffers added below register gates that the tree builder left bare: $gate_buffers"
-
 # Nets of a tree, from its root down through the tree's buffers.
 proc tree_nets {root} {
   set nets {}
@@ -507,10 +676,6 @@ proc tree_nets {root} {
   return $nets
 }
 
-# Each held pin joins the nearest leaf net of its own tree that has room under
-# the fanout limit. Where every leaf is full, it takes a leaf buffer of its
-# own on the nearest net that drives leaves and has room, so that it is
-# clocked at the depth of the registers.
 proc load_counts {net} {
   set loads 0
   set registers 0
@@ -525,6 +690,10 @@ proc load_counts {net} {
   list $loads $registers
 }
 
+# Each held pin joins the nearest leaf net of its own tree that has room
+# under the fanout limit. Where every leaf is full, it takes a leaf buffer of
+# its own on the nearest net that drives leaves and has room, so that it is
+# clocked at the depth of the registers.
 set macro_leaves 0
 foreach entry $held_pins {
   lassign $entry iterm root_name
@@ -717,27 +886,6 @@ foreach inst [$block getInsts] {
 foreach cell $delay_cells {
   set_dont_touch $cell
 }
-
-# So are the trees below the register gates. Timing repair took sg13g2_buf_16
-# for nearly every cell there, about 3,400 of them, where a few registers lie
-# close together.
-set gate_tree_cells [dict create]
-foreach inst $register_gates {
-  set queue [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match clk* [$load getName]]} {
-        set_dont_touch [get_cells [$load getName]]
-        lappend queue [[$load findITerm X] getNet]
-        dict incr gate_tree_cells [[$load getMaster] getName]
-      }
-    }
-  }
-}
-puts "cells of the trees below the register gates kept from sizing: $gate_tree_cells"
 
 # The shift scenes come before their constraints, because the port delays
 # count from the mean arrival at each scene.
