@@ -690,13 +690,111 @@ proc load_counts {net} {
   list $loads $registers
 }
 
-# Each held pin joins the nearest leaf net of its own tree that has room
-# under the fanout limit. Where every leaf is full, it takes a leaf buffer of
-# its own on the nearest net that drives leaves and has room, so that it is
-# clocked at the depth of the registers.
+# Latest arrival of a list of pins at the slow corner, derates included.
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    foreach {line clock rise fall} [regexp -all -inline -line {^\((\S+) \^\) r (\S+) f (\S+)$} $text] {
+      set arrival [lindex [split [expr {[string match -* $rise] ? $fall : $rise}] :] 1]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# EARLY READ CLOCKS OF THE INGRESS BUFFERS
+# The core side of each ingress buffer is read straight into mover
+# registers. Its clock pin joins the net of the movers' tap tree whose driver
+# is read_advance ahead of their mean arrival, the nearer of two that are
+# equally close in time, as the bank clocks are held ahead of their read
+# registers. On a leaf net the read missed setup by 0.10 to 0.15 ns at
+# 7.50 ns. The tap balance moves the whole tree, and the pin with it.
+set read_advance 0.3             ;# ns
+set distance_cost 1e-4           ;# ns per um of wire to the pin
+
+proc tap_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [net_driver $net] ne "NULL"} {
+    set inst [[net_driver $net] getInst]
+    if {[string match clkbuf_tap_* [$inst getName]]} {
+      return $inst
+    }
+    if {[$inst findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+estimate_parasitics -placement
+set early_pins {}
+foreach entry $held_pins {
+  lassign $entry iterm root_name
+  if {$root_name ne [$core_root getName]} {
+    continue
+  }
+  set inst_name [[$iterm getInst] getName]
+  set port [lindex [split [[$iterm getMTerm] getName] _] 0]
+  set readers {}
+  set reader_taps [dict create]
+  foreach pin [get_fanout -from [get_pins $inst_name/${port}_DOUT*] -endpoints_only] {
+    set register [[sta::sta_to_db_pin $pin] getInst]
+    if {[is_scan_flop $register]} {
+      lappend readers [get_pins [$register getName]/CLK]
+      dict incr reader_taps [tap_above [$register findITerm CLK]]
+    }
+  }
+  if {![llength $readers]} {
+    error "$inst_name/${port}_DOUT reaches no register"
+  }
+  set tap [lindex [lsort -stride 2 -index 1 -integer -decreasing $reader_taps] 0]
+  if {$tap eq ""} {
+    error "the registers that read $inst_name/${port}_DOUT hang on no tap"
+  }
+  set total 0.0
+  foreach pin $readers {
+    set total [expr {$total + [latest_arrival $pin]}]
+  }
+  set mean [expr {$total / [llength $readers]}]
+  set target [expr {$mean - $read_advance}]
+
+  set pin_box [$iterm getBBox]
+  set best ""
+  foreach net [tree_nets [[$tap findITerm X] getNet]] {
+    if {[lindex [load_counts $net] 0] >= 8} {
+      continue
+    }
+    set driver [net_driver $net]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / double($db_units)}]
+    set arrival [latest_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set cost [expr {abs($arrival - $target) + $distance_cost * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance]
+    }
+  }
+  $iterm connect [lindex $best 1]
+  estimate_parasitics -placement
+  set pin_name $inst_name/[[$iterm getMTerm] getName]
+  puts [format "%s on %s, %.0f um from its driver, %.3f ns ahead of the mean of its %d read registers (slow)" \
+    $pin_name [[lindex $best 1] getName] [lindex $best 2] [expr {$mean - [latest_arrival [get_pins $pin_name]]}] [llength $readers]]
+  lappend early_pins $iterm
+}
+
+# Every other held pin joins the nearest leaf net of its own tree that has
+# room under the fanout limit. Where every leaf is full, it takes a leaf
+# buffer of its own on the nearest net that drives leaves and has room, so
+# that it is clocked at the depth of the registers.
 set macro_leaves 0
 foreach entry $held_pins {
   lassign $entry iterm root_name
+  if {$iterm in $early_pins} {
+    continue
+  }
   set pin_box [$iterm getBBox]
   set best ""
   set parent ""
@@ -763,21 +861,6 @@ proc delay_cell {gap} {
     }
   }
   return ""
-}
-
-# Latest arrival of a list of pins at the slow corner, derates included.
-proc latest_arrival {pins} {
-  set latest ""
-  foreach pin $pins {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    foreach {line clock rise fall} [regexp -all -inline -line {^\((\S+) \^\) r (\S+) f (\S+)$} $text] {
-      set arrival [lindex [split [expr {[string match -* $rise] ? $fall : $rise}] :] 1]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
-      }
-    }
-  }
-  return $latest
 }
 
 # TAP BALANCE
