@@ -34,7 +34,7 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1 pin-table register-loads gating-checks equiv-gating \
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset
 
 all: place
@@ -605,11 +605,14 @@ eco-tests-on-frozen-rtl:
 # EARLIER RELEASES
 # Each is rebuilt from its own commit in a folder of the build, by the make of
 # that commit: 1.0 to its final layout and views, 1.1 (the ECO on 1.0's
-# layout) to its final layout and views. The final DEF of 1.1 must be the one
-# of its recorded run, byte for byte.
+# layout) to its final layout and views, 1.2 to its final layout and views.
+# The final DEFs of 1.1 and 1.2 must be those of their recorded runs, byte
+# for byte.
 RELEASE_1.0 := 31485f9
 RELEASE_1.1 := ce9d777
 RELEASE_1.1_DEF_SHA256 := 173b0edc7229
+RELEASE_1.2 := 2c552dc
+RELEASE_1.2_DEF_SHA256 := e680eace8257
 RELEASES := build/releases
 
 $(RELEASES)/%/src/Makefile:
@@ -625,6 +628,12 @@ release-1.1: $(RELEASES)/1.1/src/Makefile
 	  || { echo "release-1.1: final DEF is not that of the recorded run"; exit 1; }
 	@echo "release-1.1: final DEF sha256 $$(sha256sum $(RELEASES)/1.1/src/build/gse_dedup_eco1/6_final.def | cut -c1-12)..., as recorded"
 
+release-1.2: $(RELEASES)/1.2/src/Makefile
+	$(MAKE) -C $(RELEASES)/1.2/src THREADS=8 final views
+	@sha256sum $(RELEASES)/1.2/src/build/gse_dedup/6_final.def | grep -q '^$(RELEASE_1.2_DEF_SHA256)' \
+	  || { echo "release-1.2: final DEF is not that of the recorded run"; exit 1; }
+	@echo "release-1.2: final DEF sha256 $$(sha256sum $(RELEASES)/1.2/src/build/gse_dedup/6_final.def | cut -c1-12)..., as recorded"
+
 # The signal pins of release 1.1's abstract, which the floorplan keeps.
 pin-table: release-1.1
 	python3 scripts/pin_table.py $(RELEASES)/1.1/src/build/gse_dedup_eco1/views/$(DESIGN).lef flow/pins.tsv
@@ -632,13 +641,13 @@ pin-table: release-1.1
 # The abstract and hand-off constraints against those of the release before:
 # pins, outline and port budgets must be the same. At an ECO's level the
 # release before is the frozen design.
-REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.1/src/build/gse_dedup_eco1/views)
+REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.2/src/build/gse_dedup/views)
 
 # A new release must also meet the hand-off constraints of the release
 # before at every port, so that the chip needs no new budgets.
 PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_FIGURES)/slacks_previous_$(mode)_$(corner).txt))
 
-views-compare: views-list $(if $(ECO),,release-1.1)
+views-compare: views-list $(if $(ECO),,release-1.2)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
 	@mkdir -p $(VIEW_FIGURES)
 	$(if $(ECO),,@for mode in func shift; do for corner in slow fast; do \
