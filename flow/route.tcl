@@ -127,46 +127,62 @@ proc route_and_extract {label} {
 
 route_and_extract "detailed route"
 
-# ECO ROUND
+# ECO ROUNDS
 # Extracted wires take back part of the margins that the placement kept.
 # Paths under 0.1 ns of setup slack and ends under the hold margin are
 # repaired on the routed design, and only the nets that changed are routed
 # again. Sign-off read shift-mode hold at a scan_in port 0.07 ns worse than
-# the flow at the fast corner, so the whole margin is kept.
-set setup_short 0
-set hold_short 0
-foreach scene {slow fast shift_slow shift_fast} {
-  if {[sta::worst_slack -max -scene $scene] < 0.1} {
-    set setup_short 1
+# the flow at the fast corner, so the whole margin is kept. At 7.50 ns one
+# round left the query-to-grant paths 0.08 ns short once extracted, because
+# the repaired wires come out longer than estimated, so a round runs again
+# while an end still fails, at most three times.
+proc eco_needs {} {
+  set needs {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    if {[sta::worst_slack -max -scene $scene] < 0.1} {
+      dict set needs setup 1
+    }
+    if {[sta::worst_slack -min -scene $scene] < 0.1} {
+      dict set needs hold 1
+    }
   }
-  if {[sta::worst_slack -min -scene $scene] < 0.1} {
-    set hold_short 1
+  # Sign-off also takes pin capacitance from the maximum-RC extraction. A long
+  # net from an ingress parser to its buffer's input came out 1% over its
+  # driver's limit there, which the placement estimate had not shown, so the
+  # round also repairs pins within 5% of their slew and capacitance limits.
+  with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+  foreach line [split $electrical \n] {
+    if {[string match "*VIOLATED*" $line] && ![string match "*.macro/*" $line]} {
+      dict set needs design 1
+    }
   }
+  return $needs
 }
-# Sign-off also takes pin capacitance from the maximum-RC extraction. A long
-# net from an ingress parser to its buffer's input came out 1% over its
-# driver's limit there, which the placement estimate had not shown, so the
-# round also repairs pins within 5% of their slew and capacitance limits.
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
-set design_short 0
-foreach line [split $electrical \n] {
-  if {[string match "*VIOLATED*" $line] && ![string match "*.macro/*" $line]} {
-    set design_short 1
+
+proc eco_failing {} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    if {[sta::worst_slack -max -scene $scene] < 0 || [sta::worst_slack -min -scene $scene] < 0} {
+      return 1
+    }
   }
+  return 0
 }
-if {$setup_short || $hold_short || $design_short} {
+
+set eco_round 0
+while {[dict size [set needs [eco_needs]]] > 0 && ($eco_round == 0 || [eco_failing]) && $eco_round < 3} {
+  incr eco_round
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
-  if {$setup_short} {
+  if {[dict exists $needs setup]} {
     repair_timing -setup -setup_margin 0.1 -few_cells
   }
-  if {$hold_short} {
+  if {[dict exists $needs hold]} {
     repair_timing -hold -hold_margin 0.1
   }
   detailed_placement
   check_placement
   global_route -end_incremental
-  route_and_extract "ECO round"
+  route_and_extract "ECO round $eco_round"
 }
 with_output_to_variable area { report_design_area }
 lappend summary $area
