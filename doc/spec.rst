@@ -639,6 +639,14 @@ takes one access a cycle. The release reads first, the movers take turns,
 and a mover whose path has 24 or more units queued goes ahead of the
 release on that bank.
 
+The release takes part in the arbitration with claims. In every cycle it
+names, on each read bus, the bank that it may read there, and the bank
+array decides every grant and the banks' input flops from these claims and
+the movers' requests only. A claimed bank is read whether or not the
+release uses the claim. An unused claim reads its bank for nothing and
+holds a mover that is not urgent off that bank for the cycle. Its word
+comes back on the bus without a tag and is not taken.
+
 Pipeline
 ~~~~~~~~
 
@@ -676,15 +684,31 @@ a unit is freed no earlier than the cycle in which its last read address is
 at the buffer, as before.
 
 The release opens a PDU in the cycle its query finds it releasable and
-requests its first word in that cycle. The PDU keeps its carrier in its own
+reads its first word in that cycle. The PDU keeps its carrier in its own
 flop, so the query moves on to the next carrier (round robin after the one
 just opened) once the open slot has E, and the remaining reads and the
 advance come from flops. A slot read whole in its opening cycle is advanced
 in the next cycle. In that cycle the query, when it stays on the same
 carrier, asks the scoreboard about the slot after the head, and a slot with S
-and E there is opened at once. Reads of an open PDU are granted by the bank
-array's per-bus answer of whether an urgent write takes the bank, which does
-not depend on the release's query.
+and E there is opened at once.
+
+The claims come from flops, so the query's answers stay off the path to the
+bank grants and the movers. They are:
+
+* in a cycle without an open PDU, the head bank of the queried carrier
+  (the bank of the slot after the head in the case above), while its
+  registered releasable flag is set or its head slot is advanced from a
+  flop, and the aligner has room for a word;
+* during a PDU, the bank of its next word, and the bank of the first word of
+  the next slot on the other bus when the last word of a slot is read and
+  the aligner has room for two words.
+
+A PDU is opened only when the queried carrier is releasable and the open
+claim is made, and it is opened on the claim's grant. Every read stays
+within a claim of its bus, and each read is granted when its claim is. A
+carrier made releasable while the query is already on it opens in the cycle
+after the one that sets its registered flag, one cycle later than its slot
+state, and stays within the head-of-window latency given under Release.
 
 Floorplan
 ~~~~~~~~~
@@ -889,20 +913,23 @@ gd_mover to gd_bank_array (per path, same-cycle grant)
 
 gd_release to gd_bank_array (same-cycle grant, fixed latency)
 
-* two read requests, one a bus: ``rd_valid_even``, ``rd_bank_even``,
+* two claims, one a bus: ``rd_valid_even``, ``rd_bank_even``,
   ``rd_row_even`` and the same for odd → ``rd_grant_even``, ``rd_grant_odd``.
-  ``rd_free_even`` and ``rd_free_odd`` tell whether a read at the bank on
-  the bus would be granted (no urgent write there), whatever ``rd_valid``;
-  the release uses them for the reads of an open PDU.
+  A claim comes from the release's flops and is granted unless an urgent
+  write takes its bank. A granted claim is read even when the release does
+  not use it.
 * read data: ``rdata_even[63:0]``, ``rvalid_even`` (and odd), three cycles
-  after the granted request: request in cycle t, bank input flops at the
+  after the granted claim: claim in cycle t, bank input flops at the
   end of t, macro edge at the end of t+1, read register at the end of t+2,
-  gated OR bus during t+3.
+  gated OR bus during t+3. ``rvalid`` also marks the words of unused claims,
+  so the release takes a word by its own read tags only.
 
 gd_release to gd_scoreboard
 
 * ``ready_vec`` (releasable carriers, registered) and ``held_vec``
   (carriers with a held fragment, registered), ``CARRIERS`` bits each.
+  The bit of the queried carrier in ``ready_vec`` also gates the release's
+  open claim.
 * query, same cycle: ``q_carrier``, ``q_after_head`` → ``q_releasable``,
   ``q_head[15:0]``, and for the head slot and the one after it ``state``,
   ``length``, ``s``, ``e``. With ``q_after_head`` high (the queried head is

@@ -19,12 +19,10 @@ module gd_bank_array (
   input  logic [2:0]  rd_bank_even,
   input  logic [8:0]  rd_row_even,
   output logic        rd_grant_even,
-  output logic        rd_free_even,
   input  logic        rd_valid_odd,
   input  logic [2:0]  rd_bank_odd,
   input  logic [8:0]  rd_row_odd,
   output logic        rd_grant_odd,
-  output logic        rd_free_odd,
   output logic [63:0] rdata_even,
   output logic        rvalid_even,
   output logic [63:0] rdata_odd,
@@ -35,6 +33,8 @@ module gd_bank_array (
 
   // ARBITRATION
   // Each bank decides from its own requests, so the wide input flops need no grant.
+  // A read request is the release's claim on the bus, which comes from flops.
+  // A claim is read whether or not the release uses it.
   logic [BANKS-1:0] read_request;
   logic [BANKS-1:0] a_request;
   logic [BANKS-1:0] b_request;
@@ -76,24 +76,6 @@ module gd_bank_array (
   assign b_wr_grant = |(write_wins & ~a_selected);
   assign rd_grant_even = |(read_request & ~write_wins & 8'b0101_0101);
   assign rd_grant_odd = |(read_request & ~write_wins & 8'b1010_1010);
-
-  // A read on each bus is granted unless an urgent write takes its bank. These
-  // answers do not depend on rd_valid, so a request held in flops gets its
-  // grant without a path from the release's query.
-  logic [BANKS-1:0] read_aimed;
-  logic [BANKS-1:0] write_urgent;
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : free_read
-    if (bank % 2 == 0) begin : even_aim
-      assign read_aimed[bank] = rd_bank_even[2:1] == 2'(bank / 2);
-    end else begin : odd_aim
-      assign read_aimed[bank] = rd_bank_odd[2:1] == 2'(bank / 2);
-    end
-    assign write_urgent[bank] = a_request[bank] && a_urgent || b_request[bank] && b_urgent;
-  end
-
-  assign rd_free_even = |(read_aimed & ~write_urgent & 8'b0101_0101);
-  assign rd_free_odd = |(read_aimed & ~write_urgent & 8'b1010_1010);
 
   // BANKS
   logic [63:0]      read_gated [BANKS];
@@ -191,7 +173,12 @@ module gd_bank_array (
   // CHECKS
   even_bus_bank : assert property (@(posedge clk) disable iff (!rst_n) rd_valid_even |-> !rd_bank_even[0]);
   odd_bus_bank : assert property (@(posedge clk) disable iff (!rst_n) rd_valid_odd |-> rd_bank_odd[0]);
-  even_free_grant : assert property (@(posedge clk) disable iff (!rst_n) rd_valid_even |-> rd_grant_even == rd_free_even);
-  odd_free_grant : assert property (@(posedge clk) disable iff (!rst_n) rd_valid_odd |-> rd_grant_odd == rd_free_odd);
+  // A claim is refused only by an urgent write to its bank
+  even_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    rd_grant_even == (rd_valid_even && !(a_wr_valid && a_urgent && a_wr_bank == rd_bank_even)
+                                    && !(b_wr_valid && b_urgent && b_wr_bank == rd_bank_even)));
+  odd_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    rd_grant_odd == (rd_valid_odd && !(a_wr_valid && a_urgent && a_wr_bank == rd_bank_odd)
+                                  && !(b_wr_valid && b_urgent && b_wr_bank == rd_bank_odd)));
 
 endmodule

@@ -9,6 +9,7 @@ module gd_rel_reader #(
   input  logic [4:0]  carrier,
   output logic        q_after_head,
   input  logic        q_releasable,
+  input  logic        q_ready,           // registered releasable flag of the queried carrier
   input  logic [$clog2(512 / CARRIERS)-1:0] q_head,
   input  logic [1:0]  q_head_state,
   input  logic [6:0]  q_head_length,
@@ -29,12 +30,10 @@ module gd_rel_reader #(
   output logic [2:0]  rd_bank_even,
   output logic [8:0]  rd_row_even,
   input  logic        rd_grant_even,
-  input  logic        rd_free_even,
   output logic        rd_valid_odd,
   output logic [2:0]  rd_bank_odd,
   output logic [8:0]  rd_row_odd,
   input  logic        rd_grant_odd,
-  input  logic        rd_free_odd,
   // scheduler
   output logic        retarget,
   output logic        opened,
@@ -63,6 +62,7 @@ module gd_rel_reader #(
   logic                 waiting;           // streamed PDU, next slot not present yet
   logic                 want;              // a word of the head slot is still to be read
   logic                 deferred;          // head slot read in the opening cycle, advance now
+  logic                 reopen;            // a slot was advanced last cycle
   logic [4:0]           deferred_carrier;
   logic                 deferred_end;
   logic                 deferred_continue;
@@ -83,6 +83,7 @@ module gd_rel_reader #(
   // and only when that slot holds a whole PDU (S and E), which q_releasable
   // answers in that cycle.
   logic                 bypass;
+  logic                 hint;
   logic                 head_present;
   logic                 next_present;
   logic                 next_wide;
@@ -100,11 +101,15 @@ module gd_rel_reader #(
   logic                 open_e;
 
   assign bypass = deferred & (deferred_carrier == carrier);
+  // The registered flag of a carrier whose PDU has just ended still shows the
+  // PDU before, so the cycle after an end claims the queried head as well.
+  // Without it a carrier with back-to-back PDUs lost a cycle at every end.
+  assign hint = q_ready | bypass | reopen;
   assign head_present = (q_head_state == PRESENT);
   assign next_present = (q_next_state == PRESENT);
   assign next_wide = (q_next_length > 7'd8);
   assign q_after_head = bypass;
-  assign opening = ~open_pdu & ~terminate & q_releasable;
+  assign opening = ~open_pdu & ~terminate & q_releasable & hint;
   assign reading = open_pdu & ~waiting;
   assign abort_hit = open_pdu & abort_valid & (abort_carrier == pdu_carrier);
   assign wait_end = open_pdu & waiting & head_present & q_head_s;
@@ -115,17 +120,21 @@ module gd_rel_reader #(
   assign open_s = bypass ? q_next_s : q_head_s;
   assign open_e = bypass ? q_next_e : q_head_e;
 
-  // The first word of the head slot is requested in the opening cycle itself,
-  // straight from the query. When that word is the whole slot, its advance is
+  // The first word of the head slot is read in the opening cycle itself, on
+  // the claim of that cycle. When that word is the whole slot, its advance is
   // given in the next cycle from a flop, because adv_valid must not wait on a
-  // grant of a request built from the query.
+  // grant taken by a read that depends on the query.
+  // A carrier made releasable while the query is already on it opens a cycle
+  // later than its slot state, because the open also needs its registered flag.
   assign open_request = opening & room_one;
   assign open_last = open_request & (open_length <= 7'd8);
   assign open_single = opening & open_e;
 
-  // REQUESTS
-  // Requests of an open PDU come from flops, except that the pair word also
-  // needs the next slot's answer. The opening request comes from the query.
+  // CLAIMS
+  // Each bus claims the bank it may read in the cycle from flops, the head mux
+  // and the registered flag, never from the query's deeper answers, so that
+  // the bank arbitration does not wait on them. A read uses a granted claim of
+  // its own bus and bank. A claim left unused reads its bank for nothing.
   logic [SLOT_BITS-1:0] next_slot;
   logic                 read_valid;
   logic                 read_last;
@@ -136,6 +145,7 @@ module gd_rel_reader #(
   logic                 pair_valid;
   logic [2:0]           pair_bank;
   logic [8:0]           pair_row;
+  logic                 open_claim;
   logic [2:0]           open_bank;
   logic [8:0]           open_row;
   logic                 open_odd;
@@ -155,6 +165,7 @@ module gd_rel_reader #(
     pair_valid = pair_candidate & next_present & ~q_next_s & next_wide;
     pair_bank = read_bank + 3'd1;
     pair_row = {pdu_carrier[CARRIER_BITS-1:0], next_slot[SLOT_BITS-1:3], 3'd0};
+    open_claim = ~open_pdu & ~terminate & room_one & hint;
     open_bank = q_head[2:0] + carrier[2:0] + 3'(bypass);
     open_row = {carrier[CARRIER_BITS-1:0], open_slot[SLOT_BITS-1:3], 3'd0};
     open_odd = open_bank[0];
@@ -165,8 +176,8 @@ module gd_rel_reader #(
   end
 
   always_comb begin
-    rd_valid_even = (read_valid & ~read_odd) | (pair_valid & read_odd) | (open_request & ~open_odd);
-    rd_valid_odd = (read_valid & read_odd) | (pair_valid & ~read_odd) | (open_request & open_odd);
+    rd_valid_even = (read_valid & ~read_odd) | (pair_candidate & read_odd) | (open_claim & ~open_odd);
+    rd_valid_odd = (read_valid & read_odd) | (pair_candidate & ~read_odd) | (open_claim & open_odd);
     if (!reading) begin
       rd_bank_even = open_bank;
       rd_row_even = open_row;
@@ -203,10 +214,10 @@ module gd_rel_reader #(
   logic term_push;
 
   always_comb begin
-    read_grant = read_valid & (read_odd ? rd_free_odd : rd_free_even);
+    read_grant = read_valid & (read_odd ? rd_grant_odd : rd_grant_even);
     open_grant = open_request & (open_odd ? rd_grant_odd : rd_grant_even);
     primary_grant = read_grant | open_grant;
-    pair_grant = pair_valid & read_grant & (read_odd ? rd_free_even : rd_free_odd);
+    pair_grant = pair_valid & read_grant & (read_odd ? rd_grant_even : rd_grant_odd);
     slot_done = read_grant & read_last;
     early_end = ~current_end & next_present & q_next_s;
     continues = ~current_end & next_present & ~q_next_s;
@@ -235,6 +246,7 @@ module gd_rel_reader #(
       waiting <= 1'b0;
       want <= 1'b0;
       deferred <= 1'b0;
+      reopen <= 1'b0;
       deferred_carrier <= '0;
       deferred_end <= 1'b0;
       deferred_continue <= 1'b0;
@@ -247,6 +259,7 @@ module gd_rel_reader #(
       checked <= 1'b0;
     end else begin
       deferred <= 1'b0;
+      reopen <= advancing;
       if (term_push) begin
         terminate <= 1'b0;
       end
@@ -386,5 +399,24 @@ module gd_rel_reader #(
     abort_hit |-> waiting);
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
     (primary_grant | term_push) |-> committed_next <= COUNT_BITS'(DEPTH));
+
+  // Reads inside claims
+  open_in_claim : assert property (@(posedge clk) disable iff (!rst_n)
+    open_request |-> (open_odd ? rd_valid_odd && rd_bank_odd == open_bank && rd_row_odd == open_row
+                               : rd_valid_even && rd_bank_even == open_bank && rd_row_even == open_row));
+  read_in_claim : assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid |-> (read_odd ? rd_valid_odd && rd_bank_odd == read_bank && rd_row_odd == read_row
+                             : rd_valid_even && rd_bank_even == read_bank && rd_row_even == read_row));
+  pair_in_claim : assert property (@(posedge clk) disable iff (!rst_n)
+    pair_valid |-> (read_odd ? rd_valid_even && rd_bank_even == pair_bank && rd_row_even == pair_row
+                             : rd_valid_odd && rd_bank_odd == pair_bank && rd_row_odd == pair_row));
+
+  // Grants of the claims
+  open_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    open_request |-> open_grant == (open_odd ? rd_grant_odd : rd_grant_even));
+  read_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid |-> read_grant == (read_odd ? rd_grant_odd : rd_grant_even));
+  pair_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    (pair_valid & read_grant) |-> pair_grant == (read_odd ? rd_grant_even : rd_grant_odd));
 
 endmodule

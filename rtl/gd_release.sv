@@ -31,12 +31,10 @@ module gd_release #(
   output logic [2:0]          rd_bank_even,
   output logic [8:0]          rd_row_even,
   input  logic                rd_grant_even,
-  input  logic                rd_free_even,
   output logic                rd_valid_odd,
   output logic [2:0]          rd_bank_odd,
   output logic [8:0]          rd_row_odd,
   input  logic                rd_grant_odd,
-  input  logic                rd_free_odd,
   input  logic [63:0]         rdata_even,
   input  logic                rvalid_even,
   input  logic [63:0]         rdata_odd,
@@ -51,6 +49,7 @@ module gd_release #(
   output logic                eg_error
 );
 
+  localparam int CARRIER_BITS = $clog2(CARRIERS);
   localparam int WINDOW = 512 / CARRIERS;
   localparam int SLOT_BITS = $clog2(WINDOW);
   localparam int DEPTH = 6;                // aligner queue, in slot words
@@ -78,6 +77,10 @@ module gd_release #(
   logic unused_query;
   assign unused_query = ^{q_head_valid, q_head[15:SLOT_BITS]};
 
+  // Registered flag of the queried carrier, for the reader's claim
+  logic q_ready;
+  assign q_ready = ready_vec[q_carrier[CARRIER_BITS-1:0]];
+
   // SCHEDULER
   gd_rel_scheduler #(
     .CARRIERS (CARRIERS)
@@ -101,6 +104,7 @@ module gd_release #(
     .carrier       (q_carrier),
     .q_after_head  (q_after_head),
     .q_releasable  (q_releasable),
+    .q_ready       (q_ready),
     .q_head        (q_head[SLOT_BITS-1:0]),
     .q_head_state  (q_head_state),
     .q_head_length (q_head_length),
@@ -120,12 +124,10 @@ module gd_release #(
     .rd_bank_even  (rd_bank_even),
     .rd_row_even   (rd_row_even),
     .rd_grant_even (rd_grant_even),
-    .rd_free_even  (rd_free_even),
     .rd_valid_odd  (rd_valid_odd),
     .rd_bank_odd   (rd_bank_odd),
     .rd_row_odd    (rd_row_odd),
     .rd_grant_odd  (rd_grant_odd),
-    .rd_free_odd   (rd_free_odd),
     .retarget      (retarget),
     .opened        (opened),
     .consumed      (consumed),
@@ -186,8 +188,8 @@ module gd_release #(
   );
 
   // CHECKS
-  // Every word the tags expect must come back. A pair word whose primary word
-  // was refused also comes back, and is dropped.
+  // Every word the tags expect must come back. The words of unused claims come
+  // back as well, without a tag, and are dropped.
   read_data_even : assert property (@(posedge clk) disable iff (!rst_n)
     ((arrive_valid & (arrive_bytes != 0) & ~arrive_odd) | (arrive_pair & arrive_odd)) |-> rvalid_even);
   read_data_odd : assert property (@(posedge clk) disable iff (!rst_n)

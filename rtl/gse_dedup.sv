@@ -483,12 +483,10 @@ module gse_dedup #(
   logic [2:0]  rd_bank_even;
   logic [8:0]  rd_row_even;
   logic        rd_grant_even;
-  logic        rd_free_even;
   logic        rd_valid_odd;
   logic [2:0]  rd_bank_odd;
   logic [8:0]  rd_row_odd;
   logic        rd_grant_odd;
-  logic        rd_free_odd;
   logic [63:0] rdata_even;
   logic        rvalid_even;
   logic [63:0] rdata_odd;
@@ -514,12 +512,10 @@ module gse_dedup #(
     .rd_bank_even(rd_bank_even),
     .rd_row_even(rd_row_even),
     .rd_grant_even(rd_grant_even),
-    .rd_free_even(rd_free_even),
     .rd_valid_odd(rd_valid_odd),
     .rd_bank_odd(rd_bank_odd),
     .rd_row_odd(rd_row_odd),
     .rd_grant_odd(rd_grant_odd),
-    .rd_free_odd(rd_free_odd),
     .rdata_even(rdata_even),
     .rvalid_even(rvalid_even),
     .rdata_odd(rdata_odd),
@@ -557,12 +553,10 @@ module gse_dedup #(
     .rd_bank_even(rd_bank_even),
     .rd_row_even(rd_row_even),
     .rd_grant_even(rd_grant_even),
-    .rd_free_even(rd_free_even),
     .rd_valid_odd(rd_valid_odd),
     .rd_bank_odd(rd_bank_odd),
     .rd_row_odd(rd_row_odd),
     .rd_grant_odd(rd_grant_odd),
-    .rd_free_odd(rd_free_odd),
     .rdata_even(rdata_even),
     .rvalid_even(rvalid_even),
     .rdata_odd(rdata_odd),

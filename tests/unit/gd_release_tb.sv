@@ -46,12 +46,10 @@ module gd_release_tb #(
   logic [2:0]  rd_bank_even;
   logic [8:0]  rd_row_even;
   logic        rd_grant_even;
-  logic        rd_free_even;
   logic        rd_valid_odd;
   logic [2:0]  rd_bank_odd;
   logic [8:0]  rd_row_odd;
   logic        rd_grant_odd;
-  logic        rd_free_odd;
   logic [63:0] rdata_even;
   logic        rvalid_even;
   logic [63:0] rdata_odd;
@@ -123,6 +121,7 @@ module gd_release_tb #(
   int  seen_wait_cycles = 0;
   int  seen_deferred = 0;
   int  seen_stale = 0;
+  int  seen_unused = 0;
 
   // REFERENCE CRC
   function automatic logic [31:0] crc_step(logic [31:0] crc, byte unsigned value);
@@ -278,6 +277,9 @@ module gd_release_tb #(
   endfunction
 
   // BANK READS
+  // Every granted claim reads its bank, as the bank array does, so a word the
+  // reader did not take reaches the aligner on an untagged cycle and must be
+  // left there. Only the words the reader takes must be present head words.
   logic [63:0] read_data_even [3];
   logic [63:0] read_data_odd [3];
   logic [2:0]  read_flag_even;
@@ -319,6 +321,8 @@ module gd_release_tb #(
   always @(posedge clk) begin
     int ending;
     bit release_now [CARRIERS];
+    bit taken_even;
+    bit taken_odd;
     ending = cycle;
     cycle++;
     if (rst_n) begin
@@ -342,7 +346,7 @@ module gd_release_tb #(
       carrier_before <= open_carrier;
 
       // coverage
-      seen_pairs += int'(rd_valid_even && rd_grant_even && rd_valid_odd && rd_grant_odd);
+      seen_pairs += int'(dut.u_reader.pair_grant);
       seen_refusals += int'((rd_valid_even && !rd_grant_even) || (rd_valid_odd && !rd_grant_odd));
       seen_stalls += int'(eg_valid && !eg_ready);
       seen_aborts += int'(abort_valid);
@@ -351,18 +355,32 @@ module gd_release_tb #(
       seen_deferred += int'(dut.u_reader.deferred);
 
       // reads
+      taken_even = (dut.u_reader.primary_grant && !dut.u_reader.primary_odd)
+                   || (dut.u_reader.pair_grant && dut.u_reader.primary_odd);
+      taken_odd = (dut.u_reader.primary_grant && dut.u_reader.primary_odd)
+                  || (dut.u_reader.pair_grant && !dut.u_reader.primary_odd);
+      if ((taken_even && !(rd_valid_even && rd_grant_even)) || (taken_odd && !(rd_valid_odd && rd_grant_odd))) begin
+        $error("word taken without a granted claim on its bus");
+        errors++;
+      end
+      seen_unused += int'(rd_valid_even && rd_grant_even && !taken_even)
+                     + int'(rd_valid_odd && rd_grant_odd && !taken_odd);
       read_flag_even <= {read_flag_even[1:0], rd_valid_even & rd_grant_even};
       read_flag_odd <= {read_flag_odd[1:0], rd_valid_odd & rd_grant_odd};
       read_data_even[1] <= read_data_even[0];
       read_data_even[2] <= read_data_even[1];
       read_data_odd[1] <= read_data_odd[0];
       read_data_odd[2] <= read_data_odd[1];
-      if (rd_valid_even && rd_grant_even) begin
+      if (taken_even) begin
         check_read(rd_bank_even, rd_row_even, 1'b0);
+      end
+      if (taken_odd) begin
+        check_read(rd_bank_odd, rd_row_odd, 1'b1);
+      end
+      if (rd_valid_even && rd_grant_even) begin
         read_data_even[0] <= bank[rd_bank_even][rd_row_even];
       end
       if (rd_valid_odd && rd_grant_odd) begin
-        check_read(rd_bank_odd, rd_row_odd, 1'b1);
         read_data_odd[0] <= bank[rd_bank_odd][rd_row_odd];
       end
 
@@ -487,8 +505,6 @@ module gd_release_tb #(
     q_next_e = slot_e[carrier][next_slot];
     rd_grant_even = ($urandom_range(1, 100) <= grant_percent);
     rd_grant_odd = ($urandom_range(1, 100) <= grant_percent);
-    rd_free_even = rd_grant_even;
-    rd_free_odd = rd_grant_odd;
     if (stall_left > 0) begin
       stall_left--;
       eg_ready = 1'b0;
@@ -822,12 +838,12 @@ module gd_release_tb #(
       $error("first word later than 8 cycles after the mark");
       errors++;
     end
-    $display("COVERAGE good %0d crc_fail %0d early_end %0d pairs %0d refusals %0d stalls %0d aborts %0d markers %0d wait_cycles %0d deferred %0d stale %0d",
+    $display("COVERAGE good %0d crc_fail %0d early_end %0d pairs %0d refusals %0d stalls %0d aborts %0d markers %0d wait_cycles %0d deferred %0d stale %0d unused_claims %0d",
              seen_reason[0], seen_reason[1], seen_reason[2], seen_pairs, seen_refusals, seen_stalls,
-             seen_aborts, seen_markers, seen_wait_cycles, seen_deferred, seen_stale);
+             seen_aborts, seen_markers, seen_wait_cycles, seen_deferred, seen_stale, seen_unused);
     if (seen_reason[0] == 0 || seen_reason[1] == 0 || seen_reason[2] == 0 || seen_pairs == 0
         || seen_refusals == 0 || seen_stalls == 0 || seen_aborts == 0 || seen_markers < 2
-        || seen_wait_cycles == 0 || seen_deferred == 0 || seen_stale == 0) begin
+        || seen_wait_cycles == 0 || seen_deferred == 0 || seen_stale == 0 || seen_unused == 0) begin
       $error("a case was not covered");
       errors++;
     end

@@ -71,7 +71,6 @@ module mover_banks_tb;
   logic [2:0]  rd_bank [2];
   logic [8:0]  rd_row [2];
   logic        rd_grant [2];
-  logic        rd_free [2];
   logic [63:0] rdata [2];
   logic        rvalid [2];
 
@@ -108,8 +107,8 @@ module mover_banks_tb;
     .a_wr_grant(wr_grant[0]), .a_urgent(urgent[0]),
     .b_wr_valid(wr_valid[1]), .b_wr_bank(wr_bank[1]), .b_wr_row(wr_row[1]), .b_wr_data(wr_data[1]),
     .b_wr_grant(wr_grant[1]), .b_urgent(urgent[1]),
-    .rd_valid_even(rd_valid[0]), .rd_bank_even(rd_bank[0]), .rd_row_even(rd_row[0]), .rd_grant_even(rd_grant[0]), .rd_free_even(rd_free[0]),
-    .rd_valid_odd(rd_valid[1]), .rd_bank_odd(rd_bank[1]), .rd_row_odd(rd_row[1]), .rd_grant_odd(rd_grant[1]), .rd_free_odd(rd_free[1]),
+    .rd_valid_even(rd_valid[0]), .rd_bank_even(rd_bank[0]), .rd_row_even(rd_row[0]), .rd_grant_even(rd_grant[0]),
+    .rd_valid_odd(rd_valid[1]), .rd_bank_odd(rd_bank[1]), .rd_row_odd(rd_row[1]), .rd_grant_odd(rd_grant[1]),
     .rdata_even(rdata[0]), .rvalid_even(rvalid[0]), .rdata_odd(rdata[1]), .rvalid_odd(rvalid[1]));
 
   // FRAGMENT CONTENTS
@@ -474,9 +473,6 @@ module mover_banks_tb;
                           && !(expected[0] && wr_bank[0] == rd_bank[bus])
                           && !(expected[1] && wr_bank[1] == rd_bank[bus]);
         check(rd_grant[bus] == expected_read[bus], $sformatf("read grant on bus %0d is %b", bus, rd_grant[bus]));
-        check($isunknown(rd_bank[bus]) || rd_free[bus] == !((wr_valid[0] && urgent[0] && wr_bank[0] == {rd_bank[bus][2:1], 1'(bus)})
-                                || (wr_valid[1] && urgent[1] && wr_bank[1] == {rd_bank[bus][2:1], 1'(bus)})),
-              $sformatf("free read on bus %0d is %b", bus, rd_free[bus]));
       end
       check(wr_grant[0] == expected[0] && wr_grant[1] == expected[1],
             $sformatf("write grants %b%b, expected %b%b", wr_grant[0], wr_grant[1], expected[0], expected[1]));
