@@ -722,14 +722,136 @@ led to changes or stay open.
        leave a latch or a pointer bit metastable. The hazard is in 1.0
        and 1.1 too, at the descriptor multiplexer.
      - risk
-     - Not changed in 1.2. Open in the README.
-     - none
+     - Fixed in 2.0. The path reset request is taken through two flops
+       on its rx clock and clears the parser synchronously, so every
+       ingress flop and the unit push change only on rx edges.
+     - ``make reset-domains`` (fails on 1.2's netlist), ``make path-reset``
    * - G18
      - Savings: the slices open on more cycles than planned, and the
        ahead group saves about 1.2 mW.
      - minor
      - Plan kept. Measured 94.38 to 50.69 mW.
      - sign-off power, record 013
+
+Release 2.0 review
+------------------
+
+Release 2.0 runs core_clk at 7.50 ns. Its pipeline changes were planned
+from the measurement of record 014 and reviewed before the RTL was
+written. The reviewer had the requirements, the specification, the
+interface, record 014's plan, record 011 and the RTL with the path reset
+fix (G17) in, worked the cases below against the RTL, and ran short
+simulations of its own: both paths at full rate with PDUs of one to four
+fragments, and a copy of the release reader with the planned open rule
+(marked as such below). Of the plan, the bank claims (R1) went into 2.0,
+with V1's extra claim source. The one-hot decodes (R2, R3) and the
+registered gap-timer cuts (R4 to R6) are not in 2.0. Cases 6 to 10 found
+no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With claims from the registered releasable flag, the cycle after a
+       PDU ends sees the flag of the slot just advanced, so a carrier with
+       back-to-back PDUs reopens a cycle late. One carrier with
+       two-fragment PDUs of legal GSE frames then keeps up with no margin
+       (the reviewer's copy of the reader lost 1,813 of 12,000 PDUs with
+       the core slowed to 7.56 ns, where 1.2 lost none).
+     - fault
+     - A slot advance also gives a claim for the queried head in the next
+       cycle, which restores 1.2's reopen timing.
+     - ``make full-rate`` (one_carrier, 4000 of 4000); a case of
+       two-fragment PDUs on one carrier is open
+   * - V2
+     - Two-fragment PDUs of two-word frames (fragments without GSE's
+       total length or CRC-32) are lost at full rate: 4,171 of 6,000 at
+       7.50 ns and 2,451 at 8.51 ns, in the reviewer's bench. The reader
+       reads nothing in the cycle of a deferred advance.
+     - minor
+     - Not changed; 1.2 has it too. Open in the README.
+     - none
+   * - V3
+     - If the open waited on the claim's grant, the bank round trip would
+       reach the scoreboard's open input and the gap-timer paths.
+     - risk
+     - The open does not take the grant; only the first read does.
+     - path classes at placement
+   * - V4
+     - Slot-state and ahead gate enables take the advance, which comes
+       from the read grant.
+     - risk
+     - Not changed; the routed gate enables are timed by sign-off.
+     - sign-off slack (setup at the gate pins)
+   * - V5
+     - Without R4 and R6 the gap-timer classes have no RTL cut.
+     - risk
+     - Judged on the routed database: these ends pass (+0.009 ns
+       worst, running condition) on 1.2's pipeline with the layout
+       changes.
+     - path classes on the routed database
+   * - V6
+     - One-hot registers of R2 and R3 would have no counterpart in the
+       equivalence proofs and no reset.
+     - minor
+     - R2 and R3 are not in 2.0.
+     - none
+   * - V7
+     - Unused claims hold a mover off the bank that the next fragment is
+       written to.
+     - minor
+     - Accepted. Full-rate cases lose nothing; the hold-offs are not
+       counted.
+     - ``make full-rate``
+   * - V8
+     - The specification and the interface still gave 1.2's period,
+       counters per cycle and GAP_TIMEOUT limit.
+     - minor
+     - Open in the README.
+     - none
+   * - V9
+     - The head-latency bench never starts with the query already on the
+       carrier, the one case the claims delay (7 cycles with the claims).
+     - minor
+     - Open: a case is to be added.
+     - none
+   * - V10
+     - R2's registers would widen the reload of the test-and-set loop.
+     - minor
+     - R2 is not in 2.0.
+     - none
+
+Cases worked through:
+
+* Head-of-window latency. Cycle 0 marks the slot, cycle 1 sets the
+  registered flag, cycle 2 picks the carrier and cycle 3 claims and opens,
+  so the claim sees the flag and the first word is on ``eg_`` in cycle 8,
+  as in 1.2. A carrier made releasable while the query is on it opens in
+  cycle 2 and gives 7 cycles.
+* Tests by both paths and a mark on one slot in one cycle, a mark and a
+  head step of one slot in consecutive cycles, a skip during a mark, a
+  carrier disable or resync and a path reset's flush: the claims change
+  only which bank is read. A disabled carrier's stale flag gives an unused
+  claim and no open, because the query masks the pending clear.
+* Gap timer. A tick is 120 ns. Distinct fragments on both paths move 0.75
+  counters a core cycle, so the limit of GAP_TIMEOUT is (32768 - 32 -
+  32) / (0.75 x 16) = 2725 ticks, 0.327 ms as 2404 ticks were at 8.51 ns.
+  ``make full-rate-skip-limit`` runs at 2725 ticks and
+  ``make full-rate-skip-over-limit`` at 2950.
+* Crossings. The pointer and descriptor bounds stay one core period; the
+  entry is first read two core cycles (15 ns) after the pointer's first
+  synchronizer stage. The path reset request synchronizer of G17 is bounded
+  by the reset inputs' one-period bound.
+* SRAM paths. The banks' read data (6.80 ns with the late derate) and the
+  ingress buffers' (6.95 ns) reach their registers on macro clocks about
+  0.3 ns early. Input hold at fast gains what setup loses.
+* Scan shift at 25 MHz is unchanged.
 
 Closure findings
 ----------------

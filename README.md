@@ -8,6 +8,30 @@ checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
 one flat block in IHP SG13G2 with a 117.5 MHz core clock, two asynchronous
 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and full scan.
 
+Release 1.2 (core_clk at 8.51 ns) is the signed-off release. Main holds
+the work toward release 2.0, the faster grade with core_clk at 7.50 ns
+(133.3 MHz) and every other target unchanged, which is not signed off
+yet. Its layout at commit `219b418` (8 threads, this repository's flow)
+meets setup and hold in the flow's own timing of the routed database:
++0.078 ns setup at slow, +0.128 ns hold at fast, 0 router violations,
+hold cells 2.21% of cell area. The whole sign-off has not been run on it.
+What main changes for 2.0:
+
+* The release reader claims its bank reads from flops, so the bank
+  arbitration, the movers' write grants and the banks' input flops no
+  longer wait on the scoreboard's query answer (the worst class at 7.50 ns
+  on 1.2's RTL, record 014). The head-of-window latency stays 8 cycles.
+* The rx path reset reaches its parser through two flops on its rx clock
+  (design review G17, fixed), checked by `make reset-domains` and
+  `make path-reset`.
+* The clock level below the register gates is designed in the tree stage
+  (groups of at most 8 registers, one buffer each) in place of the tree
+  builder's buffers, the ingress buffers' read clocks are taken about
+  0.3 ns early, and the synchronized core reset has a designed spine.
+* The routed ECO round runs again while an end still fails.
+
+The figures below are those of 1.2.
+
 Release 1.2 is release 1.1 with the rarely loaded register groups
 clock-gated: the same function, ports, pins and outline, and sign-off's
 power at the workload down from 94.4 to 50.7 mW (goal 76.0 mW). It is
@@ -182,6 +206,36 @@ unit by unit instead (`make equiv-chain`, record 006), and sign-off's own
 equivalence and RTL checks pass. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
+
+Open for release 2.0:
+
+* The whole sign-off, the release run, the hand-off views of 2.0 and
+  their comparison with 1.2's (`make views-compare`, which now builds 1.2
+  with `make release-1.2`) have not been run on the 2.0 layout, so the
+  period goal of 7.50 ns is met only in the flow's own timing, and the
+  power goal of 76.0 mW at 133.3 MHz is unmeasured. The integration notes
+  have no section for 2.0 yet.
+* The one-hot test and mark decodes and the registered gap-timer cuts of
+  record 014's plan (R2 to R6) are not in 2.0. On the routed database of
+  `219b418` their classes pass, the nearest being the gap skip plan at
+  +0.078 ns.
+* The reopen claim (design review V1) is covered only by the full-rate
+  runs; a case of two-fragment PDUs on one carrier and a head-latency case
+  that starts with the query on the carrier (V9) are not in the benches.
+* Two-fragment PDUs of two-word frames, which GSE does not allow but the
+  ingress accepts, are lost at full rate (design review V2), in 1.2 as well.
+* The specification's Clocking, Pipeline, Gap timer and Throughput figures
+  and the interface's clock and GAP_TIMEOUT limit still give 1.2's values
+  in places (V8). At 7.50 ns the limit is 2725 ticks, which the own runs
+  use.
+* Placement warns that neighbouring wires could switch the core reset
+  spine's nets by up to 0.75 of the supply; the spine has not been
+  analysed for noise.
+* An rx path reset of three to seven core cycles may let one complete frame
+  through, and one shorter than an rx period may be missed by the parser
+  (the specification, section Reset).
+
+Of release 1.2:
 
 * The clock gates add a level to core_clk's tree, so the mean arrival at
   the block's registers rose from 2.168 to 2.481 ns (slow) and from 0.875
