@@ -158,11 +158,23 @@ FULL_RATE_SKIP_OVER_RUN = @mkdir -p $(SIM_DIR); $(call SIM_RUN,full_rate_tb,$(SI
     echo "$(SKIP_OVER_LOG): errors other than the loss after the skip ($$other other, $$errors in all, $$shown shown)"; exit 1; \
   fi; \
   echo "OVER PASS $$lost fragments lost after the skip at $(SKIP_OVER_TICKS) ticks, above the stated limit"
+# Two-fragment PDUs of the smallest legal GSE frames (three rx words each) on
+# one carrier, path A sending the even PDUs and path B the odd: nothing lost,
+# and the egress at the pace of the traffic. The second run slows the core to
+# 7.56 ns, because a reader that reopens a carrier only on its registered
+# flag still keeps up at 7.50 ns, with no cycle to spare, and loses PDUs only
+# at 7.56 ns ("gse_dedup design review", section Release 2.0 review, V1).
+TWO_FRAGMENT_PDUS ?= 6000
+TWO_FRAGMENT_MARGIN_NS ?= 7.56
 FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread.log,RATE PASS,+case=spread) && \
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_one_carrier.log,RATE PASS,+case=one_carrier +spread=1) && \
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_copies.log,RATE PASS,+case=one_carrier_copies +spread=1 +copies) && \
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip.log,RATE PASS,+case=gap_skip +spread=1 +lose=100 +frames=3000) && \
-  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000)
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_two_fragments.log,RATE PASS,\
+    +case=one_carrier_two_fragments +spread=1 +fragments=2 +frames=$(TWO_FRAGMENT_PDUS)) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_two_fragments_margin.log,RATE PASS,\
+    +case=one_carrier_two_fragments_margin +spread=1 +fragments=2 +frames=$(TWO_FRAGMENT_PDUS) +core_ns=$(TWO_FRAGMENT_MARGIN_NS))
 
 # REGISTER LOADS
 # The sign-off bench's workload run with tests/register_dump.sv as a second top,
