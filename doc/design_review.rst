@@ -767,8 +767,12 @@ no fault.
      - fault
      - A slot advance also gives a claim for the queried head in the next
        cycle, which restores 1.2's reopen timing.
-     - ``make full-rate`` (one_carrier, 4000 of 4000); a case of
-       two-fragment PDUs on one carrier is open
+     - ``make full-rate``: one_carrier (4000 of 4000) and
+       one_carrier_two_fragments, two-fragment PDUs of the smallest legal
+       frames on one carrier (12,000 of 12,000 at 7.50 ns and with the
+       core at 7.56 ns, 0.250 and 0.252 PDUs a core cycle, at 9ade56c).
+       Without the advance claim the 7.56 ns run loses 1,903 of 12,000;
+       the 7.50 ns run alone does not catch it.
    * - V2
      - Two-fragment PDUs of two-word frames (fragments without GSE's
        total length or CRC-32) are lost at full rate: 4,171 of 6,000 at
@@ -819,8 +823,11 @@ no fault.
      - The head-latency bench never starts with the query already on the
        carrier, the one case the claims delay (7 cycles with the claims).
      - minor
-     - Open: a case is to be added.
-     - none
+     - Cases added in which the carrier becomes releasable with the
+       query already on it and no PDU open (a probe fails the case if
+       the condition is not met).
+     - ``make head-latency``: 7 cycles in both such cases, 8 worst over
+       all cases, at 9ade56c
    * - V10
      - R2's registers would widen the reload of the test-and-set loop.
      - minor

@@ -9,7 +9,14 @@ module full_rate_tb;
   logic rx_b_clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #3.75 core_clk = ~core_clk;
+  // core_ns: core period, 7.50 ns unless given
+  real core_period = 7.50;
+
+  initial begin
+    void'($value$plusargs("core_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #4.9995 rx_a_clk = ~rx_a_clk;
   always #5.0005 rx_b_clk = ~rx_b_clk;
 
@@ -62,13 +69,15 @@ module full_rate_tb;
   // frames, else path A the even and path B the odd counters; lose: frame
   // index sent on neither path; timeout: GAP_TIMEOUT in ticks, written by a
   // configuration frame on path A ahead of the traffic (reset value 256 when
-  // not given).
+  // not given); fragments: 1 for one-word packets with S and E, 2 for PDUs of
+  // two legal GSE fragments.
   localparam int TICK_CYCLES = 16;
   localparam int WINDOW = 32;  // window at 16 carriers
   localparam int MAX_FRAMES = 32768;  // frame numbers fill 16 bits
 
   string case_name = "spread";
   int    frames = 2000;
+  int    fragments = 1;
   int    spread = 16;
   bit    copies = 1'b0;
   int    lose = -1;
@@ -112,6 +121,53 @@ module full_rate_tb;
     return copies ? 0 : number % 2;
   endfunction
 
+  // TWO-FRAGMENT PDUS
+  // The smallest legal pair: each fragment is a tag and two words, 12 bytes
+  // with empty 0. The first has S, label type 2 (no label), the fragment ID,
+  // the total length and the protocol type; the second has E and ends with
+  // the CRC-32. One PDU byte rides in each, and together they hold the frame
+  // number. The total length counts the protocol type and the PDU.
+  localparam logic [15:0] TOTAL_LENGTH = 16'd4;
+  localparam logic [15:0] PROTOCOL_TYPE = 16'h88B5;  // local experimental EtherType
+
+  function automatic logic [31:0] pdu_crc(input int number);
+    logic [47:0] bytes;
+    logic [31:0] crc;
+    bytes = {TOTAL_LENGTH, PROTOCOL_TYPE, 16'(number)};
+    crc = '1;
+    for (int index = 5; index >= 0; index--) begin
+      crc ^= {bytes[8 * index +: 8], 24'd0};
+      repeat (8) begin
+        crc = crc[31] ? (crc << 1) ^ 32'h04C1_1DB7 : crc << 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  task automatic drive_word(input int path, input logic [31:0] data, input logic sop, input logic eop);
+    @(negedge (path == 0 ? rx_a_clk : rx_b_clk));
+    rx_data[path] = data;
+    rx_valid[path] = 1'b1;
+    rx_sop[path] = sop;
+    rx_eop[path] = eop;
+  endtask
+
+  task automatic drive_pair(input int path, input logic [4:0] carrier, input logic [15:0] counter,
+                            input int number);
+    logic [15:0] value;
+    logic [7:0]  id;
+    logic [31:0] crc;
+    value = 16'(number);
+    id = 8'(number);
+    crc = pdu_crc(number);
+    drive_word(path, {carrier, 1'b0, 10'd0, counter}, 1'b1, 1'b0);
+    drive_word(path, {8'hA0, 8'd6, id, TOTAL_LENGTH[15:8]}, 1'b0, 1'b0);
+    drive_word(path, {TOTAL_LENGTH[7:0], PROTOCOL_TYPE, value[15:8]}, 1'b0, 1'b1);
+    drive_word(path, {carrier, 1'b0, 10'd0, counter + 16'd1}, 1'b1, 1'b0);
+    drive_word(path, {8'h70, 8'd6, id, value[7:0]}, 1'b0, 1'b0);
+    drive_word(path, crc, 1'b0, 1'b1);
+  endtask
+
   // A configuration frame: the tag with config set, then one register write.
   task automatic drive_timeout();
     @(negedge rx_a_clk);
@@ -136,6 +192,13 @@ module full_rate_tb;
       counter = 16'(counter_of(index, path));
       carrier = index == lose ? 5'd31 : 5'(carrier_of(index));
       number = number_of(index, path);
+      if (fragments == 2) begin
+        if (sent_cycle[number] < 0 || core_cycle < sent_cycle[number]) begin
+          sent_cycle[number] = core_cycle;
+        end
+        drive_pair(path, carrier, counter * 16'd2, number);
+        continue;
+      end
       @(negedge (path == 0 ? rx_a_clk : rx_b_clk));
       rx_data[path] = {carrier, 1'b0, 10'd0, counter};
       rx_valid[path] = 1'b1;
@@ -155,15 +218,17 @@ module full_rate_tb;
   endtask
 
   // EGRESS
-  // Every PDU is one word. Each carrier's counters must rise, by one when no
-  // frame is lost. The longest pause of the carrier that loses a frame bounds
-  // its gap skip.
+  // Every PDU is one word, or two for two-fragment PDUs. Each carrier's
+  // counters must rise, by one when no frame is lost. The longest pause of the
+  // carrier that loses a frame bounds its gap skip.
   int pdus = 0;
   int first_cycle = -1;
   int last_cycle = -1;
   int carrier_next [32];
   int carrier_last [32];
   int carrier_pause [32];
+  int tail_words = 0;
+  int tail_number = 0;
 
   // GAP SKIP
   // The first skip of the carrier that loses a frame is seen on the
@@ -179,14 +244,32 @@ module full_rate_tb;
       skip_cycle = core_cycle;
       skip_head = int'(dut.scoreboard.carrier_head[carrier_of(lose)]);
     end
-    if (rst_n && eg_valid) begin
+    // Second word: the CRC's lower half, 6 bytes empty
+    if (rst_n && eg_valid && tail_words > 0) begin
+      logic [31:0] crc;
+      crc = pdu_crc(tail_number);
+      if (eg_sop || !eg_eop || eg_error || eg_empty != 3'd6 || eg_data[63:48] != crc[15:0]) begin
+        report($sformatf("frame %0d ends on word %h with sop %b eop %b error %b empty %0d", tail_number, eg_data,
+                         eg_sop, eg_eop, eg_error, eg_empty));
+      end
+      tail_words--;
+    end else if (rst_n && eg_valid) begin
       int number;
       int carrier;
       int counter;
-      number = int'(eg_data[63:48]);
+      logic [31:0] crc;
+      number = fragments == 2 ? int'(eg_data[31:16]) : int'(eg_data[63:48]);
       carrier = carrier_of(index_of(number));
       counter = counter_of(index_of(number), path_of(number));
-      if (!eg_sop || !eg_eop || eg_error || eg_empty != 3'd6) begin
+      if (fragments == 2) begin
+        crc = pdu_crc(number);
+        if (!eg_sop || eg_eop || eg_error || eg_empty != 3'd0
+            || eg_data[63:32] != {TOTAL_LENGTH, PROTOCOL_TYPE} || eg_data[15:0] != crc[31:16]) begin
+          report($sformatf("word %h with sop %b eop %b error %b empty %0d", eg_data, eg_sop, eg_eop, eg_error, eg_empty));
+        end
+        tail_words = 1;
+        tail_number = number;
+      end else if (!eg_sop || !eg_eop || eg_error || eg_empty != 3'd6) begin
         report($sformatf("word %h with sop %b eop %b error %b empty %0d", eg_data, eg_sop, eg_eop, eg_error, eg_empty));
       end
       if (index_of(number) >= frames || index_of(number) == lose || sent_cycle[number] < 0) begin
@@ -274,6 +357,34 @@ module full_rate_tb;
     end
   endtask
 
+  // PAIR RATE
+  // The egress must keep the pace of the traffic: PDUs a core cycle from the
+  // first eg_sop to the last against those from the first tag sent to the last.
+  // The two spans differ by a change of latency alone, a few cycles in tens of
+  // thousands, so 0.1% below the offered rate is already a reader that lags.
+  localparam real RATE_SHARE = 0.999;
+
+  task automatic check_pair_rate(input int expected, input real rate);
+    int first_sent;
+    int last_sent;
+    real offered;
+    first_sent = -1;
+    last_sent = -1;
+    foreach (sent_cycle[number]) begin
+      if (sent_cycle[number] >= 0) begin
+        first_sent = first_sent < 0 || sent_cycle[number] < first_sent ? sent_cycle[number] : first_sent;
+        last_sent = sent_cycle[number] > last_sent ? sent_cycle[number] : last_sent;
+      end
+    end
+    offered = real'(expected) / real'(last_sent - first_sent + 1);
+    $display("case %s: offered %0.4f PDUs a core cycle, delivered %0.4f", case_name, offered, rate);
+    $display("FIGURE %s_pdus_lost %0d", case_name, expected - pdus);
+    $display("FIGURE %s_pdus_a_cycle %0.4f", case_name, rate);
+    if (rate < RATE_SHARE * offered) begin
+      report($sformatf("egress %0.4f PDUs a cycle is under %0.3f of the offered %0.4f", rate, RATE_SHARE, offered));
+    end
+  endtask
+
   // RUN
   initial begin
     real rate;
@@ -283,10 +394,14 @@ module full_rate_tb;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("spread=%d", spread));
     void'($value$plusargs("lose=%d", lose));
+    void'($value$plusargs("fragments=%d", fragments));
     copies = $test$plusargs("copies");
     write_timeout = $value$plusargs("timeout=%d", timeout_ticks);
     if (frames > MAX_FRAMES || timeout_ticks < 1 || timeout_ticks > 4095) begin
       $fatal(1, "RATE FAIL frames %0d (at most %0d) or timeout %0d (1 to 4095)", frames, MAX_FRAMES, timeout_ticks);
+    end
+    if (fragments < 1 || fragments > 2 || (fragments == 2 && lose >= 0)) begin
+      $fatal(1, "RATE FAIL fragments %0d (1 or 2, and 1 with a lost frame)", fragments);
     end
     sent_cycle = new[2 * frames];
     delivered = new[2 * frames];
@@ -318,6 +433,9 @@ module full_rate_tb;
              case_name, frames, spread, pdus, expected, rate);
     if (lose < 0 && pdus != expected) begin
       report($sformatf("%0d PDUs lost", expected - pdus));
+    end
+    if (fragments == 2) begin
+      check_pair_rate(expected, rate);
     end
     if (lose >= 0) begin
       $display("case %s: carrier %0d paused %0d cycles over its lost frame, timeout %0d cycles", case_name,

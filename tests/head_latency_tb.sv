@@ -106,6 +106,8 @@ module head_latency_tb;
   int sop_cycle = -1;
   int eop_cycle = -1;
   int case_errors = 0;
+  bit query_seen = 1'b0;
+  int query_worst = -1;
 
   task automatic mark(input logic valid, input logic drop, input logic [4:0] carrier, input logic [4:0] slot);
     if (valid && !drop && carrier == case_carrier && pending[slot]) begin
@@ -119,6 +121,18 @@ module head_latency_tb;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+  end
+
+  // QUERY ON THE CARRIER
+  // In the cycle after the last mark the head PDU is releasable in the slot
+  // state, and its registered flag is not set yet. The release's query is
+  // already on the carrier when it points there in that cycle with no PDU
+  // open.
+  always @(negedge core_clk) begin
+    if (case_carrier >= 0 && mark_cycle >= 0 && cycle == mark_cycle + 1) begin
+      query_seen = dut.q_carrier == 5'(case_carrier) && dut.q_releasable === 1'b1
+                   && dut.ready_vec[case_carrier] === 1'b0 && dut.open_valid === 1'b0;
+    end
   end
 
   always @(negedge core_clk) begin
@@ -136,9 +150,10 @@ module head_latency_tb;
   end
 
   // ONE CASE
-  // The release is idle and the banks are free when a case starts.
+  // The release is idle and the banks are free when a case starts. With
+  // query_on the case must start with the query already on its carrier.
   task automatic measure(input string name, input int carrier, input int counter, input int lengths[$],
-                         input int mask_a, input int mask_b);
+                         input int mask_a, input int mask_b, input bit query_on = 1'b0);
     int latency;
     int start;
 
@@ -154,6 +169,7 @@ module head_latency_tb;
     sop_cycle = -1;
     eop_cycle = -1;
     case_errors = 0;
+    query_seen = 1'b0;
     start = cycle;
 
     fork
@@ -175,6 +191,17 @@ module head_latency_tb;
         errors++;
         $display("ERROR %s: eg_error set on the eop word", name);
       end
+      if (query_on && !query_seen) begin
+        errors++;
+        $display("ERROR %s: the query was not on carrier %0d when it became releasable", name, carrier);
+      end
+      if (query_on && query_seen) begin
+        query_worst = latency > query_worst ? latency : query_worst;
+        if (latency > limit) begin
+          errors++;
+          $display("ERROR %s: %0d cycles with the query on the carrier, over the limit of %0d", name, latency, limit);
+        end
+      end
     end
 
     case_carrier = -1;
@@ -194,7 +221,12 @@ module head_latency_tb;
     measure("four fragments, both paths", 12, 65534, '{24, 61, 8, 30}, 'b0101, 'b1010);
     measure("four fragments, two copies", 14, 77, '{30, 30, 30, 30}, 'b1111, 'b1111);
 
+    // With nothing else releasable the query stays on the carrier opened last.
+    measure("one fragment, query on the carrier", 14, 81, '{40}, 'b1, 0, 1'b1);
+    measure("four fragments, query on the carrier", 14, 82, '{12, 61, 5, 33}, 'b0011, 'b1100, 1'b1);
+
     $display("FIGURE head_latency_cycles %0d", worst);
+    $display("FIGURE head_latency_query_on_carrier_cycles %0d", query_worst);
     if (worst > limit) begin
       errors++;
       $display("ERROR head-of-window latency %0d core cycles is over the limit of %0d", worst, limit);

@@ -219,9 +219,6 @@ Open for release 2.0:
   record 014's plan (R2 to R6) are not in 2.0. On the routed database of
   `219b418` their classes pass, the nearest being the gap skip plan at
   +0.078 ns.
-* The reopen claim (design review V1) is covered only by the full-rate
-  runs; a case of two-fragment PDUs on one carrier and a head-latency case
-  that starts with the query on the carrier (V9) are not in the benches.
 * Two-fragment PDUs of two-word frames, which GSE does not allow but the
   ingress accepts, are lost at full rate (design review V2), in 1.2 as well.
 * The specification's Clocking, Pipeline, Gap timer and Throughput figures
@@ -340,10 +337,12 @@ command on lock, design, bench, mutants and coverage; the unit benches
 placement; equivalence of the placed netlist, against the RTL as
 synthesis read it and unit by unit against the RTL as written; the early
 sign-off; the floorplan check; the project's own simulations (scan shift
-through every chain, four-state reset, head-of-window latency, smallest
-frames at full rate with the gap-skip cases, the gap timeout at its limit
-and above it, and the gating checks on every bench run); and the layout to
-its final database.
+through every chain, four-state reset, head-of-window latency (also with
+the release's query already on the carrier), smallest frames at full rate
+with the gap-skip cases, two-fragment PDUs of the smallest legal GSE
+frames on one carrier at full rate (also with the core at 7.56 ns), the
+gap timeout at its limit and above it, and the gating checks on every
+bench run); and the layout to its final database.
 
 `make signoff` builds the block to GDS, writes its hand-off views
 (`make views`: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the
