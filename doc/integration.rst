@@ -238,8 +238,64 @@ wiring behind each pin changed. ``make views-compare`` holds the views of
   earlier, by the new mean (section Clocks). In shift mode the tester
   budgets move in the same way, by up to 0.30 ns at slow.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 has the function, ports, pins, outline, supply pins and macros
+of 1.2 and runs core_clk at 7.50 ns (133.3 MHz) in place of 8.51 ns. The
+clock enters at the same pin and passes the same clock mux. rx_a_clk and
+rx_b_clk stay at 100 MHz and scan_clk at 25 MHz. A chip that takes 2.0
+changes the following:
+
+* Core clock. The chip's core_clk is timed at 7.50 ns. The port budgets of
+  "gse_dedup interface", section Timing at the ports, are the same in ns as
+  in 1.2, so the block takes the shorter period on its own side of each
+  egress path.
+* Timing views. The block was laid out again at 7.50 ns, so the chip takes
+  the Liberty (slow and fast), SPEF, netlist, GDS and hand-off SDC of the
+  2.0 layout. The abstract keeps the outline and the 189 pins of 1.2, whose
+  signal pins the floorplan places from ``flow/pins.tsv``. ``make
+  views-compare`` holds the views of 2.0 to those of 1.2 (``make
+  release-1.2`` rebuilds them from commit ``2c552dc``). It has not been run
+  on the 2.0 layout yet.
+* GAP_TIMEOUT. A chip that writes it must keep it at or below 2725 ticks
+  when a carrier carries distinct fragments on both paths at full rate
+  ("gse_dedup specification", section Gap timer). The limit is set by the
+  counters such a carrier advances during one timeout, and these follow the
+  rx clocks, which did not change. It is therefore the same time as 1.2's
+  2404 ticks (0.327 ms), and a tick of 16 core cycles is now 120 ns against
+  136 ns. At commit 2dd0221 ``make full-rate-skip-limit`` loses no fragment
+  after the skip at 2725 ticks, and ``make full-rate-skip-over-limit`` loses
+  all 28,393 at 2950 ticks. A setting in ticks written for 1.2 stays within
+  the limit but is about 12% shorter in time (7.50 / 8.51), so a chip that
+  derives the timeout from the path skew and the spacing of a carrier's
+  fragments must derive it again.
+* Default timeout. The reset value of 256 ticks is 30.7 us at 7.50 ns
+  (34.9 us in 1.2).
+* Path reset. A path reset now reaches its parser through a two-flop
+  synchronizer on its rx clock, where 1.2 cleared the parser
+  asynchronously (commits b3aa9ee and d6778cc, "gse_dedup specification",
+  section Reset, and section Reset and test below). It must last at least
+  one rx cycle to reach the parser, it clears the parser on the third rx
+  edge after it falls, and it takes effect only while the rx clock runs. A
+  path's first frame is still accepted with a sop on the third rx edge
+  after its reset is released.
+* Budgets at the pins. The hand-off SDC count the egress and tester
+  budgets from the mean clock arrivals of the 2.0 layout, whose tree below
+  the register gates differs from 1.2's, so the budgets at the pins can
+  move as they did from 1.1 to 1.2. The budgets counted from the mean
+  arrival are those of the interface and do not change.
+
+TODO(views-compare figures): the table of the budgets at the pins, 1.2
+against 2.0 at both corners, in the form of the table under Release 1.2,
+from ``make views-compare`` of the recorded 2.0 run.
+
+The clock arrivals under Clocks, the chain lengths under Scan chains and
+the IR drop under Power are still those of 1.2's layout. The whole
+sign-off has not been run on the 2.0 layout, and its power at 133.3 MHz
+has not been measured.
+
 Outline and pins
-----------------Outline and pins
 ----------------
 
 The die is 1309.44 um by 4558.68 um (a 3.5:1 strip), placed with its long

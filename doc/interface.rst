@@ -24,7 +24,7 @@ eg_sop                        out   1      east   first word of a PDU
 eg_eop                        out   1      east   last word of a PDU
 eg_empty                      out   3      east   unused bytes of the eop word, low end
 eg_error                      out   1      east   on the eop word: CRC fail or PDU ended early
-core_clk                      in    1      south  core clock, 117.5 MHz
+core_clk                      in    1      south  core clock, 133.3 MHz (7.50 ns)
 rst_n                         in    1      south  block reset, asserted low, asynchronous
 scan_clk                      in    1      south  scan shift clock, 25 MHz
 scan_mode                     in    1      south  test mode: every flop on scan_clk
@@ -34,6 +34,7 @@ scan_out                      out   16     south  chain outputs
 ============================  ====  =====  =====  ============================================
 
 In functional use scan_mode and scan_en are 0 and scan_clk may be still.
+The ports are those of release 1.2, which ran core_clk at 117.5 MHz.
 
 Timing at the ports
 -------------------
@@ -69,8 +70,9 @@ register: ``{address[7:0], data[23:0]}``. They cannot be read.
 address  name          reset      fields
 =======  ============  =========  =============================================
 0x01     GAP_TIMEOUT   0x100      data[11:0]: timeout in ticks of 16 core cycles
-                                  (0 acts as 1); at most 2404 for a carrier with
-                                  distinct fragments on the two paths at full rate
+                                  (0 acts as 1); at most 2725 at 133.3 MHz for a
+                                  carrier with distinct fragments on the two paths
+                                  at full rate
 0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
 0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
                                   (no effect at 16 carriers)

@@ -8,7 +8,8 @@ fills gaps from either path, rebuilds each PDU in counter order, checks its
 CRC-32 and sends it east on a 64-bit valid/ready stream. Each instance
 tracks ``CARRIERS`` return carriers.
 
-The block is one flat level in IHP SG13G2, clocked at 117.5 MHz in its core.
+The block is one flat level in IHP SG13G2, clocked at 133.3 MHz (7.50 ns)
+in its core from release 2.0. Release 1.2 ran its core at 117.5 MHz.
 The ports and registers are given in "gse_dedup interface", from which a
 testbench can be written. This document gives the behaviour, the sizes and
 the implementation plan.
@@ -194,13 +195,15 @@ most one slot is finished, and one head advanced, each cycle.
 
 A head-of-window PDU's first word is on ``eg_`` within 8 core cycles of the
 cycle in which the mark that makes it releasable is made, when the release
-is idle and the banks are free.
+is idle and the banks are free. ``make head-latency`` measures 8 cycles in
+its five ordinary cases, and 7 in two cases in which the carrier becomes
+releasable with the release's query already on it (commit cd704a9).
 
 Gap timer
 ---------
 
-Each carrier has a 12-bit gap timer counting ticks of 16 core cycles. It
-runs while either holds:
+Each carrier has a 12-bit gap timer counting ticks of 16 core cycles
+(120 ns at 7.50 ns). It runs while either holds:
 
 * a filled (reserved or present) slot lies beyond the first missing
   (empty) slot of the window, or an ahead counter is recorded
@@ -244,9 +247,21 @@ The ahead counter must stay ahead of the traffic, so a carrier's counter must
 advance by less than 32768 - WINDOW during one timeout. Otherwise its
 fragments reach the late range (d >= 32768), are no longer recorded, and the
 skip lands behind the traffic. A carrier with distinct fragments on the two
-paths at full rate advances about 0.85 counters a core cycle, so GAP_TIMEOUT
-must then be at most 2404 ticks (0.33 ms). With copies on both paths the
-limit lies above the 12-bit range.
+paths at full rate takes one smallest frame every 2 rx cycles on each path,
+one counter an rx cycle in all, so it advances 7.50 / 9.999 = 0.75 counters
+a core cycle. With WINDOW = 32 and 32 counters of margin, GAP_TIMEOUT must
+then be at most (32768 - 32 - 32) / (0.75 x 16) = 2725 ticks (0.327 ms).
+The rx clocks did not change, so this is the time that 2404 ticks gave in
+release 1.2, whose core at 8.51 ns advanced 0.85 counters a cycle. With
+copies on both paths the limit lies above the 12-bit range.
+
+At commit 2dd0221 ``make full-rate-skip-limit`` (one carrier, distinct
+fragments at full rate, frame 100 lost on both paths) writes 2725 ticks
+and delivers all 31,092 fragments sent after the skip.
+``make full-rate-skip-over-limit`` writes 2950 ticks and loses all 28,393.
+In this bench the limit lies between 2730 and 2731 ticks. The limit run
+with ``SKIP_LIMIT_TICKS=2730`` loses nothing, and with ``=2731`` it loses
+all 31,020 fragments sent after the skip.
 
 One carrier is skipped per cycle, lowest number first. From the cycle in which its timer reaches the timeout until its skip (or
 until a mark fills its gap first), a carrier takes no fragment (its tests
@@ -369,9 +384,12 @@ No fragment delivered on at least one path is lost while all of these hold:
 
 At full rate on both paths the movers, banks and release keep up for every
 frame size. The smallest frame is a tag word and one payload word (a GSE
-packet with a data field of 1 or 2 bytes), which arrives every 2 rx cycles,
-or 2.35 core cycles, on each path. The budgets that this sets, and what the
-mover and release unit benches measured, are:
+packet with a data field of 1 or 2 bytes), which arrives every 2 rx cycles
+on each path. The rx clocks are those of release 1.2, so at 7.50 ns this is
+about 2.67 core cycles (2.35 at 1.2's 8.51 ns), and every input rate per
+core cycle is 117.5 / 133.3 (0.88) of 1.2's. The budgets that this sets,
+and what the mover and release unit benches measured (``make unit`` at
+commit 2dd0221, in core cycles), are:
 
 ===================================  ==================  =========================
 step                                 budget (cycles)     measured
@@ -379,7 +397,7 @@ step                                 budget (cycles)     measured
 mover, dropped copy                  1                   1.00
 mover, kept fragment of L bytes      ceil(L/4) + 1       1.48 (L <= 4), 16 (L = 62)
 release, new one-slot PDU            1                   1.00
-egress, both paths distinct, 1-4 B   0.85 word a cycle   1.00 word a cycle
+egress, both paths distinct, 1-4 B   0.75 word a cycle   1.00 word a cycle
 ===================================  ==================  =========================
 
 A kept one-word fragment takes one cycle of the mover's test and one of its
@@ -387,9 +405,11 @@ read, but its reservation is held for 6 cycles (test, read, three pipeline
 stages, bank write), so the 4 reservations of a mover allow 4 in 6 cycles,
 1.5 cycles each. The workload run of the top-level bench sends the smallest
 frames back to back on both paths, as copies, as distinct fragments on each
-path and mixed with larger packets, and loses none. The full-rate check
-(``make full-rate``) delivers all of them on 16 carriers and on one carrier
-with distinct fragments on each path (0.84 and 0.85 PDUs a cycle). After a
+path and mixed with larger packets, and loses none (``make bench`` at
+commit 2dd0221, all 18 bench items passed, 0 fragments lost). The full-rate
+check (``make full-rate`` at commit 2dd0221) delivers all of them on 16
+carriers and on one carrier with distinct fragments on each path (0.74 and
+0.75 PDUs a core cycle, against 0.84 and 0.85 in release 1.2). After a
 fragment lost on both paths under that traffic it makes the gap skip within
 the timeout, and from release 1.1 it loses no fragment sent after the skip.
 
@@ -408,15 +428,17 @@ Clocking
 ============  =========  ================================  ===============
 clock         period     uncertainty (setup / hold)        mode
 ============  =========  ================================  ===============
-core_clk      8.51 ns    0.256 / 0.05 ns                   func
+core_clk      7.50 ns    0.256 / 0.05 ns                   func
 rx_a_clk      9.999 ns   0.300 / 0.05 ns                   func
 rx_b_clk      9.999 ns   0.300 / 0.05 ns                   func
 scan_clk      40 ns      1.2 / 0.05 ns                     shift
 ============  =========  ================================  ===============
 
-The rx period is the fast end of 100 MHz +-100 ppm; setup uncertainty is 3%
-of each period. Each domain's clock passes a clock mux behind a wrapper
-(scan_mode selects scan_clk). The three muxes sit together above the
+The core period is that of release 2.0 (8.51 ns in release 1.2). The rx
+period is the fast end of 100 MHz +-100 ppm. Setup uncertainty is 3% of
+each period, except on core_clk, which keeps the 0.256 ns set for 1.2's
+period (3.4% of 7.50 ns). Each domain's clock passes a clock mux behind a
+wrapper (scan_mode selects scan_clk). The three muxes sit together above the
 core_clk pin (x = 832 to 873 um), at the height of the rx clock pins
 (y = 280 um), so that scan_clk branches only at them and reaches the three
 trees along paths of similar length. Clock gates are the kit's
@@ -427,39 +449,39 @@ are gated as the section Register clock gating gives.
 Targets at the slow corner with maximum-RC parasitics: skew under 0.6 ns
 in each tree and for scan_clk over all three trees in shift mode, insertion
 under 3.0 ns for core_clk and 2.7 ns for each rx clock. We aim at about
-2.4 ns of insertion and 0.45 ns of skew. On the layout of release 1.2
-(record 013) ``make clock-tree`` gives, with the 5% late derate on every
-sink, each tree as a whole and at its gate levels (the clock pins of the
-register gates, the registers behind them, and the free registers and
-macro pins):
+2.4 ns of insertion and 0.45 ns of skew. On the layout of release 2.0
+(commit 219b418, the layout of record 015) ``make clock-tree`` gives, with
+the 5% late derate on every sink, each tree as a whole and at its gate
+levels (the clock pins of the register gates, the registers behind them,
+and the free registers and macro pins):
 
 ==================  =================  ======  ===========================  =========
 clock               level              sinks   insertion min / mean / max   skew
 ==================  =================  ======  ===========================  =========
-core_clk            all sinks          10,004  2.123 / 2.481 / 2.607 ns     0.484 ns
-core_clk            gate clock pins    592     1.736 / 1.901 / 2.022 ns     0.285 ns
-core_clk            behind gates       5,904   2.424 / 2.520 / 2.607 ns     0.183 ns
-core_clk            free               4,100   2.123 / 2.425 / 2.532 ns     0.409 ns
-rx_a_clk            all sinks          1,217   2.359 / 2.498 / 2.572 ns     0.213 ns
-rx_a_clk            gate clock pins    32      1.766 / 1.958 / 2.002 ns     0.236 ns
-rx_a_clk            behind gates       992     2.359 / 2.519 / 2.572 ns     0.213 ns
-rx_a_clk            free               225     2.398 / 2.407 / 2.426 ns     0.028 ns
-rx_b_clk            all sinks          1,184   2.387 / 2.499 / 2.552 ns     0.166 ns
-rx_b_clk            gate clock pins    32      1.935 / 1.949 / 1.965 ns     0.030 ns
-rx_b_clk            behind gates       960     2.472 / 2.517 / 2.552 ns     0.080 ns
-rx_b_clk            free               224     2.387 / 2.424 / 2.447 ns     0.061 ns
-scan_clk (shift)    all sinks          12,405  2.337 / 2.666 / 2.821 ns     0.484 ns
+core_clk            all sinks          10,005  1.742 / 2.129 / 2.312 ns     0.570 ns
+core_clk            gate clock pins    592     1.487 / 1.711 / 1.817 ns     0.330 ns
+core_clk            behind gates       5,904   1.943 / 2.132 / 2.259 ns     0.316 ns
+core_clk            free               4,101   1.742 / 2.125 / 2.312 ns     0.570 ns
+rx_a_clk            all sinks          1,217   1.995 / 2.149 / 2.238 ns     0.243 ns
+rx_a_clk            gate clock pins    32      1.519 / 1.651 / 1.742 ns     0.223 ns
+rx_a_clk            behind gates       992     1.995 / 2.146 / 2.238 ns     0.243 ns
+rx_a_clk            free               225     2.154 / 2.161 / 2.180 ns     0.026 ns
+rx_b_clk            all sinks          1,184   2.124 / 2.180 / 2.244 ns     0.120 ns
+rx_b_clk            gate clock pins    32      1.661 / 1.704 / 1.761 ns     0.101 ns
+rx_b_clk            behind gates       960     2.131 / 2.187 / 2.244 ns     0.114 ns
+rx_b_clk            free               224     2.124 / 2.151 / 2.172 ns     0.049 ns
+scan_clk (shift)    all sinks          12,406  1.935 / 2.294 / 2.506 ns     0.570 ns
 ==================  =================  ======  ===========================  =========
 
-Every target is met, with 0.39 ns of insertion margin on core_clk, 0.13 ns
-on rx_a_clk and 0.12 ns of skew margin. The earliest core_clk sink is the
-clock pin of bank 3, which is held ahead of its read registers (below), and
-the latest a payload register of the scoreboard. The gate level costs
-insertion: the mean arrival of core_clk is 2.481 ns against 2.168 ns in
-1.1, which moves the port budgets at the pins that count from it
-("gse_dedup integration notes", section Release 1.2). A gated register sees its
-gate about 0.6 ns before its own clock pin: 0.2 to 0.3 ns through the gate
-and the rest through one or two buffers. The fast-corner figures are given
+Every target is met, with 0.69 ns of insertion margin on core_clk, 0.46
+ns on rx_a_clk and 0.03 ns of skew margin on core_clk and scan_clk. The
+earliest core_clk sinks are the ten macro clock pins, which are held
+ahead of their read registers (below); the registers alone spread less
+(0.316 ns behind the gates). On release 1.2's layout (record 013) core_clk
+had 2.123 / 2.481 / 2.607 ns and 0.484 ns of skew: the level below the
+register gates, now designed by the flow, lowered the mean arrival by
+0.35 ns. A gated register sees its gate about 0.4 ns before its own clock
+pin: 0.2 to 0.3 ns through the gate and the rest through one buffer. The fast-corner figures are given
 in "gse_dedup integration notes", section Clocks.
 
 core_clk runs 4.3 mm from its mux to the top bank pair, and the macros close
@@ -477,14 +499,20 @@ built by the flow rather than left to the tree builder:
   registers and one at the centre of its 592 register gates.
 * Each register gate is placed at the centre of the registers that it
   drives, after global placement.
-* The tree builder builds only below the register gates, the register
-  taps, the south gate tap and the rx taps, with at most 8 sinks on a
-  cell, the kit's fanout limit. It builds below the gates first (one level
-  of buffers, one for every 8 registers at most) and then below the taps,
-  where it balances each gate by the delay of the tree below it. The cells
-  below the gates are then kept from sizing. A root left driving more than
-  8 leaves gets a buffer for every 8, and a gate left without a tree gets
-  one for every 8 registers (neither happens on the layout of record 013).
+* The level below each register gate is built by the flow, not the tree
+  builder (from release 2.0). The gate's registers are cut by location
+  into as few groups of at most 8 as their count allows; each group gets
+  one buffer at its centre, the smallest that gives the registers' clock
+  pins a slew within the aim at the typical corner, and a gate drives at
+  most 4 such buffers. A gate whose registers make one group close enough
+  drives them itself. These buffers are kept from sizing. In 1.2 the tree
+  builder put about 3,400 sg13g2_buf_16 there (150,706 um2); the designed
+  level takes 1,456 buffers of sg13g2_buf_1 to sg13g2_buf_8 (23,810 um2 on
+  the layout of record 015).
+* The tree builder then builds only below the register taps, the south
+  gate tap and the rx taps, with at most 8 sinks on a cell, the kit's
+  fanout limit, and balances each gate by the delay of the level below it.
+  A root left driving more than 8 leaves gets a buffer for every 8.
 * Behind each rx mux two taps stand beside the mux, one for the free
   registers and one for the 32 descriptor gates, and the tree builder
   takes each branch from there.
@@ -493,7 +521,14 @@ built by the flow rather than left to the tree builder:
   and one sg13g2_buf_8 for every 8 registers. Each bank gate has an
   sg13g2_buf_2 ahead of its clock pin, so the bank clock arrives about
   0.3 ns before its read registers. The read path (6.81 ns clock-to-output
-  at the slow corner) gains that advance and keeps 1.1 ns of setup slack.
+  at the slow corner) gains that advance. It keeps +0.106 ns of setup
+  slack at 7.50 ns on the routed layout of record 015 (the flow's timing;
+  1.1 ns on the layout of release 1.2 at 8.51 ns).
+* The ingress buffers' core-side read clocks (from release 2.0) hang on
+  the net of their mover registers' tree that arrives about 0.3 ns before
+  those registers, since the 2P read (6.95 ns with the late derate) does
+  not fit a 7.50 ns cycle clocked with its register. On the layout of
+  record 015 the read into movers A and B keeps +0.236 and +0.234 ns.
 * Delay cells ahead of the earlier taps bring the latest register of every
   region to within 0.03 ns of that of the latest region, a gated register
   counting through its gate. A cell that overshoots by more is swapped for
@@ -501,6 +536,14 @@ built by the flow rather than left to the tree builder:
   same way.
 
 Clock nets above the registers are routed on Metal4 and Metal5.
+
+The synchronized core reset takes the same way north (from release 2.0): a
+spine of sg13g2_buf_16 up the east column beside the trunk, with one tap at
+the centre of each band of flops (the north bands split into their columns
+and channels). In 1.2 it was left to repair, which built a chain of 43 small
+buffers (6.5 ns) to the bank channels, and recovery failed by 0.061 ns at
+7.50 ns (record 014). On the layout of record 015 no recovery end is within
+0.3 ns.
 
 Trunk pitch. A buffer of the trunk drives its wire and the next buffer. At
 the slow corner an sg13g2_buf_16 has an intrinsic delay t0 of about 0.13 ns
@@ -652,11 +695,17 @@ Pipeline
 
 Every macro output is registered in the flop row beside the macro, with no
 logic between, because the macros' clock-to-output (6.48 ns for the 1P and
-6.62 ns for the 2P at the slow corner) leaves only about 1.7 ns of the
-8.51 ns period. Bank inputs are registered in the channel beside each bank
-pair. Each bank read register loads only on its bank's read and is ANDed
-with a registered read flag before the four registers of a bus are ORed,
-because a macro's outputs hold the last read through idle and write cycles.
+6.62 ns for the 2P at the slow corner) leaves little of the 7.50 ns period.
+With the 5% late derate (about 6.8 and 6.95 ns), the register's setup of
+about 0.1 ns and the 0.256 ns uncertainty, a macro clocked with its read
+register leaves 0.34 ns (1P) and 0.19 ns (2P) before skew, against 1.35
+and 1.20 ns at 1.2's 8.51 ns. The bank clocks, and from release 2.0 the
+ingress buffers' read clocks, are therefore taken about 0.3 ns ahead of
+their read registers. Bank inputs are registered in the channel beside
+each bank pair. Each bank read register loads only on its bank's read and
+is ANDed with a registered read flag before the four registers of a bus
+are ORed, because a macro's outputs hold the last read through idle and
+write cycles.
 
 Each mover is a pipeline of three parts, so that it takes a new descriptor
 in every cycle:
