@@ -817,8 +817,11 @@ no fault.
      - The specification and the interface still gave 1.2's period,
        counters per cycle and GAP_TIMEOUT limit.
      - minor
-     - Open in the README.
-     - none
+     - The specification and the interface give 2.0's figures at
+       7.50 ns, 1.2's beside them where kept (f26eb5d).
+     - ``make full-rate``, ``make full-rate-skip-limit``,
+       ``make head-latency`` and ``make clock-tree``, whose figures they
+       quote
    * - V9
      - The head-latency bench never starts with the query already on the
        carrier, the one case the claims delay (7 cycles with the claims).

@@ -221,10 +221,6 @@ Open for release 2.0:
   +0.078 ns.
 * Two-fragment PDUs of two-word frames, which GSE does not allow but the
   ingress accepts, are lost at full rate (design review V2), in 1.2 as well.
-* The specification's Clocking, Pipeline, Gap timer and Throughput figures
-  and the interface's clock and GAP_TIMEOUT limit still give 1.2's values
-  in places (V8). At 7.50 ns the limit is 2725 ticks, which the own runs
-  use.
 * Placement warns that neighbouring wires could switch the core reset
   spine's nets by up to 0.75 of the supply; the spine has not been
   analysed for noise.
