@@ -919,3 +919,12 @@ was fixed at its cause and is covered by the run named.
      - The IR analysis sets every layer's resistance from the technology
        LEF before it solves.
      - ``make ir-crossings``, record 005
+   * - C6
+     - On the 2.0 layout the designed level below the register gates drew
+       each group's buffer towards its gate, and a slot's start and end
+       registers stood up to 1.3 mm away. The sg13g2_buf_8 on such a wire
+       gave 175 ps at 13 clock pins at the typical corner against the
+       150 ps limit (sign-off clocks, the first whole run at 2dd0221).
+     - serious
+     - A group past an sg13g2_buf_8's reach takes an sg13g2_buf_16.
+     - sign-off clocks, record 015

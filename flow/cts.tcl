@@ -406,7 +406,10 @@ set clock_wire_cap 2.9e-04       ;# pF/um
 
 # Output slew at the typical corner in ns per pF of load, and the slew at no
 # load, from the rise transition tables at an input slew of 0.1 ns.
-set slew_slopes {sg13g2_buf_1 3.96 sg13g2_buf_2 1.95 sg13g2_buf_4 0.95 sg13g2_buf_8 0.49}
+# A slot's start and end registers can stand over 0.7 mm from the gate, past
+# the reach of an sg13g2_buf_8 (175 ps at the far pins, typical corner), so
+# such a group takes an sg13g2_buf_16.
+set slew_slopes {sg13g2_buf_1 3.96 sg13g2_buf_2 1.95 sg13g2_buf_4 0.95 sg13g2_buf_8 0.49 sg13g2_buf_16 0.24}
 set gate_slew_slope 3.84
 set slew_floor 0.015
 
