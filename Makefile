@@ -646,6 +646,10 @@ REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.2/src/build/gse
 
 # A new release must also meet the hand-off constraints of the release
 # before at every port, so that the chip needs no new budgets.
+# Arcs that 2.0 adds to 1.2's timing views. A path reset's assertion now
+# passes a two-flop synchronizer on its rx clock before it clears the parser
+# (design review G17), so the views time its fall against that clock too.
+NEW_ARCS := rx_a_rst_n,rx_a_clk,setup_rising,fall_constraint rx_b_rst_n,rx_b_clk,setup_rising,fall_constraint
 PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_FIGURES)/slacks_previous_$(mode)_$(corner).txt))
 
 views-compare: views-list $(if $(ECO),,release-1.2)
@@ -654,7 +658,8 @@ views-compare: views-list $(if $(ECO),,release-1.2)
 	$(if $(ECO),,@for mode in func shift; do for corner in slow fast; do \
 	  $(call PORT_SLACKS_RUN,$$corner,$(REFERENCE_VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_previous_$${mode}_$$corner.txt,) || exit 1; \
 	done; done)
-	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) $(if $(ECO),,--release --met $(PREVIOUS_SLACKS))
+	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) \
+	  $(if $(ECO),,--release --met $(PREVIOUS_SLACKS) $(foreach arc,$(NEW_ARCS),--new-arc $(arc)))
 
 clean:
 	rm -rf $(BUILD)

@@ -28,6 +28,11 @@ the clock arrivals at each corner, is printed against the release before.
 Given the port slacks of the new routed block under the release before's
 hand-off constraints (--met, reports of scripts/port_slacks.tcl), every
 slack must be met, so that a chip timed with the old budgets stays closed.
+
+A new release may add arcs that its specification gives (--new-arc
+PIN,CLOCK,CHECK,CONSTRAINT, one for each arc and corner-independent). Each
+must be in the new views and not in the old, and no other arc may be added
+or lost.
 """
 
 import argparse
@@ -158,6 +163,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.020)
     parser.add_argument("--release", action="store_true", help="a release laid out again, not an ECO")
     parser.add_argument("--met", nargs="*", default=[], help="port slack reports that must have no negative slack")
+    parser.add_argument("--new-arc", action="append", default=[],
+                        help="PIN,CLOCK,CHECK,CONSTRAINT: an arc that the new release adds")
     args = parser.parse_args()
     failures = 0
 
@@ -187,11 +194,21 @@ def main():
     for corner in ("slow", "fast"):
         frozen = liberty_arcs(Path(args.frozen) / f"{args.design}_{corner}.lib")
         eco = liberty_arcs(Path(args.eco) / f"{args.design}_{corner}.lib")
-        if set(frozen) != set(eco):
-            missing = sorted(set(frozen) ^ set(eco))[:5]
-            print(f"FAIL  {corner} timing view: arcs differ, such as {missing}")
+        expected = set()
+        for entry in args.new_arc:
+            fields = entry.split(",")
+            if len(fields) != 4:
+                parser.error(f"--new-arc {entry}: want PIN,CLOCK,CHECK,CONSTRAINT")
+            expected.add((fields[0], (fields[1], fields[2]), fields[3]))
+        added = set(eco) - set(frozen)
+        lost = set(frozen) - set(eco)
+        if lost or added != expected:
+            differ = sorted(lost | (added ^ expected), key=str)[:5]
+            print(f"FAIL  {corner} timing view: arcs differ, such as {differ}")
             failures += 1
             continue
+        for key in sorted(added, key=str):
+            print(f"info  {corner} timing view: new arc {key}, values {eco[key][0]} .. {eco[key][-1]} ns")
         largest = (0.0, ())
         capacitance = (0.0, "")
         groups = {}
