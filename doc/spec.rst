@@ -450,37 +450,37 @@ Targets at the slow corner with maximum-RC parasitics: skew under 0.6 ns
 in each tree and for scan_clk over all three trees in shift mode, insertion
 under 3.0 ns for core_clk and 2.7 ns for each rx clock. We aim at about
 2.4 ns of insertion and 0.45 ns of skew. On the layout of release 2.0
-(commit 219b418, the layout of record 015) ``make clock-tree`` gives, with
-the 5% late derate on every sink, each tree as a whole and at its gate
-levels (the clock pins of the register gates, the registers behind them,
-and the free registers and macro pins):
+(run 7 of record 015) ``make clock-tree`` gives, with the 5% late derate on
+every sink, each tree as a whole and at its gate levels (the clock pins of
+the register gates, the registers behind them, and the free registers and
+macro pins):
 
 ==================  =================  ======  ===========================  =========
 clock               level              sinks   insertion min / mean / max   skew
 ==================  =================  ======  ===========================  =========
-core_clk            all sinks          10,005  1.742 / 2.129 / 2.312 ns     0.570 ns
-core_clk            gate clock pins    592     1.487 / 1.711 / 1.817 ns     0.330 ns
-core_clk            behind gates       5,904   1.943 / 2.132 / 2.259 ns     0.316 ns
-core_clk            free               4,101   1.742 / 2.125 / 2.312 ns     0.570 ns
-rx_a_clk            all sinks          1,217   1.995 / 2.149 / 2.238 ns     0.243 ns
-rx_a_clk            gate clock pins    32      1.519 / 1.651 / 1.742 ns     0.223 ns
-rx_a_clk            behind gates       992     1.995 / 2.146 / 2.238 ns     0.243 ns
-rx_a_clk            free               225     2.154 / 2.161 / 2.180 ns     0.026 ns
-rx_b_clk            all sinks          1,184   2.124 / 2.180 / 2.244 ns     0.120 ns
-rx_b_clk            gate clock pins    32      1.661 / 1.704 / 1.761 ns     0.101 ns
-rx_b_clk            behind gates       960     2.131 / 2.187 / 2.244 ns     0.114 ns
-rx_b_clk            free               224     2.124 / 2.151 / 2.172 ns     0.049 ns
-scan_clk (shift)    all sinks          12,406  1.935 / 2.294 / 2.506 ns     0.570 ns
+core_clk            all sinks          10,005  1.742 / 2.159 / 2.291 ns     0.549 ns
+core_clk            gate clock pins    592     1.457 / 1.720 / 1.831 ns     0.374 ns
+core_clk            behind gates       5,904   1.983 / 2.144 / 2.255 ns     0.272 ns
+core_clk            free               4,101   1.742 / 2.180 / 2.291 ns     0.549 ns
+rx_a_clk            all sinks          1,217   2.089 / 2.226 / 2.311 ns     0.222 ns
+rx_a_clk            gate clock pins    32      1.700 / 1.754 / 1.825 ns     0.125 ns
+rx_a_clk            behind gates       992     2.194 / 2.245 / 2.311 ns     0.117 ns
+rx_a_clk            free               225     2.089 / 2.139 / 2.171 ns     0.082 ns
+rx_b_clk            all sinks          1,184   2.092 / 2.157 / 2.241 ns     0.149 ns
+rx_b_clk            gate clock pins    32      1.609 / 1.659 / 1.674 ns     0.065 ns
+rx_b_clk            behind gates       960     2.092 / 2.142 / 2.194 ns     0.102 ns
+rx_b_clk            free               224     2.194 / 2.223 / 2.241 ns     0.047 ns
+scan_clk (shift)    all sinks          12,406  1.942 / 2.332 / 2.491 ns     0.549 ns
 ==================  =================  ======  ===========================  =========
 
-Every target is met, with 0.69 ns of insertion margin on core_clk, 0.46
-ns on rx_a_clk and 0.03 ns of skew margin on core_clk and scan_clk. The
+Every target is met, with 0.71 ns of insertion margin on core_clk, 0.39
+ns on rx_a_clk and 0.05 ns of skew margin on core_clk and scan_clk. The
 earliest core_clk sinks are the ten macro clock pins, which are held
-ahead of their read registers (below); the registers alone spread less
-(0.316 ns behind the gates). On release 1.2's layout (record 013) core_clk
-had 2.123 / 2.481 / 2.607 ns and 0.484 ns of skew: the level below the
+ahead of their read registers (below); the registers behind the gates
+spread 0.272 ns. On release 1.2's layout (record 013) core_clk had
+2.123 / 2.481 / 2.607 ns and 0.484 ns of skew: the level below the
 register gates, now designed by the flow, lowered the mean arrival by
-0.35 ns. A gated register sees its gate about 0.4 ns before its own clock
+0.32 ns. A gated register sees its gate about 0.4 ns before its own clock
 pin: 0.2 to 0.3 ns through the gate and the rest through one buffer. The fast-corner figures are given
 in "gse_dedup integration notes", section Clocks.
 
@@ -505,10 +505,12 @@ built by the flow rather than left to the tree builder:
   one buffer at its centre, the smallest that gives the registers' clock
   pins a slew within the aim at the typical corner, and a gate drives at
   most 4 such buffers. A gate whose registers make one group close enough
-  drives them itself. These buffers are kept from sizing. In 1.2 the tree
-  builder put about 3,400 sg13g2_buf_16 there (150,706 um2); the designed
-  level takes 1,456 buffers of sg13g2_buf_1 to sg13g2_buf_8 (23,810 um2 on
-  the layout of record 015).
+  drives them itself. A group past an sg13g2_buf_8's reach, such as a
+  slot's start and end registers where they stand up to 1.3 mm from the
+  gate, takes an sg13g2_buf_16. These buffers are kept from sizing. In 1.2
+  the tree builder put about 3,400 sg13g2_buf_16 there (150,706 um2); the
+  designed level takes 1,456 buffers of sg13g2_buf_1 to sg13g2_buf_16
+  (25,182 um2, run 7 of record 015).
 * The tree builder then builds only below the register taps, the south
   gate tap and the rx taps, with at most 8 sinks on a cell, the kit's
   fanout limit, and balances each gate by the delay of the level below it.
@@ -521,14 +523,14 @@ built by the flow rather than left to the tree builder:
   and one sg13g2_buf_8 for every 8 registers. Each bank gate has an
   sg13g2_buf_2 ahead of its clock pin, so the bank clock arrives about
   0.3 ns before its read registers. The read path (6.81 ns clock-to-output
-  at the slow corner) gains that advance. It keeps +0.106 ns of setup
-  slack at 7.50 ns on the routed layout of record 015 (the flow's timing;
+  at the slow corner) gains that advance. It keeps +0.117 ns of setup
+  slack at 7.50 ns on run 7 of record 015 (the flow's timing;
   1.1 ns on the layout of release 1.2 at 8.51 ns).
 * The ingress buffers' core-side read clocks (from release 2.0) hang on
   the net of their mover registers' tree that arrives about 0.3 ns before
   those registers, since the 2P read (6.95 ns with the late derate) does
-  not fit a 7.50 ns cycle clocked with its register. On the layout of
-  record 015 the read into movers A and B keeps +0.236 and +0.234 ns.
+  not fit a 7.50 ns cycle clocked with its register. On run 7 of record
+  015 the read into movers A and B keeps +0.247 and +0.241 ns.
 * Delay cells ahead of the earlier taps bring the latest register of every
   region to within 0.03 ns of that of the latest region, a gated register
   counting through its gate. A cell that overshoots by more is swapped for
@@ -542,7 +544,7 @@ spine of sg13g2_buf_16 up the east column beside the trunk, with one tap at
 the centre of each band of flops (the north bands split into their columns
 and channels). In 1.2 it was left to repair, which built a chain of 43 small
 buffers (6.5 ns) to the bank channels, and recovery failed by 0.061 ns at
-7.50 ns (record 014). On the layout of record 015 no recovery end is within
+7.50 ns (record 014). On run 7 of record 015 no recovery end is within
 0.3 ns.
 
 Trunk pitch. A buffer of the trunk drives its wire and the next buffer. At

@@ -37,6 +37,12 @@ run  change                                          result
                                                      only, 112 ends); tree +0.067 ns; global route -0.080 ->
                                                      +0.050 ns after repair; routed -0.408 ns, +0.078 ns after
                                                      one ECO round, hold +0.128 ns, 0 router violations
+7    run 6 with an sg13g2_buf_16 for a register     the whole sign-off of run 6 (at 2dd0221) failed clocks only:
+     group past an sg13g2_buf_8's reach from its     13 clock pins at 175 ps, typical corner, against 150 ps, a
+     gate (ea9a1a4)                                  slot's start and end registers 1.3 mm from their gate's
+                                                     sg13g2_buf_8. 63 groups took sg13g2_buf_16; routed +0.105
+                                                     ns (flow), sign-off slack +0.112 ns setup and +0.091 ns
+                                                     hold, clocks pass, core_clk skew 0.549 ns
 ===  ==============================================  ============================================================
 
 Run 4 is 1.2's pipeline with every layout change: what was left failing
@@ -50,54 +56,48 @@ ns (placement of run 4) to the macro reads, which the early macro clocks
 cover. R2 to R6 were not taken, since their classes pass on run 6's
 routed database.
 
-Run 6 on the routed database
+Run 7 on the routed database
 ----------------------------
 
-Worst setup end of each class at slow (flow timing, maximum RC, after the
-ECO round), every class with an end within 0.3 ns:
+Run 7 is the layout of release 2.0. Worst setup end of each class at slow
+(flow timing, maximum RC, after the ECO round), every class with an end
+within 0.3 ns:
 
 =====================================  ====  =======  ======
 class (from, to)                       ends  worst    levels
 =====================================  ====  =======  ======
-scoreboard to scoreboard (gap skip     286   +0.078   23
-plan, gap timer, first missing slot)
-release to release (open)              15    +0.094   38
-scoreboard to release                  27    +0.101   38
-bank macro read                        281   +0.106   0
-mover A to scoreboard (test-and-set)   53    +0.107   37
-mover B to scoreboard (test-and-set)   108   +0.109   34
-mover B to unit FIFO B                 6     +0.118   37
-mover A to mover A                     14    +0.119   33
-mover B to mover B                     19    +0.137   38
-mover B to scoreboard, gate enable     6     +0.181   15
-mover A to unit FIFO A                 5     +0.225   38
-ingress buffer B read                  32    +0.234   0
-ingress buffer A read                  32    +0.236   0
-mover A to scoreboard, gate enable     3     +0.249   23
+scoreboard to release                  25    +0.105   37
+bank macro read                        277   +0.117   0
+release to release (open)              3     +0.160   24
+scoreboard to scoreboard (gap timer)   14    +0.188   24
+ingress buffer B read                  32    +0.241   0
+ingress buffer A read                  32    +0.247   0
 =====================================  ====  =======  ======
 
-No end fails, and no recovery end is within 0.3 ns. The nearest is the
-gap skip plan (``head_q`` of a carrier to ``skip_gap_q``), which is not on
-the head-of-window path. The worst gate enable has +0.181 ns.
+No end fails, and no recovery end and no gate enable is within 0.3 ns.
+The nearest is a carrier's head to the release reader's committed count,
+on the head-of-window path's open cycle. On run 6 the same table had 14
+classes within 0.3 ns, the nearest the gap skip plan at +0.078 ns; the
+repair of run 7 ended elsewhere, so the test-and-set and mark classes of
+run 6 (+0.107 ns and over) are above +0.3 ns here.
 
-Clock tree of run 6 at slow (late, with derates), against run 6 of
+Clock tree of run 7 at slow (late, with derates), against run 6 of
 record 013 (1.2 at 8.51 ns):
 
 =================================  ========================  ========================
-figure                             1.2 (record 013, run 6)   2.0 (run 6)
+figure                             1.2 (record 013, run 6)   2.0 (run 7)
 =================================  ========================  ========================
-core_clk insertion                 2.085 / 2.416 / 2.559 ns  1.742 / 2.129 / 2.312 ns
-core_clk skew                      0.474 ns                  0.570 ns
-gate clock pins                    -                         1.487 / 1.711 / 1.817 ns
-registers behind gates             -                         1.943 / 2.132 / 2.259 ns
-rx_a / rx_b skew                   0.089 / 0.189 ns          0.243 / 0.120 ns
-scan_clk skew over three trees     0.474 ns                  0.570 ns
+core_clk insertion                 2.085 / 2.416 / 2.559 ns  1.742 / 2.159 / 2.291 ns
+core_clk skew                      0.474 ns                  0.549 ns
+gate clock pins                    -                         1.457 / 1.720 / 1.831 ns
+registers behind gates             -                         1.983 / 2.144 / 2.255 ns
+rx_a / rx_b skew                   0.089 / 0.189 ns          0.222 / 0.149 ns
+scan_clk skew over three trees     0.474 ns                  0.549 ns
 buffers below the gates            3,411 sg13g2_buf_16       1,456 cells (buf_1 to
-                                                             buf_8), 23,810 um2
+                                                             buf_16), 25,182 um2
 =================================  ========================  ========================
 
 Insertion is min / mean / max. core_clk's minimum is the ten macro clock
 pins, taken early on purpose (banks and ingress buffers); the registers
-behind the gates and the free registers have the same mean (2.132 and
-2.125 ns). The skew is within 0.03 ns of the limit because of those early
-macro clocks; the registers behind the gates spread 0.316 ns.
+behind the gates spread 0.272 ns. The skew is 0.05 ns from the limit
+because of those early macro clocks.
