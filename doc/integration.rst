@@ -57,24 +57,23 @@ early one, and an output's the other way round. It also gives each output
 back the pessimism of the clock path that the launching register shares
 with the reference register. A number can't follow the launching register,
 so the SDC keep the least of that credit over all output checks of the
-clock. The figures below are those of the run named under checks, on an
-earlier layout. ``make views`` has not yet been run on the layout of the
-sign-off run, whose clock arrivals are given under Clocks.
+clock. The figures below are those of release 2.0, from ``make views`` in
+the recorded ``make signoff`` at commit ``7fe5e59``.
 
-========  ======  ================================================  ======  ======  ======  ======  ======
-clock     corner  reference register                                early   late    mean    credit  spread
-========  ======  ================================================  ======  ======  ======  ======  ======
-core_clk  slow    ``scoreboard.g_carrier[0].u_carrier.state_q[4]``  2.6372  2.9148  2.7760  0.1003  0.0000
-core_clk  fast    ``bank_array.bank_slice[5].write_data[2]``        1.0932  1.2082  1.1507  0.0424  0.0000
-scan_clk  slow    ``release_unit.u_aligner.queue[0][57]``           2.6932  2.9767  2.8357  0.0219  0.1899
-scan_clk  fast    ``mover_a.wr_bank[1]``                            1.1192  1.2370  1.1697  0.0082  0.0814
-========  ======  ================================================  ======  ======  ======  ======  ======
+========  ======  =================================================================  ======  ======  ======  ======  ======
+clock     corner  reference register                                                 early   late    mean    credit  spread
+========  ======  =================================================================  ======  ======  ======  ======  ======
+core_clk  slow    ``scoreboard.g_carrier[13].u_carrier.g_slot[10].length_slot_q[1]``  1.9533  2.1589  2.0561  0.0722  0.0000
+core_clk  fast    ``mover_a.queue_data[0][41]``                                      0.7920  0.8754  0.8337  0.0622  0.0000
+scan_clk  slow    ``scoreboard.g_carrier[8].u_carrier.timer_q[10]``                  2.1099  2.3320  2.2209  0.0217  0.1498
+scan_clk  fast    ``scoreboard.g_carrier[13].u_carrier.g_slot[10].length_slot_q[1]``  0.8563  0.9464  0.9013  0.0082  0.0528
+========  ======  =================================================================  ======  ======  ======  ======  ======
 
 All figures are in ns. The mean is that of every register of the clock,
 and the credit spread is how much more some output checks get back. At the
 slow corner, for example, the egress outputs get an output delay of
-4.3 - 2.6372 - 0.1003 = 1.5625 ns and eg_ready an input delay of
-4.7 + 2.9148 = 7.6148 ns, both against the core_clk edge at the block's pin.
+4.3 - 1.9533 - 0.0722 = 2.2745 ns and eg_ready an input delay of
+4.7 + 2.1589 = 6.8589 ns, both against the core_clk edge at the block's pin.
 
 Each file holds both corners. The reader sets ``view_corner`` in Tcl (or
 ``VIEW_CORNER`` in the environment) to ``slow`` or ``fast`` before reading
@@ -160,6 +159,14 @@ outputs up to 0.096 ns (slow, scan_out[10]) and 0.072 ns (fast,
 scan_out[11]) tighter; the slow view from 16 ps looser to 18 ps tighter
 (rx_b_data[10]), the fast view from 12 ps looser to 13 ps tighter, with
 the same arcs from each clock and the same 35 bounded ports left out.
+
+On the layout of release 2.0 the recorded ``make signoff`` at ``7fe5e59``
+gave: the abstract as above, 189 of 189 pins; SDC, func, all within
+0.1 ps; SDC, shift, inputs within 0.1 ps and outputs up to 0.150 ns (slow,
+eg_data[21] setup) and 0.053 ns (fast, scan_out[1] setup) tighter; the
+slow view from 15 ps looser (rx_b_data[18] setup) to 16 ps tighter
+(rx_b_data[12] hold), the fast view from 10 ps looser to 11 ps tighter,
+with the same arcs from each clock and the same 35 bounded ports left out.
 
 Each check was also run once on bad inputs, a copy of the views with one
 pin moved by 0.48 um in the LEF, core_clk's slow late arrival raised by
@@ -256,8 +263,8 @@ changes the following:
   2.0 layout. The abstract keeps the outline and the 189 pins of 1.2, whose
   signal pins the floorplan places from ``flow/pins.tsv``. ``make
   views-compare`` holds the views of 2.0 to those of 1.2 (``make
-  release-1.2`` rebuilds them from commit ``2c552dc``). It has not been run
-  on the 2.0 layout yet.
+  release-1.2`` rebuilds them from commit ``2c552dc``); the figures are
+  below.
 * GAP_TIMEOUT. A chip that writes it must keep it at or below 2725 ticks
   when a carrier carries distinct fragments on both paths at full rate
   ("gse_dedup specification", section Gap timer). The limit is set by the
@@ -286,14 +293,46 @@ changes the following:
   move as they did from 1.1 to 1.2. The budgets counted from the mean
   arrival are those of the interface and do not change.
 
-TODO(views-compare figures): the table of the budgets at the pins, 1.2
-against 2.0 at both corners, in the form of the table under Release 1.2,
-from ``make views-compare`` of the recorded 2.0 run.
+``make views-compare`` in the recorded ``make signoff`` at ``7fe5e59``
+held the views of 2.0 to those of 1.2, which ``make release-1.2`` rebuilt
+to the final DEF of record 013:
+
+* The abstracts have the same outline and the same 189 pins with the same
+  direction, use, layer and shapes; the antenna figures of 182 pins
+  differ, since their wires inside the block are new.
+* The timing views have the same pins and arcs, and two more: the fall of
+  rx_a_rst_n against rx_a_clk and of rx_b_rst_n against rx_b_clk, since a
+  path reset's assertion now passes the rx synchronizer. The minimum
+  period of core_clk in the slow view is 7.395 ns (1.2: 8.347 ns).
+* The hand-off SDC have the same lines, apart from the period and the
+  one-period bounds (8.51 to 7.50 ns). The clock arrivals that the budgets
+  count from fell with the designed level below the register gates, so the
+  budgets at the pins moved:
+
+  ==========================  ======  ================  ================  ========
+  budget at the pins          corner  1.2 (ns)          2.0 (ns)          change
+  ==========================  ======  ================  ================  ========
+  eg_* output, max            slow    1.9822            2.2745            +0.2923
+  eg_* output, min            slow    -2.7079           -2.3867           +0.3212
+  eg_ready input, max         slow    7.1810            6.8589            -0.3221
+  eg_ready input, min         slow    2.2447            1.9533            -0.2914
+  eg_* output, max            fast    3.3549            3.4458            +0.0909
+  eg_* output, min            fast    -1.2829           -1.1132           +0.1697
+  eg_ready input, max         fast    5.7122            5.5754            -0.1368
+  eg_ready input, min         fast    0.9158            0.7920            -0.1238
+  ==========================  ======  ================  ================  ========
+
+  In shift mode the tester budgets move in the same way, by up to 0.33 ns
+  at slow. The budgets counted from the mean arrival are those of the
+  interface and did not change; the chip keeps them by reaching the
+  block's core_clk pin later than for 1.2, by the new mean (section
+  Clocks).
+* Under 1.2's hand-off SDC every port slack of the 2.0 block is met in
+  both modes at both corners (worst +0.032 ns, eg_data[26] hold, func,
+  fast).
 
 The clock arrivals under Clocks, the chain lengths under Scan chains and
-the IR drop under Power are still those of 1.2's layout. The whole
-sign-off has not been run on the 2.0 layout, and its power at 133.3 MHz
-has not been measured.
+the IR drop under Power are those of the 2.0 layout.
 
 Outline and pins
 ----------------
@@ -338,7 +377,9 @@ a Gray-coded unit pointer or a level through a two-flop synchronizer, and
 the constraints bound each with a maximum delay and no hold check.
 
 The arrival of each clock at the block's sinks, from its pin, is given
-below for the layout of release 1.2 (``make clock-tree``). Slow is the
+below for the layout of release 2.0 (``make clock-tree`` in the recorded
+``make signoff`` at ``7fe5e59``; fast figures from the same command on the
+same layout). Slow is the
 slow corner with maximum-RC extraction and fast the fast corner with
 minimum-RC extraction. Every sink is taken at its late arrival with the
 5% derate of the constraints, and the SRAM clock pins count as sinks.
@@ -347,25 +388,26 @@ scan_clk is measured in shift mode over all three trees.
 ========  =======  ======  ======  ======  ======
 clock     corner   min     mean    max     skew
 ========  =======  ======  ======  ======  ======
-core_clk  slow     2.123   2.481   2.607   0.484
-core_clk  fast     0.873   1.012   1.065   0.192
-rx_a_clk  slow     2.359   2.498   2.572   0.213
-rx_a_clk  fast     0.970   1.029   1.058   0.088
-rx_b_clk  slow     2.387   2.499   2.552   0.166
-rx_b_clk  fast     0.979   1.031   1.053   0.075
-scan_clk  slow     2.337   2.666   2.821   0.484
-scan_clk  fast     0.955   1.085   1.147   0.192
+core_clk  slow     1.742   2.159   2.291   0.549
+core_clk  fast     0.694   0.875   0.948   0.253
+rx_a_clk  slow     2.089   2.226   2.311   0.222
+rx_a_clk  fast     0.866   0.918   0.956   0.089
+rx_b_clk  slow     2.092   2.157   2.241   0.149
+rx_b_clk  fast     0.866   0.894   0.936   0.070
+scan_clk  slow     1.942   2.332   2.491   0.549
+scan_clk  fast     0.771   0.946   1.025   0.253
 ========  =======  ======  ======  ======  ======
 
-All figures are in ns. The earliest core_clk sinks are bank clock pins,
-which the block holds about 0.3 ns ahead of their read registers.
+All figures are in ns. The earliest core_clk sinks are the bank and
+ingress buffer clock pins, which the block holds about 0.3 ns ahead of
+their read registers.
 
 The chip's clock trees must treat these pins as follows:
 
 * core_clk is balanced by the chip. The egress budgets count from the mean
   arrival at the block's registers, so the chip's core_clk tree must reach
   the block's pin earlier than the packet processor's registers by that
-  mean (2.481 ns slow, 1.012 ns fast; 2.168 and 0.875 ns in 1.1). The
+  mean (2.159 ns slow, 0.875 ns fast; 2.481 and 1.012 ns in 1.2). The
   hand-off SDC write this
   reference as a number for each corner (see Hand-off constraints).
 * rx_a_clk and rx_b_clk are forwarded by the ingress neighbour with their
@@ -393,10 +435,11 @@ every 100 um from there, and the VSS straps lie halfway between them.
 The block's static IR drop is held under 2% per rail with the block fed
 only where those straps cross its TopMetal1 straps of the same net
 (``make ir-crossings``, and sign-off's IR check with these crossings as its
-feed points). On the layout of release 1.2 ``make ir-crossings`` gives
-0.094% on VDD (966 crossings) and 0.092% on VSS (945 crossings), and
-sign-off's IR check 0.096%, with each instance drawing its power of the
-recorded sign-off run (typical corner, workload, 50.69 mW). The chip's
+feed points). On the layout of release 2.0 ``make ir-crossings`` gives
+0.090% on VDD (966 crossings) and 0.107% on VSS (945 crossings), and
+sign-off's IR check 0.09% (VDD) and 0.08% (VSS), with each instance
+drawing its power of the recorded sign-off run at ``7fe5e59`` (typical
+corner, workload, 53.80 mW at 133.3 MHz; 1.2: 0.094%, 0.092%, 50.69 mW). The chip's
 own drop down to TopMetal2 adds to this, so the chip's IR budget must
 allow for both. Other strap positions change the crossings and must be
 checked again with the Makefile's hub strap settings.
@@ -434,12 +477,12 @@ the sign-off run's layout.
 ========  ========  ===========================
 chains    tree      flops a chain
 ========  ========  ===========================
-0 to 11   core_clk  833, chains 0 and 6 832
+0 to 11   core_clk  833, chain 0 832
 12, 13    rx_a_clk  608
 14        rx_b_clk  591
 15        rx_b_clk  592
 ========  ========  ===========================
 
-The chains hold 12,393 flops. They shift on scan_clk at up to 25 MHz with
+The chains hold 12,394 flops (release 2.0). They shift on scan_clk at up to 25 MHz with
 scan_en high, so a full load of the longest chain takes 833 cycles
 (33.3 us).
