@@ -101,3 +101,82 @@ Insertion is min / mean / max. core_clk's minimum is the ten macro clock
 pins, taken early on purpose (banks and ingress buffers); the registers
 behind the gates spread 0.272 ns. The skew is 0.05 ns from the limit
 because of those early macro clocks.
+
+Before and after
+----------------
+
+1.2 at 8.51 ns is its recorded sign-off run (record 013, ``aae9e8b``);
+1.2's RTL at 7.50 ns is record 014 (flow timing of the routed database
+after the ECO round; no sign-off was run on it); 2.0 is the recorded
+sign-off run at ``7fe5e59`` (run 7), with path classes from the flow's
+timing of the same routed database. Clock figures are ``make
+clock-tree``'s at slow.
+
+===================================  ====================  ====================  ====================
+figure                               1.2 at 8.51 ns        1.2's RTL at 7.50 ns  2.0 at 7.50 ns
+===================================  ====================  ====================  ====================
+worst setup (sign-off)               +0.069 ns             -0.254 ns (flow)      +0.112 ns
+query to bank grant                  -                     -0.254 ns             gone (bank claims)
+test-and-set                         -                     -0.188 ns             > +0.3 ns
+gap timer, skip plan, first missing  -                     -0.171 to -0.183 ns   +0.188 ns
+mark to slot state                   -                     -0.172 ns             > +0.3 ns
+gap skip                             -                     -0.153 ns             > +0.3 ns
+ingress buffer read                  -                     -0.149 ns             +0.241 ns
+query to bank input flops            -                     -0.086 ns             gone (bank claims)
+reset release (recovery)             -                     -0.061 ns             > +0.3 ns
+release open, scoreboard to release  -                     -0.036 ns             +0.105 ns
+bank macro read                      -                     +0.114 ns             +0.117 ns
+worst hold                           +0.114 ns             +0.096 ns (flow)      +0.091 ns
+hold buffers, share of cell area     2.52%, 4,938 cells    2.19%                 2.18%, 3,813 cells
+core_clk insertion min / mean / max  2.123 / 2.481 /       1.941 / 2.390 /       1.742 / 2.159 /
+                                     2.607 ns              2.523 ns              2.291 ns
+core_clk skew                        0.484 ns              0.583 ns              0.549 ns
+scan_clk skew over three trees       0.484 ns              -                     0.549 ns
+cells (sign-off size; synthesis)     88,809                88,604 (synthesis)    88,931
+cell area                            1,860,130 um2         -                     1,703,690 um2
+power, typical, workload             50.69 mW (117.5 MHz)  -                     53.80 mW (133.3 MHz)
+head-of-window latency               8 cycles              8 cycles (same RTL)   8 cycles; 7 with the
+                                                                                 query on the carrier
+===================================  ====================  ====================  ====================
+
+In 1.2 at 8.51 ns no class was within reach of failing, so its per-class
+figures were not taken; its worst end was inside mover A (descriptor
+carrier to counter). "> +0.3 ns" means that no end of the class was
+listed by ``scripts/path_classes.tcl`` with a limit of +0.3 ns.
+
+Sign-off
+--------
+
+The first clean ``make signoff SIGNOFF_FLAGS=--record``, at ``2dd0221``
+(run 6), ended ``SIGNOFF FAIL gse_dedup: 28 passed; failed: clocks`` (13
+clock pins at 175 ps at the typical corner, limit 150 ps), with setup
++0.013 ns and hold +0.102 ns, power 54.63 mW. Two own checks failed: ``make
+ir-crossings`` held the instance powers to 1.2's 50.7 mW, and ``make
+views-compare`` found the two arcs that the path reset fix adds. All
+three were fixed (``ea9a1a4``, ``9f3e09c``, ``7fe5e59``).
+
+The second, from a fresh checkout of ``7fe5e59`` with an empty build
+folder on 8 threads, took 60 minutes and ended ``SIGNOFF PASS gse_dedup:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record``, the
+period goal of 7.50 ns and the power goal of 76.0 mW met, and every own
+check passed. Excerpts of its report:
+
+::
+
+  PASS  slack        42 of 42 items passed, 226 s
+  PASS  clocks       16 of 16 items passed, 472 s
+  PASS  power        6 of 6 items passed, 733 s
+  PASS  ir           2 of 2 items passed, 1076 s
+  PASS  lvs          11 of 11 items passed, 1077 s
+  PASS  drc          3 of 3 items passed, 2848 s
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... synth_cells=88931 ... cell_area_um2=1.7037e+06 ...
+    power_mw=53.797 period_ns=7.5 setup_slack_ns=0.11217
+    hold_slack_ns=0.091371 ...
+  SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+The release run (``signoff run signoff/gse_dedup.toml --release``) at
+``fb03482`` on that build ended ``SIGNOFF PASS gse_dedup: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, the record check holding
+all 22 recorded figures.

@@ -52,6 +52,13 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 013     route, run 12  2d8ff6f      +0.163    0.0       +0.124  0         0      1,860,134
 013     sign-off       2d8ff6f      +0.069    0.0       +0.114  -         0      1,860,130
 013     sign-off       aae9e8b      +0.069    0.0       +0.114  -         0      1,860,130
+014     route, 1.2@7.5 ec64c4a      -0.254    -         +0.096  0         0      -
+015     route, run 1   7605d79      -0.219    -         -       0         0      -
+015     route, run 4   1f324a8~     -0.080    -         -       0         0      -
+015     route, run 6   219b418      +0.078    0.0       +0.128  0         0      1,709,747
+015     sign-off       2dd0221      +0.013    0.0       +0.102  -         0      1,709,747
+015     route, run 7   ea9a1a4      +0.105    0.0       +0.099  0         0      1,703,693
+015     sign-off       7fe5e59      +0.112    0.0       +0.091  -         0      1,703,690
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -87,6 +94,13 @@ slack row of record 013 sign-off's slack check alone. Runs of record 013
 marked ~ were made from uncommitted states of the tree stage. Its two
 sign-off rows are the recorded clean runs, the second after two own checks
 were fixed, with DRC from the kit's deck.
+
+Record 014 is 1.2's RTL laid out at 7.50 ns and record 015 the layout
+runs of release 2.0; their route rows give the flow's own timing after
+the routed ECO round (run 4 of record 015 made from an uncommitted state
+before 1f324a8). The first sign-off row of record 015 is a whole run that
+failed sign-off's clocks check only, the second the recorded clean run
+of 2.0, both with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas

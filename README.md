@@ -5,91 +5,86 @@ smart-gateway hub. Two gateway paths deliver tagged GSE fragments on their
 own clocks; the block keeps the first copy of each fragment, drops the
 second, fills gaps from either path, rebuilds each PDU in counter order,
 checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
-one flat block in IHP SG13G2 with a 117.5 MHz core clock, two asynchronous
-100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and full scan.
+one flat block in IHP SG13G2 with a 133.3 MHz core clock (release 2.0), two
+asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
+full scan.
 
-Release 1.2 (core_clk at 8.51 ns) is the signed-off release. Main holds
-the work toward release 2.0, the faster grade with core_clk at 7.50 ns
-(133.3 MHz) and every other target unchanged, which is not signed off
-yet. Its layout at commit `219b418` (8 threads, this repository's flow)
-meets setup and hold in the flow's own timing of the routed database:
-+0.078 ns setup at slow, +0.128 ns hold at fast, 0 router violations,
-hold cells 2.21% of cell area. The whole sign-off has not been run on it.
-What main changes for 2.0:
+Release 2.0 is the faster grade: core_clk at 7.50 ns (133.3 MHz) in place
+of 1.2's 8.51 ns, with the same function, ports, pins, outline, macros and
+floorplan and every other target unchanged. It is signed off: its figures
+are those of commit `7fe5e59` (record 015), whose clean `make signoff
+SIGNOFF_FLAGS=--record` passed the whole sign-off with the period goal of
+7.50 ns and the power goal of 76.0 mW met, and every own check. Release
+1.2 (8.51 ns, figures of `aae9e8b`) stays buildable with `make
+release-1.2`.
 
-* The release reader claims its bank reads from flops, so the bank
-  arbitration, the movers' write grants and the banks' input flops no
-  longer wait on the scoreboard's query answer (the worst class at 7.50 ns
-  on 1.2's RTL, record 014). The head-of-window latency stays 8 cycles.
-* The rx path reset reaches its parser through two flops on its rx clock
-  (design review G17, fixed), checked by `make reset-domains` and
-  `make path-reset`.
-* The clock level below the register gates is designed in the tree stage
-  (groups of at most 8 registers, one buffer each) in place of the tree
-  builder's buffers, the ingress buffers' read clocks are taken about
-  0.3 ns early, and the synchronized core reset has a designed spine.
-* The routed ECO round runs again while an end still fails.
+![routed layout of gse_dedup 2.0](doc/layout_routed.png)
 
-The figures below are those of 1.2.
-
-Release 1.2 is release 1.1 with the rarely loaded register groups
-clock-gated: the same function, ports, pins and outline, and sign-off's
-power at the workload down from 94.4 to 50.7 mW (goal 76.0 mW). It is
-signed off: its figures are those of commit `aae9e8b` (record 013), whose
-clean `make signoff` passed the whole sign-off and every own check.
-The release run of the sign-off command on that build ended `SIGNOFF PASS
-gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
-
-![routed layout of gse_dedup 1.2](doc/layout_routed.png)
-
-The picture shows the routed block of 1.2 (signal wires in red, the eight
+The picture shows the routed block of 2.0 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
-corner), drawn by `make picture` from the final DEF of the recorded run.
-`doc/layout_gates.png` marks the 656 register clock gates over the
+corner), drawn by `make picture` from the final DEF of the recorded run
+(sha256 f11338800c5c..., which a build of main on this flow gives byte for
+byte). `doc/layout_gates.png` marks the 656 register clock gates over the
 scoreboard in the south zone and beside the ingress, and
 `doc/layout_placed.png` shows the cell density of the placement.
 
 ## Targets
 
-The figures of 1.2 come from the whole sign-off run recorded in
+The figures of 2.0 come from the whole sign-off run recorded in
 `runs/signoff.csv` and the own checks of the same `make signoff`, run from
-a clean checkout of commit `aae9e8b` with an empty build folder on 8
-threads (record 013). Those of 1.1 come from its recorded run at
-`a59cc0c` (record 010).
+a clean checkout of commit `7fe5e59` with an empty build folder on 8
+threads (record 015). Those of 1.2 come from its recorded run at `aae9e8b`
+(record 013), at 8.51 ns.
 
-| target | specification | 1.2 | 1.1 | source |
+| target | specification | 2.0 (7.50 ns) | 1.2 (8.51 ns) | source |
 |---|---|---|---|---|
-| setup, both modes, all corners | >= 0 ns | +0.069 ns (func, slow) | +0.118 ns | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.114 ns (fast) | +0.098 ns | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.196 ns | +0.155 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 2.52% (4,938 cells) | 1.54% (2,477) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.484, rx_a 0.213, rx_b 0.166 ns | core 0.462, rx_a 0.194, rx_b 0.067 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.484 ns | 0.462 ns | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.607, rx_a 2.572, rx_b 2.552 ns | core 2.282, rx_a 2.383, rx_b 2.408 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.096% (sign-off), 0.094% (own) | 0.077%, 0.065% | sign-off ir, `make ir-crossings` |
+| core_clk period | <= 7.50 ns (2.0's goal); 8.51 ns limit | 7.50 ns | 8.51 ns | sign-off goals |
+| setup, both modes, all corners | >= 0 ns | +0.112 ns (func, slow) | +0.069 ns | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.091 ns (fast) | +0.114 ns | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.152 ns | +0.196 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 2.18% (3,813 cells) | 2.52% (4,938) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.549, rx_a 0.222, rx_b 0.149 ns | core 0.484, rx_a 0.213, rx_b 0.166 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.549 ns | 0.484 ns | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.291, rx_a 2.311, rx_b 2.241 ns | core 2.607, rx_a 2.572, rx_b 2.552 ns | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.09% (sign-off), 0.107% (own, VSS) | 0.096%, 0.094% | sign-off ir, `make ir-crossings` |
 | DRC, LVS, antennas, routing | clean | 0 (extra rules on), clean, 0, 0 | the same | sign-off |
-| head-of-window latency | <= 8 core cycles | 8 cycles | 8 cycles | `make head-latency` |
+| head-of-window latency | <= 8 core cycles | 8 cycles (7 with the query on the carrier) | 8 cycles | `make head-latency` |
 | egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | bench workload |
 | lost fragments, workload and smallest frames at full rate | 0 | 0 | 0 | bench workload, `make full-rate` |
 | fragments lost after a skip that follows a loss on both paths | 0 | 0 | 0 | bench `skip_recovery` |
-| power, typical, workload | <= 76.0 mW (1.2's goal) | 50.69 mW | 94.86 mW | sign-off power |
-| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 88,809 (82,276 without buffers and ties) | 101,357 (94,815) | sign-off size |
-| cell area | (none) | 1,860,130 um2 | 1,820,990 um2 | sign-off placement |
+| power, typical, workload | <= 76.0 mW | 53.80 mW at 133.3 MHz | 50.69 mW at 117.5 MHz | sign-off power |
+| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 88,931 (83,441 without buffers and ties) | 88,809 (82,276) | sign-off size |
+| cell area | (none) | 1,703,690 um2 | 1,860,130 um2 | sign-off placement |
 | die area | <= 5,969,318 um2 | 5,969,318 um2 (outline as 1.1) | the same | sign-off goals |
-| south-zone density (fill aside) | <= 60% | 51.7% placed | 56.4% routed | `make check` |
-| pins and hand-off budgets | those of 1.1 | 189 pins as 1.1; 1.1's hand-off SDC met at every port (worst +0.016 ns) | - | `make views-compare` |
+| south-zone density (fill aside) | <= 60% | 50.9% placed | 51.7% placed | `make check` |
+| pins and hand-off budgets | those of 1.2 | 189 pins as 1.2; 1.2's hand-off SDC met at every port (worst +0.032 ns) | 189 pins as 1.1 | `make views-compare` |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
 The SRAM macros have slow, typical and fast Liberty views of their own
 (the fast one at -55 C), so no timing figure rests on a typical-only
-model.
+model. The setup uncertainty of core_clk stays 0.256 ns (3% of 8.51 ns,
+the locked floor), 3.4% of 7.50 ns.
 
 The cell estimate of the requirements was about 32,000. The first
 synthesis counted about three times that at either carrier setting,
 because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
+
+## Power and area of 2.0
+
+Sign-off's power at the typical corner on the workload run is 53.80 mW at
+133.3 MHz against 50.69 mW for 1.2 at 117.5 MHz (`scripts/power_groups.py`
+on power/instances.tsv of the recorded runs): registers 22.28 mW, clock
+tree 17.50 mW, clock gates 1.32 mW, combinational 4.53 mW, macros 8.17 mW.
+The clock is 13% faster, but the level below the register gates now
+holds 1,456 small buffers (25,182 um2) in place of about 3,400
+sg13g2_buf_16 (150,706 um2), so the cell area fell 8.4% from 1.2's and the
+power rose 6%. Sign-off's size check counts 88,931 cells against 88,809.
+The worst setup end is the release reader's committed count, from a
+carrier's head (+0.112 ns, func, slow), and the worst hold end a scan
+input of a carrier's head register (+0.091 ns, fast, both modes).
 
 ## Power and area of 1.2
 
@@ -138,6 +133,44 @@ The outline is fixed, so the die area is the same.
 
 ## Releases
 
+**2.0** is the faster grade: core_clk at 7.50 ns (133.3 MHz) in place of
+8.51 ns, with the function, ports, pins, outline, macros, floorplan and
+every other target of 1.2. Record 014 laid out 1.2's RTL at 7.50 ns
+(routed -0.254 ns, 142 failing ends) and grouped the failing ends by
+class; record 015 keeps the runs that closed it. What changed and why:
+
+* RTL. The release reader claims its bank reads from flops (bank claims,
+  `219b418`): the worst class at 7.50 ns ran 60 levels from the
+  scoreboard's head through the releasable flags, the release's open and
+  the bank arbitration to the movers' write grants, which the layout could
+  not close (-0.080 ns after every layout change). The head-of-window
+  latency stays 8 cycles (7 when the query is already on the carrier), and
+  a slot advance also claims the queried head, so a carrier with
+  back-to-back PDUs reopens as in 1.2 (design review V1).
+* RTL. The rx path reset reaches its parser through two flops on its rx
+  clock (design review G17, `b3aa9ee`), so the ingress flops that the unit
+  push feeds change only on rx edges. `make reset-domains` checks the
+  netlist for such crossings (it fails on 1.2's, 2,042 destinations) and
+  `make path-reset` runs path resets against traffic at several phases.
+* Clock tree. The level below the 656 register gates is designed in the
+  tree stage (groups of at most 8 registers by location, one buffer each,
+  sized for the 150 ps clock-pin slew; `sg13g2_buf_16` for a group over
+  0.7 mm from its gate). In 1.2 the tree builder put about 3,400
+  sg13g2_buf_16 there (150,706 um2), which raised core_clk's mean arrival
+  by 0.31 ns; now 1,456 buffers (25,182 um2), and the mean is 2.159 ns
+  against 2.481 ns.
+* Clock tree. The ingress buffers' read clocks come 0.3 ns ahead of their
+  read registers, as the banks' do, since the 2P macro's read (6.95 ns
+  with the derate) does not fit 7.50 ns clocked with its register.
+* Placement. The synchronized core reset has a designed spine up the east
+  column in place of a 43-buffer repair chain (recovery -0.061 ns at
+  7.50 ns).
+* Route stage. The ECO round on the routed database repeats while an end
+  fails (at most three rounds).
+
+The one-hot decodes and gap-timer cuts of record 014's plan (R2 to R6)
+were not taken, since their classes pass on the routed database.
+
 **1.2** gates the clocks of the slot payloads (512 gates), the slot-state
 slices (64), the carriers' ahead counters (16) and the unit FIFOs'
 descriptor entries (64), behind the clock-gate wrapper with scan_en on the
@@ -161,11 +194,14 @@ model and tests folded into the sources since commit `1bfda88`.
 commit is `31485f9`. Its release run at `b334219` ended `SIGNOFF PASS
 gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
-Both are rebuilt from their own commits in `build/releases/`, by the make
+Each is rebuilt from its own commit in `build/releases/`, by the make
 of that commit: `make release-1.0` builds 1.0 to its final layout and
-views, and `make release-1.1` builds 1.0 and the ECO on it to the final
+views, `make release-1.1` builds 1.0 and the ECO on it to the final
 layout and views of 1.1 and requires the final DEF of record 010 (sha256
-173b0edc7229...), which the rebuild in the recorded run matched. To sign
+173b0edc7229...), which the rebuild in the recorded run matched, and
+`make release-1.2` builds 1.2 from its last commit `2c552dc` to its final
+layout and views and requires the final DEF of record 013 (sha256
+e680eace8257...), which the rebuild in the recorded run of 2.0 matched. To sign
 either off again, run `make signoff` in its folder
 (`build/releases/1.1/src`). The
 ECO stage (`flow/eco.tcl`) and the scripts that bind a patch and find its
@@ -174,30 +210,39 @@ in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
 
-A clean `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of
-`aae9e8b` with an empty build folder (70 minutes, 8 threads) built the
-block to GDS and its views, rebuilt release 1.1 to its recorded final DEF,
-and ended:
+Release 2.0: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
+checkout of `7fe5e59` with an empty build folder (60 minutes, 8 threads)
+built the block to GDS and its views, rebuilt release 1.2 to its recorded
+final DEF, and ended:
 
 * `SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen, rebuilt,
-  levels, faults, record`, the power goal of 76.0 mW met at 50.69 mW;
+  levels, faults, record`, the period goal of 7.50 ns and the power goal
+  of 76.0 mW (53.80 mW) met;
 * every own check passed: the floorplan check, scan shift through all 16
   chains (path resets high and low), four-state reset on the RTL and the
-  synthesized netlist, head-of-window latency, the six full-rate runs and
-  the gap timeout at its limit and above it, the gating checks on all 12
-  bench runs, the unit benches (the scoreboard at 32 and 16 carriers), the
-  four proofs of the gated units against 1.1, typical-corner hold, the
-  hold-buffer share, the clock trees, IR at the hub's crossings, the views
-  against the routed block and against the views of 1.1.
+  synthesized netlist, head-of-window latency, the full-rate runs (the
+  two-fragment runs included) and the gap timeout at 2725 ticks and at
+  2950, the gating checks on all 12 bench runs, the reset-domain check of
+  the netlist, the path reset runs, the unit benches (the scoreboard at 32
+  and 16 carriers), the four proofs of the gated units against 1.1,
+  typical-corner hold, the hold-buffer share, the clock trees, IR at the
+  hub's crossings, the views against the routed block and against the
+  views of 1.2.
 
-An earlier clean run at `2d8ff6f` signed off the same layout (29 passed)
-but failed two own checks, IR at the crossings and the view comparison,
-whose methods did not suit a gated block; both were changed before
-`aae9e8b` (record 013). The release run (`signoff run
-signoff/gse_dedup.toml --release`) at `aae9e8b` on the build of the
-recorded run took 21 minutes and ended `SIGNOFF PASS gse_dedup: 30
-passed; not applicable: frozen, rebuilt, levels, faults`, the record
-check holding all 22 recorded figures.
+The first such run, at `2dd0221` on the layout before the sg13g2_buf_16
+fix, failed sign-off's clocks check on 13 clock pins at 175 ps (typical,
+limit 150 ps) and two own checks, IR at the crossings (held to 1.2's
+power) and the view comparison (the new path-reset arcs); all three were
+fixed before `7fe5e59` (record 015, design review C6). The release run
+(`signoff run signoff/gse_dedup.toml --release`) at `fb03482`, which adds
+only the recorded figures, on the build of the recorded run took 19
+minutes and ended `SIGNOFF PASS gse_dedup: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, the record check holding all 22
+recorded figures.
+
+Release 1.2's recorded run at `aae9e8b` (70 minutes) ended `SIGNOFF PASS
+gse_dedup: 29 passed` with every own check, and its release run `30
+passed` (record 013).
 
 The direct flat proof of a synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
@@ -207,18 +252,15 @@ equivalence and RTL checks pass. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
-Open for release 2.0:
+Open in release 2.0:
 
-* The whole sign-off, the release run, the hand-off views of 2.0 and
-  their comparison with 1.2's (`make views-compare`, which now builds 1.2
-  with `make release-1.2`) have not been run on the 2.0 layout, so the
-  period goal of 7.50 ns is met only in the flow's own timing, and the
-  power goal of 76.0 mW at 133.3 MHz is unmeasured. The integration notes
-  have no section for 2.0 yet.
 * The one-hot test and mark decodes and the registered gap-timer cuts of
   record 014's plan (R2 to R6) are not in 2.0. On the routed database of
-  `219b418` their classes pass, the nearest being the gap skip plan at
-  +0.078 ns.
+  `7fe5e59` their classes pass by more than 0.3 ns in the flow's timing
+  (record 015, run 7); the nearest end is the release reader's committed
+  count (+0.105 ns flow, +0.112 ns sign-off).
+* core_clk's skew is 0.549 ns against 0.6 ns: the ten macro clock pins are
+  taken about 0.3 ns early on purpose, so the margin is 0.05 ns.
 * Two-fragment PDUs of two-word frames, which GSE does not allow but the
   ingress accepts, are lost at full rate (design review V2), in 1.2 as well.
 * Placement warns that neighbouring wires could switch the core reset
@@ -228,7 +270,7 @@ Open for release 2.0:
   through, and one shorter than an rx period may be missed by the parser
   (the specification, section Reset).
 
-Of release 1.2:
+Of release 1.2, still true of 2.0 unless the item says otherwise:
 
 * The clock gates add a level to core_clk's tree, so the mean arrival at
   the block's registers rose from 2.168 to 2.481 ns (slow) and from 0.875
@@ -240,19 +282,23 @@ Of release 1.2:
   closed with 1.1's budgets stays closed with 1.2. A chip that takes 1.2's
   views must balance core_clk to the new mean. Gates nearer the top of the
   tree, or registers driven straight from smaller gates, would win back
-  part of the level; neither was tried.
+  part of the level; neither was tried. In 2.0 the designed level below
+  the gates brought the mean to 2.159 ns (slow) and 0.875 ns (fast).
 * Setup margin is +0.069 ns (1.1: +0.118 ns), on a path inside mover A
   from the descriptor's carrier to its counter, which passes no gate.
 * The cell area rose 2.1% over 1.1's, although synthesis lost 12,548 cells:
   the tree builder puts about 3,400 sg13g2_buf_16 below the gates (about
   150,000 um2, 0.1 mW), and hold repair added 2,500 hold cells where the
   gated registers capture later (2.52% of cell area). Runs with smaller
-  cells below the gates cost 0.07 to 0.15 ns of skew (record 013).
+  cells below the gates cost 0.07 to 0.15 ns of skew (record 013). Fixed
+  in 2.0: the level is designed in the tree stage (25,182 um2), and the
+  cell area is 1,703,690 um2.
 * An asynchronous rx path reset clears the ingress's unit push at any
   time, and the push feeds the descriptor gates and the write pointer on
   the block reset. Near an rx edge this can leave a gate latch or a
   pointer bit metastable (design review G17). The hazard is in 1.0 and
-  1.1 too, at the descriptor multiplexer. It is not changed in 1.2.
+  1.1 too, at the descriptor multiplexer. It is not changed in 1.2, and
+  fixed in 2.0 (the path reset passes the rx synchronizer).
 * The sign-off draw of the gated RTL has a fourth survivor, which the
   locked bench does not kill: path A's ahead load for carrier 1 also
   loading carrier 5 while carrier 5's gate is open for another reason
@@ -275,7 +321,7 @@ Of release 1.2:
   because the register dump holds the gate's clock and not its enable.
 
 * Three mutants of the sign-off draw survive the bench, the same in 1.0,
-  1.1 and 1.2. None changes what the interface fixes at the ports:
+  1.1, 1.2 and 2.0. None changes what the interface fixes at the ports:
   * In the ingress, the flush after a frame's eop is also made after a
     frame longer than a unit (`~too_long` stuck at 1). It writes one word
     into the unit at the write pointer, which the refused frame would have
@@ -312,6 +358,9 @@ Of release 1.2:
   `make full-rate-skip-over-limit` at the review's 2600 ticks, where
   the loss must show (28,388 of 28,388); in that bench the limit lies
   between 2406 and 2407 ticks (record 011). Both are own checks of 1.2.
+  At 2.0's 7.50 ns the limit is 2725 ticks, the same 0.327 ms, and the two
+  runs are at 2725 and 2950 ticks (none of 31,092 lost; all 28,393 lost);
+  in that bench the limit lies between 2730 and 2731 ticks.
 * The mover unit bench is written for 32 carriers and runs there; the
   scoreboard bench runs at 32 and at the block's 16.
 * The cycle model was cut to two frames, one configuration write and
@@ -320,8 +369,8 @@ Of release 1.2:
   after its test; the sizes added for the 1.1 skip leave out further items
   (see the design review, protocol models).
 * The Liberty views have no shift mode, and the handed-over shift-mode SDC
-  is tighter on outputs than the project's, up to 0.096 ns in 1.2
-  (scan_out[10], slow; 1.1: 0.14 ns), because a fixed arrival cannot follow
+  is tighter on outputs than the project's, up to 0.150 ns in 2.0
+  (eg_data[21], slow; 1.2: 0.096 ns; 1.1: 0.14 ns), because a fixed arrival cannot follow
   the timer's common-path credit. Coupling from
   the hub's TopMetal2 signals over the block has not been analysed.
 
@@ -345,7 +394,7 @@ bench run); and the layout to its final database.
 hold-buffer report), runs the whole sign-off and then the own checks,
 including `make equiv-gating` (the gated units against 1.1's RTL, which
 it takes from git), `make routed-checks`, `make views-check` and `make
-views-compare` (the views against those of 1.1, which `make release-1.1`
+views-compare` (the views against those of 1.2, which `make release-1.2`
 builds). `make ir-crossings` takes each instance's power from the
 sign-off run, so it runs after it. `make register-loads` measures how
 often each register group loads on the workload run, `make pin-table`
