@@ -973,6 +973,9 @@ foreach cell $delay_cells {
   set_dont_touch $cell
 }
 
+# Spare flops, now that the trees are built
+set_dont_touch [get_cells spare_i*_sdfrbpq_*]
+
 # The shift scenes come before their constraints, because the port delays
 # count from the mean arrival at each scene.
 set_mode shift

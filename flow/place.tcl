@@ -469,6 +469,187 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# SPARE CELLS
+# Islands of spare gates for metal-only changes, placed once the logic is
+# legal. A cell that a later repair or change adds can stand on any row, so
+# the islands cover the rows rather than the cells of today. Row positions,
+# every 10 um, are grouped by the nearest point of a checkerboard lattice
+# whose Manhattan reach of spare_pitch tiles the core, and each group that
+# holds logic takes an island at its centre (the point nearest to the
+# farthest position). A centre off the rows moves to the nearest row
+# position of its group, and an island is then added at any row position
+# still out of reach. The specification's reach is 150 um: the other 15 um
+# are left for the spread of an island and for legalization.
+set spare_pitch 135.0
+set spare_mix {}
+set file [open flow/spares.tsv]
+foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+  lassign [split $line \t] cell count
+  lappend spare_mix $cell $count
+}
+close $file
+
+# Lattice points by their index along x + y and x - y
+proc lattice_key {x y} {
+  global spare_pitch
+  list [expr {round(($x + $y) / (2 * $spare_pitch))}] [expr {round(($x - $y) / (2 * $spare_pitch))}]
+}
+set row_points {}
+set lattice [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $db_units}]
+  for {set x [expr {[$box xMin] / double($db_units) + 5.0}]} {$x < [$box xMax] / double($db_units)} {set x [expr {$x + 10.0}]} {
+    lappend row_points [list $x $y]
+    dict lappend lattice [lattice_key $x $y] [list $x $y]
+  }
+}
+set logic_keys [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict set logic_keys [lattice_key [expr {([$box xMin] + [$box xMax]) / 2.0 / $db_units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $db_units}]] 1
+}
+
+set islands {}
+set island_of_key [dict create]
+dict for {key points} $lattice {
+  if {![dict exists $logic_keys $key]} {
+    continue
+  }
+  set sums {}
+  set differences {}
+  foreach point $points {
+    lassign $point x y
+    lappend sums [expr {$x + $y}]
+    lappend differences [expr {$x - $y}]
+  }
+  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2.0}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2.0}]
+  set centre_x [expr {($sum + $difference) / 2.0}]
+  set centre_y [expr {($sum - $difference) / 2.0}]
+  set nearest {}
+  set nearest_distance Inf
+  foreach point $points {
+    lassign $point x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $point
+      set nearest_distance $distance
+    }
+  }
+  set island [expr {$nearest_distance <= 10.0 ? [list $centre_x $centre_y] : $nearest}]
+  lappend islands $island
+  dict set island_of_key $key $island
+}
+foreach point $row_points {
+  lassign $point x y
+  set key [lattice_key $x $y]
+  if {[dict exists $island_of_key $key]} {
+    lassign [dict get $island_of_key $key] island_x island_y
+    if {abs($x - $island_x) + abs($y - $island_y) <= $spare_pitch} {
+      continue
+    }
+  }
+  set covered 0
+  foreach island $islands {
+    lassign $island island_x island_y
+    if {abs($x - $island_x) + abs($y - $island_y) <= $spare_pitch} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    lappend islands $point
+  }
+}
+set islands [lsort -real -index 0 [lsort -real -index 1 $islands]]
+
+# Each island is four rows of about 15 um, legalized with the logic. Inputs
+# are tied within the island, at most eight to a tie cell (the kit's fanout
+# limit): the flop's reset and the NAND and AOI inputs high, the rest low.
+# Outputs stay open, and the flop's clock is tied, so no spare is clocked or
+# scanned.
+proc spare_island {index x y} {
+  global spare_mix db_units
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set cells {}
+  foreach {cell count} $spare_mix {
+    for {set k 0} {$k < $count} {incr k} {
+      lappend cells [odb::dbInst_create $block [$db findMaster $cell] \
+        spare_i${index}_[string range $cell 7 end]_$k]
+    }
+  }
+  set high {}
+  set low {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getName] eq "RESET_B" || [regexp {^sg13g2_(nand2|a21oi)_} [[$inst getMaster] getName]]} {
+        lappend high $iterm
+      } else {
+        lappend low $iterm
+      }
+    }
+  }
+  foreach {kind pins} [list hi $high lo $low] {
+    for {set k 0} {$k * 8 < [llength $pins]} {incr k} {
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tie$kind] spare_i${index}_tie${kind}_$k]
+      set net [odb::dbNet_create $block spare_i${index}_tie${kind}_${k}_net]
+      [$tie findITerm L_[string toupper $kind]] connect $net
+      foreach iterm [lrange $pins [expr {$k * 8}] [expr {$k * 8 + 7}]] {
+        $iterm connect $net
+      }
+      lappend cells $tie
+    }
+  }
+  set row_height [expr {round(3.78 * $db_units)}]
+  set row_width [expr {round(15.0 * $db_units)}]
+  set left [expr {round(($x - 7.5) * $db_units)}]
+  set cursor_x $left
+  set cursor_y [expr {round(($y - 7.56) * $db_units)}]
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$cursor_x + $width > $left + $row_width && $cursor_x > $left} {
+      set cursor_x $left
+      incr cursor_y $row_height
+    }
+    $inst setLocation $cursor_x $cursor_y
+    $inst setPlacementStatus PLACED
+    incr cursor_x $width
+  }
+  return $cells
+}
+
+set spare_cells {}
+set index 0
+foreach island $islands {
+  lappend spare_cells {*}[spare_island $index {*}$island]
+  incr index
+}
+
+# The tree builder stops at a flop held from sizing, so the spare flops are
+# held only once the trees are built.
+foreach inst $spare_cells {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set_dont_touch [get_nets spare_i*_tie*_net]
+global_connect
+puts "spare cells: [llength $islands] islands, [llength $spare_cells] cells"
+detailed_placement
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1

@@ -10,8 +10,12 @@ set units [$block getDbUnitsPerMicron]
 # CELL AREAS
 # Hold repair names each cell that it inserts hold followed by a number. A
 # cell of that name with more than one input or output did not come from it.
+# Spare cells, delay cells and buffers among them, are named spare_i by the
+# placement script and are counted apart.
 set cell_area 0.0
 set cell_count 0
+set spare_count 0
+set spare_area 0.0
 set hold_count 0
 set hold_area 0.0
 set hold_masters [dict create]
@@ -24,6 +28,10 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
+  if {[string match spare_i* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {![regexp {^hold[0-9]+$} [$inst getName]]} {
     continue
   }
@@ -70,6 +78,7 @@ foreach master [lsort [dict keys $hold_masters]] {
   lappend lines [format "%-24s %8d %12.1f" $master $count $area]
 }
 lappend lines [format "%-24s %8d %12.1f" "hold buffers" $hold_count $hold_area]
+lappend lines [format "%-24s %8d %12.1f" "spare cells (not hold)" $spare_count $spare_area]
 lappend lines [format "%-24s %8d %12.1f" "standard cells" $cell_count $cell_area]
 lappend lines "" [format "Hold buffers take %.2f %% of the standard-cell area (limit %.1f %%), without fill, taps and macros." \
   $share $share_limit]
