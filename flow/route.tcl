@@ -15,6 +15,54 @@ set_mode func
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# HELD NETS
+# The resets and scan_en are held for long spans, and a neighbour that
+# switches couples a glitch onto them. Their nets, from each source through
+# buffers, inverters and delay cells, are routed at twice the spacing. Nets
+# that a repair adds take the rule before they are routed.
+create_ndr -name held_spacing -spacing {Metal2:Metal5 *2}
+proc held_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach name {core_reset_sync.bypass_cell rx_a_block_reset_sync.bypass_cell rx_b_block_reset_sync.bypass_cell} {
+    lappend pending [[[$block findInst $name] findITerm X] getNet]
+  }
+  foreach port {rx_a_rst_n rx_b_rst_n scan_en} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set found [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $found [$net getId]]} {
+      continue
+    }
+    dict set found [$net getId] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc assign_held_rule {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule held_spacing]
+  set nets [held_nets]
+  foreach net $nets {
+    $net setNonDefaultRule $rule
+  }
+  puts "held nets: [llength $nets] at twice the spacing"
+}
+assign_held_rule
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep most of their tracks free for the detailed router,
 # which then spends far less time on crowded pins.
@@ -41,6 +89,7 @@ if {$missed} {
   repair_timing -setup -setup_margin 0.05
   repair_timing -hold -hold_margin 0.05
   detailed_placement
+  assign_held_rule
   global_route -end_incremental
   estimate_parasitics -global_routing
   lappend summary "after repair" {*}[timing_summary]
@@ -181,6 +230,7 @@ while {[dict size [set needs [eco_needs]]] > 0 && ($eco_round == 0 || [eco_faili
   }
   detailed_placement
   check_placement
+  assign_held_rule
   global_route -end_incremental
   route_and_extract "ECO round $eco_round"
 }
