@@ -34,8 +34,8 @@ FLOW_COMMON := flow/setup.tcl
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 pin-table register-loads gating-checks equiv-gating \
-  reset-domains path-reset
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
+  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity
 
 all: place
 
@@ -92,7 +92,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256
 	$(call layout_stage,pdn)
 
 $(BUILD)/4_place.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tsv $(FLOW_COMMON) $(FUNC_SDC),THREADS=$(THREADS))
 
 $(BUILD)/4_place.odb $(BUILD)/4_place.def $(BUILD)/4_place.v &: $(BUILD)/4_place.sha256
 	$(call layout_stage,place)
@@ -532,6 +532,66 @@ ir-sources: ir-crossings
 
 routed-checks: hold-typical hold-buffers clock-tree ir-crossings
 
+# SPARE CELLS
+# The islands of spare cells on the final layout: count and mix as planned,
+# every input tied within its island, no output loaded, and every logic
+# cell within the reach of each spare type.
+SPARE_ISLANDS := 192
+SPARE_REACH := 150
+SPARE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
+SPARE_DEF ?= $(BUILD)/6_final.def
+
+spare-reach: $(SPARE_DEF)
+	python3 scripts/spare_reach.py --def $(SPARE_DEF) $(SPARE_LEFS:%=--lef %) \
+	  --mix flow/spares.tsv --islands $(SPARE_ISLANDS) --reach $(SPARE_REACH) \
+	  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --table $(BUILD)/spare_islands.tsv
+
+spare-reach-cases:
+	bash tests/cases/spare_reach/run.sh
+
+# RESET IMMUNITY
+# Glitch depths on RESET_B and SCE that the scan flops ride out, from
+# transient simulation of the kit's transistor netlists at three corners.
+# The specification takes its noise limit from the lowest of them.
+reset-immunity:
+	python3 scripts/reset_immunity.py $(BASE_BUILD)/reset_immunity --pdk-root $(PDK_ROOT) --jobs 8
+
+# RESET NOISE
+# Crosstalk glitch on the held reset and scan-enable nets. Every net that a
+# source reaches through buffers, inverters and delay cells is a victim of
+# that source, and each must carry the routing rule in the final DEF. The
+# glitch is estimated from sign-off's extraction and from the flow's, which
+# on the same layout finds up to ten times the coupling on long nets, and
+# both must pass. NOISE_SOURCES=flow takes the flow's alone (CI).
+NOISE_SOURCES ?= signoff flow
+NOISE_SPEF_signoff := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef
+NOISE_SPEF_flow := $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef
+NOISE_LIMIT := 0.44
+NOISE_RULE := held_spacing
+NOISE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+# The fast view of the macros is characterized at -55 C, not at the cells'
+# -40 C, and is the closest that the kit offers.
+NOISE_LIBS_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(NOISE_MACROS:%=$(KIT_LIBS)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+NOISE_LIBS_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(NOISE_MACROS:%=$(KIT_LIBS)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+NOISE_ROOTS := core=pin:core_reset_sync.bypass_cell/X \
+  rx_a_block=pin:rx_a_block_reset_sync.bypass_cell/X rx_b_block=pin:rx_b_block_reset_sync.bypass_cell/X \
+  rx_a_path=port:rx_a_rst_n rx_b_path=port:rx_b_rst_n scan_en=port:scan_en
+NOISE_RUN = python3 scripts/reset_noise.py --spef slow=$(word 1,$(NOISE_SPEF_$(1))) --spef fast=$(word 2,$(NOISE_SPEF_$(1))) \
+  $(foreach corner,slow fast,$(NOISE_LIBS_$(corner):%=--liberty $(corner)=%)) \
+  $(NOISE_ROOTS:%=--root %) --held scan_en=low --port-driver sg13g2_buf_4 \
+  --limit $(NOISE_LIMIT) --def $(BUILD)/6_final.def --rule $(NOISE_RULE) --table $(BUILD)/noise/reset_noise_$(1).tsv
+
+reset-noise-flow:
+	$(MAKE) --no-print-directory reset-noise NOISE_SOURCES=flow
+
+reset-noise:
+	@mkdir -p $(BUILD)/noise
+	@status=0; $(foreach source,$(NOISE_SOURCES),echo "reset-noise: $(source) extraction"; \
+	  $(call NOISE_RUN,$(source)) > $(BUILD)/noise/reset_noise_$(source).txt; rc=$$?; \
+	  cat $(BUILD)/noise/reset_noise_$(source).txt; test $$rc -eq 0 || status=1;) exit $$status
+
 # FUNCTION
 bench:
 	signoff run $(CONFIG) $(SIGNOFF_VARS) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
@@ -548,7 +608,7 @@ ci-signoff:
 
 ci:
 	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff unit place equiv equiv-chain early check own final; do \
+	for step in ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow; do \
 	  if [ $$placed = 0 ] && [ $$step != own ]; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
@@ -570,7 +630,8 @@ signoff: signoff-level
 
 signoff-level: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check own unit equiv-gating routed-checks views-check views-compare || status=1; \
+	$(MAKE) --no-print-directory -k check own unit equiv-gating routed-checks views-check views-compare \
+	  spare-reach spare-reach-cases reset-noise || status=1; \
 	exit $$status
 
 # ECO LEVELS
@@ -614,6 +675,8 @@ RELEASE_1.1 := ce9d777
 RELEASE_1.1_DEF_SHA256 := 173b0edc7229
 RELEASE_1.2 := 2c552dc
 RELEASE_1.2_DEF_SHA256 := e680eace8257
+RELEASE_2.0 := 0259fd7
+RELEASE_2.0_DEF_SHA256 := 7f234005f730
 RELEASES := build/releases
 
 $(RELEASES)/%/src/Makefile:
@@ -635,6 +698,12 @@ release-1.2: $(RELEASES)/1.2/src/Makefile
 	  || { echo "release-1.2: final DEF is not that of the recorded run"; exit 1; }
 	@echo "release-1.2: final DEF sha256 $$(sha256sum $(RELEASES)/1.2/src/build/gse_dedup/6_final.def | cut -c1-12)..., as recorded"
 
+release-2.0: $(RELEASES)/2.0/src/Makefile
+	$(MAKE) -C $(RELEASES)/2.0/src THREADS=8 final views
+	@sha256sum $(RELEASES)/2.0/src/build/gse_dedup/6_final.def | grep -q '^$(RELEASE_2.0_DEF_SHA256)' \
+	  || { echo "release-2.0: final DEF is not that of the recorded run"; exit 1; }
+	@echo "release-2.0: final DEF sha256 $$(sha256sum $(RELEASES)/2.0/src/build/gse_dedup/6_final.def | cut -c1-12)..., as recorded"
+
 # The signal pins of release 1.1's abstract, which the floorplan keeps.
 pin-table: release-1.1
 	python3 scripts/pin_table.py $(RELEASES)/1.1/src/build/gse_dedup_eco1/views/$(DESIGN).lef flow/pins.tsv
@@ -642,24 +711,21 @@ pin-table: release-1.1
 # The abstract and hand-off constraints against those of the release before:
 # pins, outline and port budgets must be the same. At an ECO's level the
 # release before is the frozen design.
-REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/1.2/src/build/gse_dedup/views)
+REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/2.0/src/build/gse_dedup/views)
 
 # A new release must also meet the hand-off constraints of the release
-# before at every port, so that the chip needs no new budgets.
-# Arcs that 2.0 adds to 1.2's timing views. A path reset's assertion now
-# passes a two-flop synchronizer on its rx clock before it clears the parser
-# (design review G17), so the views time its fall against that clock too.
-NEW_ARCS := rx_a_rst_n,rx_a_clk,setup_rising,fall_constraint rx_b_rst_n,rx_b_clk,setup_rising,fall_constraint
+# before at every port, so that the chip needs no new budgets. Any arc that
+# the views add or lose against the release before fails.
 PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_FIGURES)/slacks_previous_$(mode)_$(corner).txt))
 
-views-compare: views-list $(if $(ECO),,release-1.2)
+views-compare: views-list $(if $(ECO),,release-2.0)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
 	@mkdir -p $(VIEW_FIGURES)
 	$(if $(ECO),,@for mode in func shift; do for corner in slow fast; do \
 	  $(call PORT_SLACKS_RUN,$$corner,$(REFERENCE_VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_previous_$${mode}_$$corner.txt,) || exit 1; \
 	done; done)
 	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) \
-	  $(if $(ECO),,--release --met $(PREVIOUS_SLACKS) $(foreach arc,$(NEW_ARCS),--new-arc $(arc)))
+	  $(if $(ECO),,--release --met $(PREVIOUS_SLACKS))
 
 clean:
 	rm -rf $(BUILD)
