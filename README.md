@@ -9,6 +9,12 @@ one flat block in IHP SG13G2 with a 133.3 MHz core clock (release 2.0), two
 asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
 full scan.
 
+Release 2.0 is the signed-off release. Main holds the work on release
+2.1, which lays out 2.0's RTL again with spare-cell islands for later
+metal-only changes and with the reset and scan-enable nets routed under a
+noise rule. 2.1 is not signed off yet, and the figures below are those of
+2.0.
+
 Release 2.0 is the faster grade: core_clk at 7.50 ns (133.3 MHz) in place
 of 1.2's 8.51 ns, with the same function, ports, pins, outline, macros and
 floorplan and every other target unchanged. It is signed off: its figures
@@ -23,8 +29,7 @@ release-1.2`.
 The picture shows the routed block of 2.0 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
 corner), drawn by `make picture` from the final DEF of the recorded run
-(sha256 f11338800c5c..., which a build of main on this flow gives byte for
-byte). `doc/layout_gates.png` marks the 656 register clock gates over the
+(sha256 7f234005f730..., which `make release-2.0` gives byte for byte). `doc/layout_gates.png` marks the 656 register clock gates over the
 scoreboard in the south zone and beside the ingress, and
 `doc/layout_placed.png` shows the cell density of the placement.
 
