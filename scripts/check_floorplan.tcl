@@ -288,17 +288,23 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$chain_count == $scan_chain_count}] "$chain_count scan chains (target $scan_chain_count)"
 
+# Spare flops are unclocked and stay off the chains (make spare-reach).
 set flops 0
 set unstitched 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+    if {[string match spare_i* [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     incr flops
     if {![is_scan_flop $inst] || ![dict exists $stitched [$inst getId]]} {
       incr unstitched
     }
   }
 }
-check [expr {$unstitched == 0}] "every flop on a chain ($unstitched of $flops left off)"
+check [expr {$unstitched == 0}] "every flop on a chain ($unstitched of $flops left off, $spare_flops spare flops apart)"
 if {[llength $lengths]} {
   set mean [expr {double($flops) / $scan_chain_count}]
   set longest [tcl::mathfunc::max {*}$lengths]
