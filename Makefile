@@ -166,7 +166,12 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def
 # wires, and the register clock gates), and at an ECO the routed one with
 # the patch cells marked.
 ifeq ($(ECO),)
-picture: $(BUILD)/layout.png $(BUILD)/layout_routed.png $(BUILD)/layout_gates.png
+picture: $(BUILD)/layout.png $(BUILD)/layout_routed.png $(BUILD)/layout_gates.png $(BUILD)/layout_spares.png
+
+# The spare islands marked over the routed layout.
+$(BUILD)/layout_spares.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_HIGHLIGHT='spare_i*' \
+	  $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_spares.log) || { tail -20 $(BUILD)/logs/picture_spares.log; exit 1; }
 
 # The register clock gates marked over the routed layout.
 $(BUILD)/layout_gates.png: $(BUILD)/6_final.def flow/picture.tcl

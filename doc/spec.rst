@@ -884,6 +884,169 @@ log gives 12 chains in the core domain (832 or 833 flops), 2 in rx_a (608)
 and 2 in rx_b (591 and 592), 12,393 flops in all. In shift mode every flop
 runs on scan_clk.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the layout carries islands of spare cells, so that a small
+late fix can be made in the metal layers alone, on the base layers of 2.1.
+We size an island for the logic that such a fix takes on this block:
+
+* a compare and select on a configuration field: an XNOR per field bit, a
+  gate that reduces the compares, and a two-input mux;
+* a state bit with its enable: a scan flop, whose own scan mux gives the
+  enable (D from Q, SCD the new value, SCE the enable), so no mux is spent;
+* a gate on a control path, or an inverted sense;
+* a hold repair (a delay cell) or a setup repair (a buffer that drives a
+  long wire or splits a load).
+
+==========================  =====  ========================================
+cell                        count  use
+==========================  =====  ========================================
+sg13g2_sdfrbpq_1            1      state bit, with its enable on the scan mux
+sg13g2_mux2_1               1      select
+sg13g2_xnor2_1              2      compare
+sg13g2_nand2_1              1      gate
+sg13g2_nor2_1               1      gate
+sg13g2_a21oi_1              1      gate, or a reduction of compares
+sg13g2_inv_2                1      polarity
+sg13g2_buf_4                1      setup repair
+sg13g2_dlygate4sd3_1        1      hold repair
+sg13g2_tiehi, sg13g2_tielo  1, 2   ties of the island's inputs
+==========================  =====  ========================================
+
+An island takes 194.2 um2. Every logic cell has an island within reach,
+and a third of them have two or more (1.4 on average). A field wider than
+two bits takes its further compares from the next island, up to twice the
+reach away. ``flow/spares.tsv`` holds the mix, and the
+placement script and ``make spare-reach`` both read it.
+
+A change of the size of the 1.1 fix (the run record "ECO of the gap skip on
+the routed 1.0 database", 1,989 cells added) is not a metal-only change.
+Its patch was 932 synthesized cells with adders and mux trees, plus 67
+mask gates, around the heads of 16 carriers in the scoreboard. The islands
+of the south zone hold 99 flops and 891 gates in all, of eight types
+and spread over 2.4 mm, so such a patch would use up every spare of the
+zone, lack most of its cell types, and put up to 150 um of wire on each of
+its gates. Such a change takes new base layers, as 1.1 did.
+
+Islands follow the rows, because a cell that a later repair or change adds
+can stand on any of them. The placement script groups the row positions by
+the nearest point of a checkerboard lattice whose Manhattan reach of 135 um
+tiles the core, and gives each group that holds logic an island at its
+centre. An island is then added wherever a row position is still out of
+reach. The other 15 um of the 150 um reach are left for the spread of an
+island (four rows of about 15 um) and for legalization. On the layout of
+release 2.1 this gives 192 islands:
+
+===============================================  =======
+where (units placed there)                       islands
+===============================================  =======
+south zone, scoreboard and the west movers       65
+south zone, east side (release and egress)       28
+south zone, ingress buffers and their channel    6
+north zone, west column (movers, write buses)    28
+north zone, east column (release, read buses)    37
+north zone, bank channels and gaps               28
+===============================================  =======
+
+Every standard cell of the logic must lie within 150 um (Manhattan, centre
+to centre) of a spare of each type. The spares are placed once the logic is
+legal, legalized with it and then held in place, and they are kept from
+sizing and removal. Each input is tied through the island's own tie cells,
+at most eight inputs to a tie (the kit's fanout limit): the flop's reset
+and the NAND and AOI inputs high, the rest low. The flop's clock is tied,
+so no spare is clocked, and the islands are placed after the chains are
+stitched, so no spare is on a chain. No spare output is connected. Spares
+are named ``spare_i<island>_<cell>_<k>`` and ties
+``spare_i<island>_tie<hi|lo>_<k>``, which is how an ECO stage finds them
+(``get_cells spare_i*``).
+
+The spares take 2,496 cells and 37,275 um2, 2.15% of the standard-cell area
+of logic and spares (between 1% and 2.5% is asked), and leak 0.51 uW at the
+typical corner (the Liberty's cell leakage, an estimate).
+
+Reset and clock net noise
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A net held at one level for long spans can be pushed off it by a switching
+neighbour. The nets where that does harm are the held ones:
+
+* the synchronized core reset, with its spine, taps and the trees below
+  them;
+* both rx path resets (rx_a_rst_n and rx_b_rst_n, up to their
+  synchronizers) and the synchronized rx block resets with their trees;
+* scan_en, held low in functional mode, with its tree to every scan flop
+  and register clock gate.
+
+Each victim net is found from its source (the reset synchronizer's bypass
+mux, or the port) through buffers, inverters and delay cells.
+
+The glitch that a flop takes without effect comes from transient
+simulation of the kit's transistor netlists of sg13g2_sdfrbpq_1 and
+sg13g2_sdfrbpq_2 (``make reset-immunity``). A falling glitch on RESET_B
+with Q at 1 and the clock stopped, and a rising glitch on SCE that ends
+0.05 to 0.125 ns before a clock edge, are deepened until Q takes the wrong
+value, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corners:
+
+==========  ======  ==============================================
+pin         width   least depth that upsets Q (fraction of VDD)
+==========  ======  ==============================================
+RESET_B     0.2 ns  0.63 (fast) to 0.90 (slow)
+RESET_B     1 ns    0.52 (fast) to 0.58 (slow)
+RESET_B     DC      0.50 (slow), 0.51 (typical and fast)
+SCE         1 ns    0.50 (fast) to 0.53 (slow)
+SCE         DC      0.49 (typical and fast), 0.50 (slow)
+==========  ======  ==============================================
+
+Glitches of 0.1 ns and less leave Q alone at any depth on most corners.
+The least immunity is the DC one, 0.49 of VDD, and we keep 0.05 of VDD
+below it for supply noise at the receiving flop, which the estimate leaves
+out. The limit is 0.44 of VDD on every victim net.
+
+The estimate (``make reset-noise``) takes each victim net's coupling to
+every other net from the extracted parasitics, at the slow and the fast
+corner. The victim's driver holds the net through its resistance R (the
+slope of its delay against load, over ln 2, plus the wire to the worst
+pin), and the net's total capacitance Ctot includes its pins. An
+aggressor that switches with a ramp tr couples
+
+  V / VDD = (Cc / Ctot) (tau / tr) (1 - exp(-tr / tau)),  tau = R Ctot
+
+and the glitch is the sum over all aggressors at once, each with the
+fastest ramp that its driver gives at its load. Besides the two corners,
+the check takes the slow driver and capacitance with the fast ramps, the
+weakest victim against the strongest aggressors. A net that the
+parasitics do not hold fails.
+
+Sign-off's extraction and the flow's give the same total capacitance on
+this layout but split it differently: on 2.0's reset spine the flow finds
+up to ten times the coupling (Cc/Ctot 0.49 against 0.05 on
+reset_spine_5_net). We have no measurement to choose between them, so the
+check reads both, and both must pass.
+
+On 2.0's layout the worst estimates are:
+
+=====================  ===========================  ==========================
+net                    sign-off's extraction        flow's extraction
+=====================  ===========================  ==========================
+reset spine, worst     0.085 (reset_spine_7_net)    0.358 (reset_spine_5_net)
+scan_en tree, worst    0.358                        0.502
+rx_a_rst_n             0.337                        0.414
+=====================  ===========================  ==========================
+
+So the spine does not come near the 0.71 to 0.73 of the supply that the
+placement stage estimated before routing, but a net of the scan_en tree
+(an sg13g2_buf_1 driving 190 fF beside switching data) is over the limit
+on the flow's extraction.
+
+The rule: every victim net is routed at twice the spacing on Metal2 to
+Metal5 (non-default rule ``held_spacing``), which the route script sets
+before global routing and again on the nets that each repair round adds.
+``make reset-noise`` checks on the final DEF that every victim net carries
+the rule and that no other net does. The release 2.1 figures are in
+"gse_dedup integration notes", section Release 2.1.
+
 Gap timer conditions in detail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
