@@ -580,12 +580,21 @@ NOISE_LIBS_slow := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
   $(NOISE_MACROS:%=$(KIT_LIBS)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 NOISE_LIBS_fast := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(NOISE_MACROS:%=$(KIT_LIBS)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
-NOISE_ROOTS := core=pin:core_reset_sync.bypass_cell/X \
-  rx_a_block=pin:rx_a_block_reset_sync.bypass_cell/X rx_b_block=pin:rx_b_block_reset_sync.bypass_cell/X \
-  rx_a_path=port:rx_a_rst_n rx_b_path=port:rx_b_rst_n scan_en=port:scan_en
+# Held nets: the reset synchronizers' outputs and inner stages, the path
+# reset requests from their ports through the gate with scan_mode to both
+# synchronizers and out of them, and the test ports scan_en and scan_mode.
+NOISE_SYNCS := rx_a_path_request_sync rx_b_path_request_sync abort_a_sync abort_b_sync
+NOISE_ROOTS := core=pin:core_reset_sync.bypass_cell/X rx_a_block=pin:rx_a_block_reset_sync.bypass_cell/X \
+  rx_b_block=pin:rx_b_block_reset_sync.bypass_cell/X rst_n=port:rst_n \
+  rx_a_path=port:rx_a_rst_n rx_b_path=port:rx_b_rst_n scan_en=port:scan_en scan_mode=port:scan_mode \
+  $(foreach sync,core_reset_sync rx_a_block_reset_sync rx_b_block_reset_sync,\
+    $(sync)_first=pin:$(sync).first$$_DFF_PN0_/Q $(sync)_synced=pin:$(sync).synced$$_DFF_PN0_/Q) \
+  $(foreach sync,$(NOISE_SYNCS),$(sync)_d=load:$(sync).first$$_DFF_PN0_/D \
+    $(sync)_first=pin:$(sync).first$$_DFF_PN0_/Q $(sync)_q=pin:$(sync).q$$_DFF_PN0_/Q)
+NOISE_LOW := scan_en scan_mode $(foreach sync,$(NOISE_SYNCS),$(sync)_d $(sync)_first $(sync)_q)
 NOISE_RUN = python3 scripts/reset_noise.py --spef slow=$(word 1,$(NOISE_SPEF_$(1))) --spef fast=$(word 2,$(NOISE_SPEF_$(1))) \
   $(foreach corner,slow fast,$(NOISE_LIBS_$(corner):%=--liberty $(corner)=%)) \
-  $(NOISE_ROOTS:%=--root %) --held scan_en=low --port-driver sg13g2_buf_4 \
+  $(foreach root,$(NOISE_ROOTS),--root '$(root)') $(NOISE_LOW:%=--held %=low) --port-driver sg13g2_buf_4 \
   --limit $(NOISE_LIMIT) --def $(BUILD)/6_final.def --rule $(NOISE_RULE) --table $(BUILD)/noise/reset_noise_$(1).tsv
 
 reset-noise-flow:

@@ -16,18 +16,30 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # HELD NETS
-# The resets and scan_en are held for long spans, and a neighbour that
-# switches couples a glitch onto them. Their nets, from each source through
-# buffers, inverters and delay cells, are routed at twice the spacing. Nets
-# that a repair adds take the rule before they are routed.
+# The resets and the test ports are held for long spans, and a neighbour
+# that switches couples a glitch onto them. Their nets are routed at twice
+# the spacing: the reset synchronizers' outputs and inner stages, the path
+# reset requests from their ports through the gate with scan_mode to both
+# synchronizers and out of them, rst_n, scan_en and scan_mode, each with
+# every net behind it through buffers, inverters and delay cells. Nets that
+# a repair adds take the rule before they are routed.
 create_ndr -name held_spacing -spacing {Metal2:Metal5 *2}
 proc held_nets {} {
   set block [ord::get_db_block]
   set pending {}
-  foreach name {core_reset_sync.bypass_cell rx_a_block_reset_sync.bypass_cell rx_b_block_reset_sync.bypass_cell} {
-    lappend pending [[[$block findInst $name] findITerm X] getNet]
+  foreach sync {core_reset_sync rx_a_block_reset_sync rx_b_block_reset_sync} {
+    lappend pending [[[$block findInst $sync.bypass_cell] findITerm X] getNet]
+    foreach stage {first synced} {
+      lappend pending [[[$block findInst "$sync.${stage}\$_DFF_PN0_"] findITerm Q] getNet]
+    }
   }
-  foreach port {rx_a_rst_n rx_b_rst_n scan_en} {
+  foreach sync {rx_a_path_request_sync rx_b_path_request_sync abort_a_sync abort_b_sync} {
+    lappend pending [[[$block findInst "$sync.first\$_DFF_PN0_"] findITerm D] getNet]
+    foreach stage {first q} {
+      lappend pending [[[$block findInst "$sync.${stage}\$_DFF_PN0_"] findITerm Q] getNet]
+    }
+  }
+  foreach port {rst_n rx_a_rst_n rx_b_rst_n scan_en scan_mode} {
     lappend pending [[$block findBTerm $port] getNet]
   }
   set found [dict create]

@@ -541,6 +541,14 @@ def resolve_root(spef, spec):
                     return token
                 raise CheckFailure(f"{spef.path}: {target} does not drive its net")
         raise CheckFailure(f"{spef.path}: no pin {target}")
+    if kind == "load":
+        instance_name, _, pin_name = unescape(target).rpartition("/")
+        for (instance, pin), token in spef.pin_net.items():
+            if (pin == pin_name or unescape(pin) == pin_name) and spef.name(instance) == instance_name:
+                if any(driver[1] == instance and driver[2] == pin for driver in spef.nets[token].drivers):
+                    raise CheckFailure(f"{spef.path}: {target} drives its net, give it as pin:")
+                return token
+        raise CheckFailure(f"{spef.path}: no pin {target}")
     if kind == "port":
         name = unescape(target)
         for port, token in spef.port_net.items():
@@ -549,7 +557,8 @@ def resolve_root(spef, spec):
                     raise CheckFailure(f"{spef.path}: port {target} is not an input")
                 return token
         raise CheckFailure(f"{spef.path}: no port {target}")
-    raise CheckFailure(f"root {spec}: give pin:INST/PIN or port:NAME")
+    raise CheckFailure(f"root {spec}: give pin:INST/PIN (the net it drives), load:INST/PIN (the net it reads) "
+                       f"or port:NAME")
 
 
 def victim_tree(spef, cells, root_token, level):
@@ -833,7 +842,7 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE", required=True)
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE", required=True,
                         help="may be given several times per corner (cells, then macros)")
-    parser.add_argument("--root", action="append", default=[], metavar="NAME=pin:INST/PIN|port:NAME", required=True)
+    parser.add_argument("--root", action="append", default=[], metavar="NAME=pin:INST/PIN|load:INST/PIN|port:NAME", required=True)
     parser.add_argument("--held", action="append", default=[], metavar="NAME=high|low")
     parser.add_argument("--port-driver", required=True, metavar="CELL[/PIN]")
     parser.add_argument("--limit", type=float, required=True, metavar="FRACTION")
