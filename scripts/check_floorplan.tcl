@@ -288,13 +288,14 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$chain_count == $scan_chain_count}] "$chain_count scan chains (target $scan_chain_count)"
 
-# Spare flops are unclocked and stay off the chains (make spare-reach).
+# Spare flops are unclocked and stay off the chains (make spare-reach). One
+# whose output a later change has connected counts as logic again.
 set flops 0
 set unstitched 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
-    if {[string match spare_i* [$inst getName]]} {
+    if {[string match spare_i* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
       incr spare_flops
       continue
     }

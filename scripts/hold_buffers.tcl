@@ -11,7 +11,8 @@ set units [$block getDbUnitsPerMicron]
 # Hold repair names each cell that it inserts hold followed by a number. A
 # cell of that name with more than one input or output did not come from it.
 # Spare cells, delay cells and buffers among them, are named spare_i by the
-# placement script and are counted apart.
+# placement script and are counted apart while their output is open. A spare
+# delay cell that a later change has connected counts as a hold cell.
 set cell_area 0.0
 set cell_count 0
 set spare_count 0
@@ -28,11 +29,22 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
+  set used_spare_delay 0
   if {[string match spare_i* [$inst getName]]} {
-    incr spare_count
-    set spare_area [expr {$spare_area + $area}]
+    set open 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_i*_tie* [$inst getName]]} {
+        set open 0
+      }
+    }
+    if {$open} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
+    set used_spare_delay [string match sg13g2_dlygate* [$master getName]]
   }
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {![regexp {^hold[0-9]+$} [$inst getName]] && !$used_spare_delay} {
     continue
   }
   set inputs 0

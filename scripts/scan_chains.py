@@ -36,10 +36,12 @@ def main():
     ordered = [lengths[index] for index in range(args.chains)]
 
     # A log from another placement run than the netlist's would give wrong lengths.
-    # Spare flops (spare_i*) are unclocked and on no chain.
+    # Spare flops (spare_i*) are unclocked and on no chain while their Q is
+    # open; one that a later change has connected counts as a chained flop.
     with open(args.netlist) as netlist:
         statements = [statement for statement in netlist.read().split(";") if re.search(r"\.SCD\s*\(", statement)]
-    spare_flops = sum(1 for statement in statements if re.match(r"\s*\S+\s+\\?spare_i", statement))
+    spare_flops = sum(1 for statement in statements if re.match(r"\s*\S+\s+\\?spare_i", statement)
+                      and not re.search(r"\.Q\s*\(\s*\S", statement))
     scan_flops = len(statements) - spare_flops
     if scan_flops != sum(ordered):
         sys.exit(f"{args.netlist} holds {scan_flops} scan flops and {spare_flops} spare flops, "

@@ -319,6 +319,10 @@ def main():
     parser.add_argument("--reach", type=float, default=150.0, help="um from any logic cell to each spare type")
     parser.add_argument("--liberty", required=True, help="typical-corner liberty for the spares' leakage")
     parser.add_argument("--table", help="TSV of the islands to write")
+    parser.add_argument("--share", default="1,2.5", help="least and greatest spare share of the cell area, percent")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="after a metal-only change: list spares whose output is loaded as used, "
+                             "leave them out of the tie and reach checks, and do not fail on them")
     args = parser.parse_args()
 
     try:
@@ -430,6 +434,19 @@ def main():
             if len(outputs) != 1:
                 failures["ties"].append(f"{tie} has {len(outputs)} outputs in the LEF, expected one")
 
+    # USED SPARES
+    used = set()
+    for island in members:
+        for name, (cell, index) in members[island].items():
+            if index is None:
+                continue
+            for pin in macros[cell]["pins"]:
+                if pin_kind(cell, pin) == "OUTPUT" and (name, pin) in pin_net and \
+                        any((component, other) != (name, pin) for component, other in nets[pin_net[(name, pin)]]):
+                    used.add(name)
+    if not args.allow_used:
+        used = set()
+
     # TIES
     drivers = {}
     for (island, tie), pin in tie_pins.items():
@@ -437,7 +454,7 @@ def main():
             drivers.setdefault(pin_net[pin], []).append((island, tie))
     for island in sorted(members):
         for name, (cell, index) in sorted(members[island].items()):
-            if index is None:
+            if index is None or name in used:
                 continue
             for pin in macros[cell]["pins"]:
                 kind = pin_kind(cell, pin)
@@ -457,7 +474,7 @@ def main():
     # OUTPUTS
     for island in sorted(members):
         for name, (cell, index) in sorted(members[island].items()):
-            if index is None:
+            if index is None or name in used:
                 continue
             for pin in macros[cell]["pins"]:
                 if pin_kind(cell, pin) != "OUTPUT" or (name, pin) not in pin_net:
@@ -506,6 +523,7 @@ def main():
     worst_overall = 0.0
     for cell in mix:
         spares = [name for island in members for name, (member, index) in members[island].items()
+                  if name not in used
                   if member == cell and components[name][1] in PLACED]
         if not spares:
             failures["reach"].append(f"{cell}: no placed spare")
@@ -541,6 +559,15 @@ def main():
     spare_area = sum(area(components[name][0]) for name in present)
     logic_area = sum(area(components[name][0]) for name in logic)
     share = 100.0 * spare_area / (spare_area + logic_area) if spare_area + logic_area else 0.0
+    try:
+        share_low, share_high = (float(value) for value in args.share.split(","))
+    except ValueError:
+        print(f"--share {args.share}: give LOW,HIGH in percent")
+        print("spare-reach: FAIL cannot run")
+        return 1
+    if present and not share_low <= share <= share_high:
+        failures["share"].append(f"spares take {share:.3f} % of logic and spares, outside {share_low:g} to "
+                                 f"{share_high:g} %")
     total_leakage = 0.0
     for name in present:
         master = components[name][0]
@@ -571,11 +598,14 @@ def main():
     islands_found = len([island for island in members if members[island]])
     print(f"islands: {args.islands} planned, {islands_found} found")
     print(f"logic cells: {len(logic)}, {logic_area:.1f} um2")
-    for check in ("count and mix", "ties", "outputs", "tie sharing", "reach", "leakage"):
+    for check in ("count and mix", "ties", "outputs", "tie sharing", "reach", "share", "leakage"):
         state = "FAIL" if failures[check] else "pass"
         print(f"{check}: {state}")
         for line in failures[check]:
             print(f"  {line}")
+    if args.allow_used:
+        print(f"used spares: {len(used)}" + (f" ({', '.join(sorted(used)[:8])}"
+                                              f"{' and more' if len(used) > 8 else ''})" if used else ""))
     print(f"worst reach per spare type (limit {args.reach:g} um):")
     for line in reach_lines:
         print(line)

@@ -35,7 +35,7 @@ check() {
 }
 
 common=(--lef "$platform/lef/sg13g2_tech.lef" --lef "$platform/lef/sg13g2_stdcell.lef"
-        --mix "$here/spares.tsv" --liberty "$liberty" --reach 150)
+        --mix "$here/spares.tsv" --liberty "$liberty" --reach 150 --share 0,100)
 
 # CASES
 declare -A listed
@@ -74,6 +74,17 @@ else
   cat "$work/pass_two_islands.tsv" 2> /dev/null
   failed=$((failed + 1))
 fi
+
+# SHARE AND USED SPARES
+# A tiny die gives a share far above the block's range. After a metal-only
+# change the loaded spare is listed as used, and the reach is that of the
+# spares left: the case's other sg13g2_buf_4 is out of reach of two cells.
+check share_range FAIL "outside 1 to 2.5 %" --def "$here/pass_two_islands.def" --islands 2 \
+  "${common[@]}" --share 1,2.5
+check used_spare FAIL "used spares: 1 (spare_i1_buf_4_0)" --def "$here/fail_loaded_output.def" --islands 2 \
+  "${common[@]}" --allow-used
+check used_spare_reach FAIL "sg13g2_buf_4: 2 logic cells beyond 150 um" --def "$here/fail_loaded_output.def" \
+  --islands 2 "${common[@]}" --allow-used
 
 # MISSING INPUTS
 check missing_lef FAIL "No such file" --def "$here/pass_two_islands.def" --islands 2 \
