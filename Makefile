@@ -571,7 +571,7 @@ reset-immunity:
 NOISE_SOURCES ?= signoff flow
 NOISE_SPEF_signoff := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef
 NOISE_SPEF_flow := $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef
-NOISE_LIMIT := 0.44
+NOISE_LIMIT := 0.42
 NOISE_RULE := held_spacing
 NOISE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 # The fast view of the macros is characterized at -55 C, not at the cells'

@@ -863,6 +863,106 @@ Cases worked through:
   0.3 ns early. Input hold at fast gains what setup loses.
 * Scan shift at 25 MHz is unchanged.
 
+Release 2.1 review
+------------------
+
+Release 2.1 lays out 2.0's RTL again with spare islands and with the held
+nets under a noise rule ("gse_dedup specification", sections Spare cells
+and Reset and clock net noise). The reviewer had the requirements, the
+specification with both new sections, the plan and the flow and check
+scripts, and worked its cases on the first spared layout (run 5 of record
+016) with both extractions, simulations of the kit's netlists of its own
+and a partial sign-off (structure, constrained). It found the faults
+below. It could not check equivalence with the spare flops, DRC, LVS and
+antennas of the 2.1 GDS, whether ECO wires route beside the rule, dynamic
+IR, glitches on ordinary D pins, or a falling glitch on SCE; the whole
+sign-off of 2.1 covers the first four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The victims stopped at the gate with scan_mode on each path reset,
+       so the request nets to the synchronizers had no rule and no check.
+       net4192, an sg13g2_buf_2 on 265 fF from that gate to
+       abort_b_sync's first stage, gave 0.517 of VDD on the flow's
+       extraction (0.280 on sign-off's). A glitch captured there aborts
+       mover B for a cycle and loses queued fragments.
+     - high
+     - The rule and the check take the nets each synchronizer's first
+       stage reads, and the synchronizers' outputs (12d1f1f); net4192 is
+       0.288 with the rule.
+     - ``make reset-noise`` (roots ``*_sync_d`` and ``*_sync_q``)
+   * - N2
+     - The enables of the 672 register clock gates share the gate cell's
+       input stage with scan_en (threshold 0.49 to 0.50 of VDD). Taken as
+       held low, 201 of their nets are over 0.44 on the flow's extraction
+       (worst 0.598, an sg13g2_or2_1 on 202 fF into a slot's payload
+       gate) and 3 on sign-off's (worst 0.489). A glitch at the closing
+       edge gives a spurious clock to a slot's registers.
+     - high
+     - Not changed. The enables switch in normal operation, so this is
+       the noise of every sampled data net, which needs an analysis with
+       timing windows that the project does not have. Open in the README.
+     - none
+   * - N3
+     - scan_mode (the clock mux and bypass selects), rst_n and the
+       synchronizers' inner stages had neither rule nor check. They pass
+       today (scan_mode 0.215, rst_n 0.062), but a later route could
+       change that unseen.
+     - medium
+     - In the rule and the check (12d1f1f).
+     - ``make reset-noise`` (roots scan_mode, rst_n, ``*_first``,
+       ``*_synced``)
+   * - N4
+     - The RESET_B immunity was simulated with the clock stopped. With
+       Q at 1, D at 1 and a rising edge inside the glitch the flop upsets
+       at 0.477 (fast), 0.484 (typical) and 0.492 (slow) of VDD, below
+       the 0.49 that the limit was built on.
+     - low
+     - ``make reset-immunity`` also takes RESET_B with the clock running and
+       the alignment swept: 0.477 at every corner (DC, the glitch ending
+       0 to 0.025 ns after the edge). The limit is 0.42 of VDD (0.477 less
+       0.05 for supply noise), against 0.44 before.
+     - ``make reset-immunity``
+   * - N5
+     - Spares were told apart by name alone, so a spare flop used as a
+       state bit would stay off the chains unseen, and a spare delay cell
+       used for hold would not count as a hold cell. ``make spare-reach``
+       would fail any later ECO's layout outright.
+     - medium
+     - Spares are told apart by connection: a connected spare counts as
+       logic (flops on the chain check, delay cells as hold cells), and
+       ``make spare-reach --allow-used`` lists used spares and judges the
+       reach of the rest (411540e).
+     - ``make check``, ``make hold-buffers``, spare-reach cases
+       ``used_spare`` and ``used_spare_reach``
+   * - N6
+     - An island holds two XNORs, so a 5-bit compare needs three islands,
+       and only 5.3% of the logic has three within 150 um (the third at a
+       median of 216 um, up to 312 um, where an sg13g2_xnor2_1 on 65 fF
+       takes 0.665 ns at slow against 0.132 ns close by).
+     - low
+     - The specification states the size of fix that the islands serve
+       (section Spare cells).
+     - none
+   * - N7
+     - ``make spare-reach`` printed the spare share without judging it;
+       the specification cited an integration-notes section that did not
+       exist yet; and the chip's own wires to rst_n, the path resets,
+       scan_en and scan_mode are outside the block's rule.
+     - low
+     - The check fails a share outside 1 to 2.5% (411540e); "gse_dedup
+       integration notes", section Release 2.1, asks the chip to route
+       those wires under the same rule.
+     - spare-reach case ``share_range``
+
 Closure findings
 ----------------
 

@@ -915,9 +915,11 @@ sg13g2_tiehi, sg13g2_tielo  1, 2   ties of the island's inputs
 ==========================  =====  ========================================
 
 An island takes 194.2 um2. Every logic cell has an island within reach,
-and a third of them have two or more (1.4 on average). A field wider than
-two bits takes its further compares from the next island, up to twice the
-reach away. ``flow/spares.tsv`` holds the mix, and the
+and a third of them have two or more (1.4 on average). So the islands serve
+a fix of a few gates: a compare of up to two bits with its select in one
+island, or up to four bits for a third of the logic. A wider compare takes
+XNORs from islands up to about 310 um away, whose wires cost some 0.5 ns at
+the slow corner, and needs a path with that much slack. ``flow/spares.tsv`` holds the mix, and the
 placement script and ``make spare-reach`` both read it.
 
 A change of the size of the 1.1 fix (the run record "ECO of the gap skip on
@@ -972,37 +974,46 @@ A net held at one level for long spans can be pushed off it by a switching
 neighbour. The nets where that does harm are the held ones:
 
 * the synchronized core reset, with its spine, taps and the trees below
-  them;
-* both rx path resets (rx_a_rst_n and rx_b_rst_n, up to their
-  synchronizers) and the synchronized rx block resets with their trees;
+  them, and the synchronized rx block resets with their trees;
+* the inner stages of the three reset synchronizers, and rst_n;
+* both rx path resets: rx_a_rst_n and rx_b_rst_n, the nets from their gate
+  with scan_mode to the first stages of the path request and abort
+  synchronizers, the inner stages and the synchronizers' outputs;
 * scan_en, held low in functional mode, with its tree to every scan flop
-  and register clock gate.
+  and register clock gate, and scan_mode with its tree to the clock mux and
+  bypass selects.
 
-Each victim net is found from its source (the reset synchronizer's bypass
-mux, or the port) through buffers, inverters and delay cells.
+Each victim net is found from its source (a synchronizer's bypass mux or
+flop, the net that a first stage reads, or a port) through buffers,
+inverters and delay cells: 26 sources and 4,254 nets on the layout of
+release 2.1. The enables of the register clock gates switch in normal
+operation and are not victims here (design review N2).
 
 The glitch that a flop takes without effect comes from transient
 simulation of the kit's transistor netlists of sg13g2_sdfrbpq_1 and
 sg13g2_sdfrbpq_2 (``make reset-immunity``). A falling glitch on RESET_B
-with Q at 1 and the clock stopped, and a rising glitch on SCE that ends
-0.05 to 0.125 ns before a clock edge, are deepened until Q takes the wrong
-value, at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners:
+with Q at 1, once with the clock stopped and once with D at 1 and a rising
+edge near the glitch's end, and a rising glitch on SCE that ends shortly
+before a clock edge, are deepened until Q takes the wrong value, at the
+slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, with the
+alignment swept:
 
 ==========  ======  ==============================================
 pin         width   least depth that upsets Q (fraction of VDD)
 ==========  ======  ==============================================
-RESET_B     0.2 ns  0.63 (fast) to 0.90 (slow)
-RESET_B     1 ns    0.52 (fast) to 0.58 (slow)
-RESET_B     DC      0.50 (slow), 0.51 (typical and fast)
+RESET_B     0.1 ns  0.66 (fast) to 0.93 (slow)
+RESET_B     0.5 ns  0.50 (fast) to 0.59 (slow)
+RESET_B     DC      0.477 at every corner, with a clock edge
+RESET_B     DC      0.50 to 0.51 with the clock stopped
 SCE         1 ns    0.50 (fast) to 0.53 (slow)
 SCE         DC      0.49 (typical and fast), 0.50 (slow)
 ==========  ======  ==============================================
 
-Glitches of 0.1 ns and less leave Q alone at any depth on most corners.
-The least immunity is the DC one, 0.49 of VDD, and we keep 0.05 of VDD
-below it for supply noise at the receiving flop, which the estimate leaves
-out. The limit is 0.44 of VDD on every victim net.
+The running clock sets the RESET_B figures: a glitch that ends within
+0.025 ns of a rising edge upsets the flop at the least depth. The least
+immunity is 0.477 of VDD, and we keep 0.05 of VDD below it for supply
+noise at the receiving flop, which the estimate leaves out. The limit is
+0.42 of VDD on every victim net.
 
 The estimate (``make reset-noise``) takes each victim net's coupling to
 every other net from the extracted parasitics, at the slow and the fast
@@ -1043,6 +1054,8 @@ on the flow's extraction.
 The rule: every victim net is routed at twice the spacing on Metal2 to
 Metal5 (non-default rule ``held_spacing``), which the route script sets
 before global routing and again on the nets that each repair round adds.
+The chip must route its own wires to rst_n, rx_a_rst_n, rx_b_rst_n,
+scan_en and scan_mode under the same rule.
 ``make reset-noise`` checks on the final DEF that every victim net carries
 the rule and that no other net does. The release 2.1 figures are in
 "gse_dedup integration notes", section Release 2.1.

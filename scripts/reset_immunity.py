@@ -80,8 +80,9 @@ def clock(edges, vdd):
     return points
 
 
+# A RESET_B case without an offset has the clock stopped low.
 class Case:
-    def __init__(self, pin, cell, corner, width, ramp, offset=0.0, data=1):
+    def __init__(self, pin, cell, corner, width, ramp, offset=None, data=1):
         self.pin = pin
         self.cell = cell
         self.corner, self.section, self.vdd, self.temperature = corner
@@ -93,47 +94,78 @@ class Case:
         self.settled = True
 
     @property
+    def clocked(self):
+        return self.offset is not None
+
+    @property
+    def bench(self):
+        return (self.clocked, self.data)
+
+    @property
     def name(self):
         name = f"{self.pin}_{self.cell}_{self.corner}_w{self.width:g}"
         if self.pin == "SCE":
-            name += f"_d{self.data}_o{self.offset:+g}"
+            name += f"_d{self.data}"
+        if self.clocked:
+            name += f"_o{self.offset:+g}"
         return name
 
     @property
     def label(self):
         if self.pin == "SCE":
             return f"D={self.data} SCD={1 - self.data}, ends {self.offset:+.3f} ns from edge"
+        if self.clocked:
+            return f"Q=1 D=1, ends {self.offset:+.3f} ns from edge"
         return "Q=1, CLK low"
 
+    # Glitch against the edge under test
+    # The offset places the glitch's trailing half-depth crossing against the
+    # second rising clock edge. The edge moves out with the width, so that
+    # every glitch starts after Q is checked at 2.9 ns.
+    def aligned(self):
+        edge = 4.0 + self.width + self.ramp
+        start = edge + self.offset - self.width - self.ramp / 2
+        return edge, start, start + self.width + self.ramp
+
     # RESET_B glitch on a flop holding 1
-    # D=1 is loaded at the first edge, the clock then stays low and RESET_B
-    # dips once. Q must still be 1 once the glitch has settled.
+    # D=1 is loaded at the first edge and RESET_B dips once, with the clock
+    # either stopped low or rising again into D=1 near the glitch. Q must
+    # still be 1 once the glitch has settled. With the clock running, Q is
+    # also checked at the edge, because a reset that lands before the edge is
+    # sampled there by the next stage and then hidden by the flop's own
+    # capture of D=1.
     def reset_stimuli(self, depth):
         vdd = self.vdd
-        start = 3.0
-        end = start + self.width + self.ramp
+        checks = {"q_before": (2.9, 1)}
+        if self.clocked:
+            edge, start, end = self.aligned()
+            edges = [1.0, 2.0, edge, edge + 1.0]
+            checks["q_edge"] = (edge, 1)
+            checks["q_after"] = (max(end, edge + 1.0) + SETTLE, 1)
+        else:
+            start = 3.0
+            end = start + self.width + self.ramp
+            edges = [1.0, 2.0]
+            checks["q_after"] = (end + SETTLE, 1)
         stimuli = {
-            "clk": pwl(clock([1.0, 2.0], vdd)),
+            "clk": pwl(clock(edges, vdd)),
             "d": f"{vdd}",
             "scd": "0",
             "sce": "0",
             "reset_b": pwl([(0.0, vdd)] + glitch(start, self.width, self.ramp, vdd, vdd * (1 - depth))),
         }
-        return stimuli, start - 0.1, end + SETTLE, 1, 1
+        return stimuli, checks
 
     # SCE glitch at a capturing edge
     # The first edge loads the opposite of D, so that the edge under test
     # must change Q. D and SCD then differ, and SCE pulses before the second
-    # edge. The offset places the glitch's falling half-depth crossing against
-    # the clock edge, because the mux and master delay make the worst glitch
-    # one that ends shortly before the edge, whatever its width.
+    # edge. The mux and master delay make the worst glitch one that ends
+    # shortly before the edge, whatever its width.
     def scan_stimuli(self, depth):
         vdd = self.vdd
         data = self.data * vdd
         other = vdd - data
-        edge = 4.0 + self.width + self.ramp
-        start = edge + self.offset - self.width - self.ramp / 2
-        end = start + self.width + self.ramp
+        edge, start, end = self.aligned()
         stimuli = {
             "clk": pwl(clock([1.0, 2.0, edge, edge + 1.0], vdd)),
             "d": pwl([(0.0, other), (2.5, other), (2.5 + CLOCK_RAMP, data)]),
@@ -141,13 +173,13 @@ class Case:
             "sce": pwl([(0.0, 0.0)] + glitch(start, self.width, self.ramp, 0.0, vdd * depth)),
             "reset_b": f"{vdd}",
         }
-        return stimuli, 2.9, max(end, edge + 1.0) + SETTLE, 1 - self.data, self.data
+        return stimuli, {"q_before": (2.9, 1 - self.data), "q_after": (max(end, edge + 1.0) + SETTLE, self.data)}
 
     def deck(self, depth, paths, ports):
         if self.pin == "RESET_B":
-            stimuli, before, after, expect_before, expect_after = self.reset_stimuli(depth)
+            stimuli, checks = self.reset_stimuli(depth)
         else:
-            stimuli, before, after, expect_before, expect_after = self.scan_stimuli(depth)
+            stimuli, checks = self.scan_stimuli(depth)
         lines = [
             f"{self.pin} glitch of {depth:.5f} VDD, {self.width:g} ns on {self.cell}, {self.corner} corner",
             f".lib {paths['corner_lib']} {self.section}",
@@ -160,12 +192,11 @@ class Case:
         lines += [
             "xdut " + " ".join(NETS[port] for port in ports) + f" {self.cell}",
             f"cq q 0 {Q_LOAD}",
-            f".tran 5p {after + 0.1:.4f}n 0 20p",
-            f".meas tran q_before find v(q) at={before:.4f}n",
-            f".meas tran q_after find v(q) at={after:.4f}n",
-            ".end",
+            f".tran 5p {checks['q_after'][0] + 0.1:.4f}n 0 20p",
         ]
-        return "\n".join(lines) + "\n", expect_before, expect_after
+        lines += [f".meas tran {name} find v(q) at={moment:.4f}n" for name, (moment, _) in checks.items()]
+        lines.append(".end")
+        return "\n".join(lines) + "\n", {name: expected for name, (_, expected) in checks.items()}
 
 
 # SIMULATION
@@ -200,7 +231,7 @@ class Runner:
     def upset(self, case, depth):
         if self.stop.is_set():
             raise RunError("stopped after an earlier failure")
-        text, expect_before, expect_after = case.deck(depth, self.paths, self.ports[case.cell])
+        text, expected = case.deck(depth, self.paths, self.ports[case.cell])
         folder = self.run_dir / "decks" / case.name
         folder.mkdir(parents=True, exist_ok=True)
         deck = folder / f"{case.steps:02d}.sp"
@@ -220,12 +251,12 @@ class Runner:
         if result.returncode or errors:
             detail = "; ".join(errors[:3]) or " ".join(output.strip().splitlines()[-1:])
             raise RunError(f"{deck}: ngspice failed (exit {result.returncode}): {detail}")
-        before = measure(output, "q_before", log)
-        after = measure(output, "q_after", log)
-        if level(before, case.vdd) != expect_before:
-            raise RunError(f"{deck}: Q is {before:.3f} V before the glitch, expected {expect_before}")
-        case.settled = level(after, case.vdd) is not None
-        return level(after, case.vdd) != expect_after
+        values = {name: measure(output, name, log) for name in expected}
+        if level(values["q_before"], case.vdd) != expected["q_before"]:
+            raise RunError(f"{deck}: Q is {values['q_before']:.3f} V before the glitch, "
+                           f"expected {expected['q_before']}")
+        case.settled = level(values["q_after"], case.vdd) is not None
+        return any(level(values[name], case.vdd) != expected[name] for name in expected if name != "q_before")
 
     # Lowest threshold of a point
     # Depth 0 must keep Q, else the bench is broken. Each case is first tried
@@ -237,11 +268,11 @@ class Runner:
         checked = set()
         best = None
         for case in cases:
-            if case.data not in checked:
+            if case.bench not in checked:
                 if self.upset(case, 0.0):
                     raise RunError(f"{case.name}: Q is wrong even without a glitch (depth 0), "
                                    f"see {self.run_dir / 'decks' / case.name}")
-                checked.add(case.data)
+                checked.add(case.bench)
             if best is None:
                 if not self.upset(case, 1.0):
                     continue
@@ -278,6 +309,9 @@ def main():
     parser.add_argument("--ramp", type=float, default=0.02, help="glitch ramp, ns")
     parser.add_argument("--offsets", nargs="+", type=float, default=[round(-0.2 + 0.025 * step, 3) for step in range(11)],
                         help="SCE glitch end against the clock edge, ns")
+    parser.add_argument("--reset-offsets", nargs="+", type=float,
+                        default=[-0.1, -0.05, -0.025, 0.0, 0.025, 0.05, 0.1, 0.2, 0.5],
+                        help="RESET_B glitch end against the clock edge, ns")
     parser.add_argument("--resolution", type=float, default=0.01, help="bisection stop, fraction of VDD")
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
@@ -287,8 +321,9 @@ def main():
         raise RunError("--jobs must be 1 to 8")
     if min(args.widths) < args.ramp:
         raise RunError(f"width {min(args.widths):g} ns is below the ramp of {args.ramp:g} ns")
-    if not all(-1.0 <= offset <= 1.0 for offset in args.offsets):
-        raise RunError("--offsets must lie within 1 ns of the clock edge")
+    for option, values in [("--offsets", args.offsets), ("--reset-offsets", args.reset_offsets)]:
+        if not all(-1.0 <= offset <= 1.0 for offset in values):
+            raise RunError(f"{option} must lie within 1 ns of the clock edge")
     if shutil.which("ngspice") is None:
         raise RunError("ngspice not found on PATH")
 
@@ -316,20 +351,24 @@ def main():
 
     # Cases of each point
     # Offsets are tried from the middle of the list outwards, so that the
-    # first bisection of a point lands near its worst alignment.
-    middle = sorted(args.offsets)[len(args.offsets) // 2]
-    offsets = sorted(args.offsets, key=lambda offset: (abs(offset - middle), offset))
+    # first bisection of a point lands near its worst alignment. RESET_B has
+    # a point with the clock stopped and one with it running.
+    def outwards(values):
+        middle = sorted(values)[len(values) // 2]
+        return sorted(values, key=lambda offset: (abs(offset - middle), offset))
+
     points = []
     for pin in args.pins:
         for cell in args.cells:
             for corner in CORNERS:
                 for width in args.widths:
                     if pin == "RESET_B":
-                        cases = [Case(pin, cell, corner, width, args.ramp)]
+                        points.append([Case(pin, cell, corner, width, args.ramp)])
+                        points.append([Case(pin, cell, corner, width, args.ramp, offset)
+                                       for offset in outwards(args.reset_offsets)])
                     else:
-                        cases = [Case(pin, cell, corner, width, args.ramp, offset, data)
-                                 for offset in offsets for data in (1, 0)]
-                    points.append(cases)
+                        points.append([Case(pin, cell, corner, width, args.ramp, offset, data)
+                                       for offset in outwards(args.offsets) for data in (1, 0)])
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as executor:
         futures = [executor.submit(runner.point, cases, args.resolution, max(args.widths)) for cases in points]
@@ -346,36 +385,44 @@ def main():
     rows = []
     for cases, best in zip(points, results):
         case = cases[0]
+        clock_state = "running" if case.clocked else "stopped"
         if best is None:
-            rows.append((case.cell, case.pin, case.corner, case.width, None, None, None, "no upset at full depth"))
+            rows.append((case.cell, case.pin, clock_state, case.corner, case.width, None, None, None,
+                         "no upset at full depth"))
             continue
         fraction, upset, worst = best
-        rows.append((case.cell, case.pin, case.corner, case.width, fraction, fraction * case.vdd, upset, worst.label))
+        rows.append((case.cell, case.pin, clock_state, case.corner, case.width, fraction, fraction * case.vdd, upset,
+                     worst.label))
 
     def figure(value, width=0):
         return "immune".rjust(width) if value is None else f"{value:{width}.3f}"
 
-    header = ("cell", "pin", "corner", "width_ns", "threshold_vdd", "threshold_v", "upset_vdd", "worst_case")
+    header = ("cell", "pin", "clock", "corner", "width_ns", "threshold_vdd", "threshold_v", "upset_vdd", "worst_case")
     table = run_dir / "reset_immunity.tsv"
     with table.open("w") as handle:
         handle.write("\t".join(header) + "\n")
-        for cell, pin, corner, width, fraction, volts, upset, label in rows:
-            handle.write("\t".join([cell, pin, corner, f"{width:g}", figure(fraction), figure(volts), figure(upset), label]) + "\n")
+        for cell, pin, clock_state, corner, width, fraction, volts, upset, label in rows:
+            handle.write("\t".join([cell, pin, clock_state, corner, f"{width:g}", figure(fraction), figure(volts),
+                                    figure(upset), label]) + "\n")
 
-    print(f"{'cell':<18} {'pin':<8} {'corner':<8} {'width ns':>9} {'of VDD':>7} {'volts':>7} {'upset':>7}  worst case")
-    for cell, pin, corner, width, fraction, volts, upset, label in rows:
+    print(f"{'cell':<18} {'pin':<8} {'clock':<8} {'corner':<8} {'width ns':>9} {'of VDD':>7} {'volts':>7} {'upset':>7}"
+          f"  worst case")
+    for cell, pin, clock_state, corner, width, fraction, volts, upset, label in rows:
         shown = f"{width:g} dc" if width == DC_WIDTH else f"{width:g}"
-        print(f"{cell:<18} {pin:<8} {corner:<8} {shown:>9} {figure(fraction, 7)} {figure(volts, 7)} {figure(upset, 7)}  {label}")
+        print(f"{cell:<18} {pin:<8} {clock_state:<8} {corner:<8} {shown:>9} {figure(fraction, 7)} {figure(volts, 7)}"
+              f" {figure(upset, 7)}  {label}")
 
+    # Limit of each pin
+    # The lowest threshold over every case of the pin, clock stopped or running.
     limits = run_dir / "reset_immunity_limits.tsv"
     with limits.open("w") as handle:
-        handle.write("pin\tlimit_vdd\tcell\tcorner\twidth_ns\n")
+        handle.write("pin\tlimit_vdd\tcell\tclock\tcorner\twidth_ns\tworst_case\n")
         print()
         for pin in args.pins:
-            cell, _, corner, width, fraction, _, _, _ = min((row for row in rows if row[1] == pin and row[4] is not None),
-                                                            key=lambda row: row[4])
-            handle.write(f"{pin}\t{fraction:.4f}\t{cell}\t{corner}\t{width:g}\n")
-            print(f"{pin} limit {fraction:.3f} of VDD ({cell}, {corner}, {width:g} ns)")
+            cell, _, clock_state, corner, width, fraction, _, _, label = min(
+                (row for row in rows if row[1] == pin and row[5] is not None), key=lambda row: row[5])
+            handle.write(f"{pin}\t{fraction:.4f}\t{cell}\t{clock_state}\t{corner}\t{width:g}\t{label}\n")
+            print(f"{pin} limit {fraction:.3f} of VDD ({cell}, clock {clock_state}, {corner}, {width:g} ns, {label})")
 
     print(f"\n{runner.count} simulations of {len(points)} points in {time.monotonic() - started:.0f} s, "
           f"bisection to {args.resolution:g} of VDD, glitch ramps {args.ramp:g} ns")
