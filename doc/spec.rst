@@ -1036,20 +1036,22 @@ up to ten times the coupling (Cc/Ctot 0.49 against 0.05 on
 reset_spine_5_net). We have no measurement to choose between them, so the
 check reads both, and both must pass.
 
-On 2.0's layout the worst estimates are:
+On 2.0's layout, with the victim nets of 2.1, the worst estimates are:
 
-=====================  ===========================  ==========================
-net                    sign-off's extraction        flow's extraction
-=====================  ===========================  ==========================
-reset spine, worst     0.085 (reset_spine_7_net)    0.358 (reset_spine_5_net)
-scan_en tree, worst    0.358                        0.502
-rx_a_rst_n             0.337                        0.414
-=====================  ===========================  ==========================
+========================  ===========================  ==========================
+net                       sign-off's extraction        flow's extraction
+========================  ===========================  ==========================
+reset spine, worst        0.085 (reset_spine_7_net)    0.358 (reset_spine_5_net)
+scan_en tree, worst       0.358 (net3832)              0.502 (net3832)
+rx_a_rst_n                0.337                        0.414
+request to abort_b_sync   0.161                        0.414
+scan_mode tree            0.161                        0.385
+========================  ===========================  ==========================
 
 So the spine does not come near the 0.71 to 0.73 of the supply that the
-placement stage estimated before routing, but a net of the scan_en tree
-(an sg13g2_buf_1 driving 190 fF beside switching data) is over the limit
-on the flow's extraction.
+placement stage estimated before routing, but two nets of the scan_en tree
+(net3832, an sg13g2_buf_1 driving 190 fF beside switching data, and
+net25361 at 0.438) are over the limit on the flow's extraction.
 
 The rule: every victim net is routed at twice the spacing on Metal2 to
 Metal5 (non-default rule ``held_spacing``), which the route script sets
