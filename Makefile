@@ -158,8 +158,14 @@ endif
 $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(BUILD)/6_route.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
-$(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def_to_gds.py
+# The database reader that sign-off's extraction uses joins a routing path
+# only where it starts, and read a spare's tie net as open where the router
+# had written a branch ahead of the path that it starts on. The paths of
+# each net are put in an order that the reader follows; the metal is the
+# same.
+$(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def_to_gds.py scripts/def_order_paths.py
 	$(call layout_stage,final)
+	python3 scripts/def_order_paths.py $(BUILD)/6_final.def $(BUILD)/6_final.def
 	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 # Pictures of the placed design (cell density) and the routed one (signal
