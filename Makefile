@@ -551,10 +551,12 @@ SPARE_ISLANDS := 192
 SPARE_REACH := 150
 SPARE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
 SPARE_DEF ?= $(BUILD)/6_final.def
+# SPARE_FLAGS=--allow-used after a metal-only change that uses spares.
+SPARE_FLAGS ?=
 
 spare-reach: $(SPARE_DEF)
 	python3 scripts/spare_reach.py --def $(SPARE_DEF) $(SPARE_LEFS:%=--lef %) \
-	  --mix flow/spares.tsv --islands $(SPARE_ISLANDS) --reach $(SPARE_REACH) \
+	  --mix flow/spares.tsv --islands $(SPARE_ISLANDS) --reach $(SPARE_REACH) $(SPARE_FLAGS) \
 	  --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --table $(BUILD)/spare_islands.tsv
 
 spare-reach-cases:
