@@ -331,6 +331,67 @@ to the final DEF of record 013:
   both modes at both corners (worst +0.032 ns, eg_data[26] hold, func,
   fast).
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 has the RTL, function, ports, pins, outline, supply pins,
+macros and floorplan of 2.0, at the same 7.50 ns. Its layout adds islands
+of spare cells for later metal-only changes and routes the held nets under
+a noise rule ("gse_dedup specification", sections Spare cells and Reset
+and clock net noise). A chip that takes 2.1 changes the following:
+
+* Views. The block was laid out again, so the chip takes every view of
+  2.1. ``make views-compare`` holds them to 2.0's (``make release-2.0``
+  rebuilds those from commit ``0259fd7`` to the recorded final DEF,
+  sha256 7f234005f730...). The abstracts have the same outline and the
+  same 189 pins; the antenna figures of 183 pins differ, since their wires
+  inside the block are new. The timing views have the same pins and arcs;
+  the minimum period of core_clk in the slow view is 7.382 ns (2.0: 7.395
+  ns). The hand-off SDC have the same lines, and the budgets at the pins
+  move by at most 0.08 ns:
+
+  ==========================  ======  ================  ================  ========
+  budget at the pins          corner  2.0 (ns)          2.1 (ns)          change
+  ==========================  ======  ================  ================  ========
+  eg_* output, max            slow    2.2745            2.2264            -0.0481
+  eg_* output, min            slow    -2.3867           -2.3075           +0.0792
+  eg_ready input, max         slow    6.8589            6.8426            -0.0163
+  eg_ready input, min         slow    1.9533            1.9385            -0.0148
+  eg_* output, max            fast    3.4458            3.4871            +0.0413
+  eg_* output, min            fast    -1.1132           -1.1380           -0.0248
+  eg_ready input, max         fast    5.5754            5.5667            -0.0087
+  eg_ready input, min         fast    0.7920            0.7842            -0.0078
+  ==========================  ======  ================  ================  ========
+
+  In shift mode the tester budgets move by at most 0.031 ns. Under 2.0's
+  hand-off SDC every port slack of the 2.1 block is met in both modes at
+  both corners (worst +0.151 ns, scan_in[1] hold, shift, fast), so a chip
+  closed with 2.0's budgets stays closed.
+* Spare cells. The block holds 192 islands of ten spare cells and three
+  ties each (2,496 cells, 37,275 um2, 2.15% of the standard-cell area),
+  every logic cell within 150 um of a spare of each type. A metal-only
+  change finds a spare by its name (``spare_i<island>_<cell>_<k>``, for
+  example with ``get_cells spare_i*``), takes the inputs that it needs off
+  the island's tie nets (``spare_i<island>_tie<hi|lo>_<k>_net``) and wires
+  them and the spare's output into the logic, leaving every cell in place,
+  so that only the metal and via masks change. A spare flop is clocked
+  from the nearest leaf net of its clock tree and reset from the nearest
+  net of its reset tree; it stays off the scan chains unless the change
+  stitches it in. The change's own checks then count a connected spare as
+  logic (the chain and hold-buffer checks), and ``make spare-reach
+  SPARE_FLAGS=--allow-used`` lists the spares used and judges the reach of
+  the rest. A change larger than a few gates takes new base layers.
+* Held nets. Inside the block every net of the resets, the path reset
+  requests, scan_en and scan_mode is routed at twice the spacing, and the
+  estimated glitch stays under the limit of 0.42 of VDD on both
+  extractions. The chip must route its own wires to rst_n, rx_a_rst_n,
+  rx_b_rst_n, scan_en and scan_mode at twice the spacing or shielded, and
+  drive each with at least an sg13g2_buf_4, the driving cell of the
+  block's constraints, so that the glitch at the pin also stays under the
+  limit.
+* Power. The spares add 0.51 uW of leakage at typical (an estimate from
+  the Liberty's cell leakage).
+
 The clock arrivals under Clocks, the chain lengths under Scan chains and
 the IR drop under Power are those of the 2.0 layout.
 
