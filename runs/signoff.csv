@@ -6,19 +6,19 @@ gse_dedup,bench_power_end_ns,61906
 gse_dedup,bench_skip_recovery_lost,0
 gse_dedup,bench_workload_end_ns,58906
 gse_dedup,bench_workload_start_ns,700
-gse_dedup,cell_area_um2,1.70369e+06
+gse_dedup,cell_area_um2,1.73212e+06
 gse_dedup,core_area_um2,5.91573e+06
 gse_dedup,die_area_um2,5.96932e+06
 gse_dedup,excepted_endpoints,264
 gse_dedup,exceptions,17
-gse_dedup,hold_slack_ns,0.091371
+gse_dedup,hold_slack_ns,0.09756
 gse_dedup,max_delays_ns,7.5
 gse_dedup,period_ns,7.5
-gse_dedup,power_mw,53.7969
-gse_dedup,setup_slack_ns,0.112166
+gse_dedup,power_mw,53.5124
+gse_dedup,setup_slack_ns,0.128497
 gse_dedup,synth_cells,88931
 gse_dedup,timed_endpoints,85557
-gse_dedup,wire_length_um,9.14283e+06
+gse_dedup,wire_length_um,9.18623e+06
 gse_dedup_eco1,bench_cycles,16903
 gse_dedup_eco1,bench_egress_words_per_kcycle,1000
 gse_dedup_eco1,bench_lost_fragments,0
