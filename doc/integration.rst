@@ -341,7 +341,8 @@ a noise rule ("gse_dedup specification", sections Spare cells and Reset
 and clock net noise). A chip that takes 2.1 changes the following:
 
 * Views. The block was laid out again, so the chip takes every view of
-  2.1. ``make views-compare`` holds them to 2.0's (``make release-2.0``
+  2.1. ``make views-compare`` in the recorded ``make signoff`` at
+  ``9863aa3`` holds them to 2.0's (``make release-2.0``
   rebuilds those from commit ``0259fd7`` to the recorded final DEF,
   sha256 7f234005f730...). The abstracts have the same outline and the
   same 189 pins; the antenna figures of 183 pins differ, since their wires
@@ -393,7 +394,10 @@ and clock net noise). A chip that takes 2.1 changes the following:
   the Liberty's cell leakage).
 
 The clock arrivals under Clocks, the chain lengths under Scan chains and
-the IR drop under Power are those of the 2.0 layout.
+the IR drop under Power are those of the 2.0 layout. On 2.1 the chains are
+the same, core_clk's mean arrival at the registers is 2.143 ns at slow
+(2.0: 2.159 ns), and ``make ir-crossings`` gives 0.090% on VDD and 0.101%
+on VSS at 53.51 mW.
 
 Outline and pins
 ----------------

@@ -88,3 +88,85 @@ are strong (sg13g2_buf_16, about 1 kOhm): with Cc/Ctot of 0.39 on the
 flow's extraction a weak driver would take most of it. The tap and tree
 buffers below the spine are sized by repair, and the check covers them as
 victims.
+
+Sign-off runs
+-------------
+
+A whole ``make signoff`` from a clean checkout of run 6 at 9884275 passed
+every check it reached but one::
+
+  FAIL  parasitics   0 of 3 items passed, 247 s
+        fail slow_1p08V_125C: 1 of 112717 loaded nets have no or partial
+        parasitics (unrouted or open?): spare_i143_tielo_0_net
+
+The router's wiring check found no fault on that net, and its metal joins
+all nine pins. Sign-off's extraction built two resistor trees for it, one
+from the tie's output and one through the spares' inputs: the router had
+written a branch of Metal2 (up to the tie's via) ahead of the paths that
+its start point lies on, and the database reader joins a path only at its
+start. With that one path moved after the others, a second extraction
+read the net whole. ``scripts/def_order_paths.py`` now puts each net's
+paths in such an order in the final DEF (104,520 of 112,781 nets
+reordered, the same metal), and an extraction of the reordered DEF reads
+all 112,717 loaded nets whole. The run was stopped once its LVS had
+passed, and its own checks, run by hand on its build, all passed.
+
+The recorded run, a clean ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh checkout of 9863aa3 with an empty build folder (68 minutes, 8
+threads), built the same layout (final DEF sha256 31f4fef47e5d...), rebuilt
+2.0 to its recorded final DEF and ended::
+
+  PASS  parasitics   3 of 3 items passed, 259 s
+  PASS  slack        42 of 42 items passed, 290 s
+  PASS  clocks       16 of 16 items passed, 473 s
+  PASS  lvs          11 of 11 items passed, 1235 s
+  PASS  drc          3 of 3 items passed, 3127 s
+  SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every own check passed, among them::
+
+  release-2.0: final DEF sha256 7f234005f730..., as recorded
+  ok    slacks_previous_shift_fast: 360 port slacks under the release before's hand-off constraints, worst +0.1513 ns (scan_in[1] hold)
+  views-compare: pins, outline and budgets as in the release before
+  spare-reach: PASS 192 islands, 2496 spares, worst reach 143.6 um within 150 um
+  reset-noise: PASS 4254 victim nets of 26 roots, worst 0.039 of VDD on net3789 (scan_en), limit 0.42
+  reset-noise: PASS 4254 victim nets of 26 roots, worst 0.313 of VDD on net45106 (scan_en), limit 0.42
+
+The two reset-noise lines are sign-off's extraction and the flow's. The
+route stage of that run still warns about the spine::
+
+  [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set
+  or reset pins: reset_spine_5_net may move by 0.63 of the supply.
+
+where ``make reset-noise`` gives reset_spine_5_net 0.278 of VDD on the
+flow's extraction and under 0.01 on sign-off's. The route stage of 2.0
+warned of 0.62 on one net, so by the flow's own estimate the rule did not
+lower the spine's figure; the README keeps this open.
+
+Before and after
+----------------
+
+Sign-off figures of the recorded runs (2.0 at 7fe5e59, 2.1 at 9863aa3);
+clock figures from ``make clock-tree`` (slow, late derate), glitch
+estimates from ``make reset-noise`` with 2.1's victim nets.
+
+===============================  ===============================  ===============================
+figure                           2.0                              2.1
+===============================  ===============================  ===============================
+worst setup (func, slow)         +0.112 ns (release reader)       +0.128 ns (bank 1 read)
+worst hold (fast)                +0.091 ns                        +0.098 ns
+typical hold                     +0.152 ns                        +0.185 ns
+hold buffers                     3,813 cells, 2.18%               3,425 cells, 2.00%
+core_clk insertion, skew         1.742 / 2.159 / 2.291, 0.549 ns  1.739 / 2.143 / 2.280, 0.541 ns
+rx_a_clk insertion, skew         2.089 / 2.226 / 2.311, 0.222 ns  2.150 / 2.203 / 2.267, 0.118 ns
+rx_b_clk insertion, skew         2.092 / 2.157 / 2.241, 0.149 ns  2.102 / 2.175 / 2.247, 0.145 ns
+scan_clk skew, three trees       0.549 ns                         0.541 ns
+placed cells (fill aside)        112,377                          113,983 (111,487 without spares)
+cell area                        1,703,690 um2                    1,732,115 um2 (1,694,840 without)
+spare cells, share               none                             2,496 in 192 islands, 2.15%
+power (typical, workload)        53.80 mW                         53.51 mW
+held-net glitch, sign-off's      0.358 of VDD (net3832)           0.039 of VDD (net3789)
+held-net glitch, flow's          0.502 of VDD (net3832)           0.313 of VDD (net45106)
+reset spine, flow's extraction   0.358 (reset_spine_5_net)        0.280 (reset_spine_6_net)
+flow's warning on the spine      0.71 to 0.73; routed 0.62        0.71 to 0.73; routed 0.63 to 0.69
+===============================  ===============================  ===============================

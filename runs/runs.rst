@@ -59,6 +59,10 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 015     sign-off       2dd0221      +0.013    0.0       +0.102  -         0      1,709,747
 015     route, run 7   ea9a1a4      +0.105    0.0       +0.099  0         0      1,703,693
 015     sign-off       7fe5e59      +0.112    0.0       +0.091  -         0      1,703,690
+016     route, run 5   367f7a1      +0.087    0.0       +0.098  0         0      1,730,241
+016     route, run 6   12d1f1f      +0.118    0.0       +0.104  0         0      1,732,115
+016     sign-off       9884275      -         -         -       -         -      -
+016     sign-off       9863aa3      +0.128    0.0       +0.098  -         0      1,732,115
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -101,6 +105,11 @@ the routed ECO round (run 4 of record 015 made from an uncommitted state
 before 1f324a8). The first sign-off row of record 015 is a whole run that
 failed sign-off's clocks check only, the second the recorded clean run
 of 2.0, both with DRC from the kit's deck.
+
+Record 016 is the layout of release 2.1 with spare islands and the
+held-net rule. The first sign-off row is a whole run stopped after sign-off's
+parasitics check failed on one spare tie net (no figures recorded), the
+second the recorded clean run, both with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas

@@ -9,73 +9,119 @@ one flat block in IHP SG13G2 with a 133.3 MHz core clock (release 2.0), two
 asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
 full scan.
 
-Release 2.0 is the signed-off release. Main holds the work on release
-2.1, which lays out 2.0's RTL again with spare-cell islands for later
-metal-only changes and with the reset and scan-enable nets routed under a
-noise rule. 2.1 is not signed off yet, and the figures below are those of
-2.0.
-
-Release 2.0 is the faster grade: core_clk at 7.50 ns (133.3 MHz) in place
-of 1.2's 8.51 ns, with the same function, ports, pins, outline, macros and
-floorplan and every other target unchanged. It is signed off: its figures
-are those of commit `7fe5e59` (record 015), whose clean `make signoff
+Release 2.1 is the signed-off release. It lays out 2.0's RTL again, file
+for file unchanged, with 192 islands of spare cells for later metal-only
+changes and with the held reset and test nets routed under a noise rule,
+at 2.0's 7.50 ns (133.3 MHz) and every other target of 2.0. Its figures
+are those of commit `9863aa3` (record 016), whose clean `make signoff
 SIGNOFF_FLAGS=--record` passed the whole sign-off with the period goal of
-7.50 ns and the power goal of 76.0 mW met, and every own check. Release
-1.2 (8.51 ns, figures of `aae9e8b`) stays buildable with `make
-release-1.2`.
+7.50 ns and the power goal of 76.0 mW met, and every own check. Main adds
+after it only documents, the recorded figures and a make option
+(`SPARE_FLAGS`) that the release does not use. Release 2.0 (figures of
+`7fe5e59`) stays buildable with `make release-2.0`.
 
-![routed layout of gse_dedup 2.0](doc/layout_routed.png)
+![routed layout of gse_dedup 2.1](doc/layout_routed.png)
 
-The picture shows the routed block of 2.0 (signal wires in red, the eight
+The picture shows the routed block of 2.1 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
 corner), drawn by `make picture` from the final DEF of the recorded run
-(sha256 7f234005f730..., which `make release-2.0` gives byte for byte). `doc/layout_gates.png` marks the 656 register clock gates over the
-scoreboard in the south zone and beside the ingress, and
+(sha256 31f4fef47e5d...). `doc/layout_spares.png` marks the 192 spare
+islands, `doc/layout_gates.png` the 656 register clock gates, and
 `doc/layout_placed.png` shows the cell density of the placement.
 
 ## Targets
 
-The figures of 2.0 come from the whole sign-off run recorded in
+The figures of 2.1 come from the whole sign-off run recorded in
 `runs/signoff.csv` and the own checks of the same `make signoff`, run from
-a clean checkout of commit `7fe5e59` with an empty build folder on 8
-threads (record 015). Those of 1.2 come from its recorded run at `aae9e8b`
-(record 013), at 8.51 ns.
+a clean checkout of commit `9863aa3` with an empty build folder on 8
+threads (record 016). Those of 2.0 come from its recorded run at `7fe5e59`
+(record 015).
 
-| target | specification | 2.0 (7.50 ns) | 1.2 (8.51 ns) | source |
+| target | specification | 2.1 | 2.0 | source |
 |---|---|---|---|---|
-| core_clk period | <= 7.50 ns (2.0's goal); 8.51 ns limit | 7.50 ns | 8.51 ns | sign-off goals |
-| setup, both modes, all corners | >= 0 ns | +0.112 ns (func, slow) | +0.069 ns | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.091 ns (fast) | +0.114 ns | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.152 ns | +0.196 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 2.18% (3,813 cells) | 2.52% (4,938) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.549, rx_a 0.222, rx_b 0.149 ns | core 0.484, rx_a 0.213, rx_b 0.166 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.549 ns | 0.484 ns | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.291, rx_a 2.311, rx_b 2.241 ns | core 2.607, rx_a 2.572, rx_b 2.552 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.09% (sign-off), 0.107% (own, VSS) | 0.096%, 0.094% | sign-off ir, `make ir-crossings` |
-| DRC, LVS, antennas, routing | clean | 0 (extra rules on), clean, 0, 0 | the same | sign-off |
-| head-of-window latency | <= 8 core cycles | 8 cycles (7 with the query on the carrier) | 8 cycles | `make head-latency` |
+| core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | sign-off goals |
+| setup, both modes, all corners | >= 0 ns | +0.128 ns (func, slow) | +0.112 ns | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.098 ns (fast) | +0.091 ns | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.185 ns | +0.152 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 2.00% (3,425 cells) | 2.18% (3,813) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.541, rx_a 0.118, rx_b 0.145 ns | core 0.549, rx_a 0.222, rx_b 0.149 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.541 ns | 0.549 ns | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.280, rx_a 2.267, rx_b 2.247 ns | core 2.291, rx_a 2.311, rx_b 2.241 ns | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.079% (sign-off), 0.101% (own, VSS) | 0.09%, 0.107% | sign-off ir, `make ir-crossings` |
+| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | the same | sign-off |
+| head-of-window latency | <= 8 core cycles | 8 cycles | 8 cycles | `make head-latency` |
 | egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | bench workload |
-| lost fragments, workload and smallest frames at full rate | 0 | 0 | 0 | bench workload, `make full-rate` |
-| fragments lost after a skip that follows a loss on both paths | 0 | 0 | 0 | bench `skip_recovery` |
-| power, typical, workload | <= 76.0 mW | 53.80 mW at 133.3 MHz | 50.69 mW at 117.5 MHz | sign-off power |
-| cells | about 32,000 (estimate); planned 94,000, at most 188,000 | 88,931 (83,441 without buffers and ties) | 88,809 (82,276) | sign-off size |
-| cell area | (none) | 1,703,690 um2 | 1,860,130 um2 | sign-off placement |
-| die area | <= 5,969,318 um2 | 5,969,318 um2 (outline as 1.1) | the same | sign-off goals |
-| south-zone density (fill aside) | <= 60% | 50.9% placed | 51.7% placed | `make check` |
-| pins and hand-off budgets | those of 1.2 | 189 pins as 1.2; 1.2's hand-off SDC met at every port (worst +0.032 ns) | 189 pins as 1.1 | `make views-compare` |
+| lost fragments at full rate, smallest frames, two-fragment PDUs, after a skip | 0 | 0 | 0 | bench, `make full-rate` |
+| power, typical, workload | <= 76.0 mW | 53.51 mW | 53.80 mW | sign-off power |
+| cells (synthesis) | planned 94,000, at most 188,000 | 88,931 (83,441 without buffers and ties) | the same netlist | sign-off size |
+| placed cells, fill aside | (none) | 113,983 (111,487 without spares) | 112,377 | sign-off placement |
+| cell area | (none) | 1,732,115 um2 (1,694,840 without spares) | 1,703,690 um2 | sign-off placement |
+| spare islands | reach <= 150 um, share 1% to 2.5% | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | none | `make spare-reach` |
+| held-net glitch estimate | <= 0.42 of VDD | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.358, 0.502 | `make reset-noise` |
+| die area | <= 5,969,318 um2 | 5,969,318 um2 | the same | sign-off goals |
+| south-zone density (fill aside) | <= 60% | 51.4% | 50.9% | `make check` |
+| pins and hand-off budgets | those of 2.0 | 189 pins as 2.0; 2.0's hand-off SDC met at every port (worst +0.151 ns) | 189 pins as 1.2 | `make views-compare` |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
 The SRAM macros have slow, typical and fast Liberty views of their own
 (the fast one at -55 C), so no timing figure rests on a typical-only
 model. The setup uncertainty of core_clk stays 0.256 ns (3% of 8.51 ns,
-the locked floor), 3.4% of 7.50 ns.
+the locked floor), 3.4% of 7.50 ns. The worst setup end of 2.1 is bank 1's
+read into its read register (+0.128 ns), and the worst hold end the write
+data of ingress buffer B (+0.098 ns, fast).
 
 The cell estimate of the requirements was about 32,000. The first
 synthesis counted about three times that at either carrier setting,
 because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
+
+## What 2.1 changed, and why
+
+2.0's RTL, synthesis, floorplan, pins, macros, grid, clock trunk and
+designed clock levels and reset spine are kept. What changed:
+
+* Spare cells (specification, section Spare cells). A late fix to 2.0
+  needed new base layers, since the layout held no spare cell. The
+  placement script now lays 192 islands over the rows once the logic is
+  legal, each of a scan flop, a mux, two XNORs, a NAND, a NOR, an AOI, an
+  inverter, a buffer and a delay cell with three ties (194.2 um2), one
+  island for each lattice cell of 135 um Manhattan reach, so that every
+  logic cell lies within 150 um of a spare of each type. Inputs are tied
+  within the island, outputs are open, the flops are unclocked and off
+  the chains, and the spares are held in place and from sizing. They take
+  2.15% of the cell area and 0.51 uW of leakage (typical, an estimate).
+  `make spare-reach` checks count, mix, ties, open outputs, reach and
+  share; on 2.0's layout it fails.
+* Held nets (specification, section Reset and clock net noise). Placement
+  warned that neighbours could move the reset spine by up to 0.73 of the
+  supply. On 2.0's routed layout the estimate of `make reset-noise` is far
+  lower on the spine (0.085 on sign-off's extraction, 0.358 on the
+  flow's), but two nets of the scan_en tree are over the limit of 0.42 of
+  VDD on the flow's extraction (0.502), which finds up to ten times the
+  coupling of sign-off's on the same layout. The limit comes from circuit
+  simulation of the kit's scan flops (`make reset-immunity`: RESET_B
+  upsets at 0.477 of VDD with a clock edge inside a long glitch) less 0.05
+  for supply noise. All 4,254 nets of the resets, the path reset requests
+  to and from their synchronizers, rst_n, scan_en and scan_mode are routed
+  at twice the spacing on Metal2 to Metal5; the worst estimate is 0.313.
+* Final DEF. Sign-off's extraction read one spare tie net as open where
+  the router had written a branch ahead of the path it starts on; each
+  net's routing paths are now written in an order that the database
+  reader follows (`scripts/def_order_paths.py`), with the same metal.
+* Checks. The floorplan check, the scan-shift chain count and the
+  hold-buffer share tell unclocked spares apart by their open outputs, so
+  a spare that a later change connects counts as logic again.
+
+## Power and area of 2.1
+
+Sign-off's power at the typical corner on the workload run is 53.51 mW at
+133.3 MHz against 53.80 mW for 2.0 (clock 18.56 mW, sequential 22.28 mW,
+combinational 4.50 mW, macros 8.17 mW, leakage 0.026 mW in all). The cell
+area grew 1.7% over 2.0's, by the spares' 37,275 um2; without them it is
+0.5% smaller. Sign-off's size check counts the synthesized netlist, which
+is 2.0's (88,931 cells).
 
 ## Power and area of 2.0
 
@@ -137,6 +183,9 @@ repair 2,500 more hold cells; the runs that used smaller cells there cost
 The outline is fixed, so the die area is the same.
 
 ## Releases
+
+**2.1** is 2.0's RTL laid out again with spare islands and the held-net
+rule (above, record 016). Its figures are those of commit `9863aa3`.
 
 **2.0** is the faster grade: core_clk at 7.50 ns (133.3 MHz) in place of
 8.51 ns, with the function, ports, pins, outline, macros, floorplan and
@@ -200,7 +249,11 @@ commit is `31485f9`. Its release run at `b334219` ended `SIGNOFF PASS
 gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
 
 Each is rebuilt from its own commit in `build/releases/`, by the make
-of that commit: `make release-1.0` builds 1.0 to its final layout and
+of that commit. `make release-2.0` builds 2.0 from its last commit
+`0259fd7` to its final layout and views and requires the final DEF of
+record 015 (sha256 7f234005f730..., the DEF that the recorded run's
+sign-off report lists), which the rebuild in the recorded run of 2.1
+matched; `make release-1.0` builds 1.0 to its final layout and
 views, `make release-1.1` builds 1.0 and the ECO on it to the final
 layout and views of 1.1 and requires the final DEF of record 010 (sha256
 173b0edc7229...), which the rebuild in the recorded run matched, and
@@ -214,6 +267,33 @@ points in a netlist stay on main for later ECOs, which put their patches
 in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
+
+Release 2.1: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
+checkout of `9863aa3` with an empty build folder (68 minutes, 8 threads)
+built the block to GDS and its views, rebuilt release 2.0 to its recorded
+final DEF, and ended:
+
+* `SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen, rebuilt,
+  levels, faults, record`, the period goal of 7.50 ns and the power goal
+  of 76.0 mW (53.51 mW) met;
+* every own check passed: the floorplan check, scan shift through all 16
+  chains (path resets high and low), four-state reset on the RTL and the
+  synthesized netlist, head-of-window latency, the full-rate runs (the
+  two-fragment runs included) and the gap timeout at 2725 ticks and at
+  2950, the gating checks on all 12 bench runs, the reset-domain check of
+  the netlist, the path reset runs, the unit benches, the four proofs of
+  the gated units against 1.1, typical-corner hold, the hold-buffer share,
+  the clock trees, IR at the hub's crossings, the views against the routed
+  block and against the views of 2.0, the spare islands and their 23
+  cases, and the held-net noise on both extractions.
+
+RELEASE_RUN_LINE
+
+The runs before it (record 016): a quick sign-off of run 5 (slack,
+electrical, clocks) and a partial one (15 checks) passed; a whole run of
+run 6 at `9884275` failed sign-off's parasitics check on one spare tie net
+that its extraction read as open (the DEF path order, fixed in `9863aa3`),
+and was stopped once its LVS and own checks had passed.
 
 Release 2.0: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `7fe5e59` with an empty build folder (60 minutes, 8 threads)
@@ -257,25 +337,44 @@ equivalence and RTL checks pass. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
-Open in release 2.0:
+Open in release 2.1:
 
+* The enables of the 672 register clock gates share the gate cell's input
+  stage with scan_en but switch in normal operation, so they are neither
+  under the held-net rule nor in `make reset-noise` (design review N2).
+  Taken as held, 201 of their nets were over 0.44 of VDD on the flow's
+  extraction (worst 0.598) and 3 on sign-off's (worst 0.489) on run 5 of
+  record 016. Noise on such sampled nets, and on D pins in general, needs
+  an analysis with timing windows that the project does not have.
+* The route stage still warns that neighbours could move
+  reset_spine_5_net by 0.63 to 0.69 of the supply (RSZ-9971), by an
+  estimate whose model it does not give. `make reset-noise`, with the
+  specification's model, gives that net 0.278 of VDD on the flow's
+  extraction and under 0.01 on sign-off's, against the limit of 0.42. It
+  is the spine segment that crosses the bank stack on Metal5 to the west
+  tap; a branch of its own for that tap was not tried. On 2.0 the same
+  warning gave 0.62 on one net after routing.
+* The two extractions split the same capacitance differently, the flow's
+  finding up to ten times sign-off's coupling on long nets; the check
+  takes both, and no measurement decides between them.
+* The 0.05 of VDD kept below the flop immunity for supply noise rests on
+  no dynamic IR analysis.
+* No metal-only change has been made on the spares yet, so routing its
+  wires beside the held nets' rule and hooking a spare flop to its clock
+  and reset trees are untried.
 * The one-hot test and mark decodes and the registered gap-timer cuts of
-  record 014's plan (R2 to R6) are not in 2.0. On the routed database of
-  `7fe5e59` their classes pass by more than 0.3 ns in the flow's timing
-  (record 015, run 7); the nearest end is the release reader's committed
-  count (+0.105 ns flow, +0.112 ns sign-off).
-* core_clk's skew is 0.549 ns against 0.6 ns: the ten macro clock pins are
-  taken about 0.3 ns early on purpose, so the margin is 0.05 ns.
+  record 014's plan (R2 to R6) are not in 2.0 or 2.1; their classes pass
+  on the routed database.
+* core_clk's skew is 0.541 ns against 0.6 ns: the ten macro clock pins are
+  taken about 0.3 ns early on purpose, so the margin is 0.06 ns.
 * Two-fragment PDUs of two-word frames, which GSE does not allow but the
-  ingress accepts, are lost at full rate (design review V2), in 1.2 as well.
-* Placement warns that neighbouring wires could switch the core reset
-  spine's nets by up to 0.75 of the supply; the spine has not been
-  analysed for noise.
+  ingress accepts, are lost at full rate (design review V2), as in 1.2
+  and 2.0.
 * An rx path reset of three to seven core cycles may let one complete frame
   through, and one shorter than an rx period may be missed by the parser
   (the specification, section Reset).
 
-Of release 1.2, still true of 2.0 unless the item says otherwise:
+Of release 1.2, still true of 2.0 and 2.1 unless the item says otherwise:
 
 * The clock gates add a level to core_clk's tree, so the mean arrival at
   the block's registers rose from 2.168 to 2.481 ns (slow) and from 0.875
