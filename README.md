@@ -491,20 +491,26 @@ the release's query already on the carrier), smallest frames at full rate
 with the gap-skip cases, two-fragment PDUs of the smallest legal GSE
 frames on one carrier at full rate (also with the core at 7.56 ns), the
 gap timeout at its limit and above it, and the gating checks on every
-bench run); and the layout to its final database.
+bench run); the layout to its final database; the spare islands of the
+final DEF and their test cases (`make spare-reach`, `make
+spare-reach-cases`); and the held-net noise on the flow's extraction
+(`make reset-noise-flow`).
 
 `make signoff` builds the block to GDS, writes its hand-off views
 (`make views`: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the
 hold-buffer report), runs the whole sign-off and then the own checks,
 including `make equiv-gating` (the gated units against 1.1's RTL, which
 it takes from git), `make routed-checks`, `make views-check` and `make
-views-compare` (the views against those of 1.2, which `make release-1.2`
-builds). `make ir-crossings` takes each instance's power from the
+views-compare` (the views against those of 2.0, which `make release-2.0`
+builds), `make spare-reach` and `make reset-noise` (on sign-off's
+extraction and the flow's). `make ir-crossings` takes each instance's power from the
 sign-off run, so it runs after it. `make register-loads` measures how
 often each register group loads on the workload run, `make pin-table`
 writes the pin table of the floorplan from 1.1's abstract, and `make
 model` runs the protocol models (outside CI; it needs the Debian package
-rumur).
+rumur). `make reset-immunity` simulates the kit's scan flops against
+glitches on RESET_B and SCE, from which the specification takes the noise
+limit (outside CI; it needs ngspice and about four minutes).
 
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence programs named with their versions in
