@@ -133,6 +133,12 @@ and every own check passed, among them::
   reset-noise: PASS 4254 victim nets of 26 roots, worst 0.313 of VDD on net45106 (scan_en), limit 0.42
 
 The two reset-noise lines are sign-off's extraction and the flow's. The
+release run (``signoff run signoff/gse_dedup.toml --release``) at
+8d5c704, on the build of the recorded run, ended::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults
+ The
 route stage of that run still warns about the spine::
 
   [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set

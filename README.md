@@ -287,7 +287,13 @@ final DEF, and ended:
   block and against the views of 2.0, the spare islands and their 23
   cases, and the held-net noise on both extractions.
 
-RELEASE_RUN_LINE
+The release run (`signoff run signoff/gse_dedup.toml --release`) at
+`8d5c704`, which adds only the recorded figures and documents, on the
+build of the recorded run took 21 minutes and ended `SIGNOFF PASS
+gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+the record check holding all 22 recorded figures. A CI trial (`bash
+.ci/run` on a fresh clone of main with an empty HOME) passed 12 steps of
+12 in 14 minutes.
 
 The runs before it (record 016): a quick sign-off of run 5 (slack,
 electrical, clocks) and a partial one (15 checks) passed; a whole run of
