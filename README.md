@@ -292,8 +292,8 @@ The release run (`signoff run signoff/gse_dedup.toml --release`) at
 build of the recorded run took 21 minutes and ended `SIGNOFF PASS
 gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
 the record check holding all 22 recorded figures. A CI trial (`bash
-.ci/run` on a fresh clone of main with an empty HOME) passed 12 steps of
-12 in 14 minutes.
+.ci/run` on a fresh clone of `8d5c704` with an empty HOME, the code of
+main) passed 12 steps of 12 in 14 minutes.
 
 The runs before it (record 016): a quick sign-off of run 5 (slack,
 electrical, clocks) and a partial one (15 checks) passed; a whole run of
