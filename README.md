@@ -5,7 +5,7 @@ smart-gateway hub. Two gateway paths deliver tagged GSE fragments on their
 own clocks; the block keeps the first copy of each fragment, drops the
 second, fills gaps from either path, rebuilds each PDU in counter order,
 checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
-one flat block in IHP SG13G2 with a 133.3 MHz core clock (release 2.0), two
+one flat block in IHP SG13G2 with a 133.3 MHz core clock (from release 2.0), two
 asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
 full scan.
 
