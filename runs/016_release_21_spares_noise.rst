@@ -11,11 +11,10 @@ maximum-RC extraction; hold at fast) unless named as sign-off's.
 The noise baseline
 ------------------
 
-On 2.0's layout the placement stage had warned about the core reset
-spine::
-
-  [WARNING RSZ-9971] Switching neighbours could flip 4 net(s) ahead of set
-  or reset pins: reset_spine_7_net may move by 0.73 of the supply.
+On 2.0's layout the placement stage had warned that switching neighbours
+could move the core reset spine by up to 0.73 of the supply
+(reset_spine_7_net, and 0.71 on reset_spine_5_net; the log lines are in
+``tools/log_excerpts.rst``, section Release 2.1).
 
 ``make reset-noise`` (the victim nets of 2.1, limit 0.42 of VDD) on 2.0's
 sign-off parasitics (the recorded run at 7fe5e59) and on the flow's own
@@ -138,13 +137,11 @@ release run (``signoff run signoff/gse_dedup.toml --release``) at
 
   PASS  record       22 of 22 items passed, 0 s
   SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults
- The
-route stage of that run still warns about the spine::
 
-  [WARNING RSZ-9971] Switching neighbours could flip 2 net(s) ahead of set
-  or reset pins: reset_spine_5_net may move by 0.63 of the supply.
-
-where ``make reset-noise`` gives reset_spine_5_net 0.278 of VDD on the
+The route stage of the recorded run still warns that neighbours could
+move reset_spine_5_net by 0.63 to 0.69 of the supply (its own estimate,
+``tools/log_excerpts.rst``, section Release 2.1), where ``make
+reset-noise`` gives reset_spine_5_net 0.278 of VDD on the
 flow's extraction and under 0.01 on sign-off's. The route stage of 2.0
 warned of 0.62 on one net, so by the flow's own estimate the rule did not
 lower the spine's figure; the README keeps this open.

@@ -353,7 +353,7 @@ Open in release 2.1:
   record 016. Noise on such sampled nets, and on D pins in general, needs
   an analysis with timing windows that the project does not have.
 * The route stage still warns that neighbours could move
-  reset_spine_5_net by 0.63 to 0.69 of the supply (RSZ-9971), by an
+  reset_spine_5_net by 0.63 to 0.69 of the supply, by an
   estimate whose model it does not give. `make reset-noise`, with the
   specification's model, gives that net 0.278 of VDD on the flow's
   extraction and under 0.01 on sign-off's, against the limit of 0.42. It
