@@ -158,6 +158,11 @@ FULL_RATE_SKIP_OVER_RUN = @mkdir -p $(SIM_DIR); $(call SIM_RUN,full_rate_tb,$(SI
     echo "$(SKIP_OVER_LOG): errors other than the loss after the skip ($$other other, $$errors in all, $$shown shown)"; exit 1; \
   fi; \
   echo "OVER PASS $$lost fragments lost after the skip at $(SKIP_OVER_TICKS) ticks, above the stated limit"
+# A release that holds the timeout to its limit must lose nothing after the
+# skip above it either: 2950 ticks and 4095, the field's largest value.
+SKIP_HELD_TICKS ?= 2950 4095
+FULL_RATE_SKIP_HELD_RUN = @$(foreach ticks,$(SKIP_HELD_TICKS),$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),\
+  $(SIM_DIR)/full_rate_skip_held_$(ticks).log,RATE PASS,+case=gap_skip_held +spread=1 +lose=100 +frames=$(SKIP_LIMIT_FRAMES) +timeout=$(ticks)) && ) true
 # Two-fragment PDUs of the smallest legal GSE frames (three rx words each) on
 # one carrier, path A sending the even PDUs and path B the odd: nothing lost,
 # and the egress at the pace of the traffic. The second run slows the core to
