@@ -33,7 +33,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-gap-skip \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-gap-skip eco-patch-check \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity
 
@@ -122,6 +122,52 @@ include eco/$(ECO)/eco.mk
 route: $(BUILD)/6_route.odb
 final: $(BUILD)/6_final.def $(BUILD)/synth.v
 
+ifeq ($(ECO_KIND),metal)
+# METAL-ONLY ECO ON THE FROZEN LAYOUT
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+
+# flow/eco_spares.tcl connects spare cells of the release's final layout and
+# routes only the nets that change, with every other wire held. Their wiring
+# is then put into the release's DEF, whose other lines stay, and
+# flow/eco_final.tcl writes the database, netlist and parasitics from it.
+$(BUILD)/start.def: $(BASE_BUILD)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/eco.sha256: $(BUILD)/start.def FORCE
+	$(call stamp,$(BUILD)/start.def $(ECO_SPARE_PATCH) flow/eco_spares.tcl $(FLOW_COMMON),THREADS=$(THREADS) $(ECO_REGISTERS) $(ECO_HELD_RULE))
+
+$(BUILD)/eco_connected.def $(BUILD)/eco_routed.def $(BUILD)/eco_touched.txt &: $(BUILD)/eco.sha256
+	ECO_PREFIX=$(ECO)_ ECO_SPARE_PATCH=$(ECO_SPARE_PATCH) ECO_REGISTERS=$(ECO_REGISTERS) ECO_HELD_RULE=$(ECO_HELD_RULE) \
+	  $(call layout_stage,eco_spares)
+	@grep -E '^(moved loads|router violations)' $(BUILD)/logs/eco_spares.log
+
+$(BUILD)/6_final.def: $(BUILD)/eco_routed.def scripts/def_splice_nets.py scripts/def_order_paths.py
+	python3 scripts/def_splice_nets.py $(BUILD)/eco_connected.def $(BUILD)/eco_routed.def $(BUILD)/eco_touched.txt $@ \
+	  --drop-rule $(ECO_HELD_RULE)
+	python3 scripts/def_order_paths.py $@ $@
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/def_to_gds.py
+	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_route.spef $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: \
+  $(BUILD)/6_final.def flow/eco_final.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+	ECO_PREFIX=$(ECO)_ $(call layout_stage,eco_final)
+	@cat $(BUILD)/reports/eco.rpt
+
+# The routed checks of the release read the route stage's database and
+# netlist, which are the final ones here.
+$(BUILD)/6_route.odb: $(BUILD)/6_final.odb
+	cp $< $@
+
+$(BUILD)/6_route.v: $(BUILD)/6_final.v
+	cp $< $@
+
+# The spare-cell patch against every register value, before it is laid out.
+eco-patch-check: $(ECO_SPARE_PATCH) flow/spares.tsv scripts/eco_patch_check.py
+	python3 scripts/eco_patch_check.py $(ECO_SPARE_PATCH) flow/spares.tsv --limit $(ECO_LIMIT) --bits $(ECO_BITS)
+
+else
 # ECO ON THE FROZEN LAYOUT
 # The patch is synthesized alone and bound to the registers of the frozen
 # netlist, the slot masks of 1.0 are found in its final netlist, and
@@ -154,7 +200,9 @@ $(BUILD)/6_route.odb $(BUILD)/6_route.v $(BUILD)/6_route.spef $(BUILD)/6_route_m
 	ECO_PREFIX=$(ECO)_ $(call layout_stage,eco)
 	@cat $(BUILD)/reports/eco.rpt
 endif
+endif
 
+ifneq ($(ECO_KIND),metal)
 $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(BUILD)/6_route.odb flow/final.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
 
@@ -167,6 +215,7 @@ $(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def
 	$(call layout_stage,final)
 	python3 scripts/def_order_paths.py $(BUILD)/6_final.def $(BUILD)/6_final.def
 	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+endif
 
 # Pictures of the placed design (cell density) and the routed one (signal
 # wires, and the register clock gates), and at an ECO the routed one with
@@ -364,6 +413,9 @@ full-rate-skip-limit:
 full-rate-skip-over-limit:
 	$(FULL_RATE_SKIP_OVER_RUN)
 
+full-rate-skip-held:
+	$(FULL_RATE_SKIP_HELD_RUN)
+
 # The gap-skip runs of an ECO's patched tests: one carrier and the spread at
 # the reset timeout, one carrier at the timeout's limit and above it.
 full-rate-gap-skip:
@@ -404,7 +456,10 @@ RESET_LIB := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 reset-domains: $(RESET_NETLIST)
 	python3 scripts/reset_domains.py $(RESET_NETLIST) --liberty $(RESET_LIB)
 
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-over-limit gating-checks \
+# The run above the limit shows its loss on a release that takes the written
+# value; an ECO that holds the timeout to the limit names its own run.
+SKIP_OVER_CHECK ?= full-rate-skip-over-limit
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit $(SKIP_OVER_CHECK) gating-checks \
   reset-domains path-reset
 
 # REGISTER LOADS
@@ -648,12 +703,20 @@ ci:
 # SIGN-OFF
 # The sign-off command comes first, then every own check, so that one miss
 # does not hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: signoff-level
+# The release's level is built and judged first, then each ECO on it.
+SIGNOFF_ECOS := eco2
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	for eco in $(SIGNOFF_ECOS); do \
+	  $(MAKE) --no-print-directory eco-signoff-level ECO=$$eco || status=1; \
+	done; \
+	exit $$status
 
+LEVEL_CHECKS ?= check own unit equiv-gating routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise
 signoff-level: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k check own unit equiv-gating routed-checks views-check views-compare \
-	  spare-reach spare-reach-cases reset-noise || status=1; \
+	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) || status=1; \
 	exit $$status
 
 # ECO LEVELS

@@ -1,0 +1,22 @@
+# The gap timeout held to its limit (release 2.2): a metal-only change of the
+# routed layout of 2.1, made on its spare cells (eco/eco2/patch.tsv).
+ECO_KIND := metal
+ECO_SPARE_PATCH := eco/eco2/patch.tsv
+ECO_REGISTERS := scoreboard.gap_timeout_q
+ECO_HELD_RULE := held_spacing
+ECO_LIMIT := 2401
+ECO_BITS := 12
+
+# Above the limit, nothing may be lost after the skip.
+SKIP_OVER_CHECK := full-rate-skip-held
+
+# Runs that fail on the RTL of 2.1 and pass on the change.
+ECO_ANSWERED := bench unit full-rate-skip-held
+
+# The islands' spares now include used ones, which the reach check lists.
+SPARE_FLAGS := --allow-used
+
+# The level's own checks. The clock-gating proof against 1.1 stays at the
+# release's level, because the change alters the scoreboard's function.
+LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise \
+  eco-patch-check eco-tests-on-frozen-rtl

@@ -15,10 +15,12 @@ changes and with the held reset and test nets routed under a noise rule,
 at 2.0's 7.50 ns (133.3 MHz) and every other target of 2.0. Its figures
 are those of commit `9863aa3` (record 016), whose clean `make signoff
 SIGNOFF_FLAGS=--record` passed the whole sign-off with the period goal of
-7.50 ns and the power goal of 76.0 mW met, and every own check. Main adds
-after it only documents, the recorded figures and a make option
-(`SPARE_FLAGS`) that the release does not use. Release 2.0 (figures of
-`7fe5e59`) stays buildable with `make release-2.0`.
+7.50 ns and the power goal of 76.0 mW met, and every own check. Main
+still builds 2.1 with `make`; on top of it, main holds release 2.2 in
+progress, a metal-only change of 2.1's routed layout (`eco/eco2`, `make
+eco-final ECO=eco2`) that holds GAP_TIMEOUT to its safe limit of 2401
+ticks. 2.2 is not signed off yet. Release 2.0 (figures of `7fe5e59`) stays
+buildable with `make release-2.0`.
 
 ![routed layout of gse_dedup 2.1](doc/layout_routed.png)
 
