@@ -33,7 +33,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-gap-skip eco-patch-check \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-gap-skip eco-patch-check early-synth patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity
 
@@ -163,9 +163,24 @@ $(BUILD)/6_route.odb: $(BUILD)/6_final.odb
 $(BUILD)/6_route.v: $(BUILD)/6_final.v
 	cp $< $@
 
-# The spare-cell patch against every register value, before it is laid out.
+$(BUILD)/patch.v: $(ECO_PATCH_RTL) $(ECO_PATCH_SDC)
+	@mkdir -p $(BUILD)/logs
+	$(PATCH_SYNTH_RUN) || { tail -20 $(BUILD)/logs/patch_synth.log; exit 1; }
+
+patch-synth: $(BUILD)/patch.v
+	@grep -o 'sg13g2_[a-z0-9_]*' $< | sort | uniq -c
+
+# The spare-cell patch against every register value, before it is laid out,
+# and the faulty patches of tests/cases/eco_patch, each of which must fail
+# with its line (tests/cases/eco_patch/make_cases.py writes them).
 eco-patch-check: $(ECO_SPARE_PATCH) flow/spares.tsv scripts/eco_patch_check.py
 	python3 scripts/eco_patch_check.py $(ECO_SPARE_PATCH) flow/spares.tsv --limit $(ECO_LIMIT) --bits $(ECO_BITS)
+	@status=0; while IFS='	' read -r case expected; do \
+	  case "$$case" in '#'*|'') continue ;; esac; \
+	  out=$$(python3 scripts/eco_patch_check.py tests/cases/eco_patch/$$case flow/spares.tsv --limit $(ECO_LIMIT) --bits $(ECO_BITS)); rc=$$?; \
+	  if [ $$rc -eq 1 ] && echo "$$out" | grep -q "$$expected"; then echo "case $$case: fails as it must ($$expected)"; \
+	  else echo "case $$case: exit $$rc, expected a failure with \"$$expected\""; status=1; fi; \
+	done < tests/cases/eco_patch/expected.tsv; exit $$status
 
 else
 # ECO ON THE FROZEN LAYOUT
@@ -257,6 +272,11 @@ check: $(CHECK_DEF)
 # Constraints and taps on the placed design, in both modes.
 early: $(BUILD)/4_place.def
 	signoff run $(CONFIG) --early $(BUILD)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+
+# A level that CI does not place, such as an ECO's, from its synthesized
+# netlist.
+early-synth: $(BUILD)/synth.v
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 # The placed netlist, scan chains and all, against the RTL as synthesis read
 # it, which names every flop as the netlist does.
@@ -683,14 +703,19 @@ model:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
+# The steps named eco-* run at the level of the ECO in CI_ECO, on its patched
+# sources: its bench and mutants, unit benches, the full-rate runs above the
+# limit, the spare patch and the early check of its synthesized netlist.
+CI_ECO := eco2
 ci:
 	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow; do \
-	  if [ $$placed = 0 ] && [ $$step != own ]; then \
+	for step in ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
+	  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-eco-patch-check eco-early-synth; do \
+	  if [ $$placed = 0 ] && [ $$step != own ] && [ $${step#eco-} = $$step ]; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "CI step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step $$(case $$step in eco-*) echo ECO=$(CI_ECO) ;; esac); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "CI step $$step failed"; failed=$$((failed + 1)); \
@@ -798,19 +823,19 @@ pin-table: release-1.1
 # release before is the frozen design.
 REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/2.0/src/build/gse_dedup/views)
 
-# A new release must also meet the hand-off constraints of the release
-# before at every port, so that the chip needs no new budgets. Any arc that
-# the views add or lose against the release before fails.
+# A new release, and an ECO, must also meet the hand-off constraints of the
+# release before at every port, so that the chip needs no new budgets. Any
+# arc that the views add or lose against the release before fails.
 PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_FIGURES)/slacks_previous_$(mode)_$(corner).txt))
 
 views-compare: views-list $(if $(ECO),,release-2.0)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
 	@mkdir -p $(VIEW_FIGURES)
-	$(if $(ECO),,@for mode in func shift; do for corner in slow fast; do \
+	@for mode in func shift; do for corner in slow fast; do \
 	  $(call PORT_SLACKS_RUN,$$corner,$(REFERENCE_VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_previous_$${mode}_$$corner.txt,) || exit 1; \
-	done; done)
+	done; done
 	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) \
-	  $(if $(ECO),,--release --met $(PREVIOUS_SLACKS))
+	  $(if $(ECO),,--release) --met $(PREVIOUS_SLACKS)
 
 clean:
 	rm -rf $(BUILD)

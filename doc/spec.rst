@@ -248,20 +248,38 @@ advance by less than 32768 - WINDOW during one timeout. Otherwise its
 fragments reach the late range (d >= 32768), are no longer recorded, and the
 skip lands behind the traffic. A carrier with distinct fragments on the two
 paths at full rate takes one smallest frame every 2 rx cycles on each path,
-one counter an rx cycle in all, so it advances 7.50 / 9.999 = 0.75 counters
-a core cycle. With WINDOW = 32 and 32 counters of margin, GAP_TIMEOUT must
-then be at most (32768 - 32 - 32) / (0.75 x 16) = 2725 ticks (0.327 ms).
-The rx clocks did not change, so this is the time that 2404 ticks gave in
-release 1.2, whose core at 8.51 ns advanced 0.85 counters a cycle. With
+one counter an rx cycle in all. The rx clocks run at most at 100 MHz +100
+ppm (9.999 ns), so the counter advances T / 9.999 counters a core cycle of
+T ns. With WINDOW = 32 and 32 counters of margin, the timeout must stay
+under (32768 - 32 - 32) / (16 T / 9.999) ticks:
+
+============  ==================  ============================
+core period   counters a cycle    largest safe timeout (ticks)
+============  ==================  ============================
+7.50 ns       0.7501              2725 (0.327 ms)
+8.51 ns       0.8511              2401 (0.327 ms)
+============  ==================  ============================
+
+Release 1.2 gave 2404 ticks at 8.51 ns, from 0.85 counters a cycle rounded
+down; with the rx clocks at +100 ppm the bound is 2401.6, so 2401. With
 copies on both paths the limit lies above the 12-bit range.
 
-At commit 2dd0221 ``make full-rate-skip-limit`` (one carrier, distinct
-fragments at full rate, frame 100 lost on both paths) writes 2725 ticks
-and delivers all 31,092 fragments sent after the skip.
-``make full-rate-skip-over-limit`` writes 2950 ticks and loses all 28,393.
-In this bench the limit lies between 2730 and 2731 ticks. The limit run
-with ``SKIP_LIMIT_TICKS=2730`` loses nothing, and with ``=2731`` it loses
-all 31,020 fragments sent after the skip.
+The block is signed off at both periods (the specification's 8.51 ns and
+the 7.50 ns goal), so from release 2.2 the hardware holds GAP_TIMEOUT to
+the smaller figure, 2401 ticks (GAP_TIMEOUT_LIMIT). A value above 2401 acts
+as 2401 from the cycle after its write and is held as 2401 from the cycle
+after that, and 0 still acts as 1. No value that software can write then
+loses a fragment at full rate at either period. At 7.50 ns this gives up
+324 ticks (39 us) of the longest timeout, which is still 0.288 ms.
+
+Up to release 2.1 the register took any value. At commit 2dd0221
+``make full-rate-skip-limit`` (one carrier, distinct fragments at full
+rate, frame 100 lost on both paths) wrote 2725 ticks and delivered all
+31,092 fragments sent after the skip, and ``make
+full-rate-skip-over-limit`` wrote 2950 ticks and lost all 28,393. In that
+bench the limit at 7.50 ns lies between 2730 and 2731 ticks. On release 2.2
+``make eco-full-rate-skip-held ECO=eco2`` writes 2950 and 4095 ticks and
+loses nothing after the skip.
 
 One carrier is skipped per cycle, lowest number first. From the cycle in which its timer reaches the timeout until its skip (or
 until a mark fills its gap first), a carrier takes no fragment (its tests
@@ -278,7 +296,7 @@ ignored.
 =======  =============  =========  ==============================================
 address  name           reset      meaning
 =======  =============  =========  ==============================================
-0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 reads as 1)
+0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; from release 2.2 a value above 2401 acts as 2401)
 0x02     ENABLE_LO      0xFFFF     bit k enables carrier k (carriers 0 to 15)
 0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k (32 carriers only)
 0x04     RESYNC         none       data[4:0] names a carrier whose head is taken afresh
@@ -966,6 +984,115 @@ are named ``spare_i<island>_<cell>_<k>`` and ties
 The spares take 2,496 cells and 37,275 um2, 2.15% of the standard-cell area
 of logic and spares (between 1% and 2.5% is asked), and leak 0.51 uW at the
 typical corner (the Liberty's cell leakage, an estimate).
+
+Metal-only change of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 holds GAP_TIMEOUT to 2401 ticks (section Gap timer) with a
+change of the metal layers of 2.1 alone. Every cell of 2.1, fill included,
+keeps its master and place; 33 spare cells of the islands take the logic.
+``eco/eco2`` holds the RTL, bench and test patches and the spare patch
+(``patch.tsv``), and ``flow/eco_spares.tcl`` makes the change on the
+routed database of 2.1.
+
+Where the limit sits. We put it behind the register: every load of the
+register's bits, the carriers' timer loads and the register's own hold
+path, takes the held value instead of the register output. Only the scan
+successor stays on the register output, so the chains do not change. The
+other place, ahead of the register, does not work in metal here:
+
+* the write data reach the register from the mover over nets of about
+  1,800 um that run on Metal5 and feed five other loads each, so a compare
+  on them would change Metal5 or need taps into those wires;
+* in 2.1 the data arrive at the register's enable mux with 3.0 ns to spare
+  (2.0 ns for bit 3) and the write enable with 1.64 ns, while a compare and
+  select spread over islands 100 to 400 um apart takes 2.5 ns or more;
+* behind the register every net the change touches is local to the
+  register, and the paths from it to the carriers' timers had 3.9 ns to
+  spare (the flow's timing of 2.1, slow corner).
+
+Because the hold path takes the held value, a write above the limit is
+held as 2401 from the cycle after it, and the carriers see 2401 from the
+same cycle as they would see the written value. The RTL says exactly this
+(``gap_timeout_held`` in the scoreboard), so sign-off's equivalence check
+proves the changed layout against it register by register.
+
+Logic. Synthesis of the hold logic alone (``eco/eco2/gd_timeout_hold.sv``,
+``make eco-patch-synth ECO=eco2``) gives 19 cells of 172 um2 (AND2, AND3,
+OR4, NAND2B, NOR2B, O21AI and others), most of which no island holds. We
+map it by hand on the island mix. The compare is
+
+  over = q11 & (q10 | q9 | q8 & (q7 | q6 & q5 & (q4 | q3 | q2 | q1)))
+
+where qI is bit I of the register (bit 8 is stored inverted, since it
+resets to 1). Bit 11 and bit 0 of the limit do not need a gate: a value
+above 2401 has bit 11 set, and bit 0 of 2401 is 1, so the compare ignores
+it. Each other bit I takes one gate: qI AND NOT over where bit I of 2401 is
+0 (a NOR2 or an AOI21 on the inverted bit, or a MUX2 with a tie), qI OR over
+where it is 1 (a MUX2 with a tie). Bit 8's loads take NOT(q8 OR over) from
+a NOR2. ``make eco-patch-check ECO=eco2`` drives all 4,096 register values
+through the 33 cells of ``patch.tsv`` and compares each output with
+min(value, 2401), counts each island's cells against its mix and each
+patch signal's loads against the library's fanout limit of 8.
+
+Islands. The stage ranks the islands by their distance from the register's
+centre and takes each gate's spare in the island of its rank, or in the
+next nearest one that has a free spare of the type. In 2.1 the spares'
+outputs had no net, so the router ran other nets across them: of the 80
+logic spares in the ten nearest islands, 24 lie under wires that must stay
+(wires on Metal5, clock nets and the held nets), and the stage skips them.
+Nets of Metal1 to Metal4 over a used pin are routed again (19 nets).
+
+=======  ========  =====================================  ==========================================
+island   distance  cells                                  job
+=======  ========  =====================================  ==========================================
+34       94 um     NOR2, INV2, 2 XNOR2, NAND2, AOI21,     low compare (q1, q2), the final compare,
+                   BUF4                                   ``over`` and its buffer to the west and south
+54       173 um    XNOR2, NOR2, NAND2, MUX2, AOI21,       compare of q3 to q7, buffer of ``over`` to
+                   INV2, BUF4                             the east and north
+5        186 um    NOR2, XNOR2, AOI21, MUX2               bits 8, 3 and 5
+28       199 um    NOR2, INV2, AOI21                      q9 OR q10 for the compare, bit 2
+55       341 um    XNOR2, NOR2, INV2, AOI21               bits 4 and 7
+9        351 um    MUX2, INV2, NOR2, XNOR2, AOI21         bits 6, 1 and 9
+33       364 um    XNOR2, AOI21                           bit 10
+44       423 um    MUX2                                   bit 0
+=======  ========  =====================================  ==========================================
+
+The 33 new nets take 8.2 mm of wire. The longest are the two buffered
+``over`` nets (1,118 um over eight loads and 878 um over four) and the held
+outputs of the far islands (up to 641 um for bit 10); the compare's own
+nets are 4 to 412 um.
+
+Nets and masks. 85 nets change: the 33 new ones, the 12 register outputs
+(their loads move to the held outputs), 21 tie nets of the used islands and
+19 nets that ran over used pins. The stage reads 2.1's final DEF, connects
+the spares, takes the touched nets' wires off, and turns every other
+signal net into special wiring with its shapes as they are, so that the
+router sees them as fixed and routes only the touched nets, on Metal2 to
+Metal4. Their wiring then replaces theirs in 2.1's DEF, whose other lines
+stay. Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change; Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 (the grid's masks) and
+every base layer stay. Metal4 and Via3 change because three register
+outputs (bits 1, 3 and 11) and two of the nets over used pins ran on
+Metal4 in 2.1.
+
+Ties. A used spare's inputs leave the island's tie nets; an input at a
+constant (the MUX2's and AOI21's tied inputs) stays on, or moves to, a tie
+of its value in its island. The tie nets are routed again to the inputs
+that stay on them, and no tie drives more than eight inputs.
+
+Held nets. No held reset or test net is routed again: a spare under one is
+skipped. The touched nets are routed under the held nets' spacing rule, so
+that no new wire comes nearer than 0.42 um to a held net on Metal2 to
+Metal4; the final DEF then lists them without the rule, whose list names
+the held nets alone, and ``make reset-noise`` checks both.
+
+Timing. The change adds no cell, so no hold buffer can be placed; only the
+patch's own delay lies on the register's hold path. In the flow's timing
+of the changed layout (slow corner, maximum RC, 7.50 ns) the worst path
+through the patch, from bit 2 through the compare to a carrier's timer,
+has +0.460 ns, and the worst hold through it (fast corner) +0.530 ns. The
+block's worst paths are 2.1's.
 
 Reset and clock net noise
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Checks the spare-cell patch of a metal-only ECO before it is laid out.
 
-Usage: eco_patch_check.py PATCH.tsv SPARES.tsv --limit N --bits B
+Usage: eco_patch_check.py PATCH.tsv SPARES.tsv --limit N --bits B [--max-fanout F]
 
 Every register value of B bits is driven through the patch's gates, and each
 output heldI (heldIn for a register stored inverted) must be bit I of
 min(value, N), inverted where named so. Each island may use no more cells of
 a kind than the island mix of SPARES.tsv holds, every signal has one driver,
-and every gate input is driven.
+every gate input is driven, and no signal of the patch drives more than F
+gate inputs (8, the library's limit, unless given).
 """
 
 import argparse
@@ -67,6 +68,7 @@ def main():
     parser.add_argument("spares")
     parser.add_argument("--limit", type=int, required=True)
     parser.add_argument("--bits", type=int, required=True)
+    parser.add_argument("--max-fanout", type=int, default=8)
     args = parser.parse_args()
     gates = read_patch(args.patch)
     mix = read_mix(args.spares)
@@ -95,6 +97,11 @@ def main():
                 continue
             if signal not in drivers and not register.match(signal) and signal not in ("tie0", "tie1"):
                 failures.append(f"{name}/{pin} reads {signal}, which nothing drives")
+    loads = Counter(signal for *_, connections, output in gates for pin, signal in connections.items()
+                    if pin not in OUTPUTS and signal in drivers)
+    for signal, count in sorted(loads.items()):
+        if count > args.max_fanout:
+            failures.append(f"{signal} drives {count} inputs, more than {args.max_fanout}")
     if failures:
         print("\n".join(f"FAIL {line}" for line in failures))
         print(f"PATCH FAIL {len(failures)} faults")

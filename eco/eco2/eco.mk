@@ -7,6 +7,12 @@ ECO_HELD_RULE := held_spacing
 ECO_LIMIT := 2401
 ECO_BITS := 12
 
+# The hold logic synthesized alone with the whole library, against which
+# the spare mapping is compared (make eco-patch-synth ECO=eco2).
+ECO_PATCH_TOP := gd_timeout_hold
+ECO_PATCH_RTL := eco/eco2/gd_timeout_hold.sv
+ECO_PATCH_SDC := eco/eco2/gd_timeout_hold.sdc
+
 # Above the limit, nothing may be lost after the skip.
 SKIP_OVER_CHECK := full-rate-skip-held
 

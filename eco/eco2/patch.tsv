@@ -19,7 +19,7 @@ held3	3	sg13g2_a21oi_1	A1=inv3 A2=tie1 B1=over_s Y=held3
 held5	3	sg13g2_mux2_1	A0=q5 A1=tie1 S=over_s X=held5
 none910	4	sg13g2_nor2_1	A=q9 B=q10 Y=none910
 inv2	4	sg13g2_inv_2	A=q2 Y=inv2
-held2	4	sg13g2_a21oi_1	A1=inv2 A2=tie1 B1=over_s Y=held2
+held2	4	sg13g2_a21oi_1	A1=inv2 A2=tie1 B1=over_e Y=held2
 inv4	5	sg13g2_xnor2_1	A=q4 B=tie0 Y=inv4
 held4	5	sg13g2_nor2_1	A=inv4 B=over_e Y=held4
 inv7	5	sg13g2_inv_2	A=q7 Y=inv7
