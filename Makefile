@@ -652,7 +652,7 @@ reset-immunity:
 # on the same layout finds up to ten times the coupling on long nets, and
 # both must pass. NOISE_SOURCES=flow takes the flow's alone (CI).
 NOISE_SOURCES ?= signoff flow
-NOISE_SPEF_signoff := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef build/signoff/$(DESIGN)/parasitics/fast_1p32V_m40C.spef
+NOISE_SPEF_signoff := build/signoff/$(notdir $(BUILD))/parasitics/slow_1p08V_125C.spef build/signoff/$(notdir $(BUILD))/parasitics/fast_1p32V_m40C.spef
 NOISE_SPEF_flow := $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef
 NOISE_LIMIT := 0.42
 NOISE_RULE := held_spacing

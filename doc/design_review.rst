@@ -1028,3 +1028,93 @@ was fixed at its cause and is covered by the run named.
      - serious
      - A group past an sg13g2_buf_8's reach takes an sg13g2_buf_16.
      - sign-off clocks, record 015
+
+Release 2.2 review
+------------------
+
+Release 2.2 holds GAP_TIMEOUT to a safe limit with a metal-only change of
+2.1 ("gse_dedup specification", sections Gap timer and Metal-only change of
+release 2.2). The reviewer had the requirements, the specification with
+the plan of the change at a limit of 2401 ticks and 33 spare cells, the RTL
+patch and the spare patch, and worked its cases by hand and with a
+simulation of the patch of its own. It found the faults below. It did not
+check sign-off's timing, the noise figures or the antennas of the changed
+layout; the whole sign-off of 2.2 covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At 8.51 ns, one carrier with distinct fragments at full rate, egress
+       held back until about 31 units wait on each path (which the no-loss
+       condition allows), then one counter lost on both paths with 4095
+       written (held to 2401). When the timer starts the newest counter is
+       up to 94 ahead of the missing one, not the 64 that the limit allowed
+       for, so at expiry the newest fragments are judged late and the skip
+       lands on a counter dropped as late: a second timeout of traffic is
+       lost.
+     - serious
+     - The limit is derived with a lead of 95 (the window and both ingress
+       buffers) and 32 counters of margin: 2397 ticks at 8.51 ns, 2719 at
+       7.50 ns. The hardware holds the field to 2303 (0x8FF), whose compare
+       is three cells.
+     - ``make eco-full-rate-skip-backpressure ECO=eco2``;
+       ``make eco-patch-check ECO=eco2`` at 2303
+   * - P2
+     - After the change the spare plan's rule (every logic cell within 150
+       um of a spare of each type) no longer holds: island 34, the nearest
+       to the register, has no NOR2, NAND2, AOI21, INV2, BUF4 or XNOR2
+       left, and two thirds of the logic has one island in reach.
+     - moderate
+     - None in metal: a used spare cannot be replaced. The reach of the
+       spares left is reported at the change's level (7 types beyond 150
+       um, worst 401 um for NAND2), and a later change near the scoreboard
+       has fewer spares.
+     - ``make eco-spare-reach ECO=eco2`` (reported, not judged); open
+   * - P3
+     - Parts with 2.1's metal layers take every value as written, and
+       software cannot tell the releases apart, since the field cannot be
+       read. Software written for 2.2 that writes 4095 on a 2.1 part loses
+       a timeout of traffic after each skip at full rate.
+     - moderate
+     - The interface and the integration notes state that software on a
+       chip that may carry 2.1's metal layers writes no more than 2303.
+     - document
+   * - P4
+     - Scan capture changes: a pattern that loads 0xFFF into the register
+       and captures the timers expects 4095 from 2.1's netlist and reads
+       2303 on 2.2. The patch cells were never exercised on 2.1.
+     - moderate
+     - The integration notes say that the chip's patterns must be made
+       again from 2.2's netlist, with the patch cells in the fault list.
+       The chains themselves do not change.
+     - ``make eco-scan-shift ECO=eco2`` (shift only); capture of the held
+       logic is not simulated
+   * - P5
+     - Two cells of the first patch (an INV2 and an XNOR2 with a low tie)
+       composed to the identity on the worst path.
+     - minor
+     - The patch at 2303 has no such pair (27 cells).
+     - ``make eco-patch-check ECO=eco2``
+   * - P6
+     - Metal4 and Via3 may not need to change: bit 11 only gains a load, and
+       the Metal4 wires of bits 1 and 3 could be kept and cut on a lower
+       layer.
+     - minor
+     - Not taken: the stage routes a touched net again as a whole, and
+       bits 1 and 3 lose loads that their Metal4 wires reach. Seven masks
+       change.
+     - per-layer comparison of the final DEFs (record 017); open
+   * - P7
+     - The plan's text disagreed with the RTL and the patch on when a
+       value is held, bit 0's gate, bit 11's loads, which nets are local,
+       and whether hold cells exist.
+     - minor
+     - The section was written again for 2303.
+     - document

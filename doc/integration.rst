@@ -399,6 +399,41 @@ the same, core_clk's mean arrival at the registers is 2.143 ns at slow
 (2.0: 2.159 ns), and ``make ir-crossings`` gives 0.090% on VDD and 0.101%
 on VSS at 53.51 mW.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is a change of the metal layers of 2.1 alone: every cell of
+2.1, fill included, keeps its master and place, and 27 spare cells of the
+islands near the scoreboard are wired in ("gse_dedup specification",
+sections Gap timer and Metal-only change of release 2.2).
+
+* Register behaviour. GAP_TIMEOUT is held to 2303 ticks (0x8FF). A write
+  above 2303 acts as 2303 for every gap timer that starts from the cycle
+  after the write, and the register holds 2303 one cycle later; 0 still
+  acts as 1, and the reset value 0x100 is unchanged. 2303 lies under the
+  largest safe timeout at both signed-off periods (2397 ticks at 8.51 ns,
+  2719 at 7.50 ns, with egress held back until the ingress buffers are
+  full). The field cannot be read, so nothing tells software that a write
+  was held, or which release a part carries.
+* Software. On a chip that may carry 2.1's metal layers, software must
+  still write no more than 2303, since 2.1 takes every value as written.
+* Masks. Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change. Via4,
+  Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are
+  those of 2.1, so a chip with 2.1's base layers orders the seven changed
+  masks of the block's area, and the chip's own masks over the block on
+  those layers are made again with the block's new GDS.
+* Views. Pins, pin order, outline, supply pins and the block's arcs are
+  those of 2.1; ``make eco-views-compare ECO=eco2`` holds the views to
+  2.1's and meets 2.1's hand-off SDC at every port in both modes at both
+  corners, so the chip's budgets and timing stand.
+* Test. The chains, their order and lengths are those of 2.1. Capture
+  results through the gap timeout change (a loaded 0xFFF now reads as 2303
+  at the timers), so the chip's scan patterns must be made again from the
+  2.2 netlist, with the 27 patch cells in the fault list.
+* Spares. 27 of the 1,920 spare cells are used, in islands 34, 54, 5, 28,
+  9 and 44. Cells near the scoreboard are no longer all within 150 um of a
+  spare of each type (``make eco-spare-reach ECO=eco2``).
+
 Outline and pins
 ----------------
 

@@ -71,7 +71,7 @@ address  name          reset      fields
 =======  ============  =========  =============================================
 0x01     GAP_TIMEOUT   0x100      data[11:0]: timeout in ticks of 16 core cycles
                                   (0 acts as 1); from release 2.2 a value above
-                                  2401 acts as 2401 (see below)
+                                  2303 acts as 2303 (see below)
 0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
 0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
                                   (no effect at 16 carriers)
@@ -81,28 +81,35 @@ address  name          reset      fields
 
 GAP_TIMEOUT is read by a carrier's gap timer when the timer starts, so a
 write changes the timeout of the timers that start after it and not of
-those already running. Release 2.2 holds the field to 2401 ticks, the
+those already running. Release 2.2 holds the field to 2303 ticks, under the
 largest timeout with which a carrier at full rate with distinct fragments
 on the two paths loses nothing after a gap skip at 8.51 ns and at 7.50 ns
-(rx clocks at 100 MHz +100 ppm). Software sees this outcome for each
-written value:
+(2397 and 2719 ticks, with the rx clocks at 100 MHz +100 ppm and egress
+held back until the ingress buffers are full). Software sees this outcome
+for each written value:
 
-=================  ==================  ==================  ===============================
-written data[11:0] timeout in 2.2      timeout in 2.1      after a skip at full rate (2.2)
-=================  ==================  ==================  ===============================
-0                  1 tick              1 tick              nothing lost
-1 to 2401          as written          as written          nothing lost
-2402 to 2725       2401 ticks          as written          nothing lost (2.1: nothing lost
-                                                           at 7.50 ns, fragments lost at
-                                                           8.51 ns above 2401)
-2726 to 4095       2401 ticks          as written          nothing lost (2.1: every fragment
-                                                           after the skip lost)
-=================  ==================  ==================  ===============================
+=================  ==================  ==================  =================================
+written data[11:0] timeout in 2.2      timeout in 2.1      after a skip at full rate
+=================  ==================  ==================  =================================
+0                  1 tick              1 tick              nothing lost (2.1 and 2.2)
+1 to 2303          as written          as written          nothing lost (2.1 and 2.2)
+2304 to 2397       2303 ticks          as written          2.2: nothing lost. 2.1: nothing
+                                                           lost
+2398 to 2719       2303 ticks          as written          2.2: nothing lost. 2.1: nothing
+                                                           lost at 7.50 ns; at 8.51 ns a
+                                                           whole timeout of traffic lost
+                                                           after the skip with egress held
+                                                           back
+2720 to 4095       2303 ticks          as written          2.2: nothing lost. 2.1: every
+                                                           fragment after the skip lost
+=================  ==================  ==================  =================================
 
-Bits 23:12 of the word are ignored. A timer that starts in the cycle after
-the write takes the new value, held to 2401; the register itself holds
-2401 from the cycle after that. There is no indication that a write was
-held: the field cannot be read.
+Bits 23:12 of the word are ignored. A timer that starts from the cycle
+after the write takes the new value, held to 2303; the register itself
+holds 2303 one cycle later. No flag shows that a write was held, and the
+field cannot be read, so software on a chip that may carry 2.1's metal
+layers must itself write no more than 2303 (2397 at 8.51 ns, 2719 at 7.50
+ns): 2.1 takes every value as written.
 
 A write takes effect once the mover has read that word of the frame, which
 is after the frame's last rx word has crossed. Writes of one frame take

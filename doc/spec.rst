@@ -244,42 +244,51 @@ most WINDOW - 1, which 1.0 delivered when the traffic stopped soon after the
 gap.
 
 The ahead counter must stay ahead of the traffic, so a carrier's counter must
-advance by less than 32768 - WINDOW during one timeout. Otherwise its
+advance by less than 32768 minus its lead during one timeout. Otherwise its
 fragments reach the late range (d >= 32768), are no longer recorded, and the
-skip lands behind the traffic. A carrier with distinct fragments on the two
-paths at full rate takes one smallest frame every 2 rx cycles on each path,
-one counter an rx cycle in all. The rx clocks run at most at 100 MHz +100
-ppm (9.999 ns), so the counter advances T / 9.999 counters a core cycle of
-T ns. With WINDOW = 32 and 32 counters of margin, the timeout must stay
-under (32768 - 32 - 32) / (16 T / 9.999) ticks:
+skip lands behind the traffic. The lead is how far the newest fragment is
+ahead of the missing counter when the timer starts: up to WINDOW - 1 = 31
+in the window, and up to 32 units in each ingress buffer, since eg_ready may
+be low for as long as the buffers absorb (section Throughput and the no-loss
+condition). With one fragment a unit the lead is at most 95. A carrier with
+distinct fragments on the two paths at full rate takes one smallest frame
+every 2 rx cycles on each path, one counter an rx cycle in all. The rx clocks
+run at most at 100 MHz +100 ppm (9.999 ns), so the counter advances T / 9.999
+counters a core cycle of T ns. With a lead of 95 and 32 counters of margin,
+the timeout must stay under (32768 - 95 - 32) / (16 T / 9.999) ticks:
 
 ============  ==================  ============================
 core period   counters a cycle    largest safe timeout (ticks)
 ============  ==================  ============================
-7.50 ns       0.7501              2725 (0.327 ms)
-8.51 ns       0.8511              2401 (0.327 ms)
+7.50 ns       0.7501              2719
+8.51 ns       0.8511              2397
 ============  ==================  ============================
 
-Release 1.2 gave 2404 ticks at 8.51 ns, from 0.85 counters a cycle rounded
-down; with the rx clocks at +100 ppm the bound is 2401.6, so 2401. With
-copies on both paths the limit lies above the 12-bit range.
+Release 1.2 gave 2404 ticks at 8.51 ns and release 2.0 2725 at 7.50 ns,
+with a lead of WINDOW (32) and the rx clocks at 100 MHz; both are a few
+ticks too long for a carrier whose egress was held back until the ingress
+buffers filled. With copies on both paths the limit lies above the 12-bit
+range.
 
 The block is signed off at both periods (the specification's 8.51 ns and
 the 7.50 ns goal), so from release 2.2 the hardware holds GAP_TIMEOUT to
-the smaller figure, 2401 ticks (GAP_TIMEOUT_LIMIT). A value above 2401 acts
-as 2401 from the cycle after its write and is held as 2401 from the cycle
-after that, and 0 still acts as 1. No value that software can write then
-loses a fragment at full rate at either period. At 7.50 ns this gives up
-324 ticks (39 us) of the longest timeout, which is still 0.288 ms.
+2303 ticks (0x8FF, GAP_TIMEOUT_LIMIT), the largest value under 2397 whose
+compare reads only bits 11 to 8: a value is above 2303 exactly when bit 11
+and one of bits 10 to 8 are set. That keeps the metal-only change of 2.2
+(section Metal-only change of release 2.2) to a compare of three cells. A
+value above 2303 acts as 2303 from the cycle after its write and is held as
+2303 from the cycle after that, and 0 still acts as 1. No value that
+software can write then loses a fragment at full rate at either period. The
+longest timeout is 0.313 ms at 8.51 ns (94 ticks, 4%, under the bound) and
+0.276 ms at 7.50 ns.
 
 Up to release 2.1 the register took any value. At commit 2dd0221
 ``make full-rate-skip-limit`` (one carrier, distinct fragments at full
-rate, frame 100 lost on both paths) wrote 2725 ticks and delivered all
-31,092 fragments sent after the skip, and ``make
-full-rate-skip-over-limit`` wrote 2950 ticks and lost all 28,393. In that
-bench the limit at 7.50 ns lies between 2730 and 2731 ticks. On release 2.2
-``make eco-full-rate-skip-held ECO=eco2`` writes 2950 and 4095 ticks and
-loses nothing after the skip.
+rate, frame 100 lost on both paths, no backpressure) wrote 2725 ticks and
+delivered all 31,092 fragments sent after the skip, and ``make
+full-rate-skip-over-limit`` wrote 2950 ticks and lost all 28,393. On
+release 2.2 ``make eco-full-rate-skip-held ECO=eco2`` writes 2950 and 4095
+ticks and loses nothing after the skip.
 
 One carrier is skipped per cycle, lowest number first. From the cycle in which its timer reaches the timeout until its skip (or
 until a mark fills its gap first), a carrier takes no fragment (its tests
@@ -296,7 +305,7 @@ ignored.
 =======  =============  =========  ==============================================
 address  name           reset      meaning
 =======  =============  =========  ==============================================
-0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; from release 2.2 a value above 2401 acts as 2401)
+0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; from release 2.2 a value above 2303 acts as 2303)
 0x02     ENABLE_LO      0xFFFF     bit k enables carrier k (carriers 0 to 15)
 0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k (32 carriers only)
 0x04     RESYNC         none       data[4:0] names a carrier whose head is taken afresh
@@ -988,9 +997,9 @@ typical corner (the Liberty's cell leakage, an estimate).
 Metal-only change of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 holds GAP_TIMEOUT to 2401 ticks (section Gap timer) with a
+Release 2.2 holds GAP_TIMEOUT to 2303 ticks (section Gap timer) with a
 change of the metal layers of 2.1 alone. Every cell of 2.1, fill included,
-keeps its master and place; 33 spare cells of the islands take the logic.
+keeps its master and place; 27 spare cells of the islands take the logic.
 ``eco/eco2`` holds the RTL, bench and test patches and the spare patch
 (``patch.tsv``), and ``flow/eco_spares.tcl`` makes the change on the
 routed database of 2.1.
@@ -1006,34 +1015,39 @@ other place, ahead of the register, does not work in metal here:
   on them would change Metal5 or need taps into those wires;
 * in 2.1 the data arrive at the register's enable mux with 3.0 ns to spare
   (2.0 ns for bit 3) and the write enable with 1.64 ns, while a compare and
-  select spread over islands 100 to 400 um apart takes 2.5 ns or more;
-* behind the register every net the change touches is local to the
-  register, and the paths from it to the carriers' timers had 3.9 ns to
-  spare (the flow's timing of 2.1, slow corner).
+  select spread over islands 100 to 400 um apart takes 2 ns or more;
+* behind the register the value changes only on a write, and the paths
+  from it to the carriers' timers had 3.9 ns to spare (the flow's timing of
+  2.1, slow corner).
 
-Because the hold path takes the held value, a write above the limit is
-held as 2401 from the cycle after it, and the carriers see 2401 from the
-same cycle as they would see the written value. The RTL says exactly this
-(``gap_timeout_held`` in the scoreboard), so sign-off's equivalence check
-proves the changed layout against it register by register.
+Because the hold path takes the held value, the register holds 2303 from
+the cycle after the one that follows an over-limit write, and every timer
+that starts from the cycle after the write takes 2303. The RTL says exactly
+this (``gap_timeout_held`` in the scoreboard), so sign-off's equivalence
+check proves the changed layout against it register by register.
 
 Logic. Synthesis of the hold logic alone (``eco/eco2/gd_timeout_hold.sv``,
-``make eco-patch-synth ECO=eco2``) gives 19 cells of 172 um2 (AND2, AND3,
-OR4, NAND2B, NOR2B, O21AI and others), most of which no island holds. We
-map it by hand on the island mix. The compare is
+``make eco-patch-synth ECO=eco2``) gives 14 cells of 125 um2 (eight OR2,
+four NOR2B, a NOR3 and a buffer), none of whose types an island holds, so
+we map it by hand on the island mix. At 2401, the first limit of this
+release, synthesis gave 19 cells and the spare mapping 33 (record 017).
+The compare is
 
-  over = q11 & (q10 | q9 | q8 & (q7 | q6 & q5 & (q4 | q3 | q2 | q1)))
+  over = q11 & (q10 | q9 | q8)
 
 where qI is bit I of the register (bit 8 is stored inverted, since it
-resets to 1). Bit 11 and bit 0 of the limit do not need a gate: a value
-above 2401 has bit 11 set, and bit 0 of 2401 is 1, so the compare ignores
-it. Each other bit I takes one gate: qI AND NOT over where bit I of 2401 is
-0 (a NOR2 or an AOI21 on the inverted bit, or a MUX2 with a tie), qI OR over
-where it is 1 (a MUX2 with a tie). Bit 8's loads take NOT(q8 OR over) from
-a NOR2. ``make eco-patch-check ECO=eco2`` drives all 4,096 register values
-through the 33 cells of ``patch.tsv`` and compares each output with
-min(value, 2401), counts each island's cells against its mix and each
-patch signal's loads against the library's fanout limit of 8.
+resets to 1). Three cells make it: a NOR2 of q9 and q10, a NAND2 of that
+with the inverted bit 8 (q10 | q9 | q8), and an AOI21 with q11 (NOT over),
+and an INV2 gives ``over``. Bit 11 needs no gate, since a value above 2303
+has it set. Bits 0 to 7 take qI OR over (a MUX2 with a high tie, or a NAND2
+or an AOI21 of the inverted bit and NOT over), bits 9 and 10 take qI AND
+NOT over (a NOR2 of the inverted bit and over), and bit 8's loads take
+NOT(q8) OR over (a MUX2 with a high tie). The inverted bits come from XNOR2
+spares with a low tie and from INV2 spares. ``make eco-patch-check
+ECO=eco2`` drives all 4,096 register values through the 27 cells of
+``patch.tsv`` and compares each output with min(value, 2303); it also
+counts each island's cells against its mix and each patch signal's loads
+against the library's fanout limit of 8.
 
 Islands. The stage ranks the islands by their distance from the register's
 centre and takes each gate's spare in the island of its rank, or in the
@@ -1041,45 +1055,43 @@ next nearest one that has a free spare of the type. In 2.1 the spares'
 outputs had no net, so the router ran other nets across them: of the 80
 logic spares in the ten nearest islands, 24 lie under wires that must stay
 (wires on Metal5, clock nets and the held nets), and the stage skips them.
-Nets of Metal1 to Metal4 over a used pin are routed again (19 nets).
+Nets of Metal1 to Metal4 over a used pin are routed again (16 nets).
 
 =======  ========  =====================================  ==========================================
 island   distance  cells                                  job
 =======  ========  =====================================  ==========================================
-34       94 um     NOR2, INV2, 2 XNOR2, NAND2, AOI21,     low compare (q1, q2), the final compare,
-                   BUF4                                   ``over`` and its buffer to the west and south
-54       173 um    XNOR2, NOR2, NAND2, MUX2, AOI21,       compare of q3 to q7, buffer of ``over`` to
-                   INV2, BUF4                             the east and north
-5        186 um    NOR2, XNOR2, AOI21, MUX2               bits 8, 3 and 5
-28       199 um    NOR2, INV2, AOI21                      q9 OR q10 for the compare, bit 2
-55       341 um    XNOR2, NOR2, INV2, AOI21               bits 4 and 7
-9        351 um    MUX2, INV2, NOR2, XNOR2, AOI21         bits 6, 1 and 9
-33       364 um    XNOR2, AOI21                           bit 10
+34       94 um     NOR2, NAND2, AOI21, INV2, BUF4,        the compare, ``over`` and its buffer, the
+                   2 XNOR2                                inverted bits 1 and 4
+54       173 um    BUF4, MUX2, 2 XNOR2, NOR2, INV2,       east buffer of ``over``, bits 2, 9 and 7
+                   AOI21
+5        186 um    MUX2, XNOR2, NOR2, AOI21, NAND2        bits 8, 10, 1 and 4
+28       199 um    INV2, XNOR2, NAND2                     bit 5
+9        351 um    MUX2, INV2, XNOR2, NAND2               bits 3 and 6
 44       423 um    MUX2                                   bit 0
 =======  ========  =====================================  ==========================================
 
-The 33 new nets take 8.2 mm of wire. The longest are the two buffered
-``over`` nets (1,118 um over eight loads and 878 um over four) and the held
-outputs of the far islands (up to 641 um for bit 10); the compare's own
-nets are 4 to 412 um.
+The 27 new nets take 5.7 mm of wire. The longest are the buffered ``over``
+(1,185 um over seven loads) and the held outputs of the far islands (up to
+535 um for bit 6); the compare's own nets are 7 to 73 um.
 
-Nets and masks. 85 nets change: the 33 new ones, the 12 register outputs
-(their loads move to the held outputs), 21 tie nets of the used islands and
-19 nets that ran over used pins. The stage reads 2.1's final DEF, connects
-the spares, takes the touched nets' wires off, and turns every other
-signal net into special wiring with its shapes as they are, so that the
-router sees them as fixed and routes only the touched nets, on Metal2 to
-Metal4. Their wiring then replaces theirs in 2.1's DEF, whose other lines
-stay. Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change; Via4,
-Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 (the grid's masks) and
-every base layer stay. Metal4 and Via3 change because three register
-outputs (bits 1, 3 and 11) and two of the nets over used pins ran on
-Metal4 in 2.1.
+Nets and masks. 71 nets change: the 27 new ones, the 12 register outputs
+(the loads of bits 0 to 10 move to the held outputs, and bit 11 feeds the
+compare), 16 tie nets of the used islands and 16 nets that ran over used
+pins. The stage reads 2.1's final DEF, connects the spares, takes the
+touched nets' wires off, and turns every other signal net into special
+wiring with its shapes as they are, so that the router sees them as fixed
+and routes only the touched nets, on Metal2 to Metal4. Their wiring then
+replaces theirs in 2.1's DEF, whose other lines stay. Metal1, Via1, Metal2,
+Via2, Metal3, Via3 and Metal4 change; Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 (the grid's masks) and every base layer stay. Metal4
+and Via3 change because register outputs of bits 1, 3 and 11 and two of
+the nets over used pins ran on Metal4 in 2.1, and the stage routes a
+touched net again as a whole.
 
 Ties. A used spare's inputs leave the island's tie nets; an input at a
-constant (the MUX2's and AOI21's tied inputs) stays on, or moves to, a tie
-of its value in its island. The tie nets are routed again to the inputs
-that stay on them, and no tie drives more than eight inputs.
+constant (the MUX2's, XNOR2's and AOI21's tied inputs) stays on, or moves
+to, a tie of its value in its island. The tie nets are routed again to the
+inputs that stay on them, and no tie drives more than eight inputs.
 
 Held nets. No held reset or test net is routed again: a spare under one is
 skipped. The touched nets are routed under the held nets' spacing rule, so
@@ -1087,12 +1099,13 @@ that no new wire comes nearer than 0.42 um to a held net on Metal2 to
 Metal4; the final DEF then lists them without the rule, whose list names
 the held nets alone, and ``make reset-noise`` checks both.
 
-Timing. The change adds no cell, so no hold buffer can be placed; only the
-patch's own delay lies on the register's hold path. In the flow's timing
-of the changed layout (slow corner, maximum RC, 7.50 ns) the worst path
-through the patch, from bit 2 through the compare to a carrier's timer,
-has +0.460 ns, and the worst hold through it (fast corner) +0.530 ns. The
-block's worst paths are 2.1's.
+Timing. The change adds no cell, so no hold buffer can be placed; the
+spare delay cells and buffers of the islands would be the only means, and
+none is needed, since the patch only adds delay to the register's hold
+path. In the flow's timing of the changed layout (slow corner, maximum RC,
+7.50 ns) the worst path through the patch, from bit 10 through the compare
+to a carrier's timer, has +1.615 ns, and the worst hold through it (fast
+corner) +0.420 ns. The block's worst paths are 2.1's.
 
 Reset and clock net noise
 ~~~~~~~~~~~~~~~~~~~~~~~~~

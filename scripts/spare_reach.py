@@ -323,6 +323,9 @@ def main():
     parser.add_argument("--allow-used", action="store_true",
                         help="after a metal-only change: list spares whose output is loaded as used, "
                              "leave them out of the tie and reach checks, and do not fail on them")
+    parser.add_argument("--report-used-reach", action="store_true",
+                        help="with --allow-used: print the reach of the spares left, beyond the limit "
+                             "included, without failing on it")
     args = parser.parse_args()
 
     try:
@@ -520,6 +523,7 @@ def main():
     logic_xy = np.array([centre(components[name], macros, units) for name in logic], dtype=float).reshape(-1, 2)
 
     reach_lines = []
+    used_holes = []
     worst_overall = 0.0
     for cell in mix:
         spares = [name for island in members for name, (member, index) in members[island].items()
@@ -546,7 +550,8 @@ def main():
         reach_lines.append(f"  {cell:<22} {nearest[worst]:8.1f} um  {logic[worst]} ({components[logic[worst]][0]})"
                            f", nearest {spares[which[worst]]}")
         if beyond:
-            failures["reach"].append(f"{cell}: {beyond} logic cell{'s' * (beyond > 1)} beyond {args.reach:g} um, "
+            holes = used_holes if args.allow_used and args.report_used_reach else failures["reach"]
+            holes.append(f"{cell}: {beyond} logic cell{'s' * (beyond > 1)} beyond {args.reach:g} um, "
                                      f"worst {nearest[worst]:.1f} um at {logic[worst]}")
 
     # AREA AND LEAKAGE
@@ -602,6 +607,11 @@ def main():
         state = "FAIL" if failures[check] else "pass"
         print(f"{check}: {state}")
         for line in failures[check]:
+            print(f"  {line}")
+    if used_holes:
+        print(f"reach of the spares left after use (reported, not judged): {len(used_holes)} types beyond "
+              f"{args.reach:g} um")
+        for line in used_holes:
             print(f"  {line}")
     if args.allow_used:
         print(f"used spares: {len(used)}" + (f" ({', '.join(sorted(used)[:8])}"

@@ -4,7 +4,7 @@ ECO_KIND := metal
 ECO_SPARE_PATCH := eco/eco2/patch.tsv
 ECO_REGISTERS := scoreboard.gap_timeout_q
 ECO_HELD_RULE := held_spacing
-ECO_LIMIT := 2401
+ECO_LIMIT := 2303
 ECO_BITS := 12
 
 # The hold logic synthesized alone with the whole library, against which
@@ -19,8 +19,11 @@ SKIP_OVER_CHECK := full-rate-skip-held
 # Runs that fail on the RTL of 2.1 and pass on the change.
 ECO_ANSWERED := bench unit full-rate-skip-held
 
-# The islands' spares now include used ones, which the reach check lists.
-SPARE_FLAGS := --allow-used
+# The islands' spares now include used ones, which the reach check lists. A
+# used spare of a type that its island holds once leaves the cells that only
+# that island reaches without the type, which no metal-only change can mend,
+# so the reach of the spares left is reported and not judged here.
+SPARE_FLAGS := --allow-used --report-used-reach
 
 # The level's own checks. The clock-gating proof against 1.1 stays at the
 # release's level, because the change alters the scoreboard's function.

@@ -4,7 +4,7 @@ module gd_timeout_hold (
   output logic [11:0] held
 );
 
-  localparam logic [11:0] LIMIT = 12'd2401;
+  localparam logic [11:0] LIMIT = 12'h8FF;  // 2303
 
   assign held = value > LIMIT ? LIMIT : value;
 

@@ -4,7 +4,7 @@
    localparam logic [7:0] ADDRESS_ENABLE_LO = 8'h02;
    localparam logic [7:0] ADDRESS_ENABLE_HI = 8'h03;
    localparam logic [7:0] ADDRESS_RESYNC = 8'h04;
-+  localparam logic [11:0] GAP_TIMEOUT_LIMIT = 12'd2401;  // ticks, safe at 8.51 ns and at 7.50 ns
++  localparam logic [11:0] GAP_TIMEOUT_LIMIT = 12'h8FF;  // 2303 ticks, safe at 8.51 ns and at 7.50 ns
  
    // CARRIER SLICE OUTPUTS
    logic [CARRIERS-1:0][15:0]              carrier_head;

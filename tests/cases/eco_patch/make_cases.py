@@ -13,11 +13,11 @@ from pathlib import Path
 patch, folder = Path(sys.argv[1]), Path(sys.argv[2])
 source = patch.read_text()
 cases = {
-    "wrong_input.tsv": (source.replace("A=q1 B=q2 Y=t12", "A=q1 B=q3 Y=t12"), "wrong for"),
-    "fanout.tsv": (source.replace("A1=inv2 A2=tie1 B1=over_e Y=held2", "A1=inv2 A2=tie1 B1=over_s Y=held2"),
-                   "drives 9 inputs"),
-    "island_overuse.tsv": (source.replace("held3\t3\t", "held3\t1\t"), "uses 2 sg13g2_a21oi_1"),
-    "no_driver.tsv": (source.replace("A=pos8 B=some7 Y=nwith8", "A=pos8 B=some8 Y=nwith8"), "which nothing drives"),
+    "wrong_input.tsv": (source.replace("A=q9 B=q10 Y=none910", "A=q9 B=q11 Y=none910"), "wrong for"),
+    "fanout.tsv": (source.replace("A0=q2 A1=tie1 S=over_e X=held2", "A0=q2 A1=tie1 S=over_s X=held2")
+                   .replace("A=inv9 B=over_e Y=held9", "A=inv9 B=over_s Y=held9"), "drives 9 inputs"),
+    "island_overuse.tsv": (source.replace("held1\t3\t", "held1\t1\t"), "uses 2 sg13g2_a21oi_1"),
+    "no_driver.tsv": (source.replace("A=inv6 B=nover9 Y=held6", "A=inv6 B=nover8 Y=held6"), "which nothing drives"),
     "missing_bit.tsv": ("\n".join(line for line in source.split("\n") if not line.startswith("held10")),
                         "bit 10 has no held output"),
 }
