@@ -163,6 +163,12 @@ FULL_RATE_SKIP_OVER_RUN = @mkdir -p $(SIM_DIR); $(call SIM_RUN,full_rate_tb,$(SI
 SKIP_HELD_TICKS ?= 2950 4095
 FULL_RATE_SKIP_HELD_RUN = @$(foreach ticks,$(SKIP_HELD_TICKS),$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),\
   $(SIM_DIR)/full_rate_skip_held_$(ticks).log,RATE PASS,+case=gap_skip_held +spread=1 +lose=100 +frames=$(SKIP_LIMIT_FRAMES) +timeout=$(ticks)) && ) true
+# The review's case P1 for the release that holds the timeout ("gse_dedup
+# design review", section Release 2.2 review): at 8.51 ns egress is held
+# back until 31 units wait on each path, a counter is lost on one path and
+# the field is written to 4095. Nothing may be lost after the skip.
+FULL_RATE_SKIP_BACKPRESSURE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_backpressure.log,RATE PASS,\
+  +case=gap_skip_backpressure +spread=1 +lose=5 +lose_path=1 +frames=$(SKIP_LIMIT_FRAMES) +timeout=4095 +core_ns=8.51 +hold_units=31)
 # Two-fragment PDUs of the smallest legal GSE frames (three rx words each) on
 # one carrier, path A sending the even PDUs and path B the odd: nothing lost,
 # and the egress at the pace of the traffic. The second run slows the core to
