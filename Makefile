@@ -33,7 +33,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-gap-skip eco-patch-check early-synth patch-synth \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-gap-skip eco-patch-check early-synth patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity
 
@@ -137,7 +137,7 @@ $(BUILD)/start.def: $(BASE_BUILD)/6_final.def
 $(BUILD)/eco.sha256: $(BUILD)/start.def FORCE
 	$(call stamp,$(BUILD)/start.def $(ECO_SPARE_PATCH) flow/eco_spares.tcl $(FLOW_COMMON),THREADS=$(THREADS) $(ECO_REGISTERS) $(ECO_HELD_RULE))
 
-$(BUILD)/eco_connected.def $(BUILD)/eco_routed.def $(BUILD)/eco_touched.txt &: $(BUILD)/eco.sha256
+$(BUILD)/eco_connected.def $(BUILD)/eco_routed.def $(BUILD)/eco_touched.txt $(BUILD)/eco_used.txt &: $(BUILD)/eco.sha256
 	ECO_PREFIX=$(ECO)_ ECO_SPARE_PATCH=$(ECO_SPARE_PATCH) ECO_REGISTERS=$(ECO_REGISTERS) ECO_HELD_RULE=$(ECO_HELD_RULE) \
 	  $(call layout_stage,eco_spares)
 	@grep -E '^(moved loads|router violations)' $(BUILD)/logs/eco_spares.log
@@ -250,8 +250,11 @@ $(BUILD)/layout_gates.png: $(BUILD)/6_final.def flow/picture.tcl
 else
 picture: $(BUILD)/layout_routed.png $(BUILD)/layout_patch.png
 
+# The patch's cells: the used spares of a metal-only change, else the
+# cells named after the ECO.
 $(BUILD)/layout_patch.png: $(BUILD)/6_final.def flow/picture.tcl
-	PICTURE_HIGHLIGHT='$(ECO)_*' $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_patch.log) || { tail -20 $(BUILD)/logs/picture_patch.log; exit 1; }
+	PICTURE_HIGHLIGHT="$(if $(filter metal,$(ECO_KIND)),$$(cat $(BUILD)/eco_used.txt),$(ECO)_*)" \
+	  $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_patch.log) || { tail -20 $(BUILD)/logs/picture_patch.log; exit 1; }
 endif
 
 $(BUILD)/layout.png: $(BUILD)/4_place.def flow/picture.tcl
@@ -436,6 +439,9 @@ full-rate-skip-over-limit:
 full-rate-skip-held:
 	$(FULL_RATE_SKIP_HELD_RUN)
 
+full-rate-skip-backpressure:
+	$(FULL_RATE_SKIP_BACKPRESSURE_RUN)
+
 # The gap-skip runs of an ECO's patched tests: one carrier and the spread at
 # the reset timeout, one carrier at the timeout's limit and above it.
 full-rate-gap-skip:
@@ -479,7 +485,7 @@ reset-domains: $(RESET_NETLIST)
 # The run above the limit shows its loss on a release that takes the written
 # value; an ECO that holds the timeout to the limit names its own run.
 SKIP_OVER_CHECK ?= full-rate-skip-over-limit
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit $(SKIP_OVER_CHECK) gating-checks \
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit $(SKIP_OVER_CHECK) $(ECO_OWN) gating-checks \
   reset-domains path-reset
 
 # REGISTER LOADS
@@ -710,7 +716,7 @@ CI_ECO := eco2
 ci:
 	@passed=0; failed=0; placed=1; \
 	for step in ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
-	  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-eco-patch-check eco-early-synth; do \
+	  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-synth; do \
 	  if [ $$placed = 0 ] && [ $$step != own ] && [ $${step#eco-} = $$step ]; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \

@@ -367,6 +367,9 @@ foreach net [dict values $touched] {
 set file [open $build/eco_touched.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
+set file [open $build/eco_used.txt w]
+puts $file [join [lsort [lmap inst $used_cells {$inst getName}]] \n]
+close $file
 write_def $build/eco_connected.def
 
 # HELD WIRES

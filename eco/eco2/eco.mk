@@ -13,11 +13,13 @@ ECO_PATCH_TOP := gd_timeout_hold
 ECO_PATCH_RTL := eco/eco2/gd_timeout_hold.sv
 ECO_PATCH_SDC := eco/eco2/gd_timeout_hold.sdc
 
-# Above the limit, nothing may be lost after the skip.
+# Above the limit, nothing may be lost after the skip, also with egress held
+# back at 8.51 ns (the review's P1).
 SKIP_OVER_CHECK := full-rate-skip-held
+ECO_OWN := full-rate-skip-backpressure
 
 # Runs that fail on the RTL of 2.1 and pass on the change.
-ECO_ANSWERED := bench unit full-rate-skip-held
+ECO_ANSWERED := bench unit full-rate-skip-held full-rate-skip-backpressure
 
 # The islands' spares now include used ones, which the reach check lists. A
 # used spare of a type that its island holds once leaves the cells that only

@@ -1,0 +1,88 @@
+Release 2.2: the gap timeout held in metal
+==========================================
+
+Release 2.2 holds GAP_TIMEOUT to a safe limit with a change of 2.1's metal
+layers alone ("gse_dedup specification", sections Gap timer and Metal-only
+change of release 2.2). Every run is ``flow/eco_spares.tcl`` and
+``flow/eco_final.tcl`` on 2.1's final DEF (sha256 31f4fef47e5d...), on 8
+threads. Figures are the flow's own (slow corner, maximum-RC extraction;
+hold at fast) for the worst path through the patch, unless named as
+sign-off's; the block's own worst setup stays 2.1's (+0.118 ns in the
+flow) in every run.
+
+The failing case
+----------------
+
+On 2.1's RTL the register takes any value. The over-limit runs of the
+full-rate bench with the patched tests (``make eco-tests-on-frozen-rtl
+ECO=eco2``, one carrier with distinct fragments at full rate, frame 100
+lost on both paths) lose every fragment sent after the skip: 28,393 at
+2950 ticks and 14,655 at 4095. The sign-off bench's run
+``skip_recovery+skip_over_limit`` prints ``FIGURE skip_over_limit_lost
+4004`` there (the fragments sent after the skip was due, while 2.1 still
+waits) and fails.
+
+Runs
+----
+
+The first runs held the field to 2401, the bound of the specification's
+derivation at 8.51 ns with a lead of WINDOW; the review's P1 then showed a
+lead of up to 95 under egress backpressure, and the limit became 2303.
+
+=====  ==========================================  ==============  ==========================================
+run    change                                      patch setup     result
+=====  ==========================================  ==============  ==========================================
+1      2401, 33 spares on the five nearest         -               the router found no access point to the
+       islands                                                     output of island 34's MUX2: 2.1 had routed
+                                                                   other nets across the spares' open outputs
+2      nets over used pins routed again            -               a net over a used pin ran on Metal5, so
+                                                                   the stage stopped rather than change Metal5
+3      spares under wires that stay are skipped;   -0.682 ns       islands up to 351 um; the compare's MUX2 in
+       first mapping                                               island 9 drove 139 fF and NOT over 153 fF
+4      compare in islands 34, 54 and 28            -0.251 ns       bit 8's gate east of its western loads;
+                                                                   ``over`` on an AOI21 drove two far buffers
+5      NOT over from one XNOR2 to two islands      -1.792 ns       that XNOR2 took 1.48 ns, bit 5's gate 341 um
+                                                                   away another 1.28 ns
+6      compare in islands 34 and 54 with INV2      +0.523 ns       0 router violations
+       drivers, final compare and BUF4 in 34,
+       gates of the tightest bits near
+7      touched nets under the held spacing rule    +0.727 ns       sign-off: fanout 9 on island 34's BUF4
+                                                                   (limit 8); everything else of the whole
+                                                                   run passed on run 8
+8      bit 2's gate on the east buffer             +0.460 ns       whole sign-off of this layout: see below
+9      limit 2303: compare of three cells, 27      +1.615 ns       hold +0.420 ns, 0 router violations,
+       spares on six islands                                       0 antennas; the released layout
+=====  ==========================================  ==============  ==========================================
+
+Runs 1 and 2 show what 2.1 left for a metal-only change: the spares'
+outputs had no net, so the router ran other nets over them. Of the 80 logic
+spares in the ten nearest islands, 24 lie under wires on Metal5, clock
+nets or held nets, which the stage keeps, so it skips those spares; the
+16 other nets over used pins (run 9) are routed again on Metal2 to Metal4.
+Runs 3 to 8 placed the 2401 compare, whose eleven inputs and five levels
+needed 14 spares on at least three islands. The long hops between islands,
+driven by one-drive NOR2, AOI21 and XNOR2 cells, cost 0.6 to 1.5 ns each
+until INV2 and BUF4 spares drove them. At 2303 the compare is three cells
+in the nearest island, and the patch has 1.6 ns to spare.
+
+Sign-off of run 8 (2401), a whole run on the layout of run 8, passed every
+check it ran to the end, among them equivalence, frozen, electrical,
+antenna, routing, mutants, rtl, IR and LVS; its DRC is recorded below. The
+run's source folder was replaced by the 2303 sources partway, so its rtl
+and mutants verdicts are not claimed for either limit. Run 9 passed
+sign-off's frozen, equivalence, electrical, antenna, parasitics and slack
+checks before the whole recorded run.
+
+Masks
+-----
+
+``scripts/def_mask_diff.py`` compares each net's wiring in 2.1's and 2.2's
+final DEFs layer by layer (run 9)::
+
+  nets with other wiring: 71
+  changed masks: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+  unchanged masks: Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+
+Metal4 and Via3 change because register outputs of bits 1, 3 and 11 and
+two nets over used pins ran on Metal4 in 2.1 and the stage routes each
+touched net again as a whole (design review, P6).
