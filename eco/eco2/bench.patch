@@ -22,7 +22,7 @@
    endfunction
  
 +  // GAP_TIMEOUT as stored: a write above the limit is held to it, and 0 acts as 1
-+  localparam int TIMEOUT_LIMIT = 2401;
++  localparam int TIMEOUT_LIMIT = 2303;
 +
 +  function automatic int stored_timeout(int written);
 +    if (written == 0) return 1;
@@ -50,37 +50,37 @@
      while (!pdu.delivered && $realtime < limit) #100.0;
      if (!pdu.delivered || pdu.delivered_time > limit)
        model.fail($sformatf("%s: %s not delivered within %0d ticks of its copy on path %s at %0.1f ns", what, pdu.name(),
-@@ -1132,6 +1140,249 @@
+@@ -1132,6 +1140,283 @@
      if (orphan_lost == 0) model.fail("skip recovery: no PDU was cut by the pause");
    endtask
  
 +  // GAP TIMEOUT PROBES
-+  // Carriers 12 to 15 each lose one counter and send the next on path A alone, 15 rx cycles (20 core
-+  // cycles) after the probe before. No two timers then expire in one cycle, and the four starts take
-+  // phases of the tick prescaler a quarter tick apart. A timer's first tick comes 1 to 16 cycles after its
-+  // start, so the mean delay to the skip lies within 2 cycles of the middle of a tick period. Two rounds
-+  // whose timeouts differ by whole ticks differ by less than half a tick more, and the difference from a
-+  // round at one tick counts the stored timeout exactly.
++  // Four carriers, 12 to 15 unless others are named, each lose one counter and send the next on path A
++  // alone, 15 rx cycles (20 core cycles) after the probe before. No two timers then expire in one cycle,
++  // and the four starts take phases of the tick prescaler a quarter tick apart. A timer's first tick
++  // comes 1 to 16 cycles after its start, so the mean delay to the skip lies within 2 cycles of the
++  // middle of a tick period. Two rounds whose timeouts differ by whole ticks differ by less than half a
++  // tick more, and the difference from a round at one tick counts the stored timeout exactly.
 +  localparam int PROBES = 4;
 +  localparam int PROBE_FIRST = 12;
 +  localparam int PROBE_SPACING = 15;
 +
-+  task automatic probe_heads();
++  task automatic probe_heads(int first = PROBE_FIRST);
 +    gd_pdu list[$];
-+    for (int k = 0; k < PROBES; k++) list.push_back(whole_pdu(PROBE_FIRST + k, 1));
++    for (int k = 0; k < PROBES; k++) list.push_back(whole_pdu(first + k, 1));
 +    send_pdus(list, 1);
 +    wait_sent();
 +    foreach (list[k]) wait_delivered(list[k], 5000.0);
 +  endtask
 +
 +  // Path B idles alongside, so that traffic on both paths stops for the probes.
-+  function automatic void probe_send(ref gd_pdu probes[$]);
++  function automatic void probe_send(ref gd_pdu probes[$], input int first = PROBE_FIRST);
 +    probes.delete();
 +    for (int k = 0; k < PROBES; k++) begin
 +      gd_pdu lost;
-+      lost = whole_pdu(PROBE_FIRST + k, 1);
++      lost = whole_pdu(first + k, 1);
 +      model.lose(lost.fragments[0]);
-+      probes.push_back(whole_pdu(PROBE_FIRST + k, 1));
++      probes.push_back(whole_pdu(first + k, 1));
 +      model.push_fragment(0, probes[k].fragments[0]);
 +      model.push_idle(0, PROBE_SPACING - 2);
 +      model.push_idle(1, PROBE_SPACING);
@@ -141,22 +141,35 @@
 +  endtask
 +
 +  // TEST: GAP TIMEOUT LIMIT
-+  // The reset value first, then values written by configuration frames: 0, which acts as 1, and the
-+  // values on either side of the limit. Each round near the limit takes 5 s of the bench, so writes of
-+  // 2950 and 4095 are measured by skip_over_limit, whose phases wait as long, and 2401 itself by the
-+  // scoreboard's unit bench.
++  // The reset value first, then values written by configuration frames: 0, which acts as 1, a small
++  // value, and the values on either side of the limit. Each wait near the limit takes 5 s of the bench,
++  // so writes of 2950 and 4095 are measured by skip_over_limit, whose phases wait as long, and 2303
++  // itself by the scoreboard's unit bench. The write of 2304 alone pins the limit, except in the compare,
++  // which has a copy of its own. A copy one bit lower (2301, 2299 and so on down to 255) takes the writes
++  // between it and 2303 as 2303, and only the write of 2302 shows every one of them. A copy of 2302 is
++  // equivalent to the design.
++  //
++  // The rounds at 2302 and 2304 share one wait, on carriers 12 to 15 and 8 to 11. A carrier loads its
++  // gap timer from GAP_TIMEOUT when the timer starts and counts it down, so the write of 2304 leaves the
++  // timers started at 2302 as they are. A timer that compared against the live register instead would
++  // fail the round at 2302. The write of 2304 waits 100 cycles after the last probe at 2302 has left,
++  // and lands about 120 cycles after that probe's timer has started.
++  localparam int PROBE_SECOND = 8;
++
 +  task automatic run_timeout_limit();
 +    int values[$];
 +    real means[$];
 +    string delays[$];
++    gd_pdu below[$], above[$];
 +    real reference;
-+    values = '{-1, 0, 2, 2400, 2402};
++    real mean;
++    string text;
++    values = '{-1, 0, 2};
 +    probe_heads();
++    probe_heads(PROBE_SECOND);
 +    foreach (values[i]) begin
 +      gd_pdu probes[$];
 +      int written;
-+      real mean;
-+      string text;
 +      written = values[i] < 0 ? 'h100 : values[i];
 +      if (i == 1) probe_reference(reference);
 +      if (values[i] >= 0) set_timeout(written);
@@ -166,6 +179,24 @@
 +      means.push_back(mean);
 +      delays.push_back(text);
 +    end
++
++    // both sides of the limit
++    watchdog_end = $realtime + real'((TIMEOUT_LIMIT + 41) * 16) * core_period + 100000.0;
++    set_timeout(TIMEOUT_LIMIT - 1);
++    probe_send(below);
++    wait_sent();
++    wait_cycles(100);
++    set_timeout(TIMEOUT_LIMIT + 1);
++    probe_send(above, PROBE_SECOND);
++    probe_wait(below, TIMEOUT_LIMIT - 1, mean, text);
++    values.push_back(TIMEOUT_LIMIT - 1);
++    means.push_back(mean);
++    delays.push_back(text);
++    probe_wait(above, TIMEOUT_LIMIT + 1, mean, text);
++    values.push_back(TIMEOUT_LIMIT + 1);
++    means.push_back(mean);
++    delays.push_back(text);
++
 +    foreach (values[i])
 +      check_probe_ticks("timeout limit", values[i] < 0 ? "none (reset value 256)" : $sformatf("%0d", values[i]),
 +                        stored_timeout(values[i] < 0 ? 'h100 : values[i]), means[i], reference, delays[i]);
@@ -175,11 +206,16 @@
 +  // One carrier carries the smallest frames back to back, path A the even counters and path B the odd,
 +  // and loses one frame on both paths with GAP_TIMEOUT written above its limit. The carrier advances one
 +  // counter an rx cycle, so over more than about 2725 ticks at 7.50 ns its counter runs 32768 - 2 * WINDOW
-+  // past the gap and the ahead counter falls behind the traffic. The register holds 2401 ticks, so the
-+  // skip is due 2401 ticks after the gap, and every fragment sent once it is due must leave. Probes sent
-+  // shortly before the loss measure the stored timeout on the way, and expire while the carrier waits.
-+  localparam int OVER_LIMIT_LEAD = 400;  // frames a path between the probes and the loss
-+  localparam int OVER_LIMIT_AFTER = 1000;  // frames a path once the skip is due
++  // past the gap and the ahead counter falls behind the traffic. The register holds 2303 ticks, so the
++  // skip is due 2303 ticks after the gap, and every fragment sent once it is due must leave. Probes sent
++  // shortly before the loss measure the stored timeout on the way.
++  //
++  // The probes must leave while the carrier waits and the egress is idle. With the lead frames the gap
++  // comes about 290 core cycles after the last probe, and the last probe leaves about 300 cycles ahead
++  // of the carrier's first release after the skip. A hundred frames a path once the skip is due show the
++  // carrier delivering again, and show the loss clearly where the skip comes late.
++  localparam int OVER_LIMIT_LEAD = 100;  // frames a path between the probes and the loss
++  localparam int OVER_LIMIT_AFTER = 100;  // frames a path once the skip is due
 +
 +  function automatic void full_rate_pair(int carrier, ref gd_pdu list[$]);
 +    for (int path = 0; path < 2; path++) begin
@@ -207,8 +243,8 @@
 +    rx_b_low = 5.000;
 +  endtask
 +
-+  // Fragments sent until 48 cycles before the earliest skip, 2400 ticks after the gap, are lost while the
-+  // carrier waits, and none of them may leave. Those sent from 2407 ticks after the gap on must leave.
++  // Fragments sent until 48 cycles before the earliest skip, 2302 ticks after the gap, are lost while the
++  // carrier waits, and none of them may leave. Those sent from 2309 ticks after the gap on must leave.
 +  // The span between covers restarts of the timer by the last head moves before the gap, the test
 +  // latency and the skew between the paths.
 +  task automatic skip_over_limit_phase(int carrier, int written, real reference, ref int lost_total);
@@ -227,14 +263,10 @@
 +    set_timeout(written);
 +    model.next_seq[carrier] += model.next_seq[carrier] % 2;
 +
-+    // Traffic, the probes and the loss. Path B starts a frame behind, so that path A's first frame sets
-+    // the head.
-+    model.push_idle(1, 2);
-+    for (int i = 0; i < 32; i++) begin
-+      full_rate_pair(carrier, traffic);
-+      pace(16);
-+    end
++    // The probes, then traffic and the loss. Path B starts a frame behind, so that path A's first frame
++    // sets the head.
 +    probe_send(probes);
++    model.push_idle(1, 2);
 +    for (int i = 0; i < OVER_LIMIT_LEAD; i++) begin
 +      full_rate_pair(carrier, traffic);
 +      pace(16);
@@ -266,10 +298,9 @@
 +    end
 +    wait_sent();
 +    wait_delivered(traffic[traffic.size() - 1], 5000.0);
-+    probe_wait(probes, written, mean, delays);
-+    check_probe_ticks("skip over limit", $sformatf("%0d", written), stored_timeout(written), mean, reference, delays);
 +
-+    // losses
++    // Losses are judged before the wait for the probes, which runs on to the written timeout where the
++    // register does not hold its limit.
 +    waiting = 0;
 +    waiting_delivered = 0;
 +    after_sent = 0;
@@ -295,12 +326,15 @@
 +    if (waiting_delivered > 0)
 +      model.fail($sformatf("skip over limit: %0d fragments sent before the skip delivered", waiting_delivered));
 +    lost_total += after_lost;
++
++    probe_wait(probes, written, mean, delays);
++    check_probe_ticks("skip over limit", $sformatf("%0d", written), stored_timeout(written), mean, reference, delays);
 +  endtask
 +
    // TEST: LONG PDUS
    task automatic run_long_pdu();
      gd_pdu list[$];
-@@ -2176,6 +2427,8 @@
+@@ -2176,6 +2461,8 @@
          "duplicates": run_duplicates();
          "gaps": run_gaps();
          "skip_recovery": run_skip_recovery();
