@@ -65,13 +65,18 @@ driven by one-drive NOR2, AOI21 and XNOR2 cells, cost 0.6 to 1.5 ns each
 until INV2 and BUF4 spares drove them. At 2303 the compare is three cells
 in the nearest island, and the patch has 1.6 ns to spare.
 
-Sign-off of run 8 (2401), a whole run on the layout of run 8, passed every
-check it ran to the end, among them equivalence, frozen, electrical,
-antenna, routing, mutants, rtl, IR and LVS; its DRC is recorded below. The
-run's source folder was replaced by the 2303 sources partway, so its rtl
-and mutants verdicts are not claimed for either limit. Run 9 passed
-sign-off's frozen, equivalence, electrical, antenna, parasitics and slack
-checks before the whole recorded run.
+A whole sign-off run on run 8's layout (2401, at fc0a657) ended::
+
+  SIGNOFF FAIL gse_dedup_eco2 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but the record passed, DRC (the kit's deck, 55 minutes), LVS,
+antennas, equivalence and frozen among them; the record check failed only
+because ``runs/signoff.csv`` had no row for the new level yet. The run's
+source folder was written again with the 2303 sources while its later
+checks ran, so its rtl, gatesim and mutants verdicts are not claimed for
+either limit; DRC and LVS had copied their layout before. Run 9 passed
+sign-off's frozen, equivalence, electrical, antenna, parasitics, routing,
+clocks and slack checks before the whole recorded run.
 
 Masks
 -----

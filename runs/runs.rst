@@ -63,6 +63,14 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 016     route, run 6   12d1f1f      +0.118    0.0       +0.104  0         0      1,732,115
 016     sign-off       9884275      -         -         -       -         -      -
 016     sign-off       9863aa3      +0.128    0.0       +0.098  -         0      1,732,115
+017     ECO, run 3     b7557c9~     -0.682    -         -       -         -      1,732,115
+017     ECO, run 4     b7557c9~     -0.251    -         -       -         -      1,732,115
+017     ECO, run 5     b7557c9~     -1.792    -         -       -         -      1,732,115
+017     ECO, run 6     b7557c9~     +0.523    -         +0.547  0         0      1,732,115
+017     ECO, run 7     b7557c9      +0.727    -         +0.529  0         0      1,732,115
+017     ECO, run 8     fc0a657      +0.460    -         +0.530  0         0      1,732,115
+017     sign-off       fc0a657      +0.128    0.0       +0.098  -         0      1,732,115
+017     ECO, run 9     666444a      +1.615    -         +0.420  0         0      1,732,115
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -110,6 +118,13 @@ Record 016 is the layout of release 2.1 with spare islands and the
 held-net rule. The first sign-off row is a whole run stopped after sign-off's
 parasitics check failed on one spare tie net (no figures recorded), the
 second the recorded clean run, both with DRC from the kit's deck.
+
+Record 017 is the metal-only change of release 2.2 on 2.1's final layout.
+Its ECO rows give the flow's worst setup and hold through the patch (the
+block's own worst paths stay 2.1's), DRC from the router's checker; the
+cell area is 2.1's, since no cell is added. Runs 1 and 2 stopped in the
+stage (no figures). The sign-off row is the whole run on run 8's layout,
+with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas

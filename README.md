@@ -79,6 +79,45 @@ because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
 
+## What 2.2 changed, and why
+
+2.2 is a change of 2.1's metal layers alone, the first made on the spare
+islands (specification, sections Gap timer and Metal-only change of
+release 2.2; record 017). Main's RTL, testbench, model and flow stay 2.1's;
+the change's RTL, bench and test patches, its spare patch and make
+settings are in `eco/eco2`, and `make eco-final ECO=eco2` builds it on
+2.1's routed database.
+
+* Function. GAP_TIMEOUT is held to 2303 ticks: a value above it acts as
+  2303 for every timer that starts from the cycle after the write, and the
+  register holds 2303 a cycle later; 0 still acts as 1. Up to 2.1 a value
+  above the limit made a carrier at full rate with distinct fragments on
+  both paths lose every fragment after its next gap skip (28,393 at 2950
+  ticks, 14,655 at 4095, on 2.1's RTL).
+* Limit. The design review of the change (P1) found that a carrier whose
+  egress is held back until the ingress buffers fill leads the missing
+  counter by up to 95, not 64, so the safe timeouts are 2397 ticks at 8.51
+  ns and 2719 at 7.50 ns (the earlier figures, 2404 and 2725, were a few
+  ticks too long in that case). The hardware limit is 2303 (0x8FF), the
+  largest value under 2397 whose compare reads only bits 11 to 8, so that
+  the compare takes three spare cells.
+* Where. The limit sits behind the register, on every load of its bits
+  but the scan successor, because the write data arrive over Metal5 nets
+  from the mover with too little slack for a compare ahead of it.
+* Layout. 27 spares on six islands (94 to 423 um from the register) take
+  the logic; no cell is added, removed, moved or resized. 71 nets change:
+  the 27 new ones, 12 register outputs, 16 tie nets and 16 nets that 2.1
+  had routed over the spares' open outputs. The stage holds every other
+  wire as special wiring and routes the touched nets on Metal2 to Metal4
+  under the held nets' spacing rule. Metal1 to Metal4 and Via1 to Via3
+  change; Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and the
+  base layers stay.
+* Checks. `make eco-patch-check` drives all 4,096 register values through
+  the spare patch (and five faulty patches must fail it); the full-rate
+  runs above the limit (2950 and 4095 ticks) and the review's backpressure
+  case at 8.51 ns lose nothing on 2.2 and fail on 2.1's RTL; the sign-off
+  bench prints `skip_over_limit_lost`; the unit bench pins the boundaries.
+
 ## What 2.1 changed, and why
 
 2.0's RTL, synthesis, floorplan, pins, macros, grid, clock trunk and
@@ -345,7 +384,36 @@ equivalence and RTL checks pass. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
 
-Open in release 2.1:
+Open in release 2.2:
+
+* Spare reach after the change (design review P2). The 27 used spares
+  leave cells near the scoreboard without a spare of seven types within
+  150 um (worst 401 um for NAND2). No metal-only change can restore them,
+  so at the change's level `make spare-reach` reports the reach of the
+  spares left without judging it; a later fix near the scoreboard has
+  fewer spares. Of the 80 logic spares in the ten islands nearest the
+  register, 24 lie under wires that must stay (Metal5, clock and held
+  nets), which 2.1 routed over the spares' open outputs.
+* Seven masks change (Metal1 to Metal4, Via1 to Via3). Register outputs
+  and two nets that ran on Metal4 are routed again as a whole; keeping
+  their Metal4 wires and cutting them on a lower layer was not tried
+  (P6).
+* Scan capture through the held value is not simulated; the chip's
+  patterns must be made again from the 2.2 netlist (P4). Parts with 2.1's
+  metal layers take every value, so software must itself write no more
+  than 2303 where such parts may exist (P3).
+* The backpressure run (P1) has little margin: with the limit at 2397 or
+  2400 it still loses nothing, only 2401 fails, and it runs one tick phase.
+  It reads internal names of the ingress and scoreboard.
+* The sign-off bench's runs take 55 s in all on 2.2 against the sign-off
+  command's guidance of 40 s (the two 2303-tick waits at full rate), which
+  slows gatesim and mutants. The compare mutant `>=` for `>` is
+  equivalent and cannot be killed.
+* The full-rate runs count one fragment lost behind the head before the
+  skip in the skip cases on 2.2; it is sent before the skip and no check
+  judges it, and it was not traced.
+
+Open in release 2.1, still true of 2.2:
 
 * The enables of the 672 register clock gates share the gate cell's input
   stage with scan_en but switch in normal operation, so they are neither
@@ -367,9 +435,8 @@ Open in release 2.1:
   takes both, and no measurement decides between them.
 * The 0.05 of VDD kept below the flop immunity for supply noise rests on
   no dynamic IR analysis.
-* No metal-only change has been made on the spares yet, so routing its
-  wires beside the held nets' rule and hooking a spare flop to its clock
-  and reset trees are untried.
+* No spare flop has been hooked to its clock and reset trees yet (2.2
+  uses logic spares only).
 * The one-hot test and mark decodes and the registered gap-timer cuts of
   record 014's plan (R2 to R6) are not in 2.0 or 2.1; their classes pass
   on the routed database.
@@ -520,6 +587,16 @@ rumur). `make reset-immunity` simulates the kit's scan flops against
 glitches on RESET_B and SCE, from which the specification takes the noise
 limit (outside CI; it needs ngspice and about four minutes).
 
+Release 2.2 is built and judged at its own level: `make eco-TARGET
+ECO=eco2` writes the patched sources into `build/gse_dedup_eco2/src` and
+runs TARGET there (`make eco-final ECO=eco2` for the changed layout, `make
+eco-signoff-level ECO=eco2` for its sign-off, `signoff/gse_dedup_eco2.toml`,
+and own checks). `make signoff` runs both levels, 2.1's first. CI runs the
+change's bench, mutants and coverage, unit benches, full-rate runs above
+the limit, the spare patch check and the early check of its synthesized
+netlist. `make eco-tests-on-frozen-rtl ECO=eco2` runs the change's tests on
+2.1's RTL, where each must fail.
+
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence programs named with their versions in
 `tools/README.rst`. The IHP SG13G2 kit is expected in `$PDK_ROOT` and the
@@ -534,7 +611,8 @@ open flow's platform files in `$FLOW_HOME`.
 | `tests/` | the own checks (scan shift, reset, latency, gating), unit benches and test wrappers |
 | `model/` | Murphi models of the protocol |
 | `sdc/` | constraints by mode |
-| `flow/` | one script per layout stage, the ECO stage and the pin table |
+| `flow/` | one script per layout stage, the ECO stages and the pin table |
+| `eco/` | patches, spare patch and settings of a change made on a release's layout |
 | `scripts/` | checks of the placed and routed design, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
