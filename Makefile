@@ -33,7 +33,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-gap-skip eco-patch-check early-synth patch-synth \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity
 
@@ -276,10 +276,11 @@ check: $(CHECK_DEF)
 early: $(BUILD)/4_place.def
 	signoff run $(CONFIG) --early $(BUILD)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
-# A level that CI does not place, such as an ECO's, from its synthesized
-# netlist.
-early-synth: $(BUILD)/synth.v
-	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
+# An ECO's level from its final DEF, which CI builds on the release's final
+# layout. Its synthesized netlist has no scan chains yet, and there the
+# check finds the scan ports' exceptions matching no path.
+early-final: final
+	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/6_final.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 # The placed netlist, scan chains and all, against the RTL as synthesis read
 # it, which names every flop as the netlist does.
@@ -711,13 +712,14 @@ ci-signoff:
 
 # The steps named eco-* run at the level of the ECO in CI_ECO, on its patched
 # sources: its bench and mutants, unit benches, the full-rate runs above the
-# limit, the spare patch and the early check of its synthesized netlist.
+# limit, the spare patch, and its layout on the release's final one with the
+# early check of it.
 CI_ECO := eco2
 ci:
 	@passed=0; failed=0; placed=1; \
 	for step in ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
-	  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-synth; do \
-	  if [ $$placed = 0 ] && [ $$step != own ] && [ $${step#eco-} = $$step ]; then \
+	  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final; do \
+	  if [ $$placed = 0 ] && [ $$step != own ] && { [ $${step#eco-} = $$step ] || [ $$step = eco-early-final ]; }; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  echo "CI step $$step"; \

@@ -593,8 +593,8 @@ runs TARGET there (`make eco-final ECO=eco2` for the changed layout, `make
 eco-signoff-level ECO=eco2` for its sign-off, `signoff/gse_dedup_eco2.toml`,
 and own checks). `make signoff` runs both levels, 2.1's first. CI runs the
 change's bench, mutants and coverage, unit benches, full-rate runs above
-the limit, the spare patch check and the early check of its synthesized
-netlist. `make eco-tests-on-frozen-rtl ECO=eco2` runs the change's tests on
+the limit and the spare patch check, and builds the change on the final
+layout of 2.1 for the early check of its DEF. `make eco-tests-on-frozen-rtl ECO=eco2` runs the change's tests on
 2.1's RTL, where each must fail.
 
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
