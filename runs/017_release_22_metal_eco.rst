@@ -91,3 +91,16 @@ final DEFs layer by layer (run 9)::
 Metal4 and Via3 change because register outputs of bits 1, 3 and 11 and
 two nets over used pins ran on Metal4 in 2.1 and the stage routes each
 touched net again as a whole (design review, P6).
+
+Bench time
+----------
+
+The first bench patch at 2303 ran 55 s of sign-off bench runs. The patch
+committed at 94cf43a (whose message still gives the 55 s) shares one wait
+between the writes of 2302 and 2304 on two sets of probe carriers, sends
+100 frames a path after the due skip instead of 1,000, and 100 before the
+loss instead of 400: 42.3 s at low load, 46.3 s under load. On 2.1's RTL
+its two new runs fail (2950 taken as written, 2304 measured as 2304,
+``skip_over_limit_lost`` 404), and every mutant of the constant and of the
+compare's or the mux's copy of it fails ``timeout_limit``.
+

@@ -405,10 +405,11 @@ Open in release 2.2:
 * The backpressure run (P1) has little margin: with the limit at 2397 or
   2400 it still loses nothing, only 2401 fails, and it runs one tick phase.
   It reads internal names of the ingress and scoreboard.
-* The sign-off bench's runs take 55 s in all on 2.2 against the sign-off
-  command's guidance of 40 s (the two 2303-tick waits at full rate), which
-  slows gatesim and mutants. The compare mutant `>=` for `>` is
-  equivalent and cannot be killed.
+* The sign-off bench's runs take about 42 s in all on 2.2 (46 s under
+  load), over the sign-off command's guidance of 40 s: the three waits of
+  2303 ticks take about 16 s, and the two rounds at 2302 and 2304 share one
+  wait, which relies on a timer taking the timeout when it starts. The
+  compare mutant `>=` for `>` is equivalent and cannot be killed.
 * The full-rate runs count one fragment lost behind the head before the
   skip in the skip cases on 2.2; it is sent before the skip and no check
   judges it, and it was not traced.
