@@ -424,8 +424,11 @@ sections Gap timer and Metal-only change of release 2.2).
   those layers are made again with the block's new GDS.
 * Views. Pins, pin order, outline, supply pins and the block's arcs are
   those of 2.1; ``make eco-views-compare ECO=eco2`` holds the views to
-  2.1's and meets 2.1's hand-off SDC at every port in both modes at both
-  corners, so the chip's budgets and timing stand.
+  2.1's (every timing table within 0.0014 ns, the hand-off SDC alike but
+  for clock arrivals that move by at most 0.063 ns) and meets 2.1's
+  hand-off SDC at every port in both modes at both corners (worst +0.140
+  ns, scan_in[1] hold, shift, fast), so the chip's budgets and timing
+  stand.
 * Test. The chains, their order and lengths are those of 2.1. Capture
   results through the gap timeout change (a loaded 0xFFF now reads as 2303
   at the timers), so the chip's scan patterns must be made again from the

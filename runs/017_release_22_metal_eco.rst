@@ -104,3 +104,51 @@ its two new runs fail (2950 taken as written, 2304 measured as 2304,
 ``skip_over_limit_lost`` 404), and every mutant of the constant and of the
 compare's or the mux's copy of it fails ``timeout_limit``.
 
+Recorded run
+------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` from a fresh checkout of
+94cf43a with an empty build folder on 8 threads rebuilt 2.1 to its
+recorded final DEF (sha256 31f4fef47e5d...), passed its whole sign-off
+(``SIGNOFF PASS gse_dedup: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record``) and every own check of 2.1, then built the
+change (final DEF sha256 cc28526d2071..., with the same patch timing as run
+9) and ran its own checks, all of which passed. Its sign-off command was
+killed by the kernel for want of memory after 24 checks had passed,
+because a release run of 2.1 had been started beside it; that release run
+was stopped, and the sign-off command of the change was run again on the
+same build, alone: `SIGNOFF PASS gse_dedup_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`, every goal met (period 7.50 ns, power 53.52 mW against 76.0 mW, bench_skip_recovery_lost and bench_skip_over_limit_lost 0, cells added, removed, resized and moved 0, 71 nets rerouted).
+
+Before and after
+----------------
+
+Sign-off's figures and the own checks of the recorded runs (2.1 at
+9863aa3, record 016; 2.2 from the run above):
+
+==================================  ============================  ============================
+figure                              2.1                           2.2
+==================================  ============================  ============================
+worst setup (sign-off)              +0.128 ns (func, slow)        +0.128 ns (func, slow)
+worst hold (sign-off)               +0.098 ns (fast)              +0.098 ns (fast)
+typical hold                        +0.185 ns                     +0.185 ns
+hold cells                          3,425, 2.00%                  3,425, 2.00% (no cell added)
+core_clk skew / insertion           0.541 / 2.280 ns              0.541 / 2.280 ns
+rx_a, rx_b skew                     0.118, 0.145 ns               0.117, 0.145 ns
+IR at the crossings (own)           0.090% VDD, 0.101% VSS        0.090% VDD, 0.101% VSS
+power (sign-off, typical)           53.51 mW                      53.52 mW
+glitch estimate (sign-off / flow)   0.039 / 0.313 of VDD          0.039 / 0.313 of VDD
+spares used                         0                             27: 7 XNOR2, 4 MUX2, 4 NAND2,
+                                                                  4 INV2, 3 NOR2, 3 AOI21, 2 BUF4
+cells added, removed, resized,      -                             0, 0, 0, 0
+moved
+nets rerouted                       -                             71
+masks changed                       -                             Metal1 to Metal4, Via1 to Via3
+worst patch path (flow)             -                             +1.615 ns setup, +0.420 ns hold
+skip_over_limit_lost (bench)        404 (run fails)               0
+full-rate, 2950 / 4095 ticks        28,393 / 14,655 lost          0 / 0 lost
+backpressure case at 8.51 ns        8,143 lost                    0 lost
+==================================  ============================  ============================
+
+2.1's ``skip_over_limit_lost`` comes from the change's bench run on 2.1's
+RTL (``make eco-tests-on-frozen-rtl``), where the run fails as it must.
+

@@ -39,3 +39,24 @@ gse_dedup_eco1,setup_slack_ns,0.117677
 gse_dedup_eco1,synth_cells,101357
 gse_dedup_eco1,timed_endpoints,83580
 gse_dedup_eco1,wire_length_um,1.02113e+07
+gse_dedup_eco2,bench_cycles,19098
+gse_dedup_eco2,bench_egress_words_per_kcycle,1000
+gse_dedup_eco2,bench_lost_fragments,0
+gse_dedup_eco2,bench_power_end_ns,61906
+gse_dedup_eco2,bench_skip_over_limit_lost,0
+gse_dedup_eco2,bench_skip_recovery_lost,0
+gse_dedup_eco2,bench_workload_end_ns,58906
+gse_dedup_eco2,bench_workload_start_ns,700
+gse_dedup_eco2,cell_area_um2,1.73212e+06
+gse_dedup_eco2,core_area_um2,5.91573e+06
+gse_dedup_eco2,die_area_um2,5.96932e+06
+gse_dedup_eco2,excepted_endpoints,264
+gse_dedup_eco2,exceptions,17
+gse_dedup_eco2,hold_slack_ns,0.09756
+gse_dedup_eco2,max_delays_ns,7.5
+gse_dedup_eco2,period_ns,7.5
+gse_dedup_eco2,power_mw,53.5161
+gse_dedup_eco2,setup_slack_ns,0.128497
+gse_dedup_eco2,synth_cells,88858
+gse_dedup_eco2,timed_endpoints,85557
+gse_dedup_eco2,wire_length_um,9.19514e+06

@@ -9,60 +9,65 @@ one flat block in IHP SG13G2 with a 133.3 MHz core clock (from release 2.0), two
 asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
 full scan.
 
-Release 2.1 is the signed-off release. It lays out 2.0's RTL again, file
-for file unchanged, with 192 islands of spare cells for later metal-only
-changes and with the held reset and test nets routed under a noise rule,
-at 2.0's 7.50 ns (133.3 MHz) and every other target of 2.0. Its figures
-are those of commit `9863aa3` (record 016), whose clean `make signoff
-SIGNOFF_FLAGS=--record` passed the whole sign-off with the period goal of
-7.50 ns and the power goal of 76.0 mW met, and every own check. Main
-still builds 2.1 with `make`; on top of it, main holds release 2.2 in
-progress, a metal-only change of 2.1's routed layout (`eco/eco2`, `make
-eco-final ECO=eco2`) that holds GAP_TIMEOUT to its safe limit of 2401
-ticks. 2.2 is not signed off yet. Release 2.0 (figures of `7fe5e59`) stays
-buildable with `make release-2.0`.
+Release 2.2 is the current release: a change of 2.1's metal layers alone,
+made on its spare cells, that holds GAP_TIMEOUT to 2303 ticks so that no
+value software writes can make a carrier at full rate lose fragments after
+a gap skip. Its figures come from commit `94cf43a` (record 017), whose
+clean `make signoff SIGNOFF_FLAGS=--record` rebuilt 2.1 to its recorded
+DEF with SIGNOFF PASS and built and judged the change: SIGNOFF PASS for both levels and every own check passing. Main's
+RTL, testbench, model and flow are 2.1's, and `make` builds 2.1; the
+change's patches are in `eco/eco2` and `make eco-final ECO=eco2` builds it
+on 2.1's routed database. Release 2.1 (figures of `9863aa3`) is main's
+build, and 2.0 (figures of `7fe5e59`) stays buildable with `make
+release-2.0`.
 
 ![routed layout of gse_dedup 2.1](doc/layout_routed.png)
 
 The picture shows the routed block of 2.1 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
 corner), drawn by `make picture` from the final DEF of the recorded run
-(sha256 31f4fef47e5d...). `doc/layout_spares.png` marks the 192 spare
-islands, `doc/layout_gates.png` the 656 register clock gates, and
+(sha256 31f4fef47e5d...); 2.2 has the same cells in the same places.
+`doc/layout_patch.png` marks the 27 spares that 2.2 uses, west and south
+of the scoreboard's configuration register (final DEF sha256
+cc28526d2071..., `make eco-picture ECO=eco2`), `doc/layout_spares.png` the
+192 spare islands, `doc/layout_gates.png` the 656 register clock gates, and
 `doc/layout_placed.png` shows the cell density of the placement.
 
 ## Targets
 
-The figures of 2.1 come from the whole sign-off run recorded in
-`runs/signoff.csv` and the own checks of the same `make signoff`, run from
-a clean checkout of commit `9863aa3` with an empty build folder on 8
-threads (record 016). Those of 2.0 come from its recorded run at `7fe5e59`
-(record 015).
+The figures of 2.2 come from the sign-off run of its level recorded in
+`runs/signoff.csv` and the own checks of the clean `make signoff` at
+commit `94cf43a` on 8 threads (record 017). Those of 2.1 come from its
+recorded run at `9863aa3` (record 016), which the same `make signoff`
+rebuilt to the same final DEF with the same sign-off figures.
 
-| target | specification | 2.1 | 2.0 | source |
+| target | specification | 2.2 | 2.1 | source |
 |---|---|---|---|---|
 | core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | sign-off goals |
-| setup, both modes, all corners | >= 0 ns | +0.128 ns (func, slow) | +0.112 ns | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.098 ns (fast) | +0.091 ns | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.185 ns | +0.152 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 2.00% (3,425 cells) | 2.18% (3,813) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.541, rx_a 0.118, rx_b 0.145 ns | core 0.549, rx_a 0.222, rx_b 0.149 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.541 ns | 0.549 ns | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.280, rx_a 2.267, rx_b 2.247 ns | core 2.291, rx_a 2.311, rx_b 2.241 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.079% (sign-off), 0.101% (own, VSS) | 0.09%, 0.107% | sign-off ir, `make ir-crossings` |
-| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | the same | sign-off |
+| setup, both modes, all corners | >= 0 ns | +0.128 ns (func, slow) | +0.128 ns (func, slow) | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.098 ns (fast) | +0.098 ns (fast) | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.185 ns | +0.185 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 2.00% (3,425 cells) | 2.00% (3,425 cells) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.541, rx_a 0.117, rx_b 0.145 ns | core 0.541, rx_a 0.118, rx_b 0.145 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.541 ns | 0.541 ns | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.280, rx_a 2.268, rx_b 2.247 ns | core 2.280, rx_a 2.267, rx_b 2.247 ns | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.079% (sign-off), 0.101% (own, VSS) | 0.079% (sign-off), 0.101% (own, VSS) | sign-off ir, `make ir-crossings` |
+| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | sign-off |
 | head-of-window latency | <= 8 core cycles | 8 cycles | 8 cycles | `make head-latency` |
 | egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | bench workload |
-| lost fragments at full rate, smallest frames, two-fragment PDUs, after a skip | 0 | 0 | 0 | bench, `make full-rate` |
-| power, typical, workload | <= 76.0 mW | 53.51 mW | 53.80 mW | sign-off power |
-| cells (synthesis) | planned 94,000, at most 188,000 | 88,931 (83,441 without buffers and ties) | the same netlist | sign-off size |
-| placed cells, fill aside | (none) | 113,983 (111,487 without spares) | 112,377 | sign-off placement |
-| cell area | (none) | 1,732,115 um2 (1,694,840 without spares) | 1,703,690 um2 | sign-off placement |
-| spare islands | reach <= 150 um, share 1% to 2.5% | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | none | `make spare-reach` |
-| held-net glitch estimate | <= 0.42 of VDD | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.358, 0.502 | `make reset-noise` |
-| die area | <= 5,969,318 um2 | 5,969,318 um2 | the same | sign-off goals |
-| south-zone density (fill aside) | <= 60% | 51.4% | 50.9% | `make check` |
-| pins and hand-off budgets | those of 2.0 | 189 pins as 2.0; 2.0's hand-off SDC met at every port (worst +0.151 ns) | 189 pins as 1.2 | `make views-compare` |
+| lost fragments at full rate, smallest frames, two-fragment PDUs, after a skip | 0 | 0, also above the limit (2950, 4095 ticks) and with egress held back at 8.51 ns | 0 | bench, `make full-rate` |
+| power, typical, workload | <= 76.0 mW | 53.52 mW | 53.51 mW | sign-off power |
+| cells (synthesis) | planned 94,000, at most 188,000 | 88,858 (the patched RTL, against which the layout is proved; the layout keeps 2.1's cells) | 88,931 (83,441 without buffers and ties) | sign-off size |
+| placed cells, fill aside | (none) | 113,983 (27 spares used) | 113,983 (111,487 without spares) | sign-off placement |
+| cell area | (none) | 1,732,115 um2 (no cell added) | 1,732,115 um2 (1,694,840 without spares) | sign-off placement |
+| spare islands | reach <= 150 um, share 1% to 2.5% | 27 spares used on 6 islands; reach of the rest reported (worst 401 um) | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | `make spare-reach` |
+| held-net glitch estimate | <= 0.42 of VDD | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | `make reset-noise` |
+| die area | <= 5,969,318 um2 | 5,969,318 um2 | 5,969,318 um2 | sign-off goals |
+| south-zone density (fill aside) | <= 60% | 53.8% (of the final DEF) | 51.4% (of the placed DEF) | `make check` |
+| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | held to 2303 ticks (bound 2397 at 8.51 ns, 2719 at 7.50 ns) | takes any value | bench, `make eco-full-rate-skip-held`, `make eco-full-rate-skip-backpressure` |
+| fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 404 (run fails) | sign-off goals |
+| metal-only change | cells added, removed, resized, moved 0 | 0, 0, 0, 0; 71 nets rerouted; 7 masks | - | sign-off frozen |
+| pins and hand-off budgets | those of the release before | 189 pins and arcs as 2.1; 2.1's hand-off SDC met at every port (worst +0.140 ns) | 189 pins as 2.0; 2.0's hand-off SDC met at every port (worst +0.151 ns) | `make views-compare` |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
@@ -225,6 +230,12 @@ The outline is fixed, so the die area is the same.
 
 ## Releases
 
+**2.2** is a metal-only change of 2.1 on its spare cells that holds
+GAP_TIMEOUT to 2303 ticks (above, record 017). Its figures are those of
+commit `94cf43a`. A chip with 2.1's base layers takes it with new Metal1 to
+Metal4 and Via1 to Via3 masks ("gse_dedup integration notes", section
+Release 2.2). `make signoff` builds and judges 2.1 and then 2.2.
+
 **2.1** is 2.0's RTL laid out again with spare islands and the held-net
 rule (above, record 016). Its figures are those of commit `9863aa3`.
 
@@ -308,6 +319,26 @@ points in a netlist stay on main for later ECOs, which put their patches
 in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
+
+Release 2.2: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
+checkout of `94cf43a` with an empty build folder (8 threads) rebuilt 2.1
+to its recorded final DEF (sha256 31f4fef47e5d...) and ended `SIGNOFF PASS
+gse_dedup: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record` with every own check of 2.1 passing. It then built the change
+(final DEF sha256 cc28526d2071...) and its views, and every own check of
+the change passed: the floorplan check, scan shift through all 16 chains,
+four-state reset, head-of-window latency, the full-rate runs with the gap
+timeout at 2725, 2950 and 4095 ticks and the backpressure case, the gating
+checks, the reset domains, the path resets, the unit benches, typical
+hold, the hold-buffer share, the clock trees, IR at the crossings, the
+views against the routed block and against 2.1's (2.1's hand-off SDC met
+at every port, worst +0.140 ns), the spare reach (reported), its 23 cases,
+the held-net noise on both extractions, the spare patch check with its
+five faulty cases, and the change's tests on 2.1's RTL, each of which
+failed there as it must. The change's sign-off command was killed by the
+kernel for want of memory after 24 checks had passed, because a release
+run of 2.1 had been started beside it; run again alone on the same build
+it ended `SIGNOFF PASS gse_dedup_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`, every goal met (period 7.50 ns, power 53.52 mW against 76.0 mW, bench_skip_recovery_lost and bench_skip_over_limit_lost 0, cells added, removed, resized and moved 0, 71 nets rerouted). RELEASE22
 
 Release 2.1: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `9863aa3` with an empty build folder (68 minutes, 8 threads)
