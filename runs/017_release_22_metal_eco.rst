@@ -119,6 +119,12 @@ because a release run of 2.1 had been started beside it; that release run
 was stopped, and the sign-off command of the change was run again on the
 same build, alone: `SIGNOFF PASS gse_dedup_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`, every goal met (period 7.50 ns, power 53.52 mW against 76.0 mW, bench_skip_recovery_lost and bench_skip_over_limit_lost 0, cells added, removed, resized and moved 0, 71 nets rerouted).
 
+The release runs on that build, one level after the other: ``SIGNOFF PASS
+gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(33 minutes) and ``SIGNOFF PASS gse_dedup_eco2: 31 passed; not applicable:
+rebuilt, levels, faults`` (31 minutes, at 04766f6 with the new level's
+recorded rows; the record check holds all 23 figures).
+
 Before and after
 ----------------
 
