@@ -629,8 +629,13 @@ def main():
         count = sum(len(failures[check]) for check in failed)
         print(f"spare-reach: FAIL {count} findings in {', '.join(failed)}")
         return 1
-    print(f"spare-reach: PASS {islands_found} islands, {len(present)} spares, "
-          f"worst reach {worst_overall:.1f} um within {args.reach:g} um")
+    if used_holes:
+        print(f"spare-reach: PASS {islands_found} islands, {len(present)} spares, worst reach of the spares "
+              f"left {worst_overall:.1f} um, {len(used_holes)} types beyond {args.reach:g} um "
+              f"(reported, not judged)")
+    else:
+        print(f"spare-reach: PASS {islands_found} islands, {len(present)} spares, "
+              f"worst reach {worst_overall:.1f} um within {args.reach:g} um")
     return 0
 
 

@@ -20,6 +20,10 @@ change's patches are in `eco/eco2` and `make eco-final ECO=eco2` builds it
 on 2.1's routed database. Release 2.1 (figures of `9863aa3`) is main's
 build, and 2.0 (figures of `7fe5e59`) stays buildable with `make
 release-2.0`.
+Commits after `94cf43a` add documents, the recorded rows, the picture of
+the patch, a CI step that builds the change's layout, and a plainer last
+line of `make spare-reach` at the change's level; no RTL, constraint or
+layout script changed.
 
 ![routed layout of gse_dedup 2.1](doc/layout_routed.png)
 
