@@ -158,3 +158,29 @@ backpressure case at 8.51 ns        8,143 lost                    0 lost
 2.1's ``skip_over_limit_lost`` comes from the change's bench run on 2.1's
 RTL (``make eco-tests-on-frozen-rtl``), where the run fails as it must.
 
+
+The fragment behind the head
+----------------------------
+
+The full-rate skip cases that write GAP_TIMEOUT print one fragment lost
+behind the head among those lost while waiting (``gap_skip_held``,
+``gap_skip_limit``, ``gap_skip_backpressure``; ``gap_skip``, which keeps
+the reset value, prints none). A scratch copy of 2.2's patched full-rate
+bench, not committed, printed that fragment and the first four PDUs at the
+egress, run on 2.2's RTL:
+
+.. code-block:: text
+
+   TRACE egress cycle 163 number 1 carrier 0 counter 1
+   TRACE behind: number 0 index 0 path 0 counter 0 sent cycle 33 skip head 11 skip cycle 37004
+
+(``+case=gap_skip_backpressure``, as ``make eco-full-rate-skip-backpressure``
+runs it). The same run of ``gap_skip`` with ``+timeout=256`` written
+prints the same fragment (counter 0, path A) and 1 behind the head, where
+without the write it prints none. The configuration frame goes ahead of
+the traffic on path A, so path B's counter 1 reaches the scoreboard first
+and takes the carrier's head, as the specification's section Copies and
+window orders (the head is taken from the carrier's first fragment); path
+A's counter 0 then lies behind the head and is dropped as late. The block
+behaves as specified; the loss comes from the bench's start-up order, and
+no check judges it.
