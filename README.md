@@ -446,13 +446,13 @@ Open in release 2.2:
   wait, which relies on a timer taking the timeout when it starts. The
   compare mutant `>=` for `>` is equivalent and cannot be killed.
 * The full-rate runs that write GAP_TIMEOUT count one fragment lost
-  behind the head (the skip cases on 2.1 and 2.2). Traced on 2.2's RTL
+  behind the head (the limit and held cases of 2.1 and 2.2; the
+  over-limit case adds its loss to it). Traced on 2.2's RTL
   (record 017, section The fragment behind the head): it is counter 0 on
   path A, which reaches the scoreboard after path B's counter 1 because the
   configuration frame goes ahead of it on path A. The head is taken from
   the carrier's first fragment (specification, section Copies and
-  window), so
-  counter 1 starts the carrier and counter 0 is late. The block behaves as
+  window), so counter 1 starts the carrier and counter 0 is late. The block behaves as
   specified; the bench counts that fragment among those lost while waiting
   and no check judges it.
 
