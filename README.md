@@ -342,7 +342,7 @@ five faulty cases, and the change's tests on 2.1's RTL, each of which
 failed there as it must. The change's sign-off command was killed by the
 kernel for want of memory after 24 checks had passed, because a release
 run of 2.1 had been started beside it; run again alone on the same build
-it ended `SIGNOFF PASS gse_dedup_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`, every goal met (period 7.50 ns, power 53.52 mW against 76.0 mW, bench_skip_recovery_lost and bench_skip_over_limit_lost 0, cells added, removed, resized and moved 0, 71 nets rerouted). The release runs (`signoff run signoff/NAME.toml --release`, 6 threads) on the build of the recorded run ended `SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults` (at `1f34abc`, 33 minutes) and `SIGNOFF PASS gse_dedup_eco2: 31 passed; not applicable: rebuilt, levels, faults` (at `04766f6`, which adds the recorded rows of the new level, 31 minutes), the record check holding all 23 recorded figures of 2.2. A CI trial (`bash .ci/run` on a fresh clone of `bb008be` (the CI step of main) with an empty HOME) passed 18 steps of 18 in about 24 minutes, the change's level among them.
+it ended `SIGNOFF PASS gse_dedup_eco2: 30 passed; not applicable: rebuilt, levels, faults, record`, every goal met (period 7.50 ns, power 53.52 mW against 76.0 mW, bench_skip_recovery_lost and bench_skip_over_limit_lost 0, cells added, removed, resized and moved 0, 71 nets rerouted). The release runs (`signoff run signoff/NAME.toml --release`, 6 threads) on the build of the recorded run ended `SIGNOFF PASS gse_dedup: 30 passed; not applicable: frozen, rebuilt, levels, faults` (at `1f34abc`, 33 minutes) and `SIGNOFF PASS gse_dedup_eco2: 31 passed; not applicable: rebuilt, levels, faults` (at `04766f6`, which adds the recorded rows of the new level, 31 minutes), the record check holding all 23 recorded figures of 2.2. A CI trial (`bash .ci/run` on a fresh clone of `bb008be` (the CI step of main) with an empty HOME) passed 18 steps of 18 in about 24 minutes, the change's level among them. A second trial on a fresh clone of `2b74ea2`, which adds the plainer last line of `make spare-reach`, passed 18 of 18 in 23 minutes.
 
 Release 2.1: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `9863aa3` with an empty build folder (68 minutes, 8 threads)
