@@ -1,6 +1,13 @@
 // Return-link GSE deduplicator and resequencer for two gateway paths.
+`ifndef GSE_DEDUP_CARRIERS
+`define GSE_DEDUP_CARRIERS 16
+`endif
+`ifndef GSE_DEDUP_GAP_TIMEOUT_LIMIT
+`define GSE_DEDUP_GAP_TIMEOUT_LIMIT 4095
+`endif
 module gse_dedup #(
-  parameter int CARRIERS = 16
+  parameter int CARRIERS = `GSE_DEDUP_CARRIERS,
+  parameter int GAP_TIMEOUT_LIMIT = `GSE_DEDUP_GAP_TIMEOUT_LIMIT  // 4095 takes any value
 ) (
   input  logic        rx_a_clk,
   input  logic        rx_a_rst_n,
@@ -425,7 +432,8 @@ module gse_dedup #(
   logic [4:0]          abort_carrier;
 
   gd_scoreboard #(
-    .CARRIERS(CARRIERS)
+    .CARRIERS(CARRIERS),
+    .GAP_TIMEOUT_LIMIT(GAP_TIMEOUT_LIMIT)
   ) scoreboard (
     .clk(core_clock),
     .rst_n(core_rst_n),
