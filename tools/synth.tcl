@@ -53,6 +53,14 @@ set parameters {}
 if {$carriers ne ""} {
   lappend parameters -parameter CARRIERS=$carriers
 }
+
+# A configuration of the block sets its sizes by the defines of its design
+# description, as the testbench and sign-off read them.
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $description -> define_list]} {
+  foreach {match define} [regexp -all -inline {"([^"]+)"} $define_list] {
+    lappend parameters -define $define
+  }
+}
 # Values that the language leaves open are fixed at the reading, so that the
 # word-level record of the RTL and the netlist agree on them.
 read_rtl -top $design {*}$parameters -ignore_assertions -undefined fixed {*}$sources
