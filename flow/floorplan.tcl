@@ -39,10 +39,15 @@ set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $s
 set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
 
 # FROZEN OUTLINE
-# The outline was fixed at RTL freeze from the 16-carrier netlist with scan,
-# so later netlists keep it. The computed one is printed beside it.
-set frozen_core_width 1299.84
-set frozen_core_height 4551.12
+# Each level's outline is fixed at its RTL freeze from its own netlist with
+# scan, so later netlists keep it: gse_dedup's from the 16-carrier netlist,
+# a configuration's from FROZEN_CORE (width and height in um). Before its
+# freeze a configuration takes the computed one.
+set frozen_core [expr {[info exists ::env(FROZEN_CORE)] ? $::env(FROZEN_CORE) : "1299.84 4551.12"}]
+if {$frozen_core eq "computed"} {
+  set frozen_core [list $core_width $core_height]
+}
+lassign $frozen_core frozen_core_width frozen_core_height
 puts [format "Computed core %.2f x %.2f um, frozen core %.2f x %.2f um" \
   $core_width $core_height $frozen_core_width $frozen_core_height]
 set core_width $frozen_core_width
@@ -174,30 +179,89 @@ puts "Rows after the keep-outs: [llength [$block getRows]]"
 puts [format "North zone from y = %.2f um, south zone %.2f um tall" $north_zone_y [expr {$north_zone_y - $core_ly}]]
 
 # PINS
-# Every signal pin stands where release 1.1 has it, so that the chip sees the
-# same pins: flow/pins.tsv comes from 1.1's abstract (make pin-table). There
-# the rx pins share the west end of the buffer channel, path A below path B,
-# the egress pins stand on the upper part of the south zone's east edge,
-# where the release meets the read buses coming down the east column, and
-# the clock, reset and scan pins in the middle of the south edge east of the
-# buffers.
-set pin_table [open flow/pins.tsv]
-set placed_pins {}
-foreach line [split [read $pin_table] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
+# Every signal pin of gse_dedup stands where release 1.1 has it, so that the
+# chip sees the same pins: flow/pins.tsv comes from 1.1's abstract (make
+# pin-table). There the rx pins share the west end of the buffer channel,
+# path A below path B, the egress pins stand on the upper part of the south
+# zone's east edge, where the release meets the read buses coming down the
+# east column, and the clock, reset and scan pins in the middle of the south
+# edge east of the buffers. A configuration with an outline of its own sets
+# PIN_TABLE empty and takes the same arrangement from its outline.
+set pin_table_file [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "flow/pins.tsv"}]
+set pin_rows {}
+if {$pin_table_file ne ""} {
+  set pin_table [open $pin_table_file]
+  foreach line [split [read $pin_table] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend pin_rows [split $line \t]
+    }
   }
-  lassign [split $line \t] name layer x y width height
+  close $pin_table
+} else {
+  set edge_pin_pitch 0.84         ;# two Metal3 tracks on the long edges
+  set south_pin_pitch 0.96        ;# two Metal2 tracks on the south edge
+  set egress_below_north 100.0    ;# um, top egress pin under the north zone
+  proc bus_pins {name width} {
+    set pins {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+      lappend pins "$name\[$bit\]"
+    }
+    return $pins
+  }
+  proc edge_column {names layer x y_start pitch} {
+    set rows {}
+    set y $y_start
+    foreach name $names {
+      lappend rows [list $name $layer [format %.3f $x] [format %.3f [snap $y 0.0 0.42]] 0.720 0.200]
+      set y [expr {$y + $pitch}]
+    }
+    return $rows
+  }
+  proc south_row {names x_start pitch} {
+    set rows {}
+    set x $x_start
+    foreach name $names {
+      lappend rows [list $name Metal2 [format %.3f [snap $x 0.0 0.48]] 0.360 0.200 0.720]
+      set x [expr {$x + $pitch}]
+    }
+    return $rows
+  }
+
+  # Each path's clock sits in the middle of its data pins.
+  set rx_names {}
+  foreach path {a b} {
+    set data [bus_pins rx_${path}_data 32]
+    lappend rx_names {*}[concat rx_${path}_valid rx_${path}_sop rx_${path}_eop [bus_pins rx_${path}_empty 2] \
+      rx_${path}_rst_n [lrange $data 0 15] rx_${path}_clk [lrange $data 16 31]]
+  }
+  set channel_middle [expr {($buffer_a_y + $buffer_height + $buffer_b_y) / 2}]
+  set rx_start [expr {$channel_middle - [llength $rx_names] * $edge_pin_pitch / 2}]
+  set pin_rows [edge_column $rx_names Metal3 0.36 $rx_start $edge_pin_pitch]
+
+  set eg_names [concat eg_valid eg_sop eg_ready eg_error eg_eop [bus_pins eg_empty 3] [bus_pins eg_data 64]]
+  set eg_start [expr {$north_zone_y - $egress_below_north - [llength $eg_names] * $edge_pin_pitch}]
+  lappend pin_rows {*}[edge_column $eg_names Metal3 [expr {$die_ux - 0.36}] $eg_start $edge_pin_pitch]
+
+  # Controls and scan outputs a third of the way from the buffers' east edge
+  # to the core's, scan inputs two thirds of the way.
+  set buffers_east [expr {$core_lx + $buffer_width}]
+  set controls [concat core_clk rst_n scan_clk scan_en scan_mode [bus_pins scan_out $scan_chain_count]]
+  lappend pin_rows {*}[south_row $controls [expr {$buffers_east + ($core_ux - $buffers_east) / 3}] $south_pin_pitch]
+  lappend pin_rows {*}[south_row [bus_pins scan_in $scan_chain_count] \
+    [expr {$buffers_east + 2 * ($core_ux - $buffers_east) / 3}] $south_pin_pitch]
+}
+set placed_pins {}
+foreach row $pin_rows {
+  lassign $row name layer x y width height
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
   lappend placed_pins $name
 }
-close $pin_table
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [$bterm getName] ni $placed_pins} {
-    error "pin [$bterm getName] is not in flow/pins.tsv"
+    error "pin [$bterm getName] is not placed"
   }
 }
-puts "signal pins placed from flow/pins.tsv: [llength $placed_pins]"
+puts "signal pins placed[expr {$pin_table_file ne "" ? " from $pin_table_file" : " by the outline"}]: [llength $placed_pins]"
 
 # SCAN FLOPS
 # Every flop is rebuilt as its scan twin under the same name, because the scan

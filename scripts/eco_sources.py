@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Copies the sources of the frozen design and applies an ECO's patches.
+"""Copies the sources of the frozen design and applies the patches of an ECO or a configuration.
 
-Usage: eco_sources.py ECO_FOLDER OUTPUT_FOLDER [--skip PATCH ...]
+Usage: eco_sources.py FOLDER OUTPUT_FOLDER [--skip PATCH ...] [--define NAME=VALUE ...]
 
 The folders rtl, tb, tests and model and design.json are copied into
-OUTPUT_FOLDER, each patch of ECO_FOLDER is applied there in name order (those named by
---skip aside), and
-the file lists of the copied design.json and of the unit benches are made to
-point into the copy, so that the patched design is read from the project's
-root.
+OUTPUT_FOLDER, each patch of FOLDER is applied there in name order (those named by
+--skip aside), each --define is added to the defines of the copied
+design.json, and the file lists of the copied design.json and of the unit
+benches are made to point into the copy, so that the patched design is read
+from the project's root.
 """
 
 import argparse
@@ -24,6 +24,7 @@ def main():
     parser.add_argument("eco")
     parser.add_argument("output")
     parser.add_argument("--skip", action="append", default=[], help="a patch left out, by file name")
+    parser.add_argument("--define", action="append", default=[], help="a define of the RTL and bench, NAME=VALUE")
     args = parser.parse_args()
     eco, output = Path(args.eco), Path(args.output)
     if output.exists():
@@ -37,8 +38,8 @@ def main():
     missing = set(args.skip) - {patch.name for patch in eco.glob("*.patch")}
     if missing:
         sys.exit(f"{eco} has no patch {sorted(missing)}")
-    if not patches:
-        sys.exit(f"{eco} holds no patch")
+    if not patches and not args.define:
+        sys.exit(f"{eco} holds no patch and sets no define")
     for patch in patches:
         result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", str(output), "-i", str(patch.resolve())],
                                 capture_output=True, text=True)
@@ -47,6 +48,12 @@ def main():
         print(f"applied {patch}")
 
     design = json.loads((output / "design.json").read_text())
+    for define in args.define:
+        if "=" not in define:
+            sys.exit(f"--define {define}: expected NAME=VALUE")
+    if args.define:
+        design["defines"] = design.get("defines") or []
+        design["defines"] += args.define
     design["files"] = [str(output / name) for name in design["files"]]
     design["bench"]["files"] = [str(output / name) for name in design["bench"]["files"]]
     if design["bench"].get("inc"):
