@@ -16,11 +16,11 @@ MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x
 # SYNTHESIS
 # tools/synth.tcl takes its settings from the environment.
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = $(if $(ECO),DESIGN_JSON=$(DESIGN_JSON) )BUILD=$(BUILD) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) \
+SYNTH_RUN = $(if $(ECO)$(VARIANT),DESIGN_JSON=$(DESIGN_JSON) )BUILD=$(BUILD) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) \
   $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/logs/synth.log 2>&1
 # $(call SYNTH_UNITS_RUN,DIR,UNITS) writes DIR/synth.v with the modules UNITS
 # kept apart, for the unit-by-unit equivalence proof.
-SYNTH_UNITS_RUN = $(if $(ECO),DESIGN_JSON=$(DESIGN_JSON) )BUILD=$(1) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) KEEP_UNITS="$(2)" \
+SYNTH_UNITS_RUN = $(if $(ECO)$(VARIANT),DESIGN_JSON=$(DESIGN_JSON) )BUILD=$(1) CARRIERS=$(CARRIERS) SYNTH_THREADS=$(SYNTH_THREADS) KEEP_UNITS="$(2)" \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 # The patch module of an ECO, alone, against its own budgets.
 PATCH_SYNTH_RUN = $(SYNTH) --top $(ECO_PATCH_TOP) --lib $(CELL_LIB) --lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -29,10 +29,10 @@ PATCH_SYNTH_RUN = $(SYNTH) --top $(ECO_PATCH_TOP) --lib $(CELL_LIB) --lef $(KIT_
 
 # LAYOUT
 # $(call PNR_RUN,STAGE) runs flow/STAGE.tcl on the stage before it.
-PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) \
+PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) $(FLOW_ENV) \
   $(PNR) -no_init -threads $(THREADS) -exit flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1
 # $(call PNR_SCRIPT,SCRIPT,LOG) runs a check or export script in the same way.
-PNR_SCRIPT = BUILD=$(BUILD) THREADS=$(THREADS) \
+PNR_SCRIPT = BUILD=$(BUILD) THREADS=$(THREADS) $(FLOW_ENV) \
   $(PNR) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 # $(call PICTURE_RUN,DEF,PNG,LOG) draws a layout offscreen; the router has no drawing,
 # and display controls such as heat maps need the viewer started with its window.
@@ -59,7 +59,7 @@ GDS_RUN = $(or $(PYTHON_EXE),python3) scripts/def_to_gds.py --def $(1) --output 
 # $(call EQUIV_REF,DIR[,BOXES]) writes the RTL as a reference into DIR/in, with
 # the modules BOXES as black boxes.
 EQUIV_REF = $(SYNTH) ref --top $(DESIGN) --lib $(CELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
-  $(if $(CARRIERS),-G CARRIERS=$(CARRIERS)) --ignore-assertions --remove-port scan_out \
+  $(if $(CARRIERS),-G CARRIERS=$(CARRIERS)) $(addprefix -D ,$(VARIANT_DEFINES)) --ignore-assertions --remove-port scan_out \
   $(addprefix --blackbox ,$(2)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
 # $(call EQUIV_JOB,DIR,KIND,GOLDEN,CANDIDATE,STAGES) writes DIR/job.yaml.
 EQUIV_SCRIPT := tools/eqcheck_job.tcl
@@ -89,6 +89,8 @@ GATING_JOB_SCRIPT := tools/eqcheck_gating_job.tcl
 GATING_JOB = tclsh $(GATING_JOB_SCRIPT) $(1) $(2) $(EQUIV_GATING_THREADS) $(EQUIV_BUDGET) "$(3)" "$(4)" $(CELL_LIB)
 
 # OWN SIMULATIONS
+# A configuration's defines reach every simulation of the RTL.
+SIM_DEFINES = $(VARIANT_DEFINES:%=+define+%)
 # Testbenches of tests/ in four states, on the kit's cell and SRAM models. Each run
 # must end on its pass line, so a run that stops early fails too.
 SIM_THREADS ?= 4
@@ -101,7 +103,7 @@ SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512
   $(KIT_LIBS)/sg13g2_sram/verilog/$(model).v)
 
 # $(call SIM_RUN,BENCH,DESIGN FILES,LOG,PLUSARGS) runs tests/BENCH.sv.
-SIM_RUN = $(SIM) sim --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
+SIM_RUN = $(SIM) sim $(SIM_DEFINES) --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/cache \
   --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
   $(SRAM_MODELS) $(2) $(TESTS)/gse_rx_driver.sv $(TESTS)/$(1).sv $(4) > $(3) 2>&1
 # $(call SIM_CHECK,BENCH,DESIGN FILES,LOG,PASS LINE,PLUSARGS) runs a bench and prints its result.
@@ -110,7 +112,7 @@ SIM_CHECK = mkdir -p $(SIM_DIR) && { $(call SIM_RUN,$(1),$(2),$(3),$(5)) || { ta
 
 # $(call UNIT_RUN,BENCH,FILE LIST,LOG,PARAMETERS) runs a unit bench of tests/unit
 # from its file list, with each NAME=VALUE of PARAMETERS set on its top.
-UNIT_RUN = $(SIM) sim --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/unit_cache \
+UNIT_RUN = $(SIM) sim $(SIM_DEFINES) --top $(1) --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/unit_cache \
   --timescale 1ns/1ps $(addprefix -G ,$(4)) -f $(2) > $(3) 2>&1
 # $(call UNIT_CHECK,BENCH,FILE LIST,LOG,PASS LINE,PARAMETERS) passes on exit 0
 # with the pass line last in the log and no error line before it.
@@ -192,7 +194,7 @@ FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_s
 # which writes the DUT's register scopes to $(LOADS_DIR)/registers.vcd. Arrays
 # are dumped too, for the descriptor and queue entries.
 LOADS_DIR ?= $(BUILD)/loads
-REGISTER_LOADS_RUN = $(SIM) sim --top gse_dedup_tb --top register_dump --seed 1 --threads 1 --build-threads $(SIM_THREADS) \
+REGISTER_LOADS_RUN = $(SIM) sim $(SIM_DEFINES) --top gse_dedup_tb --top register_dump --seed 1 --threads 1 --build-threads $(SIM_THREADS) \
   --cache $(LOADS_DIR)/cache --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v \
   -v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) $(RTL) $(BENCH_FILES) $(TESTS)/register_dump.sv \
   +vcd_arrays +test=workload +register_vcd=$(LOADS_DIR)/registers.vcd > $(LOADS_DIR)/bench.log 2>&1
@@ -203,7 +205,7 @@ REGISTER_LOADS_RUN = $(SIM) sim --top gse_dedup_tb --top register_dump --seed 1 
 # builds on one thread. A failing run stops at its tenth error, because a gate
 # that never opens fails on every edge.
 GATING_DIR ?= $(SIM_DIR)/gating
-GATING_CHECKS_RUN = $(SIM) sim --top gse_dedup_tb --seed 1 --threads 1 --build-threads 1 --cache $(GATING_DIR)/cache \
+GATING_CHECKS_RUN = $(SIM) sim $(SIM_DEFINES) --top gse_dedup_tb --seed 1 --threads 1 --build-threads 1 --cache $(GATING_DIR)/cache \
   --stop-after-errors 10 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -v $(CELL_MODELS)/sg13g2_udp.v \
   -v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) $(SIM_RTL) $(BENCH_FILES) $(TESTS)/gating_checks.sv $(1) > $(2) 2>&1
 # $(call GATING_CHECK,PLUSARGS,LOG,PASS LINE,LINES) prints the run's GATING
@@ -240,7 +242,7 @@ SCAN_PLACE_LOG ?= $(BUILD)/logs/place.log
 SCAN_DIR = $(SIM_DIR)/scan_shift
 
 # $(call SCAN_SIM,LOG,PLUSARGS) flushes every chain once.
-SCAN_SIM = $(SIM) sim --top scan_shift_tb --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SCAN_DIR)/cache \
+SCAN_SIM = $(SIM) sim $(SIM_DEFINES) --top scan_shift_tb --seed 1 --threads 1 --build-threads $(SIM_THREADS) --cache $(SCAN_DIR)/cache \
   --timescale 1ns/1ps -nospecify +define+FUNCTIONAL -I$(SCAN_DIR) -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v \
   $(SRAM_MODELS) $(SCAN_NETLIST) $(TESTS)/scan_shift_tb.sv $(2) > $(1) 2>&1; \
   grep -hE '^(scan|FAIL|SCAN)' $(1); grep -q '^SCAN PASS' $(1)
