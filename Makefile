@@ -44,7 +44,7 @@ FLOW_COMMON := flow/setup.tcl
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
-  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity
+  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def
 
 all: place
 
@@ -638,7 +638,7 @@ routed-checks: hold-typical hold-buffers clock-tree ir-crossings
 # The islands of spare cells on the final layout: count and mix as planned,
 # every input tied within its island, no output loaded, and every logic
 # cell within the reach of each spare type.
-SPARE_ISLANDS := 192
+SPARE_ISLANDS ?= 192
 SPARE_REACH := 150
 SPARE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
 SPARE_DEF ?= $(BUILD)/6_final.def
@@ -722,21 +722,32 @@ ci-signoff:
 # The steps named eco-* run at the level of the ECO in CI_ECO, on its patched
 # sources: its bench and mutants, unit benches, the full-rate runs above the
 # limit, the spare patch, and its layout on the release's final one with the
-# early check of it.
+# early check of it. The steps named variant-* run at the configuration in
+# CI_VARIANT: its bench with mutants and coverage, unit benches, the
+# full-rate runs, its placement with the equivalence proofs, the early check
+# and the floorplan check.
 CI_ECO := eco2
+CI_VARIANT := c32
+CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
+  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final \
+  variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
+  variant-place variant-equiv variant-equiv-chain variant-early variant-check
 ci:
-	@passed=0; failed=0; placed=1; \
-	for step in ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
-	  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final; do \
-	  if [ $$placed = 0 ] && [ $$step != own ] && { [ $${step#eco-} = $$step ] || [ $$step = eco-early-final ]; }; then \
+	@passed=0; failed=0; placed=1; variant_placed=1; \
+	for step in $(CI_STEPS); do \
+	  if [ $$placed = 0 ] && [ $$step != own ] && { [ $${step#eco-} = $$step ] && [ $${step#variant-} = $$step ] \
+	    || [ $$step = eco-early-final ]; }; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
+	  case $$step in variant-equiv|variant-equiv-chain|variant-early|variant-check) \
+	    if [ $$variant_placed = 0 ]; then echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; fi ;; \
+	  esac; \
 	  echo "CI step $$step"; \
-	  if $(MAKE) --no-print-directory $$step $$(case $$step in eco-*) echo ECO=$(CI_ECO) ;; esac); then \
+	  if $(MAKE) --no-print-directory $$step $$(case $$step in eco-*) echo ECO=$(CI_ECO) ;; variant-*) echo VARIANT=$(CI_VARIANT) ;; esac); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "CI step $$step failed"; failed=$$((failed + 1)); \
-	    case $$step in place) placed=0 ;; esac; \
+	    case $$step in place) placed=0 ;; variant-place) variant_placed=0 ;; esac; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -745,13 +756,41 @@ ci:
 # SIGN-OFF
 # The sign-off command comes first, then every own check, so that one miss
 # does not hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# The release's level is built and judged first, then each ECO on it.
+# The release's level is built first, then each ECO on it, then each
+# configuration, which is built and judged. A level of main or an ECO whose
+# final DEF comes out as that of its recorded sign-off run keeps that
+# sign-off; SIGNOFF_ALL=1 judges it again, as does any other DEF.
 SIGNOFF_ECOS := eco2
+SIGNOFF_VARIANTS := c32
+SIGNOFF_ALL ?=
+RECORDED_DEF_gse_dedup := 31f4fef47e5d
+RECORDED_DEF_gse_dedup_eco2 := cc28526d2071
+
+recorded-def: final
+	@test -n "$(RECORDED_DEF_$(notdir $(BUILD)))" || { echo "$(notdir $(BUILD)): no recorded final DEF"; exit 1; }
+	@sum=$$(sha256sum $(BUILD)/6_final.def | cut -c1-12); \
+	if [ $$sum = $(RECORDED_DEF_$(notdir $(BUILD))) ]; then \
+	  echo "$(notdir $(BUILD)): final DEF sha256 $$sum..., as recorded"; \
+	else \
+	  echo "$(notdir $(BUILD)): final DEF sha256 $$sum..., recorded $(RECORDED_DEF_$(notdir $(BUILD)))..."; exit 1; \
+	fi
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
+	if [ -z "$(SIGNOFF_ALL)" ] && $(MAKE) --no-print-directory recorded-def; then \
+	  echo "$(DESIGN): the recorded sign-off stands"; \
+	else \
+	  $(MAKE) --no-print-directory signoff-level || status=1; \
+	fi; \
 	for eco in $(SIGNOFF_ECOS); do \
-	  $(MAKE) --no-print-directory eco-signoff-level ECO=$$eco || status=1; \
+	  if [ -z "$(SIGNOFF_ALL)" ] && $(MAKE) --no-print-directory eco-recorded-def ECO=$$eco; then \
+	    echo "$(DESIGN)_$$eco: the recorded sign-off stands"; \
+	  else \
+	    $(MAKE) --no-print-directory eco-signoff-level ECO=$$eco || status=1; \
+	  fi; \
+	done; \
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) --no-print-directory variant-signoff-level VARIANT=$$variant || status=1; \
 	done; \
 	exit $$status
 
@@ -847,20 +886,26 @@ pin-table: release-1.1
 # pins, outline and port budgets must be the same. At an ECO's level the
 # release before is the frozen design.
 REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/2.0/src/build/gse_dedup/views)
+REFERENCE_BUILD ?= $(if $(ECO),,release-2.0)
+COMPARE_FLAGS ?= $(if $(ECO),,--release)
 
 # A new release, and an ECO, must also meet the hand-off constraints of the
 # release before at every port, so that the chip needs no new budgets. Any
 # arc that the views add or lose against the release before fails.
 PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_FIGURES)/slacks_previous_$(mode)_$(corner).txt))
 
-views-compare: views-list $(if $(ECO),,release-2.0)
+# The views of main's level, which a configuration is held to.
+base-views:
+	$(MAKE) --no-print-directory VARIANT= ECO= views
+
+views-compare: views-list $(REFERENCE_BUILD)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }
 	@mkdir -p $(VIEW_FIGURES)
 	@for mode in func shift; do for corner in slow fast; do \
 	  $(call PORT_SLACKS_RUN,$$corner,$(REFERENCE_VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_previous_$${mode}_$$corner.txt,) || exit 1; \
 	done; done
 	python3 scripts/compare_views.py $(REFERENCE_VIEWS) $(VIEWS) $(DESIGN) \
-	  $(if $(ECO),,--release) --met $(PREVIOUS_SLACKS)
+	  $(COMPARE_FLAGS) --met $(PREVIOUS_SLACKS)
 
 clean:
 	rm -rf $(BUILD)

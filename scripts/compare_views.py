@@ -2,7 +2,7 @@
 """Holds an ECO's hand-off views to those of the frozen block, or a new
 release's views to those of the release before.
 
-Usage: compare_views.py FROZEN_VIEWS ECO_VIEWS DESIGN [--tolerance NS] [--release]
+Usage: compare_views.py FROZEN_VIEWS ECO_VIEWS DESIGN [--tolerance NS] [--release | --configuration]
 
 The tolerance, 0.020 ns unless given, is the one within which each timing
 view must match its own routed block in make views-check.
@@ -28,6 +28,12 @@ the clock arrivals at each corner, is printed against the release before.
 Given the port slacks of the new routed block under the release before's
 hand-off constraints (--met, reports of scripts/port_slacks.tcl), every
 slack must be met, so that a chip timed with the old budgets stays closed.
+
+With --configuration the block is another configuration of the design on
+an outline of its own, so the outline and the places of the pins are
+printed, not judged. Each pin must still have the same direction, use and
+layer, and the timing views, constraints and budgets are held as with
+--release.
 
 A new release may add arcs that its specification gives (--new-arc
 PIN,CLOCK,CHECK,CONSTRAINT, one for each arc and corner-independent). Each
@@ -70,6 +76,14 @@ def lef_abstract(path):
     if size is None or not pins:
         sys.exit(f"{path}: no outline or no pins")
     return size, pins
+
+
+def pin_kind(line):
+    """Direction, use and layer lines of a pin, without places and sizes."""
+    words = line.rstrip(" ;").split()
+    if words[0] in ("DIRECTION", "USE", "LAYER"):
+        return " ".join(words)
+    return None
 
 
 def liberty_arcs(path):
@@ -162,16 +176,25 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--tolerance", type=float, default=0.020)
     parser.add_argument("--release", action="store_true", help="a release laid out again, not an ECO")
+    parser.add_argument("--configuration", action="store_true",
+                        help="another configuration on its own outline: pins by direction, use and layer")
     parser.add_argument("--met", nargs="*", default=[], help="port slack reports that must have no negative slack")
     parser.add_argument("--new-arc", action="append", default=[],
                         help="PIN,CLOCK,CHECK,CONSTRAINT: an arc that the new release adds")
     args = parser.parse_args()
+    if args.configuration:
+        args.release = True
     failures = 0
 
     # ABSTRACT
     frozen_size, frozen_pins = lef_abstract(Path(args.frozen) / f"{args.design}.lef")
     eco_size, eco_pins = lef_abstract(Path(args.eco) / f"{args.design}.lef")
-    if frozen_size != eco_size:
+    if args.configuration:
+        print(f"info  outline {eco_size}, the release before {frozen_size}")
+        for pins in (frozen_pins, eco_pins):
+            for name in pins:
+                pins[name] = [pin_kind(line) for line in pins[name] if pin_kind(line)]
+    elif frozen_size != eco_size:
         print(f"FAIL  outline {eco_size}, frozen {frozen_size}")
         failures += 1
     else:
@@ -188,7 +211,8 @@ def main():
         print(f"FAIL  pin {name} differs")
     failures += len(changed)
     if not changed:
-        print(f"ok    {len(eco_pins)} pins with the same direction, use and shapes")
+        print(f"ok    {len(eco_pins)} pins with the same direction, use and "
+              + ("layers" if args.configuration else "shapes"))
 
     # TIMING VIEWS
     for corner in ("slow", "fast"):

@@ -46,6 +46,11 @@ max = 0
 figure = "bench_skip_over_limit_lost"
 max = 0
 
+# The die of the outline frozen at the RTL freeze of 3.0 (1315.20 x 4577.58 um).
+[[goal]]
+figure = "die_area_um2"
+max = 6020434
+
 # Release 2.0: the faster grade's core_clk period.
 [[goal]]
 figure = "period_ns"

@@ -1,8 +1,28 @@
-# 32 carriers with a 16-frame window (release 3.0), from main's RTL.
+# 32 carriers with a 16-frame window (release 3.0), from main's RTL. The gap
+# timeout is held at the write to 2398 ticks, the largest value safe at 8.51
+# and 7.50 ns (specification, section Derivative of 32 carriers).
 CARRIERS := 32
 GAP_TIMEOUT_LIMIT := 2398
 VARIANT_DEFINES := GSE_DEDUP_CARRIERS=$(CARRIERS) GSE_DEDUP_GAP_TIMEOUT_LIMIT=$(GAP_TIMEOUT_LIMIT)
 
-# Outline and pins of its own: computed from its netlist until its RTL
-# freeze, with every pin placed by the outline.
-FLOW_ENV := FROZEN_CORE=computed PIN_TABLE=
+# OUTLINE AND PINS
+# The core frozen at the RTL freeze of 3.0 from this configuration's netlist
+# with scan (1,600,606 um2 of cells and 1,502,120 um2 of macros at 52%), with
+# every pin placed by the outline.
+FLOW_ENV := FROZEN_CORE="1305.60 4570.02" PIN_TABLE=
+
+# SPARE CELLS
+# The lattice of the same pitch over this outline.
+SPARE_ISLANDS := 197
+
+# HAND-OFF
+# The pins keep their names, directions and layers and the chip keeps the
+# port budgets of release 2.2, whose views are those of main's level.
+REFERENCE_VIEWS := build/gse_dedup/views
+REFERENCE_BUILD := base-views
+COMPARE_FLAGS := --configuration
+
+# LEVEL CHECKS
+# The clock-gating proof against release 1.1 holds the 16-carrier units, so
+# it stays at main's level.
+LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise
