@@ -257,7 +257,13 @@ $(BUILD)/layout_gates.png: $(BUILD)/6_final.def flow/picture.tcl
 	PICTURE_HIGHLIGHT='*.g_slot*.payload_gate.gate_cell *.g_slice*.state_gate.gate_cell *.ahead_gate.gate_cell *.g_entry*.entry_gate.gate_cell' \
 	  $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_gates.log) || { tail -20 $(BUILD)/logs/picture_gates.log; exit 1; }
 else
-picture: $(BUILD)/layout_routed.png $(BUILD)/layout_patch.png
+picture: $(BUILD)/layout_routed.png $(BUILD)/layout_patch.png $(if $(filter metal,$(ECO_KIND)),$(BUILD)/layout_patch_region.png)
+
+# The region of a metal-only change, 30 um around its used spares, with the
+# spares and the nets routed again marked.
+$(BUILD)/layout_patch_region.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_HIGHLIGHT="$$(cat $(BUILD)/eco_used.txt)" PICTURE_NETS="$$(cat $(BUILD)/eco_touched.txt)" PICTURE_MARGIN=30 \
+	  $(call PICTURE_RUN,$(BUILD)/6_final.def,$@,$(BUILD)/logs/picture_patch_region.log) || { tail -20 $(BUILD)/logs/picture_patch_region.log; exit 1; }
 
 # The patch's cells: the used spares of a metal-only change, else the
 # cells named after the ECO.

@@ -22,15 +22,46 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   foreach pattern $::env(PICTURE_HIGHLIGHT) {
     select -type Inst -name $pattern -highlight 0
   }
+  # Nets named in PICTURE_NETS are drawn in a second colour.
+  if {[info exists ::env(PICTURE_NETS)]} {
+    foreach name $::env(PICTURE_NETS) {
+      select -type Net -name $name -highlight 1
+    }
+  }
 } elseif {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
   gui::set_display_controls "Instances/Physical/*" visible false
 } else {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
 }
 
-# The view has no size offscreen, so the die is named as the area.
+# The view has no size offscreen, so the die is named as the area. With
+# PICTURE_MARGIN the area is the box of the marked cells, widened by that
+# margin in um, and drawn 1200 pixels tall.
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($units)}}]
+set pixels 600.0
+if {[info exists ::env(PICTURE_MARGIN)]} {
+  set boxes {}
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $boxes]} {
+    error "no cell matches $::env(PICTURE_HIGHLIGHT)"
+  }
+  set margin $::env(PICTURE_MARGIN)
+  set low_x [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] / double($units) - $margin}]
+  set low_y [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] / double($units) - $margin}]
+  set high_x [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] / double($units) + $margin}]
+  set high_y [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] / double($units) + $margin}]
+  set area [list [expr {max($low_x, [lindex $area 0])}] [expr {max($low_y, [lindex $area 1])}] \
+    [expr {min($high_x, [lindex $area 2])}] [expr {min($high_y, [lindex $area 3])}]]
+  set pixels 1200.0
+}
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$build/layout.png"}]
-save_image -area $area -resolution [expr {[lindex $area 3] / 600.0}] [file normalize $picture]
+save_image -area $area -resolution [expr {([lindex $area 3] - [lindex $area 1]) / $pixels}] [file normalize $picture]
