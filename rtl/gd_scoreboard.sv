@@ -1,7 +1,7 @@
 // Scoreboard of gse_dedup: slot states, heads, gap timers and configuration.
 module gd_scoreboard #(
   parameter  int CARRIERS = 16,
-  parameter  int GAP_TIMEOUT_LIMIT = 4095,
+  parameter  int TIMEOUT_MAX = 4095,
   localparam int WINDOW = 512 / CARRIERS,
   localparam int SLOT_BITS = $clog2(WINDOW)
 ) (
@@ -140,7 +140,7 @@ module gd_scoreboard #(
     end else begin
       // A value above the limit is stored as the limit.
       if (cfg_valid && cfg_addr == ADDRESS_GAP_TIMEOUT) begin
-        gap_timeout_q <= cfg_data[11:0] > 12'(GAP_TIMEOUT_LIMIT) ? 12'(GAP_TIMEOUT_LIMIT) : cfg_data[11:0];
+        gap_timeout_q <= cfg_data[11:0] > 12'(TIMEOUT_MAX) ? 12'(TIMEOUT_MAX) : cfg_data[11:0];
       end
       enable_q <= enable_written;
       enable_active_q <= (enable_active_q & open_before) | (enable_q & ~open_before);

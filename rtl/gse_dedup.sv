@@ -433,7 +433,7 @@ module gse_dedup #(
 
   gd_scoreboard #(
     .CARRIERS(CARRIERS),
-    .GAP_TIMEOUT_LIMIT(GAP_TIMEOUT_LIMIT)
+    .TIMEOUT_MAX(GAP_TIMEOUT_LIMIT)
   ) scoreboard (
     .clk(core_clock),
     .rst_n(core_rst_n),

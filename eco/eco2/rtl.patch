@@ -1,6 +1,6 @@
 --- a/rtl/gd_scoreboard.sv
 +++ b/rtl/gd_scoreboard.sv
-@@ -70,6 +70,7 @@
+@@ -71,6 +71,7 @@
    localparam logic [7:0] ADDRESS_ENABLE_LO = 8'h02;
    localparam logic [7:0] ADDRESS_ENABLE_HI = 8'h03;
    localparam logic [7:0] ADDRESS_RESYNC = 8'h04;
@@ -8,7 +8,7 @@
  
    // CARRIER SLICE OUTPUTS
    logic [CARRIERS-1:0][15:0]              carrier_head;
-@@ -93,6 +94,7 @@
+@@ -94,6 +95,7 @@
  
    // CONFIGURATION
    logic [11:0]         gap_timeout_q;
@@ -16,7 +16,7 @@
    logic [11:0]         timeout;
    logic [CARRIERS-1:0] enable_q;
    logic [CARRIERS-1:0] enable_written;
-@@ -126,7 +128,11 @@
+@@ -127,7 +129,11 @@
    // A held change is applied from the cycle after the PDU's open drops, and a
    // carrier with a change pending is never offered as releasable.
    assign clear_now = clear_pending_q & ~open_before;
@@ -29,10 +29,10 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -139,6 +145,8 @@
-     end else begin
+@@ -141,6 +147,8 @@
+       // A value above the limit is stored as the limit.
        if (cfg_valid && cfg_addr == ADDRESS_GAP_TIMEOUT) begin
-         gap_timeout_q <= cfg_data[11:0];
+         gap_timeout_q <= cfg_data[11:0] > 12'(TIMEOUT_MAX) ? 12'(TIMEOUT_MAX) : cfg_data[11:0];
 +      end else begin
 +        gap_timeout_q <= gap_timeout_held;
        end
