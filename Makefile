@@ -27,7 +27,7 @@ include tools/tools.mk
 ECO_SOURCES := $(BUILD)/src
 DESIGN_JSON := $(if $(ECO)$(VARIANT),$(ECO_SOURCES)/design.json,design.json)
 TESTS := $(if $(ECO)$(VARIANT),$(ECO_SOURCES)/tests,tests)
-RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2> /dev/null)
 
 # An ECO adds no register, so its chains are those of the frozen placement.
 ifneq ($(ECO),)
@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-gap-skip eco-patch-check early-final patch-synth \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def
 
@@ -458,6 +458,11 @@ full-rate-skip-held:
 full-rate-skip-backpressure:
 	$(FULL_RATE_SKIP_BACKPRESSURE_RUN)
 
+# Every carrier of a configuration at full rate with two-fragment PDUs,
+# and again after a skip.
+full-rate-all-carriers:
+	$(FULL_RATE_ALL_CARRIERS_RUN)
+
 # The gap-skip runs of an ECO's patched tests: one carrier and the spread at
 # the reset timeout, one carrier at the timeout's limit and above it.
 full-rate-gap-skip:
@@ -471,7 +476,7 @@ full-rate-gap-skip:
 # Every run of the sign-off bench, on the RTL with the checks of
 # tests/gating_checks.sv bound into the scoreboard carriers and unit FIFOs,
 # four runs at a time. Sign-off refuses binds in its bench, so they run here.
-BENCH_PLUSARGS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON))
+BENCH_PLUSARGS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) 2> /dev/null)
 GATING_TESTS := $(patsubst +test=%,%,$(BENCH_PLUSARGS))
 GATING_JOBS ?= 4
 GATING_SUMMARY_LINES := 6
@@ -501,13 +506,13 @@ reset-domains: $(RESET_NETLIST)
 # The run above the limit shows its loss on a release that takes the written
 # value; an ECO that holds the timeout to the limit names its own run.
 SKIP_OVER_CHECK ?= full-rate-skip-over-limit
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit $(SKIP_OVER_CHECK) $(ECO_OWN) gating-checks \
-  reset-domains path-reset
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit $(SKIP_OVER_CHECK) $(ECO_OWN) $(VARIANT_OWN) \
+  gating-checks reset-domains path-reset
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of
 # the workload run, with the registers and their clocks from the netlist.
-BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2> /dev/null)
 LOADS_NETLIST ?= $(BUILD)/synth.v
 
 register-loads: $(LOADS_NETLIST)
@@ -737,6 +742,7 @@ CI_VARIANT := c32
 CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
   eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final \
   variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
+  variant-full-rate-all-carriers \
   variant-place variant-equiv variant-equiv-chain variant-early variant-check
 ci:
 	@passed=0; failed=0; placed=1; variant_placed=1; \

@@ -26,3 +26,11 @@ COMPARE_FLAGS := --configuration
 # The clock-gating proof against release 1.1 holds the 16-carrier units, so
 # it stays at main's level.
 LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise
+
+# OWN RUNS
+# The full-rate run at the limit writes the limit itself, the run above it
+# is the held one of release 2.2 (2950 and 4095 ticks), and the review's
+# backpressure case and every carrier at full rate run too.
+SKIP_LIMIT_TICKS := 2398
+SKIP_OVER_CHECK := full-rate-skip-held
+VARIANT_OWN := full-rate-skip-backpressure full-rate-all-carriers
