@@ -189,6 +189,13 @@ FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_s
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_two_fragments_margin.log,RATE PASS,\
     +case=one_carrier_two_fragments_margin +spread=1 +fragments=2 +frames=$(TWO_FRAGMENT_PDUS) +core_ns=$(TWO_FRAGMENT_MARGIN_NS))
 
+# Every carrier of a configuration with two-fragment PDUs at full rate, and
+# with a skip.
+FULL_RATE_ALL_CARRIERS_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread_two_fragments.log,RATE PASS,\
+    +case=spread_two_fragments +fragments=2 +frames=$(TWO_FRAGMENT_PDUS)) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread_two_fragments_skip.log,RATE PASS,\
+    +case=spread_two_fragments_skip +fragments=2 +lose=100 +frames=3000)
+
 # REGISTER LOADS
 # The sign-off bench's workload run with tests/register_dump.sv as a second top,
 # which writes the DUT's register scopes to $(LOADS_DIR)/registers.vcd. Arrays
