@@ -18,23 +18,30 @@ Sizing
 ------
 
 ``CARRIERS`` is 16 or 32 and ``WINDOW = 512 / CARRIERS``, so the block
-always holds 512 slots and its throughput does not change with it. We
-build 16 carriers with a 32-slot window, the setting whose cell count comes
-nearer the estimate of 32,000 cells (see the README for both counts). A hub
-of 128 return carriers then takes eight instances. The figures below are
-for 16 carriers.
+always holds 512 slots and its throughput does not change with it. Both
+settings are built from the same RTL, each as a level of its own. The block
+gse_dedup (releases up to 2.2) has 16 carriers with a 32-slot window, the
+setting whose cell count comes nearer the estimate of 32,000 cells (see the
+README for both counts), and gse_dedup_c32 (release 3.0) has 32 carriers
+with a 16-slot window (section Derivative of 32 carriers). A hub of 128
+return carriers then takes eight instances of the first or four of the
+second.
 
-================================  ==========================================
-item                              value
-================================  ==========================================
-carriers tracked                  16 (carrier field 5 bits, values 16 to 31 dropped)
-window per carrier                32 slots (counter modulo 32)
-PDU never stalled on ``eg_``          up to 16 fragments (WINDOW/2)
-slot                              one fragment, up to 64 bytes (8 words of 64 bits)
-ingress buffer per path           32 units of 16 words of 32 bits (one 2P 512x32 macro)
-slot banks                        8 single-port 512x64 macros
-gap timer tick                    16 core cycles
-================================  ==========================================
+================================  ================================  ================================
+item                              16 carriers (gse_dedup)           32 carriers (gse_dedup_c32)
+================================  ================================  ================================
+carriers tracked                  16 (carrier field 5 bits,         32 (every value of the 5-bit
+                                  values 16 to 31 dropped)          carrier field)
+window per carrier                32 slots (counter modulo 32)      16 slots (counter modulo 16)
+PDU never stalled on ``eg_``      up to 16 fragments (WINDOW/2)     up to 8 fragments (WINDOW/2)
+gap timeout limit                 2303 ticks from release 2.2       2398 ticks
+slot                              one fragment, up to 64 bytes      the same
+                                  (8 words of 64 bits)
+ingress buffer per path           32 units of 16 words of 32 bits   the same
+                                  (one 2P 512x32 macro)
+slot banks                        8 single-port 512x64 macros       the same
+gap timer tick                    16 core cycles                    the same
+================================  ================================  ================================
 
 Stream format
 -------------
@@ -280,7 +287,8 @@ value above 2303 acts as 2303 from the cycle after its write and is held as
 2303 from the cycle after that, and 0 still acts as 1. No value that
 software can write then loses a fragment at full rate at either period. The
 longest timeout is 0.313 ms at 8.51 ns (94 ticks, 4%, under the bound) and
-0.276 ms at 7.50 ns.
+0.276 ms at 7.50 ns. The 32-carrier configuration, with its shorter window,
+holds the field to 2398 (section Derivative of 32 carriers).
 
 Up to release 2.1 the register took any value. At commit 2dd0221
 ``make full-rate-skip-limit`` (one carrier, distinct fragments at full
@@ -305,7 +313,7 @@ ignored.
 =======  =============  =========  ==============================================
 address  name           reset      meaning
 =======  =============  =========  ==============================================
-0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; from release 2.2 a value above 2303 acts as 2303)
+0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; from release 2.2 a value above 2303 acts as 2303, in release 3.0 a value above 2398 as 2398)
 0x02     ENABLE_LO      0xFFFF     bit k enables carrier k (carriers 0 to 15)
 0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k (32 carriers only)
 0x04     RESYNC         none       data[4:0] names a carrier whose head is taken afresh
@@ -1106,6 +1114,215 @@ path. In the flow's timing of the changed layout (slow corner, maximum RC,
 7.50 ns) the worst path through the patch, from bit 10 through the compare
 to a carrier's timer, has +1.615 ns, and the worst hold through it (fast
 corner) +0.420 ns. The block's worst paths are 2.1's.
+
+Derivative of 32 carriers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the same RTL built at ``CARRIERS = 32`` as a level of its
+own, gse_dedup_c32, on new base layers. The RTL takes the carrier count
+from the define ``GSE_DEDUP_CARRIERS`` (16 when unset) and the gap timeout
+limit from ``GSE_DEDUP_GAP_TIMEOUT_LIMIT`` (4095 when unset, which takes
+every value). The configuration sets 32 and 2398, and its window is
+512 / 32 = 16 slots.
+
+What changes at 32 carriers:
+
+* Window and slot address. Slot ``n mod 16`` stands for counter n, so the
+  scoreboard, the movers and the slot reader address a slot by 5 carrier
+  bits and 4 counter bits, against 4 and 5 at 16 carriers.
+* Carriers 16 to 31. Bit k of ENABLE_HI enables carrier 16 + k, and its
+  reset value 0xFFFF enables all 32 carriers. At 16 carriers a write to
+  ENABLE_HI has no effect ("gse_dedup interface", section Configuration
+  registers). RESYNC may name any of the 32 carriers, and the ingress drops
+  no frame for its carrier field, since every value of the 5-bit field is
+  tracked.
+* Release scheduler. ``ready_vec`` and ``held_vec`` are 32 bits wide and
+  the round-robin pointer 5 bits. Held carriers still come first, and the
+  gap skip and the orphan free still take the lowest carrier first, now of
+  32.
+* Per-carrier state. The scoreboard holds 32 carrier slices of 16 slots.
+  Each slice keeps its own head, head-valid flag, ahead counter and gap
+  timer, so this state doubles, while the 512 slot states, lengths and
+  flags stay as many. A slice has two slot-state gates of 8 slots (64 in
+  all, as at 16 carriers) and one ahead-counter gate (32 against 16).
+* PDU length. A PDU of up to WINDOW/2 = 8 fragments is sent only when
+  complete and never stalls ``eg_``, and a longer one is streamed from a
+  run of 8 present slots. The no-loss condition (section Throughput and the
+  no-loss condition) then asks for at most 8 fragments a PDU and for copies
+  within 16 counters of the head, and a skip with an ahead counter recorded
+  drops at most 15 present fragments.
+
+The late and duplicate decisions are those of section Copies and window
+with WINDOW = 16. For a fragment with ``d = (n - head) mod 2^16``:
+
+============================================  ===========================================
+condition                                     outcome of the test
+============================================  ===========================================
+carrier disabled                              dropped (disabled)
+head not valid                                head := n, then judged below with d = 0
+d < 16, slot empty                            slot reserved (accepted)
+d < 16, slot reserved or present              dropped (duplicate)
+d < 16, slot stale                            retry
+16 <= d < 32, carrier full                    retry (held)
+16 <= d < 32768, otherwise                    dropped (ahead); newest ahead counter kept
+d >= 32768                                    dropped (late)
+============================================  ===========================================
+
+Every boundary is still a multiple of WINDOW, so a release advance still
+makes only a test in the head slot retry.
+
+What stays:
+
+* 512 slots in the eight single-port 512x64 banks, with the bank map and
+  interleave of section Bank map. Slot (c, n) lies in bank (n + c) mod 8 at
+  row ``{c, (n div 8) mod (WINDOW/8), word}``, which is 5 + 1 + 3 bits at 32
+  carriers against 4 + 2 + 3 at 16. The movers' row base and the slot
+  reader's rows are both ``{carrier[CARRIER_BITS-1:0],
+  counter[SLOT_BITS-1:3]}`` ahead of the word, and CARRIER_BITS + SLOT_BITS
+  is 9 at either setting, so every row of every bank holds one slot word.
+  Consecutive counters of a carrier still lie in consecutive banks, and the
+  two slots that the release reads in one cycle lie in banks of opposite
+  parity.
+* The ingress buffers (one 2P 512x32 macro a path, 32 units of 16 words),
+  the movers' pipeline, the aligner, the CRC and the skid buffer, none of
+  which depends on the carrier count.
+* Throughput. The budgets of section Throughput and the no-loss condition
+  follow from the banks, the movers and the release, and stand as they are,
+  with the bank case of counters offset by -c across carriers.
+* The four clocks with their periods and uncertainties, the ports with
+  their names, widths and pin sides, and the 16 scan chains.
+* Every budget: port timing, skew, insertion delay, hold buffers, IR drop
+  and the head-of-window latency.
+* The register map, with its addresses, fields and reset values. Only the
+  gap timeout limit differs.
+
+None of the top-level checks (bench, full-rate, head latency) has been run
+at the configuration's level yet.
+
+Gap timeout limit. We derive it again as in section Gap timer, with
+WINDOW = 16. The lead is WINDOW - 1 = 15 in the window plus up to 32 units
+in each of the two ingress buffers under egress backpressure ("gse_dedup design
+review", section Release 2.2 review, P1), 79 in all. The rx clocks run at
+most at 100 MHz +100 ppm (9.999 ns), so with 32 counters of margin the
+timeout must stay under (32768 - 79 - 32) / (16 T / 9.999) ticks:
+
+============  ==================  =============  ============================
+core period   counters a cycle    bound (ticks)  largest safe timeout (ticks)
+============  ==================  =============  ============================
+8.51 ns       0.8511              2398.2         2398
+7.50 ns       0.7501              2721.1         2721
+============  ==================  =============  ============================
+
+The shorter window cuts the lead from 95 to 79 and gains one tick at
+8.51 ns (2398 against 2397 at 16 carriers). The RTL holds GAP_TIMEOUT to
+2398 (0x95E), the largest value safe at both periods. At 2398 ticks and
+8.51 ns a carrier at full rate advances 32,654 counters in one timeout,
+35 short of 32768 less the lead. The longest timeout is 0.327 ms at
+8.51 ns and 0.288 ms at 7.50 ns.
+
+Because 3.0 has its own base layers, its compare reads all 12 bits and
+sits ahead of the register. A write above 2398 stores 2398
+(``gap_timeout_q`` in the scoreboard), and a stored 0 still acts as 1. A
+timer that starts from the cycle after the write takes the stored value, as
+in 2.2, and the register holds the limit from that cycle on, one cycle
+earlier than in 2.2. Software may write any value on 3.0, and each value
+gives this timeout:
+
+====================  =============  =============  =============
+written data[11:0]    3.0            2.2            2.1
+====================  =============  =============  =============
+0                     1 tick         1 tick         1 tick
+1 to 2303             as written     as written     as written
+2304 to 2398          as written     2303 ticks     as written
+2399 to 4095          2398 ticks     2303 ticks     as written
+====================  =============  =============  =============
+
+On 16-carrier parts 2.2 holds the field to 2303, and software on a part
+that may carry 2.1's metal layers must write no more than 2303 (section Gap
+timer). The full-rate skip runs of that section were made at 16 carriers
+only.
+
+Head-of-window latency. The figures below are derived from the RTL. The
+check that will measure them is ``make head-latency`` at the configuration's
+level, which has not been run at 32 carriers yet. With the release idle and
+the banks free, and M the cycle of the mark that makes the head PDU
+releasable:
+
+=========  ===================================================================
+cycle      step
+=========  ===================================================================
+M          mark made, slot state loaded at the end of the cycle
+M+1        carrier releasable on its slot states, its ``ready_vec`` bit loaded
+M+2        scheduler pick from ``ready_vec`` and ``held_vec``, ``q_carrier``
+           loaded
+M+3        query releasable with the registered flag set, PDU opened, open
+           claim granted, bank input flops loaded
+M+4        macro read
+M+5        bank read register loaded
+M+6        word on the read bus, aligner output stage loaded
+M+7        skid buffer's output flops loaded
+M+8        first word on ``eg_`` with eg_sop
+=========  ===================================================================
+
+That is 8 core cycles, and 7 when the query is already on the carrier,
+which then opens in M+2. The chain is the same at 16 carriers, where
+``make head-latency`` measured 8 and 7 cycles (section Release).
+
+The carrier count adds no cycle. The pick over the 32-bit vectors and the
+5-bit pointer, and the 32-to-1 selection of the queried carrier's
+registered flag, head and slot facts, are logic between the same flops as
+at 16 carriers. The bank array, the reader, the aligner and the skid buffer
+keep their stages, and the run that makes a carrier releasable is shorter
+(8 slots). The bound is 8 core cycles against the target of 8, with no
+margin, as at 16 carriers. The wider pick and query are one level of logic
+deeper, and a register added to either to meet 7.50 ns would make the
+latency 9 cycles, so timing must close on them without a new stage.
+
+The bound holds when the first egress word lies in the head slot, which is
+so for every unfragmented packet and for a first fragment of 8 or more
+data-field bytes. A first fragment of fewer than 8 bytes is read whole in
+the opening cycle, and the rest of the first word comes from the next slot,
+whose first word is read in M+5, after the deferred advance of M+4. By the
+same count the PDU's first word is on ``eg_`` in M+10 (M+9 with the query
+already on the carrier), at either setting. The cases of
+``make head-latency`` all start with 12 bytes or more, so none covers it.
+
+Outline. As at 16 carriers (section Floorplan), the outline follows from
+the configuration's own synthesized netlist: core area = (standard-cell
+area with scan + macro area) / 0.52, as a 3.5:1 strip with the same
+margins. The floorplan counts every standard cell of the netlist at its LEF
+size, buffers and ties included, and each flop at the size of its scan
+twin. In the kit's LEF sg13g2_dfrbpq_1 (12.96 um) and sg13g2_dfrbpq_2
+(13.44 um) grow by 3.84 um to sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2, that
+is 14.52 um2 a flop at the row height of 3.78 um. sg13g2_dfrbp_1 would grow
+by 4.32 um to sg13g2_sdfrbp_1, but the netlist has none. The first
+synthesis at 32 carriers, on the RTL of commit 1cb4ff5, has 13,264
+sg13g2_dfrbpq_1 and 98 sg13g2_dfrbpq_2. Its outline is an estimate until
+the freeze:
+
+===========================================  =========================  =======================================
+figure                                       first synthesis, 1cb4ff5   RTL freeze of 3.0
+===========================================  =========================  =======================================
+all cells                                    95,412                     to be frozen at the RTL freeze of 3.0
+cells without buffers and ties               90,091                     to be frozen at the RTL freeze of 3.0
+flops                                        13,362                     to be frozen at the RTL freeze of 3.0
+standard-cell area without buffers and ties  1,356,803 um2              to be frozen at the RTL freeze of 3.0
+standard-cell area, every cell (LEF sizes)   1,406,654 um2              to be frozen at the RTL freeze of 3.0
+scan allowance                               193,952 um2                to be frozen at the RTL freeze of 3.0
+cells with scan                              1,600,606 um2              to be frozen at the RTL freeze of 3.0
+macros (8 banks, 2 ingress buffers)          1,502,120 um2              1,502,120 um2
+core area at 52%                             5,966,780 um2              to be frozen at the RTL freeze of 3.0
+core (estimate)                              1305.60 um x 4570.02 um    to be frozen at the RTL freeze of 3.0
+die (estimate)                               1315.20 um x 4577.58 um    to be frozen at the RTL freeze of 3.0
+===========================================  =========================  =======================================
+
+The estimated core is 0.9% larger in area than the frozen 16-carrier one
+(1299.84 um by 4551.12 um, 5.92 mm2), in which this netlist would start at
+52.4%. The run record "Synthesis at 32 and 16 carriers" counted 107,621
+cells for the early RTL at 32 carriers. The floorplan script places the
+macros from the outline (the banks from its north edge and centred in its
+width, the ingress buffers at its south-west corner), so their positions in
+section Floorplan move with it.
 
 Reset and clock net noise
 ~~~~~~~~~~~~~~~~~~~~~~~~~
