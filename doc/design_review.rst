@@ -1118,3 +1118,176 @@ layout; the whole sign-off of 2.2 covers them.
      - minor
      - The section was written again for 2303.
      - document
+
+Release 3.0 review
+------------------
+
+Release 3.0 builds the RTL at 32 carriers with a 16-slot window as the
+level gse_dedup_c32 ("gse_dedup specification", sections Sizing and
+Derivative of 32 carriers). The plan was reviewed from the requirements,
+the specification, the interface and the integration notes alone, without
+the RTL, tests, scripts or runs. No top-level check had been run at 32
+carriers, so every figure below is worked by hand from the plan's own
+figures and none is measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Copies on both paths. Carrier 0 sends 8 fragments of a 9-fragment
+       PDU, then carrier 1 sends 17 one-fragment packets, then carrier 0's
+       last fragment. The run of 8 present slots makes carrier 0
+       releasable, so the release opens it, streams 8 slots and waits for
+       the 9th. Carrier 1's first 16 fill its window and its head is
+       releasable, so its 17th (d = 16) is held on path A and then on path
+       B. Both paths stall with carrier 0's last fragment queued behind,
+       and the release cannot serve carrier 1 while carrier 0's PDU is
+       open. Only carrier 0's gap timeout ends the wait. With 68-byte
+       frames (170 ns) a path's 32 units are full after 5.4 us, so at the
+       reset value of 256 ticks (30.7 us) each path drops about 149 frames
+       of every carrier at its ingress (about 1,660 at 2398 ticks), and
+       carrier 0's PDU ends with eg_error. At 16 carriers the same needs a
+       PDU of more than 16 fragments and a burst of 33. At 32 carriers any
+       PDU of more than 488 bytes (8 fragments of 61 bytes) can start it.
+     - serious
+     - End an open PDU with eg_error as soon as its next slot is missing
+       while a fragment of another carrier is held, so that one long PDU
+       is lost rather than both paths stopped. Until that is planned and
+       reviewed, the no-loss condition and the interface must say that a
+       PDU of more than 8 fragments can stop both paths until the gap
+       timeout.
+     - None yet. A bench case at gse_dedup_c32 with this traffic and the
+       reset timeout, which must drop no frame at the ingress. The
+       messages model lets a timeout fire at any time, so its deadlock
+       check cannot see this wait.
+   * - D2
+     - The release is idle, the banks are free, and the head PDU's first
+       fragment has a data field of 4 or 7 bytes (total length and
+       protocol type, with a 3-byte label or none). By the plan's own
+       count the head slot is read whole in the opening cycle M+3, its
+       deferred advance takes M+4 and the next slot's first word is read
+       in M+5, so the first egress word is on ``eg_`` in M+10 (M+9 with the
+       query already on the carrier), against the 8 cycles that the
+       requirements ask. The plan says this holds at either setting, so
+       2.2 misses it too, yet it lists the latency among the budgets that
+       stand, and every case of ``make head-latency`` starts with 12 bytes
+       or more.
+     - serious
+     - Let the opening claim of a single-word head slot with S and no E
+       also read the next slot's first word on the other bus (opposite
+       parity, and present because the PDU is releasable). Otherwise the
+       case stands as a miss of the target, at 10 cycles on both levels.
+     - None. A ``make head-latency`` case with a 4-byte first fragment, at
+       both levels.
+   * - D3
+     - Copies on both paths, path B 20 frames behind path A (0.4 us at
+       the smallest frames, well within B's 32 units). A loses counter 100
+       and B loses 118. A's copies from 116 on are tested while the head
+       waits at 100 for B's copy, at d = 16 and more with the head slot
+       empty, so they are dropped as ahead. B's copy of 118 never comes,
+       so 118 is lost although A delivered it. The head then stops at 118,
+       both paths' later copies beyond the window are dropped as ahead,
+       and the skip at the timeout frees the window and moves the head
+       past the newest of them. About a timeout's traffic of the carrier
+       is lost (1,536 counters at 256 ticks with the smallest frames on
+       one carrier). At 16 carriers A's 116 to 120 lie inside the 32-slot
+       window and nothing is lost. The plan gives the condition only
+       against the internal head, so neither the gateway nor the bench can
+       tell what skew 3.0 takes.
+     - moderate
+     - None in the design, since the requirements ask for a 16-frame
+       window. The interface and the integration notes must give the skew
+       between the paths that 3.0 takes, in counters of a carrier (under
+       16 against 32 on 2.2, less the few counters by which the head
+       trails the newest test at full rate).
+     - None yet. ``make full-rate`` at gse_dedup_c32 with path B delayed
+       by 0 to 24 frames and one loss on each path, to find the largest
+       skew that loses nothing.
+   * - D4
+     - The interface, from which the bench is written, still says that
+       from release 2.2 a value of GAP_TIMEOUT above 2303 acts as 2303 and
+       that the register holds it one cycle after the timers do, and its
+       table has no column for 3.0. On gse_dedup_c32 a write of 2350 is
+       taken as written, and 4095 acts as 2398 and is held in the register
+       from the next cycle. A bench written from the interface fails the
+       correct RTL, or passes a 3.0 built with 2.2's limit.
+     - moderate
+     - The register table and the software table of the interface give
+       3.0 beside 2.2 and 2.1 (2398 ticks, the value stored, every value
+       safe).
+     - None yet. A bench item at gse_dedup_c32 that writes 2303, 2398,
+       2399 and 4095 and times the skip.
+   * - D5
+     - The level is named gse_dedup_c32 but is built from the same RTL,
+       whose top module is gse_dedup ("gse_dedup specification", section
+       Unit interfaces), and the plan names no other cell. Its GDS top
+       cell, LEF macro, Liberty cell and netlist module then carry 2.2's
+       name with another outline (1315.20 by 4577.58 um, estimate, against
+       1309.44 by 4558.68 um), twice the carriers and another GAP_TIMEOUT
+       limit. A chip library or GDS merge that holds both releases takes
+       whichever it reads last, and nothing shows it before LVS or a test
+       of the part.
+     - moderate
+     - Name the level's top module and every view gse_dedup_c32, with the
+       equivalence check following the name, and give the name in the
+       integration notes.
+     - ``make views-check`` at gse_dedup_c32, with the cell name of each
+       view held to the level's.
+   * - D6
+     - The integration notes describe only the 16-carrier block: its die
+       of 1309.44 by 4558.68 um, its pins, its clock arrivals (core_clk
+       mean 2.159 ns at slow), chains of 833 flops (33.3 us a load) and
+       its IR figures. They say nothing of a hub of four gse_dedup_c32.
+       At 32 carriers the die is 1315.20 by 4577.58 um (estimate) and the
+       12 core chains hold about 914 flops each (13,362 flops less the
+       2,399 of the rx chains). Software gets no rule for a hub that may
+       hold 2.1, 2.2 and 3.0 parts, where 2398 is safe on 3.0 and loses a
+       timeout of traffic on 2.1 at 8.51 ns.
+     - moderate
+     - A section Release 3.0 in the integration notes with the level's
+       views, outline, pins, clock arrivals, chains, power and IR figures
+       from its own runs, and the GAP_TIMEOUT rule of each release (at
+       most 2303 where a part may carry 2.1's metal layers, any value on
+       2.2 and 3.0).
+     - Document, from ``make views``, ``make clock-tree`` and ``make
+       ir-crossings`` at gse_dedup_c32.
+   * - D7
+     - The bounds are worked at 8.51 ns, but the requirements' 117.5 MHz
+       is 8.5106 ns. There (32768 - 79 - 32) / (16 x 8.5106 / 9.999) is
+       2398.01 ticks, not 2398.2, and 2398 ticks advance 32,657 counters,
+       32 short of 32768 less the lead rather than 35. 2398 holds, by
+       0.01 tick. At 16 carriers the same period gives 2396.83 ticks, so
+       the 2397 that the interface calls safe on 2.1 at 8.51 ns is 0.17
+       tick over the bound and leaves 29.7 of the 32 counters of margin.
+     - minor
+     - Work the bounds at 8.5106 ns and say what the 32 counters of
+       margin cover. The limits of 2398 and 2303 stand.
+     - Document. The full-rate skip with egress held back at
+       gse_dedup_c32, 2398 ticks and 8.51 ns, not yet run at 32 carriers.
+   * - D8
+     - The requirements share the IR-drop limit out between the levels of
+       a hierarchy, since their drops add. The plan holds the block to the
+       whole 2% a rail and leaves the chip to allow for both ("gse_dedup
+       integration notes", section Power). A 3.0 layout at 1.9% would pass
+       and leave the hub's grid down to TopMetal2 no drop at all.
+     - minor
+     - Give the block a share of the 2% in its limits and in the
+       integration notes, and the hub the rest. 2.0's 0.107% scaled to
+       76.0 mW is about 0.15%, so a share of 1% leaves room.
+     - ``make ir-crossings`` at gse_dedup_c32 against the share.
+
+These were worked through and found sound: the lead of 79 and the bounds
+of 2398 and 2721 ticks (but for D7), the held range and the retry under an
+advance at WINDOW = 16, the bank row of 5 + 1 + 3 bits, ENABLE_HI and
+RESYNC at 32 carriers, the outline (5,966,780 um2 at 52%, 1305.60 by
+4570.02 um, scan flops 3.84 um wider in the kit's LEF), the 187 signal
+pins on unchanged edges, trunk segments of about 1.21 mm against the
+1.3 mm pitch, the spare lattice, which follows the outline, and the
+headroom of power, IR drop and cell count (95,412 synthesized cells
+against 192,000).

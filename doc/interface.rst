@@ -71,7 +71,8 @@ address  name          reset      fields
 =======  ============  =========  =============================================
 0x01     GAP_TIMEOUT   0x100      data[11:0]: timeout in ticks of 16 core cycles
                                   (0 acts as 1); from release 2.2 a value above
-                                  2303 acts as 2303 (see below)
+                                  2303 acts as 2303, and in 3.0 one above 2398
+                                  is stored as 2398 (see below)
 0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
 0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
                                   (no effect at 16 carriers)
@@ -110,6 +111,13 @@ holds 2303 one cycle later. No flag shows that a write was held, and the
 field cannot be read, so software on a chip that may carry 2.1's metal
 layers must itself write no more than 2303 (2397 at 8.51 ns, 2719 at 7.50
 ns): 2.1 takes every value as written.
+
+Release 3.0 (gse_dedup_c32, 32 carriers with a 16-frame window) holds the
+field to 2398 ticks, the largest timeout with which such a carrier loses
+nothing after a skip at both periods ("gse_dedup specification", section
+Derivative of 32 carriers). A write above 2398 stores 2398 at the write, so
+the register and every timer that starts from the cycle after the write
+take 2398. 0 acts as 1, and software may write any value.
 
 A write takes effect once the mover has read that word of the frame, which
 is after the frame's last rx word has crossed. Writes of one frame take
