@@ -44,7 +44,8 @@ FLOW_COMMON := flow/setup.tcl
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
   full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
-  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def
+  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def \
+  handoff rename-views-cases
 
 all: place
 
@@ -567,6 +568,20 @@ views: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_route_max.spef $(BUI
 	cp $(BUILD)/reports/hold_buffers.rpt $(VIEWS)/
 	@$(MAKE) --no-print-directory views-list
 
+# HAND-OFF UNDER THE LEVEL'S NAME
+# A configuration hands its views over under its own cell name
+# (gse_dedup_c32), so that a chip library can hold it beside the 16-carrier
+# block. Each renamed view must read back as the checked one with the old
+# name put in again; the faulty folders of tests/cases/rename_views must
+# fail that.
+HANDOFF := $(BUILD)/handoff
+
+handoff: views
+	$(or $(PYTHON_EXE),python3) scripts/rename_views.py $(VIEWS) $(HANDOFF) $(DESIGN) $(LEVEL)
+
+rename-views-cases:
+	bash tests/cases/rename_views/run.sh
+
 # Sizes of the views; fails when one is missing or empty.
 views-list:
 	@missing=0; for view in $(VIEW_FILES); do \
@@ -740,6 +755,7 @@ ci-signoff:
 CI_ECO := eco2
 CI_VARIANT := c32
 CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
+  rename-views-cases \
   eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final \
   variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
   variant-full-rate-all-carriers \
