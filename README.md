@@ -9,21 +9,32 @@ one flat block in IHP SG13G2 with a 133.3 MHz core clock (from release 2.0), two
 asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
 full scan.
 
-Release 2.2 is the current release: a change of 2.1's metal layers alone,
+Release 2.2 is the signed-off release. Main also holds the configuration
+of 32 carriers with a 16-frame window, gse_dedup_c32 (release 3.0), built
+from the same RTL on an outline of its own (`make variant-final
+VARIANT=c32`, specification, section Derivative of 32 carriers); it is not
+signed off yet, and the section Release 3.0 in progress below says what
+has been run.
+
+Release 2.2 is a change of 2.1's metal layers alone,
 made on its spare cells, that holds GAP_TIMEOUT to 2303 ticks so that no
 value software writes can make a carrier at full rate lose fragments after
 a gap skip. Its figures come from commit `94cf43a` (record 017), whose
 clean `make signoff SIGNOFF_FLAGS=--record` rebuilt 2.1 to its recorded
-DEF with SIGNOFF PASS and built and judged the change: SIGNOFF PASS for both levels and every own check passing. Main's
-RTL, testbench, model and flow are 2.1's, and `make` builds 2.1; the
+DEF with SIGNOFF PASS and built and judged the change: SIGNOFF PASS for both levels and every own check passing. `make` builds 2.1; the
 change's patches are in `eco/eco2` and `make eco-final ECO=eco2` builds it
 on 2.1's routed database. Release 2.1 (figures of `9863aa3`) is main's
 build, and 2.0 (figures of `7fe5e59`) stays buildable with `make
 release-2.0`.
-Commits after `94cf43a` add documents, the recorded rows, the picture of
-the patch, a CI step that builds the change's layout, and a plainer last
-line of `make spare-reach` at the change's level; no RTL, constraint or
-layout script changed.
+Commits after `94cf43a` up to `6e38e86` add documents, the recorded rows,
+the picture of the patch, a CI step that builds the change's layout, and a
+plainer last line of `make spare-reach` at the change's level. Later
+commits add the 32-carrier configuration: the RTL takes its carrier count
+and a gap timeout limit from defines whose defaults are 2.1's, and the
+floorplan takes a level's outline and pins. 2.1's netlist and 2.2's patched
+netlist synthesize bit for bit as before, and `make recorded-def` and `make
+eco-recorded-def ECO=eco2` at `fa0342a` rebuilt both final DEFs to their
+recorded sums (31f4fef47e5d... and cc28526d2071...).
 
 ![routed layout of gse_dedup 2.1](doc/layout_routed.png)
 
