@@ -189,6 +189,43 @@ FULL_RATE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_s
   $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_two_fragments_margin.log,RATE PASS,\
     +case=one_carrier_two_fragments_margin +spread=1 +fragments=2 +frames=$(TWO_FRAGMENT_PDUS) +core_ns=$(TWO_FRAGMENT_MARGIN_NS))
 
+# A PDU of WINDOW/2 + 1 fragments whose last fragment waits behind a held
+# fragment of another carrier (design review D1 of release 3.0), at the
+# reset timeout, at 16 ticks and at the limit, and the same traffic with the
+# last fragment in time.
+LONG_PDU_FRAMES ?= 5000
+LONG_PDU_LIMIT_FRAMES := 30000
+FULL_RATE_LONG_PDU_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_long_pdu.log,LONG PASS,\
+    +case=long_pdu +long_pdu +frames=$(LONG_PDU_FRAMES)) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_long_pdu_short.log,LONG PASS,\
+    +case=long_pdu_short +long_pdu +timeout=16 +frames=1500) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_long_pdu_limit.log,LONG PASS,\
+    +case=long_pdu_limit +long_pdu +timeout=$(SKIP_LIMIT_TICKS) +frames=$(LONG_PDU_LIMIT_FRAMES)) && \
+  $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_long_pdu_fits.log,LONG PASS,\
+    +case=long_pdu_fits +long_pdu +burst=16 +frames=1500)
+
+# Copies on one carrier with path B behind path A and frame 100 lost on A
+# (design review D3 of release 3.0). Path B loses 116, the counter that A
+# sends 16 past the waiting head, or the review's 100 + S - 2. Up to 13
+# frames at 7.50 ns and 12 at 8.51 ns nothing is lost. From 14 frames (13
+# at 8.51 ns) A's copy of 116 is dropped as ahead, so the head stops there
+# until its gap skip, as at the review's 20 frames, where it stops at 118.
+SKEW_FRAMES := 3000
+# $(call SKEW_CHECK,NAME,PLUSARGS) runs one skew case.
+SKEW_CHECK = $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_$(1).log,SKEW PASS,\
+  +case=$(1) +spread=1 +copies +frames=$(SKEW_FRAMES) +lose_a=100 $(2))
+FULL_RATE_SKEW_RUN = @$(call SKEW_CHECK,skew_0,+skew=0 +lose_b=116) && \
+  $(call SKEW_CHECK,skew_8,+skew=8 +lose_b=116) && \
+  $(call SKEW_CHECK,skew_12,+skew=12 +lose_b=116) && \
+  $(call SKEW_CHECK,skew_13,+skew=13 +lose_b=116) && \
+  $(call SKEW_CHECK,skew_14,+skew=14 +lose_b=112) && \
+  $(call SKEW_CHECK,skew_15,+skew=15 +lose_b=113) && \
+  $(call SKEW_CHECK,skew_12_slow,+skew=12 +lose_b=116 +core_ns=8.51) && \
+  $(call SKEW_CHECK,skew_14_stop,+skew=14 +lose_b=116 +expect_stop=116) && \
+  $(call SKEW_CHECK,skew_15_stop,+skew=15 +lose_b=116 +expect_stop=116) && \
+  $(call SKEW_CHECK,skew_13_slow_stop,+skew=13 +lose_b=116 +expect_stop=116 +core_ns=8.51) && \
+  $(call SKEW_CHECK,skew_20_stop,+skew=20 +lose_b=118 +expect_stop=118)
+
 # Every carrier of a configuration with two-fragment PDUs at full rate, and
 # with a skip.
 FULL_RATE_ALL_CARRIERS_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread_two_fragments.log,RATE PASS,\
