@@ -42,7 +42,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-gap-skip eco-patch-check early-final patch-synth \
+  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def \
   handoff rename-views-cases
@@ -464,6 +464,15 @@ full-rate-skip-backpressure:
 full-rate-all-carriers:
 	$(FULL_RATE_ALL_CARRIERS_RUN)
 
+# A PDU one fragment over WINDOW/2 behind a held fragment of another
+# carrier, and the skew between the paths that the window absorbs, at a
+# configuration whose tests have these cases.
+full-rate-long-pdu:
+	$(FULL_RATE_LONG_PDU_RUN)
+
+full-rate-skew:
+	$(FULL_RATE_SKEW_RUN)
+
 # The gap-skip runs of an ECO's patched tests: one carrier and the spread at
 # the reset timeout, one carrier at the timeout's limit and above it.
 full-rate-gap-skip:
@@ -547,24 +556,35 @@ unit:
 # emptied first, so that a view left from an earlier run can't pass the list.
 VIEWS := $(BUILD)/views
 VIEW_FIGURES := $(BUILD)/view_figures
-VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).v \
+# The corners of the timing views. A configuration adds typical, timed on
+# the nominal extraction, whose arrivals the hand-off SDC then carries too.
+VIEW_CORNERS ?= slow fast
+TYPICAL_VIEW := $(filter typical,$(VIEW_CORNERS))
+TYPICAL_ARRIVALS_func := $(if $(TYPICAL_VIEW),$(VIEW_FIGURES)/arrival_func_typical.txt)
+TYPICAL_ARRIVALS_shift := $(if $(TYPICAL_VIEW),$(VIEW_FIGURES)/arrival_shift_typical.txt)
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_CORNERS:%=$(DESIGN)_%.lib) $(DESIGN).v \
+  $(if $(TYPICAL_VIEW),$(DESIGN)_typical.spef) \
   $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc hold_buffers.rpt
 
 views: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef hold-buffers
 	rm -rf $(VIEWS) $(VIEW_FIGURES)
 	$(call VIEWS_RUN,slow)
+	$(if $(TYPICAL_VIEW),$(call VIEWS_RUN,typical))
 	$(call VIEWS_RUN,fast)
 	$(call VIEW_ARRIVALS_RUN,func,slow)
+	$(if $(TYPICAL_VIEW),$(call VIEW_ARRIVALS_RUN,func,typical))
 	$(call VIEW_ARRIVALS_RUN,func,fast)
 	$(call VIEW_ARRIVALS_RUN,shift,slow)
+	$(if $(TYPICAL_VIEW),$(call VIEW_ARRIVALS_RUN,shift,typical))
 	$(call VIEW_ARRIVALS_RUN,shift,fast)
 	tclsh scripts/standalone_sdc.tcl $(FUNC_SDC) $(VIEW_FIGURES)/arrival_func_slow.txt \
-	  $(VIEW_FIGURES)/arrival_func_fast.txt $(VIEWS)/$(DESIGN)_func.sdc
+	  $(VIEW_FIGURES)/arrival_func_fast.txt $(VIEWS)/$(DESIGN)_func.sdc $(TYPICAL_ARRIVALS_func)
 	tclsh scripts/standalone_sdc.tcl $(SHIFT_SDC) $(VIEW_FIGURES)/arrival_shift_slow.txt \
-	  $(VIEW_FIGURES)/arrival_shift_fast.txt $(VIEWS)/$(DESIGN)_shift.sdc
+	  $(VIEW_FIGURES)/arrival_shift_fast.txt $(VIEWS)/$(DESIGN)_shift.sdc $(TYPICAL_ARRIVALS_shift)
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/6_route_max.spef $(VIEWS)/$(DESIGN)_slow.spef
 	cp $(BUILD)/6_route_min.spef $(VIEWS)/$(DESIGN)_fast.spef
+	$(if $(TYPICAL_VIEW),cp $(BUILD)/6_route.spef $(VIEWS)/$(DESIGN)_typical.spef)
 	cp $(BUILD)/reports/hold_buffers.rpt $(VIEWS)/
 	@$(MAKE) --no-print-directory views-list
 
@@ -604,7 +624,7 @@ views-check: views-list
 	@mkdir -p $(VIEW_FIGURES)
 	@status=0; \
 	$(call LEF_CHECK_RUN,$(VIEWS)/$(DESIGN).lef,$(BUILD)/logs/check_lef.log) || status=1; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  $(call PORT_SLACKS_RUN,$$corner,sdc/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_project_$${mode}_$$corner.txt,) && \
 	  $(call PORT_SLACKS_RUN,$$corner,$(VIEWS)/$(DESIGN)_$$mode.sdc,$(VIEW_FIGURES)/slacks_handoff_$${mode}_$$corner.txt,) && \
 	  python3 scripts/compare_slacks.py $(VIEW_FIGURES)/slacks_project_$${mode}_$$corner.txt \
@@ -612,7 +632,7 @@ views-check: views-list
 	    --above $(SDC_SLACK_TOLERANCE) --below $(SDC_SLACK_TOLERANCE) \
 	    --below-from $(VIEW_FIGURES)/arrival_$${mode}_$$corner.txt || status=1; \
 	done; done; \
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(call PORT_SLACKS_RUN,$$corner,$(VIEWS)/$(DESIGN)_func.sdc,$(VIEW_FIGURES)/slacks_view_func_$$corner.txt,$(VIEWS)/$(DESIGN)_$$corner.lib) && \
 	  grep -h '^view arcs' $(VIEW_FIGURES)/slacks_view_func_$$corner.txt.log && \
 	  python3 scripts/compare_slacks.py $(VIEW_FIGURES)/slacks_handoff_func_$$corner.txt \
@@ -758,7 +778,7 @@ CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-
   rename-views-cases \
   eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final \
   variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
-  variant-full-rate-all-carriers \
+  variant-full-rate-all-carriers variant-full-rate-long-pdu variant-full-rate-skew \
   variant-place variant-equiv variant-equiv-chain variant-early variant-check
 ci:
 	@passed=0; failed=0; placed=1; variant_placed=1; \
@@ -924,7 +944,7 @@ PREVIOUS_SLACKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_F
 
 # The views of main's level, which a configuration is held to.
 base-views:
-	$(MAKE) --no-print-directory VARIANT= ECO= views
+	$(MAKE) --no-print-directory VARIANT= ECO= BUILD=build/$(DESIGN) views
 
 views-compare: views-list $(REFERENCE_BUILD)
 	@test -d $(REFERENCE_VIEWS) || { echo "views-compare: no views at $(REFERENCE_VIEWS)"; exit 1; }

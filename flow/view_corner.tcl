@@ -13,12 +13,13 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # ONE CORNER
 # Each session loads one corner only, because with several loaded a view
 # written at the fast corner takes the slow clock-to-output.
-if {$corner ni {slow fast}} {
-  error "VIEW_CORNER must be slow or fast, not '$corner'"
+# The typical view is timed on the nominal extraction.
+if {$corner ni {slow typical fast}} {
+  error "VIEW_CORNER must be slow, typical or fast, not '$corner'"
 }
-set cell_suffix [dict get {slow _slow_1p08V_125C.lib fast _fast_1p32V_m40C.lib} $corner]
-set macro_suffix [dict get {slow _slow_1p08V_125C.lib fast _fast_1p32V_m55C.lib} $corner]
-set corner_spef $build/6_route_[dict get {slow max fast min} $corner].spef
+set cell_suffix [dict get {slow _slow_1p08V_125C.lib typical _typ_1p20V_25C.lib fast _fast_1p32V_m40C.lib} $corner]
+set macro_suffix [dict get {slow _slow_1p08V_125C.lib typical _typ_1p20V_25C.lib fast _fast_1p32V_m55C.lib} $corner]
+set corner_spef $build/[dict get {slow 6_route_max typical 6_route fast 6_route_min} $corner].spef
 
 read_liberty $platform_dir/lib/sg13g2_stdcell$cell_suffix
 foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {

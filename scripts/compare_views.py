@@ -129,9 +129,20 @@ def liberty_arcs(path):
 
 
 def sdc_lines(path):
+    """Lines of a hand-off SDC without comments. The arrivals of a typical
+    corner, which a configuration's views add, are left out, so that the
+    slow and fast lines compare with those of a release without them."""
     lines = []
+    skip = 0
     for line in Path(path).read_text().splitlines():
         line = line.strip()
+        if skip:
+            skip -= 1
+            continue
+        if line == '} elseif {$::view_corner eq "typical"} {':
+            skip = 3
+            continue
+        line = line.replace("{slow typical fast}", "{slow fast}").replace("slow, typical or fast", "slow or fast")
         if line and not line.startswith("#"):
             lines.append(line)
     if not lines:
@@ -330,7 +341,8 @@ def main():
         print(f"{verdict}  {Path(report).stem}: {count} port slacks under the release before's hand-off "
               f"constraints, worst {worst[0]:+.4f} ns ({worst[1]} {worst[2]})")
 
-    print("views-compare: " + ("FAIL" if failures else "pins, outline and budgets as "
+    kept = "pins and budgets" if args.configuration else "pins, outline and budgets"
+    print("views-compare: " + ("FAIL" if failures else f"{kept} as "
                                + ("in the release before" if args.release else "frozen")))
     sys.exit(1 if failures else 0)
 

@@ -1,8 +1,9 @@
-lassign $argv project_sdc slow_file fast_file output
+lassign $argv project_sdc slow_file fast_file output typical_file
 if {$output eq ""} {
-  puts stderr "usage: standalone_sdc.tcl PROJECT_SDC ARRIVALS_SLOW ARRIVALS_FAST OUTPUT"
+  puts stderr "usage: standalone_sdc.tcl PROJECT_SDC ARRIVALS_SLOW ARRIVALS_FAST OUTPUT \[ARRIVALS_TYPICAL\]"
   exit 2
 }
+set corners [expr {$typical_file eq "" ? {slow fast} : {slow typical fast}}]
 
 proc fail {message} {
   puts stderr "standalone_sdc: $message"
@@ -13,7 +14,10 @@ proc fail {message} {
 # One line per clock: clock, corner, early, late, mean, shared credit, its
 # spread, reference register.
 set arrivals [dict create]
-foreach {corner path} [list slow $slow_file fast $fast_file] {
+foreach {corner path} [list slow $slow_file fast $fast_file typical $typical_file] {
+  if {$path eq ""} {
+    continue
+  }
   set file [open $path]
   foreach line [split [read $file] \n] {
     if {[string trim $line] eq ""} {
@@ -53,33 +57,42 @@ proc resolved {command clock side budget} {
 }
 
 proc arrival_block {clock} {
-  global arrivals
-  if {![dict exists $arrivals $clock slow] || ![dict exists $arrivals $clock fast]} {
-    fail "no slow and fast arrivals of $clock"
+  global arrivals corners
+  foreach corner $corners {
+    if {![dict exists $arrivals $clock $corner]} {
+      fail "no $corner arrival of $clock"
+    }
   }
-  lassign [dict get $arrivals $clock slow] slow_early slow_late slow_mean slow_shared slow_register
-  lassign [dict get $arrivals $clock fast] fast_early fast_late fast_mean fast_shared fast_register
   set lines [list \
     "# [string toupper $clock] ARRIVAL" \
     "# Port budgets on $clock count from its mean arrival at the block's" \
     "# registers. The figures are the early and late arrival (ns, derated) at" \
     "# the register nearest that mean, as the timer gave them on the routed" \
-    "# block with the corner's extraction:" \
-    "#   slow: $slow_register, mean of all registers [format %.4f $slow_mean]" \
-    "#   fast: $fast_register, mean of all registers [format %.4f $fast_mean]" \
+    "# block with the corner's extraction:"]
+  foreach corner $corners {
+    lassign [dict get $arrivals $clock $corner] early late mean shared register
+    lappend lines "#   $corner: $register, mean of all registers [format %.4f $mean]"
+  }
+  lappend lines \
     "# Inputs add the late arrival to -max and the early one to -min. Outputs" \
     "# take the early arrival off -max and the late one off -min, and get back" \
     "# the pessimism of the clock path that the launching registers share with" \
-    "# that register (${clock}_shared, the least over all output checks)." \
-    "if {\$::view_corner eq \"slow\"} {" \
-    "  set ${clock}_early [format %.4f $slow_early]" \
-    "  set ${clock}_late [format %.4f $slow_late]" \
-    "  set ${clock}_shared [format %.4f $slow_shared]" \
-    "} else {" \
-    "  set ${clock}_early [format %.4f $fast_early]" \
-    "  set ${clock}_late [format %.4f $fast_late]" \
-    "  set ${clock}_shared [format %.4f $fast_shared]" \
-    "}"]
+    "# that register (${clock}_shared, the least over all output checks)."
+  set first 1
+  foreach corner $corners {
+    lassign [dict get $arrivals $clock $corner] early late mean shared register
+    if {$corner eq "fast"} {
+      lappend lines "\} else \{"
+    } elseif {$first} {
+      lappend lines "if \{\$::view_corner eq \"$corner\"\} \{"
+    } else {
+      lappend lines "\} elseif \{\$::view_corner eq \"$corner\"\} \{"
+    }
+    set first 0
+    lappend lines "  set ${clock}_early [format %.4f $early]" "  set ${clock}_late [format %.4f $late]" \
+      "  set ${clock}_shared [format %.4f $shared]"
+  }
+  lappend lines "\}"
   return [join $lines \n]
 }
 
@@ -143,15 +156,16 @@ if {$marker < 0} {
   fail "$project_sdc sources no arrival procedures"
 }
 
+set corner_words [expr {[llength $corners] == 2 ? "slow or fast" : "slow, typical or fast"}]
 set block [list \
   "# CORNER" \
-  "# The clock arrivals differ by corner. Set view_corner to slow or fast" \
+  "# The clock arrivals differ by corner. Set view_corner to $corner_words" \
   "# before reading this file, or VIEW_CORNER in the environment." \
   "if {!\[info exists ::view_corner\] && \[info exists ::env(VIEW_CORNER)\]} {" \
   "  set ::view_corner \$::env(VIEW_CORNER)" \
   "}" \
-  "if {!\[info exists ::view_corner\] || \$::view_corner ni {slow fast}} {" \
-  "  error \"set view_corner to slow or fast before reading this SDC\"" \
+  "if {!\[info exists ::view_corner\] || \$::view_corner ni {$corners}} {" \
+  "  error \"set view_corner to $corner_words before reading this SDC\"" \
   "}"]
 foreach clock [lsort -unique [dict values $edges]] {
   lappend block "" [arrival_block $clock]

@@ -31,7 +31,12 @@ LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-rea
 # OWN RUNS
 # The full-rate run at the limit writes the limit itself, the run above it
 # is the held one of release 2.2 (2950 and 4095 ticks), and the review's
-# backpressure case and every carrier at full rate run too.
+# backpressure case, every carrier at full rate, and the review's PDU over
+# WINDOW/2 fragments and path skew run too.
 SKIP_LIMIT_TICKS := 2398
 SKIP_OVER_CHECK := full-rate-skip-held
-VARIANT_OWN := full-rate-skip-backpressure full-rate-all-carriers
+VARIANT_OWN := full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew
+
+# TIMING VIEWS
+# Liberty at slow, typical and fast.
+VIEW_CORNERS := slow typical fast
