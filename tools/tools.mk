@@ -277,6 +277,10 @@ PATH_RESET_RUN = $(call SIM_CHECK,path_reset_tb,$(SIM_RTL),$(SIM_DIR)/path_reset
 # Head-of-window latency on the RTL, held to 8 core cycles.
 LATENCY_LIMIT ?= 8
 HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
+# PDUs whose first fragment has fewer than 8 data-field bytes (design review
+# D2 of release 3.0), a listed miss at every level.
+HEAD_LATENCY_SHORT_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency_short.log,LATENCY PASS,\
+  +limit=$(LATENCY_LIMIT) +short_first)
 
 # SCAN SHIFT
 # The placed netlist runs in the simulator on the kit's cell and SRAM models,
