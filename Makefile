@@ -45,7 +45,7 @@ FLOW_COMMON := flow/setup.tcl
   full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def \
-  handoff rename-views-cases
+  handoff rename-views-cases head-latency-short
 
 all: place
 
@@ -429,6 +429,11 @@ reset-x-synth: $(BUILD)/synth.v
 
 head-latency:
 	$(HEAD_LATENCY_RUN)
+
+# The head-of-window latency of a PDU whose first fragment has fewer than 8
+# data-field bytes, which misses the target (signoff/pending).
+head-latency-short:
+	$(HEAD_LATENCY_SHORT_RUN)
 
 # Every path reset case runs, and any failure fails the target.
 path-reset:
@@ -842,7 +847,8 @@ signoff:
 	done; \
 	exit $$status
 
-LEVEL_CHECKS ?= check own unit equiv-gating routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise
+LEVEL_CHECKS ?= check own unit equiv-gating routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise \
+  head-latency-short
 signoff-level: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) || status=1; \

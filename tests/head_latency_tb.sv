@@ -215,15 +215,23 @@ module head_latency_tb;
     #(16 * 7.50 + 2.9) rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
 
-    measure("one fragment, path A", 3, 40, '{52}, 'b1, 0);
-    measure("one fragment, path B", 9, 1000, '{61}, 0, 'b1);
-    measure("four fragments, path A", 5, 200, '{61, 40, 33, 20}, 'b1111, 0);
-    measure("four fragments, both paths", 12, 65534, '{24, 61, 8, 30}, 'b0101, 'b1010);
-    measure("four fragments, two copies", 14, 77, '{30, 30, 30, 30}, 'b1111, 'b1111);
+    if ($test$plusargs("short_first")) begin
+      // A first fragment of fewer than 8 bytes fills the first egress word from the next slot.
+      measure("4-byte first fragment, query on the carrier", 14, 86, '{4, 30}, 'b11, 0, 1'b1);
+      measure("4-byte first fragment, path A", 7, 300, '{4, 30}, 'b11, 0);
+      measure("7-byte first fragment, both paths", 10, 5000, '{7, 61, 20}, 'b101, 'b010);
+      measure("7-byte first fragment, query on the carrier", 10, 5003, '{7, 9}, 0, 'b11, 1'b1);
+    end else begin
+      measure("one fragment, path A", 3, 40, '{52}, 'b1, 0);
+      measure("one fragment, path B", 9, 1000, '{61}, 0, 'b1);
+      measure("four fragments, path A", 5, 200, '{61, 40, 33, 20}, 'b1111, 0);
+      measure("four fragments, both paths", 12, 65534, '{24, 61, 8, 30}, 'b0101, 'b1010);
+      measure("four fragments, two copies", 14, 77, '{30, 30, 30, 30}, 'b1111, 'b1111);
 
-    // With nothing else releasable the query stays on the carrier opened last.
-    measure("one fragment, query on the carrier", 14, 81, '{40}, 'b1, 0, 1'b1);
-    measure("four fragments, query on the carrier", 14, 82, '{12, 61, 5, 33}, 'b0011, 'b1100, 1'b1);
+      // With nothing else releasable the query stays on the carrier opened last.
+      measure("one fragment, query on the carrier", 14, 81, '{40}, 'b1, 0, 1'b1);
+      measure("four fragments, query on the carrier", 14, 82, '{12, 61, 5, 33}, 'b0011, 'b1100, 1'b1);
+    end
 
     $display("FIGURE head_latency_cycles %0d", worst);
     $display("FIGURE head_latency_query_on_carrier_cycles %0d", query_worst);

@@ -26,7 +26,7 @@ COMPARE_FLAGS := --configuration
 # The clock-gating proof against release 1.1 holds the 16-carrier units, so
 # it stays at main's level. The views are handed over as gse_dedup_c32.
 LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise \
-  handoff rename-views-cases
+  handoff rename-views-cases head-latency-short
 
 # OWN RUNS
 # The full-rate run at the limit writes the limit itself, the run above it
