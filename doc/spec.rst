@@ -239,6 +239,10 @@ When the timer reaches the programmed timeout:
    Reserved slots that the head passes become stale.
 4. The ahead flag clears.
 
+The ahead flag also clears when the head advances, by a release or an
+orphan free, while the ahead counter is the first counter past the window's
+end. That counter is then the window's last slot and no longer ahead.
+
 Release 1.0 took step 3 even with an ahead counter recorded, and moved the
 head to the ahead counter itself when no filled slot followed the gap. When
 one fragment was lost on both paths while the carrier's traffic went on, the
@@ -1152,6 +1156,29 @@ What changes at 32 carriers:
   within 16 counters of the head, and a skip with an ahead counter recorded
   drops at most 15 present fragments.
 
+Outside the no-loss condition two cases come nearer at 32 carriers ("gse_dedup
+design review", section Release 3.0 review, D1 and D3):
+
+* A PDU of more than 8 fragments whose next fragment waits behind a held
+  fragment of another carrier. The release keeps the PDU open and cannot
+  serve the held carrier, so both paths stall until the open carrier's gap
+  timer ends the PDU with eg_error, and the ingress drops frames once its
+  units are full. ``make full-rate-long-pdu`` (9 fragments, then 17
+  one-fragment packets of another carrier, copies on both paths, smallest
+  frames) ends the PDU 4095 cycles after its sop at the reset timeout of
+  256 ticks, with 1,477 frames dropped at both ingresses and 1,469 more lost
+  to the skips that follow, because each carrier comes out of the stall
+  with a gap wider than the window. At 16 ticks 37 frames are dropped and
+  none after. Every later frame is delivered. At 16 carriers the same takes
+  a PDU of more than 16 fragments.
+* Skew between the paths. With copies on one carrier and a fragment lost on
+  each path, nothing is lost while path B trails path A by up to 13 frames
+  at 7.50 ns and 12 at 8.51 ns. From 14 frames a copy 16 counters past the
+  waiting head is dropped as ahead, and when the other path lost that
+  counter the head stops there until its gap skip (``make
+  full-rate-skew``). By the same rule the 32-slot window of 16 carriers
+  takes about twice that skew (not run).
+
 The late and duplicate decisions are those of section Copies and window
 with WINDOW = 16. For a fragment with ``d = (n - head) mod 2^16``:
 
@@ -1196,8 +1223,9 @@ What stays:
 * The register map, with its addresses, fields and reset values. Only the
   gap timeout limit differs.
 
-None of the top-level checks (bench, full-rate, head latency) has been run
-at the configuration's level yet.
+At the configuration's level the sign-off bench, the unit benches, the
+full-rate runs, the runs above the limit and ``make head-latency`` pass
+(run record "Release 3.0: 32 carriers on an outline of its own").
 
 Gap timeout limit. We derive it again as in section Gap timer, with
 WINDOW = 16. The lead is WINDOW - 1 = 15 in the window plus up to 32 units
@@ -1239,12 +1267,21 @@ written data[11:0]    3.0            2.2            2.1
 
 On 16-carrier parts 2.2 holds the field to 2303, and software on a part
 that may carry 2.1's metal layers must write no more than 2303 (section Gap
-timer). The full-rate skip runs of that section were made at 16 carriers
-only.
+timer). At 32 carriers ``make full-rate-skip-limit`` writes 2398 and
+loses nothing after the skip, and ``make full-rate-skip-held`` writes 2950
+and 4095 and loses nothing.
 
-Head-of-window latency. The figures below are derived from the RTL. The
-check that will measure them is ``make head-latency`` at the configuration's
-level, which has not been run at 32 carriers yet. With the release idle and
+The period of 8.51 ns is the specification's figure for 117.5 MHz, whose
+exact period is 8.5106 ns. There the bound is 2398.0 ticks, so 2398 still
+holds, with 32 counters of margin. The margin also takes the few frames
+still being received when the buffers are full: the backpressure run
+(``make full-rate-skip-backpressure``) saw the newest counter 82 ahead of
+the missing one when eg_ready rose, against the lead of 79 counted in
+units.
+
+Head-of-window latency. The figures below are derived from the RTL, and
+``make head-latency`` at the configuration's level measures 8 cycles (7 with
+the query on the carrier). With the release idle and
 the banks free, and M the cycle of the mark that makes the head PDU
 releasable:
 
@@ -1285,7 +1322,13 @@ the opening cycle, and the rest of the first word comes from the next slot,
 whose first word is read in M+5, after the deferred advance of M+4. By the
 same count the PDU's first word is on ``eg_`` in M+10 (M+9 with the query
 already on the carrier), at either setting. The cases of
-``make head-latency`` all start with 12 bytes or more, so none covers it.
+``make head-latency`` all start with 12 bytes or more, and ``make
+head-latency-short`` measures this case at 10 cycles (9 with the query on
+the carrier) at both settings. It misses the target and is listed as open.
+Reading the next slot's first word in the opening cycle as well brings it
+to 8 cycles when the next fragment has more than 8 bytes, and leaves 10
+when it has 8 or fewer, since that word ends the slot, whose tags, advance
+and aligner count then fall in the same cycle. That change was not taken.
 
 Outline. As at 16 carriers (section Floorplan), the outline follows from
 the configuration's own synthesized netlist: core area = (standard-cell
@@ -1297,26 +1340,27 @@ twin. In the kit's LEF sg13g2_dfrbpq_1 (12.96 um) and sg13g2_dfrbpq_2
 is 14.52 um2 a flop at the row height of 3.78 um. sg13g2_dfrbp_1 would grow
 by 4.32 um to sg13g2_sdfrbp_1, but the netlist has none. The first
 synthesis at 32 carriers, on the RTL of commit 1cb4ff5, has 13,264
-sg13g2_dfrbpq_1 and 98 sg13g2_dfrbpq_2. Its outline is an estimate until
-the freeze:
+sg13g2_dfrbpq_1 and 98 sg13g2_dfrbpq_2. The RTL was frozen with this
+netlist, which no later change of the RTL moved (commit 1cd882e froze the
+outline):
 
-===========================================  =========================  =======================================
-figure                                       first synthesis, 1cb4ff5   RTL freeze of 3.0
-===========================================  =========================  =======================================
-all cells                                    95,412                     to be frozen at the RTL freeze of 3.0
-cells without buffers and ties               90,091                     to be frozen at the RTL freeze of 3.0
-flops                                        13,362                     to be frozen at the RTL freeze of 3.0
-standard-cell area without buffers and ties  1,356,803 um2              to be frozen at the RTL freeze of 3.0
-standard-cell area, every cell (LEF sizes)   1,406,654 um2              to be frozen at the RTL freeze of 3.0
-scan allowance                               193,952 um2                to be frozen at the RTL freeze of 3.0
-cells with scan                              1,600,606 um2              to be frozen at the RTL freeze of 3.0
-macros (8 banks, 2 ingress buffers)          1,502,120 um2              1,502,120 um2
-core area at 52%                             5,966,780 um2              to be frozen at the RTL freeze of 3.0
-core (estimate)                              1305.60 um x 4570.02 um    to be frozen at the RTL freeze of 3.0
-die (estimate)                               1315.20 um x 4577.58 um    to be frozen at the RTL freeze of 3.0
-===========================================  =========================  =======================================
+===========================================  ===============================
+figure                                       RTL freeze of 3.0
+===========================================  ===============================
+all cells                                    95,412
+cells without buffers and ties               90,091
+flops                                        13,362
+standard-cell area without buffers and ties  1,356,803 um2
+standard-cell area, every cell (LEF sizes)   1,406,654 um2
+scan allowance                               193,952 um2
+cells with scan                              1,600,606 um2
+macros (8 banks, 2 ingress buffers)          1,502,120 um2
+core area at 52%                             5,966,780 um2
+core                                         1305.60 um x 4570.02 um
+die                                          1315.20 um x 4577.58 um (6,020,433 um2)
+===========================================  ===============================
 
-The estimated core is 0.9% larger in area than the frozen 16-carrier one
+The core is 0.9% larger in area than the frozen 16-carrier one
 (1299.84 um by 4551.12 um, 5.92 mm2), in which this netlist would start at
 52.4%. The run record "Synthesis at 32 and 16 carriers" counted 107,621
 cells for the early RTL at 32 carriers. The floorplan script places the
