@@ -437,6 +437,60 @@ sections Gap timer and Metal-only change of release 2.2).
   9 and 44. Cells near the scoreboard are no longer all within 150 um of a
   spare of each type (``make eco-spare-reach ECO=eco2``).
 
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is a second configuration of the block, gse_dedup_c32: the
+same RTL at 32 carriers with a 16-frame window, laid out on an outline of
+its own ("gse_dedup specification", section Derivative of 32 carriers). It
+has the ports, registers, clocks, supplies and port budgets of 2.2, so a
+hub of 128 return carriers takes four instances of it in place of eight of
+2.2. A chip takes one configuration or the other.
+
+* Name. The views are handed over under the cell name gse_dedup_c32 (``make
+  variant-handoff VARIANT=c32`` into ``build/gse_dedup_c32/handoff``), so
+  that a library can hold both blocks. The GDS top cell, the LEF macro,
+  the Liberty cell, the netlist's module and the SPEF design carry that
+  name, and each renamed view reads back as the checked view with the old
+  name. Inside the build folder the views keep the RTL's module name,
+  gse_dedup.
+* Outline and pins. The die is 1315.20 um by 4577.58 um (6,020,433 um2),
+  against 1309.44 um by 4558.68 um for 2.2. The 189 pins keep their names,
+  directions and layers, and stand on the same edges, placed from the
+  outline: rx_a_* and rx_b_* at y = 262.5 to 327.2 um on the west edge,
+  eg_* at y = 2280.2 to 2339.8 um on the east edge, core_clk, rst_n,
+  scan_clk, scan_en, scan_mode and scan_out at x = 896.6 to 915.8 um and
+  scan_in at x = 1103.5 to 1117.9 um on the south edge.
+* Timing views. Liberty at slow, typical and fast; the hand-off SDC carries
+  the clock arrivals of all three corners (set view_corner to slow, typical
+  or fast). The typical view is timed on the nominal extraction, and the
+  typical SPEF is in the views. Under 2.2's hand-off SDC every port slack
+  of the 3.0 block is met in both modes at slow and fast (worst +0.071 ns,
+  scan_in[15] hold, shift, fast), so a chip timed with 2.2's budgets
+  stays closed.
+* GAP_TIMEOUT. 3.0 stores a value above 2398 as 2398, and software may
+  write any value. Software that serves parts of several releases keeps
+  this rule per part: 2.1 takes every value as written and must get no
+  more than 2303, 2.2 holds the field to 2303, and 3.0 to 2398.
+* Traffic. The no-loss condition of 3.0 asks for PDUs of at most 8
+  fragments (16 in 2.2) and for copies within 16 counters of the head. A
+  PDU of more than 8 fragments whose next fragment waits behind another
+  carrier's held fragment stalls both paths until its gap timer ends it,
+  and the ingress buffers then drop frames; the path skew that loses
+  nothing after a fragment lost on each path is 13 frames at 7.50 ns and
+  12 at 8.51 ns (specification, section Derivative of 32 carriers).
+* IR drop. The block's own static drop at the hub's strap crossings is
+  about 0.1% of VDD, so the hub keeps 1.9% of the 2% limit for its grid.
+
+Per hub of 128 return carriers, from the sign-off figures of each level:
+
+===================================  ==========================  ==========================
+figure                               eight instances of 2.2      four instances of 3.0
+===================================  ==========================  ==========================
+die area                             47.75 mm2                   24.08 mm2
+power, typical, workload             428.2 mW                    POWER_HUB mW
+===================================  ==========================  ==========================
+
 Outline and pins
 ----------------
 

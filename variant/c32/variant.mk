@@ -40,3 +40,8 @@ VARIANT_OWN := full-rate-skip-backpressure full-rate-all-carriers full-rate-long
 # TIMING VIEWS
 # Liberty at slow, typical and fast.
 VIEW_CORNERS := slow typical fast
+
+# IR DROP
+# The total power that the drop at the hub's crossings is computed at:
+# sign-off's, typical corner, workload, on this configuration's layout.
+IR_POWER_MW := 60.0
