@@ -488,7 +488,7 @@ Per hub of 128 return carriers, from the sign-off figures of each level:
 figure                               eight instances of 2.2      four instances of 3.0
 ===================================  ==========================  ==========================
 die area                             47.75 mm2                   24.08 mm2
-power, typical, workload             428.2 mW                    POWER_HUB mW
+power, typical, workload             428.2 mW                    239.9 mW
 ===================================  ==========================  ==========================
 
 Outline and pins

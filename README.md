@@ -9,80 +9,89 @@ one flat block in IHP SG13G2 with a 133.3 MHz core clock (from release 2.0), two
 asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
 full scan.
 
-Release 2.2 is the signed-off release. Main also holds the configuration
-of 32 carriers with a 16-frame window, gse_dedup_c32 (release 3.0), built
-from the same RTL on an outline of its own (`make variant-final
-VARIANT=c32`, specification, section Derivative of 32 carriers); it is not
-signed off yet, and the section Release 3.0 in progress below says what
-has been run.
+The block comes in two configurations from the same RTL, each a level of
+its own with its own outline:
 
-Release 2.2 is a change of 2.1's metal layers alone,
-made on its spare cells, that holds GAP_TIMEOUT to 2303 ticks so that no
-value software writes can make a carrier at full rate lose fragments after
-a gap skip. Its figures come from commit `94cf43a` (record 017), whose
-clean `make signoff SIGNOFF_FLAGS=--record` rebuilt 2.1 to its recorded
-DEF with SIGNOFF PASS and built and judged the change: SIGNOFF PASS for both levels and every own check passing. `make` builds 2.1; the
-change's patches are in `eco/eco2` and `make eco-final ECO=eco2` builds it
-on 2.1's routed database. Release 2.1 (figures of `9863aa3`) is main's
-build, and 2.0 (figures of `7fe5e59`) stays buildable with `make
-release-2.0`.
-Commits after `94cf43a` up to `6e38e86` add documents, the recorded rows,
-the picture of the patch, a CI step that builds the change's layout, and a
-plainer last line of `make spare-reach` at the change's level. Later
-commits add the 32-carrier configuration: the RTL takes its carrier count
-and a gap timeout limit from defines whose defaults are 2.1's, and the
-floorplan takes a level's outline and pins. 2.1's netlist and 2.2's patched
-netlist synthesize bit for bit as before, and `make recorded-def` and `make
-eco-recorded-def ECO=eco2` at `fa0342a` rebuilt both final DEFs to their
-recorded sums (31f4fef47e5d... and cc28526d2071...).
+| level | carriers, window | release | a hub of 128 carriers | built by |
+|---|---|---|---|---|
+| gse_dedup | 16, 32 slots | 2.2 (metal change of 2.1) | eight instances | `make` (2.1), `make eco-final ECO=eco2` (2.2) |
+| gse_dedup_c32 | 32, 16 slots | 3.0 | four instances | `make variant-final VARIANT=c32` |
 
-![routed layout of gse_dedup 2.1](doc/layout_routed.png)
+Release 2.2 is the signed-off release of gse_dedup; its figures come from
+commit `94cf43a` (record 017). Release 3.0 of gse_dedup_c32 has its
+figures from commit `66e2738` (record 018): its clean `make signoff
+SIGNOFF_FLAGS=--record` rebuilt 2.1 and 2.2 to their recorded final DEFs
+(sha256 31f4fef47e5d... and cc28526d2071...), whose sign-off stands, and
+built and judged the configuration: V_C32. Every own check of the
+configuration passed but one, `make head-latency-short`, a listed miss
+that the review of 3.0 found and that 2.1 and 2.2 share: a PDU whose first
+fragment has fewer than 8 data-field bytes reaches egress in 10 core
+cycles, against the target of 8 (section Open items). With that miss open,
+neither configuration is signed off at every target.
 
-The picture shows the routed block of 2.1 (signal wires in red, the eight
+Release 2.2 is a change of 2.1's metal layers alone, made on its spare
+cells, that holds GAP_TIMEOUT to 2303 ticks so that no value software
+writes can make a carrier at full rate lose fragments after a gap skip.
+Release 3.0 holds the field to 2398 ticks in its RTL. Release 2.1
+(figures of `9863aa3`) is main's build of gse_dedup, and 2.0 (figures of
+`7fe5e59`) stays buildable with `make release-2.0`. The commits after
+`6e38e86` that add the configuration change the RTL's text and the
+scripts so that 2.1's netlist and 2.2's patched netlist synthesize bit for
+bit as before, and both final DEFs come out as recorded.
+
+![routed layout of gse_dedup_c32 3.0](doc/layout_c32_routed.png)
+
+The picture shows the routed block of 3.0 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
-corner), drawn by `make picture` from the final DEF of the recorded run
-(sha256 31f4fef47e5d...); 2.2 has the same cells in the same places.
-`doc/layout_patch.png` marks the 27 spares that 2.2 uses, west and south
-of the scoreboard's configuration register (final DEF sha256
-cc28526d2071..., `make eco-picture ECO=eco2`), `doc/layout_spares.png` the
-192 spare islands, `doc/layout_gates.png` the 656 register clock gates, and
-`doc/layout_placed.png` shows the cell density of the placement.
+corner), drawn by `make variant-picture VARIANT=c32` from the final DEF of
+the recorded run (sha256 5ebbccb79ca5...). `doc/layout_routed.png` is 2.1's
+routed block, which 2.2 keeps cell for cell (final DEF sha256
+31f4fef47e5d...). `doc/layout_patch.png` marks the 27 spares that 2.2
+uses, west and south of the scoreboard's configuration register (final
+DEF sha256 cc28526d2071..., `make eco-picture ECO=eco2`), and
+`doc/layout_patch_region.png` draws that region alone, 30 um around the
+spares, with the spares and the 71 rerouted nets marked.
+`doc/layout_spares.png` shows 2.1's 192 spare islands,
+`doc/layout_gates.png` its 656 register clock gates, and
+`doc/layout_placed.png` the cell density of its placement.
 
 ## Targets
 
-The figures of 2.2 come from the sign-off run of its level recorded in
+The figures of 3.0 come from the sign-off run of its level recorded in
+`runs/signoff.csv` and the own checks of the clean `make signoff` at
+commit `66e2738` on 8 threads (record 018). The figures of 2.2 come from the sign-off run of its level recorded in
 `runs/signoff.csv` and the own checks of the clean `make signoff` at
 commit `94cf43a` on 8 threads (record 017). Those of 2.1 come from its
 recorded run at `9863aa3` (record 016), which the same `make signoff`
 rebuilt to the same final DEF with the same sign-off figures.
 
-| target | specification | 2.2 | 2.1 | source |
-|---|---|---|---|---|
-| core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | sign-off goals |
-| setup, both modes, all corners | >= 0 ns | +0.128 ns (func, slow) | +0.128 ns (func, slow) | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.098 ns (fast) | +0.098 ns (fast) | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.185 ns | +0.185 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 2.00% (3,425 cells) | 2.00% (3,425 cells) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.541, rx_a 0.117, rx_b 0.145 ns | core 0.541, rx_a 0.118, rx_b 0.145 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.541 ns | 0.541 ns | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.280, rx_a 2.268, rx_b 2.247 ns | core 2.280, rx_a 2.267, rx_b 2.247 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.079% (sign-off), 0.101% (own, VSS) | 0.079% (sign-off), 0.101% (own, VSS) | sign-off ir, `make ir-crossings` |
-| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | sign-off |
-| head-of-window latency | <= 8 core cycles | 8 cycles | 8 cycles | `make head-latency` |
-| egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | bench workload |
-| lost fragments at full rate, smallest frames, two-fragment PDUs, after a skip | 0 | 0, also above the limit (2950, 4095 ticks) and with egress held back at 8.51 ns | 0 | bench, `make full-rate` |
-| power, typical, workload | <= 76.0 mW | 53.52 mW | 53.51 mW | sign-off power |
-| cells (synthesis) | planned 94,000, at most 188,000 | 88,858 (the patched RTL, against which the layout is proved; the layout keeps 2.1's cells) | 88,931 (83,441 without buffers and ties) | sign-off size |
-| placed cells, fill aside | (none) | 113,983 (27 spares used) | 113,983 (111,487 without spares) | sign-off placement |
-| cell area | (none) | 1,732,115 um2 (no cell added) | 1,732,115 um2 (1,694,840 without spares) | sign-off placement |
-| spare islands | reach <= 150 um, share 1% to 2.5% | 27 spares used on 6 islands; reach of the rest reported (worst 401 um) | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | `make spare-reach` |
-| held-net glitch estimate | <= 0.42 of VDD | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | `make reset-noise` |
-| die area | <= 5,969,318 um2 | 5,969,318 um2 | 5,969,318 um2 | sign-off goals |
-| south-zone density (fill aside) | <= 60% | 53.8% (of the final DEF) | 51.4% (of the placed DEF) | `make check` |
-| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | held to 2303 ticks (bound 2397 at 8.51 ns, 2719 at 7.50 ns) | takes any value | bench, `make eco-full-rate-skip-held`, `make eco-full-rate-skip-backpressure` |
-| fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 404 (run fails) | sign-off goals |
-| metal-only change | cells added, removed, resized, moved 0 | 0, 0, 0, 0; 71 nets rerouted; 7 masks | - | sign-off frozen |
-| pins and hand-off budgets | those of the release before | 189 pins and arcs as 2.1; 2.1's hand-off SDC met at every port (worst +0.140 ns) | 189 pins as 2.0; 2.0's hand-off SDC met at every port (worst +0.151 ns) | `make views-compare` |
+| target | specification | 3.0 (gse_dedup_c32) | 2.2 | 2.1 | source |
+|---|---|---|---|---|---|
+| core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | 7.50 ns | sign-off goals |
+| setup, both modes, all corners | >= 0 ns | +0.047 ns (func, slow) | +0.128 ns (func, slow) | +0.128 ns (func, slow) | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.086 ns (fast) | +0.098 ns (fast) | +0.098 ns (fast) | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.157 ns | +0.185 ns | +0.185 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 1.93% (3,526 cells) | 2.00% (3,425 cells) | 2.00% (3,425 cells) | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.505, rx_a 0.220, rx_b 0.135 ns | core 0.541, rx_a 0.117, rx_b 0.145 ns | core 0.541, rx_a 0.118, rx_b 0.145 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.505 ns | 0.541 ns | 0.541 ns | `make clock-tree` |
+| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.401, rx_a 2.419, rx_b 2.425 ns | core 2.280, rx_a 2.268, rx_b 2.247 ns | core 2.280, rx_a 2.267, rx_b 2.247 ns | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.092% (sign-off), 0.103% (own, VSS) | 0.079% (sign-off), 0.101% (own, VSS) | 0.079% (sign-off), 0.101% (own, VSS) | sign-off ir, `make ir-crossings` |
+| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | sign-off |
+| head-of-window latency | <= 8 core cycles | 8 cycles; 10 for a first fragment under 8 data bytes (open) | 8 cycles; 10 for a first fragment under 8 data bytes (open, found in 3.0's review) | the same as 2.2 | `make head-latency`, `make head-latency-short` |
+| egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | 1000 | bench workload |
+| lost fragments at full rate, smallest frames, two-fragment PDUs, after a skip | 0 | 0 on all 32 carriers, also above the limit and with egress held back at 8.51 ns | 0, also above the limit (2950, 4095 ticks) and with egress held back at 8.51 ns | 0 | bench, `make full-rate` |
+| power, typical, workload | <= 76.0 mW | 59.97 mW | 53.52 mW | 53.51 mW | sign-off power |
+| cells (synthesis) | planned 94,000, at most 188,000 (2.x) and 192,000 (3.0) | 95,402 (90,091 without buffers and ties; ceiling 192,000) | 88,858 (the patched RTL, against which the layout is proved; the layout keeps 2.1's cells) | 88,931 (83,441 without buffers and ties) | sign-off size |
+| placed cells, fill aside | (none) | 122,368 | 113,983 (27 spares used) | 113,983 (111,487 without spares) | sign-off placement |
+| cell area | (none) | 1,858,666 um2 | 1,732,115 um2 (no cell added) | 1,732,115 um2 (1,694,840 without spares) | sign-off placement |
+| spare islands | reach <= 150 um, share 1% to 2.5% | 197 islands, 2,561 cells, 2.06%, worst reach 143.2 um | 27 spares used on 6 islands; reach of the rest reported (worst 401 um) | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | `make spare-reach` |
+| held-net glitch estimate | <= 0.42 of VDD | GLITCH_C32 | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | `make reset-noise` |
+| die area | <= 5,969,318 um2 (2.x), frozen outline (3.0) | 6,020,433 um2 (its frozen outline) | 5,969,318 um2 | 5,969,318 um2 | sign-off goals |
+| south-zone density (fill aside) | <= 60% | SOUTH_C32 | 53.8% (of the final DEF) | 51.4% (of the placed DEF) | `make check` |
+| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | stored as at most 2398 ticks (bound 2398 at 8.51 ns, 2721 at 7.50 ns) | held to 2303 ticks (bound 2397 at 8.51 ns, 2719 at 7.50 ns) | takes any value | bench, `make eco-full-rate-skip-held`, `make eco-full-rate-skip-backpressure` |
+| fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 0 | 404 (run fails) | sign-off goals |
+| metal-only change | cells added, removed, resized, moved 0 | - | 0, 0, 0, 0; 71 nets rerouted; 7 masks | - | sign-off frozen |
+| pins and hand-off budgets | those of the release before | 189 pins of 2.2's names, directions and layers on its own outline; 2.2's hand-off SDC met at every port (worst +0.071 ns) | 189 pins and arcs as 2.1; 2.1's hand-off SDC met at every port (worst +0.140 ns) | 189 pins as 2.0; 2.0's hand-off SDC met at every port (worst +0.151 ns) | `make views-compare` |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
@@ -98,6 +107,50 @@ synthesis counted about three times that at either carrier setting,
 because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
+
+## What 3.0 is, and how it was built
+
+3.0 is main's RTL at 32 carriers with a 16-frame window, in its own level
+gse_dedup_c32 (specification, section Derivative of 32 carriers; record
+018). The hub's four instances then cover its 128 return carriers.
+
+* RTL. The top takes its carrier count and a gap timeout limit from the
+  defines `GSE_DEDUP_CARRIERS` and `GSE_DEDUP_GAP_TIMEOUT_LIMIT`, which the
+  configuration sets to 32 and 2398 (`variant/c32/variant.mk`); their
+  defaults (16 and 4095, any value) synthesize to 2.1's netlist bit for
+  bit. A write of GAP_TIMEOUT above 2398 is stored as 2398, the largest
+  timeout that loses nothing after a skip at 8.51 and 7.50 ns with the
+  16-frame window (2398 and 2721 ticks, with the rx clocks at +100 ppm and
+  the backpressure lead of 2.2's review). No other RTL change was needed:
+  the first synthesis gave 95,412 cells (record 001 counted 107,621 for the
+  early RTL), and the first placement was 0.078 ns (1%) short of 7.50 ns,
+  which the route stage closed.
+* Sources. `make variant-TARGET VARIANT=c32` writes the configuration's
+  sources into `build/gse_dedup_c32/src`: main's RTL with the defines, the
+  testbench with `variant/c32/bench.patch` (the model at 32 carriers and
+  its new runs) and the tests with `variant/c32/tests.patch`.
+* Outline. The floorplan computes it from the netlist with scan (1,600,606
+  um2 of cells and 1,502,120 um2 of macros at 52%, a 3.5:1 strip): core
+  1305.60 by 4570.02 um, die 1315.20 by 4577.58 um, frozen in the
+  configuration's settings. The macros, zones, clock trunk and levels,
+  reset spine, spare lattice (197 islands), held-net rule, straps and IR
+  sources follow from it, and the 189 pins are placed from it on the same
+  edges as in 2.2.
+* Hand-off. The views add Liberty at typical, and `make variant-handoff
+  VARIANT=c32` copies them under the cell name gse_dedup_c32. `make
+  variant-views-compare VARIANT=c32` holds them to main's pins by name,
+  direction and layer and to 2.2's port budgets.
+* Review. The design review of the plan (section Release 3.0 review) found
+  D1 to D8; each serious one has a run: `make full-rate-long-pdu` (D1),
+  `make head-latency-short` (D2, the listed miss) and `make
+  full-rate-skew` (D3).
+
+Sign-off's power of 3.0 at the typical corner on the workload run is
+59.97 mW (clock 20.68 mW, sequential 26.09 mW, combinational 4.93 mW,
+macros 8.27 mW, leakage 0.028 mW), against 53.52 mW for 2.2, for 968
+more registers (7.8%) and 7.3% more cell area; the rise was not broken
+down by unit. Per hub of 128 carriers, four instances of 3.0 take 24.08 mm2 and
+239.9 mW, against 47.75 mm2 and 428.2 mW for eight of 2.2.
 
 ## What 2.2 changed, and why
 
@@ -245,6 +298,13 @@ The outline is fixed, so the die area is the same.
 
 ## Releases
 
+**3.0** is the configuration gse_dedup_c32 (above, record 018). Its
+figures are those of commit `66e2738`. A chip takes it as a block of its
+own, four to a hub of 128 carriers ("gse_dedup integration notes", section
+Release 3.0), with the cell name gse_dedup_c32. `make signoff` builds 2.1
+and 2.2, keeps their recorded sign-off when their final DEFs come out as
+recorded, and builds and judges 3.0.
+
 **2.2** is a metal-only change of 2.1 on its spare cells that holds
 GAP_TIMEOUT to 2303 ticks (above, record 017). Its figures are those of
 commit `94cf43a`. A chip with 2.1's base layers takes it with new Metal1 to
@@ -334,6 +394,8 @@ points in a netlist stay on main for later ECOs, which put their patches
 in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
+
+Release 3.0: STATUS_C32
 
 Release 2.2: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `94cf43a` with an empty build folder (8 threads) rebuilt 2.1
@@ -429,6 +491,46 @@ unit by unit instead (`make equiv-chain`, record 006), and sign-off's own
 equivalence and RTL checks pass. `signoff/pending` is empty.
 
 ## Open items and known weaknesses
+
+Open in release 3.0:
+
+* Head-of-window latency of a PDU whose first fragment has fewer than 8
+  data-field bytes (design review D2): 10 core cycles, 9 with the query on
+  the carrier, against the target of 8, at 16 and 32 carriers and in every
+  release since 1.0 (`make head-latency-short`, listed in
+  `signoff/pending`). The first egress word is filled from the next slot,
+  whose first word is read only after the opening cycle's deferred
+  advance. One fix was tried, reading the next slot's first word in the
+  opening cycle as well: 8 cycles when the next fragment has more than 8
+  bytes, still 10 when it has 8 or fewer, a trial layout closed at 7.50 ns
+  (+0.048 ns) and the benches passed; it was not taken after the RTL
+  freeze, since it leaves the miss for short second fragments and adds a
+  bank claim that no review has seen. Best figure 10 cycles.
+* A PDU of more than 8 fragments whose next fragment waits behind a held
+  fragment of another carrier stalls both paths until its gap timer ends
+  it (D1): at the reset timeout 1,477 frames are dropped at both ingresses
+  and 1,469 more lost to the skips after it (`make full-rate-long-pdu`,
+  smallest frames). This lies outside the no-loss condition, which asks
+  for at most WINDOW/2 fragments a PDU, and the halved window makes it
+  likelier than at 16 carriers (16 fragments). Ending such a PDU early was
+  proposed by the review and not tried.
+* The path skew that loses nothing after a fragment lost on each path is
+  13 frames at 7.50 ns and 12 at 8.51 ns (D3, `make full-rate-skew`),
+  about half that of 16 carriers (not run at 16).
+* The sign-off bench's 12 runs take 36.8 s together under load (33.9 s
+  at a lower load), close to the tool's guidance of 40 s; the runs of CI
+  and of the whole sign-off passed under load. Two mutants survive (a
+  flush word that the next frame overwrites before any read, and the
+  guard of one carrier's `open_moved_q`), which neither the bench nor the
+  sign-off's proof settles.
+* Inside the build folder the views, DEF and GDS keep the RTL's module
+  name, gse_dedup; only `make variant-handoff VARIANT=c32` renames the
+  cell (design review D5).
+* The protocol models keep their smallest window of 4 slots and were not
+  run at 16.
+* The ahead record also clears when the head's advance brings the ahead
+  counter into the window; the specification now says so (found by the
+  skew runs).
 
 Open in release 2.2:
 
@@ -641,6 +743,18 @@ rumur). `make reset-immunity` simulates the kit's scan flops against
 glitches on RESET_B and SCE, from which the specification takes the noise
 limit (outside CI; it needs ngspice and about four minutes).
 
+Release 3.0 is built and judged at the configuration's level: `make
+variant-TARGET VARIANT=c32` writes its sources into
+`build/gse_dedup_c32/src` and runs TARGET there (`make variant-final
+VARIANT=c32` for the layout, `make variant-signoff-level VARIANT=c32` for
+its sign-off, `signoff/gse_dedup_c32.toml`, and own checks, `make
+variant-handoff VARIANT=c32` for the renamed views). CI runs its bench
+with mutants and coverage, unit benches, full-rate runs (all carriers, the
+limit, the review's D1 and D3 cases), placement, the proofs of the placed
+netlist, the early check and the floorplan check. `make recorded-def` and
+`make eco-recorded-def ECO=eco2` rebuild 2.1 and 2.2 and compare their
+final DEFs with the recorded sums.
+
 Release 2.2 is built and judged at its own level: `make eco-TARGET
 ECO=eco2` writes the patched sources into `build/gse_dedup_eco2/src` and
 runs TARGET there (`make eco-final ECO=eco2` for the changed layout, `make
@@ -667,6 +781,7 @@ open flow's platform files in `$FLOW_HOME`.
 | `sdc/` | constraints by mode |
 | `flow/` | one script per layout stage, the ECO stages and the pin table |
 | `eco/` | patches, spare patch and settings of a change made on a release's layout |
+| `variant/` | defines, settings and testbench and test patches of a configuration |
 | `scripts/` | checks of the placed and routed design, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
