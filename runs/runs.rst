@@ -71,6 +71,12 @@ record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC   
 017     ECO, run 8     fc0a657      +0.460    -         +0.530  0         0      1,732,115
 017     sign-off       fc0a657      +0.128    0.0       +0.098  -         0      1,732,115
 017     ECO, run 9     666444a      +1.615    -         +0.420  0         0      1,732,115
+018     synthesis 32   1cb4ff5      +0.028    -         -       -         -      1,356,803
+018     placement 1    71eddaa      -0.078    -2.675    -       -         -      -
+018     route, run 1   71eddaa      +0.049    0.0       +0.100  0         0      1,858,666
+018     slack, run 1   71eddaa      +0.047    0.0       +0.086  -         -      -
+018     route, run 2   1cd882e      +0.049    0.0       +0.100  0         0      1,858,666
+018     sign-off       66e2738      +0.047    0.0       +0.086  -         0      1,858,666
 ======  =============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -125,6 +131,12 @@ block's own worst paths stay 2.1's), DRC from the router's checker; the
 cell area is 2.1's, since no cell is added. Runs 1 and 2 stopped in the
 stage (no figures). The sign-off row is the whole run on run 8's layout,
 with DRC from the kit's deck.
+
+Record 018 is the configuration gse_dedup_c32 of release 3.0. Its
+synthesis row gives the layout estimate of synthesis (no fan-out wires),
+its route rows the flow's figures after the route stage's ECO round, and
+run 2 (the frozen outline) gave run 1's final DEF byte for byte; the
+sign-off row is the recorded whole run, with DRC from the kit's deck.
 
 Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas
