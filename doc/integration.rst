@@ -480,7 +480,13 @@ hub of 128 return carriers takes four instances of it in place of eight of
   nothing after a fragment lost on each path is 13 frames at 7.50 ns and
   12 at 8.51 ns (specification, section Derivative of 32 carriers).
 * IR drop. The block's own static drop at the hub's strap crossings is
-  about 0.1% of VDD, so the hub keeps 1.9% of the 2% limit for its grid.
+  0.092% of VDD by sign-off and 0.103% (VSS) by ``make ir-crossings``, so
+  the hub keeps about 1.9% of the 2% limit for its grid.
+* Scan. The 16 chains hold 13,362 flops: chains 0 to 11 on the core_clk
+  tree with 913 or 914 flops, 12 and 13 on rx_a_clk with 608, 14 and 15
+  on rx_b_clk with 591 and 592. A full load of the longest chain takes 914
+  cycles (36.6 us at 25 MHz). The chip's patterns are made from the 3.0
+  netlist.
 
 Per hub of 128 return carriers, from the sign-off figures of each level:
 
