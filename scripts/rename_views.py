@@ -21,7 +21,7 @@ from pathlib import Path
 # Where the cell's name stands in each kind of view.
 PATTERNS = {
     ".lef": [r"^(MACRO\s+){0}(\s*)$", r"^(\s*FOREIGN\s+){0}(\s)", r"^(END\s+){0}(\s*)$"],
-    ".lib": [r"^(library\s*\(\s*){0}(_(?:slow|fast)\s*\))", r'^(\s*cell\s*\(\s*"?){0}("?\s*\))'],
+    ".lib": [r"^(library\s*\(\s*){0}(_(?:slow|typical|fast)\s*\))", r'^(\s*cell\s*\(\s*"?){0}("?\s*\))'],
     ".v": [r"^(module\s+){0}(\s*\()"],
     ".spef": [r'^(\*DESIGN\s+"){0}(")'],
     ".sdc": [],
