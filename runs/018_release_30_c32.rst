@@ -151,6 +151,71 @@ Each new check failed once on a planted fault (window of 12 slots, no gap
 timer with a PDU open, a skip to ahead + 2, a wrong expected stop) and on a
 bench without the cases.
 
+Whole runs
+----------
+
+A whole sign-off of run 1's layout (``signoff run``, with a draft of the
+bench patch that lacked its last gaps cases) passed every check but the
+record, which had no row for the new level yet::
+
+  SIGNOFF FAIL gse_dedup_c32 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its instance power gave the IR sources and the own IR check's power (60.0
+mW); ``make ir-sources`` wrote the same sources as the committed ones.
+
+The recorded run is a clean ``make signoff SIGNOFF_FLAGS=--record`` from a
+fresh checkout of 66e2738 with an empty build folder on 8 threads (69
+minutes). It rebuilt 2.1 and 2.2 and kept their recorded sign-off::
+
+  gse_dedup: final DEF sha256 31f4fef47e5d..., as recorded
+  gse_dedup_eco2: final DEF sha256 cc28526d2071..., as recorded
+
+and built the configuration to the final DEF of run 1 (5ebbccb79ca5...)::
+
+  PASS  drc          3 of 3 items passed, 3011 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS gse_dedup_c32: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check at the configuration passed except two. ``make handoff``
+stopped at the typical Liberty, whose library name
+``scripts/rename_views.py`` did not know (its pattern named slow and fast
+alone); fixed at d8fe47d and run again on the same build, it renamed 11
+views, each read back as the checked one. ``make head-latency-short``
+failed as it does at 16 carriers (10 cycles, 9 with the query on the
+carrier), the listed miss of review D2.
+
+The release run at d8fe47d (the recorded rows added) on the same build:
+RELEASE_VERDICT.
+
+Before and after
+----------------
+
+2.2 from its recorded run (record 017), 3.0 from the recorded run above:
+
+==================================  ============================  ============================
+figure                              2.2 (gse_dedup)               3.0 (gse_dedup_c32)
+==================================  ============================  ============================
+carriers, window                    16, 32 slots                  32, 16 slots
+cells (synthesis)                   88,858                        95,402
+placed cells, fill aside            113,983                       122,368
+cell area                           1,732,115 um2                 1,858,666 um2
+outline (die)                       1309.44 x 4558.68 um          1315.20 x 4577.58 um
+worst setup (sign-off)              +0.128 ns (func, slow)        +0.047 ns (func, slow)
+worst hold (sign-off)               +0.098 ns (fast)              +0.086 ns (fast)
+typical hold                        +0.185 ns                     +0.157 ns
+hold cells                          3,425, 2.00%                  3,526, 1.93%
+skew core, rx_a, rx_b               0.541, 0.117, 0.145 ns        0.505, 0.220, 0.135 ns
+scan_clk skew                       0.541 ns                      0.505 ns
+insertion core, rx_a, rx_b          2.280, 2.268, 2.247 ns        2.401, 2.419, 2.425 ns
+IR, sign-off and own (VSS)          0.079%, 0.101%                0.092%, 0.103%
+power, typical, workload            53.52 mW                      59.97 mW
+head-of-window latency              8 cycles (10, short first)    8 cycles (10, short first)
+held-net glitch, sign-off, flow     0.039, 0.313                  0.011, 0.338
+spares                              192 islands, 27 used;         197 islands, 2,561 cells,
+                                    reach of the rest reported    2.06%, worst reach 143.2 um
+GAP_TIMEOUT held to                 2303 ticks                    2398 ticks
+==================================  ============================  ============================
+
 What failed or went unchecked
 -----------------------------
 

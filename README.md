@@ -22,8 +22,16 @@ commit `94cf43a` (record 017). Release 3.0 of gse_dedup_c32 has its
 figures from commit `66e2738` (record 018): its clean `make signoff
 SIGNOFF_FLAGS=--record` rebuilt 2.1 and 2.2 to their recorded final DEFs
 (sha256 31f4fef47e5d... and cc28526d2071...), whose sign-off stands, and
-built and judged the configuration: V_C32. Every own check of the
-configuration passed but one, `make head-latency-short`, a listed miss
+built and judged the configuration: `SIGNOFF PASS gse_dedup_c32: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record`, every
+goal met (period 7.50 ns, power 59.97 mW against 76.0 mW, die area at its
+frozen outline, bench_skip_recovery_lost and bench_skip_over_limit_lost
+0). Every own check of the
+configuration passed but two: `make handoff` refused the typical Liberty's
+library name, which `scripts/rename_views.py` did not yet know (fixed at
+`d8fe47d` and run again on the same build: 11 views renamed, each read back as the
+checked one), and `make
+head-latency-short`, a listed miss
 that the review of 3.0 found and that 2.1 and 2.2 share: a PDU whose first
 fragment has fewer than 8 data-field bytes reaches egress in 10 core
 cycles, against the target of 8 (section Open items). With that miss open,
@@ -85,9 +93,9 @@ rebuilt to the same final DEF with the same sign-off figures.
 | placed cells, fill aside | (none) | 122,368 | 113,983 (27 spares used) | 113,983 (111,487 without spares) | sign-off placement |
 | cell area | (none) | 1,858,666 um2 | 1,732,115 um2 (no cell added) | 1,732,115 um2 (1,694,840 without spares) | sign-off placement |
 | spare islands | reach <= 150 um, share 1% to 2.5% | 197 islands, 2,561 cells, 2.06%, worst reach 143.2 um | 27 spares used on 6 islands; reach of the rest reported (worst 401 um) | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | `make spare-reach` |
-| held-net glitch estimate | <= 0.42 of VDD | GLITCH_C32 | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | `make reset-noise` |
+| held-net glitch estimate | <= 0.42 of VDD | 0.011 (sign-off's extraction), 0.338 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | `make reset-noise` |
 | die area | <= 5,969,318 um2 (2.x), frozen outline (3.0) | 6,020,433 um2 (its frozen outline) | 5,969,318 um2 | 5,969,318 um2 | sign-off goals |
-| south-zone density (fill aside) | <= 60% | SOUTH_C32 | 53.8% (of the final DEF) | 51.4% (of the placed DEF) | `make check` |
+| south-zone density (fill aside) | <= 60% | 54.5% (of the placed DEF) | 53.8% (of the final DEF) | 51.4% (of the placed DEF) | `make check` |
 | GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | stored as at most 2398 ticks (bound 2398 at 8.51 ns, 2721 at 7.50 ns) | held to 2303 ticks (bound 2397 at 8.51 ns, 2719 at 7.50 ns) | takes any value | bench, `make eco-full-rate-skip-held`, `make eco-full-rate-skip-backpressure` |
 | fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 0 | 404 (run fails) | sign-off goals |
 | metal-only change | cells added, removed, resized, moved 0 | - | 0, 0, 0, 0; 71 nets rerouted; 7 masks | - | sign-off frozen |
@@ -395,7 +403,34 @@ in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
 
-Release 3.0: STATUS_C32
+Release 3.0: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
+checkout of `66e2738` with an empty build folder (8 threads, 69 minutes)
+rebuilt 2.1 and 2.2 to their recorded final DEFs (`gse_dedup: final DEF
+sha256 31f4fef47e5d..., as recorded` and `gse_dedup_eco2: final DEF sha256
+cc28526d2071..., as recorded`), so their sign-off stands, and built the
+configuration to GDS (final DEF sha256 5ebbccb79ca5..., that of run 1 of
+record 018) and its views. Its sign-off ended `SIGNOFF PASS
+gse_dedup_c32: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, with setup +0.047 ns (func, slow), hold +0.086 ns (fast),
+95,402 cells against the ceiling of 192,000 and DRC with the kit's extra
+rules clean. The own checks at the configuration passed: the floorplan
+check, scan shift through all 16 chains, four-state reset on the RTL and
+the synthesized netlist, head-of-window latency (8 cycles, 7 with the
+query on the carrier), the full-rate runs (all 32 carriers, two-fragment
+PDUs, the limit written at 2398, 2950 and 4095 ticks held, backpressure
+at 8.51 ns, the review's long PDU and skew cases), the gating checks on
+all 12 bench runs, the reset domains, the path resets, the unit benches,
+typical hold, the hold-buffer share, the clock trees, IR at the hub's
+crossings, the three timing views against the routed block, the views
+against main's (2.2's hand-off SDC met at every port, worst +0.071 ns),
+the spare islands and their cases, the held-net noise on both
+extractions and the renamed hand-off's faulty cases. Two failed: the
+hand-off rename (above; it passed when run again at `d8fe47d`) and `make head-latency-short`, the listed miss
+(10 cycles). The release run (`signoff run signoff/gse_dedup_c32.toml
+--release`) at `d8fe47d`, which adds the recorded rows, on the build of
+the recorded run: RELEASE_VERDICT. A CI trial (`bash .ci/run` on a fresh
+clone of `a8b19fd` with an empty HOME) passed 32 steps of 32 in about 30
+minutes, the configuration's level among them.
 
 Release 2.2: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `94cf43a` with an empty build folder (8 threads) rebuilt 2.1
