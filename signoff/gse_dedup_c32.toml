@@ -67,6 +67,11 @@ max = 76.0
 from_ns = 0
 to_ns = "power_end_ns"
 
+# The macros, crossings, inserted scan ports and coverage exclusions below
+# are gse_dedup's. None depends on the carrier count: the same units cross
+# the same pointers and descriptors, and both exclusions match lines that
+# the 32-carrier coverage run leaves unreached for the same reasons.
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
