@@ -26,16 +26,15 @@ built and judged the configuration: `SIGNOFF PASS gse_dedup_c32: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record`, every
 goal met (period 7.50 ns, power 59.97 mW against 76.0 mW, die area at its
 frozen outline, bench_skip_recovery_lost and bench_skip_over_limit_lost
-0). Every own check of the
-configuration passed but two: `make handoff` refused the typical Liberty's
-library name, which `scripts/rename_views.py` did not yet know (fixed at
-`d8fe47d` and run again on the same build: 11 views renamed, each read back as the
-checked one), and `make
-head-latency-short`, a listed miss
-that the review of 3.0 found and that 2.1 and 2.2 share: a PDU whose first
-fragment has fewer than 8 data-field bytes reaches egress in 10 core
-cycles, against the target of 8 (section Open items). With that miss open,
-neither configuration is signed off at every target.
+0). Every own check of the configuration passed but two: `make handoff`
+refused the typical Liberty's library name, which
+`scripts/rename_views.py` did not yet know (fixed at `d8fe47d` and run
+again on the same build: 11 views renamed, each read back as the checked
+one), and `make head-latency-short`, a listed miss that the review of 3.0
+found and that 2.1 and 2.2 share: a PDU whose first fragment has fewer
+than 8 data-field bytes reaches egress in 10 core cycles, against the
+target of 8 (section Open items). With that miss open, neither
+configuration is signed off at every target.
 
 Release 2.2 is a change of 2.1's metal layers alone, made on its spare
 cells, that holds GAP_TIMEOUT to 2303 ticks so that no value software
