@@ -60,14 +60,14 @@ so the SDC keep the least of that credit over all output checks of the
 clock. The figures below are those of release 2.0, from ``make views`` in
 the recorded ``make signoff`` at commit ``7fe5e59``.
 
-========  ======  =================================================================  ======  ======  ======  ======  ======
-clock     corner  reference register                                                 early   late    mean    credit  spread
-========  ======  =================================================================  ======  ======  ======  ======  ======
+========  ======  ==================================================================  ======  ======  ======  ======  ======
+clock     corner  reference register                                                  early   late    mean    credit  spread
+========  ======  ==================================================================  ======  ======  ======  ======  ======
 core_clk  slow    ``scoreboard.g_carrier[13].u_carrier.g_slot[10].length_slot_q[1]``  1.9533  2.1589  2.0561  0.0722  0.0000
-core_clk  fast    ``mover_a.queue_data[0][41]``                                      0.7920  0.8754  0.8337  0.0622  0.0000
-scan_clk  slow    ``scoreboard.g_carrier[8].u_carrier.timer_q[10]``                  2.1099  2.3320  2.2209  0.0217  0.1498
+core_clk  fast    ``mover_a.queue_data[0][41]``                                       0.7920  0.8754  0.8337  0.0622  0.0000
+scan_clk  slow    ``scoreboard.g_carrier[8].u_carrier.timer_q[10]``                   2.1099  2.3320  2.2209  0.0217  0.1498
 scan_clk  fast    ``scoreboard.g_carrier[13].u_carrier.g_slot[10].length_slot_q[1]``  0.8563  0.9464  0.9013  0.0082  0.0528
-========  ======  =================================================================  ======  ======  ======  ======  ======
+========  ======  ==================================================================  ======  ======  ======  ======  ======
 
 All figures are in ns. The mean is that of every register of the clock,
 and the credit spread is how much more some output checks get back. At the

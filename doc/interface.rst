@@ -89,21 +89,21 @@ on the two paths loses nothing after a gap skip at 8.51 ns and at 7.50 ns
 held back until the ingress buffers are full). Software sees this outcome
 for each written value:
 
-=================  ==================  ==================  =================================
-written data[11:0] timeout in 2.2      timeout in 2.1      after a skip at full rate
-=================  ==================  ==================  =================================
-0                  1 tick              1 tick              nothing lost (2.1 and 2.2)
-1 to 2303          as written          as written          nothing lost (2.1 and 2.2)
-2304 to 2397       2303 ticks          as written          2.2: nothing lost. 2.1: nothing
-                                                           lost
-2398 to 2719       2303 ticks          as written          2.2: nothing lost. 2.1: nothing
-                                                           lost at 7.50 ns; at 8.51 ns a
-                                                           whole timeout of traffic lost
-                                                           after the skip with egress held
-                                                           back
-2720 to 4095       2303 ticks          as written          2.2: nothing lost. 2.1: every
-                                                           fragment after the skip lost
-=================  ==================  ==================  =================================
+==================  ==================  ==================  =================================
+written data[11:0]  timeout in 2.2      timeout in 2.1      after a skip at full rate
+==================  ==================  ==================  =================================
+0                   1 tick              1 tick              nothing lost (2.1 and 2.2)
+1 to 2303           as written          as written          nothing lost (2.1 and 2.2)
+2304 to 2397        2303 ticks          as written          2.2: nothing lost. 2.1: nothing
+                                                            lost
+2398 to 2719        2303 ticks          as written          2.2: nothing lost. 2.1: nothing
+                                                            lost at 7.50 ns; at 8.51 ns a
+                                                            whole timeout of traffic lost
+                                                            after the skip with egress held
+                                                            back
+2720 to 4095        2303 ticks          as written          2.2: nothing lost. 2.1: every
+                                                            fragment after the skip lost
+==================  ==================  ==================  =================================
 
 Bits 23:12 of the word are ignored. A timer that starts from the cycle
 after the write takes the new value, held to 2303; the register itself

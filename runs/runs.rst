@@ -6,78 +6,78 @@ core_clk setup at the slow corner; hold is the worst hold slack over the
 corners timed; overflow is global-route overflow in tracks; area is the
 standard-cell area.
 
-======  =============  ===========  ========  ========  ======  ========  =====  ============
-record  stage          commit       WNS (ns)  TNS (ns)  hold    overflow  DRC    area (um2)
-======  =============  ===========  ========  ========  ======  ========  =====  ============
-001     synthesis 32   60818c2      -1.16     -725.0    -       -         -      1,431,100
-001     synthesis 16   60818c2      -1.33     -1453.1   -       -         -      1,331,899
-002     placement 1    7c80285      -0.674    -36.8     -       6,712     -      -
-002     placement 6    ca8fdc7      +0.504    0.0       -       434       -      1,721,000
-003     route, run 1   10dd7a2~     +0.164    -         -0.033  -         0      -
-003     route, run 2   10dd7a2~     +0.062    -         +0.100  -         0      -
-003     route, run 5   10dd7a2      +0.117    0.0       +0.101  0         0      1,800,892
-003     sign-off       10dd7a2~     +0.125    0.0       +0.100  -         0      1,798,274
-004     route, run 3   121c7b2      +0.257    0.0       +0.056  0         0      1,792,771
-004     route, run 5   c3eeb21      +0.114    0.0       +0.060  0         0      1,778,390
-004     route, run 6   9ece863      +0.114    0.0       +0.117  0         0      1,785,070
-004     slack, run 6   9ece863      +0.101    0.0       +0.100  -         -      -
-004     route, run 7   e8f693b      +0.108    0.0       +0.119  0         0      1,784,277
-004     route, run 8   4e989d2      +0.118    0.0       +0.112  0         0      1,798,967
-004     slack, run 8   4e989d2      +0.173    0.0       +0.102  -         -      -
-005     IR, crossings  10dd7a2      -         -         -       -         -      -
-006     equivalence    64efbed      -         -         -       -         -      -
-007     synthesis 16   2fa19e7      -1.57     -907.7    -       -         -      1,356,113
-007     synthesis 16   8f6ff1c      -1.24     -277.3    -       -         -      1,340,390
-008     route, run 1   39db988      +0.074    0.0       +0.073  0         0      1,797,640
-008     route, run 2   565cf10      +0.184    0.0       +0.060  0         0      1,802,781
-008     route, run 2E  6f4f03d      +0.246    0.0       +0.085  0         0      1,802,844
-008     sign-off       920ea59      +0.246    0.0       +0.085  -         0      1,802,844
-009     1.0 RTL tests  a85a5a0      -         -         -       -         -      -
-010     ECO, run 1     a85a5a0~     -11.948   -         +0.103  0         0      -
-010     ECO, run 2     a85a5a0~     -         -         -       0         40430  -
-010     ECO, run 3     a85a5a0~     -2.985    -         +0.103  0         0      -
-010     ECO, run 4     a85a5a0~     -0.678    -         +0.103  0         0      1,813,246
-010     ECO, run 5     a85a5a0~     +0.106    0.0       +0.103  0         0      1,822,505
-010     ECO, run 6     a85a5a0      +0.106    0.0       +0.103  0         0      1,820,986
-010     sign-off       a85a5a0      +0.118    0.0       +0.098  -         0      1,820,986
-010     sign-off       a59cc0c      +0.118    0.0       +0.098  -         0      1,820,986
-011     1.1 RTL tests  d751325      -         -         -       -         -      -
-012     route, 1.1     6dcb8f0      +0.088    0.0       +0.103  0         0      1,798,577
-013     route, run 2   be51c1d~     +0.100    0.0       +0.106  0         0      1,839,798
-013     route, run 5   be51c1d~     +0.142    0.0       +0.101  0         0      1,845,120
-013     route, run 6   be51c1d      +0.147    0.0       +0.103  0         0      1,863,391
-013     slack, run 6   be51c1d      +0.271    0.0       +0.096  -         -      -
-013     route, run 10  390d0c3~     +0.190    0.0       +0.107  0         0      1,854,934
-013     route, run 11  390d0c3~     +0.105    0.0       +0.104  0         0      1,756,740
-013     route, run 12  2d8ff6f      +0.163    0.0       +0.124  0         0      1,860,134
-013     sign-off       2d8ff6f      +0.069    0.0       +0.114  -         0      1,860,130
-013     sign-off       aae9e8b      +0.069    0.0       +0.114  -         0      1,860,130
-014     route, 1.2@7.5 ec64c4a      -0.254    -         +0.096  0         0      -
-015     route, run 1   7605d79      -0.219    -         -       0         0      -
-015     route, run 4   1f324a8~     -0.080    -         -       0         0      -
-015     route, run 6   219b418      +0.078    0.0       +0.128  0         0      1,709,747
-015     sign-off       2dd0221      +0.013    0.0       +0.102  -         0      1,709,747
-015     route, run 7   ea9a1a4      +0.105    0.0       +0.099  0         0      1,703,693
-015     sign-off       7fe5e59      +0.112    0.0       +0.091  -         0      1,703,690
-016     route, run 5   367f7a1      +0.087    0.0       +0.098  0         0      1,730,241
-016     route, run 6   12d1f1f      +0.118    0.0       +0.104  0         0      1,732,115
-016     sign-off       9884275      -         -         -       -         -      -
-016     sign-off       9863aa3      +0.128    0.0       +0.098  -         0      1,732,115
-017     ECO, run 3     b7557c9~     -0.682    -         -       -         -      1,732,115
-017     ECO, run 4     b7557c9~     -0.251    -         -       -         -      1,732,115
-017     ECO, run 5     b7557c9~     -1.792    -         -       -         -      1,732,115
-017     ECO, run 6     b7557c9~     +0.523    -         +0.547  0         0      1,732,115
-017     ECO, run 7     b7557c9      +0.727    -         +0.529  0         0      1,732,115
-017     ECO, run 8     fc0a657      +0.460    -         +0.530  0         0      1,732,115
-017     sign-off       fc0a657      +0.128    0.0       +0.098  -         0      1,732,115
-017     ECO, run 9     666444a      +1.615    -         +0.420  0         0      1,732,115
-018     synthesis 32   1cb4ff5      +0.028    -         -       -         -      1,356,803
-018     placement 1    71eddaa      -0.078    -2.675    -       -         -      -
-018     route, run 1   71eddaa      +0.049    0.0       +0.100  0         0      1,858,666
-018     slack, run 1   71eddaa      +0.047    0.0       +0.086  -         -      -
-018     route, run 2   1cd882e      +0.049    0.0       +0.100  0         0      1,858,666
-018     sign-off       66e2738      +0.047    0.0       +0.086  -         0      1,858,666
-======  =============  ===========  ========  ========  ======  ========  =====  ============
+======  ==============  ===========  ========  ========  ======  ========  =====  ============
+record  stage           commit       WNS (ns)  TNS (ns)  hold    overflow  DRC    area (um2)
+======  ==============  ===========  ========  ========  ======  ========  =====  ============
+001     synthesis 32    60818c2      -1.16     -725.0    -       -         -      1,431,100
+001     synthesis 16    60818c2      -1.33     -1453.1   -       -         -      1,331,899
+002     placement 1     7c80285      -0.674    -36.8     -       6,712     -      -
+002     placement 6     ca8fdc7      +0.504    0.0       -       434       -      1,721,000
+003     route, run 1    10dd7a2~     +0.164    -         -0.033  -         0      -
+003     route, run 2    10dd7a2~     +0.062    -         +0.100  -         0      -
+003     route, run 5    10dd7a2      +0.117    0.0       +0.101  0         0      1,800,892
+003     sign-off        10dd7a2~     +0.125    0.0       +0.100  -         0      1,798,274
+004     route, run 3    121c7b2      +0.257    0.0       +0.056  0         0      1,792,771
+004     route, run 5    c3eeb21      +0.114    0.0       +0.060  0         0      1,778,390
+004     route, run 6    9ece863      +0.114    0.0       +0.117  0         0      1,785,070
+004     slack, run 6    9ece863      +0.101    0.0       +0.100  -         -      -
+004     route, run 7    e8f693b      +0.108    0.0       +0.119  0         0      1,784,277
+004     route, run 8    4e989d2      +0.118    0.0       +0.112  0         0      1,798,967
+004     slack, run 8    4e989d2      +0.173    0.0       +0.102  -         -      -
+005     IR, crossings   10dd7a2      -         -         -       -         -      -
+006     equivalence     64efbed      -         -         -       -         -      -
+007     synthesis 16    2fa19e7      -1.57     -907.7    -       -         -      1,356,113
+007     synthesis 16    8f6ff1c      -1.24     -277.3    -       -         -      1,340,390
+008     route, run 1    39db988      +0.074    0.0       +0.073  0         0      1,797,640
+008     route, run 2    565cf10      +0.184    0.0       +0.060  0         0      1,802,781
+008     route, run 2E   6f4f03d      +0.246    0.0       +0.085  0         0      1,802,844
+008     sign-off        920ea59      +0.246    0.0       +0.085  -         0      1,802,844
+009     1.0 RTL tests   a85a5a0      -         -         -       -         -      -
+010     ECO, run 1      a85a5a0~     -11.948   -         +0.103  0         0      -
+010     ECO, run 2      a85a5a0~     -         -         -       0         40430  -
+010     ECO, run 3      a85a5a0~     -2.985    -         +0.103  0         0      -
+010     ECO, run 4      a85a5a0~     -0.678    -         +0.103  0         0      1,813,246
+010     ECO, run 5      a85a5a0~     +0.106    0.0       +0.103  0         0      1,822,505
+010     ECO, run 6      a85a5a0      +0.106    0.0       +0.103  0         0      1,820,986
+010     sign-off        a85a5a0      +0.118    0.0       +0.098  -         0      1,820,986
+010     sign-off        a59cc0c      +0.118    0.0       +0.098  -         0      1,820,986
+011     1.1 RTL tests   d751325      -         -         -       -         -      -
+012     route, 1.1      6dcb8f0      +0.088    0.0       +0.103  0         0      1,798,577
+013     route, run 2    be51c1d~     +0.100    0.0       +0.106  0         0      1,839,798
+013     route, run 5    be51c1d~     +0.142    0.0       +0.101  0         0      1,845,120
+013     route, run 6    be51c1d      +0.147    0.0       +0.103  0         0      1,863,391
+013     slack, run 6    be51c1d      +0.271    0.0       +0.096  -         -      -
+013     route, run 10   390d0c3~     +0.190    0.0       +0.107  0         0      1,854,934
+013     route, run 11   390d0c3~     +0.105    0.0       +0.104  0         0      1,756,740
+013     route, run 12   2d8ff6f      +0.163    0.0       +0.124  0         0      1,860,134
+013     sign-off        2d8ff6f      +0.069    0.0       +0.114  -         0      1,860,130
+013     sign-off        aae9e8b      +0.069    0.0       +0.114  -         0      1,860,130
+014     route, 1.2@7.5  ec64c4a      -0.254    -         +0.096  0         0      -
+015     route, run 1    7605d79      -0.219    -         -       0         0      -
+015     route, run 4    1f324a8~     -0.080    -         -       0         0      -
+015     route, run 6    219b418      +0.078    0.0       +0.128  0         0      1,709,747
+015     sign-off        2dd0221      +0.013    0.0       +0.102  -         0      1,709,747
+015     route, run 7    ea9a1a4      +0.105    0.0       +0.099  0         0      1,703,693
+015     sign-off        7fe5e59      +0.112    0.0       +0.091  -         0      1,703,690
+016     route, run 5    367f7a1      +0.087    0.0       +0.098  0         0      1,730,241
+016     route, run 6    12d1f1f      +0.118    0.0       +0.104  0         0      1,732,115
+016     sign-off        9884275      -         -         -       -         -      -
+016     sign-off        9863aa3      +0.128    0.0       +0.098  -         0      1,732,115
+017     ECO, run 3      b7557c9~     -0.682    -         -       -         -      1,732,115
+017     ECO, run 4      b7557c9~     -0.251    -         -       -         -      1,732,115
+017     ECO, run 5      b7557c9~     -1.792    -         -       -         -      1,732,115
+017     ECO, run 6      b7557c9~     +0.523    -         +0.547  0         0      1,732,115
+017     ECO, run 7      b7557c9      +0.727    -         +0.529  0         0      1,732,115
+017     ECO, run 8      fc0a657      +0.460    -         +0.530  0         0      1,732,115
+017     sign-off        fc0a657      +0.128    0.0       +0.098  -         0      1,732,115
+017     ECO, run 9      666444a      +1.615    -         +0.420  0         0      1,732,115
+018     synthesis 32    1cb4ff5      +0.028    -         -       -         -      1,356,803
+018     placement 1     71eddaa      -0.078    -2.675    -       -         -      -
+018     route, run 1    71eddaa      +0.049    0.0       +0.100  0         0      1,858,666
+018     slack, run 1    71eddaa      +0.047    0.0       +0.086  -         -      -
+018     route, run 2    1cd882e      +0.049    0.0       +0.100  0         0      1,858,666
+018     sign-off        66e2738      +0.047    0.0       +0.086  -         0      1,858,666
+======  ==============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
 for run 5 of record 003, the runs of record 004 and run 2 of record 008),
