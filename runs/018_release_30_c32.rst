@@ -185,7 +185,7 @@ failed as it does at 16 carriers (10 cycles, 9 with the query on the
 carrier), the listed miss of review D2.
 
 The release run at d8fe47d (the recorded rows added) on the same build:
-RELEASE_VERDICT.
+``SIGNOFF PASS gse_dedup_c32: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (28 minutes), the record check holding all 23 recorded figures; while it ran, its checkout was moved on to ``72ebbef``, which changes documents and adds a comment to the configuration.
 
 Before and after
 ----------------

@@ -26,15 +26,17 @@ built and judged the configuration: `SIGNOFF PASS gse_dedup_c32: 29
 passed; not applicable: frozen, rebuilt, levels, faults, record`, every
 goal met (period 7.50 ns, power 59.97 mW against 76.0 mW, die area at its
 frozen outline, bench_skip_recovery_lost and bench_skip_over_limit_lost
-0). Every own check of the configuration passed but two: `make handoff`
-refused the typical Liberty's library name, which
-`scripts/rename_views.py` did not yet know (fixed at `d8fe47d` and run
-again on the same build: 11 views renamed, each read back as the checked
-one), and `make head-latency-short`, a listed miss that the review of 3.0
-found and that 2.1 and 2.2 share: a PDU whose first fragment has fewer
-than 8 data-field bytes reaches egress in 10 core cycles, against the
-target of 8 (section Open items). With that miss open, neither
-configuration is signed off at every target.
+0). Its release run (`signoff run signoff/gse_dedup_c32.toml --release`)
+at `d8fe47d` on that build ended `SIGNOFF PASS gse_dedup_c32: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`. Every own check of the
+configuration passed but two: `make handoff` refused the typical Liberty's
+library name, which `scripts/rename_views.py` did not yet know (fixed at
+`d8fe47d` and run again on the same build: 11 views renamed, each read
+back as the checked one), and `make head-latency-short`, a listed miss
+that the review of 3.0 found and that 2.1 and 2.2 share: a PDU whose first
+fragment has fewer than 8 data-field bytes reaches egress in 10 core
+cycles, against the target of 8 (section Open items). With that miss open,
+neither configuration is signed off at every target.
 
 Release 2.2 is a change of 2.1's metal layers alone, made on its spare
 cells, that holds GAP_TIMEOUT to 2303 ticks so that no value software
@@ -427,7 +429,7 @@ extractions and the renamed hand-off's faulty cases. Two failed: the
 hand-off rename (above; it passed when run again at `d8fe47d`) and `make head-latency-short`, the listed miss
 (10 cycles). The release run (`signoff run signoff/gse_dedup_c32.toml
 --release`) at `d8fe47d`, which adds the recorded rows, on the build of
-the recorded run: RELEASE_VERDICT. A CI trial (`bash .ci/run` on a fresh
+the recorded run: `SIGNOFF PASS gse_dedup_c32: 30 passed; not applicable: frozen, rebuilt, levels, faults` (28 minutes), the record check holding all 23 recorded figures; while it ran, its checkout was moved on to `72ebbef`, which changes documents and adds a comment to the configuration. A CI trial (`bash .ci/run` on a fresh
 clone of `a8b19fd` with an empty HOME) passed 32 steps of 32 in about 30
 minutes, the configuration's level among them.
 
