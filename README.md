@@ -431,7 +431,9 @@ hand-off rename (above; it passed when run again at `d8fe47d`) and `make head-la
 --release`) at `d8fe47d`, which adds the recorded rows, on the build of
 the recorded run: `SIGNOFF PASS gse_dedup_c32: 30 passed; not applicable: frozen, rebuilt, levels, faults` (28 minutes), the record check holding all 23 recorded figures; while it ran, its checkout was moved on to `72ebbef`, which changes documents and adds a comment to the configuration. A CI trial (`bash .ci/run` on a fresh
 clone of `a8b19fd` with an empty HOME) passed 32 steps of 32 in about 30
-minutes, the configuration's level among them.
+minutes, the configuration's level among them, and a second trial on a
+fresh clone of `72ebbef` (the recorded rows, the rename fix and documents
+added) passed 32 of 32 in 32 minutes.
 
 Release 2.2: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `94cf43a` with an empty build folder (8 threads) rebuilt 2.1
