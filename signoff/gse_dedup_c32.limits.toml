@@ -60,3 +60,7 @@ min = 1000
 [[goal]]
 figure = "bench_lost_fragments"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6020434
