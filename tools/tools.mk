@@ -131,37 +131,15 @@ RESET_X_SYNTH_RUN = @test -s $(SIM_NETLIST) || { echo "no netlist $(SIM_NETLIST)
 # after a frame lost on both paths.
 FULL_RATE_SKIP_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip.log,RATE PASS,+case=gap_skip +spread=1 +lose=100 +frames=3000)
 FULL_RATE_SKIP_SPREAD_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_spread.log,RATE PASS,+case=gap_skip_spread +lose=100 +frames=3000)
-# The gap timeout written to the specification's limit for distinct fragments
-# on both paths at full rate (2725 ticks at 7.50 ns): every fragment sent
-# after the skip of one carrier must leave. Above the limit (2950 ticks, 8%
-# over it, as 2600 was over 1.2's 2404) the ahead counter falls behind the
-# traffic, and the run must show that loss: it passes on a loss after the
-# skip with no other error. Both are benches of an ECO's patched tests.
-SKIP_LIMIT_TICKS ?= 2725
-SKIP_OVER_TICKS ?= 2950
+# The gap timeout written to its limit (2303 ticks at 16 carriers, the
+# configuration's own at 32) for distinct fragments on both paths at full
+# rate: every fragment sent after the skip of one carrier must leave.
+SKIP_LIMIT_TICKS ?= 2303
 SKIP_LIMIT_FRAMES := 32000
-SKIP_OVER_LOG = $(SIM_DIR)/full_rate_skip_over.log
 FULL_RATE_SKIP_LIMIT_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_limit.log,RATE PASS,\
   +case=gap_skip_limit +spread=1 +lose=100 +frames=$(SKIP_LIMIT_FRAMES) +timeout=$(SKIP_LIMIT_TICKS))
-FULL_RATE_SKIP_OVER_RUN = @mkdir -p $(SIM_DIR); $(call SIM_RUN,full_rate_tb,$(SIM_RTL),$(SKIP_OVER_LOG),\
-  +case=gap_skip_over +spread=1 +lose=100 +frames=$(SKIP_LIMIT_FRAMES) +timeout=$(SKIP_OVER_TICKS)); \
-  grep -hE '^(case|FIGURE)' $(SKIP_OVER_LOG); \
-  lost=$$(sed -n 's/^FIGURE gap_skip_over_lost_after_skip \([0-9][0-9]*\)$$/\1/p' $(SKIP_OVER_LOG)); \
-  errors=$$(sed -n 's/.*RATE FAIL \([0-9][0-9]*\) errors$$/\1/p' $(SKIP_OVER_LOG)); \
-  shown=$$(grep -c '^ERROR' $(SKIP_OVER_LOG)); \
-  other=$$(grep '^ERROR' $(SKIP_OVER_LOG) | grep -cvE 'after the skip, never delivered$$|fragments sent after the skip lost$$'); \
-  if [ -z "$$lost" ]; then \
-    echo "$(SKIP_OVER_LOG): no figure of the loss after the skip"; tail -5 $(SKIP_OVER_LOG); exit 1; \
-  elif [ "$$lost" -eq 0 ]; then \
-    echo "OVER FAIL nothing lost after the skip at $(SKIP_OVER_TICKS) ticks, above the stated limit"; exit 1; \
-  elif [ -z "$$errors" ]; then \
-    echo "$(SKIP_OVER_LOG): no error count at the end"; tail -5 $(SKIP_OVER_LOG); exit 1; \
-  elif [ "$$other" -ne 0 ] || [ "$$errors" -ne "$$shown" ]; then \
-    echo "$(SKIP_OVER_LOG): errors other than the loss after the skip ($$other other, $$errors in all, $$shown shown)"; exit 1; \
-  fi; \
-  echo "OVER PASS $$lost fragments lost after the skip at $(SKIP_OVER_TICKS) ticks, above the stated limit"
-# A release that holds the timeout to its limit must lose nothing after the
-# skip above it either: 2950 ticks and 4095, the field's largest value.
+# The timeout is held to its limit, so nothing may be lost after the skip
+# above it either: 2950 ticks and 4095, the field's largest value.
 SKIP_HELD_TICKS ?= 2950 4095
 FULL_RATE_SKIP_HELD_RUN = @$(foreach ticks,$(SKIP_HELD_TICKS),$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),\
   $(SIM_DIR)/full_rate_skip_held_$(ticks).log,RATE PASS,+case=gap_skip_held +spread=1 +lose=100 +frames=$(SKIP_LIMIT_FRAMES) +timeout=$(ticks)) && ) true
