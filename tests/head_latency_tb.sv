@@ -92,7 +92,12 @@ module head_latency_tb;
   // PROBES
   // A case waits for marks on the slots of its PDU. The cycle in which the last of
   // them is marked present is the one that makes the head PDU releasable.
-  localparam int WINDOW = 32;
+`ifdef GSE_DEDUP_CARRIERS
+  localparam int CARRIERS = `GSE_DEDUP_CARRIERS;
+`else
+  localparam int CARRIERS = 16;
+`endif
+  localparam int WINDOW = 512 / CARRIERS;
   localparam int TIMEOUT_CYCLES = 3000;
 
   int cycle = 0;
@@ -211,6 +216,9 @@ module head_latency_tb;
   // SEQUENCE
   initial begin
     void'($value$plusargs("limit=%d", limit));
+    if (dut.CARRIERS != CARRIERS) begin
+      $fatal(1, "LATENCY FAIL %0d carriers in the DUT, %0d in the bench", dut.CARRIERS, CARRIERS);
+    end
     #0.5 rst_n = 1'b0;
     #(16 * 7.50 + 2.9) rst_n = 1'b1;
     repeat (20) @(posedge core_clk);

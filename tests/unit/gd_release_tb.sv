@@ -823,6 +823,28 @@ module gd_release_tb #(
     latency_short = latency_seen;
     latency_armed = 1'b0;
 
+    // At 32 carriers a held carrier at the top of the vector goes first, and the round robin then
+    // wraps from it to the lowest ready carrier
+    if (CARRIERS > 16) begin
+      sizes = '{61, 61, 61, 61, 61, 61, 61, 40};
+      queue_pdu(16, sizes);
+      repeat (12) @(posedge clk);
+      sizes = '{20};
+      queue_pdu(17, sizes);
+      queue_pdu(24, sizes);
+      queue_pdu(CARRIERS - 1, sizes);
+      held_vec[CARRIERS - 1] = 1'b1;
+      held_start = open_log.size();
+      wait_done("held upper carrier", 2000);
+      held_vec = '0;
+      if (open_log.size() != held_start + 3 || open_log[held_start] != CARRIERS - 1
+          || open_log[held_start + 1] != 17 || open_log[held_start + 2] != 24) begin
+        $error("held carrier %0d was not served first, or the round robin did not wrap to 17 and 24",
+               CARRIERS - 1);
+        errors++;
+      end
+    end
+
     $display("FIGURE egress_words_per_cycle %0d/%0d = %0.4f", rate_words, rate_cycles,
              real'(rate_words) / real'(rate_cycles));
     $display("FIGURE one_word_pdus_per_cycle spread %0d/%0d = %0.4f single_carrier %0d/%0d = %0.4f",

@@ -3,6 +3,13 @@ module gd_scoreboard_tb #(
   parameter int CARRIERS = 32
 );
 
+  // The scoreboard is built with the limit that the top passes it.
+`ifdef GSE_DEDUP_GAP_TIMEOUT_LIMIT
+  localparam int GAP_TIMEOUT_LIMIT = `GSE_DEDUP_GAP_TIMEOUT_LIMIT;
+`else
+  localparam int GAP_TIMEOUT_LIMIT = 2303;
+`endif
+
   localparam int WINDOW = 512 / CARRIERS;
   localparam int SLOT_BITS = $clog2(WINDOW);
   localparam logic [2:0] ACCEPT = 3'd0;
@@ -71,7 +78,8 @@ module gd_scoreboard_tb #(
   always #5 clk = ~clk;
 
   gd_scoreboard #(
-    .CARRIERS      (CARRIERS)
+    .CARRIERS          (CARRIERS),
+    .TIMEOUT_MAX       (GAP_TIMEOUT_LIMIT)
   ) u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -281,6 +289,49 @@ module gd_scoreboard_tb #(
     if (valid) begin
       check($sformatf("carrier %0d ahead", carrier), int'(u_dut.carrier_ahead[carrier]), ahead);
     end
+  endtask
+
+  // The gap timeout. The head is present without E and the counter after the missing one is reserved
+  // in a cycle with the prescaler at 0. The timer is loaded at the next edge and takes its first tick 14
+  // edges later, and the expiry, the skip's selection and the head's move take three edges more, so the
+  // head moves 18 cycles after the reservation at one tick and 16 cycles later for each further tick.
+  // The wait runs to the written value, so that a register that does not hold its limit shows the value
+  // it took. A value above the limit is stored as the limit by its write, so the register is checked in
+  // the cycle after the write and in the one after that.
+  localparam int TIMEOUT_LIMIT = GAP_TIMEOUT_LIMIT;
+  localparam int SKIP_CYCLES = 18;
+
+  task automatic skip_timing(input int carrier, input int written);
+    int stored;
+    int cycles;
+    int limit;
+    int base;
+    stored = written < 0 ? 'h100 : written > TIMEOUT_LIMIT ? TIMEOUT_LIMIT : written;
+    limit = SKIP_CYCLES + 16 * ((written < 0 ? 'h100 : written) + 2);
+    if (written >= 0) begin
+      configure('h01, written);
+    end
+    check($sformatf("gap timeout register after a write of %0d", written), int'(u_dut.gap_timeout_q), stored);
+    step();
+    check($sformatf("gap timeout register held after a write of %0d", written), int'(u_dut.gap_timeout_q), stored);
+    stored = stored == 0 ? 1 : stored;
+    base = 1000 * (carrier + 1);
+    fill(carrier, base, 10, 1'b1, 1'b0);
+    while (u_dut.prescale_q != 4'd0) begin
+      step();
+    end
+    test_a(carrier, base + 2, ACCEPT);
+    cycles = 0;
+    query(carrier);
+    while (q_head != 16'(base + 2) && cycles < limit) begin
+      step();
+      query(carrier);
+      cycles++;
+    end
+    $display("gap timeout written %s: expected %0d ticks, measured %0d ticks (head moved after %0d cycles)",
+             written < 0 ? "none (reset value 256)" : $sformatf("%0d", written), stored,
+             (cycles - SKIP_CYCLES) / 16 + 1, cycles);
+    check($sformatf("skip cycles with gap timeout written %0d", written), cycles, SKIP_CYCLES + 16 * (stored - 1));
   endtask
 
   // CASES
@@ -659,6 +710,21 @@ module gd_scoreboard_tb #(
       check_head(5, 1, 600, RESERVED);
     end
 
+    // Gap timeout held to its limit, each value on a carrier of its own after a reset, from the last
+    // carrier down. 2047 (0x7FF) has every bit under bit 11 set, and the limit's neighbours lie on both
+    // sides of it.
+    rst_n = 1'b0;
+    idle(2);
+    rst_n = 1'b1;
+    idle(2);
+    begin
+      int values[$];
+      values = '{-1, 0, 1, 2, 2047, TIMEOUT_LIMIT - 1, TIMEOUT_LIMIT, TIMEOUT_LIMIT + 1, TIMEOUT_LIMIT + 2, 3072, 4095};
+      foreach (values[i]) begin
+        skip_timing(CARRIERS - 1 - i, values[i]);
+      end
+    end
+
     idle(4);
     if (errors == 0) begin
       $display("PASS gd_scoreboard_tb: %0d checks at %0d carriers", checks, CARRIERS);
@@ -670,7 +736,7 @@ module gd_scoreboard_tb #(
   end
 
   initial begin
-    #2000000;
+    #8000000;
     $fatal(1, "gd_scoreboard_tb timed out");
   end
 

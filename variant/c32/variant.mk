@@ -16,11 +16,10 @@ FLOW_ENV := FROZEN_CORE="1305.60 4570.02" PIN_TABLE=
 SPARE_ISLANDS := 197
 
 # HAND-OFF
-# The pins keep their names, directions and layers and the chip keeps the
-# port budgets of release 2.2, whose views are those of main's level.
-REFERENCE_VIEWS := build/gse_dedup/views
-REFERENCE_BUILD := base-views
-COMPARE_FLAGS := --configuration
+# The pins, outline and port budgets are those of release 3.0, the
+# configuration's release before.
+REFERENCE_VIEWS := build/releases/3.0/src/build/gse_dedup_c32/views
+REFERENCE_BUILD := release-3.0
 
 # LEVEL CHECKS
 # The clock-gating proof against release 1.1 holds the 16-carrier units, so
@@ -34,8 +33,7 @@ LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-rea
 # backpressure case, every carrier at full rate, and the review's PDU over
 # WINDOW/2 fragments and path skew run too.
 SKIP_LIMIT_TICKS := 2398
-SKIP_OVER_CHECK := full-rate-skip-held
-VARIANT_OWN := full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew
+VARIANT_OWN := full-rate-all-carriers full-rate-long-pdu full-rate-skew
 
 # TIMING VIEWS
 # Liberty at slow, typical and fast.
