@@ -23,8 +23,11 @@ SIGNOFF_VARS ?=
 include tools/tools.mk
 
 # An ECO reads its patched copy of the sources, which make ecoNAME-TARGET
-# writes before it runs TARGET at the ECO's level.
+# writes before it runs TARGET at the ECO's level. The sign-off of main's
+# level reads a copy too, with the runs of level/bench.patch in its bench,
+# which make writes before each sign-off run of that level.
 ECO_SOURCES := $(BUILD)/src
+LEVEL_SOURCES := $(if $(ECO)$(VARIANT),,level-sources)
 DESIGN_JSON := $(if $(ECO)$(VARIANT),$(ECO_SOURCES)/design.json,design.json)
 TESTS := $(if $(ECO)$(VARIANT),$(ECO_SOURCES)/tests,tests)
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2> /dev/null)
@@ -42,10 +45,10 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-over-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
-  eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 pin-table register-loads gating-checks equiv-gating \
-  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views recorded-def \
-  handoff rename-views-cases head-latency-short
+  full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
+  eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 release-2.2 release-3.0 pin-table register-loads gating-checks equiv-gating \
+  reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
+  handoff rename-views-cases head-latency-short level-sources release-2.2 release-3.0
 
 all: place
 
@@ -289,13 +292,13 @@ check: $(CHECK_DEF)
 	@grep -E '^(ok|FAIL) ' $(BUILD)/logs/check_floorplan.log
 
 # Constraints and taps on the placed design, in both modes.
-early: $(BUILD)/4_place.def
+early: $(BUILD)/4_place.def $(LEVEL_SOURCES)
 	signoff run $(CONFIG) --early $(BUILD)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 # An ECO's level from its final DEF, which CI builds on the release's final
 # layout. Its synthesized netlist has no scan chains yet, and there the
 # check finds the scan ports' exceptions matching no path.
-early-final: final
+early-final: final $(LEVEL_SOURCES)
 	signoff run $(CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/6_final.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 # The placed netlist, scan chains and all, against the RTL as synthesis read
@@ -455,9 +458,6 @@ full-rate-skip-spread:
 full-rate-skip-limit:
 	$(FULL_RATE_SKIP_LIMIT_RUN)
 
-full-rate-skip-over-limit:
-	$(FULL_RATE_SKIP_OVER_RUN)
-
 full-rate-skip-held:
 	$(FULL_RATE_SKIP_HELD_RUN)
 
@@ -482,7 +482,7 @@ full-rate-skew:
 # the reset timeout, one carrier at the timeout's limit and above it.
 full-rate-gap-skip:
 	@status=0; \
-	for step in full-rate-skip full-rate-skip-spread full-rate-skip-limit full-rate-skip-over-limit; do \
+	for step in full-rate-skip full-rate-skip-spread full-rate-skip-limit full-rate-skip-held; do \
 	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; status=1; }; \
 	done; \
 	exit $$status
@@ -518,11 +518,8 @@ RESET_LIB := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 reset-domains: $(RESET_NETLIST)
 	python3 scripts/reset_domains.py $(RESET_NETLIST) --liberty $(RESET_LIB)
 
-# The run above the limit shows its loss on a release that takes the written
-# value; an ECO that holds the timeout to the limit names its own run.
-SKIP_OVER_CHECK ?= full-rate-skip-over-limit
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit $(SKIP_OVER_CHECK) $(ECO_OWN) $(VARIANT_OWN) \
-  gating-checks reset-domains path-reset
+own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure \
+  $(ECO_OWN) $(VARIANT_OWN) gating-checks reset-domains path-reset
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of
@@ -757,7 +754,12 @@ reset-noise:
 	  cat $(BUILD)/noise/reset_noise_$(source).txt; test $$rc -eq 0 || status=1;) exit $$status
 
 # FUNCTION
-bench:
+# The sources that the sign-off of main's level reads: the tree, with the
+# bench patch of level/ (the runs of the GAP_TIMEOUT limit).
+level-sources:
+	@python3 scripts/eco_sources.py level $(BUILD)/src > /dev/null
+
+bench: $(LEVEL_SOURCES)
 	signoff run $(CONFIG) $(SIGNOFF_VARS) --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_bench
 
 # An ECO's models run from its patched copy.
@@ -767,36 +769,30 @@ model:
 # CONTINUOUS INTEGRATION
 # Each step is counted. The steps after placement need its database, so they
 # count as failed without running when placement fails.
-ci-signoff:
+ci-signoff: $(LEVEL_SOURCES)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_ci
 
-# The steps named eco-* run at the level of the ECO in CI_ECO, on its patched
-# sources: its bench and mutants, unit benches, the full-rate runs above the
-# limit, the spare patch, and its layout on the release's final one with the
-# early check of it. The steps named variant-* run at the configuration in
-# CI_VARIANT: its bench with mutants and coverage, unit benches, the
-# full-rate runs, its placement with the equivalence proofs, the early check
-# and the floorplan check.
-CI_ECO := eco2
+# The steps named variant-* run at the configuration in CI_VARIANT: its
+# bench with mutants and coverage, unit benches, the full-rate runs, its
+# placement with the equivalence proofs, the early check and the floorplan
+# check.
 CI_VARIANT := c32
 CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
   rename-views-cases \
-  eco-ci-signoff eco-unit eco-full-rate-skip-held eco-full-rate-skip-backpressure eco-eco-patch-check eco-early-final \
   variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
   variant-full-rate-all-carriers variant-full-rate-long-pdu variant-full-rate-skew \
   variant-place variant-equiv variant-equiv-chain variant-early variant-check
 ci:
 	@passed=0; failed=0; placed=1; variant_placed=1; \
 	for step in $(CI_STEPS); do \
-	  if [ $$placed = 0 ] && [ $$step != own ] && { [ $${step#eco-} = $$step ] && [ $${step#variant-} = $$step ] \
-	    || [ $$step = eco-early-final ]; }; then \
+	  if [ $$placed = 0 ] && [ $$step != own ] && [ $${step#variant-} = $$step ]; then \
 	    echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  case $$step in variant-equiv|variant-equiv-chain|variant-early|variant-check) \
 	    if [ $$variant_placed = 0 ]; then echo "CI step $$step not run: no layout to build on"; failed=$$((failed + 1)); continue; fi ;; \
 	  esac; \
 	  echo "CI step $$step"; \
-	  if $(MAKE) --no-print-directory $$step $$(case $$step in eco-*) echo ECO=$(CI_ECO) ;; variant-*) echo VARIANT=$(CI_VARIANT) ;; esac); then \
+	  if $(MAKE) --no-print-directory $$step $$(case $$step in variant-*) echo VARIANT=$(CI_VARIANT) ;; esac); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "CI step $$step failed"; failed=$$((failed + 1)); \
@@ -809,39 +805,12 @@ ci:
 # SIGN-OFF
 # The sign-off command comes first, then every own check, so that one miss
 # does not hide the others. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# The release's level is built first, then each ECO on it, then each
-# configuration, which is built and judged. A level of main or an ECO whose
-# final DEF comes out as that of its recorded sign-off run keeps that
-# sign-off; SIGNOFF_ALL=1 judges it again, as does any other DEF.
-SIGNOFF_ECOS := eco2
+# Main's level is built and judged first, then each configuration.
 SIGNOFF_VARIANTS := c32
-SIGNOFF_ALL ?=
-RECORDED_DEF_gse_dedup := 31f4fef47e5d
-RECORDED_DEF_gse_dedup_eco2 := cc28526d2071
-
-recorded-def: final
-	@test -n "$(RECORDED_DEF_$(notdir $(BUILD)))" || { echo "$(notdir $(BUILD)): no recorded final DEF"; exit 1; }
-	@sum=$$(sha256sum $(BUILD)/6_final.def | cut -c1-12); \
-	if [ $$sum = $(RECORDED_DEF_$(notdir $(BUILD))) ]; then \
-	  echo "$(notdir $(BUILD)): final DEF sha256 $$sum..., as recorded"; \
-	else \
-	  echo "$(notdir $(BUILD)): final DEF sha256 $$sum..., recorded $(RECORDED_DEF_$(notdir $(BUILD)))..."; exit 1; \
-	fi
 
 signoff:
 	@status=0; \
-	if [ -z "$(SIGNOFF_ALL)" ] && $(MAKE) --no-print-directory recorded-def; then \
-	  echo "$(DESIGN): the recorded sign-off stands"; \
-	else \
-	  $(MAKE) --no-print-directory signoff-level || status=1; \
-	fi; \
-	for eco in $(SIGNOFF_ECOS); do \
-	  if [ -z "$(SIGNOFF_ALL)" ] && $(MAKE) --no-print-directory eco-recorded-def ECO=$$eco; then \
-	    echo "$(DESIGN)_$$eco: the recorded sign-off stands"; \
-	  else \
-	    $(MAKE) --no-print-directory eco-signoff-level ECO=$$eco || status=1; \
-	  fi; \
-	done; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) --no-print-directory variant-signoff-level VARIANT=$$variant || status=1; \
 	done; \
@@ -849,7 +818,7 @@ signoff:
 
 LEVEL_CHECKS ?= check own unit equiv-gating routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise \
   head-latency-short
-signoff-level: final views
+signoff-level: final views $(LEVEL_SOURCES)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k $(LEVEL_CHECKS) || status=1; \
 	exit $$status
@@ -905,6 +874,12 @@ RELEASE_1.2 := 2c552dc
 RELEASE_1.2_DEF_SHA256 := e680eace8257
 RELEASE_2.0 := 0259fd7
 RELEASE_2.0_DEF_SHA256 := 7f234005f730
+# 2.2 (the metal-only change eco/eco2 on 2.1's layout) and 3.0 (the
+# configuration c32) from the last commit at which both are built.
+RELEASE_2.2 := aefa6cc
+RELEASE_2.2_DEF_SHA256 := cc28526d2071
+RELEASE_3.0 := aefa6cc
+RELEASE_3.0_DEF_SHA256 := 5ebbccb79ca5
 RELEASES := build/releases
 
 $(RELEASES)/%/src/Makefile:
@@ -932,6 +907,20 @@ release-2.0: $(RELEASES)/2.0/src/Makefile
 	  || { echo "release-2.0: final DEF is not that of the recorded run"; exit 1; }
 	@echo "release-2.0: final DEF sha256 $$(sha256sum $(RELEASES)/2.0/src/build/gse_dedup/6_final.def | cut -c1-12)..., as recorded"
 
+release-2.2: $(RELEASES)/2.2/src/Makefile
+	$(MAKE) -C $(RELEASES)/2.2/src THREADS=8 final
+	$(MAKE) -C $(RELEASES)/2.2/src THREADS=8 eco-final ECO=eco2
+	$(MAKE) -C $(RELEASES)/2.2/src THREADS=8 eco-views ECO=eco2
+	@sha256sum $(RELEASES)/2.2/src/build/gse_dedup_eco2/6_final.def | grep -q '^$(RELEASE_2.2_DEF_SHA256)' \
+	  || { echo "release-2.2: final DEF is not that of the recorded run"; exit 1; }
+	@echo "release-2.2: final DEF sha256 $$(sha256sum $(RELEASES)/2.2/src/build/gse_dedup_eco2/6_final.def | cut -c1-12)..., as recorded"
+
+release-3.0: $(RELEASES)/3.0/src/Makefile
+	$(MAKE) -C $(RELEASES)/3.0/src THREADS=8 variant-views VARIANT=c32
+	@sha256sum $(RELEASES)/3.0/src/build/gse_dedup_c32/6_final.def | grep -q '^$(RELEASE_3.0_DEF_SHA256)' \
+	  || { echo "release-3.0: final DEF is not that of the recorded run"; exit 1; }
+	@echo "release-3.0: final DEF sha256 $$(sha256sum $(RELEASES)/3.0/src/build/gse_dedup_c32/6_final.def | cut -c1-12)..., as recorded"
+
 # The signal pins of release 1.1's abstract, which the floorplan keeps.
 pin-table: release-1.1
 	python3 scripts/pin_table.py $(RELEASES)/1.1/src/build/gse_dedup_eco1/views/$(DESIGN).lef flow/pins.tsv
@@ -939,8 +928,8 @@ pin-table: release-1.1
 # The abstract and hand-off constraints against those of the release before:
 # pins, outline and port budgets must be the same. At an ECO's level the
 # release before is the frozen design.
-REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/2.0/src/build/gse_dedup/views)
-REFERENCE_BUILD ?= $(if $(ECO),,release-2.0)
+REFERENCE_VIEWS ?= $(if $(ECO),$(BASE_BUILD)/views,$(RELEASES)/2.2/src/build/gse_dedup_eco2/views)
+REFERENCE_BUILD ?= $(if $(ECO),,release-2.2)
 COMPARE_FLAGS ?= $(if $(ECO),,--release)
 
 # A new release, and an ECO, must also meet the hand-off constraints of the

@@ -3,7 +3,7 @@
 `define GSE_DEDUP_CARRIERS 16
 `endif
 `ifndef GSE_DEDUP_GAP_TIMEOUT_LIMIT
-`define GSE_DEDUP_GAP_TIMEOUT_LIMIT 4095
+`define GSE_DEDUP_GAP_TIMEOUT_LIMIT 2303
 `endif
 module gse_dedup #(
   parameter int CARRIERS = `GSE_DEDUP_CARRIERS,

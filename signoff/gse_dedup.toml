@@ -1,5 +1,10 @@
 include = ["signoff/gse_dedup.limits.toml", "signoff/gse_dedup.sources.toml"]
-design = "design.json"
+design = "$sources/design.json"
+
+# The copy of the sources that make writes, whose bench holds the runs of
+# the GAP_TIMEOUT limit (level/bench.patch).
+[vars]
+sources = "build/gse_dedup/src"
 
 [files]
 synth = "build/gse_dedup/synth.v"
@@ -32,6 +37,12 @@ output_ns = [0.0, 10.0]
 # run skip_recovery).
 [[goal]]
 figure = "bench_skip_recovery_lost"
+max = 0
+
+# Release 2.2: fragments lost after the skip with GAP_TIMEOUT written above
+# its limit (bench run skip_over_limit).
+[[goal]]
+figure = "bench_skip_over_limit_lost"
 max = 0
 
 # Release 2.0: the faster grade's core_clk period.
