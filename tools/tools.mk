@@ -260,6 +260,18 @@ HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_
 HEAD_LATENCY_SHORT_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency_short.log,LATENCY PASS,\
   +limit=$(LATENCY_LIMIT) +short_first)
 
+# Cases of tests/port_faults_tb.sv, judged at the ports: the egress rate after
+# a one-word first slot and over short slots, frames on path A right behind an
+# ENABLE write and behind a held RESYNC or disable, and a PDU longer than
+# WINDOW/2 behind another carrier's held fragment.
+# $(call PORT_FAULT_RUN,CASE) runs one case.
+PORT_FAULT_RUN = $(call SIM_CHECK,port_faults_tb,$(SIM_RTL),$(SIM_DIR)/port_$(1).log,PORT PASS $(1),+case=$(1))
+PORT_RATE_FIRST_SLOT_RUN = @$(call PORT_FAULT_RUN,rate_first_slot)
+PORT_ENABLE_WRITE_RUN = @$(call PORT_FAULT_RUN,enable_write)
+PORT_RATE_SHORT_SLOTS_RUN = @$(call PORT_FAULT_RUN,rate_short_slots)
+PORT_HELD_RESYNC_RUN = @$(call PORT_FAULT_RUN,held_resync)
+PORT_LONG_PDU_RUN = @$(call PORT_FAULT_RUN,long_pdu)
+
 # SCAN SHIFT
 # The placed netlist runs in the simulator on the kit's cell and SRAM models,
 # with the expected chain lengths from the placement log.
