@@ -48,7 +48,8 @@ FLOW_COMMON := flow/setup.tcl
   full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 release-2.2 release-3.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
-  handoff rename-views-cases head-latency-short level-sources release-2.2 release-3.0
+  handoff rename-views-cases head-latency-short level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
+  port-rate-short-slots port-held-resync port-long-pdu port-faults
 
 all: place
 
@@ -477,6 +478,32 @@ full-rate-long-pdu:
 
 full-rate-skew:
 	$(FULL_RATE_SKEW_RUN)
+
+# Cases at the ports, one target each, and all of them in port-faults, which
+# fails when any fails.
+PORT_FAULT_TARGETS := port-rate-first-slot port-enable-write port-rate-short-slots port-held-resync port-long-pdu
+
+port-rate-first-slot:
+	$(PORT_RATE_FIRST_SLOT_RUN)
+
+port-enable-write:
+	$(PORT_ENABLE_WRITE_RUN)
+
+port-rate-short-slots:
+	$(PORT_RATE_SHORT_SLOTS_RUN)
+
+port-held-resync:
+	$(PORT_HELD_RESYNC_RUN)
+
+port-long-pdu:
+	$(PORT_LONG_PDU_RUN)
+
+port-faults:
+	@status=0; \
+	for step in $(PORT_FAULT_TARGETS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; status=1; }; \
+	done; \
+	exit $$status
 
 # The gap-skip runs of an ECO's patched tests: one carrier and the spread at
 # the reset timeout, one carrier at the timeout's limit and above it.

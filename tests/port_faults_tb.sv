@@ -1,0 +1,918 @@
+// Directed cases at the ports on the egress rate, configuration writes in frame order and long PDUs.
+`timescale 1ns/1ps
+
+module port_faults_tb;
+
+`ifdef GSE_DEDUP_CARRIERS
+  localparam int CARRIERS = `GSE_DEDUP_CARRIERS;
+`else
+  localparam int CARRIERS = 16;
+`endif
+  localparam int WINDOW = 512 / CARRIERS;
+  localparam int TIMEOUT_CYCLES = 256 * 16;  // GAP_TIMEOUT at its reset value
+  localparam real CORE_PERIOD = 7.50;
+
+  // CLOCKS
+  // rx_a_shift delays path A's next rising edge once, to set its phase
+  // against core_clk.
+  logic core_clk = 1'b0;
+  logic rx_a_clk = 1'b0;
+  logic rx_b_clk = 1'b0;
+  real  rx_a_shift = 0.0;
+
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+
+  initial begin
+    #3.1;
+    forever begin
+      #4.9995 rx_a_clk = 1'b1;
+      #4.9995 rx_a_clk = 1'b0;
+      if (rx_a_shift > 0.0) begin
+        #(rx_a_shift);
+        rx_a_shift = 0.0;
+      end
+    end
+  end
+
+  initial begin
+    #6.7;
+    forever #5.0005 rx_b_clk = ~rx_b_clk;
+  end
+
+  // DESIGN
+  logic        rst_n = 1'b0;
+  logic [31:0] rx_data [2];
+  logic        rx_valid [2];
+  logic        rx_sop [2];
+  logic        rx_eop [2];
+  logic [1:0]  rx_empty [2];
+  logic [63:0] eg_data;
+  logic        eg_valid;
+  logic        eg_ready = 1'b1;
+  logic        eg_sop;
+  logic        eg_eop;
+  logic [2:0]  eg_empty;
+  logic        eg_error;
+  logic [15:0] scan_out;
+
+  gse_dedup dut (
+    .rx_a_clk(rx_a_clk),
+    .rx_a_rst_n(1'b1),
+    .rx_a_data(rx_data[0]),
+    .rx_a_valid(rx_valid[0]),
+    .rx_a_sop(rx_sop[0]),
+    .rx_a_eop(rx_eop[0]),
+    .rx_a_empty(rx_empty[0]),
+    .rx_b_clk(rx_b_clk),
+    .rx_b_rst_n(1'b1),
+    .rx_b_data(rx_data[1]),
+    .rx_b_valid(rx_valid[1]),
+    .rx_b_sop(rx_sop[1]),
+    .rx_b_eop(rx_eop[1]),
+    .rx_b_empty(rx_empty[1]),
+    .eg_data(eg_data),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_sop(eg_sop),
+    .eg_eop(eg_eop),
+    .eg_empty(eg_empty),
+    .eg_error(eg_error),
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out)
+  );
+
+  string case_name = "rate_first_slot";
+  int    errors = 0;
+  int    core_cycle = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $error("%s: %s", case_name, message);
+  endfunction
+
+  // RX WORD QUEUES
+  // Frames pushed in one time step go out back to back, one word an rx
+  // cycle, with no idle word between them.
+  typedef byte unsigned bytes_t[$];
+
+  typedef struct {
+    logic [31:0] data;
+    logic        valid;
+    logic        sop;
+    logic        eop;
+    logic [1:0]  empty;
+    int          key;  // fragment on the path, or -1
+  } rx_word_t;
+
+  rx_word_t rx_queue [2][$];
+  int       tag_cycle [int];  // first core cycle a copy's tag was on a path
+
+  task automatic drive_next(input int path);
+    rx_word_t word;
+    if (rx_queue[path].size() == 0) begin
+      rx_data[path] = '0;
+      rx_valid[path] = 1'b0;
+      rx_sop[path] = 1'b0;
+      rx_eop[path] = 1'b0;
+      rx_empty[path] = '0;
+      return;
+    end
+    word = rx_queue[path].pop_front();
+    rx_data[path] = word.data;
+    rx_valid[path] = word.valid;
+    rx_sop[path] = word.sop;
+    rx_eop[path] = word.eop;
+    rx_empty[path] = word.empty;
+    if (word.sop && word.key >= 0 && !tag_cycle.exists(word.key)) begin
+      tag_cycle[word.key] = core_cycle;
+    end
+  endtask
+
+  always @(negedge rx_a_clk) drive_next(0);
+  always @(negedge rx_b_clk) drive_next(1);
+
+  function automatic void push_bytes(input int path, input bytes_t frame, input int key);
+    int words;
+    words = (frame.size() + 3) / 4;
+    for (int index = 0; index < words; index++) begin
+      rx_word_t word;
+      for (int lane = 0; lane < 4; lane++) begin
+        word.data[31 - 8 * lane -: 8] = 4 * index + lane < frame.size() ? frame[4 * index + lane] : 8'h00;
+      end
+      word.valid = 1'b1;
+      word.sop = index == 0;
+      word.eop = index == words - 1;
+      word.empty = index == words - 1 ? 2'(4 * words - frame.size()) : 2'd0;
+      word.key = key;
+      rx_queue[path].push_back(word);
+    end
+  endfunction
+
+  function automatic void push_idle(input int path, input int words);
+    rx_word_t word;
+    word = '{data: '0, valid: 1'b0, sop: 1'b0, eop: 1'b0, empty: 2'd0, key: -1};
+    repeat (words) rx_queue[path].push_back(word);
+  endfunction
+
+  // Fragments without S carry label type 3, because S, E and label type all
+  // zero mark padding.
+  function automatic void push_fragment_frame(input int path, input int carrier, input int counter, input bit s,
+                                              input bit e, input bytes_t field, input byte unsigned fragment_id,
+                                              input int key);
+    bytes_t frame;
+    bit [11:0] gse_length;
+    gse_length = 12'(field.size() + ((s && e) ? 0 : 1));
+    frame.push_back(8'(carrier << 3));
+    frame.push_back(8'h00);
+    frame.push_back(8'(counter >> 8));
+    frame.push_back(8'(counter));
+    frame.push_back({s, e, s ? 2'd0 : 2'd3, gse_length[11:8]});
+    frame.push_back(gse_length[7:0]);
+    if (!(s && e)) begin
+      frame.push_back(fragment_id);
+    end
+    foreach (field[i]) begin
+      frame.push_back(field[i]);
+    end
+    push_bytes(path, frame, key);
+  endfunction
+
+  // A configuration frame on path A: the tag with config set, then one
+  // register write a word.
+  function automatic void push_config(input logic [31:0] writes[$]);
+    bytes_t frame;
+    frame = '{8'h04, 8'h00, 8'h00, 8'h00};
+    foreach (writes[i]) begin
+      for (int lane = 3; lane >= 0; lane--) begin
+        frame.push_back(writes[i][8 * lane +: 8]);
+      end
+    end
+    push_bytes(0, frame, -1);
+  endfunction
+
+  function automatic logic [31:0] enable_write(input int carrier, input bit enable);
+    logic [15:0] bits;
+    bits = 16'hFFFF;
+    bits[carrier % 16] = enable;
+    return {carrier < 16 ? 8'h02 : 8'h03, 8'h00, bits};
+  endfunction
+
+  task automatic wait_sent();
+    wait (rx_queue[0].size() == 0 && rx_queue[1].size() == 0);
+    repeat (2) @(posedge core_clk);
+  endtask
+
+  // PDUS
+  // Every PDU starts with a 16-bit number, carrier * 2048 + its sequence on
+  // the carrier, by which its egress words are found. A fragmented PDU ends
+  // with the GSE CRC-32, so that the joined data fields leave a remainder
+  // of zero.
+  typedef struct {
+    int     carrier;
+    int     counter;
+    int     lengths[$];
+    bytes_t bytes;
+    int     whole;      // times it left whole with eg_error low
+    int     cut;        // times it left with eg_error set
+    int     cut_bytes;
+    int     sop_cycle;
+    int     eop_cycle;
+    int     words;
+    int     idle;       // cycles without eg_valid inside it while eg_ready was high
+  } pdu_t;
+
+  pdu_t pdus [int];
+  int   pdu_sequence [32];
+  int   next_counter [32];
+  int   stray_pdus = 0;
+
+  function automatic bit [31:0] crc32(input bytes_t bytes);
+    bit [31:0] crc = '1;
+    foreach (bytes[i]) begin
+      crc ^= {bytes[i], 24'd0};
+      repeat (8) begin
+        crc = crc[31] ? (crc << 1) ^ 32'h04C1_1DB7 : crc << 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  // lengths gives each fragment's data field, starting at the carrier's next
+  // counter.
+  function automatic int new_pdu(input int carrier, input int lengths[$]);
+    pdu_t pdu;
+    int id;
+    int total;
+    int payload;
+    bit [31:0] crc;
+    id = carrier * 2048 + pdu_sequence[carrier];
+    pdu_sequence[carrier] = (pdu_sequence[carrier] + 1) % 2048;
+    total = 0;
+    foreach (lengths[i]) begin
+      total += lengths[i];
+    end
+    payload = lengths.size() > 1 ? total - 4 : total;
+    if (payload < 2) begin
+      $fatal(1, "PORT FAIL %s: a PDU of %0d bytes cannot hold its number", case_name, total);
+    end
+    pdu.carrier = carrier;
+    pdu.counter = next_counter[carrier];
+    pdu.lengths = lengths;
+    pdu.bytes = '{8'(id >> 8), 8'(id)};
+    for (int i = 2; i < payload; i++) begin
+      pdu.bytes.push_back(8'(id + 37 * i));
+    end
+    if (lengths.size() > 1) begin
+      crc = crc32(pdu.bytes);
+      for (int i = 3; i >= 0; i--) begin
+        pdu.bytes.push_back(crc[8 * i +: 8]);
+      end
+    end
+    pdu.whole = 0;
+    pdu.cut = 0;
+    pdu.cut_bytes = 0;
+    pdu.sop_cycle = -1;
+    pdu.eop_cycle = -1;
+    pdu.words = 0;
+    pdu.idle = 0;
+    pdus[id] = pdu;
+    next_counter[carrier] = (next_counter[carrier] + lengths.size()) % 65536;
+    return id;
+  endfunction
+
+  function automatic int packet(input int carrier);
+    return new_pdu(carrier, '{2});
+  endfunction
+
+  function automatic int key_of(input int id, input int fragment);
+    return id * 64 + fragment;
+  endfunction
+
+  // path 2 sends the fragment as copies on both paths.
+  function automatic void push_fragment(input int path, input int id, input int fragment);
+    bytes_t field;
+    int position;
+    int last;
+    position = 0;
+    for (int i = 0; i < fragment; i++) begin
+      position += pdus[id].lengths[i];
+    end
+    for (int i = 0; i < pdus[id].lengths[fragment]; i++) begin
+      field.push_back(pdus[id].bytes[position + i]);
+    end
+    last = pdus[id].lengths.size() - 1;
+    for (int copy = 0; copy < 2; copy++) begin
+      if (path == 2 || path == copy) begin
+        push_fragment_frame(copy, pdus[id].carrier, (pdus[id].counter + fragment) % 65536, fragment == 0,
+                            fragment == last, field, 8'(id), key_of(id, fragment));
+      end
+    end
+  endfunction
+
+  function automatic void push_pdu(input int path, input int id);
+    for (int fragment = 0; fragment < pdus[id].lengths.size(); fragment++) begin
+      push_fragment(path, id, fragment);
+    end
+  endfunction
+
+  function automatic bit resolved(input int id);
+    return pdus[id].whole + pdus[id].cut > 0;
+  endfunction
+
+  task automatic wait_resolved(input int ids[$], input int cycles);
+    int start;
+    bit done;
+    start = core_cycle;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      foreach (ids[i]) begin
+        done &= resolved(ids[i]);
+      end
+    end while (!done && core_cycle < start + cycles);
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // EGRESS
+  // With hold_after_sop set, eg_ready falls after the next eg_sop word is
+  // taken.
+  bytes_t egress_bytes;
+  bit     egress_open = 1'b0;
+  int     egress_sop_cycle;
+  int     egress_words;
+  int     egress_idle;
+  bit     hold_after_sop = 1'b0;
+
+  function automatic string field_text(input bytes_t bytes);
+    string text;
+    text = "";
+    foreach (bytes[i]) begin
+      text = {text, $sformatf("%02h", bytes[i])};
+      if (i == 9) begin
+        return {text, "..."};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string list_text(input int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, i == 0 ? "" : ",", $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic void pdu_left(input bytes_t bytes, input logic error);
+    int id;
+    bit same;
+    id = -1;
+    if (bytes.size() >= 2) begin
+      id = int'({bytes[0], bytes[1]});
+    end
+    if (id < 0 || !pdus.exists(id)) begin
+      stray_pdus++;
+      fail($sformatf("a PDU of %0d bytes (%s) left in cycle %0d that was never sent", bytes.size(),
+                     field_text(bytes), core_cycle));
+      return;
+    end
+    same = bytes.size() == pdus[id].bytes.size();
+    foreach (bytes[i]) begin
+      if (same && bytes[i] != pdus[id].bytes[i]) begin
+        same = 1'b0;
+      end
+    end
+    if (!error && !same) begin
+      fail($sformatf("carrier %0d counter %0d left with %0d of its %0d bytes changed or missing, eg_error low",
+                     pdus[id].carrier, pdus[id].counter, bytes.size(), pdus[id].bytes.size()));
+    end
+    if (error || !same) begin
+      pdus[id].cut++;
+      pdus[id].cut_bytes = bytes.size();
+    end else begin
+      pdus[id].whole++;
+    end
+    pdus[id].sop_cycle = egress_sop_cycle;
+    pdus[id].eop_cycle = core_cycle;
+    pdus[id].words = egress_words;
+    pdus[id].idle = egress_idle;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (rst_n && eg_valid === 1'b1 && eg_ready) begin
+      if (eg_sop) begin
+        if (egress_open) begin
+          fail($sformatf("eg_sop in cycle %0d inside a PDU", core_cycle));
+        end
+        egress_bytes = {};
+        egress_open = 1'b1;
+        egress_sop_cycle = core_cycle;
+        egress_words = 0;
+        egress_idle = 0;
+        if (hold_after_sop) begin
+          eg_ready <= 1'b0;
+          hold_after_sop = 1'b0;
+        end
+      end
+      if (!egress_open) begin
+        fail($sformatf("egress word %h in cycle %0d outside a PDU", eg_data, core_cycle));
+      end else begin
+        egress_words++;
+        for (int lane = 0; lane < (eg_eop ? 8 - eg_empty : 8); lane++) begin
+          egress_bytes.push_back(eg_data[63 - 8 * lane -: 8]);
+        end
+        if (eg_eop) begin
+          egress_open = 1'b0;
+          pdu_left(egress_bytes, eg_error);
+        end
+      end
+    end else if (rst_n && egress_open && eg_ready) begin
+      egress_idle++;
+    end
+  end
+
+  // RESET
+  // Each part of a case starts from reset, so that one part's losses do not
+  // reach the next.
+  task automatic restart();
+    rst_n = 1'b0;
+    eg_ready = 1'b1;
+    hold_after_sop = 1'b0;
+    egress_open = 1'b0;
+    rx_queue[0].delete();
+    rx_queue[1].delete();
+    foreach (next_counter[carrier]) begin
+      next_counter[carrier] = 100 * carrier + 40;
+    end
+    repeat (4) @(posedge core_clk);
+    #1 rst_n = 1'b1;
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // RATE
+  // One PDU on path A with its first fragment last, so that it is whole in
+  // the banks before the release can open it. Returns the cycles without
+  // eg_valid inside it.
+  task automatic rate_pdu(input string label, input int carrier, input int lengths[$], output int idle);
+    int id;
+    int words;
+    int total;
+    id = new_pdu(carrier, lengths);
+    for (int fragment = 1; fragment < lengths.size(); fragment++) begin
+      push_fragment(0, id, fragment);
+    end
+    push_fragment(0, id, 0);
+    wait_resolved('{id}, 3000);
+    total = pdus[id].bytes.size();
+    words = (total + 7) / 8;
+    idle = -1;
+    if (pdus[id].whole != 1 || pdus[id].cut != 0) begin
+      fail($sformatf("%s: PDU of data fields %s left whole %0d times, cut %0d times", label, list_text(lengths),
+                     pdus[id].whole, pdus[id].cut));
+      return;
+    end
+    idle = pdus[id].idle;
+    $display("case %s, %s: fields %s, %0d words in cycles %0d to %0d, %0d without eg_valid", case_name, label,
+             list_text(lengths), pdus[id].words, pdus[id].sop_cycle, pdus[id].eop_cycle, idle);
+    if (pdus[id].words != words || pdus[id].eop_cycle - pdus[id].sop_cycle + 1 != words + idle) begin
+      fail($sformatf("%s: %0d words where %0d were due", label, pdus[id].words, words));
+    end
+  endtask
+
+  // The carrier's head is set by a one-word packet ahead of the case.
+  task automatic set_head(input int carrier);
+    int id;
+    id = packet(carrier);
+    push_fragment(0, id, 0);
+    wait_resolved('{id}, 3000);
+    if (pdus[id].whole != 1) begin
+      fail($sformatf("carrier %0d: the packet that sets the head did not leave", carrier));
+    end
+  endtask
+
+  task automatic run_rate_first_slot();
+    int idle;
+    int gaps;
+    string sizes;
+    set_head(3);
+    rate_pdu("one-word first slot", 3, '{8, 16, 24}, idle);
+    if (idle != 0) begin
+      fail($sformatf("one-word first slot: %0d cycles without eg_valid inside a 6-word PDU with eg_ready high", idle));
+    end
+    $display("FIGURE rate_first_slot_idle_cycles %0d", idle);
+
+    // First fragments of 1 to 16 bytes, next slots of two words or more
+    gaps = 0;
+    sizes = "";
+    for (int first = 1; first <= 16; first++) begin
+      rate_pdu($sformatf("first fragment %0d bytes", first), 3, '{first, 16, 24}, idle);
+      if (idle != 0) begin
+        gaps++;
+        sizes = {sizes, $sformatf(" %0d,16,24", first)};
+      end
+      rate_pdu($sformatf("first fragment %0d bytes", first), 3, '{first, 40, 16}, idle);
+      if (idle != 0) begin
+        gaps++;
+        sizes = {sizes, $sformatf(" %0d,40,16", first)};
+      end
+    end
+    $display("FIGURE rate_first_slot_sweep_pdus_with_gap %0d", gaps);
+    if (gaps != 0) begin
+      fail($sformatf("sweep: %0d of 32 PDUs with eg_valid low inside them (fields%s)", gaps, sizes));
+    end
+  endtask
+
+  task automatic run_rate_short_slots();
+    int lists[$][$];
+    int idle;
+    int gaps;
+    lists = '{'{36, 9, 17, 18}, '{34, 9, 10, 16}, '{25, 20, 9, 54}, '{10, 9, 12, 11}, '{12, 11, 43, 25, 54}};
+    gaps = 0;
+    set_head(9);
+    foreach (lists[i]) begin
+      rate_pdu($sformatf("PDU %0d", i + 1), 9, lists[i], idle);
+      if (idle != 0) begin
+        gaps++;
+        fail($sformatf("fields %s: %0d cycles without eg_valid inside the PDU with eg_ready high", list_text(lists[i]),
+                       idle));
+      end
+    end
+    $display("FIGURE rate_short_slots_pdus_with_gap %0d", gaps);
+  endtask
+
+  // ENABLE WRITE
+  // Carrier c is disabled, and after 200 cycles a frame enabling it is sent
+  // on path A, directly followed by a one-word packet of c. Path A's rising
+  // edges are moved so that the enabling frame's tag word meets core_clk at
+  // 16 phases over its period.
+  localparam int ENABLE_TRIALS = 16;
+  int enable_idle = 0;  // idle rx words between the two frames
+
+  task automatic set_rx_a_phase(input real phase);
+    real edge_time;
+    real now;
+    @(negedge rx_a_clk);
+    // The first edge after the shift is the second rising edge from here.
+    edge_time = $realtime + 3.0 * 4.9995 - CORE_PERIOD / 2.0;
+    now = edge_time - CORE_PERIOD * $floor(edge_time / CORE_PERIOD);
+    #0.01;
+    rx_a_shift = phase - now + (phase < now ? CORE_PERIOD : 0.0) + 0.001;
+  endtask
+
+  task automatic run_enable_write();
+    int lost;
+    string phases;
+    lost = 0;
+    phases = "";
+    for (int trial = 0; trial < ENABLE_TRIALS; trial++) begin
+      int carrier;
+      int id;
+      real phase;
+      carrier = CARRIERS > 16 && trial % 2 == 1 ? 21 : 5;
+      push_config('{enable_write(carrier, 1'b0)});
+      repeat (200) @(posedge core_clk);
+
+      phase = 0.2 + trial * CORE_PERIOD / ENABLE_TRIALS;
+      next_counter[carrier] = (4000 + 997 * trial) % 65536;
+      id = packet(carrier);
+      set_rx_a_phase(phase);
+      push_config('{32'h0200_FFFF | (carrier < 16 ? 32'h0 : 32'h0100_0000)});
+      push_idle(0, enable_idle);
+      push_fragment(0, id, 0);
+      wait_resolved('{id}, 600);
+      $display("case %s, trial %0d: carrier %0d counter %0d, rx phase %0.2f ns, %s", case_name, trial, carrier,
+               pdus[id].counter, phase, pdus[id].whole == 1 ? "left" : "never left");
+      if (pdus[id].whole != 1) begin
+        lost++;
+        phases = {phases, $sformatf(" %0.2f", phase)};
+      end
+    end
+    $display("FIGURE enable_write_packets_lost %0d", lost);
+    if (lost != 0) begin
+      fail($sformatf("%0d of %0d packets sent directly behind the ENABLE write never left (rx phases%s ns)", lost,
+                     ENABLE_TRIALS, phases));
+    end
+  endtask
+
+  // HELD CHANGE
+  // Carrier c sends a PDU of WINDOW/2 fragments of 61 bytes on path A.
+  // eg_ready falls after its first word, and a RESYNC of c (or a disable
+  // and an enable) follows on path A with two one-word packets of c. eg_ready
+  // rises 300 cycles later.
+  task automatic held_trial(input string variant, input int carrier, output int lost);
+    int lengths[$];
+    int id;
+    int first;
+    int second;
+    lengths = {};
+    repeat (WINDOW / 2) lengths.push_back(61);
+    id = new_pdu(carrier, lengths);
+    first = packet(carrier);
+    second = packet(carrier);
+    hold_after_sop = 1'b1;
+    push_pdu(0, id);
+    for (int cycle = 0; cycle < 3000 && eg_ready; cycle++) begin
+      @(posedge core_clk);
+    end
+    if (eg_ready) begin
+      fail($sformatf("%s of carrier %0d: the PDU never opened", variant, carrier));
+    end
+
+    case (variant)
+      "resync": push_config('{{8'h04, 19'd0, 5'(carrier)}});
+      "disable and enable": push_config('{enable_write(carrier, 1'b0), enable_write(carrier, 1'b1)});
+      default: begin
+        push_config('{enable_write(carrier, 1'b0)});
+        push_config('{enable_write(carrier, 1'b1)});
+      end
+    endcase
+    push_fragment(0, first, 0);
+    push_fragment(0, second, 0);
+    repeat (300) @(posedge core_clk);
+    @(negedge core_clk);
+    eg_ready = 1'b1;
+    wait_resolved('{id, first, second}, 4000);
+
+    lost = (pdus[first].whole != 1) + (pdus[second].whole != 1);
+    $display("case %s, %s of carrier %0d: PDU of %0d fragments %s, packets at counters %0d and %0d %s and %s",
+             case_name, variant, carrier, WINDOW / 2, pdus[id].whole == 1 ? "whole" : "not whole",
+             pdus[first].counter, pdus[second].counter, pdus[first].whole == 1 ? "left" : "lost",
+             pdus[second].whole == 1 ? "left" : "lost");
+    if (pdus[id].whole != 1) begin
+      fail($sformatf("%s of carrier %0d: the open PDU left whole %0d times, cut %0d times", variant, carrier,
+                     pdus[id].whole, pdus[id].cut));
+    end
+    if (pdus[first].whole == 1 && pdus[second].whole == 1 && pdus[second].eop_cycle < pdus[first].eop_cycle) begin
+      fail($sformatf("%s of carrier %0d: the packets left out of order", variant, carrier));
+    end
+  endtask
+
+  task automatic run_held_resync();
+    string variants[$];
+    int carriers[$];
+    int lost;
+    int trials;
+    int failed;
+    variants = '{"resync", "disable and enable", "disable, then enable"};
+    carriers = '{1, 6, 11, CARRIERS - 2};
+    trials = 0;
+    failed = 0;
+    foreach (variants[v]) begin
+      int variant_lost;
+      variant_lost = 0;
+      foreach (carriers[c]) begin
+        restart();
+        held_trial(variants[v], carriers[c], lost);
+        trials++;
+        variant_lost += lost;
+        failed += lost != 0;
+      end
+      $display("FIGURE held_resync_packets_lost %0d of %0d (%s)", variant_lost, 2 * carriers.size(), variants[v]);
+    end
+    if (failed != 0) begin
+      fail($sformatf("packets behind the held write lost in %0d of %0d trials", failed, trials));
+    end
+  endtask
+
+  // LONG PDU
+  // Copies on both paths and the smallest frames. Carrier L sends all but
+  // the last fragment of a PDU of WINDOW/2 + 2 (first and last fragment 4
+  // bytes, the rest 1), carrier H sends WINDOW + 1 one-word packets, and L
+  // sends its last fragment.
+  localparam int LONG_L = 0;
+  localparam int LONG_H = 1;
+
+  function automatic int long_pdu(input int carrier, input int fragments);
+    int lengths[$];
+    lengths = '{4};
+    repeat (fragments - 2) lengths.push_back(1);
+    lengths.push_back(4);
+    return new_pdu(carrier, lengths);
+  endfunction
+
+  // Background PDUs of 1 to 8 fragments, one fragment a carrier in turn.
+  function automatic void background(input int fragments, input int skip[$], inout int ids[$]);
+    int current [32];
+    int sent [32];
+    int carriers[$];
+    int count;
+    foreach (current[carrier]) begin
+      current[carrier] = -1;
+    end
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      if (!(carrier inside {skip})) begin
+        carriers.push_back(carrier);
+      end
+    end
+    count = 0;
+    while (count < fragments) begin
+      foreach (carriers[i]) begin
+        int carrier;
+        carrier = carriers[i];
+        if (current[carrier] < 0) begin
+          int size;
+          int lengths[$];
+          size = 1 + (carrier + 3 * pdu_sequence[carrier]) % 8;
+          if (size == 1) begin
+            lengths = '{2};
+          end else begin
+            repeat (size) lengths.push_back(1);
+            if (size < 6) lengths[size - 1] = 7 - size;
+          end
+          current[carrier] = new_pdu(carrier, lengths);
+          sent[carrier] = 0;
+          ids.push_back(current[carrier]);
+        end
+        push_fragment(2, current[carrier], sent[carrier]);
+        sent[carrier]++;
+        count++;
+        if (sent[carrier] == pdus[current[carrier]].lengths.size()) begin
+          current[carrier] = -1;
+        end
+      end
+    end
+    // Finish the open PDUs
+    foreach (carriers[i]) begin
+      int carrier;
+      carrier = carriers[i];
+      while (current[carrier] >= 0) begin
+        push_fragment(2, current[carrier], sent[carrier]);
+        sent[carrier]++;
+        if (sent[carrier] == pdus[current[carrier]].lengths.size()) begin
+          current[carrier] = -1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic int fragments_of(input int ids[$]);
+    int count;
+    count = 0;
+    foreach (ids[i]) begin
+      count += pdus[ids[i]].lengths.size();
+    end
+    return count;
+  endfunction
+
+  task automatic judge_long(input string part, input int long_id, input int burst[$], input int others[$]);
+    int lost_pdus;
+    int lost_fragments;
+    int burst_lost;
+    burst_lost = 0;
+    foreach (burst[i]) begin
+      burst_lost += pdus[burst[i]].whole != 1;
+    end
+    lost_pdus = 0;
+    lost_fragments = 0;
+    foreach (others[i]) begin
+      if (pdus[others[i]].whole != 1) begin
+        lost_pdus++;
+        lost_fragments += pdus[others[i]].lengths.size();
+      end
+    end
+    $display("case %s, %s: L's PDU of %0d fragments left %s in cycle %0d, H's %0d packets %0d lost, other carriers %0d of %0d PDUs (%0d of %0d fragments) lost",
+             case_name, part, pdus[long_id].lengths.size(),
+             pdus[long_id].whole == 1 ? "whole" : pdus[long_id].cut > 0 ? "cut with eg_error" : "never",
+             pdus[long_id].eop_cycle, burst.size(), burst_lost, lost_pdus, others.size(), lost_fragments,
+             fragments_of(others));
+    $display("FIGURE long_pdu_%s_other_fragments_lost %0d", part, lost_fragments);
+    if (burst_lost != 0) begin
+      fail($sformatf("%s: %0d of H's %0d packets lost", part, burst_lost, burst.size()));
+    end
+    if (lost_pdus != 0) begin
+      fail($sformatf("%s: %0d PDUs (%0d fragments) of other carriers lost", part, lost_pdus, lost_fragments));
+    end
+  endtask
+
+  task automatic long_pattern(input int fragments, input int held, output int long_id, output int burst[$]);
+    long_id = long_pdu(LONG_L, fragments);
+    for (int fragment = 0; fragment < held; fragment++) begin
+      push_fragment(2, long_id, fragment);
+    end
+    burst = {};
+    repeat (WINDOW + 1) begin
+      burst.push_back(packet(LONG_H));
+      push_fragment(2, burst[$], 0);
+    end
+    for (int fragment = held; fragment < fragments; fragment++) begin
+      push_fragment(2, long_id, fragment);
+    end
+  endtask
+
+  task automatic run_long_pdu();
+    int long_id;
+    int burst[$];
+    int others[$];
+    int all[$];
+    int late[$];
+    int wait_cycles;
+    int last_tag;
+    int last_left;
+
+    // Alone
+    restart();
+    long_pattern(WINDOW / 2 + 2, WINDOW / 2 + 1, long_id, burst);
+    wait_sent();
+    all = burst;
+    all.push_back(long_id);
+    wait_resolved(all, 2 * TIMEOUT_CYCLES);
+    others = {};
+    judge_long("alone", long_id, burst, others);
+    if (pdus[long_id].whole != 1) begin
+      fail($sformatf("alone: L's PDU of %0d fragments left whole %0d times, cut %0d times (%0d of %0d bytes)",
+                     WINDOW / 2 + 2, pdus[long_id].whole, pdus[long_id].cut, pdus[long_id].cut_bytes,
+                     pdus[long_id].bytes.size()));
+    end
+
+    // Amid copies at full rate on every other carrier
+    restart();
+    others = {};
+    background(1000, '{LONG_L, LONG_H}, others);
+    long_pattern(WINDOW / 2 + 2, WINDOW / 2 + 1, long_id, burst);
+    background(2000, '{LONG_L, LONG_H}, others);
+    wait_sent();
+    all = others;
+    foreach (burst[i]) all.push_back(burst[i]);
+    all.push_back(long_id);
+    wait_resolved(all, 2 * TIMEOUT_CYCLES);
+    judge_long("traffic", long_id, burst, others);
+    if (pdus[long_id].whole != 1) begin
+      fail($sformatf("traffic: L's PDU of %0d fragments left whole %0d times, cut %0d times", WINDOW / 2 + 2,
+                     pdus[long_id].whole, pdus[long_id].cut));
+    end
+
+    // Streamed: a PDU of WINDOW + 4 fragments waits for its fragment
+    // WINDOW/2 + 1 while H fills its window. Only L's PDU may be lost, and
+    // H's packets must leave long before a gap timeout.
+    restart();
+    long_pattern(WINDOW + 4, WINDOW / 2 + 1, long_id, burst);
+    late = {};
+    repeat (2 * WINDOW) begin
+      late.push_back(packet(2));
+      push_fragment(2, late[$], 0);
+    end
+    wait_sent();
+    all = burst;
+    foreach (late[i]) all.push_back(late[i]);
+    wait_resolved(all, 2 * TIMEOUT_CYCLES);
+    repeat (200) @(posedge core_clk);
+    judge_long("streamed", long_id, burst, late);
+    last_tag = tag_cycle[key_of(burst[$], 0)];
+    last_left = -1;
+    foreach (burst[i]) begin
+      last_left = pdus[burst[i]].eop_cycle > last_left ? pdus[burst[i]].eop_cycle : last_left;
+    end
+    wait_cycles = last_left - last_tag;
+    $display("case %s, streamed: H's last packet sent in cycle %0d, H's packets all out by cycle %0d (%0d cycles, bound %0d, gap timeout %0d)",
+             case_name, last_tag, last_left, wait_cycles, TIMEOUT_CYCLES / 4, TIMEOUT_CYCLES);
+    $display("FIGURE long_pdu_streamed_burst_wait_cycles %0d", wait_cycles);
+    if (last_left < 0 || wait_cycles > TIMEOUT_CYCLES / 4) begin
+      fail($sformatf("streamed: H's packets out %0d cycles after its last was sent, over %0d (a quarter of the gap timeout)",
+                     wait_cycles, TIMEOUT_CYCLES / 4));
+    end
+    if (pdus[long_id].whole > 1) begin
+      fail("streamed: L's PDU left twice");
+    end
+  endtask
+
+  // RUN
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("enable_idle=%d", enable_idle));
+    for (int path = 0; path < 2; path++) begin
+      rx_data[path] = '0;
+      rx_valid[path] = 1'b0;
+      rx_sop[path] = 1'b0;
+      rx_eop[path] = 1'b0;
+      rx_empty[path] = '0;
+    end
+    $display("case %s: %0d carriers, window %0d", case_name, CARRIERS, WINDOW);
+    restart();
+
+    case (case_name)
+      "rate_first_slot": run_rate_first_slot();
+      "rate_short_slots": run_rate_short_slots();
+      "enable_write": run_enable_write();
+      "held_resync": run_held_resync();
+      "long_pdu": run_long_pdu();
+      default: $fatal(1, "PORT FAIL no case %s", case_name);
+    endcase
+
+    if (stray_pdus != 0) begin
+      fail($sformatf("%0d PDUs left that were never sent", stray_pdus));
+    end
+    if (errors != 0) begin
+      $fatal(1, "PORT FAIL %s: %0d errors", case_name, errors);
+    end
+    $display("PORT PASS %s", case_name);
+    $finish;
+  end
+
+endmodule
