@@ -262,8 +262,10 @@ HEAD_LATENCY_SHORT_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)
 
 # Cases of tests/port_faults_tb.sv, judged at the ports: the egress rate after
 # a one-word first slot and over short slots, frames on path A right behind an
-# ENABLE write and behind a held RESYNC or disable, and a PDU longer than
-# WINDOW/2 behind another carrier's held fragment.
+# ENABLE write and behind a held RESYNC or disable, a PDU longer than
+# WINDOW/2 behind another carrier's held fragment, PDUs of WINDOW and
+# WINDOW - 1 fragments back to back, a streamed PDU of WINDOW + 4 fragments
+# amid traffic, and a RESYNC or disable held by an open streamed PDU.
 # $(call PORT_FAULT_RUN,CASE) runs one case.
 PORT_FAULT_RUN = $(call SIM_CHECK,port_faults_tb,$(SIM_RTL),$(SIM_DIR)/port_$(1).log,PORT PASS $(1),+case=$(1))
 PORT_RATE_FIRST_SLOT_RUN = @$(call PORT_FAULT_RUN,rate_first_slot)
@@ -271,6 +273,9 @@ PORT_ENABLE_WRITE_RUN = @$(call PORT_FAULT_RUN,enable_write)
 PORT_RATE_SHORT_SLOTS_RUN = @$(call PORT_FAULT_RUN,rate_short_slots)
 PORT_HELD_RESYNC_RUN = @$(call PORT_FAULT_RUN,held_resync)
 PORT_LONG_PDU_RUN = @$(call PORT_FAULT_RUN,long_pdu)
+PORT_WINDOW_PDUS_RUN = @$(call PORT_FAULT_RUN,window_pdus)
+PORT_STREAMED_BACKLOG_RUN = @$(call PORT_FAULT_RUN,streamed_backlog)
+PORT_HELD_CHANGE_STREAM_RUN = @$(call PORT_FAULT_RUN,held_change_stream)
 
 # SCAN SHIFT
 # The placed netlist runs in the simulator on the kit's cell and SRAM models,
