@@ -49,7 +49,8 @@ FLOW_COMMON := flow/setup.tcl
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 release-2.2 release-3.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
   handoff rename-views-cases head-latency-short level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
-  port-rate-short-slots port-held-resync port-long-pdu port-faults
+  port-rate-short-slots port-held-resync port-long-pdu port-window-pdus port-streamed-backlog \
+  port-held-change-stream port-faults
 
 all: place
 
@@ -481,7 +482,8 @@ full-rate-skew:
 
 # Cases at the ports, one target each, and all of them in port-faults, which
 # fails when any fails.
-PORT_FAULT_TARGETS := port-rate-first-slot port-enable-write port-rate-short-slots port-held-resync port-long-pdu
+PORT_FAULT_TARGETS := port-rate-first-slot port-enable-write port-rate-short-slots port-held-resync port-long-pdu \
+  port-window-pdus port-streamed-backlog port-held-change-stream
 
 port-rate-first-slot:
 	$(PORT_RATE_FIRST_SLOT_RUN)
@@ -497,6 +499,15 @@ port-held-resync:
 
 port-long-pdu:
 	$(PORT_LONG_PDU_RUN)
+
+port-window-pdus:
+	$(PORT_WINDOW_PDUS_RUN)
+
+port-streamed-backlog:
+	$(PORT_STREAMED_BACKLOG_RUN)
+
+port-held-change-stream:
+	$(PORT_HELD_CHANGE_STREAM_RUN)
 
 port-faults:
 	@status=0; \

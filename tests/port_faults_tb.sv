@@ -130,6 +130,7 @@ module port_faults_tb;
     rx_empty[path] = word.empty;
     if (word.sop && word.key >= 0 && !tag_cycle.exists(word.key)) begin
       tag_cycle[word.key] = core_cycle;
+      note_tag(word.key / 64);
     end
   endtask
 
@@ -324,6 +325,21 @@ module port_faults_tb;
     return pdus[id].whole + pdus[id].cut > 0;
   endfunction
 
+  // A PDU waits from the cycle its last fragment is first on a path until it
+  // leaves.
+  int fragments_seen [int];  // fragments of a PDU on a path so far
+  int waiting = 0;
+
+  function automatic void note_tag(input int id);
+    if (!pdus.exists(id)) begin
+      return;
+    end
+    fragments_seen[id] = fragments_seen.exists(id) ? fragments_seen[id] + 1 : 1;
+    if (fragments_seen[id] == pdus[id].lengths.size() && !resolved(id)) begin
+      waiting++;
+    end
+  endfunction
+
   task automatic wait_resolved(input int ids[$], input int cycles);
     int start;
     bit done;
@@ -347,6 +363,8 @@ module port_faults_tb;
   int     egress_words;
   int     egress_idle;
   bit     hold_after_sop = 1'b0;
+  int     silence = 0;          // cycles of the current run without eg_valid while PDUs wait
+  int     longest_silence = 0;  // longest such run that egress ended
 
   function automatic string field_text(input bytes_t bytes);
     string text;
@@ -382,6 +400,9 @@ module port_faults_tb;
                      field_text(bytes), core_cycle));
       return;
     end
+    if (!resolved(id) && waiting > 0 && fragments_seen.exists(id) && fragments_seen[id] == pdus[id].lengths.size()) begin
+      waiting--;
+    end
     same = bytes.size() == pdus[id].bytes.size();
     foreach (bytes[i]) begin
       if (same && bytes[i] != pdus[id].bytes[i]) begin
@@ -406,6 +427,12 @@ module port_faults_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    if (rst_n && eg_valid === 1'b1 && eg_ready) begin
+      longest_silence = silence > longest_silence ? silence : longest_silence;
+      silence = 0;
+    end else if (rst_n && eg_ready && waiting > 0) begin
+      silence++;
+    end
     if (rst_n && eg_valid === 1'b1 && eg_ready) begin
       if (eg_sop) begin
         if (egress_open) begin
@@ -882,6 +909,319 @@ module port_faults_tb;
     end
   endtask
 
+  // DELIVERY
+  // Each part starts from reset with the silence figures cleared.
+  localparam int SILENCE_BOUND = TIMEOUT_CYCLES / 8;  // a stall that waits for a gap timeout is far over it
+
+  task automatic begin_part();
+    restart();
+    waiting = 0;
+    silence = 0;
+    longest_silence = 0;
+  endtask
+
+  // Fragments of the PDUs that never left whole, by carrier
+  function automatic int lost_fragments(input int ids[$], output string text);
+    int lost [32];
+    int total;
+    foreach (ids[i]) begin
+      if (pdus[ids[i]].whole == 0) begin
+        lost[pdus[ids[i]].carrier] += pdus[ids[i]].lengths.size();
+      end
+    end
+    total = 0;
+    text = "";
+    foreach (lost[carrier]) begin
+      if (lost[carrier] != 0) begin
+        text = {text, text == "" ? "" : ", ", $sformatf("carrier %0d: %0d", carrier, lost[carrier])};
+        total += lost[carrier];
+      end
+    end
+    if (text == "") begin
+      text = "none";
+    end
+    return total;
+  endfunction
+
+  // Every PDU of ids must leave whole exactly once, in order on its carrier,
+  // and egress must not stand still for long while PDUs wait.
+  task automatic judge_delivery(input string part, input int ids[$], output int lost);
+    string text;
+    int twice;
+    int last_eop [32];
+    lost = lost_fragments(ids, text);
+    $display("case %s, %s: %0d PDUs (%0d fragments), %0d fragments lost (%s), longest egress silence %0d cycles while PDUs waited",
+             case_name, part, ids.size(), fragments_of(ids), lost, text, longest_silence);
+    $display("FIGURE %s_%s_fragments_lost %0d (%s)", case_name, part, lost, text);
+    $display("FIGURE %s_%s_longest_silence_cycles %0d", case_name, part, longest_silence);
+    if (lost != 0) begin
+      fail($sformatf("%s: %0d fragments lost (%s)", part, lost, text));
+    end
+    if (longest_silence > SILENCE_BOUND) begin
+      fail($sformatf("%s: egress stood still for %0d cycles while PDUs waited, over %0d", part, longest_silence,
+                     SILENCE_BOUND));
+    end
+    twice = 0;
+    foreach (last_eop[carrier]) begin
+      last_eop[carrier] = -1;
+    end
+    foreach (ids[i]) begin
+      pdu_t pdu;
+      pdu = pdus[ids[i]];
+      twice += pdu.whole + pdu.cut > 1;
+      if (pdu.whole == 1 && pdu.cut == 0) begin
+        if (pdu.eop_cycle < last_eop[pdu.carrier]) begin
+          fail($sformatf("%s: carrier %0d counter %0d left before the PDU sent ahead of it", part, pdu.carrier,
+                         pdu.counter));
+        end
+        last_eop[pdu.carrier] = pdu.eop_cycle;
+      end
+    end
+    if (twice != 0) begin
+      fail($sformatf("%s: %0d PDUs left more than once", part, twice));
+    end
+  endtask
+
+  function automatic int uniform_pdu(input int carrier, input int fragments, input int field);
+    int lengths[$];
+    repeat (fragments) lengths.push_back(field);
+    return new_pdu(carrier, lengths);
+  endfunction
+
+  // WINDOW PDUS
+  // Carrier 0 alone sends PDUs of WINDOW and WINDOW - 1 fragments back to
+  // back, as copies on both paths without skew. With the smallest frames
+  // the next PDU's first fragment, at head + WINDOW, reaches the movers while
+  // the last slot of the PDU before is still being written.
+  task automatic window_part(input string part, input int sizes[$], input int field, input int backlog);
+    int ids[$];
+    int frame_words;
+    int start_words;
+    int lost;
+    begin_part();
+    ids = {};
+    foreach (sizes[i]) begin
+      ids.push_back(uniform_pdu(0, sizes[i], field));
+      push_pdu(2, ids[$]);
+    end
+
+    // eg_ready stays low until each path has sent backlog frames, so that
+    // the frames past the window queue in the ingress buffers. The window
+    // takes WINDOW of them, so backlog must stay under WINDOW + 32.
+    if (backlog > 0) begin
+      frame_words = 1 + (3 + field + 3) / 4;
+      start_words = rx_queue[0].size();
+      eg_ready = 1'b0;
+      wait (rx_queue[0].size() <= start_words - backlog * frame_words);
+      @(negedge core_clk);
+      eg_ready = 1'b1;
+    end
+    wait_sent();
+    wait_resolved(ids, 2 * TIMEOUT_CYCLES);
+    judge_delivery(part, ids, lost);
+  endtask
+
+  task automatic run_window_pdus();
+    int window[$];
+    int less_one[$];
+    int alternate[$];
+    int count;
+    count = 256 / WINDOW;
+    repeat (count) begin
+      window.push_back(WINDOW);
+      less_one.push_back(WINDOW - 1);
+      alternate.push_back(WINDOW);
+      alternate.push_back(WINDOW - 1);
+    end
+    window_part("window", window, 1, 0);
+    window_part("window_less_one", less_one, 1, 0);
+    window_part("alternate", alternate, 1, 0);
+    window_part("backlog", alternate, 1, WINDOW + 24);
+    window_part("backlog_20_bytes", alternate, 20, WINDOW + 24);
+  endtask
+
+  // STREAMED BACKLOG
+  // Carrier S sends a PDU of WINDOW + 4 fragments in counter order, as
+  // copies on both paths. It has to be streamed, and its fragment WINDOW
+  // comes right behind fragment WINDOW - 1.
+  localparam int STREAM_S = 2;
+
+  function automatic int other_carrier(input int skip, input int index);
+    return (skip + 1 + index % (CARRIERS - 1)) % CARRIERS;
+  endfunction
+
+  // One-fragment packets of every carrier but skip, in turn
+  function automatic void packets(input int path, input int skip, input int count, inout int ids[$]);
+    for (int i = 0; i < count; i++) begin
+      ids.push_back(packet(other_carrier(skip, i)));
+      push_fragment(path, ids[$], 0);
+    end
+  endfunction
+
+  task automatic run_streamed_backlog();
+    int ids[$];
+    int stream;
+    int lost;
+
+    // Alone, then a short PDU of S and packets of the others
+    begin_part();
+    ids = {};
+    stream = uniform_pdu(STREAM_S, WINDOW + 4, 1);
+    ids.push_back(stream);
+    push_pdu(2, stream);
+    ids.push_back(uniform_pdu(STREAM_S, 6, 1));
+    push_pdu(2, ids[$]);
+    packets(2, STREAM_S, 2 * WINDOW, ids);
+    wait_sent();
+    wait_resolved(ids, 2 * TIMEOUT_CYCLES);
+    judge_delivery("alone", ids, lost);
+
+    // Amid copies at full rate on every other carrier
+    begin_part();
+    ids = {};
+    background(40 * CARRIERS, '{STREAM_S}, ids);
+    stream = uniform_pdu(STREAM_S, WINDOW + 4, 1);
+    ids.push_back(stream);
+    push_pdu(2, stream);
+    background(60 * CARRIERS, '{STREAM_S}, ids);
+    wait_sent();
+    wait_resolved(ids, 2 * TIMEOUT_CYCLES);
+    judge_delivery("traffic", ids, lost);
+
+    // Each fragment of S followed by a packet of another carrier
+    begin_part();
+    ids = {};
+    stream = uniform_pdu(STREAM_S, WINDOW + 4, 1);
+    ids.push_back(stream);
+    for (int fragment = 0; fragment < WINDOW + 4; fragment++) begin
+      push_fragment(2, stream, fragment);
+      ids.push_back(packet(other_carrier(STREAM_S, fragment)));
+      push_fragment(2, ids[$], 0);
+    end
+    packets(2, STREAM_S, 2 * WINDOW, ids);
+    wait_sent();
+    wait_resolved(ids, 2 * TIMEOUT_CYCLES);
+    judge_delivery("interleaved", ids, lost);
+
+    // Fragments of 61 bytes, as a long IP packet is cut for the return link
+    begin_part();
+    ids = {};
+    stream = uniform_pdu(STREAM_S, WINDOW + 4, 61);
+    ids.push_back(stream);
+    push_pdu(2, stream);
+    packets(2, STREAM_S, 2 * WINDOW, ids);
+    wait_sent();
+    wait_resolved(ids, 2 * TIMEOUT_CYCLES);
+    judge_delivery("61_bytes", ids, lost);
+  endtask
+
+  // HELD CHANGE ON A STREAMED PDU
+  // Carrier c opens a PDU of WINDOW + 4 fragments on path A with its first
+  // WINDOW fragments. A RESYNC of c (or a disable and an enable) follows on
+  // path A, then the PDU's last four fragments, two packets of c and
+  // packets of every other carrier. The PDU can no longer be completed, so
+  // it must leave cut, and the tail's first fragment is the new head.
+  localparam int HELD_OTHERS = 96;
+
+  task automatic held_stream_trial(input string variant, input int carrier, output int lost, output int silence_cycles);
+    int stream;
+    int first;
+    int second;
+    int ids[$];
+    int all[$];
+    bit opened;
+    string text;
+    begin_part();
+    stream = uniform_pdu(carrier, WINDOW + 4, 1);
+    for (int fragment = 0; fragment < WINDOW; fragment++) begin
+      push_fragment(0, stream, fragment);
+    end
+    opened = 1'b0;
+    for (int cycle = 0; cycle < 3000 && !opened; cycle++) begin
+      @(posedge core_clk);
+      opened = egress_open && egress_bytes.size() >= 2 && int'({egress_bytes[0], egress_bytes[1]}) == stream;
+    end
+    if (!opened) begin
+      fail($sformatf("%s of carrier %0d: the PDU never opened", variant, carrier));
+    end
+
+    case (variant)
+      "resync": push_config('{{8'h04, 19'd0, 5'(carrier)}});
+      "disable and enable": push_config('{enable_write(carrier, 1'b0), enable_write(carrier, 1'b1)});
+      default: begin
+        push_config('{enable_write(carrier, 1'b0)});
+        push_config('{enable_write(carrier, 1'b1)});
+      end
+    endcase
+    for (int fragment = WINDOW; fragment < WINDOW + 4; fragment++) begin
+      push_fragment(0, stream, fragment);
+    end
+    first = packet(carrier);
+    push_fragment(0, first, 0);
+    second = packet(carrier);
+    push_fragment(0, second, 0);
+    ids = {};
+    packets(0, carrier, HELD_OTHERS, ids);
+    wait_sent();
+    all = ids;
+    all.push_back(first);
+    all.push_back(second);
+    all.push_back(stream);
+    wait_resolved(all, 2 * TIMEOUT_CYCLES);
+
+    all = ids;
+    all.push_back(first);
+    all.push_back(second);
+    lost = lost_fragments(all, text);
+    silence_cycles = longest_silence;
+    $display("case %s, %s of carrier %0d: PDU %s, packets of c %s and %s, %0d of %0d packets of other carriers lost, fragments lost by carrier: %s, longest egress silence %0d cycles",
+             case_name, variant, carrier,
+             pdus[stream].whole != 0 ? "whole" : pdus[stream].cut != 0 ? $sformatf("cut with eg_error in cycle %0d", pdus[stream].eop_cycle) : "never left",
+             pdus[first].whole == 1 ? "left" : "lost", pdus[second].whole == 1 ? "left" : "lost",
+             lost - (pdus[first].whole == 0) - (pdus[second].whole == 0), HELD_OTHERS, text, longest_silence);
+    if (pdus[stream].whole != 0) begin
+      fail($sformatf("%s of carrier %0d: the open PDU left whole with fragments sent behind the write", variant,
+                     carrier));
+    end else if (pdus[stream].cut != 1) begin
+      fail($sformatf("%s of carrier %0d: the open PDU left cut %0d times", variant, carrier, pdus[stream].cut));
+    end
+    if (lost != 0) begin
+      fail($sformatf("%s of carrier %0d: %0d fragments sent behind the write lost (%s)", variant, carrier, lost, text));
+    end
+    if (pdus[first].whole + pdus[first].cut > 1 || pdus[second].whole + pdus[second].cut > 1) begin
+      fail($sformatf("%s of carrier %0d: a packet of the carrier left twice", variant, carrier));
+    end
+    if (pdus[first].whole == 1 && pdus[second].whole == 1 && pdus[second].eop_cycle < pdus[first].eop_cycle) begin
+      fail($sformatf("%s of carrier %0d: the packets left out of order", variant, carrier));
+    end
+    if (longest_silence > SILENCE_BOUND) begin
+      fail($sformatf("%s of carrier %0d: egress stood still for %0d cycles while PDUs waited, over %0d", variant,
+                     carrier, longest_silence, SILENCE_BOUND));
+    end
+  endtask
+
+  task automatic run_held_change_stream();
+    string variants[$];
+    int carriers[$];
+    variants = '{"resync", "disable and enable", "disable, then enable"};
+    carriers = '{3, CARRIERS - 3};
+    foreach (variants[v]) begin
+      int variant_lost;
+      int variant_silence;
+      variant_lost = 0;
+      variant_silence = 0;
+      foreach (carriers[c]) begin
+        int lost;
+        int silence_cycles;
+        held_stream_trial(variants[v], carriers[c], lost, silence_cycles);
+        variant_lost += lost;
+        variant_silence = silence_cycles > variant_silence ? silence_cycles : variant_silence;
+      end
+      $display("FIGURE held_change_stream_fragments_lost %0d (%s)", variant_lost, variants[v]);
+      $display("FIGURE held_change_stream_longest_silence_cycles %0d (%s)", variant_silence, variants[v]);
+    end
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("case=%s", case_name));
@@ -902,6 +1242,9 @@ module port_faults_tb;
       "enable_write": run_enable_write();
       "held_resync": run_held_resync();
       "long_pdu": run_long_pdu();
+      "window_pdus": run_window_pdus();
+      "streamed_backlog": run_streamed_backlog();
+      "held_change_stream": run_held_change_stream();
       default: $fatal(1, "PORT FAIL no case %s", case_name);
     endcase
 
