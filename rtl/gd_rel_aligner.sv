@@ -1,6 +1,6 @@
 // Byte aligner that joins slot words into egress words and checks the PDU CRC.
 module gd_rel_aligner #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Slot reader that opens a PDU and requests the words of its slots from the head on.
 module gd_rel_reader #(
   parameter int CARRIERS = 16,
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +25,7 @@ module gd_rel_reader #(
   output logic [4:0]  open_carrier,
   input  logic        abort_valid,
   input  logic [4:0]  abort_carrier,
+  input  logic [CARRIERS-1:0] held_vec,  // carriers with a held fragment
   // bank reads
   output logic        rd_valid_even,
   output logic [2:0]  rd_bank_even,
@@ -53,6 +54,7 @@ module gd_rel_reader #(
   localparam int WINDOW = 512 / CARRIERS;
   localparam int SLOT_BITS = $clog2(WINDOW);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [1:0] RESERVED = 2'd1;
   localparam logic [1:0] PRESENT = 2'd2;
   localparam int STAGES = 3;               // bank read latency
 
@@ -61,11 +63,10 @@ module gd_rel_reader #(
   logic [4:0]           pdu_carrier;
   logic                 waiting;           // streamed PDU, next slot not present yet
   logic                 want;              // a word of the head slot is still to be read
-  logic                 deferred;          // head slot read in the opening cycle, advance now
+  logic                 deferred;          // head slot read whole last cycle, advance now
   logic                 reopen;            // a slot was advanced last cycle
   logic [4:0]           deferred_carrier;
-  logic                 deferred_end;
-  logic                 deferred_continue;
+  logic                 next_word;         // first word of the next slot read already
   logic                 terminate;         // end marker still to be queued
   logic [SLOT_BITS-1:0] head;
   logic [2:0]           word;
@@ -95,6 +96,9 @@ module gd_rel_reader #(
   logic                 abort_hit;
   logic                 wait_end;
   logic                 wait_resume;
+  logic                 head_reserved;
+  logic                 others_held;
+  logic                 held_end;
   logic [SLOT_BITS-1:0] open_slot;
   logic [6:0]           open_length;
   logic                 open_s;
@@ -114,6 +118,13 @@ module gd_rel_reader #(
   assign abort_hit = open_pdu & abort_valid & (abort_carrier == pdu_carrier);
   assign wait_end = open_pdu & waiting & head_present & q_head_s;
   assign wait_resume = open_pdu & waiting & head_present & ~q_head_s;
+
+  // A held fragment of another carrier stops its path, and the missing slot
+  // may be queued behind it, so a waiting PDU is ended at once. A slot being
+  // written is waited for.
+  assign head_reserved = (q_head_state == RESERVED);
+  assign others_held = |(held_vec & ~(CARRIERS'(1) << pdu_carrier[CARRIER_BITS-1:0]));
+  assign held_end = open_pdu & waiting & ~head_present & ~head_reserved & others_held;
 
   assign open_slot = q_head + SLOT_BITS'(bypass);
   assign open_length = bypass ? q_next_length : q_head_length;
@@ -135,7 +146,15 @@ module gd_rel_reader #(
   // and the registered flag, never from the query's deeper answers, so that
   // the bank arbitration does not wait on them. A read uses a granted claim of
   // its own bus and bank. A claim left unused reads its bank for nothing.
+  // The bus opposite the head slot's word claims the next slot's first word:
+  // with the last word of a slot, in the opening cycle, and while a slot read
+  // whole is advanced from a flop (carry).
   logic [SLOT_BITS-1:0] next_slot;
+  logic [2:0]           next_last_word;
+  logic                 current_end;
+  logic [2:0]           current_tail;
+  logic                 early_end;
+  logic                 continues;
   logic                 read_valid;
   logic                 read_last;
   logic [2:0]           read_bank;
@@ -145,44 +164,81 @@ module gd_rel_reader #(
   logic                 pair_valid;
   logic [2:0]           pair_bank;
   logic [8:0]           pair_row;
+  logic                 carry;
+  logic                 carry_claim;
+  logic                 carry_last;
+  logic                 carry_valid;
   logic                 open_claim;
+  logic                 open_pair_claim;
   logic [2:0]           open_bank;
   logic [8:0]           open_row;
   logic                 open_odd;
+  logic [SLOT_BITS-1:0] open_next_slot;
+  logic [2:0]           open_next_bank;
+  logic [8:0]           open_next_row;
   logic                 primary_last;
   logic                 primary_odd;
-  logic                 current_end;
-  logic [2:0]           current_tail;
 
   always_comb begin
     next_slot = head + 1'b1;
+    next_last_word = 3'((q_next_length - 7'd1) >> 3);
+    current_end = reading ? slot_end : open_e;
+    current_tail = reading ? tail : 3'(open_length - 7'd1);
+    early_end = ~current_end & next_present & q_next_s;
+    continues = ~current_end & next_present & ~q_next_s;
+
+    // head slot
     read_valid = reading & want & room_one;
     read_last = (word == last_word);
     read_bank = head[2:0] + pdu_carrier[2:0];
     read_row = {pdu_carrier[CARRIER_BITS-1:0], head[SLOT_BITS-1:3], word};
     read_odd = read_bank[0];
     pair_candidate = reading & want & room_two & read_last & ~slot_end;
-    pair_valid = pair_candidate & next_present & ~q_next_s & next_wide;
     pair_bank = read_bank + 3'd1;
-    pair_row = {pdu_carrier[CARRIER_BITS-1:0], next_slot[SLOT_BITS-1:3], 3'd0};
+    pair_row = {pdu_carrier[CARRIER_BITS-1:0], next_slot[SLOT_BITS-1:3], 2'd0, next_word};
+
+    // carry
+    // The query shows the slot after the one advanced, not the one after
+    // that, so a word that ends a slot here carries no sign that the PDU goes
+    // on. The last word of a longer slot is therefore left to the next cycle,
+    // where it pairs with the first word of the slot after it.
+    carry = deferred & open_pdu;
+    carry_claim = carry & room_one;
+    carry_last = ({2'd0, next_word} == next_last_word);
+    carry_valid = carry_claim & continues & ~(carry_last & next_word & ~q_next_e);
+
+    // opening
     open_claim = ~open_pdu & ~terminate & room_one & hint;
+    open_pair_claim = open_claim & room_two;
     open_bank = q_head[2:0] + carrier[2:0] + 3'(bypass);
     open_row = {carrier[CARRIER_BITS-1:0], open_slot[SLOT_BITS-1:3], 3'd0};
     open_odd = open_bank[0];
-    primary_last = (reading & read_last) | open_last;
-    primary_odd = reading ? read_odd : open_odd;
-    current_end = reading ? slot_end : open_e;
-    current_tail = reading ? tail : 3'(open_length - 7'd1);
+    open_next_slot = open_slot + 1'b1;
+    open_next_bank = open_bank + 3'd1;
+    open_next_row = {carrier[CARRIER_BITS-1:0], open_next_slot[SLOT_BITS-1:3], 3'd0};
+
+    pair_valid = (pair_candidate | (open_pair_claim & open_last)) & continues & next_wide;
+    primary_last = carry ? carry_last : (reading & read_last) | open_last;
+    primary_odd = reading ? read_odd ^ carry : open_odd;
   end
 
   always_comb begin
-    rd_valid_even = (read_valid & ~read_odd) | (pair_candidate & read_odd) | (open_claim & ~open_odd);
-    rd_valid_odd = (read_valid & read_odd) | (pair_candidate & ~read_odd) | (open_claim & open_odd);
+    rd_valid_even = (read_valid & ~read_odd) | ((pair_candidate | carry_claim) & read_odd)
+                    | (open_claim & ~open_odd) | (open_pair_claim & open_odd);
+    rd_valid_odd = (read_valid & read_odd) | ((pair_candidate | carry_claim) & ~read_odd)
+                   | (open_claim & open_odd) | (open_pair_claim & ~open_odd);
     if (!reading) begin
-      rd_bank_even = open_bank;
-      rd_row_even = open_row;
-      rd_bank_odd = open_bank;
-      rd_row_odd = open_row;
+      if (open_odd) begin
+        rd_bank_even = open_next_bank;
+        rd_row_even = open_next_row;
+        rd_bank_odd = open_bank;
+        rd_row_odd = open_row;
+      end else begin
+        rd_bank_even = open_bank;
+        rd_row_even = open_row;
+        rd_bank_odd = open_next_bank;
+        rd_row_odd = open_next_row;
+      end
     end else if (read_odd) begin
       rd_bank_even = pair_bank;
       rd_row_even = pair_row;
@@ -201,11 +257,12 @@ module gd_rel_reader #(
   // order. adv_valid depends on flops and the grant alone.
   logic read_grant;
   logic open_grant;
+  logic carry_grant;
   logic primary_grant;
   logic pair_grant;
   logic slot_done;
-  logic early_end;
-  logic continues;
+  logic carry_done;
+  logic carry_close;
   logic advancing;
   logic advance_end;
   logic advance_continue;
@@ -216,15 +273,16 @@ module gd_rel_reader #(
   always_comb begin
     read_grant = read_valid & (read_odd ? rd_grant_odd : rd_grant_even);
     open_grant = open_request & (open_odd ? rd_grant_odd : rd_grant_even);
-    primary_grant = read_grant | open_grant;
-    pair_grant = pair_valid & read_grant & (read_odd ? rd_grant_even : rd_grant_odd);
+    carry_grant = carry_valid & (read_odd ? rd_grant_even : rd_grant_odd);
+    primary_grant = read_grant | open_grant | carry_grant;
+    pair_grant = pair_valid & (read_grant | open_grant) & (primary_odd ? rd_grant_even : rd_grant_odd);
     slot_done = read_grant & read_last;
-    early_end = ~current_end & next_present & q_next_s;
-    continues = ~current_end & next_present & ~q_next_s;
+    carry_done = carry_grant & carry_last;
+    carry_close = carry_done & q_next_e;
     advancing = slot_done | deferred;
-    advance_end = deferred ? deferred_end : (slot_end | early_end);
-    advance_continue = deferred ? deferred_continue : continues;
-    closing = (advancing & advance_end) | abort_hit | wait_end;
+    advance_end = ~open_pdu | slot_end | early_end;
+    advance_continue = continues;
+    closing = (advancing & advance_end) | carry_close | abort_hit | wait_end | held_end;
     term_push = terminate & room_one;
   end
 
@@ -248,8 +306,7 @@ module gd_rel_reader #(
       deferred <= 1'b0;
       reopen <= 1'b0;
       deferred_carrier <= '0;
-      deferred_end <= 1'b0;
-      deferred_continue <= 1'b0;
+      next_word <= 1'b0;
       terminate <= 1'b0;
       head <= '0;
       word <= '0;
@@ -259,6 +316,7 @@ module gd_rel_reader #(
       checked <= 1'b0;
     end else begin
       deferred <= 1'b0;
+      next_word <= 1'b0;
       reopen <= advancing;
       if (term_push) begin
         terminate <= 1'b0;
@@ -272,15 +330,14 @@ module gd_rel_reader #(
         want <= ~(open_last & open_grant);
         deferred <= open_last & open_grant;
         deferred_carrier <= carrier;
-        deferred_end <= open_e | early_end;
-        deferred_continue <= continues;
+        next_word <= pair_grant;
         head <= open_slot;
         word <= {2'd0, open_grant};
         last_word <= 3'((open_length - 7'd1) >> 3);
         tail <= 3'(open_length - 7'd1);
         slot_end <= open_e;
         checked <= open_s & ~open_e;
-      end else if (abort_hit || wait_end) begin
+      end else if (abort_hit || wait_end || held_end) begin
         open_pdu <= 1'b0;
         waiting <= 1'b0;
         want <= 1'b0;
@@ -296,11 +353,20 @@ module gd_rel_reader #(
         if (advance_end) begin
           open_pdu <= 1'b0;
           want <= 1'b0;
+          // The slot's last word left without an end, so a marker ends the PDU.
+          if (carry && early_end) begin
+            terminate <= 1'b1;
+          end
         end else if (advance_continue) begin
+          // A slot read whole in a carry is advanced in the next cycle, and
+          // the PDU is closed at once when that slot has E.
+          open_pdu <= ~carry_close;
           head <= next_slot;
-          want <= 1'b1;
-          word <= {2'd0, pair_grant};
-          last_word <= 3'((q_next_length - 7'd1) >> 3);
+          want <= ~carry_done;
+          deferred <= carry_done;
+          deferred_carrier <= pdu_carrier;
+          word <= carry ? {2'd0, next_word} + {2'd0, carry_grant} : {2'd0, pair_grant};
+          last_word <= next_last_word;
           tail <= 3'(q_next_length - 7'd1);
           slot_end <= q_next_e;
         end else begin
@@ -347,6 +413,20 @@ module gd_rel_reader #(
   logic [STAGES-1:0] tag_error;
   logic [STAGES-1:0] tag_crc;
 
+  // A carry word that ends its slot is sent without an early end or more,
+  // because the slot after it is not in the query yet.
+  logic [2:0] word_tail;
+  logic       word_end;
+  logic       word_error;
+  logic       word_more;
+
+  always_comb begin
+    word_tail = carry ? 3'(q_next_length - 7'd1) : current_tail;
+    word_end = carry ? q_next_e : current_end | early_end;
+    word_error = ~carry & early_end;
+    word_more = ~carry & continues;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -363,10 +443,10 @@ module gd_rel_reader #(
       tag_valid[0] <= primary_grant | term_push;
       tag_pair[0] <= pair_grant;
       tag_odd[0] <= primary_odd;
-      tag_bytes[0] <= term_push ? 4'd0 : primary_last ? {1'b0, current_tail} + 4'd1 : 4'd8;
-      tag_eop[0] <= term_push | (primary_last & (current_end | early_end));
-      tag_error[0] <= term_push | (primary_last & early_end);
-      tag_more[0] <= ~term_push & (~primary_last | continues);
+      tag_bytes[0] <= term_push ? 4'd0 : primary_last ? {1'b0, word_tail} + 4'd1 : 4'd8;
+      tag_eop[0] <= term_push | (primary_last & word_end);
+      tag_error[0] <= term_push | (primary_last & word_error);
+      tag_more[0] <= ~term_push & (~primary_last | word_more);
       tag_crc[0] <= open_request ? (open_s & ~open_e) : checked;
       for (int stage = 1; stage < STAGES; stage++) begin
         tag_valid[stage] <= tag_valid[stage-1];
@@ -395,6 +475,8 @@ module gd_rel_reader #(
   // missing, so an abort can only meet a reader that waits.
   one_advance : assert property (@(posedge clk) disable iff (!rst_n)
     !(deferred & slot_done));
+  pair_then_carry : assert property (@(posedge clk) disable iff (!rst_n)
+    next_word |-> carry);
   abort_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)
     abort_hit |-> waiting);
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
@@ -408,8 +490,14 @@ module gd_rel_reader #(
     read_valid |-> (read_odd ? rd_valid_odd && rd_bank_odd == read_bank && rd_row_odd == read_row
                              : rd_valid_even && rd_bank_even == read_bank && rd_row_even == read_row));
   pair_in_claim : assert property (@(posedge clk) disable iff (!rst_n)
-    pair_valid |-> (read_odd ? rd_valid_even && rd_bank_even == pair_bank && rd_row_even == pair_row
-                             : rd_valid_odd && rd_bank_odd == pair_bank && rd_row_odd == pair_row));
+    (pair_valid & reading) |-> (read_odd ? rd_valid_even && rd_bank_even == pair_bank && rd_row_even == pair_row
+                                         : rd_valid_odd && rd_bank_odd == pair_bank && rd_row_odd == pair_row));
+  open_pair_in_claim : assert property (@(posedge clk) disable iff (!rst_n)
+    (pair_valid & ~reading) |-> (open_odd ? rd_valid_even && rd_bank_even == open_next_bank && rd_row_even == open_next_row
+                                          : rd_valid_odd && rd_bank_odd == open_next_bank && rd_row_odd == open_next_row));
+  carry_in_claim : assert property (@(posedge clk) disable iff (!rst_n)
+    carry_valid |-> (read_odd ? rd_valid_even && rd_bank_even == pair_bank && rd_row_even == pair_row
+                              : rd_valid_odd && rd_bank_odd == pair_bank && rd_row_odd == pair_row));
 
   // Grants of the claims
   open_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
@@ -417,6 +505,8 @@ module gd_rel_reader #(
   read_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
     read_valid |-> read_grant == (read_odd ? rd_grant_odd : rd_grant_even));
   pair_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
-    (pair_valid & read_grant) |-> pair_grant == (read_odd ? rd_grant_even : rd_grant_odd));
+    (pair_valid & (read_grant | open_grant)) |-> pair_grant == (primary_odd ? rd_grant_even : rd_grant_odd));
+  carry_claim_grant : assert property (@(posedge clk) disable iff (!rst_n)
+    carry_valid |-> carry_grant == (read_odd ? rd_grant_even : rd_grant_odd));
 
 endmodule

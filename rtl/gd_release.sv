@@ -52,7 +52,9 @@ module gd_release #(
   localparam int CARRIER_BITS = $clog2(CARRIERS);
   localparam int WINDOW = 512 / CARRIERS;
   localparam int SLOT_BITS = $clog2(WINDOW);
-  localparam int DEPTH = 6;                // aligner queue, in slot words
+  // Words stay counted for the three read stages and the cycle the room flag
+  // lags, so a pair read in every cycle needs 2 * (3 + 1) credits.
+  localparam int DEPTH = 8;                // aligner queue, in slot words
 
   logic        retarget;
   logic        opened;
@@ -120,6 +122,7 @@ module gd_release #(
     .open_carrier  (open_carrier),
     .abort_valid   (abort_valid),
     .abort_carrier (abort_carrier),
+    .held_vec      (held_vec),
     .rd_valid_even (rd_valid_even),
     .rd_bank_even  (rd_bank_even),
     .rd_row_even   (rd_row_even),
