@@ -224,7 +224,9 @@ module head_latency_tb;
     repeat (20) @(posedge core_clk);
 
     if ($test$plusargs("short_first")) begin
-      // A first fragment of fewer than 8 bytes fills the first egress word from the next slot.
+      // A first fragment of fewer than 8 bytes fills the first egress word from the next slot. The
+      // query rests on the carrier opened last, so carrier 14 is opened once before its query case.
+      measure("4-byte first fragment, path A", 14, 84, '{4, 30}, 'b11, 0);
       measure("4-byte first fragment, query on the carrier", 14, 86, '{4, 30}, 'b11, 0, 1'b1);
       measure("4-byte first fragment, path A", 7, 300, '{4, 30}, 'b11, 0);
       measure("7-byte first fragment, both paths", 10, 5000, '{7, 61, 20}, 'b101, 'b010);
