@@ -167,6 +167,7 @@ module gd_rel_reader #(
   logic                 carry;
   logic                 carry_claim;
   logic                 carry_last;
+  logic                 carry_filled;      // head slot and next slot end on a word boundary
   logic                 carry_valid;
   logic                 open_claim;
   logic                 open_pair_claim;
@@ -199,13 +200,17 @@ module gd_rel_reader #(
 
     // carry
     // The query shows the slot after the one advanced, not the one after
-    // that, so a word that ends a slot here carries no sign that the PDU goes
-    // on. The last word of a longer slot is therefore left to the next cycle,
-    // where it pairs with the first word of the slot after it.
+    // that, so a word that ends a slot here is sent without more. When the
+    // PDU's bytes then fill whole words, the aligner holds the last of them
+    // back until the next word arrives. After an opening pair such a last
+    // word is therefore left to the next cycle, where it pairs with the first
+    // word of the slot after it. Otherwise it is read here, because the cycle
+    // would bring no bytes at all.
     carry = deferred & open_pdu;
     carry_claim = carry & room_one;
     carry_last = ({2'd0, next_word} == next_last_word);
-    carry_valid = carry_claim & continues & ~(carry_last & next_word & ~q_next_e);
+    carry_filled = (3'(tail + q_next_length[2:0] + 3'd1) == 3'd0);
+    carry_valid = carry_claim & continues & ~(carry_last & next_word & ~q_next_e & carry_filled);
 
     // opening
     open_claim = ~open_pdu & ~terminate & room_one & hint;
@@ -477,6 +482,8 @@ module gd_rel_reader #(
     !(deferred & slot_done));
   pair_then_carry : assert property (@(posedge clk) disable iff (!rst_n)
     next_word |-> carry);
+  advance_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    deferred |-> !want);
   abort_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)
     abort_hit |-> waiting);
   credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
