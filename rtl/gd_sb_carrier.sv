@@ -71,7 +71,6 @@ module gd_sb_carrier #(
   localparam logic [1:0] RESERVED = 2'd1;
   localparam logic [1:0] PRESENT = 2'd2;
   localparam logic [1:0] STALE = 2'd3;
-  localparam int HALF = WINDOW / 2;
   localparam int SLICE = 8;
 
   logic [WINDOW-1:0][1:0] state_q;
@@ -94,58 +93,80 @@ module gd_sb_carrier #(
   assign ahead_live = ahead_valid_q;
 
   // WINDOW SEEN FROM THE HEAD
-  logic [WINDOW-1:0][3:0]   slot_code;
-  logic [2*WINDOW-1:0][3:0] slot_code_twice;
-  logic [WINDOW-1:0][3:0]   view;
+  // The rotation carries S or E of each slot as one bit. S and E apart are
+  // needed only for the head and the slot after it, which take them straight
+  // from the slots, and the rotation keeps its size.
+  logic [WINDOW-1:0][2:0]   slot_code;
+  logic [2*WINDOW-1:0][2:0] slot_code_twice;
+  logic [WINDOW-1:0][2:0]   view;
   logic [WINDOW-1:0]        view_empty;
   logic [WINDOW-1:0]        view_filled;
-  logic [HALF-1:0]          view_present;
-  logic [HALF-1:0]          view_start;
-  logic [HALF-1:0]          view_end;
+  logic [WINDOW-1:0]        view_present;
+  logic [WINDOW-1:0]        view_marked;
+  logic [SLOT_BITS-1:0]     head_index;
+  logic [SLOT_BITS-1:0]     next_index;
 
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
-      slot_code[slot] = {state_q[slot], start_q[slot], end_q[slot]};
+      slot_code[slot] = {state_q[slot], start_q[slot] | end_q[slot]};
     end
   end
 
+  assign head_index = head_q[SLOT_BITS-1:0];
+  assign next_index = head_index + SLOT_BITS'(1);
   assign slot_code_twice = {slot_code, slot_code};
-  assign view = slot_code_twice[head_q[SLOT_BITS-1:0] +: WINDOW];
+  assign view = slot_code_twice[head_index +: WINDOW];
 
   always_comb begin
     for (int offset = 0; offset < WINDOW; offset++) begin
-      view_empty[offset] = view[offset][3:2] == EMPTY;
-      view_filled[offset] = view[offset][3:2] == RESERVED || view[offset][3:2] == PRESENT;
-    end
-    for (int offset = 0; offset < HALF; offset++) begin
-      view_present[offset] = view[offset][3:2] == PRESENT;
-      view_start[offset] = view[offset][1];
-      view_end[offset] = view[offset][0];
+      view_empty[offset] = view[offset][2:1] == EMPTY;
+      view_filled[offset] = view[offset][2:1] == RESERVED || view[offset][2:1] == PRESENT;
+      view_present[offset] = view[offset][2:1] == PRESENT;
+      view_marked[offset] = view[offset][0];
     end
   end
 
-  assign head_state = view[0][3:2];
-  assign head_start = view[0][1];
-  assign head_end = view[0][0];
-  assign next_state = view[1][3:2];
-  assign next_start = view[1][1];
-  assign next_end = view[1][0];
+  assign head_state = view[0][2:1];
+  assign head_start = start_q[head_index];
+  assign head_end = end_q[head_index];
+  assign next_state = view[1][2:1];
+  assign next_start = start_q[next_index];
+  assign next_end = end_q[next_index];
 
   // RELEASABLE HEAD PDU
-  logic [HALF-1:0] present_run;
-  logic [HALF-1:0] run_closed;
+  // The run of present slots from the head closes the PDU at a slot with E,
+  // or at a later slot with S. Run and close are found by a tree of pairs,
+  // because the flag feeds the release's carrier choice.
+  logic [SLOT_BITS:0][WINDOW-1:0] run_whole;
+  logic [SLOT_BITS:0][WINDOW-1:0] run_closed;
 
-  for (genvar offset = 0; offset < HALF; offset++) begin : g_run
-    assign present_run[offset] = &view_present[offset:0];
-    if (offset == 0) begin : g_head
-      assign run_closed[offset] = view_end[0];
-    end else begin : g_later
-      assign run_closed[offset] = present_run[offset] & (view_end[offset] | view_start[offset]);
+  always_comb begin
+    run_whole = '0;
+    run_closed = '0;
+    run_whole[0] = view_present;
+    run_closed[0] = view_present & {view_marked[WINDOW-1:1], head_end};
+    for (int level = 0; level < SLOT_BITS; level++) begin
+      for (int pair = 0; pair < (WINDOW >> (level + 1)); pair++) begin
+        run_whole[level+1][pair] = run_whole[level][2*pair] & run_whole[level][2*pair+1];
+        run_closed[level+1][pair] = run_closed[level][2*pair] | (run_whole[level][2*pair] & run_closed[level][2*pair+1]);
+      end
     end
   end
 
-  assign releasable = view_present[0] & view_start[0] & (|run_closed | present_run[HALF-1]);
-  assign orphan = head_valid_q & view_present[0] & ~view_start[0];
+  // A PDU with no end in the window while traffic has run past it cannot
+  // complete there, so it is streamed up to its gap.
+  logic [WINDOW-1:0] slot_reserved;
+  logic              past_window;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      slot_reserved[slot] = state_q[slot] == RESERVED;
+    end
+  end
+
+  assign past_window = ahead_valid_q & ~|slot_reserved & ~|run_closed[0];
+  assign releasable = view_present[0] & head_start & (run_closed[SLOT_BITS][0] | run_whole[SLOT_BITS][0] | past_window);
+  assign orphan = head_valid_q & view_present[0] & ~head_start;
 
   // FIRST MISSING AND THE GAP
   logic [WINDOW-1:0] empty_before;

@@ -11,6 +11,7 @@ module gd_sb_test #(
   input  logic [CARRIERS-1:0]                  head_valid,
   input  logic [CARRIERS-1:0]                  enable,
   input  logic [CARRIERS-1:0]                  moving,
+  input  logic [CARRIERS-1:0]                  pending,
   input  logic [CARRIERS-1:0]                  full,
   input  logic [CARRIERS-1:0][WINDOW-1:0][1:0] slot_state,
   input  logic                                 adv_valid,
@@ -105,16 +106,22 @@ module gd_sb_test #(
   assign behind = counter[15] ^ head_selected[15] ^ lower(counter[14:0], head_selected[14:0]);
 
   // OUTCOME
+  // A counter in the window of a carrier with a held change would be reserved
+  // against the old head and freed by the change, so it waits for the change.
   logic [2:0] outcome;
   logic       held_back;
+  logic       behind_change;
 
   assign held_back = in_reach & full[index];
+  assign behind_change = pending[index] & (headless | in_window);
 
   always_comb begin
     if (moving[index]) begin
       outcome = RETRY;
     end else if (!enable[index]) begin
       outcome = DISABLED;
+    end else if (behind_change) begin
+      outcome = RETRY;
     end else if (headless) begin
       outcome = slot == STALE ? RETRY : ACCEPT;
     end else if (in_window) begin
@@ -142,7 +149,7 @@ module gd_sb_test #(
 
   assign stepping = advancing & head_slot_hit;
   assign result = stepping ? RETRY : outcome;
-  assign first = ~advancing & ~moving[index] & enable[index] & headless & (slot != STALE);
+  assign first = ~advancing & ~moving[index] & enable[index] & ~pending[index] & headless & (slot != STALE);
   assign held = ~stepping & ~moving[index] & enable[index] & ~headless & ~in_window & held_back;
 
 endmodule

@@ -105,6 +105,7 @@ module gd_scoreboard #(
   logic [4:0]          open_carrier_q;
   logic [CARRIERS-1:0] open_before;
   logic [CARRIERS-1:0] clear_now;
+  logic [CARRIERS-1:0] enable_test;
 
   always_comb begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
@@ -127,6 +128,9 @@ module gd_scoreboard #(
   // A held change is applied from the cycle after the PDU's open drops, and a
   // carrier with a change pending is never offered as releasable.
   assign clear_now = clear_pending_q & ~open_before;
+  // Tests see a write from the cycle after it, except on the carrier of the
+  // open PDU, whose change is held with the clear.
+  assign enable_test = (enable_active_q & open_before) | (enable_q & ~open_before);
   assign timeout = gap_timeout_q == '0 ? 12'd1 : gap_timeout_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,8 +170,13 @@ module gd_scoreboard #(
 
   // TESTS
   // A carrier counts as full by its registered releasable flag, or while its
-  // PDU was open in the cycle before.
+  // PDU was open in the cycle before. A head PDU longer than the window is
+  // kept until every slot is present, so a window that it fills with present
+  // and reserved slots counts as full too. The fragment past the window then
+  // waits for the last marks rather than being dropped as ahead.
   logic [CARRIERS-1:0] ready_q;
+  logic [CARRIERS-1:0] window_filled;
+  logic [CARRIERS-1:0] long_head;
   logic [CARRIERS-1:0] held_q;
   logic [CARRIERS-1:0] skip_select_q;
   logic [CARRIERS-1:0] orphan_select_q;
@@ -185,8 +194,21 @@ module gd_scoreboard #(
   // A carrier whose gap timer has run out takes no fragment until its skip,
   // because tests at full rate would otherwise keep it from ever falling quiet.
   assign moving = clear_now | skip_select_q | orphan_select_q | expired;
-  assign full = ready_q | open_before;
 
+  always_comb begin
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      long_head[carrier] = (head_state[carrier] == PRESENT) & head_start[carrier] & ~head_end[carrier];
+      window_filled[carrier] = long_head[carrier];
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        window_filled[carrier] = window_filled[carrier] & (slot_state[carrier][slot][1] ^ slot_state[carrier][slot][0]);
+      end
+    end
+  end
+
+  assign full = ready_q | open_before | window_filled;
+
+  // Path A's frames behind a held change wait for it, but path B's do not, so
+  // that the open PDU can still finish on its copies.
   gd_sb_test #(
     .CARRIERS        (CARRIERS)
   ) u_test_a (
@@ -194,8 +216,9 @@ module gd_scoreboard #(
     .counter         (a_tst_counter),
     .head            (carrier_head),
     .head_valid      (head_valid),
-    .enable          (enable_active_q),
+    .enable          (enable_test),
     .moving          (moving),
+    .pending         (clear_pending_q),
     .full            (full),
     .slot_state      (slot_state),
     .adv_valid       (adv_valid),
@@ -213,8 +236,9 @@ module gd_scoreboard #(
     .counter         (b_tst_counter),
     .head            (carrier_head),
     .head_valid      (head_valid),
-    .enable          (enable_active_q),
+    .enable          (enable_test),
     .moving          (moving),
+    .pending         ('0),
     .full            (full),
     .slot_state      (slot_state),
     .adv_valid       (adv_valid),
@@ -304,6 +328,7 @@ module gd_scoreboard #(
   logic [CARRIERS-1:0] expired_q;
   logic [CARRIERS-1:0] open_moved;
   logic [CARRIERS-1:0] open_moved_q;
+  logic [CARRIERS-1:0] ahead_seen;
 
   always_comb begin
     for (int carrier = 0; carrier < CARRIERS; carrier++) begin
@@ -322,8 +347,10 @@ module gd_scoreboard #(
 
   // An orphan head slot has no S, so its carrier cannot be opened meanwhile.
   assign orphan_now = orphan_select_q & orphan & ~clear_now & ~skip_now & ~open_before;
+  // An ahead test counts again in the cycle after it, because the ahead flag
+  // that it sets one cycle later can make the head PDU releasable.
   assign touched = a_reserve | b_reserve | a_head_load | b_head_load | a_mark | b_mark | head_moved
-    | ({CARRIERS{a_ahead}} & a_test_hit) | ({CARRIERS{b_ahead}} & b_test_hit);
+    | ({CARRIERS{a_ahead}} & a_test_hit) | ({CARRIERS{b_ahead}} & b_test_hit) | ahead_seen;
 
   // SKIP AND ORPHAN CHOICE, LOWEST CARRIER FIRST
   logic [CARRIERS-1:0]     skip_candidate;
@@ -408,7 +435,6 @@ module gd_scoreboard #(
   logic                         b_newer;
   logic [CARRIERS-1:0]          ahead_load;
   logic [CARRIERS-1:0]          ahead_from_b;
-  logic [CARRIERS-1:0]          ahead_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -644,6 +670,10 @@ module gd_scoreboard #(
     a_mrk_valid |-> slot_state[a_mark_index][a_mrk_slot][0] == RESERVED[0]);
   b_mark_reserved: assert property (@(posedge clk) disable iff (!rst_n)
     b_mrk_valid |-> slot_state[b_mark_index][b_mrk_slot][0] == RESERVED[0]);
+  // Mover A tests nothing in the cycle of a write, so its first test after a
+  // held change already sees the pending flag.
+  config_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    cfg_valid |-> !a_tst_valid);
   marks_apart: assert property (@(posedge clk) disable iff (!rst_n)
     !(a_mrk_valid && b_mrk_valid && a_mrk_carrier == b_mrk_carrier && a_mrk_slot == b_mrk_slot));
 

@@ -534,7 +534,8 @@ module gd_scoreboard_tb #(
     end
 
     // A copy of the ahead counter tested in every cycle meets the skip: it is
-    // retried in the cycle the head moves and late in the next
+    // retried in the cycle the head moves and late in the next. The PDU after
+    // the gap keeps the head PDU from being streamed.
     begin
       int ahead;
       int start_head;
@@ -542,6 +543,7 @@ module gd_scoreboard_tb #(
       logic [2:0] result;
       ahead = 600 + WINDOW + 3;
       fill(2, 600, 30, 1'b1, 1'b0);
+      fill(2, 602, 32, 1'b1, 1'b1);
       test_a(2, ahead, AHEAD);
       query(2);
       start_head = int'(q_head);
@@ -568,14 +570,14 @@ module gd_scoreboard_tb #(
     configure('h01, 0);
 
     // A PDU open with its next slot missing is aborted
-    for (int offset = 0; offset < WINDOW / 2; offset++) begin
+    for (int offset = 0; offset < WINDOW; offset++) begin
       fill(11, 3000 + offset, 61, offset == 0, 1'b0);
     end
     query(11);
-    check("half window releasable", int'(q_releasable), int'(1));
+    check("whole window releasable", int'(q_releasable), int'(1));
     open_valid = 1'b1;
     open_carrier = 5'd11;
-    for (int offset = 0; offset < WINDOW / 2; offset++) begin
+    for (int offset = 0; offset < WINDOW; offset++) begin
       advance(11);
     end
     begin
@@ -590,7 +592,7 @@ module gd_scoreboard_tb #(
     end
     step();
     open_valid = 1'b0;
-    check_head(11, 1, 3000 + WINDOW / 2, EMPTY);
+    check_head(11, 1, 3000 + WINDOW, EMPTY);
 
     // Disable and enable: tests retry, then drop, then a fresh head
     configure('h01, 'h100);
@@ -604,14 +606,16 @@ module gd_scoreboard_tb #(
     test_a(12, 4100, ACCEPT);
     check_head(12, 1, 4100, RESERVED);
 
-    // A disable of the open carrier waits for the PDU to end
+    // A disable of the open carrier waits for the PDU to end. Path A retries on
+    // the carrier meanwhile, and path B is judged against the old head.
     fill(13, 5000, 80, 1'b1, 1'b0);
     fill(13, 5001, 81, 1'b0, 1'b1);
     open_valid = 1'b1;
     open_carrier = 5'd13;
     configure('h02, 'hDFFF);
     idle(3);
-    test_a(13, 5002, ACCEPT);
+    test_a(13, 5002, RETRY);
+    test_b(13, 5002, ACCEPT);
     advance(13);
     check_head(13, 1, 5001, PRESENT);
     advance(13);
