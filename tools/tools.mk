@@ -146,9 +146,12 @@ FULL_RATE_SKIP_HELD_RUN = @$(foreach ticks,$(SKIP_HELD_TICKS),$(call SIM_CHECK,f
 # The review's case P1 for the release that holds the timeout ("gse_dedup
 # design review", section Release 2.2 review): at 8.51 ns egress is held
 # back until 31 units wait on each path, a counter is lost on one path and
-# the field is written to 4095. Nothing may be lost after the skip.
+# the field is written to 4095. Nothing may be lost after the skip. The lost
+# counter (13, frame 6 of path B) is the first past the 12 slots that
+# the release reads ahead while egress is held, so the head waits on a
+# releasable slot just before it and the ingress buffers fill.
 FULL_RATE_SKIP_BACKPRESSURE_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_skip_backpressure.log,RATE PASS,\
-  +case=gap_skip_backpressure +spread=1 +lose=5 +lose_path=1 +frames=$(SKIP_LIMIT_FRAMES) +timeout=4095 +core_ns=8.51 +hold_units=31)
+  +case=gap_skip_backpressure +spread=1 +lose=6 +lose_path=1 +frames=$(SKIP_LIMIT_FRAMES) +timeout=4095 +core_ns=8.51 +hold_units=31)
 # Two-fragment PDUs of the smallest legal GSE frames (three rx words each) on
 # one carrier, path A sending the even PDUs and path B the odd: nothing lost,
 # and the egress at the pace of the traffic. The second run slows the core to
@@ -256,7 +259,7 @@ PATH_RESET_RUN = $(call SIM_CHECK,path_reset_tb,$(SIM_RTL),$(SIM_DIR)/path_reset
 LATENCY_LIMIT ?= 8
 HEAD_LATENCY_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency.log,LATENCY PASS,+limit=$(LATENCY_LIMIT))
 # PDUs whose first fragment has fewer than 8 data-field bytes (design review
-# D2 of release 3.0), a listed miss at every level.
+# D2 of release 3.0).
 HEAD_LATENCY_SHORT_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency_short.log,LATENCY PASS,\
   +limit=$(LATENCY_LIMIT) +short_first)
 
@@ -276,6 +279,11 @@ PORT_LONG_PDU_RUN = @$(call PORT_FAULT_RUN,long_pdu)
 PORT_WINDOW_PDUS_RUN = @$(call PORT_FAULT_RUN,window_pdus)
 PORT_STREAMED_BACKLOG_RUN = @$(call PORT_FAULT_RUN,streamed_backlog)
 PORT_HELD_CHANGE_STREAM_RUN = @$(call PORT_FAULT_RUN,held_change_stream)
+
+# One-slot PDUs timed from the rx eop word of their fragment as well, held to
+# the bound that the interface gives at the ports.
+HEAD_LATENCY_EOP_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)/head_latency_eop.log,LATENCY PASS,\
+  +limit=$(LATENCY_LIMIT) +from_eop)
 
 # SCAN SHIFT
 # The placed netlist runs in the simulator on the kit's cell and SRAM models,
