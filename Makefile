@@ -48,7 +48,7 @@ FLOW_COMMON := flow/setup.tcl
   full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 release-2.2 release-3.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
-  handoff rename-views-cases head-latency-short level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
+  handoff rename-views-cases head-latency-short head-latency-eop level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
   port-rate-short-slots port-held-resync port-long-pdu port-window-pdus port-streamed-backlog \
   port-held-change-stream port-faults
 
@@ -368,9 +368,11 @@ $(CHAIN)/placed/report.json: $(CHAIN)/synth.v $(CHAIN_NETLIST)
 	@$(call EQUIV_VERDICT,$(@D))
 
 # CLOCK GATING AGAINST RELEASE 1.1
-# The gated scoreboard at 16 carriers and the gated unit FIFO against the
-# ungated units of release 1.1, whose RTL is taken from its commit into the
-# build folder. Each unit is proven both ways, with scan_en held low: the
+# The gated unit FIFO against the ungated one of release 1.1, whose RTL is
+# taken from its commit into the build folder. The scoreboard was proven the
+# same way up to commit aefa6cc; its function has changed since (the release
+# rules and the order of configuration writes), so make gating-checks alone
+# holds its gates. Each unit is proven both ways, with scan_en held low: the
 # netlist of the gated RTL against 1.1's RTL (gated/), and the netlist of
 # 1.1's against the gated RTL (ungated/). GATING_RTL is the folder of the
 # gated RTL.
@@ -378,7 +380,7 @@ RELEASE_1.1_RTL := a76fbcd
 GATING_RTL ?= rtl
 EQUIV_GATING := $(BUILD)/equiv_gating
 GATING_RELEASE := $(EQUIV_GATING)/rtl_$(RELEASE_1.1_RTL)
-GATING_UNITS := scoreboard unit_fifo
+GATING_UNITS := unit_fifo
 GATING_FILES_scoreboard := gd_clock_gate.sv gd_sb_test.sv gd_sb_carrier.sv gd_scoreboard.sv
 GATING_FILES_unit_fifo := gd_clock_gate.sv gd_sync2.sv gd_unit_fifo.sv
 GATING_CLOCKS_scoreboard := clk
@@ -436,9 +438,14 @@ head-latency:
 	$(HEAD_LATENCY_RUN)
 
 # The head-of-window latency of a PDU whose first fragment has fewer than 8
-# data-field bytes, which misses the target (signoff/pending).
+# data-field bytes, which fills its first egress word from later slots; a
+# listed miss where that takes more than the next slot (signoff/pending).
 head-latency-short:
 	$(HEAD_LATENCY_SHORT_RUN)
+
+# One-slot PDUs of 1 to 61 bytes, also timed from the rx eop word.
+head-latency-eop:
+	$(HEAD_LATENCY_EOP_RUN)
 
 # Every path reset case runs, and any failure fails the target.
 path-reset:
@@ -556,8 +563,8 @@ RESET_LIB := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 reset-domains: $(RESET_NETLIST)
 	python3 scripts/reset_domains.py $(RESET_NETLIST) --liberty $(RESET_LIB)
 
-own: scan-shift reset-x reset-x-synth head-latency full-rate full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure \
-  $(ECO_OWN) $(VARIANT_OWN) gating-checks reset-domains path-reset
+own: scan-shift reset-x reset-x-synth head-latency head-latency-eop full-rate full-rate-skip-limit full-rate-skip-held \
+  full-rate-skip-backpressure port-faults $(ECO_OWN) $(VARIANT_OWN) gating-checks reset-domains path-reset
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of

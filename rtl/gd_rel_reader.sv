@@ -26,6 +26,7 @@ module gd_rel_reader #(
   input  logic        abort_valid,
   input  logic [4:0]  abort_carrier,
   input  logic [CARRIERS-1:0] held_vec,  // carriers with a held fragment
+  input  logic [CARRIERS-1:0] pending_vec,  // carriers with a held change
   // bank reads
   output logic        rd_valid_even,
   output logic [2:0]  rd_bank_even,
@@ -97,7 +98,7 @@ module gd_rel_reader #(
   logic                 wait_end;
   logic                 wait_resume;
   logic                 head_reserved;
-  logic                 others_held;
+  logic                 path_stopped;
   logic                 held_end;
   logic [SLOT_BITS-1:0] open_slot;
   logic [6:0]           open_length;
@@ -119,12 +120,13 @@ module gd_rel_reader #(
   assign wait_end = open_pdu & waiting & head_present & q_head_s;
   assign wait_resume = open_pdu & waiting & head_present & ~q_head_s;
 
-  // A held fragment of another carrier stops its path, and the missing slot
-  // may be queued behind it, so a waiting PDU is ended at once. A slot being
-  // written is waited for.
+  // A held fragment stops its path, the PDU's own past its window too, and so
+  // do path A's retries behind a change held for the PDU's carrier. The missing
+  // slot may be queued behind either, so a waiting PDU is ended at once. A slot
+  // being written is waited for.
   assign head_reserved = (q_head_state == RESERVED);
-  assign others_held = |(held_vec & ~(CARRIERS'(1) << pdu_carrier[CARRIER_BITS-1:0]));
-  assign held_end = open_pdu & waiting & ~head_present & ~head_reserved & others_held;
+  assign path_stopped = |held_vec | pending_vec[pdu_carrier[CARRIER_BITS-1:0]];
+  assign held_end = open_pdu & waiting & ~head_present & ~head_reserved & path_stopped;
 
   assign open_slot = q_head + SLOT_BITS'(bypass);
   assign open_length = bypass ? q_next_length : q_head_length;

@@ -7,6 +7,7 @@ module gd_release #(
   // scoreboard
   input  logic [CARRIERS-1:0] ready_vec,
   input  logic [CARRIERS-1:0] held_vec,
+  input  logic [CARRIERS-1:0] pending_vec,
   output logic [4:0]          q_carrier,
   output logic                q_after_head,
   input  logic                q_releasable,
@@ -123,6 +124,7 @@ module gd_release #(
     .abort_valid   (abort_valid),
     .abort_carrier (abort_carrier),
     .held_vec      (held_vec),
+    .pending_vec   (pending_vec),
     .rd_valid_even (rd_valid_even),
     .rd_bank_even  (rd_bank_even),
     .rd_row_even   (rd_row_even),

@@ -39,6 +39,7 @@ module gd_scoreboard #(
   // release
   output logic [CARRIERS-1:0]   ready_vec,
   output logic [CARRIERS-1:0]   held_vec,
+  output logic [CARRIERS-1:0]   pending_vec,
   input  logic [4:0]            q_carrier,
   input  logic                  q_after_head,
   output logic                  q_releasable,
@@ -173,8 +174,12 @@ module gd_scoreboard #(
   // PDU was open in the cycle before. A head PDU longer than the window is
   // kept until every slot is present, so a window that it fills with present
   // and reserved slots counts as full too. The fragment past the window then
-  // waits for the last marks rather than being dropped as ahead.
+  // waits for the last marks rather than being dropped as ahead. A head slot
+  // that was reserved in the cycle before counts as full as well, because the
+  // release can catch up with the writer, and the head PDU is then releasable
+  // only a cycle after its mark and registered a cycle later still.
   logic [CARRIERS-1:0] ready_q;
+  logic [CARRIERS-1:0] head_reserved_q;
   logic [CARRIERS-1:0] window_filled;
   logic [CARRIERS-1:0] long_head;
   logic [CARRIERS-1:0] held_q;
@@ -205,7 +210,7 @@ module gd_scoreboard #(
     end
   end
 
-  assign full = ready_q | open_before | window_filled;
+  assign full = ready_q | open_before | window_filled | head_reserved_q;
 
   // Path A's frames behind a held change wait for it, but path B's do not, so
   // that the open PDU can still finish on its copies.
@@ -607,15 +612,20 @@ module gd_scoreboard #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= '0;
+      head_reserved_q <= '0;
       held_q <= '0;
     end else begin
       ready_q <= releasable & ~clear_pending_q;
+      for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+        head_reserved_q[carrier] <= head_valid[carrier] & (head_state[carrier] == RESERVED);
+      end
       held_q <= (held_q & ~head_moved) | held_set;
     end
   end
 
   assign ready_vec = ready_q;
   assign held_vec = held_q;
+  assign pending_vec = clear_pending_q;
 
   // QUERY
   logic [CARRIER_BITS-1:0]  query_index;

@@ -411,6 +411,7 @@ module gse_dedup #(
   // SCOREBOARD
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
+  logic [CARRIERS-1:0] pending_vec;
   logic [4:0]          q_carrier;
   logic                q_after_head;
   logic                q_releasable;
@@ -465,6 +466,7 @@ module gse_dedup #(
     .cfg_data(cfg_data),
     .ready_vec(ready_vec),
     .held_vec(held_vec),
+    .pending_vec(pending_vec),
     .q_carrier(q_carrier),
     .q_after_head(q_after_head),
     .q_releasable(q_releasable),
@@ -538,6 +540,7 @@ module gse_dedup #(
     .rst_n(core_rst_n),
     .ready_vec(ready_vec),
     .held_vec(held_vec),
+    .pending_vec(pending_vec),
     .q_carrier(q_carrier),
     .q_after_head(q_after_head),
     .q_releasable(q_releasable),

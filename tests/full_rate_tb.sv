@@ -822,14 +822,12 @@ module full_rate_tb;
     end
   end
 
-  // A frame of the traffic after the PDU may be lost only when both paths
-  // dropped it at the ingress or a skip of its carrier passed its counter. A
-  // skip comes no earlier than a timeout after the head last moved and never
-  // passes the newest counter tested, past which nothing was seen, and after
-  // the last skip every frame leaves.
+  // A PDU of up to WINDOW fragments is opened only when whole, so carrier 0's
+  // PDU must leave whole with a good CRC, carrier 1's burst must leave, and no
+  // frame of the traffic after them may be lost: none dropped at an ingress
+  // and no gap skip.
   task automatic judge_long_pdu();
     byte_list_t expected;
-    bit         cut;
     int         stored;
     int         took;
     int         dropped [2];
@@ -841,29 +839,21 @@ module full_rate_tb;
     int         after_sent;
     int         after_lost;
     int         shortest_wait;
-    cut = burst > WINDOW;
     stored = stored_ticks(timeout_ticks);
-    expected = long_bytes(!cut);
+    expected = long_bytes(1'b1);
 
     // Carrier 0's PDU
     if (long_seen != 1) begin
       report($sformatf("carrier 0's PDU left %0d times, once expected", long_seen));
     end else begin
-      if (long_got != expected || long_error != cut) begin
-        report($sformatf("carrier 0's PDU left with %0d bytes and error %b, expected %0d bytes and error %b",
-                         long_got.size(), long_error, expected.size(), cut));
+      if (long_got != expected || long_error) begin
+        report($sformatf("carrier 0's PDU left with %0d bytes and error %b, expected %0d bytes and no error",
+                         long_got.size(), long_error, expected.size()));
       end
       took = long_end - long_start;
       $display("case %s: carrier 0's PDU of %0d fragments left with %0d bytes and error %b in cycles %0d to %0d", case_name,
                PDU_FRAGMENTS, long_got.size(), long_error, long_start, long_end);
-      if (cut) begin
-        $display("case %s: its end came %0d cycles after its sop, timeout %0d ticks (%0d cycles)", case_name, took,
-                 timeout_ticks, TICK_CYCLES * stored);
-        $display("FIGURE %s_pdu_end_cycles %0d", case_name, took);
-        if (took < TICK_CYCLES * (stored - 2) || took > TICK_CYCLES * (stored + 4)) begin
-          report($sformatf("carrier 0's PDU ended %0d cycles after its sop, not at the timeout", took));
-        end
-      end
+      $display("FIGURE %s_pdu_cycles %0d", case_name, took);
     end
 
     // Carrier 1's burst
@@ -872,14 +862,7 @@ module full_rate_tb;
       number = PDU_FRAGMENTS - 1 + packet;
       if (!delivered[number]) begin
         report($sformatf("carrier 1 counter %0d of the burst lost", packet));
-      end else if (cut && long_end >= 0 && delivered_cycle[number] < long_end) begin
-        report($sformatf("carrier 1 counter %0d left in cycle %0d, while carrier 0's PDU was open", packet,
-                         delivered_cycle[number]));
       end
-    end
-    if (cut && frames - long_prefix > 2 * 32 && (buffer_full_cycle[0] < 0 || buffer_full_cycle[1] < 0)) begin
-      report($sformatf("ingress buffers full from cycles %0d and %0d, while carrier 1's fragment was held",
-                       buffer_full_cycle[0], buffer_full_cycle[1]));
     end
 
     // Skips
@@ -957,11 +940,14 @@ module full_rate_tb;
     $display("FIGURE %s_ingress_dropped_b %0d", case_name, dropped[1]);
     $display("FIGURE %s_lost_at_ingress %0d", case_name, both);
     $display("FIGURE %s_lost_to_skips %0d", case_name, passed_lost);
-    if (after_sent < 10 * spread) begin
-      report($sformatf("only %0d frames sent after the last skip, too few to show full delivery", after_sent));
+    if (skipped > 0) begin
+      report($sformatf("%0d carriers skipped a gap", skipped));
     end
-    if (after_lost > 0) begin
-      report($sformatf("%0d frames sent after the last skip lost", after_lost));
+    if (dropped[0] + dropped[1] > 0) begin
+      report($sformatf("%0d frames dropped at an ingress", dropped[0] + dropped[1]));
+    end
+    if (both + passed_lost > 0) begin
+      report($sformatf("%0d frames lost", both + passed_lost));
     end
   endtask
 

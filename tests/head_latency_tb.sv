@@ -99,6 +99,7 @@ module head_latency_tb;
 `endif
   localparam int WINDOW = 512 / CARRIERS;
   localparam int TIMEOUT_CYCLES = 3000;
+  localparam int EOP_BASE = 22;  // core cycles from the rx eop word, less one a 4-byte word of the data field
 
   int cycle = 0;
   int errors = 0;
@@ -113,6 +114,23 @@ module head_latency_tb;
   int case_errors = 0;
   bit query_seen = 1'b0;
   int query_worst = -1;
+  int rx_eop_cycle = -1;
+  int eop_worst = -1;
+  int eop_best = -1;
+  int eop_latency = -1;
+
+  // Core cycle of the last rx eop word of the case, on either path
+  always @(posedge rx_a_clk) begin
+    if (case_carrier >= 0 && rx_a_valid && rx_a_eop) begin
+      rx_eop_cycle = cycle;
+    end
+  end
+
+  always @(posedge rx_b_clk) begin
+    if (case_carrier >= 0 && rx_b_valid && rx_b_eop) begin
+      rx_eop_cycle = cycle;
+    end
+  end
 
   task automatic mark(input logic valid, input logic drop, input logic [4:0] carrier, input logic [4:0] slot);
     if (valid && !drop && carrier == case_carrier && pending[slot]) begin
@@ -171,6 +189,8 @@ module head_latency_tb;
     end
     pending_count = lengths.size();
     mark_cycle = -1;
+    rx_eop_cycle = -1;
+    eop_latency = -1;
     sop_cycle = -1;
     eop_cycle = -1;
     case_errors = 0;
@@ -190,8 +210,15 @@ module head_latency_tb;
     end else begin
       latency = sop_cycle - mark_cycle;
       worst = latency > worst ? latency : worst;
-      $display("case %s, carrier %0d: last mark at cycle %0d, eg_sop at cycle %0d, %0d cycles", name, carrier,
-               mark_cycle, sop_cycle, latency);
+      $display("case %s, carrier %0d: last rx eop at cycle %0d, last mark at cycle %0d, eg_sop at cycle %0d, %0d cycles from the mark, %0d from the rx eop",
+               name, carrier, rx_eop_cycle, mark_cycle, sop_cycle, latency, sop_cycle - rx_eop_cycle);
+      eop_latency = sop_cycle - rx_eop_cycle;
+      if (eop_worst < 0 || sop_cycle - rx_eop_cycle > eop_worst) begin
+        eop_worst = sop_cycle - rx_eop_cycle;
+      end
+      if (eop_best < 0 || sop_cycle - rx_eop_cycle < eop_best) begin
+        eop_best = sop_cycle - rx_eop_cycle;
+      end
       if (case_errors != 0) begin
         errors++;
         $display("ERROR %s: eg_error set on the eop word", name);
@@ -231,6 +258,23 @@ module head_latency_tb;
       measure("4-byte first fragment, path A", 7, 300, '{4, 30}, 'b11, 0);
       measure("7-byte first fragment, both paths", 10, 5000, '{7, 61, 20}, 'b101, 'b010);
       measure("7-byte first fragment, query on the carrier", 10, 5003, '{7, 9}, 0, 'b11, 1'b1);
+      // Both fragments under 8 bytes: the first word is filled from the slot after the opening pair.
+      measure("4-byte first fragment, 6-byte second, path A", 5, 900, '{4, 6, 30}, 'b111, 0);
+      measure("2-byte first fragment, 2-byte second, path A", 11, 700, '{2, 2, 2, 40}, 'b1111, 0);
+      measure("eight 1-byte fragments, path A", 12, 600, '{1, 1, 1, 1, 1, 1, 1, 1, 40}, 'b111111111, 0);
+    end else if ($test$plusargs("from_eop")) begin
+      // One-slot PDUs on path A, each on a carrier of its own, also timed from their rx eop word. The
+      // mover reads a frame 4 bytes a cycle, so the bound grows by one cycle for every 4 bytes.
+      int sizes[$];
+      sizes = '{1, 4, 8, 11, 12, 16, 20, 24, 28, 32, 36, 39, 40, 48, 56, 61};
+      foreach (sizes[index]) begin
+        measure($sformatf("one slot of %0d bytes, path A", sizes[index]), index, 100 + index, '{sizes[index]}, 'b1, 0);
+        if (eop_latency < 0 || eop_latency > EOP_BASE + (sizes[index] + 3) / 4) begin
+          errors++;
+          $display("ERROR one slot of %0d bytes: %0d cycles from the rx eop word, over the bound of %0d", sizes[index],
+                   eop_latency, EOP_BASE + (sizes[index] + 3) / 4);
+        end
+      end
     end else begin
       measure("one fragment, path A", 3, 40, '{52}, 'b1, 0);
       measure("one fragment, path B", 9, 1000, '{61}, 0, 'b1);
@@ -245,6 +289,7 @@ module head_latency_tb;
 
     $display("FIGURE head_latency_cycles %0d", worst);
     $display("FIGURE head_latency_query_on_carrier_cycles %0d", query_worst);
+    $display("FIGURE head_latency_from_rx_eop_cycles %0d to %0d", eop_best, eop_worst);
     if (worst > limit) begin
       errors++;
       $display("ERROR head-of-window latency %0d core cycles is over the limit of %0d", worst, limit);

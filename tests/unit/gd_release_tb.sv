@@ -23,6 +23,7 @@ module gd_release_tb #(
   // DEVICE
   logic [CARRIERS-1:0] ready_vec;
   logic [CARRIERS-1:0] held_vec;
+  logic [CARRIERS-1:0] pending_vec = '0;  // no change held in this bench
   logic [4:0]  q_carrier;
   logic        q_after_head;
   logic        q_releasable;
