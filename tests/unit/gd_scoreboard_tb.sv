@@ -361,9 +361,10 @@ module gd_scoreboard_tb #(
     check_head(6, 1, 300, RESERVED);
     test_b(6, 301, ACCEPT);
 
-    // Window edges
+    // Window edges. The head slot is still reserved, so the carrier counts as
+    // full and the first counter past the window is held.
     test_a(3, 100 + WINDOW - 1, ACCEPT);
-    test_a(3, 100 + WINDOW, AHEAD);
+    test_a(3, 100 + WINDOW, RETRY);
     test_a(3, 99, LATE);
     test_a(3, 100 + 32767, AHEAD);
     test_a(3, 100 + 32768, LATE);
