@@ -187,9 +187,10 @@ FULL_RATE_LONG_PDU_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/fu
 
 # Copies on one carrier with path B behind path A and frame 100 lost on A
 # (design review D3 of release 3.0). Path B loses 116, the counter that A
-# sends 16 past the waiting head, or the review's 100 + S - 2. Up to 13
-# frames at 7.50 ns and 12 at 8.51 ns nothing is lost. From 14 frames (13
-# at 8.51 ns) A's copy of 116 is dropped as ahead, so the head stops there
+# sends 16 past the waiting head, or the review's 100 + S - 2. Up to 15
+# frames at 7.50 ns and at 8.51 ns nothing is lost, since B's copy of 100 is
+# being written when A's 116 comes and the carrier then counts as full. From
+# 16 frames A's copy of 116 is dropped as ahead, so the head stops there
 # until its gap skip, as at the review's 20 frames, where it stops at 118.
 SKEW_FRAMES := 3000
 # $(call SKEW_CHECK,NAME,PLUSARGS) runs one skew case.
@@ -197,14 +198,14 @@ SKEW_CHECK = $(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_$(1).
   +case=$(1) +spread=1 +copies +frames=$(SKEW_FRAMES) +lose_a=100 $(2))
 FULL_RATE_SKEW_RUN = @$(call SKEW_CHECK,skew_0,+skew=0 +lose_b=116) && \
   $(call SKEW_CHECK,skew_8,+skew=8 +lose_b=116) && \
-  $(call SKEW_CHECK,skew_12,+skew=12 +lose_b=116) && \
   $(call SKEW_CHECK,skew_13,+skew=13 +lose_b=116) && \
   $(call SKEW_CHECK,skew_14,+skew=14 +lose_b=112) && \
-  $(call SKEW_CHECK,skew_15,+skew=15 +lose_b=113) && \
-  $(call SKEW_CHECK,skew_12_slow,+skew=12 +lose_b=116 +core_ns=8.51) && \
-  $(call SKEW_CHECK,skew_14_stop,+skew=14 +lose_b=116 +expect_stop=116) && \
-  $(call SKEW_CHECK,skew_15_stop,+skew=15 +lose_b=116 +expect_stop=116) && \
-  $(call SKEW_CHECK,skew_13_slow_stop,+skew=13 +lose_b=116 +expect_stop=116 +core_ns=8.51) && \
+  $(call SKEW_CHECK,skew_15,+skew=15 +lose_b=116) && \
+  $(call SKEW_CHECK,skew_15_b113,+skew=15 +lose_b=113) && \
+  $(call SKEW_CHECK,skew_15_slow,+skew=15 +lose_b=116 +core_ns=8.51) && \
+  $(call SKEW_CHECK,skew_16_stop,+skew=16 +lose_b=116 +expect_stop=116) && \
+  $(call SKEW_CHECK,skew_17_stop,+skew=17 +lose_b=116 +expect_stop=116) && \
+  $(call SKEW_CHECK,skew_16_slow_stop,+skew=16 +lose_b=116 +expect_stop=116 +core_ns=8.51) && \
   $(call SKEW_CHECK,skew_20_stop,+skew=20 +lose_b=118 +expect_stop=118)
 
 # Every carrier of a configuration with two-fragment PDUs at full rate, and
