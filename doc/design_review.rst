@@ -1291,3 +1291,120 @@ pins on unchanged edges, trunk segments of about 1.21 mm against the
 1.3 mm pitch, the spare lattice, which follows the outline, and the
 headroom of power, IR drop and cell count (95,412 synthesized cells
 against 192,000).
+
+Release rules review
+--------------------
+
+Releases 2.3 (gse_dedup) and 3.1 (gse_dedup_c32) change the release and
+configuration rules of the RTL that both levels share ("gse_dedup
+specification", sections Copies and window, Release, Configuration and
+Throughput and the no-loss condition): a PDU is kept until it is whole or
+fills its window, a streamed PDU that waits ends at once where a path is
+stopped, frames on path A behind a held change wait for it, and tests see
+an ENABLE write from the next cycle. The plan of these rules was reviewed
+from the requirements, the specification and the interface alone, before
+the last of them were written in the RTL. The faults below were worked by
+hand on the plan. Each has a case at the ports, which fails on a release
+without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - One carrier, copies on both paths, PDUs of exactly WINDOW fragments
+       back to back, the smallest frames or any frames after eg_ready was
+       low. The next PDU's first fragment, WINDOW past the head, is tested
+       while the last slot of the PDU is still reserved. The head PDU is
+       not yet releasable, so the carrier is not full, and the fragment is
+       dropped as ahead. The carrier then loses a gap timeout of traffic,
+       where the WINDOW/2 rule had made it full and held the fragment.
+     - serious
+     - A window whose every slot is reserved or present behind a head slot
+       with S and no E counts as full, so the fragment is held until the
+       last mark.
+     - ``make port-window-pdus`` (WINDOW and WINDOW - 1 fragments, with
+       and without eg_ready held low).
+   * - F2
+     - A PDU of more than WINDOW fragments whose fragment WINDOW was
+       dropped as ahead before the window filled. The PDU is streamed,
+       waits for a slot that never fills, and its own fragments past the
+       window are held on both paths, so both paths stop until the gap
+       timeout and every carrier loses frames at the ingress.
+     - serious
+     - F1's fix, and a streamed PDU that waits on an empty slot ends at
+       once when any carrier, its own included, holds a fragment.
+     - ``make port-streamed-backlog`` (WINDOW + 4 fragments amid
+       full-rate copies on the other carriers).
+   * - F3
+     - A PDU of more than WINDOW fragments on path A while another
+       carrier's packets on path B fill that carrier's window. Its held
+       packet ends the streamed PDU although the PDU's own fragments come
+       on path A, which is not stopped.
+     - moderate
+     - None. The held path would otherwise fill its ingress buffer and
+       drop other carriers' frames while the PDU streams. The cost is
+       stated in the no-loss section: a PDU longer than the window loses
+       its rest when it waits while any carrier holds a fragment.
+     - ``make port-long-pdu`` (its streamed part).
+   * - F4
+     - A RESYNC or disable of the carrier whose streamed PDU is open, with
+       the PDU's next fragment behind the write on path A. Path A retries
+       that carrier's frames until the change is applied, so the PDU waits
+       until its gap timeout and path A's ingress buffer overflows, losing
+       other carriers' frames.
+     - serious
+     - While a change is held for the carrier of a streamed PDU, a wait
+       on an empty slot ends the PDU at once, and the change is applied in
+       the next cycle.
+     - ``make port-held-change-stream``.
+   * - F5
+     - The Sizing table, the section on the 32-carrier derivative and its
+       D1 paragraph still gave the WINDOW/2 rule and the old stall, and the
+       no-loss section gave no limit for a PDU longer than the window.
+     - minor
+     - Text corrected, and the limit stated: a PDU of up to WINDOW
+       fragments loses nothing, a longer one what the no-loss section says.
+     - Document.
+   * - F6
+     - Three meetings had no stated outcome: a second write to a carrier
+       whose change is held, a path B test in the cycle of a configuration
+       write, and which held state ends a streamed PDU.
+     - minor
+     - Rows added to the interface's table of meetings.
+     - Document.
+   * - F7
+     - The interface said each GAP_TIMEOUT limit lies under the safe
+       bound, which at 32 carriers (2398) it equals.
+     - minor
+     - Worded as at or under.
+     - Document.
+
+These were worked through and found sound: the retry of a counter in the
+head slot at an advance, since every outcome boundary is a multiple of
+WINDOW; a PDU opened whole never waits for data; a releasable carrier is
+never skipped, and no skip meets a release advance; the end of the old D1
+case by the held fragment, which leaves the loss to the streamed PDU and
+its orphan tails; path B completing a PDU while path A waits on the held
+change; the next frame on path A seeing an ENABLE write, because a
+configuration frame is read only as the oldest unit of its path and
+nothing is tested while its words are read; and the GAP_TIMEOUT limits and
+the lead of WINDOW - 1 + 64 with held fragments, which sit in the ingress
+units.
+
+Two faults were found after the review, by runs of the RTL. A release that
+reads ahead into 8 words caught up with the writer of a reserved head slot
+on one carrier with distinct fragments at full rate, and the head PDU was
+releasable only a cycle after the mark and registered a cycle later; a
+fragment past the window came in that gap, was dropped as ahead, and the
+carrier lost 14,620 fragments after its skip at 32 carriers (``make
+variant-full-rate-skip-held VARIANT=c32``). A head slot reserved in the
+cycle before now counts as full. The backpressure case of the 2.2 review
+(P1) lost its counter 11 inside the 12 slots that the release now reads
+while egress is held, so its ingress buffers no longer filled; its lost
+counter is now 13, the first past them.

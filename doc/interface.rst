@@ -33,7 +33,9 @@ scan_in                       in    16     south  chain inputs
 scan_out                      out   16     south  chain outputs
 ============================  ====  =====  =====  ============================================
 
-In functional use scan_mode and scan_en are 0 and scan_clk may be still.
+Words with valid low may come anywhere, also between the words of one
+frame. sop, eop, empty and data are ignored on them. In functional use
+scan_mode and scan_en are 0 and scan_clk may be still.
 The ports are those of release 1.2, which ran core_clk at 117.5 MHz.
 
 Timing at the ports
@@ -60,6 +62,21 @@ words from one with eg_sop to one with eg_eop (both set on a PDU of one
 word). eg_empty and eg_error are 0 on every word but the eop word. Words of
 two PDUs never interleave.
 
+While eg_ready is low the block reads on until 11 slot words wait inside
+it (2 in the skid buffer, 1 in the aligner's output stage and 8 in its
+queue). With PDUs of one word a carrier's head then stands up to 12 slots
+past the PDU held on ``eg_``, and that many of its slots are free for later
+fragments.
+
+A PDU is sent only when whole, unless it has more fragments than the
+window ("gse_dedup specification", section Release). With the release idle
+and the banks free, a one-slot PDU of L data-field bytes is on ``eg_``
+within 22 + ceil(L/4) core cycles of its rx eop word (21 to 37 cycles
+measured for L = 1 to 61). Counted from the mark that makes a PDU
+releasable, which is not seen at the ports, its first word comes within 8
+cycles when that word lies in its first slot, or in a first slot of one
+word and a next slot of more than 8 bytes.
+
 Configuration registers
 -----------------------
 
@@ -70,9 +87,7 @@ register: ``{address[7:0], data[23:0]}``. They cannot be read.
 address  name          reset      fields
 =======  ============  =========  =============================================
 0x01     GAP_TIMEOUT   0x100      data[11:0]: timeout in ticks of 16 core cycles
-                                  (0 acts as 1); from release 2.2 a value above
-                                  2303 acts as 2303, and in 3.0 one above 2398
-                                  is stored as 2398 (see below)
+                                  (0 acts as 1), held to a limit (see below)
 0x02     ENABLE_LO     0xFFFF     data[15:0]: bit k enables carrier k
 0x03     ENABLE_HI     0xFFFF     data[15:0]: bit k enables carrier 16 + k
                                   (no effect at 16 carriers)
@@ -80,49 +95,40 @@ address  name          reset      fields
                                   its next fragment
 =======  ============  =========  =============================================
 
-GAP_TIMEOUT is read by a carrier's gap timer when the timer starts, so a
-write changes the timeout of the timers that start after it and not of
-those already running. Release 2.2 holds the field to 2303 ticks, under the
-largest timeout with which a carrier at full rate with distinct fragments
-on the two paths loses nothing after a gap skip at 8.51 ns and at 7.50 ns
-(2397 and 2719 ticks, with the rx clocks at 100 MHz +100 ppm and egress
-held back until the ingress buffers are full). Software sees this outcome
-for each written value:
+Other data bits are ignored, and so are writes to other addresses. A
+RESYNC that names a carrier at or above the carrier count has no effect.
 
-==================  ==================  ==================  =================================
-written data[11:0]  timeout in 2.2      timeout in 2.1      after a skip at full rate
-==================  ==================  ==================  =================================
-0                   1 tick              1 tick              nothing lost (2.1 and 2.2)
-1 to 2303           as written          as written          nothing lost (2.1 and 2.2)
-2304 to 2397        2303 ticks          as written          2.2: nothing lost. 2.1: nothing
-                                                            lost
-2398 to 2719        2303 ticks          as written          2.2: nothing lost. 2.1: nothing
-                                                            lost at 7.50 ns; at 8.51 ns a
-                                                            whole timeout of traffic lost
-                                                            after the skip with egress held
-                                                            back
-2720 to 4095        2303 ticks          as written          2.2: nothing lost. 2.1: every
-                                                            fragment after the skip lost
-==================  ==================  ==================  =================================
+GAP_TIMEOUT is read by a carrier's gap timer when the timer starts and at
+each restart, so a write changes the timeout of every timer that starts or
+restarts after it. A write above the limit of the configuration stores the
+limit, and 0 acts as 1, so software may write any value. Each limit is at
+or under the largest timeout with which a carrier at full rate with distinct
+fragments on the two paths loses nothing after a gap skip at 8.51 ns and at
+7.50 ns, with the rx clocks at 100 MHz +100 ppm and egress held back until
+the ingress buffers are full ("gse_dedup specification", sections Gap timer
+and Derivative of 32 carriers):
 
-Bits 23:12 of the word are ignored. A timer that starts from the cycle
-after the write takes the new value, held to 2303; the register itself
-holds 2303 one cycle later. No flag shows that a write was held, and the
-field cannot be read, so software on a chip that may carry 2.1's metal
-layers must itself write no more than 2303 (2397 at 8.51 ns, 2719 at 7.50
-ns): 2.1 takes every value as written.
+==================  ====================  ====================
+written data[11:0]  16 carriers           32 carriers
+==================  ====================  ====================
+0                   1 tick                1 tick
+1 to 2303           as written            as written
+2304 to 2398        2303 ticks            as written
+2399 to 4095        2303 ticks            2398 ticks
+largest safe value  2397 (8.51 ns),       2398 (8.51 ns),
+                    2719 (7.50 ns)        2721 (7.50 ns)
+==================  ====================  ====================
 
-Release 3.0 (gse_dedup_c32, 32 carriers with a 16-frame window) holds the
-field to 2398 ticks, the largest timeout with which such a carrier loses
-nothing after a skip at both periods ("gse_dedup specification", section
-Derivative of 32 carriers). A write above 2398 stores 2398 at the write, so
-the register and every timer that starts from the cycle after the write
-take 2398. 0 acts as 1, and software may write any value.
+Release 2.1 took every value as written, so software on a chip that may
+carry its layers must itself write no more than 2303 ("gse_dedup
+integration notes").
 
 A write takes effect once the mover has read that word of the frame, which
 is after the frame's last rx word has crossed. Writes of one frame take
-effect in order. A write of ENABLE_* or RESYNC that touches the carrier of
-the PDU open on ``eg_`` is held until that PDU ends.
+effect in order, and a frame on path A behind the configuration frame is
+judged after its writes, also with no idle word between them. The change
+that a write of ENABLE_* or RESYNC makes to the carrier of the PDU open on
+``eg_`` is held until that PDU ends. Its other carriers change at once.
 
 Where requests meet
 -------------------
@@ -161,9 +167,25 @@ a gap skip and a release advance of one carrier       never in one cycle: a carr
                                                       so the release is not reading it
 a releasable PDU on a carrier whose timer has run     never skipped; it is sent, and the timer restarts
 out                                                   when the head moves
-resync or disable of the carrier open on ``eg_``          held until the PDU ends, then applied
-configuration frame against traffic on path A         applied in frame order; other paths' frames
-                                                      tested after the write see the new value
+resync or disable of the carrier open on ``eg_``      held until the PDU ends, then applied; until
+                                                      then that carrier's frames behind the write on
+                                                      path A whose counters lie in its window are
+                                                      retried, so they are judged after it, and its
+                                                      other frames and those on path B are judged at
+                                                      once. A streamed PDU whose rest lies behind the
+                                                      write on path A therefore ends with eg_error as
+                                                      soon as it waits on an empty slot
+a second write of ENABLE_* or RESYNC that meets a     held with the first: the carrier is cleared
+change held for the same carrier                      once when the PDU ends, and its enable takes
+                                                      the last value written
+a path B test in the cycle in which the mover reads   judged with the registers as before the write;
+a configuration write                                 from the next cycle with the new values
+a streamed PDU waiting on an empty slot while a       the PDU ends at once with eg_error; its later
+carrier holds a fragment, or while a change is held   fragments are freed as orphan tails
+for its own carrier
+configuration frame against traffic on path A         applied in frame order, also for a frame right
+                                                      behind it; frames on path B tested after the
+                                                      write see the new value
 resync, or enable after disable, while copies are     a copy may become the new head behind counters
 in flight                                             already sent, which are then sent again; order
                                                       holds from the new head

@@ -20,9 +20,9 @@ Sizing
 ``CARRIERS`` is 16 or 32 and ``WINDOW = 512 / CARRIERS``, so the block
 always holds 512 slots and its throughput does not change with it. Both
 settings are built from the same RTL, each as a level of its own. The block
-gse_dedup (releases up to 2.2) has 16 carriers with a 32-slot window, the
+gse_dedup (releases up to 2.3) has 16 carriers with a 32-slot window, the
 setting whose cell count comes nearer the estimate of 32,000 cells (see the
-README for both counts), and gse_dedup_c32 (release 3.0) has 32 carriers
+README for both counts), and gse_dedup_c32 (releases 3.0 and 3.1) has 32 carriers
 with a 16-slot window (section Derivative of 32 carriers). A hub of 128
 return carriers then takes eight instances of the first or four of the
 second.
@@ -33,8 +33,8 @@ item                              16 carriers (gse_dedup)           32 carriers 
 carriers tracked                  16 (carrier field 5 bits,         32 (every value of the 5-bit
                                   values 16 to 31 dropped)          carrier field)
 window per carrier                32 slots (counter modulo 32)      16 slots (counter modulo 16)
-PDU never stalled on ``eg_``      up to 16 fragments (WINDOW/2)     up to 8 fragments (WINDOW/2)
-gap timeout limit                 2303 ticks from release 2.2       2398 ticks
+PDU never stalled on ``eg_``      up to 32 fragments (WINDOW)       up to 16 fragments (WINDOW)
+gap timeout limit                 2303 ticks                        2398 ticks
 slot                              one fragment, up to 64 bytes      the same
                                   (8 words of 64 bits)
 ingress buffer per path           32 units of 16 words of 32 bits   the same
@@ -120,8 +120,13 @@ WINDOW <= d < 32768, otherwise                dropped (ahead); newest ahead coun
 d >= 32768                                    dropped (late)
 ============================================  ===========================================
 
-A carrier is *full* when its head PDU is releasable (below), or when the
-release had a PDU of that carrier open on ``eg_`` in the previous cycle.
+A carrier is *full* when its head PDU is releasable (below), when the
+release had a PDU of that carrier open on ``eg_`` in the previous cycle,
+when its head slot was reserved in the previous cycle, or when its head
+slot is present with S and no E and every slot of its window is reserved
+or present. The last two keep a fragment past the window from being
+dropped as ahead while the head slot's write ends, or while a PDU that
+fills the window waits for its last marks.
 A fragment held by retry stays in its ingress unit, its mover tries again
 each cycle, and the release serves the full carrier ahead of the round
 robin. This covers a carrier whose window fills while the release serves
@@ -166,16 +171,33 @@ Release
 -------
 
 A carrier's head PDU is *releasable* when its head slot is present with S
-set and the run of present slots from the head holds a slot with E, or a
-later slot with S, or ``WINDOW/2`` slots. The release picks releasable
-carriers round robin (a full carrier with a held fragment first), reads the
-PDU's slots in counter order, advances the head past each slot once its
-last bank read is granted, and sends the joined data fields on ``eg_``.
+set and one of these holds:
+
+* the run of present slots from the head holds a slot with E, or a later
+  slot with S (the PDU is whole, or ends early)
+* all ``WINDOW`` slots from the head are present (a PDU longer than the
+  window)
+* an ahead counter is recorded, no slot of the window is reserved, and no
+  present slot holds E or a later S (a PDU that runs past the window and
+  misses a fragment inside it)
+
+So a PDU of up to ``WINDOW`` fragments is kept until it is whole. The
+release picks releasable carriers round robin (a full carrier with a held
+fragment first), reads the PDU's slots in counter order, advances the head
+past each slot once its last bank read is granted, and sends the joined
+data fields on ``eg_``.
 
 * A PDU ends at the slot with E. If the slot after the one just read has S
   and no E was seen, the open PDU ends there with eg_error set.
-* A PDU started on a WINDOW/2 run is streamed. The release waits for each
-  following slot to become present. The wait is bounded by the gap timeout.
+* A PDU opened on a full window, or past the window, is streamed. The
+  release waits for each following slot to become present, until the gap
+  timeout. While it waits on an empty slot (one that no mover is writing),
+  the PDU is ended at once with eg_error when any carrier, its own
+  included, holds a fragment at its ingress (section Copies and window), or
+  when a change is held for its carrier (section Configuration). The held
+  fragment, or path A's retries behind the held change, stop that path, and
+  the PDU's next fragment may be queued behind them. The PDU's later
+  fragments are then orphan tails.
 * Exactly the data-field bytes are sent, first byte in eg_data[63:56]. The
   eop word has ``eg_empty`` unused bytes (0 to 7) at its low end.
 * eg_error is set on the eop word when the PDU was fragmented (its first
@@ -185,8 +207,9 @@ last bank read is granted, and sends the joined data fields on ``eg_``.
 * The CRC is the GSE CRC-32 (polynomial 04C11DB7, initial value all ones,
   not reflected, no final inversion), computed over the joined data fields,
   so a good PDU leaves a remainder of zero after its last four bytes.
-* No two PDUs are interleaved on ``eg_``. A PDU of up to WINDOW/2 fragments is
-  sent only when complete and never stalls ``eg_`` for lack of data.
+* No two PDUs are interleaved on ``eg_``. A PDU of up to ``WINDOW``
+  fragments is sent only when complete, and then leaves one word a cycle,
+  except after a cycle whose reads bring fewer than 8 bytes.
 * While a carrier has no PDU open on ``eg_``, a present head slot without S
   (an orphan tail, such as the rest of a PDU whose head was skipped) is
   freed at once, one slot a cycle for the block (lowest carrier first),
@@ -195,16 +218,39 @@ last bank read is granted, and sends the joined data fields on ``eg_``.
 The release sustains one egress word per core cycle while eg_ready is high
 and fragments are waiting, and it can open a new PDU in every cycle, so PDUs
 of one egress word (one slot with S and E) leave back to back, on one carrier
-or on several. It reads up to two slot words a cycle: the last
-word of one slot and the first word of the next slot of the same PDU, which
-lie in banks of opposite parity. A single-word slot is read alone, so at
-most one slot is finished, and one head advanced, each cycle.
+or on several. It reads up to two slot words a cycle: the last word of one
+slot and the first word of the next slot of the same PDU, which lie in
+banks of opposite parity. One head is advanced a cycle at most. A head slot
+of one word is read whole in the opening cycle and advanced in the next,
+and that next cycle reads the following slot's first word, or its last
+word when the slot has two (unless the two slots end on a word boundary);
+a slot finished there is advanced a cycle later in the same way. When the
+head slot is one word and the next slot has more than 8 bytes, the opening
+cycle also reads the next slot's first word. So a PDU whose first slot is
+one word and whose later slots are two words or more gets 8 bytes every
+cycle, and a run of one-word slots is read one slot a cycle.
+
+The release reads ahead of ``eg_`` into an 8-word queue in the aligner,
+which 2 x (3 + 1) credits fill when pair reads go on every cycle through
+the three-stage bank read and the cycle by which the credit count lags.
+While eg_ready is low it reads on until 11 slot words wait (2 in the skid
+buffer, 1 in the aligner's output stage and 8 in its queue). With PDUs of
+one word the head then stands 12 slots past the PDU held on ``eg_`` (``make
+full-rate-skip-backpressure``).
 
 A head-of-window PDU's first word is on ``eg_`` within 8 core cycles of the
 cycle in which the mark that makes it releasable is made, when the release
-is idle and the banks are free. ``make head-latency`` measures 8 cycles in
-its five ordinary cases, and 7 in two cases in which the carrier becomes
-releasable with the release's query already on it (commit cd704a9).
+is idle and the banks are free, and within 7 when the carrier becomes
+releasable with the release's query already on it (``make head-latency``
+and ``make head-latency-short``). This holds when the first egress word
+comes from the first slot alone, or from a first slot of one word and a
+next slot of more than 8 bytes. When it needs more slots it comes later,
+since the first word waits for 8 bytes: 9 cycles for fragments of 4 and 6
+bytes, 11 for three of 2 bytes and 16 for eight of 1 byte (a listed miss).
+At the ports, a one-slot PDU of L data-field bytes sent on one path is on
+``eg_`` within 22 + ceil(L/4) core cycles of its rx eop word, because the
+mover reads the frame 4 bytes a cycle (``make head-latency-eop``: 21 to 37
+cycles for L = 1 to 61).
 
 Gap timer
 ---------
@@ -286,9 +332,11 @@ the 7.50 ns goal), so from release 2.2 the hardware holds GAP_TIMEOUT to
 2303 ticks (0x8FF, GAP_TIMEOUT_LIMIT), the largest value under 2397 whose
 compare reads only bits 11 to 8: a value is above 2303 exactly when bit 11
 and one of bits 10 to 8 are set. That keeps the metal-only change of 2.2
-(section Metal-only change of release 2.2) to a compare of three cells. A
-value above 2303 acts as 2303 from the cycle after its write and is held as
-2303 from the cycle after that, and 0 still acts as 1. No value that
+(section Metal-only change of release 2.2) to a compare of three cells.
+In 2.2 a value above 2303 acts as 2303 from the cycle after its write and
+is held as 2303 from the cycle after that. From release 2.3 the RTL stores
+2303 at the write, as the 32-carrier configuration stores its own limit,
+and 0 still acts as 1. No value that
 software can write then loses a fragment at full rate at either period. The
 longest timeout is 0.313 ms at 8.51 ns (94 ticks, 4%, under the bound) and
 0.276 ms at 7.50 ns. The 32-carrier configuration, with its shorter window,
@@ -317,18 +365,27 @@ ignored.
 =======  =============  =========  ==============================================
 address  name           reset      meaning
 =======  =============  =========  ==============================================
-0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; from release 2.2 a value above 2303 acts as 2303, in release 3.0 a value above 2398 as 2398)
+0x01     GAP_TIMEOUT    0x100      gap timeout in ticks of 16 core cycles (12 bits; 0 acts as 1; a write above 2303 stores 2303 at 16 carriers, above 2398 stores 2398 at 32)
 0x02     ENABLE_LO      0xFFFF     bit k enables carrier k (carriers 0 to 15)
 0x03     ENABLE_HI      0xFFFF     bit k enables carrier 16 + k (32 carriers only)
 0x04     RESYNC         none       data[4:0] names a carrier whose head is taken afresh
 =======  =============  =========  ==============================================
 
-Disabling a carrier, and a resync, free its present slots, turn reserved
-slots stale and clear its head-valid and ahead flags. If that carrier has a
-PDU open on ``eg_`` at the time, the change is held until the PDU has ended
-(normally or by timeout), and is then applied in the first cycle in which
-the carrier has no PDU open. A carrier with a held change is not
-releasable. Enabling a disabled carrier starts it with no head.
+A write takes effect from the cycle after the mover reads it, so the next
+frame on path A is tested against it. Disabling a carrier, and a resync,
+free its present slots, turn reserved slots stale and clear its head-valid
+and ahead flags. If that carrier has a PDU open on ``eg_`` at the time, the
+change to that carrier is held until the PDU has ended (normally, by
+timeout, or at once when a streamed PDU waits on an empty slot), and is
+then applied in the first cycle in which the carrier has no PDU open. The
+write's other carriers change at once. While the change is held, path A's
+fragments of that carrier whose counter lies in its window, or all of them
+when it has no head, return retry, so they are judged after the change.
+Path B's are judged at once, so that copies on path B can complete the open
+PDU, and so are path A's fragments beyond the window. A carrier with a held
+change is not releasable. Enabling a disabled carrier starts it with no
+head. Writes that meet a held change of the same carrier are held with it:
+the clear is made once, and the enable takes the last value written.
 
 A resync, or an enable after a disable, forgets which counters were sent.
 A copy still on its way on the slower path can then become the new head
@@ -415,11 +472,22 @@ No fragment delivered on at least one path is lost while all of these hold:
 
 * eg_ready is high, or is low only for as long as the ingress buffers
   absorb (32 units a path)
-* each PDU has at most WINDOW/2 fragments
+* each PDU has at most WINDOW fragments
 * copies of a fragment arrive within WINDOW counters of the carrier's head
 * the gap timeout is longer than the largest skew between the paths and
   the largest spacing between a carrier's fragments
 * no carrier is disabled or resynchronized, and no reset occurs
+
+A PDU of up to WINDOW fragments is therefore the longest that loses
+nothing. A longer PDU is streamed once its window is full. It loses nothing
+when each of its fragments is present by the time the release reaches its
+slot, or arrives while no carrier holds a fragment and no change is held for
+its carrier. Otherwise it is ended with eg_error at the slot it waits on,
+its later fragments are freed as orphan tails, and no other carrier loses a
+fragment (``make port-long-pdu``, ``make port-streamed-backlog``). Its
+fragment WINDOW past the head must also be tested after every slot behind
+it is filled: with distinct fragments on the two paths, one tested earlier
+is dropped as ahead, and the PDU then ends with eg_error at that slot.
 
 At full rate on both paths the movers, banks and release keep up for every
 frame size. The smallest frame is a tag word and one payload word (a GSE
@@ -1149,28 +1217,26 @@ What changes at 32 carriers:
   timer, so this state doubles, while the 512 slot states, lengths and
   flags stay as many. A slice has two slot-state gates of 8 slots (64 in
   all, as at 16 carriers) and one ahead-counter gate (32 against 16).
-* PDU length. A PDU of up to WINDOW/2 = 8 fragments is sent only when
+* PDU length. A PDU of up to WINDOW = 16 fragments is sent only when
   complete and never stalls ``eg_``, and a longer one is streamed from a
-  run of 8 present slots. The no-loss condition (section Throughput and the
-  no-loss condition) then asks for at most 8 fragments a PDU and for copies
+  full window. The no-loss condition (section Throughput and the no-loss
+  condition) then asks for at most 16 fragments a PDU and for copies
   within 16 counters of the head, and a skip with an ahead counter recorded
   drops at most 15 present fragments.
 
 Outside the no-loss condition two cases come nearer at 32 carriers ("gse_dedup
 design review", section Release 3.0 review, D1 and D3):
 
-* A PDU of more than 8 fragments whose next fragment waits behind a held
-  fragment of another carrier. The release keeps the PDU open and cannot
-  serve the held carrier, so both paths stall until the open carrier's gap
-  timer ends the PDU with eg_error, and the ingress drops frames once its
-  units are full. ``make full-rate-long-pdu`` (9 fragments, then 17
-  one-fragment packets of another carrier, copies on both paths, smallest
-  frames) ends the PDU 4095 cycles after its sop at the reset timeout of
-  256 ticks, with 1,477 frames dropped at both ingresses and 1,469 more lost
-  to the skips that follow, because each carrier comes out of the stall
-  with a gap wider than the window. At 16 ticks 37 frames are dropped and
-  none after. Every later frame is delivered. At 16 carriers the same takes
-  a PDU of more than 16 fragments.
+* A PDU longer than the window. Up to release 3.0 a PDU was streamed from
+  a run of 8 present slots, and one of 9 fragments whose next fragment
+  waited behind a held fragment of another carrier stopped both paths
+  until its gap timeout (1,477 frames dropped at both ingresses at the
+  reset timeout). From 3.1 a PDU of up to 16 fragments is kept until whole,
+  and a streamed one ends at once in that case (section Release). ``make
+  full-rate-long-pdu`` (9 fragments, then 17 one-fragment packets of
+  another carrier, copies on both paths, smallest frames, at the reset
+  timeout, 16 ticks and the limit) now requires the PDU whole and nothing
+  lost.
 * Skew between the paths. With copies on one carrier and a fragment lost on
   each path, nothing is lost while path B trails path A by up to 13 frames
   at 7.50 ns and 12 at 8.51 ns. From 14 frames a copy 16 counters past the
