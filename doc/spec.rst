@@ -1238,9 +1238,11 @@ design review", section Release 3.0 review, D1 and D3):
   timeout, 16 ticks and the limit) now requires the PDU whole and nothing
   lost.
 * Skew between the paths. With copies on one carrier and a fragment lost on
-  each path, nothing is lost while path B trails path A by up to 13 frames
-  at 7.50 ns and 12 at 8.51 ns. From 14 frames a copy 16 counters past the
-  waiting head is dropped as ahead, and when the other path lost that
+  each path, nothing is lost while path B trails path A by up to 15 frames
+  at 7.50 ns and at 8.51 ns (13 and 12 up to release 3.0), since B's copy
+  of the missing counter is being written when A's copy 16 counters past
+  it comes, and a head slot being written makes the carrier full. From 16
+  frames that copy is dropped as ahead, and when the other path lost that
   counter the head stops there until its gap skip (``make
   full-rate-skew``). By the same rule the 32-slot window of 16 carriers
   takes about twice that skew (not run).

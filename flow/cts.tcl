@@ -717,6 +717,11 @@ proc latest_arrival {pins} {
 # 7.50 ns. The tap balance moves the whole tree, and the pin with it.
 set read_advance 0.3             ;# ns
 set distance_cost 1e-4           ;# ns per um of wire to the pin
+# A pin later than its target costs setup at the read registers, which no
+# repair after the tree mends, and an earlier one only hold margin, which
+# hold repair buys back. On a 32-carrier layout a symmetric cost put one pin
+# 0.05 ns ahead, and the read missed setup by 0.064 ns after routing.
+set late_weight 4.0
 
 proc tap_above {iterm} {
   set net [$iterm getNet]
@@ -775,7 +780,8 @@ foreach entry $held_pins {
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / double($db_units)}]
     set arrival [latest_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    set cost [expr {abs($arrival - $target) + $distance_cost * $distance}]
+    set deviation [expr {$arrival - $target}]
+    set cost [expr {($deviation > 0.0 ? $late_weight * $deviation : -$deviation) + $distance_cost * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $net $distance]
     }
