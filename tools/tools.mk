@@ -208,6 +208,17 @@ FULL_RATE_SKEW_RUN = @$(call SKEW_CHECK,skew_0,+skew=0 +lose_b=116) && \
   $(call SKEW_CHECK,skew_16_slow_stop,+skew=16 +lose_b=116 +expect_stop=116 +core_ns=8.51) && \
   $(call SKEW_CHECK,skew_20_stop,+skew=20 +lose_b=118 +expect_stop=118)
 
+# Two-fragment PDUs of two-word frames, which GSE does not allow but the
+# ingress accepts (design review V2): over every carrier nothing may be lost.
+# On one carrier they come faster than a PDU is reopened, and that run only
+# prints its loss, a listed weakness.
+FULL_RATE_TWO_WORD_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_two_word_spread.log,RATE PASS,\
+    +case=two_word_spread +fragments=3 +frames=$(TWO_FRAGMENT_PDUS)) && \
+  mkdir -p $(SIM_DIR) && $(call SIM_RUN,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_two_word_one_carrier.log,\
+    +case=two_word_one_carrier +spread=1 +fragments=3 +frames=$(TWO_FRAGMENT_PDUS)); \
+  grep -h '^FIGURE two_word_one_carrier_pdus_lost' $(SIM_DIR)/full_rate_two_word_one_carrier.log \
+    || { echo "$(SIM_DIR)/full_rate_two_word_one_carrier.log: no loss figure"; exit 1; }
+
 # Every carrier of a configuration with two-fragment PDUs at full rate, and
 # with a skip.
 FULL_RATE_ALL_CARRIERS_RUN = @$(call SIM_CHECK,full_rate_tb,$(SIM_RTL),$(SIM_DIR)/full_rate_spread_two_fragments.log,RATE PASS,\
