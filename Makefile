@@ -45,7 +45,7 @@ FLOW_COMMON := flow/setup.tcl
 .PHONY: all synth floorplan pdn place cts route final picture bench early equiv equiv-rtl equiv-chain check model ci ci-signoff signoff clean FORCE \
   scan-shift reset-x reset-x-synth head-latency full-rate own hold-typical hold-buffers clock-tree ir-crossings ir-sources \
   routed-checks views views-list views-check unit signoff-level eco views-compare full-rate-skip full-rate-skip-spread \
-  full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-gap-skip eco-patch-check early-final patch-synth \
+  full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-two-word full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 release-2.2 release-3.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
   handoff rename-views-cases head-latency-short head-latency-eop level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
@@ -487,6 +487,10 @@ full-rate-long-pdu:
 full-rate-skew:
 	$(FULL_RATE_SKEW_RUN)
 
+# Two-fragment PDUs of two-word frames (design review V2).
+full-rate-two-word:
+	$(FULL_RATE_TWO_WORD_RUN)
+
 # Cases at the ports, one target each, and all of them in port-faults, which
 # fails when any fails.
 PORT_FAULT_TARGETS := port-rate-first-slot port-enable-write port-rate-short-slots port-held-resync port-long-pdu \
@@ -564,7 +568,7 @@ reset-domains: $(RESET_NETLIST)
 	python3 scripts/reset_domains.py $(RESET_NETLIST) --liberty $(RESET_LIB)
 
 own: scan-shift reset-x reset-x-synth head-latency head-latency-eop full-rate full-rate-skip-limit full-rate-skip-held \
-  full-rate-skip-backpressure port-faults $(ECO_OWN) $(VARIANT_OWN) gating-checks reset-domains path-reset
+  full-rate-skip-backpressure full-rate-two-word port-faults $(ECO_OWN) $(VARIANT_OWN) gating-checks reset-domains path-reset
 
 # REGISTER LOADS
 # How often each register group takes a new value over the power window of

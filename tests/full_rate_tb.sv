@@ -71,7 +71,8 @@ module full_rate_tb;
   // counters; lose: frame index that neither path delivers; timeout:
   // GAP_TIMEOUT in ticks, written by a configuration frame on path A ahead of
   // the traffic (reset value 256 when not given); fragments: 1 for one-word
-  // packets with S and E, 2 for PDUs of two legal GSE fragments; lose_path:
+  // packets with S and E, 2 for PDUs of two legal GSE fragments, 3 for PDUs
+  // of two two-word fragments without total length or CRC; lose_path:
   // with distinct fragments, only this path's frame of index lose is lost;
   // hold_units: eg_ready low from reset until each path has this many units
   // queued in its ingress buffer, or one buffer is full; skew: with copies,
@@ -239,6 +240,18 @@ module full_rate_tb;
         drive_pair(path, carrier, counter * 16'd2, number, lost(index, path));
         continue;
       end
+      // Two-word frames: an S fragment and an E fragment of 2 data-field bytes each, with no total
+      // length or CRC (design review V2)
+      if (fragments == 3) begin
+        if (sent_cycle[number] < 0 || core_cycle < sent_cycle[number]) begin
+          sent_cycle[number] = core_cycle;
+        end
+        drive_word(path, {carrier, 1'b0, 10'd0, counter * 16'd2}, 1'b1, 1'b0);
+        drive_word(path, {8'hA0, 8'd2, 8'(number), 8'(number >> 8)}, 1'b0, 1'b1);
+        drive_word(path, {carrier, 1'b0, 10'd0, counter * 16'd2 + 16'd1}, 1'b1, 1'b0);
+        drive_word(path, {8'h70, 8'd2, 8'(number), 8'(number)}, 1'b0, 1'b1);
+        continue;
+      end
       @(negedge (path == 0 ? rx_a_clk : rx_b_clk));
       rx_data[path] = {carrier, 1'b0, 10'd0, counter};
       rx_valid[path] = 1'b1;
@@ -312,7 +325,7 @@ module full_rate_tb;
         end
         tail_words = 1;
         tail_number = number;
-      end else if (!eg_sop || !eg_eop || eg_error || eg_empty != 3'd6) begin
+      end else if (!eg_sop || !eg_eop || (eg_error && fragments == 1) || eg_empty != 3'd6) begin
         report($sformatf("word %h with sop %b eop %b error %b empty %0d", eg_data, eg_sop, eg_eop, eg_error, eg_empty));
       end
       if (index_of(number) >= frames || sent_cycle[number] < 0
@@ -1064,8 +1077,8 @@ module full_rate_tb;
     if (frames > MAX_FRAMES || timeout_ticks < 1 || timeout_ticks > 4095) begin
       $fatal(1, "RATE FAIL frames %0d (at most %0d) or timeout %0d (1 to 4095)", frames, MAX_FRAMES, timeout_ticks);
     end
-    if (fragments < 1 || fragments > 2 || (fragments == 2 && (lose_path >= 0 || hold_units > 0))) begin
-      $fatal(1, "RATE FAIL fragments %0d (1 or 2, and 1 with lose_path or hold_units)", fragments);
+    if (fragments < 1 || fragments > 3 || (fragments >= 2 && (lose_path >= 0 || hold_units > 0 || (fragments == 3 && lose >= 0)))) begin
+      $fatal(1, "RATE FAIL fragments %0d (1 to 3, 1 with lose_path or hold_units, and 1 or 2 with lose)", fragments);
     end
     if (lose_path > 1 || (lose_path >= 0 && (copies || lose < 0))) begin
       $fatal(1, "RATE FAIL lose_path %0d (0 or 1, with lose and distinct fragments)", lose_path);
@@ -1133,7 +1146,7 @@ module full_rate_tb;
       report($sformatf("%0d PDUs lost", expected - pdus));
     end
     // A lost PDU takes the carrier's PDUs before its skip with it, so the pace is judged without a loss.
-    if (fragments == 2 && lose < 0) begin
+    if (fragments >= 2 && lose < 0) begin
       check_pair_rate(expected, rate);
     end
     // The skip is judged against the timeout as stored, and also from the carrier's first frame after
