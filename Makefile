@@ -829,7 +829,7 @@ CI_VARIANT := c32
 CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
   rename-views-cases \
   variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
-  variant-full-rate-all-carriers variant-full-rate-long-pdu variant-full-rate-skew \
+  variant-full-rate-all-carriers variant-full-rate-long-pdu variant-full-rate-skew variant-port-faults \
   variant-place variant-equiv variant-equiv-chain variant-early variant-check
 ci:
 	@passed=0; failed=0; placed=1; variant_placed=1; \

@@ -1,4 +1,4 @@
-# 32 carriers with a 16-frame window (release 3.0), from main's RTL. The gap
+# 32 carriers with a 16-frame window (releases 3.0 and 3.1), from main's RTL. The gap
 # timeout is held at the write to 2398 ticks, the largest value safe at 8.51
 # and 7.50 ns (specification, section Derivative of 32 carriers).
 CARRIERS := 32
@@ -28,10 +28,8 @@ LEVEL_CHECKS := check own unit routed-checks views-check views-compare spare-rea
   handoff rename-views-cases head-latency-short
 
 # OWN RUNS
-# The full-rate run at the limit writes the limit itself, the run above it
-# is the held one of release 2.2 (2950 and 4095 ticks), and the review's
-# backpressure case, every carrier at full rate, and the review's PDU over
-# WINDOW/2 fragments and path skew run too.
+# The full-rate run at the limit writes the limit itself. Every carrier at
+# full rate, and the 3.0 review's long PDU and path skew, run too.
 SKIP_LIMIT_TICKS := 2398
 VARIANT_OWN := full-rate-all-carriers full-rate-long-pdu full-rate-skew
 
