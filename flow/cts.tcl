@@ -504,6 +504,7 @@ set gate_level_cells [dict create]
 set gate_level_buffers {}
 set buffered_gates 0
 set direct_gates 0
+set far_groups 0
 foreach inst [$block getInsts] {
   if {[is_register_gate $inst]} {
     lappend register_gates $inst
@@ -561,11 +562,24 @@ foreach gate $register_gates {
     set cells $sized
   }
 
+  # A group that even an sg13g2_buf_16 drawn towards the gate cannot keep
+  # within slew_aim takes a second buffer at its centre. A slot's start and
+  # end registers stood 1.4 mm from their gate's buffer and their clock pins
+  # came out at 0.21 ns at the typical corner.
   set index 0
   foreach group $groups place $places cell $sized {
     lassign $place x y
     set buffer [add_buffer clkbuf_gate_${buffered_gates}_$index $cell $gated $x $y]
     set output [[$buffer findITerm X] getNet]
+    if {$slew_floor + [dict get $slew_slopes sg13g2_buf_16] * [net_load $x $y $group] > $slew_aim} {
+      lassign [centre $group] centre_x centre_y
+      set far_cell [smallest_buffer $centre_x $centre_y $group]
+      set far [add_buffer clkbuf_gate_${buffered_gates}_${index}_far $far_cell $output $centre_x $centre_y]
+      set output [[$far findITerm X] getNet]
+      lappend gate_level_buffers $far
+      dict incr gate_level_cells $far_cell
+      incr far_groups
+    }
     foreach iterm $group {
       $iterm connect $output
     }
@@ -589,7 +603,7 @@ foreach buffer $gate_level_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }
 puts "register gates driving their registers: $direct_gates, through buffers: $buffered_gates ($gate_level_cells),\
-  over the gate slew aim by estimate: $slow_gates"
+  groups with a second buffer: $far_groups, over the gate slew aim by estimate: $slow_gates"
 
 # CLOCK TREES
 # The tree builder builds only below the register taps and the rx taps, so it

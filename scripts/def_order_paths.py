@@ -42,14 +42,37 @@ class Path:
 # Each path after the first should start on a point that an earlier path
 # already has. The database reader joins a path only at its start, so a path
 # that begins where only later paths reach is left apart from them, and the
-# extraction then reads an open that the metal does not have.
+# extraction then reads an open that the metal does not have. A wire that
+# goes on straight from the end of an earlier wire on its layer is merged
+# with it, and the point between them is lost, so the branches that start
+# at that point are put ahead of such a continuation.
+def direction(start, end):
+    return ((end[0] > start[0]) - (end[0] < start[0]), (end[1] > start[1]) - (end[1] < start[1]))
+
+
+def layer(path):
+    return path.text.split()[0]
+
+
 def order(paths):
     done = [paths[0]]
     known = set(paths[0].points)
+    wire_ends = set()
+
+    def note(path):
+        known.update(path.points)
+        if path.reversible():
+            wire_ends.add((path.points[-1], layer(path), direction(path.points[-2], path.points[-1])))
+
+    def continues(path):
+        return path.reversible() and (path.points[0], layer(path), direction(path.points[0], path.points[1])) in wire_ends
+
+    note(paths[0])
     rest = paths[1:]
     changed = False
     while rest:
-        pick = next((index for index, path in enumerate(rest) if path.points[0] in known), None)
+        starts = [index for index, path in enumerate(rest) if path.points[0] in known]
+        pick = next((index for index in starts if not continues(rest[index])), starts[0] if starts else None)
         if pick is None:
             pick = next((index for index, path in enumerate(rest)
                          if path.reversible() and path.points[-1] in known), None)
@@ -61,7 +84,7 @@ def order(paths):
             changed = True
         path = rest.pop(pick)
         done.append(path)
-        known.update(path.points)
+        note(path)
     return done, changed
 
 
