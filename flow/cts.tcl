@@ -505,6 +505,7 @@ set gate_level_buffers {}
 set buffered_gates 0
 set direct_gates 0
 set far_groups 0
+set far_reach 600                ;# um
 foreach inst [$block getInsts] {
   if {[is_register_gate $inst]} {
     lappend register_gates $inst
@@ -562,17 +563,18 @@ foreach gate $register_gates {
     set cells $sized
   }
 
-  # A group that even an sg13g2_buf_16 drawn towards the gate cannot keep
-  # within slew_aim takes a second buffer at its centre. A slot's start and
-  # end registers stood 1.4 mm from their gate's buffer and their clock pins
-  # came out at 0.21 ns at the typical corner.
+  # A group whose centre lies over far_reach from its buffer takes a second
+  # buffer at its centre. The load model above does not see the resistance
+  # of such a wire: a slot's start and end registers 1.4 mm from their gate's
+  # sg13g2_buf_16 came out at 0.21 ns at the typical corner, where 0.7 mm
+  # had passed.
   set index 0
   foreach group $groups place $places cell $sized {
     lassign $place x y
     set buffer [add_buffer clkbuf_gate_${buffered_gates}_$index $cell $gated $x $y]
     set output [[$buffer findITerm X] getNet]
-    if {$slew_floor + [dict get $slew_slopes sg13g2_buf_16] * [net_load $x $y $group] > $slew_aim} {
-      lassign [centre $group] centre_x centre_y
+    lassign [centre $group] centre_x centre_y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > $far_reach * $db_units} {
       set far_cell [smallest_buffer $centre_x $centre_y $group]
       set far [add_buffer clkbuf_gate_${buffered_gates}_${index}_far $far_cell $output $centre_x $centre_y]
       set output [[$far findITerm X] getNet]
