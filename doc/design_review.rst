@@ -1408,3 +1408,11 @@ cycle before now counts as full. The backpressure case of the 2.2 review
 (P1) lost its counter 11 inside the 12 slots that the release now reads
 while egress is held, so its ingress buffers no longer filled; its lost
 counter is now 13, the first past them.
+
+With these rules D1 of the Release 3.0 review is mended (``make
+port-long-pdu``, and ``make full-rate-long-pdu``, which now requires the
+PDU whole and nothing lost), D2 is met where the next fragment has more
+than 8 bytes and stays a listed miss where it has fewer (9 to 16 cycles,
+``make head-latency-short``), D3's skew rose to 15 frames at both periods,
+and V2 of the Release 2.0 review loses nothing over every carrier and
+stays open on one carrier (``make full-rate-two-word``).

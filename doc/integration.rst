@@ -497,6 +497,40 @@ die area                             47.75 mm2                   24.08 mm2
 power, typical, workload             428.2 mW                    239.9 mW
 ===================================  ==========================  ==========================
 
+Releases 2.3 and 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.3 (gse_dedup) and 3.1 (gse_dedup_c32) mend the release and
+configuration rules of both configurations ("gse_dedup specification",
+sections Release and Configuration) and are laid out again, so every mask
+is new. Each keeps the outline, pins, supplies and port budgets of its
+release before: `make views-compare` holds 2.3's views to 2.2's and 3.1's
+to 3.0's, with the hand-off SDC of the release before met at every port
+({{COMPARE}}). The cell names stay gse_dedup and gse_dedup_c32.
+
+* GAP_TIMEOUT. 2.3 stores a value above 2303 as 2303 at the write (2.2
+  held it from the cycle after), and 3.1 stores 2398 as 3.0 did. Software
+  may write any value to either; parts that may carry 2.1's layers still
+  need 2303 or less.
+* Traffic. A PDU of up to WINDOW fragments (32 in 2.3, 16 in 3.1) loses
+  nothing under the no-loss condition, against WINDOW/2 before. A longer
+  one is streamed and, where it must wait while a path is stopped, ends
+  with eg_error and drops its rest; it no longer stops both paths for a
+  gap timeout. At 32 carriers the path skew that loses nothing after a
+  fragment lost on each path is 15 frames at 7.50 and 8.51 ns (13 and 12
+  in 3.0).
+* Egress. While eg_ready is low the block reads on until 11 slot words
+  wait inside it (9 before). A one-slot PDU of L bytes is on ``eg_``
+  within 22 + ceil(L/4) core cycles of its rx eop word when the release is
+  idle ("gse_dedup interface", section Egress handshake).
+* Clocks. {{CLOCKS}}
+* Scan. The 16 chains of 2.3 hold 12,554 flops: chains 0 to 11 on
+  core_clk with 846 or 847, 12 and 13 on rx_a_clk with 608, 14 and 15 on
+  rx_b_clk with 591 and 592 (847 cycles, 33.9 us a load at 25 MHz). Those
+  of 3.1 hold 13,538: 928 or 929 on core_clk and the same rx chains (929
+  cycles, 37.2 us). The chip's patterns are made from the new netlists.
+* Power and IR. {{POWER}}
+
 Outline and pins
 ----------------
 
