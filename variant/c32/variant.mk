@@ -41,4 +41,4 @@ VIEW_CORNERS := slow typical fast
 # IR DROP
 # The total power that the drop at the hub's crossings is computed at:
 # sign-off's, typical corner, workload, on this configuration's layout.
-IR_POWER_MW := 60.0
+IR_POWER_MW := 61.7
