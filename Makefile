@@ -16,6 +16,11 @@ VARIANT_DEFINES ?=
 ifneq ($(VARIANT),)
 include variant/$(VARIANT)/variant.mk
 endif
+# LAYOUT SETTINGS OF MAIN'S LEVEL
+# The second buffers of far register-gate groups are at least sg13g2_buf_8:
+# with the smallest that met the slew, those 194 groups were the latest sinks
+# of core_clk and its skew came out at 0.622 ns against 0.6.
+FLOW_ENV ?= FAR_BUFFER_FLOOR=sg13g2_buf_8
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_VARS ?=

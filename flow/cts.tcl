@@ -506,6 +506,10 @@ set buffered_gates 0
 set direct_gates 0
 set far_groups 0
 set far_reach 600                ;# um
+# Where the far groups' registers set the latest arrival of core_clk, the
+# level's settings name the smallest cell of their second buffer, so that
+# it adds as little delay as it can.
+set far_floor [expr {[info exists ::env(FAR_BUFFER_FLOOR)] ? $::env(FAR_BUFFER_FLOOR) : ""}]
 foreach inst [$block getInsts] {
   if {[is_register_gate $inst]} {
     lappend register_gates $inst
@@ -576,6 +580,10 @@ foreach gate $register_gates {
     lassign [centre $group] centre_x centre_y
     if {abs($centre_x - $x) + abs($centre_y - $y) > $far_reach * $db_units} {
       set far_cell [smallest_buffer $centre_x $centre_y $group]
+      set cells_by_size [dict keys $slew_slopes]
+      if {$far_floor ne "" && [lsearch $cells_by_size $far_cell] < [lsearch $cells_by_size $far_floor]} {
+        set far_cell $far_floor
+      }
       set far [add_buffer clkbuf_gate_${buffered_gates}_${index}_far $far_cell $output $centre_x $centre_y]
       set output [[$far findITerm X] getNet]
       lappend gate_level_buffers $far
