@@ -718,10 +718,9 @@ HUB_STRAP_PITCH ?= 100.0
 HUB_STRAP_WIDTH ?= 10.0
 HUB_STRAP_OFFSET ?= 25.0
 # Total power that the drop is computed at: sign-off's, typical corner,
-# workload, at 133.3 MHz on the layout of release 2.0 (54.63 mW in the whole
-# run at 2dd0221, record 015; 50.69 mW for 1.2 at 117.5 MHz; an ECO sets its
-# own in eco/NAME/eco.mk).
-IR_POWER_MW ?= 54.6
+# workload, at 133.3 MHz on the layout of release 2.3 (55.8 mW in the whole
+# run at c4631c4, record 019; a configuration sets its own).
+IR_POWER_MW ?= 55.8
 # Power of each instance, from the level's whole sign-off run.
 IR_INSTANCE_POWER ?= build/signoff/$(notdir $(BUILD))/power/instances.tsv
 
