@@ -506,7 +506,7 @@ sections Release and Configuration) and are laid out again, so every mask
 is new. Each keeps the outline, pins, supplies and port budgets of its
 release before: `make views-compare` holds 2.3's views to 2.2's and 3.1's
 to 3.0's, with the hand-off SDC of the release before met at every port
-({{COMPARE}}). The cell names stay gse_dedup and gse_dedup_c32.
+(worst +0.029 ns for 2.3, scan_en hold in shift mode at fast; +0.088 ns for 3.1, scan_in[12] hold). The cell names stay gse_dedup and gse_dedup_c32.
 
 * GAP_TIMEOUT. 2.3 stores a value above 2303 as 2303 at the write (2.2
   held it from the cycle after), and 3.1 stores 2398 as 3.0 did. Software
@@ -523,13 +523,22 @@ to 3.0's, with the hand-off SDC of the release before met at every port
   wait inside it (9 before). A one-slot PDU of L bytes is on ``eg_``
   within 22 + ceil(L/4) core cycles of its rx eop word when the release is
   idle ("gse_dedup interface", section Egress handshake).
-* Clocks. {{CLOCKS}}
+* Clocks. At slow the core_clk sinks of 2.3 arrive at 2.112 to 2.594 ns
+  (mean 2.455, skew 0.482 ns) and those of 3.1 at 1.992 to 2.520 ns (mean
+  2.376, skew 0.528 ns), from ``make clock-tree`` in the recorded runs;
+  the hand-off SDC carry each layout's own reference arrivals, so a chip
+  balances core_clk to the figures of the views it takes.
 * Scan. The 16 chains of 2.3 hold 12,554 flops: chains 0 to 11 on
   core_clk with 846 or 847, 12 and 13 on rx_a_clk with 608, 14 and 15 on
   rx_b_clk with 591 and 592 (847 cycles, 33.9 us a load at 25 MHz). Those
   of 3.1 hold 13,538: 928 or 929 on core_clk and the same rx chains (929
   cycles, 37.2 us). The chip's patterns are made from the new netlists.
-* Power and IR. {{POWER}}
+* Power and IR. Sign-off's power at typical on the workload is 55.75 mW
+  for 2.3 and 61.71 mW for 3.1; per hub of 128 carriers that is 446.0 mW
+  for eight instances of 2.3 and 246.9 mW for four of 3.1, on 47.75 and
+  24.08 mm2. The block's own drop at the hub's crossings is 0.129% (VDD)
+  and 0.125% (VSS) on 2.3 and 0.108% and 0.136% on 3.1 (``make
+  ir-crossings``), 0.080% and 0.076% by sign-off's IR check.
 
 Outline and pins
 ----------------

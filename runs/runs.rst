@@ -77,6 +77,15 @@ record  stage           commit       WNS (ns)  TNS (ns)  hold    overflow  DRC  
 018     slack, run 1    71eddaa      +0.047    0.0       +0.086  -         -      -
 018     route, run 2    1cd882e      +0.049    0.0       +0.100  0         0      1,858,666
 018     sign-off        66e2738      +0.047    0.0       +0.086  -         0      1,858,666
+019     2.3 route 1    9a970f2~     +0.087    -         +0.102  0         0      1,822,073
+019     2.3 route 2    c4631c4      +0.046    -         +0.091  0         0      -
+019     2.3 sign-off 2 c4631c4      +0.021    0.0       +0.088  -         0      1,826,121
+019     2.3 route 3    616decc      +0.086    -         +0.098  0         0      -
+019     2.3 sign-off 3 616decc      +0.010    0.0       +0.096  -         0      1,827,778
+019     3.1 route 1    a4cf25a~     -0.064    -         +0.102  0         0      1,934,882
+019     3.1 route 2    aab5a39      +0.083    -         +0.105  0         0      1,948,818
+019     3.1 route 3    c4631c4      +0.100    -         +0.104  0         0      -
+019     3.1 sign-off 3 1f76971      +0.080    0.0       +0.084  -         0      1,941,328
 ======  ==============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -142,3 +151,9 @@ Synthesis slacks are with fan-out wires and before repair, and synthesis
 areas leave out buffers and ties. Placement areas
 include scan flops and repair buffers. Hold and DRC are not measured before
 the clock tree and routing.
+
+Record 019 is the layout of releases 2.3 and 3.1 after the release rules
+were mended; its route rows give the flow's timing after the route stage's
+ECO round, and its sign-off rows the whole runs, with DRC from the kit's
+deck (run 2 of 2.3 was replaced for its clock skew). Runs marked ~ were
+made from uncommitted states.

@@ -5,111 +5,77 @@ smart-gateway hub. Two gateway paths deliver tagged GSE fragments on their
 own clocks; the block keeps the first copy of each fragment, drops the
 second, fills gaps from either path, rebuilds each PDU in counter order,
 checks its CRC-32 and sends it east on a 64-bit valid/ready stream. It is
-one flat block in IHP SG13G2 with a 133.3 MHz core clock (from release 2.0), two
-asynchronous 100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and
-full scan.
+one flat block in IHP SG13G2 with a 133.3 MHz core clock, two asynchronous
+100 MHz path clocks, a 25 MHz scan clock, ten SRAM macros and full scan.
 
 The block comes in two configurations from the same RTL, each a level of
-its own with its own outline:
+its own with its own frozen outline:
 
 | level | carriers, window | release | a hub of 128 carriers | built by |
 |---|---|---|---|---|
-| gse_dedup | 16, 32 slots | 2.2 (metal change of 2.1) | eight instances | `make` (2.1), `make eco-final ECO=eco2` (2.2) |
-| gse_dedup_c32 | 32, 16 slots | 3.0 | four instances | `make variant-final VARIANT=c32` |
+| gse_dedup | 16, 32 slots | 2.3 | eight instances | `make final` |
+| gse_dedup_c32 | 32, 16 slots | 3.1 | four instances | `make variant-final VARIANT=c32` |
 
-Release 2.2 is the signed-off release of gse_dedup; its figures come from
-commit `94cf43a` (record 017). Release 3.0 of gse_dedup_c32 has its
-figures from commit `66e2738` (record 018): its clean `make signoff
-SIGNOFF_FLAGS=--record` rebuilt 2.1 and 2.2 to their recorded final DEFs
-(sha256 31f4fef47e5d... and cc28526d2071...), whose sign-off stands, and
-built and judged the configuration: `SIGNOFF PASS gse_dedup_c32: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`, every
-goal met (period 7.50 ns, power 59.97 mW against 76.0 mW, die area at its
-frozen outline, bench_skip_recovery_lost and bench_skip_over_limit_lost
-0). Its release run (`signoff run signoff/gse_dedup_c32.toml --release`)
-at `d8fe47d` on that build ended `SIGNOFF PASS gse_dedup_c32: 30 passed;
-not applicable: frozen, rebuilt, levels, faults`. Every own check of the
-configuration passed but two: `make handoff` refused the typical Liberty's
-library name, which `scripts/rename_views.py` did not yet know (fixed at
-`d8fe47d` and run again on the same build: 11 views renamed, each read
-back as the checked one), and `make head-latency-short`, a listed miss
-that the review of 3.0 found and that 2.1 and 2.2 share: a PDU whose first
-fragment has fewer than 8 data-field bytes reaches egress in 10 core
-cycles, against the target of 8 (section Open items). With that miss open,
-neither configuration is signed off at every target.
+Releases 2.3 and 3.1 mend five faults of the release and configuration
+rules that both levels share, and are laid out again on the outlines,
+pins and port budgets of 2.2 and 3.0 (section What 2.3 and 3.1 changed;
+record 019). Both levels are signed off by the sign-off command: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Two targets stay open (section Open items): the head-of-window latency where the first egress word needs more than the head slot and a next slot of over 8 bytes (both levels), and the held-net glitch estimate of one scan_en net of 3.1. Neither configuration is therefore signed off at every target.
 
-Release 2.2 is a change of 2.1's metal layers alone, made on its spare
-cells, that holds GAP_TIMEOUT to 2303 ticks so that no value software
-writes can make a carrier at full rate lose fragments after a gap skip.
-Release 3.0 holds the field to 2398 ticks in its RTL. Release 2.1
-(figures of `9863aa3`) is main's build of gse_dedup, and 2.0 (figures of
-`7fe5e59`) stays buildable with `make release-2.0`. The commits after
-`6e38e86` that add the configuration change the RTL's text and the
-scripts so that 2.1's netlist and 2.2's patched netlist synthesize bit for
-bit as before, and both final DEFs come out as recorded.
+![routed layout of gse_dedup 2.3](doc/layout_routed.png)
 
-![routed layout of gse_dedup_c32 3.0](doc/layout_c32_routed.png)
-
-The picture shows the routed block of 3.0 (signal wires in red, the eight
+The picture shows the routed block of 2.3 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
-corner), drawn by `make variant-picture VARIANT=c32` from the final DEF of
-the recorded run (sha256 5ebbccb79ca5...). `doc/layout_routed.png` is 2.1's
-routed block, which 2.2 keeps cell for cell (final DEF sha256
-31f4fef47e5d...). `doc/layout_patch.png` marks the 27 spares that 2.2
-uses, west and south of the scoreboard's configuration register (final
-DEF sha256 cc28526d2071..., `make eco-picture ECO=eco2`), and
-`doc/layout_patch_region.png` draws that region alone, 30 um around the
-spares, with the spares and the 71 rerouted nets marked.
-`doc/layout_spares.png` shows 2.1's 192 spare islands,
-`doc/layout_gates.png` its 656 register clock gates, and
-`doc/layout_placed.png` the cell density of its placement.
+corner), drawn by `make picture` from the final DEF of the recorded run
+(sha256 0ac99ccd70aa...). `doc/layout_c32_routed.png` is 3.1's routed block
+(`make variant-picture VARIANT=c32`, final DEF sha256 35b6d7a1aa46...), and
+`doc/layout_placed.png`, `doc/layout_gates.png` and
+`doc/layout_spares.png` show 2.3's placement density, its 656 register
+clock gates and its 192 spare islands. `doc/layout_patch.png` and
+`doc/layout_patch_region.png` draw the spares that the metal-only change
+of 2.2 used on 2.1's layout.
 
 ## Targets
 
-The figures of 3.0 come from the sign-off run of its level recorded in
-`runs/signoff.csv` and the own checks of the clean `make signoff` at
-commit `66e2738` on 8 threads (record 018). The figures of 2.2 come from the sign-off run of its level recorded in
-`runs/signoff.csv` and the own checks of the clean `make signoff` at
-commit `94cf43a` on 8 threads (record 017). Those of 2.1 come from its
-recorded run at `9863aa3` (record 016), which the same `make signoff`
-rebuilt to the same final DEF with the same sign-off figures.
+The figures come from the sign-off runs of both levels recorded in
+`runs/signoff.csv` and from the own checks of the same runs, at commit
+`616decc` (2.3) and `1f76971` (3.1) on 8 threads (record 019). 2.2 and
+3.0 are the releases before, from records 017 and 018.
 
-| target | specification | 3.0 (gse_dedup_c32) | 2.2 | 2.1 | source |
+| target | specification | 2.3 (gse_dedup) | 3.1 (gse_dedup_c32) | 2.2 / 3.0 | source |
 |---|---|---|---|---|---|
-| core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | 7.50 ns | sign-off goals |
-| setup, both modes, all corners | >= 0 ns | +0.047 ns (func, slow) | +0.128 ns (func, slow) | +0.128 ns (func, slow) | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.086 ns (fast) | +0.098 ns (fast) | +0.098 ns (fast) | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.157 ns | +0.185 ns | +0.185 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 1.93% (3,526 cells) | 2.00% (3,425 cells) | 2.00% (3,425 cells) | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.505, rx_a 0.220, rx_b 0.135 ns | core 0.541, rx_a 0.117, rx_b 0.145 ns | core 0.541, rx_a 0.118, rx_b 0.145 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.505 ns | 0.541 ns | 0.541 ns | `make clock-tree` |
-| insertion delay | core < 3.0 ns, rx < 2.7 ns | core 2.401, rx_a 2.419, rx_b 2.425 ns | core 2.280, rx_a 2.268, rx_b 2.247 ns | core 2.280, rx_a 2.267, rx_b 2.247 ns | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.092% (sign-off), 0.103% (own, VSS) | 0.079% (sign-off), 0.101% (own, VSS) | 0.079% (sign-off), 0.101% (own, VSS) | sign-off ir, `make ir-crossings` |
-| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | sign-off |
-| head-of-window latency | <= 8 core cycles | 8 cycles; 10 for a first fragment under 8 data bytes (open) | 8 cycles; 10 for a first fragment under 8 data bytes (open, found in 3.0's review) | the same as 2.2 | `make head-latency`, `make head-latency-short` |
-| egress rate | >= 1000 words per 1000 cycles | 1000 | 1000 | 1000 | bench workload |
-| lost fragments at full rate, smallest frames, two-fragment PDUs, after a skip | 0 | 0 on all 32 carriers, also above the limit and with egress held back at 8.51 ns | 0, also above the limit (2950, 4095 ticks) and with egress held back at 8.51 ns | 0 | bench, `make full-rate` |
-| power, typical, workload | <= 76.0 mW | 59.97 mW | 53.52 mW | 53.51 mW | sign-off power |
-| cells (synthesis) | planned 94,000, at most 188,000 (2.x) and 192,000 (3.0) | 95,402 (90,091 without buffers and ties; ceiling 192,000) | 88,858 (the patched RTL, against which the layout is proved; the layout keeps 2.1's cells) | 88,931 (83,441 without buffers and ties) | sign-off size |
-| placed cells, fill aside | (none) | 122,368 | 113,983 (27 spares used) | 113,983 (111,487 without spares) | sign-off placement |
-| cell area | (none) | 1,858,666 um2 | 1,732,115 um2 (no cell added) | 1,732,115 um2 (1,694,840 without spares) | sign-off placement |
-| spare islands | reach <= 150 um, share 1% to 2.5% | 197 islands, 2,561 cells, 2.06%, worst reach 143.2 um | 27 spares used on 6 islands; reach of the rest reported (worst 401 um) | 192 islands, 2,496 cells, 2.15%, worst reach 143.6 um | `make spare-reach` |
-| held-net glitch estimate | <= 0.42 of VDD | 0.011 (sign-off's extraction), 0.338 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | 0.039 (sign-off's extraction), 0.313 (flow's) | `make reset-noise` |
-| die area | <= 5,969,318 um2 (2.x), frozen outline (3.0) | 6,020,433 um2 (its frozen outline) | 5,969,318 um2 | 5,969,318 um2 | sign-off goals |
-| south-zone density (fill aside) | <= 60% | 54.5% (of the placed DEF) | 53.8% (of the final DEF) | 51.4% (of the placed DEF) | `make check` |
-| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | stored as at most 2398 ticks (bound 2398 at 8.51 ns, 2721 at 7.50 ns) | held to 2303 ticks (bound 2397 at 8.51 ns, 2719 at 7.50 ns) | takes any value | bench, `make eco-full-rate-skip-held`, `make eco-full-rate-skip-backpressure` |
-| fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 0 | 404 (run fails) | sign-off goals |
-| metal-only change | cells added, removed, resized, moved 0 | - | 0, 0, 0, 0; 71 nets rerouted; 7 masks | - | sign-off frozen |
-| pins and hand-off budgets | those of the release before | 189 pins of 2.2's names, directions and layers on its own outline; 2.2's hand-off SDC met at every port (worst +0.071 ns) | 189 pins and arcs as 2.1; 2.1's hand-off SDC met at every port (worst +0.140 ns) | 189 pins as 2.0; 2.0's hand-off SDC met at every port (worst +0.151 ns) | `make views-compare` |
+| core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | 7.50 / 7.50 ns | sign-off goals |
+| setup, both modes, all corners | >= 0 ns | +0.010 ns (func, slow) | +0.080 ns (func, slow) | +0.128 / +0.047 ns | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.096 ns (fast) | +0.084 ns (fast) | +0.098 / +0.086 ns | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.174 ns | +0.155 ns | +0.185 / +0.157 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 2.30% (4,371 cells) | 1.70% (3,162 cells) | 2.00 / 1.93% | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.482, rx_a 0.142, rx_b 0.195 ns | core 0.528, rx_a 0.096, rx_b 0.130 ns | core 0.541 / 0.505 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.482 ns | 0.528 ns | 0.541 / 0.505 ns | `make clock-tree` |
+| insertion delay (latest sink) | core < 3.0 ns, rx < 2.7 ns | core 2.594, rx_a 2.554, rx_b 2.572 ns | core 2.520, rx_a 2.421, rx_b 2.426 ns | see records 017, 018 | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.080% (sign-off), 0.129% (own, VDD) | 0.076% (sign-off), 0.136% (own, VSS) | 0.079 / 0.092% (sign-off) | sign-off ir, `make ir-crossings` |
+| DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | the same | sign-off |
+| head-of-window latency | <= 8 core cycles | 8 cycles (7 with the query on the carrier); 9 to 16 where the first word needs more than the head slot and a next slot over 8 bytes (open) | the same | 8; 10 for a first fragment under 8 bytes | `make head-latency`, `make head-latency-short` |
+| latency from the rx eop word, one slot of L bytes | (interface) 22 + ceil(L/4) cycles | 21 to 37 cycles for L = 1 to 61 | the same | not measured | `make head-latency-eop` |
+| egress rate | >= 1000 words per 1000 cycles | 1000; no idle cycle in the port cases | 1000; the same | 1000 | bench workload, `make port-faults` |
+| lost fragments at full rate, after a skip, above the limit, with egress held back | 0 | 0 | 0 | 0 / 0 | bench, `make full-rate`, `make own` |
+| PDUs that never wait on eg_ for data | (requirements: no loss at full rate) | up to 32 fragments (WINDOW) | up to 16 fragments | 16 / 8 (WINDOW/2) | `make port-faults` |
+| power, typical, workload | <= 76.0 mW | 55.75 mW | 61.71 mW | 53.52 / 59.97 mW | sign-off power |
+| cells (synthesis) | planned 94,000; at most 188,000 (16) and 192,000 (32) | 95,757 (89,739 without buffers and ties) | 101,588 (96,171) | 88,858 / 95,402 | sign-off size |
+| placed cells, fill aside | (none) | 123,322 | 129,582 | 113,983 / 122,368 | sign-off placement |
+| cell area | (none) | 1,827,778 um2 | 1,941,328 um2 | 1,732,115 / 1,858,666 um2 | sign-off placement |
+| spare islands | reach <= 150 um, share 1% to 2.5% | 194 islands, 2,522 cells, 2.06%, worst reach 145.3 um | 191 islands, 2,483 cells, 1.91%, worst reach 144.1 um | 192 (2.1) / 197 | `make spare-reach` |
+| held-net glitch estimate | <= 0.42 of VDD | 0.033 (sign-off's extraction), 0.359 (flow's) | 0.468 and 0.568 on one scan_en net (open) | 0.039 / 0.011 | `make reset-noise` |
+| die area | <= 5,969,318 um2 (16), <= 6,020,434 um2 (32) | 5,969,318 um2 | 6,020,433 um2 | the same outlines | sign-off goals |
+| south-zone density (fill aside) | <= 60% | 53.7% | 56.8% | 53.8 / 54.5% | `make check` |
+| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | stored as at most 2303 ticks | stored as at most 2398 ticks | 2303 / 2398 | bench, `make full-rate-skip-held`, `make full-rate-skip-backpressure` |
+| fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 0 | 0 / 0 | sign-off goals |
+| pins and hand-off budgets | those of the release before | 189 pins of 2.2; 2.2's hand-off SDC met at every port (worst +0.029 ns) | 189 pins of 3.0; 3.0's hand-off SDC met at every port (worst +0.088 ns) | - | `make views-compare` |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
-The SRAM macros have slow, typical and fast Liberty views of their own
-(the fast one at -55 C), so no timing figure rests on a typical-only
-model. The setup uncertainty of core_clk stays 0.256 ns (3% of 8.51 ns,
-the locked floor), 3.4% of 7.50 ns. The worst setup end of 2.1 is bank 1's
-read into its read register (+0.128 ns), and the worst hold end the write
-data of ingress buffer B (+0.098 ns, fast).
+The SRAM macros have slow, typical and fast Liberty views of their own,
+so no timing figure rests on a typical-only model. The setup uncertainty
+of core_clk stays 0.256 ns (3% of 8.51 ns, the locked floor), 3.4% of
+7.50 ns.
 
 The cell estimate of the requirements was about 32,000. The first
 synthesis counted about three times that at either carrier setting,
@@ -117,49 +83,63 @@ because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
 
-## What 3.0 is, and how it was built
+## What 2.3 and 3.1 changed, and why
 
-3.0 is main's RTL at 32 carriers with a 16-frame window, in its own level
-gse_dedup_c32 (specification, section Derivative of 32 carriers; record
-018). The hub's four instances then cover its 128 return carriers.
+Five faults were seen at the ports of both configurations with legal
+inputs. Each has a case of `make port-faults` that fails on the RTL of
+`aefa6cc` and passes now, at both levels (record 019):
 
-* RTL. The top takes its carrier count and a gap timeout limit from the
-  defines `GSE_DEDUP_CARRIERS` and `GSE_DEDUP_GAP_TIMEOUT_LIMIT`, which the
-  configuration sets to 32 and 2398 (`variant/c32/variant.mk`); their
-  defaults (16 and 4095, any value) synthesize to 2.1's netlist bit for
-  bit. A write of GAP_TIMEOUT above 2398 is stored as 2398, the largest
-  timeout that loses nothing after a skip at 8.51 and 7.50 ns with the
-  16-frame window (2398 and 2721 ticks, with the rx clocks at +100 ppm and
-  the backpressure lead of 2.2's review). No other RTL change was needed:
-  the first synthesis gave 95,412 cells (record 001 counted 107,621 for the
-  early RTL), and the first placement was 0.078 ns (1%) short of 7.50 ns,
-  which the route stage closed.
-* Sources. `make variant-TARGET VARIANT=c32` writes the configuration's
-  sources into `build/gse_dedup_c32/src`: main's RTL with the defines, the
-  testbench with `variant/c32/bench.patch` (the model at 32 carriers and
-  its new runs) and the tests with `variant/c32/tests.patch`.
-* Outline. The floorplan computes it from the netlist with scan (1,600,606
-  um2 of cells and 1,502,120 um2 of macros at 52%, a 3.5:1 strip): core
-  1305.60 by 4570.02 um, die 1315.20 by 4577.58 um, frozen in the
-  configuration's settings. The macros, zones, clock trunk and levels,
-  reset spine, spare lattice (197 islands), held-net rule, straps and IR
-  sources follow from it, and the 189 pins are placed from it on the same
-  edges as in 2.2.
-* Hand-off. The views add Liberty at typical, and `make variant-handoff
-  VARIANT=c32` copies them under the cell name gse_dedup_c32. `make
-  variant-views-compare VARIANT=c32` holds them to main's pins by name,
-  direction and layer and to 2.2's port budgets.
-* Review. The design review of the plan (section Release 3.0 review) found
-  D1 to D8; each serious one has a run: `make full-rate-long-pdu` (D1),
-  `make head-latency-short` (D2, the listed miss) and `make
-  full-rate-skew` (D3).
+* Rate after a one-word first slot. The cycle after an opening that read a
+  one-word head slot whole read nothing, so a PDU of 8, 16 and 24 bytes
+  lost a cycle on `eg_`. That cycle now reads the next slot's first word,
+  or its last when it has two, and the opening cycle also reads the next
+  slot's first word when that slot has more than 8 bytes. The
+  head-of-window latency of a first fragment under 8 bytes fell from 10
+  cycles to 8 where the next fragment has more than 8 bytes (design review
+  D2), and two-fragment PDUs of two-word frames no longer lose PDUs over
+  16 carriers (V2).
+* A frame right behind an ENABLE write. The tests saw the written enables
+  two cycles late, so the next frame on path A was dropped as disabled.
+  They now see them from the next cycle.
+* Rate over short slots. A pair read needed two free credits of 6, which
+  the three-cycle bank read held, so a PDU of 36, 9, 17 and 18 bytes lost a
+  cycle. The aligner's queue holds 8 words, 2 x (3 + 1) for a pair read
+  every cycle; the release then reads 11 slot words ahead while eg_ready is
+  low (9 before).
+* Frames behind a held RESYNC or disable. They were judged against the old
+  head and freed when the change was applied. While the change is held,
+  path A's frames of that carrier in its window now retry.
+* A long PDU behind another carrier's held fragment (design review D1). A
+  PDU was opened on a run of WINDOW/2 present slots and streamed, and both
+  paths stopped until its gap timeout. A PDU of up to WINDOW fragments is
+  now opened only when whole, and a longer one, streamed from a full
+  window, ends at once with eg_error when it waits on an empty slot while
+  any carrier holds a fragment or a change is held for its carrier. The
+  loss is then confined to that PDU.
 
-Sign-off's power of 3.0 at the typical corner on the workload run is
-59.97 mW (clock 20.68 mW, sequential 26.09 mW, combinational 4.93 mW,
-macros 8.27 mW, leakage 0.028 mW), against 53.52 mW for 2.2, for 968
-more registers (7.8%) and 7.3% more cell area; the rise was not broken
-down by unit. Per hub of 128 carriers, four instances of 3.0 take 24.08 mm2 and
-239.9 mW, against 47.75 mm2 and 428.2 mW for eight of 2.2.
+The review of these rules (design review, section Release rules review)
+added that a window filled behind a started PDU counts as full (F1), and
+the two ends of a streamed PDU's wait above (F2, F4). Runs then found
+that a head slot being written must count as full while the faster
+release catches up with its writer (a 32-carrier gap-skip run lost 14,620
+fragments without it), and that 2.2's backpressure case had to lose a
+counter past the new read-ahead. Both levels hold GAP_TIMEOUT in the RTL,
+2303 ticks at 16 carriers (2.2's limit, now stored at the write) and 2398
+at 32. The 16-carrier cell count rose from 88,931 to 95,757, mostly
+for the releasable run over the whole window.
+
+The layouts use the committed flow with three changes, each from a
+failure of its first run: the ingress buffers' early read clock pins
+weigh lateness four times earliness (a 32-carrier run missed by 0.064 ns),
+a register-gate group far from its gate takes a second buffer at its
+centre (19 clock pins at up to 0.21 ns, typical, against 0.15), and the
+final DEF writes a wire's branches ahead of its straight continuation
+(sign-off's extraction read three spare tie nets as partial).
+
+The metal-only change of 2.2 (`eco/eco2`, `flow/eco*.tcl` and their
+scripts) is no longer built by `make signoff` or CI; it stays in the tree
+and runs at commit `aefa6cc` (`make eco-final ECO=eco2` there), which
+`make release-2.2` uses to rebuild 2.2's views for the comparison of 2.3's.
 
 ## What 2.2 changed, and why
 
@@ -307,6 +287,12 @@ The outline is fixed, so the die area is the same.
 
 ## Releases
 
+**2.3** and **3.1** are main's RTL with the mended release and configuration
+rules, laid out again on the outlines of 2.2 and 3.0 (above, record 019).
+Their figures are those of commits `616decc` and `1f76971`. A chip takes 2.3 or 3.1
+with new masks of every layer ("gse_dedup integration notes", section
+Releases 2.3 and 3.1).
+
 **3.0** is the configuration gse_dedup_c32 (above, record 018). Its
 figures are those of commit `66e2738`. A chip takes it as a block of its
 own, four to a hub of 128 carriers ("gse_dedup integration notes", section
@@ -404,36 +390,47 @@ in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
 
-Release 3.0: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
-checkout of `66e2738` with an empty build folder (8 threads, 69 minutes)
-rebuilt 2.1 and 2.2 to their recorded final DEFs (`gse_dedup: final DEF
-sha256 31f4fef47e5d..., as recorded` and `gse_dedup_eco2: final DEF sha256
-cc28526d2071..., as recorded`), so their sign-off stands, and built the
-configuration to GDS (final DEF sha256 5ebbccb79ca5..., that of run 1 of
-record 018) and its views. Its sign-off ended `SIGNOFF PASS
-gse_dedup_c32: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, with setup +0.047 ns (func, slow), hold +0.086 ns (fast),
-95,402 cells against the ceiling of 192,000 and DRC with the kit's extra
-rules clean. The own checks at the configuration passed: the floorplan
-check, scan shift through all 16 chains, four-state reset on the RTL and
-the synthesized netlist, head-of-window latency (8 cycles, 7 with the
-query on the carrier), the full-rate runs (all 32 carriers, two-fragment
-PDUs, the limit written at 2398, 2950 and 4095 ticks held, backpressure
-at 8.51 ns, the review's long PDU and skew cases), the gating checks on
-all 12 bench runs, the reset domains, the path resets, the unit benches,
-typical hold, the hold-buffer share, the clock trees, IR at the hub's
-crossings, the three timing views against the routed block, the views
-against main's (2.2's hand-off SDC met at every port, worst +0.071 ns),
-the spare islands and their cases, the held-net noise on both
-extractions and the renamed hand-off's faulty cases. Two failed: the
-hand-off rename (above; it passed when run again at `d8fe47d`) and `make head-latency-short`, the listed miss
-(10 cycles). The release run (`signoff run signoff/gse_dedup_c32.toml
---release`) at `d8fe47d`, which adds the recorded rows, on the build of
-the recorded run: `SIGNOFF PASS gse_dedup_c32: 30 passed; not applicable: frozen, rebuilt, levels, faults` (28 minutes), the record check holding all 23 recorded figures; while it ran, its checkout was moved on to `72ebbef`, which changes documents and adds a comment to the configuration. A CI trial (`bash .ci/run` on a fresh
-clone of `a8b19fd` with an empty HOME) passed 32 steps of 32 in about 30
-minutes, the configuration's level among them, and a second trial on a
-fresh clone of `72ebbef` (the recorded rows, the rename fix and documents
-added) passed 32 of 32 in 32 minutes.
+Release 2.3: `make signoff-level SIGNOFF_FLAGS=--record` at `616decc`
+on 8 threads, on the layout of the build (final DEF sha256
+0ac99ccd70aa...), took about 75 minutes and ended `SIGNOFF PASS
+gse_dedup: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, every goal met (period 7.50 ns, power 55.75 mW against 76.0 mW,
+die area at the frozen outline, bench_skip_recovery_lost and
+bench_skip_over_limit_lost 0, mutants 93.3%). Every own check passed but
+`make head-latency-short`, the listed miss: the floorplan check, scan shift
+through all 16 chains, four-state reset on the RTL and the netlist,
+head-of-window latency from the mark and from the rx eop word, the
+full-rate runs (the limit at 2303, 2950 and 4095 ticks held, the
+backpressure case, two-word fragments over every carrier), the eight port
+cases, the gating checks on all 12 bench runs, the reset domains, the path
+resets, the unit benches, the proof of the unit FIFO against 1.1, typical
+hold, the hold-buffer share, the clock trees, IR at the hub's crossings,
+the views against the routed block and against 2.2's, the spare islands
+and their cases, and the held-net noise on both extractions. An earlier
+whole run of 2.3's previous layout at `c4631c4` had also ended `SIGNOFF
+PASS gse_dedup: 29 passed`, but its own clock-tree check found core_clk's
+skew at 0.622 ns; that layout was replaced (record 019).
+
+Release 3.1: `make variant-signoff-level VARIANT=c32
+SIGNOFF_FLAGS=--record` at `1f76971` (final DEF sha256 35b6d7a1aa46...,
+which `5cb4b3f` rebuilds byte for byte) ended `SIGNOFF PASS
+gse_dedup_c32: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, every goal met (power 61.71 mW, mutants 90%). Its own checks
+passed but three: `make head-latency-short` (the listed miss), `make
+reset-noise` (one scan_en net at 0.468 and 0.568 of VDD against 0.42,
+listed in `signoff/pending`) and `make ir-crossings`, which held the drop
+to 3.0's power of 60.0 mW and stopped on the new 61.7 mW; with 61.7 mW set
+at `f566e6b` and run again on the same build it passed (0.108% VDD,
+0.136% VSS). The spare-island count of the check was 3.0's in a first CI
+trial and is the layout's from `34ba01b`.
+
+A CI trial (`bash .ci/run` on a fresh clone with an empty HOME) passed 27
+steps of 27 on `5cb4b3f` in about 31 minutes. The commits after it change
+documents, pictures and the recorded rows only. The figures of the
+Targets table come from these runs; no release run (`signoff run
+--release`) has been made on them yet.
+
+Earlier releases:
 
 Release 2.2: a clean `make signoff SIGNOFF_FLAGS=--record` from a fresh
 checkout of `94cf43a` with an empty build folder (8 threads) rebuilt 2.1
@@ -526,51 +523,64 @@ The direct flat proof of a synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
 release aligner's queue. CI proves the placed netlist against the RTL
 unit by unit instead (`make equiv-chain`, record 006), and sign-off's own
-equivalence and RTL checks pass. `signoff/pending` is empty.
+equivalence and RTL checks pass. `signoff/pending` lists the two open
+items of 2.3 and 3.1.
 
 ## Open items and known weaknesses
 
-Open in release 3.0:
+Open in releases 2.3 and 3.1:
 
-* Head-of-window latency of a PDU whose first fragment has fewer than 8
-  data-field bytes (design review D2): 10 core cycles, 9 with the query on
-  the carrier, against the target of 8, at 16 and 32 carriers and in every
-  release since 1.0 (`make head-latency-short`, listed in
-  `signoff/pending`). The first egress word is filled from the next slot,
-  whose first word is read only after the opening cycle's deferred
-  advance. One fix was tried, reading the next slot's first word in the
-  opening cycle as well: 8 cycles when the next fragment has more than 8
-  bytes, still 10 when it has 8 or fewer, a trial layout closed at 7.50 ns
-  (+0.048 ns) and the benches passed; it was not taken after the RTL
-  freeze, since it leaves the miss for short second fragments and adds a
-  bank claim that no review has seen. Best figure 10 cycles.
-* A PDU of more than 8 fragments whose next fragment waits behind a held
-  fragment of another carrier stalls both paths until its gap timer ends
-  it (D1): at the reset timeout 1,477 frames are dropped at both ingresses
-  and 1,469 more lost to the skips after it (`make full-rate-long-pdu`,
-  smallest frames). This lies outside the no-loss condition, which asks
-  for at most WINDOW/2 fragments a PDU, and the halved window makes it
-  likelier than at 16 carriers (16 fragments). Ending such a PDU early was
-  proposed by the review and not tried.
+* Held-net glitch of 3.1 (listed in `signoff/pending`): one scan_en net,
+  net24583, driven by an sg13g2_buf_2 with 234 fF and a coupled share of
+  0.53 (sign-off's extraction) and 0.65 (the flow's), is estimated at
+  0.468 and 0.568 of VDD against the limit of 0.42; the other 4,760 held
+  nets are under it (3.0's layout: 0.338). A stronger driver by an ECO of
+  the routed database was not tried, since it needs a new whole sign-off.
+* Head-of-window latency where the first egress word needs more than the
+  head slot and a next slot of over 8 bytes (design review D2, listed in
+  `signoff/pending`): 9 core cycles for first fragments of 4 and 6 bytes,
+  11 for three of 2 bytes and 16 for eight of 1 byte, against the target
+  of 8 (`make head-latency-short`, at both levels). The first egress word
+  waits for 8 bytes, and the release reads at most two slot words a cycle
+  and a one-word slot alone. Two reader changes were made (the next slot's
+  first word read at the open and in the cycle after), which closed the
+  case of a second fragment over 8 bytes (10 cycles before). Best figure
+  9 cycles for two fragments.
+* A PDU longer than the window is streamed and loses its rest, ended with
+  eg_error, when it waits on an empty slot while any carrier holds a
+  fragment or a change is held for its carrier (design review F3): a
+  carrier whose window fills while it streams ends it, even when the
+  PDU's own fragments come on the other path. With distinct fragments on
+  the two paths, a fragment tested WINDOW past the head before the slots
+  behind it are filled is dropped as ahead, and the PDU ends at that slot.
+  The specification states both as the limit of the window.
+* Two-fragment PDUs of two-word frames, which GSE does not allow but the
+  ingress accepts, are lost on one carrier at full rate: 11,213 of 12,000
+  at 16 carriers and 11,777 at 32 (`make full-rate-two-word`); over every
+  carrier none is lost (4,320 before the reader change).
 * The path skew that loses nothing after a fragment lost on each path is
-  13 frames at 7.50 ns and 12 at 8.51 ns (D3, `make full-rate-skew`),
-  about half that of 16 carriers (not run at 16).
-* The sign-off bench's 12 runs take 36.8 s together under load (33.9 s
-  at a lower load), close to the tool's guidance of 40 s; the runs of CI
-  and of the whole sign-off passed under load. Two mutants survive (a
-  flush word that the next frame overwrites before any read, and the
-  guard of one carrier's `open_moved_q`), which neither the bench nor the
-  sign-off's proof settles.
-* Inside the build folder the views, DEF and GDS keep the RTL's module
-  name, gse_dedup; only `make variant-handoff VARIANT=c32` renames the
-  cell (design review D5).
-* The protocol models keep their smallest window of 4 slots and were not
-  run at 16.
-* The ahead record also clears when the head's advance brings the ahead
-  counter into the window; the specification now says so (found by the
-  skew runs).
+  15 frames at 7.50 and 8.51 ns at 32 carriers (D3, `make full-rate-skew`),
+  not run at 16.
+* The sign-off bench's runs take about 60 s together under load, over the
+  tool's guidance of 40 s. The mutants caught are 93.3% at 16 carriers and 90% at 32; two old
+  survivors remain at each level (the ingress flush after a refused frame and a guard of one
+  carrier's `open_moved_q`), argued unreachable but not proved.
+* Inside the build folder the views, DEF and GDS of gse_dedup_c32 keep the
+  RTL's module name, gse_dedup; only `make variant-handoff VARIANT=c32`
+  renames the cell (design review D5).
+* The protocol models keep their smallest window of 4 slots and do not
+  model the new opening rule or the end of a streamed PDU's wait.
+* The clock-gating proof of the scoreboard against 1.1 (`make
+  equiv-gating`) holds up to `aefa6cc`; the scoreboard's function changed
+  since, so only the unit FIFO is proven and the gating checks on every
+  bench run (`make gating-checks`) hold the scoreboard's gates.
+* The release reads ahead into an 8-word queue, so while eg_ready is low
+  the head of a carrier with one-word PDUs moves 12 slots, 2 more than
+  before. 2.2's backpressure case (P1) now loses counter 13 to stay the
+  worst case; nothing is lost after the skip at both levels, with no
+  margin measured beyond that case.
 
-Open in release 2.2:
+Open from release 2.2 (2.3 keeps none of its metal-only change, so P2 and P6 no longer apply to the new layout):
 
 * Spare reach after the change (design review P2). The 27 used spares
   leave cells near the scoreboard without a spare of seven types within
@@ -751,57 +761,41 @@ Of release 1.2, still true of 2.0 and 2.1 unless the item says otherwise:
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 command on lock, design, bench, mutants and coverage; the unit benches
-(`make unit`, each of which must end on its pass line); the flow through
-placement; equivalence of the placed netlist, against the RTL as
-synthesis read it and unit by unit against the RTL as written; the early
-sign-off; the floorplan check; the project's own simulations (scan shift
-through every chain, four-state reset, head-of-window latency (also with
-the release's query already on the carrier), smallest frames at full rate
-with the gap-skip cases, two-fragment PDUs of the smallest legal GSE
-frames on one carrier at full rate (also with the core at 7.56 ns), the
-gap timeout at its limit and above it, and the gating checks on every
-bench run); the layout to its final database; the spare islands of the
-final DEF and their test cases (`make spare-reach`, `make
-spare-reach-cases`); and the held-net noise on the flow's extraction
-(`make reset-noise-flow`).
+(`make unit`); the flow through placement; equivalence of the placed
+netlist, against the RTL as synthesis read it and unit by unit against the
+RTL as written; the early sign-off; the floorplan check; the project's own
+simulations (`make own`: scan shift through every chain, four-state reset,
+head-of-window latency from the mark and from the rx eop word, smallest
+frames at full rate with the gap-skip cases, two-fragment PDUs, the gap
+timeout at its limit and above it, 2.2's backpressure case, two-word
+fragments, the port cases of `make port-faults`, the gating checks on
+every bench run, the reset domains and the path resets); the layout to its
+final database; the spare islands of the final DEF and their test cases;
+the held-net noise on the flow's extraction; and the renamed hand-off's
+cases. The steps named variant-* run the same at gse_dedup_c32: its bench
+with mutants and coverage, unit benches, full-rate runs (all carriers,
+the limit, the 3.0 review's long-PDU and skew cases), the port cases,
+placement, the proofs of the placed netlist, the early check and the
+floorplan check.
 
-`make signoff` builds the block to GDS, writes its hand-off views
-(`make views`: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC and the
-hold-buffer report), runs the whole sign-off and then the own checks,
-including `make equiv-gating` (the gated units against 1.1's RTL, which
-it takes from git), `make routed-checks`, `make views-check` and `make
-views-compare` (the views against those of 2.0, which `make release-2.0`
-builds), `make spare-reach` and `make reset-noise` (on sign-off's
-extraction and the flow's). `make ir-crossings` takes each instance's power from the
-sign-off run, so it runs after it. `make register-loads` measures how
-often each register group loads on the workload run, `make pin-table`
-writes the pin table of the floorplan from 1.1's abstract, and `make
-model` runs the protocol models (outside CI; it needs the Debian package
-rumur). `make reset-immunity` simulates the kit's scan flops against
-glitches on RESET_B and SCE, from which the specification takes the noise
-limit (outside CI; it needs ngspice and about four minutes).
-
-Release 3.0 is built and judged at the configuration's level: `make
-variant-TARGET VARIANT=c32` writes its sources into
-`build/gse_dedup_c32/src` and runs TARGET there (`make variant-final
-VARIANT=c32` for the layout, `make variant-signoff-level VARIANT=c32` for
-its sign-off, `signoff/gse_dedup_c32.toml`, and own checks, `make
-variant-handoff VARIANT=c32` for the renamed views). CI runs its bench
-with mutants and coverage, unit benches, full-rate runs (all carriers, the
-limit, the review's D1 and D3 cases), placement, the proofs of the placed
-netlist, the early check and the floorplan check. `make recorded-def` and
-`make eco-recorded-def ECO=eco2` rebuild 2.1 and 2.2 and compare their
-final DEFs with the recorded sums.
-
-Release 2.2 is built and judged at its own level: `make eco-TARGET
-ECO=eco2` writes the patched sources into `build/gse_dedup_eco2/src` and
-runs TARGET there (`make eco-final ECO=eco2` for the changed layout, `make
-eco-signoff-level ECO=eco2` for its sign-off, `signoff/gse_dedup_eco2.toml`,
-and own checks). `make signoff` runs both levels, 2.1's first. CI runs the
-change's bench, mutants and coverage, unit benches, full-rate runs above
-the limit and the spare patch check, and builds the change on the final
-layout of 2.1 for the early check of its DEF. `make eco-tests-on-frozen-rtl ECO=eco2` runs the change's tests on
-2.1's RTL, where each must fail.
+`make signoff` builds each level to GDS, writes its hand-off views (`make
+views`: GDS, LEF, Liberty, netlist, SPEF, SDC and the hold-buffer report),
+runs the whole sign-off and then the own checks: `make check`, `make own`,
+`make unit`, `make equiv-gating` (the unit FIFO against 1.1's RTL),
+`make routed-checks` (typical hold, hold buffers, clock trees, IR at the
+hub's crossings), `make views-check`, `make views-compare` (against the
+views of the release before, which `make release-2.2` and `make
+release-3.0` rebuild from `aefa6cc` and hold to their recorded final
+DEFs), `make spare-reach`, `make reset-noise` and `make
+head-latency-short`, the listed miss. `make variant-TARGET VARIANT=c32`
+writes the configuration's sources into `build/gse_dedup_c32/src` and
+runs TARGET there; `make variant-handoff VARIANT=c32` copies its views
+under the cell name gse_dedup_c32. The sign-off of main's level reads a
+copy of the sources whose bench carries `level/bench.patch`, which `make
+level-sources` writes. `make model` runs the protocol models (outside CI;
+it needs the Debian package rumur), and `make reset-immunity` simulates
+the kit's scan flops against reset glitches (outside CI; it needs
+ngspice).
 
 Required tools: the sign-off command `signoff`, and the synthesis, layout,
 simulation and equivalence programs named with their versions in
@@ -818,8 +812,9 @@ open flow's platform files in `$FLOW_HOME`.
 | `model/` | Murphi models of the protocol |
 | `sdc/` | constraints by mode |
 | `flow/` | one script per layout stage, the ECO stages and the pin table |
-| `eco/` | patches, spare patch and settings of a change made on a release's layout |
-| `variant/` | defines, settings and testbench and test patches of a configuration |
+| `eco/` | patches, spare patch and settings of a change made on a release's layout (2.2's, built at `aefa6cc`) |
+| `variant/` | defines, settings and testbench patch of a configuration |
+| `level/` | the sign-off bench patch of main's level |
 | `scripts/` | checks of the placed and routed design, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
