@@ -1724,7 +1724,7 @@ module gse_dedup_tb;
 
     // resync of the carrier whose PDU is open on eg_ while eg_ready is low
     begin
-      gd_pdu open_pdu, next_pdu, ignored, fresh_pdu;
+      gd_pdu open_pdu, next_pdu, new_head, fresh_pdu;
       settle(20000.0);
       ready_mode = 1;
       open_pdu = model.new_pdu(8, 8, 1);
@@ -1736,16 +1736,14 @@ module gse_dedup_tb;
       wait_sent();
       wait_ns(1500.0);
       model.next_seq[8] += 300;
-      ignored = model.new_pdu(8, 1);
-      ignored.policy = MAY;
-      send_pdu(ignored);
+      model.fresh[8] = 1;
+      new_head = model.new_pdu(8, 1);
+      send_pdu(new_head);
       wait_sent();
       wait_ns(1000.0);
       ready_mode = 0;
       wait_delivered(open_pdu, 5000.0);
       wait_ns(1500.0);
-      model.fresh[8] = 1;
-      model.next_seq[8] += 500;
       fresh_pdu = model.new_pdu(8, 3);
       send_pdu(fresh_pdu);
       wait_sent();
