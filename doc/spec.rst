@@ -1378,26 +1378,16 @@ The carrier count adds no cycle. The pick over the 32-bit vectors and the
 5-bit pointer, and the 32-to-1 selection of the queried carrier's
 registered flag, head and slot facts, are logic between the same flops as
 at 16 carriers. The bank array, the reader, the aligner and the skid buffer
-keep their stages, and the run that makes a carrier releasable is shorter
-(8 slots). The bound is 8 core cycles against the target of 8, with no
-margin, as at 16 carriers. The wider pick and query are one level of logic
+keep their stages, and a carrier becomes releasable by the same rule, with
+a PDU that is whole or fills the window of 16 slots. The bound is 8 core
+cycles against the target of 8, with no margin, as at 16 carriers. The wider pick and query are one level of logic
 deeper, and a register added to either to meet 7.50 ns would make the
 latency 9 cycles, so timing must close on them without a new stage.
 
-The bound holds when the first egress word lies in the head slot, which is
-so for every unfragmented packet and for a first fragment of 8 or more
-data-field bytes. A first fragment of fewer than 8 bytes is read whole in
-the opening cycle, and the rest of the first word comes from the next slot,
-whose first word is read in M+5, after the deferred advance of M+4. By the
-same count the PDU's first word is on ``eg_`` in M+10 (M+9 with the query
-already on the carrier), at either setting. The cases of
-``make head-latency`` all start with 12 bytes or more, and ``make
-head-latency-short`` measures this case at 10 cycles (9 with the query on
-the carrier) at both settings. It misses the target and is listed as open.
-Reading the next slot's first word in the opening cycle as well brings it
-to 8 cycles when the next fragment has more than 8 bytes, and leaves 10
-when it has 8 or fewer, since that word ends the slot, whose tags, advance
-and aligner count then fall in the same cycle. That change was not taken.
+The bound holds when the first egress word comes from the first slot alone,
+or from a first slot of one word and a next slot of more than 8 bytes.
+Shorter first fragments followed by short ones take longer, with the
+figures of section Release at either setting (``make head-latency-short``).
 
 Outline. As at 16 carriers (section Floorplan), the outline follows from
 the configuration's own synthesized netlist: core area = (standard-cell

@@ -30,7 +30,7 @@ corner), drawn by `make picture` from the final DEF of the recorded run
 (`make variant-picture VARIANT=c32`, final DEF sha256 35b6d7a1aa46...), and
 `doc/layout_placed.png`, `doc/layout_gates.png` and
 `doc/layout_spares.png` show 2.3's placement density, its 656 register
-clock gates and its 192 spare islands. `doc/layout_patch.png` and
+clock gates and its 194 spare islands. `doc/layout_patch.png` and
 `doc/layout_patch_region.png` draw the spares that the metal-only change
 of 2.2 used on 2.1's layout.
 
@@ -296,15 +296,16 @@ Releases 2.3 and 3.1).
 **3.0** is the configuration gse_dedup_c32 (above, record 018). Its
 figures are those of commit `66e2738`. A chip takes it as a block of its
 own, four to a hub of 128 carriers ("gse_dedup integration notes", section
-Release 3.0), with the cell name gse_dedup_c32. `make signoff` builds 2.1
-and 2.2, keeps their recorded sign-off when their final DEFs come out as
-recorded, and builds and judges 3.0.
+Release 3.0), with the cell name gse_dedup_c32. At that commit `make
+signoff` built 2.1 and 2.2, kept their recorded sign-off when their final
+DEFs came out as recorded, and built and judged 3.0.
 
 **2.2** is a metal-only change of 2.1 on its spare cells that holds
 GAP_TIMEOUT to 2303 ticks (above, record 017). Its figures are those of
 commit `94cf43a`. A chip with 2.1's base layers takes it with new Metal1 to
 Metal4 and Via1 to Via3 masks ("gse_dedup integration notes", section
-Release 2.2). `make signoff` builds and judges 2.1 and then 2.2.
+Release 2.2). At that commit `make signoff` built and judged 2.1 and then
+2.2.
 
 **2.1** is 2.0's RTL laid out again with spare islands and the held-net
 rule (above, record 016). Its figures are those of commit `9863aa3`.
