@@ -421,21 +421,27 @@ module gd_rel_reader #(
   logic [STAGES-1:0] tag_crc;
 
   // A carry word that ends its slot is sent without an early end or more,
-  // because the slot after it is not in the query yet.
+  // because the slot after it is not in the query yet. The next cycle's query
+  // shows that slot, and its more is added to the tag there, so that the
+  // aligner does not hold a full word back for an end that will not come.
   logic [2:0] word_tail;
   logic       word_end;
   logic       word_error;
   logic       word_more;
+  logic       carry_open;                  // carry word ended a slot without E
+  logic       late_more;
 
   always_comb begin
     word_tail = carry ? 3'(q_next_length - 7'd1) : current_tail;
     word_end = carry ? q_next_e : current_end | early_end;
     word_error = ~carry & early_end;
     word_more = ~carry & continues;
+    late_more = carry_open & continues;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      carry_open <= 1'b0;
       tag_valid <= '0;
       tag_pair <= '0;
       tag_odd <= '0;
@@ -447,6 +453,7 @@ module gd_rel_reader #(
         tag_bytes[stage] <= '0;
       end
     end else begin
+      carry_open <= carry_done & ~q_next_e;
       tag_valid[0] <= primary_grant | term_push;
       tag_pair[0] <= pair_grant;
       tag_odd[0] <= primary_odd;
@@ -461,7 +468,7 @@ module gd_rel_reader #(
         tag_odd[stage] <= tag_odd[stage-1];
         tag_bytes[stage] <= tag_bytes[stage-1];
         tag_eop[stage] <= tag_eop[stage-1];
-        tag_more[stage] <= tag_more[stage-1];
+        tag_more[stage] <= tag_more[stage-1] | ((stage == 1) & late_more);
         tag_error[stage] <= tag_error[stage-1];
         tag_crc[stage] <= tag_crc[stage-1];
       end
@@ -484,6 +491,8 @@ module gd_rel_reader #(
     !(deferred & slot_done));
   pair_then_carry : assert property (@(posedge clk) disable iff (!rst_n)
     next_word |-> carry);
+  late_more_on_carry : assert property (@(posedge clk) disable iff (!rst_n)
+    carry_open |-> (carry & tag_valid[0] & ~tag_more[0] & ~tag_eop[0]));
   advance_alone : assert property (@(posedge clk) disable iff (!rst_n)
     deferred |-> !want);
   abort_while_waiting : assert property (@(posedge clk) disable iff (!rst_n)

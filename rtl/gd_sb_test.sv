@@ -106,14 +106,14 @@ module gd_sb_test #(
   assign behind = counter[15] ^ head_selected[15] ^ lower(counter[14:0], head_selected[14:0]);
 
   // OUTCOME
-  // A counter in the window of a carrier with a held change would be reserved
-  // against the old head and freed by the change, so it waits for the change.
+  // Every counter of a carrier with a held change waits for the change, since
+  // the old head would judge it and the change then frees what it reserved.
   logic [2:0] outcome;
   logic       held_back;
   logic       behind_change;
 
   assign held_back = in_reach & full[index];
-  assign behind_change = pending[index] & (headless | in_window);
+  assign behind_change = pending[index];
 
   always_comb begin
     if (moving[index]) begin
