@@ -169,12 +169,12 @@ a releasable PDU on a carrier whose timer has run     never skipped; it is sent,
 out                                                   when the head moves
 resync or disable of the carrier open on ``eg_``      held until the PDU ends, then applied; until
                                                       then that carrier's frames behind the write on
-                                                      path A whose counters lie in its window are
-                                                      retried, so they are judged after it, and its
-                                                      other frames and those on path B are judged at
-                                                      once. A streamed PDU whose rest lies behind the
-                                                      write on path A therefore ends with eg_error as
-                                                      soon as it waits on an empty slot
+                                                      path A are retried, whatever their counters,
+                                                      so they are judged after it, and those on path
+                                                      B are judged at once. A streamed PDU whose rest
+                                                      lies behind the write on path A therefore ends
+                                                      with eg_error as soon as it waits on an empty
+                                                      slot
 a second write of ENABLE_* or RESYNC that meets a     held with the first: the carrier is cleared
 change held for the same carrier                      once when the PDU ends, and its enable takes
                                                       the last value written

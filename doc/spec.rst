@@ -246,7 +246,7 @@ and ``make head-latency-short``). This holds when the first egress word
 comes from the first slot alone, or from a first slot of one word and a
 next slot of more than 8 bytes. When it needs more slots it comes later,
 since the first word waits for 8 bytes: 9 cycles for fragments of 4 and 6
-bytes, 11 for three of 2 bytes and 16 for eight of 1 byte (a listed miss).
+bytes, 11 for three of 2 bytes and 15 for eight of 1 byte (a listed miss).
 At the ports, a one-slot PDU of L data-field bytes sent on one path is on
 ``eg_`` within 22 + ceil(L/4) core cycles of its rx eop word, because the
 mover reads the frame 4 bytes a cycle (``make head-latency-eop``: 21 to 37
@@ -378,11 +378,10 @@ and ahead flags. If that carrier has a PDU open on ``eg_`` at the time, the
 change to that carrier is held until the PDU has ended (normally, by
 timeout, or at once when a streamed PDU waits on an empty slot), and is
 then applied in the first cycle in which the carrier has no PDU open. The
-write's other carriers change at once. While the change is held, path A's
-fragments of that carrier whose counter lies in its window, or all of them
-when it has no head, return retry, so they are judged after the change.
-Path B's are judged at once, so that copies on path B can complete the open
-PDU, and so are path A's fragments beyond the window. A carrier with a held
+write's other carriers change at once. While the change is held, every
+path A fragment of that carrier returns retry, whatever its counter, so it
+is judged after the change. Path B's are judged at once, so that copies on
+path B can complete the open PDU. A carrier with a held
 change is not releasable. Enabling a disabled carrier starts it with no
 head. Writes that meet a held change of the same carrier are held with it:
 the clear is made once, and the enable takes the last value written.
