@@ -276,11 +276,12 @@ HEAD_LATENCY_SHORT_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)
   +limit=$(LATENCY_LIMIT) +short_first)
 
 # Cases of tests/port_faults_tb.sv, judged at the ports: the egress rate after
-# a one-word first slot and over short slots, frames on path A right behind an
-# ENABLE write and behind a held RESYNC or disable, a PDU longer than
-# WINDOW/2 behind another carrier's held fragment, PDUs of WINDOW and
-# WINDOW - 1 fragments back to back, a streamed PDU of WINDOW + 4 fragments
-# amid traffic, and a RESYNC or disable held by an open streamed PDU.
+# a one-word first slot, over short slots and after leading fragments of whole
+# words, frames on path A right behind an ENABLE write and behind a held
+# RESYNC or disable (with counters in the window and far outside it), a PDU
+# longer than WINDOW/2 behind another carrier's held fragment, PDUs of WINDOW
+# and WINDOW - 1 fragments back to back, a streamed PDU of WINDOW + 4
+# fragments amid traffic, and a RESYNC or disable held by an open streamed PDU.
 # $(call PORT_FAULT_RUN,CASE) runs one case.
 PORT_FAULT_RUN = $(call SIM_CHECK,port_faults_tb,$(SIM_RTL),$(SIM_DIR)/port_$(1).log,PORT PASS $(1),+case=$(1))
 PORT_RATE_FIRST_SLOT_RUN = @$(call PORT_FAULT_RUN,rate_first_slot)
@@ -291,6 +292,8 @@ PORT_LONG_PDU_RUN = @$(call PORT_FAULT_RUN,long_pdu)
 PORT_WINDOW_PDUS_RUN = @$(call PORT_FAULT_RUN,window_pdus)
 PORT_STREAMED_BACKLOG_RUN = @$(call PORT_FAULT_RUN,streamed_backlog)
 PORT_HELD_CHANGE_STREAM_RUN = @$(call PORT_FAULT_RUN,held_change_stream)
+PORT_RATE_EIGHT_EIGHT_RUN = @$(call PORT_FAULT_RUN,rate_eight_eight)
+PORT_HELD_FAR_RUN = @$(call PORT_FAULT_RUN,held_far)
 
 # One-slot PDUs timed from the rx eop word of their fragment as well, held to
 # the bound that the interface gives at the ports.
