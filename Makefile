@@ -55,7 +55,7 @@ FLOW_COMMON := flow/setup.tcl
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
   handoff rename-views-cases head-latency-short head-latency-eop level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
   port-rate-short-slots port-held-resync port-long-pdu port-window-pdus port-streamed-backlog \
-  port-held-change-stream port-faults
+  port-held-change-stream port-rate-eight-eight port-held-far port-faults
 
 all: place
 
@@ -499,7 +499,7 @@ full-rate-two-word:
 # Cases at the ports, one target each, and all of them in port-faults, which
 # fails when any fails.
 PORT_FAULT_TARGETS := port-rate-first-slot port-enable-write port-rate-short-slots port-held-resync port-long-pdu \
-  port-window-pdus port-streamed-backlog port-held-change-stream
+  port-window-pdus port-streamed-backlog port-held-change-stream port-rate-eight-eight port-held-far
 
 port-rate-first-slot:
 	$(PORT_RATE_FIRST_SLOT_RUN)
@@ -524,6 +524,12 @@ port-streamed-backlog:
 
 port-held-change-stream:
 	$(PORT_HELD_CHANGE_STREAM_RUN)
+
+port-rate-eight-eight:
+	$(PORT_RATE_EIGHT_EIGHT_RUN)
+
+port-held-far:
+	$(PORT_HELD_FAR_RUN)
 
 port-faults:
 	@status=0; \

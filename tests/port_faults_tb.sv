@@ -487,6 +487,8 @@ module port_faults_tb;
   // One PDU on path A with its first fragment last, so that it is whole in
   // the banks before the release can open it. Returns the cycles without
   // eg_valid inside it.
+  bit rate_quiet = 1'b0;  // no line for each PDU
+
   task automatic rate_pdu(input string label, input int carrier, input int lengths[$], output int idle);
     int id;
     int words;
@@ -506,8 +508,10 @@ module port_faults_tb;
       return;
     end
     idle = pdus[id].idle;
-    $display("case %s, %s: fields %s, %0d words in cycles %0d to %0d, %0d without eg_valid", case_name, label,
-             list_text(lengths), pdus[id].words, pdus[id].sop_cycle, pdus[id].eop_cycle, idle);
+    if (!rate_quiet) begin
+      $display("case %s, %s: fields %s, %0d words in cycles %0d to %0d, %0d without eg_valid", case_name, label,
+               list_text(lengths), pdus[id].words, pdus[id].sop_cycle, pdus[id].eop_cycle, idle);
+    end
     if (pdus[id].words != words || pdus[id].eop_cycle - pdus[id].sop_cycle + 1 != words + idle) begin
       fail($sformatf("%s: %0d words where %0d were due", label, pdus[id].words, words));
     end
@@ -574,6 +578,101 @@ module port_faults_tb;
     $display("FIGURE rate_short_slots_pdus_with_gap %0d", gaps);
   endtask
 
+  // WHOLE-WORD LEADING FRAGMENTS
+  // Every fragment ahead of the last fills whole words, so every read cycle
+  // brings 8 bytes until the last and no cycle inside the PDU may lack
+  // eg_valid. The sweeps hold their whole-word shapes to that and report
+  // the others, whose short reads allow a gap.
+  function automatic bit whole_words(input int lengths[$]);
+    for (int i = 0; i < lengths.size() - 1; i++) begin
+      if (lengths[i] % 8 != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic sweep_pdu(input int carrier, input int lengths[$], inout int held, inout int held_gaps,
+                           inout int others, inout int other_gaps, inout string sizes);
+    int idle;
+    rate_pdu("sweep", carrier, lengths, idle);
+    if (whole_words(lengths)) begin
+      held++;
+      if (idle != 0) begin
+        held_gaps++;
+        sizes = {sizes, " ", list_text(lengths)};
+        $display("case %s, sweep: fields %s, %0d cycles without eg_valid", case_name, list_text(lengths), idle);
+      end
+    end else begin
+      others++;
+      other_gaps += idle != 0;
+    end
+  endtask
+
+  task automatic run_rate_eight_eight();
+    int lists[$][$];
+    int steps[$];
+    int idle;
+    int gaps;
+    int held;
+    int held_gaps;
+    int others;
+    int other_gaps;
+    string sizes;
+
+    // Shapes of whole-word fragments ahead of the last, and one whose
+    // 4-byte last word pairs with the next slot's first word
+    lists = '{'{8, 8, 5}, '{8, 8, 24}, '{8, 8, 8, 5}, '{8, 8, 8, 8}, '{8, 8, 16, 5}, '{8, 8, 16, 8}, '{8, 8, 12, 13},
+              '{8, 8, 8, 8, 5}, '{8, 8, 8, 24}, '{8, 8, 24, 5}, '{8, 16, 8, 5}, '{16, 8, 8, 5},
+              '{8, 8, 8, 8, 8, 8, 13}};
+    gaps = 0;
+    sizes = "";
+    set_head(3);
+    foreach (lists[i]) begin
+      rate_pdu($sformatf("PDU %0d", i + 1), 3, lists[i], idle);
+      if (idle != 0) begin
+        gaps++;
+        sizes = {sizes, " ", list_text(lists[i])};
+      end
+    end
+    $display("FIGURE rate_eight_eight_pdus_with_gap %0d of %0d", gaps, lists.size());
+    if (gaps != 0) begin
+      fail($sformatf("%0d of %0d PDUs with eg_valid low inside them (fields%s)", gaps, lists.size(), sizes));
+    end
+
+    // First and second fragments of 1 to 16 bytes, then 5 or 24
+    rate_quiet = 1'b1;
+    held = 0;
+    held_gaps = 0;
+    others = 0;
+    other_gaps = 0;
+    sizes = "";
+    for (int first = 1; first <= 16; first++) begin
+      for (int second = 1; second <= 16; second++) begin
+        sweep_pdu(3, '{first, second, 5}, held, held_gaps, others, other_gaps, sizes);
+        sweep_pdu(3, '{first, second, 24}, held, held_gaps, others, other_gaps, sizes);
+      end
+    end
+
+    // Four fragments of 1, 4, 7, 8, 9 or 16 bytes each, with room for the
+    // PDU number and the CRC
+    steps = '{1, 4, 7, 8, 9, 16};
+    set_head(9);
+    foreach (steps[a]) foreach (steps[b]) foreach (steps[c]) foreach (steps[d]) begin
+      if (steps[a] + steps[b] + steps[c] + steps[d] >= 6) begin
+        sweep_pdu(9, '{steps[a], steps[b], steps[c], steps[d]}, held, held_gaps, others, other_gaps, sizes);
+      end
+    end
+    rate_quiet = 1'b0;
+
+    $display("FIGURE rate_eight_eight_sweep_whole_word_pdus_with_gap %0d of %0d", held_gaps, held);
+    $display("FIGURE rate_eight_eight_sweep_other_pdus_with_gap %0d of %0d", other_gaps, others);
+    if (held_gaps != 0) begin
+      fail($sformatf("sweep: %0d of %0d PDUs of whole-word leading fragments with eg_valid low inside them (fields%s)",
+                     held_gaps, held, sizes));
+    end
+  endtask
+
   // ENABLE WRITE
   // Carrier c is disabled, and after 200 cycles a frame enabling it is sent
   // on path A, directly followed by a one-word packet of c. Path A's rising
@@ -631,25 +730,32 @@ module port_faults_tb;
   // HELD CHANGE
   // Carrier c sends a PDU of WINDOW/2 fragments of 61 bytes on path A.
   // eg_ready falls after its first word, and a RESYNC of c (or a disable
-  // and an enable) follows on path A with two one-word packets of c. eg_ready
-  // rises 300 cycles later.
-  task automatic held_trial(input string variant, input int carrier, output int lost);
+  // and an enable) follows on path A with two one-word packets of c, at
+  // counters offset and offset + 1 from the PDU's first. eg_ready rises 300
+  // cycles later.
+  task automatic held_trial(input string variant, input int carrier, input int offset, output int lost);
     int lengths[$];
     int id;
     int first;
     int second;
+    string trial;
     lengths = {};
     repeat (WINDOW / 2) lengths.push_back(61);
     id = new_pdu(carrier, lengths);
+    next_counter[carrier] = (pdus[id].counter + offset + 65536) % 65536;
     first = packet(carrier);
     second = packet(carrier);
+    trial = $sformatf("%s of carrier %0d", variant, carrier);
+    if (offset != WINDOW / 2) begin
+      trial = {trial, $sformatf(", packets at %0d", pdus[first].counter)};
+    end
     hold_after_sop = 1'b1;
     push_pdu(0, id);
     for (int cycle = 0; cycle < 3000 && eg_ready; cycle++) begin
       @(posedge core_clk);
     end
     if (eg_ready) begin
-      fail($sformatf("%s of carrier %0d: the PDU never opened", variant, carrier));
+      fail($sformatf("%s: the PDU never opened", trial));
     end
 
     case (variant)
@@ -673,11 +779,11 @@ module port_faults_tb;
              pdus[first].counter, pdus[second].counter, pdus[first].whole == 1 ? "left" : "lost",
              pdus[second].whole == 1 ? "left" : "lost");
     if (pdus[id].whole != 1) begin
-      fail($sformatf("%s of carrier %0d: the open PDU left whole %0d times, cut %0d times", variant, carrier,
-                     pdus[id].whole, pdus[id].cut));
+      fail($sformatf("%s: the open PDU left whole %0d times, cut %0d times", trial, pdus[id].whole,
+                     pdus[id].cut));
     end
     if (pdus[first].whole == 1 && pdus[second].whole == 1 && pdus[second].eop_cycle < pdus[first].eop_cycle) begin
-      fail($sformatf("%s of carrier %0d: the packets left out of order", variant, carrier));
+      fail($sformatf("%s: the packets left out of order", trial));
     end
   endtask
 
@@ -696,7 +802,7 @@ module port_faults_tb;
       variant_lost = 0;
       foreach (carriers[c]) begin
         restart();
-        held_trial(variants[v], carriers[c], lost);
+        held_trial(variants[v], carriers[c], WINDOW / 2, lost);
         trials++;
         variant_lost += lost;
         failed += lost != 0;
@@ -705,6 +811,54 @@ module port_faults_tb;
     end
     if (failed != 0) begin
       fail($sformatf("packets behind the held write lost in %0d of %0d trials", failed, trials));
+    end
+  endtask
+
+  // HELD CHANGE, FAR COUNTERS
+  // The packets behind the held write have counters outside the window:
+  // past the PDU's last counter by WINDOW + 5, 2 WINDOW + 5 and 300, or
+  // before its first by WINDOW and by 300, as from a gateway whose counter
+  // restarted. Path A's frames are judged after the change whatever their
+  // counter, so the first packet becomes the carrier's new head and the
+  // second follows. The nearest of them, within 2 WINDOW of the head, is
+  // held by retry while the PDU is open, and is tested after the change in
+  // any case.
+  task automatic run_held_far();
+    string variants[$];
+    string places[$];
+    int carriers[$];
+    int offsets[$];
+    int lost;
+    int trials;
+    int failed;
+    int total;
+    variants = '{"resync", "disable and enable", "disable, then enable"};
+    carriers = '{1, 6, 11, CARRIERS - 2};
+    offsets = '{WINDOW / 2 - 1 + WINDOW + 5, WINDOW / 2 - 1 + 2 * WINDOW + 5, WINDOW / 2 - 1 + 300, -WINDOW, -300};
+    places = '{"last + WINDOW + 5", "last + 2 WINDOW + 5", "last + 300", "first - WINDOW", "first - 300"};
+    trials = 0;
+    failed = 0;
+    total = 0;
+    foreach (variants[v]) begin
+      foreach (offsets[o]) begin
+        int part_lost;
+        part_lost = 0;
+        foreach (carriers[c]) begin
+          restart();
+          held_trial(variants[v], carriers[c], offsets[o], lost);
+          trials++;
+          part_lost += lost;
+          failed += lost != 0;
+        end
+        total += part_lost;
+        $display("FIGURE held_far_packets_lost %0d of %0d (%s, counters at %s)", part_lost, 2 * carriers.size(),
+                 variants[v], places[o]);
+      end
+    end
+    $display("FIGURE held_far_packets_lost_total %0d of %0d", total, 2 * trials);
+    if (failed != 0) begin
+      fail($sformatf("packets with counters outside the window behind the held write lost in %0d of %0d trials",
+                     failed, trials));
     end
   endtask
 
@@ -1239,8 +1393,10 @@ module port_faults_tb;
     case (case_name)
       "rate_first_slot": run_rate_first_slot();
       "rate_short_slots": run_rate_short_slots();
+      "rate_eight_eight": run_rate_eight_eight();
       "enable_write": run_enable_write();
       "held_resync": run_held_resync();
+      "held_far": run_held_far();
       "long_pdu": run_long_pdu();
       "window_pdus": run_window_pdus();
       "streamed_backlog": run_streamed_backlog();
