@@ -211,22 +211,32 @@ proc eco_needs {} {
   # net from an ingress parser to its buffer's input came out 1% over its
   # driver's limit there, which the placement estimate had not shown, so the
   # round also repairs pins within 5% of their slew and capacitance limits.
+  # The macros' data outputs carry a capacitance limit of zero in their
+  # Liberty, which no repair can meet, so only those pins are left out.
   with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
   foreach line [split $electrical \n] {
-    if {[string match "*VIOLATED*" $line] && ![string match "*.macro/*" $line]} {
+    if {[string match "*VIOLATED*" $line] && ![string match "*.macro/?_DOUT*" $line]} {
       dict set needs design 1
     }
   }
   return $needs
 }
 
+# Sign-off's extraction read the slow corner's setup 0.07 ns worse than the
+# flow's on both levels of the RTL of release 2.4, and a hold buffer added in
+# the last round left a macro input 10% over its slew limit. A round
+# therefore runs again while setup is under 0.08 ns at the slow corner, or a
+# pin breaks its limits.
 proc eco_failing {} {
   foreach scene {slow fast shift_slow shift_fast} {
     if {[sta::worst_slack -max -scene $scene] < 0 || [sta::worst_slack -min -scene $scene] < 0} {
       return 1
     }
   }
-  return 0
+  if {[sta::worst_slack -max -scene slow] < 0.08} {
+    return 1
+  }
+  return [dict exists [eco_needs] design]
 }
 
 set eco_round 0
