@@ -158,6 +158,47 @@ proc scale_spef {source targets} {
   }
 }
 
+# KIT RESISTANCES
+# The wire RC set for estimates leaves a tenth of the kit's via resistance in
+# the database, and the extractor takes it from there. Extracted that way, a
+# clock trunk net had a third of the resistance that sign-off extracts, and
+# a routed block read 0.13 ns better on one path. Extraction therefore runs
+# with the technology LEF's resistances, and the estimates keep theirs.
+set kit_resistances {}
+set tech_file [open $platform_dir/lef/sg13g2_tech.lef]
+set tech_layer ""
+while {[gets $tech_file line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set tech_layer $name
+  } elseif {[regexp {^END\M} $line]} {
+    set tech_layer ""
+  } elseif {$tech_layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?(\S+)\s*;} $line -> ohms]} {
+    dict set kit_resistances $tech_layer $ohms
+  }
+}
+close $tech_file
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 Cont Via1 Via2 Via3 Via4 TopVia1} {
+  if {![dict exists $kit_resistances $name]} {
+    error "the technology LEF gives no resistance for $name"
+  }
+}
+
+proc extract_with_kit_resistances {} {
+  global platform_dir kit_resistances
+  set saved {}
+  dict for {name ohms} $kit_resistances {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer ne "NULL"} {
+      dict set saved $name [$layer getResistance]
+      $layer setResistance $ohms
+    }
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  dict for {name ohms} $saved {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  }
+}
+
 # DETAILED ROUTE
 # The database is written before extraction, which drops the router's patches.
 proc route_and_extract {label} {
@@ -176,7 +217,7 @@ proc route_and_extract {label} {
   }
   write_db $build/6_route.odb
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_with_kit_resistances
   write_spef $build/6_route.spef
   scale_spef $build/6_route.spef [list $build/6_route_max.spef 1.12 $build/6_route_min.spef 0.88]
   foreach {scene spef} {slow max shift_slow max fast min shift_fast min} {
@@ -222,11 +263,10 @@ proc eco_needs {} {
   return $needs
 }
 
-# Sign-off's extraction read the slow corner's setup 0.07 ns worse than the
-# flow's on both levels of the RTL of release 2.4, and a hold buffer added in
-# the last round left a macro input 10% over its slew limit. A round
-# therefore runs again while setup is under 0.08 ns at the slow corner, or a
-# pin breaks its limits.
+# A round runs again while slow-corner setup is under 0.08 ns, since the
+# repaired wires come out longer once routed, or while a pin breaks its
+# limits: a hold buffer of the last round once left a macro input 10% over
+# its slew limit.
 proc eco_failing {} {
   foreach scene {slow fast shift_slow shift_fast} {
     if {[sta::worst_slack -max -scene $scene] < 0 || [sta::worst_slack -min -scene $scene] < 0} {
