@@ -746,7 +746,7 @@ routed-checks: hold-typical hold-buffers clock-tree ir-crossings
 # every input tied within its island, no output loaded, and every logic
 # cell within the reach of each spare type. The lattice follows the logic,
 # so its island count is that of the layout of the release (192 in 2.1).
-SPARE_ISLANDS ?= 194
+SPARE_ISLANDS ?= 186
 SPARE_REACH := 150
 SPARE_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
 SPARE_DEF ?= $(BUILD)/6_final.def

@@ -1044,7 +1044,7 @@ tiles the core, and gives each group that holds logic an island at its
 centre. An island is then added wherever a row position is still out of
 reach. The other 15 um of the 150 um reach are left for the spread of an
 island (four rows of about 15 um) and for legalization. On the layout of
-release 2.1 this gives 192 islands (194 on 2.3's and 191 on 3.1's, whose
+release 2.1 this gives 192 islands (186 on 2.4's and 193 on 3.2's, whose
 logic lies otherwise):
 
 ===============================================  =======

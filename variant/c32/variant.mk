@@ -12,9 +12,9 @@ VARIANT_DEFINES := GSE_DEDUP_CARRIERS=$(CARRIERS) GSE_DEDUP_GAP_TIMEOUT_LIMIT=$(
 FLOW_ENV := FROZEN_CORE="1305.60 4570.02" PIN_TABLE=
 
 # SPARE CELLS
-# The lattice of the same pitch over this outline and the logic of 3.1 (197
+# The lattice of the same pitch over this outline and the logic of 3.2 (197
 # islands in 3.0).
-SPARE_ISLANDS := 191
+SPARE_ISLANDS := 193
 
 # HAND-OFF
 # The pins, outline and port budgets are those of release 3.0, the
