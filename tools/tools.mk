@@ -281,7 +281,8 @@ HEAD_LATENCY_SHORT_RUN = @$(call SIM_CHECK,head_latency_tb,$(SIM_RTL),$(SIM_DIR)
 # RESYNC or disable (with counters in the window and far outside it), a PDU
 # longer than WINDOW/2 behind another carrier's held fragment, PDUs of WINDOW
 # and WINDOW - 1 fragments back to back, a streamed PDU of WINDOW + 4
-# fragments amid traffic, and a RESYNC or disable held by an open streamed PDU.
+# fragments amid traffic, a RESYNC or disable held by an open streamed PDU,
+# and PDUs of 1 to WINDOW + 2 fragments on every carrier, each sent alone.
 # $(call PORT_FAULT_RUN,CASE) runs one case.
 PORT_FAULT_RUN = $(call SIM_CHECK,port_faults_tb,$(SIM_RTL),$(SIM_DIR)/port_$(1).log,PORT PASS $(1),+case=$(1))
 PORT_RATE_FIRST_SLOT_RUN = @$(call PORT_FAULT_RUN,rate_first_slot)
@@ -294,6 +295,7 @@ PORT_STREAMED_BACKLOG_RUN = @$(call PORT_FAULT_RUN,streamed_backlog)
 PORT_HELD_CHANGE_STREAM_RUN = @$(call PORT_FAULT_RUN,held_change_stream)
 PORT_RATE_EIGHT_EIGHT_RUN = @$(call PORT_FAULT_RUN,rate_eight_eight)
 PORT_HELD_FAR_RUN = @$(call PORT_FAULT_RUN,held_far)
+PORT_PDU_LENGTHS_RUN = @$(call PORT_FAULT_RUN,pdu_lengths)
 
 # One-slot PDUs timed from the rx eop word of their fragment as well, held to
 # the bound that the interface gives at the ports.
