@@ -55,7 +55,7 @@ FLOW_COMMON := flow/setup.tcl
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
   handoff rename-views-cases head-latency-short head-latency-eop level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
   port-rate-short-slots port-held-resync port-long-pdu port-window-pdus port-streamed-backlog \
-  port-held-change-stream port-rate-eight-eight port-held-far port-faults
+  port-held-change-stream port-rate-eight-eight port-held-far port-pdu-lengths port-faults
 
 all: place
 
@@ -499,7 +499,7 @@ full-rate-two-word:
 # Cases at the ports, one target each, and all of them in port-faults, which
 # fails when any fails.
 PORT_FAULT_TARGETS := port-rate-first-slot port-enable-write port-rate-short-slots port-held-resync port-long-pdu \
-  port-window-pdus port-streamed-backlog port-held-change-stream port-rate-eight-eight port-held-far
+  port-window-pdus port-streamed-backlog port-held-change-stream port-rate-eight-eight port-held-far port-pdu-lengths
 
 port-rate-first-slot:
 	$(PORT_RATE_FIRST_SLOT_RUN)
@@ -530,6 +530,9 @@ port-rate-eight-eight:
 
 port-held-far:
 	$(PORT_HELD_FAR_RUN)
+
+port-pdu-lengths:
+	$(PORT_PDU_LENGTHS_RUN)
 
 port-faults:
 	@status=0; \

@@ -1376,6 +1376,58 @@ module port_faults_tb;
     end
   endtask
 
+  // PDU LENGTHS
+  // Every carrier sends PDUs of 1 to WINDOW + 2 fragments on path A, each
+  // once the one before has left. No fragment of the carrier follows a PDU,
+  // so it must be found releasable by its own slots: whole at its slot with
+  // E, or streamed from a full window. A PDU kept back waits for the next
+  // PDU of its carrier, or for ever, because the gap timer does not run
+  // without a gap or an ahead counter.
+  localparam int LENGTH_BOUND = 2 * WINDOW + 64;  // core cycles from the last fragment's tag to eop
+
+  function automatic int length_pdu(input int carrier, input int fragments);
+    int lengths[$];
+    if (fragments == 1) begin
+      return packet(carrier);
+    end
+    lengths.push_back(fragments < 6 ? 7 - fragments : 1);
+    repeat (fragments - 1) lengths.push_back(1);
+    return new_pdu(carrier, lengths);
+  endfunction
+
+  task automatic run_pdu_lengths();
+    int id;
+    int latency;
+    int slowest;
+    int kept;
+    slowest = 0;
+    kept = 0;
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      for (int fragments = 1; fragments <= WINDOW + 2; fragments++) begin
+        id = length_pdu(carrier, fragments);
+        push_pdu(0, id);
+        wait_sent();
+        wait_resolved('{id}, LENGTH_BOUND);
+        if (pdus[id].whole != 1 || pdus[id].cut != 0) begin
+          kept++;
+          fail($sformatf("carrier %0d: PDU of %0d fragments left whole %0d times, cut %0d times, within %0d cycles of its last fragment",
+                         carrier, fragments, pdus[id].whole, pdus[id].cut, LENGTH_BOUND));
+          continue;
+        end
+        latency = pdus[id].eop_cycle - tag_cycle[key_of(id, fragments - 1)];
+        slowest = latency > slowest ? latency : slowest;
+        if (latency > LENGTH_BOUND) begin
+          kept++;
+          fail($sformatf("carrier %0d: PDU of %0d fragments left %0d cycles after its last fragment, over %0d", carrier,
+                         fragments, latency, LENGTH_BOUND));
+        end
+      end
+    end
+    $display("case %s: %0d carriers, PDUs of 1 to %0d fragments, %0d kept back, slowest eop %0d cycles after the last fragment",
+             case_name, CARRIERS, WINDOW + 2, kept, slowest);
+    $display("FIGURE pdu_lengths_slowest_cycles %0d", slowest);
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("case=%s", case_name));
@@ -1401,6 +1453,7 @@ module port_faults_tb;
       "window_pdus": run_window_pdus();
       "streamed_backlog": run_streamed_backlog();
       "held_change_stream": run_held_change_stream();
+      "pdu_lengths": run_pdu_lengths();
       default: $fatal(1, "PORT FAIL no case %s", case_name);
     endcase
 
