@@ -497,6 +497,43 @@ die area                             47.75 mm2                   24.08 mm2
 power, typical, workload             428.2 mW                    239.9 mW
 ===================================  ==========================  ==========================
 
+Releases 2.4 and 3.2
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.4 (gse_dedup) and 3.2 (gse_dedup_c32) mend two more faults of
+the release and configuration rules and are laid out again, so every
+mask is new. Outline, pins, supplies and cell names stay those of 2.2 and
+3.0.
+
+* Configuration. While a RESYNC or a disable of the carrier open on
+  ``eg_`` is held, every frame of that carrier behind it on path A is
+  judged after the change, whatever its counter ("gse_dedup interface",
+  section Where requests meet). A gateway whose counter restarted now
+  gets its next packet as the carrier's new head.
+* Egress. A PDU whose leading fragments fill whole words leaves one word
+  a cycle; two 8-byte first fragments no longer cost a cycle.
+* Clock arrival. The layouts are extracted with the kit's via
+  resistance, as sign-off extracts them. The core_clk sinks of 2.4 arrive
+  at 1.782 to 2.547 ns at slow (mean 2.273 ns), the two ingress buffers'
+  read clock pins first; those of 3.2 at 2.095 to 2.623 ns (mean 2.489 ns). The hand-off SDC
+  carry each layout's own reference arrivals, 0.11 to 0.13 ns later than
+  2.2's at 16 carriers, so a chip balances core_clk and scan_clk to the
+  views it takes. Under 2.2's budgets, scan_in[0] of 2.4 misses hold in
+  shift mode at fast by 0.037 ns; 3.2 meets 3.0's budgets at every port (worst +0.020 ns, rst_n hold in shift mode at fast). The views of 2.3, 3.1
+  and earlier releases were made with a tenth of the kit's via resistance.
+  On 2.2's layout the kit's resistance moves the mean core_clk arrival at
+  slow from 2.061 to 2.137 ns and the latest from 2.197 to 2.319 ns, so a
+  chip balanced to those views sees the block's clock up to about 0.12 ns
+  later than they give.
+* Scan. The 16 chains of 2.4 hold 12,555 flops (846 or 847 on core_clk,
+  608 on rx_a_clk, 591 and 592 on rx_b_clk); those of 3.2 hold
+  13,539 (928 or 929 on core_clk and the same rx chains). The chip's patterns are made from the new netlists.
+* Power and IR. Sign-off's power at typical on the workload is 56.13 mW
+  for 2.4 and 61.07 mW for 3.2, 449.0 mW for eight instances of 2.4 and
+  244.3 mW for four of 3.2. The block's own drop at the hub's crossings
+  is 0.126% (VDD) and 0.125% (VSS) on 2.4 and 0.104% and 0.085% on 3.2 (``make
+  ir-crossings``).
+
 Releases 2.3 and 3.1
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -86,6 +86,18 @@ record  stage           commit       WNS (ns)  TNS (ns)  hold    overflow  DRC  
 019     3.1 route 2    aab5a39      +0.083    -         +0.105  0         0      1,948,818
 019     3.1 route 3    c4631c4      +0.100    -         +0.104  0         0      -
 019     3.1 sign-off 3 1f76971      +0.080    0.0       +0.084  -         0      1,941,328
+020     2.4 route 1    db3d62b      +0.063    -         +0.101  0         0      1,840,618
+020     2.4 slack 1    db3d62b      -0.006    -         -       -         -      -
+020     2.4 route 2    889afee      +0.094    -         +0.101  0         0      1,840,711
+020     2.4 slack 2    889afee      -0.006    -         -       -         -      -
+020     2.4 route 3    bc4e3d9      +0.076    -         +0.110  0         0      1,844,936
+020     2.4 sign-off   bc4e3d9      +0.108    0.0       +0.060  -         0      1,844,936
+020     3.2 route 1    db3d62b      +0.045    -         +0.104  0         0      1,938,681
+020     3.2 slack 1    db3d62b      -0.024    -         -       -         -      -
+020     3.2 route 2    889afee      +0.045    -         +0.104  0         0      1,938,695
+020     3.2 slack 2    889afee      -0.024    -         -       -         -      -
+020     3.2 route 3    bc4e3d9      +0.019    -         +0.103  0         0      1,941,130
+020     3.2 sign-off   bc4e3d9      +0.006    0.0       +0.101  -         0      1,941,130
 ======  ==============  ===========  ========  ========  ======  ========  =====  ============
 
 Route rows give sign-off's worst setup and hold (the flow's own figures
@@ -157,3 +169,10 @@ were mended; its route rows give the flow's timing after the route stage's
 ECO round, and its sign-off rows the whole runs, with DRC from the kit's
 deck (run 2 of 2.3 was replaced for its clock skew). Runs marked ~ were
 made from uncommitted states.
+
+Record 020 is the layout of releases 2.4 and 3.2. Its route rows give the
+flow's timing after the route stage's last ECO round, its slack rows
+sign-off's slack check alone, and its sign-off rows the whole runs of a
+clean ``make signoff``, with DRC from the kit's deck. The flow's
+figures of runs 1 and 2, and those of earlier records, rest on an
+extraction with a tenth of the kit's via resistance.

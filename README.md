@@ -13,62 +13,65 @@ its own with its own frozen outline:
 
 | level | carriers, window | release | a hub of 128 carriers | built by |
 |---|---|---|---|---|
-| gse_dedup | 16, 32 slots | 2.3 | eight instances | `make final` |
-| gse_dedup_c32 | 32, 16 slots | 3.1 | four instances | `make variant-final VARIANT=c32` |
+| gse_dedup | 16, 32 slots | 2.4 | eight instances | `make final` |
+| gse_dedup_c32 | 32, 16 slots | 3.2 | four instances | `make variant-final VARIANT=c32` |
 
-Releases 2.3 and 3.1 mend five faults of the release and configuration
-rules that both levels share, and are laid out again on the outlines,
-pins and port budgets of 2.2 and 3.0 (section What 2.3 and 3.1 changed;
-record 019). Both levels are signed off by the sign-off command: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Two targets stay open (section Open items): the head-of-window latency where the first egress word needs more than the head slot and a next slot of over 8 bytes (both levels), and the held-net glitch estimate of one scan_en net of 3.1. Neither configuration is therefore signed off at every target.
+Releases 2.4 and 3.2 mend two faults of the release and configuration
+rules that 2.3 and 3.1 left at both levels, and are laid out again on the
+outlines, pins and port budgets of 2.2 and 3.0 (section What 2.4 and 3.2
+changed; record 020). Both levels are signed off by the sign-off command in a clean `make signoff` from a fresh checkout: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Own targets stay open (section Open items): the head-of-window latency of short first fragments (both levels), core_clk skew and one scan input's hold under 2.2's budgets at 2.4, and the match of the slow Liberty views to the routed blocks at both levels. Neither configuration is therefore signed off at every target.
 
-![routed layout of gse_dedup 2.3](doc/layout_routed.png)
+![routed layout of gse_dedup 2.4](doc/layout_routed.png)
 
-The picture shows the routed block of 2.3 (signal wires in red, the eight
+The picture shows the routed block of 2.4 (signal wires in red, the eight
 banks in facing pairs to the north, the ingress buffers at the south-west
 corner), drawn by `make picture` from the final DEF of the recorded run
-(sha256 0ac99ccd70aa...). `doc/layout_c32_routed.png` is 3.1's routed block
-(`make variant-picture VARIANT=c32`, final DEF sha256 35b6d7a1aa46...), and
+(sha256 7a548188d817...). `doc/layout_c32_routed.png` is 3.2's routed block
+(`make variant-picture VARIANT=c32`, final DEF sha256 792f16e8d416...), and
 `doc/layout_placed.png`, `doc/layout_gates.png` and
-`doc/layout_spares.png` show 2.3's placement density, its 656 register
-clock gates and its 194 spare islands. `doc/layout_patch.png` and
+`doc/layout_spares.png` show 2.4's placement density, its 656 register
+clock gates and its 186 spare islands. `doc/layout_patch.png` and
 `doc/layout_patch_region.png` draw the spares that the metal-only change
 of 2.2 used on 2.1's layout.
 
 ## Targets
 
-The figures come from the sign-off runs of both levels recorded in
-`runs/signoff.csv` and from the own checks of the same runs, at commit
-`616decc` (2.3) and `1f76971` (3.1) on 8 threads (record 019). 2.2 and
-3.0 are the releases before, from records 017 and 018.
+The figures come from a clean `make signoff SIGNOFF_FLAGS=--record` from a
+fresh checkout of commit `bc4e3d9` with an empty build folder, on 8
+threads (record 020): the sign-off runs of both levels recorded in
+`runs/signoff.csv` and the own checks of the same run. 2.3 and 3.1 are
+the releases before, from record 019.
 
-| target | specification | 2.3 (gse_dedup) | 3.1 (gse_dedup_c32) | 2.2 / 3.0 | source |
+| target | specification | 2.4 (gse_dedup) | 3.2 (gse_dedup_c32) | 2.3 / 3.1 | source |
 |---|---|---|---|---|---|
 | core_clk period | <= 7.50 ns (goal); 8.51 ns limit | 7.50 ns | 7.50 ns | 7.50 / 7.50 ns | sign-off goals |
-| setup, both modes, all corners | >= 0 ns | +0.010 ns (func, slow) | +0.080 ns (func, slow) | +0.128 / +0.047 ns | sign-off slack |
-| hold, slow and fast, both modes | >= 0 ns | +0.096 ns (fast) | +0.084 ns (fast) | +0.098 / +0.086 ns | sign-off slack |
-| hold, typical, both modes | >= 0 ns | +0.174 ns | +0.155 ns | +0.185 / +0.157 ns | `make hold-typical` |
-| hold buffers | < 10% of standard-cell area | 2.30% (4,371 cells) | 1.70% (3,162 cells) | 2.00 / 1.93% | `make hold-buffers` |
-| skew per clock tree | < 0.6 ns | core 0.482, rx_a 0.142, rx_b 0.195 ns | core 0.528, rx_a 0.096, rx_b 0.130 ns | core 0.541 / 0.505 ns | `make clock-tree` |
-| scan_clk skew over the three trees | < 0.6 ns | 0.482 ns | 0.528 ns | 0.541 / 0.505 ns | `make clock-tree` |
-| insertion delay (latest sink) | core < 3.0 ns, rx < 2.7 ns | core 2.594, rx_a 2.554, rx_b 2.572 ns | core 2.520, rx_a 2.421, rx_b 2.426 ns | see records 017, 018 | `make clock-tree` |
-| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.080% (sign-off), 0.129% (own, VDD) | 0.076% (sign-off), 0.136% (own, VSS) | 0.079 / 0.092% (sign-off) | sign-off ir, `make ir-crossings` |
+| setup, both modes, all corners | >= 0 ns | +0.108 ns (func, slow) | +0.006 ns (func, slow) | +0.010 / +0.080 ns | sign-off slack |
+| hold, slow and fast, both modes | >= 0 ns | +0.060 ns (fast) | +0.101 ns (fast) | +0.096 / +0.084 ns | sign-off slack |
+| hold, typical, both modes | >= 0 ns | +0.184 ns | +0.164 ns | +0.174 / +0.155 ns | `make hold-typical` |
+| hold buffers | < 10% of standard-cell area | 2.52% (4,855 cells) | 2.23% (4,505 cells) | 2.30 / 1.70% | `make hold-buffers` |
+| skew per clock tree | < 0.6 ns | core 0.765 (open: the ingress buffers' early read clock pins; 0.539 over the registers), rx_a 0.251, rx_b 0.155 ns | core 0.527, rx_a 0.147, rx_b 0.166 ns | core 0.482 / 0.528 ns | `make clock-tree` |
+| scan_clk skew over the three trees | < 0.6 ns | 0.765 ns (open, as above) | 0.527 ns | 0.482 / 0.528 ns | `make clock-tree` |
+| insertion delay (latest sink) | core < 3.0 ns, rx < 2.7 ns | core 2.547, rx_a 2.257, rx_b 2.270 ns | core 2.623, rx_a 2.545, rx_b 2.422 ns | core 2.594 / 2.520 ns | `make clock-tree` |
+| static IR drop, fed at the hub strap crossings | < 2% per rail | 0.094% (sign-off), 0.126% (own, VDD) | 0.078% (sign-off), 0.104% (own, VDD) | 0.080 / 0.076% (sign-off) | sign-off ir, `make ir-crossings` |
 | DRC, LVS, antennas, routing, parasitics | clean | 0 (extra rules on), clean, 0, 0, complete | 0 (extra rules on), clean, 0, 0, complete | the same | sign-off |
-| head-of-window latency | <= 8 core cycles | 8 cycles (7 with the query on the carrier); 9 to 16 where the first word needs more than the head slot and a next slot over 8 bytes (open) | the same | 8; 10 for a first fragment under 8 bytes | `make head-latency`, `make head-latency-short` |
-| latency from the rx eop word, one slot of L bytes | (interface) 22 + ceil(L/4) cycles | 21 to 37 cycles for L = 1 to 61 | the same | not measured | `make head-latency-eop` |
-| egress rate | >= 1000 words per 1000 cycles | 1000; no idle cycle in the port cases | 1000; the same | 1000 | bench workload, `make port-faults` |
+| head-of-window latency | <= 8 core cycles | 8 cycles (7 with the query on the carrier); 9 to 15 where the first word needs more than the head slot and a next slot over 8 bytes (open) | the same | 8 (7); 9 to 16 (open) | `make head-latency`, `make head-latency-short` |
+| latency from the rx eop word, one slot of L bytes | (interface) 22 + ceil(L/4) cycles | 21 to 37 cycles for L = 1 to 61 | the same | the same | `make head-latency-eop` |
+| egress rate | >= 1000 words per 1000 cycles | 1000; no idle cycle in the port cases of whole-word fragments | 1000; the same | 1000; 8, 8, 5 lost a cycle | bench workload, `make port-faults` |
 | lost fragments at full rate, after a skip, above the limit, with egress held back | 0 | 0 | 0 | 0 / 0 | bench, `make full-rate`, `make own` |
-| PDUs that never wait on eg_ for data | (requirements: no loss at full rate) | up to 32 fragments (WINDOW) | up to 16 fragments | 16 / 8 (WINDOW/2) | `make port-faults` |
-| power, typical, workload | <= 76.0 mW | 55.75 mW | 61.71 mW | 53.52 / 59.97 mW | sign-off power |
-| cells (synthesis) | planned 94,000; at most 188,000 (16) and 192,000 (32) | 95,757 (89,739 without buffers and ties) | 101,588 (96,171) | 88,858 / 95,402 | sign-off size |
-| placed cells, fill aside | (none) | 123,322 | 129,582 | 113,983 / 122,368 | sign-off placement |
-| cell area | (none) | 1,827,778 um2 | 1,941,328 um2 | 1,732,115 / 1,858,666 um2 | sign-off placement |
-| spare islands | reach <= 150 um, share 1% to 2.5% | 194 islands, 2,522 cells, 2.06%, worst reach 145.3 um | 191 islands, 2,483 cells, 1.91%, worst reach 144.1 um | 192 (2.1) / 197 | `make spare-reach` |
-| held-net glitch estimate | <= 0.42 of VDD | 0.033 (sign-off's extraction), 0.359 (flow's) | 0.468 and 0.568 on one scan_en net (open) | 0.039 / 0.011 | `make reset-noise` |
+| packets behind a held RESYNC or disable, counters outside the window | (interface: judged after the change) | 0 of 120 lost | 0 of 120 lost | 96 of 120 lost | `make port-held-far` |
+| PDUs that never wait on eg_ for data | (requirements: no loss at full rate) | up to 32 fragments (WINDOW) | up to 16 fragments | the same | `make port-faults` |
+| power, typical, workload | <= 76.0 mW | 56.13 mW | 61.07 mW | 55.75 / 61.71 mW | sign-off power |
+| cells (synthesis) | planned 94,000; at most 188,000 (16) and 192,000 (32) | 95,742 (90,062 without buffers and ties) | 102,412 (97,066) | 95,757 / 101,588 | sign-off size |
+| placed cells, fill aside | (none) | 123,980 | 131,032 | 123,322 / 129,582 | sign-off placement |
+| cell area | (none) | 1,844,936 um2 | 1,941,130 um2 | 1,827,778 / 1,941,328 um2 | sign-off placement |
+| spare islands | reach <= 150 um, share 1% to 2.5% | 186 islands, 2,418 cells, 1.96%, worst reach 144.4 um | 193 islands, 2,509 cells, 1.93%, worst reach 144.4 um | 194 / 191 islands | `make spare-reach` |
+| held-net glitch estimate | <= 0.42 of VDD | 0.149 (sign-off's extraction), 0.408 (flow's) | 0.030 (sign-off's extraction), 0.380 (flow's) | 0.033 / 0.468 (3.1 open) | `make reset-noise` |
 | die area | <= 5,969,318 um2 (16), <= 6,020,434 um2 (32) | 5,969,318 um2 | 6,020,433 um2 | the same outlines | sign-off goals |
-| south-zone density (fill aside) | <= 60% | 53.7% | 56.8% | 53.8 / 54.5% | `make check` |
-| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | stored as at most 2303 ticks | stored as at most 2398 ticks | 2303 / 2398 | bench, `make full-rate-skip-held`, `make full-rate-skip-backpressure` |
+| south-zone density (fill aside) | <= 60% | 53.1% | 56.5% | 53.7 / 56.8% | `make check` |
+| GAP_TIMEOUT held to a safe limit | no value loses a fragment at full rate | stored as at most 2303 ticks | stored as at most 2398 ticks | the same | bench, `make full-rate-skip-held`, `make full-rate-skip-backpressure` |
 | fragments lost after the skip above the limit | `bench_skip_over_limit_lost` <= 0 | 0 | 0 | 0 / 0 | sign-off goals |
-| pins and hand-off budgets | those of the release before | 189 pins of 2.2; 2.2's hand-off SDC met at every port (worst +0.029 ns) | 189 pins of 3.0; 3.0's hand-off SDC met at every port (worst +0.088 ns) | - | `make views-compare` |
+| pins and hand-off budgets | those of the release before | 189 pins of 2.2; 2.2's hand-off SDC met at every port but scan_in[0] hold in shift mode at fast, -0.037 ns (open) | 189 pins of 3.0; 3.0's hand-off SDC met at every port (worst +0.020 ns) | met (worst +0.029 / +0.088 ns) | `make views-compare` |
+| views against the routed block | hand-off SDC within 0.001 ns, Liberty within 0.020 ns | SDC met; Liberty 0.024 ns at slow on rx data inputs (open) | SDC met; Liberty 0.026 ns at slow and 0.021 ns at typical on rx data inputs (open) | met | `make views-check` |
 
 Slow is 1.08 V and 125 C with maximum-RC parasitics, fast 1.32 V and
 -40 C with minimum RC, typical 1.20 V and 25 C; clock figures are at slow.
@@ -82,6 +85,35 @@ synthesis counted about three times that at either carrier setting,
 because the 512 slot states with their update logic do not shrink with the
 carrier count (record 001), so the planned size was corrected to 94,000
 cells. Nothing was cut or padded.
+
+## What 2.4 and 3.2 changed, and why
+
+Two faults were seen at the ports of both configurations with legal
+inputs. Each has a case of `make port-faults` that fails on the RTL of
+`3bd6ad2` and passes now, at both levels (record 020):
+
+* Rate after two 8-byte fragments. The word that ends a slot read in the
+  cycle after the opening was tagged without "more", since the query did
+  not yet show the slot after it, so the aligner held a full word back and
+  a PDU of 8, 8 and 5 bytes lost a cycle on `eg_`. The next cycle's query
+  shows that slot, and the word's tag now takes its "more" there.
+* Frames behind a held RESYNC or disable with counters outside the old
+  window. They were judged against the old head and dropped, so a packet
+  that should have become the carrier's new head was lost. Every path-A
+  frame of a carrier with a held change now waits for the change.
+
+The sign-off bench's resync case now expects the packet 300 counters on
+to become the new head. Eight 1-byte fragments now reach `eg_` in 15
+cycles (16 before).
+
+The route stage changed in two ways, each from a failed quick sign-off of
+the first layouts (record 020). Its extraction now uses the technology
+LEF's via and sheet resistances, as sign-off's does. Before, it took the
+estimates' tenth of the kit's via resistance, read one path 0.13 ns
+better than sign-off and left both levels a few picoseconds short. An ECO
+round also runs again while slow-corner setup is under 0.08 ns or a pin
+breaks its limits; a hold buffer had left one macro input of the
+32-carrier layout 10% over its slew limit.
 
 ## What 2.3 and 3.1 changed, and why
 
@@ -139,7 +171,8 @@ final DEF writes a wire's branches ahead of its straight continuation
 The metal-only change of 2.2 (`eco/eco2`, `flow/eco*.tcl` and their
 scripts) is no longer built by `make signoff` or CI; it stays in the tree
 and runs at commit `aefa6cc` (`make eco-final ECO=eco2` there), which
-`make release-2.2` uses to rebuild 2.2's views for the comparison of 2.3's.
+`make release-2.2` uses to rebuild 2.2's views for the comparison of the
+16-carrier layout's.
 
 ## What 2.2 changed, and why
 
@@ -287,11 +320,15 @@ The outline is fixed, so the die area is the same.
 
 ## Releases
 
-**2.3** and **3.1** are main's RTL with the mended release and configuration
-rules, laid out again on the outlines of 2.2 and 3.0 (above, record 019).
-Their figures are those of commits `616decc` and `1f76971`. A chip takes 2.3 or 3.1
-with new masks of every layer ("gse_dedup integration notes", section
-Releases 2.3 and 3.1).
+**2.4** and **3.2** are main's RTL with two more faults of the release
+and configuration rules mended, laid out again on the outlines of 2.2 and
+3.0 (above, record 020). Their figures are those of commit `bc4e3d9`. A
+chip takes 2.4 or 3.2 with new masks of every layer ("gse_dedup
+integration notes", section Releases 2.4 and 3.2).
+
+**2.3** and **3.1** mended five faults of those rules and were laid out
+again on the same outlines (record 019). Their figures are those of
+commits `616decc` and `1f76971`.
 
 **3.0** is the configuration gse_dedup_c32 (above, record 018). Its
 figures are those of commit `66e2738`. A chip takes it as a block of its
@@ -391,45 +428,55 @@ in `eco/NAME` and run as `make eco-TARGET ECO=NAME`.
 
 ## Status
 
-Release 2.3: `make signoff-level SIGNOFF_FLAGS=--record` at `616decc`
-on 8 threads, on the layout of the build (final DEF sha256
-0ac99ccd70aa...), took about 75 minutes and ended `SIGNOFF PASS
-gse_dedup: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`, every goal met (period 7.50 ns, power 55.75 mW against 76.0 mW,
-die area at the frozen outline, bench_skip_recovery_lost and
-bench_skip_over_limit_lost 0, mutants 93.3%). Every own check passed but
-`make head-latency-short`, the listed miss: the floorplan check, scan shift
-through all 16 chains, four-state reset on the RTL and the netlist,
-head-of-window latency from the mark and from the rx eop word, the
-full-rate runs (the limit at 2303, 2950 and 4095 ticks held, the
-backpressure case, two-word fragments over every carrier), the eight port
-cases, the gating checks on all 12 bench runs, the reset domains, the path
-resets, the unit benches, the proof of the unit FIFO against 1.1, typical
-hold, the hold-buffer share, the clock trees, IR at the hub's crossings,
-the views against the routed block and against 2.2's, the spare islands
-and their cases, and the held-net noise on both extractions. An earlier
-whole run of 2.3's previous layout at `c4631c4` had also ended `SIGNOFF
-PASS gse_dedup: 29 passed`, but its own clock-tree check found core_clk's
-skew at 0.622 ns; that layout was replaced (record 019).
+Releases 2.4 and 3.2: a clean `make signoff SIGNOFF_FLAGS=--record` from
+a fresh checkout of `bc4e3d9` with an empty build folder, on 8 threads,
+built both levels and ended:
 
-Release 3.1: `make variant-signoff-level VARIANT=c32
-SIGNOFF_FLAGS=--record` at `1f76971` (final DEF sha256 35b6d7a1aa46...,
-which `5cb4b3f` rebuilds byte for byte) ended `SIGNOFF PASS
-gse_dedup_c32: 29 passed; not applicable: frozen, rebuilt, levels, faults,
-record`, every goal met (power 61.71 mW, mutants 90%). Its own checks
-passed but three: `make head-latency-short` (the listed miss), `make
-reset-noise` (one scan_en net at 0.468 and 0.568 of VDD against 0.42,
-listed in `signoff/pending`) and `make ir-crossings`, which held the drop
-to 3.0's power of 60.0 mW and stopped on the new 61.7 mW; with 61.7 mW set
-at `f566e6b` and run again on the same build it passed (0.108% VDD,
-0.136% VSS). The spare-island count of the check was 3.0's in a first CI
-trial and is the layout's from `34ba01b`.
+* 2.4 (final DEF sha256 7a548188d817...): `SIGNOFF PASS gse_dedup: 29
+  passed; not applicable: frozen, rebuilt, levels, faults, record`, every
+  goal met (period 7.50 ns, power 56.13 mW against 76.0 mW, die area at the
+  frozen outline, bench_skip_recovery_lost and bench_skip_over_limit_lost
+  0, mutants 93.3%).
+* 3.2 (final DEF sha256 792f16e8d416...): `SIGNOFF PASS gse_dedup_c32: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record`, every goal met (power 61.07 mW,
+  mutants 90%).
 
-A CI trial (`bash .ci/run` on a fresh clone with an empty HOME) passed 27
-steps of 27 on `5cb4b3f` in about 31 minutes. The commits after it change
-documents, pictures and the recorded rows only. The figures of the
-Targets table come from these runs; no release run (`signoff run
---release`) has been made on them yet.
+Own checks of that run. At both levels these passed: the floorplan
+check, scan shift through all 16 chains, four-state reset on the RTL and
+the netlist, head-of-window latency from the mark and from the rx eop
+word, the full-rate runs, the port cases of that commit, the gating
+checks on all 12 bench runs, the reset domains, the path resets, the unit
+benches, the proof of the unit FIFO against 1.1, typical hold, the
+hold-buffer share, IR at the hub's crossings, the spare islands' test
+cases and the held-net noise on both extractions. These failed:
+
+* `make head-latency-short`, the listed miss, at both levels.
+* `make spare-reach`, on the island count alone: the check still held the
+  layouts to 2.3's 194 and 3.1's 191 islands, where these layouts have 186
+  and 193; at 3.2 the two islands past the count were also left out of
+  its reach. With the counts set at `e682fbb`, the check passed on the same
+  builds (worst reach 144.4 um at both, share 1.96% and 1.93%).
+* At 2.4, `make clock-tree` (core_clk skew 0.765 ns), `make views-compare`
+  (scan_in[0] hold under 2.2's budgets, -0.037 ns) and `make views-check`
+  (the slow Liberty view 0.024 ns from the block). All three are listed
+  in `signoff/pending` and under Open items. The first two come from the
+  extraction, which now counts the kit's via resistance.
+* At 3.2, `make views-check`: the slow and typical Liberty views differ
+  from the block by up to 0.026 and 0.021 ns at the rx data inputs
+  (listed). Its clock tree (core_clk skew 0.527 ns), 3.0's hand-off budgets
+  (worst +0.020 ns) and the held-net noise (0.030 and 0.380 of VDD) were
+  met, so 3.1's held scan_en net is closed.
+
+Run after that commit, on the mended tests: `make port-faults` with the
+case `port-pdu-lengths` passed at both levels. A CI trial (`bash .ci/run`
+on a fresh clone with an empty HOME) of `42c159a` passed 27 steps of 27 in about 34 minutes. No release run
+(`signoff run --release`) was made.
+
+Releases 2.3 and 3.1 were signed off at `616decc` and `1f76971` with
+`make signoff-level` and `make variant-signoff-level` on the working
+build (record 019): `SIGNOFF PASS` at both, with the own checks passing
+but `make head-latency-short` and, at 3.1, `make reset-noise` (one scan_en
+net at 0.468 and 0.568 of VDD).
 
 Earlier releases:
 
@@ -524,29 +571,48 @@ The direct flat proof of a synthesized netlist against the RTL
 (`make equiv-rtl`) does not finish, because the search stalls on the
 release aligner's queue. CI proves the placed netlist against the RTL
 unit by unit instead (`make equiv-chain`, record 006), and sign-off's own
-equivalence and RTL checks pass. `signoff/pending` lists the two open
-items of 2.3 and 3.1.
+equivalence and RTL checks pass. `signoff/pending` lists the open items
+of 2.4 and 3.2.
 
 ## Open items and known weaknesses
 
-Open in releases 2.3 and 3.1:
+Open in releases 2.4 and 3.2:
 
-* Held-net glitch of 3.1 (listed in `signoff/pending`): one scan_en net,
-  net24583, driven by an sg13g2_buf_2 with 234 fF and a coupled share of
-  0.53 (sign-off's extraction) and 0.65 (the flow's), is estimated at
-  0.468 and 0.568 of VDD against the limit of 0.42; the other 4,760 held
-  nets are under it (3.0's layout: 0.338). A stronger driver by an ECO of
-  the routed database was not tried, since it needs a new whole sign-off.
+* Clock skew of 2.4 (listed in `signoff/pending`): core_clk's sinks span
+  0.765 ns at slow against 0.6 (`make clock-tree`). The two ingress
+  buffers' read clock pins are taken early on purpose for their read
+  paths and arrive at 1.782 and 1.917 ns; the registers arrive at 2.008 to
+  2.547 ns (0.539 ns). A read clock net that leads the read registers by
+  less was not tried, since it needs a new layout and sign-off.
+* Hand-off budgets of 2.4 (listed): under 2.2's hand-off constraints
+  scan_in[0] misses hold in shift mode at fast by 0.037 ns (`make
+  views-compare`). The flow's extraction now counts the kit's via
+  resistance, as sign-off's did, and the block's clock arrives 0.11 to
+  0.13 ns later than 2.2's views give. The views of 2.3, 3.1 and earlier
+  releases were made with a tenth of that resistance. On 2.2's layout,
+  extracted again with the kit's, the mean core_clk arrival at slow moved
+  from 2.061 to 2.137 ns and the latest from 2.197 to 2.319 ns (every tenth
+  sink, nominal capacitance), so those views give arrivals early by about
+  0.08 to 0.12 ns. The other releases' layouts were not measured.
+* Liberty view of 2.4 (listed): the slow view differs from the routed
+  block by up to 0.024 ns at the rx data inputs against 0.020 ns (`make
+  views-check`); the cause was not traced.
+* Liberty view of 3.2 (listed): the slow and typical views differ from
+  the routed block by up to 0.026 and 0.021 ns at the rx data inputs,
+  like 2.4's.
 * Head-of-window latency where the first egress word needs more than the
   head slot and a next slot of over 8 bytes (design review D2, listed in
   `signoff/pending`): 9 core cycles for first fragments of 4 and 6 bytes,
-  11 for three of 2 bytes and 16 for eight of 1 byte, against the target
+  11 for three of 2 bytes and 15 for eight of 1 byte, against the target
   of 8 (`make head-latency-short`, at both levels). The first egress word
   waits for 8 bytes, and the release reads at most two slot words a cycle
-  and a one-word slot alone. Two reader changes were made (the next slot's
-  first word read at the open and in the cycle after), which closed the
-  case of a second fragment over 8 bytes (10 cycles before). Best figure
-  9 cycles for two fragments.
+  and a one-word slot alone.
+* PDUs whose first two fragments add up to 8 bytes (1 and 7, 4 and 4, 7
+  and 1) leave their first word a cycle earlier, by the reader's
+  schedule, and then miss a cycle while the third fragment's bytes arrive: 932 of 1,751 short shapes of
+  the sweep in `make port-rate-eight-eight` have a cycle without eg_valid,
+  against 910 before. The rule of section Release allows a gap after a
+  read of fewer than 8 bytes.
 * A PDU longer than the window is streamed and loses its rest, ended with
   eg_error, when it waits on an empty slot while any carrier holds a
   fragment or a change is held for its carrier (design review F3): a
@@ -562,10 +628,16 @@ Open in releases 2.3 and 3.1:
 * The path skew that loses nothing after a fragment lost on each path is
   15 frames at 7.50 and 8.51 ns at 32 carriers (D3, `make full-rate-skew`),
   not run at 16.
-* The sign-off bench's runs take about 60 s together under load, over the
-  tool's guidance of 40 s. The mutants caught are 93.3% at 16 carriers and 90% at 32; two old
-  survivors remain at each level (the ingress flush after a refused frame and a guard of one
-  carrier's `open_moved_q`), argued unreachable but not proved.
+* The sign-off bench's runs take about 68 s together under load, over the
+  tool's guidance of 40 s. The sign-off bench catches 93.3% of its mutants
+  at 16 carriers and 90% at 32. Of the survivors, a missed E in one
+  carrier's run tree (both levels), a stuck full-window root (32 carriers),
+  the opening pair's slot and the end of a streamed wait on a held change
+  (32 carriers) are caught by own port cases (`make port-pdu-lengths`,
+  `port-rate-first-slot`, `port-held-change-stream`), each seen to fail
+  with the mutant put in by hand. The ingress flush after a refused frame
+  has no effect at the ports. A stuck bit of one carrier's `open_moved_q`
+  is neither shown reachable nor ruled out.
 * Inside the build folder the views, DEF and GDS of gse_dedup_c32 keep the
   RTL's module name, gse_dedup; only `make variant-handoff VARIANT=c32`
   renames the cell (design review D5).
