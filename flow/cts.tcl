@@ -37,12 +37,43 @@ foreach name {rx_a_clock_mux.mux_cell core_clock_mux.mux_cell rx_b_clock_mux.mux
   $inst setLocation $mux_x $mux_y
   set mux_x [expr {$mux_x + round(20 * $db_units)}]
 }
+
+# RX CLOCK INPUT BUFFERS
+# The rx clock pins lie on the west edge, about 0.8 mm from their muxes. A
+# buffer beside each pin drives that wire, so that the pin carries one buffer
+# input. A timing view holds a pin as a lumped capacitance: with the wire on
+# the pin (0.12 pF), the driver at the top saw all of it, where the block's
+# extracted network shields part of it, and the slow view's rx data arcs came
+# out about 0.02 ns from the block.
+# The level's settings turn them on (RX_CLOCK_INPUT_BUFFERS = 1).
+set rx_input_buffers {}
+set rx_input_ports [expr {[info exists ::env(RX_CLOCK_INPUT_BUFFERS)] && $::env(RX_CLOCK_INPUT_BUFFERS) ? {rx_a_clk rx_b_clk} : {}}]
+foreach port $rx_input_ports {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set location [list [expr {([$pin_box xCenter] / double($db_units)) + 15.0}] [expr {[$pin_box yCenter] / double($db_units)}]]
+  set buffer [get_full_name [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -buffer_name ${port}_input \
+    -net_name ${port}_buffered -location $location]]
+  lappend rx_input_buffers $buffer
+  puts "$port: input buffer $buffer at $location um, driving [llength $loads] pins"
+}
+
 set scan_clock_net [[[$block findInst core_clock_mux.mux_cell] findITerm A1] getNet]
 set scan_clock_buffer [[net_driver $scan_clock_net] getInst]
 $scan_clock_buffer setLocation [$clock_pin xCenter] [expr {$mux_y + round(3.78 * $db_units)}]
 detailed_placement
 foreach name {rx_a_clock_mux.mux_cell core_clock_mux.mux_cell rx_b_clock_mux.mux_cell} {
   [$block findInst $name] setPlacementStatus FIRM
+}
+foreach buffer $rx_input_buffers {
+  [$block findInst $buffer] setPlacementStatus FIRM
+  set_dont_touch [get_cells $buffer]
 }
 
 # SRAM CLOCK PINS
@@ -233,6 +264,12 @@ dict for {region iterms} $regions {
   set y [expr {$sum_y / [llength $iterms]}]
   if {$region in {south south_gates}} {
     set input [lindex $trunk_nets 1]
+    # The level's settings may hang the register gates' tap one trunk
+    # buffer earlier (SOUTH_GATES_TRUNK, the index of the trunk buffer), so
+    # that the tap balance can bring their registers ahead.
+    if {$region eq "south_gates" && [info exists ::env(SOUTH_GATES_TRUNK)]} {
+      set input [lindex $trunk_nets $::env(SOUTH_GATES_TRUNK)]
+    }
     set cell $tap_cell
   } else {
     set input [[[lindex $channel_buffers [lindex [split $region _] 1]] findITerm X] getNet]
@@ -902,17 +939,30 @@ proc delay_cell {gap} {
 # latest region, so the spread of core_clk is that of one region. The bank
 # clocks move with their region and stay ahead of its registers. The two taps
 # of each rx tree are balanced in the same way.
+#
+# The level's settings may give each region the time by which routing
+# makes its latest register later than this estimate (TAP_ROUTED_ALLOWANCE,
+# region and ns in pairs). The taps are then balanced on the estimate plus
+# that allowance, so that the routed regions end together.
+set routed_allowance [expr {[info exists ::env(TAP_ROUTED_ALLOWANCE)] ? $::env(TAP_ROUTED_ALLOWANCE) : ""}]
+proc routed_allowance {region} {
+  global routed_allowance
+  expr {[dict exists $routed_allowance $region] ? [dict get $routed_allowance $region] : 0.0}
+}
+
 proc balance_taps {taps measured} {
   global delay_cells delay_steps db_units
   estimate_parasitics -placement
   set latest [dict create]
+  set routed [dict create]
   dict for {region pins} $measured {
     dict set latest $region [latest_arrival $pins]
     if {[dict get $latest $region] eq ""} {
       error "tap $region: no arrival at its [llength $pins] registers"
     }
+    dict set routed $region [expr {[dict get $latest $region] + [routed_allowance $region]}]
   }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set target [tcl::mathfunc::max {*}[dict values $routed]]
   dict for {region pins} $measured {
     set tap [dict get $taps $region]
     lassign [$tap getLocation] x y
@@ -920,7 +970,7 @@ proc balance_taps {taps measured} {
     set start [dict get $latest $region]
     set count 0
     while {$count < 8} {
-      set cell [delay_cell [expr {$target - [dict get $latest $region]}]]
+      set cell [delay_cell [expr {$target - [routed_allowance $region] - [dict get $latest $region]}]]
       if {$cell eq ""} {
         break
       }
@@ -934,15 +984,17 @@ proc balance_taps {taps measured} {
       # A cell that overshoots is swapped for the next smaller one, since the
       # steps are coarse and the overshoot adds to the skew.
       set index [lsearch -exact $delay_steps $cell]
-      while {[dict get $latest $region] > $target + 0.03 && $index + 2 < [llength $delay_steps]} {
+      while {[dict get $latest $region] + [routed_allowance $region] > $target + 0.03 \
+        && $index + 2 < [llength $delay_steps]} {
         incr index 2
         replace_cell [get_full_name $inst] [lindex $delay_steps $index]
         estimate_parasitics -placement
         dict set latest $region [latest_arrival $pins]
       }
     }
-    puts [format "tap %-18s %d delay cells adding %.3f ns, latest register %.3f ns against %.3f ns (slow)" \
-      $region $count [expr {[dict get $latest $region] - $start}] [dict get $latest $region] $target]
+    puts [format "tap %-18s %d delay cells adding %.3f ns, latest register %.3f ns against %.3f ns (slow, allowance %.3f ns)" \
+      $region $count [expr {[dict get $latest $region] - $start}] [dict get $latest $region] \
+      [expr {$target - [routed_allowance $region]}] [routed_allowance $region]]
   }
 }
 
@@ -967,7 +1019,11 @@ foreach clock [dict keys $rx_taps] {
 # trees, with their delay cells beside the taps, as estimated, and scan_clk
 # reaches the core tree about 0.2 ns later against the rx trees than the
 # functional clocks do.
-set rx_offset 0.25
+# The level's settings may set another offset (RX_OFFSET, ns): with the taps
+# balanced on routed allowances the core tree's estimate lies further below
+# its routed arrival, and an rx input buffer adds to the functional rx path
+# only.
+set rx_offset [expr {[info exists ::env(RX_OFFSET)] ? $::env(RX_OFFSET) : 0.25}]
 set core_mean [mean_clock_arrival core_clk slow]
 foreach clock [dict keys $rx_taps] {
   set count 0
