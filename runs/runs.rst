@@ -98,9 +98,12 @@ record  stage           commit       WNS (ns)  TNS (ns)  hold    overflow  DRC  
 020     3.2 slack 2    889afee      -0.024    -         -       -         -      -
 020     3.2 route 3    bc4e3d9      +0.019    -         +0.103  0         0      1,941,130
 020     3.2 sign-off   bc4e3d9      +0.006    0.0       +0.101  -         0      1,941,130
+021     2.4 trial E3   87391a9      +0.028    -         +0.102  0         0      -
+021     2.4 E3 slack   87391a9      +0.059    -         +0.101  -         -      -
 ======  ==============  ===========  ========  ========  ======  ========  =====  ============
 
-Route rows give sign-off's worst setup and hold (the flow's own figures
+Record 021's trial row gives the flow's own figures after its last ECO
+round, and its slack row sign-off's quick checks. Route rows give sign-off's worst setup and hold (the flow's own figures
 for run 5 of record 003, the runs of record 004 and run 2 of record 008),
 DRC from the router's
 checker; the sign-off row is the whole run on an intermediate layout of the

@@ -19,7 +19,7 @@ its own with its own frozen outline:
 Releases 2.4 and 3.2 mend two faults of the release and configuration
 rules that 2.3 and 3.1 left at both levels, and are laid out again on the
 outlines, pins and port budgets of 2.2 and 3.0 (section What 2.4 and 3.2
-changed; record 020). Both levels are signed off by the sign-off command in a clean `make signoff` from a fresh checkout: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Own targets stay open (section Open items): the head-of-window latency of short first fragments (both levels), core_clk skew and one scan input's hold under 2.2's budgets at 2.4, and the match of the slow Liberty views to the routed blocks at both levels. Neither configuration is therefore signed off at every target.
+changed; record 020). Both levels are signed off by the sign-off command in a clean `make signoff` from a fresh checkout: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Own targets stay open (section Open items): the head-of-window latency of short first fragments (both levels), core_clk skew and one scan input's hold under 2.2's budgets at 2.4, and the match of the slow Liberty views to the routed blocks at both levels. Neither configuration is therefore signed off at every target. The causes of the last three are traced, and a trial layout of 2.4 met all three (record 021); it has not yet had a whole sign-off, so the released layouts stay those of record 020.
 
 ![routed layout of gse_dedup 2.4](doc/layout_routed.png)
 
@@ -460,7 +460,9 @@ cases and the held-net noise on both extractions. These failed:
   (scan_in[0] hold under 2.2's budgets, -0.037 ns) and `make views-check`
   (the slow Liberty view 0.024 ns from the block). All three are listed
   in `signoff/pending` and under Open items. The first two come from the
-  extraction, which now counts the kit's via resistance.
+  extraction, which now counts the kit's via resistance. Record 021 traces
+  all three and shows them met on a trial layout of 2.4 whose settings
+  are not yet the level's.
 * At 3.2, `make views-check`: the slow and typical Liberty views differ
   from the block by up to 0.026 and 0.021 ns at the rx data inputs
   (listed). Its clock tree (core_clk skew 0.527 ns), 3.0's hand-off budgets
@@ -582,8 +584,13 @@ Open in releases 2.4 and 3.2:
   0.765 ns at slow against 0.6 (`make clock-tree`). The two ingress
   buffers' read clock pins are taken early on purpose for their read
   paths and arrive at 1.782 and 1.917 ns; the registers arrive at 2.008 to
-  2.547 ns (0.539 ns). A read clock net that leads the read registers by
-  less was not tried, since it needs a new layout and sign-off.
+  2.547 ns (0.539 ns). Cause, traced in record 021: routing made the pair
+  taps' and the register gates' regions end 0.1 to 0.25 ns later than the
+  south tap's, against the estimate that the clock tree stage balanced
+  them on. A trial layout with routed allowances in that balance
+  (record 021, trial E3) met 0.548 ns for core_clk and for scan_clk; its
+  settings are in the clock tree stage (commit 87391a9) but not yet the
+  level's, since the layout has had no whole sign-off.
 * Hand-off budgets of 2.4 (listed): under 2.2's hand-off constraints
   scan_in[0] misses hold in shift mode at fast by 0.037 ns (`make
   views-compare`). The flow's extraction now counts the kit's via
@@ -593,13 +600,17 @@ Open in releases 2.4 and 3.2:
   extracted again with the kit's, the mean core_clk arrival at slow moved
   from 2.061 to 2.137 ns and the latest from 2.197 to 2.319 ns (every tenth
   sink, nominal capacitance), so those views give arrivals early by about
-  0.08 to 0.12 ns. The other releases' layouts were not measured.
-* Liberty view of 2.4 (listed): the slow view differs from the routed
-  block by up to 0.024 ns at the rx data inputs against 0.020 ns (`make
-  views-check`); the cause was not traced.
-* Liberty view of 3.2 (listed): the slow and typical views differ from
-  the routed block by up to 0.026 and 0.021 ns at the rx data inputs,
-  like 2.4's.
+  0.08 to 0.12 ns. The other releases' layouts were not measured. Trial E3
+  of record 021 met 2.2's budgets at every port (worst +0.044 ns).
+* Liberty views of 2.4 and 3.2 (listed): the slow view differs from the
+  routed block by up to 0.024 ns (2.4) and 0.026 ns (3.2) at the rx data
+  inputs, and 3.2's typical view by 0.021 ns, against 0.020 ns (`make
+  views-check`). Cause, traced in record 021: each rx clock pin drives
+  about 0.8 mm of wire (0.12 pF) to its mux, which a Liberty view holds as
+  a lumped pin capacitance, so the driving cell at the top is 0.016 ns
+  slower than on the block's extracted network. With a buffer beside each
+  rx clock pin, trial E3's views matched within 0.008 ns; not yet in the
+  levels' layouts.
 * Head-of-window latency where the first egress word needs more than the
   head slot and a next slot of over 8 bytes (design review D2, listed in
   `signoff/pending`): 9 core cycles for first fragments of 4 and 6 bytes,
