@@ -112,7 +112,36 @@ Sign-off's quick checks on E3 (``signoff run signoff/gse_dedup.toml
 Setup is +0.059 ns against 2.4's +0.108 ns; the flow read +0.028 ns after
 its last ECO round (2.4: +0.076 ns).
 
-Not run on E3: the whole sign-off, the other own checks, and a layout
-of 3.2 with the rx buffers (started, see below). The settings are
-therefore not yet the level's, and the README keeps the three checks
-open at 2.4.
+Not run on E3: the whole sign-off and the other own checks. The
+settings are therefore not yet the level's, and the README keeps the
+three checks open at 2.4.
+
+Trial of 3.2 with the rx buffers
+--------------------------------
+
+Trial C3: ``make variant-final VARIANT=c32`` from 3.2's placement with
+``RX_CLOCK_INPUT_BUFFERS=1`` and ``RX_OFFSET=0.30`` (the rx buffers add to
+the functional rx path only), the tap balance as in 3.2.
+
+* ``make variant-clock-tree``: every tree passes (core_clk 0.532 ns,
+  scan_clk 0.531 ns, rx insertion at most 2.538 ns).
+* ``make variant-views-check``: passes. Liberty slow within 0.0072 ns,
+  typical 0.0058 ns, fast 0.0043 ns (3.2: 0.026 and 0.021 ns).
+* ``make variant-views-compare`` (3.0's views from the clean run of
+  record 020): passes, worst +0.034 ns (scan_in[14] hold, shift, fast).
+* The flow read setup at -0.032 ns after its last ECO round. Sign-off's
+  quick checks::
+
+    FAIL  parasitics   0 of 3 items passed, 458 s
+          fail slow_1p08V_125C: 1 of 130755 loaded nets have no or partial parasitics (unrouted or open?): spare_i40_tielo_1_net
+    FAIL  slack        41 of 42 items passed, 459 s
+          fail setup/func/slow_1p08V_125C: -0.000817 ns (at least 0), buffer_b.macro/B_DOUT[31] to mover_b.buffer_word[31]$_DFF_P_/D; 1 of 28481 endpoints miss, by 0.000817 ns in all
+
+  The setup miss is buffer_b's read into mover_b.buffer_word, the path
+  that only the clock tree sets and that 3.2 met by +0.006 ns. A spare
+  island's tie net was left without parasitics; it was not traced (a
+  weakness of the route stage on this trial, listed here).
+
+C3 is not a layout to sign off. It shows that the rx buffers mend the
+views' match at 32 carriers too; the read path of buffer_b needs the
+tap balance's care there as well.

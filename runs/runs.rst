@@ -100,6 +100,8 @@ record  stage           commit       WNS (ns)  TNS (ns)  hold    overflow  DRC  
 020     3.2 sign-off   bc4e3d9      +0.006    0.0       +0.101  -         0      1,941,130
 021     2.4 trial E3   87391a9      +0.028    -         +0.102  0         0      -
 021     2.4 E3 slack   87391a9      +0.059    -         +0.101  -         -      -
+021     3.2 trial C3   87391a9      -0.032    -         +0.103  0         -      -
+021     3.2 C3 slack   87391a9      -0.001    -         -       -         -      -
 ======  ==============  ===========  ========  ========  ======  ========  =====  ============
 
 Record 021's trial row gives the flow's own figures after its last ECO

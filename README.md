@@ -609,8 +609,10 @@ Open in releases 2.4 and 3.2:
   about 0.8 mm of wire (0.12 pF) to its mux, which a Liberty view holds as
   a lumped pin capacitance, so the driving cell at the top is 0.016 ns
   slower than on the block's extracted network. With a buffer beside each
-  rx clock pin, trial E3's views matched within 0.008 ns; not yet in the
-  levels' layouts.
+  rx clock pin, trial E3's views matched within 0.008 ns, and a trial of
+  3.2 (C3) within 0.0072 ns, but C3 missed setup at sign-off's quick
+  check by 0.001 ns on buffer_b's read path and left one spare tie net
+  without parasitics (record 021); not yet in the levels' layouts.
 * Head-of-window latency where the first egress word needs more than the
   head slot and a next slot of over 8 bytes (design review D2, listed in
   `signoff/pending`): 9 core cycles for first fragments of 4 and 6 bytes,
