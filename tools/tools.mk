@@ -34,6 +34,14 @@ PNR_RUN = BUILD=$(BUILD) THREADS=$(THREADS) $(FLOW_ENV) \
 # $(call PNR_SCRIPT,SCRIPT,LOG) runs a check or export script in the same way.
 PNR_SCRIPT = BUILD=$(BUILD) THREADS=$(THREADS) $(FLOW_ENV) \
   $(PNR) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+# $(call JOIN_CHECK,DEF) reads DEF back with the reader and extraction that
+# sign-off uses (OpenROAD's; the router's own reader joins paths that this
+# one leaves apart) and reorders the paths of any net whose pins it leaves
+# apart.
+READBACK_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+JOIN_CHECK = python3 scripts/def_join_check.py $(1) --runner "$(READBACK_RUN)" --work $(BUILD)/join_check \
+  > $(BUILD)/logs/join_check.log 2>&1 && grep '^def_join_check' $(BUILD)/logs/join_check.log \
+  || { tail -20 $(BUILD)/logs/join_check.log; exit 1; }
 # $(call PICTURE_RUN,DEF,PNG,LOG) draws a layout offscreen; the router has no drawing,
 # and display controls such as heat maps need the viewer started with its window.
 PICTURE_RUN = BUILD=$(BUILD) PLACED_DEF=$(1) PICTURE=$(2) QT_QPA_PLATFORM=offscreen \
