@@ -66,7 +66,7 @@ FLOW_COMMON := flow/setup.tcl
   full-rate-skip-limit full-rate-skip-held full-rate-skip-backpressure full-rate-all-carriers full-rate-long-pdu full-rate-skew full-rate-two-word full-rate-gap-skip eco-patch-check early-final patch-synth \
   eco-tests-on-frozen-rtl release-1.0 release-1.1 release-1.2 release-2.0 release-2.2 release-3.0 pin-table register-loads gating-checks equiv-gating \
   reset-domains path-reset spare-reach spare-reach-cases reset-noise reset-noise-flow reset-immunity base-views \
-  handoff rename-views-cases head-latency-short head-latency-eop level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
+  handoff rename-views-cases def-join-cases head-latency-short head-latency-eop level-sources release-2.2 release-3.0 port-rate-first-slot port-enable-write \
   port-rate-short-slots port-held-resync port-long-pdu port-window-pdus port-streamed-backlog \
   port-held-change-stream port-rate-eight-eight port-held-far port-pdu-lengths port-faults
 
@@ -258,10 +258,16 @@ $(BUILD)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 # only where it starts, and read a spare's tie net as open where the router
 # had written a branch ahead of the path that it starts on. The paths of
 # each net are put in an order that the reader follows; the metal is the
-# same.
-$(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def_to_gds.py scripts/def_order_paths.py
+# same. That order still left one spare tie net of a 32-carrier trial apart
+# (a Metal3 branch from a point where two Metal2 wires, a stacked via pair
+# and a Metal2 continuation met), so the final DEF is then read back and
+# extracted as sign-off does, and a net whose pins the extraction leaves
+# apart is written in another order of its paths that joins them.
+$(BUILD)/6_final.def $(BUILD)/6_final.gds &: $(BUILD)/6_final.sha256 scripts/def_to_gds.py scripts/def_order_paths.py \
+  scripts/def_join_check.py flow/def_extract.tcl
 	$(call layout_stage,final)
 	python3 scripts/def_order_paths.py $(BUILD)/6_final.def $(BUILD)/6_final.def
+	$(call JOIN_CHECK,$(BUILD)/6_final.def)
 	$(call GDS_RUN,$(BUILD)/6_final.def,$(BUILD)/6_final.gds,$(BUILD)/logs/gds.log) || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 endif
 
@@ -777,6 +783,11 @@ spare-reach: $(SPARE_DEF)
 spare-reach-cases:
 	bash tests/cases/spare_reach/run.sh
 
+# Cases of the final DEF's join check: a joined net, the spare tie net that
+# sign-off read as open, the same net cut, and a DEF without nets.
+def-join-cases:
+	bash tests/cases/def_join/run.sh "$(READBACK_RUN)"
+
 # RESET IMMUNITY
 # Glitch depths on RESET_B and SCE that the scan flops ride out, from
 # transient simulation of the kit's transistor netlists at three corners.
@@ -853,7 +864,7 @@ ci-signoff: $(LEVEL_SOURCES)
 # placement with the equivalence proofs, the early check and the floorplan
 # check.
 CI_VARIANT := c32
-CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases reset-noise-flow \
+CI_STEPS := ci-signoff unit place equiv equiv-chain early check own final spare-reach spare-reach-cases def-join-cases reset-noise-flow \
   rename-views-cases \
   variant-ci-signoff variant-unit variant-full-rate variant-full-rate-skip-held variant-full-rate-skip-backpressure \
   variant-full-rate-all-carriers variant-full-rate-long-pdu variant-full-rate-skew variant-port-faults \
@@ -892,7 +903,7 @@ signoff:
 	done; \
 	exit $$status
 
-LEVEL_CHECKS ?= check own unit equiv-gating routed-checks views-check views-compare spare-reach spare-reach-cases reset-noise \
+LEVEL_CHECKS ?= check own unit equiv-gating routed-checks views-check views-compare spare-reach spare-reach-cases def-join-cases reset-noise \
   head-latency-short
 signoff-level: final views $(LEVEL_SOURCES)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); status=$$?; \
