@@ -832,7 +832,7 @@ foreach entry $held_pins {
   set target [expr {$mean - $read_advance}]
 
   set pin_box [$iterm getBBox]
-  set best ""
+  set candidates {}
   foreach net [tree_nets [[$tap findITerm X] getNet]] {
     if {[lindex [load_counts $net] 0] >= 8} {
       continue
@@ -843,8 +843,29 @@ foreach entry $held_pins {
     set arrival [latest_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
     set deviation [expr {$arrival - $target}]
     set cost [expr {($deviation > 0.0 ? $late_weight * $deviation : -$deviation) + $distance_cost * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $distance]
+    lappend candidates [list $cost $net $distance]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set best [lindex $candidates 0]
+  # The cost above takes the driver's arrival and a fixed cost per um, which
+  # can leave a far pin late: on a 32-carrier layout one buffer's read clock
+  # pin, 803 um from its driver, came 0.126 ns ahead of its registers against
+  # 0.3 and missed setup once routed. The level's settings may have the first
+  # few candidates tried on the pin itself (READ_PIN_TRIALS), each connected
+  # in turn and judged by the pin's own arrival on the placement estimate.
+  set trials [expr {[info exists ::env(READ_PIN_TRIALS)] ? $::env(READ_PIN_TRIALS) : 0}]
+  if {$trials > 0} {
+    set best ""
+    foreach candidate [lrange $candidates 0 [expr {$trials - 1}]] {
+      $iterm connect [lindex $candidate 1]
+      estimate_parasitics -placement
+      set deviation [expr {[latest_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] - $target}]
+      $iterm disconnect
+      set cost [expr {$deviation > 0.0 ? $late_weight * $deviation : -$deviation}]
+      puts [format "  trial on %s: %.3f ns from the target" [[lindex $candidate 1] getName] $deviation]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost [lindex $candidate 1] [lindex $candidate 2]]
+      }
     }
   }
   $iterm connect [lindex $best 1]
