@@ -20,20 +20,15 @@ endif
 # The second buffers of far register-gate groups are at least sg13g2_buf_8:
 # with the smallest that met the slew, those 194 groups were the latest sinks
 # of core_clk and its skew came out at 0.622 ns against 0.6.
-# The tap balance adds each region's routed lateness over the clock tree
-# stage's estimate (ns, from the routed layout without it): balanced on the
-# estimate alone, the pair taps and the register gates' far groups ended 0.1
-# to 0.25 ns after the south tap once routed, and core_clk's skew was 0.765 ns.
-# The register gates' tap hangs on the first trunk buffer, so that the
-# balance brings their registers ahead rather than delaying every other
-# region. A buffer beside each rx clock pin drives the 0.8 mm wire to its
-# mux, which the Liberty view otherwise holds as a lumped pin capacitance,
-# and the rx trees' offset of 0.55 ns keeps scan_clk's three trees within
-# 0.6 ns with the core tree's later end.
-ALLOWANCES := south 0.10 south_gates 0.32 pair_0 0.21 pair_1 0.245 pair_2 0.245 pair_3 0.23 \
-  gates_0 0.15 gates_1 0.23 gates_2 0.23 gates_3 0.235
-FLOW_ENV ?= FAR_BUFFER_FLOOR=sg13g2_buf_8 TAP_ROUTED_ALLOWANCE="$(ALLOWANCES)" SOUTH_GATES_TRUNK=0 \
-  RX_OFFSET=0.55 RX_CLOCK_INPUT_BUFFERS=1
+# The settings of trial E3 (run records 021 and 022) met core_clk's and
+# scan_clk's skew, the Liberty views' match and 2.2's budgets, and sign-off
+# passed on them, but left one scan_en net 0.0001 over the held-net glitch
+# limit on the flow's extraction, so they are not yet the level's; make final
+# FLOW_ENV='$(TRIAL_E3_ENV)' builds that layout.
+TRIAL_E3_ENV := FAR_BUFFER_FLOOR=sg13g2_buf_8 SOUTH_GATES_TRUNK=0 RX_OFFSET=0.55 RX_CLOCK_INPUT_BUFFERS=1 \
+  TAP_ROUTED_ALLOWANCE="south 0.10 south_gates 0.32 pair_0 0.21 pair_1 0.245 pair_2 0.245 pair_3 0.23 \
+  gates_0 0.15 gates_1 0.23 gates_2 0.23 gates_3 0.235"
+FLOW_ENV ?= FAR_BUFFER_FLOOR=sg13g2_buf_8
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_VARS ?=
