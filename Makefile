@@ -130,7 +130,7 @@ $(BUILD)/4_place.checked: $(BUILD)/4_place.odb scripts/check_placed.tcl
 	$(call PNR_SCRIPT,scripts/check_placed.tcl,$(BUILD)/logs/check_placed.log) || { cat $(BUILD)/logs/check_placed.log; exit 1; }
 	@touch $@
 
-# The clock tree stage reads the level's settings, so they are part of its stamp.
+# The clock tree and route stages read the level's settings, so they are part of their stamps.
 $(BUILD)/5_cts.sha256: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(BUILD)/4_place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),$(strip THREADS=$(THREADS) $(FLOW_ENV)))
 
@@ -138,7 +138,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 	$(call layout_stage,cts)
 
 $(BUILD)/6_route.sha256: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),$(strip THREADS=$(THREADS) $(FLOW_ENV)))
 
 $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(BUILD)/6_route_max.spef $(BUILD)/6_route_min.spef &: $(BUILD)/6_route.sha256
 	$(call layout_stage,route)

@@ -75,6 +75,30 @@ proc assign_held_rule {} {
 }
 assign_held_rule
 
+# The level's settings may set a floor for the buffers and inverters that
+# drive held nets (HELD_DRIVER_FLOOR, a cell of the kit's buffers): with the
+# smallest buffer, a scan_en leaf net of one trial layout, mostly coupled to
+# a register-gate clock, came to 0.4201 of VDD on the flow's extraction,
+# against the limit of 0.42. Drivers below the floor take it, keep it through
+# the repairs, and the placement is legalized before routing.
+if {[info exists ::env(HELD_DRIVER_FLOOR)] && $::env(HELD_DRIVER_FLOOR) ne ""} {
+  set floor_master [[ord::get_db] findMaster $::env(HELD_DRIVER_FLOOR)]
+  set raised 0
+  foreach net [held_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+        $inst swapMaster $floor_master
+        set_dont_touch [get_cells [$inst getName]]
+        incr raised
+      }
+    }
+  }
+  detailed_placement
+  check_placement
+  puts "held-net drivers raised to $::env(HELD_DRIVER_FLOOR): $raised"
+}
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 keep most of their tracks free for the detailed router,
 # which then spends far less time on crowded pins.
