@@ -77,32 +77,45 @@ record  stage           commit       WNS (ns)  TNS (ns)  hold    overflow  DRC  
 018     slack, run 1    71eddaa      +0.047    0.0       +0.086  -         -      -
 018     route, run 2    1cd882e      +0.049    0.0       +0.100  0         0      1,858,666
 018     sign-off        66e2738      +0.047    0.0       +0.086  -         0      1,858,666
-019     2.3 route 1    9a970f2~     +0.087    -         +0.102  0         0      1,822,073
-019     2.3 route 2    c4631c4      +0.046    -         +0.091  0         0      -
-019     2.3 sign-off 2 c4631c4      +0.021    0.0       +0.088  -         0      1,826,121
-019     2.3 route 3    616decc      +0.086    -         +0.098  0         0      -
-019     2.3 sign-off 3 616decc      +0.010    0.0       +0.096  -         0      1,827,778
-019     3.1 route 1    a4cf25a~     -0.064    -         +0.102  0         0      1,934,882
-019     3.1 route 2    aab5a39      +0.083    -         +0.105  0         0      1,948,818
-019     3.1 route 3    c4631c4      +0.100    -         +0.104  0         0      -
-019     3.1 sign-off 3 1f76971      +0.080    0.0       +0.084  -         0      1,941,328
-020     2.4 route 1    db3d62b      +0.063    -         +0.101  0         0      1,840,618
-020     2.4 slack 1    db3d62b      -0.006    -         -       -         -      -
-020     2.4 route 2    889afee      +0.094    -         +0.101  0         0      1,840,711
-020     2.4 slack 2    889afee      -0.006    -         -       -         -      -
-020     2.4 route 3    bc4e3d9      +0.076    -         +0.110  0         0      1,844,936
-020     2.4 sign-off   bc4e3d9      +0.108    0.0       +0.060  -         0      1,844,936
-020     3.2 route 1    db3d62b      +0.045    -         +0.104  0         0      1,938,681
-020     3.2 slack 1    db3d62b      -0.024    -         -       -         -      -
-020     3.2 route 2    889afee      +0.045    -         +0.104  0         0      1,938,695
-020     3.2 slack 2    889afee      -0.024    -         -       -         -      -
-020     3.2 route 3    bc4e3d9      +0.019    -         +0.103  0         0      1,941,130
-020     3.2 sign-off   bc4e3d9      +0.006    0.0       +0.101  -         0      1,941,130
-021     2.4 trial E3   87391a9      +0.028    -         +0.102  0         0      -
-021     2.4 E3 slack   87391a9      +0.059    -         +0.101  -         -      -
-021     3.2 trial C3   87391a9      -0.032    -         +0.103  0         -      -
-021     3.2 C3 slack   87391a9      -0.001    -         -       -         -      -
+019     2.3 route 1     9a970f2~     +0.087    -         +0.102  0         0      1,822,073
+019     2.3 route 2     c4631c4      +0.046    -         +0.091  0         0      -
+019     2.3 sign-off 2  c4631c4      +0.021    0.0       +0.088  -         0      1,826,121
+019     2.3 route 3     616decc      +0.086    -         +0.098  0         0      -
+019     2.3 sign-off 3  616decc      +0.010    0.0       +0.096  -         0      1,827,778
+019     3.1 route 1     a4cf25a~     -0.064    -         +0.102  0         0      1,934,882
+019     3.1 route 2     aab5a39      +0.083    -         +0.105  0         0      1,948,818
+019     3.1 route 3     c4631c4      +0.100    -         +0.104  0         0      -
+019     3.1 sign-off 3  1f76971      +0.080    0.0       +0.084  -         0      1,941,328
+020     2.4 route 1     db3d62b      +0.063    -         +0.101  0         0      1,840,618
+020     2.4 slack 1     db3d62b      -0.006    -         -       -         -      -
+020     2.4 route 2     889afee      +0.094    -         +0.101  0         0      1,840,711
+020     2.4 slack 2     889afee      -0.006    -         -       -         -      -
+020     2.4 route 3     bc4e3d9      +0.076    -         +0.110  0         0      1,844,936
+020     2.4 sign-off    bc4e3d9      +0.108    0.0       +0.060  -         0      1,844,936
+020     3.2 route 1     db3d62b      +0.045    -         +0.104  0         0      1,938,681
+020     3.2 slack 1     db3d62b      -0.024    -         -       -         -      -
+020     3.2 route 2     889afee      +0.045    -         +0.104  0         0      1,938,695
+020     3.2 slack 2     889afee      -0.024    -         -       -         -      -
+020     3.2 route 3     bc4e3d9      +0.019    -         +0.103  0         0      1,941,130
+020     3.2 sign-off    bc4e3d9      +0.006    0.0       +0.101  -         0      1,941,130
+021     2.4 trial E3    87391a9      +0.028    -         +0.102  0         0      -
+021     2.4 E3 slack    87391a9      +0.059    -         +0.101  -         -      -
+021     3.2 trial C3    87391a9      -0.032    -         +0.103  0         -      -
+021     3.2 C3 slack    87391a9      -0.001    -         -       -         -      -
+022     E3 sign-off     a143cd2      +0.059    0.0       +0.101  -         0      1,844,717
+022     2.4 trial E4    0bc71ae~     +0.095    -         +0.104  0         0      -
+022     3.2 trial C4    8f8cf16~     +0.112    -         +0.100  0         0      -
+022     3.2 C4 slack    8f8cf16~     met       -         -       -         -      -
+022     3.2 trial C5    a143cd2~     -0.023    -         +0.106  0         0      -
+022     3.2 trial C6    a143cd2~     +0.099    -         -       0         0      -
 ======  ==============  ===========  ========  ========  ======  ========  =====  ============
+
+Record 022's E3 row is the whole sign-off of trial E3's layout in a clean
+``make signoff`` (not a release: its flow-extraction held-net estimate
+failed), its trial rows the flow's figures after the last ECO round, and
+the C4 slack row sign-off's slack check alone (met; its figure was not
+kept). Runs marked ~ were made from the commit with the trial's settings
+uncommitted.
 
 Record 021's trial row gives the flow's own figures after its last ECO
 round, and its slack row sign-off's quick checks. Route rows give sign-off's worst setup and hold (the flow's own figures

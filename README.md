@@ -19,7 +19,7 @@ its own with its own frozen outline:
 Releases 2.4 and 3.2 mend two faults of the release and configuration
 rules that 2.3 and 3.1 left at both levels, and are laid out again on the
 outlines, pins and port budgets of 2.2 and 3.0 (section What 2.4 and 3.2
-changed; record 020). Both levels are signed off by the sign-off command in a clean `make signoff` from a fresh checkout: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Own targets stay open (section Open items): the head-of-window latency of short first fragments (both levels), core_clk skew and one scan input's hold under 2.2's budgets at 2.4, and the match of the slow Liberty views to the routed blocks at both levels. Neither configuration is therefore signed off at every target. The causes of the last three are traced, and a trial layout of 2.4 met all three (record 021); it has not yet had a whole sign-off, so the released layouts stay those of record 020.
+changed; record 020). Both levels are signed off by the sign-off command in a clean `make signoff` from a fresh checkout: `SIGNOFF PASS gse_dedup: 29 passed` and `SIGNOFF PASS gse_dedup_c32: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record). Own targets stay open (section Open items): the head-of-window latency of short first fragments (both levels), core_clk skew and one scan input's hold under 2.2's budgets at 2.4, and the match of the slow Liberty views to the routed blocks at both levels. Neither configuration is therefore signed off at every target. The causes of the last three are traced (record 021). A layout of 2.4 with the clock tree settings that mend them (trial E3) met all three and passed sign-off in a clean `make signoff` of `a143cd2`, but left one scan_en net 0.0001 of VDD over the held-net glitch limit on the flow's extraction (record 022), so the released layouts stay those of record 020; three trials of 3.2 with the same kind of settings missed its clock tree.
 
 ![routed layout of gse_dedup 2.4](doc/layout_routed.png)
 
@@ -474,6 +474,37 @@ case `port-pdu-lengths` passed at both levels. A CI trial (`bash .ci/run`
 on a fresh clone with an empty HOME) of `42c159a` passed 27 steps of 27 in about 34 minutes. No release run
 (`signoff run --release`) was made.
 
+Runs after the release (record 022), none of which changes a released
+layout:
+
+* A clean `make signoff SIGNOFF_FLAGS=--record` from a fresh checkout of
+  `a143cd2`, whose Makefile held trial E3's clock tree settings for main's
+  level, with an empty build folder and an empty HOME, on 8 threads,
+  built E3's final DEF (sha256 904836d7225f...) and ended `SIGNOFF PASS
+  gse_dedup: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+  record` (setup +0.059 ns, hold +0.101 ns, power 56.28 mW). Its own
+  checks passed but `make reset-noise` on the flow's extraction (scan_en
+  net net45711 at 0.4201 of VDD against 0.42; 0.090 worst on sign-off's
+  extraction) and `make head-latency-short`, the listed miss: core_clk
+  and scan_clk skew 0.548 ns, the views within 0.0076 ns, 2.2's budgets
+  met (worst +0.0437 ns). The same run built 3.2's final DEF byte for byte
+  (792f16e8d416...). The settings left the level again at `7a6e7c6`.
+* Trial E4 (E3 with every held net's smallest driver raised to
+  sg13g2_buf_2) met the clock trees and left another scan_en net at 0.427
+  of VDD on the flow's extraction.
+* Trials C4 to C6 of 3.2 with the rx clock input buffers, a new choice of
+  buffer_b's read clock net, the far-group floor and the earlier gates'
+  tap: core_clk skew 0.675, 0.635 and 0.732 ns against 0.6.
+* The final DEF is now read back and extracted as sign-off does (commit
+  `af3656b`): a net whose pins that extraction leaves apart is written in
+  another order of its paths, and the check fails where no order joins
+  it. It joined the spare tie net that trial C3 of 3.2 had left open, and
+  found no net apart on the released layouts of either level.
+* CI trials (`bash .ci/run` on a fresh clone with an empty HOME): `a143cd2`
+  passed 27 steps of 28 (`reset-noise-flow` failed, as above); `7a6e7c6`,
+  with 2.4's settings, passed 28 of 28 in about 35 minutes and built 2.4's
+  final DEF (7a548188d817...).
+
 Releases 2.3 and 3.1 were signed off at `616decc` and `1f76971` with
 `make signoff-level` and `make variant-signoff-level` on the working
 build (record 019): `SIGNOFF PASS` at both, with the own checks passing
@@ -587,10 +618,14 @@ Open in releases 2.4 and 3.2:
   2.547 ns (0.539 ns). Cause, traced in record 021: routing made the pair
   taps' and the register gates' regions end 0.1 to 0.25 ns later than the
   south tap's, against the estimate that the clock tree stage balanced
-  them on. A trial layout with routed allowances in that balance
-  (record 021, trial E3) met 0.548 ns for core_clk and for scan_clk; its
-  settings are in the clock tree stage (commit 87391a9) but not yet the
-  level's, since the layout has had no whole sign-off.
+  them on. Trial E3's settings (routed allowances in that balance, the
+  gates' tap on the first trunk buffer, rx clock input buffers, `make
+  final FLOW_ENV='$(TRIAL_E3_ENV)'`) met 0.548 ns for core_clk and
+  scan_clk and passed sign-off in a clean run (record 022), but left one
+  scan_en leaf net at 0.4201 of VDD on the flow's extraction against the
+  held-net limit of 0.42, and a floor of sg13g2_buf_2 for the held nets'
+  drivers (trial E4) left another at 0.427. A layout that meets the skew
+  and that limit together is still to be found.
 * Hand-off budgets of 2.4 (listed): under 2.2's hand-off constraints
   scan_in[0] misses hold in shift mode at fast by 0.037 ns (`make
   views-compare`). The flow's extraction now counts the kit's via
@@ -601,7 +636,7 @@ Open in releases 2.4 and 3.2:
   from 2.061 to 2.137 ns and the latest from 2.197 to 2.319 ns (every tenth
   sink, nominal capacitance), so those views give arrivals early by about
   0.08 to 0.12 ns. The other releases' layouts were not measured. Trial E3
-  of record 021 met 2.2's budgets at every port (worst +0.044 ns).
+  met 2.2's budgets at every port (worst +0.0437 ns, record 022).
 * Liberty views of 2.4 and 3.2 (listed): the slow view differs from the
   routed block by up to 0.024 ns (2.4) and 0.026 ns (3.2) at the rx data
   inputs, and 3.2's typical view by 0.021 ns, against 0.020 ns (`make
@@ -609,10 +644,12 @@ Open in releases 2.4 and 3.2:
   about 0.8 mm of wire (0.12 pF) to its mux, which a Liberty view holds as
   a lumped pin capacitance, so the driving cell at the top is 0.016 ns
   slower than on the block's extracted network. With a buffer beside each
-  rx clock pin, trial E3's views matched within 0.008 ns, and a trial of
-  3.2 (C3) within 0.0072 ns, but C3 missed setup at sign-off's quick
-  check by 0.001 ns on buffer_b's read path and left one spare tie net
-  without parasitics (record 021); not yet in the levels' layouts.
+  rx clock pin, trial E3's views matched within 0.0076 ns and trial C3 of
+  3.2 within 0.0072 ns. C3 missed setup by 0.001 ns on buffer_b's read
+  path; trials C4 to C6 (record 022) chose an earlier read clock net for
+  it, which met setup in C4, but missed core_clk's skew (0.635 to 0.732
+  ns): the far register-gate groups came latest, and 3.2's routed
+  allowances for the tap balance have not been measured.
 * Head-of-window latency where the first egress word needs more than the
   head slot and a next slot of over 8 bytes (design review D2, listed in
   `signoff/pending`): 9 core cycles for first fragments of 4 and 6 bytes,
@@ -856,8 +893,10 @@ frames at full rate with the gap-skip cases, two-fragment PDUs, the gap
 timeout at its limit and above it, 2.2's backpressure case, two-word
 fragments, the port cases of `make port-faults`, the gating checks on
 every bench run, the reset domains and the path resets); the layout to its
-final database; the spare islands of the final DEF and their test cases;
-the held-net noise on the flow's extraction; and the renamed hand-off's
+final database, whose DEF is read back and extracted as sign-off does
+(the join check: a net whose pins the extraction leaves apart is written
+in another order of its paths); the spare islands of the final DEF and
+their test cases; the join check's cases; the held-net noise on the flow's extraction; and the renamed hand-off's
 cases. The steps named variant-* run the same at gse_dedup_c32: its bench
 with mutants and coverage, unit benches, full-rate runs (all carriers,
 the limit, the 3.0 review's long-PDU and skew cases), the port cases,
@@ -873,7 +912,7 @@ hub's crossings), `make views-check`, `make views-compare` (against the
 views of the release before, which `make release-2.2` and `make
 release-3.0` rebuild from `aefa6cc` and hold to their recorded final
 DEFs), `make spare-reach`, `make reset-noise` and `make
-head-latency-short`, the listed miss. `make variant-TARGET VARIANT=c32`
+head-latency-short`, the listed miss, and `make def-join-cases`. `make variant-TARGET VARIANT=c32`
 writes the configuration's sources into `build/gse_dedup_c32/src` and
 runs TARGET there; `make variant-handoff VARIANT=c32` copies its views
 under the cell name gse_dedup_c32. The sign-off of main's level reads a
@@ -901,7 +940,7 @@ open flow's platform files in `$FLOW_HOME`.
 | `eco/` | patches, spare patch and settings of a change made on a release's layout (2.2's, built at `aefa6cc`) |
 | `variant/` | defines, settings and testbench patch of a configuration |
 | `level/` | the sign-off bench patch of main's level |
-| `scripts/` | checks of the placed and routed design, GDS streaming |
+| `scripts/` | checks of the placed and routed design, the final DEF's path order and join check, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
