@@ -182,7 +182,14 @@ again (commit 7a6e7c6), where 2.4's are; ``make final
 FLOW_ENV='$(TRIAL_E3_ENV)'`` builds E3's layout.
 
 The 32-carrier level of the same run was built to 3.2's final DEF byte
-for byte (792f16e8d416...), the join check finding no net apart.
+for byte (792f16e8d416...), the join check finding no net apart, and
+ended ``SIGNOFF PASS gse_dedup_c32: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. Its own checks gave record 020's
+results: all passed but ``make views-check`` (Liberty slow 0.0257 ns and
+typical 0.0211 ns at the rx data inputs, listed) and ``make
+head-latency-short`` (listed); core_clk skew 0.527 ns, 3.0's budgets met
+(worst +0.0202 ns), held-net noise 0.030 and 0.380 of VDD, 193 spare
+islands (worst reach 144.4 um). The whole run took about 2 h 56 min.
 
 Trial E4: a floor for the held nets' drivers
 --------------------------------------------

@@ -488,7 +488,9 @@ layout:
   extraction) and `make head-latency-short`, the listed miss: core_clk
   and scan_clk skew 0.548 ns, the views within 0.0076 ns, 2.2's budgets
   met (worst +0.0437 ns). The same run built 3.2's final DEF byte for byte
-  (792f16e8d416...). The settings left the level again at `7a6e7c6`.
+  (792f16e8d416...) and ended `SIGNOFF PASS gse_dedup_c32: 29 passed`,
+  its own checks as in record 020. The settings left main's level again
+  at `7a6e7c6`.
 * Trial E4 (E3 with every held net's smallest driver raised to
   sg13g2_buf_2) met the clock trees and left another scan_en net at 0.427
   of VDD on the flow's extraction.
