@@ -226,3 +226,6 @@ CI trials
   2.4's (7a548188d817...), the join check found no net apart, and the
   held-net noise on the flow's extraction was 0.408 of VDD at worst, as
   in 2.4.
+* ``ea83b1c`` (with the route stage's held-driver setting, off, and these
+  records): 28 steps of 28 passed in about 35 minutes, final DEF
+  7a548188d817... The commits after it change documents only.

@@ -505,7 +505,8 @@ layout:
 * CI trials (`bash .ci/run` on a fresh clone with an empty HOME): `a143cd2`
   passed 27 steps of 28 (`reset-noise-flow` failed, as above); `7a6e7c6`,
   with 2.4's settings, passed 28 of 28 in about 35 minutes and built 2.4's
-  final DEF (7a548188d817...).
+  final DEF (7a548188d817...), and so did `ea83b1c`, the code of the last
+  commit (28 of 28, about 35 minutes).
 
 Releases 2.3 and 3.1 were signed off at `616decc` and `1f76971` with
 `make signoff-level` and `make variant-signoff-level` on the working
